@@ -1,0 +1,606 @@
+// Core of the feature module: receivers, stamping, dispatcher, engines, merger and bridge.
+module snn_core import snn_pkg::*; #(
+  parameter bit STEREO = 0
+) (
+  input  logic            hr_clk,
+  input  logic            eng_clk,
+  input  logic            pll_locked,
+  input  logic            rx_a_clk,
+  input  logic [3:0][3:0] rx_a_nibble,
+  input  logic            rx_b_clk,
+  input  logic [3:0][3:0] rx_b_nibble,
+  output logic            sen_a_enable,
+  output logic            sen_b_enable,
+  output logic            hr_rst,
+
+  input  logic            usb_clk,
+  input  logic [31:0]     usb_data_in,
+  output logic [31:0]     usb_data_out,
+  output logic            usb_data_oe,
+  input  logic [3:0]      usb_be_in,
+  output logic [3:0]      usb_be_out,
+  input  logic            usb_txe_n,
+  input  logic            usb_rxf_n,
+  output logic            usb_wr_n,
+  output logic            usb_rd_n,
+  output logic            usb_oe_n,
+  output logic            usb_siwu_n,
+  output logic            usb_reset_n,
+
+  output logic            flash_cs_n,
+  output logic            flash_mosi,
+  input  logic            flash_miso,
+  output logic            flash_wp_n,
+  output logic            flash_hold_n,
+
+  output logic [3:0]      led,
+  output logic            programn_n
+);
+
+  // RESETS
+  logic rx_a_rst, rx_b_rst, eng_rst, usb_rst;
+  logic [4:0] soft_reset;
+  logic [1:0] rx_hold;
+
+  reset_ctrl u_resets (
+    .pll_locked    (pll_locked),
+    .usb_clk       (usb_clk),
+    .soft_reset_usb(soft_reset),
+    .hr_clk        (hr_clk),
+    .eng_clk       (eng_clk),
+    .rx_a_clk      (rx_a_clk),
+    .rx_b_clk      (rx_b_clk),
+    .rx_a_hold     (rx_hold[0]),
+    .rx_b_hold     (rx_hold[1]),
+    .rx_a_rst      (rx_a_rst),
+    .rx_b_rst      (rx_b_rst),
+    .hr_rst        (hr_rst),
+    .eng_rst       (eng_rst),
+    .usb_rst       (usb_rst)
+  );
+
+  assign sen_a_enable = 1'b1;
+  assign sen_b_enable = 1'b1;
+
+  // REGISTER BUS, TARGET SIDES
+  logic        hr_reg_valid, hr_reg_write, hr_reg_ack, hr_reg_err;
+  logic [15:0] hr_reg_addr;
+  logic [31:0] hr_reg_wdata, hr_reg_rdata;
+  logic        eng_reg_valid, eng_reg_write, eng_reg_ack, eng_reg_err;
+  logic [15:0] eng_reg_addr;
+  logic [31:0] eng_reg_wdata, eng_reg_rdata;
+  logic        rx_a_reg_valid, rx_a_reg_write, rx_a_reg_ack, rx_a_reg_err;
+  logic [15:0] rx_a_reg_addr;
+  logic [31:0] rx_a_reg_wdata, rx_a_reg_rdata;
+  logic        rx_b_reg_valid, rx_b_reg_write, rx_b_reg_ack, rx_b_reg_err;
+  logic [15:0] rx_b_reg_addr;
+  logic [31:0] rx_b_reg_wdata, rx_b_reg_rdata;
+  logic        usb_reg_valid, usb_reg_write, usb_reg_ack, usb_reg_err;
+  logic [15:0] usb_reg_addr;
+  logic [31:0] usb_reg_wdata, usb_reg_rdata;
+
+  // SENSOR LINKS
+  logic [1:0]  rx_locked, rx_bad, rx_good, rx_activity;
+  logic [1:0]  ev_valid, ev_ready;
+  logic [15:0] ev_word [2];
+
+  link_rx u_link_rx_a (
+    .clk            (rx_a_clk),
+    .rst            (rx_a_rst),
+    .nibble         (rx_a_nibble),
+    .ev_valid       (ev_valid[0]),
+    .ev_word        (ev_word[0]),
+    .ev_ready       (ev_ready[0]),
+    .locked         (rx_locked[0]),
+    .bad_word_pulse (rx_bad[0]),
+    .good_word_pulse(rx_good[0]),
+    .activity       (rx_activity[0]),
+    .reg_valid      (rx_a_reg_valid),
+    .reg_write      (rx_a_reg_write),
+    .reg_addr       (rx_a_reg_addr),
+    .reg_wdata      (rx_a_reg_wdata),
+    .reg_ack        (rx_a_reg_ack),
+    .reg_rdata      (rx_a_reg_rdata),
+    .reg_err        (rx_a_reg_err)
+  );
+
+  link_rx u_link_rx_b (
+    .clk            (rx_b_clk),
+    .rst            (rx_b_rst),
+    .nibble         (rx_b_nibble),
+    .ev_valid       (ev_valid[1]),
+    .ev_word        (ev_word[1]),
+    .ev_ready       (ev_ready[1]),
+    .locked         (rx_locked[1]),
+    .bad_word_pulse (rx_bad[1]),
+    .good_word_pulse(rx_good[1]),
+    .activity       (rx_activity[1]),
+    .reg_valid      (rx_b_reg_valid),
+    .reg_write      (rx_b_reg_write),
+    .reg_addr       (rx_b_reg_addr),
+    .reg_wdata      (rx_b_reg_wdata),
+    .reg_ack        (rx_b_reg_ack),
+    .reg_rdata      (rx_b_reg_rdata),
+    .reg_err        (rx_b_reg_err)
+  );
+
+  // RX TO HR CROSSINGS
+  logic [1:0]  pooled_valid, pooled_ready;
+  logic [15:0] pooled_word [2];
+  logic [1:0]  locked_hr, activity_hr, bad_hr, good_hr;
+  logic [1:0]  rx_clk_of, rx_rst_of;
+
+  assign rx_clk_of = {rx_b_clk, rx_a_clk};
+  assign rx_rst_of = {rx_b_rst, rx_a_rst};
+
+  for (genvar channel = 0; channel < 2; channel++) begin : gen_rx_cross
+    cdc_fifo #(.WIDTH(16), .DEPTH_LOG2(9)) u_rx_fifo (
+      .wr_clk  (rx_clk_of[channel]),
+      .wr_rst  (rx_rst_of[channel]),
+      .wr_valid(ev_valid[channel]),
+      .wr_data (ev_word[channel]),
+      .wr_ready(ev_ready[channel]),
+      .rd_clk  (hr_clk),
+      .rd_rst  (hr_rst),
+      .rd_valid(pooled_valid[channel]),
+      .rd_data (pooled_word[channel]),
+      .rd_ready(pooled_ready[channel]),
+      .wr_level()
+    );
+
+    sync_bit u_locked_sync   (.clk(hr_clk), .rst(hr_rst), .d(rx_locked[channel]),   .q(locked_hr[channel]));
+    sync_bit u_activity_sync (.clk(hr_clk), .rst(hr_rst), .d(rx_activity[channel]), .q(activity_hr[channel]));
+
+    toggle_sync u_bad_sync (
+      .src_clk  (rx_clk_of[channel]),
+      .src_rst  (rx_rst_of[channel]),
+      .src_pulse(rx_bad[channel]),
+      .dst_clk  (hr_clk),
+      .dst_rst  (hr_rst),
+      .dst_pulse(bad_hr[channel])
+    );
+
+    toggle_sync u_good_sync (
+      .src_clk  (rx_clk_of[channel]),
+      .src_rst  (rx_rst_of[channel]),
+      .src_pulse(rx_good[channel]),
+      .dst_clk  (hr_clk),
+      .dst_rst  (hr_rst),
+      .dst_pulse(good_hr[channel])
+    );
+  end
+
+  // MODULE TIME AND LINK MONITOR
+  logic [31:0] now_us;
+  logic        us_tick;
+  logic [1:0]  link_up, link_down_pulse, link_up_pulse;
+  logic [31:0] downs_a, downs_b;
+
+  // Module time restarts only at power-up, so an hr soft reset never moves engine time back
+  logic hr_por;
+
+  reset_sync u_hr_por (
+    .clk    (hr_clk),
+    .rst_in (~pll_locked),
+    .rst_out(hr_por)
+  );
+
+  time_base u_time (
+    .clk   (hr_clk),
+    .rst   (hr_por),
+    .now_us(now_us),
+    .us_tick(us_tick)
+  );
+
+  link_monitor u_monitor (
+    .clk            (hr_clk),
+    .rst            (hr_rst),
+    .now_us         (now_us),
+    .us_tick        (us_tick),
+    .activity       (activity_hr),
+    .locked         (locked_hr),
+    .bad_word_pulse (bad_hr),
+    .good_word_pulse(good_hr),
+    .link_up        (link_up),
+    .link_down_pulse(link_down_pulse),
+    .link_up_pulse  (link_up_pulse),
+    .rx_hold        (rx_hold),
+    .downs_a        (downs_a),
+    .downs_b        (downs_b)
+  );
+
+  // CHANNEL PATHS AND HR TO ENG CROSSINGS
+  logic        eng_rst_hr, eng_rst_hr_last, eng_restart_hr;
+  logic [1:0]  source_start_eng, source_start_hr;
+  logic [1:0]  channel_valid, channel_ready;
+  logic [15:0] channel_word [2];
+  logic [31:0] drops [2];
+  logic [1:0]  eng_ch_valid, eng_ch_ready;
+  logic [1:0][15:0] eng_ch_word;
+
+  sync_bit u_eng_rst_sync (.clk(hr_clk), .rst(hr_rst), .d(eng_rst), .q(eng_rst_hr));
+
+  always_ff @(posedge hr_clk or posedge hr_rst) begin
+    if (hr_rst) eng_rst_hr_last <= 1'b1;
+    else        eng_rst_hr_last <= eng_rst_hr;
+  end
+
+  assign eng_restart_hr = eng_rst_hr_last & ~eng_rst_hr;
+
+  for (genvar channel = 0; channel < 2; channel++) begin : gen_channel
+    toggle_sync u_source_start_sync (
+      .src_clk  (eng_clk),
+      .src_rst  (eng_rst),
+      .src_pulse(source_start_eng[channel]),
+      .dst_clk  (hr_clk),
+      .dst_rst  (hr_rst),
+      .dst_pulse(source_start_hr[channel])
+    );
+
+    channel_path u_channel (
+      .clk               (hr_clk),
+      .rst               (hr_rst),
+      .now_us            (now_us),
+      .us_tick           (us_tick),
+      .in_valid          (pooled_valid[channel]),
+      .in_word           (pooled_word[channel]),
+      .in_ready          (pooled_ready[channel]),
+      .link_up           (link_up[channel]),
+      .link_down_pulse   (link_down_pulse[channel]),
+      .link_up_pulse     (link_up_pulse[channel]),
+      .eng_restart_pulse (eng_restart_hr),
+      .source_start_pulse(source_start_hr[channel]),
+      .out_valid         (channel_valid[channel]),
+      .out_word          (channel_word[channel]),
+      .out_ready         (channel_ready[channel]),
+      .drops             (drops[channel]),
+      .read_time_us      ()
+    );
+
+    cdc_fifo #(.WIDTH(16), .DEPTH_LOG2(10)) u_eng_fifo (
+      .wr_clk  (hr_clk),
+      .wr_rst  (hr_rst),
+      .wr_valid(channel_valid[channel]),
+      .wr_data (channel_word[channel]),
+      .wr_ready(channel_ready[channel]),
+      .rd_clk  (eng_clk),
+      .rd_rst  (eng_rst),
+      .rd_valid(eng_ch_valid[channel]),
+      .rd_data (eng_ch_word[channel]),
+      .rd_ready(eng_ch_ready[channel]),
+      .wr_level()
+    );
+  end
+
+  hr_regs u_hr_regs (
+    .clk      (hr_clk),
+    .rst      (hr_rst),
+    .reg_valid(hr_reg_valid),
+    .reg_write(hr_reg_write),
+    .reg_addr (hr_reg_addr),
+    .reg_wdata(hr_reg_wdata),
+    .reg_ack  (hr_reg_ack),
+    .reg_rdata(hr_reg_rdata),
+    .reg_err  (hr_reg_err),
+    .now_us   (now_us),
+    .link_up  (link_up),
+    .drops_a  (drops[0]),
+    .drops_b  (drops[1]),
+    .downs_a  (downs_a),
+    .downs_b  (downs_b)
+  );
+
+  // DISPATCHER
+  logic [31:0]      now_eng;
+  logic [1:0]       grp_valid, credit_return;
+  op_t  [1:0]       grp_op;
+  logic [MAPS-1:0]  cfg_we;
+  wire  [MAPS-1:0]  engine_busy;
+  logic [5:0]       cfg_addr;
+  logic [15:0]      cfg_data;
+  logic [15:0]      merge_window_us;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic             take_valid, take_channel;  // testbench tap
+  logic [15:0]      take_word;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  gray_time_sync u_time_sync (
+    .src_clk (hr_clk),
+    .src_rst (hr_por),
+    .src_time(now_us),
+    .dst_clk (eng_clk),
+    .dst_rst (eng_rst),
+    .dst_time(now_eng)
+  );
+
+  dispatcher #(.STEREO(STEREO)) u_dispatcher (
+    .clk               (eng_clk),
+    .rst               (eng_rst),
+    .now_us            (now_eng),
+    .ch_valid          (eng_ch_valid),
+    .ch_word           (eng_ch_word),
+    .ch_ready          (eng_ch_ready),
+    .source_start_pulse(source_start_eng),
+    .grp_valid         (grp_valid),
+    .grp_op            (grp_op),
+    .credit_return     (credit_return),
+    .engines_busy      (|engine_busy),
+    .cfg_we            (cfg_we),
+    .cfg_addr          (cfg_addr),
+    .cfg_data          (cfg_data),
+    .reg_valid         (eng_reg_valid),
+    .reg_write         (eng_reg_write),
+    .reg_addr          (eng_reg_addr),
+    .reg_wdata         (eng_reg_wdata),
+    .reg_ack           (eng_reg_ack),
+    .reg_rdata         (eng_reg_rdata),
+    .reg_err           (eng_reg_err),
+    .merge_window_us   (merge_window_us),
+    .take_valid        (take_valid),
+    .take_channel      (take_channel),
+    .take_word         (take_word)
+  );
+
+  // BROADCAST HUBS
+  // One registered hub per engine pair. In the mono image both pairs take group 0.
+  logic hub_upper_valid, hub_lower_valid;
+  op_t  hub_upper_op, hub_lower_op;
+
+  op_hub u_hub_upper (
+    .clk      (eng_clk),
+    .rst      (eng_rst),
+    .in_valid (grp_valid[0]),
+    .in_op    (grp_op[0]),
+    .out_valid(hub_upper_valid),
+    .out_op   (hub_upper_op)
+  );
+
+  op_hub u_hub_lower (
+    .clk      (eng_clk),
+    .rst      (eng_rst),
+    .in_valid (STEREO ? grp_valid[1] : grp_valid[0]),
+    .in_op    (STEREO ? grp_op[1] : grp_op[0]),
+    .out_valid(hub_lower_valid),
+    .out_op   (hub_lower_op)
+  );
+
+  // ENGINES
+  wire [MAPS-1:0]        fe_valid;
+  wire entry_t [MAPS-1:0] fe_entry;
+  wire [MAPS-1:0][24:0]  fe_mask;
+
+  engine #(.MAP(0)) u_engine0 (
+    .clk       (eng_clk),
+    .rst       (eng_rst),
+    .op_valid  (hub_upper_valid),
+    .op        (hub_upper_op),
+    .cfg_we    (cfg_we[0]),
+    .cfg_addr  (cfg_addr),
+    .cfg_data  (cfg_data),
+    .fe_valid  (fe_valid[0]),
+    .fe_entry  (fe_entry[0]),
+    .fe_mask   (fe_mask[0]),
+    .clear_busy(engine_busy[0])
+  );
+
+  engine #(.MAP(1)) u_engine1 (
+    .clk       (eng_clk),
+    .rst       (eng_rst),
+    .op_valid  (hub_upper_valid),
+    .op        (hub_upper_op),
+    .cfg_we    (cfg_we[1]),
+    .cfg_addr  (cfg_addr),
+    .cfg_data  (cfg_data),
+    .fe_valid  (fe_valid[1]),
+    .fe_entry  (fe_entry[1]),
+    .fe_mask   (fe_mask[1]),
+    .clear_busy(engine_busy[1])
+  );
+
+  engine #(.MAP(2)) u_engine2 (
+    .clk       (eng_clk),
+    .rst       (eng_rst),
+    .op_valid  (hub_lower_valid),
+    .op        (hub_lower_op),
+    .cfg_we    (cfg_we[2]),
+    .cfg_addr  (cfg_addr),
+    .cfg_data  (cfg_data),
+    .fe_valid  (fe_valid[2]),
+    .fe_entry  (fe_entry[2]),
+    .fe_mask   (fe_mask[2]),
+    .clear_busy(engine_busy[2])
+  );
+
+  engine #(.MAP(3)) u_engine3 (
+    .clk       (eng_clk),
+    .rst       (eng_rst),
+    .op_valid  (hub_lower_valid),
+    .op        (hub_lower_op),
+    .cfg_we    (cfg_we[3]),
+    .cfg_addr  (cfg_addr),
+    .cfg_data  (cfg_data),
+    .fe_valid  (fe_valid[3]),
+    .fe_entry  (fe_entry[3]),
+    .fe_mask   (fe_mask[3]),
+    .clear_busy(engine_busy[3])
+  );
+
+  // OUTPUT MERGER AND ENG TO USB CROSSING
+  logic        merged_valid, merged_ready;
+  logic [31:0] merged_word;
+  logic        stream_valid, stream_ready;
+  logic [31:0] stream_word;
+
+  output_merger #(.STEREO(STEREO)) u_merger (
+    .clk            (eng_clk),
+    .rst            (eng_rst),
+    .now_us         (now_eng),
+    .merge_window_us(merge_window_us),
+    .fe_valid       (fe_valid),
+    .fe_entry       (fe_entry),
+    .fe_mask        (fe_mask),
+    .credit_return  (credit_return),
+    .out_valid      (merged_valid),
+    .out_word       (merged_word),
+    .out_ready      (merged_ready),
+    .overflow       ()
+  );
+
+  cdc_fifo #(.WIDTH(32), .DEPTH_LOG2(9)) u_out_fifo (
+    .wr_clk  (eng_clk),
+    .wr_rst  (eng_rst),
+    .wr_valid(merged_valid),
+    .wr_data (merged_word),
+    .wr_ready(merged_ready),
+    .rd_clk  (usb_clk),
+    .rd_rst  (usb_rst),
+    .rd_valid(stream_valid),
+    .rd_data (stream_word),
+    .rd_ready(stream_ready),
+    .wr_level()
+  );
+
+  // LINK STATUS INTO THE PRIORITY PATH
+  logic        status_valid, status_ready;
+  logic [25:0] status_word;
+  logic [3:0]  sticky, status_clear;
+
+  status_path u_status (
+    .hr_clk      (hr_clk),
+    .hr_rst      (hr_rst),
+    .link_up     (link_up),
+    .usb_clk     (usb_clk),
+    .usb_rst     (usb_rst),
+    .status_valid(status_valid),
+    .status      (status_word),
+    .status_ready(status_ready),
+    .sticky      (sticky),
+    .status_clear(status_clear)
+  );
+
+  // BRIDGE AND REGISTER MASTER
+  logic        cmd_valid, cmd_write;
+  logic [15:0] cmd_addr;
+  logic [31:0] cmd_wdata;
+  logic        rsp_valid, rsp_two, rsp_ready, rsp_sent;
+  logic [31:0] rsp_word0, rsp_word1;
+
+  usb_bridge u_bridge (
+    .clk         (usb_clk),
+    .rst         (usb_rst),
+    .data_in     (usb_data_in),
+    .data_out    (usb_data_out),
+    .data_oe     (usb_data_oe),
+    .be_in       (usb_be_in),
+    .be_out      (usb_be_out),
+    .txe_n       (usb_txe_n),
+    .rxf_n       (usb_rxf_n),
+    .wr_n        (usb_wr_n),
+    .rd_n        (usb_rd_n),
+    .oe_n        (usb_oe_n),
+    .siwu_n      (usb_siwu_n),
+    .st_valid    (stream_valid),
+    .st_word     (stream_word),
+    .st_ready    (stream_ready),
+    .status_valid(status_valid),
+    .status      (status_word),
+    .status_ready(status_ready),
+    .cmd_valid   (cmd_valid),
+    .cmd_write   (cmd_write),
+    .cmd_addr    (cmd_addr),
+    .cmd_wdata   (cmd_wdata),
+    .rsp_valid   (rsp_valid),
+    .rsp_word0   (rsp_word0),
+    .rsp_two     (rsp_two),
+    .rsp_word1   (rsp_word1),
+    .rsp_ready   (rsp_ready),
+    .rsp_sent    (rsp_sent)
+  );
+
+  assign usb_reset_n = ~usb_rst;
+
+  reg_master u_reg_master (
+    .clk           (usb_clk),
+    .rst           (usb_rst),
+    .cmd_valid     (cmd_valid),
+    .cmd_write     (cmd_write),
+    .cmd_addr      (cmd_addr),
+    .cmd_wdata     (cmd_wdata),
+    .rsp_valid     (rsp_valid),
+    .rsp_word0     (rsp_word0),
+    .rsp_two       (rsp_two),
+    .rsp_word1     (rsp_word1),
+    .rsp_ready     (rsp_ready),
+    .usb_reg_valid (usb_reg_valid),
+    .usb_reg_write (usb_reg_write),
+    .usb_reg_addr  (usb_reg_addr),
+    .usb_reg_wdata (usb_reg_wdata),
+    .usb_reg_ack   (usb_reg_ack),
+    .usb_reg_rdata (usb_reg_rdata),
+    .usb_reg_err   (usb_reg_err),
+    .hr_clk        (hr_clk),
+    .hr_rst        (hr_rst),
+    .hr_reg_valid  (hr_reg_valid),
+    .hr_reg_write  (hr_reg_write),
+    .hr_reg_addr   (hr_reg_addr),
+    .hr_reg_wdata  (hr_reg_wdata),
+    .hr_reg_ack    (hr_reg_ack),
+    .hr_reg_rdata  (hr_reg_rdata),
+    .hr_reg_err    (hr_reg_err),
+    .eng_clk       (eng_clk),
+    .eng_rst       (eng_rst),
+    .eng_reg_valid (eng_reg_valid),
+    .eng_reg_write (eng_reg_write),
+    .eng_reg_addr  (eng_reg_addr),
+    .eng_reg_wdata (eng_reg_wdata),
+    .eng_reg_ack   (eng_reg_ack),
+    .eng_reg_rdata (eng_reg_rdata),
+    .eng_reg_err   (eng_reg_err),
+    .rx_a_clk      (rx_a_clk),
+    .rx_a_rst      (rx_a_rst),
+    .rx_a_reg_valid(rx_a_reg_valid),
+    .rx_a_reg_write(rx_a_reg_write),
+    .rx_a_reg_addr (rx_a_reg_addr),
+    .rx_a_reg_wdata(rx_a_reg_wdata),
+    .rx_a_reg_ack  (rx_a_reg_ack),
+    .rx_a_reg_rdata(rx_a_reg_rdata),
+    .rx_a_reg_err  (rx_a_reg_err),
+    .rx_b_clk      (rx_b_clk),
+    .rx_b_rst      (rx_b_rst),
+    .rx_b_reg_valid(rx_b_reg_valid),
+    .rx_b_reg_write(rx_b_reg_write),
+    .rx_b_reg_addr (rx_b_reg_addr),
+    .rx_b_reg_wdata(rx_b_reg_wdata),
+    .rx_b_reg_ack  (rx_b_reg_ack),
+    .rx_b_reg_rdata(rx_b_reg_rdata),
+    .rx_b_reg_err  (rx_b_reg_err)
+  );
+
+  usb_regs #(.STEREO(STEREO)) u_usb_regs (
+    .clk         (usb_clk),
+    .rst         (usb_rst),
+    .reg_valid   (usb_reg_valid),
+    .reg_write   (usb_reg_write),
+    .reg_addr    (usb_reg_addr),
+    .reg_wdata   (usb_reg_wdata),
+    .reg_ack     (usb_reg_ack),
+    .reg_rdata   (usb_reg_rdata),
+    .reg_err     (usb_reg_err),
+    .rsp_sent    (rsp_sent),
+    .sticky      (sticky),
+    .status_clear(status_clear),
+    .soft_reset  (soft_reset),
+    .flash_clk   (),
+    .flash_mosi  (flash_mosi),
+    .flash_cs_n  (flash_cs_n),
+    .flash_miso  (flash_miso),
+    .programn_n  (programn_n)
+  );
+
+  assign flash_wp_n   = 1'b1;
+  assign flash_hold_n = 1'b1;
+
+  // STATUS LEDS
+  assign led = {~sticky[3], ~sticky[2], link_up};
+
+endmodule
