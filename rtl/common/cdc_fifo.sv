@@ -1,0 +1,135 @@
+// Dual-clock first-word-fall-through queue with Gray-coded pointers.
+module cdc_fifo #(parameter int WIDTH = 16, parameter int DEPTH_LOG2 = 9) (
+  input  logic                  wr_clk,
+  input  logic                  wr_rst,
+  input  logic                  wr_valid,
+  input  logic [WIDTH-1:0]      wr_data,
+  output logic                  wr_ready,
+  input  logic                  rd_clk,
+  input  logic                  rd_rst,
+  output logic                  rd_valid,
+  output logic [WIDTH-1:0]      rd_data,
+  input  logic                  rd_ready,
+  output logic [DEPTH_LOG2:0]   wr_level
+);
+
+  localparam int DEPTH = 1 << DEPTH_LOG2;
+  localparam int PTR   = DEPTH_LOG2 + 1;
+
+  function automatic logic [PTR-1:0] to_gray(input logic [PTR-1:0] b);
+    return b ^ (b >> 1);
+  endfunction
+
+  function automatic logic [PTR-1:0] from_gray(input logic [PTR-1:0] g);
+    logic [PTR-1:0] b;
+    b[PTR-1] = g[PTR-1];
+    for (int i = PTR-2; i >= 0; i--) b[i] = b[i+1] ^ g[i];
+    return b;
+  endfunction
+
+  // STORAGE
+  logic [WIDTH-1:0] mem [DEPTH];
+
+  // POINTERS
+  // Pointers carry no reset. A reset of either side empties the queue by
+  // moving the read pointer onto the write pointer, so neither Gray code is
+  // forced to zero while the far side may be sampling it.
+  /* verilator lint_off PROCASSINIT */
+  logic [PTR-1:0] wr_bin  = '0;
+  logic [PTR-1:0] wr_gray = '0;
+  logic [PTR-1:0] rd_bin  = '0;
+  logic [PTR-1:0] rd_gray = '0;
+  /* verilator lint_on PROCASSINIT */
+
+  // RESET HANDSHAKE
+  // The read side stops flushing once it sees the write side out of reset,
+  // and the write side opens only after the read side reports four clean
+  // cycles back across the crossing. This orders the last flush before the
+  // first write after a reset of either side.
+  logic wr_running;           // write side out of reset, seen by the read side
+  logic rd_open;              // read side idle after a flush
+  logic rd_open_seen;         // the same, seen by the write side
+  logic [3:0] rd_settle;
+
+  sync_bit u_wr_running (.clk(rd_clk), .rst(rd_rst), .d(~wr_rst),  .q(wr_running));
+  sync_bit u_rd_open    (.clk(wr_clk), .rst(wr_rst), .d(rd_open),  .q(rd_open_seen));
+
+  always_ff @(posedge rd_clk or posedge rd_rst)
+    if (rd_rst)           rd_settle <= '0;
+    else if (!wr_running) rd_settle <= '0;
+    else                  rd_settle <= {rd_settle[2:0], 1'b1};
+
+  assign rd_open = rd_settle[3];
+
+  // WRITE SIDE
+  /* verilator lint_off PROCASSINIT */
+  (* async_reg = "true" *) logic [PTR-1:0] rd_gray_meta = '0;
+  logic [PTR-1:0] rd_gray_sync = '0;
+  logic [PTR-1:0] rd_bin_seen  = '0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge wr_clk) begin
+    rd_gray_meta <= rd_gray;
+    rd_gray_sync <= rd_gray_meta;
+    rd_bin_seen  <= from_gray(rd_gray_sync);
+  end
+
+  logic [PTR-1:0] wr_fill;
+  logic           wr_full;
+  logic           wr_take;
+
+  assign wr_fill  = wr_bin - rd_bin_seen;
+  assign wr_full  = wr_fill[PTR-1];
+  assign wr_ready = rd_open_seen && !wr_full;
+  assign wr_take  = wr_valid && wr_ready;
+
+  always_ff @(posedge wr_clk)
+    if (wr_take) begin
+      mem[wr_bin[DEPTH_LOG2-1:0]] <= wr_data;
+      wr_bin  <= wr_bin + 1'b1;
+      wr_gray <= to_gray(wr_bin + 1'b1);
+    end
+
+  always_ff @(posedge wr_clk or posedge wr_rst)
+    if (wr_rst)             wr_level <= '0;
+    else if (!rd_open_seen) wr_level <= '0;
+    else                    wr_level <= wr_fill;
+
+  // READ SIDE
+  /* verilator lint_off PROCASSINIT */
+  (* async_reg = "true" *) logic [PTR-1:0] wr_gray_meta = '0;
+  logic [PTR-1:0] wr_gray_sync = '0;
+  logic [PTR-1:0] wr_bin_seen  = '0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge rd_clk) begin
+    wr_gray_meta <= wr_gray;
+    wr_gray_sync <= wr_gray_meta;
+    wr_bin_seen  <= from_gray(wr_gray_sync);
+  end
+
+  logic rd_blocked;
+  logic rd_fetch;
+
+  assign rd_blocked = rd_rst || !wr_running;
+  assign rd_fetch   = !rd_blocked && (rd_bin != wr_bin_seen) && (!rd_valid || rd_ready);
+
+  always_ff @(posedge rd_clk)
+    if (rd_blocked) begin
+      rd_bin  <= wr_bin_seen;
+      rd_gray <= to_gray(wr_bin_seen);
+    end else if (rd_fetch) begin
+      rd_bin  <= rd_bin + 1'b1;
+      rd_gray <= to_gray(rd_bin + 1'b1);
+    end
+
+  always_ff @(posedge rd_clk)
+    if (rd_fetch) rd_data <= mem[rd_bin[DEPTH_LOG2-1:0]];
+
+  always_ff @(posedge rd_clk or posedge rd_rst)
+    if (rd_rst)           rd_valid <= 1'b0;
+    else if (!wr_running) rd_valid <= 1'b0;
+    else if (rd_fetch)    rd_valid <= 1'b1;
+    else if (rd_ready)    rd_valid <= 1'b0;
+
+endmodule

@@ -1,0 +1,17 @@
+// Multi-flop synchronizer for one level signal.
+module sync_bit #(parameter int STAGES = 2) (
+  input  logic clk,
+  input  logic rst,
+  input  logic d,
+  output logic q
+);
+
+  (* async_reg = "true" *) logic [STAGES-1:0] chain;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) chain <= '0;
+    else     chain <= {chain[STAGES-2:0], d};
+
+  assign q = chain[STAGES-1];
+
+endmodule

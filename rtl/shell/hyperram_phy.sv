@@ -1,0 +1,127 @@
+// I/O cells of one HyperRAM: DDR outputs, delayed DDR capture and tristate buffers.
+module hyperram_phy (
+  input  logic        hr_clk,
+  input  logic        hr_clk90,
+  input  logic        rst,
+  output logic        ck_p,
+  output logic        ck_n,
+  output logic        cs_n,
+  output logic        reset_n,
+  inout  wire         rwds,
+  inout  wire  [7:0]  dq,
+  input  logic [15:0] dq_out,       // [7:0] on the rising edge, [15:8] on the falling edge
+  input  logic        dq_oe,
+  input  logic [1:0]  rwds_out,
+  input  logic        rwds_oe,
+  input  logic        cs_n_in,
+  input  logic        ck_en,
+  output logic [15:0] dq_in,        // [7:0] from the rising edge, [15:8] from the falling edge
+  output logic [1:0]  rwds_in,
+  input  logic [4:0]  delay_tap,
+  input  logic        delay_load
+);
+
+  // CLOCK OUTPUT
+  // ck_en crosses from hr_clk to hr_clk90 with a quarter period of setup.
+  // It is re-registered on hr_clk90 so that only a flop-to-flop path sees
+  // that budget, and the ODDR input comes from a local flop.
+  logic ck_en_90;
+
+  always_ff @(posedge hr_clk90 or posedge rst)
+    if (rst) ck_en_90 <= 1'b0;
+    else     ck_en_90 <= ck_en;
+
+  ODDRX1F #(.GSR("DISABLED")) u_ck_p (.SCLK(hr_clk90), .RST(rst), .D0(ck_en_90), .D1(1'b0), .Q(ck_p));
+  ODDRX1F #(.GSR("DISABLED")) u_ck_n (.SCLK(hr_clk90), .RST(rst), .D0(!ck_en_90), .D1(1'b1), .Q(ck_n));
+
+  // CONTROL OUTPUTS
+  logic cs_q;
+
+  always_ff @(posedge hr_clk or posedge rst)
+    if (rst) begin
+      cs_q    <= 1'b1;
+      reset_n <= 1'b0;
+    end else begin
+      cs_q    <= cs_n_in;
+      reset_n <= 1'b1;
+    end
+
+  assign cs_n = cs_q;
+
+  // INPUT DELAY CONTROL
+  // delay_load reloads tap 0 and then steps delay_tap taps up. DELAYF moves
+  // on a rising MOVE edge, so each step takes two cycles.
+  logic       delay_loadn, delay_move;
+  logic [5:0] steps_left;           // two per tap
+
+  always_ff @(posedge hr_clk or posedge rst)
+    if (rst) begin
+      delay_loadn <= 1'b1;
+      delay_move  <= 1'b0;
+      steps_left  <= '0;
+    end else begin
+      delay_loadn <= !delay_load;
+      delay_move  <= 1'b0;
+      if (delay_load) begin
+        steps_left <= {delay_tap, 1'b0};
+      end else if (steps_left != '0) begin
+        steps_left <= steps_left - 1'b1;
+        delay_move <= steps_left[0] == 1'b0;
+      end
+    end
+
+  // DATA AND STROBE PADS
+  logic [8:0]  pad_out, pad_in, pad_delayed;
+  logic [8:0]  tristate;
+  logic [8:0]  rise_bits, fall_bits;
+  logic [17:0] out_bits;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [8:0]  delay_limit;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign out_bits = {rwds_out[1], dq_out[15:8], rwds_out[0], dq_out[7:0]};
+
+  always_ff @(posedge hr_clk or posedge rst)
+    if (rst) tristate <= '1;
+    else     tristate <= {!rwds_oe, {8{!dq_oe}}};
+
+  for (genvar pin = 0; pin < 9; pin++) begin : gen_pin
+    ODDRX1F #(.GSR("DISABLED")) u_oddr (
+      .SCLK(hr_clk),
+      .RST (rst),
+      .D0  (out_bits[pin]),
+      .D1  (out_bits[pin + 9]),
+      .Q   (pad_out[pin])
+    );
+
+    if (pin < 8) begin : gen_dq
+      BB u_pad (.I(pad_out[pin]), .T(tristate[pin]), .O(pad_in[pin]), .B(dq[pin]));
+    end else begin : gen_rwds
+      BB u_pad (.I(pad_out[pin]), .T(tristate[pin]), .O(pad_in[pin]), .B(rwds));
+    end
+
+    DELAYF #(
+      .DEL_MODE ("USER_DEFINED"),
+      .DEL_VALUE(0)
+    ) u_delay (
+      .A        (pad_in[pin]),
+      .LOADN    (delay_loadn),
+      .MOVE     (delay_move),
+      .DIRECTION(1'b0),
+      .Z        (pad_delayed[pin]),
+      .CFLAG    (delay_limit[pin])
+    );
+
+    IDDRX1F #(.GSR("DISABLED")) u_iddr (
+      .D   (pad_delayed[pin]),
+      .SCLK(hr_clk),
+      .RST (rst),
+      .Q0  (rise_bits[pin]),
+      .Q1  (fall_bits[pin])
+    );
+  end
+
+  assign dq_in   = {fall_bits[7:0], rise_bits[7:0]};
+  assign rwds_in = {fall_bits[8], rise_bits[8]};
+
+endmodule
