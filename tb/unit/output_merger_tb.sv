@@ -1,0 +1,425 @@
+// Testbench for output_merger: expansion, issue order, stereo merge, late flag and release.
+`timescale 1ns/1ps
+module output_merger_tb #(parameter bit STEREO = 0, parameter int SEED = 1);
+  import snn_pkg::*;
+
+  localparam int GROUPS = STEREO ? 2 : 1;
+  localparam int GROUP_MAPS = MAPS / GROUPS;
+  localparam int CYCLES_PER_US = 75;
+  localparam int CREDITS = 512;
+
+  logic clk = 1'b0, rst = 1'b1;
+  always #6.667 clk = !clk;
+
+  logic [31:0] now_us;
+  logic [15:0] merge_window_us = 16'd50;
+  logic [MAPS-1:0] fe_valid = '0;
+  entry_t [MAPS-1:0] fe_entry = '0;
+  logic [MAPS-1:0][24:0] fe_mask = '0;
+  logic [1:0] credit_return, overflow;
+  logic out_valid, out_ready = 1'b0;
+  logic [31:0] out_word;
+
+  output_merger #(.STEREO(STEREO)) dut (.*);
+
+  // CHECK BOOKKEEPING
+  int passed = 0, failed = 0, messages = 0;
+
+  task automatic check(input bit ok, input string name);
+    if (ok) passed++;
+    else begin
+      failed++;
+      $display("FAIL %s", name);
+    end
+  endtask
+
+  function automatic void note(input string text);
+    if (messages < 20) $display("  %s", text);
+    messages++;
+  endfunction
+
+  // ENTRY MODEL
+  typedef struct {
+    entry_t entry;
+    logic [99:0] mask;
+    longint push_cycle;
+  } item_t;
+
+  typedef struct {
+    logic [31:0] word;
+    int entry_index;
+  } expected_t;
+
+  item_t backlog [2][$];
+  item_t pushed [2][$];
+  expected_t expected [2][$];
+  bit late_expected [2][$];
+  longint sent_cycle [2][$];
+  longint last_word_cycle [2][$];
+  int word_count [2][$];
+  int sent_count [2], word_position [2], credits [2];
+  longint cycle = 0;
+
+  // Scenario knobs
+  int event_percent [2], fire_percent [2], ready_percent, stall_cycles;
+  longint time_offset [2];
+  int unsigned last_marker [2];
+  bit expect_ordered;
+
+  // neuron coordinate of lane row r for event coordinate v
+  function automatic int neuron(input int v, input int r);
+    int shifted = v - 2;
+    int phase = ((shifted % 5) + 5) % 5;
+    int base = shifted - phase;
+    return base + r + ((r < phase) ? 5 : 0);
+  endfunction
+
+  function automatic void expand(input int g, input item_t item, input int index);
+    expected_t e;
+    e.entry_index = index;
+    case (item.entry.kind)
+      OP_EVENT: for (int m = 0; m < GROUP_MAPS; m++) for (int b = 0; b < 25; b++) begin
+        if (item.mask[25*m + b]) begin
+          int x = neuron(item.entry.x, b / 5), y = neuron(item.entry.y, b % 5);
+          e.word = {1'b1, 2'(g * GROUP_MAPS + m), 8'(x), 7'(y), 1'b0, item.entry.time_us[12:0]};
+          expected[g].push_back(e);
+        end
+      end
+      OP_SWAP: begin
+        e.word = {1'b0, OW_SWAP, 1'(g), item.entry.aux, 9'd0, item.entry.time_us[12:0]};
+        expected[g].push_back(e);
+      end
+      OP_MARK: begin
+        e.word = {1'b0, OW_MARK, 1'(g), item.entry.aux, 9'd0, item.entry.time_us[12:0]};
+        expected[g].push_back(e);
+        e.word = {1'b0, OW_MARKER, 1'(g), item.entry.time_us[25:0]};
+        expected[g].push_back(e);
+      end
+      default: begin
+        e.word = {1'b0, OW_MARKER, 1'(g), item.entry.time_us[25:0]};
+        expected[g].push_back(e);
+      end
+    endcase
+  endfunction
+
+  function automatic item_t make_item(input op_kind_t kind, input int unsigned time_us, input int g);
+    item_t item;
+    item.entry = '0;
+    item.entry.kind = kind;
+    item.entry.time_us = time_us;
+    item.mask = '0;
+    if (kind == OP_EVENT) begin
+      int x = ($urandom_range(0, 4) == 0) ? $urandom_range(0, 3) : $urandom_range(0, 159);
+      int y = ($urandom_range(0, 4) == 0) ? $urandom_range(116, 119) : $urandom_range(0, 119);
+      item.entry.x = 8'(x);
+      item.entry.y = 7'(y);
+      if ($urandom_range(0, 99) < 50)
+        for (int m = 0; m < GROUP_MAPS; m++) for (int b = 0; b < 25; b++) begin
+          int nx = neuron(x, b / 5), ny = neuron(y, b % 5);
+          if (nx >= 0 && nx < MAP_W && ny >= 0 && ny < MAP_H && $urandom_range(0, 99) < fire_percent[g])
+            item.mask[25*m + b] = 1'b1;
+        end
+    end else if (kind == OP_SWAP) begin
+      item.entry.aux = 4'($urandom_range(0, 15));
+    end else if (kind == OP_MARK) begin
+      item.entry.aux = 4'($urandom_range(0, 4));
+    end
+    return item;
+  endfunction
+
+  // one cycle of input for group g; engine time follows the latest marker or mark
+  task automatic generate_input(input int g);
+    int unsigned now_group = 32'(longint'(now_us) + time_offset[g]);
+    int choice = $urandom_range(0, 999);
+    if (now_group != last_marker[g] && (now_group - last_marker[g] >= 4 || choice < 100)) begin
+      if (choice < 5) backlog[g].push_back(make_item(OP_MARK, now_group, g));
+      else backlog[g].push_back(make_item(OP_MARKER, now_group, g));
+      last_marker[g] = now_group;
+    end else if (choice < 10 * event_percent[g]) begin
+      if ($urandom_range(0, 999) == 0) backlog[g].push_back(make_item(OP_SWAP, last_marker[g], g));
+      else backlog[g].push_back(make_item(OP_EVENT, last_marker[g], g));
+    end
+  endtask
+
+  assign now_us = 32'(cycle / CYCLES_PER_US) + 32'd100000;
+
+  // DRIVER AND MONITOR
+  bit generating, force_push;
+  int reset_errors = 0;
+  longint unflagged_time, sent_order_time;
+  int unflagged_group, sent_order_group;
+  bit order_seen, sent_seen;
+  longint max_time;
+  int max_group;
+  bit max_valid;
+  int late_words, order_errors, word_errors, late_errors, two_sends, group_errors;
+
+  function automatic bit lower(input longint ta, input int ga, input longint tb, input int gb);
+    return ta < tb || (ta == tb && ga < gb);
+  endfunction
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (rst && (out_valid || credit_return != '0)) reset_errors++;
+
+    if (!rst) begin
+      // credit returns mark the send order of entries, one per cycle
+      if (credit_return[0] && credit_return[1]) two_sends++;
+      for (int g = 0; g < GROUPS; g++) if (credit_return[g]) begin
+        automatic int index = sent_count[g];
+        automatic longint t = pushed[g][index].entry.time_us;
+        automatic bit late = max_valid && lower(t, g, max_time, max_group);
+        late_expected[g].push_back(late);
+        sent_cycle[g].push_back(cycle);
+        if (!late) begin
+          max_time = t;
+          max_group = g;
+          max_valid = 1'b1;
+        end
+        if (expect_ordered) begin
+          if (sent_seen && lower(t, g, sent_order_time, sent_order_group)) begin
+            order_errors++;
+            note($sformatf("entry sent out of order: group %0d time %0d after group %0d time %0d",
+                           g, t, sent_order_group, sent_order_time));
+          end
+          sent_order_time = t;
+          sent_order_group = g;
+          sent_seen = 1'b1;
+        end
+        sent_count[g]++;
+        credits[g]++;
+      end
+
+      // output words against each group's expected sub-stream
+      if (out_valid && out_ready) begin
+        automatic int g = out_word[31] ? (STEREO ? int'(out_word[30]) : 0) : int'(out_word[26]);
+        if (!STEREO && !out_word[31] && out_word[26]) group_errors++;
+        if (word_position[g] >= expected[g].size()) begin
+          word_errors++;
+          note($sformatf("unexpected word %08h for group %0d", out_word, g));
+        end else begin
+          automatic expected_t e = expected[g][word_position[g]];
+          automatic logic [31:0] masked = out_word;
+          if (out_word[31]) masked[13] = 1'b0;
+          if (masked != e.word) begin
+            word_errors++;
+            note($sformatf("group %0d word %0d: got %08h expected %08h", g, word_position[g], masked, e.word));
+          end else if (e.entry_index >= sent_count[g]) begin
+            word_errors++;
+            note($sformatf("group %0d word %0d left before its entry was sent", g, word_position[g]));
+          end else begin
+            automatic bit late_bit = out_word[31] && out_word[13];
+            last_word_cycle[g][e.entry_index] = cycle;
+            if (out_word[31]) begin
+              if (late_bit != late_expected[g][e.entry_index]) begin
+                late_errors++;
+                note($sformatf("group %0d entry %0d time %0d: late %0d expected %0d", g, e.entry_index,
+                               pushed[g][e.entry_index].entry.time_us, late_bit, late_expected[g][e.entry_index]));
+              end
+              if (late_bit) late_words++;
+              else begin
+                automatic longint t = pushed[g][e.entry_index].entry.time_us;
+                if (order_seen && lower(t, g, unflagged_time, unflagged_group)) begin
+                  order_errors++;
+                  note($sformatf("unflagged word out of order: group %0d time %0d", g, t));
+                end
+                unflagged_time = t;
+                unflagged_group = g;
+                order_seen = 1'b1;
+              end
+            end
+          end
+          word_position[g]++;
+        end
+      end
+
+      // input: all engines of a group fire the same entry in the same cycle
+      fe_valid <= '0;
+      for (int g = 0; g < GROUPS; g++) begin
+        if (generating && backlog[g].size() < 2000) generate_input(g);
+        if (backlog[g].size() > 0 && credits[g] > 0 && (force_push || $urandom_range(0, 99) < 80)) begin
+          automatic item_t item = backlog[g].pop_front();
+          item.push_cycle = cycle + 1;
+          for (int m = 0; m < GROUP_MAPS; m++) begin
+            fe_valid[g * GROUP_MAPS + m] <= 1'b1;
+            fe_entry[g * GROUP_MAPS + m] <= item.entry;
+            fe_mask[g * GROUP_MAPS + m] <= item.mask[25*m +: 25];
+          end
+          begin
+            automatic int words_before = expected[g].size();
+            expand(g, item, pushed[g].size());
+            word_count[g].push_back(expected[g].size() - words_before);
+          end
+          pushed[g].push_back(item);
+          last_word_cycle[g].push_back(-1);
+          credits[g]--;
+        end
+      end
+
+      force_push = 1'b0;
+
+      // downstream: long stalls, then a random duty cycle
+      if (stall_cycles > 0) begin
+        out_ready <= 1'b0;
+        stall_cycles--;
+      end else begin
+        out_ready <= $urandom_range(0, 99) < ready_percent;
+      end
+    end
+  end
+
+  // SCENARIOS
+  task automatic start(input int ready, input longint offset0, input longint offset1);
+    @(negedge clk);
+    rst = 1'b1;
+    fe_valid = '0;
+    for (int g = 0; g < 2; g++) begin
+      backlog[g].delete();
+      pushed[g].delete();
+      expected[g].delete();
+      late_expected[g].delete();
+      sent_cycle[g].delete();
+      last_word_cycle[g].delete();
+      word_count[g].delete();
+      sent_count[g] = 0;
+      word_position[g] = 0;
+      credits[g] = CREDITS;
+    end
+    time_offset[0] = offset0;
+    time_offset[1] = offset1;
+    last_marker[0] = 32'(longint'(now_us) + offset0);
+    last_marker[1] = 32'(longint'(now_us) + offset1);
+    ready_percent = ready;
+    stall_cycles = 0;
+    max_valid = 1'b0;
+    order_seen = 1'b0;
+    sent_seen = 1'b0;
+    late_words = 0;
+    order_errors = 0;
+    word_errors = 0;
+    late_errors = 0;
+    two_sends = 0;
+    group_errors = 0;
+    messages = 0;
+    repeat (4) @(posedge clk);
+
+    // a marker for each group is taken in the first cycle after the reset
+    for (int g = 0; g < GROUPS; g++) backlog[g].push_back(make_item(OP_MARKER, last_marker[g], g));
+    force_push = 1'b1;
+    @(negedge clk);
+    rst = 1'b0;
+    generating = 1'b1;
+  endtask
+
+  task automatic drain(input string name);
+    int guard = 0;
+    generating = 1'b0;
+    stall_cycles = 0;
+    ready_percent = 100;
+    while (guard < 200000 && (backlog[0].size() + backlog[1].size() > 0 || sent_count[0] < pushed[0].size()
+           || sent_count[1] < pushed[1].size() || word_position[0] < expected[0].size()
+           || word_position[1] < expected[1].size())) begin
+      @(posedge clk);
+      guard++;
+    end
+    repeat (20) @(posedge clk);
+    check(guard < 200000, {name, ": drains"});
+    $display("  %s: entries %0d/%0d, words %0d/%0d, late words %0d", name, pushed[0].size(), pushed[1].size(),
+             expected[0].size(), expected[1].size(), late_words);
+    for (int g = 0; g < GROUPS; g++) begin
+      check(word_position[g] == expected[g].size() && sent_count[g] == pushed[g].size(),
+            $sformatf("%s: group %0d all %0d entries and %0d words out", name, g, pushed[g].size(), expected[g].size()));
+      check(credits[g] == CREDITS, $sformatf("%s: group %0d credits returned", name, g));
+    end
+    check(word_errors == 0, {name, ": words match each group's expansion"});
+    check(two_sends == 0, {name, ": at most one entry sent per cycle"});
+    check(late_errors == 0, {name, ": late flag set exactly when out of (time, group) order"});
+    check(order_errors == 0, {name, ": unflagged entries in (time, group) order"});
+    check(group_errors == 0, {name, ": control words carry group 0"});
+    check(overflow == 2'b00, {name, ": no fire FIFO overflow"});
+  endtask
+
+  int max_latency;
+
+  initial begin
+    void'($urandom(SEED));
+    event_percent = '{20, 20};
+    fire_percent = '{12, 12};
+    expect_ordered = 1'b1;
+
+    if (!STEREO) begin
+      // issue order with a random downstream
+      start(70, 0, 0);
+      repeat (60000) @(posedge clk);
+      drain("mono random");
+      check(late_words == 0, "mono random: no late flags");
+
+      // reset in mid-traffic with the FIFO partly full and words in flight
+      start(50, 0, 0);
+      repeat (20000) @(posedge clk);
+      start(70, 0, 0);
+      repeat (20000) @(posedge clk);
+      drain("mono after reset");
+      check(reset_errors == 0, "mono: no word or credit while in reset");
+
+      // long downstream stalls fill the FIFO to its credit limit
+      start(60, 0, 0);
+      event_percent = '{40, 40};
+      for (int k = 0; k < 6; k++) begin
+        stall_cycles = 3000;
+        repeat (9000) @(posedge clk);
+      end
+      drain("mono stalls");
+    end else begin
+      // both groups fresh on a common time base, so ties are frequent
+      start(75, 0, 0);
+      repeat (60000) @(posedge clk);
+      drain("stereo balanced");
+      check(late_words == 0, "stereo balanced: no late flags");
+
+      // reset in mid-traffic with both FIFOs partly full and words in flight
+      start(50, 0, 0);
+      repeat (20000) @(posedge clk);
+      start(75, 0, 0);
+      repeat (20000) @(posedge clk);
+      drain("stereo after reset");
+      check(reset_errors == 0, "stereo: no word or credit while in reset");
+
+      // host backpressure with long stalls: nothing may be released
+      start(55, 0, 0);
+      for (int k = 0; k < 8; k++) begin
+        stall_cycles = 6000 + 1000 * k;
+        repeat (12000) @(posedge clk);
+      end
+      drain("stereo backpressure");
+      check(late_words == 0, "stereo backpressure: no late flags");
+
+      // group 0 replays a backlog 20 ms old while group 1 is fresh
+      expect_ordered = 1'b0;
+      event_percent = '{90, 15};
+      fire_percent = '{20, 8};
+      start(100, -20000, 0);
+      repeat (225000) @(posedge clk);
+
+      // every fresh entry counts, also those still waiting at the end of the window
+      max_latency = 0;
+      for (int i = 0; i < pushed[1].size(); i++) begin
+        automatic longint done = cycle;
+        if (i < sent_count[1] && last_word_cycle[1][i] >= 0) done = last_word_cycle[1][i];
+        else if (i < sent_count[1] && word_count[1][i] == 0) done = sent_cycle[1][i];
+        if (done - pushed[1][i].push_cycle > max_latency) max_latency = int'(done - pushed[1][i].push_cycle);
+      end
+      $display("  release: fresh group worst latency %0d cycles (%0d us), late words %0d",
+               max_latency, max_latency / CYCLES_PER_US, late_words);
+      check(max_latency <= (int'(merge_window_us) + 10) * CYCLES_PER_US,
+            "stereo release: fresh group leaves within the window plus 10 us");
+      drain("stereo release");
+      check(late_words > 0, "stereo release: lagging group's words flagged late");
+    end
+
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0) $fatal(1, "output_merger_tb failed");
+    $finish;
+  end
+
+endmodule
