@@ -1,0 +1,682 @@
+#include <cstdio>
+#include <exception>
+#include <functional>
+#include <set>
+#include <string>
+#include <vector>
+
+#include "issue_sim.h"
+#include "snn_model.h"
+
+namespace {
+
+// TEST HARNESS
+int check_failures = 0;
+
+void report(bool ok, const std::string& text, int line) {
+  if (ok) return;
+  ++check_failures;
+  std::printf("  line %d: %s\n", line, text.c_str());
+}
+
+#define CHECK(condition) report((condition), #condition, __LINE__)
+#define CHECK_EQ(actual, expected)                                                                     \
+  do {                                                                                                 \
+    long long actual_value = static_cast<long long>(actual);                                           \
+    long long expected_value = static_cast<long long>(expected);                                       \
+    report(actual_value == expected_value,                                                             \
+           std::string(#actual) + " = " + std::to_string(actual_value) + ", expected " +              \
+               std::to_string(expected_value),                                                         \
+           __LINE__);                                                                                  \
+  } while (0)
+
+struct Test {
+  const char* name;
+  std::function<void()> body;
+};
+
+std::vector<Test>& registry() {
+  static std::vector<Test> tests;
+  return tests;
+}
+
+struct Register {
+  Register(const char* name, std::function<void()> body) { registry().push_back({name, body}); }
+};
+
+#define TEST(name)                       \
+  void name();                           \
+  Register register_##name(#name, name); \
+  void name()
+
+// INDEPENDENT REFERENCES
+// Generator written bit by bit over a 32-bit state so that it shares no code with the model.
+struct ReferenceGenerator {
+  uint32_t low;
+  uint32_t high;
+
+  ReferenceGenerator(int map, int lane) {
+    uint64_t n = (uint64_t{2654435769u} * static_cast<uint64_t>(25 * map + lane + 1)) % 4294967296ull;
+    low = static_cast<uint32_t>(n % 65536);
+    high = static_cast<uint32_t>(n / 65536);
+  }
+
+  static uint32_t rotate(uint32_t value, int amount) {
+    for (int step = 0; step < amount; ++step) value = ((value * 2) % 65536) + (value / 32768);
+    return value;
+  }
+
+  uint32_t next() {
+    uint32_t result = (rotate((low + high) % 65536, 9) + low) % 65536;
+    uint32_t mixed = low ^ high;
+    low = rotate(low, 13) ^ mixed ^ ((mixed * 32) % 65536);
+    high = rotate(mixed, 10);
+    return result;
+  }
+};
+
+uint32_t expect_feature(int map, int x, int y, uint32_t time) {
+  return 0x80000000u + static_cast<uint32_t>(map) * 0x20000000u + static_cast<uint32_t>(x) * 0x200000u +
+         static_cast<uint32_t>(y) * 0x4000u + time % 8192;
+}
+uint32_t expect_marker(int group, uint32_t time) { return static_cast<uint32_t>(group) * 0x4000000u + time % 67108864; }
+uint32_t expect_swap(int group, uint32_t maps, uint32_t time) {
+  return 0x08000000u + static_cast<uint32_t>(group) * 0x4000000u + maps * 0x400000u + time % 8192;
+}
+uint32_t expect_mark(int group, uint32_t kind, uint32_t time) {
+  return 0x30000000u + static_cast<uint32_t>(group) * 0x4000000u + kind * 0x400000u + time % 8192;
+}
+
+// STREAM HELPERS
+uint16_t event(int x, int y, int pol) { return static_cast<uint16_t>(x * 256 + y * 2 + pol); }
+uint16_t marker(uint32_t time) { return static_cast<uint16_t>(0xA000 + time % 8192); }
+
+void full_time(snn::Model& model, int channel, unsigned kind, uint32_t time) {
+  model.take(channel, static_cast<uint16_t>(0xC000 + kind * 256));
+  model.take(channel, static_cast<uint16_t>(time >> 16));
+  model.take(channel, static_cast<uint16_t>(time & 0xFFFF));
+}
+
+void set_tap(snn::Model& model, int map, int pol, int tap, int weight) {
+  model.write_register(static_cast<uint16_t>(0x2100 + 64 * map + (pol ? 0x20 : 0) + tap),
+                       static_cast<uint32_t>(weight) & 0xFF);
+}
+
+void set_all_taps(snn::Model& model, int map, int weight) {
+  for (int pol = 0; pol < 2; ++pol)
+    for (int tap = 0; tap < 25; ++tap) set_tap(model, map, pol, tap, weight);
+}
+
+void set_threshold(snn::Model& model, int map, int threshold) {
+  model.write_register(static_cast<uint16_t>(0x2100 + 64 * map + 0x3E), static_cast<uint32_t>(threshold) & 0x7FF);
+}
+
+void set_shift(snn::Model& model, int map, uint32_t shift) {
+  model.write_register(static_cast<uint16_t>(0x2100 + 64 * map + 0x3F), shift);
+}
+
+void arm_swap(snn::Model& model, uint32_t time, uint32_t groups) {
+  model.write_register(0x2008, time);
+  model.write_register(0x2009, groups);
+}
+
+std::vector<uint32_t> words_of(const snn::Model& model, int group) {
+  std::vector<uint32_t> words;
+  for (const snn::OutputWord& word : model.output())
+    if (word.group == group) words.push_back(word.word);
+  return words;
+}
+
+void check_words(const std::vector<uint32_t>& actual, const std::vector<uint32_t>& expected, int line) {
+  bool same = actual == expected;
+  std::string text = "output words differ:";
+  if (!same) {
+    for (size_t index = 0; index < std::max(actual.size(), expected.size()); ++index) {
+      char row[64];
+      std::snprintf(row, sizeof row, "\n    [%zu] %08x %08x", index, index < actual.size() ? actual[index] : 0u,
+                    index < expected.size() ? expected[index] : 0u);
+      text += row;
+    }
+  }
+  report(same, text, line);
+}
+
+// A mono model with only the centre tap set on map 0, active from the first full-time word.
+snn::Model centre_tap_model(int weight, int threshold) {
+  snn::Model model(false);
+  set_tap(model, 0, 0, 12, weight);
+  set_tap(model, 0, 1, 12, weight);
+  set_threshold(model, 0, threshold);
+  arm_swap(model, 0, 1);
+  return model;
+}
+
+// LANE ARITHMETIC
+
+TEST(decay_of_known_potential) {
+  CHECK_EQ(snn::decay(1000, 11, 32768), 386);
+  CHECK_EQ(snn::decay(1000, 11, 0), 385);
+  CHECK_EQ(snn::decay(-1000, 11, 0), -386);
+  CHECK_EQ(snn::decay(-1000, 11, 65535), -385);
+  CHECK_EQ(snn::decay(1, 95, 65535), 1);
+  CHECK_EQ(snn::decay(1, 95, 0), 0);
+  CHECK_EQ(snn::decay(-1, 95, 0), -1);
+  CHECK_EQ(snn::decay(-1, 95, 65535), 0);
+  CHECK_EQ(snn::decay(1023, 96, 65535), 0);
+  CHECK_EQ(snn::decay(-1024, 96, 0), 0);       // the formula would give -1 here
+  CHECK_EQ(snn::decay(-1024, 95, 0), -1);
+  CHECK_EQ(snn::decay(-1024, 127, 0), 0);
+}
+
+TEST(decay_table_values) {
+  const int expected[8] = {65536, 60097, 55109, 50535, 46341, 42495, 38968, 35734};
+  for (int k = 0; k < 8; ++k) CHECK_EQ(snn::decay_fraction(k), expected[k]);
+}
+
+TEST(decay_identity_at_zero_dt) {
+  const int potentials[] = {-1024, -513, -1, 0, 1, 700, 1023};
+  const int randoms[] = {0, 1, 12345, 32768, 65535};
+  for (int potential : potentials)
+    for (int random : randoms) CHECK_EQ(snn::decay(potential, 0, static_cast<uint16_t>(random)), potential);
+}
+
+TEST(saturation_limits) {
+  CHECK_EQ(snn::saturate(1143), 1023);
+  CHECK_EQ(snn::saturate(1023), 1023);
+  CHECK_EQ(snn::saturate(-1024), -1024);
+  CHECK_EQ(snn::saturate(-1152), -1024);
+}
+
+TEST(generator_first_outputs) {
+  // Seed and first outputs of map 0 lane 0 worked by hand (n = 0x9E3779B9).
+  snn::Xoroshiro32pp generator = snn::Xoroshiro32pp::seeded(0, 0);
+  CHECK_EQ(generator.s0, 0x79B9);
+  CHECK_EQ(generator.s1, 0x9E37);
+  CHECK_EQ(generator.next(), 0x59E8);
+  CHECK_EQ(generator.next(), 0x6863);
+
+  const int cases[][2] = {{0, 0}, {1, 7}, {2, 17}, {3, 24}};
+  for (const auto& pair : cases) {
+    snn::Xoroshiro32pp model = snn::Xoroshiro32pp::seeded(pair[0], pair[1]);
+    ReferenceGenerator reference(pair[0], pair[1]);
+    for (int step = 0; step < 200; ++step) CHECK_EQ(model.next(), reference.next());
+  }
+}
+
+// WINDOW MAPPING
+
+TEST(lane_mapping_covers_window) {
+  bool ok = true;
+  for (int x = 0; x < snn::map_width && ok; ++x) {
+    for (int y = 0; y < snn::map_height && ok; ++y) {
+      std::set<int> neurons;
+      for (int lane = 0; lane < 25; ++lane) {
+        snn::LaneTarget target = snn::lane_target(x, y, lane);
+        int i = target.x - x + 2;
+        int j = target.y - y + 2;
+        ok &= i >= 0 && i < 5 && j >= 0 && j < 5 && target.tap == 5 * i + j;
+        ok &= ((target.x % 5 + 5) % 5) * 5 + ((target.y % 5 + 5) % 5) == lane;
+        if (!target.clipped) {
+          ok &= snn::lane_of(target.x, target.y) == lane;
+          ok &= snn::address_of(target.x, target.y) == 24 * (target.x / 5) + target.y / 5;
+        }
+        neurons.insert(i * 5 + j);
+      }
+      ok &= neurons.size() == 25;
+    }
+  }
+  CHECK(ok);
+  CHECK_EQ(snn::address_of(159, 119), 767);
+  CHECK_EQ(snn::lane_of(7, 9), 14);
+}
+
+TEST(clipping_at_four_edges) {
+  snn::Model model = centre_tap_model(0, 1);
+  set_all_taps(model, 0, 1);
+  full_time(model, 0, 2, 1000);
+  model.take(0, event(0, 0, 0));
+  model.take(0, event(159, 119, 1));
+  model.take(0, event(0, 119, 0));
+  model.take(0, event(159, 0, 1));
+
+  // With weight 1 and threshold 1 every in-range neuron fires once, lanes in bank order.
+  std::vector<uint32_t> expected = {expect_swap(0, 0, 1000), expect_mark(0, 2, 1000), expect_marker(0, 1000)};
+  const int corners[4][2] = {{0, 0}, {159, 119}, {0, 119}, {159, 0}};
+  for (const auto& corner : corners) {
+    for (int lane = 0; lane < 25; ++lane) {
+      int x = 0, y = 0;
+      for (int dx = -2; dx <= 2; ++dx) {
+        for (int dy = -2; dy <= 2; ++dy) {
+          int neuron_x = corner[0] + dx;
+          int neuron_y = corner[1] + dy;
+          if ((neuron_x + 10) % 5 * 5 + (neuron_y + 10) % 5 == lane) {
+            x = neuron_x;
+            y = neuron_y;
+          }
+        }
+      }
+      if (x >= 0 && x < 160 && y >= 0 && y < 120) expected.push_back(expect_feature(0, x, y, 1000));
+    }
+  }
+  check_words(words_of(model, 0), expected, __LINE__);
+  CHECK_EQ(expected.size(), 3 + 4 * 9);
+
+  // Every lane of every map stepped once per event, clipped or not.
+  for (int map = 0; map < 4; ++map) {
+    for (int lane = 0; lane < 25; ++lane) {
+      ReferenceGenerator reference(map, lane);
+      for (int step = 0; step < 4; ++step) reference.next();
+      CHECK_EQ(model.generator(map, lane).s0, reference.low);
+      CHECK_EQ(model.generator(map, lane).s1, reference.high);
+    }
+  }
+}
+
+// NEURON UPDATE THROUGH THE STREAM
+
+TEST(decay_through_stream_with_known_random) {
+  snn::Model model = centre_tap_model(100, 1023);
+  full_time(model, 0, 2, 1000000);
+  model.take(0, event(10, 20, 0));
+  CHECK_EQ(model.potential(0, 10, 20), 100);
+
+  // Eleven ticks of 16 us later lane 0 draws its second output 0x6863 (26723), so the
+  // decayed value is ((100 * 50535 >> 1) + 26723) >> 16 = 38 and the sum is 138.
+  model.take(0, marker(1000000 + 11 * 16));
+  model.take(0, event(10, 20, 1));
+  CHECK_EQ(snn::lane_of(10, 20), 0);
+  CHECK_EQ(model.potential(0, 10, 20), 138);
+}
+
+TEST(clipped_lane_steps_before_later_use) {
+  snn::Model model = centre_tap_model(100, 1023);
+  full_time(model, 0, 2, 1000000);
+  model.take(0, event(0, 3, 0));   // lane 3 writes (0, 3), first output
+  model.take(0, event(0, 0, 0));   // lane 3 is clipped (Y = -2), second output
+  CHECK_EQ(model.potential(0, 0, 3), 100);
+  ReferenceGenerator stepped(0, 3);
+  stepped.next();
+  stepped.next();
+  CHECK_EQ(model.generator(0, 3).s0, stepped.low);
+  CHECK_EQ(model.generator(0, 3).s1, stepped.high);
+
+  model.take(0, marker(1000000 + 11 * 16));
+  model.take(0, event(0, 3, 0));   // third output
+  ReferenceGenerator reference(0, 3);
+  reference.next();
+  reference.next();
+  uint32_t random = reference.next();
+  CHECK_EQ(model.potential(0, 0, 3), snn::decay(100, 11, static_cast<uint16_t>(random)) + 100);
+}
+
+TEST(saturation_in_stream) {
+  snn::Model low = centre_tap_model(-128, 1023);
+  full_time(low, 0, 2, 5000);
+  for (int index = 0; index < 8; ++index) low.take(0, event(30, 40, 0));
+  CHECK_EQ(low.potential(0, 30, 40), -1024);
+  low.take(0, event(30, 40, 0));
+  CHECK_EQ(low.potential(0, 30, 40), -1024);
+
+  // Eight adds of 127 reach 1016. The ninth saturates to 1023 and fires.
+  snn::Model high = centre_tap_model(127, 1023);
+  full_time(high, 0, 2, 5000);
+  for (int index = 0; index < 8; ++index) high.take(0, event(30, 40, 0));
+  CHECK_EQ(high.potential(0, 30, 40), 1016);
+  high.take(0, event(30, 40, 0));
+  CHECK_EQ(high.potential(0, 30, 40), 0);
+  std::vector<uint32_t> words = words_of(high, 0);
+  CHECK(!words.empty() && words.back() == expect_feature(0, 30, 40, 5000));
+}
+
+TEST(fire_and_reset_at_threshold) {
+  snn::Model model = centre_tap_model(100, 200);
+  full_time(model, 0, 2, 9000);
+  model.take(0, event(12, 34, 1));
+  CHECK_EQ(model.potential(0, 12, 34), 100);
+  model.take(0, event(12, 34, 1));   // 200 >= 200 fires
+  CHECK_EQ(model.potential(0, 12, 34), 0);
+  model.take(0, event(12, 34, 1));
+  CHECK_EQ(model.potential(0, 12, 34), 100);
+  check_words(words_of(model, 0),
+              {expect_swap(0, 0, 9000), expect_mark(0, 2, 9000), expect_marker(0, 9000), expect_feature(0, 12, 34, 9000)},
+              __LINE__);
+
+  snn::Model negative = centre_tap_model(-100, -50);
+  full_time(negative, 0, 2, 9000);
+  negative.take(0, event(12, 34, 1));
+  CHECK_EQ(negative.potential(0, 12, 34), -100);
+  CHECK_EQ(words_of(negative, 0).size(), 3 + 24);   // every other lane sums 0 >= -50 and fires
+}
+
+// TIME
+
+TEST(marker_unwrap_across_8192) {
+  snn::Model model(true);
+  full_time(model, 0, 2, 8190);
+  model.take(0, marker(8195));
+  full_time(model, 1, 2, 3 * 8192 - 1);
+  model.take(1, marker(3 * 8192 - 2));      // one behind unwraps to almost a period ahead
+  CHECK_EQ(model.engine_time(0), 8195);
+  CHECK_EQ(model.engine_time(1), 4 * 8192 - 2);
+  check_words(words_of(model, 0), {0x30801FFEu, 0x00001FFEu, 0x00002003u}, __LINE__);
+  check_words(words_of(model, 1), {expect_mark(1, 2, 24575), expect_marker(1, 24575), expect_marker(1, 32766)},
+              __LINE__);
+}
+
+TEST(full_time_jump_of_one_hour) {
+  snn::Model model = centre_tap_model(100, 1023);
+  set_shift(model, 0, 11);
+  full_time(model, 0, 2, 1000);
+  model.take(0, event(10, 20, 0));
+  CHECK_EQ(model.potential(0, 10, 20), 100);
+
+  uint32_t later = 1000u + 3600000000u;
+  full_time(model, 0, 1, later);
+  CHECK_EQ(model.engine_time(0), 3600001000u);
+  model.take(0, marker(later + 3));
+  model.take(0, event(10, 20, 0));
+  CHECK_EQ(model.potential(0, 10, 20), 100);
+  check_words(words_of(model, 0),
+              {expect_swap(0, 1, 1000), expect_mark(0, 2, 1000), expect_marker(0, 1000), 0x304007E8u, 0x0293A7E8u, expect_marker(0, later + 3)},
+              __LINE__);
+}
+
+TEST(full_time_behind_engine_time) {
+  snn::Model model = centre_tap_model(100, 1023);
+  full_time(model, 0, 2, 50000);
+  model.take(0, event(10, 20, 0));
+  full_time(model, 0, 2, 100);            // behind: issued at engine time
+  model.take(0, event(10, 20, 0));
+  model.take(0, marker(50004));
+  CHECK_EQ(model.engine_time(0), 50004);
+  CHECK_EQ(model.potential(0, 10, 20), 200);
+  check_words(words_of(model, 0),
+              {expect_swap(0, 0, 50000), expect_mark(0, 2, 50000), expect_marker(0, 50000), expect_mark(0, 2, 50000),
+               expect_marker(0, 50000), expect_marker(0, 50004)},
+              __LINE__);
+}
+
+TEST(swap_before_first_op_at_swap_time) {
+  snn::Model model(false);
+  set_tap(model, 0, 0, 12, 100);
+  set_threshold(model, 0, 50);
+  arm_swap(model, 5000, 1);
+  full_time(model, 0, 2, 4990);
+  model.take(0, event(10, 20, 0));   // old kernel, all taps 0
+  model.take(0, marker(4996));
+  model.take(0, marker(5002));
+  model.take(0, event(10, 20, 0));
+  check_words(words_of(model, 0),
+              {expect_mark(0, 2, 4990), expect_marker(0, 4990), expect_marker(0, 4996), expect_swap(0, 0, 5002),
+               expect_marker(0, 5002), expect_feature(0, 10, 20, 5002)},
+              __LINE__);
+
+  // Armed after the swap time has passed: the next op, here an event, takes it.
+  set_tap(model, 0, 0, 12, 0);
+  arm_swap(model, 100, 1);
+  model.take(0, event(10, 20, 0));
+  std::vector<uint32_t> words = words_of(model, 0);
+  CHECK(words.size() == 7 && words.back() == expect_swap(0, 0, 5002));
+
+  // A full-time word at the swap time also takes it, ahead of its mark word.
+  snn::Model mark(true);
+  arm_swap(mark, 7000, 2);
+  full_time(mark, 1, 4, 7000);
+  check_words(words_of(mark, 1), {expect_swap(1, 0, 7000), expect_mark(1, 4, 7000), expect_marker(1, 7000)},
+              __LINE__);
+  CHECK(words_of(mark, 0).empty());
+
+  // An arm write sets every group's arm bit and latches the swap time for the groups it arms.
+  snn::Model arms(true);
+  arm_swap(arms, 50, 3);
+  arms.write_register(0x2008, 80);
+  arms.write_register(0x2009, 2);
+  full_time(arms, 0, 2, 60);
+  full_time(arms, 1, 2, 60);
+  full_time(arms, 1, 2, 80);
+  CHECK_EQ(words_of(arms, 0).size(), 2);
+
+  snn::Model latch(false);
+  arm_swap(latch, 50, 1);
+  latch.write_register(0x2008, 80);
+  full_time(latch, 0, 2, 60);
+  CHECK_EQ(words_of(latch, 0).front(), expect_swap(0, 0, 60));
+  check_words(words_of(arms, 1),
+              {expect_mark(1, 2, 60), expect_marker(1, 60), expect_swap(1, 0, 80), expect_mark(1, 2, 80),
+               expect_marker(1, 80)},
+              __LINE__);
+}
+
+TEST(tick_change_clears_map) {
+  // At 40 us the 32 us tick is 1 and the 16 us tick is 2, so a missed clear would decay by one tick only.
+  for (int change = 0; change < 2; ++change) {
+    snn::Model model = centre_tap_model(100, 1023);
+    set_shift(model, 0, 5);
+    full_time(model, 0, 2, 40);
+    model.take(0, event(50, 60, 0));
+    model.take(0, event(50, 60, 0));
+    CHECK_EQ(model.potential(0, 50, 60), 200);
+
+    set_shift(model, 0, change ? 4 : 5);
+    arm_swap(model, 40, 1);
+    model.take(0, event(50, 60, 0));
+    CHECK_EQ(model.potential(0, 50, 60), change ? 100 : 300);
+    CHECK_EQ(model.active_kernel(0).tick_shift, change ? 4 : 5);
+    CHECK_EQ(words_of(model, 0).back(), expect_swap(0, change ? 1 : 0, 40));
+  }
+
+  snn::Model clamp(false);
+  set_shift(clamp, 1, 2);
+  set_shift(clamp, 2, 40);
+  arm_swap(clamp, 0, 1);
+  full_time(clamp, 0, 2, 0);
+  CHECK_EQ(clamp.active_kernel(1).tick_shift, 4);
+  CHECK_EQ(clamp.active_kernel(2).tick_shift, 11);
+  CHECK_EQ(words_of(clamp, 0).front(), expect_swap(0, 4, 0));
+}
+
+// SOURCE SELECTION
+
+TEST(mono_switch_both_ways) {
+  snn::Model model = centre_tap_model(100, 50);
+  full_time(model, 0, 2, 1000);
+  full_time(model, 1, 2, 995);
+  model.take(1, event(90, 90, 0));        // unselected channel, discarded
+  model.take(0, marker(1001));
+  model.write_register(0x2000, 1);
+  model.take(0, event(1, 1, 0));          // still A
+  model.take(0, marker(1002));            // A's marker, then the switch
+
+  // B is behind engine time 1002, so it is discarded up to a time word at or after it.
+  model.take(1, event(91, 91, 0));
+  full_time(model, 1, 3, 990);
+  model.take(1, marker(1000));
+  model.take(1, event(92, 92, 0));
+  model.take(0, event(93, 93, 0));        // A is now discarded
+  model.take(0, marker(1003));
+  model.take(1, marker(1004));
+  model.take(1, event(2, 2, 0));
+
+  // Back to A, which is ahead: its source-start word is issued.
+  model.write_register(0x2000, 0);
+  model.take(1, marker(1005));
+  model.take(0, event(94, 94, 0));
+  full_time(model, 0, 3, 1010);
+  model.take(0, event(3, 3, 0));
+
+  check_words(words_of(model, 0),
+              {expect_swap(0, 0, 1000), expect_mark(0, 2, 1000), expect_marker(0, 1000), expect_marker(0, 1001),
+               expect_feature(0, 1, 1, 1001),
+               expect_marker(0, 1002), expect_marker(0, 1004), expect_feature(0, 2, 2, 1004), expect_marker(0, 1005),
+               expect_mark(0, 3, 1010), expect_marker(0, 1010), expect_feature(0, 3, 3, 1010)},
+              __LINE__);
+  CHECK_EQ(model.selected_source(), 0);
+  CHECK_EQ(model.counters().source_starts[0], 1);
+  CHECK_EQ(model.counters().source_starts[1], 1);
+  CHECK_EQ(model.channel_time(1), 1005);
+  CHECK_EQ(model.channel_time(0), 1010);
+
+  // A discarded time word sets its channel's time even when it is behind.
+  full_time(model, 1, 0, 300);
+  CHECK_EQ(model.channel_time(1), 300);
+}
+
+TEST(mono_switch_waits_for_full_time) {
+  snn::Model model = centre_tap_model(100, 50);
+  full_time(model, 0, 2, 100);
+  full_time(model, 1, 2, 100);
+  model.write_register(0x2000, 1);
+  model.take(0, marker(104));
+  model.take(1, marker(200));             // ahead, but no full-time word yet
+  model.take(1, event(5, 5, 0));
+  full_time(model, 1, 3, 210);
+  model.take(1, event(6, 6, 0));
+  check_words(words_of(model, 0),
+              {expect_swap(0, 0, 100), expect_mark(0, 2, 100), expect_marker(0, 100), expect_marker(0, 104),
+               expect_mark(0, 3, 210),
+               expect_marker(0, 210), expect_feature(0, 6, 6, 210)},
+              __LINE__);
+}
+
+TEST(mono_switch_at_equal_time) {
+  snn::Model model = centre_tap_model(100, 50);
+  full_time(model, 0, 2, 500);
+  model.write_register(0x2000, 1);
+  model.take(0, marker(504));
+  full_time(model, 1, 3, 504);            // equal to engine time: issued
+  model.take(1, event(8, 8, 1));
+  check_words(words_of(model, 0),
+              {expect_swap(0, 0, 500), expect_mark(0, 2, 500), expect_marker(0, 500), expect_marker(0, 504),
+               expect_mark(0, 3, 504), expect_marker(0, 504), expect_feature(0, 8, 8, 504)},
+              __LINE__);
+}
+
+TEST(illegal_words_dropped) {
+  snn::Model model = centre_tap_model(100, 50);
+  full_time(model, 0, 2, 100);
+  model.take(0, 0xD000);
+  model.take(0, 0xFFFF);
+  model.take(0, event(10, 120, 0));
+  model.take(0, event(159, 127, 1));
+  model.take(0, 0xCF12);                  // a header with kind 15 is legal
+  model.take(0, 0xFFFF);                  // data words are never decoded
+  model.take(0, 0xD000);
+  model.take(0, event(159, 119, 1));
+  CHECK_EQ(model.counters().illegal[0], 4);
+  CHECK_EQ(model.engine_time(0), 0xFFFFD000u);
+  check_words(words_of(model, 0),
+              {expect_swap(0, 0, 100), expect_mark(0, 2, 100), expect_marker(0, 100), expect_mark(0, 15, 0xFFFFD000u),
+               expect_marker(0, 0xFFFFD000u), expect_feature(0, 159, 119, 0xFFFFD000u)},
+              __LINE__);
+}
+
+TEST(stereo_groups_own_maps) {
+  snn::Model model(true);
+  for (int map = 0; map < 4; ++map) {
+    set_tap(model, map, 0, 12, 100);
+    set_threshold(model, map, 50);
+  }
+  arm_swap(model, 0, 3);
+  full_time(model, 1, 2, 300);
+  model.take(1, event(7, 8, 0));
+  check_words(words_of(model, 1),
+              {expect_swap(1, 0, 300), expect_mark(1, 2, 300), expect_marker(1, 300), expect_feature(2, 7, 8, 300),
+               expect_feature(3, 7, 8, 300)},
+              __LINE__);
+  CHECK(words_of(model, 0).empty());
+  CHECK_EQ(model.generator(0, 0).s0, snn::Xoroshiro32pp::seeded(0, 0).s0);
+  CHECK(model.generator(2, 0).s0 != snn::Xoroshiro32pp::seeded(2, 0).s0);
+}
+
+TEST(feature_order_maps_then_lanes) {
+  snn::Model model(false);
+  for (int map = 0; map < 2; ++map) {
+    set_tap(model, map, 0, 12, 100);
+    set_tap(model, map, 0, 13, 100);
+    set_threshold(model, map, 50);
+  }
+  arm_swap(model, 0, 1);
+  full_time(model, 0, 2, 700);
+  model.take(0, event(20, 24, 0));       // lanes 4 (20, 24) and 0 (20, 25)
+  check_words(words_of(model, 0),
+              {expect_swap(0, 0, 700), expect_mark(0, 2, 700), expect_marker(0, 700), expect_feature(0, 20, 25, 700),
+               expect_feature(0, 20, 24, 700), expect_feature(1, 20, 25, 700), expect_feature(1, 20, 24, 700)},
+              __LINE__);
+}
+
+TEST(engine_reset_restores_state) {
+  snn::Model model = centre_tap_model(100, 1023);
+  full_time(model, 0, 2, 100);
+  model.take(0, event(10, 20, 0));
+  model.reset();
+  CHECK_EQ(model.potential(0, 10, 20), 0);
+  CHECK_EQ(model.engine_time(0), 0);
+  CHECK_EQ(model.active_kernel(0).threshold, 256);
+  CHECK_EQ(model.generator(1, 4).s1, snn::Xoroshiro32pp::seeded(1, 4).s1);
+}
+
+// ISSUE MODEL
+
+TEST(issue_stall_rule) {
+  snn::IssueConfig config;
+  config.tick_shifts = {4};
+  config.scrubs_per_tick = 0;
+  using Kind = snn::IssueOp::Kind;
+
+  // Different tick, overlapping: the second event waits until four cycles after the first.
+  snn::IssueResult overlap = snn::simulate_issue(
+      {{Kind::full_time, 0, 0, 0}, {Kind::event, 50, 50, 0}, {Kind::marker, 0, 0, 16}, {Kind::event, 54, 46, 16}},
+      config);
+  CHECK_EQ(overlap.stall_cycles, 2);
+  CHECK_EQ(overlap.cycles, 6);
+
+  snn::IssueResult apart = snn::simulate_issue(
+      {{Kind::full_time, 0, 0, 0}, {Kind::event, 50, 50, 0}, {Kind::marker, 0, 0, 16}, {Kind::event, 55, 50, 16}},
+      config);
+  CHECK_EQ(apart.stall_cycles, 0);
+
+  snn::IssueResult same_tick = snn::simulate_issue(
+      {{Kind::full_time, 0, 0, 0}, {Kind::event, 50, 50, 0}, {Kind::marker, 0, 0, 15}, {Kind::event, 50, 50, 15}},
+      config);
+  CHECK_EQ(same_tick.stall_cycles, 0);
+}
+
+TEST(issue_scrub_debt) {
+  snn::IssueConfig config;
+  config.tick_shifts = {4, 6};
+  using Kind = snn::IssueOp::Kind;
+  snn::IssueResult result = snn::simulate_issue(
+      {{Kind::full_time, 0, 0, 1000}, {Kind::marker, 0, 0, 1015}, {Kind::marker, 0, 0, 1016}, {Kind::marker, 0, 0, 1032}},
+      config);
+  CHECK_EQ(result.scrubs, 96);
+  CHECK_EQ(result.pass_ops, 0);
+
+  // 40 ticks of the 16 us map: stepped passes at 15 and 30 ticks, then a clear pass.
+  snn::IssueResult jump = snn::simulate_issue({{Kind::full_time, 0, 0, 1024}, {Kind::marker, 0, 0, 1024 + 40 * 16}}, config);
+  CHECK_EQ(jump.pass_ops, 3 * 768);
+  CHECK_EQ(jump.scrubs, 48);
+}
+
+}  // namespace
+
+int main() {
+  int passed = 0;
+  int failed = 0;
+  for (const Test& test : registry()) {
+    check_failures = 0;
+    try {
+      test.body();
+    } catch (const std::exception& error) {
+      report(false, std::string("exception: ") + error.what(), 0);
+    }
+    if (check_failures) {
+      std::printf("FAIL %s\n", test.name);
+      ++failed;
+    } else {
+      std::printf("pass %s\n", test.name);
+      ++passed;
+    }
+  }
+  std::printf("%d passed, %d failed\n", passed, failed);
+  return (failed || passed == 0) ? 1 : 0;
+}
