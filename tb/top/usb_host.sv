@@ -1,0 +1,131 @@
+// Host side of the 32-bit synchronous FIFO bridge: commands in, module words out, response matching.
+`timescale 1ns / 1ps
+
+module usb_host (
+  input  logic       clk,
+  inout  wire [31:0] usb_data,
+  inout  wire [3:0]  usb_be,
+  output logic       txe_n,
+  output logic       rxf_n,
+  input  logic       wr_n,
+  input  logic       rd_n,
+  input  logic       oe_n
+);
+  import snn_pkg::*;
+  import tb_pkg::*;
+
+  localparam real DRIVE_DELAY_NS = 1.0;   // host output delay after the rising edge
+  localparam longint START_NS = 1000;     // bridge chip start-up, TXE# and RXF# held high
+
+  logic [31:0] host_word;
+  logic [31:0] words[$];
+  int          gap_permille;
+  int          gap_cycles;
+  int          rxf_gap_permille;
+  int          rxf_gap_cycles;
+  bit          held;
+  bit          expect_read_data;
+  logic [15:0] read_addr;
+
+  // The host drives DATA and BE only while the module holds OE# low
+  assign usb_data = (oe_n === 1'b0) ? host_word : 32'bz;
+  assign usb_be   = (oe_n === 1'b0) ? 4'hF : 4'bz;
+
+  initial begin
+    if (!$value$plusargs("txe_gap_permille=%d", gap_permille)) gap_permille = 20;
+    if (!$value$plusargs("rxf_gap_permille=%d", rxf_gap_permille)) rxf_gap_permille = 50;
+    txe_n = 1'b1;
+    rxf_n = 1'b1;
+    host_word = 32'h0;
+    gap_cycles = 0;
+    rxf_gap_cycles = 0;
+    held = 1'b0;
+    expect_read_data = 1'b0;
+  end
+
+  // RESPONSE MATCHING
+  function automatic void take_response(input logic [31:0] word);
+    pending_rec_t head;
+    logic [3:0]   kind;
+    logic [15:0]  addr;
+    bit           matched;
+
+    kind = word[30:27];
+    addr = word[15:0];
+    if (pending.size() == 0) begin
+      unmatched_responses++;
+      $display("[%0t] host: response %08h with no command outstanding", $time, word);
+      return;
+    end
+    head = pending.pop_front();
+    case (kind)
+      OW_READ_DATA:  matched = !head.write && head.addr == addr;
+      OW_WRITE_ACK:  matched = head.write && head.addr == addr;
+      default:       matched = head.addr == addr;
+    endcase
+    if (!matched) begin
+      unmatched_responses++;
+      $display("[%0t] host: response %08h does not match %s %04h", $time, word,
+               head.write ? "write" : "read", head.addr);
+      return;
+    end
+    responses_ok++;
+    if (kind == OW_READ_DATA) begin
+      expect_read_data = 1'b1;
+      read_addr = addr;
+    end else if (kind == OW_REG_ERROR) begin
+      response_errors++;
+      read_errors[addr] = int'(word[25:22]);
+    end
+  endfunction
+
+  function automatic void take_word(input logic [31:0] word);
+    out_rec_t rec;
+    rec.t_ns = $time;
+    rec.word = word;
+    out_words.push_back(rec);
+    if (out_fd != 0) $fdisplay(out_fd, "%0d %08h", rec.t_ns, word);
+    if (expect_read_data) begin
+      expect_read_data = 1'b0;
+      read_values[read_addr] = word;
+    end else if (!word[31] && (word[30:27] == OW_READ_DATA || word[30:27] == OW_WRITE_ACK
+                               || word[30:27] == OW_REG_ERROR)) begin
+      take_response(word);
+    end
+  endfunction
+
+  // BUS CYCLE
+  always @(posedge clk) begin
+    command_rec_t cmd;
+    pending_rec_t entry;
+
+    // Transfers on this edge
+    if (wr_n === 1'b0 && txe_n === 1'b0) take_word(usb_data);
+    if (rxf_n === 1'b0 && oe_n === 1'b0 && rd_n === 1'b0) void'(words.pop_front());
+
+    #(DRIVE_DELAY_NS);
+
+    // New commands
+    while (commands.size() > 0 && commands[0].t_ns <= $time) begin
+      cmd = commands.pop_front();
+      words.push_back({cmd.write ? CMD_WRITE : CMD_READ, 14'd0, cmd.addr});
+      if (cmd.write) words.push_back(cmd.data);
+      entry.t_ns = $time;
+      entry.write = cmd.write;
+      entry.addr = cmd.addr;
+      pending.push_back(entry);
+    end
+
+    // Backpressure records and short random gaps, RXF# gaps also inside a command
+    while (backpressure.size() > 0 && backpressure[0].t_ns <= $time) held = backpressure.pop_front().hold;
+    if (gap_cycles > 0) gap_cycles--;
+    else if ($urandom_range(999) < gap_permille) gap_cycles = $urandom_range(8, 1);
+    if (rxf_gap_cycles > 0) rxf_gap_cycles--;
+    else if ($urandom_range(999) < rxf_gap_permille) rxf_gap_cycles = $urandom_range(4, 1);
+
+    txe_n = held || gap_cycles > 0 || $time < START_NS;
+    rxf_n = words.size() == 0 || rxf_gap_cycles > 0 || $time < START_NS;
+    host_word = (words.size() > 0) ? words[0] : 32'h0;
+  end
+
+endmodule
