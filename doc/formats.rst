@@ -1,0 +1,533 @@
+Formats
+=======
+
+An event changes form three times on its way through the module. The sensor
+head sends 32-bit link words, the receiver turns them into 16-bit channel
+words, the dispatcher turns those into operations, and the output path sends
+32-bit output words to the host. Host commands come back over the same
+bridge. Constants named here are defined in ``rtl/pkg/snn_pkg.sv``.
+
+Link word
+---------
+
+Framing
+~~~~~~~
+
+The head forwards a 200 MHz clock on the clock pair and sends four data pairs
+at 400 Mb/s, double data rate, with the clock edges centred in the data eye.
+Four pairs carry 1.6 Gb/s, so one 32-bit word takes 8 bit times (two rx_clk
+cycles) and the link carries 50 M words per second. At most 40 M of them are
+events. Lane k carries word bits [8k+7:8k], most significant bit first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [31:30]
+     - type
+     - 01 event, 00 idle, 10 and 11 illegal.
+   * - [29:21]
+     - x
+     - Sensor column, 0 to 319.
+   * - [20:13]
+     - y
+     - Sensor row, 0 to 239.
+   * - [12]
+     - polarity
+     -
+   * - [11:4]
+     - sensor time
+     - Microseconds modulo 256, from the head's own time base.
+   * - [3:0]
+     - check
+     - XOR of nibbles 1 to 7 and 0x5.
+
+The head sends an idle word whenever it has no event. Every idle word equals
+LINK_IDLE = 0x1B2D4E7D, which also carries a correct check nibble (0xD). The
+check seed 0x5 makes an all-zero word and an all-one word fail, so stuck
+lanes are caught.
+
+Alignment and lock
+~~~~~~~~~~~~~~~~~~
+
+Each lane sees its own byte of the idle word: 0x7D on lane 0, 0x4E on lane 1,
+0x2D on lane 2 and 0x1B on lane 3. All eight rotations of each byte differ,
+so a stream of idle bytes matches at exactly one of the 8 bit offsets. Each
+lane therefore aligns alone, by searching its offsets for its idle byte, and
+skew between lanes of less than a byte is absorbed. A skew of a byte or more
+cannot be told from none and is outside the link's specification.
+
+The receiver locks when all four lanes are aligned and 4 consecutive
+assembled words equal LINK_IDLE. While locked:
+
+- a word with a wrong check, an idle-type word other than LINK_IDLE or an
+  illegal type is dropped and counted (R_RX_CHECK_ERR),
+- 64 such words in a row drop the lock, and the search starts again,
+- an event with x >= 320 or y >= 240 is dropped and counted (R_RX_RANGE_ERR),
+- an event whose sensor time t has (t - t\ :sub:`prev`) mod 256 >= 128 is
+  counted (R_RX_ORDER_ERR) and still passed on,
+- an event that finds the rx FIFO full is dropped and counted (R_RX_LOST).
+
+Sensor time is only checked, never used, because the two heads' time bases
+drift and the merge needs one base. Pooling halves both coordinates
+(x >> 1, y >> 1) into the channel's event word.
+
+Channel words
+-------------
+
+The shell stamps and queues each sensor's events as 16-bit channel words in
+``hr_clk`` and passes them to the dispatcher through the hr to eng crossing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Word
+     - Bits [15:0]
+     - Note
+   * - Event
+     - {x[7:0], y[6:0], polarity}
+     - x 0 to 159, y 0 to 119.
+   * - Marker
+     - {3'b101, time[12:0]}
+     - x field 160 to 191.
+   * - Full-time header
+     - {4'hC, kind[3:0], 8'h00}
+     - Followed by time[31:16], then time[15:0].
+   * - Illegal
+     - x field 208 to 255, or x below 160 with y 120 to 127
+     - Dropped and counted by the dispatcher.
+
+A full-time group is always three words, and its two data words are taken
+as data whatever their value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 25 65
+
+   * - Kind
+     - Name
+     - Sent
+   * - 0
+     - FT_LINK_UP
+     - When the link relocks.
+   * - 1
+     - FT_INPUT_LOSS
+     - First, when the bypass queue has room again after dropping words.
+   * - 2
+     - FT_POST_RESET
+     - As the first word after an hr reset, and by the read side after an eng
+       reset.
+   * - 3
+     - FT_SOURCE_START
+     - By the read side of the new source at a mono source switch.
+   * - 4
+     - FT_LINK_DOWN
+     - When the link monitor declares the link down.
+   * - 5 to 15
+     - reserved
+     - Never sent.
+
+Stamping
+~~~~~~~~
+
+Module time counts microseconds in 32 bits in ``hr_clk`` (100 cycles per
+microsecond). The stamping stage applies these rules.
+
+- An event leaving the rx FIFO at module time t is preceded by marker(t)
+  when t differs from the last marker.
+- Without events a marker is sent once t - last marker >= 4, also while the
+  link is down, so each channel's time keeps moving.
+- Link down sends FT_LINK_DOWN(t) and relock sends FT_LINK_UP(t).
+- After an hr reset the first word is FT_POST_RESET(t).
+- When the bypass queue is full, new words are dropped and counted
+  (R_DROPS_x). A three-word full-time group is dropped whole. When space
+  returns, FT_INPUT_LOSS(t) goes first.
+
+Read side
+~~~~~~~~~
+
+The read side sits after the bypass queue. It tracks read_time from the
+markers and full-time words it passes, unwrapping a marker m as
+read_time + ((m - read_time[12:0]) mod 8192). It inserts two words of its
+own, each before the next queued word:
+
+- FT_POST_RESET(read_time) after the eng domain leaves reset,
+- FT_SOURCE_START(read_time) when the dispatcher starts this channel as the
+  new mono source.
+
+Both carry the time of the queue position, not the present module time,
+because the words still queued behind them are older than now. Engine time
+therefore never moves backwards when they are issued.
+
+Operations
+----------
+
+The dispatcher sends one operation per group per cycle to the engines of the
+group (type op_t).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Kind
+     - Lane action
+     - Fire-mask entry
+   * - OP_EVENT
+     - Read-modify-write in all 25 lanes, generators step.
+     - Yes, with the fire mask.
+   * - OP_MARKER
+     - None.
+     - Yes, empty mask.
+   * - OP_SCRUB
+     - At address 24c + w for block (c, w), given as x = 5c + 2,
+       y = 5w + 2. Entries at rest are written (0, stamp).
+     - No.
+   * - OP_CLEAR
+     - As a scrub, but maps with their clear bit set write (0, stamp)
+       unconditionally.
+     - No.
+   * - OP_SWAP
+     - Active set takes the shadow set. Aux names the maps cleared.
+     - Yes, empty mask.
+   * - OP_MARK
+     - None. Aux is the full-time kind.
+     - Yes, empty mask.
+
+Output words
+------------
+
+Every output word is 32 bits. Bit 31 tells a feature word from a control
+word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Word
+     - Bits
+   * - Feature
+     - [31] 1, [30:29] map, [28:21] X, [20:14] Y, [13] late, [12:0] time[12:0]
+   * - Control
+     - [31] 0, [30:27] type, [26] group, [25:0] payload
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 42 30
+
+   * - Type
+     - Name
+     - Payload [25:0]
+     - Group bit
+   * - 0
+     - OW_MARKER
+     - time[25:0]
+     - Group of the entry.
+   * - 1
+     - OW_SWAP
+     - {maps cleared[3:0], 9'd0, time[12:0]}
+     - Group of the entry.
+   * - 2
+     - OW_READ_DATA
+     - {10'd0, address[15:0]}. The next word is the data.
+     - 0
+   * - 3
+     - OW_WRITE_ACK
+     - {10'd0, address[15:0]}
+     - 0
+   * - 4
+     - OW_REG_ERROR
+     - {code[3:0], 6'd0, address[15:0]}
+     - 0
+   * - 5
+     - OW_STATUS
+     - Link status, [3:0] as R_STATUS.
+     - 0
+   * - 6
+     - OW_MARK
+     - {kind[3:0], 9'd0, time[12:0]}. An OW_MARKER follows.
+     - Group of the entry.
+   * - 7 to 15
+     - reserved
+     - Never sent.
+     -
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 25 65
+
+   * - Code
+     - Name
+     - Cause
+   * - 1
+     - ERR_IN_RESET
+     - The target domain was in reset when the access was made, or entered
+       reset before it answered.
+   * - 2
+     - ERR_TIMEOUT
+     - No answer within 2,048 usb cycles (20.5 us).
+   * - 3
+     - ERR_DECODE
+     - Unknown address, unknown domain or a malformed command word.
+
+Each fire-mask entry becomes words as follows.
+
+- An event entry gives one feature word per fired lane, lanes in bank order 0
+  to 24, maps in index order within the group. An event with no fired lane
+  gives no word.
+- A marker entry gives OW_MARKER, a swap entry OW_SWAP, and a mark entry
+  OW_MARK followed by OW_MARKER.
+
+A feature word carries the low 13 bits of its event's time. An event's time
+is the time of the latest marker or full-time word of its group, so the host
+dates each feature from the latest OW_MARKER with the same group bit, never
+from the other group's markers. Feature words of maps 0 and 1 belong to
+group 0 and those of maps 2 and 3 to group 1 in the stereo image. In the
+mono image all maps belong to group 0.
+
+Host commands
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [31:30]
+     - command
+     - 01 write (CMD_WRITE), 10 read (CMD_READ).
+   * - [29:16]
+     - zero
+     -
+   * - [15:0]
+     - address
+     - Domain in [15:12].
+
+A write command word is followed by its data word. Every command gets exactly
+one response: OW_WRITE_ACK, OW_READ_DATA followed by the data, or
+OW_REG_ERROR. A command word with another code in [31:30] or a nonzero
+[29:16] gets OW_REG_ERROR with code 3 and its own low 16 bits as address,
+and no data word is read for it.
+
+Register map
+------------
+
+The address domain in [15:12] selects the clock domain that holds the
+register: 0 usb, 1 hr, 2 eng, 4 rx_a, 5 rx_b. Other domains and unknown
+addresses give code 3. All registers are 32 bits. Counters count from zero
+after their own domain's reset and wrap modulo 2\ :sup:`32`. A write to a
+read-only register is acknowledged and has no effect, except that a write to
+an rx counter clears it. A read of a write-only register returns 0.
+Registers with suffix A and B refer to channels A and B. In the stereo image
+channel g is group g.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 7 13 50
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0x0000
+     - R_ID
+     - R
+     - 0x5459574E
+     - Identity ("TYWN").
+   * - 0x0001
+     - R_CONFIG
+     - R
+     - image
+     - [0] 1 in the stereo image, 0 in the mono image.
+   * - 0x0002
+     - R_SOFT_RESET
+     - W
+     -
+     - Each set bit resets one domain once: [0] rx_a, [1] rx_b, [2] hr,
+       [3] eng, [4] usb. The usb reset waits until the write acknowledge has
+       left the pins.
+   * - 0x0003
+     - R_STATUS
+     - R
+     - 0
+     - [0] link A up, [1] link B up, [2] link A went down, [3] link B went
+       down. Bits 2 and 3 are sticky.
+   * - 0x0004
+     - R_STATUS_CLEAR
+     - W
+     -
+     - A set bit clears the matching sticky bit of R_STATUS.
+   * - 0x0005
+     - R_SCRATCH
+     - RW
+     - 0
+     - Free for the host.
+   * - 0x0008
+     - R_FLASH_CTRL
+     - RW
+     - 0
+     - A write shifts [7:0] out to the configuration flash (SPI mode 0, most
+       significant bit first, 25 MHz) and captures one byte in. [8] = 1 keeps
+       the chip select asserted after the byte. A write made while a byte
+       shifts waits until the shifter is free.
+   * - 0x0009
+     - R_FLASH_DATA
+     - R
+     - 0
+     - [31] shifter busy, [7:0] byte captured by the last shift.
+   * - 0x000A
+     - R_REBOOT
+     - W
+     -
+     - Writing 0x5245424F ("REBO") drives programn_n low for 1,024 usb
+       cycles. Other values have no effect.
+   * - 0x1000
+     - R_TIME
+     - R
+     - 0
+     - Module time in microseconds.
+   * - 0x1001
+     - R_LINK_STATE
+     - R
+     - 0
+     - [0] link A up, [1] link B up.
+   * - 0x1002, 0x1003
+     - R_DROPS_A, R_DROPS_B
+     - R
+     - 0
+     - Words dropped at the full bypass queue.
+   * - 0x1004, 0x1005
+     - R_LINK_DOWNS_A, R_LINK_DOWNS_B
+     - R
+     - 0
+     - Times the link was declared down.
+   * - 0x2000
+     - R_SOURCE
+     - RW
+     - 0
+     - [0] requested mono source, 0 = A, 1 = B. Reads also give [1] the
+       source in use and [2] a switch in progress. No effect in the stereo
+       image.
+   * - 0x2001, 0x2002
+     - R_ENG_TIME_A, R_ENG_TIME_B
+     - R
+     - 0
+     - Time of the latest marker or full-time word taken from the channel.
+       While a channel is issued this is its group's engine time.
+   * - 0x2003, 0x2004
+     - R_STALLS_A, R_STALLS_B
+     - R
+     - 0
+     - Cycles in which an operation from the channel was held by the stall
+       rule.
+   * - 0x2005, 0x2006
+     - R_EVENTS_A, R_EVENTS_B
+     - R
+     - 0
+     - Event operations issued from the channel.
+   * - 0x2007
+     - R_MERGE_WINDOW
+     - RW
+     - 50
+     - [15:0] merge window in microseconds (stereo image).
+   * - 0x2008
+     - R_SWAP_TIME
+     - RW
+     - 0
+     - Module time at which an armed swap applies.
+   * - 0x2009
+     - R_SWAP_ARM
+     - RW
+     - 0
+     - Bit g arms (1) or disarms (0) the swap of group g. Arming takes the
+       present R_SWAP_TIME as that group's swap time. A read shows the groups
+       armed or in the middle of a swap.
+   * - 0x200A, 0x200B
+     - R_DISCARDS_A, R_DISCARDS_B
+     - R
+     - 0
+     - Channel words taken and not issued: the unselected mono channel, words
+       skipped at a source switch, and illegal words.
+   * - 0x200C, 0x200D
+     - R_SCRUBS_A, R_SCRUBS_B
+     - R
+     - 0
+     - Scrub and clear operations issued by the channel's group.
+   * - 0x200E, 0x200F
+     - R_OPS_A, R_OPS_B
+     - R
+     - 0
+     - Operations of every kind issued by the channel's group.
+   * - 0x2100 + 64m + n
+     - kernel tap, polarity 0
+     - W
+     - 0
+     - n = 5i + j from 0 to 24 (K_TAP0), signed 8-bit tap of map m for
+       dx = i - 2, dy = j - 2. Shadow set.
+   * - 0x2120 + 64m + n
+     - kernel tap, polarity 1
+     - W
+     - 0
+     - As above (K_TAP1).
+   * - 0x213E + 64m
+     - threshold
+     - W
+     - 256
+     - [10:0] signed threshold of map m (K_THRESHOLD). Shadow set.
+   * - 0x213F + 64m
+     - tick shift
+     - RW
+     - 4
+     - Tick shift of map m (K_TICK_SHIFT). Values outside 4 to 11 are taken
+       as the nearest limit. Shadow set, read back as written.
+   * - 0x4000, 0x5000
+     - R_RX_ALIGN
+     - RW
+     - 0
+     - [31] locked, [25:24] search state, [23:16] locks since reset
+       (saturating), [4k+3:4k] bit offset of lane k. A write starts a new
+       search.
+   * - 0x4001, 0x5001
+     - R_RX_CHECK_ERR
+     - RW
+     - 0
+     - Words dropped for check, idle pattern or type.
+   * - 0x4002, 0x5002
+     - R_RX_ORDER_ERR
+     - RW
+     - 0
+     - Events out of sensor time order.
+   * - 0x4003, 0x5003
+     - R_RX_RANGE_ERR
+     - RW
+     - 0
+     - Events dropped for x >= 320 or y >= 240.
+   * - 0x4004, 0x5004
+     - R_RX_WORDS
+     - RW
+     - 0
+     - Words assembled while locked.
+   * - 0x4005, 0x5005
+     - R_RX_EVENTS
+     - RW
+     - 0
+     - Events passed to the rx FIFO.
+   * - 0x4006, 0x5006
+     - R_RX_LOST
+     - RW
+     - 0
+     - Events lost because the rx FIFO refused them.
+
+The kernel registers write the shadow set only. Kernel offsets 25 to 31 and
+57 to 61 give code 3, and reads of taps and thresholds return 0. The active
+set changes at a swap, as described in the
+`specification <specification.rst>`__ (Kernel store). A kernel write that
+arrives while its group is applying a swap is held, written to the shadow
+set after the swap and acknowledged then. An eng reset returns both sets to
+their reset values, so the host loads its kernels again after it.

@@ -1,0 +1,359 @@
+Hand-off
+========
+
+Both images use one pinout, one clock and reset plan and one floorplan on
+the LFE5U-85F-7 in the CABGA554 package. The constraint file
+``constraints/snn.lpf`` holds every pin, I/O standard and clock frequency,
+and ``pnr/floorplan.py`` holds the regions. This note gives the plan behind
+them.
+
+Pins and banks
+--------------
+
+The sensors sit on the left and right sides, the only sides with LVDS
+inputs, and the 1.8 V HyperRAMs and the 3.3 V bridge sit on their own sides.
+Both HyperRAMs share bank 6 next to the lower-left PLL, whose reference pin
+is in the same bank. Left-side edge clocks can only be driven by a
+left-corner PLL, so this placement keeps the DQS capture path open even
+though the present capture runs on hr_clk.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 8 52 18
+
+   * - Bank
+     - Side
+     - VCCIO
+     - Contents
+     - Standard
+   * - 7
+     - left, upper
+     - 2.5 V
+     - Sensor A: clock pair, four data pairs, head enable
+     - LVDS, 100 ohm on chip, LVCMOS25
+   * - 2
+     - right, upper
+     - 2.5 V
+     - Sensor B: clock pair, four data pairs, head enable
+     - LVDS, 100 ohm on chip, LVCMOS25
+   * - 6
+     - left, lower
+     - 1.8 V
+     - HyperRAM A and B, each in its own DQS group, and the 25 MHz
+       oscillator on the lower-left PLL input
+     - LVCMOS18, fast slew on CK, DQ and RWDS
+   * - 0, 1
+     - top
+     - 3.3 V
+     - Bridge data in bank 0, bridge clock, byte enables and control, LEDs
+       and the PROGRAMN loop in bank 1
+     - LVCMOS33, 8 mA (LEDs and PROGRAMN 4 mA)
+   * - 8
+     - bottom
+     - 3.3 V
+     - Configuration flash on the dedicated SPI pins
+     - LVCMOS33
+   * - 3
+     - right, lower
+     - 1.8 V
+     - Spare
+     -
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 60 14
+
+   * - Signal
+     - Sites
+     - Note
+   * - sen_a_clk, sen_a_data[3:0]
+     - N6, K4 K5 J6 F5
+     - PCLKT7_0, DQS group 41
+   * - sen_a_enable
+     - H4
+     -
+   * - sen_b_clk, sen_b_data[3:0]
+     - N21, K23 K22 J21 F22
+     - PCLKT2_0, DQS group 41
+   * - sen_b_enable
+     - H23
+     -
+   * - osc_25m
+     - W2
+     - LLC_GPLL0T_IN
+   * - hra_rwds, hra_dq[7:0]
+     - V4, T4 R6 T5 R4 N4 P6 P5 P4
+     - DQS group 77, RWDS on the DQS pin
+   * - hra_ck_p, hra_ck_n, hra_cs_n, hra_reset_n
+     - U6, U4, W4, V6
+     -
+   * - hrb_rwds, hrb_dq[7:0]
+     - V1, R1 T2 P1 P2 P3 R3 U3 T3
+     - DQS group 89, RWDS on the DQS pin
+   * - hrb_ck_p, hrb_ck_n, hrb_cs_n, hrb_reset_n
+     - U1, T1, V3, W1
+     -
+   * - usb_clk
+     - D13
+     - PCLKT1_0
+   * - usb_data[31:16]
+     - A13 A12 D11 E11 B11 C11 A11 A10 B10 C10 D10 E10 C9 D9 D8 E8
+     - bank 0
+   * - usb_data[15:0]
+     - C8 B8 A9 A8 A6 A5 B6 C6 D6 E6 C5 D5 A4 B4 A3 A2
+     - bank 0
+   * - usb_be[3:0]
+     - C13 D14 E14 E13
+     - bank 1
+   * - usb_txe_n, usb_rxf_n
+     - C14, B13
+     -
+   * - usb_wr_n, usb_rd_n, usb_oe_n
+     - B14, A14, A15
+     -
+   * - usb_siwu_n, usb_reset_n
+     - D16, E16
+     -
+   * - led[3:0]
+     - A17 A16 C16 B16
+     -
+   * - programn_n
+     - B17
+     - looped to PROGRAMN (assumed)
+   * - flash_cs_n, flash_mosi, flash_miso, flash_wp_n, flash_hold_n
+     - AB2, AE2, AD2, AF2, AE1
+     - dedicated SPI pins, clock through USRMCLK
+
+The design has 93 port bits. The ten LVDS pairs take two pins each, so 103
+of the package's 259 user I/O are used, plus the dedicated MCLK pin for the
+flash clock. The specification's estimate was about 125. Nothing is added to
+match the estimate. The 25 MHz oscillator, its 1.8 V level and the PROGRAMN
+loop are board assumptions.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 12 34
+
+   * - Clock
+     - Source
+     - MHz
+     - Contents
+   * - rx_a_clk
+     - sen_a_clk through ECLKSYNCB (200 MHz edge clock) and CLKDIVF /2
+     - 100
+     - IDDRX2F gearing, alignment, checks, pooling of sensor A
+   * - rx_b_clk
+     - sen_b_clk, the same way
+     - 100
+     - The same for sensor B
+   * - hr_clk
+     - PLL CLKOP
+     - 100
+     - Module time, stamping, bypass queues, link monitor, HyperRAM
+       controllers and capture
+   * - hr_clk90
+     - PLL CLKOS, 90 degrees after hr_clk
+     - 100
+     - HyperRAM CK output
+   * - eng_clk
+     - PLL CLKOS2
+     - 75
+     - Dispatcher, kernel stores, lanes, merger
+   * - usb_clk
+     - Bridge clock pin
+     - 100
+     - Bridge, register master, usb registers
+
+The two link clocks come from the heads and drift against each other and
+against the board oscillator. Every module port on a divided clock receives
+that clock or its phase (rx_x_clk, hr_clk90), never a clock enable.
+
+The PLL is the lower-left EHXPLLL, fed from the oscillator pin in bank 6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Setting
+     - Value
+     - Result
+   * - CLKI_DIV, CLKFB_DIV, feedback
+     - 1, 4, CLKOP
+     - Phase detector at 25 MHz
+   * - CLKOP_DIV
+     - 6
+     - VCO 25 x 4 x 6 = 600 MHz, CLKOP 100 MHz
+   * - CLKOS_DIV, phase
+     - 6, 1.5 VCO periods late
+     - 100 MHz, 2.5 ns = 90 degrees after CLKOP
+   * - CLKOS2_DIV
+     - 8
+     - 75 MHz
+
+hr_clk and eng_clk come from one VCO, but every signal between them passes
+through a synchronizer, so they are treated as unrelated. hr_clk and
+hr_clk90 are related and timed as one clock pair at the HyperRAM output
+cells.
+
+Crossings
+---------
+
+Every crossing uses one of the common blocks. Multi-bit values cross only as
+Gray codes or as data held stable behind a synchronized toggle. For each
+crossing the routed delay from the source register to the first synchronizer
+flop must stay below one period of the faster clock at the crossing (10 ns
+for all of them), so that a Gray code changes by at most one bit per sample.
+The release run reports the worst routed delay of each crossing against that
+bound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - From, to
+     - Carries
+     - Form
+   * - rx_a, rx_b to hr
+     - Pooled events
+     - Asynchronous FIFO, 16 x 512, Gray pointers
+   * - rx_a, rx_b to hr
+     - Lock state and activity
+     - Two-flop synchronizers
+   * - rx_a, rx_b to hr
+     - Good and bad word pulses
+     - Toggle synchronizers
+   * - hr to eng
+     - Channel words, per channel
+     - Asynchronous FIFO, 16 x 1,024, Gray pointers
+   * - hr to eng
+     - Module time
+     - Gray-coded 32-bit time, at most one step per 50 source cycles
+   * - eng to hr
+     - Eng domain left reset, source start per channel
+     - Toggle synchronizers
+   * - eng to usb
+     - Output words
+     - Asynchronous FIFO, 32 x 512, Gray pointers
+   * - hr to usb
+     - Link status and sticky bits
+     - Toggle handshake into the bridge priority path
+   * - usb to hr, eng, rx_a, rx_b
+     - Register transactions
+     - Toggle handshake, one in flight, data held stable, time-out
+   * - usb to every domain
+     - Soft reset pulses
+     - Toggle synchronizers into the reset controller
+   * - hr to rx_a, rx_b
+     - Link monitor holds
+     - Reset synchronizer, asynchronous assert
+   * - PLL lock to every domain
+     - Power-on reset
+     - Reset synchronizer, asynchronous assert
+   * - Each domain to its crossings
+     - The other side's reset
+     - Synchronized inside each FIFO and handshake
+
+The link input gearing (200 MHz edge clock to rx_x_clk) and the HyperRAM
+I/O cells use dedicated clocking in the I/O logic and are timed by the tools,
+not as fabric crossings. The HyperRAM read data enters hr_clk through the
+trained capture described in `Rates and buffers <rates.rst>`__.
+
+Resets
+------
+
+Each domain has one active-high reset (rx_a_rst, rx_b_rst, hr_rst, eng_rst,
+usb_rst), asserted asynchronously and released on its own clock. Three causes
+feed it:
+
+- PLL loss of lock, for every domain, asserted at once even with the domain
+  clock stopped,
+- the link monitor's hold, for rx_a and rx_b,
+- a soft reset bit from R_SOFT_RESET, carried by toggle synchronizer.
+
+A soft reset lasts at least 16 cycles of the domain's own clock. What a reset
+of each domain does is given in `Operation <operation.rst>`__.
+
+Floorplan
+---------
+
+The 85F has DSP rows at grid rows 10, 34 and 58 and EBR rows at 22, 46, 70
+and 82, with 52 sites in each row. The lanes span 100 MULT18 and 100 EBR
+sites in fixed blocks, and the broadcast that feeds them is placed the same
+way in both images.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 10 30 26
+
+   * - Unit
+     - DSP row
+     - EBR row
+     - Region (columns, rows)
+     - Sites in region
+   * - Engine 0
+     - 10
+     - 22
+     - 1 to 62, 5 to 31
+     - 27 MULT18, 27 EBR
+   * - Engine 1
+     - 10
+     - 22
+     - 63 to 125, 5 to 31
+     - 25 MULT18, 25 EBR
+   * - Engine 2
+     - 58
+     - 70
+     - 1 to 62, 53 to 79
+     - 27 MULT18, 27 EBR
+   * - Engine 3
+     - 58
+     - 70
+     - 63 to 125, 53 to 79
+     - 25 MULT18, 25 EBR
+   * - Group hubs
+     -
+     -
+     - 44 to 82, 30 to 36 and 48 to 54
+     -
+   * - Dispatcher
+     -
+     -
+     - 40 to 86, 34 to 50
+     - 20 EBR of row 46
+   * - Merger logic
+     -
+     -
+     - 30 to 96, 1 to 12
+     - no EBR
+   * - Receivers, kernel stores, crossing and output FIFOs
+     -
+     - 46
+     - not constrained
+     -
+   * - Bypass queues
+     -
+     - 82
+     - not constrained
+     -
+
+Engines 1 and 3 have exactly 25 MULT18 and 25 EBR sites in their regions.
+Every other cell that the engine hierarchy contains must therefore be built
+from LUTs, so the kernel store may use no multiplier and no block RAM. The
+merger's region at the top has no EBR row, so its fire-mask FIFOs are left
+out of the region and placed in row 46. Row 46 keeps its 52 sites for the
+shell's block RAMs (about 11), and row 82 holds the 8 bypass queue blocks.
+The dispatcher and the two group hubs sit between the engine pairs, so the
+broadcast runs about the same distance to each pair. DSP row 34 is left
+free.
+
+Engines 2 and 3 were first planned in DSP row 34 and EBR row 46. That left
+4 upper-half EBR sites for the 22 block RAMs of the receivers, dispatcher
+and merger, which is why they moved to rows 58 and 70.
+
+One pre-place script, ``pnr/floorplan.py``, serves both images. It creates
+the regions, assigns cells by hierarchy name and stops with an error if a
+region receives no cells, so that a renamed instance cannot leave a region
+silently empty.

@@ -1,0 +1,341 @@
+Interface
+=========
+
+The module meets the outside world at four interfaces: two sensor links, two
+HyperRAMs, the synchronous FIFO bridge and the configuration flash. This note
+gives what is seen at each of them and at the registers, fully enough to
+verify the module from its pins. Word layouts and the register map are given
+once, in `Formats <formats.rst>`__, and rates and budgets in
+`Rates and buffers <rates.rst>`__.
+
+Ports
+-----
+
+The top level is ``snn_top`` with parameter STEREO (0 for the mono image, 1
+for the stereo image). Pin sites and banks are in the
+`hand-off <hand_off.rst>`__.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 14 48
+
+   * - Port
+     - Dir
+     - Width
+     - Standard
+     - Function
+   * - osc_25m
+     - in
+     - 1
+     - LVCMOS18
+     - 25 MHz board oscillator, PLL reference.
+   * - sen_a_clk, sen_b_clk
+     - in
+     - 1
+     - LVDS
+     - 200 MHz forwarded link clock.
+   * - sen_a_data, sen_b_data
+     - in
+     - 4
+     - LVDS
+     - Link data, 400 Mb/s per pair.
+   * - sen_a_enable, sen_b_enable
+     - out
+     - 1
+     - LVCMOS25
+     - Sensor head enable.
+   * - hra\_\*, hrb\_\* (ck_p, ck_n, cs_n, reset_n)
+     - out
+     - 1 each
+     - LVCMOS18
+     - HyperRAM clock pair, chip select, reset.
+   * - hra_rwds, hrb_rwds
+     - inout
+     - 1
+     - LVCMOS18
+     - HyperRAM read-write data strobe.
+   * - hra_dq, hrb_dq
+     - inout
+     - 8
+     - LVCMOS18
+     - HyperRAM data.
+   * - usb_clk
+     - in
+     - 1
+     - LVCMOS33
+     - 100 MHz bridge clock.
+   * - usb_data
+     - inout
+     - 32
+     - LVCMOS33
+     - Bridge data.
+   * - usb_be
+     - inout
+     - 4
+     - LVCMOS33
+     - Byte enables, driven all ones by the module, ignored on input.
+   * - usb_txe_n, usb_rxf_n
+     - in
+     - 1 each
+     - LVCMOS33
+     - Bridge can take a word, bridge has a word.
+   * - usb_wr_n, usb_rd_n, usb_oe_n
+     - out
+     - 1 each
+     - LVCMOS33
+     - Write strobe, read strobe, bus turn to the bridge.
+   * - usb_siwu_n, usb_reset_n
+     - out
+     - 1 each
+     - LVCMOS33
+     - Held high.
+   * - flash_cs_n, flash_mosi, flash_miso, flash_wp_n, flash_hold_n
+     - mixed
+     - 1 each
+     - LVCMOS33
+     - Configuration flash. Its clock leaves through USRMCLK.
+   * - led
+     - out
+     - 4
+     - LVCMOS33
+     - Status LEDs.
+   * - programn_n
+     - out
+     - 1
+     - LVCMOS33
+     - Reboot request, looped to PROGRAMN on the board (assumed).
+
+The HyperRAM controller is not built yet, so both devices are held idle: CS#
+high, CK stopped, DQ and RWDS not driven.
+
+Sensor link
+-----------
+
+The head sends link words as given in `Formats <formats.rst>`__, with the clock
+edges centred in the 2.5 ns data eye. The module takes events only while
+locked and drops every word during the search. Alignment, lock, the word
+checks and their counters are given in `Formats <formats.rst>`__, and link
+loss and relock in `Operation <operation.rst>`__.
+
+Register accesses to an rx domain get code 1 while its link is down, because
+the domain is held in reset.
+
+Bridge
+------
+
+All bridge pins are sampled on the rising edge of usb_clk. The module drives
+usb_data only while usb_oe_n is high, and the host drives it only while
+usb_oe_n is low. There is one cycle with no driver between directions.
+
+Module to host
+~~~~~~~~~~~~~~
+
+A word moves on an edge where the module drives usb_wr_n low and the host
+drives usb_txe_n low. While usb_txe_n is high the module holds the word and
+usb_wr_n. In the cycle table, each row is one rising edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - txe_n
+     - wr_n
+     - data
+     - Word moved
+   * - 1
+     - 0
+     - 1
+     -
+     -
+   * - 2
+     - 0
+     - 0
+     - W0
+     - W0
+   * - 3
+     - 0
+     - 0
+     - W1
+     - W1
+   * - 4
+     - 1
+     - 0
+     - W2
+     -
+   * - 5
+     - 1
+     - 0
+     - W2
+     -
+   * - 6
+     - 0
+     - 0
+     - W2
+     - W2
+   * - 7
+     - 0
+     - 1
+     -
+     -
+
+Host to module
+~~~~~~~~~~~~~~
+
+usb_rxf_n low means the host has a word. Once the word it presents has moved,
+the module stops writing, releases
+usb_data, drives usb_oe_n low for one cycle, then drives usb_oe_n and
+usb_rd_n low. A word moves on each edge with usb_rxf_n, usb_oe_n and usb_rd_n
+all low. The module reads exactly one command (one word for a read, two for a
+write) and then raises usb_rd_n and usb_oe_n. The table shows a write
+command.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - rxf_n
+     - oe_n
+     - rd_n
+     - data driven by
+     - Word moved
+   * - 1
+     - 0
+     - 1
+     - 1
+     - nobody
+     -
+   * - 2
+     - 0
+     - 0
+     - 1
+     - host
+     -
+   * - 3
+     - 0
+     - 0
+     - 0
+     - host
+     - command
+   * - 4
+     - 0
+     - 0
+     - 0
+     - host
+     - data
+   * - 5
+     - x
+     - 1
+     - 1
+     - nobody
+     -
+   * - 6
+     - x
+     - 1
+     - 1
+     - module
+     -
+
+If usb_rxf_n goes high inside a command, the module raises usb_rd_n and
+usb_oe_n and reads the rest of the command when usb_rxf_n falls again.
+
+Output stream
+~~~~~~~~~~~~~
+
+The module sends three kinds of words, in this priority at every word slot:
+
+1. responses to host commands,
+2. status words (OW_STATUS),
+3. the stream of feature and control words from the output path.
+
+The two words of a read response (OW_READ_DATA and the data) always leave
+back to back. Responses and status words may otherwise appear between any
+two stream words, including between an OW_MARK and its OW_MARKER, so the
+host separates them by type. Stream words keep the order given in
+`Formats <formats.rst>`__ and `Operation <operation.rst>`__. In the stereo
+image each group's sub-stream is in that group's order, and the merged stream
+follows the merge rules with the late flag.
+
+Host commands
+~~~~~~~~~~~~~
+
+Commands are handled one at a time. The module reads the next command only
+after the last word of the previous response has been placed on the pins, so
+responses leave in command order and there is never more than one command
+inside the module. Every command gets exactly one response within the
+time-out of 2,048 usb cycles plus the response's own wait for TXE#.
+
+Register map
+------------
+
+The register map is given once, in `Formats <formats.rst>`__.
+
+Where requests meet
+-------------------
+
+The table gives, for every case in which two requests can meet on one
+address or resource, the outcome or the statement that the order is free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Case
+     - Outcome
+   * - Two events on one neuron
+     - Applied in issue order. The result is the sequential result, whatever
+       their spacing and stalls.
+   * - Event and scrub or clear on one neuron
+     - Applied in issue order. A scrub never changes a result.
+   * - Register write and a channel word in the same cycle
+     - The write affects words taken from the next cycle on.
+   * - Kernel write and a swap of the same group
+     - The shadow set is copied when the swap applies. A write acknowledged
+       before that is included. A write that arrives while the swap is
+       being applied is held, written afterwards and acknowledged then. The
+       order between host writes and the swap time is free, so hosts write
+       the shadow set before arming.
+   * - R_SWAP_TIME written while a swap is armed
+     - No effect on the armed swap, which took its time when it was armed.
+   * - Swap armed with a time already passed
+     - Applies before the group's next event, marker or mark operation.
+   * - Equal times at the heads of both groups
+     - Group 0 goes first.
+   * - Both groups' heads waiting, output blocked by the host
+     - No wait is counted and no group is released. Order is kept.
+   * - Register access into a domain in reset
+     - OW_REG_ERROR with code 1. This includes a target that enters reset
+       before it answers.
+   * - Register access just after a domain's reset ends
+     - Code 1 within about 50 ns of the release, a normal response after.
+   * - Host command and output stream
+     - The command is read before the next stream word. Its response goes
+       ahead of status and stream words.
+   * - Host command while TXE# holds a presented word
+     - The command is read after that word has moved.
+   * - Response and status word ready together
+     - The response goes first.
+   * - Two commands back to back
+     - Handled in order, one at a time. The second is read after the first
+       response has been placed on the pins.
+   * - Command while usb is in reset
+     - Not read. The host keeps it until the reset ends.
+   * - Soft reset of a domain with an access in flight to it
+     - OW_REG_ERROR with code 1.
+   * - R_SOFT_RESET write with the usb bit set
+     - OW_WRITE_ACK leaves the pins first, then the usb domain resets.
+   * - R_REBOOT write with the magic value
+     - The acknowledge and the PROGRAMN pulse start together. The host must
+       not rely on receiving the acknowledge.
+   * - R_FLASH_CTRL write while a byte shifts
+     - Waits until the shifter is free, then starts and is acknowledged.
+   * - R_SOURCE written twice before the switch takes effect
+     - The value present at the old source's next issued marker counts.
+   * - Source switch during a backlog on the old source
+     - Takes effect at the old source's next issued marker, which comes
+       after the words queued ahead of it.
+   * - Source switch during a backlog on the new source
+     - The new source's queued words older than engine time are discarded
+       and counted in R_DISCARDS_x.
+   * - Link down on one sensor in the stereo image
+     - The down channel's markers keep coming every 4 us, so the other
+       group is not held. Register accesses to that rx domain get code 1.

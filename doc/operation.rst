@@ -1,0 +1,198 @@
+Operation
+=========
+
+In normal operation every sensor path runs on its own. A receiver locks on
+its link, the shell stamps and queues the events, the dispatcher issues them
+to the group that owns the channel, and the output path sends the group's
+features with the group's markers.
+
+Images
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 40 45
+
+   * - Image
+     - Groups
+     - Output order
+   * - mono
+     - Group 0 is all four engines in lock step, fed by the channel that
+       R_SOURCE selects. The other channel is read at full rate and
+       discarded, with its time tracked.
+     - Entries in issue order.
+   * - stereo
+     - Group 0 is engines 0 and 1 on channel A, group 1 is engines 2 and 3
+       on channel B.
+     - Merged by (time, group), with the release rule below.
+
+Stereo merge
+------------
+
+The merger compares the heads of the two fire-mask FIFOs, never issue-side
+time. A head's time is the group's retired time, because markers pass
+through the lanes as empty-mask entries in issue order. Entries are merged
+whole, and an entry's feature words leave together. The merger picks the next
+entry by these rules, in priority order.
+
+1. In lead mode for group g, send g's head if there is one, else the other
+   group's head. Lead mode ends when the other group's head (time, group) is
+   not lower than the last (time, group) sent from g.
+2. With both heads present, send the lower (time, group). Ties go to group 0.
+3. With one head present, wait for the other group.
+
+A head that is present but not sent counts one wait cycle in each cycle in
+which the output FIFO accepts words. When its count passes the merge window
+(R_MERGE_WINDOW x 75 cycles, 50 us after reset) its group enters lead mode.
+The count restarts when the head is sent.
+
+The count runs only while the output moves, so host backpressure never
+releases a group and order is kept while the host is slow. The count runs
+on a healthy group's head while the other group drains a backlog, so the
+healthy group's latency stays within the window. Without the release, a
+group behind a 0.75 M-word backlog would hold the other group's features for
+about 42 ms against the 200 us limit.
+
+The late flag is set on a feature word exactly when its entry's
+(time, group) is lower than the largest (time, group) of any entry sent
+before it. Late words are the one exception to time order. Because the
+release depends on cycle timing, bit-exactness is claimed per group with the
+late flag masked, and the merge is checked by these properties:
+
+- each group's words keep their order,
+- words without the late flag are in (time, group) order,
+- the late flag is set exactly when a word leaves out of that order.
+
+Mono source switch
+------------------
+
+A write to R_SOURCE takes effect after the next marker of the old source has
+been issued. Then:
+
+1. the dispatcher pulses the new channel's read side, which inserts
+   FT_SOURCE_START(read_time) before its next queued word,
+2. the dispatcher discards the new channel's words up to a full-time word,
+3. it discards events until a marker or full-time word with time at or after
+   engine time, and starts issuing from that word.
+
+Engine time therefore never decreases. Without the inserted word a healthy
+new source, which sends no full-time words of its own, would never be
+started. Discarded words are counted in R_DISCARDS_x. With a backlog on the
+new source, its queued words older than engine time are discarded, because
+the inserted word carries the queue position's time.
+
+Link loss and relock
+--------------------
+
+The link monitor runs in ``hr_clk``. It declares a link down after 10 us
+without activity from the receiver, or after 64 failed words in a row. It
+then:
+
+- sets the link's sticky bit and sends an OW_STATUS word through the bridge's
+  priority path,
+- holds that rx domain in reset,
+- writes FT_LINK_DOWN(t) into the channel to mark the position, and lets the
+  channel's markers carry on every 4 us,
+- counts the event in R_LINK_DOWNS_x.
+
+After 100 us of steady clock the monitor releases the hold. The receiver
+aligns on idle words and locks, the monitor reports the link up with a status
+word and FT_LINK_UP(t), and no reconfiguration is needed. The other sensor
+path runs on throughout. The budget is derived in
+`Rates and buffers <rates.rst>`__.
+
+Resets
+------
+
+Every clock domain has its own active-high reset, asserted asynchronously and
+released synchronously, lasting at least 16 cycles of its own clock. A reset
+comes from power-on (PLL lock), from R_SOFT_RESET, or for an rx domain from
+the link monitor's hold.
+
+No port accepts a transfer while the logic behind it is in reset:
+
+- a crossing FIFO is emptied by a reset of either side, and refuses writes
+  and shows no data while either side is in reset,
+- a register access into a domain in reset gets OW_REG_ERROR with code 1,
+- the bridge asserts neither WR# nor RD# while usb is in reset,
+- the engines ignore operations while they clear their banks, and the
+  dispatcher issues none.
+
+A register access that reaches the crossing within two target cycles and two
+usb cycles of the target's release (about 50 ns) can still get code 1, since
+the release crosses through a synchronizer. Later accesses are served
+normally. A command taken in the first usb cycle after a usb reset is served.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Domain
+     - Reset alone
+     - Afterwards
+   * - rx_a, rx_b
+     - The receiver drops alignment and lock and its counters. The rx FIFO
+       is emptied and the words in it are lost. The reset is far shorter
+       than 10 us, so the link is not declared down.
+     - The receiver searches and locks on idle words. Events sent before
+       lock are lost. The channel's markers carry on, so engine time keeps
+       moving.
+   * - hr
+     - Module time restarts at 0. The rx FIFOs, bypass queues and channel
+       crossings are emptied and their words lost. The link monitor and the
+       hr counters restart.
+     - Each channel's first word is FT_POST_RESET(t). It is older than
+       engine time, so the dispatcher clears every map in one pass and
+       takes the new time. In the stereo image every later feature carries
+       the late flag until module time passes the largest time sent before
+       the reset, so the host should reset hr and eng together.
+   * - eng
+     - The dispatcher, engines and merger restart. The channel crossings,
+       fire-mask FIFOs and output FIFO are emptied, so features in flight
+       are lost. The bypass queues keep their words. Kernel sets, R_SOURCE,
+       the merge window and the swap arm return to their reset values.
+       Each engine clears its banks in 768 cycles and reloads its generator
+       seeds.
+     - Each read side sends FT_POST_RESET(read_time) before its next queued
+       word. The dispatcher sets engine time directly from it, because every
+       bank is already clear. The host loads its kernels again.
+   * - usb
+     - The bridge, register master, usb registers and the usb side of the
+       status path restart. The output FIFO is emptied and its words lost. A
+       command in progress gets no response. R_STATUS and R_SCRATCH read 0.
+     - The engines back up into their credits while the output FIFO is
+       refused, then resume. A write that sets the usb bit of R_SOFT_RESET
+       gets its OW_WRITE_ACK before the reset.
+
+The post-reset time after an eng reset comes from the read side, not from
+module time. Module time at the release is newer than every word still in
+the bypass queue, so engine time would jump ahead and the queued words would
+then move it backwards. read_time is the time of the queue position, so the
+next words continue from it.
+
+Power-on holds every domain until the PLL locks, and each rx domain also
+until the link monitor has seen 100 us of steady clock on its link.
+
+Image update and reboot
+-----------------------
+
+The configuration flash holds a golden image and a primary image, assembled
+into one multiboot file. The host writes a new primary image through
+R_FLASH_CTRL and R_FLASH_DATA, one byte per access, and reads it back the
+same way. Writing the magic value to R_REBOOT drives programn_n low for
+1,024 usb cycles, and the board loops that pin to PROGRAMN (a board
+assumption). The device then loads the primary image and, if it fails to
+load, falls back to the golden image. The reconfiguration and the fallback
+are device behaviour that cannot be run here, and they are listed as
+unchecked.
+
+Unit sizes
+----------
+
+- The link monitor keeps per link a 10 us activity timer, a 64-word failure
+  count, a 100 us relock timer and a down counter, plus the status crossing.
+  The reboot and flash logic is a 10-bit pulse counter and an 8-bit shifter.
+  Two block RAMs are budgeted and none is needed.
+- The output path holds the fire-mask FIFOs and output FIFO sized in
+  `Rates and buffers <rates.rst>`__, the merger with two 24-bit wait counts,
+  the expander and the bridge with a two-word response buffer.
