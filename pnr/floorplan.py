@@ -1,0 +1,69 @@
+# Fixed regions shared by both images; nextpnr runs this after packing.
+
+REGIONS = [
+    ("engine0", "u_core.u_engine0.", (1, 1, 62, 40)),
+    ("engine1", "u_core.u_engine1.", (63, 1, 125, 40)),
+    ("engine2", "u_core.u_engine2.", (1, 51, 62, 93)),
+    ("engine3", "u_core.u_engine3.", (63, 51, 125, 93)),
+    ("hub_upper", "u_core.u_hub_upper.", (44, 36, 82, 42)),
+    ("hub_lower", "u_core.u_hub_lower.", (44, 48, 82, 54)),
+    ("dispatcher", "u_core.u_dispatcher.", (30, 38, 96, 52)),
+    ("merger", "u_core.u_merger.", (20, 40, 110, 50)),
+]
+
+# REGIONS AND MEMBERS
+counts = {}
+for region, prefix, (x0, y0, x1, y1) in REGIONS:
+    ctx.createRectangularRegion(region, x0, y0, x1, y1)
+    counts[region] = 0
+
+for name, cell in ctx.cells:
+    for region, prefix, _ in REGIONS:
+        if name.startswith(prefix):
+            ctx.constrainCellToRegion(name, region)
+            counts[region] += 1
+            break
+
+# An empty region means the hierarchy changed under the script
+for region, count in counts.items():
+    print(f"floorplan: {region} {count} cells")
+    if count == 0:
+        raise RuntimeError(f"floorplan: no cells matched region {region}")
+
+# LANE COLUMNS
+# Lane k of every engine takes the k-th multiplier and block RAM site of its half row, so both
+# images place the lanes alike and each lane's RAM sits straight above or below its multiplier.
+import re
+
+LANE_ROWS = {0: (10, 22, 1, 62), 1: (10, 22, 63, 125), 2: (58, 70, 1, 62), 3: (58, 70, 63, 125)}
+LANES = 25
+
+sites = {}
+for bel in ctx.getBels():
+    kind = ctx.getBelType(bel)
+    if kind in ("MULT18X18D", "DP16KD"):
+        loc = ctx.getBelLocation(bel)
+        sites.setdefault((kind, loc.y), []).append((loc.x, loc.z, bel))
+
+lane_cells = {}
+for name, cell in ctx.cells:
+    if cell.type not in ("MULT18X18D", "DP16KD"):
+        continue
+    match = re.match(r"u_core\.u_engine(\d)\..*g_lane\[(\d+)\]\.", name)
+    if match:
+        key = (int(match.group(1)), int(match.group(2)), cell.type)
+        lane_cells.setdefault(key, []).append(cell)
+
+for engine, (dsp_row, ebr_row, x_low, x_high) in LANE_ROWS.items():
+    for kind, row in (("MULT18X18D", dsp_row), ("DP16KD", ebr_row)):
+        row_sites = sorted(site for site in sites[(kind, row)] if x_low <= site[0] <= x_high)
+        if engine % 2 == 0:
+            row_sites = row_sites[-LANES:]
+        if len(row_sites) < LANES:
+            raise RuntimeError(f"floorplan: {len(row_sites)} {kind} sites for engine {engine}")
+        for lane in range(LANES):
+            cells = lane_cells.get((engine, lane, kind), [])
+            if len(cells) != 1:
+                raise RuntimeError(f"floorplan: engine {engine} lane {lane} has {len(cells)} {kind} cells")
+            cells[0].setAttr("BEL", row_sites[lane][2])
+    print(f"floorplan: engine {engine} lanes fixed in rows {dsp_row} and {ebr_row}")

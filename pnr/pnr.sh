@@ -1,0 +1,27 @@
+#!/usr/bin/env bash
+set -euo pipefail
+image=$1
+seed=$2
+out=$3
+root=$(cd "$(dirname "$0")/.." && pwd)
+netlist=$root/build/$image/synth/synth.json
+[ -n "${NETLIST:-}" ] && netlist=$NETLIST
+mkdir -p "$out"
+
+nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
+  --json "$netlist" \
+  --lpf "$root/constraints/snn.lpf" \
+  --pre-place "$root/pnr/floorplan.py" \
+  --placer static \
+  --seed "$seed" \
+  --report "$out/report.json" \
+  --detailed-timing-report \
+  --write "$out/routed.json" \
+  --textcfg "$out/routed.config" \
+  --sdf "$out/routed.sdf" \
+  --log "$out/nextpnr.log" && status=0 || status=$?
+
+ecppack --compress --input "$out/routed.config" --bit "$out/snn_$image.bit"
+/usr/bin/python3 "$root/pnr/placement_png.py" "$out/routed.json" "$out/placement.png"
+python3 "$root/pnr/timing_summary.py" --log "$out/nextpnr.log" --report "$out/report.json" > "$out/timing.txt" || status=1
+exit $status
