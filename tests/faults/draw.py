@@ -69,6 +69,14 @@ RTL_OPERATORS = [flip_relation, swap_arithmetic, swap_logic, bump_constant, drop
 LPF_OPERATORS = [delete_line, change_io_type]
 
 
+def split_comment(text, path):
+    marker = "#" if path.endswith(".lpf") else "//"
+    position = text.find(marker)
+    if position < 0:
+        return text, ""
+    return text[:position], text[position:]
+
+
 def eligible(path, text):
     stripped = text.strip()
     if not stripped:
@@ -112,9 +120,11 @@ def main():
             continue
         operators = LPF_OPERATORS if path.endswith(".lpf") else RTL_OPERATORS
         operator = generator.choice(operators)
-        mutated = operator(text)
-        if mutated is None or mutated == text:
+        code, comment = split_comment(text, path)
+        mutated_code = operator(code)
+        if mutated_code is None or mutated_code == code:
             continue
+        mutated = mutated_code + comment if mutated_code else ""
         row = [f"F{next_id}", path, str(number + 1), operator.__name__, text, mutated, checks, "active"]
         next_id += 1
         taken.add((path, str(number + 1)))
