@@ -159,6 +159,10 @@ module channel_path (
 
   // READ SIDE
   logic        restart_pending, start_pending;
+  logic        out_plain;            // output holds a queued word outside a full-time group
+  logic        replay_valid;         // queued word held back behind a post-reset group
+  logic [15:0] replay_word;
+  logic        drop_group;           // rest of a cut full-time group is consumed silently
   logic [1:0]  insert_group;         // inserted words still to send after the header
   logic [31:0] insert_time;
   logic [1:0]  pass_group;           // queued full-time words still to pass
@@ -175,7 +179,8 @@ module channel_path (
   assign marker_step    = head_word[12:0] - read_time[12:0];
   assign load           = !out_valid || out_ready;
   assign begin_insert   = insert_group == 2'd0 && pass_group == 2'd0 && (restart_pending || start_pending);
-  assign head_take      = load && insert_group == 2'd0 && !begin_insert && head_valid;
+  assign head_take      = load && insert_group == 2'd0 && !begin_insert && !replay_valid && head_valid
+                          && !eng_restart_pulse;
   assign queue_rd_ready = !head_valid || head_take;
 
   always_ff @(posedge clk or posedge rst)
@@ -191,6 +196,10 @@ module channel_path (
     if (rst) begin
       restart_pending <= 1'b0;
       start_pending   <= 1'b0;
+      out_plain       <= 1'b0;
+      replay_valid    <= 1'b0;
+      replay_word     <= '0;
+      drop_group      <= 1'b0;
       insert_group    <= '0;
       insert_time     <= '0;
       pass_group      <= '0;
@@ -199,11 +208,25 @@ module channel_path (
       out_valid       <= 1'b0;
       out_word        <= '0;
     end else begin
-      if (eng_restart_pulse)  restart_pending <= 1'b1;
-      if (source_start_pulse) start_pending   <= 1'b1;
+      if (source_start_pulse) start_pending <= 1'b1;
 
-      if (load) begin
+      // ENG RESTART
+      // Words held here or in a cut group were lost with the crossing's contents, so the
+      // post-reset group must go first. A held plain word is replayed after it, and the
+      // rest of a cut full-time group is consumed without output.
+      if (eng_restart_pulse) begin
+        restart_pending <= 1'b1;
+        insert_group    <= '0;
+        out_valid       <= 1'b0;
+        out_plain       <= 1'b0;
+        if (out_valid && out_plain) begin
+          replay_valid <= 1'b1;
+          replay_word  <= out_word;
+        end
+        drop_group <= pass_group != 2'd0;
+      end else if (load) begin
         out_valid <= 1'b0;
+        out_plain <= 1'b0;
         if (insert_group == 2'd2) begin
           out_valid    <= 1'b1;
           out_word     <= insert_time[31:16];
@@ -217,10 +240,15 @@ module channel_path (
           out_word     <= full_time_header(restart_pending ? FT_POST_RESET : FT_SOURCE_START);
           insert_time  <= read_time;
           insert_group <= 2'd2;
-          if (restart_pending) restart_pending <= eng_restart_pulse;
+          if (restart_pending) restart_pending <= 1'b0;
           else                 start_pending   <= source_start_pulse;
+        end else if (replay_valid) begin
+          out_valid    <= 1'b1;
+          out_plain    <= 1'b1;
+          out_word     <= replay_word;
+          replay_valid <= 1'b0;
         end else if (head_valid) begin
-          out_valid <= 1'b1;
+          out_valid <= !(drop_group && pass_group != 2'd0);
           out_word  <= head_word;
           case (pass_group)
             2'd2: begin
@@ -230,12 +258,15 @@ module channel_path (
             2'd1: begin
               read_time  <= {pass_high, head_word};
               pass_group <= 2'd0;
+              drop_group <= 1'b0;
             end
-            default:
+            default: begin
+              out_plain <= head_word[15:12] != CW_FULL;
               if (head_word[15:12] == CW_FULL)
                 pass_group <= 2'd2;
               else if (head_word[15:13] == CW_MARKER)
                 read_time <= read_time + 32'(marker_step);
+            end
           endcase
         end
       end
