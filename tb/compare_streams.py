@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import re
 import sys
 
 OW_MARKER, OW_SWAP, OW_READ_DATA, OW_WRITE_ACK, OW_REG_ERROR, OW_STATUS, OW_MARK = range(7)
@@ -12,17 +13,28 @@ def report(name, ok, detail):
     return ok
 
 
+RESETS = ("usb_reset", "eng_reset")
+
+
 def bridge_groups(path, stereo):
-    """Split the bridge words into per-group sub-streams of (index, word) pairs."""
-    groups = {0: [], 1: []}
+    """Split the bridge words into per-group sub-streams of (line, word) pairs, one set of
+    sub-streams for each stretch between resets that empty the output FIFO."""
+    stretches = [{0: [], 1: []}]
+    names = [None]
     problems = []
     expect_data = False
     with open(path) as stream:
         for number, line in enumerate(stream, 1):
             fields = line.split()
-            if len(fields) != 2:
+            if len(fields) == 2 and fields[1] in RESETS and fields[0].isdigit():
+                stretches.append({0: [], 1: []})
+                names.append("%s at %s ns" % (fields[1].replace("_", " "), fields[0]))
+                continue
+            if len(fields) != 2 or not re.fullmatch(r"\d+", fields[0]) \
+                    or not re.fullmatch(r"[0-9a-fA-F]{8}", fields[1]):
                 problems.append("bridge output line %d not understood: %r" % (number, line))
                 continue
+            groups = stretches[-1]
             word = int(fields[1], 16)
             if expect_data:
                 expect_data = False
@@ -39,7 +51,7 @@ def bridge_groups(path, stereo):
                 groups[(word >> 26) & 1].append((number, word))
             elif kind not in (OW_WRITE_ACK, OW_REG_ERROR, OW_STATUS):
                 problems.append("bridge output line %d has unknown control type %d" % (number, kind))
-    return groups, problems
+    return stretches, names, problems
 
 
 def model_groups(path):
@@ -55,6 +67,60 @@ def model_groups(path):
     return groups, problems
 
 
+def compare_at(expected, start, seen):
+    """Compare seen words with expected[start:]; return the mismatches. Bridge words beyond
+    the end of the model stream are not compared."""
+    mismatches = []
+    for index, (line, word) in enumerate(seen):
+        position = start + index
+        if position >= len(expected):
+            break
+        if word != expected[position]:
+            mismatches.append("word %d (bridge line %d): model %08x, bridge %08x"
+                              % (position, line, expected[position], word))
+            if len(mismatches) >= SHOWN:
+                break
+    return mismatches
+
+
+def is_marker(word):
+    return not word >> 31 and (word >> 27) & 0xF == OW_MARKER
+
+
+def rejoin(expected, start, seen):
+    """Match a stretch that follows a reset against the model stream from start on.
+
+    Words still in flight when the reset hit may continue the stream, and after them the
+    stream may skip the words that the reset emptied out. The stretch is resynchronized at
+    its first OW_MARKER after the skip, and the words from the skip to that marker must be the
+    model words just before it. Returns (gap, resume, mismatches): seen[:gap] continues at
+    start, seen[gap:] equals expected[resume:]."""
+    continued = 0
+    while (continued < len(seen) and start + continued < len(expected)
+           and seen[continued][1] == expected[start + continued]):
+        continued += 1
+    if continued == len(seen):
+        return continued, start + continued, []
+
+    markers = [index for index, (_, word) in enumerate(seen) if is_marker(word)]
+    for gap in range(continued, -1, -1):
+        first = next((index for index in markers if index >= gap), None)
+        if first is None:
+            continue
+        for position in range(start + first, len(expected)):
+            if expected[position] != seen[first][1]:
+                continue
+            resume = position - (first - gap)
+            if compare_at(expected, resume, seen[gap:]) == []:
+                return gap, resume, []
+
+    if not markers:
+        return None, None, ["no OW_MARKER in %d words after the reset" % len(seen)]
+    return None, None, ["no model position from word %d matches the %d words after the reset, "
+                        "first OW_MARKER %08x at bridge line %d, stream continued for %d words"
+                        % (start, len(seen), seen[markers[0]][1], seen[markers[0]][0], continued)]
+
+
 def main():
     parser = argparse.ArgumentParser(
         description="Compare each group's bridge sub-stream with the model output.")
@@ -65,7 +131,7 @@ def main():
     stereo = args.image == "stereo"
 
     try:
-        bridge, bridge_problems = bridge_groups(args.bridge_out, stereo)
+        stretches, names, bridge_problems = bridge_groups(args.bridge_out, stereo)
         model, model_problems = model_groups(args.model_out)
     except OSError as error:
         report("model_compare", False, str(error))
@@ -74,22 +140,38 @@ def main():
     ok = report("model_files", not bridge_problems and not model_problems,
                 "; ".join((bridge_problems + model_problems)[:SHOWN]) or "both files parsed")
 
-    # The model input stops at the case end while the bridge keeps draining, so the
-    # model output must be a prefix of the bridge sub-stream.
+    # The model input stops at the case end while the bridge keeps draining, so the model
+    # output must be a prefix of the bridge sub-stream. A usb or eng reset empties the output
+    # FIFO, so after each reset the stream may skip model words once, and the skipped words
+    # are reported as lost.
     for group in ((0, 1) if stereo else (0,)):
         expected = model[group]
-        seen = bridge[group]
+        position = 0
         mismatches = []
-        for index, word in enumerate(expected):
-            if index >= len(seen):
-                mismatches.append("word %d: model %08x, bridge stream ended" % (index, word))
+        lost = []
+        for number, stretch in enumerate(stretches):
+            seen = stretch[group]
+            if number == 0:
+                mismatches = compare_at(expected, 0, seen)
+            else:
+                gap, resume, mismatches = rejoin(expected, position, seen)
+                if not mismatches:
+                    skipped = resume - (position + gap)
+                    if skipped:
+                        lost.append("%d words (model %d to %d) after the %s"
+                                    % (skipped, position + gap, resume - 1, names[number]))
+                    position = resume - gap
+            if mismatches:
+                if number:
+                    mismatches = ["after the %s: %s" % (names[number], text) for text in mismatches]
                 break
-            if seen[index][1] != word:
-                mismatches.append("word %d (bridge line %d): model %08x, bridge %08x"
-                                  % (index, seen[index][0], word, seen[index][1]))
-                if len(mismatches) >= SHOWN:
-                    break
-        detail = "%d model words, %d bridge words" % (len(expected), len(seen))
+            position += len(seen)
+        if not mismatches and position < len(expected):
+            mismatches.append("word %d: model %08x, bridge stream ended" % (position, expected[position]))
+        seen_total = sum(len(stretch[group]) for stretch in stretches)
+        detail = "%d model words, %d bridge words, %d resets" % (len(expected), seen_total, len(stretches) - 1)
+        if lost:
+            detail += ", lost " + ", ".join(lost)
         if mismatches:
             detail += ", first mismatches: " + "; ".join(mismatches)
         elif not expected:

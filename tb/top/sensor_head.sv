@@ -19,7 +19,6 @@ module sensor_head #(
   localparam real PI = 3.14159265358979;
 
   longint relock_guard_ns;
-  longint startup_ns;
 
   // QUEUE ACCESS
   function automatic bit event_due(input real t_ns, output event_rec_t rec);
@@ -77,7 +76,6 @@ module sensor_head #(
     real         lock_loss_until;
 
     if (!$value$plusargs("relock_guard_ns=%d", relock_guard_ns)) relock_guard_ns = 300000;
-    if (!$value$plusargs("startup_ns=%d", startup_ns)) startup_ns = 200000;
 
     clk = 1'b0;
     data = 4'h0;
@@ -139,7 +137,7 @@ module sensor_head #(
           sent.t_ns = longint'(t_next);
           sent.now_us = now_us;
           sent.word = {word[29:22], word[20:14], word[12]};
-          sent.may_lose = (t_next < lock_loss_until) || (t_next < real'(startup_ns))
+          sent.may_lose = (t_next < lock_loss_until) || first_link_up_ns[SENSOR] < 0
                           || in_loss_window(SENSOR, longint'(t_next));
           record_sent(sent);
         end

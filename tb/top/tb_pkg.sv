@@ -33,7 +33,8 @@ package tb_pkg;
   backpressure_rec_t backpressure[$];
 
   // SENT EVENTS
-  // may_lose marks events that a link drop, a lock loss or a soft reset can take out
+  // may_lose marks events sent before the first link up, or that a link drop, a lock loss or a
+  // soft reset can take out
   typedef struct {
     longint      t_ns;
     int unsigned now_us;
@@ -43,6 +44,7 @@ package tb_pkg;
 
   sent_rec_t sent_a[$], sent_b[$];
   longint    link_losses[$];  // times of D records and of F records long enough to drop lock
+  longint    first_link_up_ns[2] = '{-1, -1};
   int        corrupted_events[2];
   int        events_not_sent[2];
 
@@ -69,14 +71,21 @@ package tb_pkg;
     longint      t_ns;
     bit          write;
     logic [15:0] addr;
+    logic [31:0] data;
   } pending_rec_t;
 
   pending_rec_t pending[$];
+  int           reset_acks_lost;
   int           responses_ok;
   int           response_errors;
   int           unmatched_responses;
   logic [31:0]  read_values[logic [15:0]];
   int           read_errors[logic [15:0]];
+
+  // The usb domain may reset before the acknowledge of the write that reset it has moved
+  function automatic bit resets_usb(input pending_rec_t rec);
+    return rec.write && rec.addr == snn_pkg::R_SOFT_RESET && rec.data[4];
+  endfunction
 
   // CHECK RESULTS
   int checks_passed;

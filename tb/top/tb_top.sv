@@ -7,6 +7,9 @@
 `ifndef TB_NOW_US
 `define TB_NOW_US dut.u_core.u_time.now_us
 `endif
+`ifndef TB_HR_CLK
+`define TB_HR_CLK dut.u_core.hr_clk
+`endif
 `define TB_TAP dut.u_core.u_dispatcher
 `define TB_REG dut.u_core
 
@@ -40,7 +43,8 @@ module tb_top;
 
   usb_host u_host (
     .clk(usb_clk), .usb_data(usb_data), .usb_be(usb_be), .txe_n(usb_txe_n), .rxf_n(usb_rxf_n),
-    .wr_n(usb_wr_n), .rd_n(usb_rd_n), .oe_n(usb_oe_n));
+    .wr_n(usb_wr_n), .rd_n(usb_rd_n), .oe_n(usb_oe_n), .usb_rst(`TB_REG.usb_rst),
+    .eng_rst(`TB_REG.eng_rst));
 
   snn_top #(.STEREO(STEREO)) dut (
     .osc_25m(osc_25m),
@@ -226,8 +230,25 @@ module tb_top;
   endfunction
 
   // Within one cycle the take goes to the model input before the register write, because a
-  // write accepted in cycle c applies from the words taken in cycle c + 1.
+  // write accepted in cycle c applies from the words taken in cycle c + 1. An engine reset after
+  // the power-on release is written as X ahead of both, since the dispatcher takes nothing once
+  // it is in reset.
+  bit eng_rst_seen, eng_rst_released;
+
   always @(posedge `TB_ENG_CLK) begin
+    if (`TB_REG.eng_rst === 1'b1) begin
+      // The channel crossings are emptied, so a full-time group may have been cut short
+      if (eng_rst_released) begin
+        if (model_open) $fdisplay(model_fd, "X");
+        $display("[%0t] eng reset", $time);
+        full_state = '{0, 0};
+      end
+      eng_rst_seen = 1'b1;
+      eng_rst_released = 1'b0;
+    end else if (`TB_REG.eng_rst === 1'b0 && eng_rst_seen) begin
+      eng_rst_released = 1'b1;
+    end
+
     if (`TB_TAP.take_valid === 1'b1) begin
       if (model_open) $fdisplay(model_fd, "W %0d %04h", `TB_TAP.take_channel, `TB_TAP.take_word);
       if (tap_log_fd != 0) $fdisplay(tap_log_fd, "%0d %0d %04h", $time, `TB_TAP.take_channel, `TB_TAP.take_word);
@@ -237,8 +258,21 @@ module tb_top;
       $fdisplay(model_fd, "R %04h %08h", `TB_REG.eng_reg_addr, `TB_REG.eng_reg_wdata);
   end
 
+  // LINK UP
+  logic [1:0] link_up_last = 2'b00;
+
+  always @(posedge `TB_HR_CLK) begin
+    for (int sensor = 0; sensor < 2; sensor++)
+      if (`TB_REG.link_up[sensor] === 1'b1 && !link_up_last[sensor]) begin
+        if (first_link_up_ns[sensor] < 0) first_link_up_ns[sensor] = $time;
+        $display("[%0t] link %s up", $time, sensor == 0 ? "a" : "b");
+      end
+    link_up_last = `TB_REG.link_up;
+  end
+
   // PINS TO TAP ORDER AND STAMP BOUNDS
   localparam int LOOKAHEAD = 4096;
+  localparam int MIN_ARRIVED_PERCENT = 90;
 
   function automatic void count_loss(input sent_rec_t sent, inout int allowed, inout int unexplained,
                                      inout string first_loss);
@@ -253,6 +287,8 @@ module tb_top;
     sent_rec_t   sent[$];
     tap_rec_t    taps[$];
     int          i, j, match, matched, allowed, unexplained, stamp_errors, extra;
+    int          firm, firm_matched;
+    bit          arrived;
     longint      drops;
     string       name, detail, first_loss, first_stamp, first_extra;
     logic [15:0] drop_addr;
@@ -267,6 +303,7 @@ module tb_top;
     unexplained = 0;
     stamp_errors = 0;
     matched = 0;
+    firm_matched = 0;
     first_loss = "";
     first_stamp = "";
     first_extra = "";
@@ -300,19 +337,28 @@ module tb_top;
                                   sent[i].word, sent[i].t_ns, sent[i].now_us, taps[j].tap_time);
       end
       matched++;
+      if (!sent[i].may_lose) firm_matched++;
       i++;
       j++;
     end
     for (; i < sent.size(); i++) count_loss(sent[i], allowed, unexplained, first_loss);
 
+    // Events sent outside every tolerance window must mostly arrive, so that a case whose
+    // traffic falls in those windows cannot pass on an empty comparison.
+    firm = 0;
+    foreach (sent[k]) if (!sent[k].may_lose) firm++;
+    arrived = firm > 0 && 100 * longint'(firm_matched) >= MIN_ARRIVED_PERCENT * longint'(firm);
+
     drops = read_values.exists(drop_addr) ? longint'(read_values[drop_addr]) : 0;
-    detail = $sformatf("sent %0d, at tap %0d, lost in drop/reset windows %0d, unexplained %0d, counted drops %0d, extra or out of order %0d, corrupted %0d, not sent while down %0d%s%s",
+    detail = $sformatf("sent %0d, at tap %0d, lost in drop/reset windows %0d, unexplained %0d, counted drops %0d, extra or out of order %0d, corrupted %0d, not sent while down %0d, arrived outside windows %0d of %0d%s%s",
                        sent.size(), taps.size(), allowed, unexplained, drops, extra,
-                       corrupted_events[sensor], events_not_sent[sensor], first_loss, first_extra);
-    report_check({"tap_order_", name}, extra == 0 && longint'(unexplained) <= drops && sent.size() > 0, detail);
-    report_check({"stamp_bound_", name}, stamp_errors == 0 && matched > 0,
-                 $sformatf("%0d matched events, %0d outside [send, send + %0d us]%s",
-                           matched, stamp_errors, stamp_bound_us, first_stamp));
+                       corrupted_events[sensor], events_not_sent[sensor], firm_matched, firm,
+                       first_loss, first_extra);
+    report_check({"tap_order_", name}, extra == 0 && longint'(unexplained) <= drops && matched > 0 && arrived,
+                 detail);
+    report_check({"stamp_bound_", name}, stamp_errors == 0 && matched > 0 && arrived,
+                 $sformatf("%0d matched events (%0d of %0d sent outside windows), %0d outside [send, send + %0d us]%s",
+                           matched, firm_matched, firm, stamp_errors, stamp_bound_us, first_stamp));
     report_check({"tap_legal_", name}, illegal_words[sensor] == 0,
                  $sformatf("%0d illegal channel words at the tap", illegal_words[sensor]));
   endfunction
@@ -493,9 +539,15 @@ module tb_top;
     check_sensor(1);
     check_stream();
     if (link_losses.size() > 0) check_link_flags();
+    // Only the acknowledge of a write that resets the usb domain itself may go missing
+    for (int k = pending.size() - 1; k >= 0; k--)
+      if (resets_usb(pending[k])) begin
+        reset_acks_lost++;
+        pending.delete(k);
+      end
     report_check("commands_answered", pending.size() == 0 && unmatched_responses == 0,
-                 $sformatf("%0d answered (%0d with error), %0d unanswered, %0d unmatched responses",
-                           responses_ok, response_errors, pending.size(), unmatched_responses));
+                 $sformatf("%0d answered (%0d with error), %0d unanswered, %0d unmatched responses, %0d usb reset acknowledges lost",
+                           responses_ok, response_errors, pending.size(), unmatched_responses, reset_acks_lost));
 
     $fclose(out_fd);
 

@@ -9,7 +9,9 @@ module usb_host (
   output logic       rxf_n,
   input  logic       wr_n,
   input  logic       rd_n,
-  input  logic       oe_n
+  input  logic       oe_n,
+  input  logic       usb_rst,     // module's usb and eng domain resets, marked in the output record
+  input  logic       eng_rst
 );
   import snn_pkg::*;
   import tb_pkg::*;
@@ -26,6 +28,8 @@ module usb_host (
   bit          held;
   bit          expect_read_data;
   logic [15:0] read_addr;
+  bit          usb_rst_seen, usb_rst_released;
+  bit          eng_rst_seen, eng_rst_released;
 
   // The host drives DATA and BE only while the module holds OE# low
   assign usb_data = (oe_n === 1'b0) ? host_word : 32'bz;
@@ -58,6 +62,11 @@ module usb_host (
       return;
     end
     head = pending.pop_front();
+    if (resets_usb(head) && !(kind == OW_WRITE_ACK && addr == head.addr) && pending.size() > 0) begin
+      reset_acks_lost++;
+      $display("[%0t] host: no acknowledge for the usb reset write", $time);
+      head = pending.pop_front();
+    end
     case (kind)
       OW_READ_DATA:  matched = !head.write && head.addr == addr;
       OW_WRITE_ACK:  matched = head.write && head.addr == addr;
@@ -94,6 +103,19 @@ module usb_host (
     end
   endfunction
 
+  function automatic void mark_reset(input logic rst, input string name, inout bit seen, inout bit released);
+    if (rst === 1'b1) begin
+      if (released) begin
+        if (out_fd != 0) $fdisplay(out_fd, "%0d %s", $time, name);
+        $display("[%0t] host: %s", $time, name);
+      end
+      seen = 1'b1;
+      released = 1'b0;
+    end else if (rst === 1'b0 && seen) begin
+      released = 1'b1;
+    end
+  endfunction
+
   // BUS CYCLE
   always @(posedge clk) begin
     command_rec_t cmd;
@@ -102,6 +124,11 @@ module usb_host (
     // Transfers on this edge
     if (wr_n === 1'b0 && txe_n === 1'b0) take_word(usb_data);
     if (rxf_n === 1'b0 && oe_n === 1'b0 && rd_n === 1'b0) void'(words.pop_front());
+
+    // A usb or eng reset after the power-on release ends a stretch of the output record,
+    // because both empty the output FIFO
+    mark_reset(usb_rst, "usb_reset", usb_rst_seen, usb_rst_released);
+    mark_reset(eng_rst, "eng_reset", eng_rst_seen, eng_rst_released);
 
     #(DRIVE_DELAY_NS);
 
@@ -113,6 +140,7 @@ module usb_host (
       entry.t_ns = $time;
       entry.write = cmd.write;
       entry.addr = cmd.addr;
+      entry.data = cmd.data;
       pending.push_back(entry);
     end
 

@@ -7,7 +7,7 @@ import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, HERE)
-from gen_cases import PKG, GENERATOR  # noqa: E402
+from gen_cases import PKG, GENERATOR, TRAFFIC_NS  # noqa: E402
 
 HEX4 = re.compile(r"^[0-9a-f]{4}$")
 HEX8 = re.compile(r"^[0-9a-f]{8}$")
@@ -70,6 +70,7 @@ def check_file(path):
     end_ns = None
     last_t = -1
     dropped = {0: False, 1: False}
+    events = {0: 0, 1: 0}
     records = 0
     for number, line in enumerate(lines, 1):
         where = "%s:%d" % (path, number)
@@ -113,6 +114,9 @@ def check_file(path):
                 integer(fields[3], 0, PKG["SENSOR_W"] - 1, "x", faults, where)
                 integer(fields[4], 0, PKG["SENSOR_H"] - 1, "y", faults, where)
                 integer(fields[5], 0, 1, "polarity", faults, where)
+                events[sensor] += 1
+                if t is not None and t < TRAFFIC_NS:
+                    faults.append("%s: event at %d ns, before the links are up (%d ns)" % (where, t, TRAFFIC_NS))
                 if dropped[sensor]:
                     faults.append("%s: event on a dropped link" % where)
             elif kind == "D":
@@ -147,6 +151,10 @@ def check_file(path):
         faults.append("%s: end_ns %d before the last record at %d" % (path, end_ns, last_t))
     if records == 0:
         faults.append("%s: no records" % path)
+    # Both links are received, stamped and drained in either image, so both carry traffic
+    for sensor in (0, 1):
+        if events[sensor] == 0:
+            faults.append("%s: no events on sensor %d" % (path, sensor))
     return faults
 
 

@@ -12,8 +12,17 @@ GENERATOR = "tests/gen/gen_cases.py"
 WORD_NS = 20              # one link word per two rx_clk cycles
 REG_GAP_NS = 250          # spacing of host register writes
 START_NS = 2_000          # first host write, after power-on reset
-TRAFFIC_NS = 60_000       # first sensor event, after the kernels are loaded
 DRAIN_NS = 200_000        # latency bound, added after the last record
+
+# Both links come up at about 104 us of simulation time (100 us of steady clock, then lock on
+# idle words), and the testbench tolerates losses until then. Traffic starts with a margin.
+TRAFFIC_NS = 150_000      # first sensor event
+BACKGROUND_MEV = 1.0      # rate on the channel that the mono image discards
+
+# The testbench lets a soft reset lose events from 100 us before to 300 us after the write, so
+# reset cases run traffic well outside that window on both sides.
+RESET_LEAD_NS = 200_000   # traffic before the reset write
+RESET_TAIL_NS = 450_000   # traffic after it
 
 
 # PACKAGE CONSTANTS
@@ -165,8 +174,9 @@ def poisson_times(rng, start_ns, stop_ns, rate_mev):
         yield int(t)
 
 
-def edge_scene(case, sensor, start_ns, stop_ns, rate_mev, noise_mev, disparity=0, speed=1.2):
-    # Vertical edge sweeping right at speed pixels per microsecond
+def edge_scene(case, sensor, start_ns, stop_ns, rate_mev, noise_mev, disparity=0, speed=0.3):
+    # Vertical edge sweeping right at speed pixels per microsecond. A faster edge spreads its
+    # events too thinly to reach threshold, so short cases would carry no features.
     rng = case.random
     width, height = PKG["SENSOR_W"], PKG["SENSOR_H"]
     for t in poisson_times(rng, start_ns, stop_ns, rate_mev):
@@ -241,42 +251,51 @@ def sensors(image):
     return (0, 1) if image == "stereo" else (0,)
 
 
+def background(case, start_ns, stop_ns, rate_mev=BACKGROUND_MEV):
+    # The mono image still receives, stamps and discards the channel it does not select
+    if case.image == "mono":
+        uniform_scene(case, 1, start_ns, stop_ns, rate_mev)
+
+
 def case_edge(case):
-    t = case.start()
+    begin = max(case.start(), TRAFFIC_NS)
     for sensor in sensors(case.image):
-        edge_scene(case, sensor, max(t, TRAFFIC_NS), 360_000, 8.0, 0.5, disparity=8 * sensor)
+        edge_scene(case, sensor, begin, begin + 300_000, 8.0, 0.5, disparity=8 * sensor)
+    background(case, begin, begin + 300_000)
 
 
 def case_corner(case):
-    t = case.start()
+    begin = max(case.start(), TRAFFIC_NS)
     for sensor in sensors(case.image):
-        corner_scene(case, sensor, max(t, TRAFFIC_NS), 360_000, 8.0, 0.5, disparity=6 * sensor)
+        corner_scene(case, sensor, begin, begin + 300_000, 8.0, 0.5, disparity=6 * sensor)
+    background(case, begin, begin + 300_000)
 
 
 def case_dense(case):
-    t = case.start()
+    begin = max(case.start(), TRAFFIC_NS)
     for sensor in sensors(case.image):
-        dense_scene(case, sensor, max(t, TRAFFIC_NS), 200_000, windows=3, per_window=120)
-        uniform_scene(case, sensor, max(t, TRAFFIC_NS), 200_000, 1.0)
+        dense_scene(case, sensor, begin, begin + 140_000, windows=3, per_window=120)
+        uniform_scene(case, sensor, begin, begin + 140_000, 1.0)
+    background(case, begin, begin + 140_000)
 
 
 def case_sustained(case):
-    t = case.start()
-    for sensor in sensors(case.image):
-        paced_scene(case, sensor, max(t, TRAFFIC_NS), TRAFFIC_NS + 100_000, 25.0)
+    # Both links at the full sustained rate, also in the mono image, where B is discarded
+    begin = max(case.start(), TRAFFIC_NS)
+    for sensor in (0, 1):
+        paced_scene(case, sensor, begin, begin + 100_000, 25.0)
 
 
 def case_burst(case):
-    t = case.start()
-    begin = max(t, TRAFFIC_NS)
+    begin = max(case.start(), TRAFFIC_NS)
     paced_scene(case, 0, begin, begin + 100_000, 40.0)
-    if case.image == "stereo":
-        edge_scene(case, 1, begin, begin + 200_000, 5.0, 0.5)
+    edge_scene(case, 1, begin, begin + 200_000, 5.0, 0.5)
 
 
 def case_framing(case):
     t = case.start()
     begin = max(t, TRAFFIC_NS)
+    background(case, begin, begin + 200_000)
     for sensor in sensors(case.image):
         edge_scene(case, sensor, begin, begin + 200_000, 6.0, 0.5)
         case.link(begin + 30_000 + 1_000 * sensor, "F", sensor, 1)
@@ -296,7 +315,9 @@ def case_link_drop(case):
     case.link(begin + 90_000, "U", 0)
     if case.image == "stereo":
         edge_scene(case, 1, begin + 40_000, begin + 300_000, 6.0, 0.5)
-    edge_scene(case, 0, begin + 250_000, begin + 320_000, 6.0, 0.5)
+    background(case, begin, begin + 460_000)
+    # Sensor A resumes after its relock tolerance so that the relocked link carries checked events
+    edge_scene(case, 0, begin + 250_000, begin + 460_000, 6.0, 0.5)
     case.read(begin + 60_000, PKG["R_LINK_STATE"])
     case.read(begin + 60_250, PKG["R_STATUS"])
     case.read(begin + 240_000, PKG["R_LINK_STATE"])
@@ -308,6 +329,7 @@ def case_swap(case, tick_change):
     begin = max(t, TRAFFIC_NS)
     for sensor in sensors(case.image):
         edge_scene(case, sensor, begin, begin + 260_000, 6.0, 0.5, disparity=8 * sensor)
+    background(case, begin, begin + 260_000)
     # New shadow set written in mid-traffic, applied at a module time ahead of the writes
     t = begin + 60_000
     for map_index in range(PKG["MAPS"]):
@@ -319,11 +341,13 @@ def case_swap(case, tick_change):
 
 
 def case_reset(case, domain):
-    t = case.start()
-    begin = max(t, TRAFFIC_NS)
+    # Traffic runs well before and after the testbench's loss window around the reset
+    begin = max(case.start(), TRAFFIC_NS)
+    at = begin + RESET_LEAD_NS
+    stop = at + RESET_TAIL_NS
     for sensor in sensors(case.image):
-        edge_scene(case, sensor, begin, begin + 240_000, 8.0, 0.5, disparity=8 * sensor)
-    at = begin + 80_000
+        edge_scene(case, sensor, begin, stop, 8.0, 0.5, disparity=8 * sensor)
+    background(case, begin, stop)
     case.write(at, PKG["R_SOFT_RESET"], 1 << RESET_BIT[domain])
     probe = {"rx_a": rx_register(0, PKG["R_RX_WORDS"]), "rx_b": rx_register(1, PKG["R_RX_WORDS"]),
              "hr": PKG["R_TIME"], "eng": PKG["R_ENG_TIME_A"], "usb": PKG["R_ID"]}[domain]
@@ -363,6 +387,7 @@ def case_registers(case):
     t = case.start()
     begin = max(t, TRAFFIC_NS)
     edge_scene(case, 0, begin, begin + 120_000, 4.0, 0.5)
+    background(case, begin, begin + 120_000)
     t = begin + 10_000
     t = case.write(t, PKG["R_SCRATCH"], 0xA5C3_0F96)
     for address in (PKG["R_ID"], PKG["R_SCRATCH"], PKG["R_STATUS"], PKG["R_TIME"],
@@ -410,7 +435,7 @@ SHORT = [
 
 def long_sustained(case):
     t = case.start()
-    for sensor in sensors(case.image):
+    for sensor in (0, 1):
         paced_scene(case, sensor, max(t, TRAFFIC_NS), TRAFFIC_NS + 10_000_000, 25.0)
 
 
@@ -426,6 +451,7 @@ def long_dense(case):
     for sensor in sensors(case.image):
         dense_scene(case, sensor, max(t, TRAFFIC_NS), TRAFFIC_NS + 5_000_000, windows=4, per_window=150)
         uniform_scene(case, sensor, max(t, TRAFFIC_NS), TRAFFIC_NS + 5_000_000, 2.0)
+    background(case, max(t, TRAFFIC_NS), TRAFFIC_NS + 5_000_000)
 
 
 LONG = [
