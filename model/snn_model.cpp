@@ -20,6 +20,9 @@ uint16_t rotl16(uint16_t value, int amount) {
   return static_cast<uint16_t>((value << amount) | (value >> (16 - amount)));
 }
 
+// Serial-number order on the 32-bit microsecond count, which wraps every 2^32 us
+bool at_or_after(uint32_t a, uint32_t b) { return static_cast<uint32_t>(a - b) < 0x80000000u; }
+
 int sign_extend(uint32_t value, int bits) {
   uint32_t mask = 1u << (bits - 1);
   value &= (1u << bits) - 1;
@@ -209,10 +212,14 @@ void Model::word_event(int channel, int x, int y, int pol) {
 }
 
 // A time word behind its channel's time is issued at the channel's time, so engine time never
-// decreases. A discarded time word sets the channel's time as it stands.
+// decreases. A full-time word more than 2^31 us behind cannot be told from one ahead and is taken.
+// The first full-time word after reset is taken as it stands. A discarded time word sets the
+// channel's time as it stands.
 void Model::word_time(int channel, uint32_t time, bool full, unsigned kind) {
-  uint32_t& channel_time = channels_[channel].time;
-  uint32_t issue_at = std::max(time, channel_time);
+  Channel& state = channels_[channel];
+  uint32_t& channel_time = state.time;
+  uint32_t issue_at = (!state.known || at_or_after(time, channel_time)) ? time : channel_time;
+  if (full) state.known = true;
   if (stereo_) {
     channel_time = issue_at;
     issue_time(channel, issue_at, full, kind);
@@ -233,7 +240,7 @@ void Model::word_time(int channel, uint32_t time, bool full, unsigned kind) {
     phase_ = Phase::await_time;
   }
   if (phase_ == Phase::await_time) {
-    if (time < static_cast<uint32_t>(groups_[0].time)) {
+    if (!at_or_after(time, static_cast<uint32_t>(groups_[0].time))) {
       channel_time = time;
       ++counters_.discarded[channel];
       return;
@@ -261,7 +268,7 @@ void Model::advance(int group, uint32_t time) {
 
 void Model::check_swap(int group, uint32_t op_time) {
   Group& state = groups_[group];
-  if (!state.swap_armed || op_time < state.swap_at) return;
+  if (!state.swap_armed || !at_or_after(op_time, state.swap_at)) return;
   state.swap_armed = false;
 
   uint32_t changed = 0;

@@ -131,6 +131,7 @@ class Model {
 
   struct Channel {
     uint32_t time = 0;
+    bool known = false;        // a full-time word taken since reset
     int pending = 0;           // data words still due in a full-time group
     unsigned kind = 0;
     uint16_t high = 0;

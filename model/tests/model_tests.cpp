@@ -141,13 +141,13 @@ void check_words(const std::vector<uint32_t>& actual, const std::vector<uint32_t
   report(same, text, line);
 }
 
-// A mono model with only the centre tap set on map 0, active from the first full-time word.
-snn::Model centre_tap_model(int weight, int threshold) {
+// A mono model with only the centre tap set on map 0, active from the first op at or after swap_time.
+snn::Model centre_tap_model(int weight, int threshold, uint32_t swap_time = 0) {
   snn::Model model(false);
   set_tap(model, 0, 0, 12, weight);
   set_tap(model, 0, 1, 12, weight);
   set_threshold(model, 0, threshold);
-  arm_swap(model, 0, 1);
+  arm_swap(model, swap_time, 1);
   return model;
 }
 
@@ -363,21 +363,27 @@ TEST(marker_unwrap_across_8192) {
               __LINE__);
 }
 
-TEST(full_time_jump_of_one_hour) {
+TEST(full_time_jump_of_half_an_hour) {
   snn::Model model = centre_tap_model(100, 1023);
   set_shift(model, 0, 11);
   full_time(model, 0, 2, 1000);
   model.take(0, event(10, 20, 0));
   CHECK_EQ(model.potential(0, 10, 20), 100);
 
-  uint32_t later = 1000u + 3600000000u;
+  uint32_t later = 1000u + 1800000000u;
   full_time(model, 0, 1, later);
-  CHECK_EQ(model.engine_time(0), 3600001000u);
+  CHECK_EQ(model.engine_time(0), 1800001000u);
   model.take(0, marker(later + 3));
   model.take(0, event(10, 20, 0));
   CHECK_EQ(model.potential(0, 10, 20), 100);
+
+  // An hour ahead is more than 2^31 us away, so the word counts as behind and is held.
+  full_time(model, 0, 0, later + 3 + 3600000000u);
+  CHECK_EQ(model.engine_time(0), later + 3);
   check_words(words_of(model, 0),
-              {expect_swap(0, 1, 1000), expect_mark(0, 2, 1000), expect_marker(0, 1000), 0x304007E8u, 0x0293A7E8u, expect_marker(0, later + 3)},
+              {expect_swap(0, 1, 1000), expect_mark(0, 2, 1000), expect_marker(0, 1000), expect_mark(0, 1, later),
+               expect_marker(0, later), expect_marker(0, later + 3), expect_mark(0, 0, later + 3),
+               expect_marker(0, later + 3)},
               __LINE__);
 }
 
@@ -394,6 +400,93 @@ TEST(full_time_behind_engine_time) {
               {expect_swap(0, 0, 50000), expect_mark(0, 2, 50000), expect_marker(0, 50000), expect_mark(0, 2, 50000),
                expect_marker(0, 50000), expect_marker(0, 50004)},
               __LINE__);
+}
+
+// Module time wraps from 2^32 - 1 to 0 every 71.6 minutes.
+TEST(time_wrap_events_and_markers) {
+  const uint32_t start = 0xFFFFFED4u;   // 2^32 - 300
+  snn::Model model = centre_tap_model(100, 1023, start);
+  full_time(model, 0, 2, start);
+  CHECK_EQ(model.engine_time(0), start);
+  model.take(0, marker(start + 150));
+  model.take(0, marker(start + 292));   // 2^32 - 8, tick 0x0FFFFFFF
+  model.take(0, event(10, 20, 0));
+  model.take(0, marker(8));             // one 16 us tick later
+  CHECK_EQ(model.engine_time(0), 8);
+
+  // Lane 0 draws its second output 0x6863, so (100 * 60097 + 26723) >> 16 = 92 remains.
+  model.take(0, event(10, 20, 0));
+  CHECK_EQ(model.potential(0, 10, 20), 192);
+
+  // 97 ticks later the neuron is at rest
+  model.take(0, marker(200));
+  full_time(model, 0, 1, 200 + 97 * 16);
+  model.take(0, event(10, 20, 1));
+  CHECK_EQ(model.potential(0, 10, 20), 100);
+  CHECK_EQ(model.engine_time(0), 1752);
+  check_words(words_of(model, 0),
+              {expect_swap(0, 0, start), expect_mark(0, 2, start), expect_marker(0, start), expect_marker(0, start + 150),
+               expect_marker(0, 0xFFFFFFF8u), expect_marker(0, 8), expect_marker(0, 200), expect_mark(0, 1, 1752),
+               expect_marker(0, 1752)},
+              __LINE__);
+
+  // A jump across the wrap that passes 96 ticks also rests the neuron.
+  snn::Model jump = centre_tap_model(100, 1023, start);
+  full_time(jump, 0, 2, start);
+  jump.take(0, event(10, 20, 0));
+  full_time(jump, 0, 1, 97 * 16 - 300);
+  jump.take(0, event(10, 20, 0));
+  CHECK_EQ(jump.engine_time(0), 97 * 16 - 300);
+  CHECK_EQ(jump.potential(0, 10, 20), 100);
+}
+
+TEST(time_wrap_swap_armed_after_wrap) {
+  const uint32_t start = 0xFFFFFED4u;
+  snn::Model model(false);
+  set_tap(model, 0, 0, 12, 100);
+  set_threshold(model, 0, 50);
+  arm_swap(model, 100, 1);
+  full_time(model, 0, 2, start);
+  model.take(0, event(10, 20, 0));       // old kernel, all taps 0
+  model.take(0, marker(start + 290));
+  model.take(0, marker(96));
+  model.take(0, event(10, 20, 0));
+  model.take(0, marker(100));
+  model.take(0, event(10, 20, 0));
+  check_words(words_of(model, 0),
+              {expect_mark(0, 2, start), expect_marker(0, start), expect_marker(0, start + 290), expect_marker(0, 96),
+               expect_swap(0, 0, 100), expect_marker(0, 100), expect_feature(0, 10, 20, 100)},
+              __LINE__);
+  CHECK_EQ(model.counters().swaps[0], 1);
+}
+
+TEST(time_wrap_full_time_near_channel_time) {
+  const uint32_t start = 0xFFFFFFF0u;    // 2^32 - 16
+  snn::Model model = centre_tap_model(100, 1023, start);
+  full_time(model, 0, 2, start);
+  model.take(0, marker(2));              // channel time 2, after the wrap
+  model.take(0, event(10, 20, 0));
+  full_time(model, 0, 4, 0xFFFFFFFAu);   // 8 us behind, before the wrap: held
+  CHECK_EQ(model.engine_time(0), 2);
+  CHECK_EQ(model.channel_time(0), 2);
+  model.take(0, event(10, 20, 0));
+  CHECK_EQ(model.potential(0, 10, 20), 200);
+  check_words(words_of(model, 0),
+              {expect_swap(0, 0, start), expect_mark(0, 2, start), expect_marker(0, start), expect_marker(0, 2),
+               expect_mark(0, 4, 2), expect_marker(0, 2)},
+              __LINE__);
+
+  // Just ahead across the wrap: taken
+  snn::Model ahead = centre_tap_model(100, 1023, start);
+  full_time(ahead, 0, 2, 0xFFFFFFFCu);
+  full_time(ahead, 0, 1, 3);
+  CHECK_EQ(ahead.engine_time(0), 3);
+  CHECK_EQ(ahead.channel_time(0), 3);
+
+  // The first full-time word after reset is taken even from the upper half of the range.
+  snn::Model first(true);
+  full_time(first, 1, 2, 0x80000000u);
+  CHECK_EQ(first.engine_time(1), 0x80000000u);
 }
 
 TEST(swap_before_first_op_at_swap_time) {
@@ -551,6 +644,37 @@ TEST(mono_switch_at_equal_time) {
               __LINE__);
 }
 
+TEST(time_wrap_mono_switch) {
+  const uint32_t start = 0xFFFFFF00u;    // 2^32 - 256
+  snn::Model model = centre_tap_model(100, 50, start);
+  full_time(model, 0, 2, start);
+  full_time(model, 1, 2, start);
+  model.take(0, marker(start + 250));
+  model.write_register(0x2000, 1);
+  model.take(0, marker(start + 254));    // switch at engine time 2^32 - 2
+
+  // B starts behind engine time and catches up after the wrap.
+  full_time(model, 1, 3, start + 200);
+  model.take(1, event(91, 91, 0));
+  model.take(1, marker(3));
+  model.take(1, event(2, 2, 0));
+  CHECK_EQ(model.selected_source(), 1);
+  CHECK_EQ(model.engine_time(0), 3);
+
+  // Back to A, whose source-start word is ahead across the wrap.
+  model.write_register(0x2000, 0);
+  model.take(1, marker(5));
+  full_time(model, 0, 3, 7);
+  model.take(0, event(3, 3, 0));
+  CHECK_EQ(model.engine_time(0), 7);
+  check_words(words_of(model, 0),
+              {expect_swap(0, 0, start), expect_mark(0, 2, start), expect_marker(0, start), expect_marker(0, start + 250),
+               expect_marker(0, start + 254), expect_marker(0, 3), expect_feature(0, 2, 2, 3), expect_marker(0, 5),
+               expect_mark(0, 3, 7), expect_marker(0, 7), expect_feature(0, 3, 3, 7)},
+              __LINE__);
+  CHECK_EQ(model.counters().discarded[1], 3);
+}
+
 TEST(illegal_words_dropped) {
   snn::Model model = centre_tap_model(100, 50);
   full_time(model, 0, 2, 100);
@@ -563,10 +687,12 @@ TEST(illegal_words_dropped) {
   model.take(0, 0xD000);
   model.take(0, event(159, 119, 1));
   CHECK_EQ(model.counters().illegal[0], 4);
-  CHECK_EQ(model.engine_time(0), 0xFFFFD000u);
+
+  // 0xFFFFD000 is 12388 us behind 100 in serial order, so it is held at 100.
+  CHECK_EQ(model.engine_time(0), 100);
   check_words(words_of(model, 0),
-              {expect_swap(0, 0, 100), expect_mark(0, 2, 100), expect_marker(0, 100), expect_mark(0, 15, 0xFFFFD000u),
-               expect_marker(0, 0xFFFFD000u), expect_feature(0, 159, 119, 0xFFFFD000u)},
+              {expect_swap(0, 0, 100), expect_mark(0, 2, 100), expect_marker(0, 100), expect_mark(0, 15, 100),
+               expect_marker(0, 100), expect_feature(0, 159, 119, 100)},
               __LINE__);
 }
 

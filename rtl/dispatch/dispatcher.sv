@@ -51,6 +51,11 @@ module dispatcher
 
   typedef enum logic [1:0] {SRC_ISSUE, SRC_WAIT_FULL, SRC_WAIT_TIME} source_state_t;
 
+  // Serial-number order on the 32-bit microsecond count, which wraps every 2^32 us
+  function automatic logic at_or_after(input logic [31:0] a, input logic [31:0] b);
+    return 32'(a - b) < 32'h8000_0000;
+  endfunction
+
   logic running;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -72,8 +77,9 @@ module dispatcher
   logic [1:0][1:0]    full_phase;
   logic [1:0][3:0]    full_kind;
   logic [1:0][15:0]   full_high;
-  logic [1:0]         full_above;        // high half above the channel time
-  logic [1:0]         full_level;        // high half equal to it
+  logic [1:0]         full_ahead;        // high half ahead if the low half does not borrow
+  logic [1:0]         full_ahead_borrow; // high half ahead if it does
+  logic [1:0]         channel_known;     // full time taken since reset
   logic [1:0][31:0]   channel_time;
   logic               last_pick;
   logic               source;            // channel feeding group 0 in the mono image
@@ -151,9 +157,11 @@ module dispatcher
     decoded_item  = taken_valid && (decoded_full || (phase == 2'd0 && !is_header));
     decoded_header = taken_valid && phase == 2'd0 && is_header;
 
-    // a full time below the channel time is held at the channel time
+    // A full time behind the channel time is held at the channel time. One
+    // more than 2^31 us behind cannot be told from one ahead and is taken.
     if (decoded_full) begin
-      if (full_above[taken_channel] || (full_level[taken_channel] && taken_word >= base[15:0]))
+      if (!channel_known[taken_channel]
+          || (taken_word < base[15:0] ? full_ahead_borrow[taken_channel] : full_ahead[taken_channel]))
         decoded_time = {full_high[taken_channel], taken_word};
       else
         decoded_time = base;
@@ -166,33 +174,38 @@ module dispatcher
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      full_phase   <= '0;
-      full_kind    <= '0;
-      full_high    <= '0;
-      full_above   <= '0;
-      full_level   <= '0;
-      channel_time <= '0;
-      item_valid   <= 1'b0;
-      item_kind    <= '0;
-      item_channel <= 1'b0;
-      item_word    <= '0;
-      item_time    <= '0;
-      item_mark    <= '0;
+      full_phase        <= '0;
+      full_kind         <= '0;
+      full_high         <= '0;
+      full_ahead        <= '0;
+      full_ahead_borrow <= '0;
+      channel_known     <= '0;
+      channel_time      <= '0;
+      item_valid        <= 1'b0;
+      item_kind         <= '0;
+      item_channel      <= 1'b0;
+      item_word         <= '0;
+      item_time         <= '0;
+      item_mark         <= '0;
     end else begin
       if (decoded_header) begin
         full_kind[taken_channel]  <= taken_word[11:8];
         full_phase[taken_channel] <= 2'd1;
       end else if (taken_valid && full_phase[taken_channel] == 2'd1) begin
-        full_high[taken_channel]  <= taken_word;
-        full_above[taken_channel] <= taken_word > taken_base[31:16];
-        full_level[taken_channel] <= taken_word == taken_base[31:16];
-        full_phase[taken_channel] <= 2'd2;
+        logic [15:0] high_diff;
+        high_diff = taken_word - taken_base[31:16];
+        full_high[taken_channel]         <= taken_word;
+        full_ahead[taken_channel]        <= high_diff < 16'h8000;
+        full_ahead_borrow[taken_channel] <= 16'(high_diff - 16'd1) < 16'h8000;
+        full_phase[taken_channel]        <= 2'd2;
       end else if (taken_valid && decoded_full) begin
         full_phase[taken_channel] <= 2'd0;
       end
 
       if (decoded_item && (decoded_kind == ITEM_MARKER || decoded_kind == ITEM_FULL))
         channel_time[taken_channel] <= decoded_time;
+      if (decoded_item && decoded_kind == ITEM_FULL)
+        channel_known[taken_channel] <= 1'b1;
 
       item_valid   <= decoded_item;
       item_kind    <= decoded_kind;
@@ -219,12 +232,12 @@ module dispatcher
     end else if (item_channel == source) begin
       case (source_state)
         SRC_ISSUE:     forward = item_kind != ITEM_ILLEGAL;
-        SRC_WAIT_FULL: forward = item_kind == ITEM_FULL && item_time >= switch_time;
-        default:       forward = item_time_kind && item_time >= switch_time;
+        SRC_WAIT_FULL: forward = item_kind == ITEM_FULL && at_or_after(item_time, switch_time);
+        default:       forward = item_time_kind && at_or_after(item_time, switch_time);
       endcase
       start_switch = forward && item_kind == ITEM_MARKER && source_request != source;
     end
-    push_swap  = swap_armed[item_group] && item_kind != ITEM_ILLEGAL && item_time >= swap_at[item_group];
+    push_swap  = swap_armed[item_group] && item_kind != ITEM_ILLEGAL && at_or_after(item_time, swap_at[item_group]);
     push_valid = '0;
     push_valid[item_group] = item_valid && forward;
   end

@@ -67,6 +67,20 @@ module dispatcher_tb;
     if (violations[kind] <= 3) $display("  %s: %s", kind, detail);
   endfunction
 
+  // SERIAL TIME ORDER
+  function automatic bit at_or_after(input logic [31:0] a, input logic [31:0] b);
+    logic [31:0] diff;
+    diff = a - b;
+    return !diff[31];
+  endfunction
+
+  // A 32-bit time that follows base, placed on base's 64-bit scale
+  function automatic longint unwrap(input longint base, input logic [31:0] t);
+    logic [31:0] diff;
+    diff = t - base[31:0];
+    return base + longint'({32'd0, diff});
+  endfunction
+
   // CHANNEL SOURCES
   // Staged items keep a full-time group whole: {length, word0, word1, word2}
   logic [49:0]  staging [2][$];
@@ -100,7 +114,7 @@ module dispatcher_tb;
   // One marker per microsecond step, dense events around a centre
   function automatic void stage_traffic(input int c, input int unsigned end_time, input int step,
                                         input int events, input int cx, input int cy, input int spread);
-    while (gen_time[c] + step <= end_time) begin
+    while (at_or_after(end_time, gen_time[c] + step)) begin
       stage_marker(c, gen_time[c] + step);
       for (int e = 0; e < events; e++) begin
         int x, y;
@@ -333,9 +347,10 @@ module dispatcher_tb;
     longint      swap_time;
     longint      engine_time [2];
     bit          fresh [2];
+    bit          known [2];
 
     for (int c = 0; c < 2; c++) begin
-      ct[c] = 0; phase[c] = 0; full_kind[c] = 0; full_high[c] = 0;
+      ct[c] = 0; phase[c] = 0; full_kind[c] = 0; full_high[c] = 0; known[c] = 0;
       armed[c] = 0; swap_at[c] = 0; engine_time[c] = 0; fresh[c] = 1;
       expected[c].delete();
       model_debt[c] = 0; model_switches[c] = 0; model_discards[c] = 0; model_events[c] = 0;
@@ -375,9 +390,10 @@ module dispatcher_tb;
           full_high[c] = w;
           phase[c] = 2;
         end else if (phase[c] == 2) begin
-          // a full time never lowers the channel time
+          // a full time never lowers the channel time, except the first after reset
           t = {full_high[c], w};
-          if (t < ct[c]) t = ct[c];
+          if (known[c] && !at_or_after(t, ct[c])) t = ct[c];
+          known[c] = 1;
           phase[c] = 0;
           kind = 2;
         end else if (w[15:12] == 4'hC) begin
@@ -400,10 +416,10 @@ module dispatcher_tb;
           else if (c != source) take_it = 0;
           else if (mode == 0) take_it = 1;
           else if (mode == 1) begin
-            take_it = kind == 2 && t >= switch_time;
+            take_it = kind == 2 && at_or_after(t, switch_time);
             if (kind == 2) mode = take_it ? 0 : 2;
           end else begin
-            take_it = kind != 0 && t >= switch_time;
+            take_it = kind != 0 && at_or_after(t, switch_time);
             if (take_it) mode = 0;
           end
 
@@ -416,7 +432,7 @@ module dispatcher_tb;
             bit     swap;
             g = STEREO ? c : 0;
             op_t_us = (kind == 0) ? longint'(ct[c]) : issue_t;
-            swap = armed[g] && op_t_us >= swap_at[g];
+            swap = armed[g] && at_or_after(op_t_us, swap_at[g]);
             if (swap) armed[g] = 0;
 
             if (kind == 0) begin
@@ -429,7 +445,7 @@ module dispatcher_tb;
                 engine_time[g] = issue_t;
                 fresh[g] = 0;
               end else begin
-                model_advance(g, engine_time[g], issue_t, active);
+                model_advance(g, engine_time[g], unwrap(engine_time[g], issue_t), active);
               end
               if (swap) model_swap(g, engine_time[g], shadow, active);
               expected[g].push_back({EXP_ENTRY, kind == 2 ? OP_MARK : OP_MARKER, 8'd0, 7'd0, 1'b0,
@@ -570,6 +586,7 @@ module dispatcher_tb;
     int     shifts [MAPS];
     longint checked_tick;
     logic [31:0] last_time;
+    longint op_time;          // unwrapped
     int     entries_matched;
 
     next_expected = 0;
@@ -579,6 +596,7 @@ module dispatcher_tb;
     started = 0;
     checked_tick = -1;
     last_time = 0;
+    op_time = 0;
     entries_matched = 0;
     for (int m = 0; m < MAPS; m++) shifts[m] = 4;
 
@@ -588,9 +606,10 @@ module dispatcher_tb;
       op = op_log[g][i].op;
       at = op_log[g][i].cycle;
 
-      // engine time never decreases
-      if (op.time_us < last_time)
+      // engine time never decreases, in serial order
+      if (i > 0 && !at_or_after(op.time_us, last_time))
         violation("time order", $sformatf("group %0d op %s time %0d after %0d", g, op.kind.name(), op.time_us, last_time));
+      op_time = (i == 0) ? longint'(op.time_us) : unwrap(op_time, op.time_us);
       last_time = op.time_us;
 
       // stall rule against the ops of the last LOOP_DEPTH-1 cycles
@@ -623,7 +642,7 @@ module dispatcher_tb;
           key = bag_key(op.kind, op.time_us, op.clear & group_maps(g), a);
           if (!bag.exists(key)) bag[key] = 0;
           bag[key]++;
-          last_visit[a] = op.time_us;
+          last_visit[a] = op_time;
         end
       end else begin
         exp_t want;
@@ -656,7 +675,7 @@ module dispatcher_tb;
 
         if (!started) begin
           started = 1;
-          for (int a = 0; a < ADDRESSES; a++) last_visit[a] = op.time_us;
+          for (int a = 0; a < ADDRESSES; a++) last_visit[a] = op_time;
         end
 
         // every address visited within 16 ticks of the fastest map
@@ -665,7 +684,7 @@ module dispatcher_tb;
           longint tick;
           fastest = 99;
           for (int m = 0; m < MAPS; m++) if (group_maps(g)[m] && shifts[m] < fastest) fastest = shifts[m];
-          tick = longint'(op.time_us) >> fastest;
+          tick = op_time >> fastest;
           if (tick != checked_tick) begin
             checked_tick = tick;
             for (int a = 0; a < ADDRESSES; a++) begin
@@ -831,10 +850,10 @@ module dispatcher_tb;
       stage_traffic(c, 300, 2, 3, 80, 60, 6);
       stage_full(c, FT_INPUT_LOSS, 700);                // 25 ticks at 16 us: steps
       stage_traffic(c, 900, 2, 3, 80, 60, 6);
-      stage_full(c, FT_LINK_UP, 32'd3_600_000_000);     // far jump: clear pass
-      stage_traffic(c, 32'd3_600_000_300, 2, 3, 20, 100, 4);
-      stage_full(c, FT_INPUT_LOSS, 32'd3_600_002_300);  // 125 ticks at 16 us, 15 at 128 us
-      stage_traffic(c, 32'd3_600_002_500, 2, 3, 150, 10, 4);
+      stage_full(c, FT_LINK_UP, 32'd2_000_000_000);     // far jump: clear pass
+      stage_traffic(c, 32'd2_000_000_300, 2, 3, 20, 100, 4);
+      stage_full(c, FT_INPUT_LOSS, 32'd2_000_002_300);  // 125 ticks at 16 us, 15 at 128 us
+      stage_traffic(c, 32'd2_000_002_500, 2, 3, 150, 10, 4);
       stage_marker(c, gen_time[c] + 8000);               // marker gap near the 13-bit span
       stage_traffic(c, gen_time[c] + 100, 3, 2, 100, 100, 4);
       stage_full(c, FT_LINK_DOWN, gen_time[c] - 500);    // backward full time is held at engine time
@@ -916,6 +935,44 @@ module dispatcher_tb;
     finish_scenario(1);
   endtask
 
+  // Module time runs from power-up and wraps every 2^32 us. The scenario
+  // starts 1000 us before the wrap with a swap armed for 200 us after it.
+  task automatic scenario_wrap();
+    int unsigned start;
+    int          waited;
+    start = 32'hFFFF_FC18;
+    start_scenario("time wrap");
+    stage_full(0, FT_POST_RESET, start);
+    stage_full(1, FT_POST_RESET, start + 5);
+    stage_traffic(0, start + 500, 1, 3, 60, 60, 4);
+    stage_traffic(1, start + 300, 1, 3, 100, 60, 4);
+    set_shifts(5, 4, 6, 4, 200);
+
+    // A crosses the wrap with markers, then sends a full time 70 us behind
+    stage_traffic(0, 60, 1, 3, 60, 60, 4);
+    stage_full(0, FT_LINK_DOWN, 32'hFFFF_FFF6);
+    gen_time[0] = 60;
+    stage_traffic(0, 100, 1, 3, 60, 60, 4);
+    run_until_idle(400000);
+
+    // In the mono image the switch to B happens at 101, while B still stands before the wrap
+    reg_put(R_SOURCE, 1);
+    stage_traffic(0, 400, 1, 3, 60, 60, 4);
+    waited = 0;
+    while (!STEREO && start_pulses[1] == 0 && waited < 20000) begin
+      @(negedge clk);
+      waited++;
+    end
+    check(STEREO || start_pulses[1] != 0, "source start pulse to B");
+
+    // B jumps 860 us across the wrap in stepped passes, then runs past the swap time
+    stage_full(1, FT_INPUT_LOSS, 160);
+    stage_traffic(1, 400, 1, 3, 100, 60, 4);
+    run_until_idle(800000);
+    finish_scenario(1);
+    check(model_events[1] != 0, "B issues events after the wrap");
+  endtask
+
   task automatic scenario_reset();
     logic [31:0] value;
     bit error;
@@ -974,6 +1031,7 @@ module dispatcher_tb;
     scenario_jumps();
     scenario_swaps();
     scenario_switch();
+    scenario_wrap();
     scenario_reset();
     check(cfg_writes > 0, "kernel writes reach cfg_we");
     $display("%0d passed, %0d failed", passed, failed);
