@@ -8,7 +8,7 @@
 -- real margin rule: rest - 1 + (walk period - 1) + largest step must stay
 -- below the stamp modulus (95 + 15 + 15 = 125 < 128 in the engine, and
 -- 2 + 1 + 1 = 4 < 5 here). Stamps are stored relative to the current tick.
--- Left out, because they add states without adding a collision:
+-- Left out or cut down, to finish well inside five minutes:
 --   one map, so the stamp vector is a single stamp (the stall rule only
 --   compares more stamps, and every map has its own pipeline);
 --   decay is a fixed function of dt, exact at dt = 0 and one step towards
@@ -99,7 +99,7 @@ type
     stamp  : stamp_t;
     clear_map : boolean;
     kernel : kernel_t;
-    seq    : seq_t;
+    seq    : seq_t;          -- fire entries still ahead of this one
     lane   : array [lane_t] of lane_state_t;
   end;
 
@@ -112,7 +112,7 @@ var
   engine_kernel : kernel_t;
 
   -- FIRE-MASK FIFO AND CREDITS
-  fifo          : array [0..FIFO_DEPTH-1] of seq_t;
+  fifo          : array [0..FIFO_DEPTH-1] of seq_t;   -- entries still ahead of each
   fifo_count    : count_t;
   credits       : count_t;
   credit_return : boolean;
@@ -222,7 +222,7 @@ end;
 procedure advance(step : delta_t);
 begin
   for n : neuron_t do
-    bank[n].stamp := (bank[n].stamp + STAMPS * 2 - step) % STAMPS;
+    bank[n].stamp := (bank[n].stamp + STAMPS * 4 - step) % STAMPS;
     if shadow[n].age + step >= STAMPS then
       shadow[n].age := STAMPS;
     else
@@ -231,11 +231,11 @@ begin
   endfor;
   for k : slot_t do
     if pipe[k].valid & windowed(pipe[k].kind) then
-      pipe[k].stamp := (pipe[k].stamp + STAMPS * 2 - step) % STAMPS;
+      pipe[k].stamp := (pipe[k].stamp + STAMPS * 4 - step) % STAMPS;
       if k = 2 then
         for b : lane_t do
           if lane_live(pipe[k].centre, b) then
-            pipe[k].lane[b].old_stamp := (pipe[k].lane[b].old_stamp + STAMPS * 2 - step) % STAMPS;
+            pipe[k].lane[b].old_stamp := (pipe[k].lane[b].old_stamp + STAMPS * 4 - step) % STAMPS;
           endif;
         endfor;
       endif;
