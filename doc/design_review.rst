@@ -4,12 +4,21 @@ Design review
 The plan was reviewed before design work against the requirements alone, by
 working concrete cases through it and recomputing its budgets. Each row
 below is a fault shown with its failing case. Rows R1 to R12 are from the
-review of the plan, and rows S1 to S4 from a second review of the rules that
-the first one changed. A cover marked planned has not been run yet.
+review of the plan, rows S1 to S4 from a second review of the rules that the
+first one changed, and rows M1 and M2 from the Murphi model of the lane
+pipeline and dispatcher.
+
+A cover marked "in CI" runs in ``make test``, either as a case of
+``tests/cases/`` in the top-level testbench or as a unit testbench. The CI
+cases are short frames of about 0.5 to 1 ms. A cover marked "make model"
+runs outside CI. The other CI cases (edge, corner and dense in both images,
+registers_mono, reset_rx_a_stereo, reset_rx_b_stereo and reset_usb_mono)
+cover normal operation, the stall rule and each reset alone rather than a
+row of the table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 35 8 30 22
+   :widths: 5 33 8 27 27
 
    * - Id
      - Failing case
@@ -24,7 +33,9 @@ the first one changed. A cover marked planned has not been run yet.
      - Sticky status bit and an OW_STATUS word over their own crossing into
        the bridge's priority path. The in-stream word stays as a position
        mark.
-     - tests/cases/link_drop.txt after tests/cases/burst.txt (planned)
+     - link_drop_mono and link_drop_stereo in CI (top-level testbench),
+       which checks for a status word within 1 ms of each link loss. The
+       same check after a 40 Mev/s burst is not yet run.
    * - R2
      - Group B issues a 99 us event and then a 101 us marker. The merger,
        reading issue-side time, sends A's 100 us event first, and B's event
@@ -32,8 +43,8 @@ the first one changed. A cover marked planned has not been run yet.
      - high
      - Markers pass through the lanes as empty-mask entries, and the merger
        compares fire-mask FIFO heads only.
-     - Lane pipeline model in ``make model``, stereo
-       tests/cases/sustained.txt (planned)
+     - make model (fire entries in issue order). sustained_25m_stereo,
+       edge_stereo and corner_stereo in CI (top-level testbench).
    * - R3
      - During a one-sided 40 Mev/s burst, which words carry the late flag
        depends on HyperRAM and TXE# timing, so two runs of one stamped stream
@@ -41,8 +52,8 @@ the first one changed. A cover marked planned has not been run yet.
      - high
      - Bit-exactness per group with the late flag masked. The merge is
        checked by its order and late-flag properties.
-     - Stereo tests/cases/burst.txt and tests/cases/backpressure.txt
-       (planned)
+     - burst_40m_stereo and backpressure_stereo in CI (top-level
+       testbench), and the merger's unit testbench in CI.
    * - R4
      - The host stops reading for 1 s, the queue drops markers for most of
        it, and the 13-bit markers leave engine time 102 wraps of 8.192 ms
@@ -50,8 +61,10 @@ the first one changed. A cover marked planned has not been run yet.
      - high
      - Input-loss, link-up and post-reset words carry the full 32-bit time.
        Jumps are stepped 15 ticks at a time with a scrub pass at each.
-     - tests/cases/backpressure.txt, time jump in the lane pipeline model
-       (planned)
+     - Full-time words in link_drop_mono, link_drop_stereo and
+       reset_hr_stereo in CI (top-level testbench). Time steps in make
+       model and the dispatcher's unit testbench in CI. A host stop long
+       enough to drop words is not yet run.
    * - R5
      - Mono runs A at stamp 36 and switches to B, whose first item is
        10 us older at stamp 35. Every neuron updated in tick 36 then reads
@@ -59,7 +72,7 @@ the first one changed. A cover marked planned has not been run yet.
      - high
      - The switch takes effect at a marker, and the new source is discarded
        up to a full-time word at or after engine time.
-     - tests/cases/mono_switch.txt (planned)
+     - source_switch_mono in CI (top-level testbench).
    * - R6
      - HyperRAM capture through DQSBUFM needs a 100 MHz edge clock and a
        50 MHz capture clock that the plan lacked, and one PLL cannot feed
@@ -68,8 +81,8 @@ the first one changed. A cover marked planned has not been run yet.
      - Both HyperRAMs in bank 6 with a lower-left PLL. Capture by IDDRX1F on
        hr_clk with DELAYF training, because DLL lock at 100 MHz cannot be
        confirmed here.
-     - Placed and routed run with the real I/O cells, HyperRAM read budget
-       (planned, controller not built)
+     - HyperRAM read budget with the real I/O cells, not yet run (no
+       controller yet).
    * - R7
      - After a burst, A's backlog is 18.75 ms behind, but a feature word has
        13 time bits. Dated from B's markers, an A event at T - 18.75 ms
@@ -77,45 +90,50 @@ the first one changed. A cover marked planned has not been run yet.
      - medium
      - Output markers carry the group bit, and each feature is dated from
        its own group's markers.
-     - Stereo tests/cases/burst.txt, full time of every feature (planned)
+     - Every stereo case in CI (top-level testbench), which dates each
+       feature from its group's markers. A backlog of that size needs the
+       50 ms burst run, not yet run.
    * - R8
      - Map 0's tick changes from 2,048 us to 16 us at a swap. A neuron at
        800 written 1 us earlier reads dt = 60 and decays to about 4.
      - medium
      - A swap that changes a map's tick clears that map in one pass, and
        OW_SWAP names the cleared maps.
-     - tests/cases/swap_tick_change.txt and tests/cases/swap_same_tick.txt
-       (planned)
+     - swap_tick_change_mono, swap_tick_change_stereo and
+       swap_same_tick_stereo in CI (top-level testbench). make model.
    * - R9
      - The plan put two link words in each word-clock pair of cycles,
        100 M words/s or 3.2 Gb/s, on a link of 1.6 Gb/s.
      - medium
      - One 32-bit word per two word-clock cycles, 50 M words/s, at most 40 M
        of them events.
-     - tests/cases/burst.txt at the full word rate with drifting clocks
-       (planned)
+     - burst_40m_mono and burst_40m_stereo in CI (top-level testbench), at
+       the full word rate with drifting clocks. framing_stereo for check
+       errors and relock.
    * - R10
      - Engines in EBR rows 22 and 46 take 100 of 104 sites and leave 4 upper
        sites for the 22 block RAMs of the receivers, dispatcher and merger.
      - medium
      - Engines 2 and 3 move to DSP row 58 and EBR row 70. Row 46 serves the
        shell and row 82 the spill queues.
-     - Floorplan script and the placed run's site report (planned)
+     - Floorplan script in ``make pnr``. The placed run's site report is
+       not yet recorded.
    * - R11
      - Polarity select, two 5:1 rotations on 200 bits and window addressing
        come to about 1,900 LUTs per engine against 1,200.
      - medium
      - No change to the structure. The estimate is carried as our own and
        the measured figure is reported beside it.
-     - Per-unit synthesis utilization (planned)
+     - Synthesis utilization of both images in CI. The kernel stores come
+       to 9,424 LUT4 against 4,800, and the LUT target is missed.
    * - R12
      - Read-side markers add about 2 MB/s, so the worst HyperRAM load is
        134 MB/s (96%) of 140, not 132 MB/s.
      - medium
      - Corrected. Burst size and arbitration are derived from the assumed
        device figures.
-     - Full-length 50 ms burst run with occupancy and drain time (planned,
-       spill path not built)
+     - HyperRAM budget run with occupancy and drain time, not yet run (no
+       controller yet).
    * - S1
      - Sensor A drains a 0.75 M-word backlog while B is healthy. A's heads
        are always older, so B's features wait about 42 ms behind them
@@ -124,15 +142,17 @@ the first one changed. A cover marked planned has not been run yet.
      - A head that waits longer than the merge window while the output
        moves puts its group in lead mode. Waits are not counted under host
        backpressure.
-     - Stereo tests/cases/burst.txt and tests/cases/backpressure.txt
-       (planned)
+     - The merger's unit testbench in CI (release within the window,
+       backpressure without late flags). backpressure_stereo in CI
+       (top-level testbench). The 50 ms burst run is not yet run.
    * - S2
      - After an hour without input at a 16 us tick, stepping the jump 15
        ticks at a time takes 15 M scrub passes, about 154 s of engine time.
      - medium
      - A map that jumps 96 ticks or more is cleared in one pass at the new
        time instead.
-     - tests/cases/backpressure.txt, tests/cases/soft_resets.txt (planned)
+     - The dispatcher's unit testbench in CI (big maps). make model (time
+       words of 11 units).
    * - S3
      - After an eng-only reset the first word is queued data. Module time as
        the new engine time would be newer than the queued words, which would
@@ -140,11 +160,32 @@ the first one changed. A cover marked planned has not been run yet.
      - high
      - The read side sends FT_POST_RESET with the time of its queue
        position, and the dispatcher sets engine time from it.
-     - tests/cases/soft_resets.txt, eng reset with words queued (planned)
+     - reset_eng_mono in CI (top-level testbench).
    * - S4
      - At a mono switch to a healthy source, that source sends no full-time
        word of its own, so the switch never completes.
      - high
      - The new source's read side inserts FT_SOURCE_START with its queue
        position's time.
-     - tests/cases/mono_switch.txt (planned)
+     - source_switch_mono in CI (top-level testbench).
+   * - M1
+     - The plan's stamp bound, 95 + 16 + 15 = 126, did not say which terms
+       are exact. At the model's size, with rest one tick later than the
+       rule allows, a lane write differs from the sequential model.
+     - medium
+     - The rule is (rest - 1) + (walk period - 1) + largest step < 128, so
+       95 + 15 + 15 = 125 with a margin of two ticks. It is stated with the
+       scrub rules.
+     - make model, at reduced size with the same rule.
+   * - M2
+     - A word is decided two cycles after it is taken, but the register bus
+       and the take tap are seen in the same cycle. A swap arm written
+       between two takes on the tap would apply to the word before it in
+       the RTL and to the word after it in the model.
+     - medium
+     - Register writes land between words, never in the word in hand. The
+       dispatcher serves requests two cycles late, in step with its word
+       pipeline.
+     - make model. swap_same_tick_stereo, swap_tick_change_mono,
+       swap_tick_change_stereo and source_switch_mono in CI (top-level
+       testbench), whose model input places each write among the takes.

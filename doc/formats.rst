@@ -55,10 +55,12 @@ Alignment and lock
 
 Each lane sees its own byte of the idle word: 0x7D on lane 0, 0x4E on lane 1,
 0x2D on lane 2 and 0x1B on lane 3. All eight rotations of each byte differ,
-so a stream of idle bytes matches at exactly one of the 8 bit offsets. Each
-lane therefore aligns alone, by searching its offsets for its idle byte, and
-skew between lanes of less than a byte is absorbed. A skew of a byte or more
-cannot be told from none and is outside the link's specification.
+so a stream of idle bytes matches at exactly one offset in any 8 consecutive
+bit offsets. Lane 0 searches offsets 4 to 11 of its bit history. Every other
+lane then searches the 8 offsets from 4 below to 3 above lane 0's, so that
+all four bytes of an assembled word come from the same link word. This
+tolerates up to 4 bits of skew between lanes. A larger skew is outside the
+link's specification.
 
 The receiver locks when all four lanes are aligned and 4 consecutive
 assembled words equal LINK_IDLE. While locked:
@@ -135,7 +137,8 @@ Stamping
 ~~~~~~~~
 
 Module time counts microseconds in 32 bits in ``hr_clk`` (100 cycles per
-microsecond). The stamping stage applies these rules.
+microsecond) and wraps every 71.6 minutes. The stamping stage applies these
+rules.
 
 - An event leaving the rx FIFO at module time t is preceded by marker(t)
   when t differs from the last marker.
@@ -244,7 +247,7 @@ word.
      - 0
    * - 5
      - OW_STATUS
-     - Link status, [3:0] as R_STATUS.
+     - {14'd0, sequence[7:0], down_b_seen, down_a_seen, up_b, up_a}
      - 0
    * - 6
      - OW_MARK
@@ -254,6 +257,12 @@ word.
      - reserved
      - Never sent.
      -
+
+An OW_STATUS word is sent at every change of link state. up_a and up_b give
+the present state, and down_a_seen and down_b_seen are set when that link
+went down since the previous status word. The sequence number rises by one
+per change. A change that arrives while the previous word still waits for
+the pins is merged into it, and the merge shows as a gap in the sequence.
 
 .. list-table::
    :header-rows: 1
@@ -268,10 +277,12 @@ word.
        reset before it answered.
    * - 2
      - ERR_TIMEOUT
-     - No answer within 2,048 usb cycles (20.5 us).
+     - No answer within 1,024 cycles of the target domain, or within 2,048
+       usb cycles (20.5 us) if the target's clock has stopped.
    * - 3
      - ERR_DECODE
-     - Unknown address, unknown domain or a malformed command word.
+     - Unknown address, unknown domain, a write to an hr register, or a
+       malformed command word.
 
 Each fire-mask entry becomes words as follows.
 
@@ -311,8 +322,8 @@ Host commands
 A write command word is followed by its data word. Every command gets exactly
 one response: OW_WRITE_ACK, OW_READ_DATA followed by the data, or
 OW_REG_ERROR. A command word with another code in [31:30] or a nonzero
-[29:16] gets OW_REG_ERROR with code 3 and its own low 16 bits as address,
-and no data word is read for it.
+[29:16] is answered by the bridge itself with OW_REG_ERROR, code 3 and its
+own low 16 bits as address, and no data word is read for it.
 
 Register map
 ------------
@@ -320,9 +331,11 @@ Register map
 The address domain in [15:12] selects the clock domain that holds the
 register: 0 usb, 1 hr, 2 eng, 4 rx_a, 5 rx_b. Other domains and unknown
 addresses give code 3. All registers are 32 bits. Counters count from zero
-after their own domain's reset and wrap modulo 2\ :sup:`32`. A write to a
-read-only register is acknowledged and has no effect, except that a write to
-an rx counter clears it. A read of a write-only register returns 0.
+after their own domain's reset and wrap modulo 2\ :sup:`32`. In the usb and
+eng domains a write to a read-only register is acknowledged and has no
+effect. The hr registers are all read-only, and a write to them gets code 3.
+In the rx domains a write to a counter clears it, and a write to R_RX_ALIGN
+starts a new search. A read of a write-only register returns 0.
 Registers with suffix A and B refer to channels A and B. In the stereo image
 channel g is group g.
 
@@ -356,13 +369,14 @@ channel g is group g.
      - R_STATUS
      - R
      - 0
-     - [0] link A up, [1] link B up, [2] link A went down, [3] link B went
-       down. Bits 2 and 3 are sticky.
+     - {28'd0, down_b_seen, down_a_seen, up_b, up_a}. Bits 3 and 2 are
+       sticky and set when the link went down.
    * - 0x0004
      - R_STATUS_CLEAR
      - W
      -
-     - A set bit clears the matching sticky bit of R_STATUS.
+     - A set bit 2 or 3 clears the matching sticky bit of R_STATUS. Bits 1
+       and 0 have no effect.
    * - 0x0005
      - R_SCRATCH
      - RW
@@ -418,14 +432,15 @@ channel g is group g.
      - R_ENG_TIME_A, R_ENG_TIME_B
      - R
      - 0
-     - Time of the latest marker or full-time word taken from the channel.
-       While a channel is issued this is its group's engine time.
+     - Latest time taken on the channel, from its markers and full-time
+       words.
    * - 0x2003, 0x2004
      - R_STALLS_A, R_STALLS_B
      - R
      - 0
-     - Cycles in which an operation from the channel was held by the stall
-       rule.
+     - Cycles in which an operation was held by the stall rule. In the mono
+       image this and the scrub and operation counts go to the source in
+       use.
    * - 0x2005, 0x2006
      - R_EVENTS_A, R_EVENTS_B
      - R
@@ -446,8 +461,8 @@ channel g is group g.
      - RW
      - 0
      - Bit g arms (1) or disarms (0) the swap of group g. Arming takes the
-       present R_SWAP_TIME as that group's swap time. A read shows the groups
-       armed or in the middle of a swap.
+       present R_SWAP_TIME as that group's swap time. A read shows per
+       group whether a swap is armed or pending.
    * - 0x200A, 0x200B
      - R_DISCARDS_A, R_DISCARDS_B
      - R
@@ -458,12 +473,12 @@ channel g is group g.
      - R_SCRUBS_A, R_SCRUBS_B
      - R
      - 0
-     - Scrub and clear operations issued by the channel's group.
+     - Scrub and clear operations issued for the channel.
    * - 0x200E, 0x200F
      - R_OPS_A, R_OPS_B
      - R
      - 0
-     - Operations of every kind issued by the channel's group.
+     - Operations of every kind issued for the channel.
    * - 0x2100 + 64m + n
      - kernel tap, polarity 0
      - W
@@ -490,9 +505,9 @@ channel g is group g.
      - R_RX_ALIGN
      - RW
      - 0
-     - [31] locked, [25:24] search state, [23:16] locks since reset
-       (saturating), [4k+3:4k] bit offset of lane k. A write starts a new
-       search.
+     - [31] locked, [25:24] search state (0 lane 0, 1 other lanes,
+       2 confirm, 3 locked), [23:16] locks since reset (saturating),
+       [4k+3:4k] bit offset of lane k.
    * - 0x4001, 0x5001
      - R_RX_CHECK_ERR
      - RW
@@ -522,12 +537,11 @@ channel g is group g.
      - R_RX_LOST
      - RW
      - 0
-     - Events lost because the rx FIFO refused them.
+     - Events lost because the rx FIFO was full.
 
 The kernel registers write the shadow set only. Kernel offsets 25 to 31 and
 57 to 61 give code 3, and reads of taps and thresholds return 0. The active
 set changes at a swap, as described in the
-`specification <specification.rst>`__ (Kernel store). A kernel write that
-arrives while its group is applying a swap is held, written to the shadow
-set after the swap and acknowledged then. An eng reset returns both sets to
-their reset values, so the host loads its kernels again after it.
+`specification <specification.rst>`__ (Kernel store). An eng reset returns
+both sets to their reset values, so the host loads its kernels again after
+it.

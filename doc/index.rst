@@ -5,11 +5,12 @@ The module computes edge and corner features from one or two event cameras
 with a 5x5 convolutional spiking layer on one LFE5U-85F. Its documents are:
 
 - `Specification <specification.rst>`__: neuron state, lanes, kernel store
-  and dispatcher, with the resource estimates.
+  and dispatcher, resources and unit timing, accuracy and the protocol
+  models.
 - `Formats <formats.rst>`__: link, channel and output words, host commands
   and the register map.
-- `Rates and buffers <rates.rst>`__: queue sizes, the HyperRAM spill path and
-  the latency, link-loss and output budgets.
+- `Rates and buffers <rates.rst>`__: engine and hazard rates, queue sizes,
+  the HyperRAM spill path and the latency, link-loss and output budgets.
 - `Operation <operation.rst>`__: images, stereo merge, source switch, link
   loss, resets and reboot.
 - `Interface <interface.rst>`__: what is seen at the pins and registers, and

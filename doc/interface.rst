@@ -288,12 +288,21 @@ address or resource, the outcome or the statement that the order is free.
      - Applied in issue order. A scrub never changes a result.
    * - Register write and a channel word in the same cycle
      - The write affects words taken from the next cycle on.
+   * - Words waiting on both channels
+     - One word per cycle is taken, alternating between the channels.
    * - Kernel write and a swap of the same group
      - The shadow set is copied when the swap applies. A write acknowledged
        before that is included. A write that arrives while the swap is
-       being applied is held, written afterwards and acknowledged then. The
-       order between host writes and the swap time is free, so hosts write
-       the shadow set before arming.
+       pending is held with its acknowledge until 16 cycles after OP_SWAP,
+       then written. If the swap waits longer than the crossing's time-out
+       in the eng domain (1,024 eng cycles, 13.7 us), the host gets
+       ERR_TIMEOUT although the write still lands, and a further eng access
+       before it lands gets code 3. This is a known weakness. The order
+       between host writes and the swap time is free, so hosts write the
+       shadow set before arming.
+   * - R_SWAP_ARM written with 0 while a swap is pending
+     - The pending swap is applied. Only a swap not yet tagged to a word is
+       disarmed.
    * - R_SWAP_TIME written while a swap is armed
      - No effect on the armed swap, which took its time when it was armed.
    * - Swap armed with a time already passed
@@ -307,6 +316,11 @@ address or resource, the outcome or the statement that the order is free.
        before it answers.
    * - Register access just after a domain's reset ends
      - Code 1 within about 50 ns of the release, a normal response after.
+   * - Write to a read-only register
+     - Acknowledged with no effect in the usb and eng domains. Code 3 in the
+       hr domain. In an rx domain a counter is cleared.
+   * - R_STATUS_CLEAR and a new link-down status together
+     - The new down bit is set.
    * - Host command and output stream
      - The command is read before the next stream word. Its response goes
        ahead of status and stream words.
@@ -330,6 +344,8 @@ address or resource, the outcome or the statement that the order is free.
      - Waits until the shifter is free, then starts and is acknowledged.
    * - R_SOURCE written twice before the switch takes effect
      - The value present at the old source's next issued marker counts.
+   * - Full-time word older than the channel's time
+     - Issued at the channel's time, so engine time never moves back.
    * - Source switch during a backlog on the old source
      - Takes effect at the old source's next issued marker, which comes
        after the words queued ahead of it.

@@ -44,7 +44,9 @@ entry by these rules, in priority order.
 A head that is present but not sent counts one wait cycle in each cycle in
 which the output FIFO accepts words. When its count passes the merge window
 (R_MERGE_WINDOW x 75 cycles, 50 us after reset) its group enters lead mode.
-The count restarts when the head is sent.
+The count restarts when the head is sent. Lead mode is held by one group at
+a time, so a group that enters it ends it for the other. It cannot end
+before the lead group has sent an entry.
 
 The count runs only while the output moves, so host backpressure never
 releases a group and order is kept while the host is slow. The count runs
@@ -66,8 +68,8 @@ late flag masked, and the merge is checked by these properties:
 Mono source switch
 ------------------
 
-A write to R_SOURCE takes effect after the next marker of the old source has
-been issued. Then:
+A write to R_SOURCE takes effect after the next marker word of the old
+source has been issued. A full-time word does not start the switch. Then:
 
 1. the dispatcher pulses the new channel's read side, which inserts
    FT_SOURCE_START(read_time) before its next queued word,
@@ -138,14 +140,16 @@ normally. A command taken in the first usb cycle after a usb reset is served.
        lock are lost. The channel's markers carry on, so engine time keeps
        moving.
    * - hr
-     - Module time restarts at 0. The rx FIFOs, bypass queues and channel
-       crossings are emptied and their words lost. The link monitor and the
-       hr counters restart.
-     - Each channel's first word is FT_POST_RESET(t). It is older than
-       engine time, so the dispatcher clears every map in one pass and
-       takes the new time. In the stereo image every later feature carries
-       the late flag until module time passes the largest time sent before
-       the reset, so the host should reset hr and eng together.
+     - Module time runs on, because only power-up (PLL lock) resets it. The
+       rx FIFOs, bypass queues and channel crossings are emptied and their
+       words lost. The link monitor restarts and holds both rx domains in
+       reset for at least 100 us. The hr counters restart.
+     - Each channel's first word is FT_POST_RESET(t). It is at or after
+       engine time, so the time rules of the
+       `specification <specification.rst>`__ (Time advance and jumps) apply
+       as to any other full-time word. No link-down is reported for the
+       hold. Each link reports up with a status word and FT_LINK_UP(t) when
+       it relocks.
    * - eng
      - The dispatcher, engines and merger restart. The channel crossings,
        fire-mask FIFOs and output FIFO are emptied, so features in flight
@@ -158,17 +162,19 @@ normally. A command taken in the first usb cycle after a usb reset is served.
        bank is already clear. The host loads its kernels again.
    * - usb
      - The bridge, register master, usb registers and the usb side of the
-       status path restart. The output FIFO is emptied and its words lost. A
-       command in progress gets no response. R_STATUS and R_SCRATCH read 0.
-     - The engines back up into their credits while the output FIFO is
-       refused, then resume. A write that sets the usb bit of R_SOFT_RESET
-       gets its OW_WRITE_ACK before the reset.
+       status path restart. The eng to usb crossing and the bridge are
+       emptied, so words in flight are lost. A command in
+       progress gets no response. R_SCRATCH reads 0, and R_STATUS reads 0
+       until the next change of link state.
+     - The engines back up into their credits while the crossing is
+       refused, then resume. Each group's stream is whole again from its
+       next OW_MARKER.
 
 The post-reset time after an eng reset comes from the read side, not from
 module time. Module time at the release is newer than every word still in
-the bypass queue, so engine time would jump ahead and the queued words would
-then move it backwards. read_time is the time of the queue position, so the
-next words continue from it.
+the bypass queue, so engine time would jump ahead of the words queued behind
+it. read_time is the time of the queue position, so the next words continue
+from it.
 
 Power-on holds every domain until the PLL locks, and each rx domain also
 until the link monitor has seen 100 us of steady clock on its link.

@@ -33,19 +33,64 @@ is 41 M words/s and 25 Mev/s is 26 M words/s.
 Engine rate
 -----------
 
-At 75 MHz a group has 75 issue cycles per microsecond. On the worst pattern
-it loses:
+At 75 MHz a group has 75 issue cycles per microsecond. For each microsecond
+of stream time it spends, on the worst pattern:
 
-- 1 cycle to a marker,
-- 3 cycles to scrubs (48 per 16 us tick),
-- 3 stall cycles per tick boundary, 0.2 cycles per microsecond at 16 us.
+- one cycle on the marker and five idle cycles while the tick jumps are
+  worked out,
+- 3 cycles on scrubs (48 per 16 us tick),
+- stall cycles only after its issue was held, as given in the
+  `specification <specification.rst>`__ (Stall rule).
 
-That leaves 75 - 1 - 3 - 0.2 = 70.8 events per microsecond, so a group
-guarantees about 70 M events per second on any pattern, and the mono image,
-whose four engines run in lock step, the same. At the sustained 25 Mev/s the
-specification's three cycles per event leave 1.8 cycles per event unused after
-the overheads above. This assumes the host takes features as they come,
-because a full fire-mask FIFO stops the group for want of credits.
+At the sustained 25 Mev/s that is 25 + 9 = 34 of 75 cycles, so of the
+specification's three cycles per event 1.6 are left unused. A backlog of
+40 Mev/s input drains at 75 x 40 / 49 = 61 Mev/s per group, and the mono
+image, whose four engines run in lock step, drains at the same rate. This
+assumes the host takes features as they come, because a full fire-mask FIFO
+stops the group for want of credits.
+
+The take stage takes one channel word per cycle across both channels, so in
+the stereo image the two channels share 75 M words/s. Two sustained channels
+need 52 M words/s. After a burst, a channel that drains while the other runs
+at 26 M words/s gets at most 49 M words/s. In the mono image the discarded
+channel takes its cycles the same way.
+
+Hazard rate
+~~~~~~~~~~~
+
+The stall rule's cost on dense neighbour bursts is predicted by the issue
+model in ``model/issue_sim.cpp``, run by ``build/model/snn_figures``. Each
+scene has bursts of 10 x 10 sensor pixels (5 x 5 after pooling) for 4 ms,
+taken as a backlog at 75 MHz with 16 us ticks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Input
+     - Image
+     - Stall cycles per event
+     - Backlog rate, Mev/s
+   * - 40 Mev/s bursts
+     - mono, stereo
+     - 0
+     - 68.2
+   * - 25 Mev/s dense bursts
+     - mono, stereo
+     - 0
+     - 64.7
+   * - 40 Mev/s burst on scrub block 0
+     - mono, stereo
+     - 0.0002 (32 stalls)
+     - 68.2
+
+Markers and scrubs, not stalls, set the rate, which is 68.2 Mev/s per group
+in the model. The model issues a marker in one cycle. The RTL adds the five
+idle cycles above, which brings the 40 Mev/s figure to the 61 Mev/s derived
+there. The same idle cycles keep operations of two stamp vectors apart
+whenever issue runs freely, so in the RTL stalls follow only a held issue.
+The RTL's own stall counts (R_STALLS_x) on these patterns need the
+full-length runs, which have not been run yet.
 
 Queues
 ------
@@ -83,7 +128,7 @@ Queues
      - eng
      - (54 + 25 per map) x 512
      - 5 mono, 3 + 3 stereo
-     - Credits cover the engine latency and credit return (about 12 cycles)
+     - Credits cover the engine latency and credit return (about 16 cycles)
        many times over. 512 entries hold 20 us of events at 25 Mev/s, so
        short output stalls do not stop issue.
    * - Output FIFO
@@ -108,11 +153,23 @@ Each channel has its own 64-Mbit HyperRAM, used as a ring of 16-bit words.
 While the ring is empty, words pass through the bypass queue. When the
 queue's fill passes 3,072 of 4,096 words, the channel enters spill mode, and
 every new word goes to a write staging buffer and out to the ring in 128-byte
-bursts. Reads come back in bursts through a prefetch buffer. Words leave in
-arrival order: the bypass queue drains first, then the ring, then any partial
-staging burst, and bypass resumes only when all three are empty. A full ring
-drops new words and counts them, and FT_INPUT_LOSS goes first when space
-returns.
+bursts. Reads come back in bursts through a prefetch buffer. A full ring
+drops new words and counts them. Words leave in arrival order, by these
+rules, which the spill queue model fixed (see the
+`specification <specification.rst>`__, Protocol models):
+
+- the bypass queue drains first, then the ring, then any partial staging
+  burst,
+- a partial staging burst is read out only when the ring, its bursts in
+  flight and the prefetch buffer are empty,
+- bypass resumes only when the bypass queue, the ring (with its bursts in
+  flight and the prefetch buffer) and the staging buffer are all empty,
+- a ring slot is freed only when its read data has returned, not when the
+  read is requested,
+- when space returns after a loss, FT_INPUT_LOSS takes its own slot ahead of
+  the next word,
+- a HyperRAM request in flight when either side is reset completes, and its
+  answer is discarded.
 
 The watermark leaves 1,024 words, 25 us at 41 M words/s. Filling the first
 burst takes 1.6 us and the worst wait for the bus is one read burst (0.9 us),
@@ -198,8 +255,9 @@ In that case the ring gains 41 - 26 = 15 M words/s, so a 50 ms burst leaves
 
 After the burst, input falls to 26 M words/s and still goes through the ring
 until the backlog is gone. Writes then take 52 MB/s and leave 88 MB/s
-(44 M words/s) for reads. The engine takes 70 M events/s, so the HyperRAM
-read rate is the limit. The backlog shrinks at 44 - 26 = 18 M words/s and is
+(44 M words/s) for reads. The group drains at 61 M events/s and the take
+stage gives the channel at least 49 M words/s, so the HyperRAM read rate is
+the limit. The backlog shrinks at 44 - 26 = 18 M words/s and is
 gone after 0.75 M / 18 M/s = 42 ms.
 
 HyperRAM capture
@@ -255,8 +313,9 @@ host taking words as they come.
    * - Stamping
      - 0.1
    * - Bypass queue and channel crossing behind a swap with its clear pass
-       (10.7 us pause, then the 280 queued words drain at 44 M words/s)
-     - 17.0
+       (10.7 us pause, then the 280 queued words drain at 61 - 25 =
+       36 M words/s)
+     - 18.5
    * - Scrub debt at a tick boundary, 48 cycles
      - 0.6
    * - Dispatcher, broadcast, lanes and fire entry
@@ -270,9 +329,9 @@ host taking words as they come.
    * - Bridge, behind one two-word response
      - 0.1
    * - Total
-     - 74.8
+     - 76.3
 
-The margin is 125 us. In normal stereo operation the merge wait is the time
+The margin is 124 us. In normal stereo operation the merge wait is the time
 to the other group's next entry, at most the 4 us marker interval plus its
 path. The 50 us line is the release bound that holds while the other group
 drains a backlog. Time jumps after input loss (up to 72 us) and drains after
@@ -312,6 +371,7 @@ Output rate
 
 Features reach 25 M words/s and markers add at most 2 M words/s for two
 groups, 27 M words/s in all. The bridge pins carry 100 M words/s, so the
-output uses 27% of them. The expander supplies up to 75 M words/s, one per
-eng cycle. The host side of the bridge must take 108 MB/s, which is the
+output uses 27% of them. The merger takes one entry per cycle across both
+groups (75 M entries/s), and the expander supplies up to 75 M words/s, one
+per eng cycle. The host side of the bridge must take 108 MB/s, which is the
 host's part and is assumed.

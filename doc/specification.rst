@@ -22,19 +22,19 @@ in `Operation <operation.rst>`__.
 Units and resources
 -------------------
 
-The table gives each unit with the specification's estimate and ours. Our LUT
-figures are estimates derived in the sections named. The synthesis report
-gives the measured figure beside each, and nothing is padded or cut to meet
-an estimate.
+The table gives each unit with the specification's estimate, ours, and the
+synthesized figure of the mono image. Our LUT figures are estimates derived
+in the sections named, and nothing is padded or cut to meet an estimate.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 8 12 12 8 8 18
+   :widths: 30 7 11 11 11 7 7 16
 
    * - Unit
      - Count
      - LUTs, specified
      - LUTs, our estimate
+     - LUT4, synthesized
      - EBR
      - MULT18
      - Derived in
@@ -42,6 +42,7 @@ an estimate.
      - 4
      - 26,000
      - 41,000
+     - 36,772
      - 100
      - 100
      - `Lane cost`_
@@ -49,6 +50,7 @@ an estimate.
      - 4
      - 4,800
      - 7,600
+     - 9,424
      - 8
      - 0
      - `Kernel store`_
@@ -56,6 +58,7 @@ an estimate.
      - 1
      - 2,500
      - 2,500
+     - 3,122
      - 4
      - 0
      - `Event dispatcher`_
@@ -63,6 +66,7 @@ an estimate.
      - 2
      - 3,600
      - 3,600
+     - 2,969
      - 8
      - 0
      - Rates and buffers
@@ -70,6 +74,7 @@ an estimate.
      - 2
      - 3,400
      - 3,400
+     - 1,208
      - 8
      - 0
      - Rates and buffers
@@ -77,6 +82,7 @@ an estimate.
      - 1
      - 3,000
      - 3,000
+     - 2,564
      - 10
      - 0
      - Operation
@@ -84,6 +90,7 @@ an estimate.
      - 1
      - 1,200
      - 1,200
+     - 439
      - 2
      - 0
      - Operation
@@ -91,16 +98,103 @@ an estimate.
      -
      - 44,500
      - 62,300
+     - 56,504
      - 140
      - 100
      -
 
-The device has 83,640 LUT4, 208 EBR and 156 MULT18X18D. Our estimate is 74%
-of the LUTs. The lanes and the kernel store are over their shares, and the
-sections below show where the extra logic sits. The RAM and multiplier
-columns are the specification's budget. We expect about 120 block RAMs in
-either image: 100 state banks, 4 crossing FIFOs, 8 bypass queue blocks, 6 or
-7 in the output path and a few small tables.
+The synthesized column comes from yosys ``synth_ecp5 -nowidelut`` of the
+whole design, split by unit with
+``python3 scripts/utilization.py build/<image>/synth/utilization.txt``. It
+counts LUT4 equivalents, with a CCU2C carry cell as two. The total includes
+a few LUTs of top-level glue. The RAM and multiplier columns are the
+specification's budget. The two images come out as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Image
+     - LUT4
+     - FF
+     - EBR
+     - MULT18X18D
+   * - mono
+     - 56,504
+     - 54,754
+     - 118
+     - 100
+   * - stereo
+     - 57,999
+     - 55,906
+     - 119
+     - 100
+
+The device has 83,640 LUT4, 208 EBR and 156 MULT18X18D. The specification's
+LUT estimate is missed. Either image needs about 57,000 LUT4 against 44,500,
+or 68% of the device, and most of the excess sits in two units.
+
+- The lanes carry their generator and rounding adds on carry chains, and
+  each CCU2C counts as two LUT4. They come to 36,772 against 26,000.
+- Each kernel store also holds the forwarding match that its 25 lanes share
+  (see `Rotation and addressing`_), and comes to 9,424 against 4,800.
+
+The dispatcher is 25% over its share. The receivers, the output path and the
+monitor are under theirs, and the spill queue row holds only the stamping
+and the bypass queue until the HyperRAM controller is built. Block RAM and
+multipliers stay within the budget.
+
+Unit timing
+~~~~~~~~~~~
+
+Each timing-critical unit is also placed and routed on its own with
+nextpnr-ecp5 ``--out-of-context`` and the static placer. The scripts are in
+``synth/``. These runs leave out the floorplan, the I/O cells and the routes
+between units, so they show only how far each unit is from its clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 26 14 30
+
+   * - Unit
+     - Script
+     - Design clock, MHz
+     - Fmax, MHz
+   * - engine (one map)
+     - ``ooc_engine.sh``
+     - 75
+     - 117 to 126 over seeds 1 to 4
+   * - dispatcher, mono
+     - ``ooc_dispatcher.sh``
+     - 75
+     - 105 to 111
+   * - dispatcher, stereo
+     - ``ooc_dispatcher.sh``
+     - 75
+     - 118 to 123
+   * - output_merger, mono
+     - ``ooc_output.sh``
+     - 75
+     - 107
+   * - output_merger, stereo
+     - ``ooc_output.sh``
+     - 75
+     - 116
+   * - usb_bridge
+     - ``ooc_output.sh``
+     - 100
+     - 226
+   * - reg_master
+     - ``ooc_output.sh``
+     - 100
+     - 187 or more
+   * - link_rx
+     - ``ooc_shell.sh``
+     - 100
+     - 153
+   * - channel_path
+     - ``ooc_shell.sh``
+     - 100
+     - 142
 
 Neuron state and time
 ---------------------
@@ -168,24 +262,32 @@ own ticks.
 
 The worst age at a visit is bounded as follows.
 
-- An entry that a scrub leaves alone has an age of at most 95.
-- The next scrub of its address comes at most 16 ticks later.
-- Between the two visits time can also take one jump of at most 15 ticks
-  without a step. Larger jumps are taken by the rule in the next section,
-  which scrubs every address at each step.
+- An entry that a visit leaves alone has an age of at most 95.
+- With single-tick advances its address comes round again after 16 ticks,
+  so at most 15 ticks pass before the tick whose scrubs visit it.
+- A move of 2 ticks or more ends in a full pass, and a stepped move runs a
+  full pass after every step of at most 15 ticks (next section).
 
-The worst age at the next visit is 95 + 16 + 15 = 126, below 128. The visit
-sees the true age, finds it at rest and writes (0, stamp). Scrubs use no
-random bits and write only what a later update would compute anyway, so
-results never depend on when scrubs run.
+The rule is (REST_DT - 1) + (walk period - 1) + largest step < 128, and
+here 95 + 15 + 15 = 125, which leaves a margin of two ticks. The visit sees the
+true age, finds it at rest and writes (0, stamp). Scrubs use no random bits
+and write only what a later update would compute anyway, so results never
+depend on when scrubs run.
 
 Time advance and jumps
 ~~~~~~~~~~~~~~~~~~~~~~
 
+Module time and engine time are 32-bit microsecond counts, so they wrap
+every 2\ :sup:`32` us (71.6 minutes). Every comparison of two times uses
+serial-number order: a is at or after b when
+(a - b) mod 2\ :sup:`32` < 2\ :sup:`31`. The wrap is therefore seamless,
+but a full-time word more than 2\ :sup:`31` us behind cannot be told from
+one ahead, and is taken as ahead.
+
 Engine time moves when the group issues a marker or a full-time word. For a
 move from Tc to Tn the jump of map m is
-j\ :sub:`m` = (Tn >> s\ :sub:`m`) - (Tc >> s\ :sub:`m`), in unsigned 32-bit
-arithmetic. A map with j\ :sub:`m` of 96 or more is a big map. All of its
+j\ :sub:`m` = (Tn >> s\ :sub:`m`) - (Tc >> s\ :sub:`m`), modulo
+2\ :sup:`32`. A map with j\ :sub:`m` of 96 or more is a big map. All of its
 entries are at rest at Tn, whatever their stamps say.
 
 The dispatcher applies these rules in order.
@@ -208,11 +310,10 @@ ticks, so it needs at most 6 steps to fall to 15 or less. By then every
 slower map has at most 9 ticks left, so the worst time move costs
 6 scrub passes and one clear pass, 7 x 768 = 5,376 cycles or 72 us.
 
-A full-time word older than engine time is taken as a forward move across
-the 2\ :sup:`32` wrap, as the model does. Every map is cleared in one pass
-and engine time takes the new value. After an engine reset the first
-full-time word sets engine time directly, because the reset has already
-cleared every bank.
+Engine time never moves back. A full-time word behind the channel's time
+is issued at the channel's time. After an engine reset the first full-time
+word sets engine time directly, because the reset has already cleared every
+bank.
 
 Lane pipeline
 -------------
@@ -235,41 +336,80 @@ nothing and never fires, but its generator still steps.
 Stages
 ~~~~~~
 
-Every lane runs the same pipeline, and the pipeline never stalls. The stages
-are listed by function. The cycle placement is fixed in the RTL.
+The pipeline never stalls. Counted from the dispatcher's output register,
+an operation passes these stages, where "d ahead" names the operation issued
+d cycles earlier.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 12 18 70
 
    * - Stage
+     - Unit
      - Function
-   * - Broadcast
-     - Registered operation from the group hub to the engine.
-   * - Window
-     - Window origin, lane addresses, clip flags, rotated tap weights.
-   * - Read
-     - Bank read at the lane address.
-   * - Elapsed ticks
-     - dt = (op stamp - entry stamp) mod 128, rest test, fraction lookup.
-   * - Multiply
-     - Potential times fraction in the lane's MULT18X18D.
-   * - Round
-     - Arithmetic shift by dt >> 3, add of the lane's 16 random bits.
-   * - Add and fire
-     - Saturating add of the weight, threshold compare, fire.
-   * - Write back
-     - Bank write of the new entry, fire bit to the fire-mask entry.
+   * - Hub
+     - op_hub
+     - One register per engine pair, between the dispatcher and the engines.
+   * - Input
+     - engine
+     - Operation register. Operations are dropped here while clear_busy is
+       asserted.
+   * - K0
+     - kernel store
+     - Window origin quotients (x - 2) div 5 and (y - 2) div 5, by shift
+       and add.
+   * - K1
+     - kernel store
+     - Remainders (mod 5) and window base.
+   * - K2
+     - kernel store
+     - Block column and row of each lane row and column, clip flags, row
+       rotation of the kernel.
+   * - K3
+     - kernel store
+     - Lane addresses, column rotation into lane weights, forwarding matches
+       for distances 1 to 6.
+   * - L0
+     - lane
+     - Bank read address.
+   * - L1
+     - lane
+     - Bank data, forwarding from 5 and 6 ahead.
+   * - L2
+     - lane
+     - Forwarding from 4 ahead, dt and rest test, prescale by
+       2\ :sup:`3 - (s mod 4)`, fraction lookup.
+   * - L3
+     - lane
+     - Multiply in the MULT18X18D, generator step.
+   * - L4
+     - lane
+     - Shift by 3, 7 or 11, add of the random bits, forwarding from 2 and 3
+       ahead, weight minus threshold.
+   * - L5
+     - lane
+     - Forwarding from 1 ahead, weight add, saturation, threshold compare,
+       fire.
+   * - L6
+     - lane
+     - Bank write of the new entry.
 
-An operation that touches an entry still in flight takes its value from one
-of two forwarding points.
+The fire mask is registered at the end of L5, and the fire entry leaves the
+engine 11 cycles after the operation reaches the engine's input.
 
-- Before the multiplier. The result of an operation issued 4 or more cycles
-  earlier, whose write has not yet reached the bank, replaces the bank data
-  and is decayed by the normal path. This covers any stamp.
-- After the multiplier. The result of an operation issued 1 to 3 cycles
-  earlier replaces the decayed value at the adder. This is only correct when
-  the two stamps are equal, because the decay at dt = 0 is the identity.
+An operation that touches an entry still in flight takes the value of the
+youngest older operation that writes that neuron. An operation that did not
+write (a scrub that found a live entry) is never a source.
+
+- Before the multiplier, the results of operations 4 to 6 ahead replace the
+  bank data together with their stamp, and the normal decay path handles
+  any stamp difference.
+- After the multiplier, the results of operations 1 to 3 ahead replace the
+  decayed value. This is only correct when the two stamps are equal,
+  because the decay at dt = 0 is the identity.
+
+A scrub or clear takes its rest test after the forwarding at L4 and L5. A
+same-stamp result forwarded there is live, so the scrub does not write.
 
 The loop depth, LOOP_DEPTH = 4, is the smallest issue distance at which an
 operation can take any stamp. It sets the stall rule below.
@@ -284,12 +424,15 @@ earlier with a different stamp vector. Operations with the same stamp vector
 may be issued in consecutive cycles. The engine then gives the sequential
 result for every operation sequence the dispatcher can issue.
 
-Stamp vectors change only when the tick of some map advances, and every tick
-boundary is also a boundary of the group's fastest map. A group therefore
-stalls at most 3 cycles per tick of its fastest map, whatever the event
-pattern. Dense neighbour bursts inside one tick do not stall at all. Stall
-cycles are counted per channel, and the measured hazard rate is reported from
-the full-length runs of both images.
+Stamp vectors change only at a time word, a step of the time rules or a
+swap. The group spends five idle issue cycles on each time word and step
+(see `Event dispatcher`_), and at least 16 on each side of a swap. When
+nothing holds the issue, the last operation before a change and the first
+after it are therefore at least 6 cycles apart. Stalls arise only when
+issue has been held (for a credit or for clear_busy) with operations queued,
+and then cost at most 3 cycles per change. Dense neighbour bursts inside one
+tick do not stall at all. Stall cycles are counted per channel, and the
+predicted hazard rate is given in `Rates and buffers <rates.rst>`__.
 
 Decay and stochastic rounding
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -385,6 +528,74 @@ reset reloads the seeds. The first outputs serve as check values.
      - 0x8C44, 0xCDAB
      - 0x6AF7, 0x0ADC, 0xA2AC
 
+Accuracy
+~~~~~~~~
+
+``build/model/snn_figures`` (``model/snn_figures.cpp``) runs the bit-exact
+model beside a floating-point layer with exact exponential decay on
+fixed-seed scenes of 60 ms in the mono image. After every event it compares
+each potential of the event's window. A reference spike counts as matched
+when the model fires on the same neuron within 1 us. Every map has
+threshold 160.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 9 12 10 9 12
+
+   * - Scene
+     - Kernel
+     - Tick, us
+     - Mean abs error
+     - RMS error
+     - Max error
+     - Spikes matched
+   * - moving edges
+     - vertical edge
+     - 32
+     - 3.00
+     - 14.1
+     - 160
+     - 0.9893
+   * - moving edges
+     - horizontal edge
+     - 32
+     - 0.93
+     - 5.0
+     - 160
+     - 0.9841
+   * - moving edges
+     - corner
+     - 32
+     - 1.27
+     - 7.2
+     - 160
+     - 0.9925
+   * - moving edges
+     - corner
+     - 128
+     - 1.17
+     - 7.5
+     - 160
+     - 0.9989
+   * - moving corners
+     - corner
+     - 32
+     - 1.06
+     - 6.2
+     - 160
+     - 0.9924
+   * - dense bursts
+     - all four maps
+     - 32, 128
+     - 0.27 to 1.32
+     - 4.6 to 10.6
+     - 160
+     - 1.0000
+
+The mean signed error lies between -0.17 and +0.01 in every row, so the
+stochastic rounding shows no bias. The maximum of 160 is one threshold,
+seen where one side fires and the other does not.
+
 Lane cost
 ~~~~~~~~~
 
@@ -416,9 +627,12 @@ counts a carry-chain bit as one LUT.
    * - Total
      - 411
 
-The estimate is about 1.6 times the share, or 41,000 LUTs for 100 lanes. The
-shifter and the forwarding selects are the largest items. The multiply uses
-the lane's MULT18X18D (11 x 17 bits), and the bank uses one EBR, so those
+The estimate is about 1.6 times the share, or 41,000 LUTs for 100 lanes.
+Synthesis gives 36,772, below our estimate and 41% over the share. The RTL
+splits the shift in the table above. The potential is prescaled by 0 to 3
+bits ahead of the multiplier, which leaves a 3:1 shift by 3, 7 or 11 bits
+after it. The multiply uses the lane's MULT18X18D (a 14-bit scaled
+potential times the 17-bit fraction), and the bank uses one EBR, so those
 columns are exactly at budget.
 
 Kernel store
@@ -426,20 +640,23 @@ Kernel store
 
 Each engine has a kernel store that holds two kernels (one per polarity) of
 25 signed 8-bit taps and the threshold. It rotates the active kernel to the
-event's window and hands every lane its weight, address and clip flag. The
-tick shifts are held by the dispatcher, which computes the stamps, and are
-swapped with the kernels.
+event's window and hands every lane its weight, address, clip flag and
+forwarding matches. The tick shifts are held by the dispatcher, which
+computes the stamps, and are swapped with the kernels.
 
 Sets and swap
 ~~~~~~~~~~~~~
 
 The store has a shadow set, which the host writes, and an active set, which
 the lanes use. Both are held in registers, because every tap is read on every
-cycle and a swap copies the whole set at once.
+cycle and a swap copies the whole set at once. An engine reset sets both to
+zero taps and threshold 256.
 
 A swap is armed with a module time (R_SWAP_TIME, then R_SWAP_ARM with one bit
 per group). The group applies it before the first event, marker or mark
-operation whose time is at or after the swap time. It then:
+operation whose time is at or after the swap time. At a time word the time
+rules run first, then the swap with its clear pass, then the marker or mark
+operation. The group:
 
 1. leaves at least 16 idle cycles, so that no operation with the old set is
    in flight,
@@ -449,6 +666,13 @@ operation whose time is at or after the swap time. It then:
 4. leaves at least 16 idle cycles,
 5. runs a full pass of clear operations with the clear bit set for those maps,
    at the new stamps.
+
+The lanes read the threshold at L4, ten cycles after the operation leaves
+the dispatcher, while the store copies the set two cycles after OP_SWAP
+leaves. An operation issued fewer than 8 cycles ahead of the swap would
+therefore meet the new threshold, and the idle cycles of step 1 keep every
+operation clear of that. A shadow write that leaves the dispatcher in the
+same cycle as OP_SWAP reaches the store first and is included in the swap.
 
 The clear is needed because the stored stamps are in the old tick unit. A
 neuron at 800 stamped under a 2,048 us tick would read dt = 60 under a 16 us
@@ -464,6 +688,14 @@ tap column j = (ry - y + 2) mod 5. The store therefore selects the kernel of
 the event's polarity and rotates it twice, by (x - 2) mod 5 over the rows and
 by (y - 2) mod 5 over the columns. Window addressing finds the block column
 and row of each lane row and column, the clip flags, and the 25 addresses.
+The quotient by 5 is (205 n) >> 10 with n = x + 8, built from shifts and
+adds, and the remainder follows one stage later.
+
+The store also finds, for every lane and for each distance d from 1 to 6,
+whether the operation d ahead touched the same neuron. Two operations meet
+in lane (i, j) when the block column of window row i and the block row of
+window column j both agree, so the 25 lanes share ten block compares per
+distance. The lanes gate each match with the older operation's write.
 
 .. list-table::
    :header-rows: 1
@@ -482,33 +714,40 @@ and row of each lane row and column, the clip flags, and the 25 addresses.
    * - Total per engine
      - about 1,900
 
-The share is 4,800 / 4 = 1,200 LUTs per engine, so the store is about
-700 LUTs over it per engine. The store must use no multiplier and no block
-RAM, so the address scale by 24 is built from shifts and adds and its small
-tables from LUTs. The engine regions of the floorplan hold exactly the 25
-MULT18 and 25 EBR sites that the lanes need in two of the four engines.
+The share is 4,800 / 4 = 1,200 LUTs per engine, so the estimate is about
+700 LUTs over it per engine. Synthesis gives about 2,360 per engine. That
+includes the forwarding matches, which the estimate counted in the lanes. The store must use no multiplier and no block RAM, so the
+division by 5, the address scale by 24 and the small tables are built from
+LUTs. The engine regions of the floorplan hold exactly the 25 MULT18 and
+25 EBR sites that the lanes need in two of the four engines.
 
 Event dispatcher
 ----------------
 
-The dispatcher takes channel words from the two hr to eng crossings and
-issues at most one operation per group per cycle into a registered broadcast
-tree (dispatcher, group hubs, engines). In stereo, group g takes channel g.
-In mono, group 0 takes the channel selected by R_SOURCE and the other
-channel is read at full rate and discarded, with its time tracked.
+The dispatcher takes at most one word per cycle from the two hr to eng
+crossings, in round robin when both have words, so the two channels share
+75 M words/s. A word is taken only when its group's item queue has room,
+except for the unselected channel in the mono image. In stereo, group g
+takes channel g. In mono, group 0 takes the channel selected by R_SOURCE and
+the other channel is read at full rate and discarded, with its time tracked.
+Each group issues at most one operation per cycle into a registered
+broadcast (dispatcher, one hub per engine pair, engines).
 
 Order and time
 ~~~~~~~~~~~~~~
 
-- Engine time is the time of the latest marker or full-time word issued by the
-  group. A marker's 13 bits unwrap against engine time, and an event's
-  operation time is engine time.
+- Engine time is the time of the latest marker or full-time word issued by
+  the group. A marker's 13 bits unwrap forward against the channel's time,
+  and an event's operation time is engine time.
 - Operations leave in the order of the channel words, apart from scrubs,
   clears and swaps inserted by the rules of this note.
-- Full-time words are issued as mark operations (aux = kind) after the time
-  rules have run.
-- A register write accepted in cycle c affects words taken in cycle c + 1 and
-  later.
+- Each marker or full-time word costs five idle issue cycles while the
+  group works out its tick jumps. Full-time words are issued as mark
+  operations (aux = kind) after the time rules have run.
+- Register requests are served two cycles after reg_valid, in step with the
+  word pipeline, and reg_ack follows reg_valid by 3 cycles. A write whose
+  reg_valid is in cycle c affects words taken in cycle c + 1 and later. It
+  lands between two words and never changes a word already taken.
 
 Credits
 ~~~~~~~
@@ -522,36 +761,105 @@ entry and need no credit. The FIFO depth is derived in
 Cost
 ~~~~
 
-The dispatcher holds per group the last three operations' windows and stamp
-vectors for the stall rule, engine time, the scrub address and debt, the jump
-stepper, the swap state and the source switch state. None of the rules needs
-block RAM. We keep the specification's 2,500 LUTs as our estimate.
+The dispatcher holds per group a four-item queue, the last three operations'
+windows and stamp vectors for the stall rule, engine time, the scrub address
+and debt, the jump stepper, the swap state and the source switch state. None
+of the rules needs block RAM. We kept the specification's 2,500 LUTs as our
+estimate. Synthesis gives 3,122 with the two hubs and the module time
+crossing.
 
-Protocol model
---------------
+Protocol models
+---------------
 
-The lane pipeline and dispatcher have a Murphi model, run by ``make model``,
-that executes the stall and forwarding rules of this note cycle by cycle. It
-checks that:
+Two Murphi models are run by ``make model``, outside CI. Both finish well
+inside five minutes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Model
+     - States, ``make model``
+     - Checks
+   * - A, lane pipeline and dispatcher (``formal/lane_pipeline.m``)
+     - 14,688,793
+     - Invariants and inline errors
+   * - B, spill queue (``formal/spill_queue.m``)
+     - 564,124
+     - Invariants, inline errors and liveness
+
+Model A
+~~~~~~~
+
+Model A runs one engine and its dispatcher cycle by cycle, with every table
+and only the stalls and forwarding paths stated above. It uses a strip of 3
+neurons on 2 lanes with windows of 2, so that every window meets each lane
+once, stamps modulo 5 with rest at 3, steps of at most 1 tick and one scrub
+per tick over 2 addresses. Its margin is 2 + 1 + 1 = 4 < 5, the same rule as
+in `Scrubs and stamp aliasing`_. It checks that:
 
 - every lane write and fire bit equals that of a sequential model, and a
   drained bank equals the sequential bank,
 - no operation forwards from an older write with another stamp,
-- no live entry is read after its stamp has wrapped,
-- fire entries leave in issue order, the FIFO never overflows and credits,
+- fire entries leave in issue order, the FIFO never overflows, and credits,
   entries and operations in flight add up,
-- no state deadlocks.
+- no wait other than for a credit lasts more than 4 cycles.
 
-To stay within five minutes it uses a strip of 4 neurons with 3-wide
-windows over 2 addresses, stamps modulo 8 with rest at 5, potentials from -2
-to 3 and one scrub per tick, so that a full scrub walk relates to the stamp
-range as the real 768 addresses at 48 per tick do. It leaves out:
+It found or fixed these rules, each stated in its section above:
+
+- the stamp margin rule, whose three terms are all needed (with rest one
+  tick later the model's lane writes differ from the sequential model),
+- the stall distance of 4, which is exact (at 3 an older write with another
+  stamp is still in flight when the younger operation forwards),
+- the gap ahead of OP_SWAP, which must cover every older operation up to L4,
+  where the threshold is read,
+- the rest test of a scrub after the late forwarding, with no write on a
+  same-stamp hit,
+- forwarding from the youngest older operation that writes the neuron, and
+  from no other,
+- register writes between words, never into the word in hand,
+- the order at a time word: time rules, then the swap and its clear pass,
+  then the marker or mark.
+
+Entries older than the stamp range do exist after a big jump, but only until
+the clear operation of their address passes. The model checks the stamp
+range when the pipeline is drained.
+
+It leaves out:
 
 - more than one map, so a stamp vector is a single stamp,
-- the real decay arithmetic and the generators,
-- the 16-cycle gaps around a swap (the model uses the pipeline depth) and
-  swap times later than engine time,
-- 13-bit and 32-bit time words, so marker unwrapping, engine reset, the
-  reset clear and the mono source switch are not modelled.
+- the decay arithmetic and the generators (a stand-in decay, exact at
+  dt = 0, moves one step towards zero per tick),
+- potentials outside -1 to 2, strips longer than 3 neurons on 2 lanes, and
+  fire-mask FIFOs deeper than 2 entries,
+- the 16-cycle swap gap, which it shortens to 4,
+- 13-bit and 32-bit time words, since its time words carry deltas, so
+  marker unwrapping is not modelled,
+- engine reset, the clear_busy pass and the mono source switch.
 
-The spill queue has no model yet, because its ring controller is not built.
+Its deadlock check is a bound on waits, kept as an invariant, and not a
+liveness proof.
+
+Model B
+~~~~~~~
+
+Model B checks the spill queue's messages before its RTL is written: the
+bypass queue, the staging buffer, the HyperRAM ring with its requests and
+answers, the prefetch buffer and the crossing register, with a reset of
+either side at any time. A message that a state does not expect is an
+error. It uses the smallest sizes at which requests collide: a bypass queue
+of 2 words, one staging burst of 2 words, a ring of 2 bursts, one prefetch
+burst and a 1-word crossing register. It checks that every data word
+reaches the consumer once and in order, that the post-reset word comes
+first, that loss words count the dropped words exactly, that no ring burst
+is overwritten before it is read or read before it is written, and that the
+queue always drains (liveness). The rules it fixed are given with the spill
+path in `Rates and buffers <rates.rst>`__. With a ring slot freed at the
+read request instead of at the returned data, a burst is overwritten before
+it is read. With bypass resumed while staging still holds words, with a
+partial staging burst read before the ring is empty, or with no loss word,
+the checker finds a data word lost or out of order.
+
+It leaves out time and markers (a loss word carries a drop count and the
+full-time group is one word), HyperRAM latency and refresh, the watermark,
+for which a full bypass queue stands in, and the eng-only reset.
