@@ -12,7 +12,7 @@ deps:
 	bash scripts/install_deps.sh
 
 test:
-	python3 scripts/run_checks.py --steps scripts/ci_steps.txt --build $(BUILD) --jobs $(JOBS)
+	python3 scripts/run_checks.py --steps scripts/ci_steps.txt --known-misses scripts/known_misses.txt --build $(BUILD) --jobs $(JOBS)
 
 lint:
 	python3 scripts/run_checks.py --steps scripts/ci_steps.txt --build $(BUILD) --only lint_mono lint_stereo

@@ -13,6 +13,7 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
   --lpf "$root/constraints/snn.lpf" \
   --pre-place "$root/pnr/floorplan.py" \
   --placer static \
+  --router router2 \
   --seed "$seed" \
   --report "$out/report.json" \
   --detailed-timing-report \
@@ -24,4 +25,6 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
 ecppack --compress --input "$out/routed.config" --bit "$out/snn_$image.bit"
 /usr/bin/python3 "$root/pnr/placement_png.py" "$out/routed.json" "$out/placement.png"
 python3 "$root/pnr/timing_summary.py" --log "$out/nextpnr.log" --report "$out/report.json" > "$out/timing.txt" || status=1
+python3 "$root/pnr/path_check.py" --routed "$out/routed.json" --sdf "$out/routed.sdf" \
+  --clocks "$root/constraints/snn.lpf" --related hr_clk hr_clk90 2.5 > "$out/paths.txt" || status=1
 exit $status

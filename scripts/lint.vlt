@@ -1,5 +1,5 @@
 `verilator_config
 lint_off -file "*/tb/models/*"
 lint_off -rule ZERODLY -file "*/tb/models/*"
-lint_off -rule UNUSEDPARAM -file "*/rtl/pkg/snn_pkg.sv"
+lint_off -rule UNUSEDPARAM -file "*rtl/pkg/snn_pkg.sv"
 lint_off -rule PINCONNECTEMPTY

@@ -47,6 +47,7 @@ def main():
     parser.add_argument("--build", required=True)
     parser.add_argument("--jobs", type=int, default=max(1, (os.cpu_count() or 2) - 1))
     parser.add_argument("--only", nargs="*", default=None)
+    parser.add_argument("--known-misses", help="steps known to fail, one 'name | reason' a line")
     args = parser.parse_args()
 
     steps = load_steps(args.steps)
@@ -97,8 +98,34 @@ def main():
                             tail = log.readlines()[-25:]
                         print("".join("    " + line for line in tail), end="", flush=True)
 
-    passed = sum(1 for status in results.values() if status == "pass")
-    failed = len(results) - passed
+    # Known misses stay in the run; a miss that starts passing must leave the list
+    misses = {}
+    if args.known_misses:
+        for line in open(args.known_misses):
+            text = line.strip()
+            if text and not text.startswith("#"):
+                name, reason = [field.strip() for field in text.split("|", 1)]
+                misses[name] = reason
+    passed = failed = 0
+    listed = []
+    for name, status in sorted(results.items()):
+        if name in misses:
+            if status == "pass":
+                print(f"{name}: passes but is listed as a known miss; remove it from the list")
+                failed += 1
+            else:
+                listed.append(f"{name}: {status}, known miss: {misses[name]}")
+        elif status == "pass":
+            passed += 1
+        else:
+            failed += 1
+    for name in misses:
+        if name not in results and not args.only:
+            print(f"{name}: listed as a known miss but no such step ran")
+            failed += 1
+    if listed:
+        print(f"{len(listed)} known misses:")
+        print("\n".join("    " + line for line in listed))
     print(f"{passed} passed, {failed} failed")
     return 0 if failed == 0 and passed > 0 else 1
 
