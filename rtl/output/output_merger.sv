@@ -226,18 +226,23 @@ module output_merger
     logic [3:0] order_next;
     logic lead_end;
 
-    // (time_a, group_a) lower than (time_b, group_b), one 33-bit comparison
+    // Times compare in serial-number order, so the merge runs on across the 2^32 us wrap
+    function automatic logic not_after(input logic [31:0] time_a, input logic [31:0] time_b);
+      return 32'(time_b - time_a) < 32'h8000_0000;
+    endfunction
+
+    // (time_a, group_a) lower than (time_b, group_b)
     function automatic logic lower(input logic [31:0] time_a, input logic group_a,
                                    input logic [31:0] time_b, input logic group_b);
-      return {time_a, group_a} < {time_b, group_b};
+      return time_a == time_b ? group_a < group_b : !not_after(time_b, time_a);
     endfunction
 
     // The head order is registered. All four pairings of current heads and FIFO outputs are compared
     // ahead, and the loads of this cycle only pick one.
-    assign order_next[0] = head_entry[0].time_us <= head_entry[1].time_us;
-    assign order_next[1] = fifo_time[0] <= head_entry[1].time_us;
-    assign order_next[2] = head_entry[0].time_us <= fifo_time[1];
-    assign order_next[3] = fifo_time[0] <= fifo_time[1];
+    assign order_next[0] = not_after(head_entry[0].time_us, head_entry[1].time_us);
+    assign order_next[1] = not_after(fifo_time[0], head_entry[1].time_us);
+    assign order_next[2] = not_after(head_entry[0].time_us, fifo_time[1]);
+    assign order_next[3] = not_after(fifo_time[0], fifo_time[1]);
 
     always_ff @(posedge clk or posedge rst) begin
       if (rst) head0_first <= 1'b1;
