@@ -32,7 +32,7 @@ def run_step(step, build, log_dir):
     start = time.time()
     with open(log_path, "w") as log:
         try:
-            result = subprocess.run(step["command"], shell=True, stdout=log, stderr=subprocess.STDOUT,
+            result = subprocess.run("set -o pipefail; " + step["command"], shell=True, stdout=log, stderr=subprocess.STDOUT,
                                     timeout=step["minutes"] * 60, env=dict(os.environ, BUILD=build),
                                     executable="/bin/bash")
             status = "pass" if result.returncode == 0 else f"fail (exit {result.returncode})"

@@ -60,7 +60,7 @@ def main():
             os.makedirs(build, exist_ok=True)
             with open(os.path.join(base, check + ".log"), "w") as handle:
                 try:
-                    result = subprocess.run(command, shell=True, cwd=tree, stdout=handle, stderr=subprocess.STDOUT,
+                    result = subprocess.run("set -o pipefail; " + command, shell=True, cwd=tree, stdout=handle, stderr=subprocess.STDOUT,
                                             timeout=minutes * 60, env=dict(os.environ, BUILD=build),
                                             executable="/bin/bash")
                     code = result.returncode
