@@ -7,12 +7,12 @@ import sys
 
 # Files that may receive a fault, each with the checks that must catch it
 CANDIDATES = [
-    ("rtl/engine/lane.sv", "unit_engine"),
-    ("rtl/engine/kernel_store.sv", "unit_engine"),
-    ("rtl/dispatch/dispatcher.sv", "unit_dispatcher"),
-    ("rtl/output/output_merger.sv", "unit_output"),
-    ("rtl/common/cdc_fifo.sv", "unit_shell"),
-    ("rtl/shell/link_rx.sv", "unit_shell"),
+    ("rtl/engine/lane.sv", "unit_engine,lint_mono"),
+    ("rtl/engine/kernel_store.sv", "unit_engine,lint_mono"),
+    ("rtl/dispatch/dispatcher.sv", "unit_dispatcher,lint_mono"),
+    ("rtl/output/output_merger.sv", "unit_output,lint_stereo"),
+    ("rtl/common/cdc_fifo.sv", "unit_shell,lint_mono"),
+    ("rtl/shell/link_rx.sv", "unit_shell,lint_mono"),
     ("constraints/snn.lpf", "pin_check"),
 ]
 
