@@ -155,8 +155,9 @@ normally. A command taken in the first usb cycle after a usb reset is served.
        fire-mask FIFOs and output FIFO are emptied, so features in flight
        are lost. The bypass queues keep their words. Kernel sets, R_SOURCE,
        the merge window and the swap arm return to their reset values.
-       Each engine clears its banks in 768 cycles and reloads its generator
-       seeds.
+       Each engine reloads its generator seeds and clears its banks in 768
+       cycles, after one cycle in its local reset stage, so clear_busy is
+       high for 769 cycles after the reset ends.
      - Each read side sends FT_POST_RESET(read_time) before its next queued
        word. The dispatcher sets engine time directly from it, because every
        bank is already clear. The host loads its kernels again.

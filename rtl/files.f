@@ -2,7 +2,9 @@ rtl/pkg/snn_pkg.sv
 rtl/common/cdc_fifo.sv
 rtl/common/gray_time_sync.sv
 rtl/common/reg_cdc.sv
+rtl/common/reg_stage.sv
 rtl/common/reset_sync.sv
+rtl/common/stream_slice.sv
 rtl/common/sync_bit.sv
 rtl/common/sync_fifo.sv
 rtl/common/toggle_sync.sv

@@ -24,11 +24,21 @@ module engine import snn_pkg::*; #(
   // Entry stages from the input register to the lane fire registers
   localparam int LATENCY = 10;
 
+  // LOCAL RESET
+  // The reset is registered here and again inside every lane, each flop set straight from the
+  // input, so the core reset drives a few flops per engine and the whole engine leaves reset on
+  // one edge.
+  logic engine_rst;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) engine_rst <= 1'b1;
+    else     engine_rst <= 1'b0;
+
   // BANK CLEAR AFTER RESET
   logic [ADDR_BITS-1:0] init_addr;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  always_ff @(posedge clk or posedge engine_rst)
+    if (engine_rst) begin
       clear_busy <= 1'b1;
       init_addr  <= '0;
     end else if (clear_busy) begin
@@ -40,8 +50,8 @@ module engine import snn_pkg::*; #(
   logic op_accepted;
   op_t  op_in;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  always_ff @(posedge clk or posedge engine_rst)
+    if (engine_rst) begin
       op_accepted <= 1'b0;
       op_in       <= '0;
     end else begin
@@ -60,7 +70,7 @@ module engine import snn_pkg::*; #(
 
   kernel_store u_kernel_store (
     .clk          (clk),
-    .rst          (rst),
+    .rst          (engine_rst),
     .op_valid     (op_accepted),
     .op_kind      (op_in.kind),
     .op_x         (op_in.x),
@@ -111,8 +121,8 @@ module engine import snn_pkg::*; #(
   logic   [LATENCY:1] entry_valid;
   entry_t [LATENCY:1] entry;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  always_ff @(posedge clk or posedge engine_rst)
+    if (engine_rst) begin
       entry_valid <= '0;
       entry       <= '0;
     end else begin

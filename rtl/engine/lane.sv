@@ -22,6 +22,13 @@ module lane import snn_pkg::*; #(
   output logic                          fire
 );
 
+  // LOCAL RESET
+  logic lane_rst;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) lane_rst <= 1'b1;
+    else     lane_rst <= 1'b0;
+
   localparam int PRODUCT_BITS = POT_BITS + 3 + RAND_BITS;  // |8 * pot * fraction| < 2^29
   localparam int DECAY_BITS   = POT_BITS + RAND_BITS;      // |pot * fraction| < 2^26
 
@@ -56,8 +63,8 @@ module lane import snn_pkg::*; #(
   logic [STAMP_BITS-1:0]         s1_stamp;
   logic [6:1]                    s1_match;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  always_ff @(posedge clk or posedge lane_rst)
+    if (lane_rst) begin
       s1_active <= 1'b0;
       s1_step   <= 1'b0;
     end else begin
@@ -89,8 +96,8 @@ module lane import snn_pkg::*; #(
   logic [ENTRY_BITS-1:0]         s2_entry;
   logic [STAMP_BITS-1:0]         s2_elapsed_ahead;   // since the operation 4 ahead
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  always_ff @(posedge clk or posedge lane_rst)
+    if (lane_rst) begin
       s2_active <= 1'b0;
       s2_step   <= 1'b0;
     end else begin
@@ -136,8 +143,8 @@ module lane import snn_pkg::*; #(
   logic [16:0]                   s3_fraction;
   logic [1:0]                    s3_shift;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  always_ff @(posedge clk or posedge lane_rst)
+    if (lane_rst) begin
       s3_active <= 1'b0;
       s3_step   <= 1'b0;
     end else begin
@@ -177,8 +184,8 @@ module lane import snn_pkg::*; #(
   logic [1:0]                     s4_shift;
   logic [RAND_BITS-1:0]           s4_random;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  always_ff @(posedge clk or posedge lane_rst)
+    if (lane_rst) begin
       state0 <= SEED[15:0];
       state1 <= SEED[31:16];
     end else if (s3_step) begin
@@ -186,8 +193,8 @@ module lane import snn_pkg::*; #(
       state1 <= {random_mix[5:0], random_mix[15:6]};
     end
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) s4_active <= 1'b0;
+  always_ff @(posedge clk or posedge lane_rst)
+    if (lane_rst) s4_active <= 1'b0;
     else     s4_active <= s3_active;
 
   always_ff @(posedge clk) begin
@@ -220,8 +227,8 @@ module lane import snn_pkg::*; #(
   logic signed [POT_BITS:0]      s5_margin;      // weight - threshold
   logic                          s5_always;      // threshold at the minimum
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) s5_active <= 1'b0;
+  always_ff @(posedge clk or posedge lane_rst)
+    if (lane_rst) s5_active <= 1'b0;
     else     s5_active <= s4_active;
 
   always_ff @(posedge clk) begin
@@ -261,8 +268,8 @@ module lane import snn_pkg::*; #(
                                                                  : s5_sum[POT_BITS-1:0];
   assign s5_fire      = s5_event && (s5_always || !s5_excess[POT_BITS+1]);
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  always_ff @(posedge clk or posedge lane_rst)
+    if (lane_rst) begin
       result_we    <= 1'b0;
       result_we_d1 <= 1'b0;
       fire         <= 1'b0;

@@ -26,13 +26,18 @@ module hyperram_phy (
   // It is re-registered on hr_clk90 so that only a flop-to-flop path sees
   // that budget, and the ODDR input comes from a local flop.
   logic ck_en_90;
+  logic rst_90;
 
-  always_ff @(posedge hr_clk90 or posedge rst)
-    if (rst) ck_en_90 <= 1'b0;
-    else     ck_en_90 <= ck_en;
+  // The clock cells take their reset from hr_clk90 itself, because the quarter period from
+  // hr_clk is too short for the reset net to reach the bank 6 cells.
+  reset_sync u_rst_90 (.clk(hr_clk90), .rst_in(rst), .rst_out(rst_90));
 
-  ODDRX1F #(.GSR("DISABLED")) u_ck_p (.SCLK(hr_clk90), .RST(rst), .D0(ck_en_90), .D1(1'b0), .Q(ck_p));
-  ODDRX1F #(.GSR("DISABLED")) u_ck_n (.SCLK(hr_clk90), .RST(rst), .D0(!ck_en_90), .D1(1'b1), .Q(ck_n));
+  always_ff @(posedge hr_clk90 or posedge rst_90)
+    if (rst_90) ck_en_90 <= 1'b0;
+    else        ck_en_90 <= ck_en;
+
+  ODDRX1F #(.GSR("DISABLED")) u_ck_p (.SCLK(hr_clk90), .RST(rst_90), .D0(ck_en_90), .D1(1'b0), .Q(ck_p));
+  ODDRX1F #(.GSR("DISABLED")) u_ck_n (.SCLK(hr_clk90), .RST(rst_90), .D0(!ck_en_90), .D1(1'b1), .Q(ck_n));
 
   // CONTROL OUTPUTS
   logic cs_q;

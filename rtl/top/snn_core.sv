@@ -134,18 +134,45 @@ module snn_core import snn_pkg::*; #(
   assign rx_rst_of = {rx_b_rst, rx_a_rst};
 
   for (genvar channel = 0; channel < 2; channel++) begin : gen_rx_cross
+    logic        sliced_valid, sliced_ready, fifo_valid, fifo_ready;
+    logic [15:0] sliced_word, fifo_word;
+
+    // Register slices on both sides of the crossing keep the block RAM output and the
+    // FIFO's full flag off the receiver's and the stamping stage's logic paths.
+    stream_slice #(.WIDTH(16)) u_rx_slice (
+      .clk      (rx_clk_of[channel]),
+      .rst      (rx_rst_of[channel]),
+      .in_valid (ev_valid[channel]),
+      .in_data  (ev_word[channel]),
+      .in_ready (ev_ready[channel]),
+      .out_valid(sliced_valid),
+      .out_data (sliced_word),
+      .out_ready(sliced_ready)
+    );
+
     cdc_fifo #(.WIDTH(16), .DEPTH_LOG2(9)) u_rx_fifo (
       .wr_clk  (rx_clk_of[channel]),
       .wr_rst  (rx_rst_of[channel]),
-      .wr_valid(ev_valid[channel]),
-      .wr_data (ev_word[channel]),
-      .wr_ready(ev_ready[channel]),
+      .wr_valid(sliced_valid),
+      .wr_data (sliced_word),
+      .wr_ready(sliced_ready),
       .rd_clk  (hr_clk),
       .rd_rst  (hr_rst),
-      .rd_valid(pooled_valid[channel]),
-      .rd_data (pooled_word[channel]),
-      .rd_ready(pooled_ready[channel]),
+      .rd_valid(fifo_valid),
+      .rd_data (fifo_word),
+      .rd_ready(fifo_ready),
       .wr_level()
+    );
+
+    stream_slice #(.WIDTH(16)) u_hr_slice (
+      .clk      (hr_clk),
+      .rst      (hr_rst),
+      .in_valid (fifo_valid),
+      .in_data  (fifo_word),
+      .in_ready (fifo_ready),
+      .out_valid(pooled_valid[channel]),
+      .out_data (pooled_word[channel]),
+      .out_ready(pooled_ready[channel])
     );
 
     sync_bit u_locked_sync   (.clk(hr_clk), .rst(hr_rst), .d(rx_locked[channel]),   .q(locked_hr[channel]));
@@ -346,22 +373,38 @@ module snn_core import snn_pkg::*; #(
   logic hub_upper_valid, hub_lower_valid;
   op_t  hub_upper_op, hub_lower_op;
 
+  logic [1:0]      hub_upper_cfg_we, hub_lower_cfg_we;
+  logic [5:0]      hub_upper_cfg_addr, hub_lower_cfg_addr;
+  logic [15:0]     hub_upper_cfg_data, hub_lower_cfg_data;
+
   op_hub u_hub_upper (
-    .clk      (eng_clk),
-    .rst      (eng_rst),
-    .in_valid (grp_valid[0]),
-    .in_op    (grp_op[0]),
-    .out_valid(hub_upper_valid),
-    .out_op   (hub_upper_op)
+    .clk         (eng_clk),
+    .rst         (eng_rst),
+    .in_valid    (grp_valid[0]),
+    .in_op       (grp_op[0]),
+    .in_cfg_we   (cfg_we[1:0]),
+    .in_cfg_addr (cfg_addr),
+    .in_cfg_data (cfg_data),
+    .out_valid   (hub_upper_valid),
+    .out_op      (hub_upper_op),
+    .out_cfg_we  (hub_upper_cfg_we),
+    .out_cfg_addr(hub_upper_cfg_addr),
+    .out_cfg_data(hub_upper_cfg_data)
   );
 
   op_hub u_hub_lower (
-    .clk      (eng_clk),
-    .rst      (eng_rst),
-    .in_valid (STEREO ? grp_valid[1] : grp_valid[0]),
-    .in_op    (STEREO ? grp_op[1] : grp_op[0]),
-    .out_valid(hub_lower_valid),
-    .out_op   (hub_lower_op)
+    .clk         (eng_clk),
+    .rst         (eng_rst),
+    .in_valid    (STEREO ? grp_valid[1] : grp_valid[0]),
+    .in_op       (STEREO ? grp_op[1] : grp_op[0]),
+    .in_cfg_we   (cfg_we[3:2]),
+    .in_cfg_addr (cfg_addr),
+    .in_cfg_data (cfg_data),
+    .out_valid   (hub_lower_valid),
+    .out_op      (hub_lower_op),
+    .out_cfg_we  (hub_lower_cfg_we),
+    .out_cfg_addr(hub_lower_cfg_addr),
+    .out_cfg_data(hub_lower_cfg_data)
   );
 
   // ENGINES
@@ -374,9 +417,9 @@ module snn_core import snn_pkg::*; #(
     .rst       (eng_rst),
     .op_valid  (hub_upper_valid),
     .op        (hub_upper_op),
-    .cfg_we    (cfg_we[0]),
-    .cfg_addr  (cfg_addr),
-    .cfg_data  (cfg_data),
+    .cfg_we    (hub_upper_cfg_we[0]),
+    .cfg_addr  (hub_upper_cfg_addr),
+    .cfg_data  (hub_upper_cfg_data),
     .fe_valid  (fe_valid[0]),
     .fe_entry  (fe_entry[0]),
     .fe_mask   (fe_mask[0]),
@@ -388,9 +431,9 @@ module snn_core import snn_pkg::*; #(
     .rst       (eng_rst),
     .op_valid  (hub_upper_valid),
     .op        (hub_upper_op),
-    .cfg_we    (cfg_we[1]),
-    .cfg_addr  (cfg_addr),
-    .cfg_data  (cfg_data),
+    .cfg_we    (hub_upper_cfg_we[1]),
+    .cfg_addr  (hub_upper_cfg_addr),
+    .cfg_data  (hub_upper_cfg_data),
     .fe_valid  (fe_valid[1]),
     .fe_entry  (fe_entry[1]),
     .fe_mask   (fe_mask[1]),
@@ -402,9 +445,9 @@ module snn_core import snn_pkg::*; #(
     .rst       (eng_rst),
     .op_valid  (hub_lower_valid),
     .op        (hub_lower_op),
-    .cfg_we    (cfg_we[2]),
-    .cfg_addr  (cfg_addr),
-    .cfg_data  (cfg_data),
+    .cfg_we    (hub_lower_cfg_we[0]),
+    .cfg_addr  (hub_lower_cfg_addr),
+    .cfg_data  (hub_lower_cfg_data),
     .fe_valid  (fe_valid[2]),
     .fe_entry  (fe_entry[2]),
     .fe_mask   (fe_mask[2]),
@@ -416,9 +459,9 @@ module snn_core import snn_pkg::*; #(
     .rst       (eng_rst),
     .op_valid  (hub_lower_valid),
     .op        (hub_lower_op),
-    .cfg_we    (cfg_we[3]),
-    .cfg_addr  (cfg_addr),
-    .cfg_data  (cfg_data),
+    .cfg_we    (hub_lower_cfg_we[1]),
+    .cfg_addr  (hub_lower_cfg_addr),
+    .cfg_data  (hub_lower_cfg_data),
     .fe_valid  (fe_valid[3]),
     .fe_entry  (fe_entry[3]),
     .fe_mask   (fe_mask[3]),
@@ -519,6 +562,78 @@ module snn_core import snn_pkg::*; #(
 
   assign usb_reset_n = ~usb_rst;
 
+  // REGISTER STAGES AT THE FAR TARGETS
+  // The crossing's target side is placed near the bridge, so one register stage in each far
+  // domain keeps the long route off the register decode. The crossing waits for the acknowledge.
+  logic        hr_bus_valid, hr_bus_write, hr_bus_ack, hr_bus_err;
+  logic [15:0] hr_bus_addr;
+  logic [31:0] hr_bus_wdata, hr_bus_rdata;
+
+  reg_stage u_hr_reg_stage (
+    .clk       (hr_clk),
+    .rst       (hr_rst),
+    .up_valid  (hr_bus_valid),
+    .up_write  (hr_bus_write),
+    .up_addr   (hr_bus_addr),
+    .up_wdata  (hr_bus_wdata),
+    .up_ack    (hr_bus_ack),
+    .up_rdata  (hr_bus_rdata),
+    .up_err    (hr_bus_err),
+    .down_valid(hr_reg_valid),
+    .down_write(hr_reg_write),
+    .down_addr (hr_reg_addr),
+    .down_wdata(hr_reg_wdata),
+    .down_ack  (hr_reg_ack),
+    .down_rdata(hr_reg_rdata),
+    .down_err  (hr_reg_err)
+  );
+
+  logic        rx_a_bus_valid, rx_a_bus_write, rx_a_bus_ack, rx_a_bus_err;
+  logic [15:0] rx_a_bus_addr;
+  logic [31:0] rx_a_bus_wdata, rx_a_bus_rdata;
+
+  reg_stage u_rx_a_reg_stage (
+    .clk       (rx_a_clk),
+    .rst       (rx_a_rst),
+    .up_valid  (rx_a_bus_valid),
+    .up_write  (rx_a_bus_write),
+    .up_addr   (rx_a_bus_addr),
+    .up_wdata  (rx_a_bus_wdata),
+    .up_ack    (rx_a_bus_ack),
+    .up_rdata  (rx_a_bus_rdata),
+    .up_err    (rx_a_bus_err),
+    .down_valid(rx_a_reg_valid),
+    .down_write(rx_a_reg_write),
+    .down_addr (rx_a_reg_addr),
+    .down_wdata(rx_a_reg_wdata),
+    .down_ack  (rx_a_reg_ack),
+    .down_rdata(rx_a_reg_rdata),
+    .down_err  (rx_a_reg_err)
+  );
+
+  logic        rx_b_bus_valid, rx_b_bus_write, rx_b_bus_ack, rx_b_bus_err;
+  logic [15:0] rx_b_bus_addr;
+  logic [31:0] rx_b_bus_wdata, rx_b_bus_rdata;
+
+  reg_stage u_rx_b_reg_stage (
+    .clk       (rx_b_clk),
+    .rst       (rx_b_rst),
+    .up_valid  (rx_b_bus_valid),
+    .up_write  (rx_b_bus_write),
+    .up_addr   (rx_b_bus_addr),
+    .up_wdata  (rx_b_bus_wdata),
+    .up_ack    (rx_b_bus_ack),
+    .up_rdata  (rx_b_bus_rdata),
+    .up_err    (rx_b_bus_err),
+    .down_valid(rx_b_reg_valid),
+    .down_write(rx_b_reg_write),
+    .down_addr (rx_b_reg_addr),
+    .down_wdata(rx_b_reg_wdata),
+    .down_ack  (rx_b_reg_ack),
+    .down_rdata(rx_b_reg_rdata),
+    .down_err  (rx_b_reg_err)
+  );
+
   reg_master u_reg_master (
     .clk           (usb_clk),
     .rst           (usb_rst),
@@ -540,13 +655,13 @@ module snn_core import snn_pkg::*; #(
     .usb_reg_err   (usb_reg_err),
     .hr_clk        (hr_clk),
     .hr_rst        (hr_rst),
-    .hr_reg_valid  (hr_reg_valid),
-    .hr_reg_write  (hr_reg_write),
-    .hr_reg_addr   (hr_reg_addr),
-    .hr_reg_wdata  (hr_reg_wdata),
-    .hr_reg_ack    (hr_reg_ack),
-    .hr_reg_rdata  (hr_reg_rdata),
-    .hr_reg_err    (hr_reg_err),
+    .hr_reg_valid  (hr_bus_valid),
+    .hr_reg_write  (hr_bus_write),
+    .hr_reg_addr   (hr_bus_addr),
+    .hr_reg_wdata  (hr_bus_wdata),
+    .hr_reg_ack    (hr_bus_ack),
+    .hr_reg_rdata  (hr_bus_rdata),
+    .hr_reg_err    (hr_bus_err),
     .eng_clk       (eng_clk),
     .eng_rst       (eng_rst),
     .eng_reg_valid (eng_reg_valid),
@@ -558,22 +673,22 @@ module snn_core import snn_pkg::*; #(
     .eng_reg_err   (eng_reg_err),
     .rx_a_clk      (rx_a_clk),
     .rx_a_rst      (rx_a_rst),
-    .rx_a_reg_valid(rx_a_reg_valid),
-    .rx_a_reg_write(rx_a_reg_write),
-    .rx_a_reg_addr (rx_a_reg_addr),
-    .rx_a_reg_wdata(rx_a_reg_wdata),
-    .rx_a_reg_ack  (rx_a_reg_ack),
-    .rx_a_reg_rdata(rx_a_reg_rdata),
-    .rx_a_reg_err  (rx_a_reg_err),
+    .rx_a_reg_valid(rx_a_bus_valid),
+    .rx_a_reg_write(rx_a_bus_write),
+    .rx_a_reg_addr (rx_a_bus_addr),
+    .rx_a_reg_wdata(rx_a_bus_wdata),
+    .rx_a_reg_ack  (rx_a_bus_ack),
+    .rx_a_reg_rdata(rx_a_bus_rdata),
+    .rx_a_reg_err  (rx_a_bus_err),
     .rx_b_clk      (rx_b_clk),
     .rx_b_rst      (rx_b_rst),
-    .rx_b_reg_valid(rx_b_reg_valid),
-    .rx_b_reg_write(rx_b_reg_write),
-    .rx_b_reg_addr (rx_b_reg_addr),
-    .rx_b_reg_wdata(rx_b_reg_wdata),
-    .rx_b_reg_ack  (rx_b_reg_ack),
-    .rx_b_reg_rdata(rx_b_reg_rdata),
-    .rx_b_reg_err  (rx_b_reg_err)
+    .rx_b_reg_valid(rx_b_bus_valid),
+    .rx_b_reg_write(rx_b_bus_write),
+    .rx_b_reg_addr (rx_b_bus_addr),
+    .rx_b_reg_wdata(rx_b_bus_wdata),
+    .rx_b_reg_ack  (rx_b_bus_ack),
+    .rx_b_reg_rdata(rx_b_bus_rdata),
+    .rx_b_reg_err  (rx_b_bus_err)
   );
 
   usb_regs #(.STEREO(STEREO)) u_usb_regs (

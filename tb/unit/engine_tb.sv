@@ -361,9 +361,9 @@ module engine_tb;
         for (int d = 1; d < LOOP_DEPTH; d++) history[d].valid = 1'b0;
       end
 
-      // clear after reset: exactly 768 busy cycles, ops ignored meanwhile
+      // clear after reset: one local reset cycle and 768 clear writes, ops ignored meanwhile
       if (in_reset && !clear_busy) begin
-        if (busy_edges == ADDRESSES) passed++;
+        if (busy_edges == ADDRESSES + 1) passed++;
         else fail($sformatf("clear_busy lasted %0d cycles", busy_edges));
         in_reset = 1'b0;
       end
