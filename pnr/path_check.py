@@ -18,6 +18,10 @@ SYNC_NAMES = ("sync", "meta", "gray", "_s1", "stage", "chain")
 # crossing but need no synchronizer of their own.
 HELD_NAMES = ("t_write", "t_addr", "t_wdata", "m_rdata", "m_error", "state_up", "state_downs", "down_seen")
 
+# Held registers that yosys names after the output port they drive (status_path's state_up,
+# state_downs and down_seen become status and sticky), given by their full path
+HELD_PATHS = ("u_core.u_status.status", "u_core.u_status.sticky")
+
 # CELL CLASSES
 CLOCK_PORTS = {
     "TRELLIS_FF": ("CLK",),
@@ -703,7 +707,8 @@ def main():
                     form = "FEEDS LOGIC"
                     unsynchronized.append(f"{source} -> {target} {crossing['cell']}: first stage drives {loads}")
                     break
-        elif all(named(HELD_NAMES, cells, net_of_bit, crossing["cell"]) for crossing in members):
+        elif all(named(HELD_NAMES, cells, net_of_bit, crossing["cell"])
+                 or register_name(crossing["cell"]) in HELD_PATHS for crossing in members):
             form = "held data"
         else:
             form = "UNSYNCHRONIZED"
