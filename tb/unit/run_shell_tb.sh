@@ -31,6 +31,7 @@ cat > "$build/lib.vlt" <<VLT
 lint_off -file "$datdir/*"
 lint_off -file "$models"
 lint_off -rule UNUSEDPARAM -file "$pkg"
+lint_off -rule TIMESCALEMOD
 VLT
 
 for file in $common $shell; do
