@@ -195,7 +195,7 @@ module lane import snn_pkg::*; #(
 
   always_ff @(posedge clk or posedge lane_rst)
     if (lane_rst) s4_active <= 1'b0;
-    else     s4_active <= s3_active;
+    else          s4_active <= s3_active;
 
   always_ff @(posedge clk) begin
     s4_event   <= s3_event;
@@ -229,7 +229,7 @@ module lane import snn_pkg::*; #(
 
   always_ff @(posedge clk or posedge lane_rst)
     if (lane_rst) s5_active <= 1'b0;
-    else     s5_active <= s4_active;
+    else          s5_active <= s4_active;
 
   always_ff @(posedge clk) begin
     s5_event   <= s4_event;
