@@ -292,68 +292,66 @@ way in both images.
      - DSP row
      - EBR row
      - Region (columns, rows)
-     - Sites in region
+     - Lane sites
    * - Engine 0
      - 10
      - 22
-     - 1 to 62, 5 to 31
-     - 27 MULT18, 27 EBR
+     - 1 to 62, 1 to 40
+     - rightmost 25 of 27 MULT18 and 27 EBR
    * - Engine 1
      - 10
      - 22
-     - 63 to 125, 5 to 31
-     - 25 MULT18, 25 EBR
+     - 63 to 125, 1 to 40
+     - all 25 MULT18 and 25 EBR
    * - Engine 2
      - 58
      - 70
-     - 1 to 62, 53 to 79
-     - 27 MULT18, 27 EBR
+     - 1 to 62, 51 to 93
+     - rightmost 25 of 27 MULT18 and 27 EBR
    * - Engine 3
      - 58
      - 70
-     - 63 to 125, 53 to 79
-     - 25 MULT18, 25 EBR
+     - 63 to 125, 51 to 93
+     - all 25 MULT18 and 25 EBR
    * - Group hubs
      -
      -
-     - 44 to 82, 30 to 36 and 48 to 54
+     - 44 to 82, 36 to 42 and 48 to 54
      -
    * - Dispatcher
      -
      -
-     - 40 to 86, 34 to 50
-     - 20 EBR of row 46
-   * - Merger logic
+     - 30 to 96, 38 to 52
      -
-     -
-     - 30 to 96, 1 to 12
-     - no EBR
-   * - Receivers, kernel stores, crossing and output FIFOs
+   * - Merger
      -
      - 46
-     - not constrained
+     - 20 to 110, 40 to 50
      -
-   * - Bypass queues
+   * - Receivers, crossings, output FIFO, bypass queues
      -
-     - 82
+     - 46, 82
      - not constrained
      -
 
-Engines 1 and 3 have exactly 25 MULT18 and 25 EBR sites in their regions.
-Every other cell that the engine hierarchy contains must therefore be built
-from LUTs, so the kernel store may use no multiplier and no block RAM. The
-merger's region at the top has no EBR row, so its fire-mask FIFOs are left
-out of the region and placed in row 46. Row 46 keeps its 52 sites for the
-shell's block RAMs (about 11), and row 82 holds the 8 bypass queue blocks.
-The dispatcher and the two group hubs sit between the engine pairs, so the
-broadcast runs about the same distance to each pair. DSP row 34 is left
-free.
+Lane k of every engine is fixed to the k-th MULT18 site of its half of the
+DSP row and the k-th EBR site of its half of the EBR row, so both images
+place the lanes alike. Engines 1 and 3 have exactly 25 sites of each kind,
+so the kernel store may use no multiplier and no block RAM. The engine
+regions are larger than the lane rows because an engine needs about 11,000
+LUT4s and 10,000 flip-flops. Regions only bind their own cells, so the
+shell's logic may use free tiles inside them. The dispatcher, the two hubs
+and the merger sit in the band between the engine pairs, with row 46 for
+the merger's fire-mask FIFOs and the shell's block RAMs, and row 82 for the
+bypass queues. DSP row 34 is left free. The first placed runs are recorded
+in ``runs/``.
 
 Engines 2 and 3 were first planned in DSP row 34 and EBR row 46. That left
 4 upper-half EBR sites for the 22 block RAMs of the receivers, dispatcher
 and merger, which is why they moved to rows 58 and 70.
 
 One pre-place script, ``pnr/floorplan.py``, serves both images. It creates
-the regions, assigns cells by hierarchy name and stops with an error if a
-region receives no cells, so that a renamed instance cannot leave a region
-silently empty.
+the regions, assigns cells by hierarchy name, fixes the lane multipliers
+and block RAMs to their sites, and stops with an error if a region receives
+no cells or a lane has other than one multiplier and one block RAM, so that
+a renamed instance cannot leave the floorplan silently unapplied.

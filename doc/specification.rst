@@ -350,6 +350,7 @@ d cycles earlier.
    * - Hub
      - op_hub
      - One register per engine pair, between the dispatcher and the engines.
+       The kernel shadow writes pass the same register.
    * - Input
      - engine
      - Operation register. Operations are dropped here while clear_busy is
