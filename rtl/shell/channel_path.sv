@@ -55,7 +55,15 @@ module channel_path (
 
   // Module time is compared with the last stamped time through these
   // counters, kept on us_tick, instead of 32-bit compares on the write path.
-  assign group_room = queue_wr_ready && queue_level <= (QUEUE_LOG2 + 1)'(QUEUE_DEPTH - 3);
+  // Room for a full-time group is judged from last cycle's fill, with one word of margin for
+  // the write made meanwhile, to keep the level compare off the input handshake.
+  logic group_fits;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) group_fits <= 1'b0;
+    else     group_fits <= queue_level <= (QUEUE_LOG2 + 1)'(QUEUE_DEPTH - 4);
+
+  assign group_room = queue_wr_ready && group_fits;
   assign time_moved = moved_since || us_tick;
   assign idle_due   = since_us == 3'(IDLE_MARKER_US) || (since_us == 3'(IDLE_MARKER_US - 1) && us_tick);
 

@@ -272,7 +272,10 @@ module link_rx (
   assign clear_lost   = reg_valid && reg_write && offset_reg == R_RX_LOST;
 
   // Writing R_RX_ALIGN starts a new search; writing a counter clears it.
-  assign relock_request = reg_valid && reg_write && offset_reg == R_RX_ALIGN;
+  // The relock request is registered, so the register decode stays off the alignment search
+  always_ff @(posedge clk or posedge rst)
+    if (rst) relock_request <= 1'b0;
+    else     relock_request <= reg_valid && reg_write && offset_reg == R_RX_ALIGN;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
