@@ -584,7 +584,9 @@ def main():
                 if slack < 0:
                     hold_failing += 1
                 own.append((slack, pin, cell, port, early[pin] - capture_low, hold))
-            elif (domain, capture) in related:
+            elif (domain, capture) in related and not reset:
+                # An asynchronous reset from the related clock is listed with the other reset
+                # paths below, where it must enter a reset synchronizer
                 if not logic[pin]:
                     continue
                 period = periods[domain]
