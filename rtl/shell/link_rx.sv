@@ -258,24 +258,35 @@ module link_rx (
     end
 
   // REGISTERS
+  // Requests are registered here first, so the decode starts from flops placed with the
+  // counters rather than from the register bus, which is placed towards the bridge.
+  logic        request_valid, request_write;
   logic [11:0] offset_reg;
   logic        reg_known;
   logic        clear_words, clear_events, clear_check, clear_order, clear_range, clear_lost;
 
-  assign offset_reg   = reg_addr[11:0];
+  always_ff @(posedge clk or posedge rst)
+    if (rst) request_valid <= 1'b0;
+    else     request_valid <= reg_valid;
+
+  always_ff @(posedge clk) begin
+    request_write <= reg_write;
+    offset_reg    <= reg_addr[11:0];
+  end
+
   assign reg_known    = offset_reg <= R_RX_LOST;
-  assign clear_words  = reg_valid && reg_write && offset_reg == R_RX_WORDS;
-  assign clear_events = reg_valid && reg_write && offset_reg == R_RX_EVENTS;
-  assign clear_check  = reg_valid && reg_write && offset_reg == R_RX_CHECK_ERR;
-  assign clear_order  = reg_valid && reg_write && offset_reg == R_RX_ORDER_ERR;
-  assign clear_range  = reg_valid && reg_write && offset_reg == R_RX_RANGE_ERR;
-  assign clear_lost   = reg_valid && reg_write && offset_reg == R_RX_LOST;
+  assign clear_words  = request_valid && request_write && offset_reg == R_RX_WORDS;
+  assign clear_events = request_valid && request_write && offset_reg == R_RX_EVENTS;
+  assign clear_check  = request_valid && request_write && offset_reg == R_RX_CHECK_ERR;
+  assign clear_order  = request_valid && request_write && offset_reg == R_RX_ORDER_ERR;
+  assign clear_range  = request_valid && request_write && offset_reg == R_RX_RANGE_ERR;
+  assign clear_lost   = request_valid && request_write && offset_reg == R_RX_LOST;
 
   // Writing R_RX_ALIGN starts a new search; writing a counter clears it.
   // The relock request is registered, so the register decode stays off the alignment search
   always_ff @(posedge clk or posedge rst)
     if (rst) relock_request <= 1'b0;
-    else     relock_request <= reg_valid && reg_write && offset_reg == R_RX_ALIGN;
+    else     relock_request <= request_valid && request_write && offset_reg == R_RX_ALIGN;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -308,7 +319,7 @@ module link_rx (
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic [35:0] write_data_unused;
-  assign write_data_unused = {reg_addr[15:12], reg_wdata};
+  assign write_data_unused = {reg_addr[15:12], reg_wdata};  // writes carry no data here
   /* verilator lint_on UNUSEDSIGNAL */
 
   always_ff @(posedge clk or posedge rst)
@@ -317,8 +328,8 @@ module link_rx (
       reg_err   <= 1'b0;
       reg_rdata <= '0;
     end else begin
-      reg_ack <= reg_valid;
-      reg_err <= reg_valid && !reg_known;
+      reg_ack <= request_valid;
+      reg_err <= request_valid && !reg_known;
       case (offset_reg)
         R_RX_ALIGN:     reg_rdata <= {state == LOCKED, 5'd0, state, lock_count, offset};
         R_RX_CHECK_ERR: reg_rdata <= check_errors;

@@ -39,10 +39,12 @@ left is all handshake depth and register decode:
   for full-time groups. Fixed in b795b36 (room judged from last cycle's fill).
 - hr_clk, stereo: the eng crossing FIFO's full flag runs through the channel's output handshake
   into the bypass queue's read side, 12.2 ns. Next fix: a register slice between the channel and
-  the crossing, as on the rx side.
+  the crossing, as on the rx side, but inside the channel's read side, because a word held
+  there across an eng reset must still follow the post-reset word.
 - rx_b_clk, mono, and rx_a_clk, stereo: the receiver's register decode (six LUT levels) into the
-  alignment search and the read data. The relock request is registered in b795b36; the read
-  data path still needs a registered decode.
+  alignment search and the read data. The relock request is registered in b795b36, and the
+  whole request is registered inside the receiver after that commit, so the decode starts from
+  flops placed with the counters.
 - eng_clk, stereo: the stereo merger's head selection, lead mode and late flag form one
   16.1 ns path, with several 3 ns routes across the wide merger region. Next fix: register the
   head order and the lead decision a cycle ahead, and narrow the merger region.
