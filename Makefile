@@ -32,9 +32,9 @@ pack: synth
 	done
 
 pnr: synth
-	for image in $(IMAGES); do \
-	  bash pnr/pnr.sh $$image $(SEED) $(BUILD)/$$image/pnr-seed$(SEED) || true; \
-	done
+	status=0; for image in $(IMAGES); do \
+	  NETLIST=$(BUILD)/$$image/synth/synth.json bash pnr/pnr.sh $$image $(SEED) $(BUILD)/$$image/pnr-seed$(SEED) || status=1; \
+	done; exit $$status
 
 release:
 	python3 scripts/run_checks.py --steps scripts/release_steps.txt --build $(BUILD) --jobs $(JOBS)
