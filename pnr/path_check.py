@@ -450,7 +450,7 @@ def named(names, cells, net_of_bit, cell):
     return any(word in candidate for candidate in candidates for word in names)
 
 
-# REPORT HELPERS
+# REPORT FUNCTIONS
 def table(header, rows):
     widths = [max(len(str(row[column])) for row in [header] + rows) for column in range(len(header))]
     lines = ["  ".join(str(cell).ljust(width) for cell, width in zip(header, widths)).rstrip()]

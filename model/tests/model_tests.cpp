@@ -87,7 +87,7 @@ uint32_t expect_mark(int group, uint32_t kind, uint32_t time) {
   return 0x30000000u + static_cast<uint32_t>(group) * 0x4000000u + kind * 0x400000u + time % 8192;
 }
 
-// STREAM HELPERS
+// STREAM FUNCTIONS
 uint16_t event(int x, int y, int pol) { return static_cast<uint16_t>(x * 256 + y * 2 + pol); }
 uint16_t marker(uint32_t time) { return static_cast<uint16_t>(0xA000 + time % 8192); }
 

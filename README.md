@@ -58,7 +58,7 @@ g++ 12 and Python 3. Debian packages are installed by the scripts: `python3-docu
 ## Status
 
 Each figure below names the commit it comes from. CI (`make test`) runs every check of this table
-on a clean checkout of commit f01cc8e in about 10 minutes on this machine (48 passed, 0 failed).
+on a clean checkout of commit 5707cd9 in about 12 minutes on this machine (48 passed, 0 failed).
 
 | Item | State | Evidence |
 |---|---|---|
