@@ -6,15 +6,8 @@ import shutil
 import subprocess
 import sys
 
-
-def load_steps(path):
-    steps = {}
-    for line in open(path):
-        text = line.strip()
-        if text and not text.startswith("#"):
-            name, _, minutes, command = [field.strip() for field in text.split("|", 3)]
-            steps[name] = (float(minutes), command)
-    return steps
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts"))
+from run_checks import load_steps  # noqa: E402
 
 
 def main():
@@ -26,7 +19,7 @@ def main():
     args = parser.parse_args()
 
     root = os.getcwd()
-    steps = load_steps(args.steps)
+    steps = {step["name"]: (step["minutes"], step["command"]) for step in load_steps(args.steps)}
     rows = [line.rstrip("\n").split("\t") for line in open(args.table) if line.strip() and not line.startswith("id\t")]
     files = subprocess.run(["git", "ls-files"], capture_output=True, text=True, check=True).stdout.split()
 
