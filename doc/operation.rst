@@ -49,11 +49,31 @@ a time, so a group that enters it ends it for the other. It cannot end
 before the lead group has sent an entry.
 
 The count runs only while the output moves, so host backpressure never
-releases a group and order is kept while the host is slow. The count runs
-on a healthy group's head while the other group drains a backlog, so the
-healthy group's latency stays within the window. Without the release, a
-group behind a 0.75 M-word backlog would hold the other group's features for
-about 42 ms against the 200 us limit.
+releases a group and order is kept while the host is slow. Without a
+release, a group behind a 0.75 M-word backlog would hold the other group's
+features for about 42 ms against the 200 us limit.
+
+A group that lags gradually does not make any single head wait long, because
+each head of the healthy group leaves as soon as the lagging group passes its
+time. A second count covers this case. It starts when a group's head is
+older than the merge window against module time (now minus the head's time).
+It counts the cycles in which the head waits while the other group has no
+head and the output FIFO accepts words. The other group's lag is module time
+minus the time of its last sent entry. It is noted at the first counted
+cycle, and again in every cycle in which the output FIFO does not accept
+words, so a host hold never counts as lost ground. When the count reaches
+the window (R_MERGE_WINDOW x 75 cycles), the group enters lead mode if the
+other group's lag has grown since it was noted, and otherwise the count
+starts again. The count is cleared while the group's head is not older than
+the window and while the group holds lead mode.
+
+The two conditions keep the release out of the cases where order should
+hold:
+
+- While the host is slow, the output FIFO is full or both heads are present,
+  so the cycles are not counted.
+- After a host hold, both groups drain their backlogs faster than module
+  time, so the other group's lag shrinks and the count starts again.
 
 The late flag is set on a feature word exactly when its entry's
 (time, group) is lower than the largest (time, group) of any entry sent

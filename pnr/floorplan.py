@@ -20,24 +20,29 @@ REGIONS = [
     ("reset_pipe_b", "u_core.gen_channel[1].u_hr_rst_pipe.", (1, 72, 30, 93)),
 ]
 
+# The slices after the hr to eng crossings belong with the dispatcher, which takes from them
+MEMBERS = [(region, prefix) for region, prefix, _ in REGIONS] + [
+    ("dispatcher", "u_core.gen_channel[0].u_eng_slice."),
+    ("dispatcher", "u_core.gen_channel[1].u_eng_slice."),
+]
+
 # REGIONS AND MEMBERS
-counts = {}
 for region, prefix, (x0, y0, x1, y1) in REGIONS:
     ctx.createRectangularRegion(region, x0, y0, x1, y1)
-    counts[region] = 0
+counts = {member: 0 for member in MEMBERS}
 
 for name, cell in ctx.cells:
-    for region, prefix, _ in REGIONS:
+    for region, prefix in MEMBERS:
         if name.startswith(prefix):
             ctx.constrainCellToRegion(name, region)
-            counts[region] += 1
+            counts[(region, prefix)] += 1
             break
 
-# An empty region means the hierarchy changed under the script
-for region, count in counts.items():
-    print(f"floorplan: {region} {count} cells")
+# A member without cells means the hierarchy changed under the script
+for (region, prefix), count in counts.items():
+    print(f"floorplan: {region} {prefix} {count} cells")
     if count == 0:
-        raise RuntimeError(f"floorplan: no cells matched region {region}")
+        raise RuntimeError(f"floorplan: no cells matched {prefix} in region {region}")
 
 # LANE COLUMNS
 # Lane k of every engine takes the k-th multiplier and block RAM site of its half row, so both

@@ -265,11 +265,75 @@ module output_merger
       end
     end
 
+    // Held count
+    // A group can be held behind a lagging group without any of its heads waiting long, because
+    // each head leaves as soon as the lagging group passes it. So once a head is older than the
+    // window, the cycles in which it waits only because the other group has no head are counted,
+    // and the other group's lag behind module time is compared with the lag at the first counted
+    // cycle. When the count reaches the window and that lag has grown, the held group enters lead
+    // mode. After a host hold the other group catches up and its lag shrinks, so the count only
+    // starts again.
+    logic [1:0] stale, idle_wait, lost_ground, held_passed;
+    logic [1:0][6:0] held_cycles;
+    logic [1:0][15:0] held_us;
+    logic [1:0][31:0] other_lag, lag_start;
+
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) begin
+        stale <= '0;
+        other_lag <= '0;
+        lost_ground <= '0;
+      end else begin
+        for (int g = 0; g < 2; g++) begin
+          logic [31:0] age;
+          age = now_us - head_entry[g].time_us;
+          stale[g] <= head_valid[g] && age < 32'h8000_0000 && age > 32'(merge_window_us);
+          other_lag[g] <= now_us - last_time[1 - g];
+          lost_ground[g] <= other_lag[g] > lag_start[g];
+        end
+      end
+    end
+
+    for (genvar g = 0; g < 2; g++) begin : idle
+      assign idle_wait[g] = head_valid[g] && !head_valid[1 - g] && out_ready;
+    end
+
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) begin
+        held_cycles <= '0;
+        held_us <= '0;
+        held_passed <= '0;
+        lag_start <= '0;
+      end else begin
+        for (int g = 0; g < 2; g++) begin
+          held_passed[g] <= 1'b0;
+          if (!stale[g] || (lead_active && lead_group == 1'(g))) begin
+            held_cycles[g] <= '0;
+            held_us[g] <= '0;
+            lag_start[g] <= other_lag[g];
+          end else if (held_us[g] >= merge_window_us) begin
+            held_passed[g] <= lost_ground[g];
+            held_cycles[g] <= '0;
+            held_us[g] <= '0;
+            lag_start[g] <= other_lag[g];
+          end else begin
+            if (idle_wait[g]) begin
+              held_cycles[g] <= (held_cycles[g] == 7'd74) ? 7'd0 : held_cycles[g] + 1'b1;
+              if (held_cycles[g] == 7'd74) held_us[g] <= held_us[g] + 1'b1;
+            end
+            // The lag is noted again until the first counted cycle and during a host hold, so
+            // that a hold never counts as the other group losing ground.
+            if (!out_ready || (held_cycles[g] == '0 && held_us[g] == '0)) lag_start[g] <= other_lag[g];
+          end
+        end
+      end
+    end
+
     // Lead mode
     // Lead for group g ends when the other head is not lower than g's last sent entry. Both
     // compares run every cycle, so the lead group only selects a result.
     for (genvar g = 0; g < 2; g++) begin : lead
-      assign enter_lead[g] = window_passed[g] && !(lead_active && lead_group == 1'(g));
+      assign enter_lead[g] = (window_passed[g] || held_passed[g]) && !(lead_active && lead_group == 1'(g));
       assign lead_ends[g] = head_valid[1 - g] && sent_from[g] &&
                             !lower(head_entry[1 - g].time_us, 1'(1 - g), last_time[g], 1'(g));
     end

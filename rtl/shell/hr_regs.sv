@@ -37,6 +37,23 @@ module hr_regs (
   assign domain_unused = reg_addr[15:12];
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // REQUEST
+  // Requests are registered here first, so the decode starts from flops placed with the ring
+  // status rather than from the register stage, which is placed towards the bridge.
+  logic        request_valid, request_write;
+  logic [11:0] offset_reg;
+  logic [31:0] wdata_reg;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) request_valid <= 1'b0;
+    else     request_valid <= reg_valid;
+
+  always_ff @(posedge clk) begin
+    request_write <= reg_write;
+    offset_reg    <= reg_addr[11:0];
+    wdata_reg     <= reg_wdata;
+  end
+
   // READ DECODE
   logic [31:0] value;
   logic        known, writable;
@@ -44,7 +61,7 @@ module hr_regs (
   always_comb begin
     known    = 1'b1;
     writable = 1'b0;
-    case (reg_addr[11:0])
+    case (offset_reg)
       R_TIME[11:0]:         value = now_us;
       R_LINK_STATE[11:0]:   value = {30'd0, link_up};
       R_DROPS_A[11:0]:      value = drops_a;
@@ -84,9 +101,9 @@ module hr_regs (
   logic        write_taken;
   logic [15:0] limit_written;
 
-  assign write_taken   = reg_valid && reg_write && known && writable;
-  assign limit_written = reg_wdata[31:16] != '0 ? 16'hFFFF :
-                         reg_wdata[15:0] < 16'd2 ? 16'd2 : reg_wdata[15:0];
+  assign write_taken   = request_valid && request_write && known && writable;
+  assign limit_written = wdata_reg[31:16] != '0 ? 16'hFFFF :
+                         wdata_reg[15:0] < 16'd2 ? 16'd2 : wdata_reg[15:0];
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -95,10 +112,10 @@ module hr_regs (
       ring_peak_clear_a <= 1'b0;
       ring_peak_clear_b <= 1'b0;
     end else begin
-      ring_peak_clear_a <= write_taken && reg_addr[11:0] == R_RING_PEAK_A[11:0];
-      ring_peak_clear_b <= write_taken && reg_addr[11:0] == R_RING_PEAK_B[11:0];
-      if (write_taken && reg_addr[11:0] == R_RING_LIMIT_A[11:0]) ring_limit_a <= limit_written;
-      if (write_taken && reg_addr[11:0] == R_RING_LIMIT_B[11:0]) ring_limit_b <= limit_written;
+      ring_peak_clear_a <= write_taken && offset_reg == R_RING_PEAK_A[11:0];
+      ring_peak_clear_b <= write_taken && offset_reg == R_RING_PEAK_B[11:0];
+      if (write_taken && offset_reg == R_RING_LIMIT_A[11:0]) ring_limit_a <= limit_written;
+      if (write_taken && offset_reg == R_RING_LIMIT_B[11:0]) ring_limit_b <= limit_written;
     end
 
   // RESPONSE
@@ -108,8 +125,8 @@ module hr_regs (
       reg_err   <= 1'b0;
       reg_rdata <= '0;
     end else begin
-      reg_ack   <= reg_valid;
-      reg_err   <= reg_valid && (!known || (reg_write && !writable));
+      reg_ack   <= request_valid;
+      reg_err   <= request_valid && (!known || (request_write && !writable));
       reg_rdata <= value;
     end
 

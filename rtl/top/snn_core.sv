@@ -261,6 +261,8 @@ module snn_core import snn_pkg::*; #(
   logic [1:0]  ring_peak_clear;
   logic [1:0]  eng_ch_valid, eng_ch_ready;
   logic [1:0][15:0] eng_ch_word;
+  logic [1:0]  eng_fifo_valid, eng_fifo_ready;
+  logic [1:0][15:0] eng_fifo_word;
 
   sync_bit u_eng_rst_sync (.clk(hr_clk), .rst(hr_rst), .d(eng_rst), .q(eng_rst_hr));
 
@@ -366,10 +368,23 @@ module snn_core import snn_pkg::*; #(
       .wr_ready(channel_ready[channel]),
       .rd_clk  (eng_clk),
       .rd_rst  (eng_rst),
-      .rd_valid(eng_ch_valid[channel]),
-      .rd_data (eng_ch_word[channel]),
-      .rd_ready(eng_ch_ready[channel]),
+      .rd_valid(eng_fifo_valid[channel]),
+      .rd_data (eng_fifo_word[channel]),
+      .rd_ready(eng_fifo_ready[channel]),
       .wr_level()
+    );
+
+    // The slice is placed with the dispatcher, so the take decision reaches only local flops
+    // and not the crossing's read pointer, which sits with the channel.
+    stream_slice #(.WIDTH(16)) u_eng_slice (
+      .clk      (eng_clk),
+      .rst      (eng_rst),
+      .in_valid (eng_fifo_valid[channel]),
+      .in_data  (eng_fifo_word[channel]),
+      .in_ready (eng_fifo_ready[channel]),
+      .out_valid(eng_ch_valid[channel]),
+      .out_data (eng_ch_word[channel]),
+      .out_ready(eng_ch_ready[channel])
     );
   end
 

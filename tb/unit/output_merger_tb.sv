@@ -62,7 +62,9 @@ module output_merger_tb #(parameter bit STEREO = 0, parameter int SEED = 1);
 
   // Scenario knobs
   int event_percent [2], fire_percent [2], ready_percent, stall_cycles;
-  longint time_offset [2];
+  int time_rate_percent [2], push_percent [2];
+  bit quiet [2];
+  longint time_offset [2], time_origin;
   int unsigned last_marker [2];
   bit expect_ordered;
 
@@ -129,7 +131,8 @@ module output_merger_tb #(parameter bit STEREO = 0, parameter int SEED = 1);
 
   // one cycle of input for group g; engine time follows the latest marker or mark
   task automatic generate_input(input int g);
-    int unsigned now_group = 32'(longint'(now_us) + time_offset[g]);
+    int unsigned now_group = 32'(time_origin + (longint'(now_us) - time_origin) * time_rate_percent[g] / 100
+                                 + time_offset[g]);
     int choice = $urandom_range(0, 999);
     if (now_group != last_marker[g] && (now_group - last_marker[g] >= 4 || choice < 100)) begin
       if (choice < 5) backlog[g].push_back(make_item(OP_MARK, now_group, g));
@@ -153,6 +156,8 @@ module output_merger_tb #(parameter bit STEREO = 0, parameter int SEED = 1);
   int max_group;
   bit max_valid;
   int late_words, order_errors, word_errors, late_errors, two_sends, group_errors;
+  int late_group_words [2];
+  int stale_alone [2], stale_alone_max [2];
 
   function automatic bit lower(input longint ta, input int ga, input longint tb, input int gb);
     return ta < tb || (ta == tb && ga < gb);
@@ -216,7 +221,10 @@ module output_merger_tb #(parameter bit STEREO = 0, parameter int SEED = 1);
                 note($sformatf("group %0d entry %0d time %0d: late %0d expected %0d", g, e.entry_index,
                                pushed[g][e.entry_index].entry.time_us, late_bit, late_expected[g][e.entry_index]));
               end
-              if (late_bit) late_words++;
+              if (late_bit) begin
+                late_words++;
+                late_group_words[g]++;
+              end
               else begin
                 automatic longint t = pushed[g][e.entry_index].entry.time_us;
                 if (order_seen && lower(t, g, unflagged_time, unflagged_group)) begin
@@ -233,11 +241,20 @@ module output_merger_tb #(parameter bit STEREO = 0, parameter int SEED = 1);
         end
       end
 
+      // stale head waiting alone, as seen from the entries in flight
+      if (STEREO) for (int g = 0; g < 2; g++) begin
+        automatic bit stale = sent_count[g] < pushed[g].size()
+                              && longint'(now_us) - longint'(pushed[g][sent_count[g]].entry.time_us) > merge_window_us;
+        if (!stale) stale_alone[g] = 0;
+        else if (sent_count[1 - g] == pushed[1 - g].size() && out_ready) stale_alone[g]++;
+        if (stale_alone[g] > stale_alone_max[g]) stale_alone_max[g] = stale_alone[g];
+      end
+
       // input: all engines of a group fire the same entry in the same cycle
       fe_valid <= '0;
       for (int g = 0; g < GROUPS; g++) begin
-        if (generating && backlog[g].size() < 2000) generate_input(g);
-        if (backlog[g].size() > 0 && credits[g] > 0 && (force_push || $urandom_range(0, 99) < 80)) begin
+        if (generating && !quiet[g] && backlog[g].size() < 2000) generate_input(g);
+        if (backlog[g].size() > 0 && credits[g] > 0 && (force_push || $urandom_range(0, 99) < push_percent[g])) begin
           automatic item_t item = backlog[g].pop_front();
           item.push_cycle = cycle + 1;
           for (int m = 0; m < GROUP_MAPS; m++) begin
@@ -287,6 +304,7 @@ module output_merger_tb #(parameter bit STEREO = 0, parameter int SEED = 1);
     end
     time_offset[0] = offset0;
     time_offset[1] = offset1;
+    time_origin = longint'(now_us);
     last_marker[0] = 32'(longint'(now_us) + offset0);
     last_marker[1] = 32'(longint'(now_us) + offset1);
     ready_percent = ready;
@@ -300,6 +318,9 @@ module output_merger_tb #(parameter bit STEREO = 0, parameter int SEED = 1);
     late_errors = 0;
     two_sends = 0;
     group_errors = 0;
+    late_group_words = '{0, 0};
+    stale_alone = '{0, 0};
+    stale_alone_max = '{0, 0};
     messages = 0;
     repeat (4) @(posedge clk);
 
@@ -341,10 +362,30 @@ module output_merger_tb #(parameter bit STEREO = 0, parameter int SEED = 1);
 
   int max_latency;
 
+  // entries still waiting count up to the current cycle
+  function automatic int worst_latency(input int g);
+    int worst = 0;
+    for (int i = 0; i < pushed[g].size(); i++) begin
+      automatic longint done = cycle;
+      if (i < sent_count[g] && last_word_cycle[g][i] >= 0) done = last_word_cycle[g][i];
+      else if (i < sent_count[g] && word_count[g][i] == 0) done = sent_cycle[g][i];
+      if (done - pushed[g][i].push_cycle > worst) worst = int'(done - pushed[g][i].push_cycle);
+    end
+    return worst;
+  endfunction
+
+  function automatic longint group_lag(input int g);
+    if (sent_count[g] == 0) return longint'(now_us) - time_origin;
+    return longint'(now_us) - longint'(pushed[g][sent_count[g] - 1].entry.time_us);
+  endfunction
+
   initial begin
     void'($urandom(SEED));
     event_percent = '{20, 20};
     fire_percent = '{12, 12};
+    time_rate_percent = '{100, 100};
+    push_percent = '{80, 80};
+    quiet = '{1'b0, 1'b0};
     expect_ordered = 1'b1;
 
     if (!STEREO) begin
@@ -415,6 +456,62 @@ module output_merger_tb #(parameter bit STEREO = 0, parameter int SEED = 1);
             "stereo release: fresh group leaves within the window plus 10 us");
       drain("stereo release");
       check(late_words > 0, "stereo release: lagging group's words flagged late");
+
+      // group 0 drains a backlog at 0.8 us per us of module time, so its lag grows from zero
+      event_percent = '{3, 1};
+      fire_percent = '{12, 12};
+      time_rate_percent = '{80, 100};
+      start(100, 0, 0);
+      repeat (100000) @(posedge clk);
+      max_latency = worst_latency(1);
+      $display("  gradual lag: group 0 lag %0d us, fresh group worst latency %0d cycles (%0d us), stale wait alone %0d cycles",
+               group_lag(0), max_latency, max_latency / CYCLES_PER_US, stale_alone_max[1]);
+      check(group_lag(0) > 4 * merge_window_us, "stereo gradual lag: group 0 lags by more than four windows");
+
+      // A fresh head turns stale after a window and then waits a window of counted cycles. The margin
+      // covers the cycles in which group 0 holds a head, about a tenth here, and whole-microsecond ages.
+      check(max_latency <= (2 * int'(merge_window_us) + 15) * CYCLES_PER_US,
+            "stereo gradual lag: fresh group leaves within two windows plus 15 us");
+      drain("stereo gradual lag");
+      check(late_group_words[0] > 0, "stereo gradual lag: lagging group's words flagged late");
+      check(late_group_words[1] == 0, "stereo gradual lag: fresh group's words never flagged late");
+      time_rate_percent = '{100, 100};
+
+      // Host holds for 300 us. Group 1 refills at 1.5 times its input rate, slower than the output
+      // drains, so its fire FIFO runs empty while group 0's head is still stale.
+      expect_ordered = 1'b1;
+      event_percent = '{5, 6};
+      push_percent = '{80, 11};
+      start(100, 0, 0);
+      repeat (50 * CYCLES_PER_US) @(posedge clk);
+      stall_cycles = 300 * CYCLES_PER_US;
+      repeat (300 * CYCLES_PER_US) @(posedge clk);
+      $display("  hold recovery: after the hold, backlogs %0d/%0d entries, lags %0d/%0d us",
+               backlog[0].size(), backlog[1].size(), group_lag(0), group_lag(1));
+      check(credits[0] == 0 && credits[1] == 0, "stereo hold recovery: both fire FIFOs fill during the hold");
+      repeat (600 * CYCLES_PER_US) @(posedge clk);
+      $display("  hold recovery: 600 us later, lags %0d/%0d us, stale wait alone %0d/%0d cycles",
+               group_lag(0), group_lag(1), stale_alone_max[0], stale_alone_max[1]);
+      check(stale_alone_max[0] > int'(merge_window_us) * CYCLES_PER_US,
+            "stereo hold recovery: group 0's stale head waits alone for more than a window");
+      check(group_lag(0) < 10 && group_lag(1) < 10, "stereo hold recovery: both groups catch up");
+      drain("stereo hold recovery");
+      check(late_words == 0, "stereo hold recovery: no late flags");
+      push_percent = '{80, 80};
+
+      // group 0 sends nothing for 300 us, then resumes
+      expect_ordered = 1'b0;
+      event_percent = '{20, 20};
+      quiet = '{1'b1, 1'b0};
+      start(100, 0, 0);
+      repeat (300 * CYCLES_PER_US) @(posedge clk);
+      quiet = '{1'b0, 1'b0};
+      repeat (100 * CYCLES_PER_US) @(posedge clk);
+      max_latency = worst_latency(1);
+      $display("  idle group: fresh group worst latency %0d cycles (%0d us)", max_latency, max_latency / CYCLES_PER_US);
+      check(max_latency <= (int'(merge_window_us) + 10) * CYCLES_PER_US,
+            "stereo idle group: fresh group leaves within the window plus 10 us");
+      drain("stereo idle group");
     end
 
     $display("%0d passed, %0d failed", passed, failed);

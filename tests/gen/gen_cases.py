@@ -564,10 +564,10 @@ def long_spill(case, rate_b):
     # A 50 ms burst at 40 Mev/s on A, and in stereo at rate_b on B, then the sustained rate with
     # the host taking every word. A backlog of about 0.85 M words drains in 41 ms on one channel.
     # With two such backlogs both groups keep falling behind for about 26 ms after the burst and
-    # then recover slowly, so 100 ms after it still leaves a few ms of lag when the input stops.
+    # then recover slowly, which takes about 113 ms after it, so the input runs on for 120 ms.
     begin = max(case.start(), SPILL_NS)
     burst_end = begin + 50_000_000
-    stop = burst_end + (100_000_000 if rate_b >= 40.0 else 60_000_000)
+    stop = burst_end + (120_000_000 if rate_b >= 40.0 else 60_000_000)
     background(case, TRAFFIC_NS, stop)
     paced_scene(case, 0, begin, burst_end, 40.0, speed=0.3, rows=(60, 120))
     paced_scene(case, 0, burst_end, stop, 25.0, speed=0.3, rows=(60, 120))
