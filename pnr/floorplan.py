@@ -1,10 +1,13 @@
 # Fixed regions shared by both images; nextpnr runs this after packing.
 
+# The engine regions overlap in columns 55 to 70 and reach into the middle band, because engine 2
+# shares the lower left with both channels and, in stereo, strict legalisation could not fit them
+# into regions that met edge to edge.
 REGIONS = [
-    ("engine0", "u_core.u_engine0.", (1, 1, 62, 40)),
-    ("engine1", "u_core.u_engine1.", (63, 1, 125, 40)),
-    ("engine2", "u_core.u_engine2.", (1, 51, 62, 93)),
-    ("engine3", "u_core.u_engine3.", (63, 51, 125, 93)),
+    ("engine0", "u_core.u_engine0.", (1, 1, 70, 44)),
+    ("engine1", "u_core.u_engine1.", (55, 1, 125, 44)),
+    ("engine2", "u_core.u_engine2.", (1, 47, 70, 93)),
+    ("engine3", "u_core.u_engine3.", (55, 47, 125, 93)),
     ("hub_upper", "u_core.u_hub_upper.", (44, 36, 82, 42)),
     ("hub_lower", "u_core.u_hub_lower.", (44, 48, 82, 54)),
     ("dispatcher", "u_core.u_dispatcher.", (30, 38, 96, 52)),
