@@ -158,7 +158,10 @@ markers and full-time words it passes, unwrapping a marker m as
 read_time + ((m - read_time[12:0]) mod 8192). It inserts two words of its
 own, each before the next queued word:
 
-- FT_POST_RESET(read_time) after the eng domain leaves reset,
+- FT_POST_RESET(read_time) after the eng domain leaves reset, and also after
+  an hr reset, because the read side sees the eng reset as asserted until
+  its own reset ends (a group then receives two post-reset words, this one
+  first and then the stamped FT_POST_RESET(t)),
 - FT_SOURCE_START(read_time) when the dispatcher starts this channel as the
   new mono source.
 

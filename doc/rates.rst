@@ -325,13 +325,13 @@ rules, which the spill queue model fixed (see the
   read is requested,
 - when space returns after a loss, FT_INPUT_LOSS takes its own slot ahead of
   the next word,
-- a HyperRAM request in flight when either side is reset completes, and its
-  answer is discarded.
+- a read request that the controller has not yet taken is withdrawn when a
+  write falls due, and its burst counts as written again.
 
 In the RTL the controller takes the hr reset three cycles after the ring,
 through a local register copy beside bank 6. A request in flight is
 abandoned with CS# high, and whatever it returns meets a ring that is
-already held in reset, so the last rule has nothing to discard. The model's read
+already held in reset. The model's read
 side stands for the engine side of the crossing. An eng reset leaves the
 ring alone, and the read side sends FT_POST_RESET ahead of every word that
 has not yet entered the crossing. A full-time group cut by the eng reset is
@@ -529,7 +529,11 @@ starts only when no write is presented, and not in the two cycles after a
 done, so a due write waits for at most one step and no word is lost. Reads
 stay held until the capture is centred again. At 41 M words/s the writes
 take 54% of the bus, which stretches the 4,352 cycles of steps to about
-95 us, and the output stops once the prefetch buffer is empty. Writes
+95 us, and the output stops once the prefetch buffer is empty. That figure
+uses the average write load. With randomly timed writes the spill unit
+testbench measures sweeps of 94.8 to 98.2 us, and reads stay held for up to
+2.6 us more, for the check slice before the sweep and the delay line's
+settle after it, so its 95 us bound is missed. Writes
 never wait for the delay line to settle, because it delays only the inputs.
 The budget below keeps this case out of normal operation.
 

@@ -862,7 +862,7 @@ inside five minutes.
      - 14,688,793
      - Invariants and inline errors
    * - B, spill queue (``formal/spill_queue.m``)
-     - 564,124
+     - 9,225,200
      - Invariants, inline errors and liveness
 
 Model A
@@ -920,23 +920,70 @@ liveness proof.
 Model B
 ~~~~~~~
 
-Model B checks the spill queue's messages before its RTL is written: the
-bypass queue, the staging buffer, the HyperRAM ring with its requests and
-answers, the prefetch buffer and the crossing register, with a reset of
-either side at any time. A message that a state does not expect is an
-error. It uses the smallest sizes at which requests collide: a bypass queue
-of 2 words, one staging burst of 2 words, a ring of 2 bursts, one prefetch
-burst and a 1-word crossing register. It checks that every data word
-reaches the consumer once and in order, that the post-reset word comes
-first, that loss words count the dropped words exactly, that no ring burst
-is overwritten before it is read or read before it is written, and that the
-queue always drains (liveness). The rules it fixed are given with the spill
-path in `Rates and buffers <rates.rst>`__. With a ring slot freed at the
-read request instead of at the returned data, a burst is overwritten before
-it is read. With bypass resumed while staging still holds words, with a
-partial staging burst read before the ring is empty, or with no loss word,
-the checker finds a data word lost or out of order.
+Model B follows the spill queue as built: the bypass queue, the staging
+buffer, the ring's requests and answers with the HyperRAM controller, the
+prefetch buffer, the ring's output queue, the merge into the channel's output
+queue with the bypass queue first, and the crossing, with an hr reset or an
+eng reset at any time. The controller takes a shown request whenever it
+likes, so a read can be held for any time, as during a capture check. A
+message that a state does not expect is an error.
 
-It leaves out time and markers (a loss word carries a drop count and the
-full-time group is one word), HyperRAM latency and refresh, the watermark,
-for which a full bypass queue stands in, and the eng-only reset.
+It uses the smallest sizes at which requests collide: a bypass queue of 2
+words, staging and prefetch buffers of two 2-word bursts each, a ring of 2
+bursts, 1-word output queues at the ring and at the channel, and a 1-word
+crossing. Each output queue has a registered room flag that ignores the pop
+of its own cycle. The source runs at most 9 words ahead of the consumer and
+drops at most 2 words in a row. Without these two bounds the run was still
+going after 160 million states and five minutes.
+
+It checks that every data word reaches the consumer once and in order, that
+a post-reset word comes first after either reset, that loss words count the
+dropped words exactly, that no staging place, ring burst or output queue
+entry is overwritten before it is read, that no ring burst is read before it
+is written, and that the queue always drains (liveness). Its first version,
+written before the RTL, fixed the rules given with the spill path in
+`Rates and buffers <rates.rst>`__.
+
+We broke one rule of the RTL at a time in a copy of the model. The rules
+protect the following:
+
+- Staging places are freed word by word as the controller reads them. Freed
+  a burst at a time at the write request, new words overwrite places the
+  controller has not read.
+- A withdrawn read is never taken. If the controller still takes it, the
+  ring asks for the write while the controller is busy with the read.
+- The read pointer returns to the withdrawn burst. If it does not, a later
+  write lands on a burst that was never read.
+- A ring slot is freed when its read is done. Freed at the read request, the
+  ring looks empty while its last burst is in flight, and a partial staging
+  burst overtakes it.
+- The ring's empty flag covers its output queue. Without it, bypass resumes
+  and a new word overtakes the word waiting there.
+- An output queue's room counts the word just taken. Without it the queue
+  overruns.
+
+With the withdrawal removed the model still passes, because the withdrawal
+only bounds the staging level, which needs clock cycles (see Arbitration in
+`Rates and buffers <rates.rst>`__). The model shows that withdrawing is
+safe, not that it is needed.
+
+The controller takes the hr reset three cycles after the ring, while the
+ring is held and asks for nothing until the controller is ready again, so
+the model resets both at once and has no late answer to discard. An eng
+reset loses only the word in the crossing, and the read side sends its
+post-reset word ahead of the queued words. The restart pulse also fires as
+an hr reset ends, so the consumer can see two post-reset words, which it
+accepts.
+
+It leaves out:
+
+- time and markers, so a loss word carries its drop count, every full-time
+  group is one word, and the replay of a group cut by an eng reset is not
+  modelled,
+- the spill mark, for which a full bypass queue stands in (the controller's
+  ready can come at any time),
+- clock cycles, so the staging room margin for words on their way, the
+  staging peak and HyperRAM latency are not checked,
+- the bypass queue's head register, which the model counts as part of the
+  bypass queue,
+- the source-start insert and R_RING_LIMIT_x.

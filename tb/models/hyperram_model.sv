@@ -57,6 +57,8 @@ module hyperram_model #(
 
   // READ TIMING
   // tCKD follows a triangle so that the capture point must move between trainings.
+  real tckd_step_ns = 0.0;                  // set by a testbench to move tCKD at once
+
   function automatic real tckd_now();
     real phase, value;
     phase = $realtime / (DRIFT_PERIOD_US * 1000.0);
@@ -64,7 +66,7 @@ module hyperram_model #(
     if (phase < 0.25)      value = 4.0 * phase;
     else if (phase < 0.75) value = 2.0 - 4.0 * phase;
     else                   value = 4.0 * phase - 4.0;
-    value = TCKD_NS + DRIFT_NS * value;
+    value = TCKD_NS + DRIFT_NS * value + tckd_step_ns;
     if (value < TCKD_MIN_NS) value = TCKD_MIN_NS;
     if (value > TCKD_MAX_NS) value = TCKD_MAX_NS;
     return value;

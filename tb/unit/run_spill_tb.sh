@@ -23,7 +23,8 @@ for corner in nominal:3.0 early:1.5 late:4.5; do
   rm -rf "$dir"
   mkdir -p "$dir"
 
-  if ! verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+  # One C++ file compiles faster than split files at this size, so splitting is turned off
+  if ! verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --output-split 0 \
       --top-module shell_spill_tb -GTCKD_NS=$tckd -Mdir "$dir/obj" -o shell_spill_tb "${sources[@]}" \
       > "$dir/build.log" 2>&1; then
     tail -20 "$dir/build.log"

@@ -449,6 +449,56 @@ module shell_spill_tb #(
     trainings_before = train_status[31:16];
   end
 
+  // FAILED CHECKS
+  // A check slice that goes straight to a sweep (state 7 to 4) is a failed check.
+  // A read waits from the first cycle it is shown and refused until a read is taken,
+  // through any cycles in which the ring shows a write instead.
+  logic [3:0]  state_before = 0;
+  int          failed_checks = 0, sweeps_ended = 0;
+  int          trained_in_sweep = 0, writes_in_sweep = 0;
+  bit          in_sweep = 0, read_waiting = 0;
+  real         sweep_from = 0.0, sweep_us = 0.0;
+  real         read_wait_from = 0.0, read_wait_us = 0.0, read_wait_max_us = 0.0;
+  real         wait_from_us = 0.0, wait_to_us = 0.0;    // longest wait, from the failed check
+  logic [31:0] status_at_failure = 0;
+
+  always @(posedge hr_clk) begin
+    if (hr_rst) begin
+      in_sweep     = 0;
+      read_waiting = 0;
+    end else begin
+      if (in_sweep && train_status[27:24] == 4'd6) begin
+        in_sweep = 0;
+        sweeps_ended++;
+        sweep_us = ($realtime - sweep_from) / 1000.0;
+      end
+      if (in_sweep) begin
+        if (train_status[7]) trained_in_sweep++;
+        if (req_valid && req_ready && req_write) writes_in_sweep++;
+      end
+      if (state_before == 4'd7 && train_status[27:24] == 4'd4) begin
+        failed_checks++;
+        in_sweep          = 1;
+        sweep_from        = $realtime;
+        status_at_failure = train_status;
+      end
+
+      if (req_valid && !req_write && !probe_valid && req_ready) begin
+        read_wait_us = read_waiting ? ($realtime - read_wait_from) / 1000.0 : 0.0;
+        if (read_wait_us > read_wait_max_us) begin
+          read_wait_max_us = read_wait_us;
+          wait_from_us     = (read_wait_from - sweep_from) / 1000.0;
+          wait_to_us       = ($realtime - sweep_from) / 1000.0;
+        end
+        read_waiting = 0;
+      end else if (req_valid && !req_write && !probe_valid && !read_waiting) begin
+        read_waiting   = 1;
+        read_wait_from = $realtime;
+      end
+    end
+    state_before = train_status[27:24];
+  end
+
   // SEQUENCE TASKS
   task automatic cycles(input int n);
     repeat (n) @(negedge hr_clk);
@@ -650,8 +700,108 @@ module shell_spill_tb #(
           $sformatf("%0d request errors, %0d status errors, %0d done, %0d abandoned, %0d taken", ledger_errors - ledger_start,
                     status_errors - status_start, dones, abandoned, requests_taken));
 
+    // Periodic check fails during a backlog. It runs as a step of its own, so that its read-stop
+    // bound, a listed miss, does not hide the other checks.
+    if ($test$plusargs("failed_check")) failed_check();
+
     finish();
   end
+
+  // FAILED CHECK CASE
+  task automatic failed_check();
+    int errors_start, ledger_start, status_start, drops_start, writes_start, reads_start;
+    int failed_start, reads_before_sweep, reads_start_check, waited;
+    real tckd_start, tckd_low;
+
+    begin_phase("failed check");
+    errors_start  = errors;
+    ledger_start  = ledger_errors;
+    status_start  = status_errors;
+    drops_start   = drops;
+    writes_start  = write_bursts;
+    reads_start   = read_bursts;
+    failed_start  = failed_checks;
+    in_percent    = 30;
+    out_percent   = 60;
+    while ($realtime - ready_at < 700_000.0) cycles(100);
+    in_percent  = 41;
+    out_percent = 0;
+    microseconds(100);
+    // The bypass queue empties about 130 us later, and from then on every output word is read from the ring.
+    out_percent = 25;
+    while ($realtime - ready_at < 980_000.0) cycles(100);
+    reads_start_check = read_bursts;
+    waited = 0;
+    while (train_status[27:24] != 4'd7 && waited < 20_000) begin
+      cycles(1);
+      waited++;
+    end
+
+    // No ring read is on the bus or in capture once a slice has started, and
+    // none is taken until the check ends, so only check reads see the jumps.
+    // The minus-8 slice gets the earliest tCKD and the plus-8 slice the latest.
+    // The two jumps add up to 4.5 ns (180 taps), more than the 4.4 ns eye, so
+    // one of the slices fails wherever the working tap sits in the eye.
+    tckd_start = u_hram.tckd_now();
+    u_hram.tckd_step_ns = 0.5 - tckd_start;
+    tckd_low = u_hram.tckd_now();
+    check("check slice starts while the output is read from the ring", train_status[27:24] == 4'd7 &&
+          ring_words > 1000 && read_bursts - reads_start_check >= 4,
+          $sformatf("train_status %h, ring_words %0d, %0d read bursts in the last %0d us, tCKD %0.2f to %0.2f ns at %0.3f us",
+                    train_status, ring_words, read_bursts - reads_start_check, waited / 100, tckd_start, tckd_low,
+                    $realtime / 1000.0));
+    reads_before_sweep = read_bursts;
+    read_wait_max_us   = 0.0;
+    waited = 0;
+    while (train_status[27:24] == 4'd7 && waited < 1000) begin
+      cycles(1);
+      waited++;
+    end
+    if (train_status[27:24] == 4'd6) begin
+      while (train_status[27:24] != 4'd7 && waited < 2000) begin
+        cycles(1);
+        waited++;
+      end
+      u_hram.tckd_step_ns = 6.0 - tckd_start;
+      $display("TRAIN %0.3f us: first slice passed, tCKD %0.2f ns for the second", $realtime / 1000.0,
+               u_hram.tckd_now());
+    end
+
+    waited = 0;
+    while (!(failed_checks != failed_start && !in_sweep) && waited < 20_000) begin
+      cycles(1);
+      waited++;
+    end
+    microseconds(20);
+    check("failed check shows in train_status as a sweep with trained low",
+          failed_checks - failed_start == 1 && status_at_failure[27:24] == 4'd4 && !status_at_failure[7] &&
+          trained_in_sweep == 0 && status_at_failure[31:28] == 0,
+          $sformatf("%0d failed checks, train_status %h after the check, trained high in %0d sweep cycles",
+                    failed_checks - failed_start, status_at_failure, trained_in_sweep));
+    check("sweep centres the capture again on a passing tap", sweeps_ended != 0 && !in_sweep &&
+          train_status[27:24] == 4'd6 && train_status[7] && train_status[15:8] != 0 && train_status[31:28] == 0 &&
+          read_bursts > reads_before_sweep, $sformatf("train_status %h, tCKD %0.2f ns, %0d read bursts after the sweep",
+          train_status, u_hram.tckd_now(), read_bursts - reads_before_sweep));
+    check("ring writes go on between sweep steps", writes_in_sweep > 0 && drops == drops_start,
+          $sformatf("%0d write bursts in the sweep, %0d drops", writes_in_sweep, drops - drops_start));
+    check("sweep after a failed check within 95 us", failed_checks != failed_start && !in_sweep && sweep_us <= 95.0,
+          $sformatf("%0.2f us", sweep_us));
+    check("reads held for at most 95 us", failed_checks != failed_start && read_wait_max_us <= 95.0,
+          failed_checks == failed_start ? "no failed check" :
+          $sformatf("longest wait of a shown read %0.2f us, from %0.2f us to %0.2f us after the check failed, sweep %0.2f us",
+                    read_wait_max_us, wait_from_us, wait_to_us, sweep_us));
+
+    microseconds(40);
+    wait_drained("backlog drains after the sweep", 1000);
+    check("every word leaves in order through the failed check", errors == errors_start && drops == drops_start,
+          $sformatf("%0d stream errors, drops %0d", errors - errors_start, drops - drops_start));
+    check("ring bursts read back as written through the failed check", ledger_errors == ledger_start &&
+          status_errors == status_start && read_bursts - reads_start == write_bursts - writes_start &&
+          dones + abandoned == requests_taken,
+          $sformatf("%0d write and %0d read bursts, %0d request errors, %0d status errors",
+                    write_bursts - writes_start, read_bursts - reads_start, ledger_errors - ledger_start,
+                    status_errors - status_start));
+  endtask
 
   task automatic finish();
     check("no word dropped while the ring had room", early_drops == 0, $sformatf("%0d drop events", early_drops));
