@@ -108,10 +108,17 @@ module cdc_fifo #(parameter int WIDTH = 16, parameter int DEPTH_LOG2 = 9) (
     wr_bin_seen  <= from_gray(wr_gray_sync);
   end
 
+  logic rd_live;
   logic rd_blocked;
   logic rd_fetch;
 
-  assign rd_blocked = rd_rst || !wr_running;
+  // The reset reaches the fetch only through this flop, because the reset net spans the device
+  // and would otherwise be timed into the block RAM's clock enable.
+  always_ff @(posedge rd_clk or posedge rd_rst)
+    if (rd_rst) rd_live <= 1'b0;
+    else        rd_live <= wr_running;
+
+  assign rd_blocked = !rd_live;
   assign rd_fetch   = !rd_blocked && (rd_bin != wr_bin_seen) && (!rd_valid || rd_ready);
 
   always_ff @(posedge rd_clk)

@@ -54,47 +54,74 @@ module hr_regs (
     wdata_reg     <= reg_wdata;
   end
 
-  // READ DECODE
-  logic [31:0] value;
-  logic        known, writable;
+  // READ SELECT
+  // The offset is decoded into a registered one-hot select, and the read data is an AND-OR of
+  // the sources behind it, because the sources are spread over the lower left of the device.
+  localparam int SOURCES = 16;
+
+  logic [SOURCES-1:0]       select, select_reg;
+  logic [SOURCES-1:0][31:0] source;
+  logic [31:0]              read_value;
+  logic                     known, writable;
 
   always_comb begin
+    select   = '0;
     known    = 1'b1;
     writable = 1'b0;
     case (offset_reg)
-      R_TIME[11:0]:         value = now_us;
-      R_LINK_STATE[11:0]:   value = {30'd0, link_up};
-      R_DROPS_A[11:0]:      value = drops_a;
-      R_DROPS_B[11:0]:      value = drops_b;
-      R_LINK_DOWNS_A[11:0]: value = downs_a;
-      R_LINK_DOWNS_B[11:0]: value = downs_b;
-      R_RING_WORDS_A[11:0]: value = {9'd0, ring_words_a};
-      R_RING_WORDS_B[11:0]: value = {9'd0, ring_words_b};
+      R_TIME[11:0]:         select[0] = 1'b1;
+      R_LINK_STATE[11:0]:   select[1] = 1'b1;
+      R_DROPS_A[11:0]:      select[2] = 1'b1;
+      R_DROPS_B[11:0]:      select[3] = 1'b1;
+      R_LINK_DOWNS_A[11:0]: select[4] = 1'b1;
+      R_LINK_DOWNS_B[11:0]: select[5] = 1'b1;
+      R_RING_WORDS_A[11:0]: select[6] = 1'b1;
+      R_RING_WORDS_B[11:0]: select[7] = 1'b1;
       R_RING_PEAK_A[11:0]: begin
-        value    = {9'd0, ring_peak_a};
-        writable = 1'b1;
+        select[8] = 1'b1;
+        writable  = 1'b1;
       end
       R_RING_PEAK_B[11:0]: begin
-        value    = {9'd0, ring_peak_b};
-        writable = 1'b1;
+        select[9] = 1'b1;
+        writable  = 1'b1;
       end
-      R_SPILLED_A[11:0]:    value = spilled_a;
-      R_SPILLED_B[11:0]:    value = spilled_b;
-      R_HR_TRAIN_A[11:0]:   value = train_a;
-      R_HR_TRAIN_B[11:0]:   value = train_b;
+      R_SPILLED_A[11:0]:    select[10] = 1'b1;
+      R_SPILLED_B[11:0]:    select[11] = 1'b1;
+      R_HR_TRAIN_A[11:0]:   select[12] = 1'b1;
+      R_HR_TRAIN_B[11:0]:   select[13] = 1'b1;
       R_RING_LIMIT_A[11:0]: begin
-        value    = {16'd0, ring_limit_a};
-        writable = 1'b1;
+        select[14] = 1'b1;
+        writable   = 1'b1;
       end
       R_RING_LIMIT_B[11:0]: begin
-        value    = {16'd0, ring_limit_b};
-        writable = 1'b1;
+        select[15] = 1'b1;
+        writable   = 1'b1;
       end
-      default: begin
-        value = '0;
-        known = 1'b0;
-      end
+      default: known = 1'b0;
     endcase
+  end
+
+  assign source[0]  = now_us;
+  assign source[1]  = {30'd0, link_up};
+  assign source[2]  = drops_a;
+  assign source[3]  = drops_b;
+  assign source[4]  = downs_a;
+  assign source[5]  = downs_b;
+  assign source[6]  = {9'd0, ring_words_a};
+  assign source[7]  = {9'd0, ring_words_b};
+  assign source[8]  = {9'd0, ring_peak_a};
+  assign source[9]  = {9'd0, ring_peak_b};
+  assign source[10] = spilled_a;
+  assign source[11] = spilled_b;
+  assign source[12] = train_a;
+  assign source[13] = train_b;
+  assign source[14] = {16'd0, ring_limit_a};
+  assign source[15] = {16'd0, ring_limit_b};
+
+  always_comb begin
+    read_value = '0;
+    for (int index = 0; index < SOURCES; index++)
+      if (select_reg[index]) read_value |= source[index];
   end
 
   // WRITES
@@ -119,15 +146,23 @@ module hr_regs (
     end
 
   // RESPONSE
+  logic answer_valid, answer_err;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      reg_ack   <= 1'b0;
-      reg_err   <= 1'b0;
-      reg_rdata <= '0;
+      answer_valid <= 1'b0;
+      answer_err   <= 1'b0;
+      select_reg   <= '0;
+      reg_ack      <= 1'b0;
+      reg_err      <= 1'b0;
+      reg_rdata    <= '0;
     end else begin
-      reg_ack   <= request_valid;
-      reg_err   <= request_valid && (!known || (request_write && !writable));
-      reg_rdata <= value;
+      answer_valid <= request_valid;
+      answer_err   <= request_valid && (!known || (request_write && !writable));
+      select_reg   <= request_valid ? select : '0;
+      reg_ack      <= answer_valid;
+      reg_err      <= answer_err;
+      reg_rdata    <= read_value;
     end
 
 endmodule

@@ -343,24 +343,48 @@ module link_rx (
   assign write_data_unused = {reg_addr[15:12], reg_wdata};  // writes carry no data here
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // READ SELECT
+  // The offset is decoded into a registered one-hot select first, so the read data is an AND-OR
+  // of the counters behind one flop.
+  logic [6:0]  select, select_reg;
+  logic [31:0] align_word, read_value;
+  logic        answer_valid, answer_err;
+
+  always_comb begin
+    select = '0;
+    case (offset_reg)
+      R_RX_ALIGN:     select[0] = 1'b1;
+      R_RX_CHECK_ERR: select[1] = 1'b1;
+      R_RX_ORDER_ERR: select[2] = 1'b1;
+      R_RX_RANGE_ERR: select[3] = 1'b1;
+      R_RX_WORDS:     select[4] = 1'b1;
+      R_RX_EVENTS:    select[5] = 1'b1;
+      R_RX_LOST:      select[6] = 1'b1;
+      default:        select    = '0;
+    endcase
+  end
+
+  assign align_word = {state == LOCKED, 5'd0, state, lock_count, offset};
+  assign read_value = ({32{select_reg[0]}} & align_word)   | ({32{select_reg[1]}} & check_errors) |
+                      ({32{select_reg[2]}} & order_errors) | ({32{select_reg[3]}} & range_errors) |
+                      ({32{select_reg[4]}} & words_count)  | ({32{select_reg[5]}} & events_count) |
+                      ({32{select_reg[6]}} & lost_count);
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      reg_ack   <= 1'b0;
-      reg_err   <= 1'b0;
-      reg_rdata <= '0;
+      answer_valid <= 1'b0;
+      answer_err   <= 1'b0;
+      select_reg   <= '0;
+      reg_ack      <= 1'b0;
+      reg_err      <= 1'b0;
+      reg_rdata    <= '0;
     end else begin
-      reg_ack <= request_valid;
-      reg_err <= request_valid && !reg_known;
-      case (offset_reg)
-        R_RX_ALIGN:     reg_rdata <= {state == LOCKED, 5'd0, state, lock_count, offset};
-        R_RX_CHECK_ERR: reg_rdata <= check_errors;
-        R_RX_ORDER_ERR: reg_rdata <= order_errors;
-        R_RX_RANGE_ERR: reg_rdata <= range_errors;
-        R_RX_WORDS:     reg_rdata <= words_count;
-        R_RX_EVENTS:    reg_rdata <= events_count;
-        R_RX_LOST:      reg_rdata <= lost_count;
-        default:        reg_rdata <= '0;
-      endcase
+      answer_valid <= request_valid;
+      answer_err   <= request_valid && !reg_known;
+      select_reg   <= request_valid ? select : '0;
+      reg_ack      <= answer_valid;
+      reg_err      <= answer_err;
+      reg_rdata    <= read_value;
     end
 
 endmodule
