@@ -103,9 +103,9 @@ row of the table.
        its own group's markers.
      - Every stereo case in CI (top-level testbench), which dates each
        feature from its group's markers. The 50 ms one-sided spill run
-       dated every feature but flagged none late, because the healthy group
-       was not released (row S1), so a backlog of that depth is not yet
-       exercised.
+       (``runs/``) dates every feature of A from A's markers while A runs up
+       to 9.02 ms behind the latest marker and B leads, with 1,403,536 of
+       A's words flagged late.
    * - R8
      - Map 0's tick changes from 2,048 us to 16 us at a swap. A neuron at
        800 written 1 us earlier reads dt = 60 and decays to about 4.
@@ -156,12 +156,16 @@ row of the table.
      - high
      - A head that waits longer than the merge window while the output
        moves puts its group in lead mode. Waits are not counted under host
-       backpressure.
-     - The merger's unit testbench in CI (release within the window,
+       backpressure. Because a gradual lag makes no single head wait long,
+       a head older than the window that waits only because the other group
+       has no head is also counted, and releases its group after a window
+       of such cycles if the other group's lag behind module time has grown.
+     - The merger's unit testbench in CI (release within the window, a
+       gradual lag, recovery after a host hold without late flags,
        backpressure without late flags). backpressure_stereo in CI
-       (top-level testbench). The 50 ms one-sided spill run fails: A lags
-       gradually, no head of B waits a whole window, and B ends the burst
-       9.0 ms late. Not met, listed in the README's known issues.
+       (top-level testbench). The 50 ms one-sided spill run (``runs/``):
+       B's latency at most 51.0 us against 200 us, where it was 9.0 ms
+       before the second count.
    * - S2
      - After an hour without input at a 16 us tick, stepping the jump 15
        ticks at a time takes 15 M scrub passes, about 154 s of engine time.

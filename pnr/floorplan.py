@@ -23,11 +23,16 @@ REGIONS = [
     ("reset_pipe_b", "u_core.gen_channel[1].u_hr_rst_pipe.", (1, 72, 30, 93)),
 ]
 
-# The slices after the hr to eng crossings belong with the dispatcher, which takes from them
+# The slices after the hr to eng crossings belong with the dispatcher, which takes from them.
+# The PHYs' fabric flops take ck_en into hr_clk90 within a quarter period, so they sit with
+# their controllers; their I/O cells are placed by the pin constraints.
 MEMBERS = [(region, prefix) for region, prefix, _ in REGIONS] + [
     ("dispatcher", "u_core.gen_channel[0].u_eng_slice."),
     ("dispatcher", "u_core.gen_channel[1].u_eng_slice."),
+    ("hyperram_a", "u_hr_phy_a."),
+    ("hyperram_b", "u_hr_phy_b."),
 ]
+FABRIC = ("TRELLIS_FF", "TRELLIS_COMB")
 
 # REGIONS AND MEMBERS
 for region, prefix, (x0, y0, x1, y1) in REGIONS:
@@ -37,8 +42,9 @@ counts = {member: 0 for member in MEMBERS}
 for name, cell in ctx.cells:
     for region, prefix in MEMBERS:
         if name.startswith(prefix):
-            ctx.constrainCellToRegion(name, region)
-            counts[(region, prefix)] += 1
+            if cell.type in FABRIC or not prefix.startswith("u_hr_phy"):
+                ctx.constrainCellToRegion(name, region)
+                counts[(region, prefix)] += 1
             break
 
 # A member without cells means the hierarchy changed under the script

@@ -15,8 +15,16 @@ module toggle_sync (
   logic toggle = 1'b0;
   /* verilator lint_on PROCASSINIT */
 
+  // The reset gates the toggle through a flop that it clears, so the reset net, which spans the
+  // device, is not timed into the toggle's enable.
+  logic src_live;
+
+  always_ff @(posedge src_clk or posedge src_rst)
+    if (src_rst) src_live <= 1'b0;
+    else         src_live <= 1'b1;
+
   always_ff @(posedge src_clk)
-    if (!src_rst && src_pulse) toggle <= ~toggle;
+    if (src_live && src_pulse) toggle <= ~toggle;
 
   // DESTINATION
   /* verilator lint_off PROCASSINIT */

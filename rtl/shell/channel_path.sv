@@ -2,8 +2,8 @@
 module channel_path (
   input  logic        clk,
   input  logic        rst,
-  input  logic [31:0] now_us,
-  input  logic        us_tick,
+  input  logic [31:0] now_ahead_us,                     // module time one cycle ahead
+  input  logic        tick_ahead,
   input  logic        in_valid,
   input  logic [15:0] in_word,
   output logic        in_ready,
@@ -48,6 +48,17 @@ module channel_path (
   assign link_unused = link_up;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // MODULE TIME
+  // Time and its tick are registered here from the time base's early copies, because the time
+  // base is placed far from the channels and the tick takes part in the input handshake.
+  logic [31:0] time_now;
+  logic        tick;
+
+  always_ff @(posedge clk) begin
+    time_now <= now_ahead_us;
+    tick     <= tick_ahead;
+  end
+
   function automatic logic [15:0] full_time_header(input logic [3:0] kind);
     return {CW_FULL, kind, 8'h00};
   endfunction
@@ -71,7 +82,7 @@ module channel_path (
   logic        capture;              // this cycle writes a marker or a full-time header
 
   // Module time is compared with the last stamped time through these
-  // counters, kept on us_tick, instead of 32-bit compares on the write path.
+  // counters, kept on the tick, instead of 32-bit compares on the write path.
   // Room for a word and for a full-time group is judged from last cycle's fill, with one word
   // of margin for the write made meanwhile, to keep the level compares off the input handshake.
   // Both flags also follow last cycle's mode. At a change of mode the new destination is
@@ -93,8 +104,8 @@ module channel_path (
     end
 
   assign group_room = queue_wr_ready && group_fits;
-  assign time_moved = moved_since || us_tick;
-  assign idle_due   = since_us == 3'(IDLE_MARKER_US) || (since_us == 3'(IDLE_MARKER_US - 1) && us_tick);
+  assign time_moved = moved_since || tick;
+  assign idle_due   = since_us == 3'(IDLE_MARKER_US) || (since_us == 3'(IDLE_MARKER_US - 1) && tick);
 
   always_comb begin
     queue_wr_valid = 1'b0;
@@ -115,11 +126,11 @@ module channel_path (
       in_ready = loss_pending && !post_reset_pending && !group_room;
     end else if (in_valid) begin
       queue_wr_valid = queue_wr_ready;
-      queue_wr_data  = time_moved ? marker(now_us[12:0]) : in_word;
+      queue_wr_data  = time_moved ? marker(time_now[12:0]) : in_word;
       in_ready       = !time_moved || !queue_wr_ready;
     end else if (idle_due) begin
       queue_wr_valid = queue_wr_ready;
-      queue_wr_data  = marker(now_us[12:0]);
+      queue_wr_data  = marker(time_now[12:0]);
     end
   end
 
@@ -133,7 +144,7 @@ module channel_path (
     end else if (capture) begin
       moved_since <= 1'b0;
       since_us    <= '0;
-    end else if (us_tick) begin
+    end else if (tick) begin
       moved_since <= 1'b1;
       if (since_us != 3'(IDLE_MARKER_US)) since_us <= since_us + 1'b1;
     end
@@ -156,7 +167,7 @@ module channel_path (
       end else if (post_reset_pending || loss_pending || down_pending || up_pending) begin
         if (group_room) begin
           stamp_group      <= 2'd2;
-          stamp_group_time <= now_us;
+          stamp_group_time <= time_now;
           if (post_reset_pending) post_reset_pending <= 1'b0;
           else if (loss_pending)  loss_pending <= 1'b0;
           else if (down_pending)  down_pending <= link_down_pulse;
@@ -368,7 +379,7 @@ module channel_path (
       sent_upper  <= sent_upper + 19'(marker_wrap);
       marker_wrap <= 1'b0;
       if (!time_loaded)
-        {sent_upper, sent_lower} <= now_us;
+        {sent_upper, sent_lower} <= time_now;
       else if (queue_out_pop)
         case (sent_group)
           2'd2: begin

@@ -211,8 +211,8 @@ module snn_core import snn_pkg::*; #(
   end
 
   // MODULE TIME AND LINK MONITOR
-  logic [31:0] now_us;
-  logic        us_tick;
+  logic [31:0] now_us, now_ahead_us;
+  logic        us_tick, tick_ahead;
   logic [1:0]  link_up, link_down_pulse, link_up_pulse;
   logic [31:0] downs_a, downs_b;
 
@@ -228,8 +228,10 @@ module snn_core import snn_pkg::*; #(
   time_base #(.TIME_START_US(TIME_START_US)) u_time (
     .clk   (hr_clk),
     .rst   (hr_por),
-    .now_us(now_us),
-    .us_tick(us_tick)
+    .now_us      (now_us),
+    .us_tick     (us_tick),
+    .now_ahead_us(now_ahead_us),
+    .tick_ahead  (tick_ahead)
   );
 
   link_monitor u_monitor (
@@ -290,8 +292,8 @@ module snn_core import snn_pkg::*; #(
     channel_path u_channel (
       .clk               (hr_clk),
       .rst               (hr_rst),
-      .now_us            (now_us),
-      .us_tick           (us_tick),
+      .now_ahead_us      (now_ahead_us),
+      .tick_ahead        (tick_ahead),
       .in_valid          (pooled_valid[channel]),
       .in_word           (pooled_word[channel]),
       .in_ready          (pooled_ready[channel]),

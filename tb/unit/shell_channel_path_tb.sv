@@ -34,13 +34,19 @@ module shell_channel_path_tb;
 
   // TIME BASE
   int prescale = 0;
+  // The count runs a cycle ahead, as in the time base, and now_us follows it
+  logic [31:0] now_ahead_us = 32'hFFFF_DF00;
+  logic tick_ahead = 0;
+
   always @(posedge clk) begin
-    us_tick <= 0;
+    tick_ahead <= 0;
     if (prescale == 99) begin
-      prescale <= 0;
-      now_us   <= now_us + 1;
-      us_tick  <= 1;
+      prescale     <= 0;
+      now_ahead_us <= now_ahead_us + 1;
+      tick_ahead   <= 1;
     end else prescale <= prescale + 1;
+    now_us  <= now_ahead_us;
+    us_tick <= tick_ahead;
   end
 
   // INPUT AND ITS RECORD

@@ -23,13 +23,19 @@ module shell_spill_tb #(
     forever #5 hr_clk90 = ~hr_clk90;
   end
 
+  // The count runs a cycle ahead, as in the time base, and now_us follows it
+  logic [31:0] now_ahead_us = 32'hFFFF_FB00;
+  logic tick_ahead = 0;
+
   always @(posedge hr_clk) begin
-    us_tick <= 0;
+    tick_ahead <= 0;
     if (prescale == 99) begin
-      prescale <= 0;
-      now_us   <= now_us + 1;
-      us_tick  <= 1;
+      prescale     <= 0;
+      now_ahead_us <= now_ahead_us + 1;
+      tick_ahead   <= 1;
     end else prescale <= prescale + 1;
+    now_us  <= now_ahead_us;
+    us_tick <= tick_ahead;
   end
 
   // CHANNEL
@@ -54,8 +60,8 @@ module shell_spill_tb #(
   channel_path dut (
     .clk               (hr_clk),
     .rst               (hr_rst),
-    .now_us            (now_us),
-    .us_tick           (us_tick),
+    .now_ahead_us      (now_ahead_us),
+    .tick_ahead        (tick_ahead),
     .in_valid          (in_valid),
     .in_word           (in_word),
     .in_ready          (in_ready),
