@@ -531,9 +531,9 @@ stay held until the capture is centred again. At 41 M words/s the writes
 take 54% of the bus, which stretches the 4,352 cycles of steps to about
 95 us, and the output stops once the prefetch buffer is empty. That figure
 uses the average write load. With randomly timed writes the spill unit
-testbench measures sweeps of 94.8 to 98.2 us, and reads stay held for up to
-2.6 us more, for the check slice before the sweep and the delay line's
-settle after it, so its 95 us bound is missed. Writes
+testbench measures sweeps of about 95 to 98 us, and reads stay held for up
+to about 3 us more, for the check slice before the sweep and the delay
+line's settle after it, so its 95 us bound is missed. Writes
 never wait for the delay line to settle, because it delays only the inputs.
 The budget below keeps this case out of normal operation.
 
