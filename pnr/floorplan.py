@@ -23,16 +23,11 @@ REGIONS = [
     ("reset_pipe_b", "u_core.gen_channel[1].u_hr_rst_pipe.", (1, 72, 30, 93)),
 ]
 
-# The slices after the hr to eng crossings belong with the dispatcher, which takes from them.
-# The PHYs' fabric flops take ck_en into hr_clk90 within a quarter period, so they sit with
-# their controllers; their I/O cells are placed by the pin constraints.
+# The slices after the hr to eng crossings belong with the dispatcher, which takes from them
 MEMBERS = [(region, prefix) for region, prefix, _ in REGIONS] + [
     ("dispatcher", "u_core.gen_channel[0].u_eng_slice."),
     ("dispatcher", "u_core.gen_channel[1].u_eng_slice."),
-    ("hyperram_a", "u_hr_phy_a."),
-    ("hyperram_b", "u_hr_phy_b."),
 ]
-FABRIC = ("TRELLIS_FF", "TRELLIS_COMB")
 
 # REGIONS AND MEMBERS
 for region, prefix, (x0, y0, x1, y1) in REGIONS:
@@ -42,9 +37,8 @@ counts = {member: 0 for member in MEMBERS}
 for name, cell in ctx.cells:
     for region, prefix in MEMBERS:
         if name.startswith(prefix):
-            if cell.type in FABRIC or not prefix.startswith("u_hr_phy"):
-                ctx.constrainCellToRegion(name, region)
-                counts[(region, prefix)] += 1
+            ctx.constrainCellToRegion(name, region)
+            counts[(region, prefix)] += 1
             break
 
 # A member without cells means the hierarchy changed under the script
@@ -52,6 +46,26 @@ for (region, prefix), count in counts.items():
     print(f"floorplan: {region} {prefix} {count} cells")
     if count == 0:
         raise RuntimeError(f"floorplan: no cells matched {prefix} in region {region}")
+
+# CK ENABLE FLOPS
+# ck_en crosses from hr_clk into hr_clk90 with a quarter period of setup, so each controller's
+# ck_en flop and its PHY's ck_en_90 flop are fixed side by side in the tile beside the CK pads.
+# A region for the PHYs' fabric cells instead left the stereo image in strict legalisation.
+CK_FLOPS = {
+    "u_core.gen_channel[0].u_hyperram.ck_en_TRELLIS_FF_Q": "X2/Y77/SLICEA.FF0",
+    "u_hr_phy_a.ck_en_90_TRELLIS_FF_Q": "X2/Y77/SLICEB.FF0",
+    "u_core.gen_channel[1].u_hyperram.ck_en_TRELLIS_FF_Q": "X2/Y89/SLICEA.FF0",
+    "u_hr_phy_b.ck_en_90_TRELLIS_FF_Q": "X2/Y89/SLICEB.FF0",
+}
+
+fixed = 0
+for name, cell in ctx.cells:
+    if name in CK_FLOPS:
+        cell.setAttr("BEL", CK_FLOPS[name])
+        fixed += 1
+print(f"floorplan: {fixed} ck enable flops fixed")
+if fixed != len(CK_FLOPS):
+    raise RuntimeError(f"floorplan: {fixed} of {len(CK_FLOPS)} ck enable flops found")
 
 # LANE COLUMNS
 # Lane k of every engine takes the k-th multiplier and block RAM site of its half row, so both
