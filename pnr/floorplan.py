@@ -29,43 +29,44 @@ MEMBERS = [(region, prefix) for region, prefix, _ in REGIONS] + [
     ("dispatcher", "u_core.gen_channel[1].u_eng_slice."),
 ]
 
+# ck_en crosses from hr_clk into hr_clk90 with a quarter period of setup, so each controller's
+# ck_en flop and its PHY's ck_en_90 flop get a small region beside the CK pads. A region for all
+# of the PHYs' fabric cells left the stereo image in strict legalisation, and fixed flop sites
+# failed an assertion in the annealer.
+CK_REGIONS = [
+    ("ck_a", (1, 74, 4, 80), ("u_core.gen_channel[0].u_hyperram.ck_en_TRELLIS_FF_Q", "u_hr_phy_a.ck_en_90_TRELLIS_FF_Q")),
+    ("ck_b", (1, 86, 4, 92), ("u_core.gen_channel[1].u_hyperram.ck_en_TRELLIS_FF_Q", "u_hr_phy_b.ck_en_90_TRELLIS_FF_Q")),
+]
+CK_FLOPS = {name: region for region, _, names in CK_REGIONS for name in names}
+
 # REGIONS AND MEMBERS
 for region, prefix, (x0, y0, x1, y1) in REGIONS:
     ctx.createRectangularRegion(region, x0, y0, x1, y1)
+for region, (x0, y0, x1, y1), _ in CK_REGIONS:
+    ctx.createRectangularRegion(region, x0, y0, x1, y1)
 counts = {member: 0 for member in MEMBERS}
+fixed = 0
 
 for name, cell in ctx.cells:
+    if name in CK_FLOPS:
+        ctx.constrainCellToRegion(name, CK_FLOPS[name])
+        fixed += 1
+        continue
     for region, prefix in MEMBERS:
         if name.startswith(prefix):
             ctx.constrainCellToRegion(name, region)
             counts[(region, prefix)] += 1
             break
 
+print(f"floorplan: {fixed} ck enable flops in their regions")
+if fixed != len(CK_FLOPS):
+    raise RuntimeError(f"floorplan: {fixed} of {len(CK_FLOPS)} ck enable flops found")
+
 # A member without cells means the hierarchy changed under the script
 for (region, prefix), count in counts.items():
     print(f"floorplan: {region} {prefix} {count} cells")
     if count == 0:
         raise RuntimeError(f"floorplan: no cells matched {prefix} in region {region}")
-
-# CK ENABLE FLOPS
-# ck_en crosses from hr_clk into hr_clk90 with a quarter period of setup, so each controller's
-# ck_en flop and its PHY's ck_en_90 flop are fixed side by side in the tile beside the CK pads.
-# A region for the PHYs' fabric cells instead left the stereo image in strict legalisation.
-CK_FLOPS = {
-    "u_core.gen_channel[0].u_hyperram.ck_en_TRELLIS_FF_Q": "X2/Y77/SLICEA.FF0",
-    "u_hr_phy_a.ck_en_90_TRELLIS_FF_Q": "X2/Y77/SLICEB.FF0",
-    "u_core.gen_channel[1].u_hyperram.ck_en_TRELLIS_FF_Q": "X2/Y89/SLICEA.FF0",
-    "u_hr_phy_b.ck_en_90_TRELLIS_FF_Q": "X2/Y89/SLICEB.FF0",
-}
-
-fixed = 0
-for name, cell in ctx.cells:
-    if name in CK_FLOPS:
-        cell.setAttr("BEL", CK_FLOPS[name])
-        fixed += 1
-print(f"floorplan: {fixed} ck enable flops fixed")
-if fixed != len(CK_FLOPS):
-    raise RuntimeError(f"floorplan: {fixed} of {len(CK_FLOPS)} ck enable flops found")
 
 # LANE COLUMNS
 # Lane k of every engine takes the k-th multiplier and block RAM site of its half row, so both
