@@ -305,29 +305,29 @@ way in both images.
    * - Engine 0
      - 10
      - 22
-     - 1 to 62, 1 to 40
+     - 1 to 70, 1 to 44
      - rightmost 25 of 27 MULT18 and 27 EBR
    * - Engine 1
      - 10
      - 22
-     - 63 to 125, 1 to 40
+     - 55 to 125, 1 to 44
      - all 25 MULT18 and 25 EBR
    * - Engine 2
      - 58
      - 70
-     - 1 to 62, 51 to 93
+     - 1 to 70, 47 to 93
      - rightmost 25 of 27 MULT18 and 27 EBR
    * - Engine 3
      - 58
      - 70
-     - 63 to 125, 51 to 93
+     - 55 to 125, 47 to 93
      - all 25 MULT18 and 25 EBR
    * - Group hubs
      -
      -
      - 44 to 82, 36 to 42 and 48 to 54
      -
-   * - Dispatcher
+   * - Dispatcher and the slices after the hr to eng crossings
      -
      -
      - 30 to 96, 38 to 52
@@ -347,6 +347,11 @@ way in both images.
      -
      - 1 to 30, 72 to 93
      -
+   * - Each controller's ck_en flop with its PHY's ck_en_90 flop
+     -
+     -
+     - 1 to 4, 74 to 80 (A) and 86 to 92 (B)
+     -
    * - Receivers, crossings, output FIFO
      -
      - 46
@@ -358,15 +363,21 @@ DSP row and the k-th EBR site of its half of the EBR row, so both images
 place the lanes alike. Engines 1 and 3 have exactly 25 sites of each kind,
 so the kernel store may use no multiplier and no block RAM. The engine
 regions are larger than the lane rows because an engine needs about 11,000
-LUT4s and 10,000 flip-flops. Regions only bind their own cells, so the
-shell's logic may use free tiles inside them. The dispatcher, the two hubs
+LUT4s and 10,000 flip-flops. The engine regions overlap in columns 55 to 70
+and reach into the middle band, because engine 2 shares the lower left with
+both channel paths, and with regions that met edge to edge the static
+placer's strict legalisation of the stereo image did not finish. Regions
+only bind their own cells, so the shell's logic may use free tiles inside
+them. The dispatcher, the two hubs
 and the merger sit in the band between the engine pairs, with row 46 for
 the merger's fire-mask FIFOs and the shell's block RAMs, and row 82 for the
 bypass queues and spill buffers. Both HyperRAMs sit in bank 6 on the left
 edge between rows 71 and 92, so both channel paths and their controllers are
 placed in the lower left, overlapping engine 2's region. The controllers'
 reset copies are placed with them, because they feed the hr_clk90
-synchronizers in the I/O cells within a quarter period. DSP row 34 is left
+synchronizers in the I/O cells within a quarter period. For the same
+reason each ck_en flop and the ck_en_90 flop that it feeds share a small
+region beside their CK pads. DSP row 34 is left
 free. The first placed runs are recorded
 in ``runs/``.
 

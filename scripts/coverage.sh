@@ -6,6 +6,7 @@ if [[ $# -lt 1 ]]; then
   exit 2
 fi
 root=$(cd "$(dirname "$0")/.." && pwd)
+source "$root/tb/top_common.sh" || exit 1
 mkdir -p "$1"
 build=$(cd "$1" && pwd)/coverage
 shift
@@ -13,7 +14,7 @@ mkdir -p "$build"
 minimum=${COVERAGE_MIN:-90}
 jobs=${COVERAGE_JOBS:-4}
 
-fail() {
+coverage_fail() {
   echo "CHECK FAIL line_coverage $1"
   exit 1
 }
@@ -23,28 +24,25 @@ cd "$root"
 cases=()
 if [[ $# -gt 0 ]]; then
   for file in "$@"; do
-    [[ -r $file ]] || fail "cannot read case file $file"
+    [[ -r $file ]] || coverage_fail "cannot read case file $file"
     cases+=("$(cd "$(dirname "$file")" && pwd)/$(basename "$file")")
   done
 else
   for file in tests/cases/*.txt; do cases+=("$root/$file"); done
 fi
-[[ ${#cases[@]} -gt 0 ]] || fail "no case files"
+[[ ${#cases[@]} -gt 0 ]] || coverage_fail "no case files"
 
 # Cases that start module time elsewhere need their own build
 declare -A variant_of
 for file in "${cases[@]}"; do
   image=$(sed -n 's/^# image: *\([a-z]*\).*/\1/p' "$file" | head -1)
   start=$(sed -n 's/^# time_start_us: *\([0-9]*\).*/\1/p' "$file" | head -1)
-  [[ $image == mono || $image == stereo ]] || fail "no image header in $file"
+  [[ $image == mono || $image == stereo ]] || coverage_fail "no image header in $file"
   variant_of[$file]=$image-${start:-0}
 done
 
 # SOURCES AND FLAGS, AS IN THE TOP-LEVEL RUN
-sources=(rtl/pkg/snn_pkg.sv)
-while IFS= read -r file; do sources+=("$file"); done < <(find -L rtl -name '*.sv' ! -path 'rtl/pkg/*' | sort)
-sources+=(tb/models/ecp5_sim.sv tb/models/hyperram_model.sv tb/models/spi_flash_model.sv
-          tb/top/tb_pkg.sv tb/top/drift_clock.sv tb/top/sensor_head.sv tb/top/usb_host.sv tb/top/tb_top.sv)
+top_rtl_sources
 
 # Only the RTL is instrumented, which keeps the testbench and models at full speed
 config=$build/coverage.vlt
@@ -55,22 +53,20 @@ declare -A binary_of
 for variant in $(printf '%s\n' "${variant_of[@]}" | sort -u); do
   image=${variant%-*}
   start=${variant#*-}
-  stereo=0
-  [[ $image == stereo ]] && stereo=1
-  flags=(--binary --timing --top-module tb_top -GSTEREO=$stereo --timescale 1ns/1ps
-         -O3 --x-assign fast --x-initial fast -j 4 -Wno-ZERODLY -Wno-PINMISSING --coverage-line)
-  [[ $start != 0 ]] && flags+=(-GTIME_START_US=$start)
-  hash=$( { printf '%s\n' "${flags[@]}"; verilator --version; for file in "$config" "${sources[@]}"; do
+  top_verilator_flags "$image" 4
+  verilator_flags+=(--coverage-line)
+  [[ $start != 0 ]] && verilator_flags+=(-GTIME_START_US=$start)
+  hash=$( { printf '%s\n' "${verilator_flags[@]}"; verilator --version; for file in "$config" "${sources[@]}"; do
             echo "== $file"; cat "$file"; done; } | sha256sum | cut -c1-16)
   object_dir=$build/verilator/$variant-$hash
   binary_of[$variant]=$object_dir/Vtb_top
   if [[ ! -x ${binary_of[$variant]} ]]; then
     echo "building $variant"
     mkdir -p "$object_dir"
-    if ! verilator "${flags[@]}" -Mdir "$object_dir" -o Vtb_top "$config" "${sources[@]}" \
+    if ! verilator "${verilator_flags[@]}" -Mdir "$object_dir" -o Vtb_top "$config" "${sources[@]}" \
          > "$object_dir/build.log" 2>&1; then
       grep -E '%Error' "$object_dir/build.log" | head -20
-      fail "build of $variant failed, see $object_dir/build.log"
+      coverage_fail "build of $variant failed, see $object_dir/build.log"
     fi
   fi
 done
@@ -103,7 +99,7 @@ start_time=$SECONDS
 xargs -P "$jobs" -n 3 bash -c 'run_case "$@"' _ < "$list" | tee "$build/runs.log"
 echo "simulations took $((SECONDS - start_time)) s with $jobs jobs"
 if grep -q '^FAILED ' "$build/runs.log"; then
-  fail "$(grep -c '^FAILED ' "$build/runs.log") of ${#cases[@]} simulations did not complete"
+  coverage_fail "$(grep -c '^FAILED ' "$build/runs.log") of ${#cases[@]} simulations did not complete"
 fi
 
 # UNIT TESTBENCHES
@@ -112,7 +108,7 @@ fi
 unit_data=$build/units/data
 rm -rf "$build/units"
 mkdir -p "$build/units/bin" "$unit_data"
-real=$(command -v verilator) || fail "verilator not found"
+real=$(command -v verilator) || coverage_fail "verilator not found"
 printf '#!/usr/bin/env bash\nreal=%q\ndata=%q\n' "$real" "$unit_data" > "$build/units/bin/verilator"
 cat >> "$build/units/bin/verilator" <<'EOF'
 [[ " $* " == *" --binary "* ]] || exec "$real" "$@"
@@ -151,17 +147,17 @@ if [[ ${COVERAGE_UNITS:-1} == 1 ]]; then
     | tee "$build/units.log"
   echo "unit testbenches took $((SECONDS - start_time)) s"
   unit_files=("$unit_data"/*.dat)
-  [[ -s ${unit_files[0]} ]] || fail "unit testbenches wrote no coverage files"
+  [[ -s ${unit_files[0]} ]] || coverage_fail "unit testbenches wrote no coverage files"
 fi
 
 # MERGE AND REPORT
 top_files=("$build"/runs/*/coverage.dat)
-[[ ${#top_files[@]} -eq ${#cases[@]} && -s ${top_files[0]} ]] || fail "expected ${#cases[@]} coverage files, found ${#top_files[@]}"
+[[ ${#top_files[@]} -eq ${#cases[@]} && -s ${top_files[0]} ]] || coverage_fail "expected ${#cases[@]} coverage files, found ${#top_files[@]}"
 verilator_coverage --write "$build/top.dat" "${top_files[@]}" > "$build/merge.log" 2>&1 ||
-  fail "verilator_coverage merge failed, see $build/merge.log"
+  coverage_fail "verilator_coverage merge failed, see $build/merge.log"
 verilator_coverage --write "$build/merged.dat" "${top_files[@]}" "${unit_files[@]}" >> "$build/merge.log" 2>&1 ||
-  fail "verilator_coverage merge failed, see $build/merge.log"
+  coverage_fail "verilator_coverage merge failed, see $build/merge.log"
 verilator_coverage --annotate "$build/annotated" --annotate-min 1 "$build/merged.dat" > "$build/annotate.log" 2>&1 ||
-  fail "verilator_coverage annotate failed, see $build/annotate.log"
+  coverage_fail "verilator_coverage annotate failed, see $build/annotate.log"
 python3 "$root/scripts/coverage_report.py" --root "$root" --total-only "$build/top.dat" | sed 's/^/top-level testbench alone: /'
 python3 "$root/scripts/coverage_report.py" --root "$root" --minimum "$minimum" "$build/merged.dat"

@@ -1,17 +1,9 @@
 #!/usr/bin/env bash
 set -u -o pipefail
 
-image=${1:-}
-case_file=${2:-}
-build=${3:-}
-if [[ $# -ne 3 || ( $image != mono && $image != stereo ) ]]; then
-  echo "usage: $0 <mono|stereo> <case file> <build dir>" >&2
-  exit 2
-fi
-
 root=$(cd "$(dirname "$0")/.." && pwd)
-mkdir -p "$build"
-build=$(cd "$build" && pwd)
+source "$root/tb/top_common.sh" || exit 1
+top_arguments "$@"
 name=$(basename "$case_file" .txt)
 tap_log=$build/${name}-${image}_tap.txt
 rm -f "$tap_log"

@@ -8,28 +8,13 @@ if [[ $# -lt 2 || $# -gt 3 || ( $image != mono && $image != stereo ) ]]; then
   exit 2
 fi
 root=$(cd "$(dirname "$0")/../.." && pwd)
+source "$root/tb/top_common.sh" || exit 1
 mkdir -p "$build"
 build=$(cd "$build" && pwd)/$image
 mkdir -p "$build"
 case_file=${3:-$root/tests/cases/sustained_25m_$image.txt}
 stereo=0
 [[ $image == stereo ]] && stereo=1
-
-checks=()
-fail() {
-  checks+=("CHECK FAIL $1 $2")
-}
-
-finish() {
-  local passed failed
-  for line in "${checks[@]}"; do echo "$line"; done
-  passed=$(printf '%s\n' "${checks[@]}" | grep -c '^CHECK PASS' || true)
-  failed=$(printf '%s\n' "${checks[@]}" | grep -c '^CHECK FAIL' || true)
-  if [[ $passed -eq 0 && $failed -eq 0 ]]; then failed=1; fi
-  echo "$passed passed, $failed failed"
-  [[ $failed -eq 0 ]]
-  exit
-}
 
 if [[ ! -r $case_file ]]; then
   fail case_read "cannot read $case_file"
@@ -86,9 +71,7 @@ fi
 cells=$(yosys-config --datdir)/ecp5
 cd "$root"
 sources=("$cells/common_sim.vh" "$cells/ccu2c_sim.vh" tb/netlist/ecp5_ram_mult.sv tb/models/ecp5_sim.sv
-         "$netlist" "$build/wrapper.sv" rtl/pkg/snn_pkg.sv
-         tb/models/hyperram_model.sv tb/models/spi_flash_model.sv
-         tb/top/tb_pkg.sv tb/top/drift_clock.sv tb/top/sensor_head.sv tb/top/usb_host.sv tb/top/tb_top.sv)
+         "$netlist" "$build/wrapper.sv" rtl/pkg/snn_pkg.sv "${top_model_sources[@]}" "${top_bench_sources[@]}")
 for file in "${sources[@]}"; do
   if [[ ! -r $file ]]; then
     fail netlist_build "missing $file"
@@ -97,11 +80,11 @@ for file in "${sources[@]}"; do
 done
 object_dir=$build/verilator
 rm -rf "$object_dir"
+top_verilator_flags "$image" 4
+verilator_flags+=(-Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP +define+NO_INCLUDES
+                  +define+TB_FLASH_SCK=dut.u_core.flash_sck)
 start=$SECONDS
-if ! verilator --binary --timing --top-module tb_top -GSTEREO=$stereo --timescale 1ns/1ps \
-     -O3 --x-assign fast --x-initial fast -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
-     -Wno-PINMISSING -Wno-MODDUP +define+NO_INCLUDES +define+TB_FLASH_SCK=dut.u_core.flash_sck \
-     -Mdir "$object_dir" -o Vtb_top "${sources[@]}" > "$build/build.log" 2>&1; then
+if ! verilator "${verilator_flags[@]}" -Mdir "$object_dir" -o Vtb_top "${sources[@]}" > "$build/build.log" 2>&1; then
   grep -E '%Error' "$build/build.log" | head -20
   fail netlist_build "see $build/build.log"
   finish
@@ -117,40 +100,14 @@ timeout "${TB_TIMEOUT:-7200}" "$object_dir/Vtb_top" +case="$case_file" +model_in
   +out="$run_dir/bridge_out.txt" +send_times="$run_dir/send_times.txt" > "$run_dir/sim.log" 2>&1
 status=$?
 echo "netlist simulation of $(basename "$case_file") took $((SECONDS - start)) s"
-while IFS= read -r line; do checks+=("$line"); done < <(grep '^CHECK ' "$run_dir/sim.log")
-if [[ $status -ne 0 ]] || ! grep -q '^RESULT ' "$run_dir/sim.log"; then
-  tail -5 "$run_dir/sim.log"
-  fail simulation_completed "exit status $status, log $run_dir/sim.log"
-  finish
-fi
+top_simulation_checks "$run_dir" "$status"
 if [[ ! -s $run_dir/model_in.txt || ! -s $run_dir/bridge_out.txt ]]; then
   fail simulation_outputs "model input or bridge output missing in $run_dir"
   finish
 fi
 
 # REFERENCE MODEL AND COMPARISON
-model=$build/model/snn_model
-mkdir -p "$build/model"
-if ! make -C "$root/model" BUILD="$build/model" "$model" > "$build/model_build.log" 2>&1 || [[ ! -x $model ]]; then
-  fail model_available "$model not built, see $build/model_build.log"
-  finish
-fi
-if ! "$model" --image "$image" --in "$run_dir/model_in.txt" --out "$run_dir/model_out.txt" \
-     --origin "$run_dir/model_origin.txt" > "$run_dir/model.log" 2>&1; then
-  fail model_run "see $run_dir/model.log"
-  finish
-fi
-compare_flags=(--image "$image" --model-out "$run_dir/model_out.txt" --bridge-out "$run_dir/bridge_out.txt"
-               --origin "$run_dir/model_origin.txt" --send-times "$run_dir/send_times.txt")
 limit=$(sed -n 's/^# latency_limit_us: \([0-9]*\)$/\1/p' "$case_file")
 groups=$(sed -n 's/^# latency_groups: \([01 ]*\)$/\1/p' "$case_file")
-[[ -n $limit ]] && compare_flags+=(--latency-limit-us "$limit")
-[[ -n $groups ]] && compare_flags+=(--latency-groups $groups)
-while IFS= read -r line; do checks+=("$line"); done < <(python3 "$root/tb/compare_streams.py" "${compare_flags[@]}" \
-  2>&1 | grep -E '^CHECK |Error')
-for name in model_group0 latency; do
-  if ! printf '%s\n' "${checks[@]}" | grep -q "^CHECK [A-Z]* $name "; then
-    fail "$name" "comparator produced no $name result"
-  fi
-done
+top_compare "$run_dir" "$limit" "$groups"
 finish

@@ -1,0 +1,91 @@
+# ARGUMENTS OF AN RTL RUN
+top_arguments() {
+  image=${1:-}
+  case_file=${2:-}
+  build=${3:-}
+  if [[ $# -ne 3 || ( $image != mono && $image != stereo ) ]]; then
+    echo "usage: $0 <mono|stereo> <case file> <build dir>" >&2
+    exit 2
+  fi
+  mkdir -p "$build"
+  build=$(cd "$build" && pwd)
+}
+
+# CHECK LINES
+checks=()
+fail() {
+  checks+=("CHECK FAIL $1 $2")
+}
+
+finish() {
+  local passed failed
+  for line in "${checks[@]}"; do echo "$line"; done
+  passed=$(printf '%s\n' "${checks[@]}" | grep -c '^CHECK PASS' || true)
+  failed=$(printf '%s\n' "${checks[@]}" | grep -c '^CHECK FAIL' || true)
+  if [[ $passed -eq 0 && $failed -eq 0 ]]; then failed=1; fi
+  echo "$passed passed, $failed failed"
+  [[ $failed -eq 0 ]]
+  exit
+}
+
+# SOURCES
+top_model_sources=(tb/models/hyperram_model.sv tb/models/spi_flash_model.sv)
+top_bench_sources=(tb/top/tb_pkg.sv tb/top/drift_clock.sv tb/top/sensor_head.sv tb/top/usb_host.sv tb/top/tb_top.sv)
+
+# Paths are relative to the repository root, which must be the working directory
+top_rtl_sources() {
+  sources=(rtl/pkg/snn_pkg.sv)
+  while IFS= read -r file; do sources+=("$file"); done < <(find -L rtl -name '*.sv' ! -path 'rtl/pkg/*' | sort)
+  sources+=(tb/models/ecp5_sim.sv "${top_model_sources[@]}" "${top_bench_sources[@]}")
+}
+
+# VERILATOR FLAGS
+# ZERODLY is off because the clock and head models compute their delays at run time, and
+# PINMISSING because the vendor cells have optional pins that the RTL leaves unconnected.
+top_verilator_flags() {
+  local stereo=0
+  [[ $1 == stereo ]] && stereo=1
+  verilator_flags=(--binary --timing --top-module tb_top -GSTEREO=$stereo --timescale 1ns/1ps
+                   -O3 --x-assign fast --x-initial fast -j "$2" -Wno-ZERODLY -Wno-PINMISSING)
+}
+
+# SIMULATION RESULT
+top_simulation_checks() {
+  local run_dir=$1 status=$2 line
+  while IFS= read -r line; do checks+=("$line"); done < <(grep '^CHECK ' "$run_dir/sim.log")
+  if [[ $status -ne 0 ]] || ! grep -q '^RESULT ' "$run_dir/sim.log"; then
+    tail -5 "$run_dir/sim.log"
+    fail simulation_completed "exit status $status, log $run_dir/sim.log"
+    finish
+  fi
+}
+
+# REFERENCE MODEL AND STREAM COMPARISON
+top_compare() {
+  local run_dir=$1 limit=$2 groups=$3 model=$build/model/snn_model line name
+  mkdir -p "$build/model"
+  exec 8> "$build/model.lock"
+  flock 8
+  if ! make -C "$root/model" BUILD="$build/model" "$model" > "$build/model_build.log" 2>&1 || [[ ! -x $model ]]; then
+    fail model_available "$model not built, see $build/model_build.log"
+    finish
+  fi
+  flock -u 8
+  if ! "$model" --image "$image" --in "$run_dir/model_in.txt" --out "$run_dir/model_out.txt" \
+       --origin "$run_dir/model_origin.txt" > "$run_dir/model.log" 2>&1; then
+    fail model_run "see $run_dir/model.log"
+    finish
+  fi
+
+  local compare_flags=(--image "$image" --model-out "$run_dir/model_out.txt" --bridge-out "$run_dir/bridge_out.txt"
+                       --origin "$run_dir/model_origin.txt" --send-times "$run_dir/send_times.txt")
+  [[ -n $limit ]] && compare_flags+=(--latency-limit-us "$limit")
+  [[ -n $groups ]] && compare_flags+=(--latency-groups $groups)
+  while IFS= read -r line; do checks+=("$line"); done < <(python3 "$root/tb/compare_streams.py" "${compare_flags[@]}" \
+    2>&1 | grep -E '^CHECK |Error')
+  for name in model_group0 latency; do
+    if ! printf '%s\n' "${checks[@]}" | grep -q "^CHECK [A-Z]* $name "; then
+      fail "$name" "comparator produced no $name result"
+    fi
+  done
+}
