@@ -47,4 +47,15 @@ time order. Each of A's features is dated from A's own markers (feature_dated, d
 R7), with A up to 9.02 ms behind the latest marker. Both groups' outputs equal the model word
 for word with the late flag masked.
 
-Not run here: the mono and two-sided cases on this commit.
+The mono and two-sided cases were not run on commit a2514b2.
+
+## Rerun on commit d2e8682
+
+The case was run again, through the whole wrapper, from a snapshot of commit d2e8682, whose RTL
+is that of every later commit (`runs/2026-12-21-full-length-spill`):
+
+```
+CHECK PASS late_flag 1403482 late feature words, 0 whose late flag disagrees with (time, group) order
+CHECK PASS latency 3292420 features, max 9027.7 us, 99.9th percentile 9023.7 us, group 0 max 9027.7 us, 99.9th percentile 9024.8 us, group 1 max 51.0 us, 99.9th percentile 49.5 us, limit 200 us on group 1: 0 of 1250537 over
+23 passed, 0 failed
+```
