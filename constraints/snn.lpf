@@ -73,20 +73,20 @@ IOBUF PORT "hra_ck_n" IO_TYPE=LVCMOS18 SLEWRATE=FAST;
 IOBUF PORT "hra_cs_n" IO_TYPE=LVCMOS18;
 IOBUF PORT "hra_reset_n" IO_TYPE=LVCMOS18;
 
-# HYPERRAM B, BANK 6 DQS GROUP 89
-LOCATE COMP "hrb_rwds" SITE "V1";
-LOCATE COMP "hrb_dq[0]" SITE "T3";
-LOCATE COMP "hrb_dq[1]" SITE "U3";
-LOCATE COMP "hrb_dq[2]" SITE "R3";
-LOCATE COMP "hrb_dq[3]" SITE "P3";
-LOCATE COMP "hrb_dq[4]" SITE "P2";
-LOCATE COMP "hrb_dq[5]" SITE "P1";
-LOCATE COMP "hrb_dq[6]" SITE "T2";
-LOCATE COMP "hrb_dq[7]" SITE "R1";
-LOCATE COMP "hrb_ck_p" SITE "U1";
-LOCATE COMP "hrb_ck_n" SITE "T1";
-LOCATE COMP "hrb_cs_n" SITE "V3";
-LOCATE COMP "hrb_reset_n" SITE "W1";
+# HYPERRAM B, BANK 3 DQS GROUP 77
+LOCATE COMP "hrb_rwds" SITE "V23";
+LOCATE COMP "hrb_dq[0]" SITE "P23";
+LOCATE COMP "hrb_dq[1]" SITE "P22";
+LOCATE COMP "hrb_dq[2]" SITE "P21";
+LOCATE COMP "hrb_dq[3]" SITE "N23";
+LOCATE COMP "hrb_dq[4]" SITE "R23";
+LOCATE COMP "hrb_dq[5]" SITE "T22";
+LOCATE COMP "hrb_dq[6]" SITE "R21";
+LOCATE COMP "hrb_dq[7]" SITE "T23";
+LOCATE COMP "hrb_ck_p" SITE "U21";
+LOCATE COMP "hrb_ck_n" SITE "U23";
+LOCATE COMP "hrb_cs_n" SITE "W23";
+LOCATE COMP "hrb_reset_n" SITE "V21";
 IOBUF PORT "hrb_rwds" IO_TYPE=LVCMOS18 SLEWRATE=FAST;
 IOBUF PORT "hrb_dq[0]" IO_TYPE=LVCMOS18 SLEWRATE=FAST;
 IOBUF PORT "hrb_dq[1]" IO_TYPE=LVCMOS18 SLEWRATE=FAST;

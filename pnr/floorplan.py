@@ -12,15 +12,15 @@ REGIONS = [
     ("hub_lower", "u_core.u_hub_lower.", (44, 48, 82, 54)),
     ("dispatcher", "u_core.u_dispatcher.", (30, 38, 96, 52)),
     ("merger", "u_core.u_merger.", (20, 40, 110, 50)),
-    # Both HyperRAMs are in bank 6, on the left edge between rows 71 and 92, and the spill
-    # buffers use EBR row 82, so both channels and their controllers sit in the lower left.
+    # HyperRAM A is in bank 6 and HyperRAM B in bank 3, both in rows 71 to 80, and the spill
+    # buffers use EBR row 82, A in its left half and B in its right half.
     ("channel_a", "u_core.gen_channel[0].u_channel.", (1, 72, 50, 93)),
-    ("channel_b", "u_core.gen_channel[1].u_channel.", (1, 72, 50, 93)),
+    ("channel_b", "u_core.gen_channel[1].u_channel.", (76, 72, 125, 93)),
     ("hyperram_a", "u_core.gen_channel[0].u_hyperram.", (1, 72, 30, 93)),
-    ("hyperram_b", "u_core.gen_channel[1].u_hyperram.", (1, 72, 30, 93)),
+    ("hyperram_b", "u_core.gen_channel[1].u_hyperram.", (96, 72, 125, 93)),
     # The reset copies feed the hr_clk90 synchronizers in the I/O cells within a quarter period
     ("reset_pipe_a", "u_core.gen_channel[0].u_hr_rst_pipe.", (1, 72, 30, 93)),
-    ("reset_pipe_b", "u_core.gen_channel[1].u_hr_rst_pipe.", (1, 72, 30, 93)),
+    ("reset_pipe_b", "u_core.gen_channel[1].u_hr_rst_pipe.", (96, 72, 125, 93)),
 ]
 
 # The slices after the hr to eng crossings belong with the dispatcher, which takes from them
@@ -35,7 +35,7 @@ MEMBERS = [(region, prefix) for region, prefix, _ in REGIONS] + [
 # failed an assertion in the annealer.
 CK_REGIONS = [
     ("ck_a", (1, 74, 4, 80), ("u_core.gen_channel[0].u_hyperram.ck_en_TRELLIS_FF_Q", "u_hr_phy_a.ck_en_90_TRELLIS_FF_Q")),
-    ("ck_b", (1, 86, 4, 92), ("u_core.gen_channel[1].u_hyperram.ck_en_TRELLIS_FF_Q", "u_hr_phy_b.ck_en_90_TRELLIS_FF_Q")),
+    ("ck_b", (122, 74, 125, 80), ("u_core.gen_channel[1].u_hyperram.ck_en_TRELLIS_FF_Q", "u_hr_phy_b.ck_en_90_TRELLIS_FF_Q")),
 ]
 CK_FLOPS = {name: region for region, _, names in CK_REGIONS for name in names}
 

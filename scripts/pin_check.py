@@ -5,7 +5,7 @@ import re
 import sys
 
 BANK_OF_GROUP = {
-    "sen_a_": {7}, "sen_b_": {2}, "hra_": {6}, "hrb_": {6}, "osc_": {6},
+    "sen_a_": {7}, "sen_b_": {2}, "hra_": {6}, "hrb_": {3}, "osc_": {6},
     "usb_": {0, 1}, "led": {0, 1}, "programn": {0, 1}, "flash_": {8},
 }
 VCCIO = {"LVDS": 2.5, "LVCMOS25": 2.5, "LVCMOS18": 1.8, "LVCMOS33": 3.3, "SSTL18_I": 1.8}
