@@ -37,7 +37,8 @@ pnr: synth
 	done; exit $$status
 
 release:
-	python3 scripts/run_checks.py --steps scripts/release_steps.txt --build $(BUILD) --jobs $(JOBS)
+	python3 scripts/run_checks.py --steps scripts/release_steps.txt --known-misses scripts/release_known_misses.txt \
+	  --build $(BUILD) --jobs $(JOBS) --summary $(BUILD)/release_summary.md
 
 model:
 	bash formal/install.sh

@@ -48,6 +48,7 @@ def main():
     parser.add_argument("--jobs", type=int, default=max(1, (os.cpu_count() or 2) - 1))
     parser.add_argument("--only", nargs="*", default=None)
     parser.add_argument("--known-misses", help="steps known to fail, one 'name | reason' a line")
+    parser.add_argument("--summary", help="file for a table of every step's result and minutes")
     args = parser.parse_args()
 
     steps = load_steps(args.steps)
@@ -67,6 +68,7 @@ def main():
     log_dir = os.path.join(args.build, "logs")
     os.makedirs(log_dir, exist_ok=True)
     results = {}
+    seconds_of = {}
     lock = threading.Lock()
     pending = {step["name"]: step for step in steps}
     running = {}
@@ -91,6 +93,7 @@ def main():
                     status, seconds, log_path = future.result()
                     with lock:
                         results[name] = status
+                        seconds_of[name] = seconds
                         del running[name]
                     print(f"{name}: {status} in {seconds:.0f} s", flush=True)
                     if status != "pass":
@@ -127,6 +130,14 @@ def main():
         print(f"{len(listed)} known misses:")
         print("\n".join("    " + line for line in listed))
     print(f"{passed} passed, {failed} failed")
+    if args.summary:
+        with open(args.summary, "w") as handle:
+            handle.write("| Step | Result | Minutes |\n|---|---|---|\n")
+            for step in steps:
+                name = step["name"]
+                minutes = f"{seconds_of[name] / 60:.1f}" if name in seconds_of else "not run"
+                handle.write(f"| {name} | {results.get(name, 'not run')} | {minutes} |\n")
+            handle.write(f"\n{passed} passed, {failed} failed\n")
     return 0 if failed == 0 and passed > 0 else 1
 
 
