@@ -469,8 +469,13 @@ def main():
     parser.add_argument("--routed", required=True, help="routed netlist (nextpnr --write)")
     parser.add_argument("--sdf", required=True, help="routed delays (nextpnr --sdf)")
     parser.add_argument("--clocks", required=True, help="LPF or lines of '<clock> <MHz>'")
-    parser.add_argument("--related", nargs=3, action="append", default=[], metavar=("CLOCK", "SHIFTED", "NS"),
-                        help="time SHIFTED as CLOCK delayed by NS, synchronously, instead of as a crossing")
+    parser.add_argument("--related", nargs=3, action="append", default=[], metavar=("CLOCK", "SHIFTED", "DEGREES"),
+                        help="time SHIFTED as CLOCK shifted by DEGREES of its period, synchronously, instead of "
+                             "as a crossing")
+    parser.add_argument("--phase-error", type=float, metavar="NS",
+                        help="PLL output phase error taken off every related-clock limit, required with --related")
+    parser.add_argument("--transfer", action="append", default=[], metavar="INSTANCE",
+                        help="instance whose cells must capture a related-clock path, reported on its own")
     parser.add_argument("--paths", type=int, default=5, help="hold paths to print")
     args = parser.parse_args()
     started = time.time()
@@ -480,15 +485,33 @@ def main():
     driver_of, iopaths, checks, cell_type = read_sdf(args.sdf)
     cross_check(cells, driver_of, cell_type, net_of_bit)
 
+    # RELATED CLOCK LIMITS
+    # The shift comes from the LPF period and the phase in degrees, so a changed
+    # frequency moves the limit with it. The limit is the time from the launch
+    # edge to the next capture edge, less the PLL phase error.
+    if (args.related or args.transfer) and args.phase_error is None:
+        raise CheckError("--related and --transfer need --phase-error")
+    if args.transfer and not args.related:
+        raise CheckError("--transfer names a related-clock path, but no --related clocks are given")
+    if args.phase_error is not None and not 0 <= args.phase_error < 10:
+        raise CheckError(f"phase error {args.phase_error} ns is not a plausible figure")
     related = {}
-    for base, shifted, shift in args.related:
+    for base, shifted, degrees in args.related:
         for name in (base, shifted):
             if name not in periods:
                 raise CheckError(f"related clock {name} has no frequency")
         if abs(periods[base] - periods[shifted]) > 1e-3:
             raise CheckError(f"related clocks {base} and {shifted} differ in period")
-        related[(base, shifted)] = float(shift) * 1000.0
-        related[(shifted, base)] = -float(shift) * 1000.0
+        try:
+            degrees = float(degrees)
+        except ValueError:
+            raise CheckError(f"related clock shift {degrees} is not a number of degrees")
+        if not 0 < degrees < 360:
+            raise CheckError(f"related clock shift {degrees} degrees is not between 0 and 360")
+        period = periods[base]
+        for pair, edge in (((base, shifted), degrees), ((shifted, base), 360 - degrees)):
+            related[pair] = {"degrees": edge, "shift": period * edge / 360, "error": args.phase_error * 1000.0,
+                             "limit": period * edge / 360 - args.phase_error * 1000.0}
 
     clock_ports, domain_of, insertion, sources = trace_clocks(
         cells, driver_of, iopaths, checks, cell_type, net_of_bit, port_of_bit, periods)
@@ -589,13 +612,16 @@ def main():
                 # paths below, where it must enter a reset synchronizer
                 if not logic[pin]:
                     continue
-                period = periods[domain]
-                shift = related[(domain, capture)] % period
-                setup_edge = shift if shift > 0 else period
+                pair = related[(domain, capture)]
                 setup = checks[cell][port][2]
-                setup_slack = setup_edge + capture_high - setup - data_max[pin] - latest_clock[domain]
-                hold_slack = early[pin] - capture_low - (setup_edge - period) - hold
-                related_results.append((domain, capture, cell, port, setup_slack, hold_slack))
+                skew = capture_high - latest_clock[domain]
+                setup_slack = pair["limit"] + skew - setup - data_max[pin]
+                hold_slack = early[pin] - capture_low - (pair["shift"] - periods[domain]) - hold - pair["error"]
+                start = pins[trace(pin, from_late)[0]][0]
+                related_results.append({"source": domain, "target": capture, "cell": cell, "port": port,
+                                        "start": start, "routed": data_max[pin], "setup": setup, "skew": skew,
+                                        "limit": pair["limit"], "setup_slack": setup_slack,
+                                        "hold_slack": hold_slack})
             else:
                 crossing = {"source": domain, "target": capture, "cell": cell, "port": port, "reset": reset,
                             "max": data_max[pin], "min": data_min[pin], "logic": logic[pin], "start": None}
@@ -658,22 +684,45 @@ def main():
     out.append("")
 
     # RELATED CLOCKS
+    # Each named transfer is reported on its own and must be found. Paths that
+    # no name covers are grouped by register and checked the same way.
+    transfers = defaultdict(list)
+    for result in related_results:
+        owners = [name for name in args.transfer if result["cell"].startswith(name + ".")]
+        transfers[owners[0] if owners else register_name(result["cell"])].append(result)
+    related_rows = []
     if args.related:
-        rows = []
-        summary = defaultdict(lambda: [INF, INF, 0])
-        for source, target, cell, port, setup_slack, hold_slack in related_results:
-            entry = summary[(source, target)]
-            entry[0] = min(entry[0], setup_slack)
-            entry[1] = min(entry[1], hold_slack)
-            entry[2] += 1
-        for (source, target), (setup_slack, hold_slack, paths) in sorted(summary.items()):
-            state = "met" if setup_slack >= 0 and hold_slack >= 0 else "FAILED"
-            rows.append((source, target, paths, ns(setup_slack), ns(hold_slack), state))
-            if state != "met":
-                failures.append(f"related clocks {source} to {target}: setup slack {ns(setup_slack)} ns, "
-                                f"hold slack {ns(hold_slack)} ns")
         out.append("Related clocks, timed synchronously")
-        out.append(table(("from", "to", "endpoints", "setup slack ns", "hold slack ns", "result"), rows))
+        for (base, shifted), pair in sorted(related.items()):
+            out.append(f"{base} to {shifted}: {pair['degrees']:g} degrees of {ns(periods[base])} ns is "
+                       f"{ns(pair['shift'])} ns, less {args.phase_error:.3f} ns PLL phase error, limit "
+                       f"{ns(pair['limit'])} ns")
+        out.append("The routed delay runs from the launch clock pin to the capture pin at the slow corner. The slack "
+                   "is the limit less the routed delay and setup, with the capture clock delay less the launch "
+                   "clock delay added.")
+        rows = []
+        for name in list(args.transfer) + sorted(set(transfers) - set(args.transfer)):
+            members = transfers.get(name)
+            if not members:
+                rows.append((name, "-", "-", "-", "-", "-", "-", "-", "-", "-", "-", "NOT FOUND"))
+                failures.append(f"related transfer {name}: no related-clock path ends in it")
+                continue
+            worst = min(members, key=lambda result: result["setup_slack"])
+            hold_slack = min(result["hold_slack"] for result in members)
+            state = "met" if worst["setup_slack"] >= 0 and hold_slack >= 0 else "OVER LIMIT"
+            rows.append((name, worst["source"], worst["target"], worst["start"], f"{worst['cell']}/{worst['port']}",
+                         len(members), ns(worst["routed"]), ns(worst["setup"]), ns(worst["limit"]),
+                         ns(worst["setup_slack"]), ns(hold_slack), state))
+            related_rows.append((worst["source"], worst["target"], name, len(members), worst["routed"],
+                                 worst["limit"], state))
+            if state != "met":
+                failures.append(f"related transfer {name} {worst['source']} -> {worst['target']}: routed "
+                                f"{ns(worst['routed'])} ns against a limit of {ns(worst['limit'])} ns, setup slack "
+                                f"{ns(worst['setup_slack'])} ns, hold slack {ns(hold_slack)} ns")
+        if not related_results:
+            failures.append("related clocks: no path between them was found")
+        out.append(table(("transfer", "from", "to", "launch", "capture", "endpoints", "routed ns", "setup ns",
+                          "limit ns", "setup slack ns", "hold slack ns", "result"), rows))
         out.append("")
 
     # CROSSINGS
@@ -685,6 +734,7 @@ def main():
         groups[(crossing["source"], crossing["target"], register_name(crossing["cell"]), crossing["reset"])].append(crossing)
     data_rows = []
     reset_rows = []
+    pair_worst = {}                          # (from, to) -> [destinations, worst, bound, worst register, verdicts]
     unsynchronized = []
     for (source, target, register, reset), members in sorted(groups.items()):
         bound = min(periods[source], periods[target])
@@ -725,6 +775,12 @@ def main():
                             f"{ns(periods[target])} ns")
         data_rows.append((source, target, register, len(members), ns(latest), ns(bound), ns(spread),
                           worst_path["start"], form, " ".join(verdict) or "ok"))
+        pair = pair_worst.setdefault((source, target), [0, -INF, bound, "", []])
+        pair[0] += 1
+        if latest > pair[1]:
+            pair[1], pair[3] = latest, register
+        pair[2] = min(pair[2], bound)
+        pair[4] += verdict
     for entry in unsynchronized:
         failures.append(f"unsynchronized crossing {entry}")
 
@@ -740,6 +796,24 @@ def main():
     else:
         out.append("none")
     out.append("")
+    # CROSSING TABLE
+    # One row per clock pair and one per related transfer, ready to paste
+    # into a list-table.
+    out.append("Worst routed delay per clock pair, as list-table rows")
+    out.append("")
+    out.append(".. list-table::")
+    out.append("   :header-rows: 1")
+    out.append("")
+    paste = [("From, to", "Destinations", "Worst routed ns", "Bound ns", "Result")]
+    for (source, target), (count, worst, bound, register, verdict) in sorted(pair_worst.items()):
+        paste.append((f"{source} to {target}", str(count), ns(worst), ns(bound), " ".join(sorted(set(verdict))) or "met"))
+    for source, target, name, count, worst, limit, state in related_rows:
+        paste.append((f"{source} to {target} ({name})", str(count), ns(worst), f"{ns(limit)} (related)", state))
+    for row in paste:
+        out.append(f"   * - {row[0]}")
+        out.extend(f"     - {cell}" for cell in row[1:])
+    out.append("")
+
     # TOTALS
     out.append(f"Totals: {len(domain_of)} clocked pins in {len(sequential)} domains, {len(endpoints)} checked pins, "
                f"{hold_count} hold endpoints, {hold_failing} failing, {len(crossings)} crossing endpoints in "

@@ -25,6 +25,14 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
 ecppack --compress --input "$out/routed.config" --bit "$out/snn_$image.bit"
 /usr/bin/python3 "$root/pnr/placement_png.py" "$out/routed.json" "$out/placement.png"
 python3 "$root/pnr/timing_summary.py" --log "$out/nextpnr.log" --report "$out/report.json" > "$out/timing.txt" || status=1
+
+# Each PHY's ck_en_90 flop is timed from its controller's ck_en flop on hr_clk, a quarter period
+# later, less the PLL phase error. No vendor figure was found for that error, so the 0.2 ns
+# assumed in the HyperRAM timing budget of Rates and buffers is used.
 python3 "$root/pnr/path_check.py" --routed "$out/routed.json" --sdf "$out/routed.sdf" \
-  --clocks "$root/constraints/snn.lpf" --related hr_clk hr_clk90 2.5 > "$out/paths.txt" || status=1
+  --clocks "$root/constraints/snn.lpf" \
+  --related hr_clk hr_clk90 90 \
+  --phase-error 0.2 \
+  --transfer u_hr_phy_a --transfer u_hr_phy_b \
+  > "$out/paths.txt" || status=1
 exit $status

@@ -39,23 +39,25 @@ contains() {
 }
 
 # DESIGNS
-# EHXPLLL is read from the yosys cell library as a black box so that its
-# parameters elaborate.
+# EHXPLLL and DCCA are read from the yosys cell library as black boxes so
+# that their parameters elaborate.
 cells_bb=$(yosys-config --datdir)/ecp5/cells_bb.v
 common=$(printf "$root/rtl/common/%s.sv " sync_bit reset_sync gray_time_sync cdc_fifo sync_fifo)
 
-for design in cdc_good cdc_raw; do
+for design in cdc_good cdc_raw ck_related; do
   out=$build/$design
   rm -rf "$out"
   mkdir -p "$out"
   sources="$here/$design.sv"
   [ "$design" = cdc_good ] && sources="$common $sources"
-  if ! yosys -q -l "$out/yosys.log" -p "read_slang --blackboxed-module EHXPLLL $cells_bb $sources --top $design
+  place=()
+  [ -f "$here/${design}_place.py" ] && place=(--pre-place "$here/${design}_place.py")
+  if ! yosys -q -l "$out/yosys.log" -p "read_slang --blackboxed-module EHXPLLL --blackboxed-module DCCA $cells_bb $sources --top $design
       synth_ecp5 -top $design -json $out/synth.json" > /dev/null; then
     result "synthesize $design" "yosys failed ($out/yosys.log)"
     continue
   fi
-  if ! nextpnr-ecp5 --85k --package CABGA554 --speed 7 --placer static --seed 1 \
+  if ! nextpnr-ecp5 --85k --package CABGA554 --speed 7 --placer static --seed 1 "${place[@]}" \
       --json "$out/synth.json" --lpf "$here/$design.lpf" \
       --sdf "$out/routed.sdf" --write "$out/routed.json" --report "$out/report.json" \
       --log "$out/nextpnr.log" -q > /dev/null 2>&1; then
@@ -67,6 +69,7 @@ done
 
 good="--routed $build/cdc_good/routed.json --sdf $build/cdc_good/routed.sdf"
 raw="--routed $build/cdc_raw/routed.json --sdf $build/cdc_raw/routed.sdf"
+related="--routed $build/ck_related/routed.json --sdf $build/ck_related/routed.sdf"
 
 # VERDICTS ON THE DESIGNS
 expect good_passes 0 "Result: passed" $good --clocks "$here/cdc_good.lpf"
@@ -119,15 +122,50 @@ expect files_mismatched 2 "not in the SDF" --routed "$build/cdc_good/routed.json
 expect sdf_missing 2 "cannot read SDF" --routed "$build/cdc_good/routed.json" --sdf "$build/none.sdf" \
   --clocks "$here/cdc_good.lpf"
 
-expect related_periods 2 "differ in period" $good --clocks "$here/cdc_good.lpf" --related usb_clk eng_clk 1
+expect related_periods 2 "differ in period" $good --clocks "$here/cdc_good.lpf" --related usb_clk eng_clk 90 \
+  --phase-error 0.2
 
 # RELATED CLOCKS
 # With both clocks at 100 MHz the crossings can be timed as one clock pair.
-# A 0.5 ns shift leaves less than the routed delay, so setup must fail.
+# An 18 degree shift (0.5 ns) leaves less than the routed delay, so setup must fail.
 printf 'osc_25m 25\nusb_clk 100\neng_clk 100\n' > "$build/same_period.txt"
-expect related_met 0 "usb_clk  eng_clk .* met" $good --clocks "$build/same_period.txt" --related usb_clk eng_clk 2.5
-expect related_fails 1 "related clocks usb_clk to eng_clk" $good --clocks "$build/same_period.txt" \
-  --related usb_clk eng_clk 0.5
+expect related_met 0 "usb_clk  eng_clk .* met$" $good --clocks "$build/same_period.txt" \
+  --related usb_clk eng_clk 90 --phase-error 0.2
+expect related_fails 1 "related transfer .* usb_clk -> eng_clk: routed" $good --clocks "$build/same_period.txt" \
+  --related usb_clk eng_clk 18 --phase-error 0.2
+expect related_no_error 2 "need --phase-error" $good --clocks "$build/same_period.txt" --related usb_clk eng_clk 90
+
+# FLOW SETTINGS ON THE CK ENABLE FIXTURE
+# The fixture is run with the related-clock settings of pnr.sh. Controller A's
+# pair is short and must meet the limit. Controller B's routes to between a
+# quarter and a half period, so it must fail, and a shift or phase error
+# eased in pnr.sh makes this test fail.
+if python3 "$here/flow_settings.py" "$root/pnr/pnr.sh" > "$build/flow_settings.txt" 2> "$build/flow_settings.err"; then
+  mapfile -t flow < "$build/flow_settings.txt"
+  expect flow_ck_far_fails 1 "related transfer u_hr_phy_b hr_clk -> hr_clk90: routed" $related \
+    --clocks "$here/ck_related.lpf" "${flow[@]}"
+  contains flow_ck_far_over flow_ck_far_fails "^u_hr_phy_b .* OVER LIMIT$"
+  contains flow_ck_near_met flow_ck_far_fails "^u_hr_phy_a .* met$"
+  contains flow_ck_limit flow_ck_far_fails "hr_clk to hr_clk90: 90 degrees of 10.000 ns is 2.500 ns"
+
+  # The phase error may not fall below the 0.2 ns of the HyperRAM timing budget
+  error=$(sed -n 's/.* less \([0-9.]*\) ns PLL phase error.*/\1/p' "$build/flow_ck_far_fails.txt" | head -n 1)
+  if [ -n "$error" ] && awk -v error="$error" 'BEGIN { exit !(error >= 0.2) }'; then
+    result flow_ck_phase_error ok
+  else
+    result flow_ck_phase_error "phase error '${error}' ns is below the budget's 0.2 ns or not printed"
+  fi
+
+  # At 50 MHz the same settings give a 4.8 ns limit, which both transfers meet
+  sed 's/ 100 MHZ;/ 50 MHZ;/' "$here/ck_related.lpf" > "$build/ck_related_50.lpf"
+  expect flow_ck_slow_clock 0 "limit 4.800 ns" $related --clocks "$build/ck_related_50.lpf" "${flow[@]}"
+
+  expect flow_ck_missing 1 "related transfer u_hr_phy_c: no related-clock path" $related \
+    --clocks "$here/ck_related.lpf" "${flow[@]}" --transfer u_hr_phy_c
+  contains flow_ck_missing_row flow_ck_missing "^u_hr_phy_c .* NOT FOUND$"
+else
+  result "flow settings" "cannot read the path_check settings of pnr.sh: $(cat "$build/flow_settings.err")"
+fi
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
