@@ -2,6 +2,7 @@ rtl/pkg/snn_pkg.sv
 rtl/common/cdc_fifo.sv
 rtl/common/gray_time_sync.sv
 rtl/common/reg_cdc.sv
+rtl/common/reg_slave.sv
 rtl/common/reg_stage.sv
 rtl/common/reset_pipe.sv
 rtl/common/reset_sync.sv

@@ -75,13 +75,21 @@ module cdc_fifo #(parameter int WIDTH = 16, parameter int DEPTH_LOG2 = 9) (
   end
 
   logic [PTR-1:0] wr_fill;
-  logic           wr_full;
   logic           wr_take;
+  logic           full_next;
 
-  assign wr_fill  = wr_bin - rd_bin_seen;
-  assign wr_full  = wr_fill[PTR-1];
-  assign wr_ready = rd_open_seen && !wr_full;
-  assign wr_take  = wr_valid && wr_ready;
+  assign wr_fill = wr_bin - rd_bin_seen;
+  assign wr_take = wr_valid && wr_ready;
+
+  // Ready is a flop to keep the pointer compare off the writer's path. It is worked out a cycle
+  // ahead from the fill after this cycle's write and the read pointer seen now, which can only
+  // lag, so no write finds the queue full and all DEPTH places still fill. Ready follows the
+  // read side's opening and each freed place one write cycle later than a direct compare would.
+  assign full_next = wr_fill[PTR-1] || (wr_take && &wr_fill[PTR-2:0]);
+
+  always_ff @(posedge wr_clk or posedge wr_rst)
+    if (wr_rst) wr_ready <= 1'b0;
+    else        wr_ready <= rd_open_seen && !full_next;
 
   always_ff @(posedge wr_clk)
     if (wr_take) begin
@@ -108,17 +116,12 @@ module cdc_fifo #(parameter int WIDTH = 16, parameter int DEPTH_LOG2 = 9) (
     wr_bin_seen  <= from_gray(wr_gray_sync);
   end
 
-  logic rd_live;
   logic rd_blocked;
   logic rd_fetch;
 
-  // The reset reaches the fetch only through this flop, because the reset net spans the device
-  // and would otherwise be timed into the block RAM's clock enable.
-  always_ff @(posedge rd_clk or posedge rd_rst)
-    if (rd_rst) rd_live <= 1'b0;
-    else        rd_live <= wr_running;
-
-  assign rd_blocked = !rd_live;
+  // The read reset reaches the fetch only through wr_running, a flop that it clears, because
+  // the reset net spans the device and would otherwise be timed into the block RAM's clock enable.
+  assign rd_blocked = !wr_running;
   assign rd_fetch   = !rd_blocked && (rd_bin != wr_bin_seen) && (!rd_valid || rd_ready);
 
   always_ff @(posedge rd_clk)

@@ -209,13 +209,19 @@ module output_merger
   assign credit_return = head_pop;
 
   if (STEREO) begin : merge
+    localparam int CYCLES_PER_US = 75;
+
+    typedef struct packed {
+      logic [15:0] us;
+      logic [6:0]  cycles;                                 // 0..74 within the current microsecond
+    } us_count_t;
+
     logic lead_active, lead_group, lead_active_next, lead_group_next, sent_any;
     logic [1:0] sent_from, window_passed, enter_lead, lead_ends;
     logic [31:0] max_time;
     logic max_group;
     logic [1:0][31:0] last_time;
-    logic [1:0][6:0] wait_cycles;                          // 0..74 within the current microsecond
-    logic [1:0][15:0] wait_us;
+    us_count_t [1:0] wait_count;
     logic [3:0] order_next;
     logic [1:0] choice_next_valid, choice_next_group, choice_next_wordless;
     logic sent_valid, sent_group;
@@ -232,6 +238,20 @@ module output_merger
       return time_a == time_b ? group_a < group_b : !not_after(time_b, time_a);
     endfunction
 
+    // Wait and held counts
+    // Both are kept in microseconds of the 75 MHz clock and cycles within the microsecond.
+    function automatic us_count_t count_next(input us_count_t count, input logic clear, input logic step);
+      us_count_t next;
+      next = count;
+      if (clear) begin
+        next = '0;
+      end else if (step) begin
+        next.cycles = count.cycles == 7'(CYCLES_PER_US - 1) ? 7'd0 : count.cycles + 7'd1;
+        next.us = count.us + 16'(count.cycles == 7'(CYCLES_PER_US - 1));
+      end
+      return next;
+    endfunction
+
     // Head order for each way the two heads can be reloaded this cycle
     assign order_next[0] = not_after(head_entry[0].time_us, head_entry[1].time_us);
     assign order_next[1] = not_after(fifo_time[0], head_entry[1].time_us);
@@ -240,27 +260,30 @@ module output_merger
 
     // Wait count
     // The count runs only while the downstream takes words, so host backpressure never releases a
-    // group. It is kept in microseconds of the 75 MHz clock and cycles within the microsecond.
-    // The window flag is registered for the count of the next cycle, so the lead decision starts
-    // from a flop. A counted cycle takes the count past the window when wait_us >= merge_window_us.
+    // group. The window flag is registered for the count of the next cycle, so the lead decision
+    // starts from a flop. A counted cycle takes the count past the window when its microseconds
+    // reach merge_window_us.
+    logic [1:0] wait_clear, wait_step;
+
+    for (genvar g = 0; g < 2; g++) begin : wait_control
+      assign wait_clear[g] = head_pop[g] || !head_valid[g];
+      assign wait_step[g] = out_ready && wait_count[g].us != '1;
+    end
+
     always_ff @(posedge clk or posedge rst) begin
       if (rst) begin
-        wait_cycles <= '0;
-        wait_us <= '0;
+        wait_count <= '0;
         window_passed <= '0;
       end else begin
         for (int g = 0; g < 2; g++) begin
-          if (head_pop[g] || !head_valid[g]) begin
-            wait_cycles[g] <= '0;
-            wait_us[g] <= '0;
+          wait_count[g] <= count_next(wait_count[g], wait_clear[g], wait_step[g]);
+          if (wait_clear[g])
             window_passed[g] <= 1'b0;
-          end else if (out_ready && wait_us[g] != '1) begin
-            wait_cycles[g] <= (wait_cycles[g] == 7'd74) ? 7'd0 : wait_cycles[g] + 1'b1;
-            if (wait_cycles[g] == 7'd74) wait_us[g] <= wait_us[g] + 1'b1;
-            window_passed[g] <= wait_us[g] >= merge_window_us;
-          end else begin
-            window_passed[g] <= wait_us[g] > merge_window_us || (wait_us[g] == merge_window_us && wait_cycles[g] != '0);
-          end
+          else if (wait_step[g])
+            window_passed[g] <= wait_count[g].us >= merge_window_us;
+          else
+            window_passed[g] <= wait_count[g].us > merge_window_us ||
+                                (wait_count[g].us == merge_window_us && wait_count[g].cycles != '0);
         end
       end
     end
@@ -273,9 +296,8 @@ module output_merger
     // cycle. When the count reaches the window and that lag has grown, the held group enters lead
     // mode. After a host hold the other group catches up and its lag shrinks, so the count only
     // starts again.
-    logic [1:0] stale, idle_wait, lost_ground, held_passed;
-    logic [1:0][6:0] held_cycles;
-    logic [1:0][15:0] held_us;
+    logic [1:0] stale, idle_wait, leading, lost_ground, held_passed, held_clear, held_due;
+    us_count_t [1:0] held_count;
     logic [1:0][31:0] other_lag, lag_start;
 
     always_ff @(posedge clk or posedge rst) begin
@@ -296,35 +318,23 @@ module output_merger
 
     for (genvar g = 0; g < 2; g++) begin : idle
       assign idle_wait[g] = head_valid[g] && !head_valid[1 - g] && out_ready;
+      assign leading[g] = lead_active && lead_group == 1'(g);
+      assign held_due[g] = stale[g] && !leading[g] && held_count[g].us >= merge_window_us;
+      assign held_clear[g] = !stale[g] || leading[g] || held_due[g];
     end
 
+    // The lag is noted again until the first counted cycle and during a host hold, so that a hold
+    // never counts as the other group losing ground.
     always_ff @(posedge clk or posedge rst) begin
       if (rst) begin
-        held_cycles <= '0;
-        held_us <= '0;
+        held_count <= '0;
         held_passed <= '0;
         lag_start <= '0;
       end else begin
         for (int g = 0; g < 2; g++) begin
-          held_passed[g] <= 1'b0;
-          if (!stale[g] || (lead_active && lead_group == 1'(g))) begin
-            held_cycles[g] <= '0;
-            held_us[g] <= '0;
-            lag_start[g] <= other_lag[g];
-          end else if (held_us[g] >= merge_window_us) begin
-            held_passed[g] <= lost_ground[g];
-            held_cycles[g] <= '0;
-            held_us[g] <= '0;
-            lag_start[g] <= other_lag[g];
-          end else begin
-            if (idle_wait[g]) begin
-              held_cycles[g] <= (held_cycles[g] == 7'd74) ? 7'd0 : held_cycles[g] + 1'b1;
-              if (held_cycles[g] == 7'd74) held_us[g] <= held_us[g] + 1'b1;
-            end
-            // The lag is noted again until the first counted cycle and during a host hold, so
-            // that a hold never counts as the other group losing ground.
-            if (!out_ready || (held_cycles[g] == '0 && held_us[g] == '0)) lag_start[g] <= other_lag[g];
-          end
+          held_count[g] <= count_next(held_count[g], held_clear[g], idle_wait[g]);
+          held_passed[g] <= held_due[g] && lost_ground[g];
+          if (held_clear[g] || !out_ready || held_count[g] == '0) lag_start[g] <= other_lag[g];
         end
       end
     end

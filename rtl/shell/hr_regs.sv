@@ -37,69 +37,38 @@ module hr_regs (
   assign domain_unused = reg_addr[15:12];
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // REQUEST
-  // Requests are registered here first, so the decode starts from flops placed with the ring
-  // status rather than from the register stage, which is placed towards the bridge.
-  logic        request_valid, request_write;
-  logic [11:0] offset_reg;
-  logic [31:0] wdata_reg;
+  // REGISTER SLAVE
+  localparam int REGISTERS = 16;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) request_valid <= 1'b0;
-    else     request_valid <= reg_valid;
+  localparam logic [12*REGISTERS-1:0] OFFSETS = {
+    R_RING_LIMIT_B[11:0], R_RING_LIMIT_A[11:0], R_HR_TRAIN_B[11:0],   R_HR_TRAIN_A[11:0],
+    R_SPILLED_B[11:0],    R_SPILLED_A[11:0],    R_RING_PEAK_B[11:0],  R_RING_PEAK_A[11:0],
+    R_RING_WORDS_B[11:0], R_RING_WORDS_A[11:0], R_LINK_DOWNS_B[11:0], R_LINK_DOWNS_A[11:0],
+    R_DROPS_B[11:0],      R_DROPS_A[11:0],      R_LINK_STATE[11:0],   R_TIME[11:0]
+  };
 
-  always_ff @(posedge clk) begin
-    request_write <= reg_write;
-    offset_reg    <= reg_addr[11:0];
-    wdata_reg     <= reg_wdata;
-  end
+  localparam logic [REGISTERS-1:0] WRITABLE = 16'b1100_0011_0000_0000;  // ring limits and peaks
 
-  // READ SELECT
-  // The offset is decoded into a registered one-hot select, and the read data is an AND-OR of
-  // the sources behind it, because the sources are spread over the lower left of the device.
-  localparam int SOURCES = 16;
+  logic [REGISTERS-1:0][31:0] source;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [REGISTERS-1:0]       write_strobe;  // zero for read-only registers
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [31:0]                write_data;
 
-  logic [SOURCES-1:0]       select, select_reg;
-  logic [SOURCES-1:0][31:0] source;
-  logic [31:0]              read_value;
-  logic                     known, writable;
-
-  always_comb begin
-    select   = '0;
-    known    = 1'b1;
-    writable = 1'b0;
-    case (offset_reg)
-      R_TIME[11:0]:         select[0] = 1'b1;
-      R_LINK_STATE[11:0]:   select[1] = 1'b1;
-      R_DROPS_A[11:0]:      select[2] = 1'b1;
-      R_DROPS_B[11:0]:      select[3] = 1'b1;
-      R_LINK_DOWNS_A[11:0]: select[4] = 1'b1;
-      R_LINK_DOWNS_B[11:0]: select[5] = 1'b1;
-      R_RING_WORDS_A[11:0]: select[6] = 1'b1;
-      R_RING_WORDS_B[11:0]: select[7] = 1'b1;
-      R_RING_PEAK_A[11:0]: begin
-        select[8] = 1'b1;
-        writable  = 1'b1;
-      end
-      R_RING_PEAK_B[11:0]: begin
-        select[9] = 1'b1;
-        writable  = 1'b1;
-      end
-      R_SPILLED_A[11:0]:    select[10] = 1'b1;
-      R_SPILLED_B[11:0]:    select[11] = 1'b1;
-      R_HR_TRAIN_A[11:0]:   select[12] = 1'b1;
-      R_HR_TRAIN_B[11:0]:   select[13] = 1'b1;
-      R_RING_LIMIT_A[11:0]: begin
-        select[14] = 1'b1;
-        writable   = 1'b1;
-      end
-      R_RING_LIMIT_B[11:0]: begin
-        select[15] = 1'b1;
-        writable   = 1'b1;
-      end
-      default: known = 1'b0;
-    endcase
-  end
+  reg_slave #(.REGISTERS(REGISTERS), .OFFSETS(OFFSETS), .WRITABLE(WRITABLE)) u_slave (
+    .clk         (clk),
+    .rst         (rst),
+    .reg_valid   (reg_valid),
+    .reg_write   (reg_write),
+    .reg_offset  (reg_addr[11:0]),
+    .reg_wdata   (reg_wdata),
+    .reg_ack     (reg_ack),
+    .reg_rdata   (reg_rdata),
+    .reg_err     (reg_err),
+    .source      (source),
+    .write_strobe(write_strobe),
+    .write_data  (write_data)
+  );
 
   assign source[0]  = now_us;
   assign source[1]  = {30'd0, link_up};
@@ -118,19 +87,11 @@ module hr_regs (
   assign source[14] = {16'd0, ring_limit_a};
   assign source[15] = {16'd0, ring_limit_b};
 
-  always_comb begin
-    read_value = '0;
-    for (int index = 0; index < SOURCES; index++)
-      if (select_reg[index]) read_value |= source[index];
-  end
-
   // WRITES
-  logic        write_taken;
   logic [15:0] limit_written;
 
-  assign write_taken   = request_valid && request_write && known && writable;
-  assign limit_written = wdata_reg[31:16] != '0 ? 16'hFFFF :
-                         wdata_reg[15:0] < 16'd2 ? 16'd2 : wdata_reg[15:0];
+  assign limit_written = write_data[31:16] != '0 ? 16'hFFFF :
+                         write_data[15:0] < 16'd2 ? 16'd2 : write_data[15:0];
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -139,30 +100,10 @@ module hr_regs (
       ring_peak_clear_a <= 1'b0;
       ring_peak_clear_b <= 1'b0;
     end else begin
-      ring_peak_clear_a <= write_taken && offset_reg == R_RING_PEAK_A[11:0];
-      ring_peak_clear_b <= write_taken && offset_reg == R_RING_PEAK_B[11:0];
-      if (write_taken && offset_reg == R_RING_LIMIT_A[11:0]) ring_limit_a <= limit_written;
-      if (write_taken && offset_reg == R_RING_LIMIT_B[11:0]) ring_limit_b <= limit_written;
-    end
-
-  // RESPONSE
-  logic answer_valid, answer_err;
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      answer_valid <= 1'b0;
-      answer_err   <= 1'b0;
-      select_reg   <= '0;
-      reg_ack      <= 1'b0;
-      reg_err      <= 1'b0;
-      reg_rdata    <= '0;
-    end else begin
-      answer_valid <= request_valid;
-      answer_err   <= request_valid && (!known || (request_write && !writable));
-      select_reg   <= request_valid ? select : '0;
-      reg_ack      <= answer_valid;
-      reg_err      <= answer_err;
-      reg_rdata    <= read_value;
+      ring_peak_clear_a <= write_strobe[8];
+      ring_peak_clear_b <= write_strobe[9];
+      if (write_strobe[14]) ring_limit_a <= limit_written;
+      if (write_strobe[15]) ring_limit_b <= limit_written;
     end
 
 endmodule

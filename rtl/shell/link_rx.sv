@@ -258,35 +258,57 @@ module link_rx (
     end
 
   // REGISTERS
-  // Requests are registered here first, so the decode starts from flops placed with the
-  // counters rather than from the register bus, which is placed towards the bridge.
-  logic        request_valid, request_write;
-  logic [11:0] offset_reg;
-  logic        reg_known;
-  logic        clear_words, clear_events, clear_check, clear_order, clear_range, clear_lost;
+  // Writing R_RX_ALIGN starts a new search, and writing a counter clears it.
+  localparam int REGISTERS = 7;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) request_valid <= 1'b0;
-    else     request_valid <= reg_valid;
+  localparam logic [12*REGISTERS-1:0] OFFSETS = {
+    R_RX_LOST, R_RX_EVENTS, R_RX_WORDS, R_RX_RANGE_ERR, R_RX_ORDER_ERR, R_RX_CHECK_ERR, R_RX_ALIGN
+  };
 
-  always_ff @(posedge clk) begin
-    request_write <= reg_write;
-    offset_reg    <= reg_addr[11:0];
-  end
+  logic [REGISTERS-1:0][31:0] source;
+  logic [REGISTERS-1:0]       write_strobe;
+  logic [31:0]                write_data;
+  logic                       clear_words, clear_events, clear_check, clear_order, clear_range, clear_lost;
 
-  assign reg_known    = offset_reg <= R_RX_LOST;
-  assign clear_words  = request_valid && request_write && offset_reg == R_RX_WORDS;
-  assign clear_events = request_valid && request_write && offset_reg == R_RX_EVENTS;
-  assign clear_check  = request_valid && request_write && offset_reg == R_RX_CHECK_ERR;
-  assign clear_order  = request_valid && request_write && offset_reg == R_RX_ORDER_ERR;
-  assign clear_range  = request_valid && request_write && offset_reg == R_RX_RANGE_ERR;
-  assign clear_lost   = request_valid && request_write && offset_reg == R_RX_LOST;
+  reg_slave #(.REGISTERS(REGISTERS), .OFFSETS(OFFSETS), .WRITABLE('1)) u_slave (
+    .clk         (clk),
+    .rst         (rst),
+    .reg_valid   (reg_valid),
+    .reg_write   (reg_write),
+    .reg_offset  (reg_addr[11:0]),
+    .reg_wdata   (reg_wdata),
+    .reg_ack     (reg_ack),
+    .reg_rdata   (reg_rdata),
+    .reg_err     (reg_err),
+    .source      (source),
+    .write_strobe(write_strobe),
+    .write_data  (write_data)
+  );
 
-  // Writing R_RX_ALIGN starts a new search; writing a counter clears it.
+  assign source[0] = {state == LOCKED, 5'd0, state, lock_count, offset};
+  assign source[1] = check_errors;
+  assign source[2] = order_errors;
+  assign source[3] = range_errors;
+  assign source[4] = words_count;
+  assign source[5] = events_count;
+  assign source[6] = lost_count;
+
+  assign clear_check  = write_strobe[1];
+  assign clear_order  = write_strobe[2];
+  assign clear_range  = write_strobe[3];
+  assign clear_words  = write_strobe[4];
+  assign clear_events = write_strobe[5];
+  assign clear_lost   = write_strobe[6];
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [35:0] write_data_unused;
+  assign write_data_unused = {reg_addr[15:12], write_data};  // writes carry no data here
+  /* verilator lint_on UNUSEDSIGNAL */
+
   // The relock request is registered, so the register decode stays off the alignment search
   always_ff @(posedge clk or posedge rst)
     if (rst) relock_request <= 1'b0;
-    else     relock_request <= request_valid && request_write && offset_reg == R_RX_ALIGN;
+    else     relock_request <= write_strobe[0];
 
   // COUNT PULSES
   // The counters sit with the register decode, away from the word path, so every increment is
@@ -336,55 +358,6 @@ module link_rx (
 
       if (clear_lost) lost_count <= '0;
       else if (count_lost) lost_count <= lost_count + 1'b1;
-    end
-
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [35:0] write_data_unused;
-  assign write_data_unused = {reg_addr[15:12], reg_wdata};  // writes carry no data here
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  // READ SELECT
-  // The offset is decoded into a registered one-hot select first, so the read data is an AND-OR
-  // of the counters behind one flop.
-  logic [6:0]  select, select_reg;
-  logic [31:0] align_word, read_value;
-  logic        answer_valid, answer_err;
-
-  always_comb begin
-    select = '0;
-    case (offset_reg)
-      R_RX_ALIGN:     select[0] = 1'b1;
-      R_RX_CHECK_ERR: select[1] = 1'b1;
-      R_RX_ORDER_ERR: select[2] = 1'b1;
-      R_RX_RANGE_ERR: select[3] = 1'b1;
-      R_RX_WORDS:     select[4] = 1'b1;
-      R_RX_EVENTS:    select[5] = 1'b1;
-      R_RX_LOST:      select[6] = 1'b1;
-      default:        select    = '0;
-    endcase
-  end
-
-  assign align_word = {state == LOCKED, 5'd0, state, lock_count, offset};
-  assign read_value = ({32{select_reg[0]}} & align_word)   | ({32{select_reg[1]}} & check_errors) |
-                      ({32{select_reg[2]}} & order_errors) | ({32{select_reg[3]}} & range_errors) |
-                      ({32{select_reg[4]}} & words_count)  | ({32{select_reg[5]}} & events_count) |
-                      ({32{select_reg[6]}} & lost_count);
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      answer_valid <= 1'b0;
-      answer_err   <= 1'b0;
-      select_reg   <= '0;
-      reg_ack      <= 1'b0;
-      reg_err      <= 1'b0;
-      reg_rdata    <= '0;
-    end else begin
-      answer_valid <= request_valid;
-      answer_err   <= request_valid && !reg_known;
-      select_reg   <= request_valid ? select : '0;
-      reg_ack      <= answer_valid;
-      reg_err      <= answer_err;
-      reg_rdata    <= read_value;
     end
 
 endmodule

@@ -95,7 +95,7 @@ run_tb cdc_fifo_512_fast_read shell_cdc_fifo_tb -GDEPTH_LOG2=9 -GWR_HALF_PS=6667
 run_tb cdc_fifo_16_slow_read shell_cdc_fifo_tb -GDEPTH_LOG2=4 -GWR_HALF_PS=3803 -GRD_HALF_PS=7001 \
   "$pkg" $common "$tb/shell_cdc_fifo_tb.sv"
 run_tb reg_cdc shell_reg_cdc_tb "$pkg" $common "$tb/shell_reg_cdc_tb.sv"
-run_tb link_rx shell_link_rx_tb "$pkg" "$rtl/shell/link_rx.sv" "$tb/shell_link_rx_tb.sv"
+run_tb link_rx shell_link_rx_tb "$pkg" "$rtl/common/reg_slave.sv" "$rtl/shell/link_rx.sv" "$tb/shell_link_rx_tb.sv"
 run_tb channel_path shell_channel_path_tb "$pkg" $common "$rtl/shell/spill_ring.sv" "$rtl/shell/channel_path.sv" \
   "$tb/shell_channel_path_tb.sv"
 run_tb link_monitor shell_link_monitor_tb "$rtl/shell/time_base.sv" "$rtl/shell/link_monitor.sv" \

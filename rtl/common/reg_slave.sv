@@ -1,0 +1,79 @@
+// Register slave front end with a registered request, a one-hot read select and an AND-OR read.
+module reg_slave #(
+  parameter int                       REGISTERS = 1,
+  parameter logic [12*REGISTERS-1:0]  OFFSETS   = '0,   // twelve bits per register
+  parameter logic [REGISTERS-1:0]     WRITABLE  = '0
+) (
+  input  logic                       clk,
+  input  logic                       rst,
+  input  logic                       reg_valid,
+  input  logic                       reg_write,
+  input  logic [11:0]                reg_offset,
+  input  logic [31:0]                reg_wdata,
+  output logic                       reg_ack,
+  output logic [31:0]                reg_rdata,
+  output logic                       reg_err,
+  input  logic [REGISTERS-1:0][31:0] source,        // read value of each register
+  output logic [REGISTERS-1:0]       write_strobe,  // one cycle, with write_data
+  output logic [31:0]                write_data
+);
+
+  // REQUEST
+  // Requests are registered here first, so the decode starts from flops placed with the
+  // sources rather than from the register stage, which is placed towards the bridge.
+  logic        request_valid, request_write;
+  logic [11:0] offset_reg;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) request_valid <= 1'b0;
+    else     request_valid <= reg_valid;
+
+  always_ff @(posedge clk) begin
+    request_write <= reg_write;
+    offset_reg    <= reg_offset;
+    write_data    <= reg_wdata;
+  end
+
+  // DECODE
+  logic [REGISTERS-1:0] select, select_reg;
+  logic                 known, writable;
+
+  for (genvar index = 0; index < REGISTERS; index++) begin : gen_select
+    assign select[index] = offset_reg == OFFSETS[12*index +: 12];
+  end
+
+  assign known        = |select;
+  assign writable     = |(select & WRITABLE);
+  assign write_strobe = {REGISTERS{request_valid && request_write}} & select & WRITABLE;
+
+  // READ DATA
+  logic [31:0] read_value;
+
+  always_comb begin
+    read_value = '0;
+    for (int index = 0; index < REGISTERS; index++)
+      if (select_reg[index]) read_value |= source[index];
+  end
+
+  // RESPONSE
+  // Unknown offsets and writes to read-only registers are answered with an error.
+  logic answer_valid, answer_err;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      answer_valid <= 1'b0;
+      answer_err   <= 1'b0;
+      select_reg   <= '0;
+      reg_ack      <= 1'b0;
+      reg_err      <= 1'b0;
+      reg_rdata    <= '0;
+    end else begin
+      answer_valid <= request_valid;
+      answer_err   <= request_valid && (!known || (request_write && !writable));
+      select_reg   <= request_valid ? select : '0;
+      reg_ack      <= answer_valid;
+      reg_err      <= answer_err;
+      reg_rdata    <= read_value;
+    end
+
+endmodule
