@@ -338,6 +338,9 @@ module channel_path (
   logic [15:0] insert_word;
   logic        inserting;
   logic [12:0] marker_time;
+  logic        pop_seen;             // a word left the output queue last cycle
+  logic [15:0] pop_word;
+  logic [1:0]  group_after;          // sent_group once the word popped last cycle is counted
 
   assign queue_out_word  = out_queue[out_head];
   assign inserting       = insert != INSERT_IDLE && insert != INSERT_START;
@@ -345,7 +348,7 @@ module channel_path (
   assign out_valid       = inserting || (insert == INSERT_IDLE && queue_out_valid);
   assign out_word        = inserting ? insert_word : queue_out_word;
   assign read_time_us    = sent_time;
-  assign marker_time     = queue_out_word[12:0];
+  assign marker_time     = pop_word[12:0];
 
   always_comb
     case (insert)
@@ -356,10 +359,26 @@ module channel_path (
       default:       insert_word = sent_high;
     endcase
 
-  // Sent time follows the queued words only. A marker's carry into the
-  // upper bits is added a cycle later, to keep the compare and the increment
-  // on separate paths. The cycle without output ahead of every insert covers it.
+  // Sent time follows the queued words only. Each word popped is registered
+  // first, because the pop follows the crossing's ready, which is placed
+  // with the crossing. A marker's carry into the upper bits is added a cycle
+  // after that, to keep the compare and the increment on separate paths.
+  // The cycles without output ahead of every insert cover both, and a source
+  // start looks at the group count through group_after.
   assign sent_time = {sent_upper, sent_lower};
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) pop_seen <= 1'b0;
+    else     pop_seen <= queue_out_pop;
+
+  always_ff @(posedge clk)
+    pop_word <= queue_out_word;
+
+  always_comb
+    if (!pop_seen)                      group_after = sent_group;
+    else if (sent_group != 2'd0)        group_after = sent_group - 1'b1;
+    else if (pop_word[15:12] == CW_FULL) group_after = 2'd2;
+    else                                group_after = 2'd0;
 
   // Sent time starts at module time after a reset, because module time runs on through an hr
   // reset and an insert can come before the first queued group.
@@ -380,21 +399,21 @@ module channel_path (
       marker_wrap <= 1'b0;
       if (!time_loaded)
         {sent_upper, sent_lower} <= time_now;
-      else if (queue_out_pop)
+      else if (pop_seen)
         case (sent_group)
           2'd2: begin
-            sent_high  <= queue_out_word;
+            sent_high  <= pop_word;
             sent_group <= 2'd1;
           end
           2'd1: begin
-            {sent_upper, sent_lower} <= {sent_high, queue_out_word};
+            {sent_upper, sent_lower} <= {sent_high, pop_word};
             sent_group               <= 2'd0;
           end
           default:
-            if (queue_out_word[15:12] == CW_FULL) begin
-              sent_header <= queue_out_word;
+            if (pop_word[15:12] == CW_FULL) begin
+              sent_header <= pop_word;
               sent_group  <= 2'd2;
-            end else if (queue_out_word[15:13] == CW_MARKER) begin
+            end else if (pop_word[15:13] == CW_MARKER) begin
               sent_lower  <= marker_time;
               marker_wrap <= marker_time < sent_lower;
             end
@@ -425,7 +444,7 @@ module channel_path (
           // One cycle without output, so sent_group is settled. A source start waits for
           // the end of a queued group, which a post-reset group does not.
           INSERT_START:
-            if (insert_restart || sent_group == '0) begin
+            if (insert_restart || group_after == '0) begin
               insert <= INSERT_HEADER;
               if (!insert_restart) start_pending <= source_start_pulse;
             end else begin

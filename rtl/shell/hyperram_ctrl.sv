@@ -45,6 +45,8 @@ module hyperram_ctrl #(
   localparam int GUARD_TAPS   = 8;
   localparam int HALF_EYE     = 56;        // assumed half eye in taps (1.4 ns), for a window that runs off the delay range
   localparam int MOVE_OVERLAP = 14;        // cycles of delay movement hidden behind CA and latency
+  localparam int LOCAL_HALF   = 32;        // the local sweep covers the working tap +- 32, every other tap
+  localparam int LOCAL_RUN    = 2 * GUARD_TAPS + 1;
 
   localparam int WAIT_BITS    = $clog2(RESET_CYCLES > WAKE_CYCLES ? RESET_CYCLES + 1 : WAKE_CYCLES + 1);
   localparam int RETRAIN_BITS = $clog2(RETRAIN_CYCLES + 1);
@@ -87,7 +89,8 @@ module hyperram_ctrl #(
     ST_SWEEP   = 4'd4,
     ST_CENTRE  = 4'd5,
     ST_RUN     = 4'd6,
-    ST_CHECK   = 4'd7
+    ST_CHECK   = 4'd7,
+    ST_RETRY   = 4'd8
   } ctrl_state_t;
 
   ctrl_state_t state;
@@ -105,17 +108,17 @@ module hyperram_ctrl #(
   logic        check_due, check_side, slice_start;
   logic        capture_on;
   logic        done_last;            // done last cycle, the ring's next request not yet shown
-  logic        resweep;              // a sweep after a failed check, ring writes between its steps
+  logic        ring_open;            // training after a failed check, ring writes between its steps
   logic        ring_wait;            // a ring write is shown, or may follow a done
 
   assign bus_idle = bus_state == BUS_IDLE;
 
-  // Writes are taken while a check is due and between the steps of a sweep
+  // Writes are taken while a check is due and between the steps of training
   // after a failed check, and reads wait until the capture is checked or
   // centred again. The ring withdraws a held read when a write falls due.
   // Writes never wait for the delay line, because it delays only inputs.
-  assign resweep   = state == ST_SWEEP && ready;
-  assign req_ready = bus_idle && (req_write ? state == ST_RUN || (resweep && !issued)
+  assign ring_open = ready && (state == ST_SWEEP || state == ST_PATTERN || state == ST_RETRY);
+  assign req_ready = bus_idle && (req_write ? state == ST_RUN || (ring_open && !issued)
                                             : state == ST_RUN && !check_due && settle_count <= 9'(MOVE_OVERLAP));
   assign ring_take = req_valid && req_ready;
 
@@ -138,18 +141,22 @@ module hyperram_ctrl #(
         start_kind = OP_REGISTER;
       end
       ST_PATTERN: begin
-        seq_start  = !issued;
+        seq_start  = !issued && !(ring_open && ring_wait);
         start_kind = OP_PATTERN;
+        if (ring_take) begin
+          start_kind  = OP_WRITE;
+          start_burst = req_burst;
+        end
       end
       ST_SWEEP, ST_CHECK: begin
-        seq_start   = !issued && settle_count <= 9'(MOVE_OVERLAP) && !(resweep && ring_wait);
+        seq_start   = !issued && settle_count <= 9'(MOVE_OVERLAP) && !(ring_open && ring_wait);
         start_train = !ring_take;
         if (ring_take) begin
           start_kind  = OP_WRITE;
           start_burst = req_burst;
         end
       end
-      ST_RUN: begin
+      ST_RUN, ST_RETRY: begin
         if (req_write) start_kind = OP_WRITE;
         start_burst = req_burst;
       end
@@ -310,7 +317,9 @@ module hyperram_ctrl #(
   // TRAINING COMPARE
   // expect_on[offset] marks the cycles in which candidate offset sees pattern words.
   // candidate_pass is indexed by half * OFFSETS + offset. It is kept flat
-  // because Icarus cannot index two packed dimensions with variables.
+  // because Icarus cannot index two packed dimensions with variables. The
+  // compare uses case equality, so that in four-state simulation an unknown
+  // or floating DQ or RWDS bit fails the candidate instead of passing it.
   logic [OFFSETS-1:0]       expect_on;
   logic [OFFSETS-1:0][15:0] expect_word;
   logic [2*OFFSETS-1:0]     candidate_pass;
@@ -339,7 +348,7 @@ module hyperram_ctrl #(
       end else begin
         for (int half = 0; half < 2; half++)
           for (int offset = 0; offset < OFFSETS; offset++)
-            if (expect_on[offset] && (half_word[half] != expect_word[offset] || half_strobe[half] != 2'b10))
+            if (expect_on[offset] && !(half_word[half] === expect_word[offset] && half_strobe[half] === 2'b10))
               candidate_pass[half * OFFSETS + offset] <= 1'b0;
       end
 
@@ -373,7 +382,11 @@ module hyperram_ctrl #(
 
   // SWEEP RESULT
   // The longest run of consecutive passing taps with one candidate wins.
-  logic [6:0] sweep_tap;
+  // Run lengths count the taps spanned, so a local sweep, which reads every
+  // other tap, adds two per passing read. A local run shorter than
+  // LOCAL_RUN sends the sweep on over the whole range.
+  logic [6:0] sweep_tap, sweep_first, sweep_last;
+  logic       sweep_local;           // a local sweep around the working tap
   logic       run_on;
   logic [2:0] run_candidate, best_candidate;
   logic [6:0] run_low, best_low, best_high;
@@ -400,43 +413,72 @@ module hyperram_ctrl #(
     tap_candidate_q <= tap_candidate;
   end
 
-  assign new_length = run_on && run_candidate == tap_candidate_q ? run_length + 1'b1 : 8'd1;
+  assign new_length = run_on && run_candidate == tap_candidate_q ? run_length + (sweep_local ? 8'd2 : 8'd1) : 8'd1;
 
   // The delay range (128 taps) is shorter than the eye, so a window that
-  // reaches either end has only one real edge. The tap is then placed half
-  // an assumed eye from that edge instead of in the middle of what was seen.
+  // reaches either end of the sweep has only one real edge. The tap is then
+  // placed half an assumed eye from that edge, clipped to the delay range,
+  // instead of in the middle of what was seen. A local sweep ends inside the
+  // eye as a rule, so its window ends are treated the same way.
   logic [6:0] centre_tap, centre_q;
   logic [7:0] best_low_wide, best_high_wide;
+  logic [6:0] sweep_middle;
+  logic [7:0] centre_move;           // cycles for the delay line from the last swept tap to centre_q
+  logic [8:0] centre_settle;
 
   assign best_low_wide  = {1'b0, best_low};
   assign best_high_wide = {1'b0, best_high};
+  assign sweep_middle   = 7'(({1'b0, sweep_first} + {1'b0, sweep_last} + 8'd1) >> 1);
+  assign centre_move    = sweep_last > centre_q ? {sweep_last - centre_q, 1'b0} : {centre_q - sweep_last, 1'b0};
 
   always_comb begin
-    if (best_low == 7'd0 && best_high == 7'd127)
-      centre_tap = 7'd64;
-    else if (best_low == 7'd0)
+    if (best_low == sweep_first && best_high == sweep_last)
+      centre_tap = sweep_middle;
+    else if (best_low == sweep_first)
       centre_tap = best_high_wide + 8'd1 > 8'(HALF_EYE) ? 7'(best_high_wide + 8'd1 - 8'(HALF_EYE)) : 7'd0;
-    else if (best_high == 7'd127)
+    else if (best_high == sweep_last)
       centre_tap = best_low_wide + 8'(HALF_EYE - 1) < 8'd127 ? 7'(best_low_wide + 8'(HALF_EYE - 1)) : 7'd127;
     else
       centre_tap = 7'((best_low_wide + best_high_wide) >> 1);
   end
 
-  always_ff @(posedge clk) centre_q <= centre_tap;
+  always_ff @(posedge clk) begin
+    centre_q      <= centre_tap;
+    centre_settle <= 9'(centre_move) + 9'd4;
+  end
 
   // CHECK TAPS
-  logic [6:0] work_tap, guard_tap;
+  // The local window is kept whole at the ends of the delay range. Its start
+  // and the settle time to it are registered in two steps, which is safe
+  // because the working tap and the check side stay put for many cycles
+  // before a slice can fail.
+  logic [6:0] work_tap, guard_tap, guard_q;
+  logic [6:0] local_first, local_first_q;
+  logic [8:0] local_settle;          // cycles for the delay line from the guard tap to local_first
 
   always_comb
     if (check_side) guard_tap = work_tap > 7'(127 - GUARD_TAPS) ? 7'd127 : work_tap + 7'(GUARD_TAPS);
     else            guard_tap = work_tap < 7'(GUARD_TAPS) ? 7'd0 : work_tap - 7'(GUARD_TAPS);
 
+  always_comb begin
+    if (work_tap < 7'(LOCAL_HALF))             local_first = 7'd0;
+    else if (work_tap > 7'(127 - LOCAL_HALF))  local_first = 7'(127 - 2 * LOCAL_HALF);
+    else                                       local_first = work_tap - 7'(LOCAL_HALF);
+  end
+
+  always_ff @(posedge clk) begin
+    guard_q       <= guard_tap;
+    local_first_q <= local_first;
+    local_settle  <= (guard_q > local_first_q ? {1'b0, guard_q - local_first_q, 1'b0}
+                                              : {1'b0, local_first_q - guard_q, 1'b0}) + 9'd4;
+  end
+
   // SEQUENCER
   logic [WAIT_BITS-1:0]    wait_count;
   logic [RETRAIN_BITS-1:0] retrain_count;
   logic                    trained;
-  logic [1:0]              centre_wait;       // best window, then centre_q, settle after the last tap
-  logic [7:0]              trainings;
+  logic [1:0]              centre_wait;       // best window, centre_q, centre_settle, then the settle
+  logic [7:0]              failed_checks;
   logic [3:0]              failures;
 
   always_ff @(posedge clk or posedge rst)
@@ -453,6 +495,9 @@ module hyperram_ctrl #(
       delay_load     <= 1'b1;
       settle_count   <= '0;
       sweep_tap      <= '0;
+      sweep_first    <= '0;
+      sweep_last     <= 7'd127;
+      sweep_local    <= 1'b0;
       run_on         <= 1'b0;
       run_candidate  <= '0;
       run_low        <= '0;
@@ -468,7 +513,7 @@ module hyperram_ctrl #(
       best_update    <= 1'b0;
       trained_half   <= 1'b0;
       trained_offset <= '0;
-      trainings      <= '0;
+      failed_checks  <= '0;
       failures       <= '0;
     end else begin
       delay_load  <= 1'b0;
@@ -476,7 +521,7 @@ module hyperram_ctrl #(
       if (settle_count != '0) settle_count <= settle_count - 1'b1;
       if (bus_start && seq_start) issued <= 1'b1;
 
-      if (ready && state != ST_SWEEP && state != ST_CENTRE) begin
+      if (ready && (state == ST_RUN || state == ST_CHECK)) begin
         if (retrain_count == RETRAIN_BITS'(RETRAIN_CYCLES - 1)) check_due <= 1'b1;
         else                                                 retrain_count <= retrain_count + 1'b1;
       end
@@ -503,14 +548,18 @@ module hyperram_ctrl #(
           if (wait_count == WAIT_BITS'(WAKE_CYCLES - 1)) state <= ST_CONFIG;
         end
 
+        // A ring write taken before the pattern write ends without moving on
         ST_CONFIG, ST_PATTERN:
-          if (bus_end) begin
+          if (bus_end && issued) begin
             issued <= 1'b0;
             if (state == ST_CONFIG) begin
               state <= ST_PATTERN;
             end else begin
               state        <= ST_SWEEP;
               trained      <= 1'b0;
+              sweep_local  <= 1'b0;
+              sweep_first  <= '0;
+              sweep_last   <= 7'd127;
               sweep_tap    <= '0;
               delay_tap    <= '0;
               delay_load   <= 1'b1;
@@ -534,8 +583,12 @@ module hyperram_ctrl #(
               run_on <= 1'b0;
             end
 
-            if (sweep_tap == 7'd127) begin
+            if (sweep_tap == sweep_last) begin
               state <= ST_CENTRE;
+            end else if (sweep_local) begin
+              sweep_tap    <= sweep_tap + 7'd2;
+              delay_tap    <= sweep_tap + 7'd2;
+              settle_count <= 9'd8;
             end else begin
               sweep_tap    <= sweep_tap + 1'b1;
               delay_tap    <= sweep_tap + 1'b1;
@@ -543,13 +596,25 @@ module hyperram_ctrl #(
             end
           end
 
+        // A local sweep takes one more cycle, for centre_settle
         ST_CENTRE: begin
           centre_wait <= centre_wait + 1'b1;
-          if (centre_wait == 2'd2) begin
+          if (centre_wait == 2'd3 || (centre_wait == 2'd2 && !sweep_local)) begin
             centre_wait <= '0;
-            if (trainings != 8'hFF) trainings <= trainings + 1'b1;
-            if (best_length == 8'd0) begin
-              state <= ST_PATTERN;
+            if (sweep_local && best_length < 8'(LOCAL_RUN)) begin
+              state        <= ST_SWEEP;
+              sweep_local  <= 1'b0;
+              sweep_first  <= '0;
+              sweep_last   <= 7'd127;
+              sweep_tap    <= '0;
+              delay_tap    <= '0;
+              delay_load   <= 1'b1;
+              settle_count <= 9'd4;
+              run_on       <= 1'b0;
+              best_length  <= '0;
+            end else if (best_length == 8'd0) begin
+              state         <= ST_RETRY;
+              retrain_count <= '0;
               if (failures != 4'hF) failures <= failures + 1'b1;
             end else begin
               state          <= ST_RUN;
@@ -559,11 +624,20 @@ module hyperram_ctrl #(
               trained_offset <= best_candidate[1:0];
               work_tap       <= centre_q;
               delay_tap      <= centre_q;
-              settle_count   <= 9'({7'd127 - centre_q, 1'b0}) + 9'd4;
+              settle_count   <= sweep_local ? centre_settle : 9'({7'd127 - centre_q, 1'b0}) + 9'd4;
               check_due      <= 1'b0;
               check_side     <= 1'b0;
               retrain_count  <= '0;
             end
+          end
+        end
+
+        // After a sweep with no passing tap, wait a check period and write the pattern again
+        ST_RETRY: begin
+          retrain_count <= retrain_count + 1'b1;
+          if (retrain_count == RETRAIN_BITS'(RETRAIN_CYCLES - 1)) begin
+            state         <= ST_PATTERN;
+            retrain_count <= '0;
           end
         end
 
@@ -579,15 +653,17 @@ module hyperram_ctrl #(
             issued       <= 1'b0;
             delay_tap    <= work_tap;
             settle_count <= 9'(2 * GUARD_TAPS + 4);
-            if (trainings != 8'hFF) trainings <= trainings + 1'b1;
             if (!candidate_pass[{trained_half, trained_offset}]) begin
-              // the margin on one side is under GUARD_TAPS, so centre again
+              // the margin on one side is under GUARD_TAPS, so centre again, near the working tap first
+              if (failed_checks != 8'hFF) failed_checks <= failed_checks + 1'b1;
               state        <= ST_SWEEP;
               trained      <= 1'b0;
-              sweep_tap    <= '0;
-              delay_tap    <= '0;
-              delay_load   <= 1'b1;
-              settle_count <= 9'd4;
+              sweep_local  <= 1'b1;
+              sweep_first  <= local_first_q;
+              sweep_last   <= local_first_q + 7'(2 * LOCAL_HALF);
+              sweep_tap    <= local_first_q;
+              delay_tap    <= local_first_q;
+              settle_count <= local_settle;
               run_on       <= 1'b0;
               best_length  <= '0;
             end else begin
@@ -604,6 +680,6 @@ module hyperram_ctrl #(
       endcase
     end
 
-  assign train_status = {failures, state, trainings, best_length, trained, work_tap};
+  assign train_status = {failures, state, failed_checks, best_length, trained, work_tap};
 
 endmodule

@@ -49,14 +49,17 @@ module spill_ring (
   logic                   prefetch_available;
 
   logic write_due, read_due;               // registered, read_due valid while the request is idle
+  logic stage_zero, stage_burst;           // stage_held == 0, stage_held >= BURST
+  logic prefetch_low;                      // prefetch_held <= BURST
+  logic ring_idle, ring_room;              // ring_used == 0, ring_used <= ring_last
   logic write_start, read_start, write_done, read_done, read_word, stage_read;
   logic read_withdraw;
   logic word_available, word_take, take_prefetch, take_staging;
   logic out_room;                          // the output queue has room for a word taken now
 
   // SCHEDULING
-  // Writes go first. The decisions and word_available are registered from
-  // next-cycle counts, so the bus and the take see flops only.
+  // Writes go first. The decisions and word_available are registered, so the
+  // bus and the take see flops only.
   assign write_start   = request == IDLE && write_due;
   assign read_start    = request == IDLE && !write_due && read_due;
   assign write_done    = request == WRITING && hr_done;
@@ -67,44 +70,82 @@ module spill_ring (
   // has not taken is withdrawn when a write falls due, and the write is
   // asked for in the next cycle, so that staging does not fill behind it.
   assign read_withdraw = request == READING && hr_req_valid && !hr_req_ready && write_due;
-  assign write_slot    = ring_used == '0 ? '0 : write_pointer;
+  assign write_slot    = ring_idle ? '0 : write_pointer;
   assign word_take     = out_room && word_available;
   assign take_prefetch = word_take && prefetch_available;
   assign take_staging  = word_take && !prefetch_available;
   assign stage_read    = (request == WRITING && hr_wr_read) || take_staging;
 
   logic [COUNT-1:0] stage_held_next, stage_free_next, prefetch_held_next;
-  logic             ring_idle_next, ring_room_next, written_next, partial_next, output_idle_next;
+  logic             written_next;
 
   assign stage_held_next    = stage_held + COUNT'(stage_valid) - COUNT'(take_staging)
                               - (write_start ? COUNT'(BURST) : '0);
   assign stage_free_next    = stage_free - COUNT'(stage_valid) + COUNT'(stage_read);
   assign prefetch_held_next = prefetch_held + COUNT'(read_word) - COUNT'(take_prefetch);
+  assign written_next       = write_done || ring_written > 16'd1 || (ring_written == 16'd1 && !read_start);
 
-  // Ring counts move by one at most, so their flags come from compares on
-  // the registers and keep the 16-bit adders off the decision flops.
-  assign ring_idle_next = (ring_used == '0 && !write_start) || (ring_used == 16'd1 && read_done);
-  assign ring_room_next = write_start ? ring_used < ring_last : read_done || ring_used <= ring_last;
-  assign written_next   = write_done || ring_written > 16'd1 || (ring_written == 16'd1 && !read_start);
+  // LEVEL FLAGS
+  // Every zero and burst-level flag is a flop of its own. Its next value is
+  // picked by this cycle's events from compares on the present count, so no
+  // adder lies between the controller's done and valid and the decisions.
+  // A take from staging never meets a burst start, because staging is read
+  // out only while it holds less than a burst.
+  logic stage_zero_next, stage_burst_next, prefetch_some_next, prefetch_low_next;
+  logic ring_idle_next, ring_room_next, out_zero_next, output_idle_next, partial_next;
+
+  always_comb
+    case ({write_start, stage_valid, take_staging})
+      3'b010:  {stage_zero_next, stage_burst_next} = {1'b0, stage_held >= COUNT'(BURST - 1)};
+      3'b001:  {stage_zero_next, stage_burst_next} = {stage_held == COUNT'(1), stage_held >= COUNT'(BURST + 1)};
+      3'b100:  {stage_zero_next, stage_burst_next} = {stage_held == COUNT'(BURST), stage_held >= COUNT'(2 * BURST)};
+      3'b110:  {stage_zero_next, stage_burst_next} = {stage_held == COUNT'(BURST - 1),
+                                                      stage_held >= COUNT'(2 * BURST - 1)};
+      default: {stage_zero_next, stage_burst_next} = {stage_zero, stage_burst};
+    endcase
+
+  always_comb
+    case ({read_word, take_prefetch})
+      2'b10:   {prefetch_some_next, prefetch_low_next} = {1'b1, prefetch_held <= COUNT'(BURST - 1)};
+      2'b01:   {prefetch_some_next, prefetch_low_next} = {prefetch_held != COUNT'(1), prefetch_held <= COUNT'(BURST + 1)};
+      default: {prefetch_some_next, prefetch_low_next} = {prefetch_available, prefetch_low};
+    endcase
+
+  // Ring counts move by one at most. The size changes only while the ring is
+  // empty and idle, and any size leaves room for the first burst.
+  always_comb begin
+    ring_idle_next = write_start ? 1'b0 : read_done ? ring_used == 16'd1 : ring_idle;
+    if (request == IDLE && ring_idle) ring_room_next = 1'b1;
+    else if (write_start)             ring_room_next = ring_room && ring_used != ring_last;
+    else                              ring_room_next = read_done || ring_room;
+  end
 
   // A partial staging burst leaves only while the ring, its requests and the prefetch buffer are empty
-  assign partial_next = ring_idle_next && prefetch_held_next == '0 && stage_held_next != '0
-                        && stage_held_next < COUNT'(BURST);
+  assign partial_next = ring_idle_next && !prefetch_some_next && !stage_zero_next && !stage_burst_next;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
+      stage_zero         <= 1'b1;
+      stage_burst        <= 1'b0;
+      prefetch_low       <= 1'b1;
+      ring_idle          <= 1'b1;
+      ring_room          <= 1'b1;
       write_due          <= 1'b0;
       read_due           <= 1'b0;
       word_available     <= 1'b0;
       prefetch_available <= 1'b0;
       empty              <= 1'b1;
     end else begin
-      write_due          <= stage_held_next >= COUNT'(BURST) && ring_room_next;
-      read_due           <= written_next && prefetch_held_next <= COUNT'(BURST);
-      word_available     <= prefetch_held_next != '0 || partial_next;
-      prefetch_available <= prefetch_held_next != '0;
-      empty              <= ring_idle_next && prefetch_held_next == '0 && stage_held_next == '0
-                            && output_idle_next;
+      stage_zero         <= stage_zero_next;
+      stage_burst        <= stage_burst_next;
+      prefetch_low       <= prefetch_low_next;
+      ring_idle          <= ring_idle_next;
+      ring_room          <= ring_room_next;
+      write_due          <= stage_burst_next && ring_room_next;
+      read_due           <= written_next && prefetch_low_next;
+      word_available     <= prefetch_some_next || partial_next;
+      prefetch_available <= prefetch_some_next;
+      empty              <= ring_idle_next && !prefetch_some_next && stage_zero_next && output_idle_next;
     end
 
   function automatic logic [15:0] next_slot(input logic [15:0] slot, input logic [15:0] last);
@@ -129,7 +170,7 @@ module spill_ring (
       if (hr_req_valid && hr_req_ready) hr_req_valid <= 1'b0;
 
       // The size is taken only while the ring is empty, and both pointers restart at burst 0.
-      if (request == IDLE && ring_used == '0) begin
+      if (request == IDLE && ring_idle) begin
         ring_last    <= ring_limit < 16'd2 ? 16'd1 : ring_limit - 1'b1;
         read_pointer <= '0;
       end
@@ -148,7 +189,7 @@ module spill_ring (
             hr_req_write  <= 1'b0;
             hr_req_burst  <= read_pointer;
             read_pointer  <= next_slot(read_pointer, ring_last);
-          end else if (ring_used == '0) begin
+          end else if (ring_idle) begin
             write_pointer <= '0;
           end
         READING:
@@ -241,20 +282,39 @@ module spill_ring (
   // channel's side sees a registered valid and the take stays local. Room
   // ignores this cycle's pop and counts the two words on their way.
   localparam int OUT_LOG2 = 3;
+  localparam int OUT_LAST = (1 << OUT_LOG2) - 1;
 
   logic [15:0]         loaded_word;
   logic [15:0]         out_queue [1 << OUT_LOG2];
   logic [OUT_LOG2-1:0] out_head, out_tail;
   logic [OUT_LOG2:0]   out_count, out_count_next;
   logic                word_pop;
+  logic                out_room_next;
 
   always_ff @(posedge clk)
     if (word_read) loaded_word <= from_prefetch ? prefetch_data : staging_data;
 
-  assign word_pop         = word_valid && word_ready;
-  assign out_count_next   = out_count + (OUT_LOG2 + 1)'(word_loaded) - (OUT_LOG2 + 1)'(word_pop);
-  assign output_idle_next = out_count_next == '0 && !word_take && !word_read;
-  assign word_data        = out_queue[out_head];
+  assign word_pop       = word_valid && word_ready;
+  assign out_count_next = out_count + (OUT_LOG2 + 1)'(word_loaded) - (OUT_LOG2 + 1)'(word_pop);
+  assign word_data      = out_queue[out_head];
+
+  // word_valid is the queue's nonzero flag
+  always_comb
+    case ({word_loaded, word_pop})
+      2'b10:   out_zero_next = 1'b0;
+      2'b01:   out_zero_next = out_count == (OUT_LOG2 + 1)'(1);
+      default: out_zero_next = !word_valid;
+    endcase
+
+  assign output_idle_next = out_zero_next && !word_take && !word_read;
+
+  always_comb
+    case (2'(word_loaded) + 2'(word_read) + 2'(word_take))
+      2'd0:    out_room_next = out_count <= (OUT_LOG2 + 1)'(OUT_LAST);
+      2'd1:    out_room_next = out_count <= (OUT_LOG2 + 1)'(OUT_LAST - 1);
+      2'd2:    out_room_next = out_count <= (OUT_LOG2 + 1)'(OUT_LAST - 2);
+      default: out_room_next = out_count <= (OUT_LOG2 + 1)'(OUT_LAST - 3);
+    endcase
 
   always_ff @(posedge clk)
     if (word_loaded) out_queue[out_tail] <= loaded_word;
@@ -268,9 +328,8 @@ module spill_ring (
       word_valid <= 1'b0;
     end else begin
       out_count  <= out_count_next;
-      word_valid <= out_count_next != '0;
-      out_room   <= out_count + (OUT_LOG2 + 1)'(word_loaded) + (OUT_LOG2 + 1)'(word_read)
-                    + (OUT_LOG2 + 1)'(word_take) <= (OUT_LOG2 + 1)'((1 << OUT_LOG2) - 1);
+      word_valid <= !out_zero_next;
+      out_room   <= out_room_next;
       if (word_loaded) out_tail <= out_tail + 1'b1;
       if (word_pop)    out_head <= out_head + 1'b1;
     end
