@@ -1,8 +1,9 @@
 # Fixed regions shared by both images; nextpnr runs this after packing.
 
-# The engine regions overlap in columns 55 to 70 and reach into the middle band, because engine 2
-# shares the lower left with both channels and, in stereo, strict legalisation could not fit them
-# into regions that met edge to edge.
+# The engine regions overlap in columns 55 to 70 and reach into the middle band. They were widened
+# when engine 2 shared the lower left with both channels, because regions that met edge to edge
+# failed strict legalisation in stereo. Each lower engine now shares its half with one channel and
+# its controller, so the overlap is kept for both of them rather than narrowed without a placed run.
 REGIONS = [
     ("engine0", "u_core.u_engine0.", (1, 1, 70, 44)),
     ("engine1", "u_core.u_engine1.", (55, 1, 125, 44)),
@@ -21,6 +22,9 @@ REGIONS = [
     # The reset copies feed the hr_clk90 synchronizers in the I/O cells within a quarter period
     ("reset_pipe_a", "u_core.gen_channel[0].u_hr_rst_pipe.", (1, 72, 30, 93)),
     ("reset_pipe_b", "u_core.gen_channel[1].u_hr_rst_pipe.", (96, 72, 125, 93)),
+    # Channel B's register stage to the time base, link monitor and hr register slave, which stay
+    # beside channel A, sits midway so neither hop crosses the whole device
+    ("midway_b", "u_core.gen_channel[1].gen_reach.", (55, 60, 70, 80)),
 ]
 
 # The slices after the hr to eng crossings belong with the dispatcher, which takes from them
@@ -29,13 +33,13 @@ MEMBERS = [(region, prefix) for region, prefix, _ in REGIONS] + [
     ("dispatcher", "u_core.gen_channel[1].u_eng_slice."),
 ]
 
-# ck_en crosses from hr_clk into hr_clk90 with a quarter period of setup, so each controller's
-# ck_en flop and its PHY's ck_en_90 flop get a small region beside the CK pads. A region for all
-# of the PHYs' fabric cells left the stereo image in strict legalisation, and fixed flop sites
-# failed an assertion in the annealer.
+# Each PHY's copies of ck_en reach the CK pads' ODDR cells on hr_clk90 a quarter period after
+# hr_clk, so the two flops get a small region beside those pads. A region for all of the PHYs'
+# fabric cells, or one holding an hr_clk90 flop, left strict legalisation without a legal slice
+# in the stereo image, and fixed flop sites failed an assertion in the annealer.
 CK_REGIONS = [
-    ("ck_a", (1, 74, 4, 80), ("u_core.gen_channel[0].u_hyperram.ck_en_TRELLIS_FF_Q", "u_hr_phy_a.ck_en_90_TRELLIS_FF_Q")),
-    ("ck_b", (122, 74, 125, 80), ("u_core.gen_channel[1].u_hyperram.ck_en_TRELLIS_FF_Q", "u_hr_phy_b.ck_en_90_TRELLIS_FF_Q")),
+    ("ck_a", (1, 74, 4, 80), ("u_hr_phy_a.ck_en_p_TRELLIS_FF_Q", "u_hr_phy_a.ck_en_n_TRELLIS_FF_Q")),
+    ("ck_b", (122, 74, 125, 80), ("u_hr_phy_b.ck_en_p_TRELLIS_FF_Q", "u_hr_phy_b.ck_en_n_TRELLIS_FF_Q")),
 ]
 CK_FLOPS = {name: region for region, _, names in CK_REGIONS for name in names}
 

@@ -688,7 +688,9 @@ def main():
     # no name covers are grouped by register and checked the same way.
     transfers = defaultdict(list)
     for result in related_results:
-        owners = [name for name in args.transfer if result["cell"].startswith(name + ".")]
+        # A transfer is named by the instance that holds its launch or its capture flop
+        owners = [name for name in args.transfer
+                  if result["cell"].startswith(name + ".") or result["start"].startswith(name + ".")]
         transfers[owners[0] if owners else register_name(result["cell"])].append(result)
     related_rows = []
     if args.related:

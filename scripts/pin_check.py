@@ -4,12 +4,23 @@ import json
 import re
 import sys
 
-BANK_OF_GROUP = {
-    "sen_a_": {7}, "sen_b_": {2}, "hra_": {6}, "hrb_": {3}, "osc_": {6},
-    "usb_": {0, 1}, "led": {0, 1}, "programn": {0, 1}, "flash_": {8},
+# Bank plan: VCCIO and the port groups that each bank holds
+BANKS = {
+    7: (2.5, ("sen_a_",)),
+    2: (2.5, ("sen_b_",)),
+    6: (1.8, ("hra_", "osc_")),
+    3: (1.8, ("hrb_",)),
+    0: (3.3, ("usb_",)),
+    1: (3.3, ("usb_", "led", "programn")),
+    8: (3.3, ("flash_",)),
 }
+GROUPS = sorted({group for _, groups in BANKS.values() for group in groups})
 VCCIO = {"LVDS": 2.5, "LVCMOS25": 2.5, "LVCMOS18": 1.8, "LVCMOS33": 3.3, "SSTL18_I": 1.8}
 LVDS_BANKS = {2, 3, 6, 7}
+
+# Every pin of a HyperRAM lies in one DQS group, with RWDS on the group's DQS pin
+HYPERRAMS = ("hra_", "hrb_")
+DQS_GROUP = re.compile(r"^([LRTB])DQ(S|SN)?(\d+)$")
 
 
 def port_bits(netlist, top):
@@ -72,7 +83,7 @@ def main():
     bits = port_bits(netlist, args.top)
     names = {name for name, _ in bits}
     used_sites = {}
-    bank_voltage = {}
+    dqs_groups = {device: {} for device in HYPERRAMS}
     for name, direction in bits:
         if name not in locate:
             faults.append(f"{name}: no LOCATE")
@@ -90,13 +101,23 @@ def main():
         if standard not in VCCIO:
             faults.append(f"{name}: unknown IO_TYPE {standard}")
             continue
-        for prefix, banks in BANK_OF_GROUP.items():
-            if name.startswith(prefix) and bank not in banks:
-                faults.append(f"{name}: {site} is in bank {bank}, expected {sorted(banks)}")
+        group = next((prefix for prefix in GROUPS if name.startswith(prefix)), None)
+        if group is None:
+            faults.append(f"{name}: no bank planned for this port")
+        elif bank not in BANKS or group not in BANKS[bank][1]:
+            planned = sorted(number for number, (_, groups) in BANKS.items() if group in groups)
+            faults.append(f"{name}: {site} is in bank {bank}, expected {planned}")
         voltage = VCCIO[standard]
-        previous = bank_voltage.setdefault(bank, (voltage, name))
-        if previous[0] != voltage:
-            faults.append(f"{name}: {standard} needs {voltage} V but bank {bank} is {previous[0]} V for {previous[1]}")
+        if bank in BANKS and BANKS[bank][0] != voltage:
+            faults.append(f"{name}: {standard} needs {voltage} V but bank {bank} is planned at {BANKS[bank][0]} V")
+        if group in HYPERRAMS:
+            dqs = DQS_GROUP.match(info.get("dqs", ""))
+            if not dqs:
+                faults.append(f"{name}: {site} is in no DQS group")
+            else:
+                dqs_groups[group].setdefault(f"{dqs.group(1)}DQ{dqs.group(3)}", []).append(name)
+                if name == group + "rwds" and dqs.group(2) != "S":
+                    faults.append(f"{name}: {site} is not the DQS pin of its group")
         if standard == "LVDS":
             if bank not in LVDS_BANKS:
                 faults.append(f"{name}: LVDS in bank {bank}")
@@ -114,6 +135,10 @@ def main():
             faults.append(f"site {site} used by {', '.join(users)}")
     for name in sorted(set(locate) - names):
         faults.append(f"{name}: LOCATE for a port that does not exist")
+    for device, groups in dqs_groups.items():
+        if len(groups) > 1:
+            split = "; ".join(f"{group}: {', '.join(users)}" for group, users in sorted(groups.items()))
+            faults.append(f"{device}*: pins in {len(groups)} DQS groups ({split})")
 
     for clock, function in (("sen_a_clk", "PCLKT7_0"), ("sen_b_clk", "PCLKT2_0"), ("osc_25m", "LLC_GPLL0T_IN")):
         if clock in locate and locate[clock] in package:

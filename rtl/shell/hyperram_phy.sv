@@ -23,22 +23,29 @@ module hyperram_phy (
 );
 
   // CLOCK OUTPUT
-  // ck_en crosses from hr_clk to hr_clk90 with a quarter period of setup.
-  // It is re-registered on hr_clk90 so that only a flop-to-flop path sees
-  // that budget, and the ODDR input comes from a local flop.
-  logic ck_en_90;
+  // ck_en is registered once more on hr_clk, beside the CK pads, and the ODDR cells on
+  // hr_clk90 take it a quarter period later. The ODDR's own input register is the only
+  // hr_clk90 flop, so the small region that holds these two flops contains no rare
+  // control set, which had left strict legalisation without a legal slice. The true
+  // and complement copies keep a LUT off the quarter-period path.
+  logic ck_en_p, ck_en_n;
   logic rst_90;
 
+  always_ff @(posedge hr_clk or posedge rst)
+    if (rst) begin
+      ck_en_p <= 1'b0;
+      ck_en_n <= 1'b1;
+    end else begin
+      ck_en_p <= ck_en;
+      ck_en_n <= !ck_en;
+    end
+
   // The clock cells take their reset from hr_clk90 itself, because the quarter period from
-  // hr_clk is too short for the reset net to reach the bank 6 cells.
+  // hr_clk is too short for the reset net to reach the I/O cells.
   reset_sync u_rst_90 (.clk(hr_clk90), .rst_in(rst), .rst_out(rst_90));
 
-  always_ff @(posedge hr_clk90 or posedge rst_90)
-    if (rst_90) ck_en_90 <= 1'b0;
-    else        ck_en_90 <= ck_en;
-
-  ODDRX1F #(.GSR("DISABLED")) u_ck_p (.SCLK(hr_clk90), .RST(rst_90), .D0(ck_en_90), .D1(1'b0), .Q(ck_p));
-  ODDRX1F #(.GSR("DISABLED")) u_ck_n (.SCLK(hr_clk90), .RST(rst_90), .D0(!ck_en_90), .D1(1'b1), .Q(ck_n));
+  ODDRX1F #(.GSR("DISABLED")) u_ck_p (.SCLK(hr_clk90), .RST(rst_90), .D0(ck_en_p), .D1(1'b0), .Q(ck_p));
+  ODDRX1F #(.GSR("DISABLED")) u_ck_n (.SCLK(hr_clk90), .RST(rst_90), .D0(ck_en_n), .D1(1'b1), .Q(ck_n));
 
   // CONTROL OUTPUTS
   logic cs_q;

@@ -211,8 +211,8 @@ module snn_core import snn_pkg::*; #(
   end
 
   // MODULE TIME AND LINK MONITOR
-  logic [31:0] now_us, now_ahead_us;
-  logic        us_tick, tick_ahead;
+  logic [31:0] now_us, now_ahead_us, now_ahead2_us;
+  logic        us_tick, tick_ahead, tick_ahead2;
   logic [1:0]  link_up, link_down_pulse, link_up_pulse;
   logic [31:0] downs_a, downs_b;
 
@@ -230,8 +230,10 @@ module snn_core import snn_pkg::*; #(
     .rst   (hr_por),
     .now_us      (now_us),
     .us_tick     (us_tick),
-    .now_ahead_us(now_ahead_us),
-    .tick_ahead  (tick_ahead)
+    .now_ahead_us (now_ahead_us),
+    .tick_ahead   (tick_ahead),
+    .now_ahead2_us(now_ahead2_us),
+    .tick_ahead2  (tick_ahead2)
   );
 
   link_monitor u_monitor (
@@ -275,6 +277,12 @@ module snn_core import snn_pkg::*; #(
 
   assign eng_restart_hr = eng_rst_hr_last & ~eng_rst_hr;
 
+  // Channel B and its controller sit on the right side, while the time base, the link monitor
+  // and the hr register slave stay in the lower left with channel A. One unregistered hop across
+  // the device costs nearly an hr_clk period, so channel B reaches them through a register stage
+  // placed midway.
+  localparam bit [1:0] MIDWAY_STAGE = 2'b10;  // per channel
+
   for (genvar channel = 0; channel < 2; channel++) begin : gen_channel
     logic        hr_req_valid, hr_req_write, hr_req_ready, hr_wr_read, hr_rd_valid, hr_done, hr_ready;
     logic [15:0] hr_req_burst, hr_wr_data, hr_rd_data;
@@ -289,28 +297,110 @@ module snn_core import snn_pkg::*; #(
       .dst_pulse(source_start_hr[channel])
     );
 
+    // SHARED HR SIGNALS
+    if (MIDWAY_STAGE[channel]) begin : gen_reach
+      logic [31:0] time_us;
+      logic        time_tick;
+      logic        link_state, down_pulse, up_pulse, start_pulse, restart_pulse;
+      logic        eng_rst_seen, eng_rst_seen_last;
+      logic [15:0] limit;
+      logic        peak_clear;
+      logic [31:0] drops_seen, spilled_seen, train_seen;
+      logic [22:0] ring_words_seen, ring_peak_seen;
+
+      // Time is taken from two cycles ahead, so the channel's own copy matches channel A's
+      always_ff @(posedge hr_clk) begin
+        time_us   <= now_ahead2_us;
+        time_tick <= tick_ahead2;
+      end
+
+      // Status and register writes, a cycle later than at channel A
+      always_ff @(posedge hr_clk or posedge hr_rst)
+        if (hr_rst) begin
+          link_state  <= 1'b0;
+          down_pulse  <= 1'b0;
+          up_pulse    <= 1'b0;
+          start_pulse <= 1'b0;
+          limit       <= 16'hFFFF;
+          peak_clear  <= 1'b0;
+        end else begin
+          link_state  <= link_up[channel];
+          down_pulse  <= link_down_pulse[channel];
+          up_pulse    <= link_up_pulse[channel];
+          start_pulse <= source_start_hr[channel];
+          limit       <= ring_limit[channel];
+          peak_clear  <= ring_peak_clear[channel];
+        end
+
+      // The restart edge is found again behind the stage rather than the pulse delayed. The
+      // pulse that an hr reset leaves in its first cycle then reaches the channel in that same
+      // cycle, as at channel A, and an eng restart arrives one cycle later.
+      always_ff @(posedge hr_clk or posedge hr_rst)
+        if (hr_rst) begin
+          eng_rst_seen      <= 1'b0;
+          eng_rst_seen_last <= 1'b1;
+        end else begin
+          eng_rst_seen      <= eng_rst_hr;
+          eng_rst_seen_last <= eng_rst_seen;
+        end
+
+      assign restart_pulse = eng_rst_seen_last & ~eng_rst_seen;
+
+      // Register slave view, a cycle old
+      always_ff @(posedge hr_clk) begin
+        drops_seen      <= drops[channel];
+        ring_words_seen <= ring_words[channel];
+        ring_peak_seen  <= ring_peak[channel];
+        spilled_seen    <= spilled[channel];
+        train_seen      <= train_status[channel];
+      end
+    end else begin : gen_reach
+      logic [31:0] time_us;
+      logic        time_tick;
+      logic        link_state, down_pulse, up_pulse, start_pulse, restart_pulse;
+      logic [15:0] limit;
+      logic        peak_clear;
+      logic [31:0] drops_seen, spilled_seen, train_seen;
+      logic [22:0] ring_words_seen, ring_peak_seen;
+
+      assign time_us         = now_ahead_us;
+      assign time_tick       = tick_ahead;
+      assign link_state      = link_up[channel];
+      assign down_pulse      = link_down_pulse[channel];
+      assign up_pulse        = link_up_pulse[channel];
+      assign start_pulse     = source_start_hr[channel];
+      assign restart_pulse   = eng_restart_hr;
+      assign limit           = ring_limit[channel];
+      assign peak_clear      = ring_peak_clear[channel];
+      assign drops_seen      = drops[channel];
+      assign ring_words_seen = ring_words[channel];
+      assign ring_peak_seen  = ring_peak[channel];
+      assign spilled_seen    = spilled[channel];
+      assign train_seen      = train_status[channel];
+    end
+
     channel_path u_channel (
       .clk               (hr_clk),
       .rst               (hr_rst),
-      .now_ahead_us      (now_ahead_us),
-      .tick_ahead        (tick_ahead),
+      .now_ahead_us      (gen_reach.time_us),
+      .tick_ahead        (gen_reach.time_tick),
       .in_valid          (pooled_valid[channel]),
       .in_word           (pooled_word[channel]),
       .in_ready          (pooled_ready[channel]),
-      .link_up           (link_up[channel]),
-      .link_down_pulse   (link_down_pulse[channel]),
-      .link_up_pulse     (link_up_pulse[channel]),
-      .eng_restart_pulse (eng_restart_hr),
-      .source_start_pulse(source_start_hr[channel]),
+      .link_up           (gen_reach.link_state),
+      .link_down_pulse   (gen_reach.down_pulse),
+      .link_up_pulse     (gen_reach.up_pulse),
+      .eng_restart_pulse (gen_reach.restart_pulse),
+      .source_start_pulse(gen_reach.start_pulse),
       .out_valid         (channel_valid[channel]),
       .out_word          (channel_word[channel]),
       .out_ready         (channel_ready[channel]),
       .drops             (drops[channel]),
       .read_time_us      (),
-      .ring_limit        (ring_limit[channel]),
+      .ring_limit        (gen_reach.limit),
       .ring_words        (ring_words[channel]),
       .ring_peak         (ring_peak[channel]),
-      .ring_peak_clear   (ring_peak_clear[channel]),
+      .ring_peak_clear   (gen_reach.peak_clear),
       .spilled           (spilled[channel]),
       .hr_req_valid      (hr_req_valid),
       .hr_req_write      (hr_req_write),
@@ -325,8 +415,8 @@ module snn_core import snn_pkg::*; #(
       .hr_ready          (hr_ready)
     );
 
-    // The controller and its I/O cells sit beside bank 6, far from the reset controller, so
-    // they take the hr reset through a local register copy. It trails hr_rst by three cycles,
+    // The controller and its I/O cells sit beside their own bank, far from the reset controller,
+    // so they take the hr reset through a local register copy. It trails hr_rst by three cycles,
     // while the ring is held anyway and asks for nothing until the controller is ready.
     logic hr_ctrl_rst;
 
@@ -402,18 +492,18 @@ module snn_core import snn_pkg::*; #(
     .reg_err          (hr_reg_err),
     .now_us           (now_us),
     .link_up          (link_up),
-    .drops_a          (drops[0]),
-    .drops_b          (drops[1]),
+    .drops_a          (gen_channel[0].gen_reach.drops_seen),
+    .drops_b          (gen_channel[1].gen_reach.drops_seen),
     .downs_a          (downs_a),
     .downs_b          (downs_b),
-    .ring_words_a     (ring_words[0]),
-    .ring_words_b     (ring_words[1]),
-    .ring_peak_a      (ring_peak[0]),
-    .ring_peak_b      (ring_peak[1]),
-    .spilled_a        (spilled[0]),
-    .spilled_b        (spilled[1]),
-    .train_a          (train_status[0]),
-    .train_b          (train_status[1]),
+    .ring_words_a     (gen_channel[0].gen_reach.ring_words_seen),
+    .ring_words_b     (gen_channel[1].gen_reach.ring_words_seen),
+    .ring_peak_a      (gen_channel[0].gen_reach.ring_peak_seen),
+    .ring_peak_b      (gen_channel[1].gen_reach.ring_peak_seen),
+    .spilled_a        (gen_channel[0].gen_reach.spilled_seen),
+    .spilled_b        (gen_channel[1].gen_reach.spilled_seen),
+    .train_a          (gen_channel[0].gen_reach.train_seen),
+    .train_b          (gen_channel[1].gen_reach.train_seen),
     .ring_limit_a     (ring_limit[0]),
     .ring_limit_b     (ring_limit[1]),
     .ring_peak_clear_a(ring_peak_clear[0]),
