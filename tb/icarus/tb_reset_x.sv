@@ -282,14 +282,14 @@ module tb_reset_x;
                           FEATURE_LIMIT_NS, events_sent));
 
     // HYPERRAM START-UP
-    // train_status[23:16] counts trainings run, failed ones included. The
-    // pulled bus never shows the pattern, so neither controller may be ready.
+    // train_status[31:28] counts sweeps with no passing tap. The pulled bus
+    // never shows the pattern, so neither controller may be ready.
     fork
-      wait (`TB_CORE.train_status[0][23:16] !== 8'd0 && `TB_CORE.train_status[1][23:16] !== 8'd0);
+      wait (`TB_CORE.train_status[0][31:28] !== 4'd0 && `TB_CORE.train_status[1][31:28] !== 4'd0);
       #(TRAIN_LIMIT_NS - $time);
     join_any
     disable fork;
-    report(`TB_CORE.train_status[0][23:16] !== 8'd0 && `TB_CORE.train_status[1][23:16] !== 8'd0 &&
+    report(`TB_CORE.train_status[0][31:28] !== 4'd0 && `TB_CORE.train_status[1][31:28] !== 4'd0 &&
            `TB_CORE.train_status[0][7] === 1'b0 && `TB_CORE.train_status[1][7] === 1'b0 &&
            `TB_CORE.gen_channel[0].hr_ready === 1'b0 && `TB_CORE.gen_channel[1].hr_ready === 1'b0,
            $sformatf("hyperram_not_ready at %0d ns, status A %h, B %h, ready %b%b", $time,

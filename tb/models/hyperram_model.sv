@@ -5,7 +5,9 @@ module hyperram_model #(
   parameter string NAME            = "hra",
   parameter real   TCKD_NS         = 3.0,
   parameter real   DRIFT_NS        = 1.0,    // amplitude of the triangle around TCKD_NS
-  parameter real   DRIFT_PERIOD_US = 2000.0
+  parameter real   DRIFT_PERIOD_US = 2000.0,
+  parameter real   INVALID_NS      = 0.3,    // either side of each read data change, so the eye is 5 ns less twice this
+  parameter real   RETRY_US        = 1000.0  // least gap before a sweep is repeated, for a case that closes the eye
 ) (
   input wire       ck_p,
   input wire       ck_n,
@@ -20,7 +22,6 @@ module hyperram_model #(
   localparam real TCSHI_NS     = 10.0;
   localparam real TRP_NS       = 200.0;
   localparam real TVCS_NS      = 150000.0;
-  localparam real INVALID_NS   = 0.3;      // either side of each read data change
   localparam real TCKD_MIN_NS  = 1.0;
   localparam real TCKD_MAX_NS  = 5.5;
   localparam real WINDOW_NS    = 100000.0;
@@ -33,7 +34,6 @@ module hyperram_model #(
   bit      failed = 0;
   int      errors = 0;
   string   last_error = "";
-  int      rule_errors [string];
   longint  bytes_written = 0;
   longint  bytes_read = 0;
   real     peak_mbps = 0.0;
@@ -43,7 +43,13 @@ module hyperram_model #(
   bit          trace = 0;
   initial trace = $test$plusargs("hram_trace");
 
+`ifdef __ICARUS__
+  // Icarus has no associative arrays, so the whole device is held with a flag per written word
+  logic [15:0] memory [0:WORDS-1];
+  bit          stored [0:WORDS-1];
+`else
   logic [15:0] memory [int unsigned];
+`endif
   logic [15:0] cr0 = CR0_VALUE;
   bit          cr0_written = 0;
 
@@ -51,8 +57,22 @@ module hyperram_model #(
     failed = 1;
     errors++;
     last_error = rule;
-    rule_errors[rule] = rule_errors.exists(rule) ? rule_errors[rule] + 1 : 1;
     if (errors <= 50) $display("HRAM %s ERROR %s at %0.3f us: %s", NAME, rule, $realtime / 1000.0, text);
+  endfunction
+
+  function automatic bit holds(input int unsigned word_address);
+`ifdef __ICARUS__
+    return stored[word_address];
+`else
+    return memory.exists(word_address);
+`endif
+  endfunction
+
+  function automatic void store(input int unsigned word_address, input logic [15:0] word);
+    memory[word_address] = word;
+`ifdef __ICARUS__
+    stored[word_address] = 1'b1;
+`endif
   endfunction
 
   // READ TIMING
@@ -71,6 +91,40 @@ module hyperram_model #(
     if (value > TCKD_MAX_NS) value = TCKD_MAX_NS;
     return value;
   endfunction
+
+  // EYE
+  // A testbench closes the eye with eye_closed, and a case file from power-up with a header line
+  // "# eye of <name> closed until <ns> ns". unsettled picks what an unsettled bus carries, so
+  // that a four-state run can show x or z at the capture flops.
+  localparam int UNSETTLED_RANDOM = 0;
+  localparam int UNSETTLED_X      = 1;
+  localparam int UNSETTLED_Z      = 2;
+
+  localparam logic [31:0] PATTERN_ADDRESS = 32'(65535 * 64);   // burst 65535, which the ring never uses
+
+  bit  eye_closed = 0;
+  int  unsettled = UNSETTLED_RANDOM;
+  real closed_until_ns = 0.0;
+  real sweep_read_end = -1.0;
+
+  function automatic bit eye_shut();
+    return eye_closed || $realtime < closed_until_ns;
+  endfunction
+
+  initial begin
+    string  path, line, who;
+    int     fd;
+    longint until_ns;
+    if ($value$plusargs("case=%s", path)) begin
+      fd = $fopen(path, "r");
+      if (fd != 0) begin
+        while ($fgets(line, fd) != 0 && line.len() > 0 && line[0] == "#")
+          if ($sscanf(line, "# eye of %s closed until %d ns", who, until_ns) == 2 && who == NAME)
+            closed_until_ns = real'(until_ns);
+        $fclose(fd);
+      end
+    end
+  end
 
   // BUS LOAD
   real    window_start = 0.0;
@@ -98,8 +152,9 @@ module hyperram_model #(
   always @(reset_n) begin
     if (reset_n === 1'b0 && !reset_low) begin
       reset_low   = 1;
-      reset_fall  = $realtime;
-      cr0_written = 0;
+      reset_fall     = $realtime;
+      cr0_written    = 0;
+      sweep_read_end = -1.0;
       abort();
     end else if (reset_n === 1'b1 && reset_low) begin
       reset_low = 0;
@@ -158,6 +213,7 @@ module hyperram_model #(
     end else if (cs_n !== 1'b0 && active) begin
       if (trace) $display("HRAM %s TRACE %0.3f us: CA %h, %0d edges", NAME, $realtime / 1000.0, ca, edge_index);
       check_cs_low();
+      if (edge_index > 5 && is_memory && is_read && address >= PATTERN_ADDRESS) sweep_read_end = $realtime;
       abort();
       cs_rise = $realtime;
     end
@@ -182,6 +238,39 @@ module hyperram_model #(
       edge_index++;
     end
   end
+
+  // TRAINING WITH THE EYE CLOSED FROM POWER-UP
+  // Only a case that closes the eye is followed. Every repeat of the pattern write must wait
+  // RETRY_US after the last sweep read, and no ring burst may come before a sweep read with the
+  // eye open.
+  int  closed_sweeps = 0, retries = 0, early_ring_bursts = 0;
+  real retry_gap_min_us = 0.0;
+  real open_read_ns = -1.0, first_ring_ns = -1.0;
+
+  function automatic void follow_training();
+    real gap_us;
+    if (address >= PATTERN_ADDRESS && !is_read) begin
+      if (sweep_read_end >= 0.0) begin
+        gap_us = ($realtime - sweep_read_end) / 1000.0;
+        if (retries == 0 || gap_us < retry_gap_min_us) retry_gap_min_us = gap_us;
+        retries++;
+        if (gap_us < RETRY_US)
+          error("RETRY", $sformatf("pattern written again %0.3f us after the last sweep read, %0.0f us needed",
+                                   gap_us, RETRY_US));
+      end
+      if (eye_shut()) closed_sweeps++;
+    end else if (address >= PATTERN_ADDRESS) begin
+      if (!eye_shut() && open_read_ns < 0.0) open_read_ns = $realtime;
+    end else begin
+      if (first_ring_ns < 0.0) first_ring_ns = $realtime;
+      if (open_read_ns < 0.0) begin
+        early_ring_bursts++;
+        if (early_ring_bursts == 1)
+          error("BYPASS", $sformatf("ring %s at %h before a sweep read with the eye open",
+                                    is_read ? string'("read") : string'("write"), address));
+      end
+    end
+  endfunction
 
   // COMMAND AND ADDRESS
   task automatic command_edge();
@@ -208,6 +297,7 @@ module hyperram_model #(
 
     if (is_memory && !cr0_written)
       error("INIT", $sformatf("memory %s at %h before CR0 was written", is_read ? string'("read") : string'("write"), address));
+    if (is_memory && closed_until_ns > 0.0) follow_training();
 
     // Reads hold RWDS low through the latency, as the device does.
     if (is_read) launch(0, 1'b0, 0);
@@ -240,10 +330,10 @@ module hyperram_model #(
     if (!in_range(word_address)) return;
 
     if (rwds === 1'b0) begin
-      word = memory.exists(word_address) ? memory[word_address] : 16'($urandom);
+      word = holds(word_address) ? memory[word_address] : 16'($urandom);
       if (high) word[15:8] = dq;
       else      word[7:0]  = dq;
-      memory[word_address] = word;
+      store(word_address, word);
       bytes_written++;
     end else if (rwds !== 1'b1) begin
       error("MASK", $sformatf("RWDS unknown during write data at %h", word_address));
@@ -261,11 +351,11 @@ module hyperram_model #(
     if (is_memory) begin
       count_load();
       if (!in_range(word_address)) return;
-      if (memory.exists(word_address)) begin
+      if (holds(word_address)) begin
         word = memory[word_address];
       end else begin
         word = 16'($urandom);
-        memory[word_address] = word;
+        store(word_address, word);
         if (high) unwritten_reads++;
       end
     end else begin
@@ -283,35 +373,68 @@ module hyperram_model #(
   endfunction
 
   // DATA LAUNCH
-  // DQ and RWDS carry random values for INVALID_NS either side of each change.
+  // DQ and RWDS carry unsettled values for INVALID_NS either side of each change, and for the
+  // whole bit while the eye is closed.
   task automatic launch(input bit with_data, input logic strobe, input logic [7:0] value);
     int  id;
-    real delay;
-    id    = transaction_id;
-    delay = tckd_now();
+    real settle, unsettle;
+    id       = transaction_id;
+    settle   = tckd_now() + INVALID_NS;
+    unsettle = settle > 2.0 * INVALID_NS ? settle - 2.0 * INVALID_NS : 0.0;
     fork
       begin
-        #(delay - INVALID_NS);
-        if (id == transaction_id) begin
+        #(unsettle);
+        if (id == transaction_id) unsettle_bus(with_data);
+        #(settle - unsettle);
+        if (id == transaction_id && !eye_shut()) begin
           drive_rwds = 1;
-          rwds_drive = 1'($urandom);
+          rwds_drive = strobe;
           if (with_data) begin
             drive_dq = 1;
-            dq_drive = 8'($urandom);
+            dq_drive = value;
           end
-        end
-        #(2.0 * INVALID_NS);
-        if (id == transaction_id) begin
-          rwds_drive = strobe;
-          if (with_data) dq_drive = value;
         end
       end
     join_none
   endtask
 
+  function automatic void unsettle_bus(input bit with_data);
+    case (unsettled)
+      UNSETTLED_X: begin
+        drive_rwds = 1;
+        rwds_drive = 1'bx;
+        if (with_data) begin
+          drive_dq = 1;
+          dq_drive = 8'bx;
+        end
+      end
+      UNSETTLED_Z: begin
+        drive_rwds = 0;
+        if (with_data) drive_dq = 0;
+      end
+      default: begin
+        drive_rwds = 1;
+        rwds_drive = 1'($urandom);
+        if (with_data) begin
+          drive_dq = 1;
+          dq_drive = 8'($urandom);
+        end
+      end
+    endcase
+  endfunction
+
   // REPORT
   function automatic void report();
+    bit closed_good;
     check_cs_low();
+    if (closed_until_ns > 0.0) begin
+      closed_good = closed_sweeps > 0 && retries > 0 && retry_gap_min_us >= RETRY_US && open_read_ns >= 0.0 &&
+                    early_ring_bursts == 0;
+      if (!closed_good) failed = 1;
+      $display("CHECK %s hyperram_%s_closed_eye eye closed until %0.1f us: %0d sweeps began while closed, %0d repeated, the soonest %0.3f us after the last sweep read (%0.0f us needed), first sweep read with the eye open at %0.1f us, first ring burst at %0.1f us, %0d ring bursts before that read",
+               closed_good ? "PASS" : "FAIL", NAME, closed_until_ns / 1000.0, closed_sweeps, retries, retry_gap_min_us,
+               RETRY_US, open_read_ns / 1000.0, first_ring_ns / 1000.0, early_ring_bursts);
+    end
     if (real'(window_bytes) / 100.0 > peak_mbps) peak_mbps = real'(window_bytes) / 100.0;
     $display("CHECK %s hyperram_%s %0d errors, %0d transactions, %0d bytes written, %0d bytes read, peak %0.1f MB/s in 100 us, %0d unwritten words read",
              failed ? "FAIL" : "PASS", NAME, errors, transactions, bytes_written, bytes_read, peak_mbps,

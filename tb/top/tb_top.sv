@@ -67,10 +67,12 @@ module tb_top;
     .led(led), .programn_n(programn_n));
 
   // MEMORY DEVICES
-  // The two HyperRAMs drift with different depths and periods, so their trainings never line up
-  hyperram_model #(.NAME("hra"), .TCKD_NS(3.0), .DRIFT_NS(1.0), .DRIFT_PERIOD_US(2000.0)) u_hram_a (
+  // Each eye is the 2.8 ns read capture window, narrower than the 3.2 ns delay line, so every
+  // sweep finds real edges. tCKD moves by 4 x DRIFT_NS per period, under 0.2 ns per 1 ms check,
+  // with different depths and periods so that the two trainings never line up.
+  hyperram_model #(.NAME("hra"), .TCKD_NS(3.0), .DRIFT_NS(0.10), .DRIFT_PERIOD_US(2400.0), .INVALID_NS(1.1)) u_hram_a (
     .ck_p(hra_ck_p), .ck_n(hra_ck_n), .cs_n(hra_cs_n), .reset_n(hra_reset_n), .rwds(hra_rwds), .dq(hra_dq));
-  hyperram_model #(.NAME("hrb"), .TCKD_NS(3.8), .DRIFT_NS(1.4), .DRIFT_PERIOD_US(1300.0)) u_hram_b (
+  hyperram_model #(.NAME("hrb"), .TCKD_NS(3.8), .DRIFT_NS(0.12), .DRIFT_PERIOD_US(3000.0), .INVALID_NS(1.1)) u_hram_b (
     .ck_p(hrb_ck_p), .ck_n(hrb_ck_n), .cs_n(hrb_cs_n), .reset_n(hrb_reset_n), .rwds(hrb_rwds), .dq(hrb_dq));
 
   // The flash clock leaves through USRMCLK onto the configuration clock pin

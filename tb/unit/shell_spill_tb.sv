@@ -10,6 +10,8 @@ module shell_spill_tb #(
 
   localparam int RING_BURSTS_MAX = 65535;
   localparam int HELD_OUTSIDE_RING = 256;   // staging and prefetch, two bursts each
+  localparam int RETRAIN_CYCLES    = 100_000; // check period and wait after a sweep with no passing tap
+  localparam real RECENTRE_US      = 40.0;    // local sweep and read hold after a failed check
 
   // CLOCKS AND TIME
   logic hr_clk = 0, hr_clk90 = 0, hr_rst = 1;
@@ -108,7 +110,7 @@ module shell_spill_tb #(
   wire         ck_p, ck_n, cs_n, reset_n, rwds;
   wire  [7:0]  dq;
 
-  hyperram_ctrl u_ctrl (
+  hyperram_ctrl #(.RETRAIN_CYCLES(RETRAIN_CYCLES)) u_ctrl (
     .clk         (hr_clk),
     .rst         (hr_rst),
     .req_valid   (req_valid),
@@ -505,6 +507,69 @@ module shell_spill_tb #(
     state_before = train_status[27:24];
   end
 
+  // CAPTURE STATUS
+  // State 8 follows a sweep with no passing tap. Each stay in it is timed in cycles, with the
+  // device transactions begun meanwhile and the state after it. Once a state has settled, the
+  // failed-check field must equal the failed checks seen since the last hr reset, and the
+  // no-pass field the stays in state 8.
+  localparam logic [3:0] ST_RUN = 4'd6, ST_CHECK = 4'd7, ST_RETRY_WAIT = 4'd8;
+
+  int          wait_cycles[$];
+  logic [3:0]  state_after_wait[$];
+  int          wait_transactions[$];
+  int          wait_entries = 0, wait_count = 0, transactions_at_entry = 0;
+  int          check_slices = 0, failed_since_reset = 0;
+  int          settled = 0;
+  int          field_errors = 0;
+  string       first_field_error = "";
+  int          reads_untrained = 0, writes_in_wait = 0;
+  bit          watch_ready = 0;
+  int          ready_while_watched = 0;
+  logic [3:0]  status_state_before = 0;
+
+  always @(posedge hr_clk) begin
+    logic [3:0] state;
+    state = train_status[27:24];
+    if (hr_rst) begin
+      failed_since_reset = 0;
+      wait_entries       = 0;
+      settled            = 0;
+    end else begin
+      if (state == ST_RETRY_WAIT && status_state_before != ST_RETRY_WAIT) begin
+        wait_entries++;
+        wait_count            = 0;
+        transactions_at_entry = u_hram.transactions;
+      end
+      if (state == ST_RETRY_WAIT) wait_count++;
+      if (state != ST_RETRY_WAIT && status_state_before == ST_RETRY_WAIT) begin
+        wait_cycles.push_back(wait_count);
+        state_after_wait.push_back(state);
+        wait_transactions.push_back(u_hram.transactions - transactions_at_entry);
+        $display("TRAIN %0.3f us: %0d cycles in state 8, then state %0d, %0d device transactions meanwhile",
+                 $realtime / 1000.0, wait_count, state, u_hram.transactions - transactions_at_entry);
+      end
+      if (state == ST_CHECK && status_state_before != ST_CHECK) check_slices++;
+      if (status_state_before == ST_CHECK && state == 4'd4) failed_since_reset++;
+
+      settled = state == status_state_before ? settled + 1 : 0;
+      if (settled >= 4 && (state == ST_RUN || state == ST_RETRY_WAIT) &&
+          (32'(train_status[23:16]) != (failed_since_reset > 255 ? 255 : failed_since_reset) ||
+           32'(train_status[31:28]) != (wait_entries > 15 ? 15 : wait_entries))) begin
+        field_errors++;
+        if (first_field_error == "")
+          first_field_error = $sformatf("train_status %h at %0.3f us after %0d failed checks and %0d stays in state 8",
+                                        train_status, $realtime / 1000.0, failed_since_reset, wait_entries);
+      end
+
+      if (req_valid && !req_write && !probe_valid && req_ready &&
+          (!train_status[7] || state inside {4'd3, 4'd4, 4'd5, ST_RETRY_WAIT}))
+        reads_untrained++;
+      if (req_valid && req_write && req_ready && state == ST_RETRY_WAIT) writes_in_wait++;
+      if (watch_ready && ready !== 1'b0) ready_while_watched++;
+    end
+    status_state_before = state;
+  end
+
   // SEQUENCE TASKS
   task automatic cycles(input int n);
     repeat (n) @(negedge hr_clk);
@@ -516,14 +581,14 @@ module shell_spill_tb #(
 
   real ready_at = 0.0;
 
-  task automatic wait_ready(input string name, input int limit_us);
+  task automatic wait_ready(input string name, input int limit_us, input int no_pass_sweeps = 0);
     int waited = 0;
     while (!ready && waited < limit_us * 100) begin
       cycles(1);
       waited++;
     end
     ready_at = $realtime;
-    check(name, ready === 1'b1 && train_status[7] && train_status[31:28] == 0,
+    check(name, ready === 1'b1 && train_status[7] && 32'(train_status[31:28]) == no_pass_sweeps,
           $sformatf("ready after %0d us, train_status %h", waited / 100, train_status));
   endtask
 
@@ -541,6 +606,33 @@ module shell_spill_tb #(
     check(name, quiet >= 200, $sformatf("%0d events still queued, ring_words %0d after %0d us",
                                         sent.size(), ring_words, waited / 100));
   endtask
+
+  task automatic wait_state(input logic [3:0] state, input int limit_us);
+    int waited = 0;
+    while (train_status[27:24] != state && waited < limit_us * 100) begin
+      cycles(1);
+      waited++;
+    end
+  endtask
+
+  task automatic wait_stays_ended(input int stays, input int limit_us);
+    int waited = 0;
+    while (wait_cycles.size() < stays && waited < limit_us * 100) begin
+      cycles(1);
+      waited++;
+    end
+  endtask
+
+  // One stay in state 8: exactly RETRAIN_CYCLES cycles, then the pattern write of the retry
+  function automatic string stay_text(input int stay);
+    if (stay >= wait_cycles.size()) return $sformatf("stay %0d in state 8 not ended", stay + 1);
+    return $sformatf("%0d cycles in state 8 (%0d wanted), then state %0d, %0d device transactions meanwhile",
+                     wait_cycles[stay], RETRAIN_CYCLES, state_after_wait[stay], wait_transactions[stay]);
+  endfunction
+
+  function automatic bit stay_good(input int stay);
+    return stay < wait_cycles.size() && wait_cycles[stay] == RETRAIN_CYCLES && state_after_wait[stay] == 4'd3;
+  endfunction
 
   task automatic wait_bus_burst(input int limit_us);
     int waited = 0;
@@ -571,22 +663,75 @@ module shell_spill_tb #(
   // SEQUENCE
   initial begin
     int errors_start, ledger_start, status_start, drops_start, lost_start, spilled_start, words_start;
-    int writes_start, reads_start, groups_start;
+    int writes_start, reads_start, groups_start, slices_start;
     logic [31:0] reset_release;
     bit loss_found;
 
-    // start-up
+    // start-up with the eye closed
+    // The first two sweeps find no passing tap. The eye opens during the second wait, so the
+    // third sweep trains the capture.
+    u_hram.eye_closed = 1;
+    watch_ready       = 1;
     cycles(100);
     reset_release = now_us;
     hr_rst = 0;
     in_percent  = 20;
     out_percent = 100;
-    wait_ready("controller ready after start-up and training", 400);
-    check("no spill before the controller is ready", spilled == 0 && requests_taken == 0 && drops == 0,
-          $sformatf("spilled %0d, requests %0d, drops %0d", spilled, requests_taken, drops));
+    begin_phase("closed eye at start-up");
+    wait_state(ST_RETRY_WAIT, 400);
+    cycles(4);
+    check("sweep with no passing tap at start-up: state 8, trained low, one no-pass sweep, no failed check",
+          train_status[27:24] == ST_RETRY_WAIT && !train_status[7] && train_status[31:28] == 4'd1 &&
+          train_status[23:16] == 8'd0 && ready === 1'b0,
+          $sformatf("train_status %h, ready %b at %0.3f us", train_status, ready, $realtime / 1000.0));
+
+    // The bypass queue fills while the host holds the output
+    errors_start = errors;
+    lost_start   = lost_events;
+    groups_start = groups.size();
+    in_percent  = 40;
+    out_percent = 0;
+    microseconds(200);
+    check("full bypass queue drops and counts before training", drops > 0 && spilled == 0,
+          $sformatf("drops %0d, spilled %0d", drops, spilled));
+    in_percent  = 20;
+    out_percent = 100;
+    microseconds(100);
+    wait_drained("bypass queue drains after the loss", 500);
+    loss_found = 0;
+    for (int i = groups_start; i < groups.size(); i++) if (groups[i].kind == FT_INPUT_LOSS) loss_found = 1;
+    check("bypass drops counted and marked by FT_INPUT_LOSS", loss_found && !loss_time_bad &&
+          errors == errors_start && lost_events - lost_start <= drops && drops <= lost_events - lost_start + 200,
+          $sformatf("loss group %0s, %0d stream errors, %0d events missing, drops %0d",
+                    loss_found ? "seen" : "missing", errors - errors_start, lost_events - lost_start, drops));
+    in_percent = 20;
+
+    wait_stays_ended(1, 1200);
+    check("first retry: pattern write exactly RETRAIN_CYCLES after the sweep, no bus access meanwhile",
+          stay_good(0) && wait_transactions[0] == 0, stay_text(0));
+    wait_state(ST_RETRY_WAIT, 200);
+    cycles(4);
+    check("second sweep with no passing tap: state 8, two no-pass sweeps, ready low",
+          train_status[27:24] == ST_RETRY_WAIT && !train_status[7] && train_status[31:28] == 4'd2 &&
+          train_status[23:16] == 8'd0 && ready === 1'b0,
+          $sformatf("train_status %h, ready %b at %0.3f us", train_status, ready, $realtime / 1000.0));
+    microseconds(100);
+    u_hram.eye_closed = 0;
+    watch_ready       = 0;
+    check("ready low while the eye was closed, no ring request", ready_while_watched == 0 && requests_taken == 0 &&
+          spilled == 0, $sformatf("ready high for %0d cycles, %0d requests, spilled %0d", ready_while_watched,
+                                  requests_taken, spilled));
+    wait_stays_ended(2, 1200);
+    check("second retry: pattern write exactly RETRAIN_CYCLES after the sweep, no bus access meanwhile",
+          stay_good(1) && wait_transactions[1] == 0, stay_text(1));
+    wait_ready("controller ready after the eye opens and the retry passes", 200, 2);
+    check("trained in state 6, no-pass count kept, no failed check counted", train_status[27:24] == ST_RUN &&
+          train_status[15:8] != 0 && train_status[23:16] == 8'd0 && wait_cycles.size() == 2,
+          $sformatf("train_status %h, %0d stays in state 8", train_status, wait_cycles.size()));
     check("FT_POST_RESET(t) first after start-up", groups.size() >= 1 && groups[0].kind == FT_POST_RESET &&
           groups[0].t - reset_release <= 2, groups.size() ? $sformatf("kind %0d at %h, released at %h",
           groups[0].kind, groups[0].t, reset_release) : "no full-time group");
+    drops_start = drops;
 
     // spill and drain
     begin_phase("spill");
@@ -608,8 +753,8 @@ module shell_spill_tb #(
     check("backlog spills to the ring", spilled > spilled_start && write_bursts > writes_start && ring_words > 1000,
           $sformatf("spilled %0d, ring_words %0d, write bursts %0d", spilled, ring_words, write_bursts));
     wait_drained("backlog drains", 1000);
-    check("every word leaves in arrival order, none lost or repeated", errors == errors_start && drops == 0,
-          $sformatf("%0d stream errors, drops %0d", errors - errors_start, drops));
+    check("every word leaves in arrival order, none lost or repeated", errors == errors_start && drops == drops_start,
+          $sformatf("%0d stream errors, drops %0d", errors - errors_start, drops - drops_start));
     check("ring bursts read back as written", ledger_errors == ledger_start &&
           read_bursts - reads_start == write_bursts - writes_start,
           $sformatf("%0d write and %0d read bursts, %0d errors", write_bursts - writes_start, read_bursts - reads_start,
@@ -665,9 +810,12 @@ module shell_spill_tb #(
     begin_phase("retraining");
     in_percent  = 30;
     out_percent = 60;
+    slices_start = check_slices;
     while ($realtime - ready_at < 1_050_000.0) cycles(100);
-    check("capture retrained within 1.05 ms of ready", train_status[23:16] >= 2 && train_status[7] &&
-          train_status[31:28] == 0, $sformatf("train_status %h", train_status));
+    check("capture checked within 1.05 ms of ready", check_slices > slices_start && train_status[7] &&
+          train_status[31:28] == 4'd2 && field_errors == 0,
+          $sformatf("%0d check slices, train_status %h, %0d failed checks, %0d field errors", check_slices - slices_start,
+                    train_status, failed_since_reset, field_errors));
 
     // hr reset in the middle of a burst, then an access in its first cycle
     begin_phase("hr reset");
@@ -706,12 +854,109 @@ module shell_spill_tb #(
           $sformatf("%0d request errors, %0d status errors, %0d done, %0d abandoned, %0d taken", ledger_errors - ledger_start,
                     status_errors - status_start, dones, abandoned, requests_taken));
 
-    // Periodic check fails during a backlog. It runs as a step of its own, so that its read-stop
-    // bound, a listed miss, does not hide the other checks.
+    // Periodic check fails during a backlog. It runs as a step of its own, so that a miss of its
+    // read-stop bound does not hide the other checks.
     if ($test$plusargs("failed_check")) failed_check();
 
+    failed_capture();
     finish();
   end
+
+  // CAPTURE FAILED DURING A BACKLOG
+  // The eye closes as a check slice starts while the output is read from the ring, so the check
+  // and its sweep fail. The eye opens again during the wait in state 8.
+  task automatic failed_capture();
+    int errors_start, ledger_start, status_start, drops_start, writes_start, reads_start;
+    int failed_start, stays_start, reads_untrained_start, writes_wait_start, reads_at_backlog, reads_after;
+    int slices_start, waited;
+    logic [31:0] status_start_word;
+    real slice_at;
+
+    begin_phase("capture failed");
+    in_percent   = 30;
+    out_percent  = 60;
+    slices_start = check_slices;
+    waited = 0;
+    while (check_slices == slices_start && waited < 120_000) begin
+      cycles(1);
+      waited++;
+    end
+    slice_at = $realtime;
+    while ($realtime - slice_at < 700_000.0) cycles(100);
+
+    errors_start          = errors;
+    ledger_start          = ledger_errors;
+    status_start          = status_errors;
+    drops_start           = drops;
+    writes_start          = write_bursts;
+    reads_start           = read_bursts;
+    failed_start          = failed_since_reset;
+    stays_start           = wait_cycles.size();
+    reads_untrained_start = reads_untrained;
+    writes_wait_start     = writes_in_wait;
+    status_start_word     = train_status;
+    in_percent  = 41;
+    out_percent = 0;
+    microseconds(100);
+    out_percent = 25;
+    reads_at_backlog = read_bursts;
+    slices_start = check_slices;
+    waited = 0;
+    while (check_slices == slices_start && waited < 40_000) begin
+      cycles(1);
+      waited++;
+    end
+    u_hram.eye_closed = 1;
+    check("check slice starts while the output is read from the ring", train_status[27:24] == ST_CHECK &&
+          ring_words > 1000 && read_bursts - reads_at_backlog >= 4,
+          $sformatf("train_status %h, ring_words %0d, %0d read bursts since the output resumed, at %0.3f us",
+                    train_status, ring_words, read_bursts - reads_at_backlog, $realtime / 1000.0));
+
+    wait_state(ST_RETRY_WAIT, 600);
+    cycles(4);
+    check("failed check with the eye closed ends in state 8: trained low, failed checks and no-pass sweeps up by one",
+          train_status[27:24] == ST_RETRY_WAIT && !train_status[7] && failed_since_reset == failed_start + 1 &&
+          train_status[23:16] == status_start_word[23:16] + 8'd1 &&
+          train_status[31:28] == status_start_word[31:28] + 4'd1,
+          $sformatf("train_status %h, before %h, %0d failed checks seen", train_status, status_start_word,
+                    failed_since_reset - failed_start));
+    microseconds(300);
+    u_hram.eye_closed = 0;
+
+    wait_stays_ended(stays_start + 1, 1000);
+    check("retry after the failed check: pattern write exactly RETRAIN_CYCLES after the sweep", stay_good(stays_start),
+          stay_text(stays_start));
+    waited = 0;
+    while (!(train_status[27:24] == ST_RUN && train_status[7]) && waited < 20_000) begin
+      cycles(1);
+      waited++;
+    end
+    check("ring writes taken and ring reads held while the capture has failed",
+          writes_in_wait > writes_wait_start && reads_untrained == reads_untrained_start && drops == drops_start,
+          $sformatf("%0d write bursts in state 8, %0d reads taken untrained, %0d drops, ring_words %0d",
+                    writes_in_wait - writes_wait_start, reads_untrained - reads_untrained_start,
+                    drops - drops_start, ring_words));
+    reads_after = read_bursts;
+    microseconds(50);
+    check("ring reads resume once the retry passes", train_status[27:24] == ST_RUN && train_status[7] &&
+          read_bursts > reads_after, $sformatf("train_status %h, %0d read bursts in 50 us", train_status,
+                                               read_bursts - reads_after));
+
+    microseconds(40);
+    wait_drained("backlog drains after the retry", 2000);
+    check("every word leaves in order through the failed capture", errors == errors_start && drops == drops_start,
+          $sformatf("%0d stream errors, drops %0d", errors - errors_start, drops - drops_start));
+    check("ring bursts read back as written through the failed capture", ledger_errors == ledger_start &&
+          status_errors == status_start && read_bursts - reads_start == write_bursts - writes_start &&
+          dones + abandoned == requests_taken,
+          $sformatf("%0d write and %0d read bursts, %0d request errors, %0d status errors",
+                    write_bursts - writes_start, read_bursts - reads_start, ledger_errors - ledger_start,
+                    status_errors - status_start));
+    check("failed-check field counts exactly the failed checks", failed_since_reset == failed_start + 1 &&
+          32'(train_status[23:16]) == failed_since_reset && field_errors == 0,
+          $sformatf("field %0d, %0d failed checks since the hr reset, %0d field errors%s", train_status[23:16],
+                    failed_since_reset, field_errors, first_field_error == "" ? "" : {", first: ", first_field_error}));
+  endtask
 
   // FAILED CHECK CASE
   task automatic failed_check();
@@ -790,9 +1035,10 @@ module shell_spill_tb #(
           train_status, u_hram.tckd_now(), read_bursts - reads_before_sweep));
     check("ring writes go on between sweep steps", writes_in_sweep > 0 && drops == drops_start,
           $sformatf("%0d write bursts in the sweep, %0d drops", writes_in_sweep, drops - drops_start));
-    check("sweep after a failed check within 95 us", failed_checks != failed_start && !in_sweep && sweep_us <= 95.0,
+    check("local sweep after a failed check within 40 us", failed_checks != failed_start && !in_sweep &&
+          sweep_us <= RECENTRE_US,
           $sformatf("%0.2f us", sweep_us));
-    check("reads held for at most 95 us", failed_checks != failed_start && read_wait_max_us <= 95.0,
+    check("reads held for at most 40 us", failed_checks != failed_start && read_wait_max_us <= RECENTRE_US,
           failed_checks == failed_start ? "no failed check" :
           $sformatf("longest wait of a shown read %0.2f us, from %0.2f us to %0.2f us after the check failed, sweep %0.2f us",
                     read_wait_max_us, wait_from_us, wait_to_us, sweep_us));
@@ -810,6 +1056,13 @@ module shell_spill_tb #(
   endtask
 
   task automatic finish();
+    int stays_bad = 0;
+    foreach (wait_cycles[i]) if (!stay_good(i)) stays_bad++;
+    check("every stay in state 8 lasts RETRAIN_CYCLES and ends in a pattern write",
+          wait_cycles.size() > 0 && stays_bad == 0, $sformatf("%0d stays, %0d not", wait_cycles.size(), stays_bad));
+    check("failed-check and no-pass fields follow the failed checks and sweeps seen", field_errors == 0,
+          $sformatf("%0d settled cycles differ%s", field_errors, first_field_error == "" ? "" : {", first: ", first_field_error}));
+    check("no ring read taken while untrained", reads_untrained == 0, $sformatf("%0d reads", reads_untrained));
     check("no word dropped while the ring had room", early_drops == 0, $sformatf("%0d drop events", early_drops));
     check("ring_words never below the words of the bursts held in the HyperRAM", count_errors == 0,
           $sformatf("%0d cycles below", count_errors));
@@ -823,8 +1076,8 @@ module shell_spill_tb #(
   endtask
 
   initial begin
-    #(64'd8_000_000);
-    check("testbench finished within 8 ms of simulated time", 0);
+    #(64'd12_000_000);
+    check("testbench finished within 12 ms of simulated time", 0);
     finish();
   end
 

@@ -53,7 +53,8 @@ def read_package(path=PACKAGE):
               "R_SCRUBS_A", "R_OPS_A", "R_KERNEL_BASE", "K_TAP0", "K_TAP1", "K_THRESHOLD",
               "K_TICK_SHIFT", "R_RX_ALIGN", "R_RX_CHECK_ERR", "R_RX_WORDS", "R_RX_EVENTS",
               "DOM_RX_A", "DOM_RX_B", "DOM_ENG", "DOM_HR", "DOM_USB", "R_RING_WORDS_A",
-              "R_RING_PEAK_A", "R_RING_PEAK_B", "R_SPILLED_A", "R_RING_LIMIT_A", "R_RING_LIMIT_B"]
+              "R_RING_PEAK_A", "R_RING_PEAK_B", "R_SPILLED_A", "R_RING_LIMIT_A", "R_RING_LIMIT_B",
+              "R_HR_TRAIN_B"]
     missing = [name for name in needed if name not in constants]
     if missing:
         raise SystemExit("gen_cases: %s lacks %s" % (path, ", ".join(missing)))
@@ -123,6 +124,7 @@ class Case:
         self.records = []
         self.order = 0
         self.header = {}
+        self.notes = []       # header comments without a key, for the device models
 
     def add(self, t_ns, text):
         self.records.append((int(t_ns), self.order, text))
@@ -163,6 +165,7 @@ class Case:
                  "# image: %s" % self.image,
                  "# end_ns: %d" % (last + DRAIN_NS)]
         lines += ["# %s: %s" % (key, value) for key, value in sorted(self.header.items())]
+        lines += ["# %s" % note for note in self.notes]
         lines += [text for _, _, text in self.records]
         return "\n".join(lines) + "\n"
 
@@ -474,6 +477,35 @@ def case_spill_ring_full(case):
     case.header["drop_channels"] = "0"
 
 
+# HyperRAM B shows no eye from power-up until EYE_OPEN_NS. Its first sweep finds no passing tap
+# and the retry comes 1 ms after that sweep, so B stays in bypass through the first hold and its
+# full bypass queue drops words. A trains at once and spills in both holds. The eye opens
+# during the wait, and after the retry B spills in the second hold.
+EYE_OPEN_NS = 700_000
+HOLDS_NS = (300_000, 1_400_000)
+
+
+def case_spill_closed_eye(case):
+    begin = max(case.start(), TRAFFIC_NS)
+    hold_ns, burst_ns, tail_ns = 220_000, 200_000, 300_000
+    stop = HOLDS_NS[-1] + hold_ns + tail_ns
+    for sensor in (0, 1):
+        quiet_from = begin
+        for hold in HOLDS_NS:
+            edge_scene(case, sensor, quiet_from, hold, 6.0, 0.5, disparity=8 * sensor)
+            paced_scene(case, sensor, hold, hold + burst_ns, 40.0, speed=0.3, rows=(60, 120))
+            quiet_from = hold + burst_ns
+        edge_scene(case, sensor, quiet_from, stop, 6.0, 0.5, disparity=8 * sensor)
+    for hold in HOLDS_NS:
+        case.backpressure(hold + 10_000, True)
+        case.backpressure(hold + hold_ns, False)
+    case.read(HOLDS_NS[-1] - 50_000, PKG["R_DROPS_B"])
+    case.read(HOLDS_NS[-1] - 50_000 + REG_GAP_NS, PKG["R_HR_TRAIN_B"])
+    case.notes.append("eye of hrb closed until %d ns" % EYE_OPEN_NS)
+    case.header["spill_channels"] = "0 1"
+    case.header["drop_channels"] = "1"
+
+
 def case_registers(case):
     t = case.start()
     begin = max(t, TRAFFIC_NS)
@@ -525,6 +557,7 @@ SHORT = [
     ("spill_reset_hr_mono", "mono", 128, case_spill_reset_hr),
     ("spill_link_drop_stereo", "stereo", 129, case_spill_link_drop),
     ("spill_ring_full_stereo", "stereo", 130, case_spill_ring_full),
+    ("spill_closed_eye_stereo", "stereo", 132, case_spill_closed_eye),
 ]
 
 
