@@ -163,11 +163,110 @@ module output_merger_tb #(parameter bit STEREO = 0, parameter int SEED = 1);
     return ta < tb || (ta == tb && ga < gb);
   endfunction
 
+  // RELEASE MODEL
+  // The two counts of the stereo merge are kept here from the heads, the downstream ready and module
+  // time, and give the cycle in which a group must enter lead mode. The merger decides a cycle ahead
+  // of each send, so lead mode starts two cycles after the wait count passes the window. The held
+  // count is taken on the previous cycle's staleness and releases three cycles after it reaches the
+  // window. Both latencies are the merger's own and are checked exactly.
+  localparam int WAIT_LATENCY = 2;
+  localparam int HELD_LATENCY = 3;
+
+  logic [1:0] head_present;
+  logic lead_active, lead_group;
+
+  assign head_present = dut.head_valid;
+
+  if (STEREO) begin : lead_probe
+    assign lead_active = dut.merge.lead_active;
+    assign lead_group = dut.merge.lead_group;
+  end else begin : no_lead
+    assign lead_active = 1'b0;
+    assign lead_group = 1'b0;
+  end
+
+  int wait_model [2], held_model [2];
+  bit stale_before [2], held_skip [2];
+  longint noted_lag [2], lag_before [2];
+  bit release_due, release_seen, model_running;
+  int release_due_group, release_group;
+  longint release_due_cycle, release_cycle, lead_send_cycle;
+  string release_due_kind;
+
+  function automatic longint head_time(input int g);
+    return pushed[g][sent_count[g]].entry.time_us;
+  endfunction
+
+  function automatic longint sent_lag(input int g);
+    return longint'(now_us) - (sent_count[g] == 0 ? 0 : longint'(pushed[g][sent_count[g] - 1].entry.time_us));
+  endfunction
+
+  function automatic void predict(input int g, input longint due, input string kind);
+    if (release_due && release_due_cycle <= due) return;
+    release_due = 1'b1;
+    release_due_group = g;
+    release_due_cycle = due;
+    release_due_kind = kind;
+  endfunction
+
+  // One cycle of both counts, up to the first lead mode after a start
+  function automatic void model_counts();
+    longint window_cycles = longint'(merge_window_us) * CYCLES_PER_US;
+    for (int g = 0; g < 2; g++) begin
+      automatic bit present = head_present[g] && sent_count[g] < pushed[g].size();
+      automatic bit stale = present && longint'(now_us) - head_time(g) > longint'(merge_window_us);
+      automatic bit idle = present && !head_present[1 - g] && out_ready;
+
+      // wait count: present, not sent, downstream taking words
+      if (!present || credit_return[g]) wait_model[g] = 0;
+      else if (out_ready) begin
+        wait_model[g]++;
+        if (wait_model[g] == window_cycles + 1) predict(g, cycle + WAIT_LATENCY, "wait");
+      end
+
+      // held count: stale head waiting alone, lag noted at the first counted cycle
+      if (!stale_before[g]) begin
+        held_model[g] = 0;
+        held_skip[g] = 1'b0;
+      end else if (held_skip[g]) begin
+        held_skip[g] = 1'b0;
+      end else if (idle) begin
+        if (held_model[g] == 0) noted_lag[g] = lag_before[g];
+        held_model[g]++;
+        if (held_model[g] == window_cycles) begin
+          held_model[g] = 0;
+          held_skip[g] = 1'b1;
+          if (lag_before[g] > noted_lag[g]) predict(g, cycle + HELD_LATENCY, "held");
+        end
+      end
+      stale_before[g] = stale;
+      lag_before[g] = sent_lag(1 - g);
+    end
+  endfunction
+
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (rst && (out_valid || credit_return != '0)) reset_errors++;
 
     if (!rst) begin
+      // a send that rules 2 and 3 would not make
+      if (STEREO && (model_running || release_seen))
+        for (int g = 0; g < 2; g++)
+          if (credit_return[g] && lead_send_cycle < 0 && (!head_present[1 - g]
+              || lower(head_time(1 - g), 1 - g, head_time(g), g)))
+            lead_send_cycle = cycle;
+
+      if (STEREO && model_running) begin
+        if (lead_active) begin
+          release_seen = 1'b1;
+          release_cycle = cycle;
+          release_group = int'(lead_group);
+          model_running = 1'b0;
+        end else begin
+          model_counts();
+        end
+      end
+
       // credit returns mark the send order of entries, one per cycle
       if (credit_return[0] && credit_return[1]) two_sends++;
       for (int g = 0; g < GROUPS; g++) if (credit_return[g]) begin
@@ -322,6 +421,13 @@ module output_merger_tb #(parameter bit STEREO = 0, parameter int SEED = 1);
     stale_alone = '{0, 0};
     stale_alone_max = '{0, 0};
     messages = 0;
+    wait_model = '{0, 0};
+    held_model = '{0, 0};
+    stale_before = '{0, 0};
+    held_skip = '{0, 0};
+    release_due = 1'b0;
+    release_seen = 1'b0;
+    lead_send_cycle = -1;
     repeat (4) @(posedge clk);
 
     // a marker for each group is taken in the first cycle after the reset
@@ -330,6 +436,21 @@ module output_merger_tb #(parameter bit STEREO = 0, parameter int SEED = 1);
     @(negedge clk);
     rst = 1'b0;
     generating = 1'b1;
+    for (int g = 0; g < 2; g++) lag_before[g] = longint'(now_us);
+    model_running = STEREO;
+  endtask
+
+  // The first lead mode after a start must begin in the cycle that the counts give, for the group
+  // and by the count that they give. No send may break rules 2 and 3 before it.
+  task automatic check_first_release(input string name, input string kind);
+    $display("  %s: %s count due for group %0d in cycle %0d, lead mode for group %0d from cycle %0d, first lead send in cycle %0d",
+             name, release_due ? release_due_kind : "no", release_due_group, release_due ? release_due_cycle : -1,
+             release_group, release_seen ? release_cycle : -1, lead_send_cycle);
+    check(release_due && release_due_kind == kind, $sformatf("%s: first release by the %s count", name, kind));
+    check(release_due && release_seen && release_cycle == release_due_cycle && release_group == release_due_group,
+          $sformatf("%s: lead mode starts exactly when the %s count gives", name, kind));
+    check(release_seen && lead_send_cycle >= release_cycle,
+          $sformatf("%s: no send out of order before lead mode", name));
   endtask
 
   task automatic drain(input string name);
@@ -415,6 +536,7 @@ module output_merger_tb #(parameter bit STEREO = 0, parameter int SEED = 1);
       // both groups fresh on a common time base, so ties are frequent
       start(75, 0, 0);
       repeat (60000) @(posedge clk);
+      check(!release_seen && lead_send_cycle < 0, "stereo balanced: no lead mode");
       drain("stereo balanced");
       check(late_words == 0, "stereo balanced: no late flags");
 
@@ -432,6 +554,7 @@ module output_merger_tb #(parameter bit STEREO = 0, parameter int SEED = 1);
         stall_cycles = 6000 + 1000 * k;
         repeat (12000) @(posedge clk);
       end
+      check(!release_seen && lead_send_cycle < 0, "stereo backpressure: no lead mode");
       drain("stereo backpressure");
       check(late_words == 0, "stereo backpressure: no late flags");
 
@@ -454,6 +577,7 @@ module output_merger_tb #(parameter bit STEREO = 0, parameter int SEED = 1);
                max_latency, max_latency / CYCLES_PER_US, late_words);
       check(max_latency <= (int'(merge_window_us) + 10) * CYCLES_PER_US,
             "stereo release: fresh group leaves within the window plus 10 us");
+      check_first_release("stereo release", "wait");
       drain("stereo release");
       check(late_words > 0, "stereo release: lagging group's words flagged late");
 
@@ -472,6 +596,7 @@ module output_merger_tb #(parameter bit STEREO = 0, parameter int SEED = 1);
       // covers the cycles in which group 0 holds a head, about a tenth here, and whole-microsecond ages.
       check(max_latency <= (2 * int'(merge_window_us) + 15) * CYCLES_PER_US,
             "stereo gradual lag: fresh group leaves within two windows plus 15 us");
+      check_first_release("stereo gradual lag", "held");
       drain("stereo gradual lag");
       check(late_group_words[0] > 0, "stereo gradual lag: lagging group's words flagged late");
       check(late_group_words[1] == 0, "stereo gradual lag: fresh group's words never flagged late");
@@ -511,6 +636,7 @@ module output_merger_tb #(parameter bit STEREO = 0, parameter int SEED = 1);
       $display("  idle group: fresh group worst latency %0d cycles (%0d us)", max_latency, max_latency / CYCLES_PER_US);
       check(max_latency <= (int'(merge_window_us) + 10) * CYCLES_PER_US,
             "stereo idle group: fresh group leaves within the window plus 10 us");
+      check_first_release("stereo idle group", "wait");
       drain("stereo idle group");
     end
 
