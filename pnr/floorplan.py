@@ -22,9 +22,6 @@ REGIONS = [
     # The reset copies feed the hr_clk90 synchronizers in the I/O cells within a quarter period
     ("reset_pipe_a", "u_core.gen_channel[0].u_hr_rst_pipe.", (1, 72, 30, 93)),
     ("reset_pipe_b", "u_core.gen_channel[1].u_hr_rst_pipe.", (96, 72, 125, 93)),
-    # Channel B's register stage to the time base, link monitor and hr register slave, which stay
-    # beside channel A, sits midway so neither hop crosses the whole device
-    ("midway_b", "u_core.gen_channel[1].gen_reach.", (55, 60, 70, 80)),
 ]
 
 # The slices after the hr to eng crossings belong with the dispatcher, which takes from them
@@ -33,13 +30,19 @@ MEMBERS = [(region, prefix) for region, prefix, _ in REGIONS] + [
     ("dispatcher", "u_core.gen_channel[1].u_eng_slice."),
 ]
 
+# Channel B's midway register stage (gen_channel[1].gen_reach) has no region. Its flops drive one
+# load each, so the placer puts them between both ends. A region in columns 55 to 70 fell on the
+# lanes of engines 2 and 3, where no slice was free of eng_clk flops, and strict legalisation
+# did not finish in any run.
+
 # Each PHY's copies of ck_en reach the CK pads' ODDR cells on hr_clk90 a quarter period after
-# hr_clk, so the two flops get a small region beside those pads. A region for all of the PHYs'
-# fabric cells, or one holding an hr_clk90 flop, left strict legalisation without a legal slice
-# in the stereo image, and fixed flop sites failed an assertion in the annealer.
+# hr_clk, so the two flops get a region beside those pads. A flop can only share a slice with
+# flops of its own clock, reset and enable, so a small region that holds a rare control set
+# (an hr_clk90 flop, or all of the PHYs' fabric cells) left strict legalisation without a legal
+# slice in the stereo image. Fixed flop sites failed an assertion in the annealer.
 CK_REGIONS = [
-    ("ck_a", (1, 74, 4, 80), ("u_hr_phy_a.ck_en_p_TRELLIS_FF_Q", "u_hr_phy_a.ck_en_n_TRELLIS_FF_Q")),
-    ("ck_b", (122, 74, 125, 80), ("u_hr_phy_b.ck_en_p_TRELLIS_FF_Q", "u_hr_phy_b.ck_en_n_TRELLIS_FF_Q")),
+    ("ck_a", (1, 72, 8, 81), ("u_hr_phy_a.ck_en_p_TRELLIS_FF_Q", "u_hr_phy_a.ck_en_n_TRELLIS_FF_Q")),
+    ("ck_b", (118, 72, 125, 81), ("u_hr_phy_b.ck_en_p_TRELLIS_FF_Q", "u_hr_phy_b.ck_en_n_TRELLIS_FF_Q")),
 ]
 CK_FLOPS = {name: region for region, _, names in CK_REGIONS for name in names}
 
