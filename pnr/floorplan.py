@@ -32,8 +32,8 @@ MEMBERS = [(region, prefix) for region, prefix, _ in REGIONS] + [
 
 # Channel B's midway register stage (gen_channel[1].gen_reach) has no region. Its flops drive one
 # load each, so the placer puts them between both ends. A region in columns 55 to 70 fell on the
-# lanes of engines 2 and 3, where no slice was free of eng_clk flops, and strict legalisation
-# did not finish in any run.
+# lanes of engines 2 and 3, where slices free of eng_clk flops are scarce, and no run had
+# finished strict legalisation 15 minutes into it.
 
 # Each PHY's copies of ck_en reach the CK pads' ODDR cells on hr_clk90 a quarter period after
 # hr_clk, so the two flops get a region beside those pads. A flop can only share a slice with
