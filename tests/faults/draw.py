@@ -5,6 +5,9 @@ import random
 import re
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from anchor import COLUMNS, TableError, format_row, matches, occurrence_text, read_table, split_comment  # noqa: E402
+
 # Files that may receive a fault, each with the checks that must catch it
 CANDIDATES = [
     ("rtl/engine/lane.sv", "unit_engine,lint_mono"),
@@ -20,9 +23,10 @@ CANDIDATES = [
     ("rtl/common/sync_bit.sv", "unit_shell,lint_mono"),
     ("rtl/output/usb_bridge.sv", "unit_output,lint_mono"),
     ("rtl/output/reg_master.sv", "unit_output,lint_mono"),
-    ("rtl/shell/hyperram_ctrl.sv", "unit_spill,lint_mono,tb_spill_burst_mono"),
+    ("rtl/shell/hyperram_ctrl.sv", "unit_hyperram,unit_spill,lint_mono,tb_spill_burst_mono"),
     ("rtl/shell/spill_ring.sv", "unit_spill,lint_mono,tb_spill_burst_mono"),
     ("constraints/snn.lpf", "pin_check"),
+    ("pnr/pnr.sh", "path_check"),
 ]
 
 # OPERATORS: name, applies-to pattern, rewrite
@@ -181,14 +185,7 @@ def shift_bound(line):
 RTL_OPERATORS = [flip_relation, swap_arithmetic, swap_logic, bump_constant, drop_negation,
                  invert_condition, swap_select, off_by_one, shift_bound]
 LPF_OPERATORS = [delete_line, change_io_type]
-
-
-def split_comment(text, path):
-    marker = "#" if path.endswith(".lpf") else "//"
-    position = text.find(marker)
-    if position < 0:
-        return text, ""
-    return text[:position], text[position:]
+FLOW_OPERATORS = [bump_constant, delete_line]
 
 
 def eligible(path, text):
@@ -197,6 +194,9 @@ def eligible(path, text):
         return False
     if path.endswith(".lpf"):
         return stripped.startswith(("LOCATE", "IOBUF"))
+    if path.endswith(".sh"):
+        # The flow settings that the routed-design check is run with
+        return stripped.startswith(("--related", "--phase-error", "--transfer"))
     if stripped.startswith(("//", "module", "endmodule", "import", "localparam", "parameter", "input", "output", "`")):
         return False
     return ";" in stripped or stripped.startswith(("if", "else if", "assign"))
@@ -213,17 +213,23 @@ def main():
 
     rows = []
     if os.path.exists(args.table):
-        rows = [line.rstrip("\n").split("\t") for line in open(args.table) if line.strip() and not line.startswith("id\t")]
-    next_id = 1 + max((int(row[0][1:]) for row in rows), default=0)
-    taken = {(row[1], row[2]) for row in rows}
+        try:
+            rows = read_table(args.table)
+        except TableError as error:
+            sys.exit(f"draw: {error}")
+    next_id = 1 + max((int(row["id"][1:]) for row in rows), default=0)
+    taken = set()
+    for row in rows:
+        taken.add((row["file"], row["statement"], row["occurrence"].split()[0]))
     generator = random.Random(args.seed)
     candidates = [c for c in CANDIDATES if not args.file or c[0] in args.file]
-    known = {o.__name__ for o in RTL_OPERATORS + LPF_OPERATORS}
+    known = {o.__name__ for o in RTL_OPERATORS + LPF_OPERATORS + FLOW_OPERATORS}
     if args.file and len(candidates) != len(set(args.file)):
         sys.exit(f"draw: not a candidate file: {sorted(set(args.file) - {c[0] for c in candidates})}")
     if args.operator and not set(args.operator) <= known:
         sys.exit(f"draw: unknown operator: {sorted(set(args.operator) - known)}")
 
+    # A row is anchored by its statement and, where the text repeats in the file, by which copy.
     added = []
     attempts = 0
     while len(added) < args.add:
@@ -236,30 +242,37 @@ def main():
         lines = open(path).read().split("\n")
         number = generator.randrange(len(lines))
         text = lines[number]
-        if (path, str(number + 1)) in taken or not eligible(path, text):
+        if not eligible(path, text):
             continue
-        operators = LPF_OPERATORS if path.endswith(".lpf") else RTL_OPERATORS
+        code, _ = split_comment(text, path)
+        statement = code.strip()
+        found = matches(lines, path, statement)
+        occurrence = occurrence_text(number, found)
+        if (path, statement, occurrence.split()[0]) in taken:
+            continue
+        operators = (LPF_OPERATORS if path.endswith(".lpf") else FLOW_OPERATORS if path.endswith(".sh")
+                     else RTL_OPERATORS)
         operators = [o for o in operators if not args.operator or o.__name__ in args.operator]
         if not operators:
             continue
         operator = generator.choice(operators)
-        code, comment = split_comment(text, path)
-        mutated_code = operator(code)
-        if mutated_code is None or mutated_code == code:
+        mutated = operator(code)
+        if mutated is None or mutated == code:
             continue
-        mutated = mutated_code + comment if mutated_code else ""
-        row = [f"F{next_id}", path, str(number + 1), operator.__name__, text, mutated, checks, "active"]
+        row = {"id": f"F{next_id}", "file": path, "occurrence": occurrence, "operator": operator.__name__,
+               "statement": statement, "mutated": mutated.strip(), "checks": checks, "status": "active",
+               "note": f"drawn at line {number + 1} with seed {args.seed}"}
         next_id += 1
-        taken.add((path, str(number + 1)))
+        taken.add((path, statement, occurrence.split()[0]))
         added.append(row)
 
     new_table = not os.path.exists(args.table)
     with open(args.table, "a") as table:
         if new_table:
-            table.write("id\tfile\tline\toperator\toriginal\tmutated\tchecks\tstatus\n")
+            table.write("\t".join(COLUMNS) + "\n")
         for row in added:
-            table.write("\t".join(row) + "\n")
-            print("drew", row[0], row[1], row[2], row[3])
+            table.write(format_row(row) + "\n")
+            print("drew", row["id"], row["file"], row["occurrence"], row["operator"], row["statement"])
 
 
 if __name__ == "__main__":
