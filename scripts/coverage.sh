@@ -35,10 +35,8 @@ fi
 # Cases that start module time elsewhere need their own build
 declare -A variant_of
 for file in "${cases[@]}"; do
-  image=$(sed -n 's/^# image: *\([a-z]*\).*/\1/p' "$file" | head -1)
-  start=$(sed -n 's/^# time_start_us: *\([0-9]*\).*/\1/p' "$file" | head -1)
-  [[ $image == mono || $image == stereo ]] || coverage_fail "no image header in $file"
-  variant_of[$file]=$image-${start:-0}
+  top_case_header "$file" || coverage_fail "$header_error"
+  variant_of[$file]=$case_image-${time_start_us:-0}
 done
 
 # SOURCES AND FLAGS, AS IN THE TOP-LEVEL RUN
@@ -56,9 +54,7 @@ for variant in $(printf '%s\n' "${variant_of[@]}" | sort -u); do
   top_verilator_flags "$image" 4
   verilator_flags+=(--coverage-line)
   [[ $start != 0 ]] && verilator_flags+=(-GTIME_START_US=$start)
-  hash=$( { printf '%s\n' "${verilator_flags[@]}"; verilator --version; for file in "$config" "${sources[@]}"; do
-            echo "== $file"; cat "$file"; done; } | sha256sum | cut -c1-16)
-  object_dir=$build/verilator/$variant-$hash
+  object_dir=$build/verilator/$variant-$(top_build_key "$config" "${sources[@]}")
   binary_of[$variant]=$object_dir/Vtb_top
   if [[ ! -x ${binary_of[$variant]} ]]; then
     echo "building $variant"
@@ -72,21 +68,39 @@ for variant in $(printf '%s\n' "${variant_of[@]}" | sort -u); do
 done
 
 # SIMULATIONS
+# Each case is judged as in the top-level run, by the testbench's checks and the comparison with
+# the reference model, and its coverage counts only if the case passes.
 run_case() {
   local file=$1 binary=$2 run_dir=$3 status
   mkdir -p "$run_dir"
-  rm -f "$run_dir/coverage.dat"
+  rm -f "$run_dir"/coverage.dat "$run_dir"/model_in.txt "$run_dir"/bridge_out.txt "$run_dir"/model_out.txt \
+    "$run_dir"/send_times.txt "$run_dir"/model_origin.txt
   timeout "${TB_TIMEOUT:-900}" "$binary" +case="$file" +model_in="$run_dir/model_in.txt" \
     +out="$run_dir/bridge_out.txt" +send_times="$run_dir/send_times.txt" \
     +verilator+coverage+file+"$run_dir/coverage.dat" > "$run_dir/sim.log" 2>&1
   status=$?
-  if [[ $status -ne 0 ]] || ! grep -q '^RESULT ' "$run_dir/sim.log" || [[ ! -s $run_dir/coverage.dat ]]; then
-    echo "FAILED $(basename "$file") exit $status, see $run_dir/sim.log"
+  (
+    source "$root/tb/top_common.sh"
+    top_case_header "$file" || { fail case_header "$header_error"; finish; }
+    image=$case_image
+    top_simulation_checks "$run_dir" "$status"
+    [[ -s $run_dir/coverage.dat ]] || fail coverage_file "no coverage file in $run_dir"
+    if [[ ! -s $run_dir/model_in.txt || ! -s $run_dir/bridge_out.txt ]]; then
+      fail simulation_outputs "model input or bridge output missing in $run_dir"
+      finish
+    fi
+    top_compare "$run_dir" "$latency_limit_us" "$latency_groups"
+    finish
+  ) > "$run_dir/checks.log" 2>&1
+  if [[ $? -ne 0 ]]; then
+    [[ -e $run_dir/coverage.dat ]] && mv "$run_dir/coverage.dat" "$run_dir/coverage_failed_case.dat"
+    echo "FAILED $(basename "$file"): $(grep -m 3 '^CHECK FAIL' "$run_dir/checks.log" | tr '\n' ' ')see $run_dir/checks.log"
   else
-    echo "ran $(basename "$file"), $(grep -c '^CHECK FAIL' "$run_dir/sim.log") testbench checks failed"
+    echo "passed $(basename "$file"), $(tail -1 "$run_dir/checks.log")"
   fi
 }
 export -f run_case
+export root build
 
 list=$build/runs.txt
 rm -rf "$build/runs"
@@ -98,9 +112,11 @@ done
 start_time=$SECONDS
 xargs -P "$jobs" -n 3 bash -c 'run_case "$@"' _ < "$list" | tee "$build/runs.log"
 echo "simulations took $((SECONDS - start_time)) s with $jobs jobs"
-if grep -q '^FAILED ' "$build/runs.log"; then
-  coverage_fail "$(grep -c '^FAILED ' "$build/runs.log") of ${#cases[@]} simulations did not complete"
-fi
+failures=()
+case_failures=$(grep -c '^FAILED ' "$build/runs.log")
+(( case_failures == 0 )) || failures+=("$case_failures of ${#cases[@]} cases failed")
+(( $(grep -c -E '^(FAILED|passed) ' "$build/runs.log") == ${#cases[@]} )) ||
+  failures+=("not every case reported a result")
 
 # UNIT TESTBENCHES
 # A verilator shim adds line coverage to every binary that the unit scripts build, and wraps each
@@ -136,7 +152,11 @@ run_unit() {
   name=$(basename "$script" .sh)
   PATH="$folder/bin:$PATH" bash "$script" "$folder/$name" > "$folder/$name.log" 2>&1
   status=$?
-  echo "unit $name exit $status, $(tail -1 "$folder/$name.log")"
+  if [[ $status -eq 0 ]]; then
+    echo "unit $name passed, $(tail -1 "$folder/$name.log")"
+  else
+    echo "FAILED unit $name exit $status, $(tail -1 "$folder/$name.log")"
+  fi
 }
 export -f run_unit
 
@@ -146,13 +166,17 @@ if [[ ${COVERAGE_UNITS:-1} == 1 ]]; then
   printf '%s\n' tb/unit/run_*.sh | xargs -P 2 -I{} bash -c 'run_unit "$1" "$2"' _ {} "$build/units" \
     | tee "$build/units.log"
   echo "unit testbenches took $((SECONDS - start_time)) s"
+  unit_failures=$(grep -c '^FAILED ' "$build/units.log")
+  (( unit_failures == 0 )) || failures+=("$unit_failures unit testbenches failed")
   unit_files=("$unit_data"/*.dat)
   [[ -s ${unit_files[0]} ]] || coverage_fail "unit testbenches wrote no coverage files"
 fi
 
 # MERGE AND REPORT
-top_files=("$build"/runs/*/coverage.dat)
-[[ ${#top_files[@]} -eq ${#cases[@]} && -s ${top_files[0]} ]] || coverage_fail "expected ${#cases[@]} coverage files, found ${#top_files[@]}"
+# Coverage is still reported when a case fails, without that case, and the step then fails.
+top_files=()
+for file in "$build"/runs/*/coverage.dat; do [[ -s $file ]] && top_files+=("$file"); done
+(( ${#top_files[@]} > 0 )) || coverage_fail "no coverage files; ${failures[*]:-}"
 verilator_coverage --write "$build/top.dat" "${top_files[@]}" > "$build/merge.log" 2>&1 ||
   coverage_fail "verilator_coverage merge failed, see $build/merge.log"
 verilator_coverage --write "$build/merged.dat" "${top_files[@]}" "${unit_files[@]}" >> "$build/merge.log" 2>&1 ||
@@ -161,3 +185,9 @@ verilator_coverage --annotate "$build/annotated" --annotate-min 1 "$build/merged
   coverage_fail "verilator_coverage annotate failed, see $build/annotate.log"
 python3 "$root/scripts/coverage_report.py" --root "$root" --total-only "$build/top.dat" | sed 's/^/top-level testbench alone: /'
 python3 "$root/scripts/coverage_report.py" --root "$root" --minimum "$minimum" "$build/merged.dat"
+report_status=$?
+if (( ${#failures[@]} > 0 )); then
+  echo "CHECK FAIL coverage_cases $(IFS=,; echo "${failures[*]}")"
+  exit 1
+fi
+exit $report_status

@@ -5,52 +5,32 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 source "$root/tb/top_common.sh" || exit 1
 top_arguments "$@"
 
-if [[ ! -r $case_file ]]; then
-  fail case_read "cannot read $case_file"
+if ! top_case_header "$case_file"; then
+  fail case_header "$header_error"
+  finish
+fi
+if [[ $case_image != "$image" ]]; then
+  fail case_header "$case_file is a $case_image case"
   finish
 fi
 case_file=$(cd "$(dirname "$case_file")" && pwd)/$(basename "$case_file")
 
-# CASE HEADER
-# Optional lines: "# time_start_us: N", "# latency_limit_us: N" and "# latency_groups: G [G]"
-time_start_us=
-latency_limit_us=
-latency_groups=
-while IFS= read -r line; do
-  key=${line#\# }
-  key=${key%%:*}
-  value=${line#*: }
-  case $key in
-    time_start_us|latency_limit_us)
-      if [[ ! $value =~ ^[0-9]+$ ]] || (( ${#value} > 10 )); then
-        fail case_header "bad header line: $line"
-        finish
-      fi
-      printf -v "$key" '%s' "$value" ;;
-    latency_groups)
-      if [[ ! $value =~ ^[01]( [01])?$ ]]; then
-        fail case_header "bad header line: $line"
-        finish
-      fi
-      latency_groups=$value ;;
-  esac
-done < <(grep -E '^# [a-z_]+:' "$case_file")
-
 # SOURCES
 cd "$root"
 top_rtl_sources
-top_verilator_flags "$image" "$(nproc)"
+top_verilator_flags "$image" "${TB_BUILD_JOBS:-$(nproc)}"
 [[ -n $time_start_us ]] && verilator_flags+=(-GTIME_START_US=$time_start_us)
 
 # BUILD, CACHED BY CONTENT
-hash=$( { printf '%s\n' "${verilator_flags[@]}"; verilator --version; for file in "${sources[@]}"; do
-          echo "== $file"; cat "$file"; done; } | sha256sum | cut -c1-16)
-object_dir=$build/verilator/$image-$hash
+object_dir=$build/verilator/$image-$(top_build_key "${sources[@]}")
 binary=$object_dir/Vtb_top
 mkdir -p "$object_dir"
 exec 9> "$object_dir.lock"
 flock 9
-if [[ ! -x $binary ]]; then
+if [[ -x $binary ]]; then
+  echo "reusing build $object_dir"
+else
+  echo "building $object_dir"
   if ! verilator "${verilator_flags[@]}" -Mdir "$object_dir" -o Vtb_top "${sources[@]}" \
        > "$object_dir/build.log" 2>&1; then
     grep -E '%Error' "$object_dir/build.log" | head -20

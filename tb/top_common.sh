@@ -28,6 +28,54 @@ finish() {
   exit
 }
 
+# CASE HEADER
+# Sets case_image, time_start_us, latency_limit_us and latency_groups from "# key: value" lines.
+# A line that names one of these keys in any other form, or names it twice, is an error left in
+# header_error, so a mistyped limit can never pass as no limit.
+top_case_header() {
+  local file=$1 line key value
+  local -A seen=()
+  case_image= time_start_us= latency_limit_us= latency_groups= header_error=
+  if [[ ! -r $file ]]; then
+    header_error="cannot read $file"
+    return 1
+  fi
+  while IFS= read -r line; do
+    if [[ ! $line =~ ^#\ (image|time_start_us|latency_limit_us|latency_groups):\ (.*)$ ]]; then
+      header_error="bad header line: $line"
+      return 1
+    fi
+    key=${BASH_REMATCH[1]}
+    value=${BASH_REMATCH[2]}
+    if [[ -n ${seen[$key]:-} ]]; then
+      header_error="$key given twice: $line"
+      return 1
+    fi
+    seen[$key]=1
+    case $key in
+      image)
+        [[ $value == mono || $value == stereo ]] || { header_error="bad header line: $line"; return 1; }
+        case_image=$value ;;
+      time_start_us)
+        [[ $value =~ ^[0-9]{1,10}$ ]] && (( 10#$value <= 4294967295 )) ||
+          { header_error="bad header line: $line"; return 1; }
+        time_start_us=$value ;;
+      latency_limit_us)
+        [[ $value =~ ^[0-9]{1,10}$ ]] && (( 10#$value >= 1 )) ||
+          { header_error="bad header line: $line"; return 1; }
+        latency_limit_us=$value ;;
+      latency_groups)
+        [[ $value =~ ^[01]( [01])?$ ]] || { header_error="bad header line: $line"; return 1; }
+        latency_groups=$value ;;
+    esac
+  done < <(grep -aiE '^[[:space:]]*#[[:space:]]*(image|time_start_us|latency_limit_us|latency_groups)([^a-z0-9_]|$)' \
+             "$file")
+  if [[ -z $case_image ]]; then
+    header_error="no image header in $file"
+    return 1
+  fi
+}
+
 # SOURCES
 top_model_sources=(tb/models/hyperram_model.sv tb/models/spi_flash_model.sv)
 top_bench_sources=(tb/top/tb_pkg.sv tb/top/drift_clock.sv tb/top/sensor_head.sv tb/top/usb_host.sv tb/top/tb_top.sv)
@@ -47,6 +95,31 @@ top_verilator_flags() {
   [[ $1 == stereo ]] && stereo=1
   verilator_flags=(--binary --timing --top-module tb_top -GSTEREO=$stereo --timescale 1ns/1ps
                    -O3 --x-assign fast --x-initial fast -j "$2" -Wno-ZERODLY -Wno-PINMISSING)
+}
+
+# BUILD KEY
+# A build is named by the hash of its flags, tool versions and the content of the given files.
+# The job count is left out, because it changes how fast a build runs and not what it makes.
+top_build_key() {
+  local flag skip=0 kept=() file
+  for flag in "${verilator_flags[@]}"; do
+    if [[ $skip == 1 ]]; then
+      skip=0
+    elif [[ $flag == -j ]]; then
+      skip=1
+    else
+      kept+=("$flag")
+    fi
+  done
+  {
+    printf '%s\n' "${kept[@]}"
+    verilator --version 2>&1
+    "${CXX:-c++}" --version 2>&1 | head -1
+    for file in "$@"; do
+      echo "== $file"
+      cat -- "$file" 2>&1
+    done
+  } | sha256sum | cut -c1-16
 }
 
 # SIMULATION RESULT

@@ -16,15 +16,17 @@ case_file=${3:-$root/tests/cases/sustained_25m_$image.txt}
 stereo=0
 [[ $image == stereo ]] && stereo=1
 
-if [[ ! -r $case_file ]]; then
-  fail case_read "cannot read $case_file"
+# CASE HEADER
+# Read before synthesis, so that a bad header fails at once
+if ! top_case_header "$case_file"; then
+  fail case_header "$header_error"
   finish
 fi
-case_file=$(cd "$(dirname "$case_file")" && pwd)/$(basename "$case_file")
-if ! grep -qx "# image: $image" "$case_file" || grep -q '^# time_start_us:' "$case_file"; then
+if [[ $case_image != "$image" || -n $time_start_us ]]; then
   fail case_header "$case_file is not a $image case at module time 0"
   finish
 fi
+case_file=$(cd "$(dirname "$case_file")" && pwd)/$(basename "$case_file")
 
 # SYNTHESIS
 # NETLIST names a synth.json from synth/synth.sh; without it the image is synthesized here
@@ -107,7 +109,5 @@ if [[ ! -s $run_dir/model_in.txt || ! -s $run_dir/bridge_out.txt ]]; then
 fi
 
 # REFERENCE MODEL AND COMPARISON
-limit=$(sed -n 's/^# latency_limit_us: \([0-9]*\)$/\1/p' "$case_file")
-groups=$(sed -n 's/^# latency_groups: \([01 ]*\)$/\1/p' "$case_file")
-top_compare "$run_dir" "$limit" "$groups"
+top_compare "$run_dir" "$latency_limit_us" "$latency_groups"
 finish
