@@ -13,6 +13,11 @@ REGIONS = [
     ("hub_lower", "u_core.u_hub_lower.", (44, 48, 82, 54)),
     ("dispatcher", "u_core.u_dispatcher.", (30, 38, 96, 52)),
     ("merger", "u_core.u_merger.", (20, 40, 110, 50)),
+    # Each receiver stays beside its sensor's pins (rows 26 to 47 of banks 7 and 2). Without a
+    # region, receiver B's register slave was drawn to the register crossing on the left, and its
+    # decode reached the counters on the right edge within one rx_b_clk period.
+    ("receiver_a", "u_core.u_link_rx_a.", (1, 14, 34, 56)),
+    ("receiver_b", "u_core.u_link_rx_b.", (92, 14, 125, 56)),
     # HyperRAM A is in bank 6 and HyperRAM B in bank 3, both in rows 71 to 80, and the spill
     # buffers use EBR row 82, A in its left half and B in its right half.
     ("channel_a", "u_core.gen_channel[0].u_channel.", (1, 72, 50, 93)),

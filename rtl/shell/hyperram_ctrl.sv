@@ -105,6 +105,7 @@ module hyperram_ctrl #(
   logic        ring_take;
   logic        issued;               // the sequencer's transaction has started
   logic [8:0]  settle_count;         // cycles until the delay line reaches delay_tap
+  logic        settle_near;          // settle_count at most MOVE_OVERLAP
   logic        check_due, check_side, slice_start;
   logic        capture_on;
   logic        done_last;            // done last cycle, the ring's next request not yet shown
@@ -119,7 +120,7 @@ module hyperram_ctrl #(
   // Writes never wait for the delay line, because it delays only inputs.
   assign ring_open = ready && (state == ST_SWEEP || state == ST_PATTERN || state == ST_RETRY);
   assign req_ready = bus_idle && (req_write ? state == ST_RUN || (ring_open && !issued)
-                                            : state == ST_RUN && !check_due && settle_count <= 9'(MOVE_OVERLAP));
+                                            : state == ST_RUN && !check_due && settle_near);
   assign ring_take = req_valid && req_ready;
 
   // The ring shows its next request two cycles after done. A slice or a
@@ -149,7 +150,7 @@ module hyperram_ctrl #(
         end
       end
       ST_SWEEP, ST_CHECK: begin
-        seq_start   = !issued && settle_count <= 9'(MOVE_OVERLAP) && !(ring_open && ring_wait);
+        seq_start   = !issued && settle_near && !(ring_open && ring_wait);
         start_train = !ring_take;
         if (ring_take) begin
           start_kind  = OP_WRITE;
@@ -494,6 +495,7 @@ module hyperram_ctrl #(
       delay_tap      <= '0;
       delay_load     <= 1'b1;
       settle_count   <= '0;
+      settle_near    <= 1'b1;
       sweep_tap      <= '0;
       sweep_first    <= '0;
       sweep_last     <= 7'd127;
@@ -518,6 +520,7 @@ module hyperram_ctrl #(
     end else begin
       delay_load  <= 1'b0;
       best_update <= 1'b0;
+      settle_near <= settle_count <= 9'(MOVE_OVERLAP + 1);  // after this cycle's count down
       if (settle_count != '0) settle_count <= settle_count - 1'b1;
       if (bus_start && seq_start) issued <= 1'b1;
 
@@ -564,6 +567,7 @@ module hyperram_ctrl #(
               delay_tap    <= '0;
               delay_load   <= 1'b1;
               settle_count <= 9'd4;
+              settle_near <= 1'b1;
               run_on       <= 1'b0;
               best_length  <= '0;
             end
@@ -589,10 +593,12 @@ module hyperram_ctrl #(
               sweep_tap    <= sweep_tap + 7'd2;
               delay_tap    <= sweep_tap + 7'd2;
               settle_count <= 9'd8;
+              settle_near <= 1'b1;
             end else begin
               sweep_tap    <= sweep_tap + 1'b1;
               delay_tap    <= sweep_tap + 1'b1;
               settle_count <= 9'd6;
+              settle_near <= 1'b1;
             end
           end
 
@@ -610,6 +616,7 @@ module hyperram_ctrl #(
               delay_tap    <= '0;
               delay_load   <= 1'b1;
               settle_count <= 9'd4;
+              settle_near <= 1'b1;
               run_on       <= 1'b0;
               best_length  <= '0;
             end else if (best_length == 8'd0) begin
@@ -625,6 +632,7 @@ module hyperram_ctrl #(
               work_tap       <= centre_q;
               delay_tap      <= centre_q;
               settle_count   <= sweep_local ? centre_settle : 9'({7'd127 - centre_q, 1'b0}) + 9'd4;
+              settle_near    <= (sweep_local ? centre_settle : 9'({7'd127 - centre_q, 1'b0}) + 9'd4) <= 9'(MOVE_OVERLAP);
               check_due      <= 1'b0;
               check_side     <= 1'b0;
               retrain_count  <= '0;
@@ -646,6 +654,7 @@ module hyperram_ctrl #(
             state        <= ST_CHECK;
             delay_tap    <= guard_tap;
             settle_count <= 9'(2 * GUARD_TAPS + 4);
+            settle_near <= 1'b0;
           end
 
         ST_CHECK:
@@ -653,6 +662,7 @@ module hyperram_ctrl #(
             issued       <= 1'b0;
             delay_tap    <= work_tap;
             settle_count <= 9'(2 * GUARD_TAPS + 4);
+            settle_near <= 1'b0;
             if (!candidate_pass[{trained_half, trained_offset}]) begin
               // the margin on one side is under GUARD_TAPS, so centre again, near the working tap first
               if (failed_checks != 8'hFF) failed_checks <= failed_checks + 1'b1;
@@ -664,6 +674,7 @@ module hyperram_ctrl #(
               sweep_tap    <= local_first_q;
               delay_tap    <= local_first_q;
               settle_count <= local_settle;
+              settle_near  <= local_settle <= 9'(MOVE_OVERLAP);
               run_on       <= 1'b0;
               best_length  <= '0;
             end else begin

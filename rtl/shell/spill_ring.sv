@@ -85,6 +85,13 @@ module spill_ring (
   assign prefetch_held_next = prefetch_held + COUNT'(read_word) - COUNT'(take_prefetch);
   assign written_next       = write_done || ring_written > 16'd1 || (ring_written == 16'd1 && !read_start);
 
+  // read_withdraw follows the controller's ready late in the cycle, so both sums are formed
+  // first and it only picks one
+  logic [15:0] written_up, written_down;
+
+  assign written_up   = ring_written + 16'd1 - 16'(read_start);
+  assign written_down = ring_written - 16'(read_start);
+
   // LEVEL FLAGS
   // Every zero and burst-level flag is a flop of its own. Its next value is
   // picked by this cycle's events from compares on the present count, so no
@@ -166,7 +173,7 @@ module spill_ring (
       read_pointer  <= '0;
     end else begin
       ring_used    <= ring_used + 16'(write_start) - 16'(read_done);
-      ring_written <= ring_written + 16'(write_done || read_withdraw) - 16'(read_start);
+      ring_written <= write_done || read_withdraw ? written_up : written_down;
       if (hr_req_valid && hr_req_ready) hr_req_valid <= 1'b0;
 
       // The size is taken only while the ring is empty, and both pointers restart at burst 0.
