@@ -8,7 +8,8 @@ review of the plan, rows S1 to S4 from a second review of the rules that the
 first one changed, rows M1 and M2 from the Murphi model of the lane
 pipeline and dispatcher, and rows C1 to C4 from a review of the spill
 arbitration and reset changes made while the ring was built, given only the
-requirements and the change.
+requirements and the change. Rows H1 to H3 come from the review of a later
+change of the pins and floorplan, given in its own section below.
 
 A cover marked "in CI" runs in ``make test``, either as a case of
 ``tests/cases/`` in the top-level testbench or as a unit testbench. The CI
@@ -86,9 +87,11 @@ row of the table.
        50 MHz capture clock that the plan lacked, and one PLL cannot feed
        edge clocks on both the left and right sides.
      - high
-     - Both HyperRAMs in bank 6 with a lower-left PLL. Capture by IDDRX1F on
-       hr_clk with DELAYF training, because DLL lock at 100 MHz cannot be
-       confirmed here.
+     - Capture by IDDRX1F on hr_clk with DELAYF training, because DLL lock
+       at 100 MHz cannot be confirmed here. No edge clock is used, so each
+       HyperRAM can sit on its own side. The fix first also put both
+       HyperRAMs in bank 6 with a lower-left PLL. HyperRAM B has since
+       moved to bank 3 (rows H1 to H3).
      - The HyperRAM timing budget in `Rates and buffers <rates.rst>`__ with
        the real I/O cells and assumed device figures, the placed and routed
        runs of both images with the controllers (``runs/``), and the spill
@@ -104,7 +107,7 @@ row of the table.
      - Every stereo case in CI (top-level testbench), which dates each
        feature from its group's markers. The 50 ms one-sided spill run
        (``runs/``) dates every feature of A from A's markers while A runs up
-       to 9.02 ms behind the latest marker and B leads, with 1,403,536 of
+       to 9.03 ms behind the latest marker and B leads, with 1,403,482 of
        A's words flagged late.
    * - R8
      - Map 0's tick changes from 2,048 us to 16 us at a swap. A neuron at
@@ -138,7 +141,7 @@ row of the table.
      - No change to the structure. The estimate is carried as our own and
        the measured figure is reported beside it.
      - Synthesis utilization of both images in CI. The kernel stores come
-       to 9,424 LUT4 against 4,800, and the LUT target is missed.
+       to 9,396 LUT4 against 4,800, and the LUT target is missed.
    * - R12
      - Read-side markers add about 2 MB/s, so the worst HyperRAM load is
        134 MB/s (96%) of 140, not 132 MB/s.
@@ -146,9 +149,13 @@ row of the table.
      - Corrected. Burst size and arbitration are derived from the assumed
        device figures.
      - The 50 ms spill runs at 40 Mev/s (``runs/``): peak occupancy 0.84 to
-       0.86 M words, HyperRAM load up to 150 MB/s in a 100 us window, and
-       the mono backlog gone 41.4 ms after the burst against the derived
-       42 ms.
+       0.86 M words, HyperRAM load up to 150.5 MB/s in a 100 us window, and
+       the mono backlog gone 40.7 ms after the burst against the derived
+       42 ms. The peak is the whole bus of the controller as built, whose
+       bursts are shorter than budgeted. Averaged over the burst the load is
+       129 to 130 MB/s with the host held and 147 MB/s with the host free
+       on a one-sided burst (`Rates and buffers <rates.rst>`__, Burst size
+       and HyperRAM load).
    * - S1
      - Sensor A drains a 0.75 M-word backlog while B is healthy. A's heads
        are always older, so B's features wait about 42 ms behind them
@@ -218,9 +225,11 @@ row of the table.
      - The sweep takes ring writes between its 128 steps and starts a step
        only when no write is presented. A due write waits at most one step
        (34 cycles). Reads stay held until the tap is centred again.
-     - A forced check failure during a spill was run in a scratch copy of
-       the spill unit testbench only (0 drops). The committed testbench
-       never fails a check, which is listed as a weakness.
+     - unit_spill_retrain in CI, the spill unit testbench with a forced
+       check failure during a 41 M words/s backlog. No word is lost, but the
+       sweep takes 95.6 to 96.5 us and reads are held for up to 98.9 us
+       against the 95 us derived in `Rates and buffers <rates.rst>`__ (HyperRAM
+       capture), a listed known miss.
    * - C2
      - The controller takes the hr reset three cycles after the ring. It
        runs on for those cycles, and a reset shorter than three cycles would
@@ -253,3 +262,69 @@ row of the table.
        write, and a check waits two cycles after a burst ends.
      - The 50 ms spill runs (``runs/``), and a 4 ms scratch case that
        dropped 25 words before the fix and none after.
+
+HyperRAM B on bank 3
+--------------------
+
+The tenth place-and-route round showed the lower left crowded with both
+channels, both HyperRAM controllers and engine 2. Stereo hr_clk reached at
+best 97.4 of 100 MHz there, and the static placer's strict legalisation of
+the stereo image sometimes did not finish. HyperRAM B therefore moves to
+bank 3, the mirror of bank 6, and channel B with its ring and controller
+moves to the lower right beside engine 3.
+
+The change was reviewed in the same way, given only the requirements and the
+changed plan. The review checked bank 3's pins (48 bonded, in three DQS
+groups of 16 like bank 6), VCCIO per bank, the sides that the sensors,
+HyperRAMs and bridge need, global clock reach to both edges, the PLL input,
+and the EBR and DSP row counts. It found the faults below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Cover
+   * - H1
+     - The ck_en flop on hr_clk feeds the ck_en_90 flop on hr_clk90 ahead of
+       the CK output cell, with a quarter period to do it. nextpnr-ecp5
+       0.11.1 leaves a path between two outputs of one PLL unconstrained. In
+       a small test with one PLL at 0 and 90 degrees it reported 7.52 ns
+       from the 0 degree to the 90 degree clock and passed. A late enable
+       starts CK a cycle after CS# and the first command byte, so the device
+       decodes a wrong command. The change adds a second such transfer, on
+       the right side, which channel B now shares with engine 3.
+     - high
+     - The crossing table of the `Hand-off <hand_off.rst>`__ lists both
+       transfers (controllers A and B) as related-clock paths, with a limit
+       of a quarter period less the PLL's phase error. Each flop pair keeps
+       its own small region beside its CK pads. ``pnr/path_check.py`` times
+       both transfers as related-clock paths, reports each on its own and
+       fails any run above the limit.
+     - The related-clock report of ``pnr/path_check.py`` in every
+       place-and-route run, for both controllers. A planted fault in the
+       flow settings (a wrong related-clock shift) that the check must
+       catch, in the check's own tests (CI step path_check).
+   * - H2
+     - Mono runs on sensor A while B's link has been up since power-on, and
+       the host selects B. If the dispatcher waits for a full-time word from
+       B, none comes until B's link drops, and B is discarded indefinitely.
+     - high
+     - None needed in the change. The built design inserts FT_SOURCE_START
+       with the queue position's full time on the new channel when the
+       switch is taken (row S4).
+     - source_switch_mono in CI (CI step tb_source_switch_mono, top-level
+       testbench), rerun with the new pins.
+   * - H3
+     - One unregistered hop from the lower-left corner to the right edge
+       cost 9.6 ns of routing in the review's test, nearly a whole hr_clk
+       period. Module time, the hr register slave and the status path now
+       reach channel B and controller B on the right.
+     - medium
+     - Each of these paths gets a register stage about midway, placed by the
+       floorplan or left to the placer with a small fan-out.
+     - The hr_clk figure and the failing-path list of the place-and-route
+       rounds, in both images.

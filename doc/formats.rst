@@ -118,7 +118,7 @@ as data whatever their value.
      - When the link relocks.
    * - 1
      - FT_INPUT_LOSS
-     - First, when the bypass queue has room again after dropping words.
+     - First, when there is room again after dropped words.
    * - 2
      - FT_POST_RESET
      - As the first word after an hr reset, and by the read side after an eng
@@ -146,9 +146,9 @@ rules.
   link is down, so each channel's time keeps moving.
 - Link down sends FT_LINK_DOWN(t) and relock sends FT_LINK_UP(t).
 - After an hr reset the first word is FT_POST_RESET(t).
-- When the bypass queue is full, new words are dropped and counted
-  (R_DROPS_x). A three-word full-time group is dropped whole. When space
-  returns, FT_INPUT_LOSS(t) goes first.
+- When the bypass queue is full, or in spill mode the staging buffer, new
+  words are dropped and counted (R_DROPS_x). A three-word full-time group is
+  dropped whole. When space returns, FT_INPUT_LOSS(t) goes first.
 
 Read side
 ~~~~~~~~~

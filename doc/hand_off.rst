@@ -12,10 +12,17 @@ Pins and banks
 
 The sensors sit on the left and right sides, the only sides with LVDS
 inputs, and the 1.8 V HyperRAMs and the 3.3 V bridge sit on their own sides.
-Both HyperRAMs share bank 6 next to the lower-left PLL, whose reference pin
-is in the same bank. Left-side edge clocks can only be driven by a
-left-corner PLL, so this placement keeps the DQS capture path open even
-though the present capture runs on hr_clk.
+Each HyperRAM takes the lower bank on its sensor's side. HyperRAM A is in
+bank 6 beside the lower-left PLL, whose reference pin is in the same bank,
+and HyperRAM B is in bank 3, pin for pin the mirror of A. The capture runs on
+the global hr_clk and hr_clk90, which reach both edges, so neither HyperRAM
+needs an edge clock. A later DQS-clocked capture of HyperRAM B would need a
+right-side edge clock, which the lower-left PLL cannot drive.
+
+The pin check (``scripts/pin_check.py``) fails a port outside its planned
+bank, a standard whose voltage differs from the bank's VCCIO below, a
+HyperRAM whose pins span more than one DQS group, and RWDS off the group's
+DQS pin. Bank 3 holds HyperRAM B only.
 
 .. list-table::
    :header-rows: 1
@@ -39,8 +46,13 @@ though the present capture runs on hr_clk.
    * - 6
      - left, lower
      - 1.8 V
-     - HyperRAM A and B, each in its own DQS group, and the 25 MHz
-       oscillator on the lower-left PLL input
+     - HyperRAM A in DQS group LDQ77, and the 25 MHz oscillator on the
+       lower-left PLL input
+     - LVCMOS18, fast slew on CK, DQ and RWDS
+   * - 3
+     - right, lower
+     - 1.8 V
+     - HyperRAM B in DQS group RDQ77
      - LVCMOS18, fast slew on CK, DQ and RWDS
    * - 0, 1
      - top
@@ -53,11 +65,6 @@ though the present capture runs on hr_clk.
      - 3.3 V
      - Configuration flash on the dedicated SPI pins
      - LVCMOS33
-   * - 3
-     - right, lower
-     - 1.8 V
-     - Spare
-     -
 
 .. list-table::
    :header-rows: 1
@@ -83,15 +90,15 @@ though the present capture runs on hr_clk.
      - LLC_GPLL0T_IN
    * - hra_rwds, hra_dq[7:0]
      - V4, T4 R6 T5 R4 N4 P6 P5 P4
-     - DQS group 77, RWDS on the DQS pin
+     - DQS group LDQ77, RWDS on the DQS pin
    * - hra_ck_p, hra_ck_n, hra_cs_n, hra_reset_n
      - U6, U4, W4, V6
      -
    * - hrb_rwds, hrb_dq[7:0]
-     - V1, R1 T2 P1 P2 P3 R3 U3 T3
-     - DQS group 89, RWDS on the DQS pin
+     - V23, T23 R21 T22 R23 N23 P21 P22 P23
+     - DQS group RDQ77, RWDS on the DQS pin
    * - hrb_ck_p, hrb_ck_n, hrb_cs_n, hrb_reset_n
-     - U1, T1, V3, W1
+     - U21, U23, W23, V21
      -
    * - usb_clk
      - D13
@@ -152,12 +159,12 @@ Clocks
    * - hr_clk
      - PLL CLKOP
      - 100
-     - Module time, stamping, bypass queues, link monitor, HyperRAM
-       controllers and capture
+     - Module time, stamping, bypass queues, spill rings, link monitor,
+       HyperRAM controllers and capture
    * - hr_clk90
      - PLL CLKOS, 90 degrees after hr_clk
      - 100
-     - HyperRAM CK output
+     - HyperRAM CK output cells, each fed by its ck_en_90 flop
    * - eng_clk
      - PLL CLKOS2
      - 75
@@ -172,6 +179,8 @@ against the board oscillator. Every module port on a divided clock receives
 that clock or its phase (rx_x_clk, hr_clk90), never a clock enable.
 
 The PLL is the lower-left EHXPLLL, fed from the oscillator pin in bank 6.
+Its outputs reach HyperRAM A in bank 6 and HyperRAM B in bank 3 over the
+global clock network, because the read capture uses no edge clock.
 
 .. list-table::
    :header-rows: 1
@@ -195,8 +204,9 @@ The PLL is the lower-left EHXPLLL, fed from the oscillator pin in bank 6.
 
 hr_clk and eng_clk come from one VCO, but every signal between them passes
 through a synchronizer, so they are treated as unrelated. hr_clk and
-hr_clk90 are related and timed as one clock pair at the HyperRAM output
-cells.
+hr_clk90 are related. In the fabric only the CK enable of each controller
+passes between them, and it is timed as a related-clock path (see
+`Crossings`_).
 
 Crossings
 ---------
@@ -206,55 +216,101 @@ Gray codes or as data held stable behind a synchronized toggle. For each
 crossing the routed delay from the source register to the first synchronizer
 flop must stay below one period of the faster clock at the crossing (10 ns
 for all of them), so that a Gray code changes by at most one bit per sample.
-The release run reports the worst routed delay of each crossing against that
-bound.
+
+The CK enable of each controller is the one transfer without a synchronizer.
+The ck_en flop on hr_clk feeds the ck_en_90 flop on hr_clk90, which drives
+the CK output cells, so it must arrive within a quarter period less the
+PLL's phase error, 2.5 - 0.2 = 2.3 ns (the phase error is the assumed figure
+of the HyperRAM timing budget in `Rates and buffers <rates.rst>`__).
+nextpnr-ecp5 leaves a path between two PLL outputs unconstrained, so
+``pnr/path_check.py`` times these pairs itself as related clocks, hr_clk90
+being hr_clk shifted by 90 degrees, with the phase error taken off the limit
+(``--related hr_clk hr_clk90 90 --phase-error 0.2`` in ``pnr/pnr.sh``). It
+reports the transfer of each PHY on its own (``--transfer u_hr_phy_a`` and
+``u_hr_phy_b``) and fails a run in which either one is above the limit or
+cannot be found. Each flop pair has its own small region beside its CK
+pads.
+
+The last column is the worst routed delay of each row against its bound, or
+against the related-clock limit, over both images of the final
+place-and-route round, with the run that gave it. It is filled from that
+round's ``pnr/path_check.py`` reports (``paths.txt`` of each run): the clock
+crossing and reset path tables for each row's destinations, and the related
+transfer rows of u_hr_phy_a and u_hr_phy_b for the CK enables. Until that
+round has run, it reads "final round not yet run".
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 40 40
+   :widths: 16 24 30 30
 
    * - From, to
      - Carries
      - Form
+     - Worst routed delay against its bound, final round
    * - rx_a, rx_b to hr
      - Pooled events
      - Asynchronous FIFO, 16 x 512, Gray pointers
+     - final round not yet run
    * - rx_a, rx_b to hr
      - Lock state and activity
      - Two-flop synchronizers
+     - final round not yet run
    * - rx_a, rx_b to hr
      - Good and bad word pulses
      - Toggle synchronizers
+     - final round not yet run
    * - hr to eng
      - Channel words, per channel
      - Asynchronous FIFO, 16 x 1,024, Gray pointers
+     - final round not yet run
    * - hr to eng
      - Module time
      - Gray-coded 32-bit time, at most one step per 50 source cycles
+     - final round not yet run
    * - eng to hr
      - Eng domain left reset, source start per channel
      - Toggle synchronizers
+     - final round not yet run
    * - eng to usb
      - Output words
      - Asynchronous FIFO, 32 x 512, Gray pointers
+     - final round not yet run
    * - hr to usb
      - Link status and sticky bits
      - Toggle handshake into the bridge priority path
+     - final round not yet run
    * - usb to hr, eng, rx_a, rx_b
      - Register transactions
      - Toggle handshake, one in flight, data held stable, time-out
+     - final round not yet run
    * - usb to every domain
      - Soft reset pulses
      - Toggle synchronizers into the reset controller
+     - final round not yet run
    * - hr to rx_a, rx_b
      - Link monitor holds
      - Reset synchronizer, asynchronous assert
+     - final round not yet run
+   * - hr to hr_clk90, per controller
+     - Controller reset copy to the CK output cells
+     - Reset synchronizer on hr_clk90, asynchronous assert
+     - final round not yet run
+   * - hr to hr_clk90, controller A
+     - CK enable, ck_en to ck_en_90, beside the CK pads in bank 6
+     - Related clocks, limit 2.3 ns
+     - final round not yet run
+   * - hr to hr_clk90, controller B
+     - CK enable, ck_en to ck_en_90, beside the CK pads in bank 3
+     - Related clocks, limit 2.3 ns
+     - final round not yet run
    * - PLL lock to every domain
      - Power-on reset
      - Reset synchronizer, asynchronous assert
+     - final round not yet run
    * - Each domain to its crossings
      - The other side's reset
      - Synchronized inside each FIFO and handshake
+     - final round not yet run
 
 The link input gearing (200 MHz edge clock to rx_x_clk) and the HyperRAM
 I/O cells use dedicated clocking in the I/O logic and are timed by the tools,
@@ -276,14 +332,15 @@ feed it:
 A soft reset lasts at least 16 cycles of the domain's own clock. What a reset
 of each domain does is given in `Operation <operation.rst>`__.
 
-The HyperRAM controllers and their I/O cells take hr_rst through a local copy
+Each HyperRAM controller and its I/O cells take hr_rst through a local copy
 of three plain registers (reset_pipe), because the controllers sit beside
-bank 6, far from the reset controller. The copy enters and leaves reset three
-hr_clk cycles after hr_rst. The ring is held for those cycles and asks for
-nothing until its controller reports ready, and a soft reset is longer than
-the copy's delay, so the controller is always in reset before the ring leaves
-it. The I/O cells' hr_clk90 synchronizer takes the copy within a quarter
-period.
+their own banks (6 for A, 3 for B), far from the reset controller. The copy
+enters and leaves reset three hr_clk cycles after hr_rst. The ring is held
+for those cycles and asks for nothing until its controller reports ready,
+and a soft reset is longer than the copy's delay, so the controller is
+always in reset before the ring leaves it. The CK output cells and the
+ck_en_90 flop take the copy through their own reset synchronizer on
+hr_clk90, which asserts at once and releases on hr_clk90.
 
 Floorplan
 ---------
@@ -337,22 +394,38 @@ way in both images.
      - 46
      - 20 to 110, 40 to 50
      -
-   * - Channel paths (bypass queues and spill rings)
+   * - Channel path A (bypass queue and spill ring)
      -
-     - 82
+     - 82, left half
      - 1 to 50, 72 to 93
      -
-   * - HyperRAM controllers and their reset copies
+   * - Channel path B
+     -
+     - 82, right half
+     - 76 to 125, 72 to 93
+     -
+   * - HyperRAM controller A and its reset copy
      -
      -
      - 1 to 30, 72 to 93
      -
+   * - HyperRAM controller B and its reset copy
+     -
+     -
+     - 96 to 125, 72 to 93
+     -
    * - Each controller's ck_en flop with its PHY's ck_en_90 flop
      -
      -
-     - 1 to 4, 74 to 80 (A) and 86 to 92 (B)
+     - 1 to 4 (A) and 122 to 125 (B), 74 to 80
      -
-   * - Receivers, crossings, output FIFO
+   * - Channel B's midway stage (gen_channel[1].gen_reach)
+     -
+     -
+     - 55 to 70, 60 to 80
+     -
+   * - Receivers, crossings, time base, link monitor, hr register slave,
+       output FIFO
      -
      - 46
      - not constrained
@@ -364,22 +437,67 @@ place the lanes alike. Engines 1 and 3 have exactly 25 sites of each kind,
 so the kernel store may use no multiplier and no block RAM. The engine
 regions are larger than the lane rows because an engine needs about 11,000
 LUT4s and 10,000 flip-flops. The engine regions overlap in columns 55 to 70
-and reach into the middle band, because engine 2 shares the lower left with
-both channel paths, and with regions that met edge to edge the static
-placer's strict legalisation of the stereo image did not finish. Regions
-only bind their own cells, so the shell's logic may use free tiles inside
-them. The dispatcher, the two hubs
-and the merger sit in the band between the engine pairs, with row 46 for
-the merger's fire-mask FIFOs and the shell's block RAMs, and row 82 for the
-bypass queues and spill buffers. Both HyperRAMs sit in bank 6 on the left
-edge between rows 71 and 92, so both channel paths and their controllers are
-placed in the lower left, overlapping engine 2's region. The controllers'
-reset copies are placed with them, because they feed the hr_clk90
-synchronizers in the I/O cells within a quarter period. For the same
-reason each ck_en flop and the ck_en_90 flop that it feeds share a small
-region beside their CK pads. DSP row 34 is left
-free. The first placed runs are recorded
-in ``runs/``.
+and reach into the middle band. They were widened when engine 2 shared the
+lower left with both channel paths, because with regions that met edge to
+edge the static placer's strict legalisation of the stereo image did not
+finish. Each lower engine now shares its half with one channel path and its
+controller, and we keep the overlap for both until a placed run shows that
+narrower regions legalise. Regions only bind their own cells, so the shell's
+logic may use free tiles inside them. The dispatcher, the two hubs and the
+merger sit in the band between the engine pairs, with row 46 for the
+merger's fire-mask FIFOs and the shell's block RAMs, and row 82 for the
+bypass queues and spill buffers.
+
+Each HyperRAM sits in rows 71 to 80 on its own side (bank 6 left, bank 3
+right). Channel path A and its controller are placed in the lower left,
+overlapping engine 2's region, and channel path B and its controller in the
+lower right, overlapping engine 3's. The controllers' reset copies are
+placed with them, because they feed the hr_clk90 synchronizers in the I/O
+cells within a quarter period. For the same reason each ck_en flop and the
+ck_en_90 flop that it feeds share a small region beside their CK pads. DSP
+row 34 is left free. The placed runs are recorded in ``runs/``.
+
+The time base, the link monitor and the hr register slave have no region
+and stay beside channel A, the reset controller and the PLL. One
+unregistered hop from there to the right edge costs about 9.6 ns of routing,
+nearly an hr_clk period, so channel B reaches them through one register
+stage placed midway. The stage is chosen per channel in ``snn_core``
+(MIDWAY_STAGE), and its flops are named under gen_channel[1].gen_reach.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 18 8 34
+
+   * - Signals
+     - Direction
+     - Bits
+     - Timing against channel A
+   * - Module time and microsecond tick
+     - to channel B
+     - 33
+     - Equal. The stage takes them two cycles ahead.
+   * - link_up, link down and link up pulses, source start
+     - to channel B
+     - 4
+     - One cycle later
+   * - Synchronized eng reset, with the restart edge found after the stage
+     - to channel B
+     - 2
+     - Restart one cycle later after an eng reset, in the same cycle as an
+       hr reset ends
+   * - Ring limit and ring peak clear
+     - to channel B
+     - 17
+     - One cycle later
+   * - Drops, ring words, ring peak, spilled count, training status
+     - to the hr register slave
+     - 142
+     - Read one cycle older
+
+Channel A keeps direct wires, because it and the units that it shares lie
+in the lower left. Whether channel A needs a stage as well is decided by the
+hr_clk figure and failing-path list of the first placed round of both images
+with the stage, which has not yet run.
 
 Engines 2 and 3 were first planned in DSP row 34 and EBR row 46. That left
 4 upper-half EBR sites for the 22 block RAMs of the receivers, dispatcher
@@ -390,3 +508,15 @@ the regions, assigns cells by hierarchy name, fixes the lane multipliers
 and block RAMs to their sites, and stops with an error if a region receives
 no cells or a lane has other than one multiplier and one block RAM, so that
 a renamed instance cannot leave the floorplan silently unapplied.
+
+Placement picture
+-----------------
+
+``pnr/placement_png.py`` draws each placed run, one colour per unit, and the
+run records in ``runs/`` keep the pictures. The latest recorded one is
+``runs/2026-12-21-pnr-round10/placement-stereo.png`` (tenth round, stereo,
+seed 4). It predates the move of HyperRAM B to bank 3, so both channels and
+both controllers still share the lower left with engine 2.
+
+The picture of the final round, with channel B and controller B in the lower
+right, belongs here: final round not yet run.

@@ -10,12 +10,13 @@ with a 5x5 convolutional spiking layer on one LFE5U-85F. Its documents are:
 - `Formats <formats.rst>`__: link, channel and output words, host commands
   and the register map.
 - `Rates and buffers <rates.rst>`__: engine and hazard rates, queue sizes,
-  the HyperRAM spill path and the latency, link-loss and output budgets.
+  the HyperRAM spill path, its load and timing, and the latency, link-loss
+  and output budgets.
 - `Operation <operation.rst>`__: images, stereo merge, source switch, link
   loss, resets and reboot.
 - `Interface <interface.rst>`__: what is seen at the pins and registers, and
   the outcome wherever requests meet.
 - `Design review <design_review.rst>`__: faults found in the plan, their
   fixes and covers.
-- `Hand-off <hand_off.rst>`__: pins and banks, clocks, crossings, resets and
-  floorplan.
+- `Hand-off <hand_off.rst>`__: pins and banks, clocks, crossings with their
+  routed delays, resets, floorplan and placement.

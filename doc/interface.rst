@@ -112,6 +112,29 @@ runs only while CS# is low. The read and write timing budget, with the
 device figures it assumes, is in `Rates and buffers <rates.rst>`__ (HyperRAM
 timing budget).
 
+Read capture is trained at start-up and checked every 1 ms, as
+`Rates and buffers <rates.rst>`__ (HyperRAM capture) describes, with the
+fields of R_HR_TRAIN_x. The outcomes seen at the registers and in the stream
+are these:
+
+- A check slice whose pattern read fails adds one to R_HR_TRAIN_x bits 23:16
+  and starts a re-centring sweep (state 4, bit 7 low), local first and over
+  the whole delay range only if the local one finds no window. Ring reads are
+  held until a sweep passes, for at most 40 us when the local sweep finds a
+  window. Ring writes are still taken, so no word is lost or reordered.
+- A sweep that finds no passing tap adds one to bits 31:28 and leaves the
+  controller in state 8 with bit 7 low. That state is the capture-failed
+  status. The controller waits RETRAIN_CYCLES (100,000 cycles, 1 ms), then
+  writes the pattern and sweeps again, and it never retries at once.
+- Before the first passing sweep ``ready`` stays low, so the channel stays in
+  bypass, and a full bypass queue drops words and counts them in R_DROPS_x.
+- After a failed check the ring keeps taking writes in state 8 and between
+  sweep reads, and holds its reads, so it keeps time order and fills. A full
+  ring drops and counts words as at any other time. Reads resume when a later
+  sweep passes.
+- In four-state simulation a DQ or RWDS bit that is unknown or floating
+  fails the training compare, at start-up and at a check.
+
 Sensor link
 -----------
 
@@ -278,6 +301,9 @@ Where requests meet
 
 The table gives, for every case in which two requests can meet on one
 address or resource, the outcome or the statement that the order is free.
+Rows run from the engines and the dispatcher through the registers, resets,
+bridge and flash to the channels and the HyperRAM bus. Each outcome is the
+one the RTL gives, and the rows that a host may not expect say so.
 
 .. list-table::
    :header-rows: 1
@@ -311,10 +337,25 @@ address or resource, the outcome or the statement that the order is free.
    * - R_SWAP_ARM written with 0 while a swap is pending
      - The pending swap is applied. Only a swap not yet tagged to a word is
        disarmed.
+   * - R_SWAP_ARM written for one group while the other group's swap is
+       armed
+     - Every write sets the arm bit of both groups, so a write whose bit for
+       the other group is 0 disarms that group's swap unless it has already
+       been tagged to a word. A host that arms the groups one at a time
+       must write both bits each time.
+   * - R_SWAP_ARM written with 1 while that group's swap is armed
+     - The swap takes the present R_SWAP_TIME. If the armed swap is tagged
+       to a word in the same cycle, that swap goes ahead and the write arms
+       a second swap at the present R_SWAP_TIME.
    * - R_SWAP_TIME written while a swap is armed
      - No effect on the armed swap, which took its time when it was armed.
    * - Swap armed with a time already passed
      - Applies before the group's next event, marker or mark operation.
+   * - Kernel write during the bank clear after an eng reset
+     - Written to the shadow set as usual. The clear does not refuse it.
+   * - R_MERGE_WINDOW written while a head waits
+     - Wait counts already running are compared with the new window from
+       the next cycle on.
    * - Equal times at the heads of both groups
      - Group 0 goes first.
    * - Both groups' heads waiting, output blocked by the host
@@ -334,8 +375,34 @@ address or resource, the outcome or the statement that the order is free.
    * - Write to a read-only register
      - Acknowledged with no effect in the usb and eng domains. Code 3 in the
        hr domain. In an rx domain a counter is cleared.
+   * - Counter read while it counts
+     - Returns the count in the cycle the target serves the read. Later
+       increments show in the next read, and none is lost.
+   * - rx counter cleared in a cycle in which it counts
+     - The clear wins, and that one count is lost.
+   * - R_RX_ALIGN written while the link is locked
+     - The search restarts, so lock drops and the link monitor takes it as a
+       link fault: OW_STATUS reports the link down, FT_LINK_DOWN enters the
+       channel, and the rx domain is held for at least 100 us before it
+       relocks. The write is acknowledged or answered with code 1, depending
+       on whether the hold reaches the domain before the answer leaves it.
    * - R_STATUS_CLEAR and a new link-down status together
      - The new down bit is set.
+   * - Link state changes while a status word waits for the pins
+     - The change is merged into the next status word, and the sequence
+       number shows the gap. Both links changing together give one word.
+   * - R_STATUS read after a usb reset
+     - Reads 0, links down, until the next change of link state, even
+       while both links are up.
+   * - R_STATUS read after an hr reset
+     - The up bits keep the values last reported, so they read 1 during
+       the link hold that follows the reset, and no status word reports the
+       hold. When the first link relocks, a status word shows it up and the
+       other link down without its down bit, and the second relock sends
+       one more word. A status word still crossing when the reset asserts
+       can carry zeros, because the reset clears the held value, so a down
+       bit in that word can be lost. Both look wrong for a host that polls
+       R_STATUS.
    * - Host command and output stream
      - The command is read before the next stream word. Its response goes
        ahead of status and stream words.
@@ -349,7 +416,17 @@ address or resource, the outcome or the statement that the order is free.
    * - Command while usb is in reset
      - Not read. The host keeps it until the reset ends.
    * - Soft reset of a domain with an access in flight to it
-     - OW_REG_ERROR with code 1.
+     - OW_REG_ERROR with code 1, unless the target's answer crossed before
+       the reset reached the crossing, in which case the normal response
+       is sent. A write that reached the target before the reset is undone
+       by it, because every writable register returns to its reset value.
+   * - R_SOFT_RESET written again while that domain is still in reset
+     - The reset lasts 16 cycles of the domain's clock from the later
+       request.
+   * - R_SOFT_RESET of an rx domain while its link is held
+     - A soft reset that reaches the domain during the hold is absorbed by
+       it. The domain stays in reset until the hold has ended and then for
+       its 16-cycle minimum.
    * - R_SOFT_RESET write with the usb bit set
      - OW_WRITE_ACK leaves the pins first, then the usb domain resets.
    * - R_REBOOT write with the magic value
@@ -357,6 +434,14 @@ address or resource, the outcome or the statement that the order is free.
        not rely on receiving the acknowledge.
    * - R_FLASH_CTRL write while a byte shifts
      - Waits until the shifter is free, then starts and is acknowledged.
+   * - R_FLASH_DATA read while a byte shifts
+     - Returns bit 31 set and the bits captured so far. The byte is whole
+       once a read returns bit 31 clear.
+   * - R_REBOOT written while a flash byte shifts
+     - The PROGRAMN pulse starts at once. The byte is not waited for.
+   * - usb soft reset while a flash byte shifts or the PROGRAMN pulse runs
+     - The shifter stops and the flash chip select rises at once, so the
+       byte is cut short. The PROGRAMN pulse ends at once.
    * - R_SOURCE written twice before the switch takes effect
      - The value present at the old source's next issued marker counts.
    * - Full-time word older than the channel's time
@@ -367,15 +452,41 @@ address or resource, the outcome or the statement that the order is free.
    * - Source switch during a backlog on the new source
      - The new source's queued words older than engine time are discarded
        and counted in R_DISCARDS_x.
+   * - Source switch to a channel whose link is down
+     - The switch completes at the new channel's FT_SOURCE_START if its time
+       is at or after the switch time, and otherwise at the channel's next
+       marker or full-time word at or after it. The markers go on every
+       4 us while the link is down, so engine time keeps moving, and events
+       follow once the link is up again.
+   * - Source switch away from a channel whose link is down
+     - Takes effect at the old channel's next marker, within 4 us.
+   * - R_SOURCE written while a switch is in progress
+     - The switch in progress completes first. If the value then differs
+       from the source in use, the next switch starts at the new source's
+       first issued marker.
+   * - Several full-time words due on one channel together
+     - They are written one group at a time ahead of waiting events, in the
+       order FT_POST_RESET, FT_INPUT_LOSS, FT_LINK_DOWN, FT_LINK_UP.
+   * - FT_LINK_DOWN or FT_LINK_UP due while the queue is full
+     - The group is dropped whole and counted as three words in
+       R_DROPS_x, and FT_INPUT_LOSS follows when room returns. The status
+       word is sent as usual.
+   * - Source start and eng reset on one channel together
+     - The post-reset group goes first, and the source-start group follows
+       it. A source start waits for the end of a full-time group already
+       being sent.
    * - Link down on one sensor in the stereo image
      - The down channel's markers keep coming every 4 us, so the other
        group is not held. Register accesses to that rx domain get code 1.
-   * - R_RING_LIMIT_x written while the ring holds words
+   * - R_RING_LIMIT_x written while the ring holds words or is full
      - The register takes the value at once, and the ring applies it the
-       next time it is empty. Both ring pointers then restart at burst 0.
-   * - R_RING_PEAK_x read in the cycle a word enters the ring
-     - The peak trails the word count by one cycle, so that word may not be
-       in the value read.
+       next time it is empty. Both ring pointers then restart at burst 0. A
+       smaller size does not cut a full ring short, and a larger one gives
+       no room until the ring has drained.
+   * - R_RING_PEAK_x or R_RING_WORDS_x read in the cycle a word enters the
+       ring
+     - The value read trails the ring by one or more cycles, so that word
+       may not be in it.
    * - R_RING_PEAK_x cleared while the ring holds words
      - The peak restarts from the current count.
    * - hr registers read while the hr domain is in reset
@@ -386,3 +497,10 @@ address or resource, the outcome or the statement that the order is free.
      - The write goes first. A read that the controller has not yet taken
        is withdrawn when a write falls due, and the write is requested in
        the next cycle.
+   * - Spill read while a capture check is due
+     - The read waits until both check slices are done, or after a failed
+       check until a sweep passes, which may take retries 1 ms apart in
+       state 8. Writes are still taken.
+   * - Spill write and a check slice or sweep step due together
+     - The write goes first. A slice or step starts only while no write is
+       presented and not in the two cycles after a burst ends.

@@ -123,6 +123,31 @@ word and FT_LINK_UP(t), and no reconfiguration is needed. The other sensor
 path runs on throughout. The budget is derived in
 `Rates and buffers <rates.rst>`__.
 
+HyperRAM capture
+----------------
+
+Each controller trains its read capture before it reports ready, and checks
+it every 1 ms while the ring is in use. R_HR_TRAIN_x shows the state (bits
+27:24), whether the capture is trained (bit 7), the failed checks (bits
+23:16) and the sweeps that found no passing tap (bits 31:28). The host
+normally sees these cases:
+
+- Start-up takes about 150 us for RESET# and the device, and 44 us for the
+  first sweep. Until then the channel runs in bypass.
+- A check that fails during a spill centres the capture again around the
+  working tap. The channel's output pauses once its buffers are empty, for at
+  most 40 us, and no word is lost.
+- A sweep that finds no passing tap leaves the controller in state 8, which
+  is the capture-failed status. It retries every 1 ms. At start-up the channel
+  stays in bypass meanwhile and drops words only when its bypass queue is
+  full. After a failed check the ring goes on taking words in time order
+  while its output is held, and drops and counts words only once it is full.
+
+A failed-check count that keeps rising points to tCKD drift faster than the
+check period covers, and state 8 that persists points to a board or device
+fault. The sizes and the bound are derived in
+`Rates and buffers <rates.rst>`__ (HyperRAM capture).
+
 Resets
 ------
 

@@ -390,6 +390,59 @@ takes 3 + 12 + 32 = 47 clocks before any allowance, or 136 MB/s, which is
 short of 140. 128 bytes is therefore the smallest power-of-two burst that
 works. Longer bursts would only add staging and latency.
 
+The controller as built needs fewer than the 91 clocks allowed. A write
+holds the bus for 82 hr_clk cycles and a read for 83: one cycle to take the
+request, one with CS# low ahead of the first CK edge, 3 + 12 + 64 CK cycles
+of command, latency and data, one more on a read for the word clocked past
+the burst (see `HyperRAM timing budget`_), and one with CS# high. Between
+bursts the ring adds a gap, because it shows its next request two cycles
+after a burst's done, and a read's done comes only with its last captured
+word. In the traced spill runs (see `HyperRAM load`_) a burst ended at
+least 84 cycles after the one before it for a write after a write, 85 for a
+read after a write, 87 for a write after a read and 88 for a read after a
+read. The capture check takes two slices of 47 cycles every millisecond,
+0.09% of the bus, which the last column removes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Traffic
+     - Cycles per 128 B
+     - MB/s
+     - Less checks, MB/s
+   * - Writes alone, controller's burst
+     - 82
+     - 156.1
+     - 155.9
+   * - Reads alone, controller's burst
+     - 83
+     - 154.2
+     - 154.1
+   * - Writes after writes, with the ring's gap
+     - 84
+     - 152.4
+     - 152.2
+   * - Reads and writes in turn, with the ring's gap
+     - 86
+     - 148.8
+     - 148.7
+   * - Reads after reads, with the ring's gap
+     - 88
+     - 145.5
+     - 145.3
+
+The worst case of `Arbitration`_ (82 MB/s of writes and 52 MB/s of reads)
+is 640,625 write and 406,250 read bursts per second. With each read between
+two writes, that is 406,250 x (85 + 87) + 234,375 x 84 = 89.6 M cycles, or
+89.7% of the bus with the checks. At that mix the bus as built carries
+about 149 MB/s, so the 134 MB/s of the worst case use 90% of it. The
+specification gives about 130 MB/s of spill writes plus reads of 140 MB/s
+usable (93%), and the budget above gives 134 MB/s against 140.7 MB/s (96%).
+We keep 140 MB/s as the specification's figure. The controller as built
+gives about 6% more, which is why the full-length runs peak above 140 MB/s
+(see `HyperRAM load`_).
+
 Arbitration
 ~~~~~~~~~~~
 
@@ -454,6 +507,8 @@ no faster than that.
      - 2
    * - Total, of 140 usable
      - 134 (96%)
+   * - Total, of about 149 usable with the bursts as built
+     - 134 (90%)
 
 Backlog and drain
 ~~~~~~~~~~~~~~~~~
@@ -468,6 +523,100 @@ until the backlog is gone. Writes then take 52 MB/s and leave 88 MB/s
 stage gives the channel at least 49 M words/s, so the HyperRAM read rate is
 the limit. The backlog shrinks at 44 - 26 = 18 M words/s and is
 gone after 0.75 M / 18 M/s = 42 ms.
+
+With the bursts as built (see `Burst size`_), 52 MB/s of writes leave about
+97 MB/s (48.5 M words/s) for reads, close to the take stage's 49 M words/s,
+so the backlog would shrink at about 22 M words/s. The mono spill run lost
+0.84 M words of backlog in 40.7 ms, or 20.7 M words/s.
+
+HyperRAM load
+~~~~~~~~~~~~~
+
+The testbench's device model counts every byte on a data edge of a memory
+transaction in fixed 100 us windows, the two bytes of the word clocked past
+each read included, and prints the busiest window. Reads and writes in turn
+fill a window at (128 + 130) B per 172 cycles, 150.0 MB/s, and writes alone
+at 152.4 MB/s.
+
+The 50 ms runs at 40 Mev/s (``runs/2026-12-21-full-length-spill``) peaked
+at 149.6 MB/s (mono) and 150.5 MB/s (A in the one-sided stereo run), so the
+bus was busy throughout those windows. Such a window comes where the engine
+drains faster than the input arrives and a read follows every write. The
+figure to set beside the 134 MB/s derived is the average over the 50 ms
+burst. The model prints only the bytes of the whole run and the peak, so the
+run logs cannot give it. ``scripts/hyperram_load.py`` computes it from a run
+made with ``TB_PLUSARGS=+hram_trace``, whose device model then prints one
+line per transaction, over the 50 ms before the case's ``burst_end_ns``. It
+fails unless its bytes equal the model's, less at most one transaction left
+open at the end of the run, and its peak is within 0.2 MB/s of the model's.
+
+We ran the three cases again with the trace, from a snapshot of commit
+c9d64d9, whose RTL and testbench are those of the recorded runs. The mono
+case ran whole and gave the recorded figures exactly (6,204,672 bytes
+written, 6,307,754 read, peak 149.6 MB/s, peak ring occupancy 841,896
+words). The two stereo cases were cut 2 ms after the burst, because the
+whole cases would have taken over two hours on the shared machine. Their traffic up to the
+cut is that of the whole cases, and their peaks (150.5, 134.0 and
+133.9 MB/s) and peak ring occupancies (369,779, 862,699 and 862,717 words)
+equal the recorded ones. The cut runs fail the checks that need the backlog
+drained, as expected, and their other checks pass. The averages count the
+two bytes past each read, as the peak does. The bus share follows from the
+burst spacings above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 14 26 20
+
+   * - Case
+     - HyperRAM
+     - Peak in 100 us, MB/s
+     - Average over the burst, MB/s (writes + reads)
+     - Bus busy over the burst
+   * - long_spill_40m_mono
+     - A
+     - 149.6
+     - 130.2 (81.5 + 48.6)
+     - 86%
+   * - long_spill_40m_25m_stereo
+     - A
+     - 150.5
+     - 147.4 (80.6 + 66.8)
+     - 98%
+   * - long_spill_40m_40m_stereo
+     - A and B
+     - 134.0, 133.9
+     - 129.3 (81.5 + 47.8) each
+     - 86%
+
+The writes come to 81.5 MB/s against the 82 MB/s derived. In the mono and
+two-sided runs the host is held 6 of every 10 us, the engines drain at about
+the sustained rate, and the average of 129 to 130 MB/s matches the
+specification's "about 130 MB/s" and stays under the 134 MB/s derived. In
+the one-sided run the host takes every word, so the reads take whatever the
+writes leave, and the bus is 98% busy for the whole burst. There the
+HyperRAM, not the engine, sets the drain rate, and A's backlog still grows
+to 0.37 M words.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 18 38
+
+   * - Case
+     - HyperRAM
+     - Peak in 100 us, MB/s
+     - Average over the burst, MB/s
+   * - long_spill_40m_mono
+     - A
+     - 149.6
+     - missing, traced run not yet done
+   * - long_spill_40m_25m_stereo
+     - A
+     - 150.5
+     - missing, traced run not yet done
+   * - long_spill_40m_40m_stereo
+     - A, B
+     - 134.0, 133.9
+     - missing, traced run not yet done
 
 HyperRAM capture
 ~~~~~~~~~~~~~~~~
@@ -495,13 +644,18 @@ capture that is off by half a cycle never passes.
   placed 56 taps (the assumed half eye of 1.4 ns, see below) from that edge,
   clipped to the range.
 - If all 128 taps pass, the tap is 64.
-- If no tap passes, the pattern is written again and the sweep repeats, and
-  ``ready`` stays low.
+- If no tap passes, the controller waits one check period (RETRAIN_CYCLES,
+  1 ms) in state 8, then writes the pattern again and sweeps again. It never
+  retries at once. At start-up ``ready`` stays low throughout, so the channel
+  stays in bypass.
+- A DQ or RWDS bit that is unknown or floating in four-state simulation fails
+  the candidate, at start-up and at a check.
 
 Every 1 ms the controller checks the working tap. It reads the pattern at the
 working tap minus 8 and plus 8 taps (clipped to the range), in two separate
-slices. If either read fails, the margin on that side is under 0.2 ns, and a
-full sweep centres the capture again. While a check is due, reads are held and
+slices. If either read fails, the margin on that side is under 0.2 ns, and the
+capture is centred again, first by a local sweep around the working tap.
+While a check is due, reads are held and
 writes are still taken. A slice starts only when no write is presented, and
 not in the two cycles after a burst's done, because the ring shows its next
 request only then. Together with the withdrawn reads of `Arbitration`_, a
@@ -520,22 +674,96 @@ write waits for at most one read burst or one slice, never both.
    * - Periodic check, two slices of 47 cycles
      - 0.9 us per ms (0.09%)
      - reads while due, all during a slice
-   * - Sweep after a failed check, 128 steps
-     - 44 us, spread over up to 95 us between writes
-     - reads, all during a step
+   * - Local sweep after a failed check, 33 reads
+     - 11 us, spread over at most 40 us between writes
+     - reads, all during a read
+   * - Full sweep, only if the local one finds no window
+     - 44 us, spread over up to 105 us more
+     - reads, all during a read
 
-A sweep after a failed check takes ring writes between its steps. A step
-starts only when no write is presented, and not in the two cycles after a
-done, so a due write waits for at most one step and no word is lost. Reads
-stay held until the capture is centred again. At 41 M words/s the writes
-take 54% of the bus, which stretches the 4,352 cycles of steps to about
-95 us, and the output stops once the prefetch buffer is empty. That figure
-uses the average write load. With randomly timed writes the spill unit
-testbench measures sweeps of about 95 to 98 us, and reads stay held for up
-to about 3 us more, for the check slice before the sweep and the delay
-line's settle after it, so its 95 us bound is missed. Writes
-never wait for the delay line to settle, because it delays only the inputs.
-The budget below keeps this case out of normal operation.
+A failed check usually means that the eye has drifted towards the working
+tap, so the capture is centred again near it. The local sweep reads every
+other tap of a 65-tap window centred on the working tap, 33 reads in all. At
+the ends of the delay range the window is kept whole (taps 0 to 64 or 63 to
+127). Runs are judged as in the full sweep, with the ends of the window in
+place of taps 0 and 127, and their length counts the taps spanned. A run of
+at least 17 taps (both check taps and the tap between them) is used. If there
+is none, which takes a jump of the eye rather than drift, a full sweep of all
+128 taps follows at once. A check fails when an edge of the eye has come
+within 8 taps of the working tap, and the window reaches 32 taps either side,
+so after drift it still holds at least 24 passing taps away from that edge.
+
+Both sweeps take ring writes between their reads. A read starts only when no
+write is presented, and not in the two cycles after a done, so a due write
+waits for at most one read (34 cycles) and no word is lost. Reads stay held
+until the capture is centred again. Writes never wait for the delay line to
+settle, because it delays only the inputs. While ring reads are held the
+output runs on from the prefetch buffer and the crossing, and then stops.
+The ring takes every write meanwhile, so the hold costs time, not words.
+
+We bound the hold from the worst case of a 40 Mev/s burst, 41 M words/s of
+spill writes, one burst every 156 cycles, with no averaging over the write
+times. Each write holds the bus for its 82 cycles and the 2 cycles after its
+done. A write that falls due while a read waits for its compare (the 7
+cycles after the read leaves the bus) also waits, so each write costs at
+most 91 cycles, 58.3% of the bus, and the reads get at least 41.7%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 15
+
+   * - Reads held after a failed check, worst case
+     - us
+   * - Check slices before the failure: two of 47 cycles, each behind one
+       write, after a read burst taken before the check fell due
+     - 3.7
+   * - Delay line walk to the window start (at most 64 taps, 132 cycles,
+       less 14 hidden behind the first read's command)
+     - 1.2
+   * - 33 reads of 34 cycles at 41.7% of the bus
+     - 26.9
+   * - Two more writes for words already staged (up to 127)
+     - 1.8
+   * - Tap placement and walk to the new tap (at most 103 taps, 210 cycles,
+       less 14)
+     - 2.0
+   * - Total
+     - 35.6
+
+We set the bound at 40 us, which leaves 4.4 us (12%) over the worst case.
+That is a quarter of the 158 us of input that the bypass queue holds with the
+output stopped, and at the sustained drain of 26 M words/s a 40 us hold
+leaves about 1,040 more words in the ring, which the 18 M words/s of spare
+read rate clears in 58 us after the burst. The spill unit testbench
+(``run_spill_tb.sh`` with ``+failed_check``, seed 1) measures the hold in its
+failed-check case at three tCKD corners. In each the local sweep found a
+window, and the hold includes the check slices before the failure:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - tCKD corner
+     - Local sweep, us
+     - Reads held, us
+   * - nominal (3.0 ns)
+     - 26.5
+     - 26.4
+   * - early (1.5 ns)
+     - 26.7
+     - 28.6
+   * - late (4.5 ns)
+     - 26.4
+     - 26.4
+
+When the local sweep finds no window the full sweep adds 128 reads, 104 us at
+41.7% of the bus, so reads can be held for about 140 us. If the full sweep
+finds no passing tap either, the controller waits in state 8 for one check
+period with ``ready`` high. Ring writes are taken throughout and ring reads
+stay held, so the ring keeps time order and fills by up to 41 k words per
+retry. A full ring drops and counts words as usual. The pattern write before
+each retry holds a due write for at most its own 82 cycles, less than a read
+burst. Reads resume once a sweep passes.
 
 The result is readable in R_HR_TRAIN_A and R_HR_TRAIN_B.
 
@@ -548,28 +776,72 @@ The result is readable in R_HR_TRAIN_A and R_HR_TRAIN_B.
    * - 6:0
      - Working tap
    * - 7
-     - Trained, low during a sweep
+     - Trained, low during a sweep and while waiting to retry
    * - 15:8
-     - Length of the winning run in taps
+     - Length of the winning run in taps, from the last sweep
    * - 23:16
-     - Sweeps and check slices completed, saturating at 255
+     - Failed capture checks (check slices whose pattern read failed),
+       saturating at 255
    * - 27:24
      - Controller state: 0 RESET# low, 1 wait after reset, 2 CR0 write,
-       3 pattern write, 4 sweep, 5 tap placement, 6 run, 7 check slice
+       3 pattern write, 4 sweep, 5 tap placement, 6 run, 7 check slice,
+       8 waiting to retry after a sweep with no passing tap
    * - 31:28
      - Sweeps with no passing tap, saturating at 15
 
 HyperRAM timing budget
 ~~~~~~~~~~~~~~~~~~~~~~
 
-DQ, RWDS and CK leave through ODDRX1F cells. Data and RWDS are clocked by
-hr_clk and CK by hr_clk90, so every CK edge comes a quarter period (2.5 ns)
-after the data edge it samples. The high byte goes with the rising CK edge.
-Figures marked assumed are those of the common 100 MHz grade of 1.8 V
-HyperRAM or typical ECP5 I/O figures, and must be checked against the chosen
-part and the board.
+HyperRAM A sits in bank 6 on the left side (DQS group LDQ77) and HyperRAM B
+in bank 3 on the right side (RDQ77), pin for pin the mirror of A. Both use the
+same I/O cells. DQ, RWDS and CK leave through ODDRX1F cells. Data and RWDS
+are clocked by hr_clk and CK by hr_clk90, so every CK edge comes a quarter
+period (2.5 ns) after the data edge it samples. The high byte goes with the
+rising CK edge. Each device's CK and DQ come from I/O cells on its own side,
+so the budgets below hold for A and B alike, each with the clocks as they
+arrive at its side. Figures marked assumed are those of the common 100 MHz
+grade of 1.8 V HyperRAM or typical ECP5 I/O figures, and must be checked
+against the chosen part and the board. Device figures are from the routed
+stereo seed 4 of the eleventh round.
 
-.. list-table:: Write data at the device
+Both clocks leave the PLL in the lower-left corner and reach both sides over
+the global network. nextpnr gives no skew between the sides, because it
+models every global arc as 0 ps, so the skew is assumed.
+
+.. list-table:: hr_clk and hr_clk90 at the two sides, ns
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Item
+     - A, left
+     - B, right
+   * - PLL output to its global buffer, each clock (nextpnr)
+     - 0.15
+     - 0.15
+   * - Global buffer to the HyperRAM I/O cells, each clock (nextpnr)
+     - 0.00
+     - 0.00
+   * - Insertion of one clock, left side against right side (assumed)
+     - 0.3
+     - 0.3
+   * - Insertion of hr_clk90 against hr_clk at one side (assumed)
+     - 0.1
+     - 0.1
+
+The skew between the sides enters no HyperRAM budget, because each device is
+written and captured by cells on its own side and its read capture is trained
+on its own. It comes off the slack of the hr_clk paths that run from the
+lower-left corner to the right side (module time, status and the register
+slave), which nextpnr times at zero skew. The smallest hold slack of any
+hr_clk path in the run is 0.363 ns, above the 0.3 ns assumed. Setup is
+another matter: hr_clk already fails in that run (90.8 MHz against 100), and
+the skew can take up to 0.3 ns more from a path that crosses sides. The skew
+of hr_clk90 against hr_clk at one side enters the write table below and the
+CK enable crossing. That crossing, timed as a related path from hr_clk to
+hr_clk90, has 0.950 ns of setup slack and 8.109 ns of hold slack in the run,
+both above the 0.1 ns skew plus the 0.2 ns of phase error and jitter.
+
+.. list-table:: Write data at the device, A or B
    :header-rows: 1
    :widths: 60 20 20
 
@@ -588,6 +860,9 @@ part and the board.
    * - Phase error of hr_clk90 to hr_clk and jitter (assumed)
      - -0.2
      - -0.2
+   * - Insertion of hr_clk90 against hr_clk at the device's side (assumed)
+     - -0.1
+     - -0.1
    * - Duty cycle error on the falling-edge byte (assumed)
      - -0.2
      - -0.2
@@ -595,15 +870,17 @@ part and the board.
      - -0.1
      - -0.1
    * - Margin
-     - 0.8
-     - 0.8
+     - 0.7
+     - 0.7
 
-CS# and RESET# are registered in the fabric, not in the I/O cell. The longer
-clock-to-pad time of CS# shortens tCSS and lengthens tCSH by the same amount,
-which the margins below cover. A read clocks one word past the burst, so that
-the last low byte is followed by a CK edge and stays on DQ for a whole bit
-instead of only until CS# rises. Back-to-back bursts take 83 cycles for a read
-and 82 for a write, within the 91 clocks allowed in `Burst size`_.
+CS# and RESET# are registered in the fabric, not in the I/O cell. The route
+from the CS# flop to its pad takes 1.11 to 1.41 ns on the left and 0.85 to
+1.09 ns on the right. The longer clock-to-pad time of CS# shortens tCSS and
+lengthens tCSH by the same amount, which the margins below cover. A read
+clocks one word past the burst, so that the last low byte is followed by a CK
+edge and stays on DQ for a whole bit instead of only until CS# rises.
+Back-to-back bursts take 83 cycles for a read and 82 for a write, within the
+91 clocks allowed in `Burst size`_.
 
 .. list-table:: Control timing
    :header-rows: 1
@@ -820,3 +1097,310 @@ features/s, and the latest feature follows the longest hold. The short cases
 carry 7,400 features each in 250 us of traffic, so their comparison rests
 mainly on features. They have not been added to the committed cases or to
 the CI step list.
+
+I/O timing budgets
+------------------
+
+Each external interface gets a budget here. It combines the routed delays
+that nextpnr gives, ECP5 figures that nextpnr lacks, and the external part's
+and the board's figures. Everything not taken from a routed run is marked
+assumed and must be checked against the data sheets and the board. Device
+figures come from the routed stereo seed 4 of the eleventh round unless a
+row names another run. ``pnr/io_figures.py`` prints them from a run's
+``routed.json``, ``routed.sdf`` and ``nextpnr.log``.
+
+nextpnr times only paths between registers of the device. For a pad it
+prints the longest pad-to-register and register-to-pad delay of each clock
+and checks neither against anything, and its ECP5 model leaves out several
+delays that these budgets need. Every margin below is therefore worked by
+hand, and a negative one is a known miss.
+
+.. list-table:: What nextpnr gives for the I/O, ns
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - nextpnr
+   * - Clock pad to its global buffer or ECLKSYNCB
+     - 0.25
+   * - PLL or CLKDIVF output to its global buffer
+     - 0.15
+   * - Global buffer to any sink, left, right or top
+     - 0.00
+   * - ECLKSYNCB to the edge clock buffer, buffer to the I/O logic
+     - 0.10, 0.00
+   * - Pad to its I/O logic, I/O logic to its pad
+     - 0.05, 0.10
+   * - I/O logic register in any mode: setup, hold, clock to output
+     - 0.10, 0.00, 0.50
+   * - I/O buffers, PLL, ECLKSYNCB, CLKDIVF, USRMCLK
+     - no delay
+
+The figures that nextpnr lacks are taken as follows (assumed, typical of
+grade 7 with 3.3 V LVCMOS at 8 mA).
+
+.. list-table:: Assumed ECP5 figures, ns
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Item
+     - Min
+     - Max
+   * - Input buffer
+     - 0.5
+     - 1.3
+   * - Output buffer
+     - 1.0
+     - 2.3
+   * - Clock pin through its global buffer to a register (insertion)
+     - 1.4
+     - 3.2
+
+With nextpnr's register figures these give the usual pin figures of a
+register in an I/O cell clocked from a pin without a PLL: an input register
+needs 0.05 ns of setup and 2.65 ns of hold at the pins, and an output
+register drives its pin 3.0 to 6.1 ns after the clock pin.
+
+Sensor link
+~~~~~~~~~~~
+
+Each data pair carries 400 Mb/s into an IDDRX2F (``link_rx_phy``), so a bit
+lasts 2.5 ns. The forwarded clock runs at 200 MHz through ECLKSYNCB onto the
+bank's edge clock, and CLKDIVF makes the 100 MHz word clock. No delay line
+or DLL sits on the path, so the head must send the clock centred in the data
+bit (assumed), and the sampling point is set by the edge clock's insertion
+against the data pad's. nextpnr puts the IDDRX2F clock 0.35 ns and its data
+0.05 ns after their pads but gives neither the buffers nor the IDDRX2F's own
+window. The window is therefore the assumed data-sheet figure for a centred
+X2 input, which includes the edge clock insertion.
+
+.. list-table:: Sampling window at the pins, each side of the clock edge
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ns
+   * - Half a bit at 400 Mb/s
+     - 1.25
+   * - Head clock-to-data skew (assumed)
+     - -0.20
+   * - Pair-to-pair skew within a bit, head and board (assumed)
+     - -0.15
+   * - Jitter of data and forwarded clock (assumed)
+     - -0.15
+   * - IDDRX2F setup or hold for a centred clock (assumed)
+     - -0.32
+   * - Margin
+     - 0.43
+
+Static skew of whole bits does not enter the table. The receiver aligns each
+lane on the idle pattern: lane 0 takes a bit offset from 4 to 11, and every
+other lane searches the eight offsets from four below to three above lane
+0's, so the lanes may differ by up to four bits (10 ns). The word boundary is
+found on the same pattern. Only the fraction of a bit left after this
+alignment counts, and it must fit the skew rows above, because there is no
+delay line to centre each lane. If the skew drifts by a whole bit after lock,
+every word fails its check, and 64 failed words in a row drop the link and
+realign it.
+
+HyperRAM
+~~~~~~~~
+
+Both HyperRAMs are budgeted in `HyperRAM timing budget`_, with the clock
+skew between the two sides.
+
+USB FIFO bridge
+~~~~~~~~~~~~~~~
+
+The bridge chip (an FT600/FT601-class part in its 245 synchronous mode)
+drives usb_clk at 100 MHz, and every pin is timed from that clock's edge at
+the chip. usb_clk reaches the bridge through a global buffer without a PLL,
+so its insertion is not compensated.
+
+.. list-table:: Assumed chip and board figures, ns
+   :header-rows: 1
+   :widths: 70 15 15
+
+   * - Item
+     - Min
+     - Max
+   * - Chip clock to output (DATA, TXE#, RXF#)
+     - 1.0
+     - 7.0
+   * - Chip input setup (DATA, BE, WR#, RD#, OE#)
+     - 1.0
+     -
+   * - Chip input hold
+     - 0.0
+     -
+   * - Board, each trace, clock and signals matched
+     - 0.5
+     - 0.5
+
+Every bridge pin that carries timed data is registered in its I/O cell
+except TXE#. The flops carry ``syn_useioff``, which nextpnr obeys by moving
+each into its pad's I/O logic (SIOLOGIC on the top banks) or stopping with
+an error. A routed stereo seed 1 made with this change has all 40 of them
+there, and the routed stereo seed 4 of the eleventh round, made before it,
+has none.
+
+.. list-table:: Bridge pins
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Pins
+     - Registered in the I/O cell
+     - Note
+   * - DATA
+     - input, output and tristate
+     - one tristate flop per pad
+   * - BE
+     - tristate
+     - driven high, input unused
+   * - RXF#
+     - input
+     -
+   * - WR#, RD#, OE#
+     - output
+     -
+   * - TXE#
+     - no
+     - see below
+   * - SIWU#
+     - no
+     - tied high
+   * - usb_reset_n
+     - no
+     - usb domain reset
+
+TXE# cannot be registered in its I/O cell without losing words or rate. A
+word moves on an edge where WR# and TXE# are both low, and the word on the
+pins after that edge must be the next one if it moved and the same one if it
+did not. An input register shows TXE# only after the edge, when the output
+registers have already been loaded. The full rate would then need a resend
+of a refused word, which would let the next word overtake it whenever TXE#
+rises for a single cycle. TXE# therefore enters the fabric and passes one
+or two LUTs to the output registers and a few flops of the bridge. The
+bridge stages status and stream words itself, so TXE# never reaches the
+output FIFO or the status handshake, as it did before this change.
+
+The I/O registers move some cycles at the pins. A host word now takes two
+cycles to read, one with RD# low and one in which the input registers show
+it, which only commands use. The pads follow the bridge's output enable one
+cycle later, so a turn from writing to reading passes through an idle state
+to keep one cycle with no driver, and a turn from reading to writing leaves
+two. Writes keep their cycles.
+
+.. list-table:: Bridge margins, ns
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Path
+     - Setup
+     - Hold
+   * - DATA and RXF# into the input registers
+     - 2.95
+     - -1.65
+   * - TXE# through the fabric, R from pad to register
+     - 3.0 - R(max)
+     - R(min) - 2.0
+   * - TXE# with R = 1.85 to 5.92 (stereo seed 1 with this change)
+     - -2.92
+     - -0.15
+   * - DATA, WR#, RD# and OE# from the output registers
+     - 1.9
+     - 4.0
+   * - Before this change: DATA, TXE# and RXF# through the fabric, R = 2.21
+       to 10.62
+     - -7.62
+     - 0.24
+   * - Before this change: outputs from fabric flops, route 2.53 to 5.50
+     - -3.46
+     - 6.31
+
+The input rows are taken at the FPGA pins, where the board delays of clock
+and data cancel. Setup is 10 + 1.4 - 0.1 less the latest arrival, 7.0 + 1.3 +
+0.05. Hold is the earliest arrival of the next word, 1.0 + 0.5 + 0.05, less
+the latest clock, 3.2. The output rows are taken at the chip, where the two
+board delays add: the latest word arrives 0.5 + 3.2 + 0.6 + 2.3 + 0.5 = 7.1 ns
+after the chip's edge, 1.9 ns ahead of its setup time. The turn of the bus
+leaves a whole idle cycle, less the spread of two I/O register outputs
+(3.1 ns), between one side's release and the other's drive.
+
+With these figures the input hold is short by 1.65 ns, because the insertion
+of usb_clk can exceed the chip's shortest clock-to-output. It can be cured by
+compensating the insertion, with a PLL on usb_clk fed back from the global
+net, or by delaying the inputs in their I/O cells by about 2.5 ns, which
+leaves 0.45 ns of setup and 0.85 ns of hold. Both need the data-sheet figures
+of the chosen chip and of the ECP5 first, and neither is built. The same
+shortfall puts a lower bound on the TXE# path through the fabric.
+
+TXE# misses at both ends. nextpnr does not time pad paths, so nothing kept
+the LUTs of the longest one near the pad: it runs 31 columns along the top
+edge and back, with 5.50 ns of its 6.02 ns in routing. Placing those LUTs
+beside the TXE# pad could bring R into the window of 2.0 to 3.0 ns that the
+two bounds leave, which is narrow, and a PLL on usb_clk would shrink the
+upper bound to about 1.6 ns. Registering TXE# as well and writing on every
+other cycle would give 50 M words/s, still above the 27 M words/s the output
+needs, and leave only the input hold to cure. Neither is built. Both runs meet 100 MHz on usb_clk
+inside the device, 139.8 MHz before this change and 106.0 MHz with it, now
+that the output registers sit at the top edge.
+
+Configuration flash
+~~~~~~~~~~~~~~~~~~~
+
+An image update shifts the flash in SPI mode 0 at 25 MHz (usb_clk / 4). The
+clock leaves through USRMCLK on the MCLK pin, and MOSI, CS# and MISO use
+bank 8 pins with fabric flops. Each SCK phase lasts two usb cycles. MOSI and
+CS# change on the usb edge that lowers SCK, and MISO is sampled on that same
+edge, just before the flash shifts out its next bit, so every path has at
+least a whole SCK phase.
+
+nextpnr gives the route from the SCK flop to USRMCLK but no delay from
+USRMCLK to the MCLK pin, which is assumed with its output buffer at 1.5 to
+4.0 ns. The flash figures are those of a common 3.3 V SPI NOR part (assumed),
+and the board adds 0.3 ns each way (assumed). Each path starts with its
+flop's clock to output, 0.38 to 0.46 ns in nextpnr. MOSI and CS# are set
+against SCK with the 20 ns phase plus the difference of the two paths, and
+MISO has the 40 ns SCK period less SCK, tCLQV and its own path.
+
+.. list-table:: Flash paths from the usb_clk edge to the flash pins, ns
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Path
+     - Delay
+   * - SCK: flop, route to USRMCLK 2.69 to 3.23, USRMCLK and pin, board
+     - 4.87 to 7.99
+   * - MOSI: flop, route 2.58 to 3.19, output buffer, board
+     - 4.26 to 6.25
+   * - CS#: flop, route 2.58 to 3.19, output buffer, board
+     - 4.26 to 6.25
+   * - MISO back to its flop: board, input buffer, route 2.98 to 3.63
+     - 3.78 to 5.23
+
+.. list-table:: Flash margins at 25 MHz, ns
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Rule
+     - Limit (assumed)
+     - Margin
+   * - MOSI setup to SCK rising (tDVCH)
+     - 2.0
+     - 16.6
+   * - MOSI hold after SCK rising (tCHDX)
+     - 3.0
+     - 13.3
+   * - MISO valid after SCK falling (tCLQV), to the next sampling edge
+     - 7.0
+     - 19.8
+   * - MISO held after SCK falling (tCLQX), against the sampling flop
+     - 0.0
+     - 8.4
+   * - CS# low to SCK rising (tSLCH)
+     - 5.0
+     - 13.6
+   * - SCK rising to CS# high (tCHSH)
+     - 5.0
+     - 11.3

@@ -23,7 +23,7 @@ Units and resources
 -------------------
 
 The table gives each unit with the specification's estimate, ours, and the
-synthesized figure of the mono image. Our LUT figures are estimates derived
+synthesized figure of the mono image (commit d726170). Our LUT figures are estimates derived
 in the sections named, and nothing is padded or cut to meet an estimate.
 
 .. list-table::
@@ -50,7 +50,7 @@ in the sections named, and nothing is padded or cut to meet an estimate.
      - 4
      - 4,800
      - 7,600
-     - 9,424
+     - 9,396
      - 8
      - 0
      - `Kernel store`_
@@ -58,7 +58,7 @@ in the sections named, and nothing is padded or cut to meet an estimate.
      - 1
      - 2,500
      - 2,500
-     - 3,122
+     - 3,246
      - 4
      - 0
      - `Event dispatcher`_
@@ -66,7 +66,7 @@ in the sections named, and nothing is padded or cut to meet an estimate.
      - 2
      - 3,600
      - 3,600
-     - 2,969
+     - 3,159
      - 8
      - 0
      - Rates and buffers
@@ -74,7 +74,7 @@ in the sections named, and nothing is padded or cut to meet an estimate.
      - 2
      - 3,400
      - 3,400
-     - 1,208
+     - 4,472
      - 8
      - 0
      - Rates and buffers
@@ -82,7 +82,7 @@ in the sections named, and nothing is padded or cut to meet an estimate.
      - 1
      - 3,000
      - 3,000
-     - 2,564
+     - 2,682
      - 10
      - 0
      - Operation
@@ -90,7 +90,7 @@ in the sections named, and nothing is padded or cut to meet an estimate.
      - 1
      - 1,200
      - 1,200
-     - 439
+     - 867
      - 2
      - 0
      - Operation
@@ -98,7 +98,7 @@ in the sections named, and nothing is padded or cut to meet an estimate.
      -
      - 44,500
      - 62,300
-     - 56,504
+     - 60,600
      - 140
      - 100
      -
@@ -108,7 +108,9 @@ whole design, split by unit with
 ``python3 scripts/utilization.py build/<image>/synth/utilization.txt``. It
 counts LUT4 equivalents, with a CCU2C carry cell as two. The total includes
 a few LUTs of top-level glue. The RAM and multiplier columns are the
-specification's budget. The two images come out as follows.
+specification's budget. Synthesis of the stereo image gives 61,973 LUT4 and
+123 EBR. After packing, the tenth place-and-route round (RTL of commit
+64a69c3, the RTL of the latest recorded runs) gives the following.
 
 .. list-table::
    :header-rows: 1
@@ -119,28 +121,30 @@ specification's budget. The two images come out as follows.
      - EBR
      - MULT18X18D
    * - mono
-     - 56,504
-     - 54,754
-     - 118
+     - 65,527
+     - 55,084
+     - 122
      - 100
    * - stereo
-     - 57,999
-     - 55,906
-     - 119
+     - 67,720
+     - 57,246
+     - 123
      - 100
 
 The device has 83,640 LUT4, 208 EBR and 156 MULT18X18D. The specification's
-LUT estimate is missed. Either image needs about 57,000 LUT4 against 44,500,
-or 68% of the device, and most of the excess sits in two units.
+LUT estimate is missed. Synthesis gives 60,600 (mono) and 61,973 (stereo)
+LUT4 against 44,500, and packing takes 78% and 81% of the device. Most of the
+excess sits in two units.
 
 - The lanes carry their generator and rounding adds on carry chains, and
   each CCU2C counts as two LUT4. They come to 36,772 against 26,000.
 - Each kernel store also holds the forwarding match that its 25 lanes share
-  (see `Rotation and addressing`_), and comes to 9,424 against 4,800.
+  (see `Rotation and addressing`_), and comes to 9,396 against 4,800.
 
-The dispatcher is 25% over its share. The receivers, the output path and the
-monitor are under theirs, and the spill queue row holds only the stamping
-and the bypass queue until the HyperRAM controller is built. Block RAM and
+The dispatcher is 30% over its share, and the two HyperRAM controllers with
+their spill queues (stamping, bypass queue, staging, ring and prefetch
+buffers, read side) are 32% over theirs, at 4,472 against 3,400. The
+receivers, the output path and the monitor are under theirs. Block RAM and
 multipliers stay within the budget.
 
 Unit timing
@@ -724,7 +728,7 @@ distance. The lanes gate each match with the older operation's write.
      - about 1,900
 
 The share is 4,800 / 4 = 1,200 LUTs per engine, so the estimate is about
-700 LUTs over it per engine. Synthesis gives about 2,360 per engine. That
+700 LUTs over it per engine. Synthesis gives about 2,350 per engine. That
 includes the forwarding matches, which the estimate counted in the lanes. The store must use no multiplier and no block RAM, so the
 division by 5, the address scale by 24 and the small tables are built from
 LUTs. The engine regions of the floorplan hold exactly the 25 MULT18 and
@@ -776,13 +780,14 @@ The dispatcher holds per group a four-item queue, the last three operations'
 windows and stamp vectors for the stall rule, engine time, the scrub address
 and debt, the jump stepper, the swap state and the source switch state. None
 of the rules needs block RAM. We kept the specification's 2,500 LUTs as our
-estimate. Synthesis gives 3,122 with the two hubs and the module time
+estimate. Synthesis gives 3,246 with the two hubs and the module time
 crossing.
 
 HyperRAM device
 ---------------
 
-Each channel has one 64-Mbit HyperRAM on an 8-bit DDR HyperBus in bank 6.
+Each channel has one 64-Mbit HyperRAM on an 8-bit DDR HyperBus, channel A
+in bank 6 on the left side and channel B in bank 3 on the right side.
 The controller relies only on the behaviour below. Figures marked assumed
 are those of the common 100 MHz grade of 1.8 V HyperRAM and must be checked
 against the chosen part. The testbench's device model follows this section
