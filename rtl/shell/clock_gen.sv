@@ -11,8 +11,8 @@ module clock_gen (
   logic [3:0] spare_outputs;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // The lower-left PLL is the only one that can drive the left-side edge
-  // clocks used by the HyperRAM I/O in bank 6.
+  // The lower-left PLL sits beside the oscillator input. Its outputs reach
+  // both HyperRAMs' I/O cells over the global network, not edge clocks.
   // VCO 600 MHz = 25 MHz x 4 x CLKOP_DIV 6, fed back from CLKOP.
   // CLKOS sits 1.5 VCO periods behind CLKOP: one coarse step plus four
   // eighths, which is 90 degrees of a 10 ns period.
