@@ -578,6 +578,9 @@ def long_burst(case):
 
 
 def long_dense(case):
+    # Both sensors near 40 Mev/s exceed the stereo take rate, so both rings take the backlog
+    if case.image == "stereo":
+        case.header["spill_channels"] = "0 1"
     t = case.start()
     for sensor in sensors(case.image):
         dense_scene(case, sensor, max(t, TRAFFIC_NS), TRAFFIC_NS + 5_000_000, windows=4, per_window=150)
