@@ -96,7 +96,10 @@ row of the table.
        the real I/O cells and assumed device figures, the placed and routed
        runs of both images with the controllers (``runs/``), and the spill
        unit testbench in CI, whose device model drifts tCKD over 1.0 to
-       5.5 ns so that training is exercised.
+       5.5 ns so that training is exercised. In CI, icarus_capture fails
+       training on an unknown capture, and tb_spill_closed_eye_stereo
+       (top-level testbench) closes B's eye from power-up and checks the
+       bypass with its drops counted and the retry after 1 ms.
    * - R7
      - After a burst, A's backlog is 18.75 ms behind, but a feature word has
        13 time bits. Dated from B's markers, an A event at T - 18.75 ms
@@ -222,14 +225,15 @@ row of the table.
        sweep then holds the bus for 44 us, staging fills in 1.6 us, and about
        1,740 words are dropped.
      - high
-     - The sweep takes ring writes between its 128 steps and starts a step
-       only when no write is presented. A due write waits at most one step
-       (34 cycles). Reads stay held until the tap is centred again.
+     - The sweep, first a local one of 33 reads around the working tap,
+       takes ring writes between its reads and starts a read only when no
+       write is presented. A due write waits at most one read (34 cycles).
+       Reads stay held until the tap is centred again.
      - unit_spill_retrain in CI, the spill unit testbench with a forced
-       check failure during a 41 M words/s backlog. No word is lost, but the
-       sweep takes 95.6 to 96.5 us and reads are held for up to 98.9 us
-       against the 95 us derived in `Rates and buffers <rates.rst>`__ (HyperRAM
-       capture), a listed known miss.
+       check failure during a 41 M words/s backlog, passes. No word is lost,
+       the local re-centring sweep takes 26.4 to 26.7 us, and reads are held
+       for 26.4 to 28.6 us against the 40 us bound derived in
+       `Rates and buffers <rates.rst>`__ (HyperRAM capture).
    * - C2
      - The controller takes the hr reset three cycles after the ring. It
        runs on for those cycles, and a reset shorter than three cycles would
@@ -249,7 +253,9 @@ row of the table.
      - No change. RESET# is driven by the controller, low for 2 us after
        its own reset ends, and the 150 us wait counts from RESET# rising.
      - The device model's tRP and tVCS rules in every top-level case and in
-       the spill unit testbench.
+       the spill unit testbench. unit_hyperram in CI (the controller's own
+       testbench) checks that RESET# is low for exactly 200 cycles and
+       checks the guard taps.
    * - C4
      - The bound that let reads start only below 72 staged words never
        decided anything, because a write is already due at 64. The first
@@ -289,8 +295,8 @@ and the EBR and DSP row counts. It found the faults below.
      - Fix, or reason for none
      - Cover
    * - H1
-     - The ck_en flop on hr_clk feeds the ck_en_90 flop on hr_clk90 ahead of
-       the CK output cell, with a quarter period to do it. nextpnr-ecp5
+     - In the reviewed plan the ck_en flop on hr_clk fed a flop on hr_clk90
+       ahead of the CK output cell, with a quarter period to do it. nextpnr-ecp5
        0.11.1 leaves a path between two outputs of one PLL unconstrained. In
        a small test with one PLL at 0 and 90 degrees it reported 7.52 ns
        from the 0 degree to the 90 degree clock and passed. A late enable
@@ -298,16 +304,20 @@ and the EBR and DSP row counts. It found the faults below.
        decodes a wrong command. The change adds a second such transfer, on
        the right side, which channel B now shares with engine 3.
      - high
-     - The crossing table of the `Hand-off <hand_off.rst>`__ lists both
-       transfers (controllers A and B) as related-clock paths, with a limit
-       of a quarter period less the PLL's phase error. Each flop pair keeps
-       its own small region beside its CK pads. ``pnr/path_check.py`` times
-       both transfers as related-clock paths, reports each on its own and
-       fails any run above the limit.
+     - Each PHY registers ck_en again on hr_clk in two flops (ck_en_p and
+       ck_en_n) inside a small region beside its CK pads (CK_REGIONS of
+       ``pnr/floorplan.py``), and the ODDRX1F cells on hr_clk90 take them a
+       quarter period later, so the quarter-period path ends at the ODDR's
+       input register. ``pnr/path_check.py`` times it per controller
+       (``--transfer u_hr_phy_a`` and ``u_hr_phy_b``) against 2.5 ns less
+       the assumed 0.2 ns PLL phase error, 2.3 ns, and fails a run above it.
+       The crossing table of the `Hand-off <hand_off.rst>`__ lists both.
      - The related-clock report of ``pnr/path_check.py`` in every
-       place-and-route run, for both controllers. A planted fault in the
-       flow settings (a wrong related-clock shift) that the check must
-       catch, in the check's own tests (CI step path_check).
+       place-and-route run, for both controllers. The twelfth round
+       (``runs/2026-12-21-pnr-round12``) measured 1.07 to 2.01 ns routed,
+       worst slack 0.19 ns. Planted fault F41 in the flow settings deletes
+       the ``--transfer`` line of ``pnr/pnr.sh``, and CI step path_check
+       catches it.
    * - H2
      - Mono runs on sensor A while B's link has been up since power-on, and
        the host selects B. If the dispatcher waits for a full-time word from
@@ -324,7 +334,10 @@ and the EBR and DSP row counts. It found the faults below.
        period. Module time, the hr register slave and the status path now
        reach channel B and controller B on the right.
      - medium
-     - Each of these paths gets a register stage about midway, placed by the
-       floorplan or left to the placer with a small fan-out.
+     - Channel B reaches these units through one register stage (snn_core
+       gen_channel[1].gen_reach). It is left to the placer, because a region
+       for it held every run of the twelfth round in strict legalisation.
      - The hr_clk figure and the failing-path list of the place-and-route
-       rounds, in both images.
+       rounds, in both images. In the twelfth round, the first with the
+       stage, the worst hr_clk path of every run lay between a controller
+       and its ring, never through the stage.

@@ -449,9 +449,13 @@ channel g is group g.
      - R_HR_TRAIN_A, R_HR_TRAIN_B
      - R
      - 0
-     - HyperRAM controller state: [6:0] capture tap, [7] trained, [15:8]
-       width of the passing window in taps, [23:16] trainings run, [27:24]
-       controller state, [31:28] failed trainings. Both counts saturate.
+     - [6:0] capture tap, [7] trained (low during a sweep and in state
+       8), [15:8] width of the passing window in taps from the last sweep,
+       [23:16] failed capture checks (saturating at 255), [27:24] controller
+       state (0 RESET# low, 1 wait after reset, 2 CR0 write, 3 pattern
+       write, 4 sweep, 5 tap placement, 6 run, 7 check slice, 8 waiting to
+       retry after a sweep with no passing tap, the capture-failed status),
+       [31:28] sweeps with no passing tap (saturating at 15).
    * - 0x100E, 0x100F
      - R_RING_LIMIT_A, R_RING_LIMIT_B
      - RW

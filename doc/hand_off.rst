@@ -164,7 +164,7 @@ Clocks
    * - hr_clk90
      - PLL CLKOS, 90 degrees after hr_clk
      - 100
-     - HyperRAM CK output cells, each fed by its ck_en_90 flop
+     - HyperRAM CK output cells and their reset synchronizers
    * - eng_clk
      - PLL CLKOS2
      - 75
@@ -204,9 +204,9 @@ global clock network, because the read capture uses no edge clock.
 
 hr_clk and eng_clk come from one VCO, but every signal between them passes
 through a synchronizer, so they are treated as unrelated. hr_clk and
-hr_clk90 are related. In the fabric only the CK enable of each controller
-passes between them, and it is timed as a related-clock path (see
-`Crossings`_).
+hr_clk90 are related. Only the CK enable of each controller passes between
+them, from the ck_en_p and ck_en_n flops on hr_clk into the CK output cells,
+and it is timed as a related-clock path (see `Crossings`_).
 
 Crossings
 ---------
@@ -218,18 +218,20 @@ flop must stay below one period of the faster clock at the crossing (10 ns
 for all of them), so that a Gray code changes by at most one bit per sample.
 
 The CK enable of each controller is the one transfer without a synchronizer.
-The ck_en flop on hr_clk feeds the ck_en_90 flop on hr_clk90, which drives
-the CK output cells, so it must arrive within a quarter period less the
-PLL's phase error, 2.5 - 0.2 = 2.3 ns (the phase error is the assumed figure
-of the HyperRAM timing budget in `Rates and buffers <rates.rst>`__).
+Each PHY registers ck_en again on hr_clk in two flops, ck_en_p and ck_en_n,
+beside its CK pads, and the ODDRX1F cells of CK and CK# take them on hr_clk90
+a quarter period later. The transfer ends at the ODDR's input register, so
+it must arrive within a quarter period less the PLL's phase error,
+2.5 - 0.2 = 2.3 ns (the phase error is the assumed figure of the HyperRAM
+timing budget in `Rates and buffers <rates.rst>`__).
 nextpnr-ecp5 leaves a path between two PLL outputs unconstrained, so
 ``pnr/path_check.py`` times these pairs itself as related clocks, hr_clk90
 being hr_clk shifted by 90 degrees, with the phase error taken off the limit
 (``--related hr_clk hr_clk90 90 --phase-error 0.2`` in ``pnr/pnr.sh``). It
 reports the transfer of each PHY on its own (``--transfer u_hr_phy_a`` and
 ``u_hr_phy_b``) and fails a run in which either one is above the limit or
-cannot be found. Each flop pair has its own small region beside its CK
-pads.
+cannot be found. Each flop pair has its own region of 8 by 10 tiles beside
+its CK pads (see `Floorplan`_).
 
 The last column is the worst routed delay of each row against its bound, or
 against the related-clock limit, over both images of the final
@@ -296,11 +298,13 @@ round has run, it reads "final round not yet run".
      - Reset synchronizer on hr_clk90, asynchronous assert
      - final round not yet run
    * - hr to hr_clk90, controller A
-     - CK enable, ck_en to ck_en_90, beside the CK pads in bank 6
+     - CK enable, ck_en_p and ck_en_n to the CK output cells, beside the CK
+       pads in bank 6
      - Related clocks, limit 2.3 ns
      - final round not yet run
    * - hr to hr_clk90, controller B
-     - CK enable, ck_en to ck_en_90, beside the CK pads in bank 3
+     - CK enable, ck_en_p and ck_en_n to the CK output cells, beside the CK
+       pads in bank 3
      - Related clocks, limit 2.3 ns
      - final round not yet run
    * - PLL lock to every domain
@@ -338,9 +342,10 @@ their own banks (6 for A, 3 for B), far from the reset controller. The copy
 enters and leaves reset three hr_clk cycles after hr_rst. The ring is held
 for those cycles and asks for nothing until its controller reports ready,
 and a soft reset is longer than the copy's delay, so the controller is
-always in reset before the ring leaves it. The CK output cells and the
-ck_en_90 flop take the copy through their own reset synchronizer on
-hr_clk90, which asserts at once and releases on hr_clk90.
+always in reset before the ring leaves it. The ck_en_p and ck_en_n flops
+take the copy directly on hr_clk. The CK output cells take it through their
+own reset synchronizer on hr_clk90, which asserts at once and releases on
+hr_clk90.
 
 Floorplan
 ---------
@@ -414,18 +419,23 @@ way in both images.
      -
      - 96 to 125, 72 to 93
      -
-   * - Each controller's ck_en flop with its PHY's ck_en_90 flop
+   * - Each PHY's ck_en_p and ck_en_n flops
      -
      -
-     - 1 to 4 (A) and 122 to 125 (B), 74 to 80
+     - 1 to 8 (A) and 118 to 125 (B), 72 to 81
      -
-   * - Channel B's midway stage (gen_channel[1].gen_reach)
+   * - Receiver A
      -
      -
-     - 55 to 70, 60 to 80
+     - 1 to 34, 14 to 56
      -
-   * - Receivers, crossings, time base, link monitor, hr register slave,
-       output FIFO
+   * - Receiver B
+     -
+     -
+     - 92 to 125, 14 to 56
+     -
+   * - Channel B's register stage (gen_channel[1].gen_reach), crossings,
+       time base, link monitor, hr register slave, bridge, output FIFO
      -
      - 46
      - not constrained
@@ -453,16 +463,22 @@ right). Channel path A and its controller are placed in the lower left,
 overlapping engine 2's region, and channel path B and its controller in the
 lower right, overlapping engine 3's. The controllers' reset copies are
 placed with them, because they feed the hr_clk90 synchronizers in the I/O
-cells within a quarter period. For the same reason each ck_en flop and the
-ck_en_90 flop that it feeds share a small region beside their CK pads. DSP
-row 34 is left free. The placed runs are recorded in ``runs/``.
+cells within a quarter period. For the same reason each PHY's ck_en_p and
+ck_en_n flops, which the CK output cells take a quarter period later, keep
+a region of 8 by 10 tiles beside their CK pads (ck_a and ck_b). Each
+receiver keeps a region beside its sensor's pins, so that receiver B's
+register slave stays with the counters that it clears on the right edge.
+DSP row 34 is left free. The placed runs are recorded in ``runs/``.
 
 The time base, the link monitor and the hr register slave have no region
-and stay beside channel A, the reset controller and the PLL. One
-unregistered hop from there to the right edge costs about 9.6 ns of routing,
-nearly an hr_clk period, so channel B reaches them through one register
-stage placed midway. The stage is chosen per channel in ``snn_core``
-(MIDWAY_STAGE), and its flops are named under gen_channel[1].gen_reach.
+and serve both channels from the lower half. One unregistered hop from the
+lower left to the right edge costs about 9.6 ns of routing, nearly an hr_clk
+period, so channel B reaches them through one register stage. The stage is
+chosen per channel in ``snn_core`` (MIDWAY_STAGE), and its flops are named
+under gen_channel[1].gen_reach. It has no region. Its flops drive one load
+each, so the placer puts them between the two ends. A region for it in
+columns 55 to 70, rows 60 to 80, lay on the lanes of engines 2 and 3, and no
+run of the twelfth round left strict legalisation with it.
 
 .. list-table::
    :header-rows: 1
@@ -494,10 +510,10 @@ stage placed midway. The stage is chosen per channel in ``snn_core``
      - 142
      - Read one cycle older
 
-Channel A keeps direct wires, because it and the units that it shares lie
-in the lower left. Whether channel A needs a stage as well is decided by the
-hr_clk figure and failing-path list of the first placed round of both images
-with the stage, which has not yet run.
+Channel A keeps direct wires. In the twelfth round, the first with the
+stage, the worst hr_clk path of every run lay between a controller and its
+ring, never between channel A and the shared units, so channel A gets no
+stage.
 
 Engines 2 and 3 were first planned in DSP row 34 and EBR row 46. That left
 4 upper-half EBR sites for the 22 block RAMs of the receivers, dispatcher
@@ -514,9 +530,8 @@ Placement picture
 
 ``pnr/placement_png.py`` draws each placed run, one colour per unit, and the
 run records in ``runs/`` keep the pictures. The latest recorded one is
-``runs/2026-12-21-pnr-round10/placement-stereo.png`` (tenth round, stereo,
-seed 4). It predates the move of HyperRAM B to bank 3, so both channels and
-both controllers still share the lower left with engine 2.
+``runs/2026-12-21-pnr-round12/placement-stereo.png`` (twelfth round, stereo,
+seed 1), with channel B and controller B in the lower right. Its floorplan
+predates the receivers' regions.
 
-The picture of the final round, with channel B and controller B in the lower
-right, belongs here: final round not yet run.
+The picture of the final round belongs here: final round not yet run.

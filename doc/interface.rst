@@ -113,9 +113,9 @@ device figures it assumes, is in `Rates and buffers <rates.rst>`__ (HyperRAM
 timing budget).
 
 Read capture is trained at start-up and checked every 1 ms, as
-`Rates and buffers <rates.rst>`__ (HyperRAM capture) describes, with the
-fields of R_HR_TRAIN_x. The outcomes seen at the registers and in the stream
-are these:
+`Rates and buffers <rates.rst>`__ (HyperRAM capture) describes. The fields
+of R_HR_TRAIN_x are given in `Formats <formats.rst>`__. The outcomes seen
+at the registers and in the stream are these:
 
 - A check slice whose pattern read fails adds one to R_HR_TRAIN_x bits 23:16
   and starts a re-centring sweep (state 4, bit 7 low), local first and over

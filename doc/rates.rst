@@ -329,7 +329,7 @@ rules, which the spill queue model fixed (see the
   write falls due, and its burst counts as written again.
 
 In the RTL the controller takes the hr reset three cycles after the ring,
-through a local register copy beside bank 6. A request in flight is
+through a local register copy beside its own bank. A request in flight is
 abandoned with CS# high, and whatever it returns meets a ring that is
 already held in reset. The model's read
 side stands for the engine side of the crossing. An eng reset leaves the
@@ -765,29 +765,9 @@ retry. A full ring drops and counts words as usual. The pattern write before
 each retry holds a due write for at most its own 82 cycles, less than a read
 burst. Reads resume once a sweep passes.
 
-The result is readable in R_HR_TRAIN_A and R_HR_TRAIN_B.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 15 85
-
-   * - Bits
-     - Field
-   * - 6:0
-     - Working tap
-   * - 7
-     - Trained, low during a sweep and while waiting to retry
-   * - 15:8
-     - Length of the winning run in taps, from the last sweep
-   * - 23:16
-     - Failed capture checks (check slices whose pattern read failed),
-       saturating at 255
-   * - 27:24
-     - Controller state: 0 RESET# low, 1 wait after reset, 2 CR0 write,
-       3 pattern write, 4 sweep, 5 tap placement, 6 run, 7 check slice,
-       8 waiting to retry after a sweep with no passing tap
-   * - 31:28
-     - Sweeps with no passing tap, saturating at 15
+The tap, the window, the controller state and both counts are readable in
+R_HR_TRAIN_A and R_HR_TRAIN_B, whose fields are given in
+`Formats <formats.rst>`__ (Register map).
 
 HyperRAM timing budget
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -802,7 +782,7 @@ so the budgets below hold for A and B alike, each with the clocks as they
 arrive at its side. Figures marked assumed are those of the common 100 MHz
 grade of 1.8 V HyperRAM or typical ECP5 I/O figures, and must be checked
 against the chosen part and the board. Device figures are from the routed
-stereo seed 4 of the eleventh round.
+stereo seed 1 of the twelfth place-and-route round.
 
 Both clocks leave the PLL in the lower-left corner and reach both sides over
 the global network. nextpnr gives no skew between the sides, because it
@@ -834,12 +814,17 @@ on its own. It comes off the slack of the hr_clk paths that run from the
 lower-left corner to the right side (module time, status and the register
 slave), which nextpnr times at zero skew. The smallest hold slack of any
 hr_clk path in the run is 0.363 ns, above the 0.3 ns assumed. Setup is
-another matter: hr_clk already fails in that run (90.8 MHz against 100), and
+another matter. hr_clk already fails in that run (95.42 MHz against 100), and
 the skew can take up to 0.3 ns more from a path that crosses sides. The skew
 of hr_clk90 against hr_clk at one side enters the write table below and the
-CK enable crossing. That crossing, timed as a related path from hr_clk to
-hr_clk90, has 0.950 ns of setup slack and 8.109 ns of hold slack in the run,
-both above the 0.1 ns skew plus the 0.2 ns of phase error and jitter.
+CK enable transfer. Each PHY registers ck_en again on hr_clk in two flops
+(ck_en_p and ck_en_n) beside its CK pads, and the CK output cells take them
+on hr_clk90. ``pnr/path_check.py`` times that transfer against a quarter
+period less the 0.2 ns of phase error and jitter, 2.3 ns. In the run it
+takes 1.686 ns (A) and 1.615 ns (B), with 0.514 and 0.585 ns of setup slack
+and 8.242 and 8.469 ns of hold slack, above the 0.1 ns skew that the limit
+leaves out. Over all eight runs of the round it takes 1.07 to 2.01 ns, and
+the smallest setup slack is 0.19 ns.
 
 .. list-table:: Write data at the device, A or B
    :header-rows: 1
@@ -874,8 +859,8 @@ both above the 0.1 ns skew plus the 0.2 ns of phase error and jitter.
      - 0.7
 
 CS# and RESET# are registered in the fabric, not in the I/O cell. The route
-from the CS# flop to its pad takes 1.11 to 1.41 ns on the left and 0.85 to
-1.09 ns on the right. The longer clock-to-pad time of CS# shortens tCSS and
+from the CS# flop to its pad takes 0.85 to 1.07 ns on the left and 0.73 to
+0.95 ns on the right. The longer clock-to-pad time of CS# shortens tCSS and
 lengthens tCSH by the same amount, which the margins below cover. A read
 clocks one word past the burst, so that the last low byte is followed by a CK
 edge and stays on DQ for a whole bit instead of only until CS# rises.
@@ -1105,15 +1090,17 @@ Each external interface gets a budget here. It combines the routed delays
 that nextpnr gives, ECP5 figures that nextpnr lacks, and the external part's
 and the board's figures. Everything not taken from a routed run is marked
 assumed and must be checked against the data sheets and the board. Device
-figures come from the routed stereo seed 4 of the eleventh round unless a
-row names another run. ``pnr/io_figures.py`` prints them from a run's
-``routed.json``, ``routed.sdf`` and ``nextpnr.log``.
+figures come from the routed stereo seed 1 of the twelfth place-and-route
+round (floorplan of commit 7893058, netlists of commit 6b9e81a, whose bridge,
+flash port and I/O cells are those committed) unless a row names another
+run. ``pnr/io_figures.py`` prints them from a run's ``routed.json``,
+``routed.sdf`` and ``nextpnr.log``.
 
 nextpnr times only paths between registers of the device. For a pad it
 prints the longest pad-to-register and register-to-pad delay of each clock
 and checks neither against anything, and its ECP5 model leaves out several
 delays that these budgets need. Every margin below is therefore worked by
-hand, and a negative one is a known miss.
+hand, and a negative one is a miss that the design does not yet meet.
 
 .. list-table:: What nextpnr gives for the I/O, ns
    :header-rows: 1
@@ -1159,7 +1146,9 @@ grade 7 with 3.3 V LVCMOS at 8 mA).
 With nextpnr's register figures these give the usual pin figures of a
 register in an I/O cell clocked from a pin without a PLL: an input register
 needs 0.05 ns of setup and 2.65 ns of hold at the pins, and an output
-register drives its pin 3.0 to 6.1 ns after the clock pin.
+register drives its pin 3.0 to 6.1 ns after the clock pin. A fabric flop has
+a clock to output of 0.38 to 0.46 ns in nextpnr, with 0 ns of setup and
+0.27 ns of hold at its data input.
 
 Sensor link
 ~~~~~~~~~~~
@@ -1237,59 +1226,56 @@ so its insertion is not compensated.
      - 0.5
      - 0.5
 
-Every bridge pin that carries timed data is registered in its I/O cell
-except TXE#. The flops carry ``syn_useioff``, which nextpnr obeys by moving
-each into its pad's I/O logic (SIOLOGIC on the top banks) or stopping with
-an error. A routed stereo seed 1 made with this change has all 40 of them
-there, and the routed stereo seed 4 of the eleventh round, made before it,
-has none.
+The bridge registers its pins in fabric flops of ``usb_bridge``, not in the
+I/O cells. Each output leaves its own flop. The inputs enter the fabric
+unregistered and pass one or more LUTs to the bridge's flops, because DATA,
+TXE# and RXF# decide in the same cycle the command parse, the pin state and
+the next output word. The bridge has no region, and the placer puts its 178
+flops beside the output FIFO and the register master that it serves
+(columns 8 to 37, rows 32 to 47), while its pads lie along the top edge
+(row 0, columns 4 to 80). Each output flop and each input's first LUT is
+41 to 92 tiles from its pad, and 39 to 100 tiles over all eight runs of the
+round.
 
-.. list-table:: Bridge pins
+.. list-table:: Bridge pins, routed delays in ns
    :header-rows: 1
-   :widths: 22 38 40
+   :widths: 22 40 38
 
    * - Pins
-     - Registered in the I/O cell
-     - Note
-   * - DATA
-     - input, output and tristate
-     - one tristate flop per pad
-   * - BE
-     - tristate
-     - driven high, input unused
-   * - RXF#
-     - input
-     -
+     - Fabric register
+     - Clock to pad (C), or pad to register (R)
+   * - DATA, output
+     - data_out, one flop per pin
+     - C = 2.98 to 5.40
    * - WR#, RD#, OE#
-     - output
-     -
+     - wr_n, rd_n, oe_n
+     - C = 4.79 to 5.79, 3.83 to 4.64, 4.07 to 4.91
+   * - DATA and BE, output enable
+     - data_oe, one flop, inverted by a LUT beside each pad
+     - C = 4.46 to 7.76
+   * - DATA, input
+     - none, LUTs to the command parser and the pin state
+     - R = 2.21 to 10.81
    * - TXE#
-     - no
-     - see below
+     - none, LUTs to the output word, WR# and the stream and status
+       handshakes
+     - R = 4.89 to 10.22
+   * - RXF#
+     - none, LUTs to the pin state and the output selection
+     - R = 4.79 to 9.61
+   * - BE, input
+     - unused
+     -
    * - SIWU#
-     - no
      - tied high
+     -
    * - usb_reset_n
-     - no
      - usb domain reset
+     -
 
-TXE# cannot be registered in its I/O cell without losing words or rate. A
-word moves on an edge where WR# and TXE# are both low, and the word on the
-pins after that edge must be the next one if it moved and the same one if it
-did not. An input register shows TXE# only after the edge, when the output
-registers have already been loaded. The full rate would then need a resend
-of a refused word, which would let the next word overtake it whenever TXE#
-rises for a single cycle. TXE# therefore enters the fabric and passes one
-or two LUTs to the output registers and a few flops of the bridge. The
-bridge stages status and stream words itself, so TXE# never reaches the
-output FIFO or the status handshake, as it did before this change.
-
-The I/O registers move some cycles at the pins. A host word now takes two
-cycles to read, one with RD# low and one in which the input registers show
-it, which only commands use. The pads follow the bridge's output enable one
-cycle later, so a turn from writing to reading passes through an idle state
-to keep one cycle with no driver, and a turn from reading to writing leaves
-two. Writes keep their cycles.
+C includes the flop's clock to output, and R includes the LUTs on the way.
+Both come from the SDF of the run. Neither includes the I/O buffers, which
+the margins take from the assumed figures.
 
 .. list-table:: Bridge margins, ns
    :header-rows: 1
@@ -1298,53 +1284,75 @@ two. Writes keep their cycles.
    * - Path
      - Setup
      - Hold
-   * - DATA and RXF# into the input registers
-     - 2.95
-     - -1.65
-   * - TXE# through the fabric, R from pad to register
+   * - Inputs through the fabric
      - 3.0 - R(max)
      - R(min) - 2.0
-   * - TXE# with R = 1.85 to 5.92 (stereo seed 1 with this change)
-     - -2.92
-     - -0.15
-   * - DATA, WR#, RD# and OE# from the output registers
-     - 1.9
-     - 4.0
-   * - Before this change: DATA, TXE# and RXF# through the fabric, R = 2.21
-       to 10.62
-     - -7.62
-     - 0.24
-   * - Before this change: outputs from fabric flops, route 2.53 to 5.50
-     - -3.46
-     - 6.31
+   * - DATA
+     - -7.81
+     - 0.21
+   * - TXE#
+     - -7.22
+     - 2.89
+   * - RXF#
+     - -6.61
+     - 2.79
+   * - Outputs from fabric flops
+     - 2.5 - C(max)
+     - 3.4 + C(min)
+   * - DATA, WR#, RD# and OE#
+     - -3.29
+     - 6.38
+   * - Worst of the eight runs, inputs (R = 2.08 to 11.24)
+     - -8.24
+     - 0.08
+   * - Worst of the eight runs, outputs (C = 2.68 to 6.22)
+     - -3.72
+     - 6.08
 
 The input rows are taken at the FPGA pins, where the board delays of clock
-and data cancel. Setup is 10 + 1.4 - 0.1 less the latest arrival, 7.0 + 1.3 +
-0.05. Hold is the earliest arrival of the next word, 1.0 + 0.5 + 0.05, less
-the latest clock, 3.2. The output rows are taken at the chip, where the two
-board delays add: the latest word arrives 0.5 + 3.2 + 0.6 + 2.3 + 0.5 = 7.1 ns
-after the chip's edge, 1.9 ns ahead of its setup time. The turn of the bus
-leaves a whole idle cycle, less the spread of two I/O register outputs
-(3.1 ns), between one side's release and the other's drive.
+and data cancel. A word arrives at most 7.0 + 1.3 ns after the clock pin's
+edge and R later at its flop, which takes it on the next edge, at least
+10 + 1.4 ns after that pin's edge, less 0.1 ns of setup. The next word
+arrives at least 1.0 + 0.5 ns + R(min) after the edge, against the latest
+clock, 3.2 ns, and 0.3 ns of hold. The fabric flop's figures are nextpnr's,
+rounded up. The output rows are taken at the chip, where the two board
+delays add. The latest word reaches the chip 0.5 + 3.2 + C + 2.3 + 0.5 ns
+after its edge and must be there 1.0 ns before the next one, and the
+earliest reaches it 0.5 + 1.4 + C + 1.0 + 0.5 ns after the edge, against
+0 ns of hold.
 
-With these figures the input hold is short by 1.65 ns, because the insertion
-of usb_clk can exceed the chip's shortest clock-to-output. It can be cured by
-compensating the insertion, with a PLL on usb_clk fed back from the global
-net, or by delaying the inputs in their I/O cells by about 2.5 ns, which
-leaves 0.45 ns of setup and 0.85 ns of hold. Both need the data-sheet figures
-of the chosen chip and of the ECP5 first, and neither is built. The same
-shortfall puts a lower bound on the TXE# path through the fabric.
+Both directions miss setup. The inputs need R below 3.0 ns, and their
+longest paths run through the command decode (DATA[31:16] into the address
+register) and, for TXE# and RXF#, into the output word, so they are 6.6 to
+7.8 ns short. The outputs are 2.9 to 3.3 ns short, the longest being WR#,
+whose flop sits 91 tiles from its pad. Hold is met, but by only 0.21 ns on
+the shortest DATA path, and nothing bounds that path. The output enable turns
+on a cycle ahead of the first word and off a cycle ahead of OE#. With its
+longest C the pads let go of the bus 14.3 ns after the edge, and OE# low
+reaches the chip 17.5 ns after it at the earliest, so the chip cannot drive
+before the pads let go. In the other direction the pads drive again at least
+17.9 ns after the edge that raised OE#, which reaches the chip at most
+11.4 ns after it, so the chip has 6.4 ns to let go (its figure is not among
+the assumed ones). Inside the device usb_clk meets 100 MHz in every run of
+the round (122.6 to 141.0 MHz, 134.3 MHz in stereo seed 1).
 
-TXE# misses at both ends. nextpnr does not time pad paths, so nothing kept
-the LUTs of the longest one near the pad: it runs 31 columns along the top
-edge and back, with 5.50 ns of its 6.02 ns in routing. Placing those LUTs
-beside the TXE# pad could bring R into the window of 2.0 to 3.0 ns that the
-two bounds leave, which is narrow, and a PLL on usb_clk would shrink the
-upper bound to about 1.6 ns. Registering TXE# as well and writing on every
-other cycle would give 50 M words/s, still above the 27 M words/s the output
-needs, and leave only the input hold to cure. Neither is built. Both runs meet 100 MHz on usb_clk
-inside the device, 139.8 MHz before this change and 106.0 MHz with it, now
-that the output registers sit at the top edge.
+The pins are not in I/O registers. A change that put every bridge pin but
+TXE# in its I/O cell (``syn_useioff`` on the flops, which nextpnr obeys by
+moving each into its pad's I/O logic) was tried and not committed, for two
+reasons. With it the top-level case flash_update_mono failed, with 7 of its
+310 reads of R_FLASH_DATA returning 800000ff in place of the expected value
+(000000ef, for example). And usb_clk reached only 106.0 MHz in its one
+routed run (stereo seed 1), because the paths into the output registers then
+ran to the top edge. That change's own budget gave the outputs +1.9 ns of
+setup at the chip, against about -3.46 ns with fabric flops (eleventh round,
+stereo seed 4), and DATA and RXF# 2.95 ns of setup in their input registers,
+with hold 1.65 ns short until the insertion of usb_clk is compensated (a PLL
+on usb_clk fed back from the global net, or about 2.5 ns of input delay in
+the I/O cells). TXE# stays in the fabric in any case. A word moves on an
+edge where WR# and TXE# are both low, and an input register shows TXE# only
+after that edge, when the output registers have already been loaded. Writing
+on every other cycle with TXE# registered would give 50 M words/s, still
+above the 27 M words/s that the output needs. None of these is built.
 
 Configuration flash
 ~~~~~~~~~~~~~~~~~~~
@@ -1370,14 +1378,14 @@ MISO has the 40 ns SCK period less SCK, tCLQV and its own path.
 
    * - Path
      - Delay
-   * - SCK: flop, route to USRMCLK 2.69 to 3.23, USRMCLK and pin, board
-     - 4.87 to 7.99
-   * - MOSI: flop, route 2.58 to 3.19, output buffer, board
-     - 4.26 to 6.25
-   * - CS#: flop, route 2.58 to 3.19, output buffer, board
-     - 4.26 to 6.25
-   * - MISO back to its flop: board, input buffer, route 2.98 to 3.63
-     - 3.78 to 5.23
+   * - SCK: flop, route to USRMCLK 3.68 to 4.54, USRMCLK and pin, board
+     - 5.86 to 9.30
+   * - MOSI: flop, route 2.91 to 3.60, output buffer, board
+     - 4.59 to 6.66
+   * - CS#: flop, route 2.78 to 3.46, output buffer, board
+     - 4.46 to 6.52
+   * - MISO back to its flop: board, input buffer, route 2.99 to 3.63
+     - 3.79 to 5.23
 
 .. list-table:: Flash margins at 25 MHz, ns
    :header-rows: 1
@@ -1388,19 +1396,19 @@ MISO has the 40 ns SCK period less SCK, tCLQV and its own path.
      - Margin
    * - MOSI setup to SCK rising (tDVCH)
      - 2.0
-     - 16.6
+     - 17.2
    * - MOSI hold after SCK rising (tCHDX)
      - 3.0
-     - 13.3
+     - 12.3
    * - MISO valid after SCK falling (tCLQV), to the next sampling edge
      - 7.0
-     - 19.8
+     - 18.5
    * - MISO held after SCK falling (tCLQX), against the sampling flop
      - 0.0
-     - 8.4
+     - 9.4
    * - CS# low to SCK rising (tSLCH)
      - 5.0
-     - 13.6
+     - 14.3
    * - SCK rising to CS# high (tCHSH)
      - 5.0
-     - 11.3
+     - 10.2

@@ -110,7 +110,7 @@ counts LUT4 equivalents, with a CCU2C carry cell as two. The total includes
 a few LUTs of top-level glue. The RAM and multiplier columns are the
 specification's budget. Synthesis of the stereo image gives 61,973 LUT4 and
 123 EBR. After packing, the tenth place-and-route round (RTL of commit
-64a69c3, the RTL of the latest recorded runs) gives the following.
+64a69c3) gives the following.
 
 .. list-table::
    :header-rows: 1
