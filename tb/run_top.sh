@@ -51,7 +51,7 @@ timeout "${TB_TIMEOUT:-900}" "$binary" +case="$case_file" +model_in="$run_dir/mo
 status=$?
 top_simulation_checks "$run_dir" "$status"
 if [[ ! -s $run_dir/model_in.txt || ! -s $run_dir/bridge_out.txt ]]; then
-  printf '%s\n' "${checks[@]}" | grep -q '^CHECK FAIL' ||
+  has_check '^CHECK FAIL' ||
     fail simulation_outputs "model input or bridge output missing in $run_dir"
   finish
 fi

@@ -133,6 +133,16 @@ top_simulation_checks() {
   fi
 }
 
+# A loop rather than a pipe into grep -q, whose early exit would fail the pipe under pipefail
+# once the check lines pass the pipe buffer
+has_check() {
+  local line
+  for line in "${checks[@]}"; do
+    [[ $line =~ $1 ]] && return 0
+  done
+  return 1
+}
+
 # REFERENCE MODEL AND STREAM COMPARISON
 top_compare() {
   local run_dir=$1 limit=$2 groups=$3 model=$build/model/snn_model line name
@@ -157,7 +167,7 @@ top_compare() {
   while IFS= read -r line; do checks+=("$line"); done < <(python3 "$root/tb/compare_streams.py" "${compare_flags[@]}" \
     2>&1 | grep -E '^CHECK |Error')
   for name in model_group0 latency; do
-    if ! printf '%s\n' "${checks[@]}" | grep -q "^CHECK [A-Z]* $name "; then
+    if ! has_check "^CHECK [A-Z]* $name "; then
       fail "$name" "comparator produced no $name result"
     fi
   done
