@@ -235,11 +235,18 @@ its CK pads (see `Floorplan`_).
 
 The last column is the worst routed delay of each row against its bound, or
 against the related-clock limit, over both images of the final
-place-and-route round, with the run that gave it. It is filled from that
-round's ``pnr/path_check.py`` reports (``paths.txt`` of each run): the clock
-crossing and reset path tables for each row's destinations, and the related
-transfer rows of u_hr_phy_a and u_hr_phy_b for the CK enables. Until that
-round has run, it reads "final round not yet run".
+place-and-route round, with the run that gave it. That round is the release
+run of commit 08a4ace, seven of its eight runs; stereo seed 3 was stopped in
+strict legalisation. The column is filled from the ``pnr/path_check.py``
+report of each run (``paths.txt``): the clock crossing and reset path tables
+for each row's destinations, and the related transfer rows of u_hr_phy_a and
+u_hr_phy_b for the CK enables. The reset path table gives no bound, so its
+rows are set against the shorter period as well (10 ns on both sides).
+
+The mono image has no module time crossing, because only the stereo merger
+reads module time in eng_clk and synthesis removes the unused synchronizer.
+The power-on reset shows no path because the PLL's lock output is not a
+clocked register, and the check traces crossings from clocked launches only.
 
 .. list-table::
    :header-rows: 1
@@ -252,69 +259,69 @@ round has run, it reads "final round not yet run".
    * - rx_a, rx_b to hr
      - Pooled events
      - Asynchronous FIFO, 16 x 512, Gray pointers
-     - final round not yet run
+     - 2.48 of 10.00 ns (stereo seed 1)
    * - rx_a, rx_b to hr
      - Lock state and activity
      - Two-flop synchronizers
-     - final round not yet run
+     - 1.55 of 10.00 ns (mono seed 3)
    * - rx_a, rx_b to hr
      - Good and bad word pulses
      - Toggle synchronizers
-     - final round not yet run
+     - 2.10 of 10.00 ns (stereo seed 4)
    * - hr to eng
      - Channel words, per channel
      - Asynchronous FIFO, 16 x 1,024, Gray pointers
-     - final round not yet run
+     - 2.13 of 10.00 ns (stereo seed 2)
    * - hr to eng
      - Module time
      - Gray-coded 32-bit time, at most one step per 50 source cycles
-     - final round not yet run
+     - 2.33 of 10.00 ns (stereo seed 4), stereo only
    * - eng to hr
      - Eng domain left reset, source start per channel
-     - Toggle synchronizers
-     - final round not yet run
+     - Two-flop synchronizer (reset) and toggle synchronizers (source start)
+     - 8.28 of 10.00 ns (stereo seed 4)
    * - eng to usb
      - Output words
      - Asynchronous FIFO, 32 x 512, Gray pointers
-     - final round not yet run
+     - 1.76 of 10.00 ns (mono seed 4)
    * - hr to usb
      - Link status and sticky bits
      - Toggle handshake into the bridge priority path
-     - final round not yet run
+     - 2.52 of 10.00 ns (mono seed 2)
    * - usb to hr, eng, rx_a, rx_b
      - Register transactions
      - Toggle handshake, one in flight, data held stable, time-out
-     - final round not yet run
+     - 2.81 of 10.00 ns (mono seed 3)
    * - usb to every domain
      - Soft reset pulses
      - Toggle synchronizers into the reset controller
-     - final round not yet run
+     - 2.62 of 10.00 ns (mono seed 3)
    * - hr to rx_a, rx_b
      - Link monitor holds
      - Reset synchronizer, asynchronous assert
-     - final round not yet run
+     - 2.10 of 10.00 ns (mono seed 2)
    * - hr to hr_clk90, per controller
      - Controller reset copy to the CK output cells
      - Reset synchronizer on hr_clk90, asynchronous assert
-     - final round not yet run
+     - 4.49 of 10.00 ns (mono seed 2)
    * - hr to hr_clk90, controller A
      - CK enable, ck_en_p and ck_en_n to the CK output cells, beside the CK
        pads in bank 6
      - Related clocks, limit 2.3 ns
-     - final round not yet run
+     - 1.66 of 2.30 ns (mono seed 2)
    * - hr to hr_clk90, controller B
      - CK enable, ck_en_p and ck_en_n to the CK output cells, beside the CK
        pads in bank 3
      - Related clocks, limit 2.3 ns
-     - final round not yet run
+     - 1.80 of 2.30 ns (stereo seed 2)
    * - PLL lock to every domain
      - Power-on reset
      - Reset synchronizer, asynchronous assert
-     - final round not yet run
+     - no path in the report
    * - Each domain to its crossings
      - The other side's reset
      - Synchronized inside each FIFO and handshake
-     - final round not yet run
+     - 6.85 of 10.00 ns (stereo seed 4)
 
 The link input gearing (200 MHz edge clock to rx_x_clk) and the HyperRAM
 I/O cells use dedicated clocking in the I/O logic and are timed by the tools,
@@ -529,9 +536,11 @@ Placement picture
 -----------------
 
 ``pnr/placement_png.py`` draws each placed run, one colour per unit, and the
-run records in ``runs/`` keep the pictures. The latest recorded one is
+run records in ``runs/`` keep the pictures. The last one before the release is
 ``runs/2026-12-21-pnr-round12/placement-stereo.png`` (twelfth round, stereo,
 seed 1), with channel B and controller B in the lower right. Its floorplan
 predates the receivers' regions.
 
-The picture of the final round belongs here: final round not yet run.
+The release run of commit 08a4ace is recorded in
+``runs/2026-12-21-release-1.0/placement-stereo.png`` (release run, stereo,
+seed 1), placed with the receivers' regions beside the sensor pins.
