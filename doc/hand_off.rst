@@ -345,8 +345,10 @@ of each domain does is given in `Operation <operation.rst>`__.
 
 Each HyperRAM controller and its I/O cells take hr_rst through a local copy
 of three plain registers (reset_pipe), because the controllers sit beside
-their own banks (6 for A, 3 for B), far from the reset controller. The copy
-enters and leaves reset three hr_clk cycles after hr_rst. The ring is held
+their own banks (6 for A, 3 for B), far from the reset controller. Channel
+B's copy takes hr_rst through one more register, in its midway stage, as
+its other shared signals do. The copy enters and leaves reset three hr_clk
+cycles after hr_rst at channel A and four at channel B. The ring is held
 for those cycles and asks for nothing until its controller reports ready,
 and a soft reset is longer than the copy's delay, so the controller is
 always in reset before the ring leaves it. The ck_en_p and ck_en_n flops

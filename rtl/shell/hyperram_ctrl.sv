@@ -324,6 +324,7 @@ module hyperram_ctrl #(
   logic [OFFSETS-1:0]       expect_on;
   logic [OFFSETS-1:0][15:0] expect_word;
   logic [2*OFFSETS-1:0]     candidate_pass;
+  logic [2*OFFSETS-1:0]     candidate_miss;      // compare result, cleared from candidate_pass a cycle later
   logic                     train_done;
   logic [6:0]               pattern_count;
 
@@ -334,6 +335,7 @@ module hyperram_ctrl #(
       expect_on      <= '0;
       expect_word    <= '0;
       candidate_pass <= '0;
+      candidate_miss <= '0;
       train_done     <= 1'b0;
     end else begin
       expect_on[0]   <= capture_on && capture_train && capture_count >= 7'(FIRST_WORD - 1) &&
@@ -344,14 +346,15 @@ module hyperram_ctrl #(
         expect_word[offset] <= expect_word[offset - 1];
       end
 
-      if (capture_start) begin
-        candidate_pass <= '1;
-      end else begin
-        for (int half = 0; half < 2; half++)
-          for (int offset = 0; offset < OFFSETS; offset++)
-            if (expect_on[offset] && !(half_word[half] === expect_word[offset] && half_strobe[half] === 2'b10))
-              candidate_pass[half * OFFSETS + offset] <= 1'b0;
-      end
+      // The compare is registered before it clears a flag, so that the capture
+      // flops reach only plain flops. The last miss still lands before train_done.
+      for (int half = 0; half < 2; half++)
+        for (int offset = 0; offset < OFFSETS; offset++)
+          candidate_miss[half * OFFSETS + offset] <=
+            expect_on[offset] && !(half_word[half] === expect_word[offset] && half_strobe[half] === 2'b10);
+
+      if (capture_start) candidate_pass <= '1;
+      else               candidate_pass <= candidate_pass & ~candidate_miss;
 
       train_done <= capture_on && capture_train &&
                     capture_count == 7'(FIRST_WORD + OFFSETS - 1 + TRAIN_WORDS);
@@ -395,26 +398,43 @@ module hyperram_ctrl #(
   logic       tap_found, tap_found_q;
   logic [2:0] tap_candidate, tap_candidate_q;
   logic [7:0] new_length;
-  logic [6:0] run_high;
-  logic       best_update;           // the run changed last cycle
 
+  // Taken from the flags' next value, so that they are final with train_done
   always_comb begin
     tap_found     = 1'b0;
     tap_candidate = '0;
     for (int index = 7; index >= 0; index--)
-      if (candidate_pass[index]) begin
+      if (candidate_pass[index] && !candidate_miss[index]) begin
         tap_found     = 1'b1;
         tap_candidate = 3'(index);
       end
   end
 
-  // candidate_pass is final a cycle before train_done
   always_ff @(posedge clk) begin
     tap_found_q     <= tap_found;
     tap_candidate_q <= tap_candidate;
   end
 
   assign new_length = run_on && run_candidate == tap_candidate_q ? run_length + (sweep_local ? 8'd2 : 8'd1) : 8'd1;
+
+  // STEP RESULT
+  // A step's outcome is registered at train_done and applied to the run and
+  // the best window together a cycle later, so that their enables see only
+  // flops and the length compare. The sweep itself moves on at train_done.
+  logic       step_done;             // the step ended last cycle
+  logic       step_found;
+  logic       step_start;            // the step starts a new run
+  logic [2:0] step_candidate;
+  logic [6:0] step_tap;
+  logic [7:0] step_length;
+
+  always_ff @(posedge clk) begin
+    step_found     <= tap_found_q;
+    step_start     <= !(run_on && run_candidate == tap_candidate_q);
+    step_candidate <= tap_candidate_q;
+    step_tap       <= sweep_tap;
+    step_length    <= new_length;
+  end
 
   // The delay range (128 taps) is shorter than the eye, so a window that
   // reaches either end of the sweep has only one real edge. The tap is then
@@ -511,15 +531,14 @@ module hyperram_ctrl #(
       work_tap       <= '0;
       trained        <= 1'b0;
       centre_wait    <= '0;
-      run_high       <= '0;
-      best_update    <= 1'b0;
+      step_done      <= 1'b0;
       trained_half   <= 1'b0;
       trained_offset <= '0;
       failed_checks  <= '0;
       failures       <= '0;
     end else begin
       delay_load  <= 1'b0;
-      best_update <= 1'b0;
+      step_done   <= state == ST_SWEEP && train_done;
       settle_near <= settle_count <= 9'(MOVE_OVERLAP + 1);  // after this cycle's count down
       if (settle_count != '0) settle_count <= settle_count - 1'b1;
       if (bus_start && seq_start) issued <= 1'b1;
@@ -529,11 +548,21 @@ module hyperram_ctrl #(
         else                                                 retrain_count <= retrain_count + 1'b1;
       end
 
-      if (best_update && run_length > best_length) begin
-        best_candidate <= run_candidate;
-        best_low       <= run_low;
-        best_high      <= run_high;
-        best_length    <= run_length;
+      // run and best window, a cycle after the step
+      if (step_done) begin
+        run_on <= step_found;
+        if (step_found) begin
+          run_candidate <= step_candidate;
+          run_length    <= step_length;
+          if (step_start) run_low <= step_tap;
+        end
+      end
+
+      if (step_done && step_found && step_length > best_length) begin
+        best_candidate <= step_candidate;
+        best_low       <= step_start ? step_tap : run_low;
+        best_high      <= step_tap;
+        best_length    <= step_length;
       end
 
       case (state)
@@ -576,17 +605,6 @@ module hyperram_ctrl #(
         ST_SWEEP:
           if (train_done) begin
             issued <= 1'b0;
-            best_update <= tap_found_q;
-            if (tap_found_q) begin
-              run_on        <= 1'b1;
-              run_candidate <= tap_candidate_q;
-              run_length    <= new_length;
-              run_high      <= sweep_tap;
-              if (new_length == 8'd1) run_low <= sweep_tap;
-            end else begin
-              run_on <= 1'b0;
-            end
-
             if (sweep_tap == sweep_last) begin
               state <= ST_CENTRE;
             end else if (sweep_local) begin

@@ -303,6 +303,7 @@ module snn_core import snn_pkg::*; #(
       logic        time_tick;
       logic        link_state, down_pulse, up_pulse, start_pulse, restart_pulse;
       logic        eng_rst_seen, eng_rst_seen_last;
+      logic        hr_rst_seen;
       logic [15:0] limit;
       logic        peak_clear;
       logic [31:0] drops_seen, spilled_seen, train_seen;
@@ -346,6 +347,11 @@ module snn_core import snn_pkg::*; #(
 
       assign restart_pulse = eng_rst_seen_last & ~eng_rst_seen;
 
+      // Source of the controller's reset copy. It starts set, as the copy does.
+      initial hr_rst_seen = 1'b1;
+
+      always_ff @(posedge hr_clk) hr_rst_seen <= hr_rst;
+
       // Register slave view, a cycle old
       always_ff @(posedge hr_clk) begin
         drops_seen      <= drops[channel];
@@ -358,11 +364,13 @@ module snn_core import snn_pkg::*; #(
       logic [31:0] time_us;
       logic        time_tick;
       logic        link_state, down_pulse, up_pulse, start_pulse, restart_pulse;
+      logic        hr_rst_seen;
       logic [15:0] limit;
       logic        peak_clear;
       logic [31:0] drops_seen, spilled_seen, train_seen;
       logic [22:0] ring_words_seen, ring_peak_seen;
 
+      assign hr_rst_seen     = hr_rst;
       assign time_us         = now_ahead_us;
       assign time_tick       = tick_ahead;
       assign link_state      = link_up[channel];
@@ -416,11 +424,12 @@ module snn_core import snn_pkg::*; #(
     );
 
     // The controller and its I/O cells sit beside their own bank, far from the reset controller,
-    // so they take the hr reset through a local register copy. It trails hr_rst by three cycles,
-    // while the ring is held anyway and asks for nothing until the controller is ready.
+    // so they take the hr reset through a local register copy. It trails hr_rst by three cycles
+    // at channel A and four at channel B, which takes it through the midway stage, while the ring
+    // is held anyway and asks for nothing until the controller is ready.
     logic hr_ctrl_rst;
 
-    reset_pipe u_hr_rst_pipe (.clk(hr_clk), .rst_in(hr_rst), .rst_out(hr_ctrl_rst));
+    reset_pipe u_hr_rst_pipe (.clk(hr_clk), .rst_in(gen_reach.hr_rst_seen), .rst_out(hr_ctrl_rst));
 
     assign hr_io_rst[channel] = hr_ctrl_rst;
 
