@@ -235,15 +235,13 @@ row of the table.
        for 26.4 to 28.6 us against the 40 us bound derived in
        `Rates and buffers <rates.rst>`__ (HyperRAM capture).
    * - C2
-     - The controller takes the hr reset three cycles after the ring (four
-       at channel B). It runs on for those cycles, and a reset shorter than
-       three cycles would
+     - The controller takes the hr reset three cycles after the ring. It
+       runs on for those cycles, and a reset shorter than three cycles would
        let the ring enter spill mode on a ready that then drops for 150 us.
      - medium
      - No change. A soft reset is held at least 17 hr cycles by the reset
        controller, so the controller is in reset before the ring leaves it,
-       and its last three (B: four) cycles only reach a ring that ignores
-       them.
+       and its last three cycles only reach a ring that ignores them.
      - spill_reset_hr_mono in CI (hr reset during a ring backlog), and the
        spill unit testbench in CI (hr reset in mid-burst, access in the
        first cycle after).
@@ -337,9 +335,12 @@ and the EBR and DSP row counts. It found the faults below.
        reach channel B and controller B on the right.
      - medium
      - Channel B reaches these units through one register stage (snn_core
-       gen_channel[1].gen_reach), and controller B's local reset copy takes
-       hr_rst through it too, after the release run timed that hop at 9.64 ns
-       on stereo seed 4. The stage is left to the placer, because a region
+       gen_channel[1].gen_reach). Channel B's whole hr path (rx crossing
+       read side, channel, eng crossing write side, controller's reset copy)
+       takes hr_rst through it too, after the release run and the thirteenth
+       round timed hr_rst's one hop to controller B's copy, channel B's ring
+       and B's rx crossing at 9.64 to 10.23 ns. The stage is left to the
+       placer, because a region
        for it held every run of the twelfth round in strict legalisation.
      - The hr_clk figure and the failing-path list of the place-and-route
        rounds, in both images. In the twelfth round, the first with the

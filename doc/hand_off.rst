@@ -346,9 +346,12 @@ of each domain does is given in `Operation <operation.rst>`__.
 Each HyperRAM controller and its I/O cells take hr_rst through a local copy
 of three plain registers (reset_pipe), because the controllers sit beside
 their own banks (6 for A, 3 for B), far from the reset controller. Channel
-B's copy takes hr_rst through one more register, in its midway stage, as
-its other shared signals do. The copy enters and leaves reset three hr_clk
-cycles after hr_rst at channel A and four at channel B. The ring is held
+B's whole path (the read side of its rx crossing, the channel with its
+ring, the write side of its eng crossing, and its controller's copy) takes
+hr_rst through one register in its midway stage, as its other shared
+signals do, so it enters and leaves reset one hr_clk cycle after channel
+A's. The copy enters and leaves reset three hr_clk cycles after its
+channel (after hr_rst: three at A, four at B). The ring is held
 for those cycles and asks for nothing until its controller reports ready,
 and a soft reset is longer than the copy's delay, so the controller is
 always in reset before the ring leaves it. The ck_en_p and ck_en_n flops
@@ -408,12 +411,13 @@ way in both images.
      - 46
      - 20 to 110, 40 to 50
      -
-   * - Channel path A (bypass queue and spill ring)
+   * - Channel path A (bypass queue and spill ring) and the slice on the hr
+       side of rx crossing A
      -
      - 82, left half
      - 1 to 50, 72 to 93
      -
-   * - Channel path B
+   * - Channel path B and the slice on the hr side of rx crossing B
      -
      - 82, right half
      - 76 to 125, 72 to 93
@@ -436,12 +440,12 @@ way in both images.
    * - Receiver A
      -
      -
-     - 1 to 34, 14 to 56
+     - 1 to 34, 14 to 44
      -
    * - Receiver B
      -
      -
-     - 92 to 125, 14 to 56
+     - 92 to 125, 14 to 44
      -
    * - Channel B's register stage (gen_channel[1].gen_reach), crossings,
        time base, link monitor, hr register slave, bridge, output FIFO
@@ -477,7 +481,23 @@ ck_en_n flops, which the CK output cells take a quarter period later, keep
 a region of 8 by 10 tiles beside their CK pads (ck_a and ck_b). Each
 receiver keeps a region beside its sensor's pins, so that receiver B's
 register slave stays with the counters that it clears on the right edge.
-DSP row 34 is left free. The placed runs are recorded in ``runs/``.
+The receiver regions end at row 44, in the upper engines' half. Reaching to
+row 56, they also took room from engines 2 and 3, whose regions already
+hold the channel paths and controllers, and stereo seed 3 of commit 08a4ace
+never left strict legalisation (stopped after 52 minutes in the release run,
+and after 36 minutes in a placement-only repeat), while the same netlist
+and seed left it within 30 seconds with the receiver regions ending at row
+44, without the receiver regions, or without the channel regions. The
+static placer's global placement ignores regions, and its legaliser
+searches outward from each cell's unconstrained position and takes over
+occupied sites once its search radius has grown, so a region that shares
+its tiles with another crowded region costs the most. Each channel's slice
+on the hr side of its rx crossing is placed with the channel, whose
+stamping meets its handshake within a cycle; unconstrained, it was placed
+beside the receiver in the thirteenth round. The hr to eng crossings keep
+their block RAMs in row 46 with the dispatcher and write them from
+registers (cdc_fifo WRITE_STAGE), because the write from channel A's output
+multiplexer took 11.1 ns in the thirteenth round. DSP row 34 is left free. The placed runs are recorded in ``runs/``.
 
 The time base, the link monitor and the hr register slave have no region
 and serve both channels from the lower half. One unregistered hop from the
@@ -505,11 +525,15 @@ run of the twelfth round left strict legalisation with it.
      - to channel B
      - 4
      - One cycle later
-   * - Synchronized eng reset, with the restart edge found after the stage
+   * - Restart pulse (eng reset ended, or hr reset ended)
      - to channel B
-     - 2
-     - Restart one cycle later after an eng reset, in the same cycle as an
-       hr reset ends
+     - 1
+     - One cycle later, so that after an hr reset it meets channel B's
+       first cycle out of reset
+   * - hr reset of channel B's path and controller copy
+     - to channel B
+     - 1
+     - One cycle later
    * - Ring limit and ring peak clear
      - to channel B
      - 17

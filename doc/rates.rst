@@ -328,9 +328,9 @@ rules, which the spill queue model fixed (see the
 - a read request that the controller has not yet taken is withdrawn when a
   write falls due, and its burst counts as written again.
 
-In the RTL the controller takes the hr reset three cycles after the ring
-(four at channel B, through its midway stage), by a local register copy
-beside its own bank. A request in flight is
+In the RTL the controller takes the hr reset three cycles after the ring,
+through a local register copy beside its own bank (channel B's ring and
+controller both take it a cycle late, through the midway stage). A request in flight is
 abandoned with CS# high, and whatever it returns meets a ring that is
 already held in reset. The model's read
 side stands for the engine side of the crossing. An eng reset leaves the

@@ -972,8 +972,7 @@ only bounds the staging level, which needs clock cycles (see Arbitration in
 `Rates and buffers <rates.rst>`__). The model shows that withdrawing is
 safe, not that it is needed.
 
-The controller takes the hr reset three cycles after the ring (four at
-channel B), while the
+The controller takes the hr reset three cycles after the ring, while the
 ring is held and asks for nothing until the controller is ready again, so
 the model resets both at once and has no late answer to discard. An eng
 reset loses only the word in the crossing, and the read side sends its

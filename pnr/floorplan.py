@@ -15,9 +15,13 @@ REGIONS = [
     ("merger", "u_core.u_merger.", (20, 40, 110, 50)),
     # Each receiver stays beside its sensor's pins (rows 26 to 47 of banks 7 and 2). Without a
     # region, receiver B's register slave was drawn to the register crossing on the left, and its
-    # decode reached the counters on the right edge within one rx_b_clk period.
-    ("receiver_a", "u_core.u_link_rx_a.", (1, 14, 34, 56)),
-    ("receiver_b", "u_core.u_link_rx_b.", (92, 14, 125, 56)),
+    # decode reached the counters on the right edge within one rx_b_clk period. The regions end
+    # at row 44, in the upper engines' half: reaching to row 56 they also took room from engines
+    # 2 and 3, whose regions hold the channels and controllers, and stereo seed 3 of commit
+    # 08a4ace then never left strict legalisation, while it left in seconds with the regions
+    # ending at row 44, without them, or without the channel regions.
+    ("receiver_a", "u_core.u_link_rx_a.", (1, 14, 34, 44)),
+    ("receiver_b", "u_core.u_link_rx_b.", (92, 14, 125, 44)),
     # HyperRAM A is in bank 6 and HyperRAM B in bank 3, both in rows 71 to 80, and the spill
     # buffers use EBR row 82, A in its left half and B in its right half.
     ("channel_a", "u_core.gen_channel[0].u_channel.", (1, 72, 50, 93)),
@@ -29,10 +33,14 @@ REGIONS = [
     ("reset_pipe_b", "u_core.gen_channel[1].u_hr_rst_pipe.", (96, 72, 125, 93)),
 ]
 
-# The slices after the hr to eng crossings belong with the dispatcher, which takes from them
+# The slices after the hr to eng crossings belong with the dispatcher, which takes from them.
+# The slices on the hr side of the rx crossings belong with their channel, whose stamping meets
+# their handshake in the same cycle.
 MEMBERS = [(region, prefix) for region, prefix, _ in REGIONS] + [
     ("dispatcher", "u_core.gen_channel[0].u_eng_slice."),
     ("dispatcher", "u_core.gen_channel[1].u_eng_slice."),
+    ("channel_a", "u_core.gen_rx_cross[0].u_hr_slice."),
+    ("channel_b", "u_core.gen_rx_cross[1].u_hr_slice."),
 ]
 
 # Channel B's midway register stage (gen_channel[1].gen_reach) has no region. Its flops drive one

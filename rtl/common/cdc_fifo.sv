@@ -1,5 +1,8 @@
 // Dual-clock first-word-fall-through queue with Gray-coded pointers.
-module cdc_fifo #(parameter int WIDTH = 16, parameter int DEPTH_LOG2 = 9) (
+// With WRITE_STAGE set, the block RAM is written from registers a cycle after the write is
+// taken, and the write pointer is shown to the read side in that same cycle, for a writer far
+// from the block RAM. The write handshake is the same either way.
+module cdc_fifo #(parameter int WIDTH = 16, parameter int DEPTH_LOG2 = 9, parameter bit WRITE_STAGE = 1'b0) (
   input  logic                  wr_clk,
   input  logic                  wr_rst,
   input  logic                  wr_valid,
@@ -91,12 +94,28 @@ module cdc_fifo #(parameter int WIDTH = 16, parameter int DEPTH_LOG2 = 9) (
     if (wr_rst) wr_ready <= 1'b0;
     else        wr_ready <= rd_open_seen && !full_next;
 
-  always_ff @(posedge wr_clk)
-    if (wr_take) begin
-      mem[wr_bin[DEPTH_LOG2-1:0]] <= wr_data;
-      wr_bin  <= wr_bin + 1'b1;
-      wr_gray <= to_gray(wr_bin + 1'b1);
+  if (WRITE_STAGE) begin : gen_write_stage
+    logic                  stage_take;
+    logic [DEPTH_LOG2-1:0] stage_addr;
+    logic [WIDTH-1:0]      stage_data;
+
+    always_ff @(posedge wr_clk) begin
+      stage_take <= wr_take;
+      stage_addr <= wr_bin[DEPTH_LOG2-1:0];
+      stage_data <= wr_data;
+      if (wr_take) wr_bin <= wr_bin + 1'b1;
+      // wr_bin moves by at most one a cycle, so the Gray code still changes one bit at a time
+      wr_gray <= to_gray(wr_bin);
+      if (stage_take) mem[stage_addr] <= stage_data;
     end
+  end else begin : gen_write_direct
+    always_ff @(posedge wr_clk)
+      if (wr_take) begin
+        mem[wr_bin[DEPTH_LOG2-1:0]] <= wr_data;
+        wr_bin  <= wr_bin + 1'b1;
+        wr_gray <= to_gray(wr_bin + 1'b1);
+      end
+  end
 
   always_ff @(posedge wr_clk or posedge wr_rst)
     if (wr_rst)             wr_level <= '0;

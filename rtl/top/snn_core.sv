@@ -146,6 +146,10 @@ module snn_core import snn_pkg::*; #(
   assign rx_clk_of = {rx_b_clk, rx_a_clk};
   assign rx_rst_of = {rx_b_rst, rx_a_rst};
 
+  // hr reset of each channel's path, from the rx crossing's read side to the eng crossing's write
+  // side (see SHARED HR SIGNALS)
+  logic [1:0] channel_rst;
+
   for (genvar channel = 0; channel < 2; channel++) begin : gen_rx_cross
     logic        sliced_valid, sliced_ready, fifo_valid, fifo_ready;
     logic [15:0] sliced_word, fifo_word;
@@ -170,7 +174,7 @@ module snn_core import snn_pkg::*; #(
       .wr_data (sliced_word),
       .wr_ready(sliced_ready),
       .rd_clk  (hr_clk),
-      .rd_rst  (hr_rst),
+      .rd_rst  (channel_rst[channel]),
       .rd_valid(fifo_valid),
       .rd_data (fifo_word),
       .rd_ready(fifo_ready),
@@ -179,7 +183,7 @@ module snn_core import snn_pkg::*; #(
 
     stream_slice #(.WIDTH(16)) u_hr_slice (
       .clk      (hr_clk),
-      .rst      (hr_rst),
+      .rst      (channel_rst[channel]),
       .in_valid (fifo_valid),
       .in_data  (fifo_word),
       .in_ready (fifo_ready),
@@ -277,10 +281,13 @@ module snn_core import snn_pkg::*; #(
 
   assign eng_restart_hr = eng_rst_hr_last & ~eng_rst_hr;
 
-  // Channel B and its controller sit on the right side, while the time base, the link monitor
-  // and the hr register slave stay in the lower left with channel A. One unregistered hop across
-  // the device costs nearly an hr_clk period, so channel B reaches them through a register stage
-  // placed midway.
+  // Channel B and its controller sit on the right side, while the time base, the link monitor,
+  // the reset controller and the hr register slave stay in the lower left with channel A. One
+  // unregistered hop across the device costs nearly an hr_clk period, so channel B reaches them
+  // through a register stage placed midway. Its reset comes through the stage too, so the whole
+  // of channel B's path (the read side of its rx crossing, the channel, the write side of its eng
+  // crossing and its controller) enters and leaves reset a cycle behind channel A; everything the
+  // stage carries to it is a cycle late as well, and so still meets its first cycle out of reset.
   localparam bit [1:0] MIDWAY_STAGE = 2'b10;  // per channel
 
   for (genvar channel = 0; channel < 2; channel++) begin : gen_channel
@@ -302,7 +309,6 @@ module snn_core import snn_pkg::*; #(
       logic [31:0] time_us;
       logic        time_tick;
       logic        link_state, down_pulse, up_pulse, start_pulse, restart_pulse;
-      logic        eng_rst_seen, eng_rst_seen_last;
       logic        hr_rst_seen;
       logic [15:0] limit;
       logic        peak_clear;
@@ -318,36 +324,26 @@ module snn_core import snn_pkg::*; #(
       // Status and register writes, a cycle later than at channel A
       always_ff @(posedge hr_clk or posedge hr_rst)
         if (hr_rst) begin
-          link_state  <= 1'b0;
-          down_pulse  <= 1'b0;
-          up_pulse    <= 1'b0;
-          start_pulse <= 1'b0;
-          limit       <= 16'hFFFF;
-          peak_clear  <= 1'b0;
+          link_state    <= 1'b0;
+          down_pulse    <= 1'b0;
+          up_pulse      <= 1'b0;
+          start_pulse   <= 1'b0;
+          restart_pulse <= 1'b0;
+          limit         <= 16'hFFFF;
+          peak_clear    <= 1'b0;
         end else begin
-          link_state  <= link_up[channel];
-          down_pulse  <= link_down_pulse[channel];
-          up_pulse    <= link_up_pulse[channel];
-          start_pulse <= source_start_hr[channel];
-          limit       <= ring_limit[channel];
-          peak_clear  <= ring_peak_clear[channel];
+          link_state    <= link_up[channel];
+          down_pulse    <= link_down_pulse[channel];
+          up_pulse      <= link_up_pulse[channel];
+          start_pulse   <= source_start_hr[channel];
+          restart_pulse <= eng_restart_hr;
+          limit         <= ring_limit[channel];
+          peak_clear    <= ring_peak_clear[channel];
         end
 
-      // The restart edge is found again behind the stage rather than the pulse delayed. The
-      // pulse that an hr reset leaves in its first cycle then reaches the channel in that same
-      // cycle, as at channel A, and an eng restart arrives one cycle later.
-      always_ff @(posedge hr_clk or posedge hr_rst)
-        if (hr_rst) begin
-          eng_rst_seen      <= 1'b0;
-          eng_rst_seen_last <= 1'b1;
-        end else begin
-          eng_rst_seen      <= eng_rst_hr;
-          eng_rst_seen_last <= eng_rst_seen;
-        end
-
-      assign restart_pulse = eng_rst_seen_last & ~eng_rst_seen;
-
-      // Source of the controller's reset copy. It starts set, as the copy does.
+      // Channel B's reset. The restart pulse that an hr reset leaves in the first cycle after it
+      // reaches channel B in channel B's own first cycle, as at channel A. It starts set, as the
+      // reset copies do.
       initial hr_rst_seen = 1'b1;
 
       always_ff @(posedge hr_clk) hr_rst_seen <= hr_rst;
@@ -387,9 +383,11 @@ module snn_core import snn_pkg::*; #(
       assign train_seen      = train_status[channel];
     end
 
+    assign channel_rst[channel] = gen_reach.hr_rst_seen;
+
     channel_path u_channel (
       .clk               (hr_clk),
-      .rst               (hr_rst),
+      .rst               (channel_rst[channel]),
       .now_ahead_us      (gen_reach.time_us),
       .tick_ahead        (gen_reach.time_tick),
       .in_valid          (pooled_valid[channel]),
@@ -424,12 +422,12 @@ module snn_core import snn_pkg::*; #(
     );
 
     // The controller and its I/O cells sit beside their own bank, far from the reset controller,
-    // so they take the hr reset through a local register copy. It trails hr_rst by three cycles
-    // at channel A and four at channel B, which takes it through the midway stage, while the ring
+    // so they take the channel's reset through a local register copy. It trails the channel's
+    // reset by three cycles (hr_rst by three at channel A and four at channel B), while the ring
     // is held anyway and asks for nothing until the controller is ready.
     logic hr_ctrl_rst;
 
-    reset_pipe u_hr_rst_pipe (.clk(hr_clk), .rst_in(gen_reach.hr_rst_seen), .rst_out(hr_ctrl_rst));
+    reset_pipe u_hr_rst_pipe (.clk(hr_clk), .rst_in(channel_rst[channel]), .rst_out(hr_ctrl_rst));
 
     assign hr_io_rst[channel] = hr_ctrl_rst;
 
@@ -461,9 +459,11 @@ module snn_core import snn_pkg::*; #(
       .delay_load  (hr_delay_load[channel])
     );
 
-    cdc_fifo #(.WIDTH(16), .DEPTH_LOG2(10)) u_eng_fifo (
+    // The crossing's block RAM sits with the dispatcher, far from the channel, so it is written
+    // from registers rather than from the channel's output word multiplexer.
+    cdc_fifo #(.WIDTH(16), .DEPTH_LOG2(10), .WRITE_STAGE(1'b1)) u_eng_fifo (
       .wr_clk  (hr_clk),
-      .wr_rst  (hr_rst),
+      .wr_rst  (channel_rst[channel]),
       .wr_valid(channel_valid[channel]),
       .wr_data (channel_word[channel]),
       .wr_ready(channel_ready[channel]),
