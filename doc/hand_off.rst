@@ -270,7 +270,8 @@ clocked register, and the check traces crossings from clocked launches only.
      - 2.10 of 10.00 ns (stereo seed 4)
    * - hr to eng
      - Channel words, per channel
-     - Asynchronous FIFO, 16 x 1,024, Gray pointers
+     - Asynchronous FIFO, 16 x 1,024, Gray pointers, block RAM written from
+       registers with the write pointer shown in the same cycle
      - 2.13 of 10.00 ns (stereo seed 2)
    * - hr to eng
      - Module time

@@ -1,7 +1,8 @@
 // Link state of both sensors from word-clock activity, lock and word errors.
 module link_monitor (
   input  logic        clk,
-  input  logic        rst,
+  input  logic        rst,             // sensor A's half
+  input  logic        rst_b,           // sensor B's half
   input  logic [31:0] now_us,
   input  logic        us_tick,
   input  logic [1:0]  activity,
@@ -38,14 +39,19 @@ module link_monitor (
     logic        locked_last;
     logic        silent, failed;
     logic        hold_entry;
+    logic        half_rst;
+    logic        up, down_pulse, up_pulse, hold;   // this half's outputs
+    logic [31:0] down_count;
+
+    assign half_rst = channel == 0 ? rst : rst_b;
 
     // CLOCK ACTIVITY
     // A microsecond without an activity edge ends a steady run. Ten of them
     // in a row mean the word clock has stopped.
     assign activity_edge = activity[channel] != activity_last;
 
-    always_ff @(posedge clk or posedge rst)
-      if (rst) begin
+    always_ff @(posedge clk or posedge half_rst)
+      if (half_rst) begin
         activity_last <= 1'b0;
         edge_this_us  <= 1'b0;
         silent_us     <= '0;
@@ -70,8 +76,8 @@ module link_monitor (
     assign silent = silent_us == 4'(SILENT_US);
 
     // FAILED WORDS
-    always_ff @(posedge clk or posedge rst)
-      if (rst)                              fail_run <= '0;
+    always_ff @(posedge clk or posedge half_rst)
+      if (half_rst)                         fail_run <= '0;
       else if (state != UP)                 fail_run <= '0;
       else if (good_word_pulse[channel])    fail_run <= '0;
       else if (bad_word_pulse[channel] && fail_run != 7'(FAIL_WORDS)) fail_run <= fail_run + 1'b1;
@@ -86,44 +92,54 @@ module link_monitor (
     // in reset for at least 100 us after any fault.
     assign hold_entry = (state == UP && (silent || failed)) || (state == WAIT_LOCK && silent);
 
-    always_ff @(posedge clk or posedge rst)
-      if (rst) begin
-        state                    <= HOLD;
-        locked_last              <= 1'b0;
-        link_up[channel]         <= 1'b0;
-        link_down_pulse[channel] <= 1'b0;
-        link_up_pulse[channel]   <= 1'b0;
-        rx_hold[channel]         <= 1'b1;
-        downs[channel]           <= '0;
+    always_ff @(posedge clk or posedge half_rst)
+      if (half_rst) begin
+        state       <= HOLD;
+        locked_last <= 1'b0;
+        up          <= 1'b0;
+        down_pulse  <= 1'b0;
+        up_pulse    <= 1'b0;
+        hold        <= 1'b1;
       end else begin
-        locked_last              <= locked[channel];
-        link_down_pulse[channel] <= 1'b0;
-        link_up_pulse[channel]   <= 1'b0;
+        locked_last <= locked[channel];
+        down_pulse  <= 1'b0;
+        up_pulse    <= 1'b0;
         case (state)
           HOLD:
             if (steady_us == 7'(STEADY_US)) begin
-              rx_hold[channel] <= 1'b0;
-              state            <= WAIT_LOCK;
+              hold        <= 1'b0;
+              state       <= WAIT_LOCK;
             end
           WAIT_LOCK:
             if (silent) begin
-              rx_hold[channel] <= 1'b1;
-              state            <= HOLD;
+              hold        <= 1'b1;
+              state       <= HOLD;
             end else if (locked[channel]) begin
-              link_up[channel]       <= 1'b1;
-              link_up_pulse[channel] <= 1'b1;
-              state                  <= UP;
+              up          <= 1'b1;
+              up_pulse    <= 1'b1;
+              state       <= UP;
             end
           default:
             if (silent || failed) begin
-              link_up[channel]         <= 1'b0;
-              link_down_pulse[channel] <= 1'b1;
-              rx_hold[channel]         <= 1'b1;
-              if (downs[channel] != '1) downs[channel] <= downs[channel] + 1'b1;
-              state                    <= HOLD;
+              up          <= 1'b0;
+              down_pulse  <= 1'b1;
+              hold        <= 1'b1;
+              state       <= HOLD;
             end
         endcase
       end
+
+    // The down count follows the registered down pulse a cycle later, so the fault decision
+    // reaches only that flop and not the counter's enables, which sit with the register slave.
+    always_ff @(posedge clk or posedge half_rst)
+      if (half_rst)                                 down_count <= '0;
+      else if (down_pulse && down_count != '1) down_count <= down_count + 1'b1;
+
+    assign link_up[channel]         = up;
+    assign link_down_pulse[channel] = down_pulse;
+    assign link_up_pulse[channel]   = up_pulse;
+    assign rx_hold[channel]         = hold;
+    assign downs[channel]           = down_count;
   end
 
   assign downs_a = downs[0];

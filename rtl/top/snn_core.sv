@@ -146,8 +146,8 @@ module snn_core import snn_pkg::*; #(
   assign rx_clk_of = {rx_b_clk, rx_a_clk};
   assign rx_rst_of = {rx_b_rst, rx_a_rst};
 
-  // hr reset of each channel's path, from the rx crossing's read side to the eng crossing's write
-  // side (see SHARED HR SIGNALS)
+  // hr reset of each channel's path, from the rx crossing's read side and its sensor's half of
+  // the link monitor to the eng crossing's write side (see SHARED HR SIGNALS)
   logic [1:0] channel_rst;
 
   for (genvar channel = 0; channel < 2; channel++) begin : gen_rx_cross
@@ -192,15 +192,15 @@ module snn_core import snn_pkg::*; #(
       .out_ready(pooled_ready[channel])
     );
 
-    sync_bit u_locked_sync   (.clk(hr_clk), .rst(hr_rst), .d(rx_locked[channel]),   .q(locked_hr[channel]));
-    sync_bit u_activity_sync (.clk(hr_clk), .rst(hr_rst), .d(rx_activity[channel]), .q(activity_hr[channel]));
+    sync_bit u_locked_sync   (.clk(hr_clk), .rst(channel_rst[channel]), .d(rx_locked[channel]),   .q(locked_hr[channel]));
+    sync_bit u_activity_sync (.clk(hr_clk), .rst(channel_rst[channel]), .d(rx_activity[channel]), .q(activity_hr[channel]));
 
     toggle_sync u_bad_sync (
       .src_clk  (rx_clk_of[channel]),
       .src_rst  (rx_rst_of[channel]),
       .src_pulse(rx_bad[channel]),
       .dst_clk  (hr_clk),
-      .dst_rst  (hr_rst),
+      .dst_rst  (channel_rst[channel]),
       .dst_pulse(bad_hr[channel])
     );
 
@@ -209,7 +209,7 @@ module snn_core import snn_pkg::*; #(
       .src_rst  (rx_rst_of[channel]),
       .src_pulse(rx_good[channel]),
       .dst_clk  (hr_clk),
-      .dst_rst  (hr_rst),
+      .dst_rst  (channel_rst[channel]),
       .dst_pulse(good_hr[channel])
     );
   end
@@ -240,9 +240,12 @@ module snn_core import snn_pkg::*; #(
     .tick_ahead2  (tick_ahead2)
   );
 
+  // Sensor B's half of the monitor and its synchronizers sit beside receiver B, so they take
+  // channel B's reset, which comes through the midway stage.
   link_monitor u_monitor (
     .clk            (hr_clk),
-    .rst            (hr_rst),
+    .rst            (channel_rst[0]),
+    .rst_b          (channel_rst[1]),
     .now_us         (now_us),
     .us_tick        (us_tick),
     .activity       (activity_hr),

@@ -2,7 +2,7 @@
 `timescale 1ps/1ps
 module shell_link_monitor_tb;
 
-  logic clk = 0, rst = 1;
+  logic clk = 0, rst = 1, rst_b = 1;
   logic [31:0] now_us;
   logic us_tick;
   logic [1:0] activity = '0, locked = '0, bad_word_pulse = '0, good_word_pulse = '0;
@@ -10,6 +10,9 @@ module shell_link_monitor_tb;
   logic [31:0] downs_a, downs_b;
 
   always #5000 clk = ~clk;
+
+  // Sensor B's half takes the reset a cycle later, as through channel B's midway stage
+  always @(posedge clk) rst_b <= rst;
 
   time_base u_time (.clk(clk), .rst(rst), .now_us(now_us), .us_tick(us_tick));
   link_monitor dut (.*);
@@ -85,7 +88,8 @@ module shell_link_monitor_tb;
     check($sformatf("link A down %0d ns after its last clock edge, within 10 to 11 us",
                     (t_down - last_edge[0]) / 1000),
           t_down - last_edge[0] > 10_000_000 && t_down - last_edge[0] <= 11_030_000);
-    @(negedge clk);
+    // the down count follows the registered down pulse a cycle later
+    repeat (2) @(negedge clk);
     check("A held and counted, B still up", rx_hold == 2'b01 && downs_a == 1 && link_up == 2'b10);
 
     // A returns and waits 100 us of steady clock
