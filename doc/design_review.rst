@@ -335,13 +335,14 @@ and the EBR and DSP row counts. It found the faults below.
        reach channel B and controller B on the right.
      - medium
      - Channel B reaches these units through one register stage (snn_core
-       gen_channel[1].gen_reach). Channel B's whole hr path (rx crossing
-       read side, channel, eng crossing write side, controller's reset copy)
-       takes hr_rst through it too, after the release run and the thirteenth
-       round timed hr_rst's one hop to controller B's copy, channel B's ring
-       and B's rx crossing at 9.64 to 10.23 ns. The stage is left to the
-       placer, because a region
-       for it held every run of the twelfth round in strict legalisation.
+       gen_channel[1].gen_reach). Channel B's whole hr path (sensor B's
+       half of the link monitor and its rx_b synchronizers, rx crossing read
+       side, channel, eng crossing write side, controller's reset copy)
+       takes hr_rst through it too, after the later rounds timed hr_rst's
+       one hop to controller B's copy, channel B's ring, B's rx crossing and
+       the monitor's B half at 9.28 to 10.23 ns. The stage is left to the
+       placer, because a region for it held every run of the twelfth round
+       in strict legalisation.
      - The hr_clk figure and the failing-path list of the place-and-route
        rounds, in both images. In the twelfth round, the first with the
        stage, the worst hr_clk path of every run lay between a controller

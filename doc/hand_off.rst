@@ -236,8 +236,7 @@ its CK pads (see `Floorplan`_).
 The last column is the worst routed delay of each row against its bound, or
 against the related-clock limit, over both images of the final
 place-and-route round, with the run that gave it. That round is the release
-run of commit 08a4ace, seven of its eight runs; stereo seed 3 was stopped in
-strict legalisation. The column is filled from the ``pnr/path_check.py``
+run of commit 2478da4, all eight runs. The column is filled from the ``pnr/path_check.py``
 report of each run (``paths.txt``): the clock crossing and reset path tables
 for each row's destinations, and the related transfer rows of u_hr_phy_a and
 u_hr_phy_b for the CK enables. The reset path table gives no bound, so its
@@ -259,62 +258,62 @@ clocked register, and the check traces crossings from clocked launches only.
    * - rx_a, rx_b to hr
      - Pooled events
      - Asynchronous FIFO, 16 x 512, Gray pointers
-     - 2.48 of 10.00 ns (stereo seed 1)
+     - 3.77 of 10.00 ns (stereo seed 2)
    * - rx_a, rx_b to hr
      - Lock state and activity
      - Two-flop synchronizers
-     - 1.55 of 10.00 ns (mono seed 3)
+     - 2.17 of 10.00 ns (mono seed 4)
    * - rx_a, rx_b to hr
      - Good and bad word pulses
      - Toggle synchronizers
-     - 2.10 of 10.00 ns (stereo seed 4)
+     - 2.14 of 10.00 ns (stereo seed 3)
    * - hr to eng
      - Channel words, per channel
      - Asynchronous FIFO, 16 x 1,024, Gray pointers, block RAM written from
        registers with the write pointer shown in the same cycle
-     - 2.13 of 10.00 ns (stereo seed 2)
+     - 1.87 of 10.00 ns (mono seed 4)
    * - hr to eng
      - Module time
      - Gray-coded 32-bit time, at most one step per 50 source cycles
-     - 2.33 of 10.00 ns (stereo seed 4), stereo only
+     - 1.99 of 10.00 ns (stereo seed 2), stereo only
    * - eng to hr
      - Eng domain left reset, source start per channel
      - Two-flop synchronizer (reset) and toggle synchronizers (source start)
-     - 8.28 of 10.00 ns (stereo seed 4)
+     - 8.58 of 10.00 ns (stereo seed 2)
    * - eng to usb
      - Output words
      - Asynchronous FIFO, 32 x 512, Gray pointers
-     - 1.76 of 10.00 ns (mono seed 4)
+     - 1.77 of 10.00 ns (mono seed 3)
    * - hr to usb
      - Link status and sticky bits
      - Toggle handshake into the bridge priority path
-     - 2.52 of 10.00 ns (mono seed 2)
+     - 2.58 of 10.00 ns (stereo seed 2)
    * - usb to hr, eng, rx_a, rx_b
      - Register transactions
      - Toggle handshake, one in flight, data held stable, time-out
-     - 2.81 of 10.00 ns (mono seed 3)
+     - 3.03 of 10.00 ns (stereo seed 2)
    * - usb to every domain
      - Soft reset pulses
      - Toggle synchronizers into the reset controller
-     - 2.62 of 10.00 ns (mono seed 3)
+     - 2.74 of 10.00 ns (mono seed 3)
    * - hr to rx_a, rx_b
      - Link monitor holds
      - Reset synchronizer, asynchronous assert
-     - 2.10 of 10.00 ns (mono seed 2)
+     - 2.19 of 10.00 ns (mono seed 1)
    * - hr to hr_clk90, per controller
      - Controller reset copy to the CK output cells
      - Reset synchronizer on hr_clk90, asynchronous assert
-     - 4.49 of 10.00 ns (mono seed 2)
+     - 4.58 of 10.00 ns (mono seed 3)
    * - hr to hr_clk90, controller A
      - CK enable, ck_en_p and ck_en_n to the CK output cells, beside the CK
        pads in bank 6
      - Related clocks, limit 2.3 ns
-     - 1.66 of 2.30 ns (mono seed 2)
+     - 1.68 of 2.30 ns (stereo seed 3)
    * - hr to hr_clk90, controller B
      - CK enable, ck_en_p and ck_en_n to the CK output cells, beside the CK
        pads in bank 3
      - Related clocks, limit 2.3 ns
-     - 1.80 of 2.30 ns (stereo seed 2)
+     - 1.68 of 2.30 ns (stereo seed 1)
    * - PLL lock to every domain
      - Power-on reset
      - Reset synchronizer, asynchronous assert
@@ -322,7 +321,7 @@ clocked register, and the check traces crossings from clocked launches only.
    * - Each domain to its crossings
      - The other side's reset
      - Synchronized inside each FIFO and handshake
-     - 6.85 of 10.00 ns (stereo seed 4)
+     - 5.53 of 10.00 ns (mono seed 3)
 
 The link input gearing (200 MHz edge clock to rx_x_clk) and the HyperRAM
 I/O cells use dedicated clocking in the I/O logic and are timed by the tools,
@@ -347,13 +346,14 @@ of each domain does is given in `Operation <operation.rst>`__.
 Each HyperRAM controller and its I/O cells take hr_rst through a local copy
 of three plain registers (reset_pipe), because the controllers sit beside
 their own banks (6 for A, 3 for B), far from the reset controller. Channel
-B's whole path (the read side of its rx crossing, the channel with its
-ring, the write side of its eng crossing, and its controller's copy) takes
-hr_rst through one register in its midway stage, as its other shared
-signals do, so it enters and leaves reset one hr_clk cycle after channel
-A's. The copy enters and leaves reset three hr_clk cycles after its
-channel (after hr_rst: three at A, four at B). The ring is held
-for those cycles and asks for nothing until its controller reports ready,
+B's whole path (sensor B's half of the link monitor and its rx_b
+synchronizers, the read side of its rx crossing, the channel with its ring,
+the write side of its eng crossing, and its controller's copy) takes hr_rst
+through one register in its midway stage, as its other shared signals do,
+so it enters and leaves reset one hr_clk cycle after channel A's. The copy
+enters and leaves reset three hr_clk cycles after its channel (after
+hr_rst: three at A, four at B). The ring is held for those cycles and asks
+for nothing until its controller reports ready,
 and a soft reset is longer than the copy's delay, so the controller is
 always in reset before the ring leaves it. The ck_en_p and ck_en_n flops
 take the copy directly on hr_clk. The CK output cells take it through their
@@ -498,11 +498,16 @@ stamping meets its handshake within a cycle; unconstrained, it was placed
 beside the receiver in the thirteenth round. The hr to eng crossings keep
 their block RAMs in row 46 with the dispatcher and write them from
 registers (cdc_fifo WRITE_STAGE), because the write from channel A's output
-multiplexer took 11.1 ns in the thirteenth round. DSP row 34 is left free. The placed runs are recorded in ``runs/``.
+multiplexer took 11.1 ns in the thirteenth round. DSP row 34 is left free.
+The placed runs are recorded in ``runs/``.
 
 The time base, the link monitor and the hr register slave have no region
-and serve both channels from the lower half. One unregistered hop from the
-lower left to the right edge costs about 9.6 ns of routing, nearly an hr_clk
+and serve both channels from the lower half. Sensor B's half of the link
+monitor follows its synchronized inputs towards receiver B, which is why it
+takes channel B's reset and counts link downs from its registered down
+pulse (the release run of commit 803903f timed hr_rst to it at 9.28 ns and
+its down decision into R_LINK_DOWNS_B's enables at 10.42 ns). One
+unregistered hop from the lower left to the right edge costs about 9.6 ns of routing, nearly an hr_clk
 period, so channel B reaches them through one register stage. The stage is
 chosen per channel in ``snn_core`` (MIDWAY_STAGE), and its flops are named
 under gen_channel[1].gen_reach. It has no region. Its flops drive one load
@@ -571,3 +576,8 @@ predates the receivers' regions.
 The release run of commit 08a4ace is recorded in
 ``runs/2026-12-21-release-1.0/placement-stereo.png`` (release run, stereo,
 seed 1), placed with the receivers' regions beside the sensor pins.
+
+The final placement is that of the release run of commit 2478da4,
+``runs/2026-12-21-release-2478da4/placement-stereo.png`` (stereo, seed 1),
+with the receiver regions ending at row 44 and each rx crossing's hr-side
+slice placed with its channel.

@@ -59,45 +59,44 @@ netlist (`tb/netlist/run.sh`) and the multiboot image (`scripts/multiboot.sh`, e
 
 ## Release 1.0
 
-Release 1.0 is commit 08a4ace. Every figure in this section comes from one `make release` run of
-it on a clean checkout with an empty build folder (`runs/2026-12-21-release-1.0`, 92 minutes,
-`26 passed, 3 failed` with two known misses), except two runs repeated on later commits that
-changed only the testbench (known issue 10).
+Release 1.0 is commit 2478da4. Every figure in this section comes from one `make release` run of
+it on a clean clone with an empty build folder and an empty HOME (`runs/2026-12-21-release-2478da4`,
+84 minutes, `28 passed, 1 failed` with two known misses; the failed step is the place-and-route
+table, known issue 1).
 
 Met:
 
-- Both images build from one source, pack and produce bitstreams on every seed that finished,
-  with every port pinned (HyperRAM A in bank 6, HyperRAM B in bank 3).
-- Mono meets every clock, hold too, on the committed seed 1 and on seeds 3 and 4.
-- Hold is met and every clock crossing is synchronized and bounded in all seven routed runs, and
-  both CK-enable transfers stay inside a quarter period less the PLL phase error (1.2 to 1.8 ns
-  against 2.3 ns).
+- Both images build from one source, pack and produce bitstreams on every seed, with every port
+  pinned (HyperRAM A in bank 6, HyperRAM B in bank 3), and every run of both images leaves the
+  static placer's strict legalisation within minutes.
+- Mono meets every clock, hold too, on the committed seed 1 and on seeds 2, 3 and 4.
+- Hold is met and every clock crossing is synchronized and bounded in all eight routed runs, and
+  both CK-enable transfers stay inside a quarter period less the PLL phase error (at most 1.68 ns
+  against 2.30 ns).
 - The full-length runs show the stated rates: 10 ms at 25 Mev/s per sensor (latency at most
-  1.2 us mono, 1.7 us stereo, against 200 us), 10.4 ms of feature output at 25 M/s or more in
+  1.2 us mono, 1.8 us stereo, against 200 us), 10.4 ms of feature output at 25 M/s or more in
   both images with the dispatcher's counters equal to the issue model, dense bursts, a 40 Mev/s
   burst, and the three 50 ms spill runs at 40 Mev/s with no lost word and every group equal to
-  the model (backlog gone 40.74 ms after the burst in mono and 110.88 ms with both sensors;
-  the healthy sensor's latency at most 51.0 us while the other drains).
-- Line coverage 98.2% of 1,258 RTL lines against 90%; the smoke test on the synthesized netlist
+  the model (the healthy sensor's latency at most 51.1 us while the other drains).
+- Line coverage 98.3% of 1,273 RTL lines against 90%; the smoke test on the synthesized netlist
   passes in both images; the multiboot image builds and checks its layout in both images.
 
 Not met, with the reasons in the known issues:
 
-- Stereo timing closure: hr_clk reaches 94.74, 89.06 and 99.04 MHz on seeds 1, 2 and 4, eng_clk
-  73.30 MHz on seed 2, and seed 3 did not finish strict legalisation (known issue 1).
+- Stereo timing closure: stereo meets every clock on seeds 2 and 3 but not on the committed seed
+  1 (hr_clk 97.33 MHz), nor on seed 4 (hr_clk 95.43 MHz) (known issue 1).
 - The host-hold runs' idle counter against the issue model (known issue 4), the LUT estimate
   (known issue 2), the HyperRAM's 140 MB/s usable in a 100 us window (known issue 3), and the
   bridge's I/O timing budget with its assumed chip figures (known issue 5).
 
 ## Status
 
-Each figure below names the commit or run it comes from. CI (`make test`) ran every check of this
-table on a clean checkout of commit 1b2d2a2 with an empty HOME in about 20 minutes on this machine
-(63 steps, `63 passed, 0 failed`). The release run (`make release`, `runs/2026-12-21-release-1.0`)
-is of commit 08a4ace. Commits between them change only the testbench's check lookup, the dense
-stereo case's expectation and documents, and the two release runs they touch were repeated on
-them. Later commits change only documents, `runs/`, the reasons in
-`scripts/release_known_misses.txt` and this file.
+Each figure below names the commit or run it comes from. The release run (`make release`,
+`runs/2026-12-21-release-2478da4`) is of commit 2478da4, and every check of this table ran on a
+clean clone of the same commit with an empty HOME (`scripts/run_checks.py` on
+`scripts/ci_steps.txt`, the steps of `make test`, 63 steps, `63 passed, 0 failed`, 55 minutes
+at 6 steps at a time beside the release run). Later commits change only documents, `runs/` and
+this file.
 
 | Item | State | Evidence |
 |---|---|---|
@@ -113,59 +112,61 @@ them. Later commits change only documents, `runs/`, the reasons in
 | Planted faults, anchored by statement text, three or more caught, in RTL, constraints (F1 to F3, F6) and flow settings (F41) | 33 caught, 0 missed; 4 equivalent (F10, F17, F23, F39); 4 retired because their statement is gone (F7, F26, F29, F37) | CI `faults`, `tests/faults/table.tsv` |
 | Murphi models of the lane pipeline and dispatcher and of the spill queue as built | pass: 14,688,793 and 9,225,200 states (commit 7bc2207, not rerun since) | `make model` (outside CI) |
 | Per-unit utilization beside the estimates | reported, estimate missed (known issue 2) | CI `utilization_*` |
-| Place and route of both images on four seeds | mono meets every clock, hold and crossing on seeds 1, 3 and 4; stereo misses hr_clk on seeds 1, 2 and 4 (best 99.04 MHz) and its seed 3 did not finish strict legalisation | `runs/2026-12-21-release-1.0`, known issue 1 |
-| Hold, every crossing bounded, and both CK-enable transfers within a quarter period less the PLL phase error | met in all seven routed runs of the release | `pnr/path_check.py`, `runs/2026-12-21-release-1.0` |
-| Full-length runs: 10 ms at 25 Mev/s per sensor, 10 ms of feature output at 25 M/s or more, dense bursts, 40 Mev/s burst, host backpressure | pass in both images, except the backpressure runs' idle counter against the issue model (known issue 4) | `runs/2026-12-21-release-1.0` |
-| Full-length 50 ms spill runs at 40 Mev/s: mono, both sensors, and A only with B healthy | all three pass with no lost word and every group equal to the model; the healthy group's latency is at most 51.0 us against 200 us (the one-sided run repeated on commit 1b2d2a2) | `runs/2026-12-21-release-1.0` |
-| Line coverage of the RTL by the testbenches | 98.2% of the 1,258 lines that carry Verilator line points, against 90% | release step `coverage` |
+| Place and route of both images on four seeds | mono meets every clock, hold and crossing on all four seeds; stereo meets them on seeds 2 and 3 and misses hr_clk on seed 1 (97.33 MHz) and seed 4 (95.43 MHz) | `runs/2026-12-21-release-2478da4`, known issue 1 |
+| Hold, every crossing bounded, and both CK-enable transfers within a quarter period less the PLL phase error | met in all eight routed runs of the release | `pnr/path_check.py`, `runs/2026-12-21-release-2478da4` |
+| Full-length runs: 10 ms at 25 Mev/s per sensor, 10 ms of feature output at 25 M/s or more, dense bursts, 40 Mev/s burst, host backpressure | pass in both images, except the backpressure runs' idle counter against the issue model (known issue 4) | `runs/2026-12-21-release-2478da4` |
+| Full-length 50 ms spill runs at 40 Mev/s: mono, both sensors, and A only with B healthy | all three pass with no lost word and every group equal to the model; the healthy group's latency is at most 51.1 us against 200 us | `runs/2026-12-21-release-2478da4` |
+| Line coverage of the RTL by the testbenches | 98.3% of the 1,273 lines that carry Verilator line points, against 90% | release step `coverage` |
 | Smoke test on the synthesized netlist | passes in both images on the sustained_25m cases (22 and 23 checks, each group equal to the model) | release steps `netlist_*` |
 | Multiboot image with ecpmulti, seen to fail on bad inputs | builds and checks its layout in both images | release steps `multiboot_*` |
 | I/O timing budgets: sensor link, both HyperRAMs, USB bridge, configuration flash | in `doc/rates.rst`; the bridge misses setup with its assumed chip figures (known issue 5) | `doc/rates.rst` |
 
 ### Place and route
 
-Thirteen rounds, each recorded with its causes and fixes in `runs/` (`pnr/pnr.sh <image> <seed>`,
-static placer, router2, no allow-fail option). The latest is the release run of commit 08a4ace,
-with HyperRAM B in bank 3 beside sensor B, channel B and its controller in the lower right,
-receiver regions beside the sensor pins, and the CK-enable copies registered on hr_clk beside
-their pads (`pnr/round_table.py`, written to `build/pnr_table.md`):
+Fifteen rounds, each recorded with its causes and fixes in `runs/` (`pnr/pnr.sh <image> <seed>`,
+static placer, router2, no allow-fail option). The latest is the release run of commit 2478da4,
+with HyperRAM B in bank 3 beside sensor B, channel B and its controller in the lower right on a
+reset taken through the midway stage, the receiver regions ending at row 44, and the CK-enable
+copies registered on hr_clk beside their pads (`pnr/round_table.py`, written to
+`build/pnr_table.md`):
 
 | Clock | Target MHz | Mono 1 | Mono 2 | Mono 3 | Mono 4 | Stereo 1 | Stereo 2 | Stereo 3 | Stereo 4 |
 |---|---|---|---|---|---|---|---|---|---|
-| eng_clk | 75 | 83.30 | 72.70 (fail) | 87.34 | 89.64 | 79.21 | 73.30 (fail) | none | 82.22 |
-| hr_clk | 100 | 101.05 | 108.25 | 104.85 | 106.27 | 94.74 (fail) | 89.06 (fail) | none | 99.04 (fail) |
-| rx_a_clk | 100 | 133.23 | 122.80 | 120.22 | 138.26 | 122.84 | 125.09 | none | 110.88 |
-| rx_b_clk | 100 | 118.12 | 108.60 | 113.92 | 121.61 | 120.25 | 113.97 | none | 112.92 |
-| usb_clk | 100 | 109.40 | 141.94 | 123.58 | 131.04 | 111.78 | 135.74 | none | 130.60 |
-| hr_clk90 | 100 | 883.39 | 619.96 | 566.89 | 726.74 | 881.06 | 736.92 | none | 881.06 |
-| Hold and crossings | | pass | pass | pass | pass | pass | pass | none | pass |
+| eng_clk | 75 | 79.60 | 91.95 | 84.40 | 78.54 | 83.09 | 75.95 | 84.01 | 88.48 |
+| hr_clk | 100 | 102.02 | 106.50 | 100.75 | 108.74 | 97.33 (fail) | 102.94 | 104.19 | 95.43 (fail) |
+| rx_a_clk | 100 | 128.90 | 118.96 | 122.14 | 122.26 | 128.80 | 120.22 | 108.25 | 110.10 |
+| rx_b_clk | 100 | 129.55 | 113.17 | 124.10 | 138.03 | 128.87 | 119.85 | 127.15 | 125.52 |
+| usb_clk | 100 | 139.78 | 135.10 | 133.28 | 123.00 | 138.43 | 126.20 | 132.71 | 128.78 |
+| hr_clk90 | 100 | 789.89 | 554.94 | 735.29 | 460.83 | 592.77 | 726.74 | 726.74 | 621.12 |
+| Hold and crossings | | pass | pass | pass | pass | pass | pass | pass | pass |
 
-Mono meets the release rule (seed 1 and at least one other). Stereo does not, and its seed 3
-stayed in the static placer's strict legalisation for 52 minutes and was stopped. The stereo rx_b_clk miss of the twelfth round (84.8 to 88.3 MHz) is gone
-with the receiver regions, and the CK-enable transfers route in 1.2 to 1.5 ns against their
-2.3 ns limit in stereo seed 1. After packing, stereo seed 1 uses 68,395 LUT4 (82%) and mono seed 1
-66,266 (79%).
+Mono meets the release rule (seed 1 and at least one other) on all four seeds. Stereo meets every
+clock on seeds 2 and 3 but not on the committed seed 1, so it does not. After packing, stereo
+seed 1 uses 68,371 LUT4 (82%) and mono seed 1 66,197 (79%).
 
-The rounds since HyperRAM B moved are `runs/2026-12-21-pnr-round11` (pins only, on the tenth round's
-netlists), `runs/2026-12-21-pnr-round12` (the tenth round's named RTL fixes and channel B's
-midway stage; mono met on seeds 1 and 4) and the release run. Earlier rounds are in
-`runs/2026-12-20-pnr-seed1-*` and `runs/2026-12-21-pnr-round6` to `-round10`.
+The rounds since HyperRAM B moved are `runs/2026-12-21-pnr-round11` (pins only),
+`runs/2026-12-21-pnr-round12` (the tenth round's named RTL fixes and channel B's midway stage),
+`runs/2026-12-21-release-1.0` (commit 08a4ace, whose stereo seed 3 never left strict
+legalisation), `runs/2026-12-21-pnr-round13` (the controller fixes, and the legalisation hang
+traced to the receiver regions), `runs/2026-12-21-release-803903f` (channel B's reset through the
+midway stage, the crossings' registered block RAM writes) and the release run of 2478da4. Earlier
+rounds are in `runs/2026-12-20-pnr-seed1-*` and `runs/2026-12-21-pnr-round6` to `-round10`.
 
-### Utilization (synthesis in the release run, commit 08a4ace)
+### Utilization (synthesis in the release run, commit 2478da4)
 
 | Unit | LUT4 | estimate | EBR | MULT18 |
 |---|---|---|---|---|
 | Lane engines (4 x 25 lanes with state banks) | 36,772 | 26,000 | 100 | 100 |
-| Kernel stores and window addressing | 9,448 | 4,800 | 0 | 0 |
-| Dispatcher | 3,149 | 2,500 | 0 | 0 |
+| Kernel stores and window addressing | 9,424 | 4,800 | 0 | 0 |
+| Dispatcher | 3,142 | 2,500 | 0 | 0 |
 | Sensor receivers, pooling, timestamps | 3,112 | 3,600 | 2 | 0 |
-| HyperRAM controllers and spill queues | 5,126 | 3,400 | 14 | 0 |
-| Output merger, bridge, register bus | 2,736 | 3,000 | 6 | 0 |
-| Link monitor, status, reboot | 762 | 1,200 | 0 | 0 |
-| Total, mono | 61,112 | 44,500 | 122 | 100 |
+| HyperRAM controllers and spill queues | 5,098 | 3,400 | 14 | 0 |
+| Output merger, bridge, register bus | 2,726 | 3,000 | 6 | 0 |
+| Link monitor, status, reboot | 759 | 1,200 | 0 | 0 |
+| Total, mono | 61,039 | 44,500 | 122 | 100 |
 
 Figures are LUT4 equivalents per unit from `scripts/utilization.py` on the mono synthesis
-(stereo totals 62,939 LUT4, 123 EBR). CI prints the table for both images on every run.
+(stereo totals 62,911 LUT4, 123 EBR). CI prints the table for both images on every run.
 
 ### Model figures
 
@@ -179,65 +180,70 @@ in stereo, where the two channels share 75 M takes/s. Details are in `doc/rates.
 
 ### Full-length runs
 
-All from the release run of commit 08a4ace (`runs/2026-12-21-release-1.0`), on the bit-level LVDS
-head models with drifting clocks, the HyperRAM models with a 2.8 ns eye, the host model and the
-bit-exact model:
+All from the release run of commit 2478da4 (`runs/2026-12-21-release-2478da4`), on the bit-level
+LVDS head models with drifting clocks, the HyperRAM models with a 2.8 ns eye, the host model and
+the bit-exact model:
 
-- 10 ms at 25 Mev/s per sensor passes in both images, latency at most 1.2 us (mono) and 1.7 us
+- 10 ms at 25 Mev/s per sensor passes in both images, latency at most 1.2 us (mono) and 1.8 us
   (stereo) against the 200 us limit.
-- Feature output at 25 M/s or more at the bridge for 10.4 ms (peak 30.3 M/s) passes in both
-  images, every group equal to the model, latency at most 1.4 us (mono) and 4.7 us (stereo). The
-  dispatcher's stall, event, scrub, operation and idle counters equal the issue model's exactly.
+- Feature output at 25 M/s or more at the bridge for 10.4 ms (peak 30.30 M/s mono, 30.26 M/s
+  stereo) passes in both images, every group equal to the model, latency at most 1.4 us (mono)
+  and 4.7 us (stereo). The dispatcher's stall, event, scrub, operation and idle counters equal the
+  issue model's exactly.
 - With host holds, R_IDLE_x exceeds the issue model (known issue 4); every other check passes.
-- Dense neighbour bursts pass in both images; in stereo both rings take the backlog (peaks 26,762
+- Dense neighbour bursts pass in both images; in stereo both rings take the backlog (peaks 26,764
   and 27,088 words) because the input exceeds the stereo take rate.
 - 50 ms at 40 Mev/s, mono, host held 6 of every 10 us during the burst: no lost word, output equal
-  to the model, peak ring occupancy 842,724 words (derived 0.75 M), HyperRAM 130.1 MB/s averaged
-  over the burst and 149.6 MB/s peak in 100 us, backlog gone 40.74 ms after the burst (derived
-  42 ms).
+  to the model, peak ring occupancy 843,196 words (derived 0.75 M), HyperRAM 130.1 MB/s averaged
+  over the burst and 149.6 MB/s peak in 100 us, features up to 20.6 ms late while the backlog
+  drains.
 - 50 ms at 40 Mev/s on both sensors with 120 ms of sustained input after it: no lost word, both
-  groups equal to the model, peaks of 860,850 and 860,871 words, 129.4 MB/s averaged and 134.2 MB/s
-  peak on each HyperRAM, backlog gone 110.88 ms after the burst.
-- 50 ms at 40 Mev/s on A with B at 25 Mev/s and the host free: no lost word, both groups equal to the
-  model with the late flag masked, B's latency at most 51.0 us against 200 us, A's features up to
-  9.03 ms late and flagged late (1,403,482 words), peak 369,779 words in A's ring, HyperRAM A
-  147.4 MB/s averaged over the burst and 150.5 MB/s peak, A's backlog gone 23.74 ms after the
-  burst (repeated on commit 1b2d2a2, known issue 10).
+  groups equal to the model, peaks of 862,743 and 862,758 words, 129.3 MB/s averaged on each
+  HyperRAM and 134.9 and 134.4 MB/s peak, features up to 26.1 ms late.
+- 50 ms at 40 Mev/s on A with B at 25 Mev/s and the host free: no lost word, both groups equal to
+  the model with the late flag masked, B's latency at most 51.1 us against 200 us, peak 369,778
+  words in A's ring, HyperRAM A 147.4 MB/s averaged over the burst and 150.5 MB/s peak.
+- The backlog drain times after the burst (40.74 ms mono, 110.88 ms with both sensors, 23.74 ms
+  for A alone) are from the release run of commit 08a4ace, read from its bridge output with a
+  scratch script that is not in the repository, and were not worked out again for 2478da4.
 
 ## Known issues
 
 Each item stays here until it is fixed or met; none of them is waived.
 
-1. **Stereo timing closure is not met.** Three rounds since HyperRAM B moved to bank 3, each with
-   its named fixes, leave stereo hr_clk short: best 99.68 MHz (twelfth round, seed 4) and 99.04
-   MHz in the release run (seed 4), with 94.74 MHz on the committed seed 1. The limits are in the
-   controllers themselves: controller A's sweep bookkeeping (window length and candidate flags
-   into the run registers' enables, 10.56 ns, with 2 to 2.5 ns routes inside the crowded lower-left
-   corner), its training compare into the candidate flags (11.23 ns), and, in seed 4, the hr reset
-   reaching controller B's local reset copy in one hop across the device (9.64 ns of routing). The
-   sweep logic changes once per 34-cycle step and could be staged, and the reset copy could take
-   a midway stage like the rest of channel B's shared signals; neither is done. eng_clk misses in
-   one seed of each image (72.70 and 73.30 MHz) on dispatcher paths whose last route into a
-   high-fanout enable takes 3 to 4 ns. Stereo seed 3 of the release run did not finish the static
-   placer's strict legalisation in 52 minutes and was stopped. That legaliser moves only the cell
-   it places, never the other flop of a slice, so a dense region without a slice free of other
-   control sets can hold it; this happened with every region that held a rare control set (the
-   CK-enable regions with an hr_clk90 flop, the midway region on the lanes) and was fixed each
-   time by removing that region, but seed 3's cause is not found. Mono meets every clock on seeds
-   1, 3 and 4. Every round is in `runs/`.
-2. **The LUT estimate is missed.** Synthesis gives 61,112 LUT4 (mono) and 62,939 (stereo) against
-   44,500, and 66,266 and 68,395 after packing (79% and 82% of the device). The lanes' carry chains
+1. **Stereo timing closure is not met.** Five rounds since HyperRAM B moved to bank 3, each with
+   its named fixes, leave stereo short of the release rule: in the release run of 2478da4 stereo
+   meets every clock on seeds 2 and 3 (hr_clk 102.94 and 104.19 MHz) but not on the committed
+   seed 1 (hr_clk 97.33 MHz) or seed 4 (95.43 MHz). Seed 1 is limited by the hr register slave's
+   write decode, which has no region and serves registers in both halves (offset register to the
+   answer's error flag, 10.27 ns with 3.80 and 2.74 ns routes); seed 4 by controller B's sweep
+   bookkeeping (step length through the best-window compare into its state, 10.48 ns). Across the
+   last rounds the worst stereo hr_clk path moved each time to another long route between units
+   placed apart (controller sweep, channel output into the crossing, hr_rst to channel B, the
+   link monitor, a controller's request ready into its ring), and each named one was removed in
+   the next round; a controller's combinational request ready into its ring's withdraw logic
+   (10.73 to 12.28 ns in three runs of the release run of 803903f) is not changed. Mono meets
+   every clock on all four seeds. Stereo seed 3 of commit 08a4ace never left the static placer's
+   strict legalisation: that placer's global placement ignores regions and its legaliser searches
+   outward from each cell's unconstrained position, and the receiver regions reaching row 56 shared
+   their tiles with the lower engines' regions, which hold the channels and controllers. With the
+   receiver regions ending at row 44 the same netlist and seed legalised in seconds, and every
+   later run legalised within minutes (`runs/2026-12-21-pnr-round13`). Every round is in `runs/`.
+2. **The LUT estimate is missed.** Synthesis gives 61,039 LUT4 (mono) and 62,911 (stereo) against
+   44,500, and 66,197 and 68,371 after packing (79% and 82% of the device; release run of
+   2478da4). The lanes' carry chains
    (generator, rounding add, saturation) and the kernel store's forwarding match account for most
-   of it. The HyperRAM controllers and spill queues take 5,126 against 3,400 since the local
+   of it. The HyperRAM controllers and spill queues take 5,098 against 3,400 since the local
    re-centring sweep and the registered ring flags.
 3. **HyperRAM load.** The controller's bursts as built (82 cycles for a write, 83 for a read of
    128 bytes) give 155.9 and 154.1 MB/s, so the bus carries up to 150.5 MB/s in a 100 us window,
    above the specification's 140 MB/s usable. Averaged over the 50 ms burst the load is 130.1 MB/s
-   in the mono run and 147.4 MB/s with A alone and the host free (release run), against the
-   specification's 130 MB/s worst case. The derivation is in `doc/rates.rst` (Burst size, HyperRAM
-   load). The testbench's own drain figure is the ring's last emptying, which is the end of the
-   input in every run, so the drain times are read from the bridge output instead (marker lag
-   below 200 us).
+   in the mono run and 147.4 MB/s with A alone and the host free (release run of 2478da4), against
+   the specification's 130 MB/s worst case. The derivation is in `doc/rates.rst` (Burst size,
+   HyperRAM load). The testbench's own drain figure is the ring's last emptying, which is the end
+   of the input in every run, so the drain times were read from the bridge output instead (marker
+   lag below 200 us) with a scratch script that is not in the repository; they are from the
+   release run of 08a4ace and were not worked out again for 2478da4.
 4. **Issue model under host holds.** R_IDLE_x exceeds the issue model by 39,541 cycles (mono) and
    about 53,000 per channel (stereo) in the backpressure runs, because the fire-mask FIFO fills
    and the group waits for credits, which the model does not follow. Every other counter agrees
@@ -275,12 +281,16 @@ Each item stays here until it is fixed or met; none of them is waived.
    held reads); the crossing FIFO's new registered full flag is argued free of overflow by hand
    only (a bounded check was left undecided); F10, F17 and F23 are equivalent by induction
    proofs whose files are not in the repository, and F39 by the language rule that writes past
-   an array's range are ignored; channel B's hr reset and the rx_b synchronizers into the link
-   monitor cross the device without a stage and are bounded only by the crossing report.
+   an array's range are ignored; the rx_b synchronizers cross the device from receiver B to the
+   hr side without a stage and are bounded only by the crossing report; the hr to eng crossings'
+   registered block RAM write (cdc_fifo WRITE_STAGE) is argued by hand (the write pointer is shown
+   to the read side in the cycle the word is written) and exercised by every top-level case, but
+   no unit test runs the crossing with it alone; channel B's path and sensor B's half of the link
+   monitor leave an hr reset a cycle after channel A's, which the reset cases exercise but no test
+   checks cycle by cycle.
 9. **Swap times.** A swap time must lie within 2^31 us (35.8 minutes) of module time, because
    times compare in serial-number order.
-10. **Release run.** In the release run of commit 08a4ace two steps failed on the testbench, not on
-   the design: the dense stereo case expected no spill although its input exceeds the stereo take
-   rate, and the one-sided 50 ms run reported no model comparison result because the check lookup
-   died of SIGPIPE under pipefail, although the comparator had passed it. Both were fixed (commits
-   2a669e4 and 1b2d2a2) and those two runs repeated on the fixed commits, with the same RTL.
+10. **Release run.** The release run of commit 2478da4 fails one step, `pnr_table`, because stereo
+   does not meet the seed rule (known issue 1); every other step passes, or fails as a listed known
+   miss (known issue 4). The earlier release run of commit 08a4ace (`runs/2026-12-21-release-1.0`)
+   is kept as a record; its two testbench failures were fixed in commits 2a669e4 and 1b2d2a2.
