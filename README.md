@@ -77,7 +77,8 @@ Met:
   1.2 us mono, 1.8 us stereo, against 200 us), 10.4 ms of feature output at 25 M/s or more in
   both images with the dispatcher's counters equal to the issue model, dense bursts, a 40 Mev/s
   burst, and the three 50 ms spill runs at 40 Mev/s with no lost word and every group equal to
-  the model (the healthy sensor's latency at most 51.1 us while the other drains).
+  the model (backlog gone 40.76 ms after the burst in mono and 111.11 ms with both sensors; the
+  healthy sensor's latency at most 51.1 us while the other drains).
 - Line coverage 98.3% of 1,273 RTL lines against 90%; the smoke test on the synthesized netlist
   passes in both images; the multiboot image builds and checks its layout in both images.
 
@@ -195,17 +196,19 @@ the bit-exact model:
   and 27,088 words) because the input exceeds the stereo take rate.
 - 50 ms at 40 Mev/s, mono, host held 6 of every 10 us during the burst: no lost word, output equal
   to the model, peak ring occupancy 843,196 words (derived 0.75 M), HyperRAM 130.1 MB/s averaged
-  over the burst and 149.6 MB/s peak in 100 us, features up to 20.6 ms late while the backlog
-  drains.
+  over the burst and 149.6 MB/s peak in 100 us, features up to 20.6 ms late, backlog gone 40.76 ms
+  after the burst (derived 42 ms).
 - 50 ms at 40 Mev/s on both sensors with 120 ms of sustained input after it: no lost word, both
   groups equal to the model, peaks of 862,743 and 862,758 words, 129.3 MB/s averaged on each
-  HyperRAM and 134.9 and 134.4 MB/s peak, features up to 26.1 ms late.
+  HyperRAM and 134.9 and 134.4 MB/s peak, features up to 26.1 ms late, backlog gone 111.11 ms
+  after the burst.
 - 50 ms at 40 Mev/s on A with B at 25 Mev/s and the host free: no lost word, both groups equal to
   the model with the late flag masked, B's latency at most 51.1 us against 200 us, peak 369,778
-  words in A's ring, HyperRAM A 147.4 MB/s averaged over the burst and 150.5 MB/s peak.
-- The backlog drain times after the burst (40.74 ms mono, 110.88 ms with both sensors, 23.74 ms
-  for A alone) are from the release run of commit 08a4ace, read from its bridge output with a
-  scratch script that is not in the repository, and were not worked out again for 2478da4.
+  words in A's ring, HyperRAM A 147.4 MB/s averaged over the burst and 150.5 MB/s peak, A's
+  backlog gone 23.67 ms after the burst.
+- The averages over the burst come from `scripts/hyperram_load.py` on the runs' HyperRAM traces,
+  and the backlog times from `scripts/drain_time.py` on their bridge output: the last marker more
+  than 200 us behind module time, less the end of the burst.
 
 ## Known issues
 
@@ -241,9 +244,8 @@ Each item stays here until it is fixed or met; none of them is waived.
    in the mono run and 147.4 MB/s with A alone and the host free (release run of 2478da4), against
    the specification's 130 MB/s worst case. The derivation is in `doc/rates.rst` (Burst size,
    HyperRAM load). The testbench's own drain figure is the ring's last emptying, which is the end
-   of the input in every run, so the drain times were read from the bridge output instead (marker
-   lag below 200 us) with a scratch script that is not in the repository; they are from the
-   release run of 08a4ace and were not worked out again for 2478da4.
+   of the input in every run, so the drain times are read from the bridge output instead (marker
+   lag below 200 us, `scripts/drain_time.py`).
 4. **Issue model under host holds.** R_IDLE_x exceeds the issue model by 39,541 cycles (mono) and
    about 53,000 per channel (stereo) in the backpressure runs, because the fire-mask FIFO fills
    and the group waits for credits, which the model does not follow. Every other counter agrees
