@@ -217,7 +217,8 @@ Each item stays here until it is fixed or met; none of them is waived.
 1. **Stereo timing closure is not met.** Five rounds since HyperRAM B moved to bank 3, each with
    its named fixes, leave stereo short of the release rule: in the release run of 2478da4 stereo
    meets every clock on seeds 2 and 3 (hr_clk 102.94 and 104.19 MHz) but not on the committed
-   seed 1 (hr_clk 97.33 MHz) or seed 4 (95.43 MHz). Seed 1 is limited by the hr register slave's
+   seed 1 (hr_clk 97.33 MHz) or seed 4 (95.43 MHz). The best stereo seed 1 hr_clk of any round is
+   99.08 MHz (release run of 803903f, `runs/2026-12-21-release-803903f`). Seed 1 is limited by the hr register slave's
    write decode, which has no region and serves registers in both halves (offset register to the
    answer's error flag, 10.27 ns with 3.80 and 2.74 ns routes); seed 4 by controller B's sweep
    bookkeeping (step length through the best-window compare into its state, 10.48 ns). Across the
