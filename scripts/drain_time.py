@@ -4,15 +4,22 @@
 Each OW_MARKER word carries its group's time[25:0]. A marker's lag is the bridge time in us less
 the marker time, taken relative to the smallest lag of its group in the run (the latency of an
 unloaded path, about 1 us), because the testbench's bridge times count from simulation start and
-module time from the end of reset. The word after each OW_READ_DATA is register data and is
-skipped. The drain time of a group is the bridge time of its last marker whose lag exceeds the
-limit (200 us, the specification's latency bound), less the end of the burst given in the case
-file (# burst_end_ns); only markers from the end of the burst on count. A group with no such
+module time from the end of reset. The words are read by the stream comparator's reader
+(bridge_groups of tb/compare_streams.py), which skips register data and files each marker under
+its own group bit; the markers of every stretch between resets are taken together. The drain
+time of a group is the bridge time of its last marker whose lag exceeds the limit (200 us, the
+specification's latency bound), less the end of the burst given in the case file
+(# burst_end_ns); only markers from the end of the burst on count. A group with no such
 marker is reported as such. Exits with an error on a malformed line or if no marker is found.
 """
 import argparse
+import os
 import re
 import sys
+
+# The bridge output is split into groups by the stream comparator's own reader
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tb"))
+from compare_streams import bridge_groups, is_marker  # noqa: E402
 
 
 def main():
@@ -30,22 +37,11 @@ def main():
     if burst_end_ns is None:
         sys.exit(f"{args.case}: no '# burst_end_ns' line")
 
-    markers = {0: [], 1: []}
-    data_next = False                  # the word after OW_READ_DATA is register data
-    for number, line in enumerate(open(args.bridge_out), 1):
-        fields = line.split()
-        if len(fields) != 2:
-            sys.exit(f"{args.bridge_out}:{number}: expected 'time_ns word', got {line.strip()!r}")
-        t_ns, word = int(fields[0]), int(fields[1], 16)
-        if data_next:
-            data_next = False
-            continue
-        if word >> 31 == 0:
-            kind = (word >> 27) & 0xF
-            if kind == 0:
-                markers[(word >> 26) & 1].append((t_ns, word & 0x3FFFFFF))
-            elif kind == 2:
-                data_next = True
+    stretches, _, problems = bridge_groups(args.bridge_out, stereo=True)
+    if problems:
+        sys.exit(f"{args.bridge_out}: {problems[0]}")
+    markers = {group: [(t_ns, word & 0x3FFFFFF) for stretch in stretches for _, word, t_ns in stretch[group]
+                       if is_marker(word)] for group in (0, 1)}
     if not markers[0] and not markers[1]:
         sys.exit(f"{args.bridge_out}: no OW_MARKER word")
 
