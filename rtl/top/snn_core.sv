@@ -288,9 +288,10 @@ module snn_core import snn_pkg::*; #(
   // the reset controller and the hr register slave stay in the lower left with channel A. One
   // unregistered hop across the device costs nearly an hr_clk period, so channel B reaches them
   // through a register stage placed midway. Its reset comes through the stage too, so the whole
-  // of channel B's path (the read side of its rx crossing, the channel, the write side of its eng
-  // crossing and its controller) enters and leaves reset a cycle behind channel A; everything the
-  // stage carries to it is a cycle late as well, and so still meets its first cycle out of reset.
+  // of channel B's path (sensor B's half of the link monitor and its synchronizers, the read side
+  // of its rx crossing, the channel, the write side of its eng crossing and its controller) enters
+  // and leaves reset a cycle behind channel A; everything the stage carries to it is a cycle late
+  // as well, and so still meets its first cycle out of reset.
   localparam bit [1:0] MIDWAY_STAGE = 2'b10;  // per channel
 
   for (genvar channel = 0; channel < 2; channel++) begin : gen_channel
