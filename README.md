@@ -97,9 +97,9 @@ Each figure below names the commit or run it comes from. The release run (`make 
 clean clone of the same commit with an empty HOME (`scripts/run_checks.py` on
 `scripts/ci_steps.txt`, the steps of `make test`, 63 steps, `63 passed, 0 failed`, 55 minutes
 at 6 steps at a time beside the release run). Later commits change only documents, `runs/` and
-this file, and add `scripts/drain_time.py`, which no CI or release step runs; `.ci/run` (which
-runs `make test`) passed on a clean clone of a7e26d7, which holds the script, with an
-empty HOME in 22 minutes (63 steps, `63 passed, 0 failed`).
+this file and a comment in `rtl/top/snn_core.sv`, and add `scripts/drain_time.py`, which no CI
+or release step runs; `.ci/run` (which runs `make test`) passed on a clean clone of a7e26d7, which
+holds the script, with an empty HOME in 22 minutes (63 steps, `63 passed, 0 failed`).
 
 | Item | State | Evidence |
 |---|---|---|
