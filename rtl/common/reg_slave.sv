@@ -1,4 +1,5 @@
-// Register slave front end with a registered request, a one-hot read select and an AND-OR read.
+// Register slave front end with a registered request, a registered one-hot select, and an AND-OR
+// read and an error flag taken from that select.
 module reg_slave #(
   parameter int                       REGISTERS = 1,
   parameter logic [12*REGISTERS-1:0]  OFFSETS   = '0,   // twelve bits per register
@@ -23,28 +24,30 @@ module reg_slave #(
   // sources rather than from the register stage, which is placed towards the bridge.
   logic        request_valid, request_write;
   logic [11:0] offset_reg;
+  logic [31:0] write_data_reg;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) request_valid <= 1'b0;
     else     request_valid <= reg_valid;
 
   always_ff @(posedge clk) begin
-    request_write <= reg_write;
-    offset_reg    <= reg_offset;
-    write_data    <= reg_wdata;
+    request_write  <= reg_write;
+    offset_reg     <= reg_offset;
+    write_data_reg <= reg_wdata;
   end
 
   // DECODE
+  // The offset compare is registered into the select and the write strobe before the error
+  // flag and the write enables use it. The sources and the registers written lie in both halves
+  // of the device, and in stereo the compare and the error flag did not fit in one hr_clk cycle.
   logic [REGISTERS-1:0] select, select_reg;
-  logic                 known, writable;
+  logic                 select_write;
 
   for (genvar index = 0; index < REGISTERS; index++) begin : gen_select
     assign select[index] = offset_reg == OFFSETS[12*index +: 12];
   end
 
-  assign known        = |select;
-  assign writable     = |(select & WRITABLE);
-  assign write_strobe = {REGISTERS{request_valid && request_write}} & select & WRITABLE;
+  always_ff @(posedge clk) write_data <= write_data_reg;
 
   // READ DATA
   logic [31:0] read_value;
@@ -56,23 +59,26 @@ module reg_slave #(
   end
 
   // RESPONSE
-  // Unknown offsets and writes to read-only registers are answered with an error.
-  logic answer_valid, answer_err;
+  // Unknown offsets and writes to read-only registers are answered with an error. A write
+  // takes effect in the cycle its answer leaves.
+  logic answer_valid;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       answer_valid <= 1'b0;
-      answer_err   <= 1'b0;
+      select_write <= 1'b0;
       select_reg   <= '0;
+      write_strobe <= '0;
       reg_ack      <= 1'b0;
       reg_err      <= 1'b0;
       reg_rdata    <= '0;
     end else begin
       answer_valid <= request_valid;
-      answer_err   <= request_valid && (!known || (request_write && !writable));
+      select_write <= request_valid && request_write;
       select_reg   <= request_valid ? select : '0;
+      write_strobe <= {REGISTERS{request_valid && request_write}} & select & WRITABLE;
       reg_ack      <= answer_valid;
-      reg_err      <= answer_err;
+      reg_err      <= answer_valid && (select_reg == '0 || (select_write && (select_reg & WRITABLE) == '0));
       reg_rdata    <= read_value;
     end
 

@@ -420,10 +420,17 @@ module hyperram_ctrl #(
   // STEP RESULT
   // A step's outcome is registered at train_done and applied to the run and
   // the best window together a cycle later, so that their enables see only
-  // flops and the length compare. The sweep itself moves on at train_done.
+  // flops. The sweep itself moves on at train_done. The length compare with
+  // the best window is registered with the step: the best window changes only
+  // a cycle after a step, or at a change of state, where no step ends, and
+  // train_done pulses are at least three cycles apart (a testbench assertion
+  // in both controller testbenches), so best_length is the same in the cycle
+  // of the compare and in the cycle that applies it, as run_length is for
+  // new_length.
   logic       step_done;             // the step ended last cycle
   logic       step_found;
   logic       step_start;            // the step starts a new run
+  logic       step_longer;           // the step's run is longer than the best window
   logic [2:0] step_candidate;
   logic [6:0] step_tap;
   logic [7:0] step_length;
@@ -431,6 +438,7 @@ module hyperram_ctrl #(
   always_ff @(posedge clk) begin
     step_found     <= tap_found_q;
     step_start     <= !(run_on && run_candidate == tap_candidate_q);
+    step_longer    <= new_length > best_length;
     step_candidate <= tap_candidate_q;
     step_tap       <= sweep_tap;
     step_length    <= new_length;
@@ -558,7 +566,7 @@ module hyperram_ctrl #(
         end
       end
 
-      if (step_done && step_found && step_length > best_length) begin
+      if (step_done && step_found && step_longer) begin
         best_candidate <= step_candidate;
         best_low       <= step_start ? step_tap : run_low;
         best_high      <= step_tap;

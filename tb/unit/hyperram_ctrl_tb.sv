@@ -117,6 +117,11 @@ module hyperram_ctrl_tb;
     $display("CHECK %s %s%s", good ? "PASS" : "FAIL", name, detail == "" ? "" : {": ", detail});
   endtask
 
+  // TRAIN_DONE SPACING
+  // The controller registers a sweep step's length compare with the step and applies it a cycle
+  // later, which holds only while train_done pulses are at least three cycles apart.
+  pulse_spacing #(.MIN_GAP(3)) u_train_done_spacing (.clk(hr_clk), .pulse(u_ctrl.train_done));
+
   // RESET# LOW TIME
   // Cycles are counted from the end of the hr reset, or from the fall of RESET# when the
   // controller drives it low by itself. The pad follows one output register later.
@@ -326,6 +331,9 @@ module hyperram_ctrl_tb;
     end
 
     // RESULTS
+    check("train_done_spacing", u_train_done_spacing.pulses > 0 && u_train_done_spacing.close == 0,
+          $sformatf("%0d train_done pulses, %0d within two cycles of the last",
+                    u_train_done_spacing.pulses, u_train_done_spacing.close));
     check("reset_low_time", reset_pulses >= TARGETS && reset_pulses_bad == 0 && pad_pulses_bad == 0,
           $sformatf("%0d RESET# pulses, %0d not %0d cycles (%0d ns) at the controller, %0d wrong at the pad",
                     reset_pulses, reset_pulses_bad, RESET_LOW_CYCLES, RESET_LOW_NS, pad_pulses_bad));

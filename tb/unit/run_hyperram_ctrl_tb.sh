@@ -8,7 +8,7 @@ seed=${2:-1}
 shift 2 2>/dev/null || shift $#
 
 sources=("$rtl/pkg/snn_pkg.sv" "$rtl"/common/*.sv "$rtl/shell/hyperram_ctrl.sv" "$rtl/shell/hyperram_phy.sv"
-         "$repo/tb/models/ecp5_sim.sv" "$repo/tb/models/hyperram_model.sv" "$repo/tb/unit/hyperram_ctrl_tb.sv")
+         "$repo/tb/models/ecp5_sim.sv" "$repo/tb/models/hyperram_model.sv" "$repo/tb/unit/pulse_spacing.sv" "$repo/tb/unit/hyperram_ctrl_tb.sv")
 
 for file in "${sources[@]}"; do
   if [[ ! -r $file ]]; then

@@ -10,7 +10,7 @@ plusargs=("$@")
 
 sources=("$rtl/pkg/snn_pkg.sv" "$rtl"/common/*.sv "$rtl/shell/spill_ring.sv" "$rtl/shell/channel_path.sv"
          "$rtl/shell/hyperram_ctrl.sv" "$rtl/shell/hyperram_phy.sv"
-         "$repo/tb/models/ecp5_sim.sv" "$repo/tb/models/hyperram_model.sv" "$repo/tb/unit/shell_spill_tb.sv")
+         "$repo/tb/models/ecp5_sim.sv" "$repo/tb/models/hyperram_model.sv" "$repo/tb/unit/pulse_spacing.sv" "$repo/tb/unit/shell_spill_tb.sv")
 
 total_passed=0
 total_failed=0

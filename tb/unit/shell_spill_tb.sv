@@ -1055,6 +1055,11 @@ module shell_spill_tb #(
                     status_errors - status_start));
   endtask
 
+  // TRAIN_DONE SPACING
+  // The controller registers a sweep step's length compare with the step and applies it a cycle
+  // later, which holds only while train_done pulses are at least three cycles apart.
+  pulse_spacing #(.MIN_GAP(3)) u_train_done_spacing (.clk(hr_clk), .pulse(u_ctrl.train_done));
+
   task automatic finish();
     int stays_bad = 0;
     foreach (wait_cycles[i]) if (!stay_good(i)) stays_bad++;
@@ -1062,6 +1067,10 @@ module shell_spill_tb #(
           wait_cycles.size() > 0 && stays_bad == 0, $sformatf("%0d stays, %0d not", wait_cycles.size(), stays_bad));
     check("failed-check and no-pass fields follow the failed checks and sweeps seen", field_errors == 0,
           $sformatf("%0d settled cycles differ%s", field_errors, first_field_error == "" ? "" : {", first: ", first_field_error}));
+    check("train_done pulses at least three cycles apart",
+          u_train_done_spacing.pulses > 0 && u_train_done_spacing.close == 0,
+          $sformatf("%0d pulses, %0d within two cycles of the last",
+                    u_train_done_spacing.pulses, u_train_done_spacing.close));
     check("no ring read taken while untrained", reads_untrained == 0, $sformatf("%0d reads", reads_untrained));
     check("no word dropped while the ring had room", early_drops == 0, $sformatf("%0d drop events", early_drops));
     check("ring_words never below the words of the bursts held in the HyperRAM", count_errors == 0,
