@@ -38,16 +38,18 @@ module hr_regs (
   /* verilator lint_on UNUSEDSIGNAL */
 
   // REGISTER SLAVE
+  // Channel A's registers and the link state are read in one group and channel B's and module
+  // time in the other, so that each group's read is placed on its channel's side.
   localparam int REGISTERS = 16;
 
   localparam logic [12*REGISTERS-1:0] OFFSETS = {
-    R_RING_LIMIT_B[11:0], R_RING_LIMIT_A[11:0], R_HR_TRAIN_B[11:0],   R_HR_TRAIN_A[11:0],
-    R_SPILLED_B[11:0],    R_SPILLED_A[11:0],    R_RING_PEAK_B[11:0],  R_RING_PEAK_A[11:0],
-    R_RING_WORDS_B[11:0], R_RING_WORDS_A[11:0], R_LINK_DOWNS_B[11:0], R_LINK_DOWNS_A[11:0],
-    R_DROPS_B[11:0],      R_DROPS_A[11:0],      R_LINK_STATE[11:0],   R_TIME[11:0]
+    R_TIME[11:0],         R_RING_LIMIT_B[11:0], R_HR_TRAIN_B[11:0],   R_SPILLED_B[11:0],
+    R_RING_PEAK_B[11:0],  R_RING_WORDS_B[11:0], R_LINK_DOWNS_B[11:0], R_DROPS_B[11:0],
+    R_LINK_STATE[11:0],   R_RING_LIMIT_A[11:0], R_HR_TRAIN_A[11:0],   R_SPILLED_A[11:0],
+    R_RING_PEAK_A[11:0],  R_RING_WORDS_A[11:0], R_LINK_DOWNS_A[11:0], R_DROPS_A[11:0]
   };
 
-  localparam logic [REGISTERS-1:0] WRITABLE = 16'b1100_0011_0000_0000;  // ring limits and peaks
+  localparam logic [REGISTERS-1:0] WRITABLE = 16'b0100_1000_0100_1000;  // ring limits and peaks
 
   logic [REGISTERS-1:0][31:0] source;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -55,7 +57,7 @@ module hr_regs (
   /* verilator lint_on UNUSEDSIGNAL */
   logic [31:0]                write_data;
 
-  reg_slave #(.REGISTERS(REGISTERS), .OFFSETS(OFFSETS), .WRITABLE(WRITABLE)) u_slave (
+  reg_slave #(.REGISTERS(REGISTERS), .OFFSETS(OFFSETS), .WRITABLE(WRITABLE), .GROUPS(2)) u_slave (
     .clk         (clk),
     .rst         (rst),
     .reg_valid   (reg_valid),
@@ -70,22 +72,22 @@ module hr_regs (
     .write_data  (write_data)
   );
 
-  assign source[0]  = now_us;
-  assign source[1]  = {30'd0, link_up};
-  assign source[2]  = drops_a;
-  assign source[3]  = drops_b;
-  assign source[4]  = downs_a;
-  assign source[5]  = downs_b;
-  assign source[6]  = {9'd0, ring_words_a};
-  assign source[7]  = {9'd0, ring_words_b};
-  assign source[8]  = {9'd0, ring_peak_a};
-  assign source[9]  = {9'd0, ring_peak_b};
-  assign source[10] = spilled_a;
-  assign source[11] = spilled_b;
-  assign source[12] = train_a;
+  assign source[0]  = drops_a;
+  assign source[1]  = downs_a;
+  assign source[2]  = {9'd0, ring_words_a};
+  assign source[3]  = {9'd0, ring_peak_a};
+  assign source[4]  = spilled_a;
+  assign source[5]  = train_a;
+  assign source[6]  = {16'd0, ring_limit_a};
+  assign source[7]  = {30'd0, link_up};
+  assign source[8]  = drops_b;
+  assign source[9]  = downs_b;
+  assign source[10] = {9'd0, ring_words_b};
+  assign source[11] = {9'd0, ring_peak_b};
+  assign source[12] = spilled_b;
   assign source[13] = train_b;
-  assign source[14] = {16'd0, ring_limit_a};
-  assign source[15] = {16'd0, ring_limit_b};
+  assign source[14] = {16'd0, ring_limit_b};
+  assign source[15] = now_us;
 
   // WRITES
   logic [15:0] limit_written;
@@ -100,10 +102,10 @@ module hr_regs (
       ring_peak_clear_a <= 1'b0;
       ring_peak_clear_b <= 1'b0;
     end else begin
-      ring_peak_clear_a <= write_strobe[8];
-      ring_peak_clear_b <= write_strobe[9];
-      if (write_strobe[14]) ring_limit_a <= limit_written;
-      if (write_strobe[15]) ring_limit_b <= limit_written;
+      ring_peak_clear_a <= write_strobe[3];
+      ring_peak_clear_b <= write_strobe[11];
+      if (write_strobe[6])  ring_limit_a <= limit_written;
+      if (write_strobe[14]) ring_limit_b <= limit_written;
     end
 
 endmodule

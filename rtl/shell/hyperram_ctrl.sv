@@ -415,18 +415,25 @@ module hyperram_ctrl #(
     tap_candidate_q <= tap_candidate;
   end
 
-  assign new_length = run_on && run_candidate == tap_candidate_q ? run_length + (sweep_local ? 8'd2 : 8'd1) : 8'd1;
+  // The run's next length is registered ahead of the step, because run_length changes only a
+  // cycle after a step and train_done pulses are at least three cycles apart (a testbench
+  // assertion in both controller testbenches). The step then compares flops only.
+  logic       run_continues;
+  logic [7:0] run_next;
+
+  always_ff @(posedge clk) run_next <= run_length + (sweep_local ? 8'd2 : 8'd1);
+
+  assign run_continues = run_on && run_candidate == tap_candidate_q;
+  assign new_length    = run_continues ? run_next : 8'd1;
 
   // STEP RESULT
   // A step's outcome is registered at train_done and applied to the run and
   // the best window together a cycle later, so that their enables see only
   // flops. The sweep itself moves on at train_done. The length compare with
-  // the best window is registered with the step: the best window changes only
-  // a cycle after a step, or at a change of state, where no step ends, and
-  // train_done pulses are at least three cycles apart (a testbench assertion
-  // in both controller testbenches), so best_length is the same in the cycle
-  // of the compare and in the cycle that applies it, as run_length is for
-  // new_length.
+  // the best window is registered with the step. The best window changes only
+  // a cycle after a step, or at a change of state, where no step ends, so
+  // best_length is the same in the cycle of the compare and in the cycle that
+  // applies it.
   logic       step_done;             // the step ended last cycle
   logic       step_found;
   logic       step_start;            // the step starts a new run
@@ -437,8 +444,8 @@ module hyperram_ctrl #(
 
   always_ff @(posedge clk) begin
     step_found     <= tap_found_q;
-    step_start     <= !(run_on && run_candidate == tap_candidate_q);
-    step_longer    <= new_length > best_length;
+    step_start     <= !run_continues;
+    step_longer    <= run_continues ? run_next > best_length : best_length == 8'd0;
     step_candidate <= tap_candidate_q;
     step_tap       <= sweep_tap;
     step_length    <= new_length;

@@ -7,15 +7,14 @@ module pulse_spacing #(
   input logic pulse
 );
 
-  int gap = 1000, close = 0, pulses = 0;
+  int since = 1000, close = 0, pulses = 0;
 
   always @(posedge clk) begin
+    if (since < 1000) since++;
     if (pulse) begin
       pulses++;
-      if (gap < MIN_GAP) close++;
-      gap = 0;
-    end else if (gap < 1000) begin
-      gap++;
+      if (since < MIN_GAP) close++;
+      since = 0;
     end
   end
 
