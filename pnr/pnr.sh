@@ -8,12 +8,15 @@ netlist=$root/build/$image/synth/synth.json
 [ -n "${NETLIST:-}" ] && netlist=$NETLIST
 mkdir -p "$out"
 
+# Timing-driven rip-up in the router. Without it, the worst paths of the sixteenth and
+# seventeenth rounds spent up to 6.1 ns on single routes between neighbouring tiles.
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
   --json "$netlist" \
   --lpf "$root/constraints/snn.lpf" \
   --pre-place "$root/pnr/floorplan.py" \
   --placer static \
   --router router2 \
+  --tmg-ripup \
   --seed "$seed" \
   --report "$out/report.json" \
   --detailed-timing-report \
