@@ -167,5 +167,33 @@ else
   result "flow settings" "cannot read the path_check settings of pnr.sh: $(cat "$build/flow_settings.err")"
 fi
 
+# CROSSING TABLE
+# A tree of one run holding a path report with one line per row of the hand-off's table
+table_case() {
+  local name=$1 code=$2 pattern=$3 paths=$4
+  mkdir -p "$build/$name/mono/pnr-seed1"
+  cp "$paths" "$build/$name/mono/pnr-seed1/paths.txt"
+  python3 "$root/pnr/crossing_table.py" --build "$build/$name" --images mono --seeds 1 > "$build/$name.txt" 2>&1
+  local status=$?
+  if [ "$status" -ne "$code" ]; then
+    result "$name" "exit $status, wanted $code ($build/$name.txt)"
+  elif ! grep -q -- "$pattern" "$build/$name.txt"; then
+    result "$name" "no line matching '$pattern' ($build/$name.txt)"
+  else
+    result "$name" ok
+  fi
+}
+
+table_case table_good 0 "^eng to hr, eng reset left and source start: 1.09 of 10.00 ns (mono seed 1)$" \
+  "$here/crossing_paths.txt"
+sed '/u_out_fifo.wr_gray_meta/s/ 1\.502 / 1.5O2 /' "$here/crossing_paths.txt" > "$build/table_unparsed.txt"
+table_case table_unparsed 1 "unparsed line in the crossing table" "$build/table_unparsed.txt"
+grep -v "u_time_sync" "$here/crossing_paths.txt" > "$build/table_row_missing.txt"
+table_case table_row_missing 1 "^hr to eng, module time: no path in the reports$" "$build/table_row_missing.txt"
+sed 's/u_core.u_time_sync.meta /u_core.u_time_copy.meta /' "$here/crossing_paths.txt" > "$build/table_unknown.txt"
+table_case table_unknown 1 "u_time_copy.meta' matches 0 rows" "$build/table_unknown.txt"
+sed '/^Reset paths/,$d' "$here/crossing_paths.txt" > "$build/table_no_reset.txt"
+table_case table_no_reset 1 "no reset table" "$build/table_no_reset.txt"
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
