@@ -19,12 +19,9 @@ result() {
   fi
 }
 
-# Runs the check, then wants its exit code and a line matching the pattern.
-expect() {
-  local name=$1 code=$2 pattern=$3
-  shift 3
-  python3 "$root/pnr/path_check.py" "$@" > "$build/$name.txt" 2>&1
-  local status=$?
+# Wants the exit code and a line matching the pattern in the named output.
+judge() {
+  local name=$1 code=$2 pattern=$3 status=$4
   if [ "$status" -ne "$code" ]; then
     result "$name" "exit $status, wanted $code ($build/$name.txt)"
   elif ! grep -q -- "$pattern" "$build/$name.txt"; then
@@ -32,6 +29,14 @@ expect() {
   else
     result "$name" ok
   fi
+}
+
+# Runs the check, then judges it
+expect() {
+  local name=$1 code=$2 pattern=$3
+  shift 3
+  python3 "$root/pnr/path_check.py" "$@" > "$build/$name.txt" 2>&1
+  judge "$name" "$code" "$pattern" $?
 }
 
 contains() {
@@ -174,14 +179,7 @@ table_case() {
   mkdir -p "$build/$name/mono/pnr-seed1"
   cp "$paths" "$build/$name/mono/pnr-seed1/paths.txt"
   python3 "$root/pnr/crossing_table.py" --build "$build/$name" --images mono --seeds 1 > "$build/$name.txt" 2>&1
-  local status=$?
-  if [ "$status" -ne "$code" ]; then
-    result "$name" "exit $status, wanted $code ($build/$name.txt)"
-  elif ! grep -q -- "$pattern" "$build/$name.txt"; then
-    result "$name" "no line matching '$pattern' ($build/$name.txt)"
-  else
-    result "$name" ok
-  fi
+  judge "$name" "$code" "$pattern" $?
 }
 
 table_case table_good 0 "^eng to hr, eng reset left and source start: 1.09 of 10.00 ns (mono seed 1)$" \
