@@ -236,11 +236,13 @@ its CK pads (see `Floorplan`_).
 The last column is the worst routed delay of each row against its bound, or
 against the related-clock limit, over both images of the final
 place-and-route round, with the run that gave it. That round is the release
-run of commit 2478da4, all eight runs. The column is filled from the ``pnr/path_check.py``
-report of each run (``paths.txt``): the clock crossing and reset path tables
-for each row's destinations, and the related transfer rows of u_hr_phy_a and
-u_hr_phy_b for the CK enables. The reset path table gives no bound, so its
-rows are set against the shorter period as well (10 ns on both sides).
+run of commit 7763dbd, all eight runs. ``pnr/crossing_table.py`` fills the
+column from the ``pnr/path_check.py`` report of each run (``paths.txt``).
+It takes the clock crossing and reset path tables for each row's
+destinations, both pointer directions for the FIFOs, and the related
+transfer rows of u_hr_phy_a and u_hr_phy_b for the CK enables. The reset
+path table gives no bound, so its rows are set against the shorter period
+as well (10 ns on both sides).
 
 The mono image has no module time crossing, because only the stereo merger
 reads module time in eng_clk and synthesis removes the unused synchronizer.
@@ -258,62 +260,62 @@ clocked register, and the check traces crossings from clocked launches only.
    * - rx_a, rx_b to hr
      - Pooled events
      - Asynchronous FIFO, 16 x 512, Gray pointers
-     - 3.77 of 10.00 ns (stereo seed 2)
+     - 3.19 of 10.00 ns (stereo seed 3)
    * - rx_a, rx_b to hr
      - Lock state and activity
      - Two-flop synchronizers
-     - 2.17 of 10.00 ns (mono seed 4)
+     - 2.20 of 10.00 ns (stereo seed 1)
    * - rx_a, rx_b to hr
      - Good and bad word pulses
      - Toggle synchronizers
-     - 2.14 of 10.00 ns (stereo seed 3)
+     - 2.36 of 10.00 ns (stereo seed 2)
    * - hr to eng
      - Channel words, per channel
      - Asynchronous FIFO, 16 x 1,024, Gray pointers, block RAM written from
        registers with the write pointer shown in the same cycle
-     - 1.87 of 10.00 ns (mono seed 4)
+     - 2.17 of 10.00 ns (stereo seed 1)
    * - hr to eng
      - Module time
      - Gray-coded 32-bit time, at most one step per 50 source cycles
-     - 1.99 of 10.00 ns (stereo seed 2), stereo only
+     - 1.72 of 10.00 ns (stereo seed 4), stereo only
    * - eng to hr
      - Eng domain left reset, source start per channel
      - Two-flop synchronizer (reset) and toggle synchronizers (source start)
-     - 8.58 of 10.00 ns (stereo seed 2)
+     - 8.49 of 10.00 ns (stereo seed 2)
    * - eng to usb
      - Output words
      - Asynchronous FIFO, 32 x 512, Gray pointers
-     - 1.77 of 10.00 ns (mono seed 3)
+     - 1.59 of 10.00 ns (mono seed 1)
    * - hr to usb
      - Link status and sticky bits
      - Toggle handshake into the bridge priority path
-     - 2.58 of 10.00 ns (stereo seed 2)
+     - 2.61 of 10.00 ns (stereo seed 1)
    * - usb to hr, eng, rx_a, rx_b
      - Register transactions
      - Toggle handshake, one in flight, data held stable, time-out
-     - 3.03 of 10.00 ns (stereo seed 2)
+     - 3.74 of 10.00 ns (stereo seed 2)
    * - usb to every domain
      - Soft reset pulses
      - Toggle synchronizers into the reset controller
-     - 2.74 of 10.00 ns (mono seed 3)
+     - 3.07 of 10.00 ns (stereo seed 2)
    * - hr to rx_a, rx_b
      - Link monitor holds
      - Reset synchronizer, asynchronous assert
-     - 2.19 of 10.00 ns (mono seed 1)
+     - 2.26 of 10.00 ns (mono seed 4)
    * - hr to hr_clk90, per controller
      - Controller reset copy to the CK output cells
      - Reset synchronizer on hr_clk90, asynchronous assert
-     - 4.58 of 10.00 ns (mono seed 3)
+     - 4.52 of 10.00 ns (stereo seed 3)
    * - hr to hr_clk90, controller A
      - CK enable, ck_en_p and ck_en_n to the CK output cells, beside the CK
        pads in bank 6
      - Related clocks, limit 2.3 ns
-     - 1.68 of 2.30 ns (stereo seed 3)
+     - 1.70 of 2.30 ns (mono seed 4)
    * - hr to hr_clk90, controller B
      - CK enable, ck_en_p and ck_en_n to the CK output cells, beside the CK
        pads in bank 3
      - Related clocks, limit 2.3 ns
-     - 1.68 of 2.30 ns (stereo seed 1)
+     - 1.71 of 2.30 ns (stereo seed 4)
    * - PLL lock to every domain
      - Power-on reset
      - Reset synchronizer, asynchronous assert
@@ -321,7 +323,7 @@ clocked register, and the check traces crossings from clocked launches only.
    * - Each domain to its crossings
      - The other side's reset
      - Synchronized inside each FIFO and handshake
-     - 5.53 of 10.00 ns (mono seed 3)
+     - 6.18 of 10.00 ns (mono seed 2)
 
 The link input gearing (200 MHz edge clock to rx_x_clk) and the HyperRAM
 I/O cells use dedicated clocking in the I/O logic and are timed by the tools,
@@ -501,8 +503,22 @@ registers (cdc_fifo WRITE_STAGE), because the write from channel A's output
 multiplexer took 11.1 ns in the thirteenth round. DSP row 34 is left free.
 The placed runs are recorded in ``runs/``.
 
+The static placer places without regions and then moves cells into them.
+Its strict legalisation adds about 130,000 to the wirelength in stereo and
+about 94,000 in mono, and the heap placer, which keeps the regions while it
+places, found no legal site for a dispatcher flop in stereo. We keep the
+static placer and route with nextpnr's timing-driven rip-up
+(``--tmg-ripup`` in ``pnr/pnr.sh``). Without it, the worst paths of the
+sixteenth and seventeenth rounds held single routes of 4 to 6 ns between
+neighbouring tiles, and routing the same four stereo placements with it
+raised hr_clk by 0.3 to 10.7 MHz (``runs/2026-12-21-pnr-round17``).
+
 The time base, the link monitor and the hr register slave have no region
-and serve both channels from the lower half. Sensor B's half of the link
+and serve both channels from the lower half. The slave reads channel A's
+registers and the link state in one group and channel B's registers and
+module time in another, each group into a register of its own, because one
+AND-OR read across the bottom edge took 10.44 ns in the release run of
+commit b180577. Sensor B's half of the link
 monitor follows its synchronized inputs towards receiver B, which is why it
 takes channel B's reset and counts link downs from its registered down
 pulse (the release run of commit 803903f timed hr_rst to it at 9.28 ns and
@@ -577,7 +593,11 @@ The release run of commit 08a4ace is recorded in
 ``runs/2026-12-21-release-1.0/placement-stereo.png`` (release run, stereo,
 seed 1), placed with the receivers' regions beside the sensor pins.
 
-The final placement is that of the release run of commit 2478da4,
+The release run of commit 2478da4,
 ``runs/2026-12-21-release-2478da4/placement-stereo.png`` (stereo, seed 1),
-with the receiver regions ending at row 44 and each rx crossing's hr-side
+has the receiver regions ending at row 44 and each rx crossing's hr-side
 slice placed with its channel.
+
+The final placement is that of the release run of commit 7763dbd,
+``runs/2026-12-21-release-7763dbd/placement-stereo.png`` (stereo, seed 1),
+with the same floorplan and the hr register slave's two read groups.
