@@ -304,3 +304,13 @@ Each item stays here until it is fixed or met; none of them is waived.
    miss (known issue 4). The earlier release runs of commits 08a4ace (`runs/2026-12-21-release-1.0`),
    803903f, 2478da4 and b180577 are kept as records; the two testbench failures of 08a4ace were
    fixed in commits 2a669e4 and 1b2d2a2.
+11. **The healthy group can wait past 200 us while the other group's lag grows.** In the
+   one-sided spill run (A at 40 Mev/s, B at 25 Mev/s) group 1's markers fall behind module time
+   together with group 0's from 0.3 ms on, up to 335 us, and 791 of them leave more than 200 us
+   late between 1.82 and 2.61 ms, before group 1 enters lead mode and follows module time again
+   (release run of 7763dbd, read from the run's bridge output). The merger's second count, which
+   releases a group behind a gradually lagging one, counts only the cycles in which the other
+   group has no head, and A's backlogged channel shows a head in most cycles, so the count takes
+   about 2.3 ms to reach the window. Only 4 group-1 features leave before 2.7 ms in that run, so
+   its latency check on group 1 (at most 51.1 us against 200 us) does not see the hold. A scene
+   in which B fires early would exceed the 200 us limit. The merger is not changed.
