@@ -79,7 +79,8 @@ Met:
   both images with the dispatcher's counters equal to the issue model, dense bursts, a 40 Mev/s
   burst, and the three 50 ms spill runs at 40 Mev/s with no lost word and every group equal to
   the model (backlog gone 40.76 ms after the burst in mono and 111.11 ms with both sensors; the
-  healthy sensor's latency at most 51.1 us while the other drains).
+  healthy sensor's feature latency at most 51.1 us while the other drains, though its markers
+  were held up to 335 us early in the burst, known issue 11).
 - Line coverage 98.3% of 1,281 RTL lines against 90%; the smoke test on the synthesized netlist
   passes in both images; the multiboot image builds and checks its layout in both images.
 
@@ -98,7 +99,7 @@ Each figure below names the commit or run it comes from. The release run (`make 
 with its cases in the `path_check` step, run records and documents, and change no RTL, constraint
 or flow setting. `.ci/run` (which runs `make test`) passed on a clean clone of 4252f91, which
 holds the release run's record, with an empty HOME in 13 minutes (63 steps, `63 passed, 0 failed`,
-34 planted faults caught). Later commits change only this file and `doc/design_review.rst`.
+34 planted faults caught). Later commits change only this file, `doc/design_review.rst` and the release run's record.
 
 | Item | State | Evidence |
 |---|---|---|
@@ -117,7 +118,7 @@ holds the release run's record, with an empty HOME in 13 minutes (63 steps, `63 
 | Place and route of both images on four seeds | stereo meets every clock, hold and crossing on seeds 1, 2 and 3 and misses hr_clk on seed 4 (98.00 MHz); mono meets them on seeds 2, 3 and 4 and misses eng_clk (74.25 MHz) and hr_clk (99.55 MHz) on seed 1 | `runs/2026-12-21-release-7763dbd`, known issue 1 |
 | Hold, every crossing bounded, and both CK-enable transfers within a quarter period less the PLL phase error | met in all eight routed runs of the release | `pnr/path_check.py`, `runs/2026-12-21-release-7763dbd` |
 | Full-length runs: 10 ms at 25 Mev/s per sensor, 10 ms of feature output at 25 M/s or more, dense bursts, 40 Mev/s burst, host backpressure | pass in both images, except the backpressure runs' idle counter against the issue model (known issue 4) | `runs/2026-12-21-release-7763dbd` |
-| Full-length 50 ms spill runs at 40 Mev/s: mono, both sensors, and A only with B healthy | all three pass with no lost word and every group equal to the model; the healthy group's latency is at most 51.1 us against 200 us | `runs/2026-12-21-release-7763dbd` |
+| Full-length 50 ms spill runs at 40 Mev/s: mono, both sensors, and A only with B healthy | all three pass with no lost word and every group equal to the model; the healthy group's feature latency is at most 51.1 us against 200 us, but its markers were held up to 335 us (known issue 11) | `runs/2026-12-21-release-7763dbd` |
 | Line coverage of the RTL by the testbenches | 98.3% of the 1,281 lines that carry Verilator line points, against 90% | release step `coverage` |
 | Smoke test on the synthesized netlist | passes in both images on the sustained_25m cases (22 and 23 checks, each group equal to the model) | release steps `netlist_*` |
 | Multiboot image with ecpmulti, seen to fail on bad inputs | builds and checks its layout in both images | release steps `multiboot_*` |
@@ -208,7 +209,8 @@ the bit-exact model:
   HyperRAM and 134.9 and 134.4 MB/s peak, features up to 26.1 ms late, backlog gone 111.11 ms
   after the burst.
 - 50 ms at 40 Mev/s on A with B at 25 Mev/s and the host free: no lost word, both groups equal to
-  the model with the late flag masked, B's latency at most 51.1 us against 200 us, peak 369,778
+  the model with the late flag masked, B's feature latency at most 51.1 us against 200 us (its markers up to 335 us behind early in
+  the burst, known issue 11), peak 369,778
   words in A's ring, HyperRAM A 147.4 MB/s averaged over the burst and 150.5 MB/s peak, A's
   backlog gone 23.67 ms after the burst.
 - The averages over the burst come from `scripts/hyperram_load.py` on the runs' HyperRAM traces,
