@@ -209,10 +209,10 @@ the bit-exact model:
   HyperRAM and 134.9 and 134.4 MB/s peak, features up to 26.1 ms late, backlog gone 111.11 ms
   after the burst.
 - 50 ms at 40 Mev/s on A with B at 25 Mev/s and the host free: no lost word, both groups equal to
-  the model with the late flag masked, B's feature latency at most 51.1 us against 200 us (its markers up to 335 us behind early in
-  the burst, known issue 11), peak 369,778
-  words in A's ring, HyperRAM A 147.4 MB/s averaged over the burst and 150.5 MB/s peak, A's
-  backlog gone 23.67 ms after the burst.
+  the model with the late flag masked, B's feature latency at most 51.1 us against 200 us (its
+  markers up to 335 us behind early in the burst, known issue 11), peak 369,778 words in A's
+  ring, HyperRAM A 147.4 MB/s averaged over the burst and 150.5 MB/s peak, A's backlog gone
+  23.67 ms after the burst.
 - The averages over the burst come from `scripts/hyperram_load.py` on the runs' HyperRAM traces,
   and the backlog times from `scripts/drain_time.py` on their bridge output: the last marker more
   than 200 us behind module time, less the end of the burst.
