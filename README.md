@@ -224,13 +224,16 @@ Each item stays here until it is fixed or met; none of them is waived.
 1. **Mono timing closure is not met on the committed seed.** In the release run of 7763dbd stereo
    meets the release rule (every clock, hold and crossing on seeds 1, 2 and 3), and mono meets
    every clock on seeds 2, 3 and 4 but not on seed 1: eng_clk 74.25 MHz against 75 (the
-   dispatcher's item time compare into group 0's push and pop enables, 13.47 ns with 10.90 ns of
-   routing) and hr_clk 99.55 MHz (controller A's request ready, combinational from its state,
+   dispatcher's source-switch compare of the item's time with the switch time, which only mono
+   has, into group 0's push and pop enables, 13.47 ns with 10.90 ns of routing) and hr_clk 99.55 MHz (controller A's request ready, combinational from its state,
    into the ring's read withdrawal and written count, 10.05 ns). The same controller-to-ring path
    limits stereo seed 4 (98.00 MHz), and it was named and left unchanged in the release run of
    803903f (10.73 to 12.28 ns), because the ring's withdrawal of a held read must see the
    controller's ready in the same cycle. Routing with timing-driven rip-up left this path at
-   99.55 MHz, so it is set by placement. Mono seed 1 met every clock in the release run of 2478da4
+   99.55 MHz, so it is set by placement. Two changes are open for these paths and were not tried:
+   forming the ring's next state for both values of the controller's ready ahead of it, so that
+   ready only selects, and registering the source-switch compare a stage earlier with a bypass for
+   a switch in the cycle before. Mono seed 1 met every clock in the release run of 2478da4
    (hr_clk 102.02 MHz, `runs/2026-12-21-release-2478da4`), where stereo seed 1 missed hr_clk at
    97.33 MHz. Across the rounds the worst path moved each
    time to another long route between units placed apart, and each named one was removed in the
