@@ -221,6 +221,7 @@ module dispatcher
   logic start_switch;
   logic item_group;
   logic item_time_kind;
+  logic item_after_switch;      // at_or_after(item_time, switch_time), registered with the item
 
   always_comb begin
     item_time_kind = item_kind == ITEM_MARKER || item_kind == ITEM_FULL;
@@ -232,8 +233,8 @@ module dispatcher
     end else if (item_channel == source) begin
       case (source_state)
         SRC_ISSUE:     forward = item_kind != ITEM_ILLEGAL;
-        SRC_WAIT_FULL: forward = item_kind == ITEM_FULL && at_or_after(item_time, switch_time);
-        default:       forward = item_time_kind && at_or_after(item_time, switch_time);
+        SRC_WAIT_FULL: forward = item_kind == ITEM_FULL && item_after_switch;
+        default:       forward = item_time_kind && item_after_switch;
       endcase
       start_switch = forward && item_kind == ITEM_MARKER && source_request != source;
     end
@@ -274,6 +275,13 @@ module dispatcher
       end
     end
   end
+
+  // The source switch compare is formed from the decoded time a stage ahead, against the
+  // switch time that the item will meet, so that the issue decision sees a flop. A switch taken
+  // in this cycle sets that time to this item's time.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) item_after_switch <= 1'b1;
+    else     item_after_switch <= at_or_after(decoded_time, item_valid && start_switch ? item_time : switch_time);
 
   // ENGINE GROUPS
   // The clear state comes from all four engine regions, so it is registered here. It only

@@ -60,6 +60,18 @@ module dispatcher_tb;
 
   int violations[string];
 
+  // REGISTERED SWITCH COMPARE
+  // The dispatcher registers the source switch compare a stage ahead, and it must equal the
+  // compare of the present item with the present switch time in every cycle.
+  int switch_compare_cycles = 0, switch_compare_errors = 0;
+
+  always @(posedge clk)
+    if (!rst) begin
+      switch_compare_cycles++;
+      if (dut.item_after_switch !== (32'(dut.item_time - dut.switch_time) < 32'h8000_0000))
+        switch_compare_errors++;
+    end
+
   // Counts a violation and prints the first few of each kind
   function automatic void violation(input string kind, input string detail);
     if (!violations.exists(kind)) violations[kind] = 0;
@@ -1092,6 +1104,9 @@ module dispatcher_tb;
     scenario_wrap();
     scenario_reset();
     check(cfg_writes > 0, "kernel writes reach cfg_we");
+    check(switch_compare_cycles > 0 && switch_compare_errors == 0,
+          $sformatf("registered switch compare equal to the present compare (%0d of %0d cycles differ)",
+                    switch_compare_errors, switch_compare_cycles));
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "dispatcher_tb failed");
     $finish;
