@@ -346,6 +346,7 @@ and the EBR and DSP row counts. It found the faults below.
      - The hr_clk figure and the failing-path list of the place-and-route
        rounds, in both images. In the twelfth round, the first with the
        stage, the worst hr_clk path of every run lay between a controller
-       and its ring, never through the stage. In the release run of commit
-       7763dbd no failing path runs through it either, and the hr register
-       slave reads channel B's registers in a registered group of their own.
+       and its ring, never through the stage. In the release runs of commits
+       7763dbd and cc8ad58 no failing path runs through it either, and the
+       hr register slave reads channel B's registers in a registered group
+       of their own.

@@ -236,7 +236,7 @@ its CK pads (see `Floorplan`_).
 The last column is the worst routed delay of each row against its bound, or
 against the related-clock limit, over both images of the final
 place-and-route round, with the run that gave it. That round is the release
-run of commit 7763dbd, all eight runs. ``pnr/crossing_table.py`` fills the
+run of commit cc8ad58, all eight runs. ``pnr/crossing_table.py`` fills the
 column from the ``pnr/path_check.py`` report of each run (``paths.txt``).
 It takes the clock crossing and reset path tables for each row's
 destinations, both pointer directions for the FIFOs, and the related
@@ -260,62 +260,62 @@ clocked register, and the check traces crossings from clocked launches only.
    * - rx_a, rx_b to hr
      - Pooled events
      - Asynchronous FIFO, 16 x 512, Gray pointers
-     - 3.19 of 10.00 ns (stereo seed 3)
+     - 3.09 of 10.00 ns (stereo seed 2)
    * - rx_a, rx_b to hr
      - Lock state and activity
      - Two-flop synchronizers
-     - 2.20 of 10.00 ns (stereo seed 1)
+     - 2.65 of 10.00 ns (stereo seed 3)
    * - rx_a, rx_b to hr
      - Good and bad word pulses
      - Toggle synchronizers
-     - 2.36 of 10.00 ns (stereo seed 2)
+     - 2.27 of 10.00 ns (stereo seed 2)
    * - hr to eng
      - Channel words, per channel
      - Asynchronous FIFO, 16 x 1,024, Gray pointers, block RAM written from
        registers with the write pointer shown in the same cycle
-     - 2.17 of 10.00 ns (stereo seed 1)
+     - 1.85 of 10.00 ns (mono seed 3)
    * - hr to eng
      - Module time
      - Gray-coded 32-bit time, at most one step per 50 source cycles
-     - 1.72 of 10.00 ns (stereo seed 4), stereo only
+     - 1.80 of 10.00 ns (stereo seed 2), stereo only
    * - eng to hr
      - Eng domain left reset, source start per channel
      - Two-flop synchronizer (reset) and toggle synchronizers (source start)
-     - 8.49 of 10.00 ns (stereo seed 2)
+     - 6.35 of 10.00 ns (stereo seed 4)
    * - eng to usb
      - Output words
      - Asynchronous FIFO, 32 x 512, Gray pointers
-     - 1.59 of 10.00 ns (mono seed 1)
+     - 1.79 of 10.00 ns (mono seed 4)
    * - hr to usb
      - Link status and sticky bits
      - Toggle handshake into the bridge priority path
-     - 2.61 of 10.00 ns (stereo seed 1)
+     - 2.83 of 10.00 ns (stereo seed 3)
    * - usb to hr, eng, rx_a, rx_b
      - Register transactions
      - Toggle handshake, one in flight, data held stable, time-out
-     - 3.74 of 10.00 ns (stereo seed 2)
+     - 3.35 of 10.00 ns (stereo seed 1)
    * - usb to every domain
      - Soft reset pulses
      - Toggle synchronizers into the reset controller
-     - 3.07 of 10.00 ns (stereo seed 2)
+     - 2.40 of 10.00 ns (stereo seed 4)
    * - hr to rx_a, rx_b
      - Link monitor holds
      - Reset synchronizer, asynchronous assert
-     - 2.26 of 10.00 ns (mono seed 4)
+     - 2.13 of 10.00 ns (mono seed 3)
    * - hr to hr_clk90, per controller
      - Controller reset copy to the CK output cells
      - Reset synchronizer on hr_clk90, asynchronous assert
-     - 4.52 of 10.00 ns (stereo seed 3)
+     - 4.78 of 10.00 ns (mono seed 3)
    * - hr to hr_clk90, controller A
      - CK enable, ck_en_p and ck_en_n to the CK output cells, beside the CK
        pads in bank 6
      - Related clocks, limit 2.3 ns
-     - 1.70 of 2.30 ns (mono seed 4)
+     - 1.49 of 2.30 ns (stereo seed 3)
    * - hr to hr_clk90, controller B
      - CK enable, ck_en_p and ck_en_n to the CK output cells, beside the CK
        pads in bank 3
      - Related clocks, limit 2.3 ns
-     - 1.71 of 2.30 ns (stereo seed 4)
+     - 1.78 of 2.30 ns (stereo seed 3)
    * - PLL lock to every domain
      - Power-on reset
      - Reset synchronizer, asynchronous assert
@@ -323,7 +323,7 @@ clocked register, and the check traces crossings from clocked launches only.
    * - Each domain to its crossings
      - The other side's reset
      - Synchronized inside each FIFO and handshake
-     - 6.18 of 10.00 ns (mono seed 2)
+     - 6.76 of 10.00 ns (mono seed 1)
 
 The link input gearing (200 MHz edge clock to rx_x_clk) and the HyperRAM
 I/O cells use dedicated clocking in the I/O logic and are timed by the tools,
@@ -598,6 +598,10 @@ The release run of commit 2478da4,
 has the receiver regions ending at row 44 and each rx crossing's hr-side
 slice placed with its channel.
 
-The final placement is that of the release run of commit 7763dbd,
+The release run of commit 7763dbd,
 ``runs/2026-12-21-release-7763dbd/placement-stereo.png`` (stereo, seed 1),
-with the same floorplan and the hr register slave's two read groups.
+has the same floorplan and the hr register slave's two read groups.
+
+The final placement is that of the release run of commit cc8ad58,
+``runs/2026-12-21-release-cc8ad58/placement-stereo.png`` (stereo, seed 1),
+the first in which both images meet every clock on all four seeds.
