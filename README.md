@@ -59,20 +59,18 @@ netlist (`tb/netlist/run.sh`) and the multiboot image (`scripts/multiboot.sh`, e
 
 ## Release 1.0
 
-Release 1.0 is commit 7763dbd. Every figure in this section comes from one `make release` run of
-it on a clean clone with an empty build folder and an empty HOME (`runs/2026-12-21-release-7763dbd`,
-46 minutes, `28 passed, 1 failed` with two known misses; the failed step is the place-and-route
-table, known issue 1).
+Release 1.0 is commit cc8ad58. Every figure in this section comes from one `make release` run of
+it on a clean clone with an empty build folder and an empty HOME (`runs/2026-12-21-release-cc8ad58`,
+50 minutes, `29 passed, 0 failed` with the two known misses of known issue 4).
 
 Met:
 
 - Both images build from one source, pack and produce bitstreams on every seed, with every port
   pinned (HyperRAM A in bank 6, HyperRAM B in bank 3), and every run of both images leaves the
   static placer's strict legalisation within minutes.
-- Stereo meets every clock, hold too, on the committed seed 1 and on seeds 2 and 3.
-- Mono meets every clock, hold too, on seeds 2, 3 and 4.
+- Both images meet every clock, hold too, on the committed seed 1 and on seeds 2, 3 and 4.
 - Hold is met and every clock crossing is synchronized and bounded in all eight routed runs, and
-  both CK-enable transfers stay inside a quarter period less the PLL phase error (at most 1.71 ns
+  both CK-enable transfers stay inside a quarter period less the PLL phase error (at most 1.78 ns
   against 2.30 ns).
 - The full-length runs show the stated rates: 10 ms at 25 Mev/s per sensor (latency at most
   1.2 us mono, 1.8 us stereo, against 200 us), 10.4 ms of feature output at 25 M/s or more in
@@ -81,71 +79,73 @@ Met:
   the model (backlog gone 40.76 ms after the burst in mono and 111.11 ms with both sensors; the
   healthy sensor's feature latency at most 51.1 us while the other drains, though its markers
   were held up to 335 us early in the burst, known issue 11).
-- Line coverage 98.3% of 1,281 RTL lines against 90%; the smoke test on the synthesized netlist
+- Line coverage 98.3% of 1,282 RTL lines against 90%; the smoke test on the synthesized netlist
   passes in both images; the multiboot image builds and checks its layout in both images.
 
 Not met, with the reasons in the known issues:
 
-- Mono timing closure: mono meets every clock on seeds 2, 3 and 4 but not on the committed seed 1
-  (eng_clk 74.25 MHz, hr_clk 99.55 MHz) (known issue 1).
 - The host-hold runs' idle counter against the issue model (known issue 4), the LUT estimate
   (known issue 2), the HyperRAM's 140 MB/s usable in a 100 us window (known issue 3), and the
   bridge's I/O timing budget with its assumed chip figures (known issue 5).
+- The 200 us latency for the healthy sensor's group while the other group's lag grows: its
+  markers were held up to 335 us in the one-sided spill run (known issue 11).
+- Timing margins are thin (eng_clk 75.92 MHz and hr_clk 101.67 MHz at the least), and closure
+  relies on nextpnr's experimental timing-driven rip-up (known issue 1).
 
 ## Status
 
 Each figure below names the commit or run it comes from. The release run (`make release`,
-`runs/2026-12-21-release-7763dbd`) is of commit 7763dbd. Later commits add `pnr/crossing_table.py`
-with its cases in the `path_check` step, run records and documents, and change no RTL, constraint
-or flow setting. `.ci/run` (which runs `make test`) passed on a clean clone of 4252f91, which
-holds the release run's record, with an empty HOME in 13 minutes (63 steps, `63 passed, 0 failed`,
-34 planted faults caught). Later commits change only this file, `doc/design_review.rst` and the release run's record.
+`runs/2026-12-21-release-cc8ad58`) is of commit cc8ad58. Later commits add run records and
+documents and change no RTL, constraint, flow setting or test. `.ci/run` (which runs `make test`)
+passed on a clean clone of a343e1d, which holds the release run's record, with an empty HOME in 14
+minutes (63 steps, `63 passed, 0 failed`, 36 planted faults caught). Later commits change only
+this file.
 
 | Item | State | Evidence |
 |---|---|---|
 | Both images from one source at full size (4 maps, 25 lanes each, 160x120), with the HyperRAM controllers and spill rings | built | `rtl/`, `synth/synth.sh` |
 | Lint (Verilator `-Wall`) of both images | passes | CI `lint_mono`, `lint_stereo` |
 | Bit-exact model, floating-point reference, issue model, model unit tests | passes | CI `model_tests`, `model/snn_figures` |
-| Unit testbenches: engine, dispatcher, shell, output (with the merger's first and held releases at their exact cycles), register outcomes, spill ring with controller and HyperRAM model (closed eye at start-up and after a failed check, the re-centring sweep), HyperRAM controller (RESET# length, guard taps), and in both controller testbenches train_done pulses at least three cycles apart, which the sweep's registered step compare needs | pass | CI `unit_*` |
+| Unit testbenches: engine, dispatcher, shell, output (with the merger's first and held releases at their exact cycles), register outcomes, spill ring with controller and HyperRAM model (closed eye at start-up and after a failed check, the re-centring sweep), HyperRAM controller (RESET# length, guard taps), in both controller testbenches train_done pulses at least three cycles apart, which the sweep's registered step compare needs, and in the dispatcher testbench the registered source-switch compare equal to the present one in every cycle | pass | CI `unit_*` |
 | Top-level testbench against the model, 34 short cases of both images, with both HyperRAM models trained for real (2.8 ns eye, drift within the allowance), one with HyperRAM B's eye closed from power-up | all pass | CI `tb_*` |
 | Input-to-feature latency, from the link word's last bit to the bridge pins | checked in every case, 200 us limit in the sustained ones and on the healthy group of the one-sided spill run | CI, `runs/` |
 | Four-state Icarus runs: no unknown control output after reset, and an unknown capture failing training | pass | CI `icarus_mono`, `icarus_stereo`, `icarus_capture` |
 | Synthesis and packing of both images | pass | CI `synth_*`, `pack_*` |
 | Pin check (every port has a pin and I/O standard, banks and their VCCIO, each HyperRAM in one DQS group, clock pins), seen to fail on seven bad inputs | passes | CI `pin_check`, `pin_check_bad_input` |
-| Planted faults, anchored by statement text, three or more caught, in RTL, constraints (F1 to F3, F6) and flow settings (F41) | 34 caught, 0 missed; 4 equivalent (F10, F17, F23, F39); 4 retired because their statement is gone (F7, F26, F29, F37) | CI `faults`, `tests/faults/table.tsv` |
+| Planted faults, anchored by statement text, three or more caught, in RTL, constraints (F1 to F3, F6) and flow settings (F41) | 36 caught, 0 missed; 4 equivalent (F10, F17, F23, F39); 4 retired because their statement is gone (F7, F26, F29, F37) | CI `faults`, `tests/faults/table.tsv` |
 | Murphi models of the lane pipeline and dispatcher and of the spill queue as built | pass: 14,688,793 and 9,225,200 states (commit 7bc2207, not rerun since) | `make model` (outside CI) |
 | Per-unit utilization beside the estimates | reported, estimate missed (known issue 2) | CI `utilization_*` |
-| Place and route of both images on four seeds | stereo meets every clock, hold and crossing on seeds 1, 2 and 3 and misses hr_clk on seed 4 (98.00 MHz); mono meets them on seeds 2, 3 and 4 and misses eng_clk (74.25 MHz) and hr_clk (99.55 MHz) on seed 1 | `runs/2026-12-21-release-7763dbd`, known issue 1 |
-| Hold, every crossing bounded, and both CK-enable transfers within a quarter period less the PLL phase error | met in all eight routed runs of the release | `pnr/path_check.py`, `runs/2026-12-21-release-7763dbd` |
-| Full-length runs: 10 ms at 25 Mev/s per sensor, 10 ms of feature output at 25 M/s or more, dense bursts, 40 Mev/s burst, host backpressure | pass in both images, except the backpressure runs' idle counter against the issue model (known issue 4) | `runs/2026-12-21-release-7763dbd` |
-| Full-length 50 ms spill runs at 40 Mev/s: mono, both sensors, and A only with B healthy | all three pass with no lost word and every group equal to the model; the healthy group's feature latency is at most 51.1 us against 200 us, but its markers were held up to 335 us (known issue 11) | `runs/2026-12-21-release-7763dbd` |
-| Line coverage of the RTL by the testbenches | 98.3% of the 1,281 lines that carry Verilator line points, against 90% | release step `coverage` |
+| Place and route of both images on four seeds | both images meet every clock, hold and crossing on all four seeds | `runs/2026-12-21-release-cc8ad58` |
+| Hold, every crossing bounded, and both CK-enable transfers within a quarter period less the PLL phase error | met in all eight routed runs of the release | `pnr/path_check.py`, `runs/2026-12-21-release-cc8ad58` |
+| Full-length runs: 10 ms at 25 Mev/s per sensor, 10 ms of feature output at 25 M/s or more, dense bursts, 40 Mev/s burst, host backpressure | pass in both images, except the backpressure runs' idle counter against the issue model (known issue 4) | `runs/2026-12-21-release-cc8ad58` |
+| Full-length 50 ms spill runs at 40 Mev/s: mono, both sensors, and A only with B healthy | all three pass with no lost word and every group equal to the model; the healthy group's feature latency is at most 51.1 us against 200 us, but its markers were held up to 335 us (known issue 11) | `runs/2026-12-21-release-cc8ad58` |
+| Line coverage of the RTL by the testbenches | 98.3% of the 1,282 lines that carry Verilator line points, against 90% | release step `coverage` |
 | Smoke test on the synthesized netlist | passes in both images on the sustained_25m cases (22 and 23 checks, each group equal to the model) | release steps `netlist_*` |
 | Multiboot image with ecpmulti, seen to fail on bad inputs | builds and checks its layout in both images | release steps `multiboot_*` |
 | I/O timing budgets: sensor link, both HyperRAMs, USB bridge, configuration flash | in `doc/rates.rst`; the bridge misses setup with its assumed chip figures (known issue 5) | `doc/rates.rst` |
 
 ### Place and route
 
-Eighteen rounds, each recorded with its causes and fixes in `runs/` (`pnr/pnr.sh <image> <seed>`,
+Nineteen rounds, each recorded with its causes and fixes in `runs/` (`pnr/pnr.sh <image> <seed>`,
 static placer, router2 with timing-driven rip-up, no allow-fail option). The latest is the release
-run of commit 7763dbd, with HyperRAM B in bank 3 beside sensor B, channel B and its controller in
+run of commit cc8ad58, with HyperRAM B in bank 3 beside sensor B, channel B and its controller in
 the lower right on a reset taken through the midway stage, the receiver regions ending at row 44,
-the CK-enable copies registered on hr_clk beside their pads, and the hr register slave read in
-two registered groups (`pnr/round_table.py`, written to `build/pnr_table.md`):
+the CK-enable copies registered on hr_clk beside their pads, the hr register slave read in two
+registered groups and mono's source-switch compare registered a stage ahead
+(`pnr/round_table.py`, written to `build/pnr_table.md`):
 
 | Clock | Target MHz | Mono 1 | Mono 2 | Mono 3 | Mono 4 | Stereo 1 | Stereo 2 | Stereo 3 | Stereo 4 |
 |---|---|---|---|---|---|---|---|---|---|
-| eng_clk | 75 | 74.25 (fail) | 92.81 | 87.63 | 86.44 | 79.63 | 84.74 | 77.44 | 85.78 |
-| hr_clk | 100 | 99.55 (fail) | 109.11 | 100.81 | 108.86 | 104.66 | 106.52 | 100.20 | 98.00 (fail) |
-| rx_a_clk | 100 | 115.13 | 118.64 | 124.60 | 124.07 | 123.14 | 125.17 | 121.62 | 134.41 |
-| rx_b_clk | 100 | 103.79 | 133.80 | 133.71 | 132.24 | 128.87 | 121.74 | 122.29 | 124.81 |
-| usb_clk | 100 | 131.72 | 124.89 | 114.32 | 126.12 | 119.55 | 141.68 | 132.94 | 137.25 |
-| hr_clk90 | 100 | 516.26 | 619.58 | 630.12 | 607.53 | 621.12 | 788.64 | 726.74 | 662.69 |
+| eng_clk | 75 | 81.85 | 78.00 | 75.92 | 77.02 | 87.69 | 77.32 | 81.02 | 89.03 |
+| hr_clk | 100 | 106.73 | 105.26 | 107.76 | 105.00 | 105.49 | 104.73 | 106.19 | 101.67 |
+| rx_a_clk | 100 | 118.02 | 130.31 | 124.94 | 125.50 | 123.64 | 125.06 | 132.42 | 115.11 |
+| rx_b_clk | 100 | 125.96 | 106.02 | 128.68 | 114.74 | 130.86 | 120.44 | 129.32 | 121.91 |
+| usb_clk | 100 | 134.64 | 133.58 | 128.77 | 115.90 | 120.51 | 143.64 | 140.51 | 139.74 |
+| hr_clk90 | 100 | 619.58 | 726.74 | 703.23 | 728.33 | 622.28 | 600.60 | 662.69 | 725.16 |
 | Hold and crossings | | pass | pass | pass | pass | pass | pass | pass | pass |
 
-Stereo meets the release rule (seed 1 and at least one other) on seeds 1, 2 and 3. Mono meets
-every clock on seeds 2, 3 and 4 but not on the committed seed 1, so it does not. After packing,
-stereo seed 1 uses 68,397 LUT4 (82%) and mono seed 1 66,227 (79%).
+Both images meet the release rule (seed 1 and at least one other) on all four seeds. After
+packing, stereo seed 1 uses 68,418 LUT4 (82%) and mono seed 1 66,271 (79%).
 
 The rounds since HyperRAM B moved are `runs/2026-12-21-pnr-round11` (pins only),
 `runs/2026-12-21-pnr-round12` (the tenth round's named RTL fixes and channel B's midway stage),
@@ -156,24 +156,25 @@ midway stage, the crossings' registered block RAM writes), `runs/2026-12-21-rele
 (mono met on all four seeds, stereo not on seed 1), `runs/2026-12-21-release-b180577` (the hr
 slave's registered select and the controller's registered step compare),
 `runs/2026-12-21-pnr-round17` (the hr slave's grouped read, and the rip-up reroute of its stereo
-placements) and the release run of 7763dbd. Earlier rounds are in `runs/2026-12-20-pnr-seed1-*`
+placements), `runs/2026-12-21-release-7763dbd` (routing with rip-up, stereo met, mono seed 1 not)
+and the release run of cc8ad58. Earlier rounds are in `runs/2026-12-20-pnr-seed1-*`
 and `runs/2026-12-21-pnr-round6` to `-round10`.
 
-### Utilization (synthesis in the release run, commit 7763dbd)
+### Utilization (synthesis in the release run, commit cc8ad58)
 
 | Unit | LUT4 | estimate | EBR | MULT18 |
 |---|---|---|---|---|
 | Lane engines (4 x 25 lanes with state banks) | 36,772 | 26,000 | 100 | 100 |
 | Kernel stores and window addressing | 9,404 | 4,800 | 0 | 0 |
-| Dispatcher | 3,150 | 2,500 | 0 | 0 |
+| Dispatcher | 3,194 | 2,500 | 0 | 0 |
 | Sensor receivers, pooling, timestamps | 3,102 | 3,600 | 2 | 0 |
 | HyperRAM controllers and spill queues | 5,132 | 3,400 | 14 | 0 |
 | Output merger, bridge, register bus | 2,718 | 3,000 | 6 | 0 |
 | Link monitor, status, reboot | 781 | 1,200 | 0 | 0 |
-| Total, mono | 61,065 | 44,500 | 122 | 100 |
+| Total, mono | 61,109 | 44,500 | 122 | 100 |
 
 Figures are LUT4 equivalents per unit from `scripts/utilization.py` on the mono synthesis
-(stereo totals 62,937 LUT4, 123 EBR). CI prints the table for both images on every run.
+(stereo totals 62,958 LUT4, 123 EBR). CI prints the table for both images on every run.
 
 ### Model figures
 
@@ -187,7 +188,7 @@ in stereo, where the two channels share 75 M takes/s. Details are in `doc/rates.
 
 ### Full-length runs
 
-All from the release run of commit 7763dbd (`runs/2026-12-21-release-7763dbd`), on the bit-level
+All from the release run of commit cc8ad58 (`runs/2026-12-21-release-cc8ad58`), on the bit-level
 LVDS head models with drifting clocks, the HyperRAM models with a 2.8 ns eye, the host model and
 the bit-exact model:
 
@@ -221,39 +222,33 @@ the bit-exact model:
 
 Each item stays here until it is fixed or met; none of them is waived.
 
-1. **Mono timing closure is not met on the committed seed.** In the release run of 7763dbd stereo
-   meets the release rule (every clock, hold and crossing on seeds 1, 2 and 3), and mono meets
-   every clock on seeds 2, 3 and 4 but not on seed 1: eng_clk 74.25 MHz against 75 (the
-   dispatcher's source-switch compare of the item's time with the switch time, which only mono
-   has, into group 0's push and pop enables, 13.47 ns with 10.90 ns of routing) and hr_clk 99.55 MHz (controller A's request ready, combinational from its state,
-   into the ring's read withdrawal and written count, 10.05 ns). The same controller-to-ring path
-   limits stereo seed 4 (98.00 MHz), and it was named and left unchanged in the release run of
-   803903f (10.73 to 12.28 ns), because the ring's withdrawal of a held read must see the
-   controller's ready in the same cycle. Routing with timing-driven rip-up left this path at
-   99.55 MHz, so it is set by placement. Two changes are open for these paths and were not tried:
-   forming the ring's next state for both values of the controller's ready ahead of it, so that
-   ready only selects, and registering the source-switch compare a stage earlier with a bypass for
-   a switch in the cycle before. Mono seed 1 met every clock in the release run of 2478da4
-   (hr_clk 102.02 MHz, `runs/2026-12-21-release-2478da4`), where stereo seed 1 missed hr_clk at
-   97.33 MHz. Across the rounds the worst path moved each
-   time to another long route between units placed apart, and each named one was removed in the
-   next round. The static placer places without regions and its strict legalisation then adds
-   about 94,000 (mono) and 130,000 (stereo) to the wirelength, while the heap placer, which keeps
-   the regions, found no legal site for a dispatcher flop in stereo. The floorplan was not changed
-   for this. Stereo seed 3 of commit 08a4ace never left the static placer's strict legalisation,
-   because the receiver regions reaching row 56 shared their tiles with the lower engines'
-   regions; with the receiver regions ending at row 44 every later run legalised within minutes
-   (`runs/2026-12-21-pnr-round13`). Every round is in `runs/`.
-2. **The LUT estimate is missed.** Synthesis gives 61,065 LUT4 (mono) and 62,937 (stereo) against
-   44,500, and 66,227 and 68,397 after packing (79% and 82% of the device; release run of
-   7763dbd). The lanes' carry chains
+1. **Timing closure is met with thin margins.** In the release run of cc8ad58 both images meet
+   every clock, hold and crossing on all four seeds, but the least margins are small: eng_clk
+   75.92 MHz against 75 (mono seed 3) and hr_clk 101.67 MHz against 100 (stereo seed 4). The
+   release run of 7763dbd, one RTL change earlier, missed mono seed 1 (eng_clk 74.25 MHz on the
+   source-switch compare that cc8ad58 registers, and hr_clk 99.55 MHz) and stereo seed 4 (hr_clk
+   98.00 MHz), so a netlist change can move a seed across the target. The path that limited hr_clk
+   in those runs, a controller's request ready, combinational from its state, into its ring's read
+   withdrawal and written count, is not changed. A change left open for it is to form the ring's
+   next state for both values of ready ahead of it, so that ready only selects. Closure relies on
+   nextpnr's timing-driven rip-up, which nextpnr 0.11.1 marks experimental. The static placer
+   places without regions and its strict legalisation adds about 94,000 (mono) and 130,000
+   (stereo) to the wirelength, while the heap placer, which keeps the regions, found no legal site
+   for a dispatcher flop in stereo. The floorplan was not changed for this. Stereo seed 3 of commit
+   08a4ace never left the static placer's strict legalisation, because the receiver regions
+   reaching row 56 shared their tiles with the lower engines' regions. With the receiver regions
+   ending at row 44 every later run legalised within minutes (`runs/2026-12-21-pnr-round13`).
+   Every round is in `runs/`.
+2. **The LUT estimate is missed.** Synthesis gives 61,109 LUT4 (mono) and 62,958 (stereo) against
+   44,500, and 66,271 and 68,418 after packing (79% and 82% of the device; release run of
+   cc8ad58). The lanes' carry chains
    (generator, rounding add, saturation) and the kernel store's forwarding match account for most
    of it. The HyperRAM controllers and spill queues take 5,132 against 3,400 since the local
    re-centring sweep and the registered ring flags.
 3. **HyperRAM load.** The controller's bursts as built (82 cycles for a write, 83 for a read of
    128 bytes) give 155.9 and 154.1 MB/s, so the bus carries up to 150.5 MB/s in a 100 us window,
    above the specification's 140 MB/s usable. Averaged over the 50 ms burst the load is 130.1 MB/s
-   in the mono run and 147.4 MB/s with A alone and the host free (release run of 7763dbd), against
+   in the mono run and 147.4 MB/s with A alone and the host free (release run of cc8ad58), against
    the specification's 130 MB/s worst case. The derivation is in `doc/rates.rst` (Burst size,
    HyperRAM load). The testbench's own drain figure is the ring's last emptying, which is the end
    of the input in every run, so the drain times are read from the bridge output instead (marker
@@ -304,16 +299,15 @@ Each item stays here until it is fixed or met; none of them is waived.
    checks cycle by cycle.
 9. **Swap times.** A swap time must lie within 2^31 us (35.8 minutes) of module time, because
    times compare in serial-number order.
-10. **Release run.** The release run of commit 7763dbd fails one step, `pnr_table`, because mono
-   does not meet the seed rule (known issue 1); every other step passes, or fails as a listed known
-   miss (known issue 4). The earlier release runs of commits 08a4ace (`runs/2026-12-21-release-1.0`),
-   803903f, 2478da4 and b180577 are kept as records; the two testbench failures of 08a4ace were
-   fixed in commits 2a669e4 and 1b2d2a2.
+10. **Release run.** The release run of commit cc8ad58 passes every step, or fails as a listed
+   known miss (known issue 4). The earlier release runs of commits 08a4ace
+   (`runs/2026-12-21-release-1.0`), 803903f, 2478da4, b180577 and 7763dbd are kept as records. The
+   two testbench failures of 08a4ace were fixed in commits 2a669e4 and 1b2d2a2.
 11. **The healthy group can wait past 200 us while the other group's lag grows.** In the
    one-sided spill run (A at 40 Mev/s, B at 25 Mev/s) group 1's markers fall behind module time
    together with group 0's from 0.3 ms on, up to 335 us, and 791 of them leave more than 200 us
    late between 1.82 and 2.61 ms, before group 1 enters lead mode and follows module time again
-   (release run of 7763dbd, read from the run's bridge output). The merger's second count, which
+   (release run of cc8ad58, read from the run's bridge output). The merger's second count, which
    releases a group behind a gradually lagging one, counts only the cycles in which the other
    group has no head, and A's backlogged channel shows a head in most cycles, so the count takes
    about 2.3 ms to reach the window. Only 4 group-1 features leave before 2.7 ms in that run, so
