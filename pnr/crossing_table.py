@@ -77,7 +77,6 @@ def main():
     args = parser.parse_args()
 
     worst = {name: None for name, _ in ROWS}
-    used = set()
     for image in args.images:
         for seed in args.seeds:
             path = os.path.join(args.build, image, f"pnr-seed{seed}", "paths.txt")
@@ -91,7 +90,6 @@ def main():
                 if len(rows) != 1:
                     print(f"crossing_table: {path}: '{key}' matches {len(rows)} rows")
                     return 1
-                used.add(key)
                 best = worst[rows[0]]
                 if best is None or delay > best[0]:
                     worst[rows[0]] = (delay, bound, f"{image} seed {seed}")
