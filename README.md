@@ -99,7 +99,8 @@ Each figure below names the commit or run it comes from. The release run (`make 
 documents and change no RTL, constraint, flow setting or test. `.ci/run` (which runs `make test`)
 passed on a clean clone of a343e1d, which holds the release run's record, with an empty HOME in 14
 minutes (63 steps, `63 passed, 0 failed`, 36 planted faults caught). Later commits change only
-this file.
+this file and drop an unused set from `pnr/crossing_table.py`, after which its cases in
+`pnr/tests/run.sh` passed again (41 passed, 0 failed).
 
 | Item | State | Evidence |
 |---|---|---|
