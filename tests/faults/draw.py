@@ -209,6 +209,7 @@ def main():
     parser.add_argument("--add", type=int, required=True)
     parser.add_argument("--file", action="append", help="restrict to these candidate files")
     parser.add_argument("--operator", action="append", help="restrict to these operators")
+    parser.add_argument("--lines", help="restrict to this line range of the one file given, as FIRST-LAST")
     args = parser.parse_args()
 
     rows = []
@@ -228,6 +229,16 @@ def main():
         sys.exit(f"draw: not a candidate file: {sorted(set(args.file) - {c[0] for c in candidates})}")
     if args.operator and not set(args.operator) <= known:
         sys.exit(f"draw: unknown operator: {sorted(set(args.operator) - known)}")
+    first_line, last_line = 1, None
+    if args.lines:
+        if not args.file or len(set(args.file)) != 1:
+            sys.exit("draw: --lines needs exactly one --file")
+        try:
+            first_line, last_line = (int(part) for part in args.lines.split("-"))
+        except ValueError:
+            sys.exit(f"draw: line range is not FIRST-LAST: {args.lines}")
+        if not 1 <= first_line <= last_line:
+            sys.exit(f"draw: empty line range: {args.lines}")
 
     # A row is anchored by its statement and, where the text repeats in the file, by which copy.
     added = []
@@ -240,7 +251,12 @@ def main():
         if not os.path.exists(path):
             continue
         lines = open(path).read().split("\n")
-        number = generator.randrange(len(lines))
+        if last_line is None:
+            number = generator.randrange(len(lines))
+        elif last_line > len(lines):
+            sys.exit(f"draw: line range {args.lines} runs past the end of {path}")
+        else:
+            number = generator.randrange(first_line - 1, last_line)
         text = lines[number]
         if not eligible(path, text):
             continue
