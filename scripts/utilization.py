@@ -54,15 +54,11 @@ def unit_of(path):
     return None
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("stat", help="yosys stat output of the hierarchical netlist")
-    parser.add_argument("--top", default="snn_top")
-    args = parser.parse_args()
-
+def unit_totals(stat, top="snn_top"):
+    """LUT4, FF, EBR and MULT18 totals per unit row of the estimate table."""
     modules = {}
     current = None
-    for line in open(args.stat):
+    for line in open(stat):
         header = re.match(r"^=== (.+) ===$", line.strip())
         if header:
             name = header.group(1)
@@ -73,13 +69,13 @@ def main():
         cell = re.match(r"^\s+(\d+)\s+(\S+)$", line)
         if current and cell and not line.strip().endswith(("wires", "bits", "ports", "cells")):
             modules[current][cell.group(2)] = int(cell.group(1))
-    if args.top not in modules:
-        sys.exit(f"utilization: no section for {args.top} in {args.stat}")
+    if top not in modules:
+        sys.exit(f"utilization: no section for {top} in {stat}")
 
     totals = {unit: [0, 0, 0, 0] for unit in ESTIMATE}
     for name, cells in modules.items():
         path = name.split("$", 1)[1] if "$" in name else ""
-        path = path[len(args.top) + 1:] if path.startswith(args.top + ".") else path
+        path = path[len(top) + 1:] if path.startswith(top + ".") else path
         unit = unit_of(path)
         if unit is None:
             sys.exit(f"utilization: instance {name} belongs to no unit")
@@ -89,6 +85,17 @@ def main():
         row[1] += cells.get("TRELLIS_FF", 0)
         row[2] += cells.get("DP16KD", 0)
         row[3] += cells.get("MULT18X18D", 0)
+
+    return totals
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("stat", help="yosys stat output of the hierarchical netlist")
+    parser.add_argument("--top", default="snn_top")
+    args = parser.parse_args()
+
+    totals = unit_totals(args.stat, args.top)
 
     print(f"{'unit':55s} {'LUT4':>7s} {'est.':>7s} {'FF':>7s} {'EBR':>4s} {'est.':>4s} {'MULT':>4s} {'est.':>4s}")
     grand = [0, 0, 0, 0]
