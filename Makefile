@@ -4,7 +4,7 @@ SEED   ?= 1
 SEEDS  ?= 1 2 3 4
 JOBS   ?= $(shell nproc)
 
-.PHONY: all test lint refmodel synth pack pnr release model cases deps clean
+.PHONY: all test lint refmodel synth pack pnr release model equiv cases deps clean
 
 all: test
 
@@ -43,6 +43,9 @@ release:
 model:
 	bash formal/install.sh
 	bash formal/run.sh $(BUILD)/formal
+
+equiv:
+	python3 formal/equiv.py --build $(BUILD)/equiv --prove F10 F17 F23 --differ F28 F43
 
 cases:
 	python3 tests/gen/gen_cases.py --out tests/cases
