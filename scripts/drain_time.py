@@ -1,23 +1,11 @@
 #!/usr/bin/env python3
-"""Backlog drain time of a spill run, from the bridge output of tb/run_top.sh (bridge_out.txt).
-
-Each OW_MARKER word carries its group's time[25:0]. A marker's lag is the bridge time in us less
-the marker time, taken relative to the smallest lag of its group in the run (the latency of an
-unloaded path, about 1 us), because the testbench's bridge times count from simulation start and
-module time from the end of reset. The words are read by the stream comparator's reader
-(bridge_groups of tb/compare_streams.py), which skips register data and files each marker under
-its own group bit; the markers of every stretch between resets are taken together. The drain
-time of a group is the bridge time of its last marker whose lag exceeds the limit (200 us, the
-specification's latency bound), less the end of the burst given in the case file
-(# burst_end_ns); only markers from the end of the burst on count. A group with no such
-marker is reported as such. Exits with an error on a malformed line or if no marker is found.
-"""
 import argparse
 import os
 import re
 import sys
 
-# The bridge output is split into groups by the stream comparator's own reader
+# The bridge output is split into groups by the stream comparator's own reader, which skips
+# register data and files each marker under its own group bit.
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tb"))
 from compare_streams import bridge_groups, is_marker  # noqa: E402
 
@@ -30,14 +18,20 @@ def main():
     args = parser.parse_args()
 
     burst_end_ns = None
-    for line in open(args.case):
-        match = re.match(r"#\s*burst_end_ns:\s*(\d+)", line)
-        if match:
-            burst_end_ns = int(match.group(1))
+    try:
+        for line in open(args.case):
+            match = re.match(r"#\s*burst_end_ns:\s*(\d+)", line)
+            if match:
+                burst_end_ns = int(match.group(1))
+    except OSError as error:
+        sys.exit(f"drain_time: cannot read the case: {error}")
     if burst_end_ns is None:
         sys.exit(f"{args.case}: no '# burst_end_ns' line")
 
-    stretches, _, problems = bridge_groups(args.bridge_out, stereo=True)
+    try:
+        stretches, _, problems = bridge_groups(args.bridge_out, stereo=True)
+    except OSError as error:
+        sys.exit(f"drain_time: cannot read the bridge output: {error}")
     if problems:
         sys.exit(f"{args.bridge_out}: {problems[0]}")
     markers = {group: [(t_ns, word & 0x3FFFFFF) for stretch in stretches for _, word, t_ns in stretch[group]
@@ -45,9 +39,16 @@ def main():
     if not markers[0] and not markers[1]:
         sys.exit(f"{args.bridge_out}: no OW_MARKER word")
 
+    # LAGS
+    # Bridge times count from simulation start and marker times from the end of reset, so each
+    # lag is taken against the group's smallest, the latency of an unloaded path (about 1 us).
+    # Markers of every stretch between resets are taken together.
     for group, entries in markers.items():
         if not entries:
             continue
+        if entries[-1][0] < burst_end_ns:
+            sys.exit(f"{args.bridge_out}: group {group} has no marker after the burst, the output ends at "
+                     f"{entries[-1][0] / 1e6:.2f} ms")
         lags = [(t_ns / 1000.0 - time_us, t_ns) for t_ns, time_us in entries]
         base = min(lag for lag, _ in lags)
         worst = max(lag - base for lag, _ in lags)

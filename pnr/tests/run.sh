@@ -193,5 +193,29 @@ table_case table_unknown 1 "u_time_copy.meta' matches 0 rows" "$build/table_unkn
 sed '/^Reset paths/,$d' "$here/crossing_paths.txt" > "$build/table_no_reset.txt"
 table_case table_no_reset 1 "no reset table" "$build/table_no_reset.txt"
 
+# DRAIN TIME
+# A short bridge output with one group-0 marker 300 us late half a millisecond after the burst
+printf '# burst_end_ns: 1000000\n' > "$build/drain_case.txt"
+printf '10000 00000009\n20000 04000013\n1500000 000004b0\n1600000 00000636\n1700000 04000690\n' > "$build/drain_bridge.txt"
+drain_case() {
+  local name=$1 code=$2 pattern=$3 bridge=$4 case=$5
+  python3 "$root/scripts/drain_time.py" "$bridge" "$case" > "$build/$name.txt" 2>&1
+  judge "$name" "$code" "$pattern" $?
+}
+
+drain_case drain_good 0 "^group 0: 3 markers, worst lag 0.30 ms, last marker over 200 us at 1.50 ms, 0.50 ms after the burst$" \
+  "$build/drain_bridge.txt" "$build/drain_case.txt"
+contains drain_healthy_group drain_good "^group 1: 2 markers, worst lag 0.02 ms, none over 200 us after the burst$"
+sed '3s/ 000004b0/ 0000O4b0/' "$build/drain_bridge.txt" > "$build/drain_unparsed_in.txt"
+drain_case drain_unparsed 1 "bridge output line 3 not understood" "$build/drain_unparsed_in.txt" "$build/drain_case.txt"
+head -n 2 "$build/drain_bridge.txt" > "$build/drain_short_in.txt"
+drain_case drain_short 1 "group 0 has no marker after the burst, the output ends at 0.01 ms" "$build/drain_short_in.txt" \
+  "$build/drain_case.txt"
+printf '10000 18000001\n' > "$build/drain_no_marker_in.txt"
+drain_case drain_no_marker 1 "no OW_MARKER word" "$build/drain_no_marker_in.txt" "$build/drain_case.txt"
+printf '# image: mono\n' > "$build/drain_case_plain.txt"
+drain_case drain_no_burst_end 1 "no '# burst_end_ns' line" "$build/drain_bridge.txt" "$build/drain_case_plain.txt"
+drain_case drain_missing 1 "cannot read the bridge output" "$build/no_bridge_out.txt" "$build/drain_case.txt"
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
