@@ -41,6 +41,8 @@ def read_run(path):
         if ROWS.get(row) != cell["type"]:
             raise ValueError(f"{path}: {cell['type']} {name} at {bel}, outside the rows of its kind")
         used[row][unit_of(name)] += 1
+    if not used:
+        raise ValueError(f"{path}: no placed MULT18X18D or DP16KD cell")
     return used
 
 

@@ -217,5 +217,35 @@ printf '# image: mono\n' > "$build/drain_case_plain.txt"
 drain_case drain_no_burst_end 1 "no '# burst_end_ns' line" "$build/drain_bridge.txt" "$build/drain_case_plain.txt"
 drain_case drain_missing 1 "cannot read the bridge output" "$build/no_bridge_out.txt" "$build/drain_case.txt"
 
+# SITE REPORT
+# A routed netlist reduced to the cells the report reads
+site_netlist() {
+  python3 - "$@" <<'PYTHON'
+import json, sys
+out, cells = sys.argv[1], {}
+for entry in sys.argv[2:]:
+    name, kind, bel = entry.split(",")
+    cells[name] = {"type": kind, "attributes": {"NEXTPNR_BEL": bel} if bel else {}}
+json.dump({"modules": {"top": {"attributes": {"top": "1"}, "cells": cells}}}, open(out, "w"))
+PYTHON
+}
+site_case() {
+  local name=$1 code=$2 pattern=$3
+  shift 3
+  site_netlist "$build/${name}_in.json" "$@"
+  python3 "$root/pnr/site_report.py" "$build/${name}_in.json" > "$build/$name.txt" 2>&1
+  judge "$name" "$code" "$pattern" $?
+}
+
+site_case site_good 0 "^| 46 | EBR | 2 | 50 | gen_channel\[0\].u_eng_fifo 1, u_merger 1 |$" \
+  "u_core.u_engine0.g_lane[0].mem,DP16KD,X4/Y22/EBR0" "u_core.u_engine0.g_lane[0].mult,MULT18X18D,X4/Y10/MULT18_0" \
+  "u_core.u_merger.fifo,DP16KD,X80/Y46/EBR1" "u_core.gen_channel[0].u_eng_fifo.mem,DP16KD,X44/Y46/EBR2"
+contains site_engine_row site_good "^| 22 | EBR | 1 | 51 | u_engine0 1 |$"
+site_case site_wrong_row 1 "outside the rows of its kind" "u_core.u_merger.fifo,DP16KD,X80/Y10/EBR1"
+site_case site_unplaced 1 "u_core.u_merger.fifo is not placed" "u_core.u_merger.fifo,DP16KD,"
+site_case site_empty 1 "no placed MULT18X18D or DP16KD cell" "u_core.u_merger.flop,TRELLIS_FF,X80/Y46/SLICEA"
+site_case site_full 1 "row 82 holds 53 cells in 52 sites" $(for index in $(seq 53); do
+  printf 'u_core.gen_channel[1].u_channel.mem%s,DP16KD,X%s/Y82/EBR0 ' "$index" "$index"; done)
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
