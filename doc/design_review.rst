@@ -135,8 +135,13 @@ row of the table.
      - medium
      - Engines 2 and 3 move to DSP row 58 and EBR row 70. Row 46 serves the
        shell and row 82 the spill queues.
-     - Floorplan script in ``make pnr``. The placed run's site report is
-       not yet recorded.
+     - Floorplan script in ``make pnr``, and the release step site_report
+       (``pnr/site_report.py``) on the routed seed 1 run of each image. Run by
+       hand on those two runs of the release run of cc8ad58, it shows the
+       engines in 50 of the 52 sites in DSP rows 10 and 58 and EBR rows 22 and
+       70. Row 46 holds 8 block RAMs in mono and 9 in stereo (merger, output
+       FIFO and the two hr to eng FIFOs), and row 82 holds 14 (both spill rings
+       and the two rx to hr FIFOs).
    * - R11
      - Polarity select, two 5:1 rotations on 200 bits and window addressing
        come to about 1,900 LUTs per engine against 1,200.
@@ -151,14 +156,16 @@ row of the table.
      - medium
      - Corrected. Burst size and arbitration are derived from the assumed
        device figures.
-     - The 50 ms spill runs at 40 Mev/s (``runs/``): peak occupancy 0.84 to
-       0.86 M words, HyperRAM load up to 150.5 MB/s in a 100 us window, and
-       the mono backlog gone 40.7 ms after the burst against the derived
-       42 ms. The peak is the whole bus of the controller as built, whose
-       bursts are shorter than budgeted. Averaged over the burst the load is
-       129 to 130 MB/s with the host held and 147 MB/s with the host free
-       on a one-sided burst (`Rates and buffers <rates.rst>`__, Burst size
-       and HyperRAM load).
+     - The three 50 ms spill runs at 40 Mev/s of the release run of cc8ad58
+       (``runs/2026-12-21-release-cc8ad58``): peak occupancy 0.84 to 0.86 M
+       words with the host held, HyperRAM load up to 150.5 MB/s in a 100 us
+       window, and the mono backlog gone 40.76 ms after the burst against the
+       derived 42 ms (``scripts/drain_time.py``, run by hand in that run and
+       since a release step). The peak is the whole bus of the controller as
+       built, whose bursts are shorter than budgeted. Averaged over the burst
+       the load is 129.3 to 130.1 MB/s with the host held and 147.4 MB/s with
+       the host free on a one-sided burst (`Rates and buffers <rates.rst>`__,
+       Burst size and HyperRAM load).
    * - S1
      - Sensor A drains a 0.75 M-word backlog while B is healthy. A's heads
        are always older, so B's features wait about 42 ms behind them

@@ -539,30 +539,25 @@ each read included, and prints the busiest window. Reads and writes in turn
 fill a window at (128 + 130) B per 172 cycles, 150.0 MB/s, and writes alone
 at 152.4 MB/s.
 
-The 50 ms runs at 40 Mev/s (``runs/2026-12-21-full-length-spill``) peaked
-at 149.6 MB/s (mono) and 150.5 MB/s (A in the one-sided stereo run), so the
-bus was busy throughout those windows. Such a window comes where the engine
-drains faster than the input arrives and a read follows every write. The
-figure to set beside the 134 MB/s derived is the average over the 50 ms
-burst. The model prints only the bytes of the whole run and the peak, so the
-run logs cannot give it. ``scripts/hyperram_load.py`` computes it from a run
-made with ``TB_PLUSARGS=+hram_trace``, whose device model then prints one
-line per transaction, over the 50 ms before the case's ``burst_end_ns``. It
-fails unless its bytes equal the model's, less at most one transaction left
-open at the end of the run, and its peak is within 0.2 MB/s of the model's.
+The 50 ms runs at 40 Mev/s peaked at 149.6 MB/s (mono) and 150.5 MB/s (A in
+the one-sided stereo run), so the bus was busy throughout those windows. Such
+a window comes where the engine drains faster than the input arrives and a
+read follows every write. The figure to set beside the 134 MB/s derived is
+the average over the 50 ms burst. The model prints only the bytes of the
+whole run and the peak, so the run logs cannot give it.
+``scripts/hyperram_load.py`` computes it from a run made with
+``TB_PLUSARGS=+hram_trace``, whose device model then prints one line per
+transaction, over the 50 ms before the case's ``burst_end_ns``. It fails
+unless its bytes equal the model's, less at most one transaction left open at
+the end of the run, and its peak is within 0.2 MB/s of the model's.
 
-We ran the three cases again with the trace, from a snapshot of commit
-c9d64d9, whose RTL and testbench are those of the recorded runs. The mono
-case ran whole and gave the recorded figures exactly (6,204,672 bytes
-written, 6,307,754 read, peak 149.6 MB/s, peak ring occupancy 841,896
-words). The two stereo cases were cut 2 ms after the burst, because the
-whole cases would have taken over two hours on the shared machine. Their traffic up to the
-cut is that of the whole cases, and their peaks (150.5, 134.0 and
-133.9 MB/s) and peak ring occupancies (369,779, 862,699 and 862,717 words)
-equal the recorded ones. The cut runs fail the checks that need the backlog
-drained, as expected, and their other checks pass. The averages count the
-two bytes past each read, as the peak does. The bus share follows from the
-burst spacings above.
+The figures below are from the release run of commit cc8ad58
+(``runs/2026-12-21-release-cc8ad58``), which runs the three cases whole with
+the trace. In every case the script's bytes and peak equal the model's. The
+averages count the two bytes past each read, as the peak does. The bus share
+follows from the burst spacings above. Earlier traced runs of commit c9d64d9,
+with the two stereo cases cut 2 ms after the burst, gave the same averages
+to within 0.1 MB/s.
 
 .. list-table::
    :header-rows: 1
@@ -576,7 +571,7 @@ burst spacings above.
    * - long_spill_40m_mono
      - A
      - 149.6
-     - 130.2 (81.5 + 48.6)
+     - 130.1 (81.5 + 48.6)
      - 86%
    * - long_spill_40m_25m_stereo
      - A
@@ -585,7 +580,7 @@ burst spacings above.
      - 98%
    * - long_spill_40m_40m_stereo
      - A and B
-     - 134.0, 133.9
+     - 134.9, 134.4
      - 129.3 (81.5 + 47.8) each
      - 86%
 
@@ -597,27 +592,6 @@ the one-sided run the host takes every word, so the reads take whatever the
 writes leave, and the bus is 98% busy for the whole burst. There the
 HyperRAM, not the engine, sets the drain rate, and A's backlog still grows
 to 0.37 M words.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 10 18 38
-
-   * - Case
-     - HyperRAM
-     - Peak in 100 us, MB/s
-     - Average over the burst, MB/s
-   * - long_spill_40m_mono
-     - A
-     - 149.6
-     - missing, traced run not yet done
-   * - long_spill_40m_25m_stereo
-     - A
-     - 150.5
-     - missing, traced run not yet done
-   * - long_spill_40m_40m_stereo
-     - A, B
-     - 134.0, 133.9
-     - missing, traced run not yet done
 
 HyperRAM capture
 ~~~~~~~~~~~~~~~~
