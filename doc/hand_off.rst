@@ -237,7 +237,10 @@ The last column is the worst routed delay of each row against its bound, or
 against the related-clock limit, over both images of the final
 place-and-route round, with the run that gave it. That round is the release
 run of commit cc8ad58, all eight runs. ``pnr/crossing_table.py`` fills the
-column from the ``pnr/path_check.py`` report of each run (``paths.txt``).
+column from the ``pnr/path_check.py`` report of each run (``paths.txt``). It
+is the release step crossing_table, which writes ``build/crossing_table.txt``
+and fails on a missing report, an unparsed line or a row without a path. In
+the release run of cc8ad58 it was run by hand on the same reports.
 It takes the clock crossing and reset path tables for each row's
 destinations, both pointer directions for the FIFOs, and the related
 transfer rows of u_hr_phy_a and u_hr_phy_b for the CK enables. The reset
@@ -453,7 +456,7 @@ way in both images.
    * - Channel B's register stage (gen_channel[1].gen_reach), crossings,
        time base, link monitor, hr register slave, bridge, output FIFO
      -
-     - 46
+     - 46, and 82 for the rx to hr FIFOs
      - not constrained
      -
 
@@ -471,8 +474,8 @@ controller, and we keep the overlap for both until a placed run shows that
 narrower regions legalise. Regions only bind their own cells, so the shell's
 logic may use free tiles inside them. The dispatcher, the two hubs and the
 merger sit in the band between the engine pairs, with row 46 for the
-merger's fire-mask FIFOs and the shell's block RAMs, and row 82 for the
-bypass queues and spill buffers.
+merger's fire-mask FIFOs, the output FIFO and the hr to eng FIFOs, and row
+82 for the bypass queues, the spill buffers and the rx to hr FIFOs.
 
 Each HyperRAM sits in rows 71 to 80 on its own side (bank 6 left, bank 3
 right). Channel path A and its controller are placed in the lower left,
@@ -502,6 +505,57 @@ their block RAMs in row 46 with the dispatcher and write them from
 registers (cdc_fifo WRITE_STAGE), because the write from channel A's output
 multiplexer took 11.1 ns in the thirteenth round. DSP row 34 is left free.
 The placed runs are recorded in ``runs/``.
+
+The release step site_report (``pnr/site_report.py``) lists the sites that
+each unit takes in every block RAM and multiplier row of the routed seed 1
+runs, and fails on a cell outside the rows of its kind or a row over its 52
+sites. Run by hand on the release run of cc8ad58, it gives the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 10 10 64
+
+   * - Row
+     - Kind
+     - Mono
+     - Stereo
+     - Units
+   * - 10
+     - DSP
+     - 50
+     - 50
+     - Engines 0 and 1, 25 each
+   * - 22
+     - EBR
+     - 50
+     - 50
+     - Engines 0 and 1, 25 each
+   * - 34
+     - DSP
+     - 0
+     - 0
+     -
+   * - 46
+     - EBR
+     - 8
+     - 9
+     - Merger 5 (6 in stereo), output FIFO 1, each hr to eng FIFO 1
+   * - 58
+     - DSP
+     - 50
+     - 50
+     - Engines 2 and 3, 25 each
+   * - 70
+     - EBR
+     - 50
+     - 50
+     - Engines 2 and 3, 25 each
+   * - 82
+     - EBR
+     - 14
+     - 14
+     - Each channel path 6 (bypass queue 4, staging and prefetch buffers 1
+       each), each rx to hr FIFO 1
 
 The static placer places without regions and then moves cells into them.
 Its strict legalisation adds about 130,000 to the wirelength in stereo and
@@ -584,24 +638,22 @@ Placement picture
 -----------------
 
 ``pnr/placement_png.py`` draws each placed run, one colour per unit, and the
-run records in ``runs/`` keep the pictures. The last one before the release is
-``runs/2026-12-21-pnr-round12/placement-stereo.png`` (twelfth round, stereo,
-seed 1), with channel B and controller B in the lower right. Its floorplan
-predates the receivers' regions.
+run records in ``runs/`` keep the pictures. The final placement is that of
+the release run of commit cc8ad58,
+``runs/2026-12-21-release-cc8ad58/placement-stereo.png`` and
+``placement-mono.png`` (seed 1), the first in which both images meet every
+clock on all four seeds.
 
-The release run of commit 08a4ace is recorded in
-``runs/2026-12-21-release-1.0/placement-stereo.png`` (release run, stereo,
-seed 1), placed with the receivers' regions beside the sensor pins.
+Earlier pictures show how the floorplan came about:
 
-The release run of commit 2478da4,
-``runs/2026-12-21-release-2478da4/placement-stereo.png`` (stereo, seed 1),
-has the receiver regions ending at row 44 and each rx crossing's hr-side
-slice placed with its channel.
-
-The release run of commit 7763dbd,
-``runs/2026-12-21-release-7763dbd/placement-stereo.png`` (stereo, seed 1),
-has the same floorplan and the hr register slave's two read groups.
-
-The final placement is that of the release run of commit cc8ad58,
-``runs/2026-12-21-release-cc8ad58/placement-stereo.png`` (stereo, seed 1),
-the first in which both images meet every clock on all four seeds.
+- ``runs/2026-12-21-pnr-round12/placement-stereo.png`` (twelfth round,
+  stereo, seed 1), with channel B and controller B in the lower right,
+  before the receivers had regions,
+- ``runs/2026-12-21-release-1.0/placement-stereo.png`` (release run of
+  commit 08a4ace, stereo, seed 1), with the receivers' regions beside the
+  sensor pins,
+- ``runs/2026-12-21-release-2478da4/placement-stereo.png`` (stereo, seed 1),
+  with the receiver regions ending at row 44 and each rx crossing's hr-side
+  slice placed with its channel,
+- ``runs/2026-12-21-release-7763dbd/placement-stereo.png`` (stereo, seed 1),
+  with the same floorplan and the hr register slave's two read groups.

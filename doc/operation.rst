@@ -279,10 +279,13 @@ into one multiboot file. The host writes a new primary image through
 R_FLASH_CTRL and R_FLASH_DATA, one byte per access, and reads it back the
 same way. Writing the magic value to R_REBOOT drives programn_n low for
 1,024 usb cycles, and the board loops that pin to PROGRAMN (a board
-assumption). The device then loads the primary image and, if it fails to
-load, falls back to the golden image. The reconfiguration and the fallback
-are device behaviour that cannot be run here, and they are listed as
-unchecked.
+assumption). At power-on the device loads the primary image at address 0
+and, if it fails to load, the golden image at 0x400000. ecpmulti chains the
+boot address of each image to the next (0 to 0x400000 to 0x800000 to 0), so
+a PROGRAMN pulse from the primary image loads the golden image, not the
+updated primary. A power cycle is needed to start a new primary image. The
+reconfiguration and the fallback are device behaviour that cannot be run
+here, and they are listed as unchecked.
 
 Unit sizes
 ----------

@@ -23,8 +23,8 @@ Units and resources
 -------------------
 
 The table gives each unit with the specification's estimate, ours, and the
-synthesized figure of the mono image (commit d726170). Our LUT figures are estimates derived
-in the sections named, and nothing is padded or cut to meet an estimate.
+synthesized figure of the mono image in the release run of commit cc8ad58.
+Our LUT figures are estimates derived in the sections named, and nothing is padded or cut to meet an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -50,7 +50,7 @@ in the sections named, and nothing is padded or cut to meet an estimate.
      - 4
      - 4,800
      - 7,600
-     - 9,396
+     - 9,404
      - 8
      - 0
      - `Kernel store`_
@@ -58,7 +58,7 @@ in the sections named, and nothing is padded or cut to meet an estimate.
      - 1
      - 2,500
      - 2,500
-     - 3,246
+     - 3,194
      - 4
      - 0
      - `Event dispatcher`_
@@ -66,7 +66,7 @@ in the sections named, and nothing is padded or cut to meet an estimate.
      - 2
      - 3,600
      - 3,600
-     - 3,159
+     - 3,102
      - 8
      - 0
      - Rates and buffers
@@ -74,7 +74,7 @@ in the sections named, and nothing is padded or cut to meet an estimate.
      - 2
      - 3,400
      - 3,400
-     - 4,472
+     - 5,132
      - 8
      - 0
      - Rates and buffers
@@ -82,7 +82,7 @@ in the sections named, and nothing is padded or cut to meet an estimate.
      - 1
      - 3,000
      - 3,000
-     - 2,682
+     - 2,718
      - 10
      - 0
      - Operation
@@ -90,7 +90,7 @@ in the sections named, and nothing is padded or cut to meet an estimate.
      - 1
      - 1,200
      - 1,200
-     - 867
+     - 781
      - 2
      - 0
      - Operation
@@ -98,7 +98,7 @@ in the sections named, and nothing is padded or cut to meet an estimate.
      -
      - 44,500
      - 62,300
-     - 60,600
+     - 61,109
      - 140
      - 100
      -
@@ -108,9 +108,8 @@ whole design, split by unit with
 ``python3 scripts/utilization.py build/<image>/synth/utilization.txt``. It
 counts LUT4 equivalents, with a CCU2C carry cell as two. The total includes
 a few LUTs of top-level glue. The RAM and multiplier columns are the
-specification's budget. Synthesis of the stereo image gives 61,973 LUT4 and
-123 EBR. After packing, the tenth place-and-route round (RTL of commit
-64a69c3) gives the following.
+specification's budget. Synthesis of the stereo image gives 62,958 LUT4 and
+123 EBR. After packing, seed 1 of the same release run gives the following.
 
 .. list-table::
    :header-rows: 1
@@ -121,29 +120,29 @@ specification's budget. Synthesis of the stereo image gives 61,973 LUT4 and
      - EBR
      - MULT18X18D
    * - mono
-     - 65,527
-     - 55,084
+     - 66,271
+     - 55,690
      - 122
      - 100
    * - stereo
-     - 67,720
-     - 57,246
+     - 68,418
+     - 57,851
      - 123
      - 100
 
 The device has 83,640 LUT4, 208 EBR and 156 MULT18X18D. The specification's
-LUT estimate is missed. Synthesis gives 60,600 (mono) and 61,973 (stereo)
-LUT4 against 44,500, and packing takes 78% and 81% of the device. Most of the
+LUT estimate is missed. Synthesis gives 61,109 (mono) and 62,958 (stereo)
+LUT4 against 44,500, and packing takes 79% and 82% of the device. Most of the
 excess sits in two units.
 
 - The lanes carry their generator and rounding adds on carry chains, and
   each CCU2C counts as two LUT4. They come to 36,772 against 26,000.
 - Each kernel store also holds the forwarding match that its 25 lanes share
-  (see `Rotation and addressing`_), and comes to 9,396 against 4,800.
+  (see `Rotation and addressing`_), and comes to 9,404 against 4,800.
 
-The dispatcher is 30% over its share, and the two HyperRAM controllers with
+The dispatcher is 28% over its share, and the two HyperRAM controllers with
 their spill queues (stamping, bypass queue, staging, ring and prefetch
-buffers, read side) are 32% over theirs, at 4,472 against 3,400. The
+buffers, read side) are 51% over theirs, at 5,132 against 3,400. The
 receivers, the output path and the monitor are under theirs. Block RAM and
 multipliers stay within the budget.
 
@@ -780,7 +779,7 @@ The dispatcher holds per group a four-item queue, the last three operations'
 windows and stamp vectors for the stall rule, engine time, the scrub address
 and debt, the jump stepper, the swap state and the source switch state. None
 of the rules needs block RAM. We kept the specification's 2,500 LUTs as our
-estimate. Synthesis gives 3,246 with the two hubs and the module time
+estimate. Synthesis gives 3,194 with the two hubs and the module time
 crossing.
 
 HyperRAM device
