@@ -108,7 +108,7 @@ def prove_equiv(proof, work, seconds):
         with open(os.path.join(work, f"equiv_{label}.ys"), "w") as handle:
             handle.write(script)
         code, _ = run(["yosys", "-q", "-l", f"equiv_{label}.log", "-s", f"equiv_{label}.ys"], work,
-                        os.path.join(work, f"equiv_{label}.out"), seconds)
+                      os.path.join(work, f"equiv_{label}.out"), seconds)
         log = open(os.path.join(work, f"equiv_{label}.log")).read()
         match = re.search(r"Found (\d+) \$equiv cells in equiv:\s*\n\s*Of those cells (\d+) are proven and (\d+) are unproven",
                           log)
@@ -138,7 +138,7 @@ def prove_miter(proof, work, seconds):
 
     ports = json.load(open(os.path.join(work, "miter.json")))["modules"]["miter"]["ports"]
     inputs = {name[3:]: len(port["bits"]) for name, port in ports.items() if port["direction"] == "input"}
-    missing = [reset for reset in proof["resets"] if reset not in inputs]
+    missing = [name for name in ["clk"] + proof["resets"] if name not in inputs]
     if missing or "trigger" not in ports:
         raise ProofError(f"miter lacks {', '.join(missing) or 'trigger'}")
 
