@@ -282,6 +282,16 @@ host separates them by type. Stream words keep the order given in
 image each group's sub-stream is in that group's order, and the merged stream
 follows the merge rules with the late flag.
 
+While one channel drains a backlog, the host sees the other group's words
+keep pace with module time. Once the backlogged channel is in spill mode and
+its group's oldest entry is more than R_MERGE_WINDOW behind module time, the
+other group enters lead mode within 0.1 us (the cycles are given in the
+`specification <specification.rst>`__, Output merger). From then on the
+other group's words leave as they are produced, and the backlogged group's
+words that follow them out of (time, group) order carry the late flag. A host hold
+shorter than the bypass queue puts no channel in spill mode and releases no
+group.
+
 Host commands
 ~~~~~~~~~~~~~
 
@@ -354,12 +364,18 @@ one the RTL gives, and the rows that a host may not expect say so.
    * - Kernel write during the bank clear after an eng reset
      - Written to the shadow set as usual. The clear does not refuse it.
    * - R_MERGE_WINDOW written while a head waits
-     - Wait counts already running are compared with the new window from
-       the next cycle on.
+     - Wait counts already running and the other group's lag are compared
+       with the new window from the next cycle on.
    * - Equal times at the heads of both groups
      - Group 0 goes first.
    * - Both groups' heads waiting, output blocked by the host
-     - No wait is counted and no group is released. Order is kept.
+     - No wait is counted. Order is kept unless the hold lasts long enough
+       to put a channel in spill mode, after which the lag rule can release
+       the other group.
+   * - Both channels in spill mode
+     - The group whose head is newer is released once the older head is
+       more than the window behind module time. The older group's words
+       that then follow out of order carry the late flag.
    * - Register access into a domain in reset
      - OW_REG_ERROR with code 1. This includes a target that enters reset
        before it answers.

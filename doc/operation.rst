@@ -41,39 +41,38 @@ entry by these rules, in priority order.
 2. With both heads present, send the lower (time, group). Ties go to group 0.
 3. With one head present, wait for the other group.
 
-A head that is present but not sent counts one wait cycle in each cycle in
-which the output FIFO accepts words. When its count passes the merge window
-(R_MERGE_WINDOW x 75 cycles, 50 us after reset) its group enters lead mode.
-The count restarts when the head is sent. Lead mode is held by one group at
-a time, so a group that enters it ends it for the other. It cannot end
-before the lead group has sent an entry.
+A group enters lead mode by one of two rules, whose exact cycles are given
+in the `specification <specification.rst>`__ (Output merger).
 
-The count runs only while the output moves, so host backpressure never
-releases a group and order is kept while the host is slow. Without a
-release, a group behind a 0.75 M-word backlog would hold the other group's
-features for about 42 ms against the 200 us limit.
+- Wait rule. Its head has waited more than the merge window
+  (R_MERGE_WINDOW x 75 cycles, 50 us after reset), counting only cycles in
+  which the output FIFO accepts words. This releases a group whose partner
+  has gone quiet.
+- Lag rule. The other group's head is older than its own, more than the
+  merge window behind module time, and the other group's channel is in
+  spill mode. This releases a group held behind a backlog.
 
-A group that lags gradually does not make any single head wait long, because
-each head of the healthy group leaves as soon as the lagging group passes its
-time. A second count covers this case. It starts when a group's head is
-older than the merge window against module time (now minus the head's time).
-It counts the cycles in which the head waits while the other group has no
-head and the output FIFO accepts words. The other group's lag is module time
-minus the time of its last sent entry. It is noted at the first counted
-cycle, and again in every cycle in which the output FIFO does not accept
-words, so a host hold never counts as lost ground. When the count reaches
-the window (R_MERGE_WINDOW x 75 cycles), the group enters lead mode if the
-other group's lag has grown since it was noted, and otherwise the count
-starts again. The count is cleared while the group's head is not older than
-the window and while the group holds lead mode.
+Lead mode is held by one group at a time, so a group that enters it ends it
+for the other. It cannot end before the lead group has sent an entry.
 
-The two conditions keep the release out of the cases where order should
-hold:
+A group held behind a backlog never has a head that waits long, because
+each of its heads leaves as soon as the lagging group passes its time, and
+its own input backs up behind a full fire-mask FIFO. Its head then stays
+within a marker interval of the lagging group's head, so only the lagging
+group's age against module time shows that the merge is behind. The spill
+flag shows that the lagging group's own input caused it. The rule does not
+ask whether the held group's channel spills as well, because a group held
+for a few hundred microseconds spills too and would then never be released.
 
-- While the host is slow, the output FIFO is full or both heads are present,
-  so the cycles are not counted.
-- After a host hold, both groups drain their backlogs faster than module
-  time, so the other group's lag shrinks and the count starts again.
+Order is kept while the host is slow. The wait count stands still while the
+output FIFO is full, and a host hold ages both heads but puts neither
+channel in spill mode unless it outlasts the bypass queue, whose spill
+watermark of 3,072 words is 118 us of input at the sustained rate. A longer
+hold can start the lag rule, and the
+group released then sends ahead of the other with the late flag on the
+other group's words that follow out of order. Without a release, a group
+behind a 0.75 M-word backlog would hold the other group's features for
+about 42 ms against the 200 us limit.
 
 The late flag is set on a feature word exactly when its entry's
 (time, group) is lower than the largest (time, group) of any entry sent

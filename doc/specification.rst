@@ -783,6 +783,92 @@ of the rules needs block RAM. We kept the specification's 2,500 LUTs as our
 estimate. Synthesis gives 3,246 with the two hubs and the module time
 crossing.
 
+Output merger
+-------------
+
+In the stereo image the merger holds one head register per group (head_valid
+and head_entry in output_merger), loaded from the group's fire-mask FIFO. It
+picks the next entry a cycle ahead into its choice register, so the entry
+sent in cycle c was chosen from the heads and the lead register of cycle
+c - 1. The order rules, lead mode and the late flag are described in
+`Operation <operation.rst>`__ (Stereo merge). This section gives the cycles
+in which a group enters and leaves lead mode.
+
+Cycles are eng_clk cycles. A register loaded at the edge that ends cycle c
+shows its value in cycle c + 1. Lead mode is the lead register of the merger
+(lead_active, with lead_group naming the group). Module times compare in
+full 32-bit width in serial-number order: time a is earlier than time b when
+(b - a) mod 2^32 lies between 1 and 2^31 - 1. The window is merge_window_us
+(R_MERGE_WINDOW, 50 us after reset).
+
+Lead entry
+~~~~~~~~~~
+
+A group enters lead mode by either of two rules.
+
+- Wait rule. A head counts a wait cycle in each cycle in which its head
+  register holds it, it is not sent, and out_ready is high. The count
+  starts again from zero when the head is sent or the head register is
+  empty. If cycle c holds the (75 x merge_window_us + 1)-th wait cycle of
+  group g's head, g holds lead from cycle c + 2.
+- Lag rule. If in cycle t both head registers hold an entry, the other
+  group's head time is earlier than g's head time, now_us is more than
+  merge_window_us and less than 2^31 us after the other group's head time,
+  and the backlog bit of the other group is set, then g holds lead from
+  cycle t + 2.
+
+The lag rule is taken on the values of cycle t alone, so it does not matter
+whether its conditions still hold in cycle t + 1. It does not look at
+out_ready, at g's own backlog bit or at how long any head has waited. With
+the reset window and an earlier head 51 us behind now_us the rule holds,
+and at exactly 50 us it does not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Cycle
+     - Lag rule for group g
+   * - t
+     - The heads, now_us and backlog meet the conditions above. The merger
+       registers the result at the edge that ends the cycle.
+   * - t + 1
+     - g is entered. The lead register and the choice register are loaded
+       for lead at the edge that ends the cycle.
+   * - t + 2
+     - lead_active is 1 and lead_group is g. The entry sent in this cycle,
+       if any, is g's head, or the other group's head if g has none.
+
+Both rules decide in the cycle before lead starts (cycle c + 1 or t + 1),
+with these outcomes:
+
+- a group that already holds lead keeps it,
+- if both groups are due in the same cycle, group 0 enters,
+- a group that enters lead ends the other group's lead.
+
+Lead end
+~~~~~~~~
+
+Lead for group g ends at the edge that ends cycle u when, in cycle u, g
+holds lead, g has sent an entry since reset, the other group's head
+register holds an entry, and that entry's (time, group) is not lower than
+the (time, group) of the last entry g sent. A group that enters lead at the
+same edge takes precedence. lead_active is 0 from cycle u + 1. If the lag
+rule for g held in cycle u, g holds lead again from cycle u + 2, so lead is
+off for exactly one cycle.
+
+Backlog and module time
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In snn_core the backlog bit of group g is the spill flag of channel g
+(``spill`` of channel_path, set while new words go to the staging buffer and
+until bypass resumes). Channel A's flag enters a two-flop synchronizer into
+eng_clk directly, and channel B's passes its register stage midway on
+hr_clk first. The backlog bit therefore follows the spill flag within three
+eng_clk cycles for channel A and one hr_clk cycle later for channel B.
+now_us is module time through its Gray-coded crossing into eng_clk. The mono
+image ignores the backlog bits.
+
 HyperRAM device
 ---------------
 
