@@ -4,6 +4,7 @@ module output_merger
 #(parameter bit STEREO = 0, parameter int FIFO_LOG2 = 9) (
   input  logic clk, rst,
   input  logic [31:0] now_us, input logic [15:0] merge_window_us,
+  input  logic [1:0] backlog,                              // channel in spill mode, per group, eng_clk
   input  logic [MAPS-1:0] fe_valid, input entry_t [MAPS-1:0] fe_entry, input logic [MAPS-1:0][24:0] fe_mask,
   output logic [1:0] credit_return,
   output logic out_valid, output logic [31:0] out_word, input logic out_ready,
@@ -238,8 +239,7 @@ module output_merger
       return time_a == time_b ? group_a < group_b : !not_after(time_b, time_a);
     endfunction
 
-    // Wait and held counts
-    // Both are kept in microseconds of the 75 MHz clock and cycles within the microsecond.
+    // Wait count in microseconds of the 75 MHz clock and cycles within the microsecond
     function automatic us_count_t count_next(input us_count_t count, input logic clear, input logic step);
       us_count_t next;
       next = count;
@@ -288,53 +288,22 @@ module output_merger
       end
     end
 
-    // Held count
-    // A group can be held behind a lagging group without any of its heads waiting long, because
-    // each head leaves as soon as the lagging group passes it. So once a head is older than the
-    // window, the cycles in which it waits only because the other group has no head are counted,
-    // and the other group's lag behind module time is compared with the lag at the first counted
-    // cycle. When the count reaches the window and that lag has grown, the held group enters lead
-    // mode. After a host hold the other group catches up and its lag shrinks, so the count only
-    // starts again.
-    logic [1:0] stale, idle_wait, leading, lost_ground, held_passed, held_clear, held_due;
-    us_count_t [1:0] held_count;
-    logic [1:0][31:0] other_lag, lag_start;
+    // Lead behind a backlog
+    // A group held behind a backlogged group never has a head that waits long, because each of
+    // its heads leaves as soon as the other group passes its time. So the other group's head is
+    // judged instead. The flag is registered, so lead starts two cycles after the heads show it.
+    logic [1:0] lag_passed;
 
     always_ff @(posedge clk or posedge rst) begin
       if (rst) begin
-        stale <= '0;
-        other_lag <= '0;
-        lost_ground <= '0;
+        lag_passed <= '0;
       end else begin
         for (int g = 0; g < 2; g++) begin
-          logic [31:0] age;
-          age = now_us - head_entry[g].time_us;
-          stale[g] <= head_valid[g] && age < 32'h8000_0000 && age > 32'(merge_window_us);
-          other_lag[g] <= now_us - last_time[1 - g];
-          lost_ground[g] <= other_lag[g] > lag_start[g];
-        end
-      end
-    end
-
-    for (genvar g = 0; g < 2; g++) begin : idle
-      assign idle_wait[g] = head_valid[g] && !head_valid[1 - g] && out_ready;
-      assign leading[g] = lead_active && lead_group == 1'(g);
-      assign held_due[g] = stale[g] && !leading[g] && held_count[g].us >= merge_window_us;
-      assign held_clear[g] = !stale[g] || leading[g] || held_due[g];
-    end
-
-    // The lag is noted again until the first counted cycle and during a host hold, so that a hold
-    // never counts as the other group losing ground.
-    always_ff @(posedge clk or posedge rst) begin
-      if (rst) begin
-        held_count <= '0;
-        held_passed <= '0;
-        lag_start <= '0;
-      end else begin
-        for (int g = 0; g < 2; g++) begin
-          held_count[g] <= count_next(held_count[g], held_clear[g], idle_wait[g]);
-          held_passed[g] <= held_due[g] && lost_ground[g];
-          if (held_clear[g] || !out_ready || held_count[g] == '0) lag_start[g] <= other_lag[g];
+          logic [31:0] lag;
+          lag = now_us - head_entry[1 - g].time_us;
+          lag_passed[g] <= head_valid[g] && head_valid[1 - g] && backlog[1 - g] &&
+                           !not_after(head_entry[g].time_us, head_entry[1 - g].time_us) &&
+                           lag < 32'h8000_0000 && lag > 32'(merge_window_us);
         end
       end
     end
@@ -343,7 +312,7 @@ module output_merger
     // Lead for group g ends when the other head is not lower than g's last sent entry. Both
     // compares run every cycle, so the lead group only selects a result.
     for (genvar g = 0; g < 2; g++) begin : lead
-      assign enter_lead[g] = (window_passed[g] || held_passed[g]) && !(lead_active && lead_group == 1'(g));
+      assign enter_lead[g] = (window_passed[g] || lag_passed[g]) && !(lead_active && lead_group == 1'(g));
       assign lead_ends[g] = head_valid[1 - g] && sent_from[g] &&
                             !lower(head_entry[1 - g].time_us, 1'(1 - g), last_time[g], 1'(g));
     end
@@ -547,7 +516,7 @@ module output_merger
     end
   end
 
-  wire unused_inputs = ^{now_us, merge_window_us, fe_valid, fe_entry, head_valid, head_wordless, fifo_present, fifo_time,
+  wire unused_inputs = ^{now_us, merge_window_us, backlog, fe_valid, fe_entry, head_valid, head_wordless, fifo_present, fifo_time,
                          fifo_wordless};
 
 endmodule

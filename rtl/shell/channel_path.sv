@@ -22,6 +22,7 @@ module channel_path (
   output logic [22:0] ring_peak,
   input  logic        ring_peak_clear,
   output logic [31:0] spilled,
+  output logic        spill,                            // new words go to the staging buffer
   output logic        hr_req_valid,
   output logic        hr_req_write,
   output logic [15:0] hr_req_burst,
@@ -88,7 +89,6 @@ module channel_path (
   // Both flags also follow last cycle's mode. At a change of mode the new destination is
   // empty, so the flag of the old one is true for it as well.
   logic group_fits;
-  logic spill;                       // new words go to the staging buffer
   logic ring_room, ring_fits_group;
 
   always_ff @(posedge clk or posedge rst)

@@ -268,6 +268,7 @@ module snn_core import snn_pkg::*; #(
   logic [31:0] drops [2];
   logic [22:0] ring_words [2], ring_peak [2];
   logic [31:0] spilled [2], train_status [2];
+  logic [1:0]  spill_mode, backlog;
   logic [15:0] ring_limit [2];
   logic [1:0]  ring_peak_clear;
   logic [1:0]  eng_ch_valid, eng_ch_ready;
@@ -318,6 +319,7 @@ module snn_core import snn_pkg::*; #(
       logic        peak_clear;
       logic [31:0] drops_seen, spilled_seen, train_seen;
       logic [22:0] ring_words_seen, ring_peak_seen;
+      logic        spill_seen;
 
       // Time is taken from two cycles ahead, so the channel's own copy matches channel A's
       always_ff @(posedge hr_clk) begin
@@ -360,6 +362,9 @@ module snn_core import snn_pkg::*; #(
         spilled_seen    <= spilled[channel];
         train_seen      <= train_status[channel];
       end
+
+      // Spill mode on its way to the merger, so the crossing starts midway
+      always_ff @(posedge hr_clk) spill_seen <= spill_mode[channel];
     end else begin : gen_reach
       logic [31:0] time_us;
       logic        time_tick;
@@ -369,6 +374,7 @@ module snn_core import snn_pkg::*; #(
       logic        peak_clear;
       logic [31:0] drops_seen, spilled_seen, train_seen;
       logic [22:0] ring_words_seen, ring_peak_seen;
+      logic        spill_seen;
 
       assign hr_rst_seen     = hr_rst;
       assign time_us         = now_ahead_us;
@@ -385,6 +391,7 @@ module snn_core import snn_pkg::*; #(
       assign ring_peak_seen  = ring_peak[channel];
       assign spilled_seen    = spilled[channel];
       assign train_seen      = train_status[channel];
+      assign spill_seen      = spill_mode[channel];
     end
 
     assign channel_rst[channel] = gen_reach.hr_rst_seen;
@@ -412,6 +419,7 @@ module snn_core import snn_pkg::*; #(
       .ring_peak         (ring_peak[channel]),
       .ring_peak_clear   (gen_reach.peak_clear),
       .spilled           (spilled[channel]),
+      .spill             (spill_mode[channel]),
       .hr_req_valid      (hr_req_valid),
       .hr_req_write      (hr_req_write),
       .hr_req_burst      (hr_req_burst),
@@ -424,6 +432,8 @@ module snn_core import snn_pkg::*; #(
       .hr_done           (hr_done),
       .hr_ready          (hr_ready)
     );
+
+    sync_bit u_spill_sync (.clk(eng_clk), .rst(eng_rst), .d(gen_reach.spill_seen), .q(backlog[channel]));
 
     // The controller and its I/O cells sit beside their own bank, far from the reset controller,
     // so they take the channel's reset through a local register copy. It trails the channel's
@@ -685,6 +695,7 @@ module snn_core import snn_pkg::*; #(
     .rst            (eng_rst),
     .now_us         (now_eng),
     .merge_window_us(merge_window_us),
+    .backlog        (backlog),
     .fe_valid       (fe_valid),
     .fe_entry       (fe_entry),
     .fe_mask        (fe_mask),

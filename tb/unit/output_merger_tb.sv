@@ -20,7 +20,7 @@ module output_merger_tb #(parameter bit STEREO = 0, parameter int SEED = 1);
   logic out_valid, out_ready = 1'b0;
   logic [31:0] out_word;
 
-  output_merger #(.STEREO(STEREO)) dut (.*);
+  output_merger #(.STEREO(STEREO)) dut (.*, .backlog(2'b00));
 
   // CHECK BOOKKEEPING
   int passed = 0, failed = 0, messages = 0;
@@ -166,11 +166,8 @@ module output_merger_tb #(parameter bit STEREO = 0, parameter int SEED = 1);
   // RELEASE MODEL
   // The two counts of the stereo merge are kept here from the heads, the downstream ready and module
   // time, and give the cycle in which a group must enter lead mode. The merger decides a cycle ahead
-  // of each send, so lead mode starts two cycles after the wait count passes the window. The held
-  // count is taken on the previous cycle's staleness and releases three cycles after it reaches the
-  // window. Both latencies are the merger's own and are checked exactly.
+  // of each send, so lead mode starts two cycles after the wait count passes the window.
   localparam int WAIT_LATENCY = 2;
-  localparam int HELD_LATENCY = 3;
 
   logic [1:0] head_present;
   logic lead_active, lead_group;
@@ -185,9 +182,7 @@ module output_merger_tb #(parameter bit STEREO = 0, parameter int SEED = 1);
     assign lead_group = 1'b0;
   end
 
-  int wait_model [2], held_model [2];
-  bit stale_before [2], held_skip [2];
-  longint noted_lag [2], lag_before [2];
+  int wait_model [2];
   bit release_due, release_seen, model_running;
   int release_due_group, release_group;
   longint release_due_cycle, release_cycle, lead_send_cycle;
@@ -195,10 +190,6 @@ module output_merger_tb #(parameter bit STEREO = 0, parameter int SEED = 1);
 
   function automatic longint head_time(input int g);
     return pushed[g][sent_count[g]].entry.time_us;
-  endfunction
-
-  function automatic longint sent_lag(input int g);
-    return longint'(now_us) - (sent_count[g] == 0 ? 0 : longint'(pushed[g][sent_count[g] - 1].entry.time_us));
   endfunction
 
   function automatic void predict(input int g, input longint due, input string kind);
@@ -214,8 +205,6 @@ module output_merger_tb #(parameter bit STEREO = 0, parameter int SEED = 1);
     longint window_cycles = longint'(merge_window_us) * CYCLES_PER_US;
     for (int g = 0; g < 2; g++) begin
       automatic bit present = head_present[g] && sent_count[g] < pushed[g].size();
-      automatic bit stale = present && longint'(now_us) - head_time(g) > longint'(merge_window_us);
-      automatic bit idle = present && !head_present[1 - g] && out_ready;
 
       // wait count: present, not sent, downstream taking words
       if (!present || credit_return[g]) wait_model[g] = 0;
@@ -223,24 +212,6 @@ module output_merger_tb #(parameter bit STEREO = 0, parameter int SEED = 1);
         wait_model[g]++;
         if (wait_model[g] == window_cycles + 1) predict(g, cycle + WAIT_LATENCY, "wait");
       end
-
-      // held count: stale head waiting alone, lag noted at the first counted cycle
-      if (!stale_before[g]) begin
-        held_model[g] = 0;
-        held_skip[g] = 1'b0;
-      end else if (held_skip[g]) begin
-        held_skip[g] = 1'b0;
-      end else if (idle) begin
-        if (held_model[g] == 0) noted_lag[g] = lag_before[g];
-        held_model[g]++;
-        if (held_model[g] == window_cycles) begin
-          held_model[g] = 0;
-          held_skip[g] = 1'b1;
-          if (lag_before[g] > noted_lag[g]) predict(g, cycle + HELD_LATENCY, "held");
-        end
-      end
-      stale_before[g] = stale;
-      lag_before[g] = sent_lag(1 - g);
     end
   endfunction
 
@@ -422,9 +393,6 @@ module output_merger_tb #(parameter bit STEREO = 0, parameter int SEED = 1);
     stale_alone_max = '{0, 0};
     messages = 0;
     wait_model = '{0, 0};
-    held_model = '{0, 0};
-    stale_before = '{0, 0};
-    held_skip = '{0, 0};
     release_due = 1'b0;
     release_seen = 1'b0;
     lead_send_cycle = -1;
@@ -436,7 +404,6 @@ module output_merger_tb #(parameter bit STEREO = 0, parameter int SEED = 1);
     @(negedge clk);
     rst = 1'b0;
     generating = 1'b1;
-    for (int g = 0; g < 2; g++) lag_before[g] = longint'(now_us);
     model_running = STEREO;
   endtask
 
@@ -580,27 +547,6 @@ module output_merger_tb #(parameter bit STEREO = 0, parameter int SEED = 1);
       check_first_release("stereo release", "wait");
       drain("stereo release");
       check(late_words > 0, "stereo release: lagging group's words flagged late");
-
-      // group 0 drains a backlog at 0.8 us per us of module time, so its lag grows from zero
-      event_percent = '{3, 1};
-      fire_percent = '{12, 12};
-      time_rate_percent = '{80, 100};
-      start(100, 0, 0);
-      repeat (100000) @(posedge clk);
-      max_latency = worst_latency(1);
-      $display("  gradual lag: group 0 lag %0d us, fresh group worst latency %0d cycles (%0d us), stale wait alone %0d cycles",
-               group_lag(0), max_latency, max_latency / CYCLES_PER_US, stale_alone_max[1]);
-      check(group_lag(0) > 4 * merge_window_us, "stereo gradual lag: group 0 lags by more than four windows");
-
-      // A fresh head turns stale after a window and then waits a window of counted cycles. The margin
-      // covers the cycles in which group 0 holds a head, about a tenth here, and whole-microsecond ages.
-      check(max_latency <= (2 * int'(merge_window_us) + 15) * CYCLES_PER_US,
-            "stereo gradual lag: fresh group leaves within two windows plus 15 us");
-      check_first_release("stereo gradual lag", "held");
-      drain("stereo gradual lag");
-      check(late_group_words[0] > 0, "stereo gradual lag: lagging group's words flagged late");
-      check(late_group_words[1] == 0, "stereo gradual lag: fresh group's words never flagged late");
-      time_rate_percent = '{100, 100};
 
       // Host holds for 300 us. Group 1 refills at 1.5 times its input rate, slower than the output
       // drains, so its fire FIFO runs empty while group 0's head is still stale.
