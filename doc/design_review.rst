@@ -350,3 +350,46 @@ and the EBR and DSP row counts. It found the faults below.
        7763dbd and cc8ad58 no failing path runs through it either, and the
        hr register slave reads channel B's registers in a registered group
        of their own.
+
+Lead behind a backlog
+---------------------
+
+After the first release the stereo merger's release rule was changed,
+because in the one-sided spill run group 1's markers were held up to 335 us
+while group 0's lag grew. The changed plan was reviewed in the same way,
+given only the requirements and the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Cover
+   * - D1
+     - Stereo, A at 40 Mev/s for 50 ms and B at 25 Mev/s. The plan led a
+       group whose head was a window newer than the other group's head.
+       The merger sends the older head, so B's 512-entry fire-mask FIFO
+       fills in about 20 us, B's input backs up behind it, and B's head
+       stays within a marker interval (4 us) of A's. The gap never reaches
+       50 us, A always has a head, and B's latency follows A's lag, about
+       19 ms at the end of the burst against 200 us. A lead after a head
+       has waited the window fails the same way, because B's head waits
+       only until A's head passes its time, a few microseconds.
+     - high
+     - A group leads when the other group's head is older than its own,
+       more than the window behind module time, and the other group's
+       channel is in spill mode (the spill flag through a two-flop
+       synchronizer into eng_clk). Times compare in full 32-bit width. The
+       leader's own spill mode is not asked, because B spills once it has
+       been held a few hundred microseconds. The held count of row S1 is
+       removed. B's bound is 185.7 us (`Rates and buffers <rates.rst>`__,
+       Sustained group beside a backlog).
+     - The merger's unit testbench in CI (unit_output), which checks the
+       cycle in which lead is entered. tb_lead_stereo in CI, with A above
+       the spill watermark and B firing from the start, every group-1
+       feature and marker within 200 us. The release step
+       long_spill_40m_25m_stereo, the full-length one-sided spill run with
+       B firing from the start, with the same latency check.

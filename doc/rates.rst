@@ -970,9 +970,82 @@ host taking words as they come.
 
 The margin is 124 us. In normal stereo operation the merge wait is the time
 to the other group's next entry, at most the 4 us marker interval plus its
-path. The 50 us line is the release bound that holds while the other group
-drains a backlog. Time jumps after input loss (up to 72 us) and drains after
-a burst are outside the sustained case.
+path. The 50 us line is the wait rule's bound for a group whose partner has
+gone quiet. Time jumps after input loss (up to 72 us) and drains after a
+burst are outside the sustained case.
+
+Sustained group beside a backlog
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We take sensor A bursting at 40 Mev/s and sensor B at the sustained
+25 Mev/s. While A's queues grow, the merger sends A's older entries first,
+so each of B's entries waits until A's head passes its time. B's wait is
+then A's lag behind module time, and B's own input backs up behind its full
+fire-mask FIFO. The lag rule releases B once A's head is more than the
+window behind module time and A's channel is in spill mode. B's latency is
+therefore bounded by the larger of the window and A's lag when A's channel
+enters spill mode, plus B's own path.
+
+A's lag at that moment is the time its head took to come through the
+words that were ahead of it. Spill mode starts when the bypass queue
+reaches its watermark, so at most these words stand ahead of the newest
+one:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 15
+
+   * - Queue on A's path
+     - Words
+   * - Bypass queue up to the watermark (SPILL_MARK, of 4,096)
+     - 3,072
+   * - Channel output queue
+     - 8
+   * - hr to eng crossing and its registered slice
+     - 1,026
+   * - Dispatcher item queue
+     - 4
+   * - Fire-mask FIFO and head register
+     - 513
+   * - Total
+     - 4,623
+
+We take A's drain rate as the sustained 25 Mev/s with markers, 26 M words/s,
+which is the least the module must take from a sensor. The watermark alone
+then gives 3,072 / 26 = 118.2 us, and the whole path 4,623 / 26 = 177.8 us.
+That is more than the 50 us window, so the lag decides.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 15
+
+   * - Stage, B's worst case beside A's backlog
+     - us
+   * - Merge wait, A's lag when its channel enters spill mode
+     - 177.8
+   * - Lead entry after A's spill flag, at most five eng_clk cycles
+     - 0.1
+   * - Link, rx crossing and stamping
+     - 0.4
+   * - Scrub debt, dispatcher, broadcast, lanes and fire entry
+     - 0.9
+   * - Expansion, output FIFO and bridge
+     - 6.5
+   * - Total
+     - 185.7
+
+The margin is 14.3 us. B's queue that built up during the wait drains
+afterwards, and each of its entries has waited no longer than the first,
+as long as B is drained faster than its 26 M words/s input. Note that the
+figure leaves out a swap with its clear pass on group 1 in the same
+interval. With the 18.5 us line of the sustained budget added, the bound is
+204.2 us and misses 200 us. If A drains faster than the sustained rate, its
+lag at spill entry is smaller in proportion. At A's burst drain of
+48.4 Mev/s (`Hazard rate`_), 49.4 M words/s, the whole path takes 94 us.
+
+A HyperRAM that is not yet trained keeps A in bypass until its queue is
+full, and the lag can then reach 5,647 / 26 = 217 us before the channel
+drops words. This bound holds only with the controller ready.
 
 Link-loss budget
 ----------------
