@@ -379,10 +379,12 @@ given only the requirements and the change.
        has waited the window fails the same way, because B's head waits
        only until A's head passes its time, a few microseconds.
      - high
-     - A group leads when the other group's head is older than its own,
-       more than the window behind module time, and the other group's
-       channel is in spill mode (the spill flag through a two-flop
-       synchronizer into eng_clk). Times compare in full 32-bit width. The
+     - A group leads when the other group's head goes before its own in
+       (time, group) order, is more than the window behind module time,
+       and the other group's channel is in spill mode (the spill flag
+       through a two-flop synchronizer into eng_clk). Equal times count,
+       because the held group's head mostly has the same microsecond as the
+       other's. Times compare in full 32-bit width. The
        leader's own spill mode is not asked, because B spills once it has
        been held a few hundred microseconds. The held count of row S1 is
        removed. B's bound is 185.7 us (`Rates and buffers <rates.rst>`__,

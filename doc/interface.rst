@@ -373,9 +373,10 @@ one the RTL gives, and the rows that a host may not expect say so.
        to put a channel in spill mode, after which the lag rule can release
        the other group.
    * - Both channels in spill mode
-     - The group whose head is newer is released once the older head is
-       more than the window behind module time. The older group's words
-       that then follow out of order carry the late flag.
+     - The group whose head comes second in (time, group) order is
+       released once the other head is more than the window behind module
+       time. The other group's words that then follow out of order carry
+       the late flag.
    * - Register access into a domain in reset
      - OW_REG_ERROR with code 1. This includes a target that enters reset
        before it answers.

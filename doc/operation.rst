@@ -48,9 +48,9 @@ in the `specification <specification.rst>`__ (Output merger).
   (R_MERGE_WINDOW x 75 cycles, 50 us after reset), counting only cycles in
   which the output FIFO accepts words. This releases a group whose partner
   has gone quiet.
-- Lag rule. The other group's head is older than its own, more than the
-  merge window behind module time, and the other group's channel is in
-  spill mode. This releases a group held behind a backlog.
+- Lag rule. The other group's head goes before its own by (time, group),
+  is more than the merge window behind module time, and the other group's
+  channel is in spill mode. This releases a group held behind a backlog.
 
 Lead mode is held by one group at a time, so a group that enters it ends it
 for the other. It cannot end before the lead group has sent an entry.

@@ -812,12 +812,17 @@ A group enters lead mode by either of two rules.
   empty. If cycle c holds the (75 x merge_window_us + 1)-th wait cycle of
   group g's head, g holds lead from cycle c + 2.
 - Lag rule. If in cycle t both head registers hold an entry, the other
-  group's head time is earlier than g's head time, now_us is more than
-  merge_window_us and less than 2^31 us after the other group's head time,
-  and the backlog bit of the other group is set, then g holds lead from
-  cycle t + 2.
+  group's head is lower than g's head in (time, group) order, now_us is
+  more than merge_window_us and less than 2^31 us after the other group's
+  head time, and the backlog bit of the other group is set, then g holds
+  lead from cycle t + 2.
 
-The lag rule is taken on the values of cycle t alone, so it does not matter
+Lower in (time, group) order means an earlier time, or the same time with
+the other group being group 0. Equal times must count, because a group held
+behind another mostly has a head with the same microsecond as the head it
+waits for. Group 1 can therefore lead from equal head times, and group 0
+only from a group 1 head with an earlier time. The lag rule is taken on the
+values of cycle t alone, so it does not matter
 whether its conditions still hold in cycle t + 1. It does not look at
 out_ready, at g's own backlog bit or at how long any head has waited. With
 the reset window and an earlier head 51 us behind now_us the rule holds,

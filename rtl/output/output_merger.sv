@@ -291,7 +291,9 @@ module output_merger
     // Lead behind a backlog
     // A group held behind a backlogged group never has a head that waits long, because each of
     // its heads leaves as soon as the other group passes its time. So the other group's head is
-    // judged instead. The flag is registered, so lead starts two cycles after the heads show it.
+    // judged instead. Its order against the held head is (time, group), because the held head
+    // mostly carries the same microsecond. The flag is registered, so lead starts two cycles after
+    // the heads show it.
     logic [1:0] lag_passed;
 
     always_ff @(posedge clk or posedge rst) begin
@@ -302,7 +304,7 @@ module output_merger
           logic [31:0] lag;
           lag = now_us - head_entry[1 - g].time_us;
           lag_passed[g] <= head_valid[g] && head_valid[1 - g] && backlog[1 - g] &&
-                           !not_after(head_entry[g].time_us, head_entry[1 - g].time_us) &&
+                           lower(head_entry[1 - g].time_us, 1'(1 - g), head_entry[g].time_us, 1'(g)) &&
                            lag < 32'h8000_0000 && lag > 32'(merge_window_us);
         end
       end
