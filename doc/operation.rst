@@ -68,11 +68,10 @@ Order is kept while the host is slow. The wait count stands still while the
 output FIFO is full, and a host hold ages both heads but puts neither
 channel in spill mode unless it outlasts the bypass queue, whose spill
 watermark of 3,072 words is 118 us of input at the sustained rate. A longer
-hold can start the lag rule, and the
-group released then sends ahead of the other with the late flag on the
-other group's words that follow out of order. Without a release, a group
-behind a 0.75 M-word backlog would hold the other group's features for
-about 42 ms against the 200 us limit.
+hold can start the lag rule, and the group released then sends ahead of the
+other, with the late flag on the other group's words that follow out of
+order. Without a release, a group behind a 0.75 M-word backlog would hold
+the other group's features for about 42 ms against the 200 us limit.
 
 The late flag is set on a feature word exactly when its entry's
 (time, group) is lower than the largest (time, group) of any entry sent

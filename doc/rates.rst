@@ -1043,6 +1043,11 @@ interval. With the 18.5 us line of the sustained budget added, the bound is
 lag at spill entry is smaller in proportion. At A's burst drain of
 48.4 Mev/s (`Hazard rate`_), 49.4 M words/s, the whole path takes 94 us.
 
+In the short case lead_stereo (CI step tb_lead_stereo), A's channel entered
+spill mode at 614 us with A's head 112 us behind module time, group 1 led
+from then on without spilling, and its features and markers stayed within
+113.3 us.
+
 A HyperRAM that is not yet trained keeps A in bypass until its queue is
 full, and the lag can then reach 5,647 / 26 = 217 us before the channel
 drops words. This bound holds only with the controller ready.

@@ -178,11 +178,11 @@ between units, so they show only how far each unit is from its clock.
    * - output_merger, mono
      - ``ooc_output.sh``
      - 75
-     - 106 to 110 over seeds 1 and 2
+     - 105 on seed 1
    * - output_merger, stereo
      - ``ooc_output.sh``
      - 75
-     - 121
+     - 117 on seed 1
    * - usb_bridge
      - ``ooc_output.sh``
      - 100
@@ -821,11 +821,12 @@ Lower in (time, group) order means an earlier time, or the same time with
 the other group being group 0. Equal times must count, because a group held
 behind another mostly has a head with the same microsecond as the head it
 waits for. Group 1 can therefore lead from equal head times, and group 0
-only from a group 1 head with an earlier time. The lag rule is taken on the
-values of cycle t alone, so it does not matter
+only from a group 1 head with an earlier time.
+
+The lag rule is taken on the values of cycle t alone, so it does not matter
 whether its conditions still hold in cycle t + 1. It does not look at
 out_ready, at g's own backlog bit or at how long any head has waited. With
-the reset window and an earlier head 51 us behind now_us the rule holds,
+the reset window and the other head 51 us behind now_us the rule holds,
 and at exactly 50 us it does not.
 
 .. list-table::
