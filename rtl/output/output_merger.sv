@@ -289,11 +289,9 @@ module output_merger
     end
 
     // Lead behind a backlog
-    // A group held behind a backlogged group never has a head that waits long, because each of
-    // its heads leaves as soon as the other group passes its time. So the other group's head is
-    // judged instead. Its order against the held head is (time, group), because the held head
-    // mostly carries the same microsecond. The flag is registered, so lead starts two cycles after
-    // the heads show it.
+    // A held group's heads leave as soon as the other group passes their time, so none waits long
+    // and the other group's head is judged instead. Heads compare by (time, group), because the
+    // held head mostly carries the same microsecond.
     logic [1:0] lag_passed;
 
     always_ff @(posedge clk or posedge rst) begin
@@ -518,7 +516,7 @@ module output_merger
     end
   end
 
-  wire unused_inputs = ^{now_us, merge_window_us, backlog, fe_valid, fe_entry, head_valid, head_wordless, fifo_present, fifo_time,
-                         fifo_wordless};
+  wire unused_inputs = ^{now_us, merge_window_us, backlog, fe_valid, fe_entry, head_valid, head_wordless, fifo_present,
+                         fifo_time, fifo_wordless};
 
 endmodule
