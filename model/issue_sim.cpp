@@ -66,8 +66,11 @@ IssueSim::IssueSim(const IssueConfig& config) : config_(config) { reset(); }
 
 void IssueSim::reset() {
   for (auto& channel : channels_) channel.clear();
+  for (auto& pops : pops_) pops.clear();
   writes_.clear();
   counters_ = {};
+  bad_pops_ = 0;
+  first_bad_pop_.clear();
   last_pick_ = false;
   taken_valid_ = false;
   taken_channel_ = 0;
@@ -98,6 +101,8 @@ void IssueSim::reset() {
 }
 
 void IssueSim::offer(int channel, uint16_t word, uint64_t cycle) { channels_[channel].push_back({word, cycle}); }
+
+void IssueSim::pop(int group, uint64_t cycle) { pops_[group].push_back(cycle); }
 
 bool IssueSim::write_register(uint64_t cycle, uint16_t address, uint32_t data) {
   writes_.push_back({cycle, address, data});
@@ -341,6 +346,7 @@ void IssueSim::step_group(Group& group, bool push_valid, const Item& push_item) 
   bool stall = !group.slots.empty() && hazard;
   if (stall) ++counters_[group.slots.front().channel].stalls;
   if (!issue && !stall && work) ++counters_[slot_in.channel].idle;
+  if (!group.slots.empty() && !stall && group.slots.front().entry && group.credits == 0) ++group.credit_waits;
   if (issue) {
     const Slot& slot_head = group.slots.front();
     IssueCounters& counter = counters_[slot_head.channel];
@@ -523,10 +529,35 @@ void IssueSim::step_group(Group& group, bool push_valid, const Item& push_item) 
       next.issued_age[h] = group.issued_age[h] < loop_depth ? group.issued_age[h] + 1 : group.issued_age[h];
   }
   next.op_valid = issue;
-  bool credit_return = !group.credit_due.empty() && group.credit_due.front() <= now_;
-  if (credit_return) next.credit_due.pop_front();
-  if (issue && group.slots.front().entry) next.credit_due.push_back(now_ + static_cast<uint64_t>(config_.credit_latency));
-  next.credits = group.credits - (issue && group.slots.front().entry ? 1 : 0) + (credit_return ? 1 : 0);
+
+  // CREDITS
+  bool entry_issued = issue && group.slots.front().entry;
+  bool credit_return = false;
+  if (config_.logged_pops) {
+    int index = &group == &groups_[1];
+    std::deque<uint64_t>& pops = pops_[index];
+    credit_return = !pops.empty() && pops.front() <= now_;
+    if (credit_return) {
+      ++next.pops_done;
+      bool early = group.entries_out == 0;
+      bool crowded = pops.front() < now_;
+      if (early || crowded) {
+        if (bad_pops_ == 0)
+          first_bad_pop_ = "pop of group " + std::to_string(index) + " logged for cycle " + std::to_string(pops.front()) +
+                           ", " + (early ? "no entry issued before it" : "a pop already in that cycle") +
+                           ", model cycle " + std::to_string(now_);
+        ++bad_pops_;
+      }
+      pops.pop_front();
+    }
+  } else {
+    credit_return = !group.credit_due.empty() && group.credit_due.front() <= now_;
+    if (credit_return) next.credit_due.pop_front();
+    if (entry_issued) next.credit_due.push_back(now_ + static_cast<uint64_t>(config_.credit_latency));
+  }
+  next.credits = group.credits - (entry_issued ? 1 : 0) + (credit_return ? 1 : 0);
+  next.entries_out = std::max(0, group.entries_out - (credit_return ? 1 : 0)) + (entry_issued ? 1 : 0);
+  next.peak_entries_out = std::max(group.peak_entries_out, next.entries_out);
   if (issue) next.idle_count = 0;
   else if (group.idle_count != 31) next.idle_count = group.idle_count + 1;
 

@@ -21,6 +21,7 @@ struct IssueConfig {
   bool stereo = false;
   int credits = 512;
   int credit_latency = 16;   // cycles from an entry's issue to its credit, for a host that takes freely
+  bool logged_pops = false;  // credits come back only at the fire FIFO pops given by pop()
 };
 
 class IssueSim {
@@ -29,6 +30,9 @@ class IssueSim {
 
   // The word can be taken from the given cycle on, after the channel's earlier words.
   void offer(int channel, uint16_t word, uint64_t cycle);
+  // The group's fire FIFO head leaves in the given cycle and returns its credit. Pops of one
+  // group must come in cycle order.
+  void pop(int group, uint64_t cycle);
   // Register write with reg_valid in the given cycle. Returns false for one the model cannot follow.
   bool write_register(uint64_t cycle, uint16_t address, uint32_t data);
   void reset();
@@ -45,6 +49,15 @@ class IssueSim {
   const std::string& first_late_take() const { return first_late_take_; }
   uint64_t refused_writes() const { return refused_writes_; }
   uint64_t group_cycles(int group) const;   // cycles from the first to the last issue of the group
+
+  // Fire FIFO side, counted per group
+  uint64_t credit_waits(int group) const { return groups_[group].credit_waits; }
+  int entries_out(int group) const { return groups_[group].entries_out; }
+  int peak_entries_out(int group) const { return groups_[group].peak_entries_out; }
+  uint64_t pops_done(int group) const { return groups_[group].pops_done; }
+  // Pops with no entry issued before them, or two in one cycle, the first one described
+  uint64_t bad_pops() const { return bad_pops_; }
+  const std::string& first_bad_pop() const { return first_bad_pop_; }
 
   struct Item {
     int kind = 0;
@@ -113,6 +126,10 @@ class IssueSim {
     unsigned idle_count = 0;
     bool op_valid = false;
     std::deque<uint64_t> credit_due;
+    int entries_out = 0;       // issued and not yet popped, in the engines or the fire FIFO
+    int peak_entries_out = 0;
+    uint64_t credit_waits = 0;
+    uint64_t pops_done = 0;
     int64_t first_issue = -1;
     int64_t last_issue = -1;
   };
@@ -136,6 +153,7 @@ class IssueSim {
   std::array<std::deque<Offered>, 2> channels_;
   std::deque<Write> writes_;
   std::array<Group, 2> groups_;
+  std::array<std::deque<uint64_t>, 2> pops_;   // kept out of Group, which is copied every cycle
   std::array<IssueCounters, 2> counters_;
 
   // take and decode stages
@@ -164,6 +182,8 @@ class IssueSim {
   uint64_t late_takes_ = 0;
   std::string first_late_take_;
   uint64_t refused_writes_ = 0;
+  uint64_t bad_pops_ = 0;
+  std::string first_bad_pop_;
 };
 
 }  // namespace snn

@@ -337,10 +337,11 @@ void run_hazard() {
 }
 
 // RUN COMPARISON
-// The testbench's tap log dates every take, and the model input places the register writes
-// between the takes. The model is fed each word at its logged take cycle and must take it
-// then. Each counter read of the case is compared with the model's counter over the cycles
-// between the read command and its response.
+// The testbench's tap log dates every take and every fire FIFO pop, and the model input places
+// the register writes between the takes. The model is fed each word at its logged take cycle
+// and must take it then, and gets each credit back at its logged pop. Each counter read of the
+// case is compared with the model's counter over the cycles between the read command and its
+// response.
 constexpr double eng_period_ns = 1000.0 / 75.0;
 
 struct Take {
@@ -421,13 +422,19 @@ int run_compare(const std::string& image, const std::string& case_path, const st
     return 1;
   }
 
-  // TAKES
+  // TAKES AND FIRE FIFO POPS
   std::vector<Take> takes;
+  std::vector<std::pair<uint64_t, int>> pops;
   for (size_t index = 0; index < tap_lines.size(); ++index) {
     unsigned long long time_ns;
     int channel;
     unsigned word;
     char tail;
+    if (std::sscanf(tap_lines[index].c_str(), "%llu credit %d %c", &time_ns, &channel, &tail) == 2 &&
+        (channel == 0 || (channel == 1 && image == "stereo"))) {
+      pops.push_back({time_ns, channel});
+      continue;
+    }
     if (std::sscanf(tap_lines[index].c_str(), "%llu %d %x %c", &time_ns, &channel, &word, &tail) != 3 || channel < 0 ||
         channel > 1 || word > 0xFFFF) {
       check_line(false, "issue_inputs", tap_path + ":" + std::to_string(index + 1) + " not understood");
@@ -435,8 +442,8 @@ int run_compare(const std::string& image, const std::string& case_path, const st
     }
     takes.push_back({time_ns, channel, static_cast<uint16_t>(word)});
   }
-  if (takes.empty()) {
-    check_line(false, "issue_inputs", "no takes in " + tap_path);
+  if (takes.empty() || pops.empty()) {
+    check_line(false, "issue_inputs", std::string(takes.empty() ? "no takes" : "no fire FIFO pops") + " in " + tap_path);
     return 1;
   }
 
@@ -500,6 +507,7 @@ int run_compare(const std::string& image, const std::string& case_path, const st
   // MODEL RUN
   snn::IssueConfig config;
   config.stereo = image == "stereo";
+  config.logged_pops = true;
   snn::IssueSim sim(config);
   uint64_t first_cycle = writes.size() + 8;
   auto cycle_at = [&](uint64_t time_ns) -> uint64_t {
@@ -521,6 +529,7 @@ int run_compare(const std::string& image, const std::string& case_path, const st
     }
     if (index < takes.size()) sim.offer(takes[index].channel, takes[index].word, take_cycle);
   }
+  for (const auto& [time_ns, group] : pops) sim.pop(group, cycle_at(time_ns));
   fail_if(writes_followed, "issue_writes", std::to_string(writes.size()) + " engine register writes placed between takes");
 
   // The first read of each counter is the baseline, and later reads are compared as changes
@@ -573,6 +582,10 @@ int run_compare(const std::string& image, const std::string& case_path, const st
           std::to_string(takes.size()) + " takes, " + std::to_string(sim.late_takes()) + " at another cycle than logged" +
               (sim.late_takes() ? ", first: " + sim.first_late_take() : ""));
   fail_if(sim.refused_writes() == 0, "issue_refused", std::to_string(sim.refused_writes()) + " kernel writes refused");
+  uint64_t pops_done = sim.pops_done(0) + sim.pops_done(1);
+  fail_if(sim.bad_pops() == 0 && pops_done > 0, "issue_pops",
+          std::to_string(pops_done) + " of " + std::to_string(pops.size()) + " fire FIFO pops followed, " +
+              std::to_string(sim.bad_pops()) + " out of place" + (sim.bad_pops() ? ", first: " + sim.first_bad_pop() : ""));
 
   // FEATURE RATE AT THE BRIDGE
   // Feature words per 100 us of bridge time, and the longest run of windows at 25 M/s or more
@@ -597,7 +610,8 @@ int run_compare(const std::string& image, const std::string& case_path, const st
   // SUMMARY
   // Model counts from the first counter read to the end of the comparison
   std::printf("| Channel | Events | Stall cycles | Idle cycles | Stalls per event | Idle per event | "
-              "Peak take rate over 20 us (Mev/s) |\n|---|---|---|---|---|---|---|\n");
+              "Peak take rate over 20 us (Mev/s) | Credit wait cycles | Peak entries out |\n"
+              "|---|---|---|---|---|---|---|---|---|\n");
   for (int channel = 0; channel < (config.stereo ? 2 : 1); ++channel) {
     snn::IssueCounters counters = sim.counters()[channel];
     counters.events -= at_baseline[channel].events;
@@ -615,10 +629,10 @@ int run_compare(const std::string& image, const std::string& case_path, const st
       while (event_times[last] - event_times[first] >= 20000) ++first;
       peak = std::max(peak, last - first + 1);
     }
-    std::printf("| %c | %llu | %llu | %llu | %.5f | %.4f | %.2f |\n", "AB"[channel],
+    std::printf("| %c | %llu | %llu | %llu | %.5f | %.4f | %.2f | %llu | %d |\n", "AB"[channel],
                 static_cast<unsigned long long>(counters.events), static_cast<unsigned long long>(counters.stalls),
                 static_cast<unsigned long long>(counters.idle), counters.stalls / events, counters.idle / events,
-                peak / 20.0);
+                peak / 20.0, static_cast<unsigned long long>(sim.credit_waits(channel)), sim.peak_entries_out(channel));
   }
   std::printf("%d failed\n", failed);
   return failed ? 1 : 0;

@@ -833,6 +833,70 @@ TEST(issue_take_sharing) {
   }
 }
 
+// With pops taken from a run and none given, the group issues its 512 credits (the mark and 511
+// events) and then waits, every waiting cycle counted as idle.
+TEST(issue_credit_wait_at_full_fifo) {
+  snn::IssueConfig config;
+  config.logged_pops = true;
+  snn::IssueSim sim(config);
+  offer_full_time(sim, 0, 3000, 0);
+  for (int index = 0; index < 600; ++index) sim.offer(0, event_at(index % 160, 40), 0);
+  sim.run_until(1500);
+  CHECK_EQ(sim.counters()[0].events, 511);
+  CHECK_EQ(sim.entries_out(0), 512);
+  uint64_t idle = sim.counters()[0].idle;
+  uint64_t waits = sim.credit_waits(0);
+  sim.run_until(2500);
+  CHECK_EQ(sim.counters()[0].events, 511);
+  CHECK_EQ(sim.counters()[0].idle - idle, 1000);
+  CHECK_EQ(sim.credit_waits(0) - waits, 1000);
+  CHECK(!sim.drained());
+}
+
+// After a hold the first pop returns its credit at the end of its cycle, and the waiting event
+// issues in the next cycle. One pop per cycle then lets the rest through at one per cycle.
+TEST(issue_release_after_hold) {
+  snn::IssueConfig config;
+  config.logged_pops = true;
+  snn::IssueSim sim(config);
+  offer_full_time(sim, 0, 3000, 0);
+  for (int index = 0; index < 600; ++index) sim.offer(0, event_at(index % 160, 40), 0);
+  const uint64_t release = 2000;
+  for (uint64_t cycle = release; cycle < release + 600; ++cycle) sim.pop(0, cycle);
+  sim.run_until(release + 1);
+  CHECK_EQ(sim.counters()[0].events, 511);
+  sim.run_until(release + 2);
+  CHECK_EQ(sim.counters()[0].events, 512);
+  sim.run_until(release + 2 + 87);
+  CHECK_EQ(sim.counters()[0].events, 599);
+  sim.run_until(release + 700);
+  CHECK(sim.drained());
+  CHECK_EQ(sim.counters()[0].events, 600);
+  CHECK_EQ(sim.pops_done(0), 600);
+  CHECK_EQ(sim.entries_out(0), 1);
+  CHECK_EQ(sim.peak_entries_out(0), 512);
+  CHECK_EQ(sim.bad_pops(), 0);
+}
+
+// A pop logged ahead of any issued entry, or two in one cycle, is reported.
+TEST(issue_pop_out_of_place) {
+  snn::IssueConfig config;
+  config.logged_pops = true;
+  snn::IssueSim early(config);
+  early.pop(0, 3);
+  early.run_until(10);
+  CHECK_EQ(early.bad_pops(), 1);
+
+  snn::IssueSim crowded(config);
+  offer_full_time(crowded, 0, 3000, 0);
+  crowded.offer(0, event_at(10, 10), 0);
+  crowded.pop(0, 40);
+  crowded.pop(0, 40);
+  crowded.run_until(100);
+  CHECK_EQ(crowded.bad_pops(), 1);
+  CHECK_EQ(crowded.pops_done(0), 2);
+}
+
 // A word offered for a cycle the take cannot serve is reported as a late take.
 TEST(issue_late_take) {
   snn::IssueConfig config;

@@ -13,6 +13,9 @@
 `ifndef TB_FLASH_SCK
 `define TB_FLASH_SCK dut.u_core.u_usb_regs.mclk.u_usrmclk.USRMCLKI
 `endif
+`ifndef TB_CREDIT_RETURN
+`define TB_CREDIT_RETURN dut.u_core.credit_return
+`endif
 `define TB_TAP dut.u_core.u_dispatcher
 `define TB_REG dut.u_core
 
@@ -285,6 +288,8 @@ module tb_top;
   // it is in reset.
   bit eng_rst_seen, eng_rst_released;
 
+  wire [1:0] credit_tap = `TB_CREDIT_RETURN;  // fire FIFO pops, one per group
+
   function automatic void model_line(input string text);
     if (!model_open) return;
     $fdisplay(model_fd, "%s", text);
@@ -310,6 +315,8 @@ module tb_top;
       if (tap_log_fd != 0) $fdisplay(tap_log_fd, "%0d %0d %04h", $time, `TB_TAP.take_channel, `TB_TAP.take_word);
       track_tap(int'(`TB_TAP.take_channel), `TB_TAP.take_word);
     end
+    for (int group = 0; group < 2; group++)
+      if (credit_tap[group] === 1'b1 && tap_log_fd != 0) $fdisplay(tap_log_fd, "%0d credit %0d", $time, group);
     if (`TB_REG.eng_reg_valid === 1'b1 && `TB_REG.eng_reg_write === 1'b1)
       model_line($sformatf("R %04h %08h", `TB_REG.eng_reg_addr, `TB_REG.eng_reg_wdata));
   end
