@@ -124,85 +124,124 @@ always at least six cycles apart while issue runs freely, so no row stalls.
 RTL against the model
 ^^^^^^^^^^^^^^^^^^^^^
 
-The top-level testbench logs every take with its time when
-``TB_PLUSARGS=+tap_log=FILE`` is given. ``build/model/snn_figures --compare``
-then feeds each word to the model at its logged take cycle, places the
-engine register writes of the model input between the takes, and compares
-each counter read of the case with the model's count over the cycles between
-the read command and its answer. The model must take every word in its
-logged cycle, which checks the take arbitration and the room test.
+The top-level testbench logs every take and every fire-mask FIFO pop with its
+time when ``TB_PLUSARGS=+tap_log=FILE`` is given. A pop is the merger's
+credit_return for one group, logged as ``<ns> credit <group>``.
+``build/model/snn_figures --compare`` then feeds each word to the model at its
+logged take cycle, places the engine register writes of the model input
+between the takes, returns one credit to the group at the end of each logged
+pop cycle, and compares each counter read of the case with the model's count
+over the cycles between the read command and its answer. The model must take
+every word in its logged cycle, which checks the take arbitration and the
+room test. A pop logged while the model has no entry of that group out, or a
+second pop of one group in one cycle, fails the comparison (issue_pops), and
+so does a tap log without pops.
+
+We take the pop cycles from the run rather than model the output side. When
+an entry leaves its FIFO depends on the words of the entries ahead of it (one
+per fired lane, from fire masks that only the bit-exact model knows), on the
+stereo merge, which works on module time, on the output FIFO's crossing into
+usb_clk, which drifts against eng_clk, and on the bridge and the host's
+holds. The model follows everything from the take to the credit count, and
+keeps the count of entries out (issued and not yet popped, at most 512). A
+change of the bridge's latency therefore changes the logged pops but not the
+model. Run alone, as in the hazard table above, the model returns each
+credit 16 cycles after its entry issues, which holds while the host takes
+words freely.
 
 The rate cases of ``tests/gen/cases_rate.py`` read every dispatcher counter
 once after link up and before the traffic, and once after the backlog has
 gone. The second read is compared as a change since the first. The first
 full-time words wait 768 cycles for the engines' reset clear, which the model
-does not follow, and in the runs below the RTL counts 725 more idle cycles
-per group there. The model returns each credit 16 cycles after its entry
-issues, which is right only while the host takes words freely.
+does not follow, and in the runs below the RTL counts about 725 more idle
+cycles per group there. A counter that still counts while its read is in
+flight is compared with the model's range over that read (R_OPS_B in the
+stereo runs).
+
+The figures below come from the RTL of release 1.0 (commit cc8ad58). Credit
+wait cycles are the model's cycles in which the head operation needed a
+credit and the group had none.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 8 12 12 13 13 12
+   :widths: 30 8 12 12 14 12 12
 
    * - Case
      - Channel
      - Events
      - Stall cycles, RTL and model
-     - Idle cycles per event, RTL
-     - Idle cycles per event, model
+     - Idle cycles per event, RTL and model
+     - Credit wait cycles
      - Peak take rate over 20 us, Mev/s
    * - rate_features_mono
      - A
      - 6,250
      - 0, 0
-     - 1.853
-     - 1.853
+     - 1.852
+     - 0
      - 25.8
    * - rate_features_stereo
      - A, B
      - 6,250 each
      - 0, 0
-     - 1.866, 1.863
-     - 1.866, 1.863
+     - 1.864, 1.865
+     - 0, 0
      - 25.9
    * - long_rate_dense_mono
      - A
      - 262,500
      - 0, 0
-     - 1.826
-     - 1.826
+     - 1.825
+     - 0
      - 25.9
    * - long_rate_dense_stereo
      - A, B
      - 262,500 each
      - 0, 0
-     - 1.840, 1.838
-     - 1.840, 1.838
+     - 1.838, 1.839
+     - 0, 0
      - 25.9
    * - long_rate_backpressure_mono
      - A
      - 262,500
      - 0, 0
-     - 1.827
-     - 1.677
+     - 1.826
+     - 41,694
      - 54.9
    * - long_rate_backpressure_stereo
      - A, B
      - 262,500 each
      - 0, 0
-     - 1.847, 1.845
-     - 1.645, 1.641
+     - 1.845, 1.846
+     - 57,393, 57,846
      - 35.5
 
-In the runs where the host takes words freely every counter agrees exactly
-with the model, and every take falls in the model's cycle. Events, stalls,
-scrubs and operations also agree in the backpressure runs. There R_IDLE
-exceeds the model by the cycles in which the group waited for credits during
-the holds, which the model does not see: 52,872 cycles on A and 53,593 on B
-in the stereo run and 39,517 on A in the mono run, or about 710 us and
-530 us of the 1,190 us of holds. The fire-mask FIFO and the output FIFO
-take up the rest of each hold. These two R_IDLE checks fail in the
-comparison, and they stay in as a stated difference.
+Every counter agrees exactly with the model in all six runs, and every take
+falls in the model's cycle. In the backpressure runs each group had all 512
+credits out during the holds and waited for the merger's pops. Before the
+pops were taken from the run, the model returned every credit 16 cycles after
+issue and R_IDLE exceeded it by the following amounts (same RTL and runs).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Run
+     - R_IDLE, RTL
+     - Model, credits after 16 cycles
+     - Model, credits at the logged pops
+   * - long_rate_backpressure_mono, A
+     - 479,441
+     - 439,910
+     - 479,441
+   * - long_rate_backpressure_stereo, A
+     - 484,389
+     - 431,434
+     - 484,389
+   * - long_rate_backpressure_stereo, B
+     - 484,682
+     - 430,992
+     - 484,682
 
 No run stalled. Free issue keeps operations of two stamp vectors apart, and
 after a hold the first operations with the new stamps are the tick's debt
@@ -214,17 +253,16 @@ because the input runs at a third of the issue rate. The peak take rate over
 stereo image both channels drain together and share the take, 35.5 Mev/s
 each, as in the model's 36.2 Mev/s row above.
 
-The runs were made with the commands below. The model's baseline idle count
-was also matched once, in the short mono run, by holding its engines busy
-until 757 cycles after the first take. That trial is not part of the check.
+The runs were made with the commands below, the short cases from
+``tests/cases/`` in the same way. The model's baseline idle count was also
+matched once, in the short mono run, by holding its engines busy until 757
+cycles after the first take. That trial is not part of the check.
 
 .. code-block:: sh
 
-   python3 tests/gen/gen_cases.py --long DIR --case long_rate_dense_mono
-   TB_TIMEOUT=7000 TB_PLUSARGS=+tap_log=TAP bash tb/run_top.sh mono DIR/long_rate_dense_mono.txt BUILD
-   build/model/snn_figures --compare --image mono --case DIR/long_rate_dense_mono.txt \
-     --model-in BUILD/runs/long_rate_dense_mono-mono/model_in.txt --tap-log TAP \
-     --bridge-out BUILD/runs/long_rate_dense_mono-mono/bridge_out.txt
+   python3 tests/gen/gen_cases.py --long build/long_cases
+   TB_TIMEOUT=7000 bash tb/run_issue_compare.sh mono build/long_cases/long_rate_backpressure_mono.txt build/tb
+   TB_TIMEOUT=7000 bash tb/run_issue_compare.sh stereo build/long_cases/long_rate_backpressure_stereo.txt build/tb
 
 Queues
 ------

@@ -444,8 +444,18 @@ and then cost at most 3 cycles per change. Dense neighbour bursts inside one
 tick do not stall at all. Stall cycles are counted per channel in
 R_STALLS_x. Idle cycles, in which work waits but nothing issues and no stall
 is counted, go to R_IDLE_x. The issue model predicts both counters from the
-stamped stream and the take cycles, and its figures and the measured ones
-are given in `Rates and buffers <rates.rst>`__.
+stamped stream, the take cycles and the fire-mask FIFO pops, and its figures
+and the measured ones are given in `Rates and buffers <rates.rst>`__.
+
+The issue model follows the dispatcher cycle by cycle up to the credit count.
+It does not follow the output side. When an entry leaves the fire-mask FIFO
+depends on the fire masks of the entries ahead of it, on the stereo merge, on
+the output FIFO's crossing into usb_clk, which drifts against eng_clk, and on
+the bridge and the host. Compared with a run, the model therefore takes the
+cycle of every pop (credit_return) from the testbench's tap log and returns
+the credit at the end of that cycle, as the dispatcher does. Run on its own,
+it returns each credit 16 cycles after its entry issues, which holds only
+while the host takes words freely.
 
 Decay and stochastic rounding
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -544,10 +544,12 @@ int run_compare(const std::string& image, const std::string& case_path, const st
   std::map<uint16_t, Baseline> baselines;
   size_t compared = 0;
   std::array<snn::IssueCounters, 2> at_baseline{};
+  std::array<uint64_t, 2> waits_at_baseline{};
   for (const CounterRead& read : reads) {
     if (&read == &reads.front()) {
       sim.run_until(cycle_at(read.sent_ns));
       at_baseline = sim.counters();
+      waits_at_baseline = {sim.credit_waits(0), sim.credit_waits(1)};
     }
     std::string name = counter_name(read.address);
     if (!read.answered) {
@@ -632,7 +634,8 @@ int run_compare(const std::string& image, const std::string& case_path, const st
     std::printf("| %c | %llu | %llu | %llu | %.5f | %.4f | %.2f | %llu | %d |\n", "AB"[channel],
                 static_cast<unsigned long long>(counters.events), static_cast<unsigned long long>(counters.stalls),
                 static_cast<unsigned long long>(counters.idle), counters.stalls / events, counters.idle / events,
-                peak / 20.0, static_cast<unsigned long long>(sim.credit_waits(channel)), sim.peak_entries_out(channel));
+                peak / 20.0, static_cast<unsigned long long>(sim.credit_waits(channel) - waits_at_baseline[channel]),
+                sim.peak_entries_out(channel));
   }
   std::printf("%d failed\n", failed);
   return failed ? 1 : 0;
