@@ -243,6 +243,31 @@ issue and R_IDLE exceeded it by the following amounts (same RTL and runs).
      - 430,992
      - 484,682
 
+The two backpressure runs and both rate_features cases were also run on the
+bridge with every pin registered in its I/O cell (commit 60ac16a), and every
+counter again equals the model. The dense long runs were not repeated there. The pops come later there, so the groups wait longer for credits
+and the mono backlog drains more slowly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 16 20 22
+
+   * - Run, bridge of commit 60ac16a
+     - Channel
+     - R_IDLE, RTL and model
+     - Credit wait cycles
+     - Peak take rate over 20 us, Mev/s
+   * - long_rate_backpressure_mono
+     - A
+     - 480,378
+     - 71,938
+     - 44.8
+   * - long_rate_backpressure_stereo
+     - A, B
+     - 484,438, 484,732
+     - 58,433, 58,893
+     - 35.1, 35.3
+
 No run stalled. Free issue keeps operations of two stamp vectors apart, and
 after a hold the first operations with the new stamps are the tick's debt
 scrubs, which seldom land next to the burst. The idle cycles per event near
