@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import bisect
 import re
 import sys
 
@@ -182,6 +183,62 @@ def latency_report(stereo, model, pairs, origin, send_times, limit_us, limit_gro
     return report("latency", ok, ", ".join(parts))
 
 
+def marker_report(stereo, model, pairs, trace_path, limit_us, limit_groups):
+    """Latency of every compared OW_MARKER word, from the time that module time first showed
+    the marker's time to its bridge pin time."""
+    try:
+        trace = read_numbers(trace_path, 2)
+    except (OSError, ValueError) as error:
+        return report("marker_latency", False, str(error))
+    if not trace:
+        return report("marker_latency", False, "%s is empty" % trace_path)
+    trace_ns = [t_ns for t_ns, _ in trace]
+    shown = {}
+    for t_ns, now_us in trace:
+        shown.setdefault(now_us, []).append(t_ns)
+
+    latencies = {0: [], 1: []}
+    unmeasured = {0: 0, 1: 0}
+    for group, group_pairs in pairs.items():
+        for position, pin_ns in group_pairs:
+            word = model[group][position]
+            if not is_marker(word):
+                continue
+            # The word holds time[25:0]. The full time is the latest one at or before the pin
+            # time of the marker with those low bits.
+            index = bisect.bisect_right(trace_ns, pin_ns) - 1
+            if index < 0:
+                unmeasured[group] += 1
+                continue
+            now_us = trace[index][1]
+            time_us = (now_us - ((now_us - (word & 0x3FFFFFF)) & 0x3FFFFFF)) & 0xFFFFFFFF
+            reached = [t_ns for t_ns in shown.get(time_us, []) if t_ns <= pin_ns]
+            if not reached:
+                unmeasured[group] += 1
+                continue
+            latencies[group].append((pin_ns - reached[-1]) / 1000.0)
+
+    parts = []
+    for group in ((0, 1) if stereo else (0,)):
+        if latencies[group]:
+            parts.append("group %d %d markers, max %.1f us, 99.9th percentile %.1f us"
+                         % (group, len(latencies[group]), max(latencies[group]),
+                            percentile(latencies[group], 0.999)))
+        else:
+            parts.append("group %d no marker" % group)
+        if unmeasured[group]:
+            parts.append("group %d %d markers outside the time trace" % (group, unmeasured[group]))
+    if limit_us is None:
+        parts.append("no limit in this case")
+        return report("marker_latency", True, ", ".join(parts))
+    checked = [value for group in limit_groups for value in latencies[group]]
+    missing = sum(unmeasured[group] for group in limit_groups)
+    over = sum(1 for value in checked if value > limit_us)
+    parts.append("limit %d us on group %s: %d of %d over"
+                 % (limit_us, " and ".join(str(group) for group in limit_groups), over, len(checked)))
+    return report("marker_latency", bool(checked) and over == 0 and missing == 0, ", ".join(parts))
+
+
 def main():
     parser = argparse.ArgumentParser(
         description="Compare each group's bridge sub-stream with the model output and measure latency.")
@@ -190,6 +247,7 @@ def main():
     parser.add_argument("--bridge-out", required=True)
     parser.add_argument("--origin", required=True, help="model input line of each model output line")
     parser.add_argument("--send-times", required=True, help="model input line and last-bit time of each event")
+    parser.add_argument("--time-trace", required=True, help="simulation time and module time at each change")
     parser.add_argument("--latency-limit-us", type=int)
     parser.add_argument("--latency-groups", type=int, nargs="+", choices=(0, 1))
     args = parser.parse_args()
@@ -203,6 +261,7 @@ def main():
     except (OSError, ValueError) as error:
         report("model_compare", False, str(error))
         report("latency", False, str(error))
+        report("marker_latency", False, str(error))
         return 1
     if len(origin) != sum(len(words) for words in model.values()):
         model_problems.append("origin file has %d lines for %d model words"
@@ -262,8 +321,10 @@ def main():
     if not model_problems:
         ok &= latency_report(stereo, (model, model_lines), pairs, origin, send_times,
                              args.latency_limit_us, limit_groups)
+        ok &= marker_report(stereo, model, pairs, args.time_trace, args.latency_limit_us, limit_groups)
     else:
         ok &= report("latency", False, "model files not usable")
+        ok &= report("marker_latency", False, "model files not usable")
     return 0 if ok else 1
 
 

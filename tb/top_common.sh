@@ -161,12 +161,13 @@ top_compare() {
   fi
 
   local compare_flags=(--image "$image" --model-out "$run_dir/model_out.txt" --bridge-out "$run_dir/bridge_out.txt"
-                       --origin "$run_dir/model_origin.txt" --send-times "$run_dir/send_times.txt")
+                       --origin "$run_dir/model_origin.txt" --send-times "$run_dir/send_times.txt"
+                       --time-trace "$run_dir/time_trace.txt")
   [[ -n $limit ]] && compare_flags+=(--latency-limit-us "$limit")
   [[ -n $groups ]] && compare_flags+=(--latency-groups $groups)
   while IFS= read -r line; do checks+=("$line"); done < <(python3 "$root/tb/compare_streams.py" "${compare_flags[@]}" \
     2>&1 | grep -E '^CHECK |Error')
-  for name in model_group0 latency; do
+  for name in model_group0 latency marker_latency; do
     if ! has_check "^CHECK [A-Z]* $name "; then
       fail "$name" "comparator produced no $name result"
     fi

@@ -99,7 +99,8 @@ rm -rf "$run_dir"
 mkdir -p "$run_dir"
 start=$SECONDS
 timeout "${TB_TIMEOUT:-7200}" "$object_dir/Vtb_top" +case="$case_file" +model_in="$run_dir/model_in.txt" \
-  +out="$run_dir/bridge_out.txt" +send_times="$run_dir/send_times.txt" > "$run_dir/sim.log" 2>&1
+  +out="$run_dir/bridge_out.txt" +send_times="$run_dir/send_times.txt" +time_trace="$run_dir/time_trace.txt" \
+  > "$run_dir/sim.log" 2>&1
 status=$?
 echo "netlist simulation of $(basename "$case_file") took $((SECONDS - start)) s"
 top_simulation_checks "$run_dir" "$status"

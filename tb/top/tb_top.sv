@@ -379,6 +379,25 @@ module tb_top;
     end
   end
 
+  // MODULE TIME TRACE
+  // Each new value of module time with the time it appeared, for the markers' latency
+  int          time_trace_fd;
+  logic [31:0] traced_us;
+  bit          traced;
+
+  initial begin
+    string path;
+    if ($value$plusargs("time_trace=%s", path)) time_trace_fd = $fopen(path, "w");
+  end
+
+  always @(`TB_NOW_US or posedge `TB_HR_CLK) begin
+    if (time_trace_fd != 0 && (!traced || `TB_NOW_US != traced_us)) begin
+      $fdisplay(time_trace_fd, "%0d %0d", $time, `TB_NOW_US);
+      traced_us = `TB_NOW_US;
+      traced = 1'b1;
+    end
+  end
+
   // PINS TO TAP ORDER AND STAMP BOUNDS
   localparam int LOOKAHEAD = 4096;
   localparam int MIN_ARRIVED_PERCENT = 90;
@@ -921,6 +940,10 @@ module tb_top;
                            reset_acks_lost));
 
     $fclose(out_fd);
+    if (time_trace_fd != 0) begin
+      $fclose(time_trace_fd);
+      time_trace_fd = 0;
+    end
 
     // Device models report on their own CHECK lines
     u_hram_a.report();
