@@ -27,6 +27,7 @@ RESET_TAIL_NS = 450_000   # traffic after it
 # The HyperRAM controllers are ready about 150 us after the hr reset ends, plus their first
 # training, so spill traffic starts later than other traffic.
 SPILL_NS = 250_000
+LEAD_BURST_NS = 1_500_000  # A's burst in lead_stereo, well past the time A starts to spill
 LATENCY_LIMIT_US = 200    # sustained-rate latency of every feature
 TIME_WRAP_US = 1 << 32
 
@@ -506,6 +507,18 @@ def case_spill_closed_eye(case):
     case.header["drop_channels"] = "1"
 
 
+def case_lead(case):
+    # The one-sided spill run cut short. A at 40 Mev/s in a square gives 1.9 words per event,
+    # more than the merger leaves it beside B, so A backs up past the watermark and spills. B
+    # sends 25 Mev/s in its own square from the start and must keep its latency while A drains.
+    begin = max(one_sided_kernels(case), SPILL_NS)
+    square_scene(case, 0, begin, begin + LEAD_BURST_NS, 40.0)
+    square_scene(case, 1, begin, begin + LEAD_BURST_NS + 500_000, 25.0)
+    case.header["spill_channels"] = "0"
+    case.header["latency_limit_us"] = LATENCY_LIMIT_US
+    case.header["latency_groups"] = "1"
+
+
 def case_registers(case):
     t = case.start()
     begin = max(t, TRAFFIC_NS)
@@ -558,6 +571,7 @@ SHORT = [
     ("spill_link_drop_stereo", "stereo", 129, case_spill_link_drop),
     ("spill_ring_full_stereo", "stereo", 130, case_spill_ring_full),
     ("spill_closed_eye_stereo", "stereo", 132, case_spill_closed_eye),
+    ("lead_stereo", "stereo", 133, case_lead),
 ]
 
 
@@ -639,31 +653,33 @@ def square_scene(case, sensor, start_ns, stop_ns, rate_mev, share=1.0):
         case.event(t, sensor, x, y, rng.randrange(2))
 
 
-def long_spill_one_sided(case):
-    # A's path keeps up with 40 Mev/s, so A spills only after it has backed up past the
-    # watermark. For the first 2 ms A's events fall in the square, where each gives 1.9 words,
-    # and the merger, at one word per eng cycle for both groups, falls behind. Once A spills,
-    # its ring reads cannot keep up with 41 M words/s of writes, so A's backlog grows for the
-    # rest of the burst while the host takes every word. While the merger is the limit it keeps
-    # both groups in time order, so B sends 5 Mev/s spread over the array, which fires nothing,
-    # until 3.5 ms into the burst, and 25 Mev/s in a square from then on.
+def one_sided_kernels(case):
     maps = [(4, 104), (4, 104), (2, 200), (2, 200)]   # (weight, threshold)
     writes = []
     for map_index, (weight, threshold) in enumerate(maps):
         writes += kernel_writes(map_index, ([weight] * 25, [weight] * 25), threshold, 4)
     writes.append((PKG["R_SWAP_TIME"], 0))
     writes.append((PKG["R_SWAP_ARM"], 3))
-    begin = max(case.writes(START_NS, writes), SPILL_NS)
+    return case.writes(START_NS, writes)
+
+
+def long_spill_one_sided(case):
+    # A's path keeps up with 40 Mev/s, so A spills only after it has backed up past the
+    # watermark. For the first 2 ms A's events fall in the square, where each gives 1.9 words,
+    # and the merger, at one word per eng cycle for both groups, falls behind. Once A spills,
+    # its ring reads cannot keep up with 41 M words/s of writes, so A's backlog grows for the
+    # rest of the burst while the host takes every word. B sends 25 Mev/s in its own square
+    # from the start, so its features and markers show any time that the merger holds it
+    # behind A.
+    begin = max(one_sided_kernels(case), SPILL_NS)
     trigger_end = begin + 2_000_000
-    b_start = begin + 3_500_000
     burst_end = begin + 50_000_000
     stop = burst_end + 60_000_000
 
     square_scene(case, 0, begin, trigger_end, 40.0)
     square_scene(case, 0, trigger_end, burst_end, 40.0, share=0.3)
     square_scene(case, 0, burst_end, stop, 25.0, share=0.3)
-    paced_scene(case, 1, begin, b_start, 5.0, mix_edge=False)
-    square_scene(case, 1, b_start, stop, 25.0)
+    square_scene(case, 1, begin, stop, 25.0)
 
     case.header["burst_end_ns"] = burst_end
     case.header["spill_channels"] = "0"
