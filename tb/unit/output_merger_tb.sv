@@ -16,11 +16,12 @@ module output_merger_tb #(parameter bit STEREO = 0, parameter int SEED = 1);
   logic [MAPS-1:0] fe_valid = '0;
   entry_t [MAPS-1:0] fe_entry = '0;
   logic [MAPS-1:0][24:0] fe_mask = '0;
+  logic [1:0] backlog = '0;
   logic [1:0] credit_return, overflow;
   logic out_valid, out_ready = 1'b0;
   logic [31:0] out_word;
 
-  output_merger #(.STEREO(STEREO)) dut (.*, .backlog(2'b00));
+  output_merger #(.STEREO(STEREO)) dut (.*);
 
   // CHECK BOOKKEEPING
   int passed = 0, failed = 0, messages = 0;
@@ -50,7 +51,7 @@ module output_merger_tb #(parameter bit STEREO = 0, parameter int SEED = 1);
     int entry_index;
   } expected_t;
 
-  item_t backlog [2][$];
+  item_t waiting [2][$];
   item_t pushed [2][$];
   expected_t expected [2][$];
   bit late_expected [2][$];
@@ -135,16 +136,20 @@ module output_merger_tb #(parameter bit STEREO = 0, parameter int SEED = 1);
                                  + time_offset[g]);
     int choice = $urandom_range(0, 999);
     if (now_group != last_marker[g] && (now_group - last_marker[g] >= 4 || choice < 100)) begin
-      if (choice < 5) backlog[g].push_back(make_item(OP_MARK, now_group, g));
-      else backlog[g].push_back(make_item(OP_MARKER, now_group, g));
+      if (choice < 5) waiting[g].push_back(make_item(OP_MARK, now_group, g));
+      else waiting[g].push_back(make_item(OP_MARKER, now_group, g));
       last_marker[g] = now_group;
     end else if (choice < 10 * event_percent[g]) begin
-      if ($urandom_range(0, 999) == 0) backlog[g].push_back(make_item(OP_SWAP, last_marker[g], g));
-      else backlog[g].push_back(make_item(OP_EVENT, last_marker[g], g));
+      if ($urandom_range(0, 999) == 0) waiting[g].push_back(make_item(OP_SWAP, last_marker[g], g));
+      else waiting[g].push_back(make_item(OP_EVENT, last_marker[g], g));
     end
   endtask
 
-  assign now_us = 32'(cycle / CYCLES_PER_US) + 32'd100000;
+  // Module time runs at one microsecond per 75 cycles from a base that start() can move
+  longint time_base = 100000;
+  longint now_start = -1;
+
+  assign now_us = 32'(cycle / CYCLES_PER_US + time_base);
 
   // DRIVER AND MONITOR
   bit generating, force_push;
@@ -157,17 +162,28 @@ module output_merger_tb #(parameter bit STEREO = 0, parameter int SEED = 1);
   bit max_valid;
   int late_words, order_errors, word_errors, late_errors, two_sends, group_errors;
   int late_group_words [2];
-  int stale_alone [2], stale_alone_max [2];
+
+  // Serial-number order: ta is earlier when (tb - ta) mod 2^32 lies between 1 and 2^31 - 1
+  function automatic bit older(input longint ta, input longint tb);
+    automatic logic [31:0] ahead = 32'(tb) - 32'(ta);
+    return ahead != 0 && ahead < 32'h8000_0000;
+  endfunction
 
   function automatic bit lower(input longint ta, input int ga, input longint tb, input int gb);
-    return ta < tb || (ta == tb && ga < gb);
+    return older(ta, tb) || (32'(ta) == 32'(tb) && ga < gb);
   endfunction
 
   // RELEASE MODEL
-  // The two counts of the stereo merge are kept here from the heads, the downstream ready and module
-  // time, and give the cycle in which a group must enter lead mode. The merger decides a cycle ahead
-  // of each send, so lead mode starts two cycles after the wait count passes the window.
+  // Lead mode is predicted from the heads, the downstream ready, the backlog flags and module
+  // time. The wait count passes the window when a head has waited window x 75 cycles in which the
+  // downstream took words, and lead mode follows WAIT_LATENCY cycles later. The backlog rule holds
+  // for group g when both heads are present, the other head is older than g's own, more than the
+  // window behind module time, and the other group's backlog flag is set. Lead mode follows
+  // BACKLOG_LATENCY cycles after the first such cycle, and ends END_LATENCY cycles after the first
+  // cycle in which the other head's (time, group) is not lower than the leader's last sent entry.
   localparam int WAIT_LATENCY = 2;
+  localparam int BACKLOG_LATENCY = 2;
+  localparam int END_LATENCY = 1;
 
   logic [1:0] head_present;
   logic lead_active, lead_group;
@@ -187,9 +203,31 @@ module output_merger_tb #(parameter bit STEREO = 0, parameter int SEED = 1);
   int release_due_group, release_group;
   longint release_due_cycle, release_cycle, lead_send_cycle;
   string release_due_kind;
+  longint lead_seen_cycles;
+  int lead_first_send_group;
+  longint at_window_cycle, over_window_cycle;
+
+  // lead end, followed from the first lead mode on
+  bit end_running, end_due, end_seen;
+  longint end_due_cycle, end_cycle;
 
   function automatic longint head_time(input int g);
     return pushed[g][sent_count[g]].entry.time_us;
+  endfunction
+
+  function automatic bit head_here(input int g);
+    return head_present[g] && sent_count[g] < pushed[g].size();
+  endfunction
+
+  // more than the window behind module time, in 32-bit serial order
+  function automatic bit behind_window(input longint t);
+    automatic int age = int'(now_us - 32'(t));
+    return age > int'(merge_window_us);
+  endfunction
+
+  function automatic bit backlog_rule(input int g);
+    return head_here(g) && head_here(1 - g) && older(head_time(1 - g), head_time(g))
+           && behind_window(head_time(1 - g)) && backlog[1 - g];
   endfunction
 
   function automatic void predict(input int g, input longint due, input string kind);
@@ -200,18 +238,28 @@ module output_merger_tb #(parameter bit STEREO = 0, parameter int SEED = 1);
     release_due_kind = kind;
   endfunction
 
-  // One cycle of both counts, up to the first lead mode after a start
+  // One cycle of both rules, up to the first lead mode after a start
   function automatic void model_counts();
     longint window_cycles = longint'(merge_window_us) * CYCLES_PER_US;
     for (int g = 0; g < 2; g++) begin
-      automatic bit present = head_present[g] && sent_count[g] < pushed[g].size();
-
       // wait count: present, not sent, downstream taking words
-      if (!present || credit_return[g]) wait_model[g] = 0;
+      if (!head_here(g) || credit_return[g]) wait_model[g] = 0;
       else if (out_ready) begin
         wait_model[g]++;
         if (wait_model[g] == window_cycles + 1) predict(g, cycle + WAIT_LATENCY, "wait");
       end
+
+      if (backlog_rule(g)) predict(g, cycle + BACKLOG_LATENCY, "backlog");
+    end
+  endfunction
+
+  // One cycle of the lead end rule for the group in lead mode
+  function automatic void model_end();
+    int g = int'(lead_group);
+    if (!lead_active || sent_count[g] == 0 || end_due) return;
+    if (head_here(1 - g) && !lower(head_time(1 - g), 1 - g, pushed[g][sent_count[g] - 1].entry.time_us, g)) begin
+      end_due = 1'b1;
+      end_due_cycle = cycle + END_LATENCY;
     end
   endfunction
 
@@ -233,9 +281,31 @@ module output_merger_tb #(parameter bit STEREO = 0, parameter int SEED = 1);
           release_cycle = cycle;
           release_group = int'(lead_group);
           model_running = 1'b0;
+          end_running = 1'b1;
         end else begin
           model_counts();
         end
+      end
+
+      if (STEREO && end_running) begin
+        if (!lead_active) begin
+          end_seen = 1'b1;
+          end_cycle = cycle;
+          end_running = 1'b0;
+        end else begin
+          model_end();
+        end
+      end
+      if (lead_active) lead_seen_cycles++;
+
+      if (STEREO && lead_active && lead_first_send_group < 0 && credit_return != 2'b00)
+        lead_first_send_group = credit_return[0] ? 0 : 1;
+
+      // cycles in which group 0's head first stands exactly the window and one microsecond over it
+      if (STEREO && head_here(0)) begin
+        automatic int age = int'(now_us - 32'(head_time(0)));
+        if (age == int'(merge_window_us) && at_window_cycle < 0) at_window_cycle = cycle;
+        if (age == int'(merge_window_us) + 1 && over_window_cycle < 0) over_window_cycle = cycle;
       end
 
       // credit returns mark the send order of entries, one per cycle
@@ -311,21 +381,12 @@ module output_merger_tb #(parameter bit STEREO = 0, parameter int SEED = 1);
         end
       end
 
-      // stale head waiting alone, as seen from the entries in flight
-      if (STEREO) for (int g = 0; g < 2; g++) begin
-        automatic bit stale = sent_count[g] < pushed[g].size()
-                              && longint'(now_us) - longint'(pushed[g][sent_count[g]].entry.time_us) > merge_window_us;
-        if (!stale) stale_alone[g] = 0;
-        else if (sent_count[1 - g] == pushed[1 - g].size() && out_ready) stale_alone[g]++;
-        if (stale_alone[g] > stale_alone_max[g]) stale_alone_max[g] = stale_alone[g];
-      end
-
       // input: all engines of a group fire the same entry in the same cycle
       fe_valid <= '0;
       for (int g = 0; g < GROUPS; g++) begin
-        if (generating && !quiet[g] && backlog[g].size() < 2000) generate_input(g);
-        if (backlog[g].size() > 0 && credits[g] > 0 && (force_push || $urandom_range(0, 99) < push_percent[g])) begin
-          automatic item_t item = backlog[g].pop_front();
+        if (generating && !quiet[g] && waiting[g].size() < 2000) generate_input(g);
+        if (waiting[g].size() > 0 && credits[g] > 0 && (force_push || $urandom_range(0, 99) < push_percent[g])) begin
+          automatic item_t item = waiting[g].pop_front();
           item.push_cycle = cycle + 1;
           for (int m = 0; m < GROUP_MAPS; m++) begin
             fe_valid[g * GROUP_MAPS + m] <= 1'b1;
@@ -357,11 +418,16 @@ module output_merger_tb #(parameter bit STEREO = 0, parameter int SEED = 1);
 
   // SCENARIOS
   task automatic start(input int ready, input longint offset0, input longint offset1);
+    longint now_value;
     @(negedge clk);
     rst = 1'b1;
     fe_valid = '0;
+    out_ready = ready == 100;
+    if (now_start >= 0) time_base = now_start - cycle / CYCLES_PER_US;
+    now_start = -1;
+    now_value = cycle / CYCLES_PER_US + time_base;
     for (int g = 0; g < 2; g++) begin
-      backlog[g].delete();
+      waiting[g].delete();
       pushed[g].delete();
       expected[g].delete();
       late_expected[g].delete();
@@ -374,9 +440,9 @@ module output_merger_tb #(parameter bit STEREO = 0, parameter int SEED = 1);
     end
     time_offset[0] = offset0;
     time_offset[1] = offset1;
-    time_origin = longint'(now_us);
-    last_marker[0] = 32'(longint'(now_us) + offset0);
-    last_marker[1] = 32'(longint'(now_us) + offset1);
+    time_origin = now_value;
+    last_marker[0] = 32'(now_value + offset0);
+    last_marker[1] = 32'(now_value + offset1);
     ready_percent = ready;
     stall_cycles = 0;
     max_valid = 1'b0;
@@ -389,22 +455,34 @@ module output_merger_tb #(parameter bit STEREO = 0, parameter int SEED = 1);
     two_sends = 0;
     group_errors = 0;
     late_group_words = '{0, 0};
-    stale_alone = '{0, 0};
-    stale_alone_max = '{0, 0};
     messages = 0;
     wait_model = '{0, 0};
     release_due = 1'b0;
     release_seen = 1'b0;
     lead_send_cycle = -1;
+    lead_seen_cycles = 0;
+    lead_first_send_group = -1;
+    at_window_cycle = -1;
+    over_window_cycle = -1;
+    end_running = 1'b0;
+    end_due = 1'b0;
+    end_seen = 1'b0;
     repeat (4) @(posedge clk);
 
     // a marker for each group is taken in the first cycle after the reset
-    for (int g = 0; g < GROUPS; g++) backlog[g].push_back(make_item(OP_MARKER, last_marker[g], g));
+    for (int g = 0; g < GROUPS; g++) waiting[g].push_back(make_item(OP_MARKER, last_marker[g], g));
     force_push = 1'b1;
     @(negedge clk);
     rst = 1'b0;
     generating = 1'b1;
     model_running = STEREO;
+  endtask
+
+  // Four markers per group at its start time, and the host holding the output. The older group's
+  // first marker moves on into the expander, which leaves a head of each group in place.
+  task automatic start_held(input longint offset0, input longint offset1);
+    start(0, offset0, offset1);
+    for (int g = 0; g < 2; g++) repeat (3) push_entry(g, OP_MARKER, last_marker[g]);
   endtask
 
   // The first lead mode after a start must begin in the cycle that the counts give, for the group
@@ -416,7 +494,7 @@ module output_merger_tb #(parameter bit STEREO = 0, parameter int SEED = 1);
     check(release_due && release_due_kind == kind, $sformatf("%s: first release by the %s count", name, kind));
     check(release_due && release_seen && release_cycle == release_due_cycle && release_group == release_due_group,
           $sformatf("%s: lead mode starts exactly when the %s count gives", name, kind));
-    check(release_seen && lead_send_cycle >= release_cycle,
+    check(release_seen && (lead_send_cycle < 0 || lead_send_cycle >= release_cycle),
           $sformatf("%s: no send out of order before lead mode", name));
   endtask
 
@@ -425,7 +503,7 @@ module output_merger_tb #(parameter bit STEREO = 0, parameter int SEED = 1);
     generating = 1'b0;
     stall_cycles = 0;
     ready_percent = 100;
-    while (guard < 200000 && (backlog[0].size() + backlog[1].size() > 0 || sent_count[0] < pushed[0].size()
+    while (guard < 200000 && (waiting[0].size() + waiting[1].size() > 0 || sent_count[0] < pushed[0].size()
            || sent_count[1] < pushed[1].size() || word_position[0] < expected[0].size()
            || word_position[1] < expected[1].size())) begin
       @(posedge clk);
@@ -449,6 +527,8 @@ module output_merger_tb #(parameter bit STEREO = 0, parameter int SEED = 1);
   endtask
 
   int max_latency;
+  longint lead_from_cycle;
+  longint hold_lag [2];
 
   // entries still waiting count up to the current cycle
   function automatic int worst_latency(input int g);
@@ -461,6 +541,23 @@ module output_merger_tb #(parameter bit STEREO = 0, parameter int SEED = 1);
     end
     return worst;
   endfunction
+
+  // the same over entries pushed from the given cycle on
+  function automatic int worst_latency_from(input int g, input longint from_cycle);
+    int worst = 0;
+    for (int i = 0; i < pushed[g].size(); i++) begin
+      automatic longint done = cycle;
+      if (pushed[g][i].push_cycle < from_cycle) continue;
+      if (i < sent_count[g] && last_word_cycle[g][i] >= 0) done = last_word_cycle[g][i];
+      else if (i < sent_count[g] && word_count[g][i] == 0) done = sent_cycle[g][i];
+      if (done - pushed[g][i].push_cycle > worst) worst = int'(done - pushed[g][i].push_cycle);
+    end
+    return worst;
+  endfunction
+
+  task automatic push_entry(input int g, input op_kind_t kind, input longint time_us);
+    waiting[g].push_back(make_item(kind, 32'(time_us), g));
+  endtask
 
   function automatic longint group_lag(input int g);
     if (sent_count[g] == 0) return longint'(now_us) - time_origin;
@@ -548,8 +645,46 @@ module output_merger_tb #(parameter bit STEREO = 0, parameter int SEED = 1);
       drain("stereo release");
       check(late_words > 0, "stereo release: lagging group's words flagged late");
 
-      // Host holds for 300 us. Group 1 refills at 1.5 times its input rate, slower than the output
-      // drains, so its fire FIFO runs empty while group 0's head is still stale.
+      // One group drains at 0.8 us per us of module time, so its lag grows from zero and the
+      // other group backs up behind it. Without a backlog flag the healthy group follows the lag.
+      // The lagging group's flag must then release the healthy group.
+      for (int lagging = 1; lagging >= 0; lagging--) begin
+        automatic string name = $sformatf("stereo gradual lag of group %0d", lagging);
+        automatic int healthy = 1 - lagging;
+        event_percent[lagging] = 3;
+        event_percent[healthy] = 1;
+        time_rate_percent[lagging] = 80;
+        time_rate_percent[healthy] = 100;
+        backlog = 2'b00;
+        start(100, 0, 0);
+        repeat (100000) @(posedge clk);
+        max_latency = worst_latency(healthy);
+        $display("  %s: lag %0d us, group %0d worst latency %0d us without a flag", name, group_lag(lagging),
+                 healthy, max_latency / CYCLES_PER_US);
+        check(group_lag(lagging) > 4 * merge_window_us, {name, ": lag passes four windows"});
+        check(!release_seen && lead_send_cycle < 0, {name, ": no lead mode without a flag"});
+
+        @(negedge clk);
+        backlog[lagging] = 1'b1;
+        lead_from_cycle = cycle;
+        repeat (200 * CYCLES_PER_US) @(posedge clk);
+        max_latency = worst_latency_from(healthy, lead_from_cycle + 20 * CYCLES_PER_US);
+        $display("  %s: lag rule due for group %0d in cycle %0d, lead mode for group %0d from cycle %0d, group %0d worst latency %0d us from 20 us after the flag",
+                 name, release_due_group, release_due ? release_due_cycle : -1, release_group,
+                 release_seen ? release_cycle : -1, healthy, max_latency / CYCLES_PER_US);
+        check(release_seen == release_due && (!release_seen || (release_cycle == release_due_cycle
+              && release_group == release_due_group)), {name, ": lead mode exactly as the rules give"});
+        check(release_seen && release_group == healthy, {name, ": the healthy group leads"});
+        check(max_latency <= 10 * CYCLES_PER_US, {name, ": the healthy group leaves within 10 us of its entries"});
+        drain(name);
+        check(late_group_words[lagging] > 0, {name, ": lagging group's words flagged late"});
+        check(late_group_words[healthy] == 0, {name, ": healthy group's words never flagged late"});
+      end
+      time_rate_percent = '{100, 100};
+      backlog = 2'b00;
+
+      // Host holds for 300 us with no backlog flag. Both heads age past the window, and group 1
+      // refills slower than the output drains, so its FIFO runs empty while group 0 catches up.
       expect_ordered = 1'b1;
       event_percent = '{5, 6};
       push_percent = '{80, 11};
@@ -558,14 +693,16 @@ module output_merger_tb #(parameter bit STEREO = 0, parameter int SEED = 1);
       stall_cycles = 300 * CYCLES_PER_US;
       repeat (300 * CYCLES_PER_US) @(posedge clk);
       $display("  hold recovery: after the hold, backlogs %0d/%0d entries, lags %0d/%0d us",
-               backlog[0].size(), backlog[1].size(), group_lag(0), group_lag(1));
+               waiting[0].size(), waiting[1].size(), group_lag(0), group_lag(1));
       check(credits[0] == 0 && credits[1] == 0, "stereo hold recovery: both fire FIFOs fill during the hold");
+      hold_lag[0] = group_lag(0);
+      hold_lag[1] = group_lag(1);
       repeat (600 * CYCLES_PER_US) @(posedge clk);
-      $display("  hold recovery: 600 us later, lags %0d/%0d us, stale wait alone %0d/%0d cycles",
-               group_lag(0), group_lag(1), stale_alone_max[0], stale_alone_max[1]);
-      check(stale_alone_max[0] > int'(merge_window_us) * CYCLES_PER_US,
-            "stereo hold recovery: group 0's stale head waits alone for more than a window");
+      $display("  hold recovery: 600 us later, lags %0d/%0d us", group_lag(0), group_lag(1));
+      check(hold_lag[0] > merge_window_us && hold_lag[1] > merge_window_us,
+            "stereo hold recovery: both groups fall more than a window behind during the hold");
       check(group_lag(0) < 10 && group_lag(1) < 10, "stereo hold recovery: both groups catch up");
+      check(!release_seen && lead_send_cycle < 0, "stereo hold recovery: no lead mode");
       drain("stereo hold recovery");
       check(late_words == 0, "stereo hold recovery: no late flags");
       push_percent = '{80, 80};
@@ -584,6 +721,90 @@ module output_merger_tb #(parameter bit STEREO = 0, parameter int SEED = 1);
             "stereo idle group: fresh group leaves within the window plus 10 us");
       check_first_release("stereo idle group", "wait");
       drain("stereo idle group");
+
+      // HELD HEADS
+      // One marker per group stays at the head while the host holds the output, so the ages and
+      // the flags alone decide. Group 0's head is older and its age reaches the window 40 us in.
+      quiet = '{1'b1, 1'b1};
+      push_percent = '{100, 100};
+      expect_ordered = 1'b0;
+
+      backlog = 2'b01;
+      start_held(-10, -5);
+      repeat (60 * CYCLES_PER_US) @(posedge clk);
+      $display("  window edge: age at the window in cycle %0d, one over in cycle %0d, lead mode for group %0d in cycle %0d",
+               at_window_cycle, over_window_cycle, release_group, release_seen ? release_cycle : -1);
+      check(at_window_cycle >= 0 && over_window_cycle == at_window_cycle + CYCLES_PER_US,
+            "stereo window edge: head ages through the window");
+      check(release_seen && release_cycle >= over_window_cycle,
+            "stereo window edge: no lead mode while the age is exactly the window");
+      check(release_seen && release_cycle == over_window_cycle + BACKLOG_LATENCY && release_group == 1,
+            "stereo window edge: group 1 leads exactly BACKLOG_LATENCY cycles after the age passes the window");
+      check_first_release("stereo window edge", "backlog");
+
+      // the leader goes first although its head is newer, then the other head in lead mode
+      ready_percent = 100;
+      repeat (20) @(posedge clk);
+      check(lead_first_send_group == 1, "stereo window edge: group 1's head leaves first in lead mode");
+      check(lead_active && lead_group && sent_count[0] == pushed[0].size() && sent_count[1] == pushed[1].size(),
+            "stereo window edge: group 0's heads leave in lead mode while group 1 has none");
+
+      // Lead mode ends on a head whose (time, group) is not lower than group 1's last sent entry.
+      // At group 1's own time group 0's head is still lower.
+      push_entry(0, OP_MARKER, last_marker[1] - 1);
+      push_entry(0, OP_MARKER, last_marker[1]);
+      repeat (5 * CYCLES_PER_US) @(posedge clk);
+      check(lead_active && !end_due, "stereo lead end: older and equal heads keep lead mode");
+      push_entry(0, OP_MARKER, last_marker[1] + 1);
+      repeat (5 * CYCLES_PER_US) @(posedge clk);
+      $display("  lead end: due in cycle %0d, lead mode ended in cycle %0d",
+               end_due ? end_due_cycle : -1, end_seen ? end_cycle : -1);
+      check(end_due && end_seen && end_cycle == end_due_cycle,
+            "stereo lead end: lead mode ends exactly END_LATENCY cycles after a head newer than the leader's last");
+      drain("stereo window edge");
+
+      // nothing releases either group without the flag of the older head's group, or when the
+      // heads tie
+      for (int k = 0; k < 4; k++) begin
+        automatic string name = k == 0 ? "stereo own flag only" : k == 1 ? "stereo no flag"
+                              : k == 2 ? "stereo other head newer" : "stereo equal heads";
+        backlog = k == 0 ? 2'b10 : k == 1 ? 2'b00 : k == 2 ? 2'b01 : 2'b11;
+        start_held(k == 2 ? -5 : -10, k == 2 ? -10 : k == 3 ? -10 : -5);
+        repeat (3 * merge_window_us * CYCLES_PER_US) @(posedge clk);
+        check(!release_seen && !release_due, {name, ": no lead mode"});
+        drain(name);
+      end
+
+      // Full-width times: lags of 70 ms and 2^27 us, which a 16-bit or a 26-bit compare would
+      // get wrong
+      backlog = 2'b01;
+      for (int k = 0; k < 2; k++) begin
+        automatic string name = k == 0 ? "stereo 70 ms lag" : "stereo 2^27 us lag";
+        automatic longint lag = k == 0 ? 70000 : longint'(1) << 27;
+        start_held(-lag, -lag + 10);
+        repeat (10 * CYCLES_PER_US) @(posedge clk);
+        check_first_release(name, "backlog");
+        check(release_seen && release_group == 1, {name, ": group 1 leads"});
+        drain(name);
+      end
+
+      // Module time crosses 2^32 us 30 us in, and group 0's head, 40 us before the wrap, is older
+      // than group 1's, 2 us after it
+      now_start = (longint'(1) << 32) - 30;
+      start_held(-10, 32);
+      repeat (60 * CYCLES_PER_US) @(posedge clk);
+      check(release_seen && release_cycle == over_window_cycle + BACKLOG_LATENCY && release_group == 1,
+            "stereo time wrap: group 1 leads exactly BACKLOG_LATENCY cycles after the age passes the window");
+      check_first_release("stereo time wrap", "backlog");
+      drain("stereo time wrap");
+
+      // the same heads swapped, so group 0's head is newer in serial order though numerically lower
+      now_start = (longint'(1) << 32) - 30;
+      start_held(32, -10);
+      repeat (3 * merge_window_us * CYCLES_PER_US) @(posedge clk);
+      check(!release_seen && !release_due, "stereo time wrap swapped: no lead mode");
+      drain("stereo time wrap swapped");
+      backlog = 2'b00;
     end
 
     $display("%0d passed, %0d failed", passed, failed);
