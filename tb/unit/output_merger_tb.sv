@@ -775,6 +775,14 @@ module output_merger_tb #(parameter bit STEREO = 0, parameter int SEED = 1);
         drain(name);
       end
 
+      // with both flags set the group with the newer head leads
+      backlog = 2'b11;
+      start_held(-5, -10);
+      repeat (60 * CYCLES_PER_US) @(posedge clk);
+      check(release_seen && release_group == 0, "stereo both flags: group 0 leads");
+      check_first_release("stereo both flags", "backlog");
+      drain("stereo both flags");
+
       // Full-width times: lags of 70 ms and 2^27 us, which a 16-bit or a 26-bit compare would
       // get wrong
       backlog = 2'b01;
