@@ -177,8 +177,8 @@ module output_merger_tb #(parameter bit STEREO = 0, parameter int SEED = 1);
   // Lead mode is predicted from the heads, the downstream ready, the backlog flags and module
   // time. The wait count passes the window when a head has waited window x 75 cycles in which the
   // downstream took words, and lead mode follows WAIT_LATENCY cycles later. The backlog rule holds
-  // for group g when both heads are present, the other head is older than g's own, more than the
-  // window behind module time, and the other group's backlog flag is set. Lead mode follows
+  // for group g when both heads are present, the other head is lower than g's own in (time, group)
+  // order, more than the window behind module time, and the other group's backlog flag is set. Lead mode follows
   // BACKLOG_LATENCY cycles after the first such cycle, and ends END_LATENCY cycles after the first
   // cycle in which the other head's (time, group) is not lower than the leader's last sent entry.
   localparam int WAIT_LATENCY = 2;
@@ -226,7 +226,7 @@ module output_merger_tb #(parameter bit STEREO = 0, parameter int SEED = 1);
   endfunction
 
   function automatic bit backlog_rule(input int g);
-    return head_here(g) && head_here(1 - g) && older(head_time(1 - g), head_time(g))
+    return head_here(g) && head_here(1 - g) && lower(head_time(1 - g), 1 - g, head_time(g), g)
            && behind_window(head_time(1 - g)) && backlog[1 - g];
   endfunction
 
@@ -763,19 +763,26 @@ module output_merger_tb #(parameter bit STEREO = 0, parameter int SEED = 1);
             "stereo lead end: lead mode ends exactly END_LATENCY cycles after a head newer than the leader's last");
       drain("stereo window edge");
 
-      // nothing releases either group without the flag of the older head's group, or when the
-      // heads tie
+      // nothing releases either group without the flag of the lower head's group
       for (int k = 0; k < 4; k++) begin
         automatic string name = k == 0 ? "stereo own flag only" : k == 1 ? "stereo no flag"
-                              : k == 2 ? "stereo other head newer" : "stereo equal heads";
-        backlog = k == 0 ? 2'b10 : k == 1 ? 2'b00 : k == 2 ? 2'b01 : 2'b11;
+                              : k == 2 ? "stereo other head newer" : "stereo equal heads, group 1's flag";
+        backlog = k == 0 ? 2'b10 : k == 1 ? 2'b00 : k == 2 ? 2'b01 : 2'b10;
         start_held(k == 2 ? -5 : -10, k == 2 ? -10 : k == 3 ? -10 : -5);
         repeat (3 * merge_window_us * CYCLES_PER_US) @(posedge clk);
         check(!release_seen && !release_due, {name, ": no lead mode"});
         drain(name);
       end
 
-      // with both flags set the group with the newer head leads
+      // Equal times, group 0's head is lower by its group, so its flag releases group 1. With both
+      // flags set the group whose head comes second leads.
+      backlog = 2'b01;
+      start_held(-10, -10);
+      repeat (60 * CYCLES_PER_US) @(posedge clk);
+      check(release_seen && release_group == 1, "stereo equal heads, group 0's flag: group 1 leads");
+      check_first_release("stereo equal heads, group 0's flag", "backlog");
+      drain("stereo equal heads, group 0's flag");
+
       backlog = 2'b11;
       start_held(-5, -10);
       repeat (60 * CYCLES_PER_US) @(posedge clk);
