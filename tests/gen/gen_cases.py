@@ -511,11 +511,10 @@ def case_lead(case):
     # The one-sided spill run cut short. A at 40 Mev/s in a square gives 1.9 words per event,
     # more than the merger leaves it beside B, so A backs up past the watermark and spills. B
     # sends 25 Mev/s in its own square from the start and must keep its latency while A drains.
-    # B is held until A spills, longer than its own bypass queue lasts, so B spills as well.
     begin = max(one_sided_kernels(case), SPILL_NS)
     square_scene(case, 0, begin, begin + LEAD_BURST_NS, 40.0)
     square_scene(case, 1, begin, begin + LEAD_BURST_NS + 500_000, 25.0)
-    case.header["spill_channels"] = "0 1"
+    case.header["spill_channels"] = "0"
     case.header["latency_limit_us"] = LATENCY_LIMIT_US
     case.header["latency_groups"] = "1"
 
@@ -671,8 +670,7 @@ def long_spill_one_sided(case):
     # its ring reads cannot keep up with 41 M words/s of writes, so A's backlog grows for the
     # rest of the burst while the host takes every word. B sends 25 Mev/s in its own square
     # from the start, so its features and markers show any time that the merger holds it
-    # behind A. B is held until A spills, longer than its own bypass queue lasts at 25 Mev/s,
-    # so B spills as well.
+    # behind A.
     begin = max(one_sided_kernels(case), SPILL_NS)
     trigger_end = begin + 2_000_000
     burst_end = begin + 50_000_000
@@ -684,7 +682,7 @@ def long_spill_one_sided(case):
     square_scene(case, 1, begin, stop, 25.0)
 
     case.header["burst_end_ns"] = burst_end
-    case.header["spill_channels"] = "0 1"
+    case.header["spill_channels"] = "0"
     case.header["latency_limit_us"] = LATENCY_LIMIT_US
     case.header["latency_groups"] = "1"
 
