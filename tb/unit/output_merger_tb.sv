@@ -175,14 +175,15 @@ module output_merger_tb #(parameter bit STEREO = 0, parameter int SEED = 1);
 
   // RELEASE MODEL
   // Lead mode is predicted from the heads, the downstream ready, the backlog flags and module
-  // time. The wait count passes the window when a head has waited window x 75 cycles in which the
-  // downstream took words, and lead mode follows WAIT_LATENCY cycles later. The backlog rule holds
-  // for group g when both heads are present, the other head is lower than g's own in (time, group)
-  // order, more than the window behind module time, and the other group's backlog flag is set. Lead mode follows
-  // BACKLOG_LATENCY cycles after the first such cycle, and ends END_LATENCY cycles after the first
-  // cycle in which the other head's (time, group) is not lower than the leader's last sent entry.
+  // time. The wait count passes the window when a head has waited window x 75 cycles in which
+  // the downstream took words, and lead mode follows WAIT_LATENCY cycles later. The lag rule
+  // holds for group g when both heads are present, the other head is lower than g's own in
+  // (time, group) order, more than the window behind module time, and the other group's backlog
+  // flag is set. Lead mode follows LAG_LATENCY cycles after the first such cycle, and ends
+  // END_LATENCY cycles after the first cycle in which the other head's (time, group) is not
+  // lower than the leader's last sent entry.
   localparam int WAIT_LATENCY = 2;
-  localparam int BACKLOG_LATENCY = 2;
+  localparam int LAG_LATENCY = 2;
   localparam int END_LATENCY = 1;
 
   logic [1:0] head_present;
@@ -225,7 +226,7 @@ module output_merger_tb #(parameter bit STEREO = 0, parameter int SEED = 1);
     return age > int'(merge_window_us);
   endfunction
 
-  function automatic bit backlog_rule(input int g);
+  function automatic bit lag_rule(input int g);
     return head_here(g) && head_here(1 - g) && lower(head_time(1 - g), 1 - g, head_time(g), g)
            && behind_window(head_time(1 - g)) && backlog[1 - g];
   endfunction
@@ -239,7 +240,7 @@ module output_merger_tb #(parameter bit STEREO = 0, parameter int SEED = 1);
   endfunction
 
   // One cycle of both rules, up to the first lead mode after a start
-  function automatic void model_counts();
+  function automatic void model_rules();
     longint window_cycles = longint'(merge_window_us) * CYCLES_PER_US;
     for (int g = 0; g < 2; g++) begin
       // wait count: present, not sent, downstream taking words
@@ -249,7 +250,7 @@ module output_merger_tb #(parameter bit STEREO = 0, parameter int SEED = 1);
         if (wait_model[g] == window_cycles + 1) predict(g, cycle + WAIT_LATENCY, "wait");
       end
 
-      if (backlog_rule(g)) predict(g, cycle + BACKLOG_LATENCY, "backlog");
+      if (lag_rule(g)) predict(g, cycle + LAG_LATENCY, "lag");
     end
   endfunction
 
@@ -283,7 +284,7 @@ module output_merger_tb #(parameter bit STEREO = 0, parameter int SEED = 1);
           model_running = 1'b0;
           end_running = 1'b1;
         end else begin
-          model_counts();
+          model_rules();
         end
       end
 
@@ -485,15 +486,15 @@ module output_merger_tb #(parameter bit STEREO = 0, parameter int SEED = 1);
     for (int g = 0; g < 2; g++) repeat (3) push_entry(g, OP_MARKER, last_marker[g]);
   endtask
 
-  // The first lead mode after a start must begin in the cycle that the counts give, for the group
-  // and by the count that they give. No send may break rules 2 and 3 before it.
+  // The first lead mode after a start must begin in the cycle that the rules give, for the group
+  // and by the rule that they give. No send may break rules 2 and 3 before it.
   task automatic check_first_release(input string name, input string kind);
-    $display("  %s: %s count due for group %0d in cycle %0d, lead mode for group %0d from cycle %0d, first lead send in cycle %0d",
+    $display("  %s: %s rule due for group %0d in cycle %0d, lead mode for group %0d from cycle %0d, first lead send in cycle %0d",
              name, release_due ? release_due_kind : "no", release_due_group, release_due ? release_due_cycle : -1,
              release_group, release_seen ? release_cycle : -1, lead_send_cycle);
-    check(release_due && release_due_kind == kind, $sformatf("%s: first release by the %s count", name, kind));
+    check(release_due && release_due_kind == kind, $sformatf("%s: first release by the %s rule", name, kind));
     check(release_due && release_seen && release_cycle == release_due_cycle && release_group == release_due_group,
-          $sformatf("%s: lead mode starts exactly when the %s count gives", name, kind));
+          $sformatf("%s: lead mode starts exactly when the %s rule gives", name, kind));
     check(release_seen && (lead_send_cycle < 0 || lead_send_cycle >= release_cycle),
           $sformatf("%s: no send out of order before lead mode", name));
   endtask
@@ -738,9 +739,9 @@ module output_merger_tb #(parameter bit STEREO = 0, parameter int SEED = 1);
             "stereo window edge: head ages through the window");
       check(release_seen && release_cycle >= over_window_cycle,
             "stereo window edge: no lead mode while the age is exactly the window");
-      check(release_seen && release_cycle == over_window_cycle + BACKLOG_LATENCY && release_group == 1,
-            "stereo window edge: group 1 leads exactly BACKLOG_LATENCY cycles after the age passes the window");
-      check_first_release("stereo window edge", "backlog");
+      check(release_seen && release_cycle == over_window_cycle + LAG_LATENCY && release_group == 1,
+            "stereo window edge: group 1 leads exactly LAG_LATENCY cycles after the age passes the window");
+      check_first_release("stereo window edge", "lag");
 
       // the leader goes first although its head is newer, then the other head in lead mode
       ready_percent = 100;
@@ -780,14 +781,14 @@ module output_merger_tb #(parameter bit STEREO = 0, parameter int SEED = 1);
       start_held(-10, -10);
       repeat (60 * CYCLES_PER_US) @(posedge clk);
       check(release_seen && release_group == 1, "stereo equal heads, group 0's flag: group 1 leads");
-      check_first_release("stereo equal heads, group 0's flag", "backlog");
+      check_first_release("stereo equal heads, group 0's flag", "lag");
       drain("stereo equal heads, group 0's flag");
 
       backlog = 2'b11;
       start_held(-5, -10);
       repeat (60 * CYCLES_PER_US) @(posedge clk);
       check(release_seen && release_group == 0, "stereo both flags: group 0 leads");
-      check_first_release("stereo both flags", "backlog");
+      check_first_release("stereo both flags", "lag");
       drain("stereo both flags");
 
       // Full-width times: lags of 70 ms and 2^27 us, which a 16-bit or a 26-bit compare would
@@ -798,7 +799,7 @@ module output_merger_tb #(parameter bit STEREO = 0, parameter int SEED = 1);
         automatic longint lag = k == 0 ? 70000 : longint'(1) << 27;
         start_held(-lag, -lag + 10);
         repeat (10 * CYCLES_PER_US) @(posedge clk);
-        check_first_release(name, "backlog");
+        check_first_release(name, "lag");
         check(release_seen && release_group == 1, {name, ": group 1 leads"});
         drain(name);
       end
@@ -808,9 +809,9 @@ module output_merger_tb #(parameter bit STEREO = 0, parameter int SEED = 1);
       now_start = (longint'(1) << 32) - 30;
       start_held(-10, 32);
       repeat (60 * CYCLES_PER_US) @(posedge clk);
-      check(release_seen && release_cycle == over_window_cycle + BACKLOG_LATENCY && release_group == 1,
-            "stereo time wrap: group 1 leads exactly BACKLOG_LATENCY cycles after the age passes the window");
-      check_first_release("stereo time wrap", "backlog");
+      check(release_seen && release_cycle == over_window_cycle + LAG_LATENCY && release_group == 1,
+            "stereo time wrap: group 1 leads exactly LAG_LATENCY cycles after the age passes the window");
+      check_first_release("stereo time wrap", "lag");
       drain("stereo time wrap");
 
       // the same heads swapped, so group 0's head is newer in serial order though numerically lower
