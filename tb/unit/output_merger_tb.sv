@@ -804,6 +804,22 @@ module output_merger_tb #(parameter bit STEREO = 0, parameter int SEED = 1);
         drain(name);
       end
 
+      // The lag must stay under 2^31 us: exactly 2^31 us has no serial order and gives no lead,
+      // one microsecond less does
+      for (int k = 0; k < 2; k++) begin
+        automatic string name = k == 0 ? "stereo 2^31 us lag" : "stereo 2^31 - 1 us lag";
+        automatic longint lag = (longint'(1) << 31) - k;
+        start_held(-lag, -lag + 10);
+        repeat (10 * CYCLES_PER_US) @(posedge clk);
+        if (k == 0) begin
+          check(!release_seen && !release_due, {name, ": no lead mode"});
+        end else begin
+          check_first_release(name, "lag");
+          check(release_seen && release_group == 1, {name, ": group 1 leads"});
+        end
+        drain(name);
+      end
+
       // Module time crosses 2^32 us 30 us in, and group 0's head, 40 us before the wrap, is older
       // than group 1's, 2 us after it
       now_start = (longint'(1) << 32) - 30;
