@@ -173,16 +173,14 @@ row of the table.
      - high
      - A head that waits longer than the merge window while the output
        moves puts its group in lead mode. Waits are not counted under host
-       backpressure. Because a gradual lag makes no single head wait long,
-       a head older than the window that waits only because the other group
-       has no head is also counted, and releases its group after a window
-       of such cycles if the other group's lag behind module time has grown.
-     - The merger's unit testbench in CI (release within the window, a
-       gradual lag, recovery after a host hold without late flags,
-       backpressure without late flags). backpressure_stereo in CI
-       (top-level testbench). The 50 ms one-sided spill run (``runs/``):
-       B's latency at most 51.0 us against 200 us, where it was 9.0 ms
-       before the second count.
+       backpressure. A gradual lag makes no single head wait long, so the
+       first release also counted the cycles in which a head older than the
+       window waited for a group with no head. That count is replaced by the
+       lag rule of row D1.
+     - The merger's unit testbench in CI (release within the window,
+       recovery after a host hold without late flags, backpressure without
+       late flags). backpressure_stereo in CI (top-level testbench). The
+       gradual lag is covered under row D1.
    * - S2
      - After an hour without input at a 16 us tick, stepping the jump 15
        ticks at a time takes 15 M scrub passes, about 154 s of engine time.
