@@ -64,6 +64,12 @@ module cdc_fifo #(parameter int WIDTH = 16, parameter int DEPTH_LOG2 = 9, parame
 
   assign rd_open = rd_settle[3];
 
+`ifndef SYNTHESIS
+  /* verilator lint_off PROCASSINIT */
+  logic [PTR-1:0] landed = '0;   // words written into the block RAM
+  /* verilator lint_on PROCASSINIT */
+`endif
+
   // WRITE SIDE
   /* verilator lint_off PROCASSINIT */
   (* async_reg = "true" *) logic [PTR-1:0] rd_gray_meta = '0;
@@ -108,6 +114,10 @@ module cdc_fifo #(parameter int WIDTH = 16, parameter int DEPTH_LOG2 = 9, parame
       wr_gray <= to_gray(wr_bin);
       if (stage_take) mem[stage_addr] <= stage_data;
     end
+
+`ifndef SYNTHESIS
+    always_ff @(posedge wr_clk) if (stage_take) landed <= landed + 1'b1;
+`endif
   end else begin : gen_write_direct
     always_ff @(posedge wr_clk)
       if (wr_take) begin
@@ -115,6 +125,10 @@ module cdc_fifo #(parameter int WIDTH = 16, parameter int DEPTH_LOG2 = 9, parame
         wr_bin  <= wr_bin + 1'b1;
         wr_gray <= to_gray(wr_bin + 1'b1);
       end
+
+`ifndef SYNTHESIS
+    always_ff @(posedge wr_clk) if (wr_take) landed <= landed + 1'b1;
+`endif
   end
 
   always_ff @(posedge wr_clk or posedge wr_rst)
@@ -160,5 +174,24 @@ module cdc_fifo #(parameter int WIDTH = 16, parameter int DEPTH_LOG2 = 9, parame
     else if (!wr_running) rd_valid <= 1'b0;
     else if (rd_fetch)    rd_valid <= 1'b1;
     else if (rd_ready)    rd_valid <= 1'b0;
+
+`ifndef SYNTHESIS
+  // OVERFLOW AND UNDERFLOW
+  // The underflow check compares against the words that have reached the block RAM, so a write
+  // pointer shown ahead of its registered write fails it as well.
+  logic [PTR-1:0] rd_ahead;
+
+  assign rd_ahead = landed - rd_bin;
+
+  /* verilator coverage_off */
+  always @(posedge wr_clk)
+    if (wr_take && wr_fill[PTR-1])
+      $fatal(1, "cdc_fifo %m: write taken with all %0d places full", DEPTH);
+
+  always @(posedge rd_clk)
+    if (rd_fetch && (rd_ahead == '0 || rd_ahead > PTR'(DEPTH)))
+      $fatal(1, "cdc_fifo %m: read of place %0d, which holds no word (%0d written)", rd_bin, landed);
+  /* verilator coverage_on */
+`endif
 
 endmodule

@@ -94,6 +94,20 @@ run_tb cdc_fifo_512_fast_read shell_cdc_fifo_tb -GDEPTH_LOG2=9 -GWR_HALF_PS=6667
   "$pkg" $common "$tb/shell_cdc_fifo_tb.sv"
 run_tb cdc_fifo_16_slow_read shell_cdc_fifo_tb -GDEPTH_LOG2=4 -GWR_HALF_PS=3803 -GRD_HALF_PS=7001 \
   "$pkg" $common "$tb/shell_cdc_fifo_tb.sv"
+
+# Full-rate bursts at the clock ratios of the design, with and without the registered write
+burst_tb=("$pkg" $common "$tb/shell_cdc_burst_tb.sv")
+run_tb cdc_burst_stage_100_75 shell_cdc_burst_tb -GWRITE_STAGE=1 -GDEPTH_LOG2=10 -GWR_HALF_PS=5000.0 \
+  -GRD_HALF_PS=6666.667 "${burst_tb[@]}"
+run_tb cdc_burst_stage_75_100 shell_cdc_burst_tb -GWRITE_STAGE=1 -GDEPTH_LOG2=10 -GWR_HALF_PS=6666.667 \
+  -GRD_HALF_PS=5000.0 "${burst_tb[@]}"
+run_tb cdc_burst_stage_drift shell_cdc_burst_tb -GWRITE_STAGE=1 -GDEPTH_LOG2=10 -GWR_HALF_PS=5000.0 \
+  -GRD_HALF_PS=5000.0 -GDRIFT_PPM=300.0 "${burst_tb[@]}"
+run_tb cdc_burst_rx_drift shell_cdc_burst_tb -GWRITE_STAGE=0 -GDEPTH_LOG2=9 -GWR_HALF_PS=5000.0 \
+  -GRD_HALF_PS=5000.0 -GDRIFT_PPM=300.0 "${burst_tb[@]}"
+run_tb cdc_burst_out_75_100 shell_cdc_burst_tb -GWRITE_STAGE=0 -GDEPTH_LOG2=9 -GWIDTH=32 -GWR_HALF_PS=6666.667 \
+  -GRD_HALF_PS=5000.0 "${burst_tb[@]}"
+
 run_tb reg_cdc shell_reg_cdc_tb "$pkg" $common "$tb/shell_reg_cdc_tb.sv"
 run_tb link_rx shell_link_rx_tb "$pkg" "$rtl/common/reg_slave.sv" "$rtl/shell/link_rx.sv" "$tb/shell_link_rx_tb.sv"
 run_tb channel_path shell_channel_path_tb "$pkg" $common "$rtl/shell/spill_ring.sv" "$rtl/shell/channel_path.sv" \
