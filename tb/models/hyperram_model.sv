@@ -7,7 +7,8 @@ module hyperram_model #(
   parameter real   DRIFT_NS        = 1.0,    // amplitude of the triangle around TCKD_NS
   parameter real   DRIFT_PERIOD_US = 2000.0,
   parameter real   INVALID_NS      = 0.3,    // either side of each read data change, so the eye is 5 ns less twice this
-  parameter real   RETRY_US        = 1000.0  // least gap before a sweep is repeated, for a case that closes the eye
+  parameter real   RETRY_US        = 1000.0, // least gap before a sweep is repeated, for a case that closes the eye
+  parameter int    HANDED_WORDS    = 64      // words of a ring read that the controller passes on
 ) (
   input wire       ck_p,
   input wire       ck_n,
@@ -39,6 +40,7 @@ module hyperram_model #(
   real     peak_mbps = 0.0;
   int      transactions = 0;
   int      unwritten_reads = 0;             // words read that were never written
+  int      unwritten_handed = 0;            // the same, within the words that the controller passes on
 
   bit          trace = 0;
   initial trace = $test$plusargs("hram_trace");
@@ -47,8 +49,10 @@ module hyperram_model #(
   // Icarus has no associative arrays, so the whole device is held with a flag per written word
   logic [15:0] memory [0:WORDS-1];
   bit          stored [0:WORDS-1];
+  bit          made_up [0:WORDS-1];
 `else
   logic [15:0] memory [int unsigned];
+  bit          made_up [int unsigned];        // read before any write, so its value is random
 `endif
   logic [15:0] cr0 = CR0_VALUE;
   bit          cr0_written = 0;
@@ -71,7 +75,19 @@ module hyperram_model #(
   function automatic void store(input int unsigned word_address, input logic [15:0] word);
     memory[word_address] = word;
 `ifdef __ICARUS__
-    stored[word_address] = 1'b1;
+    stored[word_address]  = 1'b1;
+    made_up[word_address] = 1'b0;
+`else
+    made_up.delete(word_address);
+`endif
+  endfunction
+
+  // A testbench asks this for each word that its ring receives
+  function automatic bit never_written(input int unsigned word_address);
+`ifdef __ICARUS__
+    return word_address < WORDS && (!stored[word_address] || made_up[word_address]);
+`else
+    return !memory.exists(word_address) || made_up.exists(word_address);
 `endif
   endfunction
 
@@ -356,14 +372,34 @@ module hyperram_model #(
       end else begin
         word = 16'($urandom);
         store(word_address, word);
-        if (high) unwritten_reads++;
+        made_up[word_address] = 1'b1;
       end
+      if (high && never_written(word_address)) unwritten_read(word_address);
     end else begin
       word = word_address == CR0_ADDRESS ? cr0 : 16'h0000;
     end
     bytes_read += is_memory;
     launch(1, high, high ? word[15:8] : word[7:0]);
   endtask
+
+  // UNWRITTEN READS
+  // The controller reads one word past a ring burst and drops it, and drops training reads after
+  // their compare, so an unwritten word there is counted only. Within the first HANDED_WORDS
+  // words of a ring read it would reach the ring's output, which is an error.
+  function automatic void unwritten_read(input int unsigned word_address);
+    int unsigned offset;
+    offset = word_address - address;
+    unwritten_reads++;
+    if (address < PATTERN_ADDRESS && offset < HANDED_WORDS) begin
+      unwritten_handed++;
+      error("UNWRITTEN", $sformatf("word %h read before any write, word %0d of the ring read at %h", word_address,
+                                   offset, address));
+    end else if (trace || unwritten_reads <= 10) begin
+      $display("HRAM %s NOTE %0.3f us: word %h read before any write, word %0d of the %s read at %h, dropped",
+               NAME, $realtime / 1000.0, word_address, offset,
+               address < PATTERN_ADDRESS ? string'("ring") : string'("training"), address);
+    end
+  endfunction
 
   function automatic bit in_range(input int unsigned word_address);
     if (word_address < WORDS) return 1;
@@ -436,9 +472,9 @@ module hyperram_model #(
                RETRY_US, open_read_ns / 1000.0, first_ring_ns / 1000.0, early_ring_bursts);
     end
     if (real'(window_bytes) / 100.0 > peak_mbps) peak_mbps = real'(window_bytes) / 100.0;
-    $display("CHECK %s hyperram_%s %0d errors, %0d transactions, %0d bytes written, %0d bytes read, peak %0.1f MB/s in 100 us, %0d unwritten words read",
+    $display("CHECK %s hyperram_%s %0d errors, %0d transactions, %0d bytes written, %0d bytes read, peak %0.1f MB/s in 100 us, %0d unwritten words read, %0d of them passed on",
              failed ? "FAIL" : "PASS", NAME, errors, transactions, bytes_written, bytes_read, peak_mbps,
-             unwritten_reads);
+             unwritten_reads, unwritten_handed);
   endfunction
 
 endmodule

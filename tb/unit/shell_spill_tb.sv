@@ -12,6 +12,7 @@ module shell_spill_tb #(
   localparam int HELD_OUTSIDE_RING = 256;   // staging and prefetch, two bursts each
   localparam int RETRAIN_CYCLES    = 100_000; // check period and wait after a sweep with no passing tap
   localparam real RECENTRE_US      = 40.0;    // local sweep and read hold after a failed check
+  localparam real FALLBACK_US      = 145.0;   // the same, with 105 us more for a full sweep after the local one
 
   // CLOCKS AND TIME
   logic hr_clk = 0, hr_clk90 = 0, hr_rst = 1;
@@ -332,6 +333,7 @@ module shell_spill_tb #(
   int          probe_taken = 0;
   int          abandoned = 0;           // cut short by a reset, so no done
   int          count_errors = 0;        // ring_words against the bursts held
+  int          unwritten_to_ring = 0;
   int          returned;
 
   function automatic void ledger_error(input string what);
@@ -361,6 +363,12 @@ module shell_spill_tb #(
       end
       fetch_pending = wr_read;
       fetch_index   = wr_index;
+
+      // Every word of a ring read goes on through the prefetch buffer to the ring's output
+      if (rd_valid && busy && !busy_write && u_hram.never_written(32'(busy_burst) * 64 + 32'(read_count))) begin
+        unwritten_to_ring++;
+        ledger_error($sformatf("burst %0d word %0d handed to the ring was never written", busy_burst, read_count));
+      end
 
       if (rd_valid) begin
         if (!busy || busy_write) ledger_error("rd_valid outside a read burst");
@@ -469,12 +477,18 @@ module shell_spill_tb #(
   real         read_wait_from = 0.0, read_wait_us = 0.0, read_wait_max_us = 0.0;
   real         wait_from_us = 0.0, wait_to_us = 0.0;    // longest wait, from the failed check
   logic [31:0] status_at_failure = 0;
+  int          full_sweeps = 0;           // a local sweep with no window, then the full sweep (state 5 to 4)
+  real         full_sweep_from = 0.0;
 
   always @(posedge hr_clk) begin
     if (hr_rst) begin
       in_sweep     = 0;
       read_waiting = 0;
     end else begin
+      if (state_before == 4'd5 && train_status[27:24] == 4'd4) begin
+        full_sweeps++;
+        full_sweep_from = $realtime;
+      end
       if (in_sweep && train_status[27:24] == 4'd6) begin
         in_sweep = 0;
         sweeps_ended++;
@@ -857,6 +871,7 @@ module shell_spill_tb #(
     // Periodic check fails during a backlog. It runs as a step of its own, so that a miss of its
     // read-stop bound does not hide the other checks.
     if ($test$plusargs("failed_check")) failed_check();
+    if ($test$plusargs("failed_local_sweep")) failed_local_sweep();
 
     failed_capture();
     finish();
@@ -1055,6 +1070,106 @@ module shell_spill_tb #(
                     status_errors - status_start));
   endtask
 
+  // FULL SWEEP AFTER A FAILED LOCAL SWEEP
+  // The eye closes as a check slice starts during a 40 Mev/s backlog and opens again as the full
+  // sweep begins. A step of tCKD cannot make the local sweep fail here, because with a 4.4 ns eye
+  // every 65-tap window holds a run of at least 17 passing taps of some candidate.
+  task automatic failed_local_sweep();
+    int errors_start, ledger_start, status_start, drops_start, writes_start, reads_start;
+    int failed_start, stays_start, full_start, sweep_writes_start, reads_at_backlog, reads_after;
+    int slices_start, waited;
+    logic [31:0] status_start_word;
+    real slice_at, local_us, full_us;
+
+    begin_phase("failed local sweep");
+    in_percent   = 30;
+    out_percent  = 60;
+    slices_start = check_slices;
+    waited = 0;
+    while (check_slices == slices_start && waited < 120_000) begin
+      cycles(1);
+      waited++;
+    end
+    slice_at = $realtime;
+    while ($realtime - slice_at < 700_000.0) cycles(100);
+
+    errors_start       = errors;
+    ledger_start       = ledger_errors;
+    status_start       = status_errors;
+    drops_start        = drops;
+    writes_start       = write_bursts;
+    reads_start        = read_bursts;
+    failed_start       = failed_since_reset;
+    stays_start        = wait_cycles.size();
+    full_start         = full_sweeps;
+    sweep_writes_start = writes_in_sweep;
+    status_start_word  = train_status;
+    in_percent  = 40;
+    out_percent = 0;
+    microseconds(100);
+    out_percent = 25;
+    reads_at_backlog = read_bursts;
+    slices_start = check_slices;
+    waited = 0;
+    while (check_slices == slices_start && waited < 40_000) begin
+      cycles(1);
+      waited++;
+    end
+    u_hram.eye_closed = 1;
+    read_wait_max_us  = 0.0;
+    check("check slice starts while the output is read from the ring", train_status[27:24] == ST_CHECK &&
+          ring_words > 1000 && read_bursts - reads_at_backlog >= 4,
+          $sformatf("train_status %h, ring_words %0d, %0d read bursts since the output resumed, at %0.3f us",
+                    train_status, ring_words, read_bursts - reads_at_backlog, $realtime / 1000.0));
+
+    waited = 0;
+    while (full_sweeps == full_start && waited < 10_000) begin
+      cycles(1);
+      waited++;
+    end
+    u_hram.eye_closed = 0;
+    local_us = (full_sweep_from - sweep_from) / 1000.0;
+    check("failed check, then a local sweep with no window and the full sweep at once",
+          full_sweeps == full_start + 1 && failed_since_reset == failed_start + 1 && train_status[27:24] == 4'd4 &&
+          !train_status[7] && wait_cycles.size() == stays_start,
+          $sformatf("%0d full sweeps, %0d failed checks, train_status %h, local sweep %0.2f us",
+                    full_sweeps - full_start, failed_since_reset - failed_start, train_status, local_us));
+
+    waited = 0;
+    while (!(train_status[27:24] == ST_RUN && train_status[7]) && waited < 30_000) begin
+      cycles(1);
+      waited++;
+    end
+    full_us = ($realtime - full_sweep_from) / 1000.0;
+    check("full sweep centres the capture on a passing tap, no-pass count kept",
+          train_status[27:24] == ST_RUN && train_status[7] && train_status[15:8] != 0 &&
+          train_status[31:28] == status_start_word[31:28] && wait_cycles.size() == stays_start,
+          $sformatf("train_status %h, tCKD %0.2f ns, full sweep %0.2f us", train_status, u_hram.tckd_now(), full_us));
+    reads_after = read_bursts;
+    microseconds(20);
+    check("ring reads resume after the full sweep", read_bursts > reads_after,
+          $sformatf("%0d read bursts in 20 us", read_bursts - reads_after));
+    check("ring writes taken through both sweeps at 40 Mev/s, nothing dropped",
+          writes_in_sweep > sweep_writes_start && drops == drops_start,
+          $sformatf("%0d write bursts in the sweeps, %0d drops", writes_in_sweep - sweep_writes_start,
+                    drops - drops_start));
+    check("reads held for at most 145 us through both sweeps", read_wait_max_us > 0.0 &&
+          read_wait_max_us <= FALLBACK_US,
+          $sformatf("longest wait of a shown read %0.2f us, from %0.2f us to %0.2f us after the check failed, local sweep %0.2f us, full sweep %0.2f us",
+                    read_wait_max_us, wait_from_us, wait_to_us, local_us, full_us));
+
+    microseconds(40);
+    wait_drained("backlog drains after the full sweep", 1000);
+    check("every word leaves in order through the full sweep", errors == errors_start && drops == drops_start,
+          $sformatf("%0d stream errors, drops %0d", errors - errors_start, drops - drops_start));
+    check("ring bursts read back as written through the full sweep", ledger_errors == ledger_start &&
+          status_errors == status_start && read_bursts - reads_start == write_bursts - writes_start &&
+          dones + abandoned == requests_taken,
+          $sformatf("%0d write and %0d read bursts, %0d request errors, %0d status errors",
+                    write_bursts - writes_start, read_bursts - reads_start, ledger_errors - ledger_start,
+                    status_errors - status_start));
+  endtask
+
   // TRAIN_DONE SPACING
   // The controller registers a sweep step's length compare with the step and applies it a cycle
   // later, which holds only while train_done pulses are at least three cycles apart.
@@ -1075,6 +1190,10 @@ module shell_spill_tb #(
     check("no word dropped while the ring had room", early_drops == 0, $sformatf("%0d drop events", early_drops));
     check("ring_words never below the words of the bursts held in the HyperRAM", count_errors == 0,
           $sformatf("%0d cycles below", count_errors));
+    check("no word handed to the ring was read before it was written",
+          unwritten_to_ring == 0 && u_hram.unwritten_handed == 0,
+          $sformatf("%0d at the ring, %0d in the model's passed-on words, %0d unwritten reads dropped by the controller",
+                    unwritten_to_ring, u_hram.unwritten_handed, u_hram.unwritten_reads - u_hram.unwritten_handed));
     u_hram.report();
     if (u_hram.failed) failed++;
     else passed++;
