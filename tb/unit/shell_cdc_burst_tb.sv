@@ -46,8 +46,12 @@ module shell_cdc_burst_tb #(
   int errors = 0;
 
   task automatic check(input string name, input bit good, input string detail);
-    if (!good) errors++;
-    $display("%s %s: %s", good ? string'("ok") : string'("not ok"), name, detail);
+    if (good) begin
+      $display("ok %s: %s", name, detail);
+    end else begin
+      errors++;
+      $display("not ok %s: %s", name, detail);
+    end
   endtask
 
   // WRITER
@@ -55,13 +59,18 @@ module shell_cdc_burst_tb #(
   int written = 0;
   int burst_left = 0;
   int held_cycles = 0;            // cycles with a word offered and refused
+  int burst_mark = 0;
+  int taken_at_refusal = -1;      // words taken since burst_mark when the first refusal came
 
   always @(posedge wr_clk) begin
     if (wr_valid && wr_ready) begin
       written++;
       burst_left--;
     end
-    if (wr_valid && !wr_ready) held_cycles++;
+    if (wr_valid && !wr_ready) begin
+      held_cycles++;
+      if (taken_at_refusal < 0) taken_at_refusal = written - burst_mark;
+    end
     wr_valid <= !wr_rst && burst_left > 0;
     wr_data  <= WIDTH'(written);
   end
@@ -106,7 +115,7 @@ module shell_cdc_burst_tb #(
   endtask
 
   initial begin
-    int taken_before, held_before, waited;
+    int held_before, waited;
 
     repeat (10) @(negedge wr_clk);
     wr_rst <= 0;
@@ -122,8 +131,9 @@ module shell_cdc_burst_tb #(
     for (int round = 0; round < ROUNDS; round++) begin
       // Reads stalled from empty. The first word moves on to the output register, so exactly
       // DEPTH + 1 words go in before the port closes.
-      read_mode    = 0;
-      taken_before = written;
+      read_mode        = 0;
+      burst_mark       = written;
+      taken_at_refusal = -1;
       fork
         burst(DEPTH + 64);
         begin
@@ -132,8 +142,10 @@ module shell_cdc_burst_tb #(
       join_any
       disable fork;
       check($sformatf("round %0d: stalled reader, full-rate burst fills every place", round),
-            written - taken_before == DEPTH + 1 && !wr_ready && int'(wr_level) == DEPTH,
-            $sformatf("%0d words taken, wr_ready %b, wr_level %0d", written - taken_before, wr_ready, wr_level));
+            written - burst_mark == DEPTH + 1 && taken_at_refusal == DEPTH + 1 && !wr_ready &&
+            int'(wr_level) == DEPTH,
+            $sformatf("%0d words taken, first refusal after %0d, wr_ready %b, wr_level %0d", written - burst_mark,
+                      taken_at_refusal, wr_ready, wr_level));
 
       // reads released in mid-burst, the rest of the burst follows at the read rate
       read_mode = 1;
