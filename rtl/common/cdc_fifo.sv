@@ -177,8 +177,8 @@ module cdc_fifo #(parameter int WIDTH = 16, parameter int DEPTH_LOG2 = 9, parame
 
 `ifndef SYNTHESIS
   // OVERFLOW AND UNDERFLOW
-  // The underflow check compares against the words that have reached the block RAM, so a write
-  // pointer shown ahead of its registered write fails it as well.
+  // Underflow is judged against the words that have reached the block RAM, not against the write
+  // pointer, so that it also covers the registered write.
   logic [PTR-1:0] rd_ahead;
 
   assign rd_ahead = landed - rd_bin;
@@ -190,7 +190,7 @@ module cdc_fifo #(parameter int WIDTH = 16, parameter int DEPTH_LOG2 = 9, parame
 
   always @(posedge rd_clk)
     if (rd_fetch && (rd_ahead == '0 || rd_ahead > PTR'(DEPTH)))
-      $fatal(1, "cdc_fifo %m: read of place %0d, which holds no word (%0d written)", rd_bin, landed);
+      $fatal(1, "cdc_fifo %m: read at pointer %0d with only %0d words written", rd_bin, landed);
   /* verilator coverage_on */
 `endif
 
