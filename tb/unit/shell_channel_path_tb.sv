@@ -20,6 +20,7 @@ module shell_channel_path_tb;
   logic [22:0] ring_words, ring_peak;
   logic        ring_peak_clear = 0;
   logic [31:0] spilled;
+  logic        spill;
   logic        hr_req_valid, hr_req_write, hr_req_ready = 0;
   logic [15:0] hr_req_burst, hr_wr_data, hr_rd_data = '0;
   logic        hr_wr_read = 0, hr_rd_valid = 0, hr_done = 0, hr_ready = 0;
