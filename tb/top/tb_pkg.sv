@@ -29,10 +29,16 @@ package tb_pkg;
     bit     hold;
   } backpressure_rec_t;
 
+  typedef struct {
+    longint t_ns;
+    bit     on;       // TXE# high on every other cycle
+  } toggle_rec_t;
+
   event_rec_t        events_a[$], events_b[$];
   link_rec_t         link_ops_a[$], link_ops_b[$];
   command_rec_t      commands[$];
   backpressure_rec_t backpressure[$];
+  toggle_rec_t       txe_toggles[$];
 
   // SENT EVENTS
   // may_lose marks events sent before the first link up, or that a link drop or a lock loss can
@@ -87,6 +93,15 @@ package tb_pkg;
   } pending_rec_t;
 
   pending_rec_t pending[$];
+
+  // Host view of each usb reset release after power-on
+  typedef struct {
+    longint t_ns;
+    bit     command_waiting;   // RXF# low at the first edge after the release
+    int     first_read_cycle;  // edges after the release until a word moved to the module, -1 for none
+  } release_rec_t;
+
+  release_rec_t usb_releases[$];
   int           reset_acks_lost;
   int           responses_ok;
   int           response_errors;

@@ -96,6 +96,7 @@ module tb_top;
   bit     spill_expected[2];    // channels that must use their ring
   bit     drops_expected[2];    // channels whose ring may fill and drop words
   longint burst_end_ns;
+  int     toggle_records;
 
   // CASE READER
   function automatic int field_count(input string line);
@@ -134,6 +135,7 @@ module tb_top;
     link_rec_t         op;
     command_rec_t      cmd;
     backpressure_rec_t bp;
+    toggle_rec_t       toggle;
     logic [31:0]       expected_reads[logic [15:0]][$];  // C records waiting for their read
 
     fd = $fopen(path, "r");
@@ -221,6 +223,15 @@ module tb_top;
           else begin
             bp.t_ns = t; bp.hold = hold[0];
             backpressure.push_back(bp);
+          end
+        end
+        "T": begin
+          count = $sscanf(line, "T %d %d", t, hold);
+          if (count != 2 || hold < 0 || hold > 1) count = -1;
+          else begin
+            toggle.t_ns = t; toggle.on = hold[0];
+            txe_toggles.push_back(toggle);
+            toggle_records++;
           end
         end
         default: count = -1;
@@ -773,6 +784,75 @@ module tb_top;
                            late_words, late_errors, first_late));
   endfunction
 
+  // STATUS WORDS
+  // The sequence number rises by one per link change and restarts at a usb reset. A merged
+  // change leaves a gap, so only a repeat or a step back is an error.
+  function automatic void check_status_words();
+    int          words, errors, next_reset;
+    bit          expect_data, started;
+    logic [7:0]  last, step;
+    logic [31:0] w;
+    string       first;
+
+    words = 0;
+    errors = 0;
+    next_reset = 0;
+    expect_data = 1'b0;
+    started = 1'b0;
+    last = '0;
+    first = "";
+    foreach (out_words[k]) begin
+      w = out_words[k].word;
+      while (next_reset < resets.size()
+             && (resets[next_reset].domain != DOMAIN_USB || resets[next_reset].assert_ns <= out_words[k].t_ns)) begin
+        if (resets[next_reset].domain == DOMAIN_USB) started = 1'b0;
+        next_reset++;
+      end
+      if (expect_data) begin
+        expect_data = 1'b0;
+        continue;
+      end
+      if (w[31]) continue;
+      if (w[30:27] == OW_READ_DATA) expect_data = 1'b1;
+      if (w[30:27] != OW_STATUS) continue;
+      words++;
+      step = w[11:4] - last;
+      if (started && (step == 8'd0 || step > 8'd127)) begin
+        errors++;
+        if (first == "") first = $sformatf(", first: %08h at %0d ns after sequence %0d", w, out_words[k].t_ns, last);
+      end
+      last = w[11:4];
+      started = 1'b1;
+    end
+    report_check("status_sequence", errors == 0 && words > 0,
+                 $sformatf("%0d status words, %0d repeated or out of order%s", words, errors, first));
+  endfunction
+
+  // USB RESET RELEASE
+  // Every usb soft reset must release, and a command presented from the first edge after the
+  // release must move without the host letting go of RXF#.
+  function automatic void check_usb_releases();
+    int    waiting, taken;
+    string detail;
+
+    waiting = 0;
+    taken = 0;
+    detail = "";
+    foreach (usb_releases[k]) begin
+      detail = {detail, $sformatf("%srelease at %0d ns, %s", k == 0 ? "" : "; ", usb_releases[k].t_ns,
+                                  !usb_releases[k].command_waiting ? "no command waiting"
+                                  : usb_releases[k].first_read_cycle < 0 ? "waiting command never read"
+                                  : $sformatf("waiting command read %0d cycles after it",
+                                              usb_releases[k].first_read_cycle))};
+      if (usb_releases[k].command_waiting) waiting++;
+      if (usb_releases[k].command_waiting && usb_releases[k].first_read_cycle >= 0) taken++;
+    end
+    report_check("usb_reset_access", usb_releases.size() == soft_reset_writes[DOMAIN_USB] && waiting > 0
+                                     && taken == waiting,
+                 $sformatf("%0d usb resets written, %s", soft_reset_writes[DOMAIN_USB],
+                           detail == "" ? "no release seen" : detail));
+  endfunction
+
   // LINK LOSS FLAG
   localparam longint FLAG_LIMIT_NS = 1000000;
 
@@ -906,6 +986,11 @@ module tb_top;
     check_spill();
     check_engine_time();
     if (link_losses.size() > 0) check_link_flags();
+    check_status_words();
+    if (soft_reset_writes[DOMAIN_USB] > 0) check_usb_releases();
+    if (toggle_records > 0)
+      report_check("txe_toggled", u_host.toggled_cycles > 0,
+                   $sformatf("TXE# toggled on %0d host cycles", u_host.toggled_cycles));
     // Only the acknowledge of a write that resets the usb domain itself may go missing
     for (int k = pending.size() - 1; k >= 0; k--)
       if (resets_usb(pending[k])) begin

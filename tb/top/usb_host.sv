@@ -16,8 +16,13 @@ module usb_host (
   import snn_pkg::*;
   import tb_pkg::*;
 
-  localparam real DRIVE_DELAY_NS = 1.0;   // host output delay after the rising edge
+  // Chip clock to output, 1.0 ns to 7.0 ns. Each cycle draws its own delay unless
+  // +usb_clock_to_out_ns fixes it.
+  localparam real CLOCK_TO_OUT_MIN_NS = 1.0;
+  localparam real CLOCK_TO_OUT_MAX_NS = 7.0;
   localparam longint START_NS = 1000;     // bridge chip start-up, TXE# and RXF# held high
+  localparam int RELEASE_QUIET_CYCLES = 32;
+  localparam int USB_RESET_WAIT_CYCLES = 1000;
 
   logic [31:0] host_word;
   logic [31:0] words[$];
@@ -26,11 +31,17 @@ module usb_host (
   int          rxf_gap_permille;
   int          rxf_gap_cycles;
   bit          held;
+  bit          toggling;
+  bit          toggle_phase;
+  real         fixed_clock_to_out_ns;
+  real         clock_to_out_ns;
+  longint      toggled_cycles;
   bit          expect_read_data;
   logic [15:0] read_addr;
   bit          read_check;
   logic [31:0] read_expected;
   bit          usb_rst_seen, usb_rst_released;
+  int          usb_reset_hold;   // cycles left with RXF# high before an expected usb reset
   bit          eng_rst_seen, eng_rst_released;
 
   // The host drives DATA and BE only while the module holds OE# low
@@ -40,12 +51,16 @@ module usb_host (
   initial begin
     if (!$value$plusargs("txe_gap_permille=%d", gap_permille)) gap_permille = 20;
     if (!$value$plusargs("rxf_gap_permille=%d", rxf_gap_permille)) rxf_gap_permille = 50;
+    if (!$value$plusargs("usb_clock_to_out_ns=%f", fixed_clock_to_out_ns)) fixed_clock_to_out_ns = -1.0;
     txe_n = 1'b1;
     rxf_n = 1'b1;
     host_word = 32'h0;
     gap_cycles = 0;
     rxf_gap_cycles = 0;
     held = 1'b0;
+    toggling = 1'b0;
+    toggle_phase = 1'b0;
+    toggled_cycles = 0;
     expect_read_data = 1'b0;
   end
 
@@ -82,6 +97,9 @@ module usb_host (
     end
     responses_ok++;
     if (head.check) reads_checked++;
+    // A command read between this acknowledge and the reset would get no response, so the host
+    // offers nothing until the reset asserts
+    if (resets_usb(head) && kind == OW_WRITE_ACK) usb_reset_hold = USB_RESET_WAIT_CYCLES;
     if (kind == OW_READ_DATA) begin
       expect_read_data = 1'b1;
       read_addr = addr;
@@ -131,6 +149,38 @@ module usb_host (
     end
   endfunction
 
+  // USB RESET RELEASE
+  // A command waiting at the release is presented from the first edge after it, so RXF# gaps
+  // stay off while the domain is in reset and for RELEASE_QUIET_CYCLES after it
+  int  cycles_since_release = RELEASE_QUIET_CYCLES;
+  int  releases_seen;
+  bit  in_reset;
+  bit  release_open;
+
+  function automatic void note_usb_release();
+    if (usb_rst === 1'b1) begin
+      cycles_since_release = 0;
+      usb_reset_hold = 0;
+      in_reset = 1'b1;
+      release_open = 1'b0;
+      return;
+    end
+    if (in_reset && usb_rst === 1'b0) begin
+      in_reset = 1'b0;
+      releases_seen++;
+      // The power-on release is not a soft reset
+      if (releases_seen > 1) begin
+        usb_releases.push_back('{$time, rxf_n === 1'b0, -1});
+        release_open = 1'b1;
+      end
+    end
+    if (cycles_since_release < RELEASE_QUIET_CYCLES) cycles_since_release++;
+    if (release_open && rxf_n === 1'b0 && oe_n === 1'b0 && rd_n === 1'b0) begin
+      usb_releases[usb_releases.size() - 1].first_read_cycle = cycles_since_release - 1;
+      release_open = 1'b0;
+    end
+  endfunction
+
   // BUS CYCLE
   always @(posedge clk) begin
     command_rec_t cmd;
@@ -142,10 +192,15 @@ module usb_host (
 
     // A usb or eng reset after the power-on release ends a stretch of the output record,
     // because both empty the output FIFO
+    note_usb_release();
     mark_reset(usb_rst, "usb_reset", usb_rst_seen, usb_rst_released);
     mark_reset(eng_rst, "eng_reset", eng_rst_seen, eng_rst_released);
 
-    #(DRIVE_DELAY_NS);
+    // Pins change one chip clock-to-out after the edge
+    if (fixed_clock_to_out_ns >= 0.0) clock_to_out_ns = fixed_clock_to_out_ns;
+    else clock_to_out_ns = CLOCK_TO_OUT_MIN_NS
+                           + (CLOCK_TO_OUT_MAX_NS - CLOCK_TO_OUT_MIN_NS) * real'($urandom_range(60)) / 60.0;
+    #(clock_to_out_ns);
 
     // New commands
     while (commands.size() > 0 && commands[0].t_ns <= $time) begin
@@ -161,16 +216,23 @@ module usb_host (
       pending.push_back(entry);
     end
 
-    // Backpressure records and short random gaps, RXF# gaps also inside a command
+    // Backpressure and toggle records, short random gaps, RXF# gaps also inside a command
     while (backpressure.size() > 0 && backpressure[0].t_ns <= $time) held = backpressure.pop_front().hold;
+    while (txe_toggles.size() > 0 && txe_toggles[0].t_ns <= $time) toggling = txe_toggles.pop_front().on;
     if (gap_cycles > 0) gap_cycles--;
     else if ($urandom_range(999) < gap_permille) gap_cycles = $urandom_range(8, 1);
     if (rxf_gap_cycles > 0) rxf_gap_cycles--;
     else if ($urandom_range(999) < rxf_gap_permille) rxf_gap_cycles = $urandom_range(4, 1);
+    if (cycles_since_release < RELEASE_QUIET_CYCLES) rxf_gap_cycles = 0;
+    toggle_phase = toggling && !toggle_phase;
+    if (toggling) toggled_cycles++;
 
-    txe_n = held || gap_cycles > 0 || $time < START_NS;
-    rxf_n = words.size() == 0 || rxf_gap_cycles > 0 || $time < START_NS;
-    host_word = (words.size() > 0) ? words[0] : 32'h0;
+    txe_n = held || toggle_phase || gap_cycles > 0 || $time < START_NS;
+    if (usb_reset_hold > 0) usb_reset_hold--;
+    rxf_n = words.size() == 0 || rxf_gap_cycles > 0 || usb_reset_hold > 0 || $time < START_NS;
+
+    // With RXF# high the bus carries no word, so a read taken then gets a random value
+    host_word = (words.size() > 0 && !rxf_n) ? words[0] : $urandom();
   end
 
 endmodule

@@ -16,6 +16,7 @@ module output_bridge_tb #(parameter int SEED = 1, parameter int COMMANDS = 400);
   // DUT
   logic [31:0] data_in, data_out;
   logic data_oe, txe_n = 1, rxf_n = 1, wr_n, rd_n, oe_n, siwu_n;
+  logic module_drives, be_driven;
   logic [3:0] be_out;
   logic st_valid = 0, st_ready, status_valid = 0, status_ready;
   logic [31:0] st_word = '0;
@@ -29,6 +30,9 @@ module output_bridge_tb #(parameter int SEED = 1, parameter int COMMANDS = 400);
     .txe_n, .rxf_n, .wr_n, .rd_n, .oe_n, .siwu_n, .st_valid, .st_word, .st_ready,
     .status_valid, .status, .status_ready, .cmd_valid, .cmd_write, .cmd_addr, .cmd_wdata,
     .rsp_valid, .rsp_word0, .rsp_two, .rsp_word1, .rsp_ready, .rsp_sent);
+
+  assign module_drives = data_oe;
+  assign be_driven = data_oe;
 
   logic usb_reg_valid, usb_reg_write, usb_reg_ack, usb_reg_err;
   logic [15:0] usb_reg_addr;
@@ -126,47 +130,74 @@ module output_bridge_tb #(parameter int SEED = 1, parameter int COMMANDS = 400);
   end
 
   // HOST MODEL
+  // The host is the bridge chip. It takes a word only on an edge where it samples WR# low with
+  // its own TXE# low, and gives one only on an edge with RXF#, OE# and RD# low. DATA, TXE# and
+  // RXF# change one chip clock-to-out after the edge, drawn per cycle from 1.0 to 7.0 ns.
+  localparam real CLOCK_TO_OUT_MIN_NS = 1.0;
+  localparam real CLOCK_TO_OUT_MAX_NS = 7.0;
+
   logic [31:0] host_tx [$];                                // words waiting to go to the module
   logic [31:0] host_rx [$];                                // words received
   longint host_rx_cycle [$];
-  int txe_gap = 20, rxf_gap = 20;
-  bit txe_hold = 0;
+  logic [31:0] bus_word = '0;
   longint cycle = 0;
   int protocol_errors = 0, split_errors = 0;
-  logic prev_oe_n = 1, prev_data_oe = 0;
-  bit pop_pending = 0, data_follows = 0;
+  logic prev_oe_n = 1, prev_drives = 0;
 
-  assign data_in = !oe_n ? (host_tx.size() > 0 ? host_tx[0] : 32'hDEAD_0000) : 32'hZZZZ_ZZZZ;
+  // TXE# and RXF# stimulus
+  int txe_gap = 20, rxf_gap = 20;                          // percent of cycles
+  bit txe_hold = 0;
+  bit txe_toggle = 0;                                      // TXE# high on every other cycle
+  int hold_response_end = 0;                               // up to this many cycles on a response's last word
+  int hold_status = 0;                                     // up to this many cycles on a status word
+  int burst_length = 0;                                    // hold after this many words in a row
+  int rxf_break = 0;                                       // up to this many cycles inside a write command
+  int hold_cycles = 0, rxf_break_cycles = 0, run_length = 0;
+  bit toggle_phase = 0, header_taken = 0, data_word_next = 0;
+  bit word_held = 0;                                       // the offered word was held once already
+  int holds_on_response_end = 0, holds_on_status = 0, holds_in_burst = 0, rxf_breaks = 0;
+
+  // Host and module drive DATA only on their own side of OE#
+  assign data_in = !oe_n ? bus_word : module_drives ? data_out : 32'hZZZZ_ZZZZ;
+
+  function automatic bit one_word_response(input logic [31:0] word);
+    return !word[31] && (word[30:27] == OW_WRITE_ACK || word[30:27] == OW_REG_ERROR);
+  endfunction
 
   always @(posedge usb_clk) begin
-    cycle <= cycle + 1;
+    automatic bit took_read = 0;
+    automatic real delay;
 
-    // pins as sampled on this edge
+    // Transfers on this edge
     if (!wr_n && !txe_n) begin
-      if (!data_oe || be_out != 4'hF) begin
+      if (!module_drives || !be_driven || be_out != 4'hF) begin
         protocol_errors++;
         note("write without DATA and BE driven");
       end
       host_rx.push_back(data_out);
       host_rx_cycle.push_back(cycle);
-
-      // the word after read data status must be the second word of the same response
-      if (data_follows && !u_bridge.out_is_response_end) begin
-        split_errors++;
-        note("read response split on the pins");
-      end
-      data_follows = !data_out[31] && data_out[30:27] == OW_READ_DATA && !data_follows;
+      run_length++;
+      word_held = 0;
+      header_taken = !data_out[31] && data_out[30:27] == OW_READ_DATA && !header_taken;
+    end else begin
+      run_length = 0;
     end
-    if (!rxf_n && !oe_n && !rd_n) pop_pending = 1'b1;
-    if (data_oe && !oe_n) begin
+    if (!rxf_n && !oe_n && !rd_n) begin
+      took_read = !data_word_next && host_tx[0][31:30] == CMD_WRITE && rxf_break > 0;
+      data_word_next = !data_word_next && host_tx[0][31:30] == CMD_WRITE;
+      void'(host_tx.pop_front());
+    end
+
+    // Pin protocol
+    if (module_drives && !oe_n) begin
       protocol_errors++;
       note("module drives DATA while OE# is low");
     end
-    if (prev_oe_n && !oe_n && prev_data_oe) begin
+    if (prev_oe_n && !oe_n && prev_drives) begin
       protocol_errors++;
       note("no idle cycle before the host drives");
     end
-    if (!prev_oe_n && oe_n && data_oe) begin
+    if (!prev_oe_n && oe_n && module_drives) begin
       protocol_errors++;
       note("no idle cycle before the module drives");
     end
@@ -178,44 +209,67 @@ module output_bridge_tb #(parameter int SEED = 1, parameter int COMMANDS = 400);
       protocol_errors++;
       note("RD# low without OE#");
     end
-    if (usb_rst) data_follows = 0;
-    prev_oe_n <= oe_n;
-    prev_data_oe <= data_oe;
+    if (usb_rst) header_taken = 0;
+    prev_oe_n = oe_n;
+    prev_drives = module_drives;
 
-    // host FIFO state for the next edge
-    txe_n <= txe_hold || ($urandom_range(0, 99) < txe_gap);
-    rxf_n <= (host_tx.size() - int'(pop_pending) == 0) || ($urandom_range(0, 99) < rxf_gap);
+    delay = CLOCK_TO_OUT_MIN_NS + (CLOCK_TO_OUT_MAX_NS - CLOCK_TO_OUT_MIN_NS) * real'($urandom_range(0, 60)) / 60.0;
+    #(delay);
+
+    // The module's pins already show what it offers at the next edge
+    if (hold_cycles > 0) hold_cycles--;
+    // A word is held once, so a module that keeps offering it gets it taken
+    if (hold_cycles == 0 && !wr_n && !word_held) begin
+      if (hold_response_end > 0 && (header_taken || one_word_response(data_out))) begin
+        hold_cycles = $urandom_range(1, hold_response_end);
+        holds_on_response_end++;
+        word_held = 1;
+      end else if (hold_status > 0 && !data_out[31] && data_out[30:27] == OW_STATUS) begin
+        hold_cycles = $urandom_range(1, hold_status);
+        holds_on_status++;
+        word_held = 1;
+      end else if (burst_length > 0 && run_length >= burst_length) begin
+        hold_cycles = $urandom_range(1, 4);
+        holds_in_burst++;
+      end
+    end
+    toggle_phase = txe_toggle && !toggle_phase;
+    txe_n = txe_hold || hold_cycles > 0 || toggle_phase || ($urandom_range(0, 99) < txe_gap);
+
+    // RXF# goes high between the two words of a write command
+    if (rxf_break_cycles > 0) rxf_break_cycles--;
+    if (took_read) begin
+      rxf_break_cycles = $urandom_range(1, rxf_break);
+      rxf_breaks++;
+    end
+    rxf_n = host_tx.size() == 0 || rxf_break_cycles > 0 || ($urandom_range(0, 99) < rxf_gap);
+
+    // With RXF# high the bus carries no word
+    bus_word = (host_tx.size() > 0 && !rxf_n) ? host_tx[0] : $urandom();
   end
 
-  // The host takes a word off its queue after the edge, so DATA stays valid through the sampling edge.
-  always @(negedge usb_clk) if (pop_pending) begin
-    void'(host_tx.pop_front());
-    pop_pending = 1'b0;
-  end
+  always @(posedge usb_clk) cycle <= cycle + 1;
 
   // STREAM AND STATUS SOURCES
   int stream_next = 0, status_next = 0, stream_percent = 60;
-  bit status_enable = 1;
+  bit status_enable = 1, status_force = 0;
+  longint stream_handover [int];                           // cycle each word left its source
+  longint status_handover [int];
+  longint response_handover [$];
   always @(posedge usb_clk) begin
-    if (st_valid && st_ready) stream_next <= stream_next + 1;
-    if (status_valid && status_ready) status_next <= status_next + 1;
+    if (st_valid && st_ready) begin
+      stream_handover[stream_next] = cycle;
+      stream_next <= stream_next + 1;
+    end
+    if (status_valid && status_ready) begin
+      status_handover[status_next] = cycle;
+      status_next <= status_next + 1;
+    end
+    if (rsp_valid && rsp_ready) response_handover.push_back(cycle);
     st_valid <= (st_valid && !st_ready) || ($urandom_range(0, 99) < stream_percent);
     if (!(st_valid && !st_ready)) st_word <= {1'b1, 31'(stream_next + (st_valid && st_ready))};
-    status_valid <= (status_valid && !status_ready) || (status_enable && $urandom_range(0, 999) < 3);
+    status_valid <= (status_valid && !status_ready) || (status_enable && ($urandom_range(0, 999) < 3 || status_force));
     if (!(status_valid && !status_ready)) status <= 26'(status_next + (status_valid && status_ready));
-  end
-
-  // PRIORITY WATCH
-  int priority_errors = 0;
-  always @(posedge usb_clk) if (!usb_rst) begin
-    if (st_valid && st_ready && (status_valid || u_bridge.response_count != 0)) begin
-      priority_errors++;
-      note("stream word taken ahead of a status word or response");
-    end
-    if (status_valid && status_ready && u_bridge.response_count != 0) begin
-      priority_errors++;
-      note("status word taken ahead of a response");
-    end
   end
 
   // RECEIVED STREAM PARSER
@@ -228,8 +282,36 @@ module output_bridge_tb #(parameter int SEED = 1, parameter int COMMANDS = 400);
 
   response_t responses [$];
   int parse_position = 0, stream_expected = 0, status_expected = 0;
-  int stream_errors = 0, status_errors = 0;
+  int stream_errors = 0, status_errors = 0, priority_errors = 0;
   bit loss_allowed = 0;
+
+  // Commands in the order sent, marking those that the bridge answers itself, which never
+  // pass the response port
+  bit answered_by_bridge [$];
+  int port_responses_seen = 0;
+
+  // A word must not reach the host ahead of a response or status word that was handed to the
+  // bridge before it
+  function automatic void priority_check(input longint handover, input string what, input bit check_status);
+    int next = responses.size();
+    if (loss_allowed) return;
+    if (next < answered_by_bridge.size() && !answered_by_bridge[next] && port_responses_seen < response_handover.size()
+        && response_handover[port_responses_seen] < handover) begin
+      priority_errors++;
+      note($sformatf("%s handed over in cycle %0d went ahead of a response handed over in cycle %0d", what, handover,
+                     response_handover[port_responses_seen]));
+    end
+    if (check_status && status_handover.exists(status_expected) && status_handover[status_expected] < handover) begin
+      priority_errors++;
+      note($sformatf("%s handed over in cycle %0d went ahead of a status word handed over in cycle %0d", what,
+                     handover, status_handover[status_expected]));
+    end
+  endfunction
+
+  function automatic void count_response();
+    if (responses.size() <= answered_by_bridge.size() && !answered_by_bridge[responses.size() - 1])
+      port_responses_seen++;
+  endfunction
 
   always @(posedge usb_clk) begin
     while (parse_position < host_rx.size()) begin
@@ -239,6 +321,7 @@ module output_bridge_tb #(parameter int SEED = 1, parameter int COMMANDS = 400);
           stream_errors++;
           note($sformatf("stream word %0d expected %0d", word[30:0], stream_expected));
         end
+        if (stream_handover.exists(int'(word[30:0]))) priority_check(stream_handover[int'(word[30:0])], "stream word", 1);
         stream_expected = int'(word[30:0]) + 1;
         parse_position++;
       end else if (word[30:27] == OW_STATUS) begin
@@ -246,6 +329,7 @@ module output_bridge_tb #(parameter int SEED = 1, parameter int COMMANDS = 400);
           status_errors++;
           note($sformatf("status word %0d expected %0d", word[25:0], status_expected));
         end
+        if (status_handover.exists(int'(word[25:0]))) priority_check(status_handover[int'(word[25:0])], "status word", 0);
         status_expected = int'(word[25:0]) + 1;
         parse_position++;
       end else if (word[30:27] == OW_READ_DATA) begin
@@ -255,11 +339,12 @@ module output_bridge_tb #(parameter int SEED = 1, parameter int COMMANDS = 400);
         r.data = host_rx[parse_position + 1];
         r.two = 1;
         r.cycle = host_rx_cycle[parse_position];
-        if (r.data == {1'b1, 31'(stream_expected)}) begin
+        if (r.data == {1'b1, 31'(stream_expected)} || r.data == control(OW_STATUS, 26'(status_expected))) begin
           split_errors++;
-          note("read data word replaced by a stream word");
+          note("read data word replaced by a stream or status word");
         end
         responses.push_back(r);
+        count_response();
         parse_position += 2;
       end else begin
         automatic response_t r;
@@ -268,6 +353,7 @@ module output_bridge_tb #(parameter int SEED = 1, parameter int COMMANDS = 400);
         r.two = 0;
         r.cycle = host_rx_cycle[parse_position];
         responses.push_back(r);
+        count_response();
         parse_position++;
       end
     end
@@ -282,7 +368,11 @@ module output_bridge_tb #(parameter int SEED = 1, parameter int COMMANDS = 400);
     return {1'b0, kind, 1'b0, payload};
   endfunction
 
+  int commands_sent = 0;
+
   task automatic send_command(input logic [31:0] word, input bit write, input logic [31:0] data);
+    commands_sent++;
+    answered_by_bridge.push_back(!(word[31:30] == CMD_WRITE || word[31:30] == CMD_READ) || word[29:16] != '0);
     host_tx.push_back(word);
     if (write) host_tx.push_back(data);
   endtask
@@ -409,6 +499,28 @@ module output_bridge_tb #(parameter int SEED = 1, parameter int COMMANDS = 400);
     repeat (n) @(posedge usb_clk);
   endtask
 
+  // PHASE CHECKS
+  // Each phase is judged on the errors it added
+  int last_protocol = 0, last_response = 0, last_split = 0, last_priority = 0, last_stream = 0, last_status = 0;
+
+  task automatic check_phase(input string name);
+    wait_usb(50);
+    check(protocol_errors == last_protocol, $sformatf("%s: pin protocol kept", name));
+    check(response_errors == last_response, $sformatf("%s: every command answered with the right response", name));
+    check(split_errors == last_split, $sformatf("%s: response words adjacent", name));
+    check(priority_errors == last_priority, $sformatf("%s: responses before status words before the stream", name));
+    check(stream_errors == last_stream, $sformatf("%s: stream words neither lost, repeated nor reordered", name));
+    check(status_errors == last_status, $sformatf("%s: status words neither lost, repeated nor reordered", name));
+    check(responses.size() == commands_sent, $sformatf("%s: %0d commands, %0d responses", name, commands_sent,
+                                                       responses.size()));
+    last_protocol = protocol_errors;
+    last_response = response_errors;
+    last_split = split_errors;
+    last_priority = priority_errors;
+    last_stream = stream_errors;
+    last_status = status_errors;
+  endtask
+
   // SEQUENCE
   response_t r;
   bit ok;
@@ -431,12 +543,75 @@ module output_bridge_tb #(parameter int SEED = 1, parameter int COMMANDS = 400);
       end
       random_command();
     end
-    check(protocol_errors == 0, "pin protocol kept");
-    check(response_errors == 0, "every command answered once with the right response");
-    check(split_errors == 0, "two-word responses never split");
-    check(priority_errors == 0, "responses before status words before the stream");
-    check(stream_errors == 0 && stream_expected > 1000, $sformatf("stream in order without loss (%0d words)", stream_expected));
-    check(status_errors == 0 && status_expected > 5, $sformatf("status words in order (%0d)", status_expected));
+    check_phase("random gaps");
+    check(stream_expected > 1000 && status_expected > 5,
+          $sformatf("random gaps: %0d stream words and %0d status words received", stream_expected, status_expected));
+
+    // TXE# high on every other cycle
+    txe_gap = 0;
+    rxf_gap = 20;
+    stream_percent = 100;
+    txe_toggle = 1;
+    for (int i = 0; i < 150; i++) random_command();
+    txe_toggle = 0;
+    check_phase("TXE# toggling every cycle");
+
+    // TXE# high for one to four cycles in the middle of a burst
+    for (int i = 0; i < 150; i++) begin
+      if (i % 25 == 0) burst_length = $urandom_range(1, 6);
+      random_command();
+    end
+    burst_length = 0;
+    check_phase("TXE# held in mid-burst");
+    check(holds_in_burst > 100, $sformatf("TXE# held in mid-burst %0d times", holds_in_burst));
+
+    // TXE# high while the last word of a response is offered
+    stream_percent = 60;
+    txe_gap = 10;
+    hold_response_end = 4;
+    for (int i = 0; i < 150; i++) random_command();
+    hold_response_end = 0;
+    check_phase("TXE# held on the last word of a response");
+    check(holds_on_response_end > 100, $sformatf("TXE# held on the last word of a response %0d times",
+                                                 holds_on_response_end));
+
+    // RXF# high between the command word and the data word of a write
+    txe_gap = 20;
+    rxf_gap = 0;
+    rxf_break = 4;
+    for (int i = 0; i < 150; i++) random_command();
+    rxf_break = 0;
+    check_phase("RXF# rising in mid-command");
+    check(rxf_breaks > 40, $sformatf("RXF# raised inside %0d write commands", rxf_breaks));
+
+    // Status words that become ready while TXE# is high, alone and behind a response
+    rxf_gap = 20;
+    for (int i = 0; i < 12; i++) begin
+      automatic int status_before = status_next;
+      txe_hold = 1;
+      wait_usb($urandom_range(0, 3));
+      status_force = 1;
+      if (i % 2 == 1) send_command({CMD_READ, 14'd0, R_ID}, 0, 0);
+      wait_usb($urandom_range(1, 6));
+      status_force = 0;
+      wait_usb($urandom_range(5, 40));
+      txe_hold = 0;
+      for (int guard = 0; guard < 2000 && (status_valid || status_expected < status_next || responses.size() < commands_sent);
+           guard++)
+        @(posedge usb_clk);
+      check(status_next > status_before && status_expected == status_next,
+            $sformatf("status words ready under TXE# high: %0d handed over, %0d received", status_next - status_before,
+                      status_expected - status_before));
+    end
+    hold_status = 3;
+    for (int i = 0; i < 100; i++) begin
+      status_force = i % 3 == 0;
+      random_command();
+    end
+    status_force = 0;
+    hold_status = 0;
+    check_phase("status words while TXE# is high");
+    check(holds_on_status > 20, $sformatf("TXE# held on %0d offered status words", holds_on_status));
 
     // several commands queued at once: the module takes one at a time
     txe_gap = 30;
@@ -561,9 +736,18 @@ module output_bridge_tb #(parameter int SEED = 1, parameter int COMMANDS = 400);
     // more random traffic after the resets
     scratch_model = '0;
     for (int i = 0; i < 100; i++) random_command();
-    check(response_errors == 0, "commands after the resets answered correctly");
-    check(protocol_errors == 0 && priority_errors == 0 && split_errors == 0, "pin protocol and priority after the resets");
-    check(stream_errors == 0 && status_errors == 0, "stream and status in order after the resets");
+    check_phase("after the resets");
+
+    // Drain: every word handed to the bridge reaches the host
+    stream_percent = 0;
+    status_enable = 0;
+    txe_gap = 20;
+    for (int guard = 0; guard < 5000 && (stream_expected < stream_next || status_expected < status_next); guard++)
+      @(posedge usb_clk);
+    wait_usb(50);
+    check(stream_expected == stream_next && status_expected == status_next && responses.size() == commands_sent,
+          $sformatf("drained: %0d of %0d stream words, %0d of %0d status words, %0d responses to %0d commands",
+                    stream_expected, stream_next, status_expected, status_next, responses.size(), commands_sent));
 
     $display("  %0d responses, %0d stream words, %0d status words received", responses.size(), stream_expected,
              status_expected);

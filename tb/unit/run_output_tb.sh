@@ -50,6 +50,19 @@ for target in output_merger usb_bridge reg_master usb_regs; do
   record $? "yosys read_slang $target" "$log"
 done
 
+# BRIDGE PADS IN I/O FLOPS
+# Every pad input of usb_bridge must reach exactly one flop's data input and nothing else, and every
+# pad output must come straight from a flop that drives nothing else, as an I/O cell holds it.
+log=$build/io_registers.log
+yosys -q -l "$log" -p "read_verilog -lib +/ecp5/cells_bb.v; read_slang --top usb_bridge $package $usb_files;
+                       hierarchy -check -top usb_bridge; proc; flatten; opt_clean; opt_dff; opt_clean;
+                       write_json $build/usb_bridge_io.json" > /dev/null 2>&1 &&
+  python3 "$tb/unit/io_registers.py" "$build/usb_bridge_io.json" --top usb_bridge \
+    --inputs data_in be_in txe_n rxf_n --outputs data_out data_hiz be_out be_hiz wr_n rd_n oe_n siwu_n >> "$log" 2>&1
+status=$?
+grep -E '^(PASS|FAIL) io_registers' "$log"
+record $status "usb_bridge pads held in I/O flops" "$log"
+
 # UNIT TESTBENCHES
 # A testbench passes only when it exits cleanly and its own summary reports no failure.
 run_testbench() {

@@ -11,7 +11,7 @@ from gen_cases import PKG, GENERATOR, TRAFFIC_NS  # noqa: E402
 
 HEX4 = re.compile(r"^[0-9a-f]{4}$")
 HEX8 = re.compile(r"^[0-9a-f]{8}$")
-FIELDS = {"E": 6, "D": 3, "U": 3, "F": 4, "W": 4, "Q": 3, "B": 3, "C": 4}
+FIELDS = {"E": 6, "D": 3, "U": 3, "F": 4, "W": 4, "Q": 3, "B": 3, "C": 4, "T": 3}
 HEADER = re.compile(r"# ([a-z_]+): (.*)")
 NUMBER_KEYS = {"end_ns": (0, None), "time_start_us": (0, (1 << 32) - 1), "latency_limit_us": (1, None),
                "burst_end_ns": (0, None)}
@@ -165,6 +165,8 @@ def check_file(path):
                 faults.append("%s: C needs hex4 address and hex8 value" % where)
             else:
                 waiting[fields[2]] = waiting.get(fields[2], 0) + 1
+        elif kind == "T":
+            integer(fields[2], 0, 1, "toggle", faults, where)
         else:
             integer(fields[2], 0, 1, "backpressure", faults, where)
 

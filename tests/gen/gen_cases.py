@@ -155,6 +155,12 @@ class Case:
     def backpressure(self, t_ns, held):
         self.add(t_ns, "B %d %d" % (t_ns, 1 if held else 0))
 
+    def toggle(self, t_ns, on):
+        self.add(t_ns, "T %d %d" % (t_ns, 1 if on else 0))
+
+    def expect(self, t_ns, address, value):
+        self.add(t_ns, "C %d %04x %08x" % (t_ns, address & 0xFFFF, value & 0xFFFFFFFF))
+
     def start(self, swap_time=0):
         return self.writes(START_NS, load_all(self.image == "stereo", swap_time=swap_time))
 
@@ -364,7 +370,14 @@ def case_reset(case, domain):
     for sensor in sensors(case.image):
         edge_scene(case, sensor, begin, stop, 8.0, 0.5, disparity=8 * sensor)
     background(case, begin, stop)
+    if domain == "usb":
+        case.write(at - 2 * REG_GAP_NS, PKG["R_SCRATCH"], 0x5A3C_96E1)
     case.write(at, PKG["R_SOFT_RESET"], 1 << RESET_BIT[domain])
+    if domain == "usb":
+        # Queued behind the reset write, so that it waits through the reset and is offered from
+        # the first cycle after it. The reset clears R_SCRATCH.
+        case.expect(at, PKG["R_SCRATCH"], 0)
+        case.read(at, PKG["R_SCRATCH"])
     probe = {"rx_a": rx_register(0, PKG["R_RX_WORDS"]), "rx_b": rx_register(1, PKG["R_RX_WORDS"]),
              "hr": PKG["R_TIME"], "eng": PKG["R_ENG_TIME_A"], "usb": PKG["R_ID"]}[domain]
     # Reads right behind the reset land while it is held and just after it ends
