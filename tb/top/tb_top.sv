@@ -833,17 +833,17 @@ module tb_top;
   // release must move without the host letting go of RXF#.
   function automatic void check_usb_releases();
     int    waiting, taken;
-    string detail;
+    string detail, outcome;
 
     waiting = 0;
     taken = 0;
     detail = "";
     foreach (usb_releases[k]) begin
-      detail = {detail, $sformatf("%srelease at %0d ns, %s", k == 0 ? "" : "; ", usb_releases[k].t_ns,
-                                  !usb_releases[k].command_waiting ? "no command waiting"
-                                  : usb_releases[k].first_read_cycle < 0 ? "waiting command never read"
-                                  : $sformatf("waiting command read %0d cycles after it",
-                                              usb_releases[k].first_read_cycle))};
+      if (!usb_releases[k].command_waiting) outcome = "no command waiting";
+      else if (usb_releases[k].first_read_cycle < 0) outcome = "waiting command never read";
+      else outcome = $sformatf("waiting command read %0d cycles after it", usb_releases[k].first_read_cycle);
+      if (detail != "") detail = {detail, "; "};
+      detail = {detail, $sformatf("release at %0d ns, %s", usb_releases[k].t_ns, outcome)};
       if (usb_releases[k].command_waiting) waiting++;
       if (usb_releases[k].command_waiting && usb_releases[k].first_read_cycle >= 0) taken++;
     end

@@ -34,11 +34,12 @@ def case_bridge_toggle(case, lib):
     begin = max(case.start(), lib.TRAFFIC_NS)
     us = lambda offset: begin + 1_000 * offset
 
-    # Feature stream on A throughout, B stops while its link is down
-    lib.edge_scene(case, 0, begin, us(STOP_US), 8.0, 0.5)
+    # Feature stream on A throughout, B stops while its link is down. A slow edge over half the
+    # rows fires often, so the bridge carries a few thousand feature words.
+    lib.paced_scene(case, 0, begin, us(STOP_US), 12.0, speed=0.3, rows=(60, 120))
     if case.image == "stereo":
-        lib.edge_scene(case, 1, begin, us(DROP_US), 8.0, 0.5, disparity=8)
-        lib.edge_scene(case, 1, us(RESUME_US), us(STOP_US), 8.0, 0.5, disparity=8)
+        lib.paced_scene(case, 1, begin, us(DROP_US), 12.0, speed=0.3, rows=(60, 120))
+        lib.paced_scene(case, 1, us(RESUME_US), us(STOP_US), 12.0, speed=0.3, rows=(60, 120))
     else:
         lib.uniform_scene(case, 1, begin, us(DROP_US), lib.BACKGROUND_MEV)
         lib.uniform_scene(case, 1, us(RESUME_US), us(STOP_US), lib.BACKGROUND_MEV)
