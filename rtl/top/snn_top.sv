@@ -129,14 +129,17 @@ module snn_top #(
   );
 
   // BRIDGE DATA PINS
-  logic [31:0] usb_data_in, usb_data_out;
-  logic [3:0]  usb_be_in, usb_be_out;
-  logic        usb_data_oe;
+  // Each pad's T comes straight from its own tristate register in the bridge.
+  logic [31:0] usb_data_in, usb_data_out, usb_data_hiz;
+  logic [3:0]  usb_be_in, usb_be_out, usb_be_hiz;
 
-  assign usb_data    = usb_data_oe ? usb_data_out : 32'bz;
-  assign usb_be      = usb_data_oe ? usb_be_out : 4'bz;
-  assign usb_data_in = usb_data;
-  assign usb_be_in   = usb_be;
+  for (genvar i = 0; i < 32; i++) begin : g_usb_data
+    BB u_pad (.I(usb_data_out[i]), .T(usb_data_hiz[i]), .O(usb_data_in[i]), .B(usb_data[i]));
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_usb_be
+    BB u_pad (.I(usb_be_out[i]), .T(usb_be_hiz[i]), .O(usb_be_in[i]), .B(usb_be[i]));
+  end
 
   // CORE
   snn_core #(.STEREO(STEREO), .TIME_START_US(TIME_START_US)) u_core (
@@ -164,9 +167,10 @@ module snn_top #(
     .usb_clk      (usb_clk),
     .usb_data_in  (usb_data_in),
     .usb_data_out (usb_data_out),
-    .usb_data_oe  (usb_data_oe),
+    .usb_data_hiz (usb_data_hiz),
     .usb_be_in    (usb_be_in),
     .usb_be_out   (usb_be_out),
+    .usb_be_hiz   (usb_be_hiz),
     .usb_txe_n    (usb_txe_n),
     .usb_rxf_n    (usb_rxf_n),
     .usb_wr_n     (usb_wr_n),

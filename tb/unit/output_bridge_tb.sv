@@ -24,8 +24,10 @@ module output_bridge_tb #(parameter int SEED = 1, parameter int COMMANDS = 400);
   logic [15:0] cmd_addr;
   logic [31:0] cmd_wdata, rsp_word0, rsp_word1;
 
+  logic [31:0] data_hiz;
+  assign data_oe = !data_hiz[0];
   usb_bridge u_bridge (
-    .clk(usb_clk), .rst(usb_rst), .data_in, .data_out, .data_oe, .be_in(4'hF), .be_out,
+    .clk(usb_clk), .rst(usb_rst), .data_in, .data_out, .data_hiz, .be_in(4'hF), .be_out, .be_hiz(),
     .txe_n, .rxf_n, .wr_n, .rd_n, .oe_n, .siwu_n, .st_valid, .st_word, .st_ready,
     .status_valid, .status, .status_ready, .cmd_valid, .cmd_write, .cmd_addr, .cmd_wdata,
     .rsp_valid, .rsp_word0, .rsp_two, .rsp_word1, .rsp_ready, .rsp_sent);
@@ -151,7 +153,7 @@ module output_bridge_tb #(parameter int SEED = 1, parameter int COMMANDS = 400);
       host_rx_cycle.push_back(cycle);
 
       // the word after read data status must be the second word of the same response
-      if (data_follows && !u_bridge.out_is_response_end) begin
+      if (data_follows && !u_bridge.replay_last0) begin
         split_errors++;
         note("read response split on the pins");
       end
