@@ -15,7 +15,9 @@ module output_bridge_tb #(parameter int SEED = 1, parameter int COMMANDS = 400);
 
   // DUT
   logic [31:0] data_in, data_out;
-  logic data_oe, txe_n = 1, rxf_n = 1, wr_n, rd_n, oe_n, siwu_n;
+  logic [31:0] data_hiz;
+  logic [3:0] be_hiz;
+  logic txe_n = 1, rxf_n = 1, wr_n, rd_n, oe_n, siwu_n;
   logic module_drives, be_driven;
   logic [3:0] be_out;
   logic st_valid = 0, st_ready, status_valid = 0, status_ready;
@@ -26,13 +28,13 @@ module output_bridge_tb #(parameter int SEED = 1, parameter int COMMANDS = 400);
   logic [31:0] cmd_wdata, rsp_word0, rsp_word1;
 
   usb_bridge u_bridge (
-    .clk(usb_clk), .rst(usb_rst), .data_in, .data_out, .data_oe, .be_in(4'hF), .be_out,
+    .clk(usb_clk), .rst(usb_rst), .data_in, .data_out, .data_hiz, .be_in(4'hF), .be_out, .be_hiz,
     .txe_n, .rxf_n, .wr_n, .rd_n, .oe_n, .siwu_n, .st_valid, .st_word, .st_ready,
     .status_valid, .status, .status_ready, .cmd_valid, .cmd_write, .cmd_addr, .cmd_wdata,
     .rsp_valid, .rsp_word0, .rsp_two, .rsp_word1, .rsp_ready, .rsp_sent);
 
-  assign module_drives = data_oe;
-  assign be_driven = data_oe;
+  assign module_drives = data_hiz == '0;
+  assign be_driven = be_hiz == '0;
 
   logic usb_reg_valid, usb_reg_write, usb_reg_ack, usb_reg_err;
   logic [15:0] usb_reg_addr;
@@ -189,6 +191,10 @@ module output_bridge_tb #(parameter int SEED = 1, parameter int COMMANDS = 400);
     end
 
     // Pin protocol
+    if (!(data_hiz == '0 || data_hiz == '1) || be_hiz != {4{data_hiz[0]}}) begin
+      protocol_errors++;
+      note($sformatf("DATA and BE pads not turned together (DATA %08h, BE %h high impedance)", data_hiz, be_hiz));
+    end
     if (module_drives && !oe_n) begin
       protocol_errors++;
       note("module drives DATA while OE# is low");
