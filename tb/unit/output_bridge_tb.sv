@@ -154,7 +154,7 @@ module output_bridge_tb #(parameter int SEED = 1, parameter int COMMANDS = 400);
   int hold_status = 0;                                     // up to this many cycles on a status word
   int burst_length = 0;                                    // hold after this many words in a row
   int rxf_break = 0;                                       // up to this many cycles inside a write command
-  int hold_cycles = 0, rxf_break_cycles = 0, run_length = 0;
+  int hold_cycles = 0, rxf_break_cycles = 0, run_length = 0, idle_edges = 0;
   bit toggle_phase = 0, header_taken = 0, data_word_next = 0;
   bit word_held = 0;                                       // the offered word was held once already
   int holds_on_response_end = 0, holds_on_status = 0, holds_in_burst = 0, rxf_breaks = 0;
@@ -179,10 +179,13 @@ module output_bridge_tb #(parameter int SEED = 1, parameter int COMMANDS = 400);
       host_rx.push_back(data_out);
       host_rx_cycle.push_back(cycle);
       run_length++;
+      idle_edges = 0;
       word_held = 0;
       header_taken = !data_out[31] && data_out[30:27] == OW_READ_DATA && !header_taken;
     end else begin
-      run_length = 0;
+      // A burst may leave one idle edge between words
+      idle_edges++;
+      if (txe_n || idle_edges > 2) run_length = 0;
     end
     if (!rxf_n && !oe_n && !rd_n) begin
       took_read = !data_word_next && host_tx[0][31:30] == CMD_WRITE && rxf_break > 0;
@@ -627,6 +630,17 @@ module output_bridge_tb #(parameter int SEED = 1, parameter int COMMANDS = 400);
     for (int guard = 0; guard < 20000 && responses.size() < count_before + 8; guard++) @(posedge usb_clk);
     wait_usb(200);
     check(responses.size() == count_before + 8, "eight queued commands answered exactly once each");
+
+    // throughput with TXE# low throughout, reported only
+    begin
+      automatic int words_before;
+      txe_gap = 0;
+      stream_percent = 100;
+      wait_usb(100);
+      words_before = host_rx.size();
+      wait_usb(1000);
+      $display("  TXE# low for 1000 edges: %0d words moved", host_rx.size() - words_before);
+    end
 
     // response latency bound: at most two other words ahead of a ready response
     begin
