@@ -14,6 +14,7 @@
 `define TB_FLASH_SCK dut.u_core.u_usb_regs.mclk.u_usrmclk.USRMCLKI
 `endif
 `define TB_TAP dut.u_core.u_dispatcher
+`define TB_BRIDGE dut.u_core.u_bridge
 `define TB_REG dut.u_core
 
 module tb_top;
@@ -337,6 +338,16 @@ module tb_top;
         $display("[%0t] link %s up", $time, sensor == 0 ? "a" : "b");
       end
     link_up_last = `TB_REG.link_up;
+  end
+
+  // STATUS WORDS UNDER A HOLD
+  // Counts status words that reach the bridge while the host holds TXE# high
+  int   status_ready_held;
+  logic status_valid_last;
+
+  always @(posedge usb_clk) begin
+    if (`TB_BRIDGE.status_valid === 1'b1 && status_valid_last !== 1'b1 && u_host.held) status_ready_held++;
+    status_valid_last = `TB_BRIDGE.status_valid;
   end
 
   // SOFT RESET MONITOR
@@ -991,6 +1002,9 @@ module tb_top;
     if (toggle_records > 0)
       report_check("txe_toggled", u_host.toggled_cycles > 0,
                    $sformatf("TXE# toggled on %0d host cycles", u_host.toggled_cycles));
+    if (toggle_records > 0)
+      report_check("status_under_hold", status_ready_held > 0,
+                   $sformatf("%0d status words reached the bridge while TXE# was held high", status_ready_held));
     // Only the acknowledge of a write that resets the usb domain itself may go missing
     for (int k = pending.size() - 1; k >= 0; k--)
       if (resets_usb(pending[k])) begin
