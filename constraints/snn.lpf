@@ -7,6 +7,7 @@ FREQUENCY PORT "osc_25m" 25 MHZ;
 FREQUENCY PORT "sen_a_clk" 200 MHZ;
 FREQUENCY PORT "sen_b_clk" 200 MHZ;
 FREQUENCY PORT "usb_clk" 100 MHZ;
+FREQUENCY NET "usb_pll_clk" 100 MHZ;
 FREQUENCY NET "rx_a_clk" 100 MHZ;
 FREQUENCY NET "rx_b_clk" 100 MHZ;
 FREQUENCY NET "hr_clk" 100 MHZ;

@@ -164,6 +164,119 @@ def fabric_paths(path, starts, cell_types, depth=6):
     return reached
 
 
+# BRIDGE BUDGET
+# Figures that nextpnr does not give (assumed, from the chip's and the board's data and typical
+# grade 7 ECP5 I/O at 3.3 V LVCMOS and 8 mA)
+CHIP_CLOCK_TO_OUT = (1.0, 7.0)
+CHIP_SETUP, CHIP_HOLD = 1.0, 0.0
+BOARD = 0.5
+INPUT_BUFFER = (0.5, 1.3)
+OUTPUT_BUFFER = (1.0, 2.3)
+BUFFER_MATCH = 0.2                                         # clock pin against a data pin, same bank
+PLL_PHASE_ERROR = 0.2
+PERIOD = 10.0
+SETUPHOLD = re.compile(r"\(SETUPHOLD \((?:pos|neg)edge (\S+)\) \(posedge CLK\) \((\d+):\d+:(\d+)\) \((\d+):\d+:(\d+)\)\)")
+CLOCK_OUT = re.compile(r"\(IOPATH CLK INFF \((\d+):\d+:(\d+)\)")
+
+
+def logic_figures(path, names):
+    """Largest setup and hold of the data inputs and the clock-to-output range of the named I/O logic."""
+    setup = hold = 0
+    out_low, out_high = None, None
+    current = None
+    with open(path) as handle:
+        for line in handle:
+            if line.lstrip().startswith("(INSTANCE"):
+                current = unescape(line.split()[1].rstrip(")"))
+                continue
+            if current not in names:
+                continue
+            match = SETUPHOLD.search(line)
+            if match and match.group(1) in ("TXDATA0", "TSDATA0"):
+                setup = max(setup, int(match.group(3)))
+                hold = max(hold, int(match.group(5)))
+            match = CLOCK_OUT.search(line)
+            if match:
+                low, high = int(match.group(1)), int(match.group(2))
+                out_low = low if out_low is None else min(out_low, low)
+                out_high = high if out_high is None else max(out_high, high)
+    return setup / 1000, hold / 1000, out_low, out_high
+
+
+def bridge_budget(cells, pads, out_of_pad, into_pad, clock_arcs, global_sinks, sdf):
+    inputs = [p for p in pads if p.startswith(("usb_data", "usb_txe_n", "usb_rxf_n"))]
+    outputs = [p for p in pads if p.startswith(("usb_data", "usb_be", "usb_wr_n", "usb_rd_n", "usb_oe_n"))]
+    if not inputs or "usb_clk" not in pads:
+        return
+    logic = {pads[p] + "$IOL" for p in inputs + outputs}
+    dcc = next((d for d, sinks in global_sinks.items() if any(s[0] in logic for s in sinks)), None)
+    print("\nBRIDGE BUDGET (ns, from the chip's clock edge)")
+    print(f"  assumed: chip clock to output {CHIP_CLOCK_TO_OUT[0]}..{CHIP_CLOCK_TO_OUT[1]}, setup {CHIP_SETUP}, "
+          f"hold {CHIP_HOLD}, board {BOARD} each way, input buffer {INPUT_BUFFER[0]}..{INPUT_BUFFER[1]} "
+          f"(clock and data pins within {BUFFER_MATCH}), output buffer {OUTPUT_BUFFER[0]}..{OUTPUT_BUFFER[1]}, "
+          f"PLL phase error {PLL_PHASE_ERROR}")
+    if dcc is None:
+        print("  the bridge's I/O logic is not clocked from a global buffer")
+        return
+    to_logic = [s for s in global_sinks[dcc] if s[0] in logic]
+    plls = {s[0] for s in global_sinks[dcc] if cells[s[0]]["type"] == "EHXPLLL"}
+    feedback = [s for s in global_sinks[dcc] if s[0] in plls]
+    to_pll = [a for a in clock_arcs if a[0] == pads["usb_clk"] and a[2] in plls and a[3] == "CLKI"]
+    if not feedback or not to_pll:
+        print("  usb_clk does not reach the bridge through a PLL fed back from its global buffer")
+        return
+    ps = lambda arcs, pick: pick(int(a[-2 if pick is min else -1]) for a in arcs) / 1000
+    print(f"  clock pin to PLL CLKI {ps(to_pll, min):.2f}..{ps(to_pll, max):.2f}, "
+          f"global buffer to the bridge I/O logic {ps(to_logic, min):.2f}..{ps(to_logic, max):.2f} "
+          f"and to CLKFB {ps(feedback, min):.2f}..{ps(feedback, max):.2f}")
+    # Edge at the I/O logic, with the clock pin's input buffer left out: it is added below
+    clock_low = BOARD + ps(to_pll, min) + ps(to_logic, min) - ps(feedback, max) - PLL_PHASE_ERROR
+    clock_high = BOARD + ps(to_pll, max) + ps(to_logic, max) - ps(feedback, min) + PLL_PHASE_ERROR
+    setup, hold, out_low, out_high = logic_figures(sdf, logic)
+    if out_low is None:
+        print("  no clock to output of the bridge I/O logic in the SDF")
+        return
+    print(f"  I/O logic setup {setup:.2f}, hold {hold:.2f}, clock to output {out_low / 1000:.2f}..{out_high / 1000:.2f}")
+    print(f"  {'pins':<28} {'routed':<12} {'setup':>7} {'hold':>7}")
+
+    def group(name, ports, arcs_of, setup_of, hold_of):
+        arcs = [a for p in ports for a in arcs_of(pads[p])]
+        if not arcs:
+            print(f"  {name:<28} no arcs")
+            return
+        low, high = ps(arcs, min), ps(arcs, max)
+        print(f"  {name:<28} {low:.2f}..{high:.2f}  {setup_of(low, high):7.2f} {hold_of(low, high):7.2f}")
+
+    # Inputs: the clock pin's buffer tracks the data pin's to within BUFFER_MATCH
+    def input_setup(low, high):
+        return PERIOD + clock_low - (BOARD + CHIP_CLOCK_TO_OUT[1] + high) - BUFFER_MATCH - setup
+
+    def input_hold(low, high):
+        return PERIOD + BOARD + CHIP_CLOCK_TO_OUT[0] + low - (PERIOD + clock_high) - BUFFER_MATCH - hold
+
+    # Outputs: every delay at its own extreme
+    def output_setup(low, high):
+        return PERIOD - CHIP_SETUP - (clock_high + INPUT_BUFFER[1] + out_high / 1000 + high + OUTPUT_BUFFER[1] + BOARD)
+
+    def output_hold(low, high):
+        return clock_low + INPUT_BUFFER[0] + out_low / 1000 + low + OUTPUT_BUFFER[0] + BOARD - CHIP_HOLD
+
+    def pad_in(pad):
+        return [a for a in out_of_pad.get(pad, []) if a[1] == "PADDI"]
+
+    def pad_out(pin):
+        return lambda pad: [a for a in into_pad.get(pad, []) if a[1] == pin]
+
+    group("DATA in", [p for p in inputs if p.startswith("usb_data")], pad_in, input_setup, input_hold)
+    group("TXE#, RXF#", [p for p in inputs if not p.startswith("usb_data")], pad_in, input_setup, input_hold)
+    group("DATA, BE out", [p for p in outputs if p.startswith(("usb_data", "usb_be"))], pad_out("IOLDO"),
+          output_setup, output_hold)
+    group("DATA, BE enable", [p for p in outputs if p.startswith(("usb_data", "usb_be"))], pad_out("IOLTO"),
+          output_setup, output_hold)
+    group("WR#, RD#, OE#", [p for p in outputs if p.startswith(("usb_wr", "usb_rd", "usb_oe"))], pad_out("IOLDO"),
+          output_setup, output_hold)
+
+
 def span(arcs):
     if not arcs:
         return "-"
@@ -175,11 +288,20 @@ def main():
     parser.add_argument("--routed", required=True)
     parser.add_argument("--sdf", required=True)
     parser.add_argument("--log", required=True)
-    parser.add_argument("--require-ioreg", metavar="PREFIX", action="append", default=[],
-                        help="ports starting with PREFIX must use an I/O register")
+    parser.add_argument("--require-ioreg", metavar="PREFIX[=REGS]", action="append", default=[],
+                        help="ports starting with PREFIX must use an I/O register, or each of REGS "
+                             "(a comma list of in, out, tristate)")
     parser.add_argument("--except", dest="exempt", action="append", default=[],
                         help="port exempt from --require-ioreg")
     args = parser.parse_args()
+
+    rules = []
+    for rule in args.require_ioreg:
+        prefix, _, wanted = rule.partition("=")
+        kinds = set(wanted.split(",")) if wanted else set()
+        if not prefix or not kinds <= {"in", "out", "tristate"}:
+            sys.exit(f"--require-ioreg {rule}: not understood")
+        rules.append((prefix, kinds))
 
     cells, pads = load_netlist(args.routed)
     if not pads:
@@ -199,8 +321,13 @@ def main():
         worst = max(inward, key=lambda a: int(a[-1]))[0] if inward else ""
         print(f"{port:<16} {logic_type or '-':<9} {used:<22} {span(into_pad.get(pad, [])):<14} "
               f"{span(inward):<14} {worst[:60]}")
-        if any(port.startswith(p) for p in args.require_ioreg) and port not in args.exempt and used == "none":
-            missing.append(port)
+        for prefix, kinds in rules:
+            if not port.startswith(prefix) or port in args.exempt:
+                continue
+            have = set(used.split("+"))
+            lacking = sorted(kinds - have) if kinds else (["any"] if used == "none" else [])
+            if lacking:
+                missing.append(f"{port} ({', '.join(lacking)})")
 
     clock_pads = {pad for pad in pads.values()
                   if any(cell_types.get(a[0]) in CLOCK_CELLS for a in out_of_pad.get(pad, []))}
@@ -242,11 +369,19 @@ def main():
     for line in re.findall(r"Info: Max delay (.*<async>.*)", routed):
         print("  " + re.sub(r"\s+", " ", line))
 
+    bridge_budget(cells, pads, out_of_pad, into_pad, clock_arcs, global_sinks, args.sdf)
+
+    if rules:
+        matched = [port for port in pads if any(port.startswith(prefix) for prefix, _ in rules)]
+        unmatched = [prefix for prefix, _ in rules if not any(port.startswith(prefix) for port in pads)]
+        if unmatched:
+            print(f"\nFAIL: no port starts with {', '.join(unmatched)}")
+            return 1
     if missing:
-        print(f"\nFAIL: no I/O register on {', '.join(missing)}")
+        print(f"\nFAIL: register left in the fabric on {', '.join(missing)}")
         return 1
-    if args.require_ioreg:
-        print("\nPASS: every required port uses an I/O register")
+    if rules:
+        print(f"\nPASS: {len(matched)} required ports have their registers in their I/O cells")
     return 0
 
 

@@ -324,6 +324,9 @@ def trace_clocks(cells, driver_of, iopaths, checks, cell_type, net_of_bit, port_
             return None
         (driver, port), low, high = entry
         kind = cell_type.get(driver)
+        buffered = cells[driver]["connections"].get(port, []) if kind in CLOCK_BUFFERS else []
+        if buffered and net_of_bit.get(buffered[0]) in periods:
+            return net_of_bit[buffered[0]], f"{kind} output", low, high
         if kind in CLOCK_BUFFERS:
             inputs = [source_of((driver, name), seen) for name in CLOCK_BUFFERS[kind]
                       if (driver, name) in driver_of]

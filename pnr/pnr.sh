@@ -38,4 +38,11 @@ python3 "$root/pnr/path_check.py" --routed "$out/routed.json" --sdf "$out/routed
   --phase-error 0.2 \
   --transfer u_hr_phy_a --transfer u_hr_phy_b \
   > "$out/paths.txt" || status=1
+
+# Each bridge pin must have its first or last register in its own I/O cell
+python3 "$root/pnr/io_figures.py" --routed "$out/routed.json" --sdf "$out/routed.sdf" --log "$out/nextpnr.log" \
+  --require-ioreg usb_data=in,out,tristate --require-ioreg usb_be=out,tristate \
+  --require-ioreg usb_wr_n=out --require-ioreg usb_rd_n=out --require-ioreg usb_oe_n=out \
+  --require-ioreg usb_txe_n=in --require-ioreg usb_rxf_n=in \
+  > "$out/io.txt" || status=1
 exit $status

@@ -40,7 +40,7 @@ def main():
     parser.add_argument("--images", nargs="+", default=["mono", "stereo"])
     parser.add_argument("--seeds", nargs="+", type=int, default=[1, 2, 3, 4])
     parser.add_argument("--clocks", nargs="+",
-                        default=["eng_clk", "hr_clk", "hr_clk90", "rx_a_clk", "rx_b_clk", "usb_clk"])
+                        default=["eng_clk", "hr_clk", "hr_clk90", "rx_a_clk", "rx_b_clk", "usb_pll_clk"])
     args = parser.parse_args()
 
     runs = {(image, seed): read_run(os.path.join(args.build, image, f"pnr-seed{seed}"))

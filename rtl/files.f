@@ -23,6 +23,7 @@ rtl/output/usb_regs.sv
 rtl/shell/spill_ring.sv
 rtl/shell/channel_path.sv
 rtl/shell/clock_gen.sv
+rtl/shell/usb_clock_gen.sv
 rtl/shell/hr_regs.sv
 rtl/shell/hyperram_ctrl.sv
 rtl/shell/hyperram_phy.sv

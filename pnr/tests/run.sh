@@ -49,15 +49,17 @@ contains() {
 cells_bb=$(yosys-config --datdir)/ecp5/cells_bb.v
 common=$(printf "$root/rtl/common/%s.sv " sync_bit reset_sync gray_time_sync cdc_fifo sync_fifo)
 
-for design in cdc_good cdc_raw ck_related; do
+for design in cdc_good cdc_raw ck_related bridge_pins; do
   out=$build/$design
   rm -rf "$out"
   mkdir -p "$out"
   sources="$here/$design.sv"
   [ "$design" = cdc_good ] && sources="$common $sources"
+  [ "$design" = bridge_pins ] && sources="$root/rtl/shell/usb_clock_gen.sv $sources"
   place=()
   [ -f "$here/${design}_place.py" ] && place=(--pre-place "$here/${design}_place.py")
-  if ! yosys -q -l "$out/yosys.log" -p "read_slang --blackboxed-module EHXPLLL --blackboxed-module DCCA $cells_bb $sources --top $design
+  if ! yosys -q -l "$out/yosys.log" -p "read_verilog -lib +/lattice/cells_io.vh
+      read_slang --blackboxed-module EHXPLLL --blackboxed-module DCCA $cells_bb $sources --top $design
       synth_ecp5 -top $design -json $out/synth.json" > /dev/null; then
     result "synthesize $design" "yosys failed ($out/yosys.log)"
     continue
@@ -171,6 +173,26 @@ if python3 "$here/flow_settings.py" "$root/pnr/pnr.sh" > "$build/flow_settings.t
 else
   result "flow settings" "cannot read the path_check settings of pnr.sh: $(cat "$build/flow_settings.err")"
 fi
+
+# BRIDGE PINS IN THEIR I/O CELLS
+# The fixture leaves RD#'s register in the fabric. The rules come from pnr.sh, so that a rule
+# dropped there makes the first case fail.
+io_expect() {
+  local name=$1 code=$2 pattern=$3
+  shift 3
+  python3 "$root/pnr/io_figures.py" "$@" > "$build/$name.txt" 2>&1
+  judge "$name" "$code" "$pattern" $?
+}
+
+pins="--routed $build/bridge_pins/routed.json --sdf $build/bridge_pins/routed.sdf --log $build/bridge_pins/nextpnr.log"
+read -r -a pin_rules <<< "$(grep -o -- '--require-ioreg [^ ]*' "$root/pnr/pnr.sh" | tr '\n' ' ')"
+read -r -a other_rules <<< "$(grep -o -- '--require-ioreg [^ ]*' "$root/pnr/pnr.sh" | grep -v usb_rd_n | tr '\n' ' ')"
+io_expect io_rd_in_fabric 1 "register left in the fabric on usb_rd_n (out)$" $pins "${pin_rules[@]}"
+io_expect io_others_in_cells 0 "PASS: 7 required ports" $pins "${other_rules[@]}"
+contains io_budget_inputs io_others_in_cells "^  DATA in  *0.05..0.05 "
+contains io_budget_outputs io_others_in_cells "^  WR#, RD#, OE#  *0.10..0.10 "
+io_expect io_rule_unparsed 1 "not understood" $pins --require-ioreg usb_data=in,sideways
+io_expect io_rule_no_port 1 "no port starts with usb_siwu" $pins --require-ioreg usb_siwu=out
 
 # CROSSING TABLE
 # A tree of one run holding a path report with one line per row of the hand-off's table

@@ -77,59 +77,78 @@ module usb_bridge
   logic [1:0] replay_count;
   logic [31:0] replay_word0, replay_word1;
   logic replay_last0, replay_last1;                        // last word of a response
-  logic [1:0] replay_kept;
-  logic response_unsent;
+  logic [1:0] replay_kept;                                 // words still held after this cycle's take
+  logic kept_last0, response_unsent;
 
   assign replay_kept = replay_count - {1'b0, word_taken};
-  assign response_unsent = (replay_count != 2'd0 && replay_last0) || (replay_count == 2'd2 && replay_last1);
+  assign kept_last0 = word_taken ? replay_last1 : replay_last0;
+  assign response_unsent = (replay_kept != 2'd0 && kept_last0) || (replay_kept == 2'd2 && replay_last1);
 
   // COMMAND PARSER
-  // A new command is read only once the chip has taken the last response, so that a usb reset
-  // armed by the next command cannot fire on the acknowledge of the previous one.
-  logic command_pending, expect_data, parser_error;
-  logic [15:0] parsed_addr;
-  logic [31:0] parsed_word;
+  // The next command is read and held while the last one runs. It is issued only once the chip has
+  // taken the last response, so that a usb reset armed by it cannot fire on the acknowledge of the
+  // previous command. A word that is no command is held in the same way and answered with an error.
+  logic command_pending, expect_data;
+  logic held_valid, held_write, held_error;
+  logic [15:0] held_addr;
+  logic [31:0] held_data;                                  // write data
 
-  wire parser_ready = !command_pending && response_count == 2'd0 && !parser_error && !response_unsent;
   wire command_ok = (data_reg[31:30] == CMD_WRITE || data_reg[31:30] == CMD_READ) && data_reg[29:16] == '0;
-  wire want_read = !rxf_reg && (parser_ready || expect_data);
+  wire issue = held_valid && !command_pending && response_count == 2'd0 && !response_unsent;
+
+  // The wish for another word counts the word arriving in this cycle, so that RD# can follow on the
+  // next edge but one.
+  wire write_command_in = !expect_data && command_ok && data_reg[31:30] == CMD_WRITE;
+  wire want_read = !rxf_reg && (word_in ? write_command_in : !held_valid);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       expect_data <= 1'b0;
       command_pending <= 1'b0;
-      parser_error <= 1'b0;
+      held_valid <= 1'b0;
+      held_write <= 1'b0;
+      held_error <= 1'b0;
+      held_addr <= '0;
+      held_data <= '0;
       cmd_valid <= 1'b0;
       cmd_write <= 1'b0;
       cmd_addr <= '0;
       cmd_wdata <= '0;
-      parsed_word <= '0;
     end else begin
       cmd_valid <= 1'b0;
-      parser_error <= 1'b0;
+      if (issue) begin
+        held_valid <= 1'b0;
+        command_pending <= !held_error;
+        cmd_valid <= !held_error;
+        cmd_write <= held_write;
+        cmd_addr <= held_addr;
+        cmd_wdata <= held_data;
+      end
+
       if (word_in && expect_data) begin
         expect_data <= 1'b0;
-        command_pending <= 1'b1;
-        cmd_valid <= 1'b1;
-        cmd_write <= 1'b1;
-        cmd_wdata <= data_reg;
+        held_valid <= 1'b1;
+        held_write <= 1'b1;
+        held_error <= 1'b0;
+        held_data <= data_reg;
       end else if (word_in && !command_ok) begin
-        parser_error <= 1'b1;
-        parsed_word <= data_reg;
+        held_valid <= 1'b1;
+        held_error <= 1'b1;
+        held_addr <= data_reg[15:0];
       end else if (word_in && data_reg[31:30] == CMD_WRITE) begin
         expect_data <= 1'b1;
-        cmd_addr <= data_reg[15:0];
+        held_addr <= data_reg[15:0];
       end else if (word_in) begin
-        command_pending <= 1'b1;
-        cmd_valid <= 1'b1;
-        cmd_write <= 1'b0;
-        cmd_addr <= data_reg[15:0];
+        held_valid <= 1'b1;
+        held_write <= 1'b0;
+        held_error <= 1'b0;
+        held_addr <= data_reg[15:0];
       end
+
       if (rsp_valid && rsp_ready) command_pending <= 1'b0;
     end
   end
 
-  assign parsed_addr = parsed_word[15:0];
   assign rsp_ready = command_pending && response_count == 2'd0;
 
   // OUTPUT SELECTION
@@ -171,9 +190,9 @@ module usb_bridge
       response_count <= rsp_two ? 2'd2 : 2'd1;
       response_word0 <= rsp_word0;
       response_word1 <= rsp_two ? rsp_word1 : rsp_word0;
-    end else if (parser_error) begin
+    end else if (issue && held_error) begin
       response_count <= 2'd1;
-      response_word1 <= {1'b0, OW_REG_ERROR, 1'b0, ERR_DECODE, 6'd0, parsed_addr};
+      response_word1 <= {1'b0, OW_REG_ERROR, 1'b0, ERR_DECODE, 6'd0, held_addr};
     end else if (take_response) begin
       response_count <= response_count - 1'b1;
     end
@@ -210,14 +229,14 @@ module usb_bridge
   // WRITE STROBE
   // WR# is asserted on one edge at most in every two, because the chip's TXE# for an edge reaches the
   // fabric only after the next edge's WR# is committed. A word is offered again until the chip takes it,
-  // and a new offer waits for TXE# low at the last edge.
-  wire write_offer = state == BUS_WRITE && !want_read && pin_wr_n && !txe_reg && replay_kept != 2'd0;
+  // and a new offer waits for TXE# low at the last edge. A word entering an empty buffer is offered at once.
+  wire write_offer = state == BUS_WRITE && !want_read && pin_wr_n && !txe_reg && (replay_kept != 2'd0 || push);
 
   assign wr_next = !write_offer;
-  assign data_next = word_taken ? replay_word1 : replay_word0;
+  assign data_next = (replay_kept == 2'd0) ? next_word : word_taken ? replay_word1 : replay_word0;
 
   // BUS STATE MACHINE
-  // RD# is asserted for one word at a time, and only once the outcome of the last one is known.
+  // RD# is asserted for one word at a time, and only in a cycle that knows the outcome of the last one.
   always_comb begin
     state_next = state;
     oe_next = pin_oe_n;
@@ -252,7 +271,7 @@ module usb_bridge
       end
 
       default: begin
-        if (pin_rd_n && edge_rd_n) begin
+        if (pin_rd_n) begin
           if (want_read) begin
             rd_next = 1'b0;
           end else begin
@@ -269,7 +288,7 @@ module usb_bridge
     else state <= state_next;
   end
 
-  wire unused_inputs = ^{be_in, parsed_word[31:16]};
+  wire unused_inputs = ^be_in;
 
 endmodule
 

@@ -1,6 +1,7 @@
 // Per-domain resets from PLL lock, host soft resets and link-monitor holds.
 module reset_ctrl (
   input  logic       pll_locked,
+  input  logic       usb_pll_locked,
   input  logic       usb_clk,
   input  logic [4:0] soft_reset_usb,   // 0 rx_a, 1 rx_b, 2 hr, 3 eng, 4 usb
   input  logic       hr_clk,
@@ -24,7 +25,7 @@ module reset_ctrl (
   logic [DOMAINS-1:0] domain_rst;
 
   assign domain_clk  = {usb_clk, eng_clk, hr_clk, rx_b_clk, rx_a_clk};
-  assign domain_hold = {3'b000, rx_b_hold, rx_a_hold};
+  assign domain_hold = {!usb_pll_locked, 2'b00, rx_b_hold, rx_a_hold};
 
   for (genvar d = 0; d < DOMAINS; d++) begin : gen_domain
     logic       async_rst;

@@ -27,6 +27,7 @@ module snn_core import snn_pkg::*; #(
   output logic [1:0]       hr_delay_load,
 
   input  logic            usb_clk,
+  input  logic            usb_pll_locked,
   input  logic [31:0]     usb_data_in,
   output logic [31:0]     usb_data_out,
   output logic [31:0]     usb_data_hiz,
@@ -58,6 +59,7 @@ module snn_core import snn_pkg::*; #(
 
   reset_ctrl u_resets (
     .pll_locked    (pll_locked),
+    .usb_pll_locked(usb_pll_locked),
     .usb_clk       (usb_clk),
     .soft_reset_usb(soft_reset),
     .hr_clk        (hr_clk),

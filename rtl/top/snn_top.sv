@@ -58,6 +58,14 @@ module snn_top #(
     .locked  (pll_locked)
   );
 
+  logic usb_pll_clk, usb_pll_locked;
+
+  usb_clock_gen u_usb_clock (
+    .usb_clk_pin(usb_clk),
+    .usb_clk    (usb_pll_clk),
+    .locked     (usb_pll_locked)
+  );
+
   // SENSOR RECEIVERS
   logic [3:0][3:0] rx_a_nibble, rx_b_nibble;
 
@@ -164,7 +172,8 @@ module snn_top #(
     .hr_rwds_in   (hr_rwds_in),
     .hr_delay_tap (hr_delay_tap),
     .hr_delay_load(hr_delay_load),
-    .usb_clk      (usb_clk),
+    .usb_clk      (usb_pll_clk),
+    .usb_pll_locked(usb_pll_locked),
     .usb_data_in  (usb_data_in),
     .usb_data_out (usb_data_out),
     .usb_data_hiz (usb_data_hiz),

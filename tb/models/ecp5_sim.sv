@@ -124,6 +124,7 @@ module EHXPLLL #(
                             input integer fphase);
     real    half, offset, edge_time;
     integer my_epoch;
+    logic   level;
     longint unsigned n;
     forever begin
       set_output(index, 1'b0);
@@ -133,6 +134,18 @@ module EHXPLLL #(
       offset = vco_period * ((cphase - (divide - 1)) + fphase / 8.0);
       if (offset < 0.0) offset = offset + 2.0 * half;
       n = 0;
+
+      // An output at the reference frequency follows each reference edge, so that it tracks a
+      // drifting reference as the loop does. Its phase offset must stay under half a period.
+      if (CLKI_DIV == CLKFB_DIV && divide == feedback_div(0) && offset < half) begin
+        while (running === 1'b1 && epoch == my_epoch) begin
+          @(CLKI);
+          level = CLKI;
+          if (offset > 0.0) #(offset);
+          if (running === 1'b1 && epoch == my_epoch) set_output(index, level);
+        end
+      end
+
       while (running === 1'b1 && epoch == my_epoch) begin
         edge_time = start_edge + offset + n * half;
         if (edge_time > $realtime) #(edge_time - $realtime);
@@ -314,6 +327,15 @@ module DELAYF #(
   // One intra-assignment delay for every tap count, because Verilator drops the delay of the
   // second branch when the assignment is split on taps == 0.
   always @(A) Z <= #(taps * TAP_PS / 1000.0) A;
+endmodule
+
+// GLOBAL CLOCK BUFFER
+module DCCA (
+  input  wire CLKI,
+  input  wire CE,
+  output wire CLKO
+);
+  assign CLKO = CLKI & CE;
 endmodule
 
 // I/O BUFFERS

@@ -38,7 +38,7 @@ VLT
 for file in $common $shell; do
   module=$(basename "$file" .sv)
   case $module in
-    clock_gen|link_rx_phy) library=$cells ;;
+    clock_gen|usb_clock_gen|link_rx_phy) library=$cells ;;
     hyperram_phy)          library=$models ;;
     *)                     library= ;;
   esac

@@ -14,6 +14,7 @@ module shell_reset_status_tb;
 
   // RESETS
   logic pll_locked = 0;
+  logic usb_pll_locked = 1;
   logic [4:0] soft_reset_usb = '0;
   logic rx_a_hold = 1, rx_b_hold = 0;
   logic rx_a_rst, rx_b_rst, hr_rst, eng_rst, usb_rst;
