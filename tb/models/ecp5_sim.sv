@@ -120,11 +120,13 @@ module EHXPLLL #(
   assign CLKINTFB = 1'b0;
 
   // OUTPUT DIVIDERS
+  logic [3:0] tracking = '0;
+  real        tracking_offset[4], tracking_half[4];
+
   task automatic run_output(input integer index, input integer divide, input integer cphase,
                             input integer fphase);
     real    half, offset, edge_time;
     integer my_epoch;
-    logic   level;
     longint unsigned n;
     forever begin
       set_output(index, 1'b0);
@@ -135,15 +137,14 @@ module EHXPLLL #(
       if (offset < 0.0) offset = offset + 2.0 * half;
       n = 0;
 
-      // An output at the reference frequency follows each reference edge, so that it tracks a
-      // drifting reference as the loop does. Its phase offset must stay under half a period.
+      // An output at the reference frequency follows each rising reference edge, so that it tracks
+      // a drifting reference as the loop does. Its phase offset must stay under half a period.
       if (CLKI_DIV == CLKFB_DIV && divide == feedback_div(0) && offset < half) begin
-        while (running === 1'b1 && epoch == my_epoch) begin
-          @(CLKI);
-          level = CLKI;
-          if (offset > 0.0) #(offset);
-          if (running === 1'b1 && epoch == my_epoch) set_output(index, level);
-        end
+        tracking_offset[index] = offset;
+        tracking_half[index] = half;
+        tracking[index] = 1'b1;
+        wait (!(running === 1'b1 && epoch == my_epoch));
+        tracking[index] = 1'b0;
       end
 
       while (running === 1'b1 && epoch == my_epoch) begin
@@ -153,6 +154,24 @@ module EHXPLLL #(
         n = n + 1;
       end
     end
+  endtask
+
+  // Tracking outputs rise on each rising reference edge and fall half a period later. In the
+  // top-level testbench built with Verilator a falling edge of the bridge clock sometimes raised
+  // no event, and a copy of the level lost that cycle (247 in 20,000), so only rising edges count.
+  always @(posedge CLKI)
+    for (int index = 0; index < 4; index++)
+      if (tracking[index]) pulse_output(index, tracking_offset[index], tracking_half[index]);
+
+  task automatic pulse_output(input integer index, input real offset, input real half);
+    fork
+      begin
+        if (offset > 0.0) #(offset);
+        set_output(index, 1'b1);
+        #(half);
+        set_output(index, 1'b0);
+      end
+    join_none
   endtask
 
   task automatic set_output(input integer index, input logic value);
