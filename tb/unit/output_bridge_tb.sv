@@ -157,6 +157,11 @@ module output_bridge_tb #(parameter int SEED = 1, parameter int COMMANDS = 400);
   int hold_cycles = 0, rxf_break_cycles = 0, run_length = 0, idle_edges = 0;
   bit toggle_phase = 0, header_taken = 0, data_word_next = 0;
   bit word_held = 0;                                       // the offered word was held once already
+
+  // One command inside the module: a command word may move only once the last word of the
+  // previous response has been placed on the pins
+  int commands_started = 0, responses_placed = 0, overlap_errors = 0;
+  bit end_counted = 0;
   int holds_on_response_end = 0, holds_on_status = 0, holds_in_burst = 0, rxf_breaks = 0;
 
   // Host and module drive DATA only on their own side of OE#
@@ -181,6 +186,7 @@ module output_bridge_tb #(parameter int SEED = 1, parameter int COMMANDS = 400);
       run_length++;
       idle_edges = 0;
       word_held = 0;
+      end_counted = 0;
       header_taken = !data_out[31] && data_out[30:27] == OW_READ_DATA && !header_taken;
     end else begin
       // A burst may leave one idle edge between words
@@ -188,6 +194,13 @@ module output_bridge_tb #(parameter int SEED = 1, parameter int COMMANDS = 400);
       if (txe_n || idle_edges > 2) run_length = 0;
     end
     if (!rxf_n && !oe_n && !rd_n) begin
+      if (!data_word_next) begin
+        commands_started++;
+        if (commands_started - 1 > responses_placed) begin
+          overlap_errors++;
+          note($sformatf("command %08h read before the response to the previous command was on the pins", host_tx[0]));
+        end
+      end
       took_read = !data_word_next && host_tx[0][31:30] == CMD_WRITE && rxf_break > 0;
       data_word_next = !data_word_next && host_tx[0][31:30] == CMD_WRITE;
       void'(host_tx.pop_front());
@@ -218,7 +231,10 @@ module output_bridge_tb #(parameter int SEED = 1, parameter int COMMANDS = 400);
       protocol_errors++;
       note("RD# low without OE#");
     end
-    if (usb_rst) header_taken = 0;
+    if (usb_rst) begin
+      header_taken = 0;
+      commands_started = responses_placed;
+    end
     prev_oe_n = oe_n;
     prev_drives = module_drives;
 
@@ -226,6 +242,10 @@ module output_bridge_tb #(parameter int SEED = 1, parameter int COMMANDS = 400);
     #(delay);
 
     // The module's pins already show what it offers at the next edge
+    if (!wr_n && !end_counted && (header_taken || one_word_response(data_out))) begin
+      responses_placed++;
+      end_counted = 1;
+    end
     if (hold_cycles > 0) hold_cycles--;
     // A word is held once, so a module that keeps offering it gets it taken
     if (hold_cycles == 0 && !wr_n && !word_held) begin
@@ -511,6 +531,7 @@ module output_bridge_tb #(parameter int SEED = 1, parameter int COMMANDS = 400);
   // PHASE CHECKS
   // Each phase is judged on the errors it added
   int last_protocol = 0, last_response = 0, last_split = 0, last_priority = 0, last_stream = 0, last_status = 0;
+  int last_overlap = 0;
 
   task automatic check_phase(input string name);
     wait_usb(50);
@@ -522,6 +543,8 @@ module output_bridge_tb #(parameter int SEED = 1, parameter int COMMANDS = 400);
     check(status_errors == last_status, $sformatf("%s: status words neither lost, repeated nor reordered", name));
     check(responses.size() == commands_sent, $sformatf("%s: %0d commands, %0d responses", name, commands_sent,
                                                        responses.size()));
+    check(overlap_errors == last_overlap, $sformatf("%s: one command inside the module at a time", name));
+    last_overlap = overlap_errors;
     last_protocol = protocol_errors;
     last_response = response_errors;
     last_split = split_errors;
@@ -630,6 +653,7 @@ module output_bridge_tb #(parameter int SEED = 1, parameter int COMMANDS = 400);
     for (int guard = 0; guard < 20000 && responses.size() < count_before + 8; guard++) @(posedge usb_clk);
     wait_usb(200);
     check(responses.size() == count_before + 8, "eight queued commands answered exactly once each");
+    check_phase("eight queued commands");
 
     // throughput with TXE# low throughout, reported only
     begin
