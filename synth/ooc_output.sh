@@ -17,9 +17,12 @@ yosys -q -l "$build/merger_stereo_synth.log" -p "
   synth_ecp5 -nowidelut -top output_merger -json $build/merger_stereo.json;
   tee -q -o $build/merger_stereo_stat.txt stat"
 
+# Out of context the pins have no I/O cells, so the bridge's pin registers stay in the fabric.
 yosys -q -l "$build/bridge_synth.log" -p "
   read_slang --top usb_bridge $rtl/pkg/snn_pkg.sv $rtl/output/usb_bridge.sv;
-  synth_ecp5 -nowidelut -top usb_bridge -json $build/bridge.json;
+  synth_ecp5 -nowidelut -top usb_bridge;
+  setattr -unset syn_useioff;
+  write_json $build/bridge.json;
   tee -q -o $build/bridge_stat.txt stat"
 
 yosys -q -l "$build/master_synth.log" -p "

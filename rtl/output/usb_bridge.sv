@@ -233,7 +233,7 @@ module usb_bridge
   wire write_offer = state == BUS_WRITE && !want_read && pin_wr_n && !txe_reg && (replay_kept != 2'd0 || push);
 
   assign wr_next = !write_offer;
-  assign data_next = (replay_kept == 2'd0) ? next_word : word_taken ? replay_word1 : replay_word0;
+  assign data_next = (replay_kept == 2'd0 && push) ? next_word : word_taken ? replay_word1 : replay_word0;
 
   // BUS STATE MACHINE
   // RD# is asserted for one word at a time, and only in a cycle that knows the outcome of the last one.
