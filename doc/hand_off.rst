@@ -169,10 +169,10 @@ Clocks
      - PLL CLKOS2
      - 75
      - Dispatcher, kernel stores, lanes, merger
-   * - usb_clk
-     - Bridge clock pin
+   * - usb_pll_clk
+     - Bridge PLL CLKOP from the usb_clk pin, through a DCCA
      - 100
-     - Bridge, register master, usb registers
+     - Bridge with its I/O registers, register master, usb registers
 
 The two link clocks come from the heads and drift against each other and
 against the board oscillator. Every module port on a divided clock receives
@@ -201,6 +201,28 @@ global clock network, because the read capture uses no edge clock.
    * - CLKOS2_DIV
      - 8
      - 75 MHz
+
+The bridge PLL is the upper-right EHXPLLL (X125/Y4). usb_clk on D13
+(PCLKT1_0) reaches its CLKI on a dedicated path of 0.25 ns, which the
+upper-left PLL would replace with about 3.8 ns of fabric routing. CLKOP goes
+through a DCCA onto the global network, and CLKFB is taken from the DCCA's
+output, so the PLL lines up the clock at the bridge's I/O registers with the
+edge at CLKI. The budget in `Rates and buffers <rates.rst>`__ (USB FIFO
+bridge) derives the margins this gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Setting
+     - Value
+     - Result
+   * - CLKI_DIV, CLKFB_DIV, feedback
+     - 1, 1, CLKOP after the DCCA
+     - Phase detector at 100 MHz
+   * - CLKOP_DIV
+     - 6
+     - VCO 600 MHz, CLKOP 100 MHz in phase with CLKI
 
 hr_clk and eng_clk come from one VCO, but every signal between them passes
 through a synchronizer, so they are treated as unrelated. hr_clk and
@@ -339,6 +361,7 @@ feed it:
 
 - PLL loss of lock, for every domain, asserted at once even with the domain
   clock stopped,
+- the bridge PLL's loss of lock, for the usb domain alone,
 - the link monitor's hold, for rx_a and rx_b,
 - a soft reset bit from R_SOFT_RESET, carried by toggle synchronizer.
 

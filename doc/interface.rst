@@ -150,16 +150,34 @@ the domain is held in reset.
 Bridge
 ------
 
-All bridge pins are sampled on the rising edge of usb_clk. The module drives
-usb_data only while usb_oe_n is high, and the host drives it only while
-usb_oe_n is low. There is one cycle with no driver between directions.
+Every bridge pin is registered in its own I/O cell on usb_clk, which reaches
+those cells through the bridge PLL in step with the clock pin. The module
+samples usb_data, usb_txe_n and usb_rxf_n on each rising edge and changes
+usb_data, usb_be, usb_wr_n, usb_rd_n, usb_oe_n and the data and byte-enable
+drivers only just after a rising edge. What the module samples on edge n
+reaches its logic after that edge, and the pin values it chooses from it
+appear after edge n + 1, so the host sees them on edge n + 2. TXE# and RXF#
+therefore act two edges late, and every strobe the module asserts is chosen
+before it knows the outcome of the edge just ahead of it.
+
+The module drives usb_data and usb_be only while usb_oe_n is high, and the
+host drives them only while usb_oe_n is low. At least one edge passes with
+no driver between directions. usb_be is driven all ones and has no input
+register, because its input value is never used.
 
 Module to host
 ~~~~~~~~~~~~~~
 
-A word moves on an edge where the module drives usb_wr_n low and the host
-drives usb_txe_n low. While usb_txe_n is high the module holds the word and
-usb_wr_n. In the cycle table, each row is one rising edge.
+A word moves on an edge where the host samples usb_wr_n low and its own
+usb_txe_n low. The module asserts usb_wr_n on one edge at most in every two,
+and only two edges after an edge on which it sampled usb_txe_n low. Each
+word is offered until it moves. The module learns on the edge after an offer
+whether the word moved, and offers the same word again at its next chance if
+it did not, so no word is lost, repeated or reordered whatever the pattern
+of usb_txe_n. The words waiting for an offer sit in a replay buffer of two
+words. The stream therefore leaves at up to 50 M words/s, twice the 25 M
+feature words/s that the output must carry. In the cycle table each row is
+one rising edge as the host samples it.
 
 .. list-table::
    :header-rows: 1
@@ -176,45 +194,62 @@ usb_wr_n. In the cycle table, each row is one rising edge.
      -
    * - 2
      - 0
-     - 0
-     - W0
-     - W0
+     - 1
+     -
+     -
    * - 3
      - 0
      - 0
-     - W1
-     - W1
+     - W0
+     - W0
    * - 4
      - 1
-     - 0
-     - W2
+     - 1
+     -
      -
    * - 5
      - 1
      - 0
-     - W2
+     - W1
      -
    * - 6
      - 0
-     - 0
-     - W2
-     - W2
+     - 1
+     -
+     -
    * - 7
      - 0
      - 1
      -
      -
+   * - 8
+     - 0
+     - 0
+     - W1
+     - W1
+   * - 9
+     - 0
+     - 1
+     -
+     -
+
+W1 is offered on edge 5 because usb_txe_n was low on edge 3, and it does not
+move. The module sees usb_txe_n high on edge 5 and offers nothing on edge 7,
+then sees it low on edge 6 and offers W1 again on edge 8.
 
 Host to module
 ~~~~~~~~~~~~~~
 
-usb_rxf_n low means the host has a word. Once the word it presents has moved,
-the module stops writing, releases
-usb_data, drives usb_oe_n low for one cycle, then drives usb_oe_n and
-usb_rd_n low. A word moves on each edge with usb_rxf_n, usb_oe_n and usb_rd_n
-all low. The module reads exactly one command (one word for a read, two for a
-write) and then raises usb_rd_n and usb_oe_n. The table shows a write
-command.
+usb_rxf_n low means the host has a word. When the module samples it low and
+wants a word, it lets any offer in progress finish, releases usb_data, drives
+usb_oe_n low one edge later, and then asserts usb_rd_n for single edges. A
+word moves on an edge with usb_rxf_n, usb_oe_n and usb_rd_n all low, and
+usb_data on that edge is the word. The module asserts usb_rd_n again two
+edges after a word moved while the command still needs words, and again
+after an edge where usb_rxf_n was high and no word moved. Once it holds a
+whole command (one word for a read, two for a write) it raises usb_oe_n and
+usb_rd_n. The table shows a write command read while the module was
+writing.
 
 .. list-table::
    :header-rows: 1
@@ -229,33 +264,57 @@ command.
      - 0
      - 1
      - 1
-     - nobody
+     - module
      -
    * - 2
+     - 0
+     - 1
+     - 1
+     - module
+     -
+   * - 3
+     - 0
+     - 1
+     - 1
+     - nobody
+     -
+   * - 4
      - 0
      - 0
      - 1
      - host
      -
-   * - 3
+   * - 5
      - 0
      - 0
      - 0
      - host
      - command
-   * - 4
+   * - 6
+     - 0
+     - 0
+     - 1
+     - host
+     -
+   * - 7
      - 0
      - 0
      - 0
      - host
      - data
-   * - 5
+   * - 8
+     - x
+     - 0
+     - 1
+     - host
+     -
+   * - 9
      - x
      - 1
      - 1
      - nobody
      -
-   * - 6
+   * - 10
      - x
      - 1
      - 1
@@ -285,11 +344,13 @@ follows the merge rules with the late flag.
 Host commands
 ~~~~~~~~~~~~~
 
-Commands are handled one at a time. The module reads the next command only
-after the last word of the previous response has been placed on the pins, so
-responses leave in command order and there is never more than one command
-inside the module. Every command gets exactly one response within the
-time-out of 2,048 usb cycles plus the response's own wait for TXE#.
+Commands run one at a time and in order. The module reads the next command
+while the last one runs and holds it. The held command starts only once the
+host has taken the last word of the previous response, so responses leave in
+command order, at most one command runs and one more is held. A word that is
+not a command is held in the same way and answered in its turn with
+OW_REG_ERROR. Every command gets exactly one response within the time-out of
+2,048 usb cycles plus the response's own wait for TXE#.
 
 Register map
 ------------
@@ -404,15 +465,18 @@ one the RTL gives, and the rows that a host may not expect say so.
        bit in that word can be lost. Both look wrong for a host that polls
        R_STATUS.
    * - Host command and output stream
-     - The command is read before the next stream word. Its response goes
-       ahead of status and stream words.
-   * - Host command while TXE# holds a presented word
-     - The command is read after that word has moved.
+     - The command is read before the next offer. Its response goes ahead of
+       status and stream words still in their sources, but after the up to
+       two words already in the replay buffer.
+   * - Host command while TXE# holds an offered word
+     - The command is read once that offer's outcome is known. A word that
+       did not move stays first in the replay buffer and is offered again
+       after the read.
    * - Response and status word ready together
      - The response goes first.
    * - Two commands back to back
-     - Handled in order, one at a time. The second is read after the first
-       response has been placed on the pins.
+     - Handled in order, one at a time. The second is read while the first
+       runs and starts once the host has taken the first response.
    * - Command while usb is in reset
      - Not read. The host keeps it until the reset ends.
    * - Soft reset of a domain with an access in flight to it

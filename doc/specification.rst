@@ -186,7 +186,7 @@ between units, so they show only how far each unit is from its clock.
    * - usb_bridge
      - ``ooc_output.sh``
      - 100
-     - 226
+     - 165, with its pin registers left in the fabric
    * - reg_master
      - ``ooc_output.sh``
      - 100
