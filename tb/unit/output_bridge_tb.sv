@@ -158,10 +158,9 @@ module output_bridge_tb #(parameter int SEED = 1, parameter int COMMANDS = 400);
   bit toggle_phase = 0, header_taken = 0, data_word_next = 0;
   bit word_held = 0;                                       // the offered word was held once already
 
-  // One command inside the module: a command word may move only once the last word of the
-  // previous response has been placed on the pins
-  int commands_started = 0, responses_placed = 0, overlap_errors = 0;
-  bit end_counted = 0;
+  // Commands in the module: one runs and one more may be held, and the held one starts only once
+  // the host has taken the last word of the previous response
+  int commands_started = 0, responses_taken = 0, overlap_errors = 0, next_issue = 0;
   int holds_on_response_end = 0, holds_on_status = 0, holds_in_burst = 0, rxf_breaks = 0;
 
   // Host and module drive DATA only on their own side of OE#
@@ -186,7 +185,7 @@ module output_bridge_tb #(parameter int SEED = 1, parameter int COMMANDS = 400);
       run_length++;
       idle_edges = 0;
       word_held = 0;
-      end_counted = 0;
+      if (header_taken || one_word_response(data_out)) responses_taken++;
       header_taken = !data_out[31] && data_out[30:27] == OW_READ_DATA && !header_taken;
     end else begin
       // A burst may leave one idle edge between words
@@ -196,9 +195,10 @@ module output_bridge_tb #(parameter int SEED = 1, parameter int COMMANDS = 400);
     if (!rxf_n && !oe_n && !rd_n) begin
       if (!data_word_next) begin
         commands_started++;
-        if (commands_started - 1 > responses_placed) begin
+        if (commands_started - 1 - responses_taken > 1) begin
           overlap_errors++;
-          note($sformatf("command %08h read before the response to the previous command was on the pins", host_tx[0]));
+          note($sformatf("command %08h read with %0d earlier commands unanswered", host_tx[0],
+                         commands_started - 1 - responses_taken));
         end
       end
       took_read = !data_word_next && host_tx[0][31:30] == CMD_WRITE && rxf_break > 0;
@@ -233,7 +233,7 @@ module output_bridge_tb #(parameter int SEED = 1, parameter int COMMANDS = 400);
     end
     if (usb_rst) begin
       header_taken = 0;
-      commands_started = responses_placed;
+      commands_started = responses_taken;
     end
     prev_oe_n = oe_n;
     prev_drives = module_drives;
@@ -242,10 +242,6 @@ module output_bridge_tb #(parameter int SEED = 1, parameter int COMMANDS = 400);
     #(delay);
 
     // The module's pins already show what it offers at the next edge
-    if (!wr_n && !end_counted && (header_taken || one_word_response(data_out))) begin
-      responses_placed++;
-      end_counted = 1;
-    end
     if (hold_cycles > 0) hold_cycles--;
     // A word is held once, so a module that keeps offering it gets it taken
     if (hold_cycles == 0 && !wr_n && !word_held) begin
@@ -278,6 +274,15 @@ module output_bridge_tb #(parameter int SEED = 1, parameter int COMMANDS = 400);
   end
 
   always @(posedge usb_clk) cycle <= cycle + 1;
+
+  always @(posedge usb_clk) if (cmd_valid && !usb_rst) begin
+    while (next_issue < answered_by_bridge.size() && answered_by_bridge[next_issue]) next_issue++;
+    if (responses_taken < next_issue) begin
+      overlap_errors++;
+      note($sformatf("command %0d started with %0d responses taken", next_issue, responses_taken));
+    end
+    next_issue++;
+  end
 
   // STREAM AND STATUS SOURCES
   int stream_next = 0, status_next = 0, stream_percent = 60;
@@ -543,7 +548,7 @@ module output_bridge_tb #(parameter int SEED = 1, parameter int COMMANDS = 400);
     check(status_errors == last_status, $sformatf("%s: status words neither lost, repeated nor reordered", name));
     check(responses.size() == commands_sent, $sformatf("%s: %0d commands, %0d responses", name, commands_sent,
                                                        responses.size()));
-    check(overlap_errors == last_overlap, $sformatf("%s: one command inside the module at a time", name));
+    check(overlap_errors == last_overlap, $sformatf("%s: one command running and at most one held", name));
     last_overlap = overlap_errors;
     last_protocol = protocol_errors;
     last_response = response_errors;
