@@ -96,10 +96,29 @@ module usb_bridge
   wire command_ok = (data_reg[31:30] == CMD_WRITE || data_reg[31:30] == CMD_READ) && data_reg[29:16] == '0;
   wire issue = held_valid && !command_pending && response_count == 2'd0 && !response_unsent;
 
+  // A write of the usb bit to R_SOFT_RESET resets this domain once its acknowledge has left, and the
+  // reset would lose a command read behind it. Reading stops from its issue until the reset, or for
+  // at most 15 cycles after the acknowledge left, so that a missing reset cannot stop the bus.
+  logic reset_ahead;
+  logic [3:0] reset_wait;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      reset_ahead <= 1'b0;
+      reset_wait <= '0;
+    end else if (issue && held_write && held_addr == R_SOFT_RESET && held_data[4]) begin
+      reset_ahead <= 1'b1;
+      reset_wait <= '0;
+    end else if (reset_ahead && (rsp_sent || reset_wait != '0)) begin
+      reset_wait <= reset_wait + 1'b1;
+      reset_ahead <= reset_wait != 4'd15;
+    end
+  end
+
   // The wish for another word counts the word arriving in this cycle, so that RD# can follow on the
   // next edge but one.
   wire write_command_in = !expect_data && command_ok && data_reg[31:30] == CMD_WRITE;
-  wire want_read = !rxf_reg && (word_in ? write_command_in : !held_valid);
+  wire want_read = !rxf_reg && !reset_ahead && (word_in ? write_command_in : !held_valid);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin

@@ -54,12 +54,26 @@ module EHXPLLL #(
   input  wire PHASESEL1, PHASESEL0, PHASEDIR, PHASESTEP, PHASELOADREG,
   input  wire STDBY, PLLWAKESYNC, RST,
   input  wire ENCLKOP, ENCLKOS, ENCLKOS2, ENCLKOS3,
-  output reg  CLKOP, CLKOS, CLKOS2, CLKOS3,
+  output wire CLKOP,
+  output reg  CLKOS, CLKOS2, CLKOS3,
   output reg  LOCK,
   output wire INTLOCK, REFCLK, CLKINTFB
 );
 
   localparam integer LOCK_CYCLES = 64;  // reference cycles from release to LOCK
+  /* verilator lint_off WIDTHEXPAND */
+  localparam integer FEEDBACK_DIV = (FEEDBK_PATH == "CLKOS" || FEEDBK_PATH == "INT_OS") ? CLKOS_DIV :
+                                    (FEEDBK_PATH == "CLKOS2" || FEEDBK_PATH == "INT_OS2") ? CLKOS2_DIV :
+                                    (FEEDBK_PATH == "CLKOS3" || FEEDBK_PATH == "INT_OS3") ? CLKOS3_DIV : CLKOP_DIV;
+  /* verilator lint_on WIDTHEXPAND */
+
+  // CLKOP at the reference frequency and phase is the reference itself once running, so that it
+  // tracks a drifting reference and changes in the same time step. A generated copy would race with
+  // logic that samples on the reference, such as the testbench's bridge chip.
+  localparam bit CLKOP_FOLLOWS = CLKI_DIV == CLKFB_DIV && CLKOP_DIV == FEEDBACK_DIV
+                                 && CLKOP_CPHASE == CLKOP_DIV - 1 && CLKOP_FPHASE == 0;
+
+  reg generated_op;
 
   // FEEDBACK DIVIDER
   /* verilator lint_off WIDTHEXPAND */
@@ -124,7 +138,6 @@ module EHXPLLL #(
                             input integer fphase);
     real    half, offset, edge_time;
     integer my_epoch;
-    logic   level;
     longint unsigned n;
     forever begin
       set_output(index, 1'b0);
@@ -134,18 +147,6 @@ module EHXPLLL #(
       offset = vco_period * ((cphase - (divide - 1)) + fphase / 8.0);
       if (offset < 0.0) offset = offset + 2.0 * half;
       n = 0;
-
-      // An output at the reference frequency follows each reference edge, so that it tracks a
-      // drifting reference as the loop does. Its phase offset must stay under half a period.
-      if (CLKI_DIV == CLKFB_DIV && divide == feedback_div(0) && offset < half) begin
-        while (running === 1'b1 && epoch == my_epoch) begin
-          @(CLKI);
-          level = CLKI;
-          if (offset > 0.0) #(offset);
-          if (running === 1'b1 && epoch == my_epoch) set_output(index, level);
-        end
-      end
-
       while (running === 1'b1 && epoch == my_epoch) begin
         edge_time = start_edge + offset + n * half;
         if (edge_time > $realtime) #(edge_time - $realtime);
@@ -157,14 +158,17 @@ module EHXPLLL #(
 
   task automatic set_output(input integer index, input logic value);
     case (index)
-      0: CLKOP = value;
+      0: generated_op = value;
       1: CLKOS = value;
       2: CLKOS2 = value;
       default: CLKOS3 = value;
     endcase
   endtask
 
-  initial if (CLKOP_ENABLE == "ENABLED") run_output(0, CLKOP_DIV, CLKOP_CPHASE, CLKOP_FPHASE); else CLKOP = 1'b0;
+  assign CLKOP = CLKOP_FOLLOWS ? CLKI & running : generated_op;
+
+  initial if (CLKOP_ENABLE == "ENABLED" && !CLKOP_FOLLOWS) run_output(0, CLKOP_DIV, CLKOP_CPHASE, CLKOP_FPHASE);
+          else generated_op = 1'b0;
   initial if (CLKOS_ENABLE == "ENABLED") run_output(1, CLKOS_DIV, CLKOS_CPHASE, CLKOS_FPHASE); else CLKOS = 1'b0;
   initial if (CLKOS2_ENABLE == "ENABLED") run_output(2, CLKOS2_DIV, CLKOS2_CPHASE, CLKOS2_FPHASE); else CLKOS2 = 1'b0;
   initial if (CLKOS3_ENABLE == "ENABLED") run_output(3, CLKOS3_DIV, CLKOS3_CPHASE, CLKOS3_FPHASE); else CLKOS3 = 1'b0;
