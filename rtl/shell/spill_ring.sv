@@ -53,7 +53,7 @@ module spill_ring (
   logic prefetch_low;                      // prefetch_held <= BURST
   logic ring_idle, ring_room;              // ring_used == 0, ring_used <= ring_last
   logic write_start, read_start, write_done, read_done, read_word, stage_read;
-  logic read_withdraw;
+  logic withdraw_due;                      // the held read goes back unless the controller takes it now
   logic word_available, word_take, take_prefetch, take_staging;
   logic out_room;                          // the output queue has room for a word taken now
 
@@ -69,7 +69,7 @@ module spill_ring (
   // The controller holds reads during a capture check or sweep. A read it
   // has not taken is withdrawn when a write falls due, and the write is
   // asked for in the next cycle, so that staging does not fill behind it.
-  assign read_withdraw = request == READING && hr_req_valid && !hr_req_ready && write_due;
+  assign withdraw_due  = request == READING && hr_req_valid && write_due;
   assign write_slot    = ring_idle ? '0 : write_pointer;
   assign word_take     = out_room && word_available;
   assign take_prefetch = word_take && prefetch_available;
@@ -85,8 +85,6 @@ module spill_ring (
   assign prefetch_held_next = prefetch_held + COUNT'(read_word) - COUNT'(take_prefetch);
   assign written_next       = write_done || ring_written > 16'd1 || (ring_written == 16'd1 && !read_start);
 
-  // read_withdraw follows the controller's ready late in the cycle, so both sums are formed
-  // first and it only picks one
   logic [15:0] written_up, written_down;
 
   assign written_up   = ring_written + 16'd1 - 16'(read_start);
@@ -159,6 +157,61 @@ module spill_ring (
     return slot == last ? '0 : slot + 1'b1;
   endfunction
 
+  // READY SPLIT
+  // hr_req_ready comes late, combinational from the controller's state at the
+  // far end of a long route. Every register that it reaches gets its next
+  // value for both values of ready ahead of it, and ready only picks one.
+  // The keep attribute stops synthesis from folding the pick back into the
+  // logic in front of it.
+  typedef struct packed {
+    request_t    request;
+    logic        valid;
+    logic [15:0] read_pointer;
+    logic [15:0] written;
+  } ready_step_t;
+
+  ready_step_t step_next;
+
+  for (genvar taken = 0; taken < 2; taken++) begin : gen_ready
+    localparam logic TAKEN = 1'(taken);
+
+    (* keep *) ready_step_t step;
+    logic withdraw;
+
+    assign withdraw = withdraw_due && !TAKEN;
+
+    always_comb begin
+      step.written      = write_done || withdraw ? written_up : written_down;
+      step.valid        = hr_req_valid && !TAKEN;
+      step.request      = request;
+      step.read_pointer = request == IDLE && ring_idle ? '0 : read_pointer;
+
+      case (request)
+        IDLE:
+          if (write_start) begin
+            step.request = WRITING;
+            step.valid   = 1'b1;
+          end else if (read_start) begin
+            step.request      = READING;
+            step.valid        = 1'b1;
+            step.read_pointer = next_slot(read_pointer, ring_last);
+          end
+        READING:
+          if (withdraw) begin
+            step.request      = IDLE;
+            step.valid        = 1'b0;
+            step.read_pointer = hr_req_burst;
+          end else if (hr_done) begin
+            step.request = IDLE;
+          end
+        default:
+          if (hr_done) step.request = IDLE;
+      endcase
+    end
+  end
+
+  assign step_next = hr_req_ready ? gen_ready[1].step : gen_ready[0].step;
+
   // REQUESTS
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -172,44 +225,25 @@ module spill_ring (
       write_pointer <= '0;
       read_pointer  <= '0;
     end else begin
+      request      <= step_next.request;
+      hr_req_valid <= step_next.valid;
+      read_pointer <= step_next.read_pointer;
+      ring_written <= step_next.written;
       ring_used    <= ring_used + 16'(write_start) - 16'(read_done);
-      ring_written <= write_done || read_withdraw ? written_up : written_down;
-      if (hr_req_valid && hr_req_ready) hr_req_valid <= 1'b0;
 
       // The size is taken only while the ring is empty, and both pointers restart at burst 0.
-      if (request == IDLE && ring_idle) begin
-        ring_last    <= ring_limit < 16'd2 ? 16'd1 : ring_limit - 1'b1;
-        read_pointer <= '0;
-      end
+      if (request == IDLE && ring_idle) ring_last <= ring_limit < 16'd2 ? 16'd1 : ring_limit - 1'b1;
 
-      case (request)
-        IDLE:
-          if (write_start) begin
-            request       <= WRITING;
-            hr_req_valid  <= 1'b1;
-            hr_req_write  <= 1'b1;
-            hr_req_burst  <= write_slot;
-            write_pointer <= next_slot(write_slot, ring_last);
-          end else if (read_start) begin
-            request       <= READING;
-            hr_req_valid  <= 1'b1;
-            hr_req_write  <= 1'b0;
-            hr_req_burst  <= read_pointer;
-            read_pointer  <= next_slot(read_pointer, ring_last);
-          end else if (ring_idle) begin
-            write_pointer <= '0;
-          end
-        READING:
-          if (read_withdraw) begin
-            request      <= IDLE;
-            hr_req_valid <= 1'b0;
-            read_pointer <= hr_req_burst;
-          end else if (hr_done) begin
-            request <= IDLE;
-          end
-        default:
-          if (hr_done) request <= IDLE;
-      endcase
+      if (write_start) begin
+        hr_req_write  <= 1'b1;
+        hr_req_burst  <= write_slot;
+        write_pointer <= next_slot(write_slot, ring_last);
+      end else if (read_start) begin
+        hr_req_write  <= 1'b0;
+        hr_req_burst  <= read_pointer;
+      end else if (request == IDLE && ring_idle) begin
+        write_pointer <= '0;
+      end
     end
 
   // STAGING BUFFER
