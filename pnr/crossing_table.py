@@ -7,10 +7,17 @@ import sys
 # ROWS
 # Each row of the hand-off's crossing table, with the crossing report lines that belong to it
 # (launch domain, capture domain, destination). Related rows are the CK-enable transfers.
+# Receiver B's crossings into hr_clk get rows of their own, so that their bound is shown apart
+# from receiver A's. Its two-flop and toggle synchronizers carry levels and toggles, which a
+# longer route only delays, so they take no stage, and a row over its bound fails.
 ROWS = [
-    ("rx_a, rx_b to hr, pooled events", r"(rx_[ab]_clk hr_clk \S+u_rx_fifo\.wr_gray_meta|hr_clk rx_[ab]_clk \S+u_rx_fifo\.rd_gray_meta)"),
-    ("rx_a, rx_b to hr, lock state and activity", r"rx_[ab]_clk hr_clk \S+\.u_(locked|activity)_sync\.chain"),
-    ("rx_a, rx_b to hr, good and bad word pulses", r"rx_[ab]_clk hr_clk \S+\.u_(good|bad)_sync\.chain"),
+    ("rx_a to hr, pooled events", r"(rx_a_clk hr_clk \S+u_rx_fifo\.wr_gray_meta|hr_clk rx_a_clk \S+u_rx_fifo\.rd_gray_meta)"),
+    ("rx_b to hr, pooled events", r"(rx_b_clk hr_clk \S+u_rx_fifo\.wr_gray_meta|hr_clk rx_b_clk \S+u_rx_fifo\.rd_gray_meta)"),
+    ("rx_a to hr, lock state and activity", r"rx_a_clk hr_clk \S+\.u_(locked|activity)_sync\.chain"),
+    ("rx_b to hr, lock state and activity", r"rx_b_clk hr_clk \S+\.u_(locked|activity)_sync\.chain"),
+    ("rx_a to hr, good and bad word pulses", r"rx_a_clk hr_clk \S+\.u_(good|bad)_sync\.chain"),
+    ("rx_b to hr, good and bad word pulses", r"rx_b_clk hr_clk \S+\.u_(good|bad)_sync\.chain"),
+    ("rx_b to hr, receiver B's reset left", r"rx_b_clk hr_clk \S+\.u_wr_running\.chain"),
     ("hr to eng, channel words", r"(hr_clk eng_clk \S+u_eng_fifo\.wr_gray_meta|eng_clk hr_clk \S+u_eng_fifo\.rd_gray_meta)"),
     ("hr to eng, module time", r"hr_clk eng_clk u_core\.u_time_sync\.meta"),
     ("eng to hr, eng reset left and source start", r"eng_clk hr_clk \S+(u_eng_rst_sync|u_source_start_sync)\.chain"),
@@ -22,7 +29,8 @@ ROWS = [
     ("hr to hr_clk90, controller reset copy", r"reset hr_clk hr_clk90 \S+"),
     ("hr to hr_clk90, CK enable A", r"related u_hr_phy_a"),
     ("hr to hr_clk90, CK enable B", r"related u_hr_phy_b"),
-    ("each domain to its crossings, the other side's reset", r"\S+ \S+ \S+\.(u_wr_running\.chain|u_rd_open\.chain|up_chain)"),
+    ("each domain to its crossings, the other side's reset",
+     r"(?!rx_b_clk hr_clk )\S+ \S+ \S+\.(u_wr_running\.chain|u_rd_open\.chain|up_chain)"),
 ]
 
 
@@ -101,7 +109,10 @@ def main():
             status = 1
         else:
             delay, bound, run = worst[name]
-            print(f"{name}: {delay:.2f} of {bound:.2f} ns ({run})")
+            verdict = "" if delay < bound else ", OVER BOUND"
+            print(f"{name}: {delay:.2f} of {bound:.2f} ns ({run}{verdict})")
+            if verdict:
+                status = 1
     return status
 
 

@@ -184,6 +184,10 @@ table_case() {
 
 table_case table_good 0 "^eng to hr, eng reset left and source start: 1.09 of 10.00 ns (mono seed 1)$" \
   "$here/crossing_paths.txt"
+contains table_rx_b_own_row table_good "^rx_b to hr, lock state and activity: 1.81 of 10.00 ns (mono seed 1)$"
+sed '/gen_rx_cross\[1\].u_activity_sync/s/ 1\.808 / 10.808 /' "$here/crossing_paths.txt" > "$build/table_over_bound.txt"
+table_case table_over_bound 1 "^rx_b to hr, lock state and activity: 10.81 of 10.00 ns (mono seed 1, OVER BOUND)$" \
+  "$build/table_over_bound.txt"
 sed '/u_out_fifo.wr_gray_meta/s/ 1\.502 / 1.5O2 /' "$here/crossing_paths.txt" > "$build/table_unparsed.txt"
 table_case table_unparsed 1 "unparsed line in the crossing table" "$build/table_unparsed.txt"
 grep -v "u_time_sync" "$here/crossing_paths.txt" > "$build/table_row_missing.txt"
