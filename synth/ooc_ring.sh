@@ -26,7 +26,11 @@ if [ -z "$fmax" ]; then
   exit 1
 fi
 echo "ooc_ring: $fmax MHz against 100 MHz (goal 133 MHz)"
-sed -n '/^Info: Critical path report for clock/,/^Info: *$/p' "$build/ooc_ring.pnr.log" | grep -E "Source|Sink|Info: [0-9.]+ +[0-9.]+ +(Net|Setup)" | tail -4 | sed "s/^Info: */ooc_ring: /"
+path=$(sed -n "/Critical path report for clock/,/ns routing/p" "$build/ooc_ring.pnr.log")
+start=$(echo "$path" | grep -m1 "clk-to-q" | awk '{print $NF}')
+end=$(echo "$path" | grep "setup" | tail -1 | awk '{print $NF}')
+total=$(echo "$path" | grep "setup" | tail -1 | awk '{print $4}')
+echo "ooc_ring: worst path $total ns, $start to $end"
 awk -v f="$fmax" 'BEGIN { exit !(f >= 133) }' || status=1
 
 exit $status
