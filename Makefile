@@ -46,6 +46,7 @@ model:
 
 equiv:
 	python3 formal/equiv.py --build $(BUILD)/equiv --prove F10 F17 F23 --differ F28 F43
+	bash formal/ring_equiv.sh $(BUILD)/formal/ring_equiv
 
 cases:
 	python3 tests/gen/gen_cases.py --out tests/cases
