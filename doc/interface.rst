@@ -244,9 +244,8 @@ usb_rxf_n low means the host has a word. When the module samples it low and
 wants a word, it lets any offer in progress finish, releases usb_data, drives
 usb_oe_n low one edge later, and then asserts usb_rd_n for single edges. A
 word moves on an edge with usb_rxf_n, usb_oe_n and usb_rd_n all low, and
-usb_data on that edge is the word. The module asserts usb_rd_n again two
-edges after a word moved while the command still needs words, and again
-after an edge where usb_rxf_n was high and no word moved. Once it holds a
+usb_data on that edge is the word. While the command still needs words, the
+module asserts usb_rd_n again three edges after a word moved. Once it holds a
 whole command (one word for a read, two for a write) it raises usb_oe_n and
 usb_rd_n. The table shows a write command read while the module was
 writing.
@@ -299,22 +298,34 @@ writing.
    * - 7
      - 0
      - 0
+     - 1
+     - host
+     -
+   * - 8
+     - 0
+     - 0
      - 0
      - host
      - data
-   * - 8
+   * - 9
      - x
      - 0
      - 1
      - host
      -
-   * - 9
+   * - 10
+     - x
+     - 0
+     - 1
+     - host
+     -
+   * - 11
      - x
      - 1
      - 1
      - nobody
      -
-   * - 10
+   * - 12
      - x
      - 1
      - 1
@@ -349,7 +360,8 @@ while the last one runs and holds it. The held command starts only once the
 host has taken the last word of the previous response, so responses leave in
 command order, at most one command runs and one more is held. A word that is
 not a command is held in the same way and answered in its turn with
-OW_REG_ERROR. Every command gets exactly one response within the time-out of
+OW_REG_ERROR. Nothing is read behind a write of the usb bit to R_SOFT_RESET,
+so the next command stays in the host until the reset has ended. Every command gets exactly one response within the time-out of
 2,048 usb cycles plus the response's own wait for TXE#.
 
 Register map

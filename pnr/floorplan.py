@@ -13,6 +13,10 @@ REGIONS = [
     ("hub_lower", "u_core.u_hub_lower.", (44, 48, 82, 54)),
     ("dispatcher", "u_core.u_dispatcher.", (30, 38, 96, 52)),
     ("merger", "u_core.u_merger.", (20, 40, 110, 50)),
+    # The bridge's pin registers sit in the I/O cells of the top edge (columns 4 to 85), and TXE#,
+    # RXF# and DATA decide WR#, RD#, OE#, the pad drivers and the next word within one cycle, so
+    # the bridge's logic stays in the rows below those pads.
+    ("bridge", "u_core.u_bridge.", (2, 1, 90, 9)),
     # Each receiver stays beside its sensor's pins (rows 26 to 47 of banks 7 and 2). Without a
     # region, receiver B's register slave was drawn to the register crossing on the left, and its
     # decode reached the counters on the right edge within one rx_b_clk period. The regions end

@@ -115,10 +115,9 @@ module usb_bridge
     end
   end
 
-  // The wish for another word counts the word arriving in this cycle, so that RD# can follow on the
-  // next edge but one.
-  wire write_command_in = !expect_data && command_ok && data_reg[31:30] == CMD_WRITE;
-  wire want_read = !rxf_reg && !reset_ahead && (word_in ? write_command_in : !held_valid);
+  // The wish for another word leaves out a word arriving in this cycle, so that no path runs from the
+  // DATA input registers to the strobes.
+  wire want_read = !rxf_reg && !reset_ahead && !held_valid;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -290,7 +289,7 @@ module usb_bridge
       end
 
       default: begin
-        if (pin_rd_n) begin
+        if (pin_rd_n && !word_in) begin
           if (want_read) begin
             rd_next = 1'b0;
           end else begin
