@@ -176,7 +176,7 @@ module usb_bridge
   logic [31:0] next_word;
   logic take_response, take_status, take_stream;
 
-  assign room = replay_kept != 2'd2;
+  assign room = replay_count != 2'd2;
 
   always_comb begin
     take_response = 1'b0;
@@ -247,11 +247,12 @@ module usb_bridge
   // WRITE STROBE
   // WR# is asserted on one edge at most in every two, because the chip's TXE# for an edge reaches the
   // fabric only after the next edge's WR# is committed. A word is offered again until the chip takes it,
-  // and a new offer waits for TXE# low at the last edge. A word entering an empty buffer is offered at once.
-  wire write_offer = state == BUS_WRITE && !want_read && pin_wr_n && !txe_reg && (replay_kept != 2'd0 || push);
+  // and a new offer waits for TXE# low at the last edge. Nothing from the sources reaches the pins or
+  // the offer in the same cycle, because the bridge's logic sits at the top edge, far from them.
+  wire write_offer = state == BUS_WRITE && !want_read && pin_wr_n && !txe_reg && replay_kept != 2'd0;
 
   assign wr_next = !write_offer;
-  assign data_next = (replay_kept == 2'd0 && push) ? next_word : word_taken ? replay_word1 : replay_word0;
+  assign data_next = word_taken ? replay_word1 : replay_word0;
 
   // BUS STATE MACHINE
   // RD# is asserted for one word at a time, and only in a cycle that knows the outcome of the last one.

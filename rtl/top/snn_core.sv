@@ -682,6 +682,8 @@ module snn_core import snn_pkg::*; #(
   logic [31:0] merged_word;
   logic        stream_valid, stream_ready;
   logic [31:0] stream_word;
+  logic        fifo_valid, fifo_ready;
+  logic [31:0] fifo_word;
 
   output_merger #(.STEREO(STEREO)) u_merger (
     .clk            (eng_clk),
@@ -706,10 +708,23 @@ module snn_core import snn_pkg::*; #(
     .wr_ready(merged_ready),
     .rd_clk  (usb_clk),
     .rd_rst  (usb_rst),
-    .rd_valid(stream_valid),
-    .rd_data (stream_word),
-    .rd_ready(stream_ready),
+    .rd_valid(fifo_valid),
+    .rd_data (fifo_word),
+    .rd_ready(fifo_ready),
     .wr_level()
+  );
+
+  // The bridge sits under its pads at the top edge, so one register stage splits the way from the
+  // crossing's block RAM to it.
+  stream_slice #(.WIDTH(32)) u_out_slice (
+    .clk      (usb_clk),
+    .rst      (usb_rst),
+    .in_valid (fifo_valid),
+    .in_data  (fifo_word),
+    .in_ready (fifo_ready),
+    .out_valid(stream_valid),
+    .out_data (stream_word),
+    .out_ready(stream_ready)
   );
 
   // LINK STATUS INTO THE PRIORITY PATH
