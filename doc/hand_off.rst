@@ -437,6 +437,11 @@ way in both images.
      - 46
      - 20 to 110, 40 to 50
      -
+   * - Bridge logic (its pin registers are in the top I/O cells)
+     -
+     -
+     - 2 to 90, 1 to 9
+     -
    * - Channel path A (bypass queue and spill ring) and the slice on the hr
        side of rx crossing A
      -
@@ -504,7 +509,9 @@ lower right, overlapping engine 3's. The controllers' reset copies are
 placed with them, because they feed the hr_clk90 synchronizers in the I/O
 cells within a quarter period. For the same reason each PHY's ck_en_p and
 ck_en_n flops, which the CK output cells take a quarter period later, keep
-a region of 8 by 10 tiles beside their CK pads (ck_a and ck_b). Each
+a region of 8 by 10 tiles beside their CK pads (ck_a and ck_b). The bridge's logic keeps a region in the rows under its pads, because every
+path from a bridge input register to a bridge output register runs through
+it within one cycle. Each
 receiver keeps a region beside its sensor's pins, so that receiver B's
 register slave stays with the counters that it clears on the right edge.
 The receiver regions end at row 44, in the upper engines' half. Reaching to

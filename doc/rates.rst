@@ -1204,8 +1204,19 @@ USB FIFO bridge
 
 The bridge chip (an FT600/FT601-class part in its 245 synchronous mode)
 drives usb_clk at 100 MHz, and every pin is timed from that clock's edge at
-the chip. usb_clk reaches the bridge through a global buffer without a PLL,
-so its insertion is not compensated.
+the chip. Every bridge pin is registered in its own I/O cell: DATA, TXE# and
+RXF# in input registers, DATA, BE, WR#, RD#, OE# and SIWU# in output
+registers, and the driver of each DATA and BE pad in its own tristate
+register. The BE inputs are never used and have no register. usb_reset_n
+follows the usb domain reset and is not timed against usb_clk.
+
+usb_clk enters on D13 (PCLKT1_0) and reaches the upper-right PLL on its
+dedicated path. CLKOP goes through a DCCA onto the global network, and CLKFB
+is taken after the DCCA, so the loop puts the edge at every register of that
+net in line with the edge at CLKI. Between the clock pin and the I/O
+registers this leaves the pin's input buffer, the route to CLKI, the skew of
+the global network between the feedback tap and the top banks, and the PLL's
+phase error.
 
 .. list-table:: Assumed chip and board figures, ns
    :header-rows: 1
@@ -1227,133 +1238,122 @@ so its insertion is not compensated.
      - 0.5
      - 0.5
 
-The bridge registers its pins in fabric flops of ``usb_bridge``, not in the
-I/O cells. Each output leaves its own flop. The inputs enter the fabric
-unregistered and pass one or more LUTs to the bridge's flops, because DATA,
-TXE# and RXF# decide in the same cycle the command parse, the pin state and
-the next output word. The bridge has no region, and the placer puts its 178
-flops beside the output FIFO and the register master that it serves
-(columns 8 to 37, rows 32 to 47), while its pads lie along the top edge
-(row 0, columns 4 to 80). Each output flop and each input's first LUT is
-41 to 92 tiles from its pad, and 39 to 100 tiles over all eight runs of the
-round.
+Two more figures are assumed besides the ECP5 figures above:
 
-.. list-table:: Bridge pins, routed delays in ns
+- the input buffers of the clock pin and of a data pin differ by at most
+  0.2 ns, because both are LVCMOS33 inputs of the top banks,
+- the PLL's phase error is at most 0.2 ns either way, as for the HyperRAM
+  CK enables.
+
+.. list-table:: Bridge clock and I/O cells, routed delays in ns (fixture bridge_pins)
    :header-rows: 1
-   :widths: 22 40 38
+   :widths: 70 30
 
-   * - Pins
-     - Fabric register
-     - Clock to pad (C), or pad to register (R)
-   * - DATA, output
-     - data_out, one flop per pin
-     - C = 2.98 to 5.40
-   * - WR#, RD#, OE#
-     - wr_n, rd_n, oe_n
-     - C = 4.79 to 5.79, 3.83 to 4.64, 4.07 to 4.91
-   * - DATA and BE, output enable
-     - data_oe, one flop, inverted by a LUT beside each pad
-     - C = 4.46 to 7.76
-   * - DATA, input
-     - none, LUTs to the command parser and the pin state
-     - R = 2.21 to 10.81
-   * - TXE#
-     - none, LUTs to the output word, WR# and the stream and status
-       handshakes
-     - R = 4.89 to 10.22
-   * - RXF#
-     - none, LUTs to the pin state and the output selection
-     - R = 4.79 to 9.61
-   * - BE, input
-     - unused
-     -
-   * - SIWU#
-     - tied high
-     -
-   * - usb_reset_n
-     - usb domain reset
-     -
+   * - Item
+     - nextpnr
+   * - usb_clk pin to PLL CLKI
+     - 0.25
+   * - CLKOP to the DCCA
+     - 0.15
+   * - DCCA to the bridge's I/O logic, and to CLKFB
+     - 0.00, 0.00
+   * - Pad to input register
+     - 0.05
+   * - Output register to pad, tristate register to pad
+     - 0.10, 0.05
+   * - I/O register setup, hold, clock to output
+     - 0.10, 0.00, 0.50
 
-C includes the flop's clock to output, and R includes the LUTs on the way.
-Both come from the SDF of the run. Neither includes the I/O buffers, which
-the margins take from the assumed figures.
+With the chip's edge at 0, the clock pin sees it at 0.5 ns and the I/O
+registers at 0.5 + b + 0.25 ± 0.2 ns, where b is the clock pin's input
+buffer. The DCCA lies on both the feedback path and the register path and
+cancels, and nextpnr gives the global network no delay to either end. A word
+that the chip launches on an edge reaches its input register 0.5 + t + b' +
+0.05 ns after it, with t from 1.0 to 7.0 ns and b' within 0.2 ns of b, and
+is taken on the next edge. Its setup is therefore 10 + 0.55 - 7.55 - 0.2 -
+0.10 = 2.70 ns, and the next word arrives 10 + 1.55 ns after the edge
+against the latest register edge at 10 + 0.95 ns, which leaves 1.55 - 0.95 -
+0.2 = 0.40 ns of hold. An output leaves its register 0.5 ns after the
+register's edge (1.05 to 2.25 ns after the chip's edge, with b from 0.5 to
+1.3), passes 0.10 ns to the pad, the output buffer and the board, and
+reaches the chip 3.15 to 5.65 ns after the edge. That gives 10 - 1.0 - 5.65 =
+3.35 ns of setup and 3.15 ns of hold. ``pnr/io_figures.py`` works the same
+sums from each run's SDF.
 
 .. list-table:: Bridge margins, ns
    :header-rows: 1
-   :widths: 52 24 24
+   :widths: 40 15 15 15 15
 
-   * - Path
+   * - Pins
+     - Setup, fabric flops
+     - Hold, fabric flops
      - Setup
      - Hold
-   * - Inputs through the fabric
-     - 3.0 - R(max)
-     - R(min) - 2.0
-   * - DATA
+   * - DATA in
      - -7.81
      - 0.21
-   * - TXE#
-     - -7.22
-     - 2.89
-   * - RXF#
-     - -6.61
-     - 2.79
-   * - Outputs from fabric flops
-     - 2.5 - C(max)
-     - 3.4 + C(min)
-   * - DATA, WR#, RD# and OE#
+     - 2.70
+     - 0.40
+   * - TXE#, RXF#
+     - -7.22, -6.61
+     - 2.89, 2.79
+     - 2.70
+     - 0.40
+   * - DATA, BE, WR#, RD#, OE#
      - -3.29
      - 6.38
-   * - Worst of the eight runs, inputs (R = 2.08 to 11.24)
-     - -8.24
-     - 0.08
-   * - Worst of the eight runs, outputs (C = 2.68 to 6.22)
-     - -3.72
-     - 6.08
+     - 3.35
+     - 3.15
+   * - DATA and BE drivers
+     -
+     -
+     - 3.40
+     - 3.10
 
-The input rows are taken at the FPGA pins, where the board delays of clock
-and data cancel. A word arrives at most 7.0 + 1.3 ns after the clock pin's
-edge and R later at its flop, which takes it on the next edge, at least
-10 + 1.4 ns after that pin's edge, less 0.1 ns of setup. The next word
-arrives at least 1.0 + 0.5 ns + R(min) after the edge, against the latest
-clock, 3.2 ns, and 0.3 ns of hold. The fabric flop's figures are nextpnr's,
-rounded up. The output rows are taken at the chip, where the two board
-delays add. The latest word reaches the chip 0.5 + 3.2 + C + 2.3 + 0.5 ns
-after its edge and must be there 1.0 ns before the next one, and the
-earliest reaches it 0.5 + 1.4 + C + 1.0 + 0.5 ns after the edge, against
-0 ns of hold.
+The fabric-flop columns are the twelfth round's (stereo seed 1), when every
+register sat 40 to 100 tiles from its pad. Without the PLL the I/O registers
+would see the clock 1.4 to 3.2 ns after the pin (the assumed insertion),
+which gives the inputs 2.95 ns of setup and -1.65 ns of hold and the
+outputs 1.9 ns of setup. A fixed input delay (DELAYG) would have to add 1.65
+to 2.95 ns, a window of 1.3 ns that the delay line's own spread over
+process, voltage and temperature (no figure found) is not known to fit, and
+it would do nothing for the outputs. The PLL removes the insertion in both
+directions, so it is used.
 
-Both directions miss setup. The inputs need R below 3.0 ns, and their
-longest paths run through the command decode (DATA[31:16] into the address
-register) and, for TXE# and RXF#, into the output word, so they are 6.6 to
-7.8 ns short. The outputs are 2.9 to 3.3 ns short, the longest being WR#,
-whose flop sits 91 tiles from its pad. Hold is met, but by only 0.21 ns on
-the shortest DATA path, and nothing bounds that path. The output enable turns
-on a cycle ahead of the first word and off a cycle ahead of OE#. With its
-longest C the pads let go of the bus 14.3 ns after the edge, and OE# low
-reaches the chip 17.5 ns after it at the earliest, so the chip cannot drive
-before the pads let go. In the other direction the pads drive again at least
-17.9 ns after the edge that raised OE#, which reaches the chip at most
-11.4 ns after it, so the chip has 6.4 ns to let go (its figure is not among
-the assumed ones). Inside the device usb_clk meets 100 MHz in every run of
-the round (122.6 to 141.0 MHz, 134.3 MHz in stereo seed 1).
+The module lets go of DATA one edge before OE# falls and drives it again one
+edge after OE# rises. The pads let go at most 2.25 + 0.60 + 2.3 = 5.15 ns
+after an edge (the buffer's disable time is taken as its output delay), and
+OE# low reaches the chip at least 13.15 ns after that edge. OE# high reaches
+the chip at most 5.65 ns after its edge and the pads drive again at least
+13.15 ns after it, so the chip has 7.5 ns to let go (its figure is not among
+the assumed ones).
 
-The pins are not in I/O registers. A change that put every bridge pin but
-TXE# in its I/O cell (``syn_useioff`` on the flops, which nextpnr obeys by
-moving each into its pad's I/O logic) was tried and not committed, for two
-reasons. With it the top-level case flash_update_mono failed, with 7 of its
-310 reads of R_FLASH_DATA returning 800000ff in place of the expected value
-(000000ef, for example). And usb_clk reached only 106.0 MHz in its one
-routed run (stereo seed 1), because the paths into the output registers then
-ran to the top edge. That change's own budget gave the outputs +1.9 ns of
-setup at the chip, against about -3.46 ns with fabric flops (eleventh round,
-stereo seed 4), and DATA and RXF# 2.95 ns of setup in their input registers,
-with hold 1.65 ns short until the insertion of usb_clk is compensated (a PLL
-on usb_clk fed back from the global net, or about 2.5 ns of input delay in
-the I/O cells). TXE# stays in the fabric in any case. A word moves on an
-edge where WR# and TXE# are both low, and an input register shows TXE# only
-after that edge, when the output registers have already been loaded. Writing
-on every other cycle with TXE# registered would give 50 M words/s, still
-above the 27 M words/s that the output needs. None of these is built.
+The I/O registers cost the protocol a cycle each way. TXE# and RXF# reach
+the bridge's logic a cycle after the edge, and WR# and RD# act a cycle after
+that, so the module asserts WR# on one edge at most in every two and offers
+each word until TXE# shows it taken, as `Interface <interface.rst>`__
+describes. That carries 50 M words/s against the 27 M words/s that the output
+needs. Commands are read one ahead so that the register bus keeps pace with
+a host that sends a register write every 250 ns (flash_update_mono).
+
+The routed delays come from ``pnr/tests/bridge_pins``, a fixture with the
+bridge's clock pin, PLL site and DATA, BE, TXE#, RXF#, WR#, RD# and OE# pins
+on their own sites, routed by the path_check step. nextpnr gives every top
+I/O cell and the global network the same figures, so they hold for every pin
+of the full design. ``pnr/pnr.sh`` runs ``pnr/io_figures.py`` on every routed
+run. It fails the run if a DATA, BE, WR#, RD#, OE#, TXE# or RXF# pin has its
+register in the fabric, and prints these sums from that run's SDF. The
+fixture leaves RD# in the fabric, and the path_check step fails unless the
+rules of ``pnr/pnr.sh`` reject it.
+
+Inside the device usb_pll_clk is not yet met in a finished routed run. The
+placer estimated it at 62.7 to 68.3 MHz in the runs of commits c9b70a1 and
+1a64503, whose routing kept 99 to 160 failing endpoints and was stopped after
+35 to 40 minutes. Those commits took the next word from the crossing's block
+RAM to the DATA output registers in one cycle, a path that commit 9512c57
+splits with a register stage. The I/O buffers, the global network's skew and
+the PLL's phase error are assumed, and no figure here has been measured on a
+board.
 
 Configuration flash
 ~~~~~~~~~~~~~~~~~~~
