@@ -1346,14 +1346,18 @@ register in the fabric, and prints these sums from that run's SDF. The
 fixture leaves RD# in the fabric, and the path_check step fails unless the
 rules of ``pnr/pnr.sh`` reject it.
 
-Inside the device usb_pll_clk is not yet met in a finished routed run. The
-placer estimated it at 62.7 to 68.3 MHz in the runs of commits c9b70a1 and
-1a64503, whose routing kept 99 to 160 failing endpoints and was stopped after
-35 to 40 minutes. Those commits took the next word from the crossing's block
-RAM to the DATA output registers in one cycle, a path that commit 9512c57
-splits with a register stage. The I/O buffers, the global network's skew and
-the PLL's phase error are assumed, and no figure here has been measured on a
-board.
+Mono seed 1 of commit 9512c57 met every clock, hold and crossing in 16
+minutes, with usb_pll_clk at 101.60 MHz (eng_clk 75.08, hr_clk 107.53,
+rx_a_clk 110.90 and rx_b_clk 111.06 MHz). Its I/O check found all 41 bridge
+pins with their registers in their I/O cells and printed the margins of the
+table above. The placer had estimated usb_pll_clk at 62.7 to 68.3 MHz in the
+runs of commits c9b70a1 and 1a64503, whose routing kept 99 to 160 failing
+endpoints and was stopped after 35 to 40 minutes. Those commits took the
+next word from the crossing's block RAM to the DATA output registers in one
+cycle, a path that 9512c57 splits with a register stage. The stereo image and
+the other seeds have not been routed with the I/O registers. The I/O
+buffers, the global network's skew and the PLL's phase error are assumed, and
+no figure here has been measured on a board.
 
 Configuration flash
 ~~~~~~~~~~~~~~~~~~~

@@ -19,7 +19,8 @@ def read_run(folder):
     timing_path = os.path.join(folder, "timing.txt")
     if os.path.exists(timing_path):
         for line in open(timing_path):
-            match = re.match(r"^\$glbnet\$(\w+?)(\$TRELLIS_IO_IN)? \| ([\d.]+) \| ([\d.]+) \| (met|FAILED)$", line.strip())
+            # A clock that the design buffers itself (usb_pll_clk) keeps its own net name
+            match = re.match(r"^(?:\$glbnet\$)?(\w+?)(\$TRELLIS_IO_IN)? \| ([\d.]+) \| ([\d.]+) \| (met|FAILED)$", line.strip())
             if match:
                 run["clocks"][match.group(1)] = (float(match.group(3)), float(match.group(4)), match.group(5) == "met")
     paths_path = os.path.join(folder, "paths.txt")
