@@ -115,10 +115,9 @@ module usb_bridge
     end
   end
 
-  // The wish for another word counts the word arriving in this cycle, so that RD# can follow on the
-  // next edge but one.
-  wire write_command_in = !expect_data && command_ok && data_reg[31:30] == CMD_WRITE;
-  wire want_read = !rxf_reg && !reset_ahead && (word_in ? write_command_in : !held_valid);
+  // The wish for another word leaves out a word arriving in this cycle, so that no path runs from the
+  // DATA input registers to the strobes.
+  wire want_read = !rxf_reg && !reset_ahead && !held_valid;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -177,7 +176,7 @@ module usb_bridge
   logic [31:0] next_word;
   logic take_response, take_status, take_stream;
 
-  assign room = replay_kept != 2'd2;
+  assign room = replay_count != 2'd2;
 
   always_comb begin
     take_response = 1'b0;
@@ -248,11 +247,12 @@ module usb_bridge
   // WRITE STROBE
   // WR# is asserted on one edge at most in every two, because the chip's TXE# for an edge reaches the
   // fabric only after the next edge's WR# is committed. A word is offered again until the chip takes it,
-  // and a new offer waits for TXE# low at the last edge. A word entering an empty buffer is offered at once.
-  wire write_offer = state == BUS_WRITE && !want_read && pin_wr_n && !txe_reg && (replay_kept != 2'd0 || push);
+  // and a new offer waits for TXE# low at the last edge. Nothing from the sources reaches the pins or
+  // the offer in the same cycle, because the bridge's logic sits at the top edge, far from them.
+  wire write_offer = state == BUS_WRITE && !want_read && pin_wr_n && !txe_reg && replay_kept != 2'd0;
 
   assign wr_next = !write_offer;
-  assign data_next = (replay_kept == 2'd0 && push) ? next_word : word_taken ? replay_word1 : replay_word0;
+  assign data_next = word_taken ? replay_word1 : replay_word0;
 
   // BUS STATE MACHINE
   // RD# is asserted for one word at a time, and only in a cycle that knows the outcome of the last one.
@@ -290,7 +290,7 @@ module usb_bridge
       end
 
       default: begin
-        if (pin_rd_n) begin
+        if (pin_rd_n && !word_in) begin
           if (want_read) begin
             rd_next = 1'b0;
           end else begin
