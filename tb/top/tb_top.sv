@@ -16,8 +16,10 @@
 `ifndef TB_CREDIT_RETURN
 `define TB_CREDIT_RETURN dut.u_core.credit_return
 `endif
+`ifndef TB_STATUS_VALID
+`define TB_STATUS_VALID dut.u_core.u_bridge.status_valid
+`endif
 `define TB_TAP dut.u_core.u_dispatcher
-`define TB_BRIDGE dut.u_core.u_bridge
 `define TB_REG dut.u_core
 
 module tb_top;
@@ -353,8 +355,8 @@ module tb_top;
   logic status_valid_last;
 
   always @(posedge usb_clk) begin
-    if (`TB_BRIDGE.status_valid === 1'b1 && status_valid_last !== 1'b1 && u_host.held) status_ready_held++;
-    status_valid_last = `TB_BRIDGE.status_valid;
+    if (`TB_STATUS_VALID === 1'b1 && status_valid_last !== 1'b1 && u_host.held) status_ready_held++;
+    status_valid_last = `TB_STATUS_VALID;
   end
 
   // SOFT RESET MONITOR
