@@ -90,6 +90,8 @@ int lane_of(int x, int y) { return 5 * (x % 5) + (y % 5); }
 
 int address_of(int x, int y) { return block_rows * (x / 5) + (y / 5); }
 
+int tile_of(int x, int y) { return tile_columns * (y / tile_size) + x / tile_size; }
+
 // OUTPUT WORD BUILDERS
 
 uint32_t feature_word(int map, int x, int y, uint32_t time) {
@@ -111,6 +113,9 @@ void Model::reset() {
     active_[map] = KernelSet{};
     for (int lane = 0; lane < lane_count; ++lane) generators_[map][lane] = Xoroshiro32pp::seeded(map, lane);
     neurons_[map].assign(map_width * map_height, Neuron{});
+    regions_[map] = Region{};
+    regions_[map].active.set();
+    regions_[map].shadow.set();
   }
   channels_ = {};
   groups_ = {};
@@ -142,6 +147,21 @@ void Model::write_register(uint16_t address, uint32_t data) {
       groups_[group].swap_armed = arm;
       if (arm) groups_[group].swap_at = swap_time_;
     }
+    return;
+  }
+  if (address >= r_limit_base && address < r_limit_base + map_count) {
+    RateLimit& limit = regions_[address - r_limit_base].shadow_limit;
+    limit.count = data & 0xFFFF;
+    limit.shift = static_cast<int>((data >> 16) & 0xF);
+    return;
+  }
+  if (address >= r_mask_base && address < r_mask_base + mask_map_stride * map_count) {
+    int map = (address - r_mask_base) / mask_map_stride;
+    int word = (address - r_mask_base) % mask_map_stride;
+    if (word >= mask_words) return;
+    Region& region = regions_[map];
+    for (int bit = 0; bit < tiles_per_write; ++bit) region.shadow[tiles_per_write * word + bit] = (data >> bit) & 1;
+    region.written = true;
     return;
   }
   if (address < r_kernel_base || address >= r_kernel_base + 64 * map_count) return;
@@ -201,11 +221,11 @@ void Model::take(int channel, uint16_t word) {
 
 void Model::word_event(int channel, int x, int y, int pol) {
   if (stereo_) {
-    issue_event(channel, x, y, pol);
+    issue_event(channel, channel, x, y, pol);
     return;
   }
   if (channel == selected_ && phase_ == Phase::issuing) {
-    issue_event(0, x, y, pol);
+    issue_event(0, channel, x, y, pol);
     return;
   }
   ++counters_.discarded[channel];
@@ -278,6 +298,16 @@ void Model::check_swap(int group, uint32_t op_time) {
       clear_map(map);
     }
     active_[map] = shadow_[map];
+
+    Region& region = regions_[map];
+    if (region.written) {
+      std::swap(region.active, region.shadow);
+      region.written = false;
+    }
+    if (region.shadow_limit != region.limit) {
+      region.limit = region.shadow_limit;
+      region.passed = 0;
+    }
   }
 
   output_.push_back({group, control_word(ow_swap, group, (changed << 22) | (op_time & 0x1FFF))});
@@ -302,10 +332,21 @@ void Model::issue_time(int group, uint32_t time, bool full, unsigned kind) {
   output_.push_back({group, control_word(ow_marker, group, time)});
 }
 
-void Model::issue_event(int group, int x, int y, int pol) {
+// An event whose tile is out in every map of its group is dropped here, after any swap due at
+// it, so it steps no generator and makes no fire-mask entry.
+void Model::issue_event(int group, int channel, int x, int y, int pol) {
   Group& state = groups_[group];
   uint32_t time = static_cast<uint32_t>(state.time);
   check_swap(group, time);
+
+  int tile = tile_of(x, y);
+  bool inside = false;
+  for (int map = first_map(group); map < first_map(group) + maps_in_group(); ++map) inside |= regions_[map].active[tile];
+  if (!inside) {
+    ++counters_.in_drops[channel];
+    return;
+  }
+
   if (!state.time_known) ++counters_.events_before_time;
   ++counters_.events[group];
 
@@ -335,9 +376,31 @@ void Model::issue_event(int group, int x, int y, int pol) {
     for (int lane = 0; lane < lane_count; ++lane) {
       if (!(fired & (1u << lane))) continue;
       LaneTarget target = lane_target(x, y, lane);
-      output_.push_back({group, feature_word(map, target.x, target.y, time)});
+      send_feature(group, map, target.x, target.y, time);
     }
   }
+}
+
+// OUTPUT FILTER
+
+void Model::send_feature(int group, int map, int x, int y, uint32_t time) {
+  Region& region = regions_[map];
+  if (!region.active[tile_of(x, y)]) {
+    ++counters_.mask_drops[map];
+    return;
+  }
+
+  uint32_t window = time >> region.limit.shift;
+  if (window != region.window) {
+    region.window = window;
+    region.passed = 0;
+  }
+  if (region.limit.count != 0 && region.passed >= region.limit.count) {
+    ++counters_.limit_drops[map];
+    return;
+  }
+  ++region.passed;
+  output_.push_back({group, feature_word(map, x, y, time)});
 }
 
 }  // namespace snn

@@ -1,6 +1,7 @@
 #pragma once
 
 #include <array>
+#include <bitset>
 #include <cstdint>
 #include <string>
 #include <vector>
@@ -17,6 +18,14 @@ constexpr int address_count = 768;
 constexpr int potential_max = 1023;
 constexpr int potential_min = -1024;
 constexpr int rest_dt = 96;
+
+// REGION TILES
+constexpr int tile_size = 4;
+constexpr int tile_columns = map_width / tile_size;
+constexpr int tile_rows = map_height / tile_size;
+constexpr int tile_count = tile_columns * tile_rows;
+constexpr int tiles_per_write = 16;
+constexpr int mask_words = tile_count / tiles_per_write;   // 75 writes per map
 
 // CHANNEL WORDS
 constexpr unsigned marker_code = 0x5;      // word[15:13]
@@ -44,6 +53,16 @@ constexpr unsigned k_tick_shift = 0x3F;
 constexpr int tick_shift_min = 4;
 constexpr int tick_shift_max = 11;
 constexpr int threshold_reset = 256;
+
+// REGION AND LIMIT REGISTERS
+constexpr uint16_t r_in_drops_a = 0x2012;
+constexpr uint16_t r_in_drops_b = 0x2013;
+constexpr uint16_t r_limit_base = 0x2014;        // + map
+constexpr uint16_t r_mask_drops_base = 0x2018;   // + map
+constexpr uint16_t r_limit_drops_base = 0x201C;  // + map
+constexpr uint16_t r_mask_base = 0x2200;         // + 128 * map + word
+constexpr int mask_map_stride = 128;
+constexpr int limit_shift_max = 15;
 
 // LANE ARITHMETIC
 int32_t decay_fraction(int k);
@@ -80,6 +99,19 @@ struct KernelSet {
   int tick_shift = tick_shift_min;
 };
 
+// Tile bit set means the tile is inside the region
+using TileMask = std::bitset<tile_count>;
+
+int tile_of(int x, int y);
+
+struct RateLimit {
+  uint32_t count = 0;        // N, 0 is off
+  int shift = 0;             // k, window of 2^k us
+
+  bool operator==(const RateLimit& other) const { return count == other.count && shift == other.shift; }
+  bool operator!=(const RateLimit& other) const { return !(*this == other); }
+};
+
 struct OutputWord {
   int group;
   uint32_t word;
@@ -94,6 +126,9 @@ struct Counters {
   std::array<uint64_t, 2> discarded{};       // per channel, words
   std::array<uint64_t, 2> source_starts{};   // per channel
   uint64_t events_before_time = 0;           // events issued before the first full-time word
+  std::array<uint32_t, 2> in_drops{};        // per channel, wraps like R_IN_DROPS_x
+  std::array<uint32_t, map_count> mask_drops{};
+  std::array<uint32_t, map_count> limit_drops{};
 };
 
 class Model {
@@ -119,6 +154,8 @@ class Model {
   const KernelSet& active_kernel(int map) const { return active_[map]; }
   const Xoroshiro32pp& generator(int map, int lane) const { return generators_[map][lane]; }
   bool partial_full_time(int channel) const { return channels_[channel].pending != 0; }
+  const TileMask& active_mask(int map) const { return regions_[map].active; }
+  const RateLimit& active_limit(int map) const { return regions_[map].limit; }
 
  private:
   enum class Phase { issuing, await_full, await_time };
@@ -137,6 +174,18 @@ class Model {
     uint16_t high = 0;
   };
 
+  // Region mask banks and limit of one map. Both banks exchange at a swap only if the map's
+  // shadow bank was written since the group's last swap.
+  struct Region {
+    TileMask active;
+    TileMask shadow;
+    bool written = false;
+    RateLimit limit;
+    RateLimit shadow_limit;
+    uint32_t window = 0;       // t >> k of the last feature that reached the limit
+    uint32_t passed = 0;       // features passed in that window
+  };
+
   struct Group {
     uint64_t time = 0;         // engine time, unwrapped
     bool time_known = false;
@@ -148,7 +197,8 @@ class Model {
   void word_time(int channel, uint32_t time, bool full, unsigned kind);
   int route(int channel, bool is_event, uint32_t time);
 
-  void issue_event(int group, int x, int y, int pol);
+  void issue_event(int group, int channel, int x, int y, int pol);
+  void send_feature(int group, int map, int x, int y, uint32_t time);
   void issue_time(int group, uint32_t time, bool full, unsigned kind);
   void check_swap(int group, uint32_t op_time);
   void advance(int group, uint32_t time);
@@ -161,6 +211,7 @@ class Model {
   std::array<KernelSet, map_count> active_;
   std::array<std::array<Xoroshiro32pp, lane_count>, map_count> generators_;
   std::array<std::vector<Neuron>, map_count> neurons_;
+  std::array<Region, map_count> regions_;
   std::array<Channel, 2> channels_;
   std::array<Group, 2> groups_;
   uint32_t swap_time_ = 0;

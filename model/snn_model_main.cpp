@@ -18,7 +18,8 @@ const char* usage_text =
     "\n"
     "Input lines:\n"
     "  W <ch> <hhhh>          channel word, ch 0 = A, 1 = B\n"
-    "  R <aaaa> <dddddddd>    engine register write, applied before the words that follow\n"
+    "  R <aaaa> <dddddddd>    engine register write, applied before the words that follow;\n"
+    "                         a write refused with ERR_SWAP_PENDING or ERR_IN_RESET is left out\n"
     "  X                      engine reset\n"
     "  blank lines and lines starting with '#' are skipped\n"
     "\n"
@@ -156,8 +157,12 @@ int main(int argc, char** argv) {
                 << counters.markers[index] << ", marks " << counters.marks[index] << ", swaps "
                 << counters.swaps[index] << "\n";
       std::cerr << "channel " << index << ": illegal " << counters.illegal[index] << ", discarded "
-                << counters.discarded[index] << ", source starts " << counters.source_starts[index] << "\n";
+                << counters.discarded[index] << ", source starts " << counters.source_starts[index]
+                << ", region drops " << counters.in_drops[index] << "\n";
     }
+    for (int map = 0; map < snn::map_count; ++map)
+      std::cerr << "map " << map << ": mask drops " << counters.mask_drops[map] << ", limit drops "
+                << counters.limit_drops[map] << "\n";
   }
   return 0;
 }
