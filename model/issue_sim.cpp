@@ -90,6 +90,11 @@ void IssueSim::reset() {
   swap_armed_ = {};
   swap_at_ = {};
   shadow_shift_ = {};
+  for (int map = 0; map < map_count; ++map) {
+    active_mask_[map].set();
+    shadow_mask_[map].set();
+  }
+  mask_written_ = {};
   for (int index = 0; index < 2; ++index) {
     Group group;
     group.map_mask = config_.stereo ? (index == 0 ? 0x3u : 0xCu) : 0xFu;
@@ -113,6 +118,14 @@ bool IssueSim::swap_pending(const Group& group) const {
   for (size_t index = 0; index < group.items.size(); ++index)
     if (group.items[index].swap && (index != 0 || !group.swap_applied)) return true;
   return false;
+}
+
+void IssueSim::flip_masks(int group) {
+  for (int map = 0; map < map_count; ++map) {
+    if (!(groups_[group].map_mask >> map & 1) || !mask_written_[map]) continue;
+    std::swap(active_mask_[map], shadow_mask_[map]);
+    mask_written_[map] = false;
+  }
 }
 
 bool IssueSim::drained() const {
@@ -200,15 +213,29 @@ void IssueSim::step() {
     if (!forward) ++counters_[item_channel_].discards;
   }
   bool push_swap = swap_armed_[item_group] && item_kind_ != item_illegal && at_or_after(item_time_, swap_at_[item_group]);
+
+  // REGION TEST
+  // The banks flip where the swap is tagged, so a tagged event already meets the new mask. A
+  // dropped event is queued only to carry its swap.
+  bool dropped = false;
+  if (item_valid_ && forward && push_swap) flip_masks(item_group);
+  if (item_valid_ && forward && item_kind_ == item_event) {
+    int tile = tile_of(item_word_ >> 8, (item_word_ >> 1) & 0x7F);
+    dropped = true;
+    for (int map = 0; map < map_count; ++map)
+      if ((groups_[item_group].map_mask >> map & 1) && active_mask_[map][tile]) dropped = false;
+    if (dropped) ++counters_[item_channel_].region_drops;
+  }
   Item push_item;
   push_item.kind = item_kind_;
   push_item.x = item_word_ >> 8;
   push_item.y = (item_word_ >> 1) & 0x7F;
   push_item.time = item_time_;
   push_item.swap = push_swap;
+  push_item.dropped = dropped;
   push_item.channel = item_channel_;
   std::array<bool, 2> push_valid{};
-  push_valid[item_group] = item_valid_ && forward;
+  push_valid[item_group] = item_valid_ && forward && (!dropped || push_swap);
 
   // REGISTER WRITES, SERVED TWO CYCLES AFTER REG_VALID
   std::array<bool, 2> hold{};
@@ -227,6 +254,22 @@ void IssueSim::step() {
       int group = config_.stereo ? map >> 1 : 0;
       if (hold[group]) ++refused_writes_;
       else if ((write.address & 0x3F) == k_tick_shift) next_shadow[map] = clamp_shift(write.data);
+    } else if (write.address >= r_limit_base && write.address < r_limit_base + map_count) {
+      int map = write.address - r_limit_base;
+      int group = config_.stereo ? map >> 1 : 0;
+      if (hold[group] || merger_pending(groups_[group])) ++refused_writes_;
+    } else if (write.address >= r_mask_base && write.address < r_mask_base + mask_map_stride * map_count) {
+      int map = (write.address - r_mask_base) / mask_map_stride;
+      int word = (write.address - r_mask_base) % mask_map_stride;
+      int group = config_.stereo ? map >> 1 : 0;
+      if (word >= mask_words) continue;
+      if (hold[group] || merger_pending(groups_[group])) {
+        ++refused_writes_;
+        continue;
+      }
+      for (int bit = 0; bit < tiles_per_write; ++bit)
+        shadow_mask_[map][tiles_per_write * word + bit] = write.data >> bit & 1;
+      mask_written_[map] = true;
     } else if (write.address == r_swap_time) {
       next_swap_time = write.data;
     } else if (write.address == r_swap_arm_address) {
@@ -291,6 +334,8 @@ void IssueSim::step_group(Group& group, bool push_valid, const Item& push_item) 
         slot_in.op.x = group.scrub_x;
         slot_in.op.y = group.scrub_y;
         emit_lane = true;
+      } else if (head_valid && head.dropped && !head_swap_due) {
+        item_pop = true;
       } else if (head_valid && head.kind == item_event && !head_swap_due) {
         slot_push = room;
         item_pop = room;
@@ -556,6 +601,9 @@ void IssueSim::step_group(Group& group, bool push_valid, const Item& push_item) 
     if (entry_issued) next.credit_due.push_back(now_ + static_cast<uint64_t>(config_.credit_latency));
   }
   next.credits = group.credits - (entry_issued ? 1 : 0) + (credit_return ? 1 : 0);
+  next.entries_issued = group.entries_issued + (entry_issued ? 1 : 0);
+  next.entries_popped = group.entries_popped + (credit_return ? 1 : 0);
+  if (entry_issued && group.slots.front().op.kind == op_swap) next.last_swap_entry = next.entries_issued;
   next.entries_out = std::max(0, group.entries_out - (credit_return ? 1 : 0)) + (entry_issued ? 1 : 0);
   next.peak_entries_out = std::max(group.peak_entries_out, next.entries_out);
   if (issue) next.idle_count = 0;

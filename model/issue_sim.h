@@ -1,10 +1,13 @@
 #pragma once
 
 #include <array>
+#include <bitset>
 #include <cstdint>
 #include <deque>
 #include <string>
 #include <vector>
+
+#include "snn_model.h"
 
 namespace snn {
 
@@ -15,6 +18,7 @@ struct IssueCounters {
   uint64_t ops = 0;
   uint64_t idle = 0;
   uint64_t discards = 0;
+  uint64_t region_drops = 0;
 };
 
 struct IssueConfig {
@@ -65,6 +69,7 @@ class IssueSim {
     int y = 0;
     uint32_t time = 0;
     bool swap = false;
+    bool dropped = false;      // kept only to carry its swap, leaves without an operation
     int channel = 0;
   };
   struct Op {
@@ -132,6 +137,9 @@ class IssueSim {
     uint64_t pops_done = 0;
     int64_t first_issue = -1;
     int64_t last_issue = -1;
+    uint64_t entries_issued = 0;
+    uint64_t entries_popped = 0;
+    uint64_t last_swap_entry = 0;   // number of the latest swap entry, 0 for none
   };
 
  private:
@@ -146,6 +154,8 @@ class IssueSim {
   };
 
   bool swap_pending(const Group& group) const;
+  bool merger_pending(const Group& group) const { return group.last_swap_entry > group.entries_popped; }
+  void flip_masks(int group);
   void step_group(Group& group, bool push_valid, const Item& push_item);
 
   IssueConfig config_;
@@ -178,6 +188,9 @@ class IssueSim {
   std::array<bool, 2> swap_armed_{};
   std::array<uint32_t, 2> swap_at_{};
   std::array<int, 4> shadow_shift_{};
+  std::array<std::bitset<tile_count>, 4> active_mask_;
+  std::array<std::bitset<tile_count>, 4> shadow_mask_;
+  std::array<bool, 4> mask_written_{};
 
   uint64_t late_takes_ = 0;
   std::string first_late_take_;
