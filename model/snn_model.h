@@ -126,7 +126,7 @@ struct Counters {
   std::array<uint64_t, 2> discarded{};       // per channel, words
   std::array<uint64_t, 2> source_starts{};   // per channel
   uint64_t events_before_time = 0;           // events issued before the first full-time word
-  std::array<uint32_t, 2> in_drops{};        // per channel, wraps like R_IN_DROPS_x
+  std::array<uint32_t, 2> in_drops{};        // per channel; like the others, kept over engine resets
   std::array<uint32_t, map_count> mask_drops{};
   std::array<uint32_t, map_count> limit_drops{};
 };

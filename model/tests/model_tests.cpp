@@ -741,6 +741,367 @@ TEST(engine_reset_restores_state) {
   CHECK_EQ(model.generator(1, 4).s1, snn::Xoroshiro32pp::seeded(1, 4).s1);
 }
 
+// REGION MASK AND RATE LIMIT
+// Mask word w of map m covers tiles 16w to 16w + 15, tile t = 40 * row + column.
+void write_mask(snn::Model& model, int map, const std::function<bool(int, int)>& inside) {
+  for (int word = 0; word < 75; ++word) {
+    uint32_t data = 0;
+    for (int bit = 0; bit < 16; ++bit) {
+      int tile = 16 * word + bit;
+      if (inside(tile % 40, tile / 40)) data |= 1u << bit;
+    }
+    model.write_register(static_cast<uint16_t>(0x2200 + 128 * map + word), data);
+  }
+}
+
+void set_limit(snn::Model& model, int map, uint32_t count, uint32_t shift) {
+  model.write_register(static_cast<uint16_t>(0x2014 + map), count | shift << 16);
+}
+
+// Every tap 1 and threshold 1, so every neuron of an issued event's window fires.
+snn::Model firing_model(bool stereo) {
+  snn::Model model(stereo);
+  for (int map = 0; map < 4; ++map) {
+    set_all_taps(model, map, 1);
+    set_threshold(model, map, 1);
+  }
+  return model;
+}
+
+// Centre tap only on map 0, so every issued event gives exactly one feature, at its own neuron.
+snn::Model single_feature_model() {
+  snn::Model model(false);
+  set_tap(model, 0, 0, 12, 1);
+  set_tap(model, 0, 1, 12, 1);
+  set_threshold(model, 0, 1);
+  return model;
+}
+
+// Features of one issued event in a firing model: maps in order, lanes in bank order, clipped
+// neurons and neurons in tiles out of their map's region left out.
+using Region = std::function<bool(int map, int column, int row)>;
+
+void add_window(std::vector<uint32_t>& words, const std::vector<int>& maps, int x, int y, uint32_t time,
+                const Region& inside) {
+  for (int map : maps) {
+    for (int lane = 0; lane < 25; ++lane) {
+      for (int dx = -2; dx <= 2; ++dx) {
+        for (int dy = -2; dy <= 2; ++dy) {
+          int neuron_x = x + dx;
+          int neuron_y = y + dy;
+          if ((neuron_x + 10) % 5 * 5 + (neuron_y + 10) % 5 != lane) continue;
+          if (neuron_x < 0 || neuron_x >= 160 || neuron_y < 0 || neuron_y >= 120) continue;
+          if (inside(map, neuron_x / 4, neuron_y / 4)) words.push_back(expect_feature(map, neuron_x, neuron_y, time));
+        }
+      }
+    }
+  }
+}
+
+void check_generators(const snn::Model& model, int map, int steps, int line) {
+  bool same = true;
+  for (int lane = 0; lane < 25; ++lane) {
+    ReferenceGenerator reference(map, lane);
+    for (int step = 0; step < steps; ++step) reference.next();
+    same &= model.generator(map, lane).s0 == reference.low && model.generator(map, lane).s1 == reference.high;
+  }
+  report(same, "generators of map " + std::to_string(map) + " not stepped " + std::to_string(steps) + " times", line);
+}
+
+// Tile column 0 and 39 and row 0 and 29 out in every map. Events in those tiles are dropped
+// whole, and the windows of events just inside lose their neurons in the border tiles.
+TEST(region_mask_at_map_borders) {
+  snn::Model model = firing_model(false);
+  Region inside = [](int, int column, int row) { return column != 0 && column != 39 && row != 0 && row != 29; };
+  for (int map = 0; map < 4; ++map) write_mask(model, map, [&](int column, int row) { return inside(map, column, row); });
+  arm_swap(model, 0, 1);
+  full_time(model, 0, 2, 2000);
+
+  const int dropped[][2] = {{0, 60}, {3, 60}, {159, 60}, {156, 60}, {80, 0}, {80, 3}, {80, 119}, {80, 116},
+                            {0, 0}, {159, 119}, {159, 0}, {0, 119}};
+  const int issued[][2] = {{4, 60}, {155, 60}, {80, 4}, {80, 115}, {4, 4}, {155, 115}};
+  for (const auto& point : dropped) model.take(0, event(point[0], point[1], 0));
+  for (const auto& point : issued) model.take(0, event(point[0], point[1], 1));
+
+  std::vector<uint32_t> expected = {expect_swap(0, 0, 2000), expect_mark(0, 2, 2000), expect_marker(0, 2000)};
+  for (const auto& point : issued) add_window(expected, {0, 1, 2, 3}, point[0], point[1], 2000, inside);
+  check_words(words_of(model, 0), expected, __LINE__);
+
+  CHECK_EQ(model.counters().in_drops[0], 12);
+  CHECK_EQ(model.counters().events[0], 6);
+  // Windows at (4, y) and (155, y) lose two columns of five, at a corner also two rows.
+  CHECK_EQ(model.counters().mask_drops[0], 4 * 10 + 2 * 16);
+  CHECK_EQ(model.counters().mask_drops[3], 4 * 10 + 2 * 16);
+  for (int map = 0; map < 4; ++map) check_generators(model, map, 6, __LINE__);
+}
+
+// Tile column 1 out and column 0 in: an event at x = 4 is dropped, so neurons 2 and 3 inside
+// the region miss it, and an event at x = 3 loses its neurons 4 and 5 at the output. One map of
+// the group with column 1 in keeps the event for every map.
+TEST(region_inner_edge) {
+  auto column_one_out = [](int, int column, int) { return column != 1; };
+  snn::Model model = firing_model(false);
+  for (int map = 0; map < 4; ++map) write_mask(model, map, [&](int column, int row) { return column_one_out(map, column, row); });
+  arm_swap(model, 0, 1);
+  full_time(model, 0, 2, 3000);
+  model.take(0, event(4, 50, 0));
+  model.take(0, event(3, 50, 0));
+  model.take(0, event(7, 50, 0));
+  model.take(0, event(8, 50, 0));
+  std::vector<uint32_t> expected = {expect_swap(0, 0, 3000), expect_mark(0, 2, 3000), expect_marker(0, 3000)};
+  add_window(expected, {0, 1, 2, 3}, 3, 50, 3000, column_one_out);
+  add_window(expected, {0, 1, 2, 3}, 8, 50, 3000, column_one_out);
+  check_words(words_of(model, 0), expected, __LINE__);
+  CHECK_EQ(model.counters().in_drops[0], 2);
+
+  Region map_two_keeps = [](int map, int column, int) { return column != 1 || map == 2; };
+  snn::Model kept = firing_model(false);
+  for (int map = 0; map < 4; ++map) write_mask(kept, map, [&](int column, int row) { return map_two_keeps(map, column, row); });
+  arm_swap(kept, 0, 1);
+  full_time(kept, 0, 2, 3000);
+  kept.take(0, event(4, 50, 0));
+  expected = {expect_swap(0, 0, 3000), expect_mark(0, 2, 3000), expect_marker(0, 3000)};
+  add_window(expected, {0, 1, 2, 3}, 4, 50, 3000, map_two_keeps);
+  check_words(words_of(kept, 0), expected, __LINE__);
+  CHECK_EQ(kept.counters().in_drops[0], 0);
+  CHECK_EQ(kept.counters().mask_drops[0], 15);
+  CHECK_EQ(kept.counters().mask_drops[2], 0);
+
+  // In stereo map 2 belongs to the other group and keeps nothing for maps 0 and 1.
+  snn::Model stereo = firing_model(true);
+  for (int map = 0; map < 4; ++map) write_mask(stereo, map, [&](int column, int row) { return map_two_keeps(map, column, row); });
+  arm_swap(stereo, 0, 3);
+  full_time(stereo, 0, 2, 3000);
+  full_time(stereo, 1, 2, 3000);
+  stereo.take(0, event(4, 50, 0));
+  stereo.take(1, event(4, 50, 0));
+  check_words(words_of(stereo, 0), {expect_swap(0, 0, 3000), expect_mark(0, 2, 3000), expect_marker(0, 3000)}, __LINE__);
+  expected = {expect_swap(1, 0, 3000), expect_mark(1, 2, 3000), expect_marker(1, 3000)};
+  add_window(expected, {2, 3}, 4, 50, 3000, map_two_keeps);
+  check_words(words_of(stereo, 1), expected, __LINE__);
+  CHECK_EQ(stereo.counters().in_drops[0], 1);
+  CHECK_EQ(stereo.counters().in_drops[1], 0);
+  check_generators(stereo, 0, 0, __LINE__);
+  check_generators(stereo, 2, 1, __LINE__);
+}
+
+TEST(region_every_tile_out) {
+  snn::Model model = firing_model(false);
+  for (int map = 0; map < 4; ++map) write_mask(model, map, [](int, int) { return false; });
+  arm_swap(model, 0, 1);
+  full_time(model, 0, 2, 4000);
+  for (int index = 0; index < 200; ++index) model.take(0, event(index * 37 % 160, index * 53 % 120, index & 1));
+  model.take(0, marker(4004));
+  check_words(words_of(model, 0),
+              {expect_swap(0, 0, 4000), expect_mark(0, 2, 4000), expect_marker(0, 4000), expect_marker(0, 4004)},
+              __LINE__);
+  CHECK_EQ(model.counters().in_drops[0], 200);
+  CHECK_EQ(model.counters().events[0], 0);
+  for (int map = 0; map < 4; ++map) check_generators(model, map, 0, __LINE__);
+}
+
+// A mask written with every tile in, and a limit of 0, give the output of a model never written.
+TEST(region_every_tile_in) {
+  auto run = [](bool written) {
+    snn::Model model(true);
+    for (int map = 0; map < 4; ++map) {
+      for (int tap = 0; tap < 25; ++tap) {
+        set_tap(model, map, 0, tap, (tap * 7 + map) % 23 - 6);
+        set_tap(model, map, 1, tap, (tap * 5 + map) % 19 - 4);
+      }
+      set_threshold(model, map, 20);
+      if (written) {
+        write_mask(model, map, [](int, int) { return true; });
+        set_limit(model, map, 0, 3);
+      }
+    }
+    arm_swap(model, 0, 3);
+    for (int channel = 0; channel < 2; ++channel) full_time(model, channel, 2, 5000);
+    uint32_t time = 5000;
+    for (int index = 0; index < 3000; ++index) {
+      if (index % 50 == 0) {
+        time += 3;
+        model.take(0, marker(time));
+        model.take(1, marker(time));
+      }
+      model.take(index & 1, event(index * 31 % 160, index * 17 % 120, index % 3 == 0));
+    }
+    return model;
+  };
+  snn::Model plain = run(false);
+  snn::Model written = run(true);
+  CHECK(plain.output().size() > 1000);
+  CHECK(words_of(plain, 0) == words_of(written, 0));
+  CHECK(words_of(plain, 1) == words_of(written, 1));
+  CHECK_EQ(written.counters().in_drops[0] + written.counters().in_drops[1], 0);
+  for (int map = 0; map < 4; ++map) CHECK_EQ(written.counters().mask_drops[map] + written.counters().limit_drops[map], 0);
+}
+
+// N = 3 in 16 us windows starting at 1600: the fourth feature of a window is dropped, exactly
+// three pass, and the count starts again at the window boundary however close the features are.
+TEST(limit_window_boundaries) {
+  snn::Model model = single_feature_model();
+  set_limit(model, 0, 3, 4);
+  arm_swap(model, 0, 1);
+  full_time(model, 0, 2, 1600);
+  for (int index = 0; index < 4; ++index) model.take(0, event(10 + 5 * index, 10, 0));   // N + 1
+  model.take(0, marker(1616));
+  for (int index = 0; index < 3; ++index) model.take(0, event(10 + 5 * index, 20, 0));   // exactly N
+  model.take(0, marker(1647));
+  for (int index = 0; index < 2; ++index) model.take(0, event(10 + 5 * index, 30, 0));
+  model.take(0, marker(1648));
+  for (int index = 0; index < 4; ++index) model.take(0, event(10 + 5 * index, 40, 0));
+  model.take(0, marker(1663));
+  model.take(0, event(60, 40, 0));
+
+  std::vector<uint32_t> expected = {expect_swap(0, 0, 1600), expect_mark(0, 2, 1600), expect_marker(0, 1600)};
+  for (int index = 0; index < 3; ++index) expected.push_back(expect_feature(0, 10 + 5 * index, 10, 1600));
+  expected.push_back(expect_marker(0, 1616));
+  for (int index = 0; index < 3; ++index) expected.push_back(expect_feature(0, 10 + 5 * index, 20, 1616));
+  expected.push_back(expect_marker(0, 1647));
+  for (int index = 0; index < 2; ++index) expected.push_back(expect_feature(0, 10 + 5 * index, 30, 1647));
+  expected.push_back(expect_marker(0, 1648));
+  for (int index = 0; index < 3; ++index) expected.push_back(expect_feature(0, 10 + 5 * index, 40, 1648));
+  expected.push_back(expect_marker(0, 1663));
+  check_words(words_of(model, 0), expected, __LINE__);
+  CHECK_EQ(model.counters().limit_drops[0], 3);
+  CHECK_EQ(model.counters().mask_drops[0], 0);
+  CHECK_EQ(model.counters().events[0], 14);
+}
+
+// N = 0 passes everything whatever k, k = 0 gives one-microsecond windows, and k = 15 windows
+// of 32,768 us aligned to multiples of 32,768.
+TEST(limit_off_and_extreme_windows) {
+  snn::Model off = single_feature_model();
+  set_limit(off, 0, 0, 15);
+  arm_swap(off, 0, 1);
+  full_time(off, 0, 2, 9000);
+  for (int index = 0; index < 300; ++index) off.take(0, event(index % 32 * 5, index / 32 * 5, 0));
+  CHECK_EQ(words_of(off, 0).size(), 3 + 300);
+  CHECK_EQ(off.counters().limit_drops[0], 0);
+
+  snn::Model fine = single_feature_model();
+  set_limit(fine, 0, 1, 0);
+  arm_swap(fine, 0, 1);
+  full_time(fine, 0, 2, 7001);
+  fine.take(0, event(10, 10, 0));
+  fine.take(0, event(20, 10, 0));
+  fine.take(0, marker(7002));
+  fine.take(0, event(30, 10, 0));
+  fine.take(0, event(40, 10, 0));
+  check_words(words_of(fine, 0),
+              {expect_swap(0, 0, 7001), expect_mark(0, 2, 7001), expect_marker(0, 7001), expect_feature(0, 10, 10, 7001),
+               expect_marker(0, 7002), expect_feature(0, 30, 10, 7002)},
+              __LINE__);
+  CHECK_EQ(fine.counters().limit_drops[0], 2);
+
+  snn::Model coarse = single_feature_model();
+  set_limit(coarse, 0, 2, 15);
+  arm_swap(coarse, 0, 1);
+  const uint32_t window = 32768;
+  full_time(coarse, 0, 2, 3 * window - 1);
+  coarse.take(0, event(10, 10, 0));
+  coarse.take(0, event(20, 10, 0));
+  coarse.take(0, event(30, 10, 0));
+  full_time(coarse, 0, 1, 3 * window);
+  coarse.take(0, event(40, 10, 0));
+  full_time(coarse, 0, 1, 4 * window - 1);
+  coarse.take(0, event(50, 10, 0));
+  coarse.take(0, event(60, 10, 0));
+  full_time(coarse, 0, 1, 4 * window);
+  coarse.take(0, event(70, 10, 0));
+  std::vector<uint32_t> words = words_of(coarse, 0);
+  std::vector<uint32_t> features;
+  for (uint32_t word : words)
+    if (word >> 31) features.push_back(word);
+  check_words(features,
+              {expect_feature(0, 10, 10, 3 * window - 1), expect_feature(0, 20, 10, 3 * window - 1),
+               expect_feature(0, 40, 10, 3 * window), expect_feature(0, 50, 10, 4 * window - 1),
+               expect_feature(0, 70, 10, 4 * window)},
+              __LINE__);
+  CHECK_EQ(coarse.counters().limit_drops[0], 2);
+}
+
+// A swap in the middle of a window that changes N restarts the count there, a swap that
+// leaves N and k alone keeps it, and a new mask applies from the swap on. A swap due at a
+// dropped event is applied before the mask test of that event.
+TEST(region_and_limit_swap_mid_window) {
+  snn::Model model = single_feature_model();
+  set_limit(model, 0, 2, 4);
+  arm_swap(model, 0, 1);
+  full_time(model, 0, 2, 1600);
+  for (int index = 0; index < 3; ++index) model.take(0, event(10 + 5 * index, 10, 0));
+
+  set_limit(model, 0, 3, 4);
+  arm_swap(model, 1605, 1);
+  model.take(0, marker(1605));
+  for (int index = 0; index < 4; ++index) model.take(0, event(10 + 5 * index, 20, 0));
+
+  set_tap(model, 0, 0, 0, 0);
+  arm_swap(model, 1608, 1);
+  model.take(0, marker(1608));
+  model.take(0, event(10, 30, 0));
+
+  // Tile (5, 10) out in every map from the swap armed at 1616, due at the next event.
+  for (int map = 0; map < 4; ++map) write_mask(model, map, [](int column, int row) { return column != 5 || row != 10; });
+  model.take(0, marker(1616));
+  model.take(0, event(21, 41, 0));
+  arm_swap(model, 1616, 1);
+  model.take(0, event(21, 41, 0));
+  model.take(0, event(25, 41, 0));
+  model.take(0, marker(1620));
+
+  check_words(words_of(model, 0),
+              {expect_swap(0, 0, 1600), expect_mark(0, 2, 1600), expect_marker(0, 1600), expect_feature(0, 10, 10, 1600),
+               expect_feature(0, 15, 10, 1600), expect_swap(0, 0, 1605), expect_marker(0, 1605),
+               expect_feature(0, 10, 20, 1605), expect_feature(0, 15, 20, 1605), expect_feature(0, 20, 20, 1605),
+               expect_swap(0, 0, 1608), expect_marker(0, 1608), expect_marker(0, 1616), expect_feature(0, 21, 41, 1616),
+               expect_swap(0, 0, 1616), expect_feature(0, 25, 41, 1616), expect_marker(0, 1620)},
+              __LINE__);
+  CHECK_EQ(model.counters().limit_drops[0], 3);
+  CHECK_EQ(model.counters().in_drops[0], 1);
+  CHECK_EQ(model.active_limit(0).count, 3);
+  CHECK(!model.active_mask(0)[10 * 40 + 5]);
+
+  // A later swap with no mask write keeps the mask. The shadow bank still holds the mask from
+  // before the last exchange, so one written word brings the rest of that mask back.
+  arm_swap(model, 1624, 1);
+  model.take(0, marker(1624));
+  CHECK(!model.active_mask(0)[10 * 40 + 5]);
+  model.write_register(0x2200, 0);
+  arm_swap(model, 1628, 1);
+  model.take(0, marker(1628));
+  CHECK(model.active_mask(0)[10 * 40 + 5]);
+  CHECK(!model.active_mask(0)[0] && !model.active_mask(0)[15] && model.active_mask(0)[16]);
+  CHECK(!model.active_mask(1)[10 * 40 + 5]);
+}
+
+TEST(region_and_limit_after_engine_reset) {
+  snn::Model model = single_feature_model();
+  write_mask(model, 0, [](int, int) { return false; });
+  set_limit(model, 0, 1, 2);
+  arm_swap(model, 0, 1);
+  full_time(model, 0, 2, 100);
+  model.take(0, event(10, 10, 0));
+  CHECK_EQ(model.counters().in_drops[0], 0);   // maps 1 to 3 still hold every tile
+  CHECK_EQ(model.counters().mask_drops[0], 1);
+
+  model.reset();
+  for (int map = 0; map < 4; ++map) {
+    CHECK(model.active_mask(map).all());
+    CHECK_EQ(model.active_limit(map).count, 0);
+  }
+  set_tap(model, 0, 0, 12, 1);
+  set_threshold(model, 0, 1);
+  arm_swap(model, 0, 1);
+  size_t before = model.output().size();
+  full_time(model, 0, 2, 100);
+  model.take(0, event(10, 10, 0));
+  model.take(0, event(15, 10, 0));
+  CHECK_EQ(model.output().size() - before, 3 + 2);
+  CHECK_EQ(model.counters().mask_drops[0] + model.counters().limit_drops[0], 1);
+}
+
 // ISSUE MODEL
 uint16_t full_header(unsigned kind) { return static_cast<uint16_t>(0xC000 | kind << 8); }
 uint16_t marker_at(uint32_t time) { return static_cast<uint16_t>(0xA000 | (time & 0x1FFF)); }
@@ -895,6 +1256,101 @@ TEST(issue_pop_out_of_place) {
   crowded.run_until(100);
   CHECK_EQ(crowded.bad_pops(), 1);
   CHECK_EQ(crowded.pops_done(0), 2);
+}
+
+// REGION MASK IN THE ISSUE MODEL
+uint64_t write_issue_masks(snn::IssueSim& sim, uint64_t cycle, const std::function<bool(int, int)>& inside) {
+  for (int map = 0; map < 4; ++map) {
+    for (int word = 0; word < 75; ++word) {
+      uint32_t data = 0;
+      for (int bit = 0; bit < 16; ++bit)
+        if (inside((16 * word + bit) % 40, (16 * word + bit) / 40)) data |= 1u << bit;
+      sim.write_register(cycle++, static_cast<uint16_t>(0x2200 + 128 * map + word), data);
+    }
+  }
+  return cycle;
+}
+
+// Masked events beside issued ones, taken in the gaps between them, change no counter but
+// their own, so they cost no issue cycle, no idle cycle and no stall.
+TEST(issue_dropped_events_cost_nothing) {
+  auto run = [](bool with_dropped) {
+    snn::IssueConfig config;
+    snn::IssueSim sim(config);
+    uint64_t cycle = write_issue_masks(sim, 0, [](int column, int) { return column != 0; });
+    sim.write_register(cycle++, 0x2008, 0);
+    sim.write_register(cycle++, 0x2009, 1);
+    sim.offer(0, full_header(snn::ft_post_reset), 320);
+    sim.offer(0, 0, 321);
+    sim.offer(0, 6000, 322);
+    for (int index = 0; index < 60; ++index) {
+      uint64_t at = 400 + 8 * index;
+      if (index % 10 == 5) sim.offer(0, marker_at(6000 + index / 10 + 1), at);
+      else sim.offer(0, event_at(4 + index % 4, 20 + index), at);
+      if (with_dropped) {
+        sim.offer(0, event_at(index % 4, 20 + index), at + 1);
+        sim.offer(0, event_at(3, 21 + index), at + 2);
+      }
+    }
+    sim.run_until_drained(100000);
+    CHECK(sim.drained());
+    CHECK_EQ(sim.late_takes(), 0);
+    return sim;
+  };
+  snn::IssueSim plain = run(false);
+  snn::IssueSim masked = run(true);
+  const snn::IssueCounters& a = plain.counters()[0];
+  const snn::IssueCounters& b = masked.counters()[0];
+  CHECK_EQ(b.region_drops, 120);
+  CHECK_EQ(a.region_drops, 0);
+  CHECK_EQ(b.events, a.events);
+  CHECK_EQ(a.events, 54);
+  CHECK_EQ(b.ops, a.ops);
+  CHECK_EQ(b.idle, a.idle);
+  CHECK_EQ(b.stalls, a.stalls);
+  CHECK_EQ(b.scrubs, a.scrubs);
+  CHECK_EQ(b.discards, a.discards);
+  CHECK_EQ(masked.group_cycles(0), plain.group_cycles(0));
+}
+
+// A swap due at a masked event flips the banks first, runs, and the event leaves after it with
+// no operation.
+TEST(issue_dropped_event_carries_swap) {
+  snn::IssueConfig config;
+  snn::IssueSim sim(config);
+  offer_full_time(sim, 0, 6000, 0);
+  uint64_t cycle = write_issue_masks(sim, 20, [](int, int) { return false; });
+  sim.write_register(cycle++, 0x2008, 0);
+  sim.write_register(cycle++, 0x2009, 1);
+  sim.offer(0, event_at(50, 50), cycle + 10);
+  sim.run_until_drained(100000);
+  CHECK(sim.drained());
+  CHECK_EQ(sim.counters()[0].events, 0);
+  CHECK_EQ(sim.counters()[0].region_drops, 1);
+  CHECK_EQ(sim.counters()[0].ops, 2);   // the mark and the swap
+  CHECK_EQ(sim.refused_writes(), 0);
+}
+
+// Mask and limit writes stay refused until the merger pops the swap entry: served in the pop's
+// cycle or before, they are refused, and from the next cycle on accepted.
+TEST(issue_mask_write_until_merger_pop) {
+  snn::IssueConfig config;
+  config.logged_pops = true;
+  snn::IssueSim sim(config);
+  sim.write_register(0, 0x2008, 0);
+  sim.write_register(1, 0x2009, 1);
+  offer_full_time(sim, 0, 6000, 10);
+  sim.pop(0, 200);   // the swap entry
+  sim.pop(0, 210);   // the mark
+  sim.write_register(190, 0x2200, 0);
+  sim.write_register(198, 0x2201, 0);
+  sim.write_register(198, 0x2014, 7);
+  sim.write_register(199, 0x2202, 0);
+  sim.write_register(199, 0x2015, 7);
+  sim.run_until(300);
+  CHECK_EQ(sim.counters()[0].ops, 2);
+  CHECK_EQ(sim.refused_writes(), 3);
+  CHECK_EQ(sim.bad_pops(), 0);
 }
 
 // A word offered for a cycle the take cannot serve is reported as a late take.
