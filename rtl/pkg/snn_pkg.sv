@@ -168,6 +168,13 @@ package snn_pkg;
   localparam logic [15:0] R_OPS_B         = 16'h200F;
   localparam logic [15:0] R_IDLE_A        = 16'h2010;
   localparam logic [15:0] R_IDLE_B        = 16'h2011;
+  localparam logic [15:0] R_IN_DROPS_A    = 16'h2012;
+  localparam logic [15:0] R_IN_DROPS_B    = 16'h2013;
+  localparam logic [15:0] R_LIMIT_BASE    = 16'h2014;  // + map, {k[3:0], N[15:0]}
+  localparam logic [15:0] R_MASK_DROPS_BASE  = 16'h2018;  // + map
+  localparam logic [15:0] R_LIMIT_DROPS_BASE = 16'h201C;  // + map
+  localparam logic [15:0] R_MASK_BASE     = 16'h2200;  // + map*128 + word, tiles 16*word to 16*word+15
+  localparam int          MASK_WORDS      = 75;
   localparam logic [15:0] R_KERNEL_BASE   = 16'h2100;  // + map*64 + offset below
   localparam logic [5:0]  K_TAP0          = 6'h00;     // polarity 0 taps, 5*i+j for dx=i-2, dy=j-2
   localparam logic [5:0]  K_TAP1          = 6'h20;     // polarity 1 taps

@@ -28,12 +28,23 @@ def integer(text, low, high, what, faults, where):
     return value
 
 
+def mask_word(address):
+    offset = address - PKG["R_MASK_BASE"]
+    return 0 <= offset < 128 * PKG["MAPS"] and offset % 128 < PKG["MASK_WORDS"]
+
+
+def limit_register(address):
+    return PKG["R_LIMIT_BASE"] <= address < PKG["R_LIMIT_BASE"] + PKG["MAPS"]
+
+
 def writable(address):
     kernel_base = PKG["R_KERNEL_BASE"]
     if kernel_base <= address < kernel_base + 64 * PKG["MAPS"]:
         offset = address & 0x3F
         return (offset < 25 or PKG["K_TAP1"] <= offset < PKG["K_TAP1"] + 25
                 or offset in (PKG["K_THRESHOLD"], PKG["K_TICK_SHIFT"]))
+    if mask_word(address) or limit_register(address):
+        return True
     return address in (PKG["R_SOFT_RESET"], PKG["R_SCRATCH"], PKG["R_SOURCE"],
                        PKG["R_SWAP_TIME"], PKG["R_SWAP_ARM"], PKG["R_STATUS_CLEAR"],
                        PKG["R_MERGE_WINDOW"], PKG["R_RING_LIMIT_A"], PKG["R_RING_LIMIT_B"],
@@ -51,6 +62,10 @@ def check_write_data(address, data, faults, where):
             faults.append("%s: threshold %#x wider than 11 bits" % (where, data))
         elif offset not in (PKG["K_TICK_SHIFT"], PKG["K_THRESHOLD"]) and data > 0xFF:
             faults.append("%s: tap %#x wider than 8 bits" % (where, data))
+    elif mask_word(address) and data > 0xFFFF:
+        faults.append("%s: mask word %#x wider than 16 tiles" % (where, data))
+    elif limit_register(address) and data > 0xFFFFF:
+        faults.append("%s: limit %#x wider than k[3:0] and N[15:0]" % (where, data))
     elif address == PKG["R_SOFT_RESET"] and (data == 0 or data > 0x1F):
         faults.append("%s: soft reset mask %#x" % (where, data))
     elif address in (PKG["R_RING_LIMIT_A"], PKG["R_RING_LIMIT_B"]) and not 2 <= data <= 0xFFFF:

@@ -54,7 +54,7 @@ def read_package(path=PACKAGE):
               "K_TICK_SHIFT", "R_RX_ALIGN", "R_RX_CHECK_ERR", "R_RX_WORDS", "R_RX_EVENTS",
               "DOM_RX_A", "DOM_RX_B", "DOM_ENG", "DOM_HR", "DOM_USB", "R_RING_WORDS_A",
               "R_RING_PEAK_A", "R_RING_PEAK_B", "R_SPILLED_A", "R_RING_LIMIT_A", "R_RING_LIMIT_B",
-              "R_HR_TRAIN_B"]
+              "R_HR_TRAIN_B", "R_LIMIT_BASE", "R_MASK_BASE", "MASK_WORDS"]
     missing = [name for name in needed if name not in constants]
     if missing:
         raise SystemExit("gen_cases: %s lacks %s" % (path, ", ".join(missing)))
