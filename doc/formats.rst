@@ -277,7 +277,8 @@ the pins is merged into it, and the merge shows as a gap in the sequence.
    * - 1
      - ERR_IN_RESET
      - The target domain was in reset when the access was made, or entered
-       reset before it answered.
+       reset before it answered. Also a mask write during the mask clear
+       after an eng reset.
    * - 2
      - ERR_TIMEOUT
      - No answer within 1,024 cycles of the target domain, or within 2,048
@@ -288,13 +289,16 @@ the pins is merged into it, and the merge shows as a gap in the sequence.
        or a malformed command word.
    * - 4
      - ERR_SWAP_PENDING
-     - A kernel write to a group whose swap is pending. Nothing is written.
+     - A kernel write to a group whose swap is pending, or a mask or limit
+       write to a group whose swap the merger has not yet popped. Nothing is
+       written.
 
 Each fire-mask entry becomes words as follows.
 
 - An event entry gives one feature word per fired lane, lanes in bank order 0
   to 24, maps in index order within the group. An event with no fired lane
-  gives no word.
+  gives no word. A word whose neuron lies in a tile out of its map's region,
+  or over its map's window limit, is dropped here.
 - A marker entry gives OW_MARKER, a swap entry OW_SWAP, and a mark entry
   OW_MARK followed by OW_MARKER.
 
@@ -504,13 +508,16 @@ channel g is group g.
      - 0
      - Bit g arms (1) or disarms (0) the swap of group g. Arming takes the
        present R_SWAP_TIME as that group's swap time. A read shows per
-       group whether a swap is armed or pending.
+       group whether a swap is armed or pending in [1:0], and in [3:2]
+       whether the merger has yet to pop a tagged swap entry of the group.
+       Written bits 3:2 have no effect.
    * - 0x200A, 0x200B
      - R_DISCARDS_A, R_DISCARDS_B
      - R
      - 0
      - Channel words taken and not issued: the unselected mono channel, words
-       skipped at a source switch, and illegal words.
+       skipped at a source switch, and illegal words. Events dropped by the
+       region mask are counted in R_IN_DROPS_x instead.
    * - 0x200C, 0x200D
      - R_SCRUBS_A, R_SCRUBS_B
      - R
@@ -527,6 +534,31 @@ channel g is group g.
      - 0
      - Idle cycles of the channel's group: work waits, nothing issues and no
        stall is counted. The cycles of the clear after an eng reset count.
+   * - 0x2012, 0x2013
+     - R_IN_DROPS_A, R_IN_DROPS_B
+     - R
+     - 0
+     - Events dropped before issue because their tile is out in every map
+       of their group. In the mono image they go to the source in use.
+   * - 0x2014 + m
+     - R_LIMIT_m
+     - RW
+     - 0
+     - [15:0] N, the most feature words map m sends in one window, 0 for no
+       limit. [19:16] k, the window of 2\ :sup:`k` us. Shadow set, read back
+       as written (R_LIMIT_BASE).
+   * - 0x2018 + m
+     - R_MASK_DROPS_m
+     - R
+     - 0
+     - Feature words of map m dropped because their tile is out of the map's
+       region (R_MASK_DROPS_BASE).
+   * - 0x201C + m
+     - R_LIMIT_DROPS_m
+     - R
+     - 0
+     - Feature words of map m dropped by its window limit
+       (R_LIMIT_DROPS_BASE).
    * - 0x2100 + 64m + n
      - kernel tap, polarity 0
      - W
@@ -549,6 +581,13 @@ channel g is group g.
      - 4
      - Tick shift of map m (K_TICK_SHIFT). Values outside 4 to 11 are taken
        as the nearest limit. Shadow set, read back as written.
+   * - 0x2200 + 128m + w
+     - mask word
+     - W
+     - every tile in
+     - w from 0 to 74 (R_MASK_BASE). Bit i of [15:0] is tile 16w + i of map
+       m, 1 in the region and 0 out, with tile t = 40 (Y div 4) + (X div 4)
+       for neuron (X, Y). [31:16] are ignored. Shadow bank.
    * - 0x4000, 0x5000
      - R_RX_ALIGN
      - RW
@@ -593,3 +632,11 @@ set changes at a swap, as described in the
 `specification <specification.rst>`__ (Kernel store). An eng reset returns
 both sets to their reset values, so the host loads its kernels again after
 it.
+
+The mask words write the shadow bank only, and reads of them return 0. Mask
+offsets 75 to 127 give code 3. A map's banks are exchanged at the group's
+swap only if its shadow mask was written since the group's last swap, and the
+shadow bank then holds the old mask, so a host that changes a map's mask
+writes all 75 of its words. An eng reset sets both banks of every map to
+every tile in, and N and k to 0. The rules are in the specification (Region
+of interest and rate limit).

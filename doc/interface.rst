@@ -291,6 +291,29 @@ responses leave in command order and there is never more than one command
 inside the module. Every command gets exactly one response within the
 time-out of 2,048 usb cycles plus the response's own wait for TXE#.
 
+Region of interest and rate limit
+---------------------------------
+
+The host sets, per map, a mask of 40 x 30 tiles and a window limit, and
+makes them active with the group's kernel swap. The rules are given in the
+`specification <specification.rst>`__ (Region of interest and rate limit),
+and the registers in `Formats <formats.rst>`__. At the bridge they show as
+follows.
+
+- A map sends no feature word for a neuron whose tile is out of its active
+  region. Events whose tile is out in every map of their group reach no
+  engine, so neurons near a region's edge lose the events dropped just
+  outside it.
+- Map m sends at most N(m) feature words in each aligned window of
+  2\ :sup:`k(m)` us of feature time. Feature words keep their order and their
+  time, and the surplus words of a window are simply missing.
+- Markers, OW_SWAP, OW_MARK, status words and responses are never dropped, so
+  the host still dates every feature and sees every swap.
+- Every dropped event and word is counted: R_IN_DROPS_x per channel,
+  R_MASK_DROPS_m and R_LIMIT_DROPS_m per map.
+- With every tile in and N = 0 in every map, which is the state after power-up
+  and after every eng reset, the output is the same as without the change.
+
 Register map
 ------------
 
@@ -334,6 +357,31 @@ one the RTL gives, and the rows that a host may not expect say so.
        meets the refusal. A swap held by credits stays pending while the
        host holds the output. The order between host writes and the swap
        time is free, so hosts write the shadow set before arming.
+   * - Mask or R_LIMIT_m write and a swap of the same group
+     - For these writes the swap is pending from the moment it is tagged to a
+       word until the merger has popped the group's swap entry from the
+       fire-mask FIFO, which can be long after the dispatcher's copy while
+       the host holds the output. A write to a map of that group served in
+       that time, up to and including the cycle of the pop, is refused with
+       OW_REG_ERROR code 4 (ERR_SWAP_PENDING) and writes nothing. R_SWAP_ARM
+       bit 2 + g reads 1 until the pop, so a host that waits for bits g and
+       2 + g to read 0 never meets the refusal. A mask write served before
+       the tag is included whole in the swap.
+   * - Swap due at an event whose tile is out in the new mask
+     - The swap is applied first, with the event's time in OW_SWAP, and the
+       event is then tested against the new mask and dropped. The swap's
+       gaps and clear pass run as for any swap.
+   * - Swap in mid-traffic that changes the mask and N or k in the middle of
+       a window
+     - The dispatcher's test and the merger's test change between the same
+       two events: the event the swap is tagged to is the first one tested
+       with the new masks, on both sides. Each map whose N or k changes
+       restarts its pass count at 0 at the swap, and its next feature opens
+       the aligned window of the new 2\ :sup:`k` that holds its time.
+       Features passed before the swap in that window are not counted, so
+       that window can pass up to the old N plus the new N. A map whose N
+       and k are unchanged keeps its count and window, and a map whose mask
+       was not written keeps its mask.
    * - R_SWAP_ARM written with 0 while a swap is pending
      - The pending swap is applied. Only a swap not yet tagged to a word is
        disarmed.
@@ -353,6 +401,13 @@ one the RTL gives, and the rows that a host may not expect say so.
      - Applies before the group's next event, marker or mark operation.
    * - Kernel write during the bank clear after an eng reset
      - Written to the shadow set as usual. The clear does not refuse it.
+   * - Mask write during the mask clear after an eng reset
+     - OW_REG_ERROR with code 1 (ERR_IN_RESET), and nothing is written. The
+       mask clear runs for 1,024 eng cycles from the end of the eng reset and
+       sets both banks of every map to every tile in. R_LIMIT_m writes are
+       served in that time. The dispatcher takes no channel word until the
+       mask clear and the state-bank clear have both finished, so the first
+       event after the reset meets the cleared masks.
    * - R_MERGE_WINDOW written while a head waits
      - Wait counts already running are compared with the new window from
        the next cycle on.
@@ -378,6 +433,10 @@ one the RTL gives, and the rows that a host may not expect say so.
    * - Counter read while it counts
      - Returns the count in the cycle the target serves the read. Later
        increments show in the next read, and none is lost.
+   * - R_MASK_DROPS_m or R_LIMIT_DROPS_m read while the merger drops
+     - The read takes the merger's count datapath for one cycle, in which no
+       feature passes, and returns every drop made before that cycle. No
+       drop is lost. R_IN_DROPS_x behaves as the row above.
    * - rx counter cleared in a cycle in which it counts
      - The clear wins, and that one count is lost.
    * - R_RX_ALIGN written while the link is locked
@@ -442,6 +501,13 @@ one the RTL gives, and the rows that a host may not expect say so.
    * - usb soft reset while a flash byte shifts or the PROGRAMN pulse runs
      - The shifter stops and the flash chip select rises at once, so the
        byte is cut short. The PROGRAMN pulse ends at once.
+   * - Mono source switch with a mask loaded
+     - The masks and limits belong to group 0, not to a channel, and stay in
+       force across the switch. Both channels' copies of the mask take every
+       host write and every swap of group 0, so the new source's events are
+       tested against the same banks from its first issued event on. Its
+       drops count in its own R_IN_DROPS_x. Words discarded at the switch
+       count in R_DISCARDS_x only.
    * - R_SOURCE written twice before the switch takes effect
      - The value present at the old source's next issued marker counts.
    * - Full-time word older than the channel's time
@@ -478,6 +544,14 @@ one the RTL gives, and the rows that a host may not expect say so.
    * - Link down on one sensor in the stereo image
      - The down channel's markers keep coming every 4 us, so the other
        group is not held. Register accesses to that rx domain get code 1.
+   * - Link loss on one sensor with masks loaded
+     - Masks, limits, pass counts and drop counters are kept, since only an
+       eng reset clears them. The down channel's markers and its
+       FT_LINK_DOWN and FT_LINK_UP marks pass as always, and its
+       R_IN_DROPS_x stops while no event arrives. After the relock its
+       events are tested against the same masks. A limit window that spans
+       the loss keeps its count. The other group's masks and limits are not
+       touched.
    * - R_RING_LIMIT_x written while the ring holds words or is full
      - The register takes the value at once, and the ring applies it the
        next time it is empty. Both ring pointers then restart at burst 0. A

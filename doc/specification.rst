@@ -792,6 +792,187 @@ of the rules needs block RAM. We kept the specification's 2,500 LUTs as our
 estimate. Synthesis gives 3,194 with the two hubs and the module time
 crossing.
 
+Region of interest and rate limit
+---------------------------------
+
+The host can take parts of each map out of its region of interest and limit
+the feature rate of each map. The dispatcher drops masked input before issue,
+so masked input such as a propeller in view costs no engine time, and the
+merger drops masked and surplus features on the way out. Both settings belong
+to the group's shadow set and take effect at the group's swap, in the same
+stream position as the kernels. Every result therefore stays a function of
+the stamped stream, and the bit-exact model follows both parts exactly.
+
+Tiles
+~~~~~
+
+Each map is cut into 40 x 30 tiles of 4 x 4 neurons (8 x 8 sensor pixels).
+Neuron (X, Y) lies in tile (X div 4, Y div 4), and tile (c, r) has the index
+t = 40r + c, from 0 to 1,199. The mask holds one bit per tile and map. A set
+bit keeps the tile in the map's region, and a cleared bit takes it out.
+
+Input side
+~~~~~~~~~~
+
+The dispatcher tests every event against the active masks of its group, all
+four maps in the mono image and the group's two maps in stereo. An event at
+(x, y) whose tile (x div 4, y div 4) is out in every map of the group is
+dropped and counted in R_IN_DROPS_x of its channel (in mono, the source in
+use). A dropped event makes no operation and no fire-mask entry, steps no lane
+generator, needs no credit and takes part in no stall. It is not counted in
+R_EVENTS_x or R_DISCARDS_x. Markers, full-time words and swaps always pass.
+
+A swap is tested before the mask. If a swap is due at an event, the swap is
+applied first and the event meets the new mask. When that event is then
+dropped, the swap still runs in full (both gaps, OP_SWAP with the event's
+time and the clear pass), and the event leaves the item queue after it with
+no operation.
+
+The test uses the event's own tile, not its window. This has three effects
+near a region's edge, and the model has all three.
+
+- A neuron inside the region and within two neurons of its edge misses the
+  events dropped just outside it. With tile column 1 out and column 0 in, an
+  event at x = 4 is dropped, and neurons 2 and 3 never see it although their
+  windows reach x = 4.
+- An event just inside the edge is issued, and the neurons of its window
+  that lie outside the region are removed at the output.
+- An event is kept while any map of its group has its tile in, so a map's
+  features near its own region edge also depend on the masks of the other
+  maps of its group. In stereo the other group's masks play no part.
+
+Output side and window limit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The merger tests every feature word of map m, in the order in which the
+expander produces them, with t the feature's time (the 32-bit time of its
+event).
+
+1. If the neuron's tile is out in the active mask of map m, the word is
+   dropped and counted in R_MASK_DROPS_m.
+2. The window of the word is w = t >> k(m). If w differs from the window of
+   the last word of map m that reached this step, the pass count of map m
+   restarts at 0.
+3. If N(m) is not 0 and the pass count equals N(m), the word is dropped and
+   counted in R_LIMIT_DROPS_m. Otherwise it is sent and the pass count rises
+   by one.
+
+Map m therefore passes at most N(m) features in each aligned window of
+2\ :sup:`k(m)` us of feature time, with k from 0 to 15 and N from 1 to
+65,535. N(m) = 0 turns the limit off. Windows start at multiples of
+2\ :sup:`k` us of module time and run on across the 2\ :sup:`32` wrap. Markers,
+swaps, marks, status words and register responses are never dropped, and a
+map's drops never change the output of another map. Because each map's
+features come from one group in a fixed order and are dated by that group's
+markers, the drops are the same in the RTL and the model, in stereo too,
+whatever the merge order. Together with the input side, a map sends no
+feature from a tile outside its region.
+
+Banks and swap
+~~~~~~~~~~~~~~
+
+- The mask of each map has an active and a shadow bank. The host writes the
+  shadow bank, 16 tiles per register write (`Formats <formats.rst>`__). At a
+  swap of the group, each of its maps whose shadow mask was written since the
+  group's last swap exchanges its two banks. The other maps keep theirs, so a
+  kernel-only swap leaves the masks alone.
+- After an exchange the shadow bank holds the mask that was active before it.
+  A host that changes a map's mask must therefore write all 75 words of that
+  map, or the words it leaves out come back from the older mask.
+- N and k are shadow registers per map (R_LIMIT_m). The swap copies them into
+  the active set, as it does the kernels, and the shadow keeps its value.
+- A swap that changes N(m) or k(m) restarts the pass count of map m at 0. The
+  next feature opens the aligned window of the new 2\ :sup:`k(m)` that holds
+  its time, and features passed before the swap in that window are not
+  counted, so that window can pass up to the old N plus the new N. A swap that
+  changes neither keeps the count and the window.
+- The dispatcher applies the new masks at the word that its swap is tagged
+  to, which is the first word tested with them. The merger applies them,
+  with N and k, when it pops the group's swap entry from the fire-mask FIFO.
+  Every feature of an earlier entry has then left its filter, so both sides
+  change between the same two events.
+- For mask and limit writes the swap stays pending from the tag until the
+  merger has popped the swap entry, which can be much later than the
+  dispatcher's copy while the host holds the output. A mask or R_LIMIT_m write
+  to a map of that group is refused with ERR_SWAP_PENDING in that time,
+  because the merger still reads the bank that the host would write. Kernel
+  writes keep their own shorter pending time. R_SWAP_ARM bits 3:2 show the
+  merger's part.
+- A mask write is included whole in a swap tagged to any word taken after the
+  cycle in which the write is served. A mask write takes 16 cycles in the RAM,
+  so while one is in progress and the group's swap is armed, the dispatcher
+  takes no word for that group.
+
+Reset
+~~~~~
+
+At power-up and at every eng reset both banks of every map hold every tile
+in, N and k are 0 in both sets, the pass counts and windows are 0, and the
+drop counters are 0. An hr, usb or rx reset leaves all of them alone.
+
+The mask clear starts together with the state-bank clear when the eng reset
+ends. It writes every word of each mask RAM through both ports and takes
+1,024 eng cycles, against 768 for the state clear. Until it has finished,
+mask writes are refused with ERR_IN_RESET, and the dispatcher takes no
+channel word, so no event can be tested against tiles from before the reset.
+Kernel and R_LIMIT_m writes are served during both clears.
+
+Counters
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 56
+
+   * - Register
+     - Held in
+     - Counts
+   * - R_IN_DROPS_A, R_IN_DROPS_B
+     - dispatcher
+     - Events dropped by the input-side test, per channel.
+   * - R_MASK_DROPS_0 to _3
+     - merger
+     - Feature words of map m dropped by its mask.
+   * - R_LIMIT_DROPS_0 to _3
+     - merger
+     - Feature words of map m dropped by its window limit.
+
+All of them are 32 bits wide, wrap modulo 2\ :sup:`32` and are read-only.
+Only an eng reset clears them. A read of R_IN_DROPS_x behaves as every other
+dispatcher counter. The merger's counts are read through its count datapath,
+which takes one cycle for the read, in which no feature passes, so a read
+returns every drop made before it and none is lost.
+
+Implementation
+~~~~~~~~~~~~~~
+
+Each copy of the mask is one DP16KD as 2048 x 9, addressed by tile row and
+column, {y[6:2], x[7:2]}. Bits 3:0 hold bank 0 of maps 0 to 3 and bits 7:4
+bank 1, so one read gives both banks of every map for one tile, and a bank
+select per map picks the active one. Port A serves the lookups and port B
+the host writes, each a read-modify-write of 16 words, and the clear. There
+are three copies, all written together: one per dispatcher channel and one in
+the merger. A copy shared by the two channels would leave no free port for
+host writes while a stereo backlog drains. The dispatcher thus takes 2 of its
+4 EBR and the output unit 7 of its 10.
+
+The dispatcher looks up each event as it is taken, and flips its bank select
+of a map where it tags a swap that exchanges that map. This is the stream
+position of the swap, so the drop is decided before the item queue and a
+dropped event costs no issue cycle. The merger keeps, per map, the pass count,
+the window and both drop counts in a four-entry RAM with one
+shared incrementer, compare and window test, forwarding the last write. At
+most one feature passes per cycle, so only one map's counts change in a
+cycle.
+
+Each of the two units may grow by at most a tenth of its LUT4 count in each
+image, measured against the commit before the change with
+``scripts/growth_check.py``. In mono that is 319 LUT4 for the dispatcher
+(3,194) and 271 for the output unit (2,718). The per-map counts in flops
+would need about 440 LUT4 in the merger alone, which is why they share one
+datapath. The new logic is synthesized alone in both images before it joins
+the rest.
+
 HyperRAM device
 ---------------
 
