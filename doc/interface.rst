@@ -403,7 +403,8 @@ one the RTL gives, and the rows that a host may not expect say so.
      - Written to the shadow set as usual. The clear does not refuse it.
    * - Mask write during the mask clear after an eng reset
      - OW_REG_ERROR with code 1 (ERR_IN_RESET), and nothing is written. The
-       mask clear runs for 1,024 eng cycles from the end of the eng reset and
+       mask clear starts when the eng reset ends, lasts as long as the
+       specification gives (Region of interest and rate limit, Reset) and
        sets both banks of every map to every tile in. R_LIMIT_m writes are
        served in that time. The dispatcher takes no channel word until the
        mask clear and the state-bank clear have both finished, so the first

@@ -899,9 +899,11 @@ Banks and swap
   writes keep their own shorter pending time. R_SWAP_ARM bits 3:2 show the
   merger's part.
 - A mask write is included whole in a swap tagged to any word taken after the
-  cycle in which the write is served. A mask write takes 16 cycles in the RAM,
-  so while one is in progress and the group's swap is armed, the dispatcher
-  takes no word for that group.
+  cycle in which the write is served. Its 16 tiles take several cycles to
+  write into the RAMs, so while a mask write is in progress and the group's
+  swap is armed, the dispatcher takes no word for that group. The issue model
+  leaves this hold out. Fed the take cycles of a run, as in the compare, it is
+  not affected by it.
 
 Reset
 ~~~~~
@@ -950,20 +952,22 @@ Each copy of the mask is one DP16KD as 2048 x 9, addressed by tile row and
 column, {y[6:2], x[7:2]}. Bits 3:0 hold bank 0 of maps 0 to 3 and bits 7:4
 bank 1, so one read gives both banks of every map for one tile, and a bank
 select per map picks the active one. Port A serves the lookups and port B
-the host writes, each a read-modify-write of 16 words, and the clear. There
-are three copies, all written together: one per dispatcher channel and one in
-the merger. A copy shared by the two channels would leave no free port for
-host writes while a stereo backlog drains. The dispatcher thus takes 2 of its
-4 EBR and the output unit 7 of its 10.
+the host writes and the clear. A host write is a read-modify-write of 16
+words, and it is acknowledged once every copy has written all 16, so a
+second mask write never meets one in progress. There are three copies, all
+written together: one per dispatcher channel and one in the merger. A copy
+shared by the two channels would leave no free port for host writes while a
+stereo backlog drains. In the mono image both dispatcher copies follow group
+0, so either channel can become the source. The dispatcher thus takes 2 of
+its 4 EBR and the output unit 7 of its 10.
 
 The dispatcher looks up each event as it is taken, and flips its bank select
 of a map where it tags a swap that exchanges that map. This is the stream
 position of the swap, so the drop is decided before the item queue and a
-dropped event costs no issue cycle. The merger keeps, per map, the pass count,
-the window and both drop counts in a four-entry RAM with one
-shared incrementer, compare and window test, forwarding the last write. At
-most one feature passes per cycle, so only one map's counts change in a
-cycle.
+dropped event costs no issue cycle. The merger keeps, per map, the pass
+count, the window and both drop counts in a four-entry RAM with one shared
+incrementer, compare and window test, forwarding the last write. At most one
+feature passes per cycle, so only one map's counts change in a cycle.
 
 Each of the two units may grow by at most a tenth of its LUT4 count in each
 image, measured against the commit before the change with
