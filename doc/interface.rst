@@ -550,9 +550,10 @@ one the RTL gives, and the rows that a host may not expect say so.
        eng reset clears them. The down channel's markers and its
        FT_LINK_DOWN and FT_LINK_UP marks pass as always, and its
        R_IN_DROPS_x stops while no event arrives. After the relock its
-       events are tested against the same masks. A limit window that spans
-       the loss keeps its count. The other group's masks and limits are not
-       touched.
+       events are tested against the same masks. The limit windows follow
+       feature time, which the down channel's markers keep moving, so the
+       first feature after the relock counts in the window that holds its
+       time. The other group's masks and limits are not touched.
    * - R_RING_LIMIT_x written while the ring holds words or is full
      - The register takes the value at once, and the ring applies it the
        next time it is empty. Both ring pointers then restart at burst 0. A
