@@ -55,14 +55,9 @@ constexpr int tick_shift_max = 11;
 constexpr int threshold_reset = 256;
 
 // REGION AND LIMIT REGISTERS
-constexpr uint16_t r_in_drops_a = 0x2012;
-constexpr uint16_t r_in_drops_b = 0x2013;
-constexpr uint16_t r_limit_base = 0x2014;        // + map
-constexpr uint16_t r_mask_drops_base = 0x2018;   // + map
-constexpr uint16_t r_limit_drops_base = 0x201C;  // + map
-constexpr uint16_t r_mask_base = 0x2200;         // + 128 * map + word
+constexpr uint16_t r_limit_base = 0x2014;   // + map
+constexpr uint16_t r_mask_base = 0x2200;    // + 128 * map + word
 constexpr int mask_map_stride = 128;
-constexpr int limit_shift_max = 15;
 
 // LANE ARITHMETIC
 int32_t decay_fraction(int k);
@@ -126,7 +121,7 @@ struct Counters {
   std::array<uint64_t, 2> discarded{};       // per channel, words
   std::array<uint64_t, 2> source_starts{};   // per channel
   uint64_t events_before_time = 0;           // events issued before the first full-time word
-  std::array<uint32_t, 2> in_drops{};        // per channel; like the others, kept over engine resets
+  std::array<uint32_t, 2> in_drops{};        // per channel, kept over engine resets like the others
   std::array<uint32_t, map_count> mask_drops{};
   std::array<uint32_t, map_count> limit_drops{};
 };
