@@ -1076,6 +1076,64 @@ TEST(region_and_limit_swap_mid_window) {
   CHECK(!model.active_mask(1)[10 * 40 + 5]);
 }
 
+// The mask belongs to the group, so it holds across a mono source switch. Masked events of the
+// new source count on its own channel, and words discarded at the switch are not tested.
+TEST(region_across_mono_switch) {
+  snn::Model model = single_feature_model();
+  for (int map = 0; map < 4; ++map) write_mask(model, map, [](int column, int) { return column < 20; });
+  arm_swap(model, 0, 1);
+  full_time(model, 0, 2, 1000);
+  full_time(model, 1, 2, 995);
+  model.take(0, event(100, 10, 0));       // A, masked
+  model.take(0, event(10, 10, 0));
+  model.write_register(0x2000, 1);
+  model.take(0, marker(1002));
+  model.take(1, event(120, 20, 0));       // B behind engine time, discarded
+  full_time(model, 1, 3, 1004);
+  model.take(1, event(120, 30, 0));       // B, masked
+  model.take(1, event(20, 30, 0));
+  model.take(0, event(130, 40, 0));       // A, discarded
+  check_words(words_of(model, 0),
+              {expect_swap(0, 0, 1000), expect_mark(0, 2, 1000), expect_marker(0, 1000), expect_feature(0, 10, 10, 1000),
+               expect_marker(0, 1002), expect_mark(0, 3, 1004), expect_marker(0, 1004), expect_feature(0, 20, 30, 1004)},
+              __LINE__);
+  CHECK_EQ(model.counters().in_drops[0], 1);
+  CHECK_EQ(model.counters().in_drops[1], 1);
+  CHECK_EQ(model.counters().discarded[1], 2);   // its first full-time word and the event behind
+  CHECK_EQ(model.counters().discarded[0], 1);
+}
+
+// Each stereo group counts its maps' windows on its own time, whatever the other group does.
+TEST(limit_per_map_in_stereo) {
+  snn::Model model(true);
+  for (int map : {0, 2}) {
+    set_tap(model, map, 0, 12, 1);
+    set_threshold(model, map, 1);
+  }
+  set_limit(model, 0, 1, 4);
+  set_limit(model, 2, 2, 4);
+  arm_swap(model, 0, 3);
+  full_time(model, 0, 2, 1600);
+  full_time(model, 1, 2, 3200);
+  for (int index = 0; index < 3; ++index) {
+    model.take(0, event(10 + 5 * index, 10, 0));
+    model.take(1, event(10 + 5 * index, 10, 0));
+  }
+  model.take(1, marker(3216));
+  model.take(1, event(50, 10, 0));
+  model.take(0, event(50, 10, 0));
+  check_words(words_of(model, 0),
+              {expect_swap(0, 0, 1600), expect_mark(0, 2, 1600), expect_marker(0, 1600), expect_feature(0, 10, 10, 1600)},
+              __LINE__);
+  check_words(words_of(model, 1),
+              {expect_swap(1, 0, 3200), expect_mark(1, 2, 3200), expect_marker(1, 3200), expect_feature(2, 10, 10, 3200),
+               expect_feature(2, 15, 10, 3200), expect_marker(1, 3216), expect_feature(2, 50, 10, 3216)},
+              __LINE__);
+  CHECK_EQ(model.counters().limit_drops[0], 3);
+  CHECK_EQ(model.counters().limit_drops[2], 1);
+  CHECK_EQ(model.counters().limit_drops[1] + model.counters().limit_drops[3], 0);
+}
+
 TEST(region_and_limit_after_engine_reset) {
   snn::Model model = single_feature_model();
   write_mask(model, 0, [](int, int) { return false; });
