@@ -545,8 +545,8 @@ channel g is group g.
      - RW
      - 0
      - [15:0] N, the most feature words map m sends in one window, 0 for no
-       limit. [19:16] k, the window of 2\ :sup:`k` us. Shadow set, read back
-       as written (R_LIMIT_BASE).
+       limit. [19:16] k, the window of 2\ :sup:`k` us. [31:20] are ignored
+       and read 0. Shadow set, read back as written (R_LIMIT_BASE).
    * - 0x2018 + m
      - R_MASK_DROPS_m
      - R
