@@ -314,6 +314,10 @@ follows.
 - With every tile in and N = 0 in every map, which is the state after power-up
   and after every eng reset, the output is the same as without the change.
 
+The RTL of this change is not written yet, so the rows of the table below
+that name the mask, the limit or their counters give the outcome that it
+must have. Only the model has been checked against them.
+
 Register map
 ------------
 

@@ -803,6 +803,11 @@ to the group's shadow set and take effect at the group's swap, in the same
 stream position as the kernels. Every result therefore stays a function of
 the stamped stream, and the bit-exact model follows both parts exactly.
 
+The RTL of this change is not written yet. The bit-exact model and the issue
+model follow this section, and their unit tests are so far the only checks
+of it. The top-level cases run with every tile in and N = 0 still equal the
+model.
+
 Tiles
 ~~~~~
 
