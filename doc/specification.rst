@@ -805,8 +805,10 @@ the stamped stream, and the bit-exact model follows both parts exactly.
 
 The RTL of this change is not written yet. The bit-exact model and the issue
 model follow this section, and their unit tests are so far the only checks
-of it. The top-level cases run with every tile in and N = 0 still equal the
-model.
+of it. With every tile in and N = 0 the extended model still equals the RTL
+in the top-level cases sustained_25m_stereo and swap_tick_change_mono, and
+the issue model in rate_features_mono and rate_features_stereo, which are
+the ones run with it.
 
 Tiles
 ~~~~~
