@@ -1070,8 +1070,10 @@ feature passes per cycle, so only one map's counts change in a cycle.
 
 Each of the two units may grow by at most a tenth of its LUT4 count in each
 image, measured against the commit before the change with
-``scripts/growth_check.py``. In mono that is 319 LUT4 for the dispatcher
-(3,194) and 271 for the output unit (2,718). The per-map counts in flops
+``scripts/growth_check.py``. The baseline is commit 21177c9, recorded in
+``synth/growth_baseline.tsv`` and checked in CI (growth_check). That allows
+315 LUT4 for the dispatcher (3,150) and 283 for the output unit (2,835) in
+mono, and 412 (4,123) and 349 (3,495) in stereo. The per-map counts in flops
 would need about 440 LUT4 in the merger alone, which is why they share one
 datapath. The new logic is synthesized alone in both images before it joins
 the rest.
