@@ -258,19 +258,23 @@ its CK pads (see `Floorplan`_).
 The last column is the worst routed delay of each row against its bound, or
 against the related-clock limit, over both images of the final
 place-and-route round, with the run that gave it. That round is the release
-run of commit cc8ad58, all eight runs. ``pnr/crossing_table.py`` fills the
-column from the ``pnr/path_check.py`` report of each run (``paths.txt``). It
-is the release step crossing_table, which writes ``build/crossing_table.txt``
-and fails on a missing report, an unparsed line or a row without a path. In
-the release run of cc8ad58 it was run by hand on the same reports.
+run of commit dc6c1d6, and the column covers the six of its runs that
+finished (mono seeds 1 to 4, stereo seeds 1 and 2), because stereo seeds 3
+and 4 were stopped before they wrote a report. ``pnr/crossing_table.py``
+fills the column from the ``pnr/path_check.py`` report of each run
+(``paths.txt``). It is the release step crossing_table, which writes
+``build/crossing_table.txt`` and fails on a missing report, an unparsed line
+or a row without a path. It failed in that release run for the two missing
+reports, and its rows were taken over the six reports by hand.
 It takes the clock crossing and reset path tables for each row's
 destinations, both pointer directions for the FIFOs, and the related
 transfer rows of u_hr_phy_a and u_hr_phy_b for the CK enables. The reset
 path table gives no bound, so its rows are set against the shorter period
 as well (10 ns on both sides).
 
-The mono image has no module time crossing, because only the stereo merger
-reads module time in eng_clk and synthesis removes the unused synchronizer.
+The mono image has no module time or spill mode crossing, because only the
+stereo merger reads them in eng_clk and synthesis removes the unused
+synchronizers.
 The power-on reset shows no path because the PLL's lock output is not a
 clocked register, and the check traces crossings from clocked launches only.
 
@@ -282,65 +286,85 @@ clocked register, and the check traces crossings from clocked launches only.
      - Carries
      - Form
      - Worst routed delay against its bound, final round
-   * - rx_a, rx_b to hr
+   * - rx_a to hr
      - Pooled events
      - Asynchronous FIFO, 16 x 512, Gray pointers
-     - 3.09 of 10.00 ns (stereo seed 2)
-   * - rx_a, rx_b to hr
+     - 1.84 of 10.00 ns (mono seed 1)
+   * - rx_b to hr
+     - Pooled events
+     - Asynchronous FIFO, 16 x 512, Gray pointers
+     - 2.86 of 10.00 ns (mono seed 1)
+   * - rx_a to hr
      - Lock state and activity
      - Two-flop synchronizers
-     - 2.65 of 10.00 ns (stereo seed 3)
-   * - rx_a, rx_b to hr
+     - 2.37 of 10.00 ns (stereo seed 1)
+   * - rx_b to hr
+     - Lock state and activity
+     - Two-flop synchronizers
+     - 1.64 of 10.00 ns (mono seed 3)
+   * - rx_a to hr
      - Good and bad word pulses
      - Toggle synchronizers
-     - 2.27 of 10.00 ns (stereo seed 2)
+     - 1.70 of 10.00 ns (mono seed 3)
+   * - rx_b to hr
+     - Good and bad word pulses
+     - Toggle synchronizers
+     - 1.59 of 10.00 ns (mono seed 1)
+   * - rx_b to hr
+     - Receiver B's reset left, to the rx crossing's read side
+     - Two-flop synchronizer
+     - 6.50 of 10.00 ns (mono seed 1)
    * - hr to eng
      - Channel words, per channel
      - Asynchronous FIFO, 16 x 1,024, Gray pointers, block RAM written from
        registers with the write pointer shown in the same cycle
-     - 1.85 of 10.00 ns (mono seed 3)
+     - 2.31 of 10.00 ns (stereo seed 1)
    * - hr to eng
      - Module time
      - Gray-coded 32-bit time, at most one step per 50 source cycles
-     - 1.80 of 10.00 ns (stereo seed 2), stereo only
+     - 2.08 of 10.00 ns (stereo seed 2), stereo only
+   * - hr to eng
+     - Spill mode per channel, the merger's backlog bits
+     - Two-flop synchronizers
+     - 2.69 of 10.00 ns (stereo seed 1), stereo only
    * - eng to hr
      - Eng domain left reset, source start per channel
      - Two-flop synchronizer (reset) and toggle synchronizers (source start)
-     - 6.35 of 10.00 ns (stereo seed 4)
+     - 5.27 of 10.00 ns (stereo seed 2)
    * - eng to usb
      - Output words
      - Asynchronous FIFO, 32 x 512, Gray pointers
-     - 1.79 of 10.00 ns (mono seed 4)
+     - 1.99 of 10.00 ns (stereo seed 1)
    * - hr to usb
      - Link status and sticky bits
      - Toggle handshake into the bridge priority path
-     - 2.83 of 10.00 ns (stereo seed 3)
+     - 2.75 of 10.00 ns (mono seed 2)
    * - usb to hr, eng, rx_a, rx_b
      - Register transactions
      - Toggle handshake, one in flight, data held stable, time-out
-     - 3.35 of 10.00 ns (stereo seed 1)
+     - 3.33 of 10.00 ns (stereo seed 2)
    * - usb to every domain
      - Soft reset pulses
      - Toggle synchronizers into the reset controller
-     - 2.40 of 10.00 ns (stereo seed 4)
+     - 1.79 of 10.00 ns (mono seed 3)
    * - hr to rx_a, rx_b
      - Link monitor holds
      - Reset synchronizer, asynchronous assert
-     - 2.13 of 10.00 ns (mono seed 3)
+     - 2.00 of 10.00 ns (mono seed 1)
    * - hr to hr_clk90, per controller
      - Controller reset copy to the CK output cells
      - Reset synchronizer on hr_clk90, asynchronous assert
-     - 4.78 of 10.00 ns (mono seed 3)
+     - 4.29 of 10.00 ns (mono seed 2)
    * - hr to hr_clk90, controller A
      - CK enable, ck_en_p and ck_en_n to the CK output cells, beside the CK
        pads in bank 6
      - Related clocks, limit 2.3 ns
-     - 1.49 of 2.30 ns (stereo seed 3)
+     - 1.57 of 2.30 ns (mono seed 1)
    * - hr to hr_clk90, controller B
      - CK enable, ck_en_p and ck_en_n to the CK output cells, beside the CK
        pads in bank 3
      - Related clocks, limit 2.3 ns
-     - 1.78 of 2.30 ns (stereo seed 3)
+     - 1.61 of 2.30 ns (stereo seed 2)
    * - PLL lock to every domain
      - Power-on reset
      - Reset synchronizer, asynchronous assert
@@ -348,7 +372,7 @@ clocked register, and the check traces crossings from clocked launches only.
    * - Each domain to its crossings
      - The other side's reset
      - Synchronized inside each FIFO and handshake
-     - 6.76 of 10.00 ns (mono seed 1)
+     - 5.19 of 10.00 ns (mono seed 4)
 
 The link input gearing (200 MHz edge clock to rx_x_clk) and the HyperRAM
 I/O cells use dedicated clocking in the I/O logic and are timed by the tools,
@@ -539,7 +563,8 @@ The placed runs are recorded in ``runs/``.
 The release step site_report (``pnr/site_report.py``) lists the sites that
 each unit takes in every block RAM and multiplier row of the routed seed 1
 runs, and fails on a cell outside the rows of its kind or a row over its 52
-sites. Run by hand on the release run of cc8ad58, it gives the table below.
+sites. In the release run of commit dc6c1d6 it gives the table below, the
+same as in the release run of cc8ad58.
 
 .. list-table::
    :header-rows: 1
@@ -669,10 +694,12 @@ Placement picture
 
 ``pnr/placement_png.py`` draws each placed run, one colour per unit, and the
 run records in ``runs/`` keep the pictures. The final placement is that of
-the release run of commit cc8ad58,
-``runs/2026-12-21-release-cc8ad58/placement-stereo.png`` and
-``placement-mono.png`` (seed 1), the first in which both images meet every
-clock on all four seeds.
+the release run of commit dc6c1d6,
+``runs/2026-12-22-release-dc6c1d6/placement-stereo.png`` and
+``placement-mono.png`` (seed 1), with the bridge's region under the top
+pads. Its stereo seed 1 misses hr_clk by 0.64 MHz. The last placement in
+which both images met every clock on all four seeds is that of the release
+run of cc8ad58 (``runs/2026-12-21-release-cc8ad58``).
 
 Earlier pictures show how the floorplan came about:
 
