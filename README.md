@@ -128,8 +128,9 @@ seeds, with the bridge's pins in fabric flops and the host-hold idle counts abov
 Each figure below names the commit or run it comes from. The release run (`make release`,
 `runs/2026-12-22-release-dc6c1d6`) is of commit dc6c1d6. `.ci/run` (which runs `make test`)
 passed on a clean clone of dc6c1d6 with an empty HOME in 20 minutes while the release run shared
-the machine (70 steps, `70 passed, 0 failed`, 42 planted faults caught). Later commits add run
-records and documents and change no RTL, constraint, flow setting or test.
+the machine, and again on a clean clone of cd5866e, which adds the release run's record and the
+hand-off's crossing table, in 15 minutes (70 steps, `70 passed, 0 failed`, 42 planted faults
+caught). Later commits change only this file.
 
 | Item | State | Evidence |
 |---|---|---|
