@@ -58,12 +58,13 @@ g++ 12 and Python 3. Debian packages are installed by the scripts: `python3-docu
 `make release` also runs line coverage (`scripts/coverage.sh`), the smoke test on the synthesized
 netlist (`tb/netlist/run.sh`) and the multiboot image (`scripts/multiboot.sh`, ecpmulti).
 
-## Release 1.1
+## Release 1.1 candidate
 
-Release 1.1 is commit dc6c1d6. Every figure in this section comes from one `make release` run of
+The release 1.1 candidate is commit dc6c1d6. Every figure in this section comes from one `make release` run of
 it on a clean clone with an empty build folder and an empty HOME
 (`runs/2026-12-22-release-dc6c1d6`, 54 minutes). It ended `32 passed, 2 failed` with four listed
-known misses, so the release rule is not met: the stereo image misses hr_clk on seed 1.
+known misses, so the release rule is not met: the stereo image misses hr_clk on seed 1, and
+release 1.0 stays the last release that meets it.
 
 Changes since release 1.0 (commit cc8ad58):
 
