@@ -60,8 +60,8 @@ netlist (`tb/netlist/run.sh`) and the multiboot image (`scripts/multiboot.sh`, e
 
 ## Release 1.1 candidate
 
-The release 1.1 candidate is commit dc6c1d6. Every figure in this section comes from one `make release` run of
-it on a clean clone with an empty build folder and an empty HOME
+The release 1.1 candidate is commit dc6c1d6. Every figure in this section comes from one
+`make release` run of it on a clean clone with an empty build folder and an empty HOME
 (`runs/2026-12-22-release-dc6c1d6`, 54 minutes). It ended `32 passed, 2 failed` with four listed
 known misses, so the release rule is not met: the stereo image misses hr_clk on seed 1, and
 release 1.0 stays the last release that meets it.
