@@ -621,6 +621,15 @@ module shell_spill_tb #(
                                         sent.size(), ring_words, waited / 100));
   endtask
 
+  task automatic wait_check_slice(input int limit_cycles);
+    int slices_start = check_slices;
+    int waited = 0;
+    while (check_slices == slices_start && waited < limit_cycles) begin
+      cycles(1);
+      waited++;
+    end
+  endtask
+
   task automatic wait_state(input logic [3:0] state, input int limit_us);
     int waited = 0;
     while (train_status[27:24] != state && waited < limit_us * 100) begin
@@ -883,19 +892,14 @@ module shell_spill_tb #(
   task automatic failed_capture();
     int errors_start, ledger_start, status_start, drops_start, writes_start, reads_start;
     int failed_start, stays_start, reads_untrained_start, writes_wait_start, reads_at_backlog, reads_after;
-    int slices_start, waited;
+    int waited;
     logic [31:0] status_start_word;
     real slice_at;
 
     begin_phase("capture failed");
     in_percent   = 30;
     out_percent  = 60;
-    slices_start = check_slices;
-    waited = 0;
-    while (check_slices == slices_start && waited < 120_000) begin
-      cycles(1);
-      waited++;
-    end
+    wait_check_slice(120_000);
     slice_at = $realtime;
     while ($realtime - slice_at < 700_000.0) cycles(100);
 
@@ -915,12 +919,7 @@ module shell_spill_tb #(
     microseconds(100);
     out_percent = 25;
     reads_at_backlog = read_bursts;
-    slices_start = check_slices;
-    waited = 0;
-    while (check_slices == slices_start && waited < 40_000) begin
-      cycles(1);
-      waited++;
-    end
+    wait_check_slice(40_000);
     u_hram.eye_closed = 1;
     check("check slice starts while the output is read from the ring", train_status[27:24] == ST_CHECK &&
           ring_words > 1000 && read_bursts - reads_at_backlog >= 4,
@@ -1077,19 +1076,14 @@ module shell_spill_tb #(
   task automatic failed_local_sweep();
     int errors_start, ledger_start, status_start, drops_start, writes_start, reads_start;
     int failed_start, stays_start, full_start, sweep_writes_start, reads_at_backlog, reads_after;
-    int slices_start, waited;
+    int waited;
     logic [31:0] status_start_word;
     real slice_at, local_us, full_us;
 
     begin_phase("failed local sweep");
     in_percent   = 30;
     out_percent  = 60;
-    slices_start = check_slices;
-    waited = 0;
-    while (check_slices == slices_start && waited < 120_000) begin
-      cycles(1);
-      waited++;
-    end
+    wait_check_slice(120_000);
     slice_at = $realtime;
     while ($realtime - slice_at < 700_000.0) cycles(100);
 
@@ -1109,12 +1103,7 @@ module shell_spill_tb #(
     microseconds(100);
     out_percent = 25;
     reads_at_backlog = read_bursts;
-    slices_start = check_slices;
-    waited = 0;
-    while (check_slices == slices_start && waited < 40_000) begin
-      cycles(1);
-      waited++;
-    end
+    wait_check_slice(40_000);
     u_hram.eye_closed = 1;
     read_wait_max_us  = 0.0;
     check("check slice starts while the output is read from the ring", train_status[27:24] == ST_CHECK &&
