@@ -131,7 +131,9 @@ Each figure below names the commit or run it comes from. The release run (`make 
 passed on a clean clone of dc6c1d6 with an empty HOME in 20 minutes while the release run shared
 the machine, and again on a clean clone of cd5866e, which adds the release run's record and the
 hand-off's crossing table, in 15 minutes (70 steps, `70 passed, 0 failed`, 42 planted faults
-caught). Later commits change only this file.
+caught). Later commits change this file and put four copies of one wait loop of the spill
+testbench into a task, after which unit_spill, unit_spill_retrain and unit_spill_full_sweep gave the
+same 156, 183 and 183 passing checks and `.ci/run` passed again (see the last commit).
 
 | Item | State | Evidence |
 |---|---|---|
