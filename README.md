@@ -133,7 +133,8 @@ the machine, and again on a clean clone of cd5866e, which adds the release run's
 hand-off's crossing table, in 15 minutes (70 steps, `70 passed, 0 failed`, 42 planted faults
 caught). Later commits change this file and put four copies of one wait loop of the spill
 testbench into a task, after which unit_spill, unit_spill_retrain and unit_spill_full_sweep gave the
-same 156, 183 and 183 passing checks and `.ci/run` passed again (see the last commit).
+same 156, 183 and 183 passing checks and `.ci/run` passed again on a clean clone of b7f3827 in 15
+minutes (`70 passed, 0 failed`). The commit after it changes only this file.
 
 | Item | State | Evidence |
 |---|---|---|
