@@ -392,7 +392,7 @@ given only the requirements and the change.
        other's. Times compare in full 32-bit width. The
        leader's own spill mode is not asked, because B spills once it has
        been held a few hundred microseconds. The held count of row S1 is
-       removed. B's bound is 185.7 us (`Rates and buffers <rates.rst>`__,
+       removed. B's bound is 185.8 us (`Rates and buffers <rates.rst>`__,
        Sustained group beside a backlog).
      - The merger's unit testbench in CI (unit_output), which checks the
        cycle in which lead is entered. tb_lead_stereo in CI, with A above

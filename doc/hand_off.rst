@@ -557,7 +557,13 @@ stamping meets its handshake within a cycle; unconstrained, it was placed
 beside the receiver in the thirteenth round. The hr to eng crossings keep
 their block RAMs in row 46 with the dispatcher and write them from
 registers (cdc_fifo WRITE_STAGE), because the write from channel A's output
-multiplexer took 11.1 ns in the thirteenth round. DSP row 34 is left free.
+multiplexer took 11.1 ns in the thirteenth round. Each channel also hands
+its words to the crossing through a two-word slice, because the crossing's
+write take and full flag, formed from channel A's output valid 35 rows
+away, took 10.06 ns in the stereo seed 1 run of dc6c1d6. The slice takes no
+word while the crossing is closed and is flushed by the restart pulse, so an
+eng reset still loses only words that the crossing would have lost. The
+slice has no region. DSP row 34 is left free.
 The placed runs are recorded in ``runs/``.
 
 The release step site_report (``pnr/site_report.py``) lists the sites that

@@ -1038,18 +1038,18 @@ one:
      - 3,072
    * - Channel output queue
      - 8
-   * - hr to eng crossing and its registered slice
-     - 1,026
+   * - hr to eng crossing and its two registered slices
+     - 1,028
    * - Dispatcher item queue
      - 4
    * - Fire-mask FIFO and head register
      - 513
    * - Total
-     - 4,623
+     - 4,625
 
 We take A's drain rate as the sustained 25 Mev/s with markers, 26 M words/s,
 which is the least the module must take from a sensor. The watermark alone
-then gives 3,072 / 26 = 118.2 us, and the whole path 4,623 / 26 = 177.8 us.
+then gives 3,072 / 26 = 118.2 us, and the whole path 4,625 / 26 = 177.9 us.
 That is more than the 50 us window, so the lag decides.
 
 .. list-table::
@@ -1059,7 +1059,7 @@ That is more than the 50 us window, so the lag decides.
    * - Stage, B's worst case beside A's backlog
      - us
    * - Merge wait, A's lag when its channel enters spill mode
-     - 177.8
+     - 177.9
    * - Lead entry after A's spill flag, at most five eng_clk cycles
      - 0.1
    * - Link, rx crossing and stamping
@@ -1069,14 +1069,14 @@ That is more than the 50 us window, so the lag decides.
    * - Expansion, output FIFO and bridge
      - 6.5
    * - Total
-     - 185.7
+     - 185.8
 
-The margin is 14.3 us. B's queue that built up during the wait drains
+The margin is 14.2 us. B's queue that built up during the wait drains
 afterwards, and each of its entries has waited no longer than the first,
 as long as B is drained faster than its 26 M words/s input. Note that the
 figure leaves out a swap with its clear pass on group 1 in the same
 interval. With the 18.5 us line of the sustained budget added, the bound is
-204.2 us and misses 200 us. If A drains faster than the sustained rate, its
+204.3 us and misses 200 us. If A drains faster than the sustained rate, its
 lag at spill entry is smaller in proportion. At A's burst drain of
 48.4 Mev/s (`Hazard rate`_), 49.4 M words/s, the whole path takes 94 us.
 
@@ -1086,7 +1086,7 @@ from then on without spilling, and its features and markers stayed within
 113.3 us.
 
 A HyperRAM that is not yet trained keeps A in bypass until its queue is
-full, and the lag can then reach 5,647 / 26 = 217 us before the channel
+full, and the lag can then reach 5,649 / 26 = 217 us before the channel
 drops words. This bound holds only with the controller ready.
 
 Link-loss budget

@@ -750,7 +750,9 @@ The dispatcher takes at most one word per cycle from the two hr to eng
 crossings, in round robin when both have words, so the two channels share
 75 M words/s. Each crossing ends in a registered slice of two words that is
 placed with the dispatcher, so the take decision does not reach the
-crossing's read pointer, which sits with the channel. A word is taken only when its group's item queue has room,
+crossing's read pointer, which sits with the channel. Each crossing also
+begins in a two-word slice, which an eng restart flushes (`Hand-off
+<hand_off.rst>`__, Floorplan). A word is taken only when its group's item queue has room,
 except for the unselected channel in the mono image. In stereo, group g
 takes channel g. In mono, group 0 takes the channel selected by R_SOURCE and
 the other channel is read at full rate and discarded, with its time tracked.

@@ -8,6 +8,7 @@ module cdc_fifo #(parameter int WIDTH = 16, parameter int DEPTH_LOG2 = 9, parame
   input  logic                  wr_valid,
   input  logic [WIDTH-1:0]      wr_data,
   output logic                  wr_ready,
+  output logic                  wr_open,    // read side out of reset and settled
   input  logic                  rd_clk,
   input  logic                  rd_rst,
   output logic                  rd_valid,
@@ -56,6 +57,8 @@ module cdc_fifo #(parameter int WIDTH = 16, parameter int DEPTH_LOG2 = 9, parame
 
   sync_bit u_wr_running (.clk(rd_clk), .rst(rd_rst), .d(~wr_rst),  .q(wr_running));
   sync_bit u_rd_open    (.clk(wr_clk), .rst(wr_rst), .d(rd_open),  .q(rd_open_seen));
+
+  assign wr_open = rd_open_seen;
 
   always_ff @(posedge rd_clk or posedge rd_rst)
     if (rd_rst)           rd_settle <= '0;

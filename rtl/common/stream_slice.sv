@@ -2,6 +2,7 @@
 module stream_slice #(parameter int WIDTH = 16) (
   input  logic             clk,
   input  logic             rst,
+  input  logic             flush,     // drop both words, and the one taken in this cycle
   input  logic             in_valid,
   input  logic [WIDTH-1:0] in_data,
   output logic             in_ready,
@@ -22,6 +23,9 @@ module stream_slice #(parameter int WIDTH = 16) (
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
+      out_valid  <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (flush) begin
       out_valid  <= 1'b0;
       skid_valid <= 1'b0;
     end else if (!out_valid || out_ready) begin

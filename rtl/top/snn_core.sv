@@ -162,6 +162,7 @@ module snn_core import snn_pkg::*; #(
     stream_slice #(.WIDTH(16)) u_rx_slice (
       .clk      (rx_clk_of[channel]),
       .rst      (rx_rst_of[channel]),
+      .flush    (1'b0),
       .in_valid (ev_valid[channel]),
       .in_data  (ev_word[channel]),
       .in_ready (ev_ready[channel]),
@@ -176,6 +177,7 @@ module snn_core import snn_pkg::*; #(
       .wr_valid(sliced_valid),
       .wr_data (sliced_word),
       .wr_ready(sliced_ready),
+      .wr_open (),
       .rd_clk  (hr_clk),
       .rd_rst  (channel_rst[channel]),
       .rd_valid(fifo_valid),
@@ -187,6 +189,7 @@ module snn_core import snn_pkg::*; #(
     stream_slice #(.WIDTH(16)) u_hr_slice (
       .clk      (hr_clk),
       .rst      (channel_rst[channel]),
+      .flush    (1'b0),
       .in_valid (fifo_valid),
       .in_data  (fifo_word),
       .in_ready (fifo_ready),
@@ -476,14 +479,46 @@ module snn_core import snn_pkg::*; #(
       .delay_load  (hr_delay_load[channel])
     );
 
-    // The crossing's block RAM sits with the dispatcher, far from the channel, so it is written
-    // from registers rather than from the channel's output word multiplexer.
+    // The crossing and its block RAM sit with the dispatcher, 35 rows from the channel, so the
+    // channel's output valid reaches the crossing's write take and full flag through a slice.
+    // The slice takes nothing while the crossing is closed, and an eng restart flushes it,
+    // because the channel sends its post-reset group first and counts every word it has handed
+    // on as sent. The slice thus loses only words that the crossing would have lost, those
+    // taken before the closing reached the channel. The crossing is still closed at the restart,
+    // since its write side opens only after its read side has left reset and settled.
+    logic        sliced_valid, sliced_ready, slice_ready, crossing_open;
+    logic [15:0] sliced_word;
+
+    assign channel_ready[channel] = slice_ready && crossing_open;
+
+    stream_slice #(.WIDTH(16)) u_hr_out_slice (
+      .clk      (hr_clk),
+      .rst      (channel_rst[channel]),
+      .flush    (gen_reach.restart_pulse),
+      .in_valid (channel_valid[channel] && crossing_open),
+      .in_data  (channel_word[channel]),
+      .in_ready (slice_ready),
+      .out_valid(sliced_valid),
+      .out_data (sliced_word),
+      .out_ready(sliced_ready)
+    );
+
+`ifndef SYNTHESIS
+    /* verilator coverage_off */
+    always @(posedge hr_clk)
+      if (gen_reach.restart_pulse && sliced_ready)
+        $fatal(1, "channel %0d: eng crossing open at the restart flush", channel);
+    /* verilator coverage_on */
+`endif
+
+    // The crossing's block RAM is written from registers rather than from the slice
     cdc_fifo #(.WIDTH(16), .DEPTH_LOG2(10), .WRITE_STAGE(1'b1)) u_eng_fifo (
       .wr_clk  (hr_clk),
       .wr_rst  (channel_rst[channel]),
-      .wr_valid(channel_valid[channel]),
-      .wr_data (channel_word[channel]),
-      .wr_ready(channel_ready[channel]),
+      .wr_valid(sliced_valid),
+      .wr_data (sliced_word),
+      .wr_ready(sliced_ready),
+      .wr_open (crossing_open),
       .rd_clk  (eng_clk),
       .rd_rst  (eng_rst),
       .rd_valid(eng_fifo_valid[channel]),
@@ -497,6 +532,7 @@ module snn_core import snn_pkg::*; #(
     stream_slice #(.WIDTH(16)) u_eng_slice (
       .clk      (eng_clk),
       .rst      (eng_rst),
+      .flush    (1'b0),
       .in_valid (eng_fifo_valid[channel]),
       .in_data  (eng_fifo_word[channel]),
       .in_ready (eng_fifo_ready[channel]),
@@ -717,6 +753,7 @@ module snn_core import snn_pkg::*; #(
     .wr_valid(merged_valid),
     .wr_data (merged_word),
     .wr_ready(merged_ready),
+    .wr_open (),
     .rd_clk  (usb_clk),
     .rd_rst  (usb_rst),
     .rd_valid(fifo_valid),
@@ -730,6 +767,7 @@ module snn_core import snn_pkg::*; #(
   stream_slice #(.WIDTH(32)) u_out_slice (
     .clk      (usb_clk),
     .rst      (usb_rst),
+    .flush    (1'b0),
     .in_valid (fifo_valid),
     .in_data  (fifo_word),
     .in_ready (fifo_ready),

@@ -432,7 +432,7 @@ module tb_top;
   // PINS TO TAP ORDER AND STAMP BOUNDS
   localparam int LOOKAHEAD = 4096;
   localparam int MIN_ARRIVED_PERCENT = 90;
-  localparam int CROSSING_WORDS = 1024;
+  localparam int CROSSING_WORDS = 1028;  // hr to eng crossing and its slices on both sides
 
   int send_times_fd;
 

@@ -15,7 +15,7 @@ module shell_cdc_burst_tb #(
 
   logic wr_clk = 0, rd_clk = 0;
   logic wr_rst = 1, rd_rst = 1;
-  logic wr_valid = 0, wr_ready;
+  logic wr_valid = 0, wr_ready, wr_open;
   logic [WIDTH-1:0] wr_data = '0;
   logic rd_valid, rd_ready = 0;
   logic [WIDTH-1:0] rd_data;

@@ -10,7 +10,7 @@ module shell_cdc_fifo_tb #(
 
   logic wr_clk = 0, rd_clk = 0;
   logic wr_rst = 1, rd_rst = 1;
-  logic wr_valid = 0, wr_ready;
+  logic wr_valid = 0, wr_ready, wr_open;
   logic [15:0] wr_data = '0;
   logic rd_valid, rd_ready = 0;
   logic [15:0] rd_data;

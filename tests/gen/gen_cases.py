@@ -470,6 +470,18 @@ def case_spill_reset_hr(case):
     case.header["spill_channels"] = "0"
 
 
+def case_spill_reset_eng(case):
+    # The eng reset lands while the host holds the output, so both hr to eng crossings and their
+    # write-side slices are full. The kernels return to zero and are loaded again after it.
+    spill_traffic(case, 200_000, 260_000, tail_ns=450_000)
+    at = SPILL_NS + 150_000
+    case.write(at, PKG["R_SOFT_RESET"], 1 << RESET_BIT["eng"])
+    for step in range(1, 5):
+        case.read(at + step * REG_GAP_NS, PKG["R_ENG_TIME_A"])
+    case.writes(at + 5_000, load_all(case.image == "stereo"))
+    case.header["spill_channels"] = "0"
+
+
 def case_spill_link_drop(case):
     # A's link is pulled while its backlog drains. B keeps running throughout.
     spill_traffic(case, 200_000, 220_000, tail_ns=700_000)
@@ -581,6 +593,7 @@ SHORT = [
     ("spill_burst_mono", "mono", 126, case_spill_burst),
     ("spill_burst_stereo", "stereo", 127, case_spill_burst),
     ("spill_reset_hr_mono", "mono", 128, case_spill_reset_hr),
+    ("spill_reset_eng_stereo", "stereo", 134, case_spill_reset_eng),
     ("spill_link_drop_stereo", "stereo", 129, case_spill_link_drop),
     ("spill_ring_full_stereo", "stereo", 130, case_spill_ring_full),
     ("spill_closed_eye_stereo", "stereo", 132, case_spill_closed_eye),

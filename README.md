@@ -113,8 +113,8 @@ Not met, with the reasons in the known issues:
 - The mono and two-sided 50 ms spill runs do not drain their backlogs before the runs end,
   because the bridge asserts WR# on one edge in two and these scenes' feature output exceeds what
   it carries (known issue 12). They and their drain steps are the four listed known misses.
-- Group 1's latency bound beside a backlog is 185.7 us, but a swap with its clear pass in the same
-  interval (204.2 us) and an untrained HyperRAM (217 us) exceed 200 us (known issue 11).
+- Group 1's latency bound beside a backlog is 185.8 us, but a swap with its clear pass in the same
+  interval (204.3 us) and an untrained HyperRAM (217 us) exceed 200 us (known issue 11).
 - The LUT estimate (known issue 2) and the HyperRAM's 140 MB/s usable in a 100 us window (known
   issue 3).
 
@@ -313,9 +313,9 @@ Each item stays here until it is fixed or met; none of them is waived.
    08a4ace are kept as records.
 11. **Group 1's latency bound beside a backlog has two exceptions.** With the lag rule group 1
    leads once A's channel spills with A's head more than the window behind, and the rates
-   document bounds group 1's latency at 185.7 us against 200 us (A's lag at spill entry, 4,623
+   document bounds group 1's latency at 185.8 us against 200 us (A's lag at spill entry, 4,625
    words at 26 M words/s, plus the path). A swap with its clear pass on group 1 in the same
-   interval gives 204.2 us, and an untrained HyperRAM, which keeps A in bypass until its queue is
+   interval gives 204.3 us, and an untrained HyperRAM, which keeps A in bypass until its queue is
    full, gives up to 217 us. Neither is covered by a test. In tb_lead_stereo group 1 was held up
    to 113.3 us, a few microseconds short of the 118 us that B's bypass queue holds at 25 Mev/s,
    so a small timing change would put B into spill mode too.
