@@ -7,6 +7,7 @@ rtl/common/reg_stage.sv
 rtl/common/reset_pipe.sv
 rtl/common/reset_sync.sv
 rtl/common/stream_slice.sv
+rtl/common/tile_mask.sv
 rtl/common/sync_bit.sv
 rtl/common/sync_fifo.sv
 rtl/common/toggle_sync.sv
