@@ -36,6 +36,21 @@ module dispatcher
 
   output logic [15:0]           merge_window_us,
 
+  output logic                  mask_write_valid,   // one word into the merger's mask copy
+  output logic [10:0]           mask_write_addr,
+  output logic [7:0]            mask_write_bits,
+  output logic [1:0]            mask_write_map,
+  output logic                  mask_clear_valid,   // clear step on both of its ports
+  output logic [9:0]            mask_clear_addr,
+  output logic [MAPS-1:0][19:0] limit_shadow,       // {k, N} per map
+  output logic                  count_read_valid,
+  output logic [2:0]            count_read_index,   // {limit drops, map}
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [1:0]            swap_taken,
+  input  logic                  count_read_done,
+  input  logic [31:0]           count_read_data,
+  /* verilator lint_on UNUSEDSIGNAL */
+
   output logic                  take_valid,
   output logic                  take_channel,
   output logic [15:0]           take_word
@@ -363,6 +378,17 @@ module dispatcher
       end
     end
   end
+
+  // REGION MASK AND LIMIT
+  assign mask_write_valid = 1'b0;
+  assign mask_write_addr  = '0;
+  assign mask_write_bits  = '0;
+  assign mask_write_map   = '0;
+  assign mask_clear_valid = 1'b0;
+  assign mask_clear_addr  = '0;
+  assign limit_shadow     = '0;
+  assign count_read_valid = 1'b0;
+  assign count_read_index = '0;
 
   // REGISTER SLAVE
 

@@ -8,7 +8,14 @@ module output_merger
   input  logic [MAPS-1:0] fe_valid, input entry_t [MAPS-1:0] fe_entry, input logic [MAPS-1:0][24:0] fe_mask,
   output logic [1:0] credit_return,
   output logic out_valid, output logic [31:0] out_word, input logic out_ready,
-  output logic [1:0] overflow                              // fire FIFO written while full, sticky
+  output logic [1:0] overflow,                             // fire FIFO written while full, sticky
+  input  logic mask_write_valid, input logic [10:0] mask_write_addr, input logic [7:0] mask_write_bits,
+  input  logic [1:0] mask_write_map,
+  input  logic mask_clear_valid, input logic [9:0] mask_clear_addr,
+  input  logic [MAPS-1:0][19:0] limit_shadow,              // {k, N} per map
+  input  logic count_read_valid, input logic [2:0] count_read_index,
+  output logic [1:0] swap_taken,
+  output logic count_read_done, output logic [31:0] count_read_data
 );
 
   localparam int GROUPS = STEREO ? 2 : 1;
@@ -516,7 +523,14 @@ module output_merger
     end
   end
 
+  // REGION MASK AND LIMIT
+  assign swap_taken = '0;
+  assign count_read_done = 1'b0;
+  assign count_read_data = '0;
+
   wire unused_inputs = ^{now_us, merge_window_us, backlog, fe_valid, fe_entry, head_valid, head_wordless, fifo_present,
-                         fifo_time, fifo_wordless};
+                         fifo_time, fifo_wordless, mask_write_valid, mask_write_addr, mask_write_bits,
+                         mask_write_map, mask_clear_valid, mask_clear_addr, limit_shadow, count_read_valid,
+                         count_read_index};
 
 endmodule

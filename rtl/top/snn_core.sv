@@ -581,6 +581,16 @@ module snn_core import snn_pkg::*; #(
   logic [5:0]       cfg_addr;
   logic [15:0]      cfg_data;
   logic [15:0]      merge_window_us;
+
+  // Region mask writes, limit and counter reads between the dispatcher and the merger
+  logic                  mask_write_valid, mask_clear_valid, count_read_valid, count_read_done;
+  logic [10:0]           mask_write_addr;
+  logic [7:0]            mask_write_bits;
+  logic [1:0]            mask_write_map, swap_taken;
+  logic [9:0]            mask_clear_addr;
+  logic [MAPS-1:0][19:0] limit_shadow;
+  logic [2:0]            count_read_index;
+  logic [31:0]           count_read_data;
   /* verilator lint_off UNUSEDSIGNAL */
   logic             take_valid, take_channel;  // testbench tap
   logic [15:0]      take_word;
@@ -618,6 +628,18 @@ module snn_core import snn_pkg::*; #(
     .reg_rdata         (eng_reg_rdata),
     .reg_err           (eng_reg_err),
     .merge_window_us   (merge_window_us),
+    .mask_write_valid  (mask_write_valid),
+    .mask_write_addr   (mask_write_addr),
+    .mask_write_bits   (mask_write_bits),
+    .mask_write_map    (mask_write_map),
+    .mask_clear_valid  (mask_clear_valid),
+    .mask_clear_addr   (mask_clear_addr),
+    .limit_shadow      (limit_shadow),
+    .count_read_valid  (count_read_valid),
+    .count_read_index  (count_read_index),
+    .swap_taken        (swap_taken),
+    .count_read_done   (count_read_done),
+    .count_read_data   (count_read_data),
     .take_valid        (take_valid),
     .take_channel      (take_channel),
     .take_word         (take_word)
@@ -744,7 +766,19 @@ module snn_core import snn_pkg::*; #(
     .out_valid      (merged_valid),
     .out_word       (merged_word),
     .out_ready      (merged_ready),
-    .overflow       ()
+    .overflow       (),
+    .mask_write_valid(mask_write_valid),
+    .mask_write_addr (mask_write_addr),
+    .mask_write_bits (mask_write_bits),
+    .mask_write_map  (mask_write_map),
+    .mask_clear_valid(mask_clear_valid),
+    .mask_clear_addr (mask_clear_addr),
+    .limit_shadow    (limit_shadow),
+    .count_read_valid(count_read_valid),
+    .count_read_index(count_read_index),
+    .swap_taken      (swap_taken),
+    .count_read_done (count_read_done),
+    .count_read_data (count_read_data)
   );
 
   cdc_fifo #(.WIDTH(32), .DEPTH_LOG2(9)) u_out_fifo (

@@ -21,6 +21,16 @@ module output_merger_tb #(parameter bit STEREO = 0, parameter int SEED = 1);
   logic out_valid, out_ready = 1'b0;
   logic [31:0] out_word;
 
+  // Region mask and limit ports: every tile in, N = 0
+  logic mask_write_valid = 1'b0, mask_clear_valid = 1'b0, count_read_valid = 1'b0, count_read_done;
+  logic [10:0] mask_write_addr = '0;
+  logic [7:0] mask_write_bits = '0;
+  logic [1:0] mask_write_map = '0, swap_taken;
+  logic [9:0] mask_clear_addr = '0;
+  logic [MAPS-1:0][19:0] limit_shadow = '0;
+  logic [2:0] count_read_index = '0;
+  logic [31:0] count_read_data;
+
   output_merger #(.STEREO(STEREO)) dut (.*);
 
   // CHECK BOOKKEEPING
