@@ -56,7 +56,7 @@ for file in $common $shell; do
     fail "iverilog $module (see $build/iverilog_$module.log)"
   fi
 
-  if yosys -q -l "$build/slang_$module.log" -p "read_verilog -lib +/ecp5/cells_io.vh; read_slang -v $cells $pkg $common $shell --top $module" \
+  if yosys -q -l "$build/slang_$module.log" -p "read_verilog -lib +/ecp5/cells_io.vh; read_slang --empty-blackboxes $repo/synth/primitives.sv -v $cells $pkg $common $shell --top $module" \
        > /dev/null 2>&1; then
     pass "yosys read_slang $module"
   else
