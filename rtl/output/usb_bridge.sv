@@ -117,7 +117,8 @@ module usb_bridge
 
   // The wish for another word leaves out a word arriving in this cycle, so that no path runs from the
   // DATA input registers to the strobes.
-  wire want_read = !rxf_reg && !reset_ahead && !held_valid;
+  wire read_open = !reset_ahead && !held_valid;
+  wire want_read = !rxf_reg && read_open;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -254,12 +255,28 @@ module usb_bridge
   assign wr_next = !write_offer;
   assign data_next = word_taken ? replay_word1 : replay_word0;
 
+  // PAD DRIVE
+  // The drive decision reaches 36 I/O cells along the top edge, so RXF# enters it through one LUT. Both
+  // outcomes are formed from flops, and the registered RXF# only selects between them.
+  function automatic logic hiz_for(input bus_state_t bus, input logic want, input logic write_high, input logic hiz);
+    case (bus)
+      BUS_IDLE, BUS_TURN: return want && hiz;
+      BUS_WRITE:          return (want && write_high) || hiz;
+      default:            return hiz;
+    endcase
+  endfunction
+
+  (* keep *) logic hiz_rxf_high, hiz_rxf_low;
+
+  assign hiz_rxf_high = hiz_for(state, 1'b0, pin_wr_n, pin_hiz);
+  assign hiz_rxf_low = hiz_for(state, read_open, pin_wr_n, pin_hiz);
+  assign hiz_next = rxf_reg ? hiz_rxf_high : hiz_rxf_low;
+
   // BUS STATE MACHINE
   // RD# is asserted for one word at a time, and only in a cycle that knows the outcome of the last one.
   always_comb begin
     state_next = state;
     oe_next = pin_oe_n;
-    hiz_next = pin_hiz;
     rd_next = 1'b1;
     case (state)
       BUS_IDLE: begin
@@ -268,15 +285,11 @@ module usb_bridge
           oe_next = 1'b0;
         end else begin
           state_next = BUS_WRITE;
-          hiz_next = 1'b0;
         end
       end
 
       BUS_WRITE: begin
-        if (want_read && pin_wr_n) begin
-          state_next = BUS_TURN;
-          hiz_next = 1'b1;
-        end
+        if (want_read && pin_wr_n) state_next = BUS_TURN;
       end
 
       BUS_TURN: begin
@@ -285,7 +298,6 @@ module usb_bridge
           oe_next = 1'b0;
         end else begin
           state_next = BUS_WRITE;
-          hiz_next = 1'b0;
         end
       end
 

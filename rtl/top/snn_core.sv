@@ -797,7 +797,11 @@ module snn_core import snn_pkg::*; #(
   );
 
   // The bridge sits under its pads at the top edge, so one register stage splits the way from the
-  // crossing's block RAM to it.
+  // crossing's block RAM to it. A second stage beside the bridge takes the bridge's ready, which
+  // follows TXE# and RXF# in the same cycle, so that it reaches only local flops.
+  logic        midway_valid, midway_ready;
+  logic [31:0] midway_word;
+
   stream_slice #(.WIDTH(32)) u_out_slice (
     .clk      (usb_clk),
     .rst      (usb_rst),
@@ -805,6 +809,18 @@ module snn_core import snn_pkg::*; #(
     .in_valid (fifo_valid),
     .in_data  (fifo_word),
     .in_ready (fifo_ready),
+    .out_valid(midway_valid),
+    .out_data (midway_word),
+    .out_ready(midway_ready)
+  );
+
+  stream_slice #(.WIDTH(32)) u_bridge_slice (
+    .clk      (usb_clk),
+    .rst      (usb_rst),
+    .flush    (1'b0),
+    .in_valid (midway_valid),
+    .in_data  (midway_word),
+    .in_ready (midway_ready),
     .out_valid(stream_valid),
     .out_data (stream_word),
     .out_ready(stream_ready)
