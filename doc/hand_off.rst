@@ -432,12 +432,12 @@ way in both images.
    * - Engine 0
      - 10
      - 22
-     - 1 to 70, 1 to 44
+     - 1 to 70, 4 to 44
      - rightmost 25 of 27 MULT18 and 27 EBR
    * - Engine 1
      - 10
      - 22
-     - 55 to 125, 1 to 44
+     - 55 to 125, 4 to 44
      - all 25 MULT18 and 25 EBR
    * - Engine 2
      - 58
@@ -464,10 +464,10 @@ way in both images.
      - 46
      - 20 to 110, 40 to 50
      -
-   * - Bridge logic (its pin registers are in the top I/O cells)
+   * - Bridge logic and the slice before it (its pin registers are in the top I/O cells)
      -
      -
-     - 2 to 90, 1 to 9
+     - 2 to 90, 1 to 3
      -
    * - Channel path A (bypass queue and spill ring) and the slice on the hr
        side of rx crossing A
@@ -538,7 +538,12 @@ cells within a quarter period. For the same reason each PHY's ck_en_p and
 ck_en_n flops, which the CK output cells take a quarter period later, keep
 a region of 8 by 10 tiles beside their CK pads (ck_a and ck_b). The bridge's logic keeps a region in the rows under its pads, because every
 path from a bridge input register to a bridge output register runs through
-it within one cycle. Each
+it within one cycle. Those three rows belong to no other region. With the
+bridge in rows 1 to 9, shared with engines 0 and 1, stereo seeds 1 to 3 of
+4d38de9 and seed 4 of dc6c1d6 never left the static placer's strict
+legalisation, because the bridge's usb_clk flops cannot share a slice with
+the engines' eng_clk flops, and with the engines starting at row 10 they no
+longer fit (``runs/2026-12-22-release-4d38de9``). Each
 receiver keeps a region beside its sensor's pins, so that receiver B's
 register slave stays with the counters that it clears on the right edge.
 The receiver regions end at row 44, in the upper engines' half. Reaching to

@@ -5,8 +5,8 @@
 # failed strict legalisation in stereo. Each lower engine now shares its half with one channel and
 # its controller, so the overlap is kept for both of them rather than narrowed without a placed run.
 REGIONS = [
-    ("engine0", "u_core.u_engine0.", (1, 1, 70, 44)),
-    ("engine1", "u_core.u_engine1.", (55, 1, 125, 44)),
+    ("engine0", "u_core.u_engine0.", (1, 4, 70, 44)),
+    ("engine1", "u_core.u_engine1.", (55, 4, 125, 44)),
     ("engine2", "u_core.u_engine2.", (1, 47, 70, 93)),
     ("engine3", "u_core.u_engine3.", (55, 47, 125, 93)),
     ("hub_upper", "u_core.u_hub_upper.", (44, 36, 82, 42)),
@@ -15,8 +15,11 @@ REGIONS = [
     ("merger", "u_core.u_merger.", (20, 40, 110, 50)),
     # The bridge's pin registers sit in the I/O cells of the top edge (columns 4 to 85), and TXE#,
     # RXF# and DATA decide WR#, RD#, OE#, the pad drivers and the next word within one cycle, so
-    # the bridge's logic stays in the rows below those pads.
-    ("bridge", "u_core.u_bridge.", (2, 1, 90, 9)),
+    # the bridge's logic stays in the rows below those pads. Its rows belong to no other region.
+    # Shared with engines 0 and 1 in rows 1 to 9, whose eng_clk flops cannot share a slice with
+    # the bridge's usb_clk flops, it kept stereo seeds 1 to 3 of 4d38de9 and seed 4 of dc6c1d6 in
+    # strict legalisation, and with the engines starting at row 10 they no longer fit.
+    ("bridge", "u_core.u_bridge.", (2, 1, 90, 3)),
     # Each receiver stays beside its sensor's pins (rows 26 to 47 of banks 7 and 2). Without a
     # region, receiver B's register slave was drawn to the register crossing on the left, and its
     # decode reached the counters on the right edge within one rx_b_clk period. The regions end
@@ -39,12 +42,13 @@ REGIONS = [
 
 # The slices after the hr to eng crossings belong with the dispatcher, which takes from them.
 # The slices on the hr side of the rx crossings belong with their channel, whose stamping meets
-# their handshake in the same cycle.
+# their handshake in the same cycle. The slice before the bridge takes its ready.
 MEMBERS = [(region, prefix) for region, prefix, _ in REGIONS] + [
     ("dispatcher", "u_core.gen_channel[0].u_eng_slice."),
     ("dispatcher", "u_core.gen_channel[1].u_eng_slice."),
     ("channel_a", "u_core.gen_rx_cross[0].u_hr_slice."),
     ("channel_b", "u_core.gen_rx_cross[1].u_hr_slice."),
+    ("bridge", "u_core.u_bridge_slice."),
 ]
 
 # Channel B's midway register stage (gen_channel[1].gen_reach) has no region. Its flops drive one
