@@ -96,6 +96,7 @@ module dispatcher
   logic [1:0]         full_ahead_borrow; // high half ahead if it does
   logic [1:0]         channel_known;     // full time taken since reset
   logic [1:0][31:0]   channel_time;
+  logic [1:0][18:0]   channel_upper_next; // channel_time[31:13] + 1, for a marker that wraps
   logic               last_pick;
   logic               source;            // channel feeding group 0 in the mono image
   logic               source_request;
@@ -158,6 +159,21 @@ module dispatcher
 
   assign taken_base = channel_time[taken_channel];
 
+  // The unwrapped marker time feeds the source switch compare within the cycle, so the carry into
+  // the upper bits only selects a sum that was formed when the channel time was written.
+  logic [18:0] taken_upper_next;
+
+  assign taken_upper_next = channel_upper_next[taken_channel];
+
+`ifndef SYNTHESIS
+  /* verilator coverage_off */
+  always @(posedge clk)
+    for (int c = 0; c < 2; c++)
+      if (running && channel_upper_next[c] != channel_time[c][31:13] + 19'd1)
+        $fatal(1, "dispatcher: channel %0d upper sum %h against time %h", c, channel_upper_next[c], channel_time[c]);
+  /* verilator coverage_on */
+`endif
+
   always_comb begin
     logic [31:0] base;
     logic [1:0]  phase;
@@ -181,7 +197,7 @@ module dispatcher
       else
         decoded_time = base;
     end else if (is_marker) begin
-      decoded_time = {base[31:13] + 19'(taken_word[12:0] < base[12:0]), taken_word[12:0]};
+      decoded_time = {taken_word[12:0] < base[12:0] ? taken_upper_next : base[31:13], taken_word[12:0]};
     end else begin
       decoded_time = base;
     end
@@ -196,6 +212,7 @@ module dispatcher
       full_ahead_borrow <= '0;
       channel_known     <= '0;
       channel_time      <= '0;
+      channel_upper_next <= {19'd1, 19'd1};
       item_valid        <= 1'b0;
       item_kind         <= '0;
       item_channel      <= 1'b0;
@@ -217,8 +234,10 @@ module dispatcher
         full_phase[taken_channel] <= 2'd0;
       end
 
-      if (decoded_item && (decoded_kind == ITEM_MARKER || decoded_kind == ITEM_FULL))
-        channel_time[taken_channel] <= decoded_time;
+      if (decoded_item && (decoded_kind == ITEM_MARKER || decoded_kind == ITEM_FULL)) begin
+        channel_time[taken_channel]       <= decoded_time;
+        channel_upper_next[taken_channel] <= decoded_time[31:13] + 19'd1;
+      end
       if (decoded_item && decoded_kind == ITEM_FULL)
         channel_known[taken_channel] <= 1'b1;
 
