@@ -1,4 +1,4 @@
-// Fire-mask FIFOs, stereo merge and expansion of fire entries into output words.
+// Fire-mask FIFOs, stereo merge, expansion of fire entries into output words and the region filter.
 module output_merger
   import snn_pkg::*;
 #(parameter bit STEREO = 0, parameter int FIFO_LOG2 = 9) (
@@ -192,7 +192,7 @@ module output_merger
   // EXPANDER STATE
   logic cur_valid, cur_group, cur_late, cur_fresh, cur_phase, cur_last;
   op_kind_t cur_kind;
-  logic [25:0] cur_time;
+  logic [31:0] cur_time;
   logic [3:0] cur_aux;
   logic [MASK_BITS-1:0] cur_rest;                          // fired lanes after the current one
   pick_t cur_pick;                                         // lane of the current word
@@ -200,9 +200,13 @@ module output_merger
   logic [6:0] cur_y;
   logic [2:0] cur_x_phase, cur_y_phase;
 
-  logic advance, emit, expander_free;
+  logic advance, emit, expander_free, flow, read_pending;
   logic skid_valid;
-  assign advance = !skid_valid;
+
+  // The filter stages move together whenever the skid is empty. A pending counter read also stops
+  // the expander, so that a gap without a feature reaches the count datapath.
+  assign flow = !skid_valid;
+  assign advance = flow && !read_pending;
   assign emit = advance && cur_valid;
   assign expander_free = !cur_valid || (cur_last && advance);
 
@@ -432,29 +436,46 @@ module output_merger
   end
 
   // EXPANDER
+  // A word leaves the expander as its fields, and is put together only after the filter.
+  typedef struct packed {
+    op_kind_t    kind;
+    logic        phase;                                    // marker after a mark
+    logic        group;
+    logic        late;
+    logic [1:0]  map;
+    logic [7:0]  x;
+    logic [6:0]  y;
+    logic [3:0]  aux;
+    logic [31:0] time_us;
+  } slot_t;
+
+  function automatic logic [31:0] output_word(input slot_t slot);
+    case (slot.kind)
+      OP_EVENT: return {1'b1, slot.map, slot.x, slot.y, slot.late, slot.time_us[12:0]};
+      OP_SWAP:  return {1'b0, OW_SWAP, slot.group, slot.aux, 9'd0, slot.time_us[12:0]};
+      OP_MARK:  return slot.phase ? {1'b0, OW_MARKER, slot.group, slot.time_us[25:0]}
+                                  : {1'b0, OW_MARK, slot.group, slot.aux, 9'd0, slot.time_us[12:0]};
+      default:  return {1'b0, OW_MARKER, slot.group, slot.time_us[25:0]};
+    endcase
+  endfunction
+
   logic [MASK_BITS-1:0] rest_next;
   pick_t pick_next;
-  logic [1:0] map_index;
-  logic word_late;
-  logic [31:0] word;
+  slot_t slot;
 
   // Next fired lane and word
   assign pick_next = first_lane(cur_rest);
   assign rest_next = clear_lane(cur_rest);
 
-  assign map_index = STEREO ? {cur_group, cur_pick.map[0]} : cur_pick.map;
-  assign word_late = cur_fresh ? sent_late : cur_late;
-
-  always_comb begin
-    case (cur_kind)
-      OP_EVENT:  word = {1'b1, map_index, cur_x + 8'(lane_offset(cur_pick.row, cur_x_phase)),
-                         cur_y + 7'(lane_offset(cur_pick.column, cur_y_phase)), word_late, cur_time[12:0]};
-      OP_SWAP:   word = {1'b0, OW_SWAP, cur_group, cur_aux, 9'd0, cur_time[12:0]};
-      OP_MARK:   word = cur_phase ? {1'b0, OW_MARKER, cur_group, cur_time}
-                                  : {1'b0, OW_MARK, cur_group, cur_aux, 9'd0, cur_time[12:0]};
-      default:   word = {1'b0, OW_MARKER, cur_group, cur_time};
-    endcase
-  end
+  assign slot.kind = cur_kind;
+  assign slot.phase = cur_phase;
+  assign slot.group = cur_group;
+  assign slot.late = cur_fresh ? sent_late : cur_late;
+  assign slot.map = STEREO ? {cur_group, cur_pick.map[0]} : cur_pick.map;
+  assign slot.x = cur_x + 8'(lane_offset(cur_pick.row, cur_x_phase));
+  assign slot.y = cur_y + 7'(lane_offset(cur_pick.column, cur_y_phase));
+  assign slot.aux = cur_aux;
+  assign slot.time_us = cur_time;
 
   // Last word of the entry: an event with no fired lane after the current one, the marker after a mark,
   // or the only word of any other entry.
@@ -484,7 +505,7 @@ module output_merger
     if (send && !choice_wordless) begin
       cur_kind <= head_entry[choice_group].kind;
       cur_group <= choice_group;
-      cur_time <= head_entry[choice_group].time_us[25:0];
+      cur_time <= head_entry[choice_group].time_us;
       cur_aux <= head_entry[choice_group].aux;
       cur_rest <= head_rest[choice_group];
       cur_pick <= head_pick[choice_group];
@@ -498,39 +519,251 @@ module output_merger
     end
   end
 
+
+  // REGION MASK AND LIMIT INPUTS
+  // Registered once on entry, since the dispatcher drives them from the middle of the die.
+  logic write_valid, clear_valid;
+  logic [10:0] write_addr;
+  logic [7:0] write_bits;
+  logic [1:0] write_map;
+  logic [9:0] clear_addr;
+  logic [2:0] read_index;
+  logic [MAPS-1:0][19:0] shadow_limit;                     // {k, N} per map
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      write_valid <= 1'b0;
+      clear_valid <= 1'b0;
+    end else begin
+      write_valid <= mask_write_valid;
+      clear_valid <= mask_clear_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_addr <= mask_write_addr;
+    write_bits <= mask_write_bits;
+    write_map <= mask_write_map;
+    clear_addr <= mask_clear_addr;
+    shadow_limit <= limit_shadow;
+    if (count_read_valid) read_index <= count_read_index;
+  end
+
+  // MASK COPY
+  // Port A looks up the tile of the word the expander emits, and holds its output while the filter
+  // stages wait. Port B takes the host writes. The clear pass writes both ports.
+  logic [7:0] mask_bits;
+  logic [7:0] unused_port_b;
+
+  tile_mask u_mask (
+    .clk,
+    .a_enable(flow || clear_valid), .a_write(clear_valid),
+    .a_addr(clear_valid ? {1'b0, clear_addr} : {slot.y[6:2], slot.x[7:2]}),
+    .a_wdata(8'hFF), .a_rdata(mask_bits),
+    .b_enable(write_valid || clear_valid), .b_write(write_valid || clear_valid),
+    .b_addr(clear_valid ? {1'b1, clear_addr} : write_addr),
+    .b_wdata(write_bits | {8{clear_valid}}), .b_rdata(unused_port_b));
+
+  // PER-MAP STATE
+  logic [MAPS-1:0] bank;                                   // active bank of each map
+  logic [MAPS-1:0] written;                                // shadow bank written since the last swap
+  logic [MAPS-1:0] restart;                                // next feature opens a new window
+  logic [MAPS-1:0][19:0] active_limit;                     // {k, N} in force
+
+  // Count RAM. A map's window is kept as the time of its last feature that reached the window test,
+  // because comparing the bits from k up gives the same answer as comparing t >> k.
+  logic [31:0] window_time [MAPS];
+  logic [16:0] pass_state [MAPS];                          // {pass count == N, pass count}
+  logic [31:0] drop_count [2 * MAPS];                      // {limit, map}: mask drops, then limit drops
+  logic [2*MAPS-1:0] drop_fresh;                           // not written since reset, reads as 0
+
+  // FILTER STAGE 1: TILE LOOKUP AND WINDOW TEST
+  logic s1_valid;
+  slot_t s1;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) s1_valid <= 1'b0;
+    else if (flow) s1_valid <= emit;
+  end
+
+  always_ff @(posedge clk)
+    if (flow) s1 <= slot;
+
+  logic s1_feature, s1_swap, s1_group, tile_in, same_window, forward, can_hit;
+  logic [1:0] s1_map;
+  logic [MAPS-1:0] active_bits;
+  logic [19:0] s1_limit;
+  logic [15:0] keep_low;
+  logic [31:0] time_diff;
+  logic [16:0] pass_read;
+
+  assign s1_feature = s1_valid && s1.kind == OP_EVENT;
+  assign s1_swap = s1_valid && s1.kind == OP_SWAP;
+  assign s1_group = STEREO ? s1.group : 1'b0;
+  assign s1_map = s1.map;
+
+  for (genvar m = 0; m < MAPS; m++) begin : active_bank
+    assign active_bits[m] = bank[m] ? mask_bits[4 + m] : mask_bits[m];
+  end
+
+  assign tile_in = active_bits[s1_map];
+  assign s1_limit = active_limit[s1_map];
+
+  always_comb
+    for (int i = 0; i < 16; i++) keep_low[i] = 4'(i) >= s1_limit[19:16];
+
+  assign time_diff = s1.time_us ^ window_time[s1_map];
+  assign same_window = (time_diff & {16'hFFFF, keep_low}) == '0 && !restart[s1_map];
+  assign pass_read = pass_state[s1_map];
+  assign can_hit = s1_feature && tile_in && same_window && s1_limit[15:0] != '0;
+
+  // Window time
+  // Written here rather than with the pass count, so the next feature reads it without forwarding.
+  // A limit drop also writes it, which changes nothing, because its time lies in the same window.
+  always_ff @(posedge clk)
+    if (flow && s1_feature && tile_in) window_time[s1_map] <= s1.time_us;
+
+  // FILTER STAGE 2: COUNT DATAPATH
+  logic s2_valid, s2_feature, s2_mask_drop, s2_same, s2_forward, s2_hit_read, s2_hit_forward;
+  slot_t s2;
+  logic [15:0] s2_pass, s2_count;
+  logic [2:0] s2_drop_addr;
+  logic last_passed, last_full;
+  logic [15:0] last_pass;
+
+  // The pass count read above misses the write of the feature ahead, which is forwarded from the
+  // last-write registers.
+  assign forward = s2_feature && s2.map == s1_map;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      s2_valid <= 1'b0;
+      s2_feature <= 1'b0;
+    end else if (flow) begin
+      s2_valid <= s1_valid;
+      s2_feature <= s1_feature;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (flow) begin
+      s2 <= s1;
+      s2_mask_drop <= s1_feature && !tile_in;
+      s2_same <= same_window;
+      s2_forward <= forward;
+      s2_hit_read <= can_hit && pass_read[16];
+      s2_hit_forward <= can_hit && forward;
+      s2_pass <= pass_read[15:0];
+      s2_count <= s1_limit[15:0];
+      s2_drop_addr <= {tile_in, s1_map};
+    end
+  end
+
+  logic limit_drop, drop, read_serve, count_select;
+  logic [2:0] count_addr;
+  logic [15:0] pass_operand;
+  logic [31:0] operand, sum;
+
+  assign limit_drop = (s2_hit_forward && last_passed) ? last_full : s2_hit_read;
+  assign drop = s2_mask_drop || limit_drop;
+
+  // A counter read takes the count RAM in a cycle without a feature, or while the stages wait
+  assign read_serve = read_pending && !(flow && s2_feature);
+  assign count_addr = read_serve ? read_index : s2_drop_addr;
+  assign count_select = drop || read_serve;
+
+  // Shared incrementer
+  assign pass_operand = !s2_same ? '0 : (s2_forward && last_passed) ? last_pass : s2_pass;
+  assign operand = !count_select ? {16'd0, pass_operand} : drop_fresh[count_addr] ? '0 : drop_count[count_addr];
+  assign sum = operand + 32'd1;
+
+  always_ff @(posedge clk) begin
+    if (flow && s2_feature && drop) drop_count[s2_drop_addr] <= sum;
+    if (flow && s2_feature && !drop) pass_state[s2.map] <= {sum[15:0] == s2_count, sum[15:0]};
+    if (flow) begin
+      last_pass <= sum[15:0];
+      last_full <= sum[15:0] == s2_count;
+    end
+    if (read_serve) count_read_data <= operand;
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      drop_fresh <= '1;
+      last_passed <= 1'b0;
+      read_pending <= 1'b0;
+      count_read_done <= 1'b0;
+    end else begin
+      if (flow && s2_feature && drop) drop_fresh[s2_drop_addr] <= 1'b0;
+      if (flow) last_passed <= s2_feature && !drop;
+      read_pending <= count_read_valid || (read_pending && !read_serve);
+      count_read_done <= read_serve;
+    end
+  end
+
+  // SWAP
+  // Applied when the swap word leaves stage 1, so every earlier feature of the group has been
+  // tested and every later one meets the new banks and limits.
+  logic [MAPS-1:0] swap_map;
+
+  for (genvar m = 0; m < MAPS; m++) begin : swap_at_map
+    assign swap_map[m] = flow && s1_swap && s1_group == 1'(STEREO ? m / 2 : 0);
+  end
+
+  // Pass counts and windows are 0 after reset, which the restart flags stand for.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      bank <= '0;
+      written <= '0;
+      restart <= '1;
+      active_limit <= '0;
+      swap_taken <= '0;
+    end else begin
+      for (int m = 0; m < MAPS; m++) begin
+        if (flow && s1_feature && tile_in && s1_map == 2'(m)) restart[m] <= 1'b0;
+        if (swap_map[m]) begin
+          if (written[m]) bank[m] <= !bank[m];
+          written[m] <= 1'b0;
+          active_limit[m] <= shadow_limit[m];
+          if (shadow_limit[m] != active_limit[m]) restart[m] <= 1'b1;
+        end
+        if (write_valid && write_map == 2'(m)) written[m] <= 1'b1;
+      end
+      swap_taken <= {flow && s1_swap && s1_group, flow && s1_swap && !s1_group};
+    end
+  end
+
   // OUTPUT REGISTER AND SKID
-  // A word that meets a full output FIFO waits in the skid register. The expander then sees only
-  // the skid flag, which keeps the output FIFO's full flag out of the send and the fire FIFO reads.
-  logic [31:0] skid_word;
+  // A word that meets a full output FIFO waits in the skid register. The expander and the filter
+  // then see only the skid flag, which keeps the output FIFO's full flag and the filter's decision
+  // out of the send and the fire FIFO reads.
+  logic pass_word;
+  logic [31:0] word, skid_word;
+
+  assign pass_word = flow && s2_valid && !(s2_feature && drop);
+  assign word = output_word(s2);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       out_valid <= 1'b0;
       skid_valid <= 1'b0;
     end else if (!out_valid || out_ready) begin
-      out_valid <= skid_valid || emit;
+      out_valid <= skid_valid || pass_word;
       skid_valid <= 1'b0;
-    end else if (emit) begin
+    end else if (pass_word) begin
       skid_valid <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (emit) skid_word <= word;
+    if (pass_word) skid_word <= word;
     if (!out_valid || out_ready) begin
       if (skid_valid) out_word <= skid_word;
-      else if (emit) out_word <= word;
+      else if (pass_word) out_word <= word;
     end
   end
 
-  // REGION MASK AND LIMIT
-  assign swap_taken = '0;
-  assign count_read_done = 1'b0;
-  assign count_read_data = '0;
-
   wire unused_inputs = ^{now_us, merge_window_us, backlog, fe_valid, fe_entry, head_valid, head_wordless, fifo_present,
-                         fifo_time, fifo_wordless, mask_write_valid, mask_write_addr, mask_write_bits,
-                         mask_write_map, mask_clear_valid, mask_clear_addr, limit_shadow, count_read_valid,
-                         count_read_index};
+                         fifo_time, fifo_wordless, unused_port_b};
 
 endmodule

@@ -1,4 +1,4 @@
-// Testbench for output_merger: expansion, issue order, stereo merge, late flag and release.
+// Testbench for output_merger: expansion, issue order, stereo merge, late flag, release and region filter.
 `timescale 1ns/1ps
 module output_merger_tb #(parameter bit STEREO = 0, parameter int SEED = 1);
   import snn_pkg::*;
@@ -21,7 +21,7 @@ module output_merger_tb #(parameter bit STEREO = 0, parameter int SEED = 1);
   logic out_valid, out_ready = 1'b0;
   logic [31:0] out_word;
 
-  // Region mask and limit ports: every tile in, N = 0
+  // Region mask and limit ports, every tile in and N = 0 outside the filter scenarios
   logic mask_write_valid = 1'b0, mask_clear_valid = 1'b0, count_read_valid = 1'b0, count_read_done;
   logic [10:0] mask_write_addr = '0;
   logic [7:0] mask_write_bits = '0;
@@ -61,7 +61,69 @@ module output_merger_tb #(parameter bit STEREO = 0, parameter int SEED = 1);
     int entry_index;
   } expected_t;
 
+  // REGION FILTER MODEL
+  // The filter follows each group's entries in push order, which is its stream order. Shadow
+  // writes and limits change only while no swap of the group is on its way, so a swap entry can
+  // take them when it is pushed.
+  logic [7:0] mask_model [2048];
+  bit [MAPS-1:0] bank_model, written_model;
+  logic [MAPS-1:0][19:0] limit_model;                      // {k, N} in force
+  int unsigned window_model [MAPS], passed_model [MAPS];
+  int unsigned mask_drops_model [MAPS], limit_drops_model [MAPS];
+  int swaps_pushed [2], swaps_taken [2], swaps_sent [2], swap_words [2], swap_errors;
+
+  function automatic int tile_addr(input int x, input int y);
+    return 64 * (y / 4) + x / 4;
+  endfunction
+
+  function automatic bit filter_pass(input int m, input int x, input int y, input int unsigned t);
+    int unsigned window;
+    if (!mask_model[tile_addr(x, y)][4 * bank_model[m] + m]) begin
+      mask_drops_model[m]++;
+      return 1'b0;
+    end
+    window = t >> limit_model[m][19:16];
+    if (window != window_model[m]) begin
+      window_model[m] = window;
+      passed_model[m] = 0;
+    end
+    if (limit_model[m][15:0] != 0 && passed_model[m] >= limit_model[m][15:0]) begin
+      limit_drops_model[m]++;
+      return 1'b0;
+    end
+    passed_model[m]++;
+    return 1'b1;
+  endfunction
+
+  function automatic void swap_model(input int g);
+    for (int m = g * GROUP_MAPS; m < (g + 1) * GROUP_MAPS; m++) begin
+      if (written_model[m]) bank_model[m] = !bank_model[m];
+      written_model[m] = 1'b0;
+      if (limit_shadow[m] != limit_model[m]) begin
+        limit_model[m] = limit_shadow[m];
+        passed_model[m] = 0;
+      end
+    end
+    swaps_pushed[g]++;
+  endfunction
+
+  function automatic void reset_filter_model();
+    bank_model = '0;
+    written_model = '0;
+    limit_model = '0;
+    window_model = '{default: 0};
+    passed_model = '{default: 0};
+    mask_drops_model = '{default: 0};
+    limit_drops_model = '{default: 0};
+    swaps_pushed = '{0, 0};
+    swaps_taken = '{0, 0};
+    swaps_sent = '{0, 0};
+    swap_words = '{0, 0};
+    swap_errors = 0;
+  endfunction
+
   item_t waiting [2][$];
+  int unsigned mask_drops_after [2][$], limit_drops_after [2][$];
   item_t pushed [2][$];
   expected_t expected [2][$];
   bit late_expected [2][$];
@@ -95,10 +157,11 @@ module output_merger_tb #(parameter bit STEREO = 0, parameter int SEED = 1);
         if (item.mask[25*m + b]) begin
           int x = neuron(item.entry.x, b / 5), y = neuron(item.entry.y, b % 5);
           e.word = {1'b1, 2'(g * GROUP_MAPS + m), 8'(x), 7'(y), 1'b0, item.entry.time_us[12:0]};
-          expected[g].push_back(e);
+          if (filter_pass(g * GROUP_MAPS + m, x, y, item.entry.time_us)) expected[g].push_back(e);
         end
       end
       OP_SWAP: begin
+        swap_model(g);
         e.word = {1'b0, OW_SWAP, 1'(g), item.entry.aux, 9'd0, item.entry.time_us[12:0]};
         expected[g].push_back(e);
       end
@@ -321,10 +384,21 @@ module output_merger_tb #(parameter bit STEREO = 0, parameter int SEED = 1);
 
       // credit returns mark the send order of entries, one per cycle
       if (credit_return[0] && credit_return[1]) two_sends++;
+      // swap_taken: one pulse per swap entry, after the entry was sent and before its OW_SWAP leaves
+      for (int g = 0; g < 2; g++) if (swap_taken[g]) begin
+        swaps_taken[g]++;
+        if (g >= GROUPS || swaps_taken[g] > swaps_sent[g]) swap_errors++;
+      end
+      if (out_valid && out_ready && !out_word[31] && out_word[30:27] == OW_SWAP) begin
+        swap_words[out_word[26]]++;
+        if (swap_words[out_word[26]] > swaps_taken[out_word[26]]) swap_errors++;
+      end
+
       for (int g = 0; g < GROUPS; g++) if (credit_return[g]) begin
         automatic int index = sent_count[g];
         automatic longint t = pushed[g][index].entry.time_us;
         automatic bit late = max_valid && lower(t, g, max_time, max_group);
+        if (pushed[g][index].entry.kind == OP_SWAP) swaps_sent[g]++;
         late_expected[g].push_back(late);
         sent_cycle[g].push_back(cycle);
         if (!late) begin
@@ -408,6 +482,8 @@ module output_merger_tb #(parameter bit STEREO = 0, parameter int SEED = 1);
             automatic int words_before = expected[g].size();
             expand(g, item, pushed[g].size());
             word_count[g].push_back(expected[g].size() - words_before);
+            mask_drops_after[g].push_back(mask_drops_model[g * GROUP_MAPS]);
+            limit_drops_after[g].push_back(limit_drops_model[g * GROUP_MAPS]);
           end
           pushed[g].push_back(item);
           last_word_cycle[g].push_back(-1);
@@ -445,6 +521,8 @@ module output_merger_tb #(parameter bit STEREO = 0, parameter int SEED = 1);
       sent_cycle[g].delete();
       last_word_cycle[g].delete();
       word_count[g].delete();
+      mask_drops_after[g].delete();
+      limit_drops_after[g].delete();
       sent_count[g] = 0;
       word_position[g] = 0;
       credits[g] = CREDITS;
@@ -478,6 +556,8 @@ module output_merger_tb #(parameter bit STEREO = 0, parameter int SEED = 1);
     end_running = 1'b0;
     end_due = 1'b0;
     end_seen = 1'b0;
+    limit_shadow = '0;
+    reset_filter_model();
     repeat (4) @(posedge clk);
 
     // a marker for each group is taken in the first cycle after the reset
@@ -489,11 +569,12 @@ module output_merger_tb #(parameter bit STEREO = 0, parameter int SEED = 1);
     model_running = STEREO;
   endtask
 
-  // Four markers per group at its start time, and the host holding the output. The older group's
-  // first marker moves on into the expander, which leaves a head of each group in place.
+  // Six markers per group at its start time, and the host holding the output. The older group's
+  // first five markers move on into the output register, the skid, both filter stages and the
+  // expander, which leaves a head of each group in place.
   task automatic start_held(input longint offset0, input longint offset1);
     start(0, offset0, offset1);
-    for (int g = 0; g < 2; g++) repeat (3) push_entry(g, OP_MARKER, last_marker[g]);
+    for (int g = 0; g < 2; g++) repeat (5) push_entry(g, OP_MARKER, last_marker[g]);
   endtask
 
   // The first lead mode after a start must begin in the cycle that the rules give, for the group
@@ -535,6 +616,8 @@ module output_merger_tb #(parameter bit STEREO = 0, parameter int SEED = 1);
     check(order_errors == 0, {name, ": unflagged entries in (time, group) order"});
     check(group_errors == 0, {name, ": control words carry group 0"});
     check(overflow == 2'b00, {name, ": no fire FIFO overflow"});
+    check(swap_errors == 0 && swaps_taken[0] == swaps_pushed[0] && swaps_taken[1] == swaps_pushed[1],
+          {name, ": one swap_taken pulse per swap, between its send and its OW_SWAP"});
   endtask
 
   int max_latency;
@@ -575,6 +658,135 @@ module output_merger_tb #(parameter bit STEREO = 0, parameter int SEED = 1);
     return longint'(now_us) - longint'(pushed[g][sent_count[g] - 1].entry.time_us);
   endfunction
 
+
+  // REGION FILTER DRIVERS
+  // The clear pass that the dispatcher runs after every eng reset
+  task automatic clear_masks();
+    for (int a = 0; a < 1024; a++) begin
+      @(negedge clk);
+      mask_clear_valid = 1'b1;
+      mask_clear_addr = 10'(a);
+    end
+    @(negedge clk);
+    mask_clear_valid = 1'b0;
+    for (int a = 0; a < 2048; a++) mask_model[a] = 8'hFF;
+    repeat (2) @(posedge clk);
+  endtask
+
+  // Shadow bit of one tile of map m, as a read-modify-write of its RAM word
+  task automatic write_tile(input int m, input int column, input int row, input bit in_region);
+    automatic int addr = 64 * row + column;
+    automatic logic [7:0] bits = mask_model[addr];
+    bits[4 * (1 - bank_model[m]) + m] = in_region;
+    @(negedge clk);
+    mask_write_valid = 1'b1;
+    mask_write_addr = 11'(addr);
+    mask_write_bits = bits;
+    mask_write_map = 2'(m);
+    @(negedge clk);
+    mask_write_valid = 1'b0;
+    mask_model[addr] = bits;
+    written_model[m] = 1'b1;
+  endtask
+
+  task automatic read_counter(input int index, output logic [31:0] value);
+    int guard = 0;
+    @(negedge clk);
+    count_read_valid = 1'b1;
+    count_read_index = 3'(index);
+    @(negedge clk);
+    count_read_valid = 1'b0;
+    while (!count_read_done && guard < 100) begin
+      @(negedge clk);
+      guard++;
+    end
+    value = count_read_done ? count_read_data : 32'hDEAD_BEEF;
+    check(guard < 100, "count read answered");
+  endtask
+
+  // All eight counters against the model
+  task automatic check_counters(input string name);
+    logic [31:0] value;
+    int errors = 0;
+    for (int index = 0; index < 8; index++) begin
+      automatic int m = index % 4;
+      automatic int unsigned expected_count = index < 4 ? mask_drops_model[m] : limit_drops_model[m];
+      read_counter(index, value);
+      if (value != expected_count) begin
+        errors++;
+        note($sformatf("%s: %s drops of map %0d read %0d, model %0d", name, index < 4 ? "mask" : "limit", m,
+                       value, expected_count));
+      end
+    end
+    check(errors == 0, {name, ": drop counters equal the model"});
+  endtask
+
+  // Until every queued entry is pushed and every pushed swap taken, so shadow writes may follow
+  task automatic wait_swaps();
+    int guard = 0;
+    while (guard < 100000 && (waiting[0].size() + waiting[1].size() > 0 || swaps_taken[0] != swaps_pushed[0]
+                              || swaps_taken[1] != swaps_pushed[1])) begin
+      @(posedge clk);
+      guard++;
+    end
+  endtask
+
+  task automatic push_swap(input int g);
+    automatic item_t item = make_item(OP_SWAP, last_marker[g], g);
+    waiting[g].push_back(item);
+  endtask
+
+  // An event of group g whose only fired lane is neuron (x, y) of map m, or every lane in the map
+  function automatic item_t feature_item(input int g, input int m, input int x, input int y,
+                                         input int unsigned time_us, input bit whole_window);
+    item_t item;
+    item.entry = '0;
+    item.entry.kind = OP_EVENT;
+    item.entry.x = 8'(x);
+    item.entry.y = 7'(y);
+    item.entry.time_us = time_us;
+    item.mask = '0;
+    for (int b = 0; b < 25; b++) begin
+      int nx = neuron(x, b / 5), ny = neuron(y, b % 5);
+      if (whole_window ? (nx >= 0 && nx < MAP_W && ny >= 0 && ny < MAP_H) : (nx == x && ny == y))
+        item.mask[25 * (m - g * GROUP_MAPS) + b] = 1'b1;
+    end
+    return item;
+  endfunction
+
+  task automatic push_feature(input int m, input int x, input int y, input int unsigned time_us);
+    automatic int g = m / GROUP_MAPS;
+    waiting[g].push_back(feature_item(g, m, x, y, time_us, 1'b0));
+  endtask
+
+  // Output feature words of map m with the given time, counted by the monitor
+  int features_out [MAPS][int unsigned];
+
+  always @(posedge clk)
+    if (!rst && out_valid && out_ready && out_word[31]) begin
+      automatic int m = int'(out_word[30:29]);
+      if (features_out[m].exists(out_word[12:0])) features_out[m][out_word[12:0]]++;
+      else features_out[m][out_word[12:0]] = 1;
+    end
+
+  function automatic int out_at(input int m, input int unsigned time_us);
+    return features_out[m].exists(time_us % 8192) ? features_out[m][time_us % 8192] : 0;
+  endfunction
+
+  int x_edge [4] = '{-1, 0, 3, 4};                          // around a tile from its first neuron
+
+  // A feature time after the start markers, aligned to 2^shift us
+  function automatic int unsigned directed_base(input int shift);
+    return ((last_marker[0] >> shift) + 2) << shift;
+  endfunction
+
+  task automatic start_directed();
+    start(100, 0, 0);
+    generating = 1'b0;
+    clear_masks();
+    for (int m = 0; m < MAPS; m++) features_out[m].delete();
+    expect_ordered = 1'b0;
+  endtask
   initial begin
     void'($urandom(SEED));
     event_percent = '{20, 20};
@@ -583,6 +795,12 @@ module output_merger_tb #(parameter bit STEREO = 0, parameter int SEED = 1);
     push_percent = '{80, 80};
     quiet = '{1'b0, 1'b0};
     expect_ordered = 1'b1;
+
+    // power-on clear of the mask copy
+    repeat (4) @(posedge clk);
+    @(negedge clk);
+    rst = 1'b0;
+    clear_masks();
 
     if (!STEREO) begin
       // issue order with a random downstream
@@ -848,6 +1066,245 @@ module output_merger_tb #(parameter bit STEREO = 0, parameter int SEED = 1);
       drain("stereo time wrap swapped");
       backlog = 2'b00;
     end
+
+
+    // REGION FILTER SCENARIOS
+    // Tile edges. Every map takes out the corner tiles (0, 0) and (39, 29) and the tile (10 + m, 7 + m).
+    // Features just inside and outside each edge of these tiles, and a map with its mask written
+    // only in its shadow bank until the swap.
+    start_directed();
+    begin
+      logic [31:0] value;
+      automatic int unsigned t = directed_base(0);
+      for (int m = 0; m < MAPS; m++) begin
+        write_tile(m, 0, 0, 1'b0);
+        write_tile(m, 39, 29, 1'b0);
+        write_tile(m, 10 + m, 7 + m, 1'b0);
+      end
+
+      // before the swap the shadow bank is not used
+      for (int m = 0; m < MAPS; m++) push_feature(m, 40 + 4 * m, 30 + 4 * m, t);
+      for (int g = 0; g < GROUPS; g++) push_swap(g);
+      wait_swaps();
+      for (int m = 0; m < MAPS; m++) begin
+        automatic int x0 = 4 * (10 + m), y0 = 4 * (7 + m);
+        t++;
+        foreach (x_edge[i]) push_feature(m, x0 + x_edge[i], y0 + 1, t);
+        foreach (x_edge[i]) push_feature(m, x0 + 1, y0 + x_edge[i], t);
+        push_feature(m, 0, 0, t);
+        push_feature(m, 3, 3, t);
+        push_feature(m, 4, 4, t);
+        push_feature(m, 159, 119, t);
+        push_feature(m, 156, 116, t);
+        push_feature(m, 155, 115, t);
+        push_feature(m, 3, 4, t);
+        push_feature(m, 155, 116, t);
+      end
+      drain("mask tile edges");
+      for (int m = 0; m < MAPS; m++) begin
+        read_counter(m, value);
+        check(value == 8, $sformatf("mask tile edges: map %0d drops the 8 features in its out tiles", m));
+        check(out_at(m, directed_base(0)) == 1, $sformatf("mask tile edges: map %0d ignores its shadow bank", m));
+        check(out_at(m, directed_base(0) + 1 + m) == 8, $sformatf("mask tile edges: map %0d sends the 8 features outside", m));
+      end
+      check_counters("mask tile edges");
+    end
+
+    // Window limit. Map 0: N = 3, k = 4, first N + 1 features in one window, then exactly N in the
+    // next, then a run across a window boundary. Map 1: k = 0. Map 2: k = 15 across its boundary.
+    // Map 3: N = 0 with a burst of whole windows. The first map of each group is then hit by
+    // 25-lane events, so back-to-back features of one map use the forwarded count.
+    start_directed();
+    begin
+      logic [31:0] value;
+      automatic int unsigned base = directed_base(15);
+      limit_shadow[0] = {4'd4, 16'd3};
+      limit_shadow[1] = {4'd0, 16'd2};
+      limit_shadow[2] = {4'd15, 16'd5};
+      limit_shadow[3] = {4'd0, 16'd0};
+      for (int g = 0; g < GROUPS; g++) push_swap(g);
+      wait_swaps();
+
+      // in time order, since each group's times never fall
+      repeat (4) push_feature(0, 20, 20, base);                // N + 1 in one window
+      repeat (3) push_feature(1, 30, 30, base);                // k = 0: every microsecond
+      repeat (3) push_feature(1, 31, 30, base + 1);
+      repeat (1) push_feature(1, 32, 30, base + 2);
+      for (int i = 0; i < 8; i++) push_feature(3, 50 + i, 50, base + 3);
+      repeat (3) push_feature(0, 21, 20, base + 16);           // exactly N in the next
+      repeat (2) push_feature(0, 22, 20, base + 47);           // two at the end of a window
+      repeat (4) push_feature(0, 23, 20, base + 48);           // and N + 1 in the next
+      repeat (4) push_feature(2, 40, 40, base + 32768 - 2);    // k = 15: 32,768 us windows
+      repeat (3) push_feature(2, 41, 40, base + 32768 - 1);
+      repeat (6) push_feature(2, 42, 40, base + 32768);
+      drain("window limit");
+      check(out_at(0, base) == 3 && out_at(0, base + 16) == 3, "window limit: N of N + 1 pass, then exactly N");
+      check(out_at(0, base + 47) == 2 && out_at(0, base + 48) == 3, "window limit: count restarts at the window boundary");
+      check(out_at(1, base) == 2 && out_at(1, base + 1) == 2 && out_at(1, base + 2) == 1, "window limit: k = 0");
+      check(out_at(2, base + 32768 - 2) == 4 && out_at(2, base + 32768 - 1) == 1 && out_at(2, base + 32768) == 5,
+            "window limit: k = 15 across its boundary");
+      check(out_at(3, base + 3) == 8, "window limit: N = 0 sends everything");
+      for (int m = 0; m < MAPS; m++) begin
+        read_counter(4 + m, value);
+        check(value == (m == 0 ? 2 : m == 1 ? 2 : m == 2 ? 3 : 0), $sformatf("window limit: map %0d limit drops", m));
+      end
+      check_counters("window limit");
+
+      // 25-lane events: N = 10 in a window of 16 us
+      for (int g = 0; g < GROUPS; g++) limit_shadow[g * GROUP_MAPS] = {4'd4, 16'd10};
+      for (int g = 0; g < GROUPS; g++) push_swap(g);
+      wait_swaps();
+      for (int g = 0; g < GROUPS; g++) begin
+        waiting[g].push_back(feature_item(g, g * GROUP_MAPS, 60, 60, base + 69632, 1'b1));
+        waiting[g].push_back(feature_item(g, g * GROUP_MAPS, 61, 60, base + 69633, 1'b1));
+        waiting[g].push_back(feature_item(g, g * GROUP_MAPS, 62, 60, base + 69648, 1'b1));
+      end
+      drain("window limit bursts");
+      for (int g = 0; g < GROUPS; g++) begin
+        automatic int m = g * GROUP_MAPS;
+        $display("  window limit bursts: map %0d sends %0d, %0d and %0d", m, out_at(m, base + 69632),
+                 out_at(m, base + 69633), out_at(m, base + 69648));
+        check(out_at(m, base + 69632) == 10 && out_at(m, base + 69633) == 0 && out_at(m, base + 69648) == 10,
+              $sformatf("window limit bursts: map %0d sends 10 of 50 in one window and 10 of 25 in the next", m));
+      end
+      check_counters("window limit bursts");
+    end
+
+    // Swap in mid-window. Map 0 changes N, map 1 changes k, map 2 keeps its limit and so its
+    // count, map 3 changes its mask only (k = 10, N = 2 everywhere before the swap).
+    start_directed();
+    begin
+      automatic int unsigned base = directed_base(11);
+      for (int m = 0; m < MAPS; m++) limit_shadow[m] = {4'd10, 16'd2};
+      for (int g = 0; g < GROUPS; g++) push_swap(g);
+      wait_swaps();
+      for (int m = 0; m < MAPS; m++) repeat (3) push_feature(m, 70, 70, base);
+      wait_swaps();
+      repeat (200) @(posedge clk);
+
+      limit_shadow[0] = {4'd10, 16'd3};
+      limit_shadow[1] = {4'd11, 16'd2};
+      write_tile(3, 17, 17, 1'b0);
+      for (int g = 0; g < GROUPS; g++) push_swap(g);
+      for (int m = 0; m < MAPS; m++) repeat (4) push_feature(m, 70, 70, base + 1);
+      push_feature(3, 68, 68, base + 1);
+      drain("swap in mid-window");
+      check(out_at(0, base) == 2 && out_at(0, base + 1) == 3, "swap in mid-window: new N restarts the count");
+      check(out_at(1, base) == 2 && out_at(1, base + 1) == 2, "swap in mid-window: new k restarts the count");
+      check(out_at(2, base) == 2 && out_at(2, base + 1) == 0, "swap in mid-window: unchanged limit keeps the count");
+      check(out_at(3, base + 1) == 0, "swap in mid-window: written mask applies from the swap");
+      check_counters("swap in mid-window");
+    end
+
+    // Bank flips only for written maps. Map 0 takes tile (5, 5) out and swaps, then swaps again
+    // with nothing written, then writes tile (6, 5) out in its shadow, which still holds every tile
+    // in, and swaps: tile (5, 5) is back in.
+    start_directed();
+    begin
+      automatic int unsigned base = directed_base(0);
+      logic [31:0] value;
+      write_tile(0, 5, 5, 1'b0);
+      for (int g = 0; g < GROUPS; g++) push_swap(g);
+      wait_swaps();
+      for (int m = 0; m < MAPS; m++) push_feature(m, 21, 21, base);
+      for (int g = 0; g < GROUPS; g++) push_swap(g);
+      wait_swaps();
+      for (int m = 0; m < MAPS; m++) push_feature(m, 21, 21, base + 1);
+      write_tile(0, 6, 5, 1'b0);
+      for (int g = 0; g < GROUPS; g++) push_swap(g);
+      wait_swaps();
+      for (int m = 0; m < MAPS; m++) push_feature(m, 21, 21, base + 2);
+      for (int m = 0; m < MAPS; m++) push_feature(m, 25, 21, base + 2);
+      drain("bank flips");
+      check(out_at(0, base) == 0 && out_at(0, base + 1) == 0, "bank flips: written map 0 drops its out tile after the swap and keeps it");
+      check(out_at(0, base + 2) == 1, "bank flips: map 0 goes back to the older bank at its next written swap");
+      for (int m = 1; m < MAPS; m++)
+        check(out_at(m, base) == 1 && out_at(m, base + 1) == 1 && out_at(m, base + 2) == 2,
+              $sformatf("bank flips: unwritten map %0d keeps its bank", m));
+      read_counter(0, value);
+      check(value == 3, "bank flips: map 0 counts three mask drops");
+      check_counters("bank flips");
+    end
+
+    // Random traffic with random masks, limits and swaps. Counter reads run throughout and must lie
+    // between the drops of entries that had surely left the filter at the request and of every
+    // entry sent by the answer.
+    quiet = '{1'b0, 1'b0};
+    backlog = 2'b00;
+    event_percent = '{20, 20};
+    fire_percent = '{30, 30};
+    push_percent = '{80, 80};
+    time_rate_percent = '{100, 100};
+    start(70, 0, 0);
+    generating = 1'b0;
+    clear_masks();
+    expect_ordered = 1'b0;
+    begin
+      int read_errors = 0, reads = 0;
+      for (int phase = 0; phase < 3; phase++) begin
+        wait_swaps();
+        for (int m = 0; m < MAPS; m++) begin
+          if (phase == 0 || $urandom_range(0, 3) != 0)
+            repeat (60) write_tile(m, $urandom_range(0, 39), $urandom_range(0, 29), 1'($urandom_range(0, 1)));
+          limit_shadow[m] = {4'($urandom_range(0, 6)),
+                             16'(phase != 0 && $urandom_range(0, 3) == 0 ? 0 : $urandom_range(1, 12))};
+        end
+        for (int g = 0; g < GROUPS; g++) push_swap(g);
+        generating = 1'b1;
+        $display("  random filter phase %0d: limits %05h %05h %05h %05h", phase, limit_shadow[0], limit_shadow[1],
+                 limit_shadow[2], limit_shadow[3]);
+        for (int k = 0; k < 40; k++) begin
+          automatic int g = $urandom_range(0, GROUPS - 1);
+          automatic int kind = $urandom_range(0, 1);
+          int requested;
+          logic [31:0] value;
+          repeat ($urandom_range(20, 400)) @(posedge clk);
+          requested = sent_count[g];
+          read_counter(4 * kind + g * GROUP_MAPS, value);
+          begin
+            // Empty events skip the expander, so the three word entries last sent may still be in it
+            // and in the two filter stages
+            automatic int low = requested - 1;
+            automatic int expanded = 0;
+            int unsigned floor_count, ceiling;
+            while (low >= 0 && expanded < 3) begin
+              if (pushed[g][low].entry.kind != OP_EVENT || pushed[g][low].mask != '0) expanded++;
+              low--;
+            end
+            floor_count = low < 0 ? 0 : kind ? limit_drops_after[g][low] : mask_drops_after[g][low];
+            ceiling = sent_count[g] == 0 ? 0 : kind ? limit_drops_after[g][sent_count[g] - 1]
+                                                    : mask_drops_after[g][sent_count[g] - 1];
+            reads++;
+            if (value < floor_count || value > ceiling) begin
+              read_errors++;
+              note($sformatf("random filter: read %0d of counter %0d outside %0d to %0d", value,
+                             4 * kind + g * GROUP_MAPS, floor_count, ceiling));
+            end
+          end
+        end
+        generating = 1'b0;
+        // Stop the random swaps before the next writes
+        wait_swaps();
+      end
+      drain("random filter");
+      check(read_errors == 0 && reads == 120, "random filter: counter reads in traffic include every earlier drop");
+      check(pushed[0].size() > 1000 && pushed[GROUPS - 1].size() > 1000, "random filter: traffic in every group");
+      check(mask_drops_model[0] > 0 && limit_drops_model[0] > 0 && mask_drops_model[MAPS - 1] > 0
+            && limit_drops_model[MAPS - 1] > 0, "random filter: both kinds of drop in the first and last map");
+      check_counters("random filter");
+      $display("  random filter: mask drops %0d %0d %0d %0d, limit drops %0d %0d %0d %0d",
+               mask_drops_model[0], mask_drops_model[1], mask_drops_model[2], mask_drops_model[3],
+               limit_drops_model[0], limit_drops_model[1], limit_drops_model[2], limit_drops_model[3]);
+    end
+
+    // After an eng reset the counters read 0 and the limits are off, before and after the clear
+    start(100, 0, 0);
+    generating = 1'b0;
+    check_counters("counters after reset");
+    clear_masks();
+    for (int m = 0; m < MAPS; m++) repeat (20) push_feature(m, 10, 10, directed_base(0));
+    drain("after reset");
+    for (int m = 0; m < MAPS; m++) check(out_at(m, directed_base(0)) == 20, $sformatf("after reset: map %0d unlimited", m));
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "output_merger_tb failed");

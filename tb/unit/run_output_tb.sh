@@ -20,7 +20,7 @@ record() {
 }
 
 package=$rtl/pkg/snn_pkg.sv
-merger_files="$rtl/output/fire_fifo.sv $rtl/output/output_merger.sv"
+merger_files="$rtl/common/tile_mask.sv $rtl/output/fire_fifo.sv $rtl/output/output_merger.sv"
 usb_files="$rtl/common/reg_cdc.sv $rtl/output/usb_bridge.sv $rtl/output/reg_master.sv $rtl/output/usb_regs.sv"
 
 # LINT
@@ -43,9 +43,10 @@ for target in "output_merger -Poutput_merger.STEREO=0" "output_merger -Poutput_m
   record $? "iverilog -g2012 $target" "$log"
 done
 
+# The merger's mask copy places a DP16KD, which read_slang takes from its black box declaration.
 for target in output_merger usb_bridge reg_master usb_regs; do
   log=$build/slang_$target.log
-  yosys -q -l "$log" -p "read_verilog -lib +/ecp5/cells_bb.v; read_slang --top $target $package $merger_files $usb_files;
+  yosys -q -l "$log" -p "read_verilog -lib +/ecp5/cells_bb.v; read_slang --top $target $root/synth/primitives.sv $package $merger_files $usb_files;
                          hierarchy -check -top $target" > /dev/null 2>&1
   record $? "yosys read_slang $target" "$log"
 done
