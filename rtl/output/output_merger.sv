@@ -200,13 +200,13 @@ module output_merger
   logic [6:0] cur_y;
   logic [2:0] cur_x_phase, cur_y_phase;
 
-  logic advance, emit, expander_free, flow, read_pending;
+  logic advance, emit, expander_free, flow, read_pending, stepping;
   logic skid_valid;
 
-  // The filter stages move together whenever the skid is empty. A pending counter read also stops
-  // the expander, so that a gap without a feature reaches the count datapath.
+  // The filter stages move together whenever the skid is empty. The expander also waits during the
+  // swap steps, and while a counter read waits for a gap without a feature in the count datapath.
   assign flow = !skid_valid;
-  assign advance = flow && !read_pending;
+  assign advance = flow && !read_pending && !stepping;
   assign emit = advance && cur_valid;
   assign expander_free = !cur_valid || (cur_last && advance);
 
@@ -521,12 +521,13 @@ module output_merger
 
 
   // REGION MASK AND LIMIT INPUTS
-  // Registered once on entry, since the dispatcher drives them from the middle of the die.
-  logic write_valid, clear_valid;
-  logic [10:0] write_addr;
-  logic [7:0] write_bits;
+  // Registered once on entry, since the dispatcher drives them from the middle of the die. Port B
+  // takes either a host word or a clear step, and 8'hFF comes from the register's set.
+  logic write_valid, clear_valid, port_b_valid;
   logic [1:0] write_map;
   logic [9:0] clear_addr;
+  logic [10:0] port_b_addr;
+  logic [7:0] port_b_bits;
   logic [2:0] read_index;
   logic [MAPS-1:0][19:0] shadow_limit;                     // {k, N} per map
 
@@ -534,24 +535,26 @@ module output_merger
     if (rst) begin
       write_valid <= 1'b0;
       clear_valid <= 1'b0;
+      port_b_valid <= 1'b0;
     end else begin
       write_valid <= mask_write_valid;
       clear_valid <= mask_clear_valid;
+      port_b_valid <= mask_write_valid || mask_clear_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    write_addr <= mask_write_addr;
-    write_bits <= mask_write_bits;
     write_map <= mask_write_map;
     clear_addr <= mask_clear_addr;
+    port_b_addr <= mask_clear_valid ? {1'b1, mask_clear_addr} : mask_write_addr;
+    port_b_bits <= mask_clear_valid ? 8'hFF : mask_write_bits;
     shadow_limit <= limit_shadow;
     if (count_read_valid) read_index <= count_read_index;
   end
 
   // MASK COPY
   // Port A looks up the tile of the word the expander emits, and holds its output while the filter
-  // stages wait. Port B takes the host writes. The clear pass writes both ports.
+  // stages wait.
   logic [7:0] mask_bits;
   logic [7:0] unused_port_b;
 
@@ -560,46 +563,79 @@ module output_merger
     .a_enable(flow || clear_valid), .a_write(clear_valid),
     .a_addr(clear_valid ? {1'b0, clear_addr} : {slot.y[6:2], slot.x[7:2]}),
     .a_wdata(8'hFF), .a_rdata(mask_bits),
-    .b_enable(write_valid || clear_valid), .b_write(write_valid || clear_valid),
-    .b_addr(clear_valid ? {1'b1, clear_addr} : write_addr),
-    .b_wdata(write_bits | {8{clear_valid}}), .b_rdata(unused_port_b));
+    .b_enable(port_b_valid), .b_write(port_b_valid), .b_addr(port_b_addr), .b_wdata(port_b_bits),
+    .b_rdata(unused_port_b));
 
   // PER-MAP STATE
   logic [MAPS-1:0] bank;                                   // active bank of each map
   logic [MAPS-1:0] written;                                // shadow bank written since the last swap
   logic [MAPS-1:0] restart;                                // next feature opens a new window
-  logic [MAPS-1:0][19:0] active_limit;                     // {k, N} in force
+  logic [MAPS-1:0] limit_unset;                            // no swap since reset, so N = 0
 
-  // Count RAM. A map's window is kept as the time of its last feature that reached the window test,
-  // because comparing the bits from k up gives the same answer as comparing t >> k.
+  // Limit and count RAMs. A map's window is kept as the time of its last feature that reached the
+  // window test, because comparing the time bits from k up gives the same answer as comparing t >> k.
+  logic [19:0] active_limit [MAPS];                        // {k, N} in force
   logic [31:0] window_time [MAPS];
-  logic [16:0] pass_state [MAPS];                          // {pass count == N, pass count}
+  logic [15:0] pass_count [MAPS];
   logic [31:0] drop_count [2 * MAPS];                      // {limit, map}: mask drops, then limit drops
-  logic [2*MAPS-1:0] drop_fresh;                           // not written since reset, reads as 0
+  logic [2*MAPS-1:0] drop_unset;                           // not written since reset, reads as 0
 
-  // FILTER STAGE 1: TILE LOOKUP AND WINDOW TEST
-  logic s1_valid;
+  // SWAP STEPS
+  // A swap word is followed by one step per map of its group, with the expander held. Each step
+  // copies its map's shadow limit and flips its bank, so the limits sit in LUT RAM and need no
+  // four-way select in the feature path.
+  logic [1:0] step_map;
+  logic step_last;
+
+  localparam logic [1:0] LAST_STEP = 2'(GROUP_MAPS - 1);
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      stepping <= 1'b0;
+      step_map <= '0;
+    end else if (flow) begin
+      if (emit && slot.kind == OP_SWAP) begin
+        stepping <= 1'b1;
+        step_map <= STEREO ? {slot.group, 1'b0} : 2'd0;
+      end else if (stepping) begin
+        stepping <= !step_last;
+        step_map <= step_map + 2'd1;
+      end
+    end
+  end
+
+  assign step_last = (step_map & LAST_STEP) == LAST_STEP;
+
+  // FILTER STAGE 1: TILE LOOKUP, LIMITS AND WINDOW TEST
+  logic s1_valid, s1_step, s1_step_last;
   slot_t s1;
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) s1_valid <= 1'b0;
-    else if (flow) s1_valid <= emit;
+    if (rst) begin
+      s1_valid <= 1'b0;
+      s1_step <= 1'b0;
+    end else if (flow) begin
+      s1_valid <= emit;
+      s1_step <= stepping;
+    end
   end
 
-  always_ff @(posedge clk)
-    if (flow) s1 <= slot;
+  always_ff @(posedge clk) begin
+    if (flow) begin
+      s1 <= slot;
+      if (stepping) s1.map <= step_map;
+      s1_step_last <= step_last;
+    end
+  end
 
-  logic s1_feature, s1_swap, s1_group, tile_in, same_window, forward, can_hit;
+  logic s1_feature, tile_in, same_window, can_hit, limit_changed;
   logic [1:0] s1_map;
   logic [MAPS-1:0] active_bits;
-  logic [19:0] s1_limit;
+  logic [19:0] s1_limit, step_limit;
   logic [15:0] keep_low;
   logic [31:0] time_diff;
-  logic [16:0] pass_read;
 
   assign s1_feature = s1_valid && s1.kind == OP_EVENT;
-  assign s1_swap = s1_valid && s1.kind == OP_SWAP;
-  assign s1_group = STEREO ? s1.group : 1'b0;
   assign s1_map = s1.map;
 
   for (genvar m = 0; m < MAPS; m++) begin : active_bank
@@ -614,26 +650,54 @@ module output_merger
 
   assign time_diff = s1.time_us ^ window_time[s1_map];
   assign same_window = (time_diff & {16'hFFFF, keep_low}) == '0 && !restart[s1_map];
-  assign pass_read = pass_state[s1_map];
-  assign can_hit = s1_feature && tile_in && same_window && s1_limit[15:0] != '0;
+  assign can_hit = s1_feature && tile_in && same_window && !limit_unset[s1_map] && s1_limit[15:0] != '0;
 
   // Window time
-  // Written here rather than with the pass count, so the next feature reads it without forwarding.
-  // A limit drop also writes it, which changes nothing, because its time lies in the same window.
+  // Written here rather than with the pass count, so the next feature reads it the cycle after. A
+  // limit drop also writes it, which changes nothing, because its time lies in the same window.
   always_ff @(posedge clk)
     if (flow && s1_feature && tile_in) window_time[s1_map] <= s1.time_us;
 
-  // FILTER STAGE 2: COUNT DATAPATH
-  logic s2_valid, s2_feature, s2_mask_drop, s2_same, s2_forward, s2_hit_read, s2_hit_forward;
-  slot_t s2;
-  logic [15:0] s2_pass, s2_count;
-  logic [2:0] s2_drop_addr;
-  logic last_passed, last_full;
-  logic [15:0] last_pass;
+  // Limit copy at a swap step
+  // Before the first swap after reset the RAM word is unknown and N counts as 0. A restart there does
+  // no harm, because it only clears a pass count that nothing reads while N is 0.
+  assign step_limit = shadow_limit[s1_map];
+  assign limit_changed = limit_unset[s1_map] || step_limit != s1_limit;
 
-  // The pass count read above misses the write of the feature ahead, which is forwarded from the
-  // last-write registers.
-  assign forward = s2_feature && s2.map == s1_map;
+  always_ff @(posedge clk)
+    if (flow && s1_step) active_limit[s1_map] <= step_limit;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      bank <= '0;
+      written <= '0;
+      restart <= '1;
+      limit_unset <= '1;
+      swap_taken <= '0;
+    end else begin
+      for (int m = 0; m < MAPS; m++) begin
+        if (flow && s1_map == 2'(m)) begin
+          if (s1_feature && tile_in) restart[m] <= 1'b0;
+          if (s1_step) begin
+            if (written[m]) bank[m] <= !bank[m];
+            written[m] <= 1'b0;
+            limit_unset[m] <= 1'b0;
+            if (limit_changed) restart[m] <= 1'b1;
+          end
+        end
+        if (write_valid && write_map == 2'(m)) written[m] <= 1'b1;
+      end
+      swap_taken <= {2{flow && s1_step && s1_step_last}} & {s1_map[1] && STEREO, !(s1_map[1] && STEREO)};
+    end
+  end
+
+  // FILTER STAGE 2: COUNT DATAPATH
+  // The counts are read and written back in this stage, so the next feature finds the last write in
+  // the RAM and nothing is forwarded.
+  logic s2_valid, s2_feature, s2_mask_drop, s2_same, s2_can_hit;
+  logic [15:0] s2_count;
+  logic [2:0] s2_drop_addr;
+  slot_t s2;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -650,10 +714,7 @@ module output_merger
       s2 <= s1;
       s2_mask_drop <= s1_feature && !tile_in;
       s2_same <= same_window;
-      s2_forward <= forward;
-      s2_hit_read <= can_hit && pass_read[16];
-      s2_hit_forward <= can_hit && forward;
-      s2_pass <= pass_read[15:0];
+      s2_can_hit <= can_hit;
       s2_count <= s1_limit[15:0];
       s2_drop_addr <= {tile_in, s1_map};
     end
@@ -661,10 +722,11 @@ module output_merger
 
   logic limit_drop, drop, read_serve, count_select;
   logic [2:0] count_addr;
-  logic [15:0] pass_operand;
+  logic [15:0] pass_read;
   logic [31:0] operand, sum;
 
-  assign limit_drop = (s2_hit_forward && last_passed) ? last_full : s2_hit_read;
+  assign pass_read = pass_count[s2.map];
+  assign limit_drop = s2_can_hit && pass_read == s2_count;
   assign drop = s2_mask_drop || limit_drop;
 
   // A counter read takes the count RAM in a cycle without a feature, or while the stages wait
@@ -673,63 +735,25 @@ module output_merger
   assign count_select = drop || read_serve;
 
   // Shared incrementer
-  assign pass_operand = !s2_same ? '0 : (s2_forward && last_passed) ? last_pass : s2_pass;
-  assign operand = !count_select ? {16'd0, pass_operand} : drop_fresh[count_addr] ? '0 : drop_count[count_addr];
+  assign operand = count_select ? (drop_unset[count_addr] ? '0 : drop_count[count_addr])
+                                : {16'd0, s2_same ? pass_read : 16'd0};
   assign sum = operand + 32'd1;
 
   always_ff @(posedge clk) begin
     if (flow && s2_feature && drop) drop_count[s2_drop_addr] <= sum;
-    if (flow && s2_feature && !drop) pass_state[s2.map] <= {sum[15:0] == s2_count, sum[15:0]};
-    if (flow) begin
-      last_pass <= sum[15:0];
-      last_full <= sum[15:0] == s2_count;
-    end
+    if (flow && s2_feature && !drop) pass_count[s2.map] <= sum[15:0];
     if (read_serve) count_read_data <= operand;
   end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      drop_fresh <= '1;
-      last_passed <= 1'b0;
+      drop_unset <= '1;
       read_pending <= 1'b0;
       count_read_done <= 1'b0;
     end else begin
-      if (flow && s2_feature && drop) drop_fresh[s2_drop_addr] <= 1'b0;
-      if (flow) last_passed <= s2_feature && !drop;
+      if (flow && s2_feature && drop) drop_unset[s2_drop_addr] <= 1'b0;
       read_pending <= count_read_valid || (read_pending && !read_serve);
       count_read_done <= read_serve;
-    end
-  end
-
-  // SWAP
-  // Applied when the swap word leaves stage 1, so every earlier feature of the group has been
-  // tested and every later one meets the new banks and limits.
-  logic [MAPS-1:0] swap_map;
-
-  for (genvar m = 0; m < MAPS; m++) begin : swap_at_map
-    assign swap_map[m] = flow && s1_swap && s1_group == 1'(STEREO ? m / 2 : 0);
-  end
-
-  // Pass counts and windows are 0 after reset, which the restart flags stand for.
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      bank <= '0;
-      written <= '0;
-      restart <= '1;
-      active_limit <= '0;
-      swap_taken <= '0;
-    end else begin
-      for (int m = 0; m < MAPS; m++) begin
-        if (flow && s1_feature && tile_in && s1_map == 2'(m)) restart[m] <= 1'b0;
-        if (swap_map[m]) begin
-          if (written[m]) bank[m] <= !bank[m];
-          written[m] <= 1'b0;
-          active_limit[m] <= shadow_limit[m];
-          if (shadow_limit[m] != active_limit[m]) restart[m] <= 1'b1;
-        end
-        if (write_valid && write_map == 2'(m)) written[m] <= 1'b1;
-      end
-      swap_taken <= {flow && s1_swap && s1_group, flow && s1_swap && !s1_group};
     end
   end
 

@@ -70,7 +70,7 @@ module output_merger_tb #(parameter bit STEREO = 0, parameter int SEED = 1);
   logic [MAPS-1:0][19:0] limit_model;                      // {k, N} in force
   int unsigned window_model [MAPS], passed_model [MAPS];
   int unsigned mask_drops_model [MAPS], limit_drops_model [MAPS];
-  int swaps_pushed [2], swaps_taken [2], swaps_sent [2], swap_words [2], swap_errors;
+  int swaps_pushed [2], swaps_taken [2], swaps_sent [2], swap_errors;
 
   function automatic int tile_addr(input int x, input int y);
     return 64 * (y / 4) + x / 4;
@@ -118,7 +118,6 @@ module output_merger_tb #(parameter bit STEREO = 0, parameter int SEED = 1);
     swaps_pushed = '{0, 0};
     swaps_taken = '{0, 0};
     swaps_sent = '{0, 0};
-    swap_words = '{0, 0};
     swap_errors = 0;
   endfunction
 
@@ -384,14 +383,10 @@ module output_merger_tb #(parameter bit STEREO = 0, parameter int SEED = 1);
 
       // credit returns mark the send order of entries, one per cycle
       if (credit_return[0] && credit_return[1]) two_sends++;
-      // swap_taken: one pulse per swap entry, after the entry was sent and before its OW_SWAP leaves
+      // swap_taken: one pulse per swap entry, after the entry was sent
       for (int g = 0; g < 2; g++) if (swap_taken[g]) begin
         swaps_taken[g]++;
         if (g >= GROUPS || swaps_taken[g] > swaps_sent[g]) swap_errors++;
-      end
-      if (out_valid && out_ready && !out_word[31] && out_word[30:27] == OW_SWAP) begin
-        swap_words[out_word[26]]++;
-        if (swap_words[out_word[26]] > swaps_taken[out_word[26]]) swap_errors++;
       end
 
       for (int g = 0; g < GROUPS; g++) if (credit_return[g]) begin
@@ -617,7 +612,7 @@ module output_merger_tb #(parameter bit STEREO = 0, parameter int SEED = 1);
     check(group_errors == 0, {name, ": control words carry group 0"});
     check(overflow == 2'b00, {name, ": no fire FIFO overflow"});
     check(swap_errors == 0 && swaps_taken[0] == swaps_pushed[0] && swaps_taken[1] == swaps_pushed[1],
-          {name, ": one swap_taken pulse per swap, between its send and its OW_SWAP"});
+          {name, ": one swap_taken pulse per swap, after its send"});
   endtask
 
   int max_latency;
