@@ -574,11 +574,12 @@ module output_merger
 
   // Limit and count RAMs. A map's window is kept as the time of its last feature that reached the
   // window test, because comparing the time bits from k up gives the same answer as comparing t >> k.
+  // The pass count is kept as the complement of the passes left in the window, so the shared
+  // incrementer counts it down and the limit shows as all ones.
   logic [19:0] active_limit [MAPS];                        // {k, N} in force
-  logic [31:0] window_time [MAPS];
-  logic [15:0] pass_count [MAPS];
-  logic [31:0] drop_count [2 * MAPS];                      // {limit, map}: mask drops, then limit drops
-  logic [2*MAPS-1:0] drop_unset;                           // not written since reset, reads as 0
+  logic [31:0] window_time [2 * MAPS];                    // {masked, map}, the masked half unused
+  logic [31:0] count_ram [4 * MAPS];                       // {kind, map}: pass count, mask drops, limit drops
+  logic [2*MAPS-1:0] drop_unset;                           // drop count not written since reset, reads as 0
 
   // SWAP STEPS
   // A swap word is followed by one step per map of its group, with the expander held. Each step
@@ -609,6 +610,9 @@ module output_merger
   // FILTER STAGE 1: TILE LOOKUP, LIMITS AND WINDOW TEST
   logic s1_valid, s1_step, s1_step_last;
   slot_t s1;
+  logic s2_valid, s2_feature, s2_mask_drop, s2_same, s2_can_hit, s2_single;
+  logic [15:0] s2_count;
+  slot_t s2;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -648,15 +652,17 @@ module output_merger
   always_comb
     for (int i = 0; i < 16; i++) keep_low[i] = 4'(i) >= s1_limit[19:16];
 
-  assign time_diff = s1.time_us ^ window_time[s1_map];
+  assign time_diff = s1.time_us ^ window_time[{1'b0, s1_map}];
   assign same_window = (time_diff & {16'hFFFF, keep_low}) == '0 && !restart[s1_map];
   assign can_hit = s1_feature && tile_in && same_window && !limit_unset[s1_map] && s1_limit[15:0] != '0;
 
   // Window time
-  // Written here rather than with the pass count, so the next feature reads it the cycle after. A
-  // limit drop also writes it, which changes nothing, because its time lies in the same window.
+  // Written here rather than with the pass count, so the next feature reads it the cycle after. The
+  // tile bit comes late from the block RAM, so it steers a masked feature's write into a spare word
+  // instead of gating the write enable. A limit drop also writes its time, which changes nothing,
+  // because its time lies in the same window.
   always_ff @(posedge clk)
-    if (flow && s1_feature && tile_in) window_time[s1_map] <= s1.time_us;
+    if (flow && s1_feature) window_time[{!tile_in, s1_map}] <= s1.time_us;
 
   // Limit copy at a swap step
   // Before the first swap after reset the RAM word is unknown and N counts as 0. A restart there does
@@ -694,10 +700,6 @@ module output_merger
   // FILTER STAGE 2: COUNT DATAPATH
   // The counts are read and written back in this stage, so the next feature finds the last write in
   // the RAM and nothing is forwarded.
-  logic s2_valid, s2_feature, s2_mask_drop, s2_same, s2_can_hit;
-  logic [15:0] s2_count;
-  logic [2:0] s2_drop_addr;
-  slot_t s2;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -716,42 +718,48 @@ module output_merger
       s2_same <= same_window;
       s2_can_hit <= can_hit;
       s2_count <= s1_limit[15:0];
-      s2_drop_addr <= {tile_in, s1_map};
+      s2_single <= s1_limit[15:0] == 16'd1;
     end
   end
 
-  logic limit_drop, drop, read_serve, count_select;
-  logic [2:0] count_addr;
-  logic [15:0] pass_read;
-  logic [31:0] operand, sum;
+  localparam logic [1:0] PASSES = 2'd0, MASK_DROPS = 2'd1, LIMIT_DROPS = 2'd2;
 
-  assign pass_read = pass_count[s2.map];
-  assign limit_drop = s2_can_hit && pass_read == s2_count;
+  logic limit_drop, drop, read_serve, new_window;
+  logic [MAPS-1:0] full;                                   // no pass left in the window
+  logic [1:0] count_kind, count_map;
+  logic [31:0] count_read, operand, sum;
+
+  assign limit_drop = s2_can_hit && full[s2.map];
   assign drop = s2_mask_drop || limit_drop;
 
   // A counter read takes the count RAM in a cycle without a feature, or while the stages wait
   assign read_serve = read_pending && !(flow && s2_feature);
-  assign count_addr = read_serve ? read_index : s2_drop_addr;
-  assign count_select = drop || read_serve;
+  assign count_kind = read_serve ? (read_index[2] ? LIMIT_DROPS : MASK_DROPS)
+                    : limit_drop ? LIMIT_DROPS : s2_mask_drop ? MASK_DROPS : PASSES;
+  assign count_map = read_serve ? read_index[1:0] : s2.map;
+  assign count_read = count_ram[{count_kind, count_map}];
 
   // Shared incrementer
-  assign operand = count_select ? (drop_unset[count_addr] ? '0 : drop_count[count_addr])
-                                : {16'd0, s2_same ? pass_read : 16'd0};
+  // A pass that opens a window starts from ~N, so N - 1 passes are left after it.
+  assign new_window = count_kind == PASSES && !s2_same;
+  assign operand = new_window ? {16'd0, ~s2_count}
+                 : (count_kind != PASSES && drop_unset[{count_kind[1], count_map}]) ? '0 : count_read;
   assign sum = operand + 32'd1;
 
   always_ff @(posedge clk) begin
-    if (flow && s2_feature && drop) drop_count[s2_drop_addr] <= sum;
-    if (flow && s2_feature && !drop) pass_count[s2.map] <= sum[15:0];
+    if (flow && s2_feature) count_ram[{count_kind, count_map}] <= sum;
     if (read_serve) count_read_data <= operand;
   end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
+      full <= '0;
       drop_unset <= '1;
       read_pending <= 1'b0;
       count_read_done <= 1'b0;
     end else begin
-      if (flow && s2_feature && drop) drop_unset[s2_drop_addr] <= 1'b0;
+      if (flow && s2_feature && !drop) full[s2.map] <= new_window ? s2_single : count_read[15:0] == 16'hFFFE;
+      if (flow && s2_feature && drop) drop_unset[{limit_drop, s2.map}] <= 1'b0;
       read_pending <= count_read_valid || (read_pending && !read_serve);
       count_read_done <= read_serve;
     end
