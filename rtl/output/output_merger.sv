@@ -523,7 +523,7 @@ module output_merger
   // REGION MASK AND LIMIT INPUTS
   // Registered once on entry, since the dispatcher drives them from the middle of the die. Port B
   // takes either a host word or a clear step, and 8'hFF comes from the register's set.
-  logic write_valid, clear_valid, port_b_valid;
+  logic write_valid, clear_valid, port_b_valid, count_clear;
   logic [1:0] write_map;
   logic [9:0] clear_addr;
   logic [10:0] port_b_addr;
@@ -536,10 +536,12 @@ module output_merger
       write_valid <= 1'b0;
       clear_valid <= 1'b0;
       port_b_valid <= 1'b0;
+      count_clear <= 1'b0;
     end else begin
       write_valid <= mask_write_valid;
       clear_valid <= mask_clear_valid;
       port_b_valid <= mask_write_valid || mask_clear_valid;
+      count_clear <= mask_clear_valid && mask_clear_addr[9:4] == '0;
     end
   end
 
@@ -579,7 +581,6 @@ module output_merger
   logic [19:0] active_limit [MAPS];                        // {k, N} in force
   logic [31:0] window_time [2 * MAPS];                    // {masked, map}, the masked half unused
   logic [31:0] count_ram [4 * MAPS];                       // {kind, map}: pass count, mask drops, limit drops
-  logic [2*MAPS-1:0] drop_unset;                           // drop count not written since reset, reads as 0
 
   // SWAP STEPS
   // A swap word is followed by one step per map of its group, with the expander held. Each step
@@ -610,7 +611,7 @@ module output_merger
   // FILTER STAGE 1: TILE LOOKUP, LIMITS AND WINDOW TEST
   logic s1_valid, s1_step, s1_step_last;
   slot_t s1;
-  logic s2_valid, s2_feature, s2_mask_drop, s2_same, s2_can_hit, s2_single;
+  logic s2_valid, s2_feature, s2_mask_drop, s2_same, s2_can_hit;
   logic [15:0] s2_count;
   slot_t s2;
 
@@ -718,48 +719,50 @@ module output_merger
       s2_same <= same_window;
       s2_can_hit <= can_hit;
       s2_count <= s1_limit[15:0];
-      s2_single <= s1_limit[15:0] == 16'd1;
     end
   end
 
   localparam logic [1:0] PASSES = 2'd0, MASK_DROPS = 2'd1, LIMIT_DROPS = 2'd2;
 
-  logic limit_drop, drop, read_serve, new_window;
+  logic limit_drop, drop, read_serve, new_window, counts_ready;
   logic [MAPS-1:0] full;                                   // no pass left in the window
   logic [1:0] count_kind, count_map;
+  logic [3:0] count_write_addr;
   logic [31:0] count_read, operand, sum;
 
   assign limit_drop = s2_can_hit && full[s2.map];
   assign drop = s2_mask_drop || limit_drop;
 
-  // A counter read takes the count RAM in a cycle without a feature, or while the stages wait
-  assign read_serve = read_pending && !(flow && s2_feature);
+  // A counter read takes the count RAM in a cycle without a feature, or while the stages wait. It
+  // also waits for the clear of the count RAM after reset, which takes the first 16 clear steps.
+  assign read_serve = read_pending && counts_ready && !(flow && s2_feature);
   assign count_kind = read_serve ? (read_index[2] ? LIMIT_DROPS : MASK_DROPS)
                     : limit_drop ? LIMIT_DROPS : s2_mask_drop ? MASK_DROPS : PASSES;
   assign count_map = read_serve ? read_index[1:0] : s2.map;
   assign count_read = count_ram[{count_kind, count_map}];
 
   // Shared incrementer
-  // A pass that opens a window starts from ~N, so N - 1 passes are left after it.
+  // A pass that opens a window starts from ~N, so N - 1 passes are left after it, and the pass that
+  // takes the last one starts from 16'hFFFE. A clear step writes all ones plus one.
   assign new_window = count_kind == PASSES && !s2_same;
-  assign operand = new_window ? {16'd0, ~s2_count}
-                 : (count_kind != PASSES && drop_unset[{count_kind[1], count_map}]) ? '0 : count_read;
+  assign operand = count_clear ? '1 : new_window ? {16'hFFFF, ~s2_count} : count_read;
   assign sum = operand + 32'd1;
+  assign count_write_addr = count_clear ? clear_addr[3:0] : {count_kind, count_map};
 
   always_ff @(posedge clk) begin
-    if (flow && s2_feature) count_ram[{count_kind, count_map}] <= sum;
+    if (count_clear || (flow && s2_feature)) count_ram[count_write_addr] <= sum;
     if (read_serve) count_read_data <= operand;
   end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       full <= '0;
-      drop_unset <= '1;
+      counts_ready <= 1'b0;
       read_pending <= 1'b0;
       count_read_done <= 1'b0;
     end else begin
-      if (flow && s2_feature && !drop) full[s2.map] <= new_window ? s2_single : count_read[15:0] == 16'hFFFE;
-      if (flow && s2_feature && drop) drop_unset[{limit_drop, s2.map}] <= 1'b0;
+      if (flow && s2_feature && !drop) full[s2.map] <= operand[15:0] == 16'hFFFE;
+      if (count_clear && clear_addr[3:0] == 4'hF) counts_ready <= 1'b1;
       read_pending <= count_read_valid || (read_pending && !read_serve);
       count_read_done <= read_serve;
     end

@@ -1292,11 +1292,14 @@ module output_merger_tb #(parameter bit STEREO = 0, parameter int SEED = 1);
                limit_drops_model[0], limit_drops_model[1], limit_drops_model[2], limit_drops_model[3]);
     end
 
-    // After an eng reset the counters read 0 and the limits are off, before and after the clear
+    // After an eng reset the counters read 0 and the limits are off. A read made as the clear
+    // starts waits for the count RAM's part of it.
     start(100, 0, 0);
     generating = 1'b0;
-    check_counters("counters after reset");
-    clear_masks();
+    fork
+      clear_masks();
+      check_counters("counters after reset");
+    join
     for (int m = 0; m < MAPS; m++) repeat (20) push_feature(m, 10, 10, directed_base(0));
     drain("after reset");
     for (int m = 0; m < MAPS; m++) check(out_at(m, directed_base(0)) == 20, $sformatf("after reset: map %0d unlimited", m));
