@@ -519,10 +519,9 @@ module output_merger
     end
   end
 
-
   // REGION MASK AND LIMIT INPUTS
   // Registered once on entry, since the dispatcher drives them from the middle of the die. Port B
-  // takes either a host word or a clear step, and 8'hFF comes from the register's set.
+  // takes either a host word or a clear step.
   logic write_valid, clear_valid, port_b_valid, count_clear;
   logic [1:0] write_map;
   logic [9:0] clear_addr;
@@ -701,7 +700,6 @@ module output_merger
   // FILTER STAGE 2: COUNT DATAPATH
   // The counts are read and written back in this stage, so the next feature finds the last write in
   // the RAM and nothing is forwarded.
-
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       s2_valid <= 1'b0;

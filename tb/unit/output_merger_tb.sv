@@ -1062,7 +1062,6 @@ module output_merger_tb #(parameter bit STEREO = 0, parameter int SEED = 1);
       backlog = 2'b00;
     end
 
-
     // REGION FILTER SCENARIOS
     // Tile edges. Every map takes out the corner tiles (0, 0) and (39, 29) and the tile (10 + m, 7 + m).
     // Features just inside and outside each edge of these tiles, and a map with its mask written
@@ -1107,8 +1106,8 @@ module output_merger_tb #(parameter bit STEREO = 0, parameter int SEED = 1);
 
     // Window limit. Map 0: N = 3, k = 4, first N + 1 features in one window, then exactly N in the
     // next, then a run across a window boundary. Map 1: k = 0. Map 2: k = 15 across its boundary.
-    // Map 3: N = 0 with a burst of whole windows. The first map of each group is then hit by
-    // 25-lane events, so back-to-back features of one map use the forwarded count.
+    // Map 3: N = 0 with eight features in one microsecond. The first map of each group then takes
+    // 25-lane events, so each feature reads the count that the one before wrote a cycle earlier.
     start_directed();
     begin
       logic [31:0] value;
@@ -1280,6 +1279,20 @@ module output_merger_tb #(parameter bit STEREO = 0, parameter int SEED = 1);
         generating = 1'b0;
         // Stop the random swaps before the next writes
         wait_swaps();
+      end
+      // Reads while the host holds the output, with the skid and both filter stages full
+      begin
+        logic [31:0] value;
+        int held_reads = 0;
+        generating = 1'b1;
+        stall_cycles = 3000;
+        repeat (1000) @(posedge clk);
+        for (int index = 0; index < 8; index++) begin
+          read_counter(index, value);
+          held_reads += int'(stall_cycles > 0 && dut.skid_valid);
+        end
+        generating = 1'b0;
+        check(held_reads == 8, "random filter: counter reads answered while the host holds the output");
       end
       drain("random filter");
       check(read_errors == 0 && reads == 120, "random filter: counter reads in traffic include every earlier drop");
