@@ -493,9 +493,11 @@ module output_merger
         cur_last <= (head_entry[choice_group].kind == OP_EVENT) ? head_single[choice_group]
                                                                 : head_entry[choice_group].kind != OP_MARK;
       end else if (emit) begin
+        // The lanes left after the next one are rest_next, whose carry chain is already there, so
+        // the test costs a zero detect instead of a search of its own.
         if (cur_last) cur_valid <= 1'b0;
         cur_phase <= 1'b1;
-        cur_last <= (cur_kind == OP_EVENT) ? single_lane(cur_rest) : 1'b1;
+        cur_last <= (cur_kind == OP_EVENT) ? rest_next == '0 : 1'b1;
       end
     end
   end
