@@ -1,4 +1,4 @@
-// Fire-mask FIFOs, stereo merge and expansion of fire entries into output words.
+// Fire-mask FIFOs, stereo merge, expansion of fire entries into output words and the region filter.
 module output_merger
   import snn_pkg::*;
 #(parameter bit STEREO = 0, parameter int FIFO_LOG2 = 9) (
@@ -192,7 +192,7 @@ module output_merger
   // EXPANDER STATE
   logic cur_valid, cur_group, cur_late, cur_fresh, cur_phase, cur_last;
   op_kind_t cur_kind;
-  logic [25:0] cur_time;
+  logic [31:0] cur_time;
   logic [3:0] cur_aux;
   logic [MASK_BITS-1:0] cur_rest;                          // fired lanes after the current one
   pick_t cur_pick;                                         // lane of the current word
@@ -200,9 +200,13 @@ module output_merger
   logic [6:0] cur_y;
   logic [2:0] cur_x_phase, cur_y_phase;
 
-  logic advance, emit, expander_free;
+  logic advance, emit, expander_free, flow, read_pending, stepping;
   logic skid_valid;
-  assign advance = !skid_valid;
+
+  // The filter stages move together whenever the skid is empty. The expander also waits during the
+  // swap steps, and while a counter read waits for a gap without a feature in the count datapath.
+  assign flow = !skid_valid;
+  assign advance = flow && !read_pending && !stepping;
   assign emit = advance && cur_valid;
   assign expander_free = !cur_valid || (cur_last && advance);
 
@@ -432,29 +436,46 @@ module output_merger
   end
 
   // EXPANDER
+  // A word leaves the expander as its fields, and is put together only after the filter.
+  typedef struct packed {
+    op_kind_t    kind;
+    logic        phase;                                    // marker after a mark
+    logic        group;
+    logic        late;
+    logic [1:0]  map;
+    logic [7:0]  x;
+    logic [6:0]  y;
+    logic [3:0]  aux;
+    logic [31:0] time_us;
+  } slot_t;
+
+  function automatic logic [31:0] output_word(input slot_t slot);
+    case (slot.kind)
+      OP_EVENT: return {1'b1, slot.map, slot.x, slot.y, slot.late, slot.time_us[12:0]};
+      OP_SWAP:  return {1'b0, OW_SWAP, slot.group, slot.aux, 9'd0, slot.time_us[12:0]};
+      OP_MARK:  return slot.phase ? {1'b0, OW_MARKER, slot.group, slot.time_us[25:0]}
+                                  : {1'b0, OW_MARK, slot.group, slot.aux, 9'd0, slot.time_us[12:0]};
+      default:  return {1'b0, OW_MARKER, slot.group, slot.time_us[25:0]};
+    endcase
+  endfunction
+
   logic [MASK_BITS-1:0] rest_next;
   pick_t pick_next;
-  logic [1:0] map_index;
-  logic word_late;
-  logic [31:0] word;
+  slot_t slot;
 
   // Next fired lane and word
   assign pick_next = first_lane(cur_rest);
   assign rest_next = clear_lane(cur_rest);
 
-  assign map_index = STEREO ? {cur_group, cur_pick.map[0]} : cur_pick.map;
-  assign word_late = cur_fresh ? sent_late : cur_late;
-
-  always_comb begin
-    case (cur_kind)
-      OP_EVENT:  word = {1'b1, map_index, cur_x + 8'(lane_offset(cur_pick.row, cur_x_phase)),
-                         cur_y + 7'(lane_offset(cur_pick.column, cur_y_phase)), word_late, cur_time[12:0]};
-      OP_SWAP:   word = {1'b0, OW_SWAP, cur_group, cur_aux, 9'd0, cur_time[12:0]};
-      OP_MARK:   word = cur_phase ? {1'b0, OW_MARKER, cur_group, cur_time}
-                                  : {1'b0, OW_MARK, cur_group, cur_aux, 9'd0, cur_time[12:0]};
-      default:   word = {1'b0, OW_MARKER, cur_group, cur_time};
-    endcase
-  end
+  assign slot.kind = cur_kind;
+  assign slot.phase = cur_phase;
+  assign slot.group = cur_group;
+  assign slot.late = cur_fresh ? sent_late : cur_late;
+  assign slot.map = STEREO ? {cur_group, cur_pick.map[0]} : cur_pick.map;
+  assign slot.x = cur_x + 8'(lane_offset(cur_pick.row, cur_x_phase));
+  assign slot.y = cur_y + 7'(lane_offset(cur_pick.column, cur_y_phase));
+  assign slot.aux = cur_aux;
+  assign slot.time_us = cur_time;
 
   // Last word of the entry: an event with no fired lane after the current one, the marker after a mark,
   // or the only word of any other entry.
@@ -472,9 +493,11 @@ module output_merger
         cur_last <= (head_entry[choice_group].kind == OP_EVENT) ? head_single[choice_group]
                                                                 : head_entry[choice_group].kind != OP_MARK;
       end else if (emit) begin
+        // The lanes left after the next one are rest_next, whose carry chain is already there, so
+        // the test costs a zero detect instead of a search of its own.
         if (cur_last) cur_valid <= 1'b0;
         cur_phase <= 1'b1;
-        cur_last <= (cur_kind == OP_EVENT) ? single_lane(cur_rest) : 1'b1;
+        cur_last <= (cur_kind == OP_EVENT) ? rest_next == '0 : 1'b1;
       end
     end
   end
@@ -484,7 +507,7 @@ module output_merger
     if (send && !choice_wordless) begin
       cur_kind <= head_entry[choice_group].kind;
       cur_group <= choice_group;
-      cur_time <= head_entry[choice_group].time_us[25:0];
+      cur_time <= head_entry[choice_group].time_us;
       cur_aux <= head_entry[choice_group].aux;
       cur_rest <= head_rest[choice_group];
       cur_pick <= head_pick[choice_group];
@@ -498,39 +521,284 @@ module output_merger
     end
   end
 
+  // REGION MASK AND LIMIT INPUTS
+  // Registered once on entry, since the dispatcher drives them from the middle of the die. Port B
+  // takes either a host word or a clear step.
+  logic write_valid, clear_valid, port_b_valid, count_clear;
+  logic [1:0] write_map;
+  logic [9:0] clear_addr;
+  logic [10:0] port_b_addr;
+  logic [7:0] port_b_bits;
+  logic [2:0] read_index;
+  logic [MAPS-1:0][19:0] shadow_limit;                     // {k, N} per map
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      write_valid <= 1'b0;
+      clear_valid <= 1'b0;
+      port_b_valid <= 1'b0;
+      count_clear <= 1'b0;
+    end else begin
+      write_valid <= mask_write_valid;
+      clear_valid <= mask_clear_valid;
+      port_b_valid <= mask_write_valid || mask_clear_valid;
+      count_clear <= mask_clear_valid && mask_clear_addr[9:4] == '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_map <= mask_write_map;
+    clear_addr <= mask_clear_addr;
+    port_b_addr <= mask_clear_valid ? {1'b1, mask_clear_addr} : mask_write_addr;
+    port_b_bits <= mask_clear_valid ? 8'hFF : mask_write_bits;
+    shadow_limit <= limit_shadow;
+    if (count_read_valid) read_index <= count_read_index;
+  end
+
+  // MASK COPY
+  // Port A looks up the tile of the word the expander emits, and holds its output while the filter
+  // stages wait.
+  logic [7:0] mask_bits;
+  logic [7:0] unused_port_b;
+
+  tile_mask u_mask (
+    .clk,
+    .a_enable(flow || clear_valid), .a_write(clear_valid),
+    .a_addr(clear_valid ? {1'b0, clear_addr} : {slot.y[6:2], slot.x[7:2]}),
+    .a_wdata(8'hFF), .a_rdata(mask_bits),
+    .b_enable(port_b_valid), .b_write(port_b_valid), .b_addr(port_b_addr), .b_wdata(port_b_bits),
+    .b_rdata(unused_port_b));
+
+  // PER-MAP STATE
+  logic [MAPS-1:0] bank;                                   // active bank of each map
+  logic [MAPS-1:0] written;                                // shadow bank written since the last swap
+  logic [MAPS-1:0] restart;                                // next feature opens a new window
+  logic [MAPS-1:0] limit_unset;                            // no swap since reset, so N = 0
+
+  // Limit and count RAMs. A map's window is kept as the time of its last feature that reached the
+  // window test, because comparing the time bits from k up gives the same answer as comparing t >> k.
+  // The pass count is kept as the complement of the passes left in the window, so the shared
+  // incrementer counts it down and the limit shows as all ones.
+  logic [19:0] active_limit [MAPS];                        // {k, N} in force
+  logic [31:0] window_time [2 * MAPS];                    // {masked, map}, the masked half unused
+  logic [31:0] count_ram [4 * MAPS];                       // {kind, map}: pass count, mask drops, limit drops
+
+  // SWAP STEPS
+  // A swap word is followed by one step per map of its group, with the expander held. Each step
+  // copies its map's shadow limit and flips its bank, so the limits sit in LUT RAM and need no
+  // four-way select in the feature path.
+  logic [1:0] step_map;
+  logic step_last;
+
+  localparam logic [1:0] LAST_STEP = 2'(GROUP_MAPS - 1);
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      stepping <= 1'b0;
+      step_map <= '0;
+    end else if (flow) begin
+      if (emit && slot.kind == OP_SWAP) begin
+        stepping <= 1'b1;
+        step_map <= STEREO ? {slot.group, 1'b0} : 2'd0;
+      end else if (stepping) begin
+        stepping <= !step_last;
+        step_map <= step_map + 2'd1;
+      end
+    end
+  end
+
+  assign step_last = (step_map & LAST_STEP) == LAST_STEP;
+
+  // FILTER STAGE 1: TILE LOOKUP, LIMITS AND WINDOW TEST
+  logic s1_valid, s1_step, s1_step_last;
+  slot_t s1;
+  logic s2_valid, s2_feature, s2_mask_drop, s2_same, s2_can_hit;
+  logic [15:0] s2_count;
+  slot_t s2;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      s1_valid <= 1'b0;
+      s1_step <= 1'b0;
+    end else if (flow) begin
+      s1_valid <= emit;
+      s1_step <= stepping;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (flow) begin
+      s1 <= slot;
+      if (stepping) s1.map <= step_map;
+      s1_step_last <= step_last;
+    end
+  end
+
+  logic s1_feature, tile_in, same_window, can_hit, limit_changed;
+  logic [1:0] s1_map;
+  logic [MAPS-1:0] active_bits;
+  logic [19:0] s1_limit, step_limit;
+  logic [15:0] keep_low;
+  logic [31:0] time_diff;
+
+  assign s1_feature = s1_valid && s1.kind == OP_EVENT;
+  assign s1_map = s1.map;
+
+  for (genvar m = 0; m < MAPS; m++) begin : active_bank
+    assign active_bits[m] = bank[m] ? mask_bits[4 + m] : mask_bits[m];
+  end
+
+  assign tile_in = active_bits[s1_map];
+  assign s1_limit = active_limit[s1_map];
+
+  always_comb
+    for (int i = 0; i < 16; i++) keep_low[i] = 4'(i) >= s1_limit[19:16];
+
+  assign time_diff = s1.time_us ^ window_time[{1'b0, s1_map}];
+  assign same_window = (time_diff & {16'hFFFF, keep_low}) == '0 && !restart[s1_map];
+  assign can_hit = s1_feature && tile_in && same_window && !limit_unset[s1_map] && s1_limit[15:0] != '0;
+
+  // Window time
+  // Written here rather than with the pass count, so the next feature reads it the cycle after. The
+  // tile bit comes late from the block RAM, so it steers a masked feature's write into a spare word
+  // instead of gating the write enable. A limit drop also writes its time, which changes nothing,
+  // because its time lies in the same window.
+  always_ff @(posedge clk)
+    if (flow && s1_feature) window_time[{!tile_in, s1_map}] <= s1.time_us;
+
+  // Limit copy at a swap step
+  // Before the first swap after reset the RAM word is unknown and N counts as 0. A restart there does
+  // no harm, because it only clears a pass count that nothing reads while N is 0.
+  assign step_limit = shadow_limit[s1_map];
+  assign limit_changed = limit_unset[s1_map] || step_limit != s1_limit;
+
+  always_ff @(posedge clk)
+    if (flow && s1_step) active_limit[s1_map] <= step_limit;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      bank <= '0;
+      written <= '0;
+      restart <= '1;
+      limit_unset <= '1;
+      swap_taken <= '0;
+    end else begin
+      for (int m = 0; m < MAPS; m++) begin
+        if (flow && s1_map == 2'(m)) begin
+          if (s1_feature && tile_in) restart[m] <= 1'b0;
+          if (s1_step) begin
+            if (written[m]) bank[m] <= !bank[m];
+            written[m] <= 1'b0;
+            limit_unset[m] <= 1'b0;
+            if (limit_changed) restart[m] <= 1'b1;
+          end
+        end
+        if (write_valid && write_map == 2'(m)) written[m] <= 1'b1;
+      end
+      swap_taken <= {2{flow && s1_step && s1_step_last}} & {s1_map[1] && STEREO, !(s1_map[1] && STEREO)};
+    end
+  end
+
+  // FILTER STAGE 2: COUNT DATAPATH
+  // The counts are read and written back in this stage, so the next feature finds the last write in
+  // the RAM and nothing is forwarded.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      s2_valid <= 1'b0;
+      s2_feature <= 1'b0;
+    end else if (flow) begin
+      s2_valid <= s1_valid;
+      s2_feature <= s1_feature;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (flow) begin
+      s2 <= s1;
+      s2_mask_drop <= s1_feature && !tile_in;
+      s2_same <= same_window;
+      s2_can_hit <= can_hit;
+      s2_count <= s1_limit[15:0];
+    end
+  end
+
+  localparam logic [1:0] PASSES = 2'd0, MASK_DROPS = 2'd1, LIMIT_DROPS = 2'd2;
+
+  logic limit_drop, drop, read_serve, new_window, counts_ready;
+  logic [MAPS-1:0] full;                                   // no pass left in the window
+  logic [1:0] count_kind, count_map;
+  logic [3:0] count_write_addr;
+  logic [31:0] count_read, operand, sum;
+
+  assign limit_drop = s2_can_hit && full[s2.map];
+  assign drop = s2_mask_drop || limit_drop;
+
+  // A counter read takes the count RAM in a cycle without a feature, or while the stages wait. It
+  // also waits for the clear of the count RAM after reset, which takes the first 16 clear steps.
+  assign read_serve = read_pending && counts_ready && !(flow && s2_feature);
+  assign count_kind = read_serve ? (read_index[2] ? LIMIT_DROPS : MASK_DROPS)
+                    : limit_drop ? LIMIT_DROPS : s2_mask_drop ? MASK_DROPS : PASSES;
+  assign count_map = read_serve ? read_index[1:0] : s2.map;
+  assign count_read = count_ram[{count_kind, count_map}];
+
+  // Shared incrementer
+  // A pass that opens a window starts from ~N, so N - 1 passes are left after it, and the pass that
+  // takes the last one starts from 16'hFFFE. A clear step writes all ones plus one.
+  assign new_window = count_kind == PASSES && !s2_same;
+  assign operand = count_clear ? '1 : new_window ? {16'hFFFF, ~s2_count} : count_read;
+  assign sum = operand + 32'd1;
+  assign count_write_addr = count_clear ? clear_addr[3:0] : {count_kind, count_map};
+
+  always_ff @(posedge clk) begin
+    if (count_clear || (flow && s2_feature)) count_ram[count_write_addr] <= sum;
+    if (read_serve) count_read_data <= operand;
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      full <= '0;
+      counts_ready <= 1'b0;
+      read_pending <= 1'b0;
+      count_read_done <= 1'b0;
+    end else begin
+      if (flow && s2_feature && !drop) full[s2.map] <= operand[15:0] == 16'hFFFE;
+      if (count_clear && clear_addr[3:0] == 4'hF) counts_ready <= 1'b1;
+      read_pending <= count_read_valid || (read_pending && !read_serve);
+      count_read_done <= read_serve;
+    end
+  end
+
   // OUTPUT REGISTER AND SKID
-  // A word that meets a full output FIFO waits in the skid register. The expander then sees only
-  // the skid flag, which keeps the output FIFO's full flag out of the send and the fire FIFO reads.
-  logic [31:0] skid_word;
+  // A word that meets a full output FIFO waits in the skid register. The expander and the filter
+  // then see only the skid flag, which keeps the output FIFO's full flag and the filter's decision
+  // out of the send and the fire FIFO reads.
+  logic pass_word;
+  logic [31:0] word, skid_word;
+
+  assign pass_word = flow && s2_valid && !(s2_feature && drop);
+  assign word = output_word(s2);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       out_valid <= 1'b0;
       skid_valid <= 1'b0;
     end else if (!out_valid || out_ready) begin
-      out_valid <= skid_valid || emit;
+      out_valid <= skid_valid || pass_word;
       skid_valid <= 1'b0;
-    end else if (emit) begin
+    end else if (pass_word) begin
       skid_valid <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (emit) skid_word <= word;
+    if (pass_word) skid_word <= word;
     if (!out_valid || out_ready) begin
       if (skid_valid) out_word <= skid_word;
-      else if (emit) out_word <= word;
+      else if (pass_word) out_word <= word;
     end
   end
 
-  // REGION MASK AND LIMIT
-  assign swap_taken = '0;
-  assign count_read_done = 1'b0;
-  assign count_read_data = '0;
-
   wire unused_inputs = ^{now_us, merge_window_us, backlog, fe_valid, fe_entry, head_valid, head_wordless, fifo_present,
-                         fifo_time, fifo_wordless, mask_write_valid, mask_write_addr, mask_write_bits,
-                         mask_write_map, mask_clear_valid, mask_clear_addr, limit_shadow, count_read_valid,
-                         count_read_index};
+                         fifo_time, fifo_wordless, unused_port_b};
 
 endmodule
