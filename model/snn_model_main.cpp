@@ -10,8 +10,12 @@
 
 namespace {
 
+constexpr unsigned r_in_drops_a = 0x2012;
+constexpr unsigned r_mask_drops_base = 0x2018;
+constexpr unsigned r_limit_drops_base = 0x201C;
+
 const char* usage_text =
-    "usage: snn_model --image mono|stereo --in FILE --out FILE [--origin FILE] [--stats]\n"
+    "usage: snn_model --image mono|stereo --in FILE --out FILE [--origin FILE] [--counters FILE] [--stats]\n"
     "\n"
     "Reads the channel words taken by the dispatcher and the engine register writes, in take\n"
     "order, and writes every output word that each group must send.\n"
@@ -28,6 +32,10 @@ const char* usage_text =
     "\n"
     "The origin file has one line per output line: the number of the input line whose\n"
     "channel word produced the output word.\n"
+    "\n"
+    "The counters file has one line per drop counter at the end of the input, as the register\n"
+    "would read it (cleared at every X line): <aaaa> <dddddddd>, in the order R_IN_DROPS_A, _B,\n"
+    "R_MASK_DROPS_0 to _3, R_LIMIT_DROPS_0 to _3.\n"
     "\n"
     "A malformed input line stops the model with exit code 2.\n";
 
@@ -62,6 +70,7 @@ int main(int argc, char** argv) {
   std::string in_path;
   std::string out_path;
   std::string origin_path;
+  std::string counters_path;
   bool stats = false;
 
   for (int i = 1; i < argc; ++i) {
@@ -83,6 +92,8 @@ int main(int argc, char** argv) {
       out_path = argv[++i];
     } else if (option == "--origin") {
       origin_path = argv[++i];
+    } else if (option == "--counters") {
+      counters_path = argv[++i];
     } else {
       return fail("unknown option " + option + "\n" + usage_text);
     }
@@ -95,6 +106,9 @@ int main(int argc, char** argv) {
 
   snn::Model model(image == "stereo");
   std::vector<long> origin;
+
+  // The model keeps its counters over an engine reset, and the registers restart at zero
+  snn::Counters at_reset;
 
   // READ AND APPLY
   std::string line;
@@ -116,6 +130,7 @@ int main(int argc, char** argv) {
       model.write_register(static_cast<uint16_t>(first), second);
     } else if (fields[0] == "X" && fields.size() == 1) {
       model.reset();
+      at_reset = model.counters();
     } else {
       return fail(in_path + ":" + std::to_string(line_number) + ": malformed line: " + line);
     }
@@ -148,6 +163,25 @@ int main(int argc, char** argv) {
     for (long number : origin) origin_file << number << "\n";
     origin_file.close();
     if (!origin_file) return fail("write error on " + origin_path);
+  }
+
+  if (!counters_path.empty()) {
+    const snn::Counters& counters = model.counters();
+    std::vector<std::pair<unsigned, uint32_t>> registers;
+    for (int channel = 0; channel < 2; ++channel)
+      registers.push_back({r_in_drops_a + channel, counters.in_drops[channel] - at_reset.in_drops[channel]});
+    for (int map = 0; map < snn::map_count; ++map)
+      registers.push_back({r_mask_drops_base + map, counters.mask_drops[map] - at_reset.mask_drops[map]});
+    for (int map = 0; map < snn::map_count; ++map)
+      registers.push_back({r_limit_drops_base + map, counters.limit_drops[map] - at_reset.limit_drops[map]});
+    std::ofstream counters_file(counters_path);
+    if (!counters_file) return fail("cannot open " + counters_path);
+    for (const auto& [address, value] : registers) {
+      std::snprintf(text, sizeof text, "%04x %08x\n", address, value);
+      counters_file << text;
+    }
+    counters_file.close();
+    if (!counters_file) return fail("write error on " + counters_path);
   }
 
   if (stats) {

@@ -239,6 +239,49 @@ def marker_report(stereo, model, pairs, trace_path, limit_us, limit_groups):
     return report("marker_latency", bool(checked) and over == 0 and missing == 0, ", ".join(parts))
 
 
+DROP_COUNTERS = [(0x2012, "R_IN_DROPS_A"), (0x2013, "R_IN_DROPS_B")] \
+    + [(0x2018 + m, "R_MASK_DROPS_%d" % m) for m in range(4)] \
+    + [(0x201C + m, "R_LIMIT_DROPS_%d" % m) for m in range(4)]
+
+
+def read_counter_file(path):
+    """Address to value, or to the reason that there is none, from lines of <aaaa> <value>."""
+    values = {}
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            fields = line.split()
+            if len(fields) == 2 and re.fullmatch(r"[0-9a-f]{4}", fields[0]) \
+                    and re.fullmatch(r"[0-9a-f]{8}", fields[1]):
+                values[int(fields[0], 16)] = int(fields[1], 16)
+            elif len(fields) in (2, 3) and re.fullmatch(r"[0-9a-f]{4}", fields[0]) \
+                    and fields[1] in ("error", "unanswered"):
+                values[int(fields[0], 16)] = " ".join(fields[1:])
+            else:
+                raise ValueError("%s line %d not understood: %r" % (path, number, line))
+    return values
+
+
+def counter_report(model_path, read_path):
+    """Each drop counter read at the end of the run against the model's count."""
+    try:
+        model = read_counter_file(model_path)
+        read = read_counter_file(read_path)
+    except (OSError, ValueError) as error:
+        return report("drop_counters", False, str(error))
+    parts = []
+    failed = 0
+    for address, name in DROP_COUNTERS:
+        expected, seen = model.get(address), read.get(address)
+        if isinstance(expected, int) and isinstance(seen, int) and expected == seen:
+            parts.append("%s %d" % (name, seen))
+            continue
+        failed += 1
+        parts.append("%s read %s, model %s" % (name, "none" if seen is None else seen,
+                                                "none" if expected is None else expected))
+    return report("drop_counters", failed == 0, "%d of %d differ or unread: %s"
+                  % (failed, len(DROP_COUNTERS), ", ".join(parts)))
+
+
 def main():
     parser = argparse.ArgumentParser(
         description="Compare each group's bridge sub-stream with the model output and measure latency.")
@@ -250,7 +293,11 @@ def main():
     parser.add_argument("--time-trace", required=True, help="simulation time and module time at each change")
     parser.add_argument("--latency-limit-us", type=int)
     parser.add_argument("--latency-groups", type=int, nargs="+", choices=(0, 1))
+    parser.add_argument("--model-counters", help="drop counters of the model at the end of its input")
+    parser.add_argument("--read-counters", help="drop counters read from the module at the end of the run")
     args = parser.parse_args()
+    if bool(args.model_counters) != bool(args.read_counters):
+        parser.error("--model-counters and --read-counters go together")
     stereo = args.image == "stereo"
 
     try:
@@ -262,6 +309,8 @@ def main():
         report("model_compare", False, str(error))
         report("latency", False, str(error))
         report("marker_latency", False, str(error))
+        if args.model_counters:
+            report("drop_counters", False, str(error))
         return 1
     if len(origin) != sum(len(words) for words in model.values()):
         model_problems.append("origin file has %d lines for %d model words"
@@ -325,6 +374,8 @@ def main():
     else:
         ok &= report("latency", False, "model files not usable")
         ok &= report("marker_latency", False, "model files not usable")
+    if args.model_counters:
+        ok &= counter_report(args.model_counters, args.read_counters)
     return 0 if ok else 1
 
 

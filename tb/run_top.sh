@@ -44,9 +44,11 @@ flock -u 9
 run_dir=$build/runs/$(basename "$case_file" .txt)-$image
 mkdir -p "$run_dir"
 rm -f "$run_dir"/model_in.txt "$run_dir"/bridge_out.txt "$run_dir"/model_out.txt \
-  "$run_dir"/send_times.txt "$run_dir"/model_origin.txt "$run_dir"/time_trace.txt
+  "$run_dir"/send_times.txt "$run_dir"/model_origin.txt "$run_dir"/time_trace.txt \
+  "$run_dir"/drop_counters.txt "$run_dir"/model_counters.txt
 timeout "${TB_TIMEOUT:-900}" "$binary" +case="$case_file" +model_in="$run_dir/model_in.txt" \
   +out="$run_dir/bridge_out.txt" +send_times="$run_dir/send_times.txt" +time_trace="$run_dir/time_trace.txt" \
+  +drop_counters="$run_dir/drop_counters.txt" \
   ${TB_PLUSARGS:-} \
   > "$run_dir/sim.log" 2>&1
 status=$?

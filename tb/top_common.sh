@@ -29,19 +29,20 @@ finish() {
 }
 
 # CASE HEADER
-# Sets case_image, time_start_us, latency_limit_us and latency_groups from "# key: value" lines.
+# Sets case_image, time_start_us, latency_limit_us, latency_groups and drop_counters from
+# "# key: value" lines.
 # A line that names one of these keys in any other form, or names it twice, is an error left in
 # header_error, so a mistyped limit can never pass as no limit.
 top_case_header() {
   local file=$1 line key value
   local -A seen=()
-  case_image= time_start_us= latency_limit_us= latency_groups= header_error=
+  case_image= time_start_us= latency_limit_us= latency_groups= drop_counters= header_error=
   if [[ ! -r $file ]]; then
     header_error="cannot read $file"
     return 1
   fi
   while IFS= read -r line; do
-    if [[ ! $line =~ ^#\ (image|time_start_us|latency_limit_us|latency_groups):\ (.*)$ ]]; then
+    if [[ ! $line =~ ^#\ (image|time_start_us|latency_limit_us|latency_groups|drop_counters):\ (.*)$ ]]; then
       header_error="bad header line: $line"
       return 1
     fi
@@ -67,8 +68,11 @@ top_case_header() {
       latency_groups)
         [[ $value =~ ^[01]( [01])?$ ]] || { header_error="bad header line: $line"; return 1; }
         latency_groups=$value ;;
+      drop_counters)
+        [[ $value == 1 ]] || { header_error="bad header line: $line"; return 1; }
+        drop_counters=$value ;;
     esac
-  done < <(grep -aiE '^[[:space:]]*#[[:space:]]*(image|time_start_us|latency_limit_us|latency_groups)([^a-z0-9_]|$)' \
+  done < <(grep -aiE '^[[:space:]]*#[[:space:]]*(image|time_start_us|latency_limit_us|latency_groups|drop_counters)([^a-z0-9_]|$)' \
              "$file")
   if [[ -z $case_image ]]; then
     header_error="no image header in $file"
@@ -154,8 +158,10 @@ top_compare() {
     finish
   fi
   flock -u 8
-  if ! "$model" --image "$image" --in "$run_dir/model_in.txt" --out "$run_dir/model_out.txt" \
-       --origin "$run_dir/model_origin.txt" > "$run_dir/model.log" 2>&1; then
+  local model_flags=(--image "$image" --in "$run_dir/model_in.txt" --out "$run_dir/model_out.txt"
+                     --origin "$run_dir/model_origin.txt")
+  [[ -n $drop_counters ]] && model_flags+=(--counters "$run_dir/model_counters.txt")
+  if ! "$model" "${model_flags[@]}" > "$run_dir/model.log" 2>&1; then
     fail model_run "see $run_dir/model.log"
     finish
   fi
@@ -165,9 +171,13 @@ top_compare() {
                        --time-trace "$run_dir/time_trace.txt")
   [[ -n $limit ]] && compare_flags+=(--latency-limit-us "$limit")
   [[ -n $groups ]] && compare_flags+=(--latency-groups $groups)
+  [[ -n $drop_counters ]] && compare_flags+=(--model-counters "$run_dir/model_counters.txt"
+                                             --read-counters "$run_dir/drop_counters.txt")
   while IFS= read -r line; do checks+=("$line"); done < <(python3 "$root/tb/compare_streams.py" "${compare_flags[@]}" \
     2>&1 | grep -E '^CHECK |Error')
-  for name in model_group0 latency marker_latency; do
+  local expected=(model_group0 latency marker_latency)
+  [[ -n $drop_counters ]] && expected+=(drop_counters)
+  for name in "${expected[@]}"; do
     if ! has_check "^CHECK [A-Z]* $name "; then
       fail "$name" "comparator produced no $name result"
     fi

@@ -18,6 +18,8 @@ PROBES = [
     ("eng_reg_write", 1, "u_core.eng_reg_write"),
     ("eng_reg_addr", 16, "u_core.eng_reg_addr"),
     ("eng_reg_wdata", 32, "u_core.eng_reg_wdata"),
+    ("eng_reg_ack", 1, "u_core.eng_reg_ack"),
+    ("eng_reg_err", 1, "u_core.eng_reg_err"),
     ("ring_words_a", 23, "u_core.u_hr_regs.ring_words_a"),
     ("ring_words_b", 23, "u_core.u_hr_regs.ring_words_b"),
     ("take_valid", 1, "u_core.u_dispatcher.take_valid"),

@@ -21,6 +21,13 @@
 `endif
 `define TB_TAP dut.u_core.u_dispatcher
 `define TB_REG dut.u_core
+`ifndef TB_ENG_REG_ACK
+`define TB_ENG_REG_ACK dut.u_core.eng_reg_ack
+`endif
+`ifndef TB_ENG_REG_ERR
+`define TB_ENG_REG_ERR dut.u_core.eng_reg_err
+`endif
+
 
 module tb_top;
   import snn_pkg::*;
@@ -103,6 +110,21 @@ module tb_top;
   bit     drops_expected[2];    // channels whose ring may fill and drop words
   longint burst_end_ns;
   int     toggle_records;
+  bit     drop_counters_wanted;  // read the drop counters at the end for the model comparison
+  string  drop_counters_path;
+
+  // EXPECTED ANSWERS
+  // An A record gives the answer due to the next write of its address: 0 for OW_WRITE_ACK, else
+  // the OW_REG_ERROR code. Answers are matched by position, since every command to an address
+  // gets exactly one answer with that address, in command order.
+  typedef struct {
+    longint      t_ns;
+    logic [15:0] addr;
+    int          index;     // commands to addr before the write
+    int          code;
+  } answer_rec_t;
+
+  answer_rec_t expected_answers[$];
 
   // CASE READER
   function automatic int field_count(input string line);
@@ -143,6 +165,9 @@ module tb_top;
     backpressure_rec_t bp;
     toggle_rec_t       toggle;
     logic [31:0]       expected_reads[logic [15:0]][$];  // C records waiting for their read
+    answer_rec_t       answer;
+    answer_rec_t       waiting_answers[logic [15:0]][$];  // A records waiting for their write
+    int                commands_to[logic [15:0]];
 
     fd = $fopen(path, "r");
     if (fd == 0) begin
@@ -162,6 +187,7 @@ module tb_top;
         if ($sscanf(line, "# image: %s", word) == 1) case_image = word;
         else if ($sscanf(line, "# end_ns: %d", t) == 1) end_ns = t;
         else if ($sscanf(line, "# burst_end_ns: %d", t) == 1) burst_end_ns = t;
+        else if (line == "# drop_counters: 1") drop_counters_wanted = 1'b1;
         else if (!header_channels(line, "# spill_channels: ", spill_expected)
                  || !header_channels(line, "# drop_channels: ", drops_expected)) begin
           bad++;
@@ -204,6 +230,13 @@ module tb_top;
           else begin
             cmd.t_ns = t; cmd.write = 1'b1; cmd.addr = addr; cmd.data = value; cmd.check = 1'b0;
             commands.push_back(cmd);
+            if (!commands_to.exists(addr)) commands_to[addr] = 0;
+            if (waiting_answers.exists(addr) && waiting_answers[addr].size() > 0) begin
+              answer = waiting_answers[addr].pop_front();
+              answer.index = commands_to[addr];
+              expected_answers.push_back(answer);
+            end
+            commands_to[addr]++;
             if (addr == R_SOFT_RESET)
               for (int d = 0; d < 5; d++) soft_reset_writes[d] += int'(value[d]);
           end
@@ -216,12 +249,22 @@ module tb_top;
             cmd.check = expected_reads.exists(addr) && expected_reads[addr].size() > 0;
             cmd.expected = cmd.check ? expected_reads[addr].pop_front() : 32'h0;
             commands.push_back(cmd);
+            if (!commands_to.exists(addr)) commands_to[addr] = 0;
+            commands_to[addr]++;
           end
         end
         "C": begin
           count = $sscanf(line, "C %d %h %h", t, addr, value);
           if (count != 3) count = -1;
           else expected_reads[addr].push_back(value);
+        end
+        "A": begin
+          count = $sscanf(line, "A %d %h %d", t, addr, n);
+          if (count != 3 || n < 0 || n > 15) count = -1;
+          else begin
+            answer.t_ns = t; answer.addr = addr; answer.index = -1; answer.code = n;
+            waiting_answers[addr].push_back(answer);
+          end
         end
         "B": begin
           count = $sscanf(line, "B %d %d", t, hold);
@@ -255,6 +298,11 @@ module tb_top;
       if (expected_reads[addr].size() > 0) begin
         bad++;
         $display("case: %0d C records for %04h have no read after them", expected_reads[addr].size(), addr);
+      end
+    foreach (waiting_answers[addr])
+      if (waiting_answers[addr].size() > 0) begin
+        bad++;
+        $display("case: %0d A records for %04h have no write after them", waiting_answers[addr].size(), addr);
       end
     return bad == 0;
   endfunction
@@ -304,16 +352,61 @@ module tb_top;
 
   wire [1:0] credit_tap = `TB_CREDIT_RETURN;  // fire FIFO pops, one per group
 
+  // HELD REGISTER WRITES
+  // A write refused by the dispatcher (ERR_SWAP_PENDING, ERR_IN_RESET) writes nothing, and the
+  // refusal is known only at its answer, which a mask write gives about 50 cycles after
+  // reg_valid. The R line and every line after it are held until then, and the R line alone is
+  // left out if the write is refused. Held lines are numbered as if the write were kept, so a
+  // refusal renumbers the taps that followed it.
+  string  held_lines[$];
+  bit     write_open;             // held_lines[0] is an R line waiting for its answer
+  int     held_line_number;       // model input line of that R line
+  logic [15:0] held_addr;
+  longint held_ns;
+  int     writes_passed, writes_refused, writes_cut, writes_unanswered;
+  string  first_refused;
+
   function automatic void model_line(input string text);
     if (!model_open) return;
-    $fdisplay(model_fd, "%s", text);
+    if (write_open) held_lines.push_back(text);
+    else $fdisplay(model_fd, "%s", text);
     model_lines++;
+  endfunction
+
+  function automatic void renumber_taps(inout tap_rec_t taps[$], input int removed);
+    for (int k = taps.size() - 1; k >= 0 && taps[k].model_line > removed; k--) taps[k].model_line--;
+  endfunction
+
+  function automatic void release_write(input bit keep);
+    if (!write_open) return;
+    write_open = 1'b0;
+    if (!model_open) return;
+    if (!keep) begin
+      void'(held_lines.pop_front());
+      model_lines--;
+      renumber_taps(taps_a, held_line_number);
+      renumber_taps(taps_b, held_line_number);
+    end
+    foreach (held_lines[k]) $fdisplay(model_fd, "%s", held_lines[k]);
+    held_lines.delete();
+  endfunction
+
+  function automatic void close_model_input();
+    if (write_open) begin
+      writes_unanswered++;
+      release_write(1'b1);
+    end
+    model_open = 1'b0;
+    if (model_fd != 0) $fclose(model_fd);
   endfunction
 
   always @(posedge `TB_ENG_CLK) begin
     if (`TB_REG.eng_rst === 1'b1) begin
-      // The channel crossings are emptied, so a full-time group may have been cut short
+      // The channel crossings are emptied, so a full-time group may have been cut short. A write
+      // still unanswered is undone by the reset.
       if (eng_rst_released) begin
+        if (write_open) writes_cut++;
+        release_write(1'b0);
         model_line("X");
         $display("[%0t] eng reset", $time);
         full_state = '{0, 0};
@@ -331,8 +424,29 @@ module tb_top;
     end
     for (int group = 0; group < 2; group++)
       if (credit_tap[group] === 1'b1 && tap_log_fd != 0) $fdisplay(tap_log_fd, "%0d credit %0d", $time, group);
-    if (`TB_REG.eng_reg_valid === 1'b1 && `TB_REG.eng_reg_write === 1'b1)
+
+    if (write_open && `TB_ENG_REG_ERR === 1'b1) begin
+      writes_refused++;
+      if (first_refused == "")
+        first_refused = $sformatf(", first: %04h written at %0d ns", held_addr, held_ns);
+      release_write(1'b0);
+    end else if (write_open && `TB_ENG_REG_ACK === 1'b1) begin
+      writes_passed++;
+      release_write(1'b1);
+    end
+
+    if (`TB_REG.eng_reg_valid === 1'b1 && `TB_REG.eng_reg_write === 1'b1) begin
+      // One access runs at a time, so a write still open here was never answered
+      if (write_open) begin
+        writes_unanswered++;
+        release_write(1'b1);
+      end
       model_line($sformatf("R %04h %08h", `TB_REG.eng_reg_addr, `TB_REG.eng_reg_wdata));
+      write_open = model_open;
+      held_line_number = model_lines;
+      held_addr = `TB_REG.eng_reg_addr;
+      held_ns = $time;
+    end
   end
 
   // LINK UP
@@ -951,6 +1065,73 @@ module tb_top;
                            quiet_others, first));
   endfunction
 
+  // EXPECTED ANSWERS AND DROP COUNTERS
+  function automatic string answer_name(input int code);
+    if (code == 0) return "OW_WRITE_ACK";
+    if (code > 15) return "OW_READ_DATA";
+    return $sformatf("OW_REG_ERROR code %0d", code);
+  endfunction
+
+  function automatic void check_answers();
+    int          answers_to[logic [15:0]];
+    int          got[$];
+    longint      got_ns[$];
+    int          index, wrong;
+    bit          expect_data;
+    logic [31:0] w;
+    logic [15:0] addr;
+    string       detail;
+
+    foreach (expected_answers[k]) begin
+      got.push_back(-1);
+      got_ns.push_back(-1);
+    end
+    expect_data = 1'b0;
+    foreach (out_words[n]) begin
+      w = out_words[n].word;
+      if (expect_data) begin
+        expect_data = 1'b0;
+        continue;
+      end
+      if (w[31] || !(w[30:27] inside {OW_READ_DATA, OW_WRITE_ACK, OW_REG_ERROR})) continue;
+      expect_data = w[30:27] == OW_READ_DATA;
+      addr = w[15:0];
+      index = answers_to.exists(addr) ? answers_to[addr] : 0;
+      answers_to[addr] = index + 1;
+      foreach (expected_answers[k])
+        if (expected_answers[k].addr == addr && expected_answers[k].index == index) begin
+          got[k] = w[30:27] == OW_WRITE_ACK ? 0 : w[30:27] == OW_REG_ERROR ? int'(w[25:22]) : 16;
+          got_ns[k] = out_words[n].t_ns;
+        end
+    end
+
+    wrong = 0;
+    detail = "";
+    foreach (expected_answers[k]) begin
+      if (got[k] == expected_answers[k].code) continue;
+      wrong++;
+      if (wrong <= 3)
+        detail = {detail, $sformatf("; write of %04h from %0d ns: expected %s, %s", expected_answers[k].addr,
+                                    expected_answers[k].t_ns, answer_name(expected_answers[k].code),
+                                    got[k] < 0 ? "no answer" : $sformatf("got %s at %0d ns", answer_name(got[k]), got_ns[k]))};
+    end
+    report_check("write_answers", wrong == 0,
+                 $sformatf("%0d answers expected, %0d differ%s", expected_answers.size(), wrong, detail));
+  endfunction
+
+  // Each line is the value read, or why there is none, for the comparison with the model
+  function automatic void write_drop_counters(input logic [15:0] addresses[$]);
+    int fd;
+    if (drop_counters_path == "") return;
+    fd = $fopen(drop_counters_path, "w");
+    if (fd == 0) return;
+    foreach (addresses[k])
+      if (read_values.exists(addresses[k])) $fdisplay(fd, "%04h %08h", addresses[k], read_values[addresses[k]]);
+      else if (read_errors.exists(addresses[k])) $fdisplay(fd, "%04h error %0d", addresses[k], read_errors[addresses[k]]);
+      else $fdisplay(fd, "%04h unanswered", addresses[k]);
+    $fclose(fd);
+  endfunction
+
   // MAIN SEQUENCE
   initial begin
     int          seed;
@@ -959,6 +1140,7 @@ module tb_top;
     longint      wait_ns;
     command_rec_t cmd;
     logic [15:0] final_reads[$];
+    logic [15:0] drop_reads[$];
 
     if (!$value$plusargs("case=%s", case_path)) case_path = "";
     if (!$value$plusargs("model_in=%s", model_in_path)) model_in_path = "model_in.txt";
@@ -966,6 +1148,7 @@ module tb_top;
     if (!$value$plusargs("drain_ns=%d", drain_ns)) drain_ns = 300000;
     if (!$value$plusargs("stamp_bound_us=%d", stamp_bound_us)) stamp_bound_us = 50;
     if (!$value$plusargs("send_times=%s", send_times_path)) send_times_path = "";
+    if (!$value$plusargs("drop_counters=%s", drop_counters_path)) drop_counters_path = "";
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     if ($value$plusargs("tap_log=%s", tap_log_path)) tap_log_fd = $fopen(tap_log_path, "w");
 
@@ -989,8 +1172,7 @@ module tb_top;
     // for QUIET_NS, so that a backlog is part of the comparison. The output then drains.
     #(end_ns);
     while ($time - last_event_tap_ns < QUIET_NS && $time < end_ns + BACKLOG_LIMIT_NS) #1000;
-    model_open = 1'b0;
-    $fclose(model_fd);
+    close_model_input();
     $display("[%0d ns] model input closed", $time);
 
     // Status reads once the output has drained, when every queue should be empty and each
@@ -1003,6 +1185,16 @@ module tb_top;
     final_reads = '{R_DROPS_A, R_DROPS_B, R_RING_PEAK_A, R_RING_PEAK_B, R_SPILLED_A, R_SPILLED_B,
                     R_RING_WORDS_A, R_RING_WORDS_B, R_HR_TRAIN_A, R_HR_TRAIN_B, R_TIME, R_ENG_TIME_A,
                     R_ENG_TIME_B};
+    if (drop_counters_wanted) begin
+      drop_reads = '{R_IN_DROPS_A, R_IN_DROPS_B};
+      for (int m = 0; m < 4; m++) drop_reads.push_back(R_MASK_DROPS_BASE + 16'(m));
+      for (int m = 0; m < 4; m++) drop_reads.push_back(R_LIMIT_DROPS_BASE + 16'(m));
+      foreach (drop_reads[k]) begin
+        read_values.delete(drop_reads[k]);
+        read_errors.delete(drop_reads[k]);
+        final_reads.push_back(drop_reads[k]);
+      end
+    end
     foreach (final_reads[k]) begin
       cmd.addr = final_reads[k];
       commands.push_back(cmd);
@@ -1016,6 +1208,7 @@ module tb_top;
     #2000;
 
     // Checks
+    if (drop_counters_wanted) write_drop_counters(drop_reads);
     if (send_times_path != "") send_times_fd = $fopen(send_times_path, "w");
     check_sensor(0);
     check_sensor(1);
@@ -1039,6 +1232,10 @@ module tb_top;
         reset_acks_lost++;
         pending.delete(k);
       end
+    report_check("model_writes", writes_unanswered == 0,
+                 $sformatf("%0d eng register writes passed to the model, %0d refused and left out%s, %0d undone by an eng reset, %0d never answered",
+                           writes_passed, writes_refused, first_refused, writes_cut, writes_unanswered));
+    if (expected_answers.size() > 0) check_answers();
     report_check("read_expected", read_mismatches == 0,
                  $sformatf("%0d reads with an expected value, %0d differ%s", reads_checked, read_mismatches,
                            first_read_mismatch == "" ? "" : {", first: ", first_read_mismatch}));

@@ -11,11 +11,12 @@ from gen_cases import PKG, GENERATOR, TRAFFIC_NS  # noqa: E402
 
 HEX4 = re.compile(r"^[0-9a-f]{4}$")
 HEX8 = re.compile(r"^[0-9a-f]{8}$")
-FIELDS = {"E": 6, "D": 3, "U": 3, "F": 4, "W": 4, "Q": 3, "B": 3, "C": 4, "T": 3}
+FIELDS = {"E": 6, "D": 3, "U": 3, "F": 4, "W": 4, "Q": 3, "B": 3, "C": 4, "T": 3, "A": 4}
 HEADER = re.compile(r"# ([a-z_]+): (.*)")
 NUMBER_KEYS = {"end_ns": (0, None), "time_start_us": (0, (1 << 32) - 1), "latency_limit_us": (1, None),
                "burst_end_ns": (0, None)}
 CHANNEL_KEYS = ("latency_groups", "spill_channels", "drop_channels")
+FLAG_KEYS = ("drop_counters",)
 
 
 def integer(text, low, high, what, faults, where):
@@ -93,6 +94,7 @@ def check_file(path):
     end_ns = None
     seen_keys = set()
     waiting = {}      # C records whose read has not come yet, by address
+    answers = {}      # A records whose write has not come yet, by address
     last_t = -1
     dropped = {0: False, 1: False}
     events = {0: 0, 1: 0}
@@ -120,6 +122,9 @@ def check_file(path):
             elif key in CHANNEL_KEYS:
                 if value not in ("0", "1", "0 1"):
                     faults.append("%s: %s '%s' is not 0, 1 or 0 1" % (where, key, value))
+            elif key in FLAG_KEYS:
+                if value != "1":
+                    faults.append("%s: %s '%s' is not 1" % (where, key, value))
             else:
                 faults.append("%s: unknown header '%s'" % (where, key))
             continue
@@ -167,6 +172,8 @@ def check_file(path):
                 faults.append("%s: W needs hex4 address and hex8 data" % where)
                 continue
             address, data = int(fields[2], 16), int(fields[3], 16)
+            if answers.get(fields[2]):
+                answers[fields[2]] -= 1
             if not writable(address):
                 faults.append("%s: no writable register at %04x" % (where, address))
             check_write_data(address, data, faults, where)
@@ -180,6 +187,12 @@ def check_file(path):
                 faults.append("%s: C needs hex4 address and hex8 value" % where)
             else:
                 waiting[fields[2]] = waiting.get(fields[2], 0) + 1
+        elif kind == "A":
+            if not HEX4.match(fields[2]):
+                faults.append("%s: A needs a hex4 address" % where)
+            else:
+                integer(fields[3], 0, 15, "answer code", faults, where)
+                answers[fields[2]] = answers.get(fields[2], 0) + 1
         elif kind == "T":
             integer(fields[2], 0, 1, "toggle", faults, where)
         else:
@@ -196,6 +209,9 @@ def check_file(path):
     for address, count in sorted(waiting.items()):
         if count:
             faults.append("%s: %d C records for %s have no read after them" % (path, count, address))
+    for address, count in sorted(answers.items()):
+        if count:
+            faults.append("%s: %d A records for %s have no write after them" % (path, count, address))
     # Both links are received, stamped and drained in either image, so both carry traffic
     for sensor in (0, 1):
         if events[sensor] == 0:
