@@ -441,8 +441,8 @@ module tb_top;
         writes_unanswered++;
         release_write(1'b1);
       end
-      model_line($sformatf("R %04h %08h", `TB_REG.eng_reg_addr, `TB_REG.eng_reg_wdata));
       write_open = model_open;
+      model_line($sformatf("R %04h %08h", `TB_REG.eng_reg_addr, `TB_REG.eng_reg_wdata));
       held_line_number = model_lines;
       held_addr = `TB_REG.eng_reg_addr;
       held_ns = $time;
