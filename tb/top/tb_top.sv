@@ -19,15 +19,14 @@
 `ifndef TB_STATUS_VALID
 `define TB_STATUS_VALID dut.u_core.u_bridge.status_valid
 `endif
-`define TB_TAP dut.u_core.u_dispatcher
-`define TB_REG dut.u_core
 `ifndef TB_ENG_REG_ACK
 `define TB_ENG_REG_ACK dut.u_core.eng_reg_ack
 `endif
 `ifndef TB_ENG_REG_ERR
 `define TB_ENG_REG_ERR dut.u_core.eng_reg_err
 `endif
-
+`define TB_TAP dut.u_core.u_dispatcher
+`define TB_REG dut.u_core
 
 module tb_top;
   import snn_pkg::*;
@@ -435,12 +434,12 @@ module tb_top;
       release_write(1'b1);
     end
 
+    // One access runs at a time, so a write still open at the next access was never answered
+    if (`TB_REG.eng_reg_valid === 1'b1 && write_open) begin
+      writes_unanswered++;
+      release_write(1'b1);
+    end
     if (`TB_REG.eng_reg_valid === 1'b1 && `TB_REG.eng_reg_write === 1'b1) begin
-      // One access runs at a time, so a write still open here was never answered
-      if (write_open) begin
-        writes_unanswered++;
-        release_write(1'b1);
-      end
       write_open = model_open;
       model_line($sformatf("R %04h %08h", `TB_REG.eng_reg_addr, `TB_REG.eng_reg_wdata));
       held_line_number = model_lines;
