@@ -286,7 +286,7 @@ def case_swap_pending(case, lib):
     maps = (0, 2) if case.image == "stereo" else (0,)
     t = begin + 20_000
     for map_index in maps:
-        t = load(case, lib, mask_writes(lib, map_index, columns(0, 9)), t)
+        t = load(case, lib, mask_writes(lib, map_index, columns(0, 9, range(15)), every_word=False), t)
     swap_us = module_us(hold) + 60
     case.writes(t, swap_writes(lib, case, swap_us))
 
