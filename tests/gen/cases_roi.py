@@ -64,12 +64,12 @@ def swap_writes(lib, case, time_us=0):
             (lib.PKG["R_SWAP_ARM"], 3 if case.image == "stereo" else 1)]
 
 
-def columns(first, last, rows=range(ROWS)):
-    return [(column, row) for column in range(first, last + 1) for row in rows]
+def columns(first, last, tile_rows=range(ROWS)):
+    return [(column, row) for column in range(first, last + 1) for row in tile_rows]
 
 
-def rows(first, last, columns_=range(COLUMNS)):
-    return [(column, row) for row in range(first, last + 1) for column in columns_]
+def rows(first, last, tile_columns=range(COLUMNS)):
+    return [(column, row) for row in range(first, last + 1) for column in tile_columns]
 
 
 def load(case, lib, writes, t_ns=None):
@@ -86,7 +86,7 @@ def answer(case, t_ns, address, code):
 
 # SCENES
 
-def square_scene(case, lib, sensor, start_ns, stop_ns, rate_mev, squares):
+def square_scene(case, sensor, start_ns, stop_ns, rate_mev, squares):
     # Evenly paced events, each in one of the squares (x, y, side in sensor pixels) at random
     rng = case.random
     period = 1000.0 / rate_mev
@@ -96,7 +96,7 @@ def square_scene(case, lib, sensor, start_ns, stop_ns, rate_mev, squares):
                    rng.randrange(2))
 
 
-def column_scene(case, lib, sensor, start_ns, stop_ns, rate_mev, neuron_columns, neuron_rows):
+def column_scene(case, sensor, start_ns, stop_ns, rate_mev, neuron_columns, neuron_rows):
     rng = case.random
     period = 1000.0 / rate_mev
     for index in range(int((stop_ns - start_ns) / period)):
@@ -106,14 +106,14 @@ def column_scene(case, lib, sensor, start_ns, stop_ns, rate_mev, neuron_columns,
                    rng.randrange(2))
 
 
-def spread_squares(count, rng, side=16):
-    width, height = 320, 240
+def spread_squares(lib, count, rng, side=16):
+    width, height = lib.PKG["SENSOR_W"], lib.PKG["SENSOR_H"]
     return [(rng.randrange(0, width - side), rng.randrange(0, height - side), side) for _ in range(count)]
 
 
 def traffic(case, lib, start_ns, stop_ns, squares, rate_mev=TRAFFIC_MEV):
     for sensor in lib.sensors(case.image):
-        square_scene(case, lib, sensor, start_ns, stop_ns, rate_mev, squares)
+        square_scene(case, sensor, start_ns, stop_ns, rate_mev, squares)
     lib.background(case, start_ns, stop_ns)
 
 
@@ -163,7 +163,7 @@ def case_inner_edge(case, lib):
 
     neuron_rows = list(range(20, 40)) + list(range(80, 100))
     for sensor in lib.sensors(case.image):
-        column_scene(case, lib, sensor, begin, begin + 300_000, TRAFFIC_MEV, (3, 4, 7, 8), neuron_rows)
+        column_scene(case, sensor, begin, begin + 300_000, TRAFFIC_MEV, (3, 4, 7, 8), neuron_rows)
     lib.background(case, begin, begin + 300_000)
     finish(case)
 
@@ -175,7 +175,7 @@ def case_all_out(case, lib):
         writes += mask_writes(lib, map_index, everything)
     writes += swap_writes(lib, case)
     begin = begin_after(lib, load(case, lib, writes))
-    traffic(case, lib, begin, begin + 200_000, spread_squares(6, case.random))
+    traffic(case, lib, begin, begin + 200_000, spread_squares(lib, 6, case.random))
     finish(case)
 
 
@@ -187,7 +187,7 @@ def case_all_in(case, lib):
         writes.append(limit_write(lib, map_index, 0, 3 + map_index))
     writes += swap_writes(lib, case)
     begin = begin_after(lib, load(case, lib, writes))
-    traffic(case, lib, begin, begin + 200_000, spread_squares(6, case.random))
+    traffic(case, lib, begin, begin + 200_000, spread_squares(lib, 6, case.random))
     finish(case)
 
 
@@ -206,7 +206,7 @@ def case_swap_traffic(case, lib):
     writes += swap_writes(lib, case)
     begin = begin_after(lib, load(case, lib, writes))
     stop = begin + 400_000
-    traffic(case, lib, begin, stop, spread_squares(8, case.random), rate_mev=3.0)
+    traffic(case, lib, begin, stop, spread_squares(lib, 8, case.random), rate_mev=3.0)
 
     t = begin + 60_000
     second = mask_writes(lib, 0, right) + mask_writes(lib, 2, checker)
@@ -339,17 +339,17 @@ def case_reset_clear(case, lib):
     at = begin + 150_000
     stop = at + 250_000
     rng = case.random
-    squares = spread_squares(5, rng) + [(320 - 16, 240 - 16, 16)]
+    squares = spread_squares(lib, 5, rng) + [(320 - 16, 240 - 16, 16)]
     # The corner events start once the reset has asserted, so none is lost in the crossing, and
     # they wait on the hr side until the clear has ended. Four neurons of the tile alternate so
     # that the testbench can match each event at the tap.
     quiet = (at - 5_000, at + 25_000)
     for sensor in lib.sensors(case.image):
-        square_scene(case, lib, sensor, begin, quiet[0], TRAFFIC_MEV, squares)
+        square_scene(case, sensor, begin, quiet[0], TRAFFIC_MEV, squares)
         for index, t in enumerate(range(at + 2_000, quiet[1], 500)):
             x, y = CORNER[0] - 2 * (index % 2), CORNER[1] - 2 * (index // 2 % 2)
             case.event(t, sensor, x + rng.randrange(2), y + rng.randrange(2), rng.randrange(2))
-        square_scene(case, lib, sensor, quiet[1], stop, TRAFFIC_MEV, squares)
+        square_scene(case, sensor, quiet[1], stop, TRAFFIC_MEV, squares)
     lib.background(case, begin, stop)
 
     case.write(at, lib.PKG["R_SOFT_RESET"], 1 << lib.RESET_BIT["eng"])
@@ -376,7 +376,7 @@ def case_reset_traffic(case, lib):
     begin = begin_after(lib, load(case, lib, writes))
     at = begin + 150_000
     stop = at + 300_000
-    traffic(case, lib, begin, stop, spread_squares(6, case.random))
+    traffic(case, lib, begin, stop, spread_squares(lib, 6, case.random))
 
     case.write(at, lib.PKG["R_SOFT_RESET"], 1 << lib.RESET_BIT["eng"])
     mask_word = lib.PKG["R_MASK_BASE"] + 3
@@ -407,8 +407,8 @@ def case_source_switch(case, lib):
     writes += swap_writes(lib, case)
     begin = begin_after(lib, load(case, lib, writes))
     rng = case.random
-    square_scene(case, lib, 0, begin, begin + 260_000, TRAFFIC_MEV, spread_squares(6, rng))
-    square_scene(case, lib, 1, begin, begin + 260_000, TRAFFIC_MEV, spread_squares(6, rng))
+    square_scene(case, 0, begin, begin + 260_000, TRAFFIC_MEV, spread_squares(lib, 6, rng))
+    square_scene(case, 1, begin, begin + 260_000, TRAFFIC_MEV, spread_squares(lib, 6, rng))
     case.write(begin + 80_000, lib.PKG["R_SOURCE"], 1)
     case.read(begin + 120_000, lib.PKG["R_IN_DROPS_B"])
     case.write(begin + 170_000, lib.PKG["R_SOURCE"], 0)
@@ -427,13 +427,13 @@ def case_link_loss(case, lib):
     writes += swap_writes(lib, case)
     begin = begin_after(lib, load(case, lib, writes))
     rng = case.random
-    squares = spread_squares(6, rng)
-    square_scene(case, lib, 0, begin, begin + 40_000, TRAFFIC_MEV, squares)
+    squares = spread_squares(lib, 6, rng)
+    square_scene(case, 0, begin, begin + 40_000, TRAFFIC_MEV, squares)
     case.link(begin + 40_000, "D", 0)
     case.link(begin + 90_000, "U", 0)
-    square_scene(case, lib, 1, begin, begin + 460_000, TRAFFIC_MEV, squares)
+    square_scene(case, 1, begin, begin + 460_000, TRAFFIC_MEV, squares)
     # A resumes after its relock tolerance, so that the relocked link carries checked events
-    square_scene(case, lib, 0, begin + 250_000, begin + 460_000, TRAFFIC_MEV, squares)
+    square_scene(case, 0, begin + 250_000, begin + 460_000, TRAFFIC_MEV, squares)
     case.read(begin + 60_000, lib.PKG["R_LINK_STATE"])
     case.read(begin + 240_000, lib.PKG["R_IN_DROPS_A"])
     finish(case)
