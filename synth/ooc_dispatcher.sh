@@ -9,7 +9,8 @@ mkdir -p "$build"
 
 for stereo in 0 1; do
   yosys -l "$build/dispatcher_synth_$stereo.log" -p "
-    read_slang -G STEREO=$stereo $root/rtl/pkg/snn_pkg.sv $root/rtl/dispatch/dispatch_group.sv $root/rtl/dispatch/dispatcher.sv --top dispatcher;
+    read_slang -G STEREO=$stereo $root/synth/primitives.sv $root/rtl/pkg/snn_pkg.sv $root/rtl/common/tile_mask.sv \
+      $root/rtl/dispatch/dispatch_group.sv $root/rtl/dispatch/dispatcher.sv --top dispatcher;
     synth_ecp5 -nowidelut -top dispatcher -json $build/dispatcher_$stereo.json;
     tee -o $build/dispatcher_stat_$stereo.txt stat"
 

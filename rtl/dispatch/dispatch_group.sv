@@ -16,6 +16,7 @@ module dispatch_group
   input  logic [31:0]              push_time,
   input  logic [3:0]               push_mark,
   input  logic                     push_swap,
+  input  logic                     push_drop,      // event masked out, carried only for its swap
   input  logic                     push_channel,
   output logic [2:0]               queue_level,
 
@@ -52,6 +53,7 @@ module dispatch_group
     logic [31:0] time_us;
     logic [3:0]  mark;
     logic        swap;
+    logic        drop;
     logic        channel;
   } item_t;
 
@@ -84,6 +86,7 @@ module dispatch_group
     push_item.time_us = push_time;
     push_item.mark    = push_mark;
     push_item.swap    = push_swap;
+    push_item.drop    = push_drop;
     push_item.channel = push_channel;
   end
 
@@ -229,6 +232,8 @@ module dispatch_group
           slot_in.op.x       = scrub_x;
           slot_in.op.y       = scrub_y;
           emit_lane          = 1'b1;
+        end else if (head_valid && item_head.kind == ITEM_EVENT && !head_swap_due && item_head.drop) begin
+          item_pop           = 1'b1;
         end else if (head_valid && item_head.kind == ITEM_EVENT && !head_swap_due) begin
           slot_push          = room;
           item_pop           = room;

@@ -46,10 +46,10 @@ module dispatcher
   output logic                  count_read_valid,
   output logic [2:0]            count_read_index,   // {limit drops, map}
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [1:0]            swap_taken,
+  input  logic [1:0]            swap_taken,         // bit 1 unused in the mono image
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                  count_read_done,
   input  logic [31:0]           count_read_data,
-  /* verilator lint_on UNUSEDSIGNAL */
 
   output logic                  take_valid,
   output logic                  take_channel,
@@ -71,12 +71,7 @@ module dispatcher
     return 32'(a - b) < 32'h8000_0000;
   endfunction
 
-  logic running;
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) running <= 1'b0;
-    else     running <= 1'b1;
-  end
+  logic running;                         // both clears after reset have finished
 
   // GROUP INTERFACE
   localparam int QUEUE_DEPTH = 4;
@@ -104,11 +99,22 @@ module dispatcher
   logic [31:0]        switch_time;
   logic [1:0]         swap_armed;
   logic [1:0][31:0]   swap_at;
+  logic [1:0]         swap_tag;
+
+  // REGION MASK STATE
+  logic [MAPS-1:0]    bank;              // active bank per map
+  logic [MAPS-1:0]    written;           // shadow bank written since the group's last swap
+  logic [1:0]         mask_hold;         // mask write in flight while the group's swap is armed
+  logic [1:0][7:0]    lookup_bits;       // tile word of the word each channel offered last cycle
+  logic               mask_clearing;
+  logic [9:0]         clear_addr;
 
   // TAKE ARBITRATION
   // A word is taken only if its group queue can hold it and every word still
   // in the decode and process stages. A drained channel skips that test unless
-  // a source switch could make its word an issuing one.
+  // a source switch could make its word an issuing one. Nothing is taken in a
+  // cycle that writes a mask word, because a block RAM read of the word that
+  // the other port writes is not defined.
   logic        taken_valid, taken_channel;
   logic [15:0] taken_word;
   logic        item_valid;
@@ -120,7 +126,8 @@ module dispatcher
       logic drain_safe, room;
       drain_safe = !STEREO && c[0] != source && source_request == source && !source_write_due;
       room       = 3'(queue_level[STEREO ? c : 0]) + 3'(taken_valid) + 3'(item_valid) < 3'(QUEUE_DEPTH);
-      wants[c]   = running && ch_valid[c] && (drain_safe || room);
+      wants[c]   = running && ch_valid[c] && !mask_hold[STEREO ? c : 0] && !mask_write_valid
+                   && (drain_safe || room);
     end
     pick         = (wants == 2'b11) ? !last_pick : wants[1];
     take_valid   = |wants;
@@ -151,6 +158,7 @@ module dispatcher
   logic [15:0] item_word;
   logic [31:0] item_time;       // event: channel time; marker and full time: new channel time
   logic [3:0]  item_mark;
+  logic [7:0]  item_tile;       // both banks of the four maps at the event's tile
   logic        decoded_full, decoded_item, decoded_header;
   logic [1:0]  decoded_kind;
   logic [31:0] decoded_time;
@@ -202,6 +210,7 @@ module dispatcher
       item_word         <= '0;
       item_time         <= '0;
       item_mark         <= '0;
+      item_tile         <= '0;
     end else begin
       if (decoded_header) begin
         full_kind[taken_channel]  <= taken_word[11:8];
@@ -228,6 +237,7 @@ module dispatcher
       item_word    <= taken_word;
       item_time    <= decoded_time;
       item_mark    <= full_kind[taken_channel];
+      item_tile    <= lookup_bits[taken_channel];
     end
   end
 
@@ -237,10 +247,13 @@ module dispatcher
   logic item_group;
   logic item_time_kind;
   logic item_after_switch;      // at_or_after(item_time, switch_time), registered with the item
+  logic item_drop;              // event out in every map of its group
+  logic [MAPS-1:0] item_maps;
 
   always_comb begin
     item_time_kind = item_kind == ITEM_MARKER || item_kind == ITEM_FULL;
     item_group     = STEREO ? item_channel : 1'b0;
+    item_maps      = item_group ? GROUP1_MAPS : GROUP0_MAPS;
     forward        = 1'b0;
     start_switch   = 1'b0;
     if (STEREO) begin
@@ -254,12 +267,24 @@ module dispatcher
       start_switch = forward && item_kind == ITEM_MARKER && source_request != source;
     end
     push_swap  = swap_armed[item_group] && item_kind != ITEM_ILLEGAL && at_or_after(item_time, swap_at[item_group]);
+
+    // mask test, with the banks of a swap tagged to this word already exchanged
+    begin
+      logic [MAPS-1:0] flip, tile_in;
+      flip = push_swap ? written & item_maps : '0;
+      for (int m = 0; m < MAPS; m++) tile_in[m] = item_tile[{bank[m] ^ flip[m], 2'(m)}];
+      item_drop = item_kind == ITEM_EVENT && (tile_in & item_maps) == '0;
+    end
+
+    // a dropped event still carries a swap due at it
     push_valid = '0;
-    push_valid[item_group] = item_valid && forward;
+    push_valid[item_group] = item_valid && forward && (!item_drop || push_swap);
+    swap_tag   = push_swap ? push_valid : '0;
   end
 
   // CHANNEL AND SOURCE UPDATE
-  logic [1:0] discard_count;
+  logic       tally_bump;
+  logic [1:0] tally_index;      // {input drop, channel}
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -267,12 +292,13 @@ module dispatcher
       source_state       <= SRC_ISSUE;
       switch_time        <= '0;
       source_start_pulse <= '0;
-      discard_count      <= '0;
+      tally_bump         <= 1'b0;
+      tally_index        <= '0;
     end else begin
       source_start_pulse <= '0;
-      discard_count      <= '0;
+      tally_bump         <= item_valid && (!forward || item_drop);
+      tally_index        <= {forward, item_channel};
       if (item_valid) begin
-        discard_count[item_channel] <= !forward;
 
         // mono source switch
         if (!STEREO && item_channel == source) begin
@@ -308,6 +334,11 @@ module dispatcher
     if (rst) engines_busy_q <= 1'b1;
     else     engines_busy_q <= engines_busy;
 
+  // Channel words wait for the mask clear as well, so that no event meets tiles from before the reset
+  always_ff @(posedge clk or posedge rst)
+    if (rst)                                   running <= 1'b0;
+    else if (!mask_clearing && !engines_busy_q) running <= 1'b1;
+
   for (genvar g = 0; g < 2; g++) begin : gen_group
     if (g < GROUPS) begin : gen_used
       dispatch_group #(.MAP_MASK(g == 0 ? GROUP0_MAPS : GROUP1_MAPS), .HOME_CHANNEL(g == 1)) u_group (
@@ -321,6 +352,7 @@ module dispatcher
         .push_time     (item_time),
         .push_mark     (item_mark),
         .push_swap     (push_swap),
+        .push_drop     (item_drop),
         .push_channel  (item_channel),
         .queue_level   (queue_level[g]),
         .busy          (engines_busy_q),
@@ -353,47 +385,73 @@ module dispatcher
   end
 
   // COUNTERS
-  logic [1:0][31:0] events, stalls, scrubs, ops, discards, idles;
+  logic [1:0][31:0] ops;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      events   <= '0;
-      stalls   <= '0;
-      scrubs   <= '0;
-      ops      <= '0;
-      discards <= '0;
-      idles    <= '0;
+      ops <= '0;
     end else begin
       // at most one group works for a channel
       for (int c = 0; c < 2; c++) begin
         logic [1:0] hit;
         hit = {count_channel[1] == c[0], count_channel[0] == c[0]};
-        if (|(count_event & hit)) events[c] <= events[c] + 32'd1;
-        if (|(count_stall & hit)) stalls[c] <= stalls[c] + 32'd1;
-        if (|(count_scrub & hit)) scrubs[c] <= scrubs[c] + 32'd1;
-        if (|(count_op & hit))    ops[c]    <= ops[c] + 32'd1;
-        if (discard_count[c]) discards[c] <= discards[c] + 32'd1;
-        if ((count_idle[0] && count_idle_channel[0] == c[0]) || (count_idle[1] && count_idle_channel[1] == c[0]))
-          idles[c] <= idles[c] + 32'd1;
+        if (|(count_op & hit)) ops[c] <= ops[c] + 32'd1;
       end
     end
   end
 
-  // REGION MASK AND LIMIT
-  assign mask_write_valid = 1'b0;
-  assign mask_write_addr  = '0;
-  assign mask_write_bits  = '0;
-  assign mask_write_map   = '0;
-  assign mask_clear_valid = 1'b0;
-  assign mask_clear_addr  = '0;
-  assign limit_shadow     = '0;
-  assign count_read_valid = 1'b0;
-  assign count_read_index = '0;
+  // A group counts at most one event, scrub, stall or idle cycle per cycle, so these counts of
+  // both channels sit in distributed RAM at {kind, channel} behind one incrementer per group.
+  // The mask clear zeroes them after reset, and reads during the clear return 0.
+  localparam logic [1:0] COUNT_EVENTS = 2'd0;
+  localparam logic [1:0] COUNT_SCRUBS = 2'd1;
+  localparam logic [1:0] COUNT_STALLS = 2'd2;
+  localparam logic [1:0] COUNT_IDLES  = 2'd3;
+
+  logic [2:0]       count_read_slot;
+  logic [1:0][31:0] group_counts;
+
+  for (genvar g = 0; g < 2; g++) begin : gen_counts
+    if (g < GROUPS) begin : gen_used
+      logic [31:0] counts [8];
+      logic [2:0]  slot;
+
+      always_comb begin
+        if (mask_clearing)       slot = clear_addr[2:0];
+        else if (count_event[g]) slot = {COUNT_EVENTS, count_channel[g]};
+        else if (count_scrub[g]) slot = {COUNT_SCRUBS, count_channel[g]};
+        else if (count_stall[g]) slot = {COUNT_STALLS, count_channel[g]};
+        else                     slot = {COUNT_IDLES, count_idle_channel[g]};
+      end
+
+      always_ff @(posedge clk)
+        if (mask_clearing || count_event[g] || count_scrub[g] || count_stall[g] || count_idle[g])
+          counts[slot] <= mask_clearing ? '0 : counts[slot] + 32'd1;
+
+      assign group_counts[g] = counts[count_read_slot];
+    end else begin : gen_unused
+      assign group_counts[g] = '0;
+      wire unused_counts = ^{count_event[g], count_scrub[g], count_stall[g], count_idle[g], count_idle_channel[g]};
+    end
+  end
+
+  // Discards and input drops of both channels. At most one item is counted per cycle, so the
+  // four counts share one incrementer in distributed RAM, and the mask clear zeroes them.
+  logic [31:0] tallies [4];
+  logic [1:0]  tally_slot;
+
+  assign tally_slot = mask_clearing ? clear_addr[1:0] : tally_index;
+
+  always_ff @(posedge clk)
+    if (tally_bump || mask_clearing) tallies[tally_slot] <= mask_clearing ? '0 : tallies[tally_slot] + 32'd1;
 
   // REGISTER SLAVE
 
   logic [15:0]          merge_window;
   logic [31:0]          swap_time;
+  logic                 count_wait;      // merger counter read in flight
+  logic [MAPS-1:0]      limit_set;       // R_LIMIT_m written since reset
+  logic [19:0]          limit_view [MAPS];
 
   assign merge_window_us = merge_window;
 
@@ -456,6 +514,217 @@ module dispatcher
     kernel_hold  = swap_pending[kernel_group] || (push_valid[kernel_group] && push_swap);
   end
 
+  // MASK AND LIMIT DECODE
+  localparam logic [6:0] MASK_PAGE = R_MASK_BASE[15:9];
+
+  logic [1:0][9:0] untaken;        // swaps tagged and not yet taken by the merger
+  logic [1:0]      merger_pending;
+  logic            is_mask, is_limit, is_count, is_tally, is_group_count;
+  logic [1:0]      serve_map;
+  logic            region_hold;    // mask and limit writes wait for the merger's swap
+  logic            mask_accept;
+
+  always_comb begin
+    for (int g = 0; g < 2; g++) merger_pending[g] = untaken[g] != '0 || swap_tag[g];
+    is_mask     = serve_addr[15:9] == MASK_PAGE;
+    is_limit    = serve_addr[15:2] == R_LIMIT_BASE[15:2];
+    is_count    = serve_addr[15:3] == R_MASK_DROPS_BASE[15:3];
+    is_tally    = serve_addr == R_DISCARDS_A || serve_addr == R_DISCARDS_B
+                  || serve_addr == R_IN_DROPS_A || serve_addr == R_IN_DROPS_B;
+    is_group_count = 1'b1;
+    case (serve_addr)
+      R_EVENTS_A: count_read_slot = {COUNT_EVENTS, 1'b0};
+      R_EVENTS_B: count_read_slot = {COUNT_EVENTS, 1'b1};
+      R_SCRUBS_A: count_read_slot = {COUNT_SCRUBS, 1'b0};
+      R_SCRUBS_B: count_read_slot = {COUNT_SCRUBS, 1'b1};
+      R_STALLS_A: count_read_slot = {COUNT_STALLS, 1'b0};
+      R_STALLS_B: count_read_slot = {COUNT_STALLS, 1'b1};
+      R_IDLE_A:   count_read_slot = {COUNT_IDLES, 1'b0};
+      R_IDLE_B:   count_read_slot = {COUNT_IDLES, 1'b1};
+      default: begin
+        count_read_slot = '0;
+        is_group_count  = 1'b0;
+      end
+    endcase
+    serve_map   = is_mask ? serve_addr[8:7] : serve_addr[1:0];
+    region_hold = merger_pending[STEREO ? serve_map[1] : 1'b0];
+    mask_accept = serve_valid && serve_write && is_mask && serve_addr[6:0] < 7'(MASK_WORDS)
+                  && !mask_clearing && !region_hold;
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      untaken <= '0;
+    end else begin
+      for (int g = 0; g < GROUPS; g++)
+        if (swap_tag[g] != swap_taken[g]) untaken[g] <= untaken[g] + (swap_tag[g] ? 10'd1 : 10'h3FF);
+    end
+  end
+
+  // Words of a group are held from the request cycle, because a word taken after it may be the
+  // one its swap is tagged to and must then see the whole write.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      mask_hold <= '0;
+    end else begin
+      for (int g = 0; g < GROUPS; g++) begin
+        if (reg_valid && reg_write && reg_addr[15:9] == MASK_PAGE
+            && (STEREO ? reg_addr[8] : 1'b0) == g[0] && swap_armed[g])
+          mask_hold[g] <= 1'b1;
+        else if (reg_ack)
+          mask_hold[g] <= 1'b0;
+      end
+    end
+  end
+
+  // The merger reads every limit at once from the flops, and reads come from this copy
+  always_ff @(posedge clk)
+    if (serve_valid && serve_write && is_limit && !region_hold) limit_view[serve_map] <= serve_wdata[19:0];
+
+  // MASK COPIES
+  // Tile t = 40r + c of a map sits at {r, c}. A host word w covers tiles 16w to 16w + 15,
+  // which start in row 2w div 5 at column 8 (2w mod 5).
+  typedef enum logic [2:0] {W_IDLE, W_SEEK, W_READ, W_MODIFY, W_WRITE, W_TAIL} write_state_t;
+
+  localparam int MASK_WRITE_TAIL = 3;    // merger entry register and its write, plus one
+  localparam int CLEAR_STEPS     = 1024;
+  localparam int TILE_COLUMNS    = 40;
+
+  write_state_t write_state;
+  logic [7:0]   seek_left;
+  logic [4:0]   write_row;
+  logic [5:0]   write_col;
+  logic [3:0]   write_index;
+  logic [15:0]  write_tiles;
+  logic [2:0]   write_bit;               // shadow bank bit of the map
+  logic [1:0]   write_tail;
+  logic         write_finish;
+  logic [7:0]   write_old;
+
+  assign mask_write_addr  = {write_row, write_col};
+  assign mask_clear_valid = mask_clearing;
+  assign mask_clear_addr  = clear_addr;
+  assign write_finish     = write_state == W_TAIL && write_tail == 2'd1;
+
+  for (genvar c = 0; c < 2; c++) begin : gen_mask
+    logic [7:0] old_bits;
+
+    tile_mask u_mask (
+      .clk     (clk),
+      .a_enable(1'b1),
+      .a_write (mask_clearing),
+      .a_addr  (mask_clearing ? {1'b0, clear_addr} : {ch_word[c][7:3], ch_word[c][15:10]}),
+      .a_wdata (8'hFF),
+      .a_rdata (lookup_bits[c]),
+      .b_enable(mask_clearing || write_state == W_READ || mask_write_valid),
+      .b_write (mask_clearing || mask_write_valid),
+      .b_addr  (mask_clearing ? {1'b1, clear_addr} : mask_write_addr),
+      .b_wdata (mask_write_bits),
+      .b_rdata (old_bits)
+    );
+
+    if (c == 0) begin : gen_write_read
+      assign write_old = old_bits;
+    end else begin : gen_spare
+      wire unused_old = ^old_bits;
+    end
+  end
+
+  // clear after every eng reset
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      mask_clearing <= 1'b1;
+      clear_addr    <= '0;
+    end else if (mask_clearing) begin
+      clear_addr <= clear_addr + 10'd1;
+      if (clear_addr == 10'(CLEAR_STEPS - 1)) mask_clearing <= 1'b0;
+    end
+  end
+
+  // bank exchange at the swap tag
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      bank    <= '0;
+      written <= '0;
+    end else begin
+      for (int m = 0; m < MAPS; m++) begin
+        if (swap_tag[STEREO ? m / 2 : 0] && written[m]) begin
+          bank[m]    <= !bank[m];
+          written[m] <= 1'b0;
+        end
+        if (mask_accept && serve_map == 2'(m)) written[m] <= 1'b1;
+      end
+    end
+  end
+
+  // read-modify-write of 16 words on port B
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      write_state      <= W_IDLE;
+      seek_left        <= '0;
+      write_row        <= '0;
+      write_col        <= '0;
+      write_index      <= '0;
+      write_tiles      <= '0;
+      write_bit        <= '0;
+      write_tail       <= '0;
+      mask_write_valid <= 1'b0;
+      mask_write_bits  <= 8'hFF;         // the clear's data on port B
+      mask_write_map   <= '0;
+    end else begin
+      mask_write_valid <= 1'b0;
+      case (write_state)
+        W_IDLE: begin
+          if (mask_accept) begin
+            seek_left      <= {serve_addr[6:0], 1'b0};
+            write_row      <= '0;
+            write_index    <= '0;
+            write_tiles    <= serve_wdata[15:0];
+            write_bit      <= {!bank[serve_map], serve_map};
+            mask_write_map <= serve_map;
+            write_state    <= W_SEEK;
+          end
+        end
+        W_SEEK: begin
+          if (seek_left >= 8'd5) begin
+            seek_left <= seek_left - 8'd5;
+            write_row <= write_row + 5'd1;
+          end else begin
+            write_col   <= {seek_left[2:0], 3'd0};
+            write_state <= W_READ;
+          end
+        end
+        W_READ: write_state <= W_MODIFY;
+        W_MODIFY: begin
+          for (int i = 0; i < 8; i++)
+            mask_write_bits[i] <= (3'(i) == write_bit) ? write_tiles[write_index] : write_old[i];
+          mask_write_valid <= 1'b1;
+          write_state      <= W_WRITE;
+        end
+        W_WRITE: begin
+          write_index <= write_index + 4'd1;
+          if (write_col == 6'(TILE_COLUMNS - 1)) begin
+            write_col <= '0;
+            write_row <= write_row + 5'd1;
+          end else begin
+            write_col <= write_col + 6'd1;
+          end
+          if (write_index == 4'd15) begin
+            write_tail  <= 2'(MASK_WRITE_TAIL - 1);
+            write_state <= W_TAIL;
+          end else begin
+            write_state <= W_READ;
+          end
+        end
+        W_TAIL: begin
+          write_tail <= write_tail - 2'd1;
+          if (write_tail == 2'd1) write_state <= W_IDLE;
+        end
+        default: write_state <= W_IDLE;
+      endcase
+    end
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       reg_ack        <= 1'b0;
@@ -470,10 +739,24 @@ module dispatcher
       swap_at        <= '0;
       source_request <= 1'b0;
       shadow_shift   <= '0;
+      limit_shadow   <= '0;
+      limit_set      <= '0;
+      count_read_valid <= 1'b0;
+      count_read_index <= '0;
+      count_wait     <= 1'b0;
     end else begin
       reg_ack <= 1'b0;
       reg_err <= 1'b0;
       cfg_we  <= '0;
+      count_read_valid <= 1'b0;
+
+      // answers that come after the serve cycle
+      if (write_finish) reg_ack <= 1'b1;
+      if (count_wait && count_read_done) begin
+        reg_ack    <= 1'b1;
+        reg_rdata  <= count_read_data;
+        count_wait <= 1'b0;
+      end
 
       // a tagged swap consumes its arm
       if (push_valid[item_group] && push_swap) swap_armed[item_group] <= 1'b0;
@@ -498,6 +781,38 @@ module dispatcher
           end else if (serve_addr[5:0] == K_TICK_SHIFT) begin
             reg_rdata <= 32'(shadow_shift[kernel_map]) + 32'd4;
           end
+        end else if (is_mask) begin
+          if (serve_addr[6:0] >= 7'(MASK_WORDS)) begin
+            reg_err <= 1'b1;
+          end else if (serve_write && mask_clearing) begin
+            reg_err   <= 1'b1;
+            reg_rdata <= 32'(ERR_IN_RESET);
+          end else if (serve_write && region_hold) begin
+            reg_err   <= 1'b1;
+            reg_rdata <= 32'(ERR_SWAP_PENDING);
+          end else if (serve_write) begin
+            reg_ack <= 1'b0;
+          end
+        end else if (is_limit) begin
+          if (serve_write && region_hold) begin
+            reg_err   <= 1'b1;
+            reg_rdata <= 32'(ERR_SWAP_PENDING);
+          end else begin
+            if (serve_write) begin
+              limit_shadow[serve_map] <= serve_wdata[19:0];
+              limit_set[serve_map]    <= 1'b1;
+            end
+            if (limit_set[serve_map]) reg_rdata <= {12'd0, limit_view[serve_map]};
+          end
+        end else if (is_tally) begin
+          if (!mask_clearing) reg_rdata <= tallies[{serve_addr[4], serve_addr[0]}];
+        end else if (is_group_count) begin
+          if (!mask_clearing) reg_rdata <= group_counts[STEREO ? count_read_slot[0] : 1'b0];
+        end else if (is_count) begin
+          reg_ack          <= 1'b0;
+          count_read_valid <= 1'b1;
+          count_read_index <= serve_addr[2:0];
+          count_wait       <= 1'b1;
         end else begin
           case (serve_addr)
             R_SOURCE: begin
@@ -506,10 +821,6 @@ module dispatcher
             end
             R_ENG_TIME_A:   reg_rdata <= channel_time[0];
             R_ENG_TIME_B:   reg_rdata <= channel_time[1];
-            R_STALLS_A:     reg_rdata <= stalls[0];
-            R_STALLS_B:     reg_rdata <= stalls[1];
-            R_EVENTS_A:     reg_rdata <= events[0];
-            R_EVENTS_B:     reg_rdata <= events[1];
             R_MERGE_WINDOW: begin
               if (serve_write) merge_window <= serve_wdata[15:0];
               reg_rdata <= {16'd0, merge_window};
@@ -525,16 +836,10 @@ module dispatcher
                   if (serve_wdata[g]) swap_at[g] <= swap_time;
                 end
               end
-              reg_rdata <= {30'd0, swap_armed | swap_pending};
+              reg_rdata <= {28'd0, merger_pending, swap_armed | swap_pending};
             end
-            R_DISCARDS_A:   reg_rdata <= discards[0];
-            R_DISCARDS_B:   reg_rdata <= discards[1];
-            R_SCRUBS_A:     reg_rdata <= scrubs[0];
-            R_SCRUBS_B:     reg_rdata <= scrubs[1];
             R_OPS_A:        reg_rdata <= ops[0];
             R_OPS_B:        reg_rdata <= ops[1];
-            R_IDLE_A:       reg_rdata <= idles[0];
-            R_IDLE_B:       reg_rdata <= idles[1];
             default:        reg_err   <= 1'b1;
           endcase
         end

@@ -33,6 +33,18 @@ module dispatcher_tb;
   logic                 take_valid;
   logic                 take_channel;
   logic [15:0]          take_word;
+  logic                 mask_write_valid;
+  logic [10:0]          mask_write_addr;
+  logic [7:0]           mask_write_bits;
+  logic [1:0]           mask_write_map;
+  logic                 mask_clear_valid;
+  logic [9:0]           mask_clear_addr;
+  logic [MAPS-1:0][19:0] limit_shadow;
+  logic                 count_read_valid;
+  logic [2:0]           count_read_index;
+  logic [1:0]           swap_taken = '0;
+  logic                 count_read_done = 1'b0;
+  logic [31:0]          count_read_data = '0;
 
   dispatcher #(.STEREO(STEREO)) dut (
     .clk, .rst, .now_us(32'd0),
@@ -40,7 +52,11 @@ module dispatcher_tb;
     .grp_valid, .grp_op, .credit_return, .engines_busy,
     .cfg_we, .cfg_addr, .cfg_data,
     .reg_valid, .reg_write, .reg_addr, .reg_wdata, .reg_ack, .reg_rdata, .reg_err,
-    .merge_window_us, .take_valid, .take_channel, .take_word
+    .merge_window_us,
+    .mask_write_valid, .mask_write_addr, .mask_write_bits, .mask_write_map,
+    .mask_clear_valid, .mask_clear_addr, .limit_shadow, .count_read_valid, .count_read_index,
+    .swap_taken, .count_read_done, .count_read_data,
+    .take_valid, .take_channel, .take_word
   );
 
   always #5 clk = ~clk;
@@ -275,6 +291,138 @@ module dispatcher_tb;
     if (cfg_we[0] && cfg_addr == K_TAP1 + 6'd3) tap_write_cycle = cycle;
   end
 
+  // MERGER SIDE
+  // The merger's copy of the mask, written from the dispatcher's broadcast, its bank exchange at
+  // swap_taken, the swap entries on their way to it and its counter read port.
+  localparam int TAKE_DELAY = 40;       // cycles from OP_SWAP issue to the merger's swap_taken
+  localparam int MASK_WRITE_TAIL = 3;
+
+  typedef struct packed {
+    logic [10:0] addr;
+    logic        bit_value;             // new value at the shadow bit of the map
+    logic [1:0]  map;
+  } mask_step_t;
+
+  logic [7:0]   merger_words [2048];
+  bit           merger_bank [MAPS];
+  bit           merger_written [MAPS];
+  longint       swap_issued [2][$];
+  bit           merger_held [2] = '{1'b0, 1'b0};
+  bit           merger_manual = 1'b0;   // swap_taken driven by the scenario
+  mask_step_t   mask_steps [$];
+  longint       last_mask_step = -100;
+  longint       last_ack = -1;
+  int           mask_step_total = 0;
+  int           clear_steps = 0;
+  longint       reset_cycle = 0;
+  longint       first_take = -1;
+  int           count_reads = 0;
+  logic [2:0]   count_index_seen;
+  longint       count_due = -1;
+  bit [1:0]     hold_expected = '0;
+  int           taken_swaps [2];
+
+  function automatic logic [10:0] tile_address(input int tile);
+    return {5'(tile / 40), 6'(tile % 40)};
+  endfunction
+
+  always @(posedge clk) begin
+    if (rst) begin
+      clear_steps    = 0;
+      mask_step_total = 0;
+      reset_cycle    = cycle;
+      first_take     = -1;
+      hold_expected  = '0;
+      count_due      = -1;
+      for (int m = 0; m < MAPS; m++) begin
+        merger_bank[m]    = 1'b0;
+        merger_written[m] = 1'b0;
+      end
+      for (int g = 0; g < 2; g++) swap_issued[g].delete();
+    end else begin
+      // clear pass: every address once, in order, before any word is taken
+      if (mask_clear_valid) begin
+        if (mask_clear_addr != 10'(clear_steps))
+          violation("mask clear", $sformatf("step %0d at address %0d", clear_steps, mask_clear_addr));
+        merger_words[{1'b0, mask_clear_addr}] = 8'hFF;
+        merger_words[{1'b1, mask_clear_addr}] = 8'hFF;
+        clear_steps++;
+      end
+      if (take_valid && first_take < 0) begin
+        first_take = cycle;
+        if (clear_steps != 1024 || cycle - reset_cycle <= 1024)
+          violation("clear hold", $sformatf("first take %0d cycles after reset, %0d clear steps",
+                    cycle - reset_cycle, clear_steps));
+      end
+
+      // each broadcast word differs from the old one at most in the shadow bit of its map
+      if (mask_write_valid) begin
+        int position;
+        position = 4 * (merger_bank[mask_write_map] ? 0 : 1) + int'(mask_write_map);
+        if (mask_clear_valid) violation("mask write", "mask word written during the clear");
+        if (((mask_write_bits ^ merger_words[mask_write_addr]) & ~(8'd1 << position)) != 8'd0)
+          violation("mask write", $sformatf("word %h at %h from %h changes more than bit %0d",
+                    mask_write_bits, mask_write_addr, merger_words[mask_write_addr], position));
+        mask_steps.push_back({mask_write_addr, mask_write_bits[position], mask_write_map});
+        mask_step_total++;
+        merger_words[mask_write_addr] = mask_write_bits;
+        merger_written[mask_write_map] = 1'b1;
+        last_mask_step = cycle;
+        if (take_valid) violation("mask write", "word taken in a mask write cycle");
+      end
+
+      // takes held while a mask write meets an armed swap of the group
+      if (take_valid && hold_expected[STEREO ? take_channel : 1'b0])
+        violation("mask hold", $sformatf("channel %0d word taken while a mask write meets an armed swap",
+                  take_channel));
+      if (reg_ack) begin
+        hold_expected = '0;
+        last_ack = cycle;
+      end
+      if (reg_valid && reg_write && reg_addr[15:9] == R_MASK_BASE[15:9])
+        hold_expected[STEREO ? reg_addr[8] : 1'b0] = dut.swap_armed[STEREO ? reg_addr[8] : 1'b0];
+
+      for (int g = 0; g < 2; g++) begin
+        if (grp_valid[g] && grp_op[g].kind == OP_SWAP) swap_issued[g].push_back(cycle);
+        if (swap_taken[g]) begin
+          taken_swaps[g]++;
+          for (int m = 0; m < MAPS; m++) begin
+            if (group_maps(g)[m] && merger_written[m]) begin
+              merger_bank[m]    = !merger_bank[m];
+              merger_written[m] = 1'b0;
+            end
+          end
+        end
+      end
+
+      if (count_read_valid) begin
+        if (count_due >= 0) violation("count read", "second read while one is open");
+        count_reads++;
+        count_index_seen = count_read_index;
+        count_due = cycle + 1 + $urandom_range(3);
+      end
+    end
+  end
+
+  always @(negedge clk) begin
+    count_read_done <= 1'b0;
+    if (count_due >= 0 && cycle >= count_due) begin
+      count_read_done <= 1'b1;
+      count_read_data <= 32'hC0DE_0000 | 32'(count_index_seen);
+      count_due = -1;
+    end
+    if (!merger_manual) begin
+      for (int g = 0; g < 2; g++) begin
+        if (!rst && !merger_held[g] && swap_issued[g].size() != 0 && swap_issued[g][0] + TAKE_DELAY <= cycle) begin
+          swap_taken[g] <= 1'b1;
+          void'(swap_issued[g].pop_front());
+        end else begin
+          swap_taken[g] <= 1'b0;
+        end
+      end
+    end
+  end
+
   // REGISTER ACCESS
   task automatic reg_access(input bit write, input logic [15:0] addr, input logic [31:0] data,
                             output logic [31:0] rdata, output bit error);
@@ -329,6 +477,12 @@ module dispatcher_tb;
   } exp_t;
 
   exp_t         expected [2][$];
+  bit           region_bits [MAPS][2][1200];   // both banks of every map
+  bit           region_bank [MAPS];
+  bit           region_written [MAPS];
+  int unsigned  model_in_drops [2];
+  int           model_swap_drops;              // swaps due at a dropped event
+  int           model_mask_writes;
   longint       model_debt [2];
   int           model_switches [2];
   int unsigned  model_discards [2];
@@ -380,7 +534,16 @@ module dispatcher_tb;
     for (int m = 0; m < MAPS; m++) begin
       shadow[m] = 4;
       active[m] = 4;
+      region_bank[m] = 0;
+      region_written[m] = 0;
+      for (int t = 0; t < 1200; t++) begin
+        region_bits[m][0][t] = 1;
+        region_bits[m][1][t] = 1;
+      end
     end
+    model_in_drops = '{0, 0};
+    model_swap_drops = 0;
+    model_mask_writes = 0;
     source = 0; request = 0; mode = 0; switch_time = 0; swap_time = 0;
 
     foreach (take_log[i]) begin
@@ -396,6 +559,12 @@ module dispatcher_tb;
             armed[g] = entry.data[g];
             if (entry.data[g]) swap_at[g] = swap_time;
           end
+        end else if (entry.addr[15:9] == R_MASK_BASE[15:9] && entry.addr[6:0] < 7'(MASK_WORDS)) begin
+          int map;
+          map = int'(entry.addr[8:7]);
+          for (int i = 0; i < 16; i++) region_bits[map][!region_bank[map]][16 * int'(entry.addr[6:0]) + i] = entry.data[i];
+          region_written[map] = 1;
+          model_mask_writes++;
         end else if (entry.addr[15:8] == R_KERNEL_BASE[15:8] && entry.addr[5:0] == K_TICK_SHIFT) begin
           int value;
           value = (entry.data > 11) ? 11 : (entry.data < 4 ? 4 : int'(entry.data));
@@ -460,10 +629,15 @@ module dispatcher_tb;
             if (swap) armed[g] = 0;
 
             if (kind == 0) begin
-              model_events[c]++;
               if (swap) model_swap(g, engine_time[g], shadow, active);
-              expected[g].push_back({EXP_ENTRY, OP_EVENT, w[15:8], w[7:1], w[0], 32'(engine_time[g]),
-                                     model_stamps(g, engine_time[g], active), 4'd0, pack_shifts(active)});
+              if (model_kept(g, int'(w[15:8]), int'(w[7:1]))) begin
+                model_events[c]++;
+                expected[g].push_back({EXP_ENTRY, OP_EVENT, w[15:8], w[7:1], w[0], 32'(engine_time[g]),
+                                       model_stamps(g, engine_time[g], active), 4'd0, pack_shifts(active)});
+              end else begin
+                model_in_drops[c]++;
+                if (swap) model_swap_drops++;
+              end
             end else begin
               if (fresh[g] && kind == 2) begin
                 engine_time[g] = issue_t;
@@ -489,6 +663,54 @@ module dispatcher_tb;
     end
     for (int c = 0; c < 2; c++) model_time[c] = ct[c];
   endtask
+
+  // An event is kept while its tile is in, in the active bank, in any map of its group
+  function automatic bit model_kept(input int g, input int x, input int y);
+    int tile;
+    tile = 40 * (y / 4) + x / 4;
+    for (int m = 0; m < MAPS; m++)
+      if (group_maps(g)[m] && region_bits[m][region_bank[m]][tile]) return 1;
+    return 0;
+  endfunction
+
+  function automatic logic [7:0] model_word(input int address);
+    logic [7:0] word;
+    int row, column;
+    row = address >> 6;
+    column = address & 63;
+    if (row >= 30 || column >= 40) return 8'hFF;
+    for (int m = 0; m < MAPS; m++) begin
+      word[m]     = region_bits[m][0][40 * row + column];
+      word[4 + m] = region_bits[m][1][40 * row + column];
+    end
+    return word;
+  endfunction
+
+  // Every copy holds the model's banks, and the bank selects agree
+  function automatic void check_region();
+    int wrong [3];
+    wrong = '{0, 0, 0};
+    for (int a = 0; a < 2048; a++) begin
+      logic [7:0] want;
+      want = model_word(a);
+      if (dut.gen_mask[0].u_mask.words[a] != want) wrong[0]++;
+      if (dut.gen_mask[1].u_mask.words[a] != want) wrong[1]++;
+      if (merger_words[a] != want) wrong[2]++;
+      if (wrong[0] + wrong[1] + wrong[2] == 1 && (dut.gen_mask[0].u_mask.words[a] != want
+          || dut.gen_mask[1].u_mask.words[a] != want || merger_words[a] != want))
+        violation("mask words", $sformatf("address %h: copies %h %h merger %h, model %h", a,
+                  dut.gen_mask[0].u_mask.words[a], dut.gen_mask[1].u_mask.words[a], merger_words[a], want));
+    end
+    for (int k = 0; k < 3; k++)
+      if (wrong[k] != 0) violation("mask words", $sformatf("copy %0d: %0d words differ", k, wrong[k]));
+    for (int m = 0; m < MAPS; m++) begin
+      if (dut.bank[m] != region_bank[m] || dut.written[m] != region_written[m])
+        violation("mask banks", $sformatf("map %0d bank %0d written %0d, model %0d %0d", m, dut.bank[m],
+                  dut.written[m], region_bank[m], region_written[m]));
+      if (merger_bank[m] != region_bank[m])
+        violation("mask banks", $sformatf("map %0d merger bank %0d, model %0d", m, merger_bank[m], region_bank[m]));
+    end
+  endfunction
 
   // Time advance written from the rules: plain shifts on 64-bit times
   task automatic model_advance(input int g, inout longint engine_time, input longint target,
@@ -545,6 +767,10 @@ module dispatcher_tb;
       if (group_maps(g)[m]) begin
         if (active[m] != shadow[m]) changed[m] = 1'b1;
         active[m] = shadow[m];
+        if (region_written[m]) begin
+          region_bank[m] = !region_bank[m];
+          region_written[m] = 0;
+        end
       end
     end
     expected[g].push_back({EXP_ENTRY, OP_SWAP, 8'd0, 7'd0, 1'b0, 32'(engine_time),
@@ -797,16 +1023,22 @@ module dispatcher_tb;
         if (value != model_events[c]) violation("counters", $sformatf("events %0d: %0d, model %0d", c, value, model_events[c]));
         reg_get(c == 0 ? R_ENG_TIME_A : R_ENG_TIME_B, value);
         if (value != model_time[c]) violation("counters", $sformatf("time %0d: %0d, model %0d", c, value, model_time[c]));
+        reg_get(c == 0 ? R_IN_DROPS_A : R_IN_DROPS_B, value);
+        if (value != model_in_drops[c]) violation("counters", $sformatf("input drops %0d: %0d, model %0d", c, value, model_in_drops[c]));
         reg_get(c == 0 ? R_STALLS_A : R_STALLS_B, value);
-        $display("  channel %0d: %0d events, %0d stall cycles", c, model_events[c], value);
+        $display("  channel %0d: %0d events, %0d input drops, %0d stall cycles", c, model_events[c],
+                 model_in_drops[c], value);
       end
+      check_region();
     end
     foreach (violations[kind]) check(0, $sformatf("%s: %0d violations", kind, violations[kind]));
     begin
       string kinds [$];
       kinds = '{"take tap", "one take per cycle", "ready in reset", "issue while busy", "credits",
                 "stall rule", "time order", "swap gap", "scrub address", "passes", "entry ops",
-                "scrub coverage", "scrub debt", "source switch", "counters", "absent group"};
+                "scrub coverage", "scrub debt", "source switch", "counters", "absent group",
+                "mask clear", "clear hold", "mask write", "mask hold", "mask words", "mask banks",
+                "count read"};
       foreach (kinds[k]) if (!violations.exists(kinds[k])) passed++;
     end
   endtask
@@ -848,8 +1080,9 @@ module dispatcher_tb;
     run_until_idle(400000);
     finish_scenario(1);
 
-    // The reset clear holds two items, so the first debt scrub at block (2,2)
-    // follows an event there by two cycles and must stall.
+    // Words wait for both clears after reset, so an engine hold right after the first take
+    // queues the items instead. The first debt scrub at block (2,2) then follows an event there
+    // by two cycles and must stall.
     start_scenario("stall after reset");
     for (int c = 0; c < 2; c++) begin
       stage_full(c, FT_POST_RESET, 1600);
@@ -857,6 +1090,8 @@ module dispatcher_tb;
       stage_marker(c, 1616);
       stage_traffic(c, 1700, 4, 3, 2, 2, 2);
     end
+    while (first_take < 0) @(negedge clk);
+    busy_left = 40;
     run_until_idle(100000);
     begin
       logic [31:0] stalls;
@@ -949,7 +1184,15 @@ module dispatcher_tb;
     end
     check(tap_write_cycle < 0, "refused write never reached the store");
     reg_get(R_SWAP_ARM, value);
-    check(value == 0, "R_SWAP_ARM reads 0 once the swap has been copied");
+    check(value[1:0] == 0, "R_SWAP_ARM reads 0 in bits 1:0 once the swap has been copied");
+    waited = 0;
+    while (swap_issued[0].size() + swap_issued[1].size() != 0 && waited < 1000) begin
+      @(negedge clk);
+      waited++;
+    end
+    repeat (2) @(negedge clk);
+    reg_get(R_SWAP_ARM, value);
+    check(value == 0, "R_SWAP_ARM reads 0 once the merger has taken the swap");
     reg_put(kernel_reg(0, K_TAP1 + 6'd3), 32'h7F);
     repeat (2) @(negedge clk);
     swap_cycle = -1;
@@ -1085,13 +1328,314 @@ module dispatcher_tb;
     check(value == 11, "tick shift clamps down to 11");
     reg_put(R_MERGE_WINDOW, 77);
     check(merge_window_us == 77, "merge window output follows the register");
-    reg_access(1'b0, 16'h2012, 0, value, error);
+    reg_access(1'b0, 16'h2020, 0, value, error);
     check(error, "unknown address answers with an error");
     reg_access(1'b1, kernel_reg(1, 6'h1A), 0, value, error);
     check(error, "unused kernel offset answers with an error");
     reg_put(kernel_reg(2, K_TAP1 + 6'd4), 32'h0000_00F3);
   endtask
 
+
+  // REGION MASK SCENARIOS
+  function automatic logic [15:0] mask_reg(input int map, input int word);
+    return R_MASK_BASE + 16'(128 * map + word);
+  endfunction
+
+  // Tile t of a pattern: 0 every tile in, 1 every tile out, 2 checkerboard, 3 inverse
+  // checkerboard, 4 only a block of 8 x 8 tiles in, 5 tile column 1 out
+  function automatic bit pattern_in(input int pattern, input int tile);
+    int row, column;
+    row = tile / 40;
+    column = tile % 40;
+    case (pattern)
+      1:       return 0;
+      2:       return (row + column) % 2 == 0;
+      3:       return (row + column) % 2 == 1;
+      4:       return column >= 12 && column < 20 && row >= 8 && row < 16;
+      5:       return column != 1;
+      default: return 1;
+    endcase
+  endfunction
+
+  // One host mask word: 16 read-modify-writes of the tiles in order, acknowledged after the tail
+  task automatic mask_put(input int map, input int word, input logic [15:0] data);
+    logic [31:0] value;
+    bit          error, ok;
+    int          latency;
+    mask_steps.delete();
+    reg_timed(1'b1, mask_reg(map, word), {16'hA5A5, data}, value, error, latency);
+    @(negedge clk);
+    check(!error, $sformatf("mask word %0d of map %0d accepted (code %0d)", word, map, value[3:0]));
+    ok = mask_steps.size() == 16;
+    for (int i = 0; i < 16 && ok; i++)
+      ok = mask_steps[i].addr == tile_address(16 * word + i) && mask_steps[i].bit_value == data[i]
+           && mask_steps[i].map == 2'(map);
+    if (!ok) violation("mask write", $sformatf("map %0d word %0d: %0d steps do not match", map, word, mask_steps.size()));
+    if (last_ack - last_mask_step < MASK_WRITE_TAIL)
+      violation("mask write", $sformatf("acknowledged %0d cycles after the last word", last_ack - last_mask_step));
+  endtask
+
+  task automatic wait_clear();
+    while (clear_steps < 1024) @(negedge clk);
+  endtask
+
+  task automatic load_mask(input int map, input int pattern);
+    for (int w = 0; w < MASK_WORDS; w++) begin
+      logic [15:0] data;
+      for (int i = 0; i < 16; i++) data[i] = pattern_in(pattern, 16 * w + i);
+      mask_put(map, w, data);
+    end
+  endtask
+
+  // Events at the first and last pixel rows and columns of random tiles, and at the corners
+  function automatic void stage_edge_traffic(input int c, input int unsigned end_time, input int step,
+                                             input int events);
+    while (at_or_after(end_time, gen_time[c] + step)) begin
+      stage_marker(c, gen_time[c] + step);
+      for (int e = 0; e < events; e++) begin
+        int x, y;
+        x = 4 * $urandom_range(39) + 3 * $urandom_range(1);
+        y = 4 * $urandom_range(29) + 3 * $urandom_range(1);
+        stage_event(c, x, y, $urandom_range(1));
+      end
+      if ($urandom_range(9) == 0) begin
+        stage_event(c, 0, 0, 0);
+        stage_event(c, 159, 119, 1);
+        stage_event(c, 159, 0, 0);
+        stage_event(c, 0, 119, 1);
+      end
+    end
+  endfunction
+
+  task automatic wait_idle_channels();
+    int waited;
+    waited = 0;
+    while ((staging[0].size() + staging[1].size() + fifo[0].size() + fifo[1].size() != 0
+            || dut.queue_level != '0) && waited < 200000) begin
+      @(negedge clk);
+      waited++;
+    end
+    repeat (50) @(negedge clk);
+  endtask
+
+  task automatic scenario_region();
+    logic [31:0] value;
+    bit          error;
+    int          latency;
+    int          patterns [MAPS];
+
+    start_scenario("region mask");
+    // during the clear: mask writes refused with ERR_IN_RESET, limit and kernel writes served
+    reg_timed(1'b1, mask_reg(0, 3), 32'h0000_00FF, value, error, latency);
+    check(error && value[3:0] == ERR_IN_RESET && mask_step_total == 0,
+          $sformatf("mask write in the clear refused with code %0d", value[3:0]));
+    reg_put(R_LIMIT_BASE + 16'd1, 32'hFFF5_ABCD);
+    reg_get(R_LIMIT_BASE + 16'd1, value);
+    check(value == 32'h0005_ABCD && limit_shadow[1] == 20'h5_ABCD,
+          $sformatf("limit written in the clear reads back %h", value));
+    reg_get(R_LIMIT_BASE + 16'd2, value);
+    check(value == 0, "unwritten limit reads 0");
+    reg_put(kernel_reg(0, K_THRESHOLD), 300);
+    reg_get(R_IN_DROPS_A, value);
+    check(value == 0, "input drops read 0 in the clear");
+    check(clear_steps < 1024, "clear still running after the clear-time accesses");
+    wait_clear();
+
+    for (int c = 0; c < 2; c++) begin
+      stage_full(c, FT_POST_RESET, 1000 + 7 * c);
+      stage_edge_traffic(c, 1200, 1, 3);
+    end
+
+    // mono: a checkerboard in map 0 and a block in map 1, so the block keeps its tiles whole.
+    // stereo: the checkerboard alone in group 0, and tile column 1 out in group 1.
+    patterns = STEREO ? '{2, 1, 5, 1} : '{2, 4, 1, 1};
+    for (int m = 0; m < MAPS; m++) load_mask(m, patterns[m]);
+    reg_get(mask_reg(1, 5), value);
+    check(value == 0, "mask word reads 0");
+    reg_access(1'b1, mask_reg(2, 75), 32'hFFFF, value, error);
+    check(error && value[3:0] == 4'd0, "mask offset 75 gets the decode error");
+    reg_access(1'b0, mask_reg(3, 127), 0, value, error);
+    check(error && value[3:0] == 4'd0, "mask offset 127 gets the decode error");
+
+    // swap in mid-traffic
+    reg_put(R_SWAP_TIME, 1300);
+    reg_put(R_SWAP_ARM, STEREO ? 3 : 1);
+    for (int c = 0; c < 2; c++) stage_edge_traffic(c, 1600, 1, 4);
+    wait_idle_channels();
+
+    // A swap due at an event that the new masks drop: the inverse checkerboard in map 0, and in
+    // stereo an unchanged group 1 with an event in tile column 1
+    load_mask(0, 3);
+    reg_put(R_SWAP_TIME, 0);
+    reg_put(R_SWAP_ARM, STEREO ? 3 : 1);
+    stage_event(0, 1, 1, 0);
+    stage_event(1, 5, 60, 1);
+    for (int c = 0; c < 2; c++) stage_edge_traffic(c, 1800, 1, 3);
+    wait_idle_channels();
+
+    // mask writes while a swap is armed and words wait, so takes are held during each write
+    reg_put(R_SWAP_TIME, 2100);
+    reg_put(R_SWAP_ARM, STEREO ? 3 : 1);
+    for (int c = 0; c < 2; c++) stage_edge_traffic(c, 2300, 1, 3);
+    for (int w = 20; w < 32; w++) mask_put(STEREO ? 3 : 1, w, 16'hF0F0);
+    wait_idle_channels();
+
+    // the mono source switch keeps the masks of group 0
+    if (!STEREO) begin
+      reg_put(R_SOURCE, 1);
+      for (int c = 0; c < 2; c++) stage_edge_traffic(c, 2600, 1, 3);
+      wait_idle_channels();
+    end
+
+    // counter reads go to the merger
+    reg_get(R_MASK_DROPS_BASE + 16'd2, value);
+    check(value == 32'hC0DE_0002, $sformatf("mask drops of map 2 read through the merger: %h", value));
+    reg_get(R_LIMIT_DROPS_BASE + 16'd3, value);
+    check(value == 32'hC0DE_0007, $sformatf("limit drops of map 3 read through the merger: %h", value));
+    run_until_idle(400000);
+    finish_scenario(1);
+    check(model_swap_drops >= GROUPS, $sformatf("%0d swaps due at a dropped event", model_swap_drops));
+    check(model_in_drops[0] != 0 && (STEREO ? model_in_drops[1] : model_in_drops[0]) != 0,
+          "events dropped on every channel in use");
+  endtask
+
+  // Drives swap_taken of group 0 for exactly one of the edges after the request edge
+  task automatic reg_at_taken(input logic [15:0] addr, input logic [31:0] data, input int taken_edge,
+                              output logic [31:0] rdata, output bit error);
+    int waited;
+    merger_manual = 1'b1;
+    @(negedge clk);
+    reg_valid = 1'b1;
+    reg_write = 1'b1;
+    reg_addr  = addr;
+    reg_wdata = data;
+    waited = 0;
+    do begin
+      @(negedge clk);
+      waited++;
+      reg_valid = 1'b0;
+      swap_taken[0] = (waited == taken_edge);
+      if (waited == taken_edge) void'(swap_issued[0].pop_front());
+    end while (!reg_ack && waited < 5000);
+    rdata = reg_rdata;
+    error = reg_err;
+    @(negedge clk);
+    swap_taken[0] = 1'b0;
+    merger_manual = 1'b0;
+  endtask
+
+  task automatic tag_swap();
+    int waited;
+    reg_put(R_SWAP_TIME, 0);
+    reg_put(R_SWAP_ARM, STEREO ? 3 : 1);
+    for (int c = 0; c < 2; c++) stage_marker(c, gen_time[c] + 20);
+    waited = 0;
+    while ((swap_issued[0].size() == 0 || dut.swap_pending != '0) && waited < 20000) begin
+      @(negedge clk);
+      waited++;
+    end
+    check(swap_issued[0].size() != 0, "swap issued");
+  endtask
+
+  task automatic scenario_region_refusals();
+    logic [31:0] value;
+    bit          error;
+    int          latency, steps, waited;
+
+    start_scenario("region refusals");
+    for (int c = 0; c < 2; c++) begin
+      stage_full(c, FT_POST_RESET, 3000 + 5 * c);
+      stage_edge_traffic(c, 3100, 1, 3);
+    end
+    wait_clear();
+    load_mask(0, 4);
+    reg_put(R_LIMIT_BASE, 32'h0003_0010);
+    wait_idle_channels();
+
+    // the merger holds both swap entries
+    merger_held = '{1'b1, 1'b1};
+    tag_swap();
+    reg_get(R_SWAP_ARM, value);
+    check(value[1:0] == 2'b00 && value[2] && value[3] == STEREO,
+          $sformatf("R_SWAP_ARM reads %b with the dispatcher's copy done and the merger's pending", value[3:0]));
+    steps = mask_step_total;
+    reg_timed(1'b1, mask_reg(0, 7), 32'h1234, value, error, latency);
+    check(error && value[3:0] == ERR_SWAP_PENDING && latency == 3 && mask_step_total == steps,
+          $sformatf("mask write refused at once while the merger has not taken the swap: %0d %0d %0d",
+                    error, value[3:0], latency));
+    reg_timed(1'b1, R_LIMIT_BASE + 16'd1, 32'h0002_0005, value, error, latency);
+    check(error && value[3:0] == ERR_SWAP_PENDING && latency == 3, "limit write refused at once");
+    reg_get(R_LIMIT_BASE + 16'd1, value);
+    check(value == 0 && limit_shadow[1] == 0, "refused limit write left the limit alone");
+    reg_get(R_LIMIT_BASE, value);
+    check(value == 32'h0003_0010, "limit reads back as written");
+    reg_put(kernel_reg(0, K_TAP0 + 6'd2), 32'h11);
+    if (STEREO) begin
+      merger_held[1] = 1'b0;
+      waited = 0;
+      while (swap_issued[1].size() != 0 && waited < 1000) begin
+        @(negedge clk);
+        waited++;
+      end
+      repeat (2) @(negedge clk);
+      mask_put(2, 9, 16'h0F0F);
+      reg_put(R_LIMIT_BASE + 16'd3, 32'h0001_0002);
+      reg_get(R_SWAP_ARM, value);
+      check(value[3:0] == 4'b0100, $sformatf("only group 0's merger part pending: %b", value[3:0]));
+    end
+
+    // a write served in the cycle of the merger's pulse is still refused
+    steps = mask_step_total;
+    reg_at_taken(mask_reg(0, 8), 32'h00FF, 2, value, error);
+    check(error && value[3:0] == ERR_SWAP_PENDING && mask_step_total == steps,
+          $sformatf("mask write served in the cycle of swap_taken is refused: %0d %0d, %0d words",
+                    error, value[3:0], mask_step_total - steps));
+    reg_get(R_SWAP_ARM, value);
+    check(value[2] == 1'b0, "merger part clear after swap_taken");
+
+    // and one served in the cycle after it is accepted
+    tag_swap();
+    reg_at_taken(mask_reg(0, 8), 32'h00FF, 1, value, error);
+    check(!error, "mask write served in the cycle after swap_taken is accepted");
+    repeat (4) @(negedge clk);
+    check(mask_step_total == steps + 16, $sformatf("%0d words written", mask_step_total - steps));
+
+    merger_held = '{1'b0, 1'b0};
+    for (int c = 0; c < 2; c++) stage_edge_traffic(c, gen_time[c] + 100, 1, 3);
+    run_until_idle(400000);
+    finish_scenario(1);
+  endtask
+
+  task automatic scenario_region_reset();
+    logic [31:0] value;
+    start_scenario("region reset");
+    for (int c = 0; c < 2; c++) begin
+      stage_full(c, FT_POST_RESET, 4000);
+      stage_edge_traffic(c, 4100, 1, 3);
+    end
+    wait_clear();
+    for (int m = 0; m < MAPS; m++) load_mask(m, 1);
+    reg_put(R_LIMIT_BASE + 16'd2, 32'h0004_0100);
+    tag_swap();
+    for (int c = 0; c < 2; c++) stage_edge_traffic(c, 4400, 1, 3);
+    repeat (600) @(negedge clk);
+    finish_scenario(0);
+
+    // Words staged before the reset ends are taken only after both clears, and meet every tile in
+    start_scenario("region after reset");
+    for (int c = 0; c < 2; c++) begin
+      stage_full(c, FT_POST_RESET, 5000);
+      stage_event(c, 159, 119, 0);
+      stage_edge_traffic(c, 5200, 1, 3);
+    end
+    reg_get(R_LIMIT_BASE + 16'd2, value);
+    check(value == 0 && limit_shadow[2] == 0, "limit reads 0 after the reset");
+    reg_get(R_SWAP_ARM, value);
+    check(value == 0, "no swap pending after the reset");
+    run_until_idle(400000);
+    finish_scenario(1);
+    check(model_in_drops[0] == 0 && model_in_drops[1] == 0, "no event dropped after the reset");
+  endtask
 
   initial begin
     int seed;
@@ -1103,6 +1647,9 @@ module dispatcher_tb;
     scenario_switch();
     scenario_wrap();
     scenario_reset();
+    scenario_region();
+    scenario_region_refusals();
+    scenario_region_reset();
     check(cfg_writes > 0, "kernel writes reach cfg_we");
     check(switch_compare_cycles > 0 && switch_compare_errors == 0,
           $sformatf("registered switch compare equal to the present compare (%0d of %0d cycles differ)",

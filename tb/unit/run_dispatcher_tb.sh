@@ -14,7 +14,7 @@ for image in mono stereo; do
   esac
   if ! verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style -GSTEREO=$stereo \
       --top-module dispatcher_tb -Mdir "$build/obj_$image" -o dispatcher_tb \
-      "$rtl/pkg/snn_pkg.sv" "$rtl/dispatch/dispatch_group.sv" "$rtl/dispatch/dispatcher.sv" \
+      "$rtl/pkg/snn_pkg.sv" "$rtl/common/tile_mask.sv" "$rtl/dispatch/dispatch_group.sv" "$rtl/dispatch/dispatcher.sv" \
       "$root/tb/unit/dispatcher_tb.sv" > "$build/build_$image.log" 2>&1; then
     tail -20 "$build/build_$image.log"
     echo "$image: build failed"
