@@ -14,7 +14,9 @@ ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
 sys.path.insert(0, os.path.join(ROOT, "tests", "faults"))
 from anchor import AnchorError, TableError, plant, read_table  # noqa: E402
 
-DISPATCHER = ["rtl/pkg/snn_pkg.sv", "rtl/dispatch/dispatch_group.sv", "rtl/dispatch/dispatcher.sv"]
+DISPATCHER = ["synth/primitives.sv", "rtl/pkg/snn_pkg.sv", "rtl/common/tile_mask.sv", "rtl/dispatch/dispatch_group.sv",
+              "rtl/dispatch/dispatcher.sv"]
+DISPATCHER_BEFORE_MASK = ["rtl/pkg/snn_pkg.sv", "rtl/dispatch/dispatch_group.sv", "rtl/dispatch/dispatcher.sv"]
 LINK_MONITOR = ["rtl/shell/link_monitor.sv"]
 
 # PROOFS
@@ -25,7 +27,7 @@ LINK_MONITOR = ["rtl/shell/link_monitor.sv"]
 # resets free after the first cycle.
 PROOFS = {
     # F10's statement left the file in 3f8e27f, so the proof reads its parent.
-    "F10": {"method": "equiv", "top": "dispatcher", "sources": DISPATCHER,
+    "F10": {"method": "equiv", "top": "dispatcher", "sources": DISPATCHER_BEFORE_MASK,
             "commit": "df38e60b274faa4aef62c48817f4d7f5010d1116", "parameters": ["STEREO=0", "STEREO=1"]},
     "F17": {"method": "miter", "top": "link_monitor", "sources": LINK_MONITOR, "resets": ["rst", "rst_b"]},
     "F23": {"method": "miter", "top": "link_monitor", "sources": LINK_MONITOR, "resets": ["rst", "rst_b"]},
@@ -91,8 +93,11 @@ def write_copies(row, proof, work):
 def elaborate(side, proof, parameter):
     sources = " ".join(f"{side}/{path}" for path in proof["sources"])
     define = f"-G {parameter} " if parameter else ""
+    # equiv_make takes no memories, so the dispatcher's small counter RAMs become flops. Its mask
+    # block RAMs have no SAT model, so their read data become inputs shared by both copies.
+    cut = "memory\ndelete t:DP16KD\nsetundef -undriven -expose\n" if proof["top"] == "dispatcher" else ""
     return (f"read_slang {define}{sources} --top {proof['top']}\n"
-            f"hierarchy -top {proof['top']}\nproc\nflatten\nopt_clean\n"
+            f"hierarchy -top {proof['top']}\nproc\nflatten\n{cut}opt_clean\n"
             f"rename {proof['top']} {side}\ndesign -stash {side}\n")
 
 

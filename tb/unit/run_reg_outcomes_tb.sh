@@ -23,7 +23,8 @@ for image in mono stereo; do
   if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -GSTEREO=$stereo \
          --top-module reg_outcomes_tb --Mdir "$dir" -o sim \
          "$rtl/pkg/snn_pkg.sv" "$rtl/common/reg_cdc.sv" "$rtl/output/reg_master.sv" \
-         "$rtl/dispatch/dispatch_group.sv" "$rtl/dispatch/dispatcher.sv" "$root/tb/unit/reg_outcomes_tb.sv" \
+         "$rtl/common/tile_mask.sv" "$rtl/dispatch/dispatch_group.sv" "$rtl/dispatch/dispatcher.sv" \
+         "$root/tb/unit/reg_outcomes_tb.sv" \
          > "$build/$image.build.log" 2>&1; then
     echo "not ok $image: builds (see $build/$image.build.log)"
     failed=$((failed + 1))
