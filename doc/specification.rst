@@ -897,12 +897,12 @@ to the group's shadow set and take effect at the group's swap, in the same
 stream position as the kernels. Every result therefore stays a function of
 the stamped stream, and the bit-exact model follows both parts exactly.
 
-The RTL of this change is not written yet. The bit-exact model and the issue
-model follow this section, and their unit tests are so far the only checks
-of it. With every tile in and N = 0 the extended model still equals the RTL
-in the top-level cases sustained_25m_stereo and swap_tick_change_mono, and
-the issue model in rate_features_mono and rate_features_stereo, which are
-the ones run with it.
+The bit-exact model and the issue model follow this section, and the
+dispatcher's unit testbench checks the dispatcher's part against a reference
+of the same rules. With every tile in and N = 0 the extended model still
+equals the RTL in the top-level cases sustained_25m_stereo and
+swap_tick_change_mono, and the issue model in rate_features_mono and
+rate_features_stereo, which are the ones run with it.
 
 Tiles
 ~~~~~
@@ -1065,7 +1065,23 @@ its 4 EBR and the output unit 7 of its 10.
 The dispatcher looks up each event as it is taken, and flips its bank select
 of a map where it tags a swap that exchanges that map. This is the stream
 position of the swap, so the drop is decided before the item queue and a
-dropped event costs no issue cycle. The merger keeps, per map, the pass
+dropped event costs no issue cycle.
+
+- Each dispatcher copy is read on port A at the word that its channel
+  offers, so the tile word of a taken word arrives with the decode stage and
+  is registered into the item stage, where the swap test comes first.
+- A mask write finds the row of tile 16w in 2w div 5 cycles, then reads,
+  modifies and writes each of its 16 words on port B in three cycles, and is
+  acknowledged three cycles after the last word. reg_ack follows reg_valid
+  by 54 + (2w div 5) cycles, 54 to 83.
+- No word is taken in a cycle in which the dispatcher writes a mask word,
+  because the block RAM does not define a read of the word that its other
+  port writes in the same cycle.
+- A mask write that meets an armed swap of its group holds that group's
+  words from its request cycle to its acknowledgement.
+- The event, scrub, stall and idle counts of each group and the discards
+  and input drops of both channels sit in distributed RAM, one incrementer
+  per group and one for the item stage, and the mask clear zeroes them. The merger keeps, per map, the pass
 count, the window and both drop counts in a four-entry RAM with one shared
 incrementer, compare and window test, forwarding the last write. At most one
 feature passes per cycle, so only one map's counts change in a cycle.

@@ -248,6 +248,7 @@ module dispatcher
   logic item_time_kind;
   logic item_after_switch;      // at_or_after(item_time, switch_time), registered with the item
   logic item_drop;              // event out in every map of its group
+  logic item_drop_kept, item_drop_swapped;
   logic [MAPS-1:0] item_maps;
 
   always_comb begin
@@ -268,18 +269,24 @@ module dispatcher
     end
     push_swap  = swap_armed[item_group] && item_kind != ITEM_ILLEGAL && at_or_after(item_time, swap_at[item_group]);
 
-    // mask test, with the banks of a swap tagged to this word already exchanged
+    // Mask test with the present banks and with the banks that a swap tagged to this word
+    // exchanges. Both are formed beside the swap compare, which then only selects.
     begin
-      logic [MAPS-1:0] flip, tile_in;
-      flip = push_swap ? written & item_maps : '0;
-      for (int m = 0; m < MAPS; m++) tile_in[m] = item_tile[{bank[m] ^ flip[m], 2'(m)}];
-      item_drop = item_kind == ITEM_EVENT && (tile_in & item_maps) == '0;
+      logic [MAPS-1:0] tile_in, tile_in_swapped;
+      for (int m = 0; m < MAPS; m++) begin
+        tile_in[m]         = item_tile[{bank[m], 2'(m)}];
+        tile_in_swapped[m] = item_tile[{bank[m] ^ written[m], 2'(m)}];
+      end
+      item_drop_kept    = item_kind == ITEM_EVENT && (tile_in & item_maps) == '0;
+      item_drop_swapped = item_kind == ITEM_EVENT && (tile_in_swapped & item_maps) == '0;
     end
+    item_drop = push_swap ? item_drop_swapped : item_drop_kept;
 
     // a dropped event still carries a swap due at it
     push_valid = '0;
-    push_valid[item_group] = item_valid && forward && (!item_drop || push_swap);
-    swap_tag   = push_swap ? push_valid : '0;
+    push_valid[item_group] = item_valid && forward && (push_swap || !item_drop_kept);
+    swap_tag   = '0;
+    swap_tag[item_group] = item_valid && forward && push_swap;
   end
 
   // CHANNEL AND SOURCE UPDATE
@@ -404,11 +411,12 @@ module dispatcher
   // both channels sit in distributed RAM at {kind, channel} behind one incrementer per group.
   // The mask clear zeroes them after reset, and reads during the clear return 0.
   localparam logic [1:0] COUNT_EVENTS = 2'd0;
-  localparam logic [1:0] COUNT_SCRUBS = 2'd1;
+  localparam logic [1:0] COUNT_SCRUBS = 2'd1;    // encodings fixed by the slot OR below
   localparam logic [1:0] COUNT_STALLS = 2'd2;
   localparam logic [1:0] COUNT_IDLES  = 2'd3;
 
-  logic [2:0]       count_read_slot;
+  logic [2:0]       count_read_slot;    // decoded a stage ahead, so the RAM read starts from flops
+  logic             is_group_count;
   logic [1:0][31:0] group_counts;
 
   for (genvar g = 0; g < 2; g++) begin : gen_counts
@@ -416,12 +424,11 @@ module dispatcher
       logic [31:0] counts [8];
       logic [2:0]  slot;
 
+      // the four kinds never count together, so the kind is an OR encoding
       always_comb begin
-        if (mask_clearing)       slot = clear_addr[2:0];
-        else if (count_event[g]) slot = {COUNT_EVENTS, count_channel[g]};
-        else if (count_scrub[g]) slot = {COUNT_SCRUBS, count_channel[g]};
-        else if (count_stall[g]) slot = {COUNT_STALLS, count_channel[g]};
-        else                     slot = {COUNT_IDLES, count_idle_channel[g]};
+        slot = {count_stall[g] || count_idle[g], count_scrub[g] || count_idle[g],
+                count_idle[g] ? count_idle_channel[g] : count_channel[g]};
+        if (mask_clearing) slot = clear_addr[2:0];
       end
 
       always_ff @(posedge clk)
@@ -519,7 +526,7 @@ module dispatcher
 
   logic [1:0][9:0] untaken;        // swaps tagged and not yet taken by the merger
   logic [1:0]      merger_pending;
-  logic            is_mask, is_limit, is_count, is_tally, is_group_count;
+  logic            is_mask, is_limit, is_count, is_tally;
   logic [1:0]      serve_map;
   logic            region_hold;    // mask and limit writes wait for the merger's swap
   logic            mask_accept;
@@ -531,25 +538,31 @@ module dispatcher
     is_count    = serve_addr[15:3] == R_MASK_DROPS_BASE[15:3];
     is_tally    = serve_addr == R_DISCARDS_A || serve_addr == R_DISCARDS_B
                   || serve_addr == R_IN_DROPS_A || serve_addr == R_IN_DROPS_B;
-    is_group_count = 1'b1;
-    case (serve_addr)
-      R_EVENTS_A: count_read_slot = {COUNT_EVENTS, 1'b0};
-      R_EVENTS_B: count_read_slot = {COUNT_EVENTS, 1'b1};
-      R_SCRUBS_A: count_read_slot = {COUNT_SCRUBS, 1'b0};
-      R_SCRUBS_B: count_read_slot = {COUNT_SCRUBS, 1'b1};
-      R_STALLS_A: count_read_slot = {COUNT_STALLS, 1'b0};
-      R_STALLS_B: count_read_slot = {COUNT_STALLS, 1'b1};
-      R_IDLE_A:   count_read_slot = {COUNT_IDLES, 1'b0};
-      R_IDLE_B:   count_read_slot = {COUNT_IDLES, 1'b1};
-      default: begin
-        count_read_slot = '0;
-        is_group_count  = 1'b0;
-      end
-    endcase
     serve_map   = is_mask ? serve_addr[8:7] : serve_addr[1:0];
     region_hold = merger_pending[STEREO ? serve_map[1] : 1'b0];
     mask_accept = serve_valid && serve_write && is_mask && serve_addr[6:0] < 7'(MASK_WORDS)
                   && !mask_clearing && !region_hold;
+  end
+
+  // group count reads
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      count_read_slot <= '0;
+      is_group_count  <= 1'b0;
+    end else begin
+      is_group_count <= 1'b1;
+      case (request_addr[0])
+        R_EVENTS_A: count_read_slot <= {COUNT_EVENTS, 1'b0};
+        R_EVENTS_B: count_read_slot <= {COUNT_EVENTS, 1'b1};
+        R_SCRUBS_A: count_read_slot <= {COUNT_SCRUBS, 1'b0};
+        R_SCRUBS_B: count_read_slot <= {COUNT_SCRUBS, 1'b1};
+        R_STALLS_A: count_read_slot <= {COUNT_STALLS, 1'b0};
+        R_STALLS_B: count_read_slot <= {COUNT_STALLS, 1'b1};
+        R_IDLE_A:   count_read_slot <= {COUNT_IDLES, 1'b0};
+        R_IDLE_B:   count_read_slot <= {COUNT_IDLES, 1'b1};
+        default:    is_group_count  <= 1'b0;
+      endcase
+    end
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -802,7 +815,7 @@ module dispatcher
               limit_shadow[serve_map] <= serve_wdata[19:0];
               limit_set[serve_map]    <= 1'b1;
             end
-            if (limit_set[serve_map]) reg_rdata <= {12'd0, limit_view[serve_map]};
+            if (limit_set[serve_addr[1:0]]) reg_rdata <= {12'd0, limit_view[serve_addr[1:0]]};
           end
         end else if (is_tally) begin
           if (!mask_clearing) reg_rdata <= tallies[{serve_addr[4], serve_addr[0]}];

@@ -1371,8 +1371,9 @@ module dispatcher_tb;
       ok = mask_steps[i].addr == tile_address(16 * word + i) && mask_steps[i].bit_value == data[i]
            && mask_steps[i].map == 2'(map);
     if (!ok) violation("mask write", $sformatf("map %0d word %0d: %0d steps do not match", map, word, mask_steps.size()));
-    if (last_ack - last_mask_step < MASK_WRITE_TAIL)
-      violation("mask write", $sformatf("acknowledged %0d cycles after the last word", last_ack - last_mask_step));
+    if (last_ack - last_mask_step != MASK_WRITE_TAIL || latency != 54 + 2 * word / 5)
+      violation("mask write", $sformatf("acknowledged %0d cycles after the last word and %0d after the request",
+                last_ack - last_mask_step, latency));
   endtask
 
   task automatic wait_clear();
