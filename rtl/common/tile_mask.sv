@@ -58,15 +58,18 @@ module tile_mask (
 `else
   logic [7:0] words [2048];
 
+  // A read of the word that the other port writes in the same cycle is not defined for the block
+  // RAM, so the model returns the old word inverted, which no user of the mask can take for a
+  // valid one.
   always_ff @(posedge clk)
     if (a_enable) begin
-      a_rdata <= words[a_addr];
+      a_rdata <= (b_enable && b_write && b_addr == a_addr) ? ~words[a_addr] : words[a_addr];
       if (a_write) words[a_addr] <= a_wdata;
     end
 
   always_ff @(posedge clk)
     if (b_enable) begin
-      b_rdata <= words[b_addr];
+      b_rdata <= (a_enable && a_write && a_addr == b_addr) ? ~words[b_addr] : words[b_addr];
       if (b_write) words[b_addr] <= b_wdata;
     end
 `endif

@@ -569,6 +569,20 @@ module output_merger
     .b_enable(port_b_valid), .b_write(port_b_valid), .b_addr(port_b_addr), .b_wdata(port_b_bits),
     .b_rdata(unused_port_b));
 
+  // A lookup of the word that port B writes in the same cycle reads an undefined value from the block
+  // RAM, so it takes the written word instead. A host write changes only shadow bits, so the active
+  // bits of that word are the ones the lookup would have read.
+  logic lookup_collides;
+  logic [7:0] collided_bits, tile_bits;
+
+  always_ff @(posedge clk)
+    if (flow) begin
+      lookup_collides <= port_b_valid && port_b_addr == {slot.y[6:2], slot.x[7:2]};
+      collided_bits <= port_b_bits;
+    end
+
+  assign tile_bits = lookup_collides ? collided_bits : mask_bits;
+
   // PER-MAP STATE
   logic [MAPS-1:0] bank;                                   // active bank of each map
   logic [MAPS-1:0] written;                                // shadow bank written since the last swap
@@ -645,7 +659,7 @@ module output_merger
   assign s1_map = s1.map;
 
   for (genvar m = 0; m < MAPS; m++) begin : active_bank
-    assign active_bits[m] = bank[m] ? mask_bits[4 + m] : mask_bits[m];
+    assign active_bits[m] = bank[m] ? tile_bits[4 + m] : tile_bits[m];
   end
 
   assign tile_in = active_bits[s1_map];
