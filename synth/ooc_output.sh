@@ -8,12 +8,12 @@ mkdir -p "$build"
 
 # SYNTHESIS
 yosys -q -l "$build/merger_mono_synth.log" -p "
-  read_slang -G STEREO=0 --top output_merger $rtl/pkg/snn_pkg.sv $rtl/output/fire_fifo.sv $rtl/output/output_merger.sv;
+  read_slang -G STEREO=0 --empty-blackboxes --top output_merger $root/synth/primitives.sv $rtl/pkg/snn_pkg.sv $rtl/common/tile_mask.sv $rtl/output/fire_fifo.sv $rtl/output/output_merger.sv;
   synth_ecp5 -nowidelut -top output_merger -json $build/merger_mono.json;
   tee -q -o $build/merger_mono_stat.txt stat"
 
 yosys -q -l "$build/merger_stereo_synth.log" -p "
-  read_slang -G STEREO=1 --top output_merger $rtl/pkg/snn_pkg.sv $rtl/output/fire_fifo.sv $rtl/output/output_merger.sv;
+  read_slang -G STEREO=1 --empty-blackboxes --top output_merger $root/synth/primitives.sv $rtl/pkg/snn_pkg.sv $rtl/common/tile_mask.sv $rtl/output/fire_fifo.sv $rtl/output/output_merger.sv;
   synth_ecp5 -nowidelut -top output_merger -json $build/merger_stereo.json;
   tee -q -o $build/merger_stereo_stat.txt stat"
 
