@@ -400,3 +400,81 @@ given only the requirements and the change.
        feature and marker within 200 us. The release step
        long_spill_40m_25m_stereo, the full-length one-sided spill run with
        B firing from the start, with the same latency check.
+
+Region mask and rate limit
+--------------------------
+
+The region-of-interest mask and the per-map rate limit were added after the
+first release. The plan of the change was reviewed in the same way, given
+only the requirements and the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Cover
+   * - D2
+     - Mono, bank 0 active with every tile in. The host writes a new mask to
+       bank 1 and arms a swap. The dispatcher exchanges the banks at the swap
+       time, but the merger only when the swap entry leaves the fire-mask
+       FIFO, tens of microseconds later or much later while the host holds
+       TXE# high. A mask written meanwhile goes into bank 0, which the merger
+       still reads, so features of events issued before the swap are masked
+       by a half-written mask while the model uses the old one. N and k have
+       the same exposure.
+     - high
+     - The group's swap stays pending until the merger has applied it
+       (swap_taken), and mask and R_LIMIT_m writes to that group meanwhile
+       are refused with ERR_SWAP_PENDING. R_SWAP_ARM bits 3:2 show the
+       merger's part.
+     - tb_roi_swap_pending_mono and tb_roi_swap_pending_stereo in CI: the
+       host holds the output, a mask write and an R_LIMIT_m write land
+       between the two swaps and must be answered with code 4, and the
+       output and the drop counters equal the model. The dispatcher's unit
+       testbench checks the refusal up to the cycle of swap_taken.
+   * - D3
+     - A tenth of the output unit's 2,718 LUT4 is 271. Per-map pass and drop
+       counters, compares with N and window tests in flops need about 440
+       LUT4 before the mask lookup, the host write path and the readback.
+     - high
+     - The merger passes at most one feature per cycle, so the pass counts,
+       windows and both drop counts of all maps sit in one distributed RAM
+       with one incrementer, compare and window test, and are read back
+       through it. The new logic was synthesized alone in both images
+       before it joined the rest.
+     - growth_check in CI, against the baseline of 21177c9 in
+       ``synth/growth_baseline.tsv``, with growth_check_bad_input showing
+       that it fails on a grown unit.
+   * - D4
+     - A per-bank flag cannot restore the masks after an eng reset, because
+       after the first partial host write the other tiles of that map read
+       their values from before the reset. A clear of the mask RAMs takes
+       longer than the 768-cycle state clear that releases the dispatcher,
+       so with tile (39, 29) out before the reset an event at (159, 119) in
+       the first cycle after the release is dropped by the RTL and issued by
+       the model.
+     - high
+     - An eng reset clears every mask copy on both ports (1,024 cycles), the
+       dispatcher takes no channel word until both clears have finished,
+       and mask writes during the clear are refused with ERR_IN_RESET.
+     - tb_roi_reset_clear_mono and tb_roi_reset_clear_stereo in CI: tile
+       (39, 29) out, an eng reset, an event at (159, 119) among the first
+       taken after the clear, and a mask write during the clear answered
+       with code 1.
+   * - D5
+     - Tile column 1 out and column 0 in for every map. An event at x = 4
+       lies in column 1 and is dropped, but its window covers x = 2 to 6, so
+       neurons 2 and 3 inside the region lose it. The plan said they still
+       received it. Because the drop needs every map of the group, a map's
+       edge features also depend on the other maps' masks.
+     - minor
+     - The specification states the behaviour (the test is on the event's
+       own tile) and the model follows it. Each dispatcher channel has its
+       own copy of the mask, because a shared copy would leave no free port
+       for host writes while a stereo backlog drains.
+     - tb_roi_inner_edge_mono and tb_roi_inner_edge_stereo in CI, with
+       events on both sides of an inner mask edge, compared with the model.
