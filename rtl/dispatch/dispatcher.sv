@@ -167,10 +167,15 @@ module dispatcher
 
 `ifndef SYNTHESIS
   /* verilator coverage_off */
-  always @(posedge clk)
-    for (int c = 0; c < 2; c++)
-      if (running && channel_upper_next[c] != channel_time[c][31:13] + 19'd1)
-        $fatal(1, "dispatcher: channel %0d upper sum %h against time %h", c, channel_upper_next[c], channel_time[c]);
+  for (genvar c = 0; c < 2; c++) begin : gen_upper_check
+    logic [31:0] time_now;
+
+    assign time_now = channel_time[c];
+
+    always @(posedge clk)
+      if (running && channel_upper_next[c] != time_now[31:13] + 19'd1)
+        $fatal(1, "dispatcher: channel %0d upper sum %h against time %h", c, channel_upper_next[c], time_now);
+  end
   /* verilator coverage_on */
 `endif
 
