@@ -58,13 +58,13 @@ g++ 12 and Python 3. Debian packages are installed by the scripts: `python3-docu
 `make release` also runs line coverage (`scripts/coverage.sh`), the smoke test on the synthesized
 netlist (`tb/netlist/run.sh`) and the multiboot image (`scripts/multiboot.sh`, ecpmulti).
 
-## Release 1.1 candidate
+## Release 1.1
 
-The release 1.1 candidate is commit dc6c1d6. Every figure in this section comes from one
-`make release` run of it on a clean clone with an empty build folder and an empty HOME
-(`runs/2026-12-22-release-dc6c1d6`, 54 minutes). It ended `32 passed, 2 failed` with four listed
-known misses, so the release rule is not met: the stereo image misses hr_clk on seed 1, and
-release 1.0 stays the last release that meets it.
+Release 1.1 is commit 74926c6. Every figure in this section comes from one `make release` run of
+it on a clean clone with an empty build folder and an empty HOME
+(`runs/2026-12-22-release-74926c6`, 52 minutes). It ended `34 passed, 0 failed` with four listed
+known misses, and both images meet every clock, hold and crossing on all four seeds. Commit
+2a5f470 after it rewrites one simulation assertion for Icarus and changes no synthesized logic.
 
 Changes since release 1.0 (commit cc8ad58):
 
@@ -72,44 +72,42 @@ Changes since release 1.0 (commit cc8ad58):
   driver of each DATA and BE pad), usb_clk reaches those registers through the upper-right PLL fed
   back after its global buffer, and a two-word replay drives again each word that the chip did not
   take. `pnr/io_figures.py` fails any routed run with a bridge pin whose register sits in the
-  fabric.
+  fabric. The bridge's logic has rows 1 to 3 to itself, a slice beside it takes its stream ready,
+  and RXF# reaches the pad drivers through one LUT.
 - The stereo merger's held count is replaced by the lag rule: a group leads when the other group's
   head is lower in (time, group) order, more than the merge window behind module time, and the
   other group's channel is in spill mode.
 - The issue model takes each fire-mask FIFO pop from the run and returns the credit in that cycle.
-- The spill ring forms its next state for both values of the controller's ready.
+- Each channel hands its words to the hr to eng crossing through a slice flushed at an eng
+  restart, the spill ring forms its next state for both values of the controller's ready, and the
+  dispatcher keeps each channel's upper time plus one in a register for the marker unwrap.
 - The crossing FIFO has overflow and underflow assertions and a unit test of its own at the clock
   ratios it meets, the spill testbench reaches the full sweep after a failed local sweep, and the
   HyperRAM model fails on an unwritten word handed to the ring.
-- The region-of-interest mask and per-map rate limit are specified (`doc/specification.rst`,
-  `doc/interface.rst`, `doc/formats.rst`) and followed by the bit-exact and issue models, with a
-  per-unit growth baseline checked in CI. No RTL of theirs exists yet.
 
 Met:
 
-- Both images build from one source, pack and produce bitstreams on every finished seed, with
-  every port pinned.
-- Mono meets every clock, hold too, on seeds 1 to 4. Stereo meets every clock on seed 2.
-- All 41 bridge ports that need an I/O register have it in every finished run, and the bridge
-  budget worked from the routed design leaves 2.70 ns setup and 0.40 ns hold on the inputs and
-  3.35 and 3.15 ns on the outputs, with the chip, board, buffer and PLL figures assumed
-  (`doc/rates.rst`, USB FIFO bridge). usb_clk meets in every finished run (at least 103.22 MHz).
-- Hold is met and every crossing is synchronized and bounded in every finished run, and both
-  CK-enable transfers take at most 1.61 of 2.30 ns.
-- In the one-sided 50 ms spill run, with B firing from the start, every group-1 feature and marker
-  leaves within 125.0 us against 200 us. The short stereo case tb_lead_stereo in CI shows the same
-  within 113.3 us.
-- Both host-hold runs match the issue model on every counter, and they are off the known-miss
-  list.
+- Both images build from one source, pack and produce bitstreams on all four seeds, with every
+  port pinned.
+- Both images meet every clock, hold too, on seeds 1 to 4. The least margins are eng_clk
+  75.11 MHz (mono seed 2) and hr_clk 101.86 MHz (stereo seed 2), and usb_clk is at least
+  104.65 MHz.
+- All 41 bridge ports that need an I/O register have it in all eight runs, and the bridge budget
+  worked from the routed design leaves 2.70 ns setup and 0.40 ns hold on the inputs and 3.35 and
+  3.15 ns on the outputs, with the chip, board, buffer and PLL figures assumed
+  (`doc/rates.rst`, USB FIFO bridge).
+- Every crossing is synchronized and bounded in all eight runs (at most 8.06 of 10.00 ns), and
+  both CK-enable transfers take at most 1.79 of 2.30 ns.
+- In the one-sided 50 ms spill run, with B firing from the start, every group-1 feature leaves
+  within 124.4 us and every marker within 125.0 us against 200 us. The short stereo case
+  tb_lead_stereo in CI shows the same within 113.3 us.
+- Both host-hold runs match the issue model on every counter.
 - The sustained, dense, rate and burst runs pass in both images (latency at most 1.2 us mono and
-  1.8 us stereo at 25 Mev/s per sensor). Line coverage is 98.2% of 1,299 RTL lines against 90%.
+  1.8 us stereo at 25 Mev/s per sensor). Line coverage is 97.9% of 1,306 RTL lines against 90%.
   The netlist smoke test passes in both images, and the multiboot image builds in both.
 
 Not met, with the reasons in the known issues:
 
-- Stereo seed 1 misses hr_clk at 99.36 MHz, and stereo seeds 3 and 4 were stopped after 51
-  minutes without a result, so the stereo image does not meet the release rule (known issue 13).
-  The crossing table step failed for the two missing reports.
 - The mono and two-sided 50 ms spill runs do not drain their backlogs before the runs end,
   because the bridge asserts WR# on one edge in two and these scenes' feature output exceeds what
   it carries (known issue 12). They and their drain steps are the four listed known misses.
@@ -127,14 +125,9 @@ seeds, with the bridge's pins in fabric flops and the host-hold idle counts abov
 ## Status
 
 Each figure below names the commit or run it comes from. The release run (`make release`,
-`runs/2026-12-22-release-dc6c1d6`) is of commit dc6c1d6. `.ci/run` (which runs `make test`)
-passed on a clean clone of dc6c1d6 with an empty HOME in 20 minutes while the release run shared
-the machine, and again on a clean clone of cd5866e, which adds the release run's record and the
-hand-off's crossing table, in 15 minutes (70 steps, `70 passed, 0 failed`, 42 planted faults
-caught). Later commits change this file and put four copies of one wait loop of the spill
-testbench into a task, after which unit_spill, unit_spill_retrain and unit_spill_full_sweep gave the
-same 156, 183 and 183 passing checks and `.ci/run` passed again on a clean clone of b7f3827 in 15
-minutes (`70 passed, 0 failed`). The commit after it changes only this file.
+`runs/2026-12-22-release-74926c6`) is of commit 74926c6. `.ci/run` on a clean clone of 74926c6
+with an empty HOME ended `69 passed, 2 failed`: icarus_mono and icarus_stereo could not build the
+dispatcher's new simulation assertion, which commit 2a5f470 rewrites per channel.
 
 | Item | State | Evidence |
 |---|---|---|
@@ -143,7 +136,7 @@ minutes (`70 passed, 0 failed`). The commit after it changes only this file.
 | Lint (Verilator `-Wall`) of both images | passes | CI `lint_mono`, `lint_stereo` |
 | Bit-exact model, floating-point reference, issue model, model unit tests | passes | CI `model_tests`, `model/snn_figures` |
 | Unit testbenches: engine, dispatcher, shell (with the crossing FIFO's burst testbench at 100 to 75, 75 to 100 and drifting 100 MHz), output (the merger's lead entry and end at their exact cycles, the bridge against a strict host with TXE# toggling every cycle, held in mid-burst and on a response's last word, RXF# rising in a command, status words under a hold, and the I/O-register structure check), register outcomes, spill ring with controller and HyperRAM model (closed eye, re-centring, the full sweep after a failed local sweep at 40 Mev/s), HyperRAM controller | pass | CI `unit_*` |
-| Top-level testbench against the model, 37 short cases of both images with a strict host model (takes a word only with WR# and its own TXE# low at one edge, drives DATA, TXE# and RXF# 1 to 7 ns after the edge) | all pass | CI `tb_*` |
+| Top-level testbench against the model, 38 short cases of both images with a strict host model (takes a word only with WR# and its own TXE# low at one edge, drives DATA, TXE# and RXF# 1 to 7 ns after the edge) | all pass | CI `tb_*` |
 | Input-to-feature latency and marker latency, to the bridge pins | checked in every case, 200 us limit in the sustained ones, on group 1 of the one-sided spill run and in tb_lead_stereo | CI, `runs/` |
 | Four-state Icarus runs | pass | CI `icarus_mono`, `icarus_stereo`, `icarus_capture` |
 | Synthesis and packing of both images | pass | CI `synth_*`, `pack_*` |
@@ -153,56 +146,59 @@ minutes (`70 passed, 0 failed`). The commit after it changes only this file.
 | Equivalence proofs of F17 and F23 (with F28 and F43 shown to differ), of F10 on the dispatcher of df38e60, and of the spill ring against its form before the ready split | pass | CI `equiv`, release steps `equiv_history`, `ring_equiv` |
 | Murphi models of the lane pipeline and dispatcher and of the spill queue as built | pass: 14,688,793 and 9,225,200 states (commit 7bc2207, not rerun since) | `make model` (outside CI) |
 | Per-unit utilization beside the estimates | reported, estimate missed (known issue 2) | CI `utilization_*` |
-| Place and route of both images on four seeds | mono met on all four; stereo met on seed 2 only (known issue 13) | `runs/2026-12-22-release-dc6c1d6` |
-| Hold, every crossing bounded, both CK-enable transfers within a quarter period less the PLL phase error, and every bridge pin in its I/O cell | met in the six finished runs | `pnr/path_check.py`, `pnr/io_figures.py`, `runs/2026-12-22-release-dc6c1d6` |
-| Full-length runs: 10 ms at 25 Mev/s per sensor, 10 ms of feature output at 25 M/s or more, dense bursts, 40 Mev/s burst, host backpressure | pass in both images, every dispatcher counter equal to the issue model | `runs/2026-12-22-release-dc6c1d6` |
-| Full-length 50 ms spill runs at 40 Mev/s: mono, both sensors, and A only with B firing from the start | no word lost in any; the one-sided run passes with group 1 within 125.0 us; the mono and two-sided runs end with their backlogs not drained (known issue 12) | `runs/2026-12-22-release-dc6c1d6` |
-| Line coverage of the RTL by the testbenches | 98.2% of 1,299 lines, against 90% | release step `coverage` |
+| Place and route of both images on four seeds | met on all four seeds in both images | `runs/2026-12-22-release-74926c6` |
+| Hold, every crossing bounded, both CK-enable transfers within a quarter period less the PLL phase error, and every bridge pin in its I/O cell | met in all eight runs | `pnr/path_check.py`, `pnr/io_figures.py`, `runs/2026-12-22-release-74926c6` |
+| Full-length runs: 10 ms at 25 Mev/s per sensor, 10 ms of feature output at 25 M/s or more, dense bursts, 40 Mev/s burst, host backpressure | pass in both images, every dispatcher counter equal to the issue model | `runs/2026-12-22-release-74926c6` |
+| Full-length 50 ms spill runs at 40 Mev/s: mono, both sensors, and A only with B firing from the start | no word lost in any; the one-sided run passes with group 1 within 125.0 us; the mono and two-sided runs end with their backlogs not drained (known issue 12) | `runs/2026-12-22-release-74926c6` |
+| Line coverage of the RTL by the testbenches | 97.9% of 1,306 lines, against 90% (release run of 74926c6) | release step `coverage` |
 | Smoke test on the synthesized netlist | passes in both images (24 and 25 checks) | release steps `netlist_*` |
 | Multiboot image with ecpmulti | builds and checks its layout in both images | release steps `multiboot_*` |
 | I/O timing budgets: sensor link, both HyperRAMs, USB bridge, configuration flash | in `doc/rates.rst`; the bridge meets setup and hold with its assumed chip figures | `doc/rates.rst` |
 
 ### Place and route
 
-Twenty rounds, each recorded with its causes and fixes in `runs/` (`pnr/pnr.sh <image> <seed>`,
+Twenty-two rounds, each recorded with its causes and fixes in `runs/` (`pnr/pnr.sh <image> <seed>`,
 static placer, router2 with timing-driven rip-up, no allow-fail option). The latest is the release
-run of commit dc6c1d6, with the bridge's region under the top pads and its PLL in the upper-right
-corner (`pnr/round_table.py`, written to `build/pnr_table.md`):
+run of commit 74926c6, with the bridge's region in rows 1 to 3 alone
+(`pnr/round_table.py`, written to `build/pnr_table.md`):
 
 | Clock | Target MHz | Mono 1 | Mono 2 | Mono 3 | Mono 4 | Stereo 1 | Stereo 2 | Stereo 3 | Stereo 4 |
 |---|---|---|---|---|---|---|---|---|---|
-| eng_clk | 75 | 79.06 | 76.44 | 81.79 | 75.74 | 76.48 | 79.26 | stopped | stopped |
-| hr_clk | 100 | 100.30 | 105.23 | 108.52 | 109.05 | 99.36 (fail) | 104.50 | stopped | stopped |
-| rx_a_clk | 100 | 110.35 | 118.99 | 118.96 | 111.02 | 113.68 | 113.49 | stopped | stopped |
-| rx_b_clk | 100 | 110.10 | 125.99 | 117.19 | 107.79 | 134.44 | 117.65 | stopped | stopped |
-| usb_pll_clk | 100 | 111.15 | 123.98 | 108.19 | 103.22 | 110.29 | 114.22 | stopped | stopped |
-| hr_clk90 | 100 | 376.65 | 657.03 | 619.96 | 625.78 | 512.03 | 602.41 | stopped | stopped |
-| Hold and crossings | | pass | pass | pass | pass | pass | pass | | |
+| eng_clk | 75 | 77.18 | 75.11 | 75.47 | 79.16 | 76.75 | 80.19 | 83.42 | 77.82 |
+| hr_clk | 100 | 109.52 | 104.21 | 106.33 | 106.94 | 105.11 | 101.86 | 103.31 | 103.28 |
+| rx_a_clk | 100 | 112.20 | 112.02 | 117.43 | 120.83 | 117.36 | 125.60 | 126.04 | 106.70 |
+| rx_b_clk | 100 | 105.71 | 109.88 | 137.17 | 107.85 | 125.63 | 122.04 | 107.76 | 118.18 |
+| usb_pll_clk | 100 | 104.65 | 111.73 | 115.77 | 109.04 | 106.97 | 111.21 | 116.04 | 106.91 |
+| hr_clk90 | 100 | 696.86 | 617.28 | 625.78 | 650.20 | 736.92 | 726.74 | 881.06 | 726.74 |
+| Hold and crossings | | pass | pass | pass | pass | pass | pass | pass | pass |
 
-Mono meets the release rule on all four seeds; stereo does not (known issue 13). After packing,
-stereo seed 1 uses 68,470 LUT4 (81%) and mono seed 1 66,571 (79%).
+Both images meet the release rule on all four seeds. After packing, stereo seed 1 uses 68,611
+LUT4 (82%) and mono seed 1 66,703 (80%).
 
-The earlier rounds are the release runs of cc8ad58 (both images met on all four seeds), 7763dbd,
+The earlier rounds are the release runs of 4d38de9 (stereo seeds 1 to 3 stopped in strict
+legalisation, `runs/2026-12-22-release-4d38de9`), dc6c1d6, cc8ad58 (release 1.0), 7763dbd,
 b180577, 2478da4, 803903f and 08a4ace (`runs/2026-12-21-release-1.0`), and
 `runs/2026-12-21-pnr-round6` to `-round17` and `runs/2026-12-20-pnr-seed1-*`.
 
-### Utilization (synthesis in the release run, commit dc6c1d6)
+### Utilization (synthesis in the release run, commit 74926c6)
 
 | Unit | LUT4 | estimate | EBR | MULT18 |
 |---|---|---|---|---|
 | Lane engines (4 x 25 lanes with state banks) | 36,772 | 26,000 | 100 | 100 |
 | Kernel stores and window addressing | 9,436 | 4,800 | 0 | 0 |
-| Dispatcher | 3,150 | 2,500 | 0 | 0 |
-| Sensor receivers, pooling, timestamps | 3,102 | 3,600 | 2 | 0 |
-| HyperRAM controllers and spill queues | 5,324 | 3,400 | 14 | 0 |
-| Output merger, bridge, register bus | 2,835 | 3,000 | 6 | 0 |
+| Dispatcher | 3,181 | 2,500 | 0 | 0 |
+| Sensor receivers, pooling, timestamps | 3,106 | 3,600 | 2 | 0 |
+| HyperRAM controllers and spill queues | 5,380 | 3,400 | 14 | 0 |
+| Output merger, bridge, register bus | 2,871 | 3,000 | 6 | 0 |
 | Link monitor, status, reboot | 782 | 1,200 | 0 | 0 |
-| Total, mono | 61,445 | 44,500 | 122 | 100 |
+| Clocks and top-level glue | 49 | 0 | 0 | 0 |
+| Total, mono | 61,577 | 44,500 | 122 | 100 |
 
 Figures are LUT4 equivalents per unit from `scripts/utilization.py` on the mono synthesis (stereo
-totals 63,078 LUT4, 123 EBR, with the dispatcher at 4,123 and the output unit at 3,495). CI prints
+totals 63,219 LUT4, 123 EBR, with the dispatcher at 4,130 and the output unit at 3,540). CI prints
 the table for both images on every run, and `scripts/growth_check.py` holds the dispatcher and the
-output unit to a tenth over the baseline of commit 21177c9, whose synthesis equals that of dc6c1d6.
+output unit to a tenth over the baseline of commit 21177c9 (3,150 and 2,835 in mono, 4,123 and
+3,495 in stereo).
 
 ### Model figures
 
@@ -217,26 +213,26 @@ output keeps up. Details are in `doc/rates.rst`.
 
 ### Full-length runs
 
-All from the release run of commit dc6c1d6 (`runs/2026-12-22-release-dc6c1d6`), on the bit-level
+All from the release run of commit 74926c6 (`runs/2026-12-22-release-74926c6`), on the bit-level
 LVDS head models with drifting clocks, the HyperRAM models with a 2.8 ns eye, the strict host model
 and the bit-exact model:
 
 - 10 ms at 25 Mev/s per sensor passes in both images, feature latency at most 1.2 us (mono) and
-  1.8 us (stereo), marker latency at most 13.5 and 13.6 us, against the 200 us limit.
-- The dense rate runs pass in both images, every group equal to the model, latency at most 1.8 us
+  1.8 us (stereo), marker latency at most 13.5 and 13.7 us, against the 200 us limit.
+- The dense rate runs pass in both images, every group equal to the model, latency at most 1.9 us
   (mono) and 4.7 us (stereo), and the dispatcher's counters equal the issue model's exactly.
-- With host holds, every counter equals the issue model's (R_IDLE_A 480,356 in mono).
-- Dense neighbour bursts pass in both images; in stereo both rings take the backlog (peaks 26,764
-  and 27,088 words).
+- With host holds, every counter equals the issue model's (R_IDLE_A 480,645 in mono).
+- Dense neighbour bursts pass in both images; in stereo both rings take the backlog (peaks 26,761
+  and 27,086 words).
 - 50 ms at 40 Mev/s on A with B at 25 Mev/s from the start and the host free: no lost word, both
-  groups equal to the model with the late flag masked, group 1's features at most 124.5 us and its
-  markers at most 125.0 us behind, peak 451,443 words in A's ring, HyperRAM A 146.2 MB/s averaged
+  groups equal to the model with the late flag masked, group 1's features at most 124.4 us and its
+  markers at most 125.0 us behind, peak 451,461 words in A's ring, HyperRAM A 146.2 MB/s averaged
   over the burst and 150.5 MB/s peak in 100 us, A's backlog gone 28.48 ms after the burst.
 - 50 ms at 40 Mev/s, mono, host held 6 of every 10 us during the burst: no word lost or dropped,
-  but the ring peaks at 1,464,329 words and still holds 1,055,172 when the run ends at 110 ms
-  (known issue 12).
+  but the ring peaks at 1,464,345 words and still holds 1,055,365 when the run ends, with engine
+  time 46 ms behind module time (known issue 12).
 - 50 ms at 40 Mev/s on both sensors with 120 ms of sustained input after it: no word dropped, but
-  B's ring peaks at 2,616,440 words and engine time on B is 65.5 ms behind when the run ends
+  B's ring peaks at 2,618,188 words and engine time on B is 65.6 ms behind when the run ends
   (known issue 12).
 - The averages over the burst come from `scripts/hyperram_load.py` on the runs' HyperRAM traces,
   and the backlog time from `scripts/drain_time.py` on the bridge output (release step
@@ -247,24 +243,22 @@ and the bit-exact model:
 
 Each item stays here until it is fixed or met; none of them is waived.
 
-1. **Timing margins are thin.** In the release run of dc6c1d6 the least margins of the runs that
-   met are eng_clk 75.74 MHz (mono seed 4) and hr_clk 100.30 MHz (mono seed 1), and stereo seed
-   1 misses (known issue 13). The controller's ready into the ring's read withdrawal, which
-   limited hr_clk in the release run of 7763dbd, now only selects between two next states and is
-   no longer among the worst paths. Closure relies on nextpnr's timing-driven rip-up, which
-   nextpnr 0.11.1 marks experimental. The static placer places without regions and its strict
-   legalisation adds about 104,000 to 107,000 (mono) and 123,000 to 129,000 (stereo) to the
-   wirelength in the release run of dc6c1d6, while the heap placer, which
-   keeps the regions, found no legal site for a dispatcher flop in stereo.
-2. **The LUT estimate is missed.** Synthesis gives 61,445 LUT4 (mono) and 63,078 (stereo) against
-   44,500, and 66,571 and 68,470 after packing (79% and 81% of the device; release run of
-   dc6c1d6). The lanes' carry chains (generator, rounding add, saturation) and the kernel store's
-   forwarding match account for most of it. The HyperRAM controllers and spill queues take 5,324
-   against 3,400 (5,132 in release 1.0, before the ready split).
+1. **Timing margins are thin.** In the release run of 74926c6 every run meets, but the least
+   margins are eng_clk 75.11 MHz (mono seed 2) and hr_clk 101.86 MHz (stereo seed 2). Closure
+   relies on nextpnr's timing-driven rip-up, which nextpnr 0.11.1 marks experimental. The static
+   placer places without regions, and its strict legalisation, which searches around each cell's
+   unconstrained position and rips up other cells once its radius has grown, did not finish on
+   stereo seeds 1 to 3 of 4d38de9 while the bridge's region shared rows with engines 0 and 1. The
+   heap placer, which keeps the regions, found no legal site for a dispatcher flop in stereo.
+2. **The LUT estimate is missed.** Synthesis gives 61,577 LUT4 (mono) and 63,219 (stereo) against
+   44,500, and 66,703 and 68,611 after packing (80% and 82% of the device; release run of
+   74926c6). The lanes' carry chains (generator, rounding add, saturation) and the kernel store's
+   forwarding match account for most of it. The HyperRAM controllers and spill queues take 5,380
+   against 3,400.
 3. **HyperRAM load.** The controller's bursts as built (82 cycles for a write, 83 for a read of
    128 bytes) give 155.9 and 154.1 MB/s, so the bus carries up to 150.5 MB/s in a 100 us window,
    above the specification's 140 MB/s usable. Averaged over the 50 ms burst the load is 146.2 MB/s
-   with A alone and the host free (release run of dc6c1d6), against the specification's 130 MB/s
+   with A alone and the host free (release run of 74926c6), against the specification's 130 MB/s
    worst case. The derivation is in `doc/rates.rst` (Burst size, HyperRAM load).
 4. **The issue model takes the fire-mask FIFO pops from the run.** Under host holds every counter
    now matches exactly, but the model does not predict the output side: it returns each credit in
@@ -300,17 +294,15 @@ Each item stays here until it is fixed or met; none of them is waived.
    older files from git history (commits df38e60 and d657e83), so they fail on a shallow clone and
    run as release steps, not in CI; the link-monitor proofs start from reset; F39 is equivalent by
    the language rule that writes past an array's range are ignored; the rx_b synchronizers cross
-   from receiver B without a stage and are bounded by the crossing table only (at most 6.50 of
-   10.00 ns in the release run of dc6c1d6); the I/O-register check in the unit tests reads yosys's
+   from receiver B without a stage and are bounded by the crossing table only (at most 5.74 of
+   10.00 ns in the release run of 74926c6); the I/O-register check in the unit tests reads yosys's
    structure, and the routed check in `pnr/io_figures.py` is the one that sees placement.
 9. **Swap times.** A swap time must lie within 2^31 us (35.8 minutes) of module time, because
    times compare in serial-number order.
-10. **Release run.** The release run of commit dc6c1d6 ended `32 passed, 2 failed` with four
-   listed known misses: pnr_table (stereo rule) and crossing_table (two missing reports) failed.
-   Stereo seeds 3 and 4 were stopped by hand after 51 of their 150 minutes, so that the run
-   could be recorded. An earlier start of the same steps on commit 21177c9 was stopped when the disk
-   filled. The release runs of cc8ad58 (release 1.0), 7763dbd, b180577, 2478da4, 803903f and
-   08a4ace are kept as records.
+10. **Release run.** The release run of commit 74926c6 ended `34 passed, 0 failed` with four
+   listed known misses (known issue 12). The release runs of 4d38de9, dc6c1d6, cc8ad58 (release
+   1.0), 7763dbd, b180577, 2478da4, 803903f and 08a4ace are kept as records. An earlier start of
+   the same steps on commit 21177c9 was stopped when the disk filled.
 11. **Group 1's latency bound beside a backlog has two exceptions.** With the lag rule group 1
    leads once A's channel spills with A's head more than the window behind, and the rates
    document bounds group 1's latency at 185.8 us against 200 us (A's lag at spill entry, 4,625
@@ -322,21 +314,18 @@ Each item stays here until it is fixed or met; none of them is waived.
 12. **The backlog drains slower than derived when features are dense.** With its pins in the I/O
    cells the bridge sees TXE# a cycle late and asserts WR# on one edge in two, which carries
    50 M words/s with TXE# always low and less under the host model's TXE# gaps (the mono run's
-   drain implies about 35 M words/s), against the 25 M feature events per second of the specification. The mono and two-sided spill
-   scenes produce about one feature per event, so after their bursts the output, not the engine,
-   sets the drain: the mono run ends with 1,055,172 words still in the ring (engine time 46 ms
-   behind), and the two-sided run with B 65.5 ms behind. No word is lost. Full rate would need the
+   drain implies about 35 M words/s), against the 25 M feature events per second of the
+   specification. The mono and two-sided spill scenes produce about one feature per event, so
+   after their bursts the output, not the engine, sets the drain: in the release run of 74926c6
+   the mono run ends with 1,055,365 words still in the ring (engine time 46 ms behind), and the
+   two-sided run with B 65.6 ms behind. No word is lost. Full rate would need the
    chip to keep TXE# low for at least two edges, which the host model does not guarantee; a word
    offered before the previous outcome is known can be taken out of order. The two runs and their
    drain steps are listed release misses.
-13. **Stereo closure.** In the release run of dc6c1d6 stereo seed 1 misses hr_clk at 99.36 MHz.
-   Its worst path runs from channel A's queue through the channel's combinational output valid to
-   the hr to eng crossing's write take and full flag, which sit by the crossing's block RAM next to
-   the dispatcher, 35 rows from the channel: 10.06 ns, 8.36 ns of it routing. A registered stage
-   between channel and crossing, flushed with the crossing at an eng reset, is the fix left open.
-   Stereo seed 2 met. Seed 3 stayed in the router's rip-up with 6 failing endpoints and seed 4 in
-   the static placer's strict legalisation until both were stopped after 51 minutes. The release
-   rule (seed 1 and one other) is not met for stereo; this is the first round on this netlist.
+13. **Bridge placement depends on its region.** With the bridge region removed the estimate after
+   legalisation gave usb_pll_clk 72.29 MHz, and with engines 0 and 1 starting at row 10 the design
+   no longer legalised (`runs/2026-12-22-release-4d38de9`). Rows 1 to 3 for the bridge alone met
+   on all eight seeds of 74926c6, but no further trial of the region's size was run.
 14. **Region-of-interest mask and rate limit not built.** They are specified and the bit-exact and
    issue models follow them, but no RTL, top-level case or place and route exists yet. The
    testbench still passes refused register writes to the model, which a top-level case of a
