@@ -397,9 +397,9 @@ follows.
 - With every tile in and N = 0 in every map, which is the state after power-up
   and after every eng reset, the output is the same as without the change.
 
-The RTL of this change is not written yet, so the rows of the table below
-that name the mask, the limit or their counters give the outcome that it
-must have. Only the model has been checked against them.
+The rows of the table below that name the mask, the limit or their counters
+are covered by the tb_roi cases in both images, which compare the output and
+every drop counter with the model and check each refused write's error code.
 
 Register map
 ------------
@@ -446,12 +446,13 @@ one the RTL gives, and the rows that a host may not expect say so.
        time is free, so hosts write the shadow set before arming.
    * - Mask or R_LIMIT_m write and a swap of the same group
      - For these writes the swap is pending from the moment it is tagged to a
-       word until the merger has popped the group's swap entry from the
-       fire-mask FIFO, which can be long after the dispatcher's copy while
-       the host holds the output. A write to a map of that group served in
-       that time, up to and including the cycle of the pop, is refused with
+       word until the merger has applied it, a few cycles after its swap
+       entry leaves the fire-mask FIFO, which can be long after the
+       dispatcher's copy while the host holds the output. A write to a map
+       of that group served in that time, up to and including the cycle in
+       which the merger reports the swap applied, is refused with
        OW_REG_ERROR code 4 (ERR_SWAP_PENDING) and writes nothing. R_SWAP_ARM
-       bit 2 + g reads 1 until the pop, so a host that waits for bits g and
+       bit 2 + g reads 1 until then, so a host that waits for bits g and
        2 + g to read 0 never meets the refusal. A mask write served before
        the tag is included whole in the swap.
    * - Swap due at an event whose tile is out in the new mask

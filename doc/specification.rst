@@ -897,12 +897,10 @@ to the group's shadow set and take effect at the group's swap, in the same
 stream position as the kernels. Every result therefore stays a function of
 the stamped stream, and the bit-exact model follows both parts exactly.
 
-The bit-exact model and the issue model follow this section, and the
-dispatcher's unit testbench checks the dispatcher's part against a reference
-of the same rules. With every tile in and N = 0 the extended model still
-equals the RTL in the top-level cases sustained_25m_stereo and
-swap_tick_change_mono, and the issue model in rate_features_mono and
-rate_features_stereo, which are the ones run with it.
+The bit-exact model and the issue model follow this section. The top-level
+cases tb_roi_* compare the output and every drop counter with the model in
+both images, and the dispatcher's and merger's unit testbenches check their
+parts against references of the same rules.
 
 Tiles
 ~~~~~
@@ -989,11 +987,12 @@ Banks and swap
   changes neither keeps the count and the window.
 - The dispatcher applies the new masks at the word that its swap is tagged
   to, which is the first word tested with them. The merger applies them,
-  with N and k, when it pops the group's swap entry from the fire-mask FIFO.
-  Every feature of an earlier entry has then left its filter, so both sides
-  change between the same two events.
+  with N and k, when the group's swap word reaches its filter, in one step
+  per map of the group while the expander waits, and then reports the swap
+  applied (swap_taken). Every feature of an earlier entry has then left its
+  filter, so both sides change between the same two events.
 - For mask and limit writes the swap stays pending from the tag until the
-  merger has popped the swap entry, which can be much later than the
+  merger has applied it, which can be much later than the
   dispatcher's copy while the host holds the output. A mask or R_LIMIT_m write
   to a map of that group is refused with ERR_SWAP_PENDING in that time,
   because the merger still reads the bank that the host would write. Kernel
