@@ -1070,10 +1070,10 @@ dropped event costs no issue cycle.
 - Each dispatcher copy is read on port A at the word that its channel
   offers, so the tile word of a taken word arrives with the decode stage and
   is registered into the item stage, where the swap test comes first.
-- A mask write finds the row of tile 16w in 2w div 5 cycles, then reads,
-  modifies and writes each of its 16 words on port B in three cycles, and is
-  acknowledged three cycles after the last word. reg_ack follows reg_valid
-  by 54 + (2w div 5) cycles, 54 to 83.
+- A mask write of word w first steps to the row of tile 16w, one row per
+  cycle, then reads, modifies and writes each of its 16 words on port B in
+  three cycles, and is acknowledged three cycles after its last word. Its
+  reg_ack follows reg_valid by 54 + (2w div 5) cycles (54 to 83).
 - No word is taken in a cycle in which the dispatcher writes a mask word,
   because the block RAM does not define a read of the word that its other
   port writes in the same cycle.
@@ -1081,10 +1081,14 @@ dropped event costs no issue cycle.
   words from its request cycle to its acknowledgement.
 - The event, scrub, stall and idle counts of each group and the discards
   and input drops of both channels sit in distributed RAM, one incrementer
-  per group and one for the item stage, and the mask clear zeroes them. The merger keeps, per map, the pass
-count, the window and both drop counts in a four-entry RAM with one shared
-incrementer, compare and window test, forwarding the last write. At most one
-feature passes per cycle, so only one map's counts change in a cycle.
+  per group and one for the item stage, and the mask clear zeroes them.
+  Because no channel word is taken during the clears, R_IDLE_x counts none
+  of their cycles.
+
+The merger keeps, per map, the pass count, the window and both drop counts
+in a four-entry RAM with one shared incrementer, compare and window test,
+forwarding the last write. At most one feature passes per cycle, so only one
+map's counts change in a cycle.
 
 Each of the two units may grow by at most a tenth of its LUT4 count in each
 image, measured against the commit before the change with

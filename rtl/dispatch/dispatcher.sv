@@ -590,7 +590,8 @@ module dispatcher
     end
   end
 
-  // The merger reads every limit at once from the flops, and reads come from this copy
+  // Host reads of R_LIMIT_m come from this copy in distributed RAM rather than through a mux
+  // over the shadow flops, which saves LUTs
   always_ff @(posedge clk)
     if (serve_valid && serve_write && is_limit && !region_hold) limit_view[serve_map] <= serve_wdata[19:0];
 

@@ -320,6 +320,7 @@ module dispatcher_tb;
   logic [2:0]   count_index_seen;
   longint       count_due = -1;
   bit [1:0]     hold_expected = '0;
+  int           holds_seen = 0;         // mask writes that met an armed swap with words waiting
   int           taken_swaps [2];
 
   function automatic logic [10:0] tile_address(input int tile);
@@ -379,8 +380,10 @@ module dispatcher_tb;
         hold_expected = '0;
         last_ack = cycle;
       end
-      if (reg_valid && reg_write && reg_addr[15:9] == R_MASK_BASE[15:9])
+      if (reg_valid && reg_write && reg_addr[15:9] == R_MASK_BASE[15:9]) begin
         hold_expected[STEREO ? reg_addr[8] : 1'b0] = dut.swap_armed[STEREO ? reg_addr[8] : 1'b0];
+        if (dut.swap_armed[STEREO ? reg_addr[8] : 1'b0] && ch_valid != '0) holds_seen++;
+      end
 
       for (int g = 0; g < 2; g++) begin
         if (grp_valid[g] && grp_op[g].kind == OP_SWAP) swap_issued[g].push_back(cycle);
@@ -1478,7 +1481,9 @@ module dispatcher_tb;
     reg_put(R_SWAP_TIME, 2100);
     reg_put(R_SWAP_ARM, STEREO ? 3 : 1);
     for (int c = 0; c < 2; c++) stage_edge_traffic(c, 2300, 1, 3);
+    holds_seen = 0;
     for (int w = 20; w < 32; w++) mask_put(STEREO ? 3 : 1, w, 16'hF0F0);
+    check(holds_seen == 12, $sformatf("%0d of 12 mask writes met the armed swap with words waiting", holds_seen));
     wait_idle_channels();
 
     // the mono source switch keeps the masks of group 0
