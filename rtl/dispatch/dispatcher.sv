@@ -249,6 +249,7 @@ module dispatcher
   logic item_after_switch;      // at_or_after(item_time, switch_time), registered with the item
   logic item_drop;              // event out in every map of its group
   logic item_drop_kept, item_drop_swapped;
+  logic [1:0] swap_due, swap_ready;
   logic [MAPS-1:0] item_maps;
 
   always_comb begin
@@ -267,7 +268,14 @@ module dispatcher
       endcase
       start_switch = forward && item_kind == ITEM_MARKER && source_request != source;
     end
-    push_swap  = swap_armed[item_group] && item_kind != ITEM_ILLEGAL && at_or_after(item_time, swap_at[item_group]);
+
+    // One swap compare per group, and every other term ready beside it, so that the compares
+    // reach the queue and the register slave through a single gate
+    for (int g = 0; g < 2; g++) begin
+      swap_due[g]   = g < GROUPS && at_or_after(item_time, swap_at[g]);
+      swap_ready[g] = item_group == g[0] && swap_armed[g] && item_kind != ITEM_ILLEGAL;
+    end
+    push_swap  = |(swap_ready & swap_due);
 
     // Mask test with the present banks and with the banks that a swap tagged to this word
     // exchanges. Both are formed beside the swap compare, which then only selects.
@@ -283,10 +291,10 @@ module dispatcher
     item_drop = push_swap ? item_drop_swapped : item_drop_kept;
 
     // a dropped event still carries a swap due at it
-    push_valid = '0;
-    push_valid[item_group] = item_valid && forward && (push_swap || !item_drop_kept);
-    swap_tag   = '0;
-    swap_tag[item_group] = item_valid && forward && push_swap;
+    for (int g = 0; g < 2; g++) begin
+      swap_tag[g]   = item_valid && forward && swap_ready[g] && swap_due[g];
+      push_valid[g] = (item_valid && forward && item_group == g[0] && !item_drop_kept) || swap_tag[g];
+    end
   end
 
   // CHANNEL AND SOURCE UPDATE
@@ -529,7 +537,11 @@ module dispatcher
   logic            is_mask, is_limit, is_count, is_tally;
   logic [1:0]      serve_map;
   logic            region_hold;    // mask and limit writes wait for the merger's swap
+  logic            region_held;    // the merger's part pending before this cycle
+  logic            region_tag;     // the served map's group tags its swap in this cycle
+  logic            region_refuse;
   logic            mask_accept;
+  logic [MAPS-1:0] limit_accept;
 
   always_comb begin
     for (int g = 0; g < 2; g++) merger_pending[g] = untaken[g] != '0 || swap_tag[g];
@@ -539,9 +551,18 @@ module dispatcher
     is_tally    = serve_addr == R_DISCARDS_A || serve_addr == R_DISCARDS_B
                   || serve_addr == R_IN_DROPS_A || serve_addr == R_IN_DROPS_B;
     serve_map   = is_mask ? serve_addr[8:7] : serve_addr[1:0];
-    region_hold = merger_pending[STEREO ? serve_map[1] : 1'b0];
-    mask_accept = serve_valid && serve_write && is_mask && serve_addr[6:0] < 7'(MASK_WORDS)
-                  && !mask_clearing && !region_hold;
+
+    // The tag comes late from the item stage, so it only gates the last step of each decision
+    region_held   = untaken[STEREO ? serve_map[1] : 1'b0] != '0;
+    region_tag    = swap_tag[STEREO ? serve_map[1] : 1'b0];
+    region_hold   = region_held || region_tag;
+    region_refuse = serve_valid && serve_write && region_hold
+                    && (is_limit || (is_mask && serve_addr[6:0] < 7'(MASK_WORDS) && !mask_clearing));
+    mask_accept   = serve_valid && serve_write && is_mask && serve_addr[6:0] < 7'(MASK_WORDS)
+                    && !mask_clearing && !region_held && !region_tag;
+    for (int m = 0; m < MAPS; m++)
+      limit_accept[m] = serve_valid && serve_write && is_limit && serve_addr[1:0] == 2'(m) && !region_held
+                        && !region_tag;
   end
 
   // group count reads
@@ -593,7 +614,7 @@ module dispatcher
   // Host reads of R_LIMIT_m come from this copy in distributed RAM rather than through a mux
   // over the shadow flops, which saves LUTs
   always_ff @(posedge clk)
-    if (serve_valid && serve_write && is_limit && !region_hold) limit_view[serve_map] <= serve_wdata[19:0];
+    if (limit_accept != '0) limit_view[serve_addr[1:0]] <= serve_wdata[19:0];
 
   // MASK COPIES
   // Tile t = 40r + c of a map sits at {r, c}. A host word w covers tiles 16w to 16w + 15,
@@ -801,23 +822,9 @@ module dispatcher
           end else if (serve_write && mask_clearing) begin
             reg_err   <= 1'b1;
             reg_rdata <= 32'(ERR_IN_RESET);
-          end else if (serve_write && region_hold) begin
-            reg_err   <= 1'b1;
-            reg_rdata <= 32'(ERR_SWAP_PENDING);
-          end else if (serve_write) begin
-            reg_ack <= 1'b0;
           end
         end else if (is_limit) begin
-          if (serve_write && region_hold) begin
-            reg_err   <= 1'b1;
-            reg_rdata <= 32'(ERR_SWAP_PENDING);
-          end else begin
-            if (serve_write) begin
-              limit_shadow[serve_map] <= serve_wdata[19:0];
-              limit_set[serve_map]    <= 1'b1;
-            end
-            if (limit_set[serve_addr[1:0]]) reg_rdata <= {12'd0, limit_view[serve_addr[1:0]]};
-          end
+          if (limit_set[serve_addr[1:0]]) reg_rdata <= {12'd0, limit_view[serve_addr[1:0]]};
         end else if (is_tally) begin
           if (!mask_clearing) reg_rdata <= tallies[{serve_addr[4], serve_addr[0]}];
         end else if (is_group_count) begin
@@ -856,6 +863,19 @@ module dispatcher
             R_OPS_B:        reg_rdata <= ops[1];
             default:        reg_err   <= 1'b1;
           endcase
+        end
+      end
+
+      // mask and limit writes against the merger's pending swap
+      if (region_refuse) begin
+        reg_err   <= 1'b1;
+        reg_rdata <= 32'(ERR_SWAP_PENDING);
+      end
+      if (mask_accept) reg_ack <= 1'b0;    // answered after the last word
+      for (int m = 0; m < MAPS; m++) begin
+        if (limit_accept[m]) begin
+          limit_shadow[m] <= serve_wdata[19:0];
+          limit_set[m]    <= 1'b1;
         end
       end
     end
