@@ -91,6 +91,7 @@ module dispatcher
   logic [1:0]         full_ahead_borrow; // high half ahead if it does
   logic [1:0]         channel_known;     // full time taken since reset
   logic [1:0][31:0]   channel_time;
+  logic [1:0][18:0]   channel_upper_next; // channel_time[31:13] + 1, for a marker that wraps
   logic               last_pick;
   logic               source;            // channel feeding group 0 in the mono image
   logic               source_request;
@@ -166,6 +167,26 @@ module dispatcher
 
   assign taken_base = channel_time[taken_channel];
 
+  // The unwrapped marker time feeds the source switch compare within the cycle, so the carry into
+  // the upper bits only selects a sum that was formed when the channel time was written.
+  logic [18:0] taken_upper_next;
+
+  assign taken_upper_next = channel_upper_next[taken_channel];
+
+`ifndef SYNTHESIS
+  /* verilator coverage_off */
+  for (genvar c = 0; c < 2; c++) begin : gen_upper_check
+    logic [31:0] time_now;
+
+    assign time_now = channel_time[c];
+
+    always @(posedge clk)
+      if (running && channel_upper_next[c] != time_now[31:13] + 19'd1)
+        $fatal(1, "dispatcher: channel %0d upper sum %h against time %h", c, channel_upper_next[c], time_now);
+  end
+  /* verilator coverage_on */
+`endif
+
   always_comb begin
     logic [31:0] base;
     logic [1:0]  phase;
@@ -189,7 +210,7 @@ module dispatcher
       else
         decoded_time = base;
     end else if (is_marker) begin
-      decoded_time = {base[31:13] + 19'(taken_word[12:0] < base[12:0]), taken_word[12:0]};
+      decoded_time = {taken_word[12:0] < base[12:0] ? taken_upper_next : base[31:13], taken_word[12:0]};
     end else begin
       decoded_time = base;
     end
@@ -204,6 +225,7 @@ module dispatcher
       full_ahead_borrow <= '0;
       channel_known     <= '0;
       channel_time      <= '0;
+      channel_upper_next <= {19'd1, 19'd1};
       item_valid        <= 1'b0;
       item_kind         <= '0;
       item_channel      <= 1'b0;
@@ -226,8 +248,10 @@ module dispatcher
         full_phase[taken_channel] <= 2'd0;
       end
 
-      if (decoded_item && (decoded_kind == ITEM_MARKER || decoded_kind == ITEM_FULL))
-        channel_time[taken_channel] <= decoded_time;
+      if (decoded_item && (decoded_kind == ITEM_MARKER || decoded_kind == ITEM_FULL)) begin
+        channel_time[taken_channel]       <= decoded_time;
+        channel_upper_next[taken_channel] <= decoded_time[31:13] + 19'd1;
+      end
       if (decoded_item && decoded_kind == ITEM_FULL)
         channel_known[taken_channel] <= 1'b1;
 
