@@ -204,9 +204,13 @@ module output_merger
   logic skid_valid;
 
   // The filter stages move together whenever the skid is empty. The expander also waits during the
-  // swap steps, and while a counter read waits for a gap without a feature in the count datapath.
+  // swap steps, while a counter read waits for a gap without a feature in the count datapath, and
+  // in every cycle that writes the mask copy, because the block RAM does not define a lookup of the
+  // word that its other port writes.
+  logic write_valid, clear_valid, port_b_valid, count_clear;
+
   assign flow = !skid_valid;
-  assign advance = flow && !read_pending && !stepping;
+  assign advance = flow && !read_pending && !stepping && !port_b_valid;
   assign emit = advance && cur_valid;
   assign expander_free = !cur_valid || (cur_last && advance);
 
@@ -524,7 +528,6 @@ module output_merger
   // REGION MASK AND LIMIT INPUTS
   // Registered once on entry, since the dispatcher drives them from the middle of the die. Port B
   // takes either a host word or a clear step.
-  logic write_valid, clear_valid, port_b_valid, count_clear;
   logic [1:0] write_map;
   logic [9:0] clear_addr;
   logic [10:0] port_b_addr;
@@ -568,20 +571,6 @@ module output_merger
     .a_wdata(8'hFF), .a_rdata(mask_bits),
     .b_enable(port_b_valid), .b_write(port_b_valid), .b_addr(port_b_addr), .b_wdata(port_b_bits),
     .b_rdata(unused_port_b));
-
-  // A lookup of the word that port B writes in the same cycle reads an undefined value from the block
-  // RAM, so it takes the written word instead. A host write changes only shadow bits, so the active
-  // bits of that word are the ones the lookup would have read.
-  logic lookup_collides;
-  logic [7:0] collided_bits, tile_bits;
-
-  always_ff @(posedge clk)
-    if (flow) begin
-      lookup_collides <= port_b_valid && port_b_addr == {slot.y[6:2], slot.x[7:2]};
-      collided_bits <= port_b_bits;
-    end
-
-  assign tile_bits = lookup_collides ? collided_bits : mask_bits;
 
   // PER-MAP STATE
   logic [MAPS-1:0] bank;                                   // active bank of each map
@@ -659,7 +648,7 @@ module output_merger
   assign s1_map = s1.map;
 
   for (genvar m = 0; m < MAPS; m++) begin : active_bank
-    assign active_bits[m] = bank[m] ? tile_bits[4 + m] : tile_bits[m];
+    assign active_bits[m] = bank[m] ? mask_bits[4 + m] : mask_bits[m];
   end
 
   assign tile_in = active_bits[s1_map];
