@@ -1074,8 +1074,9 @@ dropped event costs no issue cycle.
   three cycles, and is acknowledged three cycles after its last word. Its
   reg_ack follows reg_valid by 54 + (2w div 5) cycles (54 to 83).
 - No word is taken in a cycle in which the dispatcher writes a mask word,
-  because the block RAM does not define a read of the word that its other
-  port writes in the same cycle.
+  and the merger's expander emits no word in a cycle in which its copy is
+  written, because the block RAM does not define a read of the word that
+  its other port writes in the same cycle.
 - A mask write that meets an armed swap of its group holds that group's
   words from its request cycle to its acknowledgement.
 - The event, scrub, stall and idle counts of each group and the discards
@@ -1084,9 +1085,10 @@ dropped event costs no issue cycle.
   Because no channel word is taken during the clears, R_IDLE_x counts none
   of their cycles.
 
-The merger keeps, per map, the pass count, the window and both drop counts
-in a four-entry RAM with one shared incrementer, compare and window test,
-forwarding the last write. At most one feature passes per cycle, so only one
+The merger keeps, per map, the pass count and both drop counts in one
+distributed RAM with one shared incrementer and compare, read and written
+in the same filter stage, so no write needs forwarding, and the window as
+the time of the map's last feature that reached the window test. At most one feature passes per cycle, so only one
 map's counts change in a cycle.
 
 Each of the two units may grow by at most a tenth of its LUT4 count in each
