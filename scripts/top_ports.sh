@@ -12,7 +12,7 @@ read_verilog -lib +/lattice/cells_io.vh
 read_slang --empty-blackboxes --top snn_top \
   --blackboxed-module snn_core --blackboxed-module clock_gen \
   --blackboxed-module link_rx_phy --blackboxed-module hyperram_phy \
-  $cells $sources
+  $cells $root/synth/primitives.sv $sources
 hierarchy -top snn_top
 write_json $out
 "

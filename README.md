@@ -132,16 +132,16 @@ dispatcher's new simulation assertion, which commit 2a5f470 rewrites per channel
 | Item | State | Evidence |
 |---|---|---|
 | Both images from one source at full size (4 maps, 25 lanes each, 160x120), with the HyperRAM controllers and spill rings | built | `rtl/`, `synth/synth.sh` |
-| Region-of-interest mask and per-map rate limit | specified and modelled, with model unit tests; no RTL (known issue 14) | `doc/specification.rst`, CI `model_tests` |
+| Region-of-interest mask and per-map rate limit | built in the dispatcher and merger; 20 top-level cases of both images compare the output and every drop counter with the model; release run not yet recorded (known issue 14) | `doc/specification.rst`, CI `tb_roi_*`, `unit_dispatcher`, `unit_output` |
 | Lint (Verilator `-Wall`) of both images | passes | CI `lint_mono`, `lint_stereo` |
 | Bit-exact model, floating-point reference, issue model, model unit tests | passes | CI `model_tests`, `model/snn_figures` |
 | Unit testbenches: engine, dispatcher, shell (with the crossing FIFO's burst testbench at 100 to 75, 75 to 100 and drifting 100 MHz), output (the merger's lead entry and end at their exact cycles, the bridge against a strict host with TXE# toggling every cycle, held in mid-burst and on a response's last word, RXF# rising in a command, status words under a hold, and the I/O-register structure check), register outcomes, spill ring with controller and HyperRAM model (closed eye, re-centring, the full sweep after a failed local sweep at 40 Mev/s), HyperRAM controller | pass | CI `unit_*` |
-| Top-level testbench against the model, 38 short cases of both images with a strict host model (takes a word only with WR# and its own TXE# low at one edge, drives DATA, TXE# and RXF# 1 to 7 ns after the edge) | all pass | CI `tb_*` |
+| Top-level testbench against the model, 58 short cases of both images with a strict host model (takes a word only with WR# and its own TXE# low at one edge, drives DATA, TXE# and RXF# 1 to 7 ns after the edge) | all pass | CI `tb_*` |
 | Input-to-feature latency and marker latency, to the bridge pins | checked in every case, 200 us limit in the sustained ones, on group 1 of the one-sided spill run and in tb_lead_stereo | CI, `runs/` |
 | Four-state Icarus runs | pass | CI `icarus_mono`, `icarus_stereo`, `icarus_capture` |
 | Synthesis and packing of both images | pass | CI `synth_*`, `pack_*` |
 | Pin check, seen to fail on seven bad inputs | passes | CI `pin_check`, `pin_check_bad_input` |
-| Growth of the dispatcher and output unit against the baseline of commit 21177c9, seen to fail on five bad baselines | within a tenth in both images (no change yet) | CI `growth_check`, `growth_check_bad_input`, `runs/2026-12-21-mask-baseline` |
+| Growth of the dispatcher and output unit against the baseline of commit 21177c9, seen to fail on five bad baselines | within a tenth in both images with the mask and limit built: dispatcher 3,337 of 3,465 (mono) and 4,375 of 4,535 (stereo) LUT4, output unit 3,062 of 3,118 and 3,818 of 3,844, EBR 2 of 4 and 7 and 8 of 10 (synthesis of c653abf) | CI `growth_check`, `growth_check_bad_input`, `runs/2026-12-21-mask-baseline` |
 | Planted faults, anchored by statement text, in RTL, constraints (F1 to F3, F6) and flow settings (F41) | 42 caught, 0 missed; 4 equivalent (F10, F17, F23, F39); 4 retired (F7, F26, F29, F37) | CI `faults`, `tests/faults/table.tsv` |
 | Equivalence proofs of F17 and F23 (with F28 and F43 shown to differ), of F10 on the dispatcher of df38e60, and of the spill ring against its form before the ready split | pass | CI `equiv`, release steps `equiv_history`, `ring_equiv` |
 | Murphi models of the lane pipeline and dispatcher and of the spill queue as built | pass: 14,688,793 and 9,225,200 states (commit 7bc2207, not rerun since) | `make model` (outside CI) |
@@ -326,8 +326,21 @@ Each item stays here until it is fixed or met; none of them is waived.
    legalisation gave usb_pll_clk 72.29 MHz, and with engines 0 and 1 starting at row 10 the design
    no longer legalised (`runs/2026-12-22-release-4d38de9`). Rows 1 to 3 for the bridge alone met
    on all eight seeds of 74926c6, but no further trial of the region's size was run.
-14. **Region-of-interest mask and rate limit not built.** They are specified and the bit-exact and
-   issue models follow them, but no RTL, top-level case or place and route exists yet. The
-   testbench still passes refused register writes to the model, which a top-level case of a
-   refused mask write will need changed. The mask-clear length, RAM layout and LUT budget in the
-   specification are not yet confirmed by RTL.
+14. **Region-of-interest mask and rate limit: no release run yet.** The mask and the limit are
+   built as specified: two mask copies in the dispatcher (one per channel) with the input-side
+   drop, R_IN_DROPS_x, the host write's read-modify-write, the 1,024-cycle clear after an eng
+   reset and the ERR_SWAP_PENDING and ERR_IN_RESET refusals, and a copy in the merger with the
+   window limit, the per-map counts in one distributed RAM behind one incrementer, and the swap
+   applied one step per map. The 20 tb_roi cases pass in both images and compare the output and
+   every drop counter with the model, and planted faults F51 to F53 in the mask test, the window
+   test and the refusal are caught. Not done: a `make release` of the change, so there is no
+   place and route, full-length run or coverage figure of it, and the release steps
+   long_dense_counted_* and long_dense_masked_* (the hazard rate with the left half of every map
+   masked) have not run in a release. Weaknesses: the merger's expander and the dispatcher's take
+   wait in every cycle that writes a mask word, because the block RAM does not define a read of a
+   word its other port writes, and no test makes a lookup meet such a write (the mask copy's model
+   returns a wrong word if one does); the dispatcher's event, stall, scrub, idle and discard counts
+   now sit in distributed RAM and read 0 during the clear; the D2 cases rely on the traffic rate to
+   place the refused writes between the two swaps; the limit cases rely on module time starting
+   2,573 ns after power-on; the testbench places an accepted write at its reg_valid cycle; the drop
+   counters are compared only at the end of each case.
