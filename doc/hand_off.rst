@@ -258,14 +258,11 @@ its CK pads (see `Floorplan`_).
 The last column is the worst routed delay of each row against its bound, or
 against the related-clock limit, over both images of the final
 place-and-route round, with the run that gave it. That round is the release
-run of commit dc6c1d6, and the column covers the six of its runs that
-finished (mono seeds 1 to 4, stereo seeds 1 and 2), because stereo seeds 3
-and 4 were stopped before they wrote a report. ``pnr/crossing_table.py``
+run of commit 74926c6, over all eight of its runs. ``pnr/crossing_table.py``
 fills the column from the ``pnr/path_check.py`` report of each run
 (``paths.txt``). It is the release step crossing_table, which writes
 ``build/crossing_table.txt`` and fails on a missing report, an unparsed line
-or a row without a path. It failed in that release run for the two missing
-reports, and its rows were taken over the six reports by hand.
+or a row without a path.
 It takes the clock crossing and reset path tables for each row's
 destinations, both pointer directions for the FIFOs, and the related
 transfer rows of u_hr_phy_a and u_hr_phy_b for the CK enables. The reset
@@ -289,82 +286,82 @@ clocked register, and the check traces crossings from clocked launches only.
    * - rx_a to hr
      - Pooled events
      - Asynchronous FIFO, 16 x 512, Gray pointers
-     - 1.84 of 10.00 ns (mono seed 1)
+     - 1.86 of 10.00 ns (mono seed 1)
    * - rx_b to hr
      - Pooled events
      - Asynchronous FIFO, 16 x 512, Gray pointers
-     - 2.86 of 10.00 ns (mono seed 1)
+     - 2.35 of 10.00 ns (stereo seed 4)
    * - rx_a to hr
      - Lock state and activity
      - Two-flop synchronizers
-     - 2.37 of 10.00 ns (stereo seed 1)
+     - 1.97 of 10.00 ns (stereo seed 4)
    * - rx_b to hr
      - Lock state and activity
      - Two-flop synchronizers
-     - 1.64 of 10.00 ns (mono seed 3)
+     - 1.65 of 10.00 ns (stereo seed 2)
    * - rx_a to hr
      - Good and bad word pulses
      - Toggle synchronizers
-     - 1.70 of 10.00 ns (mono seed 3)
+     - 1.56 of 10.00 ns (stereo seed 3)
    * - rx_b to hr
      - Good and bad word pulses
      - Toggle synchronizers
-     - 1.59 of 10.00 ns (mono seed 1)
+     - 1.86 of 10.00 ns (mono seed 1)
    * - rx_b to hr
      - Receiver B's reset left, to the rx crossing's read side
      - Two-flop synchronizer
-     - 6.50 of 10.00 ns (mono seed 1)
+     - 5.74 of 10.00 ns (stereo seed 3)
    * - hr to eng
      - Channel words, per channel
      - Asynchronous FIFO, 16 x 1,024, Gray pointers, block RAM written from
        registers with the write pointer shown in the same cycle
-     - 2.31 of 10.00 ns (stereo seed 1)
+     - 2.02 of 10.00 ns (stereo seed 1)
    * - hr to eng
      - Module time
      - Gray-coded 32-bit time, at most one step per 50 source cycles
-     - 2.08 of 10.00 ns (stereo seed 2), stereo only
+     - 2.14 of 10.00 ns (stereo seed 2), stereo only
    * - hr to eng
      - Spill mode per channel, the merger's backlog bits
      - Two-flop synchronizers
-     - 2.69 of 10.00 ns (stereo seed 1), stereo only
+     - 2.41 of 10.00 ns (stereo seed 3), stereo only
    * - eng to hr
      - Eng domain left reset, source start per channel
      - Two-flop synchronizer (reset) and toggle synchronizers (source start)
-     - 5.27 of 10.00 ns (stereo seed 2)
+     - 4.95 of 10.00 ns (stereo seed 3)
    * - eng to usb
      - Output words
      - Asynchronous FIFO, 32 x 512, Gray pointers
-     - 1.99 of 10.00 ns (stereo seed 1)
+     - 1.98 of 10.00 ns (stereo seed 3)
    * - hr to usb
      - Link status and sticky bits
      - Toggle handshake into the bridge priority path
-     - 2.75 of 10.00 ns (mono seed 2)
+     - 2.65 of 10.00 ns (stereo seed 2)
    * - usb to hr, eng, rx_a, rx_b
      - Register transactions
      - Toggle handshake, one in flight, data held stable, time-out
-     - 3.33 of 10.00 ns (stereo seed 2)
+     - 2.86 of 10.00 ns (mono seed 3)
    * - usb to every domain
      - Soft reset pulses
      - Toggle synchronizers into the reset controller
-     - 1.79 of 10.00 ns (mono seed 3)
+     - 1.57 of 10.00 ns (mono seed 1)
    * - hr to rx_a, rx_b
      - Link monitor holds
      - Reset synchronizer, asynchronous assert
-     - 2.00 of 10.00 ns (mono seed 1)
+     - 2.49 of 10.00 ns (stereo seed 3)
    * - hr to hr_clk90, per controller
      - Controller reset copy to the CK output cells
      - Reset synchronizer on hr_clk90, asynchronous assert
-     - 4.29 of 10.00 ns (mono seed 2)
+     - 5.13 of 10.00 ns (mono seed 1)
    * - hr to hr_clk90, controller A
      - CK enable, ck_en_p and ck_en_n to the CK output cells, beside the CK
        pads in bank 6
      - Related clocks, limit 2.3 ns
-     - 1.57 of 2.30 ns (mono seed 1)
+     - 1.57 of 2.30 ns (stereo seed 3)
    * - hr to hr_clk90, controller B
      - CK enable, ck_en_p and ck_en_n to the CK output cells, beside the CK
        pads in bank 3
      - Related clocks, limit 2.3 ns
-     - 1.61 of 2.30 ns (stereo seed 2)
+     - 1.79 of 2.30 ns (mono seed 4)
    * - PLL lock to every domain
      - Power-on reset
      - Reset synchronizer, asynchronous assert
@@ -372,7 +369,7 @@ clocked register, and the check traces crossings from clocked launches only.
    * - Each domain to its crossings
      - The other side's reset
      - Synchronized inside each FIFO and handshake
-     - 5.19 of 10.00 ns (mono seed 4)
+     - 8.06 of 10.00 ns (stereo seed 4)
 
 The link input gearing (200 MHz edge clock to rx_x_clk) and the HyperRAM
 I/O cells use dedicated clocking in the I/O logic and are timed by the tools,
