@@ -169,19 +169,19 @@ between units, so they show only how far each unit is from its clock.
    * - dispatcher, mono
      - ``ooc_dispatcher.sh``
      - 75
-     - 105 to 111
+     - 95.8 to 99.0 over seeds 1 to 3, with the region mask
    * - dispatcher, stereo
      - ``ooc_dispatcher.sh``
      - 75
-     - 118 to 123
+     - 101.1 to 108.7 over seeds 1 to 3, with the region mask
    * - output_merger, mono
      - ``ooc_output.sh``
      - 75
-     - 105 on seed 1
+     - 97.4 on seed 1, with the region mask and limit
    * - output_merger, stereo
      - ``ooc_output.sh``
      - 75
-     - 117 on seed 1
+     - 103.3 on seed 1, with the region mask and limit
    * - usb_bridge
      - ``ooc_output.sh``
      - 100
@@ -202,6 +202,13 @@ between units, so they show only how far each unit is from its clock.
      - ``ooc_hyperram.sh``
      - 100
      - 145
+
+The aim is a third above the design clock, which a full device takes back.
+With the region mask and limit the mono dispatcher and merger miss it by up
+to 4% (100 MHz for eng_clk). The dispatcher's worst path is the word decode
+into the source switch compare, which is older than the mask, and the
+merger's runs from the expander's remaining fire mask through the head's
+single-lane test.
 
 Neuron state and time
 ---------------------
