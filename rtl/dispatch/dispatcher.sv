@@ -526,11 +526,21 @@ module dispatcher
     end
   end
 
-  always_comb begin
-    source_write_due = 1'b0;
-    for (int i = 0; i < 2; i++)
-      if (request_valid[i] && request_write[i] && request_addr[i] == R_SOURCE) source_write_due = 1'b1;
-  end
+  // The take decision reads this flag, so the address compare is made a cycle ahead, on the request
+  // as it enters the pipeline and on its first stage.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) source_write_due <= 1'b0;
+    else     source_write_due <= (reg_valid && reg_write && reg_addr == R_SOURCE)
+                                 || (request_valid[0] && request_write[0] && request_addr[0] == R_SOURCE);
+
+`ifndef SYNTHESIS
+  /* verilator coverage_off */
+  always @(posedge clk)
+    if (running && source_write_due != ((request_valid[0] && request_write[0] && request_addr[0] == R_SOURCE)
+                                        || (request_valid[1] && request_write[1] && request_addr[1] == R_SOURCE)))
+      $fatal(1, "dispatcher: source write flag %0d against the request pipeline", source_write_due);
+  /* verilator coverage_on */
+`endif
 
   logic        serve_valid, serve_write;
   logic [15:0] serve_addr;
