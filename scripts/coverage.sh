@@ -74,9 +74,11 @@ run_case() {
   local file=$1 binary=$2 run_dir=$3 status
   mkdir -p "$run_dir"
   rm -f "$run_dir"/coverage.dat "$run_dir"/model_in.txt "$run_dir"/bridge_out.txt "$run_dir"/model_out.txt \
-    "$run_dir"/send_times.txt "$run_dir"/model_origin.txt "$run_dir"/time_trace.txt
+    "$run_dir"/send_times.txt "$run_dir"/model_origin.txt "$run_dir"/time_trace.txt \
+    "$run_dir"/drop_counters.txt "$run_dir"/model_counters.txt
   timeout "${TB_TIMEOUT:-900}" "$binary" +case="$file" +model_in="$run_dir/model_in.txt" \
     +out="$run_dir/bridge_out.txt" +send_times="$run_dir/send_times.txt" +time_trace="$run_dir/time_trace.txt" \
+    +drop_counters="$run_dir/drop_counters.txt" \
     +verilator+coverage+file+"$run_dir/coverage.dat" > "$run_dir/sim.log" 2>&1
   status=$?
   (
