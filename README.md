@@ -116,6 +116,28 @@ Not met, with the reasons in the known issues:
 - The LUT estimate (known issue 2) and the HyperRAM's 140 MB/s usable in a 100 us window (known
   issue 3).
 
+## Region mask and rate limit (release 2.0, not met yet)
+
+The region-of-interest mask and the per-map rate limit are built in the dispatcher and the output
+merger on main, with the specification, interface and formats of `doc/`, the design review rows D2
+to D5, and 20 short cases of both images that compare the output and every drop counter with the
+model. Both units stay within a tenth of their LUT4 at commit 21177c9 and within their block RAM
+(synthesis of c653abf):
+
+| Unit | Image | LUT4 | Baseline | Bound | EBR |
+|---|---|---|---|---|---|
+| Dispatcher | mono | 3,337 | 3,150 | 3,465 | 2 of 4 |
+| Dispatcher | stereo | 4,375 | 4,123 | 4,535 | 2 of 4 |
+| Output merger, bridge, register bus | mono | 3,062 | 2,835 | 3,118 | 7 of 10 |
+| Output merger, bridge, register bus | stereo | 3,818 | 3,495 | 3,844 | 8 of 10 |
+
+The first release run of the change, of commit c653abf (`runs/2026-12-22-release-c653abf`), meets
+every clock in stereo on seeds 1, 2 and 4, but mono misses eng_clk on seeds 1 to 3 (74.01 to
+74.13 MHz, the dispatcher's register request pipeline into its take decision) and hr_clk on seed 4
+(98.45 MHz, inside HyperRAM controller A). The dense neighbour bursts stall no cycle with or
+without the left half of every map masked, and the mask drops 127,116 events before issue in mono.
+Release 2.0 is therefore not met (known issue 14).
+
 ## Release 1.0
 
 Release 1.0 was commit cc8ad58 (`runs/2026-12-21-release-cc8ad58`, 50 minutes, `29 passed, 0
@@ -124,15 +146,20 @@ seeds, with the bridge's pins in fabric flops and the host-hold idle counts abov
 
 ## Status
 
-Each figure below names the commit or run it comes from. The release run (`make release`,
-`runs/2026-12-22-release-74926c6`) is of commit 74926c6. `.ci/run` on a clean clone of 74926c6
-with an empty HOME ended `69 passed, 2 failed`: icarus_mono and icarus_stereo could not build the
-dispatcher's new simulation assertion, which commit 2a5f470 rewrites per channel.
+Each figure below names the commit or run it comes from. The release run of release 1.1
+(`make release`, `runs/2026-12-22-release-74926c6`) is of commit 74926c6, and the first release
+run with the region mask and rate limit (`runs/2026-12-22-release-c653abf`) of commit c653abf.
+`.ci/run` on a clean clone of 773a58d (release 1.1 with this file) with an empty HOME passed
+(`71 passed, 0 failed`). On a clean clone of 752137e, with the mask and limit, it ended
+`90 passed, 1 failed`: 44 planted faults were caught and none missed, but F22 could not run
+because the mask added six copies of its statement, and commit 970e74d anchors it again (caught
+by unit_output when run alone). Later commits register the dispatcher's R_SOURCE write flag
+(f12106c) and pass the drop counter file to the coverage runner (9002b1b).
 
 | Item | State | Evidence |
 |---|---|---|
 | Both images from one source at full size (4 maps, 25 lanes each, 160x120), with the HyperRAM controllers and spill rings | built | `rtl/`, `synth/synth.sh` |
-| Region-of-interest mask and per-map rate limit | built in the dispatcher and merger; 20 top-level cases of both images compare the output and every drop counter with the model; release run not yet recorded (known issue 14) | `doc/specification.rst`, CI `tb_roi_*`, `unit_dispatcher`, `unit_output` |
+| Region-of-interest mask and per-map rate limit | built in the dispatcher and merger; 20 top-level cases of both images compare the output and every drop counter with the model; first release run recorded, mono misses eng_clk (known issue 14) | `doc/specification.rst`, CI `tb_roi_*`, `unit_dispatcher`, `unit_output`, `runs/2026-12-22-release-c653abf` |
 | Lint (Verilator `-Wall`) of both images | passes | CI `lint_mono`, `lint_stereo` |
 | Bit-exact model, floating-point reference, issue model, model unit tests | passes | CI `model_tests`, `model/snn_figures` |
 | Unit testbenches: engine, dispatcher, shell (with the crossing FIFO's burst testbench at 100 to 75, 75 to 100 and drifting 100 MHz), output (the merger's lead entry and end at their exact cycles, the bridge against a strict host with TXE# toggling every cycle, held in mid-burst and on a response's last word, RXF# rising in a command, status words under a hold, and the I/O-register structure check), register outcomes, spill ring with controller and HyperRAM model (closed eye, re-centring, the full sweep after a failed local sweep at 40 Mev/s), HyperRAM controller | pass | CI `unit_*` |
@@ -142,7 +169,7 @@ dispatcher's new simulation assertion, which commit 2a5f470 rewrites per channel
 | Synthesis and packing of both images | pass | CI `synth_*`, `pack_*` |
 | Pin check, seen to fail on seven bad inputs | passes | CI `pin_check`, `pin_check_bad_input` |
 | Growth of the dispatcher and output unit against the baseline of commit 21177c9, seen to fail on five bad baselines | within a tenth in both images with the mask and limit built: dispatcher 3,337 of 3,465 (mono) and 4,375 of 4,535 (stereo) LUT4, output unit 3,062 of 3,118 and 3,818 of 3,844, EBR 2 of 4 and 7 and 8 of 10 (synthesis of c653abf) | CI `growth_check`, `growth_check_bad_input`, `runs/2026-12-21-mask-baseline` |
-| Planted faults, anchored by statement text, in RTL, constraints (F1 to F3, F6) and flow settings (F41) | 42 caught, 0 missed; 4 equivalent (F10, F17, F23, F39); 4 retired (F7, F26, F29, F37) | CI `faults`, `tests/faults/table.tsv` |
+| Planted faults, anchored by statement text, in RTL, constraints (F1 to F3, F6) and flow settings (F41) | 45 caught, 0 missed (CI run of 752137e with F22 run alone after its new anchor); 4 equivalent (F10, F17, F23, F39); 4 retired (F7, F26, F29, F37); F51 to F53 in the mask test, the window test and the swap-pending refusal | CI `faults`, `tests/faults/table.tsv` |
 | Equivalence proofs of F17 and F23 (with F28 and F43 shown to differ), of F10 on the dispatcher of df38e60, and of the spill ring against its form before the ready split | pass | CI `equiv`, release steps `equiv_history`, `ring_equiv` |
 | Murphi models of the lane pipeline and dispatcher and of the spill queue as built | pass: 14,688,793 and 9,225,200 states (commit 7bc2207, not rerun since) | `make model` (outside CI) |
 | Per-unit utilization beside the estimates | reported, estimate missed (known issue 2) | CI `utilization_*` |
@@ -326,21 +353,25 @@ Each item stays here until it is fixed or met; none of them is waived.
    legalisation gave usb_pll_clk 72.29 MHz, and with engines 0 and 1 starting at row 10 the design
    no longer legalised (`runs/2026-12-22-release-4d38de9`). Rows 1 to 3 for the bridge alone met
    on all eight seeds of 74926c6, but no further trial of the region's size was run.
-14. **Region-of-interest mask and rate limit: no release run yet.** The mask and the limit are
+14. **Region-of-interest mask and rate limit: release 2.0 not met.** The mask and the limit are
    built as specified: two mask copies in the dispatcher (one per channel) with the input-side
    drop, R_IN_DROPS_x, the host write's read-modify-write, the 1,024-cycle clear after an eng
    reset and the ERR_SWAP_PENDING and ERR_IN_RESET refusals, and a copy in the merger with the
    window limit, the per-map counts in one distributed RAM behind one incrementer, and the swap
-   applied one step per map. The 20 tb_roi cases pass in both images and compare the output and
-   every drop counter with the model, and planted faults F51 to F53 in the mask test, the window
-   test and the refusal are caught. Not done: a `make release` of the change, so there is no
-   place and route, full-length run or coverage figure of it, and the release steps
-   long_dense_counted_* and long_dense_masked_* (the hazard rate with the left half of every map
-   masked) have not run in a release. Weaknesses: the merger's expander and the dispatcher's take
-   wait in every cycle that writes a mask word, because the block RAM does not define a read of a
-   word its other port writes, and no test makes a lookup meet such a write (the mask copy's model
-   returns a wrong word if one does); the dispatcher's event, stall, scrub, idle and discard counts
-   now sit in distributed RAM and read 0 during the clear; the D2 cases rely on the traffic rate to
-   place the refused writes between the two swaps; the limit cases rely on module time starting
-   2,573 ns after power-on; the testbench places an accepted write at its reg_valid cycle; the drop
-   counters are compared only at the end of each case.
+   applied one step per map. The 20 tb_roi cases pass in both images, and planted faults F51 to
+   F53 in the mask test, the window test and the refusal are caught. In the release run of
+   c653abf, the first round of closure, stereo met on seeds 1, 2 and 4 with eng_clk at most
+   75.92 MHz, and mono missed eng_clk on seeds 1 to 3 at 74.01 to 74.13 MHz on paths from the
+   dispatcher's register request pipeline into its take decision and its read data, and hr_clk
+   on seed 4 (98.45 MHz). Out of context the mono dispatcher reaches 95.8 to 99.0 MHz and the mono
+   merger 97.4 MHz against the aim of 100 MHz. In that run coverage failed because its runner
+   did not pass the drop counter file (fixed since), and netlist_stereo was killed for memory.
+   Weaknesses: the merger's expander and the dispatcher's take wait in every cycle that writes a
+   mask word, because the block RAM does not define a read of a word its other port writes, and
+   no test makes a lookup meet such a write (the mask copy's model returns a wrong word if one
+   does); the dispatcher's event, stall, scrub, idle and discard counts now sit in distributed
+   RAM and read 0 during the clear; the D2 cases rely on the traffic rate to place the refused
+   writes between the two swaps; the limit cases rely on module time starting 2,573 ns after
+   power-on; the testbench places an accepted write at its reg_valid cycle; the drop counters are
+   compared only at the end of each case; the output unit is within 26 LUT4 of its bound in
+   stereo.
