@@ -136,7 +136,9 @@ every clock in stereo on seeds 1, 2 and 4, but mono misses eng_clk on seeds 1 to
 74.13 MHz, the dispatcher's register request pipeline into its take decision) and hr_clk on seed 4
 (98.45 MHz, inside HyperRAM controller A). The dense neighbour bursts stall no cycle with or
 without the left half of every map masked, and the mask drops 127,116 events before issue in mono.
-Release 2.0 is therefore not met (known issue 14).
+A second round on commit f12106c met every clock on mono seeds 1 and 2 and missed eng_clk on mono
+seed 3 and stereo seed 1 (`runs/2026-12-22-pnr-mask-round2`). Release 2.0 is therefore not met
+(known issue 14).
 
 ## Release 1.0
 
@@ -363,7 +365,11 @@ Each item stays here until it is fixed or met; none of them is waived.
    c653abf, the first round of closure, stereo met on seeds 1, 2 and 4 with eng_clk at most
    75.92 MHz, and mono missed eng_clk on seeds 1 to 3 at 74.01 to 74.13 MHz on paths from the
    dispatcher's register request pipeline into its take decision and its read data, and hr_clk
-   on seed 4 (98.45 MHz). Out of context the mono dispatcher reaches 95.8 to 99.0 MHz and the mono
+   on seed 4 (98.45 MHz). A second round on commit f12106c, which registers the dispatcher's
+   R_SOURCE write flag, met every clock on mono seeds 1 and 2 but missed eng_clk on mono seed 3
+   (74.07 MHz) and stereo seed 1 (74.49 MHz) in the dispatcher's word decode
+   (`runs/2026-12-22-pnr-mask-round2`); the dispatcher's region was not grown for the mask, and
+   that is the next step. Out of context the mono dispatcher reaches 95.8 to 99.0 MHz and the mono
    merger 97.4 MHz against the aim of 100 MHz. In that run coverage failed because its runner
    did not pass the drop counter file (fixed since), and netlist_stereo was killed for memory.
    Weaknesses: the merger's expander and the dispatcher's take wait in every cycle that writes a
