@@ -371,7 +371,8 @@ Each item stays here until it is fixed or met; none of them is waived.
    (`runs/2026-12-22-pnr-mask-round2`); the dispatcher's region was not grown for the mask, and
    that is the next step. Out of context the mono dispatcher reaches 95.8 to 99.0 MHz and the mono
    merger 97.4 MHz against the aim of 100 MHz. In that run coverage failed because its runner
-   did not pass the drop counter file (fixed since), and netlist_stereo was killed for memory.
+   did not pass the drop counter file (fixed since), and netlist_stereo was killed for memory
+   (rerun alone afterwards, it passed with 26 checks).
    Weaknesses: the merger's expander and the dispatcher's take wait in every cycle that writes a
    mask word, because the block RAM does not define a read of a word its other port writes, and
    no test makes a lookup meet such a write (the mask copy's model returns a wrong word if one
