@@ -156,7 +156,10 @@ run with the region mask and rate limit (`runs/2026-12-22-release-c653abf`) of c
 `90 passed, 1 failed`: 44 planted faults were caught and none missed, but F22 could not run
 because the mask added six copies of its statement, and commit 970e74d anchors it again (caught
 by unit_output when run alone). Later commits register the dispatcher's R_SOURCE write flag
-(f12106c) and pass the drop counter file to the coverage runner (9002b1b).
+(f12106c) and pass the drop counter file to the coverage runner (9002b1b), and `.ci/run` passed
+on a clean clone of 5cd88bf with an empty HOME in 29 minutes beside place-and-route runs
+(`91 passed, 0 failed`, 45 planted faults caught, none missed). The commits after it add run
+records and change only this file.
 
 | Item | State | Evidence |
 |---|---|---|
@@ -171,7 +174,7 @@ by unit_output when run alone). Later commits register the dispatcher's R_SOURCE
 | Synthesis and packing of both images | pass | CI `synth_*`, `pack_*` |
 | Pin check, seen to fail on seven bad inputs | passes | CI `pin_check`, `pin_check_bad_input` |
 | Growth of the dispatcher and output unit against the baseline of commit 21177c9, seen to fail on five bad baselines | within a tenth in both images with the mask and limit built: dispatcher 3,337 of 3,465 (mono) and 4,375 of 4,535 (stereo) LUT4, output unit 3,062 of 3,118 and 3,818 of 3,844, EBR 2 of 4 and 7 and 8 of 10 (synthesis of c653abf) | CI `growth_check`, `growth_check_bad_input`, `runs/2026-12-21-mask-baseline` |
-| Planted faults, anchored by statement text, in RTL, constraints (F1 to F3, F6) and flow settings (F41) | 45 caught, 0 missed (CI run of 752137e with F22 run alone after its new anchor); 4 equivalent (F10, F17, F23, F39); 4 retired (F7, F26, F29, F37); F51 to F53 in the mask test, the window test and the swap-pending refusal | CI `faults`, `tests/faults/table.tsv` |
+| Planted faults, anchored by statement text, in RTL, constraints (F1 to F3, F6) and flow settings (F41) | 45 caught, 0 missed (CI run of 5cd88bf); 4 equivalent (F10, F17, F23, F39); 4 retired (F7, F26, F29, F37); F51 to F53 in the mask test, the window test and the swap-pending refusal | CI `faults`, `tests/faults/table.tsv` |
 | Equivalence proofs of F17 and F23 (with F28 and F43 shown to differ), of F10 on the dispatcher of df38e60, and of the spill ring against its form before the ready split | pass | CI `equiv`, release steps `equiv_history`, `ring_equiv` |
 | Murphi models of the lane pipeline and dispatcher and of the spill queue as built | pass: 14,688,793 and 9,225,200 states (commit 7bc2207, not rerun since) | `make model` (outside CI) |
 | Per-unit utilization beside the estimates | reported, estimate missed (known issue 2) | CI `utilization_*` |
