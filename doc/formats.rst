@@ -58,9 +58,10 @@ Each lane sees its own byte of the idle word: 0x7D on lane 0, 0x4E on lane 1,
 so a stream of idle bytes matches at exactly one offset in any 8 consecutive
 bit offsets. Lane 0 searches offsets 4 to 11 of its bit history. Every other
 lane then searches the 8 offsets from 4 below to 3 above lane 0's, so that
-all four bytes of an assembled word come from the same link word. This
-tolerates up to 4 bits of skew between lanes. A larger skew is outside the
-link's specification.
+all four bytes of an assembled word come from the same link word. A lane
+whose bits reach the pins d bit times after lane 0's has the offset of lane
+0 plus d. This tolerates up to 4 bits of skew between lanes. A larger skew
+is outside the link's specification.
 
 The receiver locks when all four lanes are aligned and 4 consecutive
 assembled words equal LINK_IDLE. While locked:
@@ -141,7 +142,9 @@ microsecond) and wraps every 71.6 minutes. The stamping stage applies these
 rules.
 
 - An event leaving the rx FIFO at module time t is preceded by marker(t)
-  when t differs from the last marker.
+  when t differs from the last marker. An event that arrives in the last
+  hr_clk cycle of microsecond t is written in t + 1, after both marker(t)
+  and marker(t + 1).
 - Without events a marker is sent once t - last marker >= 4, also while the
   link is down, so each channel's time keeps moving.
 - Link down sends FT_LINK_DOWN(t) and relock sends FT_LINK_UP(t).
@@ -295,10 +298,10 @@ the pins is merged into it, and the merge shows as a gap in the sequence.
 
 Each fire-mask entry becomes words as follows.
 
-- An event entry gives one feature word per fired lane, lanes in bank order 0
-  to 24, maps in index order within the group. An event with no fired lane
-  gives no word. A word whose neuron lies in a tile out of its map's region,
-  or over its map's window limit, is dropped here.
+- An event entry gives one feature word per fired lane, all fired lanes of
+  the lower map first, each map's lanes in bank order 0 to 24. An event with
+  no fired lane gives no word. A word whose neuron lies in a tile out of its
+  map's region, or over its map's window limit, is dropped here.
 - A marker entry gives OW_MARKER, a swap entry OW_SWAP, and a mark entry
   OW_MARK followed by OW_MARKER.
 
@@ -431,7 +434,8 @@ channel g is group g.
      - R_LINK_DOWNS_A, R_LINK_DOWNS_B
      - R
      - 0
-     - Times the link was declared down.
+     - Times the link was declared down. A link that has not come up since
+       power-up or the last hr reset is not declared down.
    * - 0x1006, 0x1007
      - R_RING_WORDS_A, R_RING_WORDS_B
      - R
@@ -465,8 +469,9 @@ channel g is group g.
      - RW
      - 65535
      - Ring size in 128-byte bursts. A written value is clamped to 2 to
-       65535 and is applied whenever the ring is empty. The ring uses bursts
-       0 to size - 1, and burst 65535 is kept for training.
+       65535, and reads back clamped (a value with any of bits 31:16 set is
+       taken as 65535). It is applied whenever the ring is empty. The ring
+       uses bursts 0 to size - 1, and burst 65535 is kept for training.
    * - 0x2000
      - R_SOURCE
      - RW
@@ -563,8 +568,8 @@ channel g is group g.
      - kernel tap, polarity 0
      - W
      - 0
-     - n = 5i + j from 0 to 24 (K_TAP0), signed 8-bit tap of map m for
-       dx = i - 2, dy = j - 2. Shadow set.
+     - n = 5i + j from 0 to 24 (K_TAP0), [7:0] signed tap of map m for
+       dx = i - 2, dy = j - 2, [31:8] are ignored. Shadow set.
    * - 0x2120 + 64m + n
      - kernel tap, polarity 1
      - W
@@ -580,7 +585,7 @@ channel g is group g.
      - RW
      - 4
      - Tick shift of map m (K_TICK_SHIFT). Values outside 4 to 11 are taken
-       as the nearest limit. Shadow set, read back as written.
+       as the nearest limit. Shadow set, read back as clamped.
    * - 0x2200 + 128m + w
      - mask word
      - W

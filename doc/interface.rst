@@ -43,7 +43,7 @@ for the stereo image). Pin sites and banks are in the
      - out
      - 1
      - LVCMOS25
-     - Sensor head enable.
+     - Sensor head enable. Held high.
    * - hra\_\*, hrb\_\* (ck_p, ck_n, cs_n, reset_n)
      - out
      - 1 each
@@ -88,7 +88,8 @@ for the stereo image). Pin sites and banks are in the
      - out
      - 1 each
      - LVCMOS33
-     - Held high.
+     - usb_siwu_n is held high. usb_reset_n is low while the usb domain is
+       in reset.
    * - flash_cs_n, flash_mosi, flash_miso, flash_wp_n, flash_hold_n
      - mixed
      - 1 each
@@ -98,7 +99,8 @@ for the stereo image). Pin sites and banks are in the
      - out
      - 4
      - LVCMOS33
-     - Status LEDs.
+     - Status LEDs. [1:0] the link state of R_LINK_STATE, [3:2] low while
+       R_STATUS bits 3:2 are set.
    * - programn_n
      - out
      - 1
