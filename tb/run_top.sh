@@ -20,6 +20,15 @@ cd "$root"
 top_rtl_sources
 top_verilator_flags "$image" "${TB_BUILD_JOBS:-$(nproc)}"
 [[ -n $time_start_us ]] && verilator_flags+=(-GTIME_START_US=$time_start_us)
+# A random_init case starts every register and memory that has neither a reset nor a power-up
+# value at random, from the header's seed, as a two-state simulator with random initialisation does
+random_plusargs=()
+if [[ -n $random_init ]]; then
+  for index in "${!verilator_flags[@]}"; do
+    if [[ ${verilator_flags[$index]} == --x-initial ]]; then verilator_flags[$((index + 1))]=unique; fi
+  done
+  random_plusargs=(+verilator+rand+reset+2 +verilator+seed+$random_init)
+fi
 
 # BUILD, CACHED BY CONTENT
 object_dir=$build/verilator/$image-$(top_build_key "${sources[@]}")
@@ -49,7 +58,7 @@ rm -f "$run_dir"/model_in.txt "$run_dir"/bridge_out.txt "$run_dir"/model_out.txt
 timeout "${TB_TIMEOUT:-900}" "$binary" +case="$case_file" +model_in="$run_dir/model_in.txt" \
   +out="$run_dir/bridge_out.txt" +send_times="$run_dir/send_times.txt" +time_trace="$run_dir/time_trace.txt" \
   +drop_counters="$run_dir/drop_counters.txt" \
-  ${TB_PLUSARGS:-} \
+  "${random_plusargs[@]}" ${TB_PLUSARGS:-} \
   > "$run_dir/sim.log" 2>&1
 status=$?
 top_simulation_checks "$run_dir" "$status"

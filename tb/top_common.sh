@@ -29,20 +29,20 @@ finish() {
 }
 
 # CASE HEADER
-# Sets case_image, time_start_us, latency_limit_us, latency_groups and drop_counters from
-# "# key: value" lines.
+# Sets case_image, time_start_us, latency_limit_us, latency_groups, drop_counters and random_init
+# from "# key: value" lines.
 # A line that names one of these keys in any other form, or names it twice, is an error left in
 # header_error, so a mistyped limit can never pass as no limit.
 top_case_header() {
   local file=$1 line key value
   local -A seen=()
-  case_image= time_start_us= latency_limit_us= latency_groups= drop_counters= header_error=
+  case_image= time_start_us= latency_limit_us= latency_groups= drop_counters= random_init= header_error=
   if [[ ! -r $file ]]; then
     header_error="cannot read $file"
     return 1
   fi
   while IFS= read -r line; do
-    if [[ ! $line =~ ^#\ (image|time_start_us|latency_limit_us|latency_groups|drop_counters):\ (.*)$ ]]; then
+    if [[ ! $line =~ ^#\ (image|time_start_us|latency_limit_us|latency_groups|drop_counters|random_init):\ (.*)$ ]]; then
       header_error="bad header line: $line"
       return 1
     fi
@@ -71,8 +71,12 @@ top_case_header() {
       drop_counters)
         [[ $value == 1 ]] || { header_error="bad header line: $line"; return 1; }
         drop_counters=$value ;;
+      random_init)
+        [[ $value =~ ^[1-9][0-9]{0,9}$ ]] && (( 10#$value <= 2147483647 )) ||
+          { header_error="bad header line: $line"; return 1; }
+        random_init=$value ;;
     esac
-  done < <(grep -aiE '^[[:space:]]*#[[:space:]]*(image|time_start_us|latency_limit_us|latency_groups|drop_counters)([^a-z0-9_]|$)' \
+  done < <(grep -aiE '^[[:space:]]*#[[:space:]]*(image|time_start_us|latency_limit_us|latency_groups|drop_counters|random_init)([^a-z0-9_]|$)' \
              "$file")
   if [[ -z $case_image ]]; then
     header_error="no image header in $file"

@@ -104,7 +104,11 @@ module cdc_fifo #(parameter int WIDTH = 16, parameter int DEPTH_LOG2 = 9, parame
     else        wr_ready <= rd_open_seen && !full_next;
 
   if (WRITE_STAGE) begin : gen_write_stage
-    logic                  stage_take;
+    // The write flag starts clear, as the pointers do, so that no word lands in the block RAM
+    // before the first write and the simulation count of landed words stays on the write pointer.
+    /* verilator lint_off PROCASSINIT */
+    logic                  stage_take = 1'b0;
+    /* verilator lint_on PROCASSINIT */
     logic [DEPTH_LOG2-1:0] stage_addr;
     logic [WIDTH-1:0]      stage_data;
 

@@ -1,4 +1,6 @@
 // Reset synchronizer, asserted asynchronously and released on the local clock.
+// The chain starts set, as its asynchronous set leaves it, so the reset is asserted from
+// configuration and also in a simulation whose cause is high from time zero, with no edge.
 module reset_sync (
   input  logic clk,
   input  logic rst_in,
@@ -6,6 +8,8 @@ module reset_sync (
 );
 
   (* async_reg = "true" *) logic [2:0] chain;
+
+  initial chain = '1;
 
   always_ff @(posedge clk or posedge rst_in)
     if (rst_in) chain <= '1;

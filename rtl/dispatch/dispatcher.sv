@@ -174,6 +174,8 @@ module dispatcher
   assign taken_upper_next = channel_upper_next[taken_channel];
 
 `ifndef SYNTHESIS
+  // The checks below are judged only out of reset: in a simulation that starts flops at random,
+  // the first edge still sees them as they started, before the reset has acted.
   /* verilator coverage_off */
   for (genvar c = 0; c < 2; c++) begin : gen_upper_check
     logic [31:0] time_now;
@@ -181,7 +183,7 @@ module dispatcher
     assign time_now = channel_time[c];
 
     always @(posedge clk)
-      if (running && channel_upper_next[c] != time_now[31:13] + 19'd1)
+      if (!rst && running && channel_upper_next[c] != time_now[31:13] + 19'd1)
         $fatal(1, "dispatcher: channel %0d upper sum %h against time %h", c, channel_upper_next[c], time_now);
   end
   /* verilator coverage_on */
@@ -534,10 +536,11 @@ module dispatcher
                                  || (request_valid[0] && request_write[0] && request_addr[0] == R_SOURCE);
 
 `ifndef SYNTHESIS
+  // Judged only out of reset, as the upper sum check is
   /* verilator coverage_off */
   always @(posedge clk)
-    if (running && source_write_due != ((request_valid[0] && request_write[0] && request_addr[0] == R_SOURCE)
-                                        || (request_valid[1] && request_write[1] && request_addr[1] == R_SOURCE)))
+    if (!rst && running && source_write_due != ((request_valid[0] && request_write[0] && request_addr[0] == R_SOURCE)
+                                                || (request_valid[1] && request_write[1] && request_addr[1] == R_SOURCE)))
       $fatal(1, "dispatcher: source write flag %0d against the request pipeline", source_write_due);
   /* verilator coverage_on */
 `endif

@@ -31,6 +31,10 @@ module reset_ctrl (
     logic       async_rst;
     logic       soft_pulse;
     logic [4:0] count;
+    logic       rst_q;
+
+    // The reset starts set, as its asynchronous set leaves it
+    initial rst_q = 1'b1;
 
     // ASYNCHRONOUS CAUSES
     // PLL loss and link holds assert at once, even with the domain clock
@@ -58,8 +62,10 @@ module reset_ctrl (
       else if (count != 5'(HOLD_CYCLES)) count <= count + 1'b1;
 
     always_ff @(posedge domain_clk[d] or posedge async_rst)
-      if (async_rst) domain_rst[d] <= 1'b1;
-      else           domain_rst[d] <= soft_pulse || count != 5'(HOLD_CYCLES);
+      if (async_rst) rst_q <= 1'b1;
+      else           rst_q <= soft_pulse || count != 5'(HOLD_CYCLES);
+
+    assign domain_rst[d] = rst_q;
   end
 
   assign rx_a_rst = domain_rst[0];

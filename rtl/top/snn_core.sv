@@ -504,9 +504,11 @@ module snn_core import snn_pkg::*; #(
     );
 
 `ifndef SYNTHESIS
+    // Judged only out of reset: in a simulation that starts flops at random, the first edge still
+    // sees the ready flop as it started, before its reset has acted.
     /* verilator coverage_off */
     always @(posedge hr_clk)
-      if (gen_reach.restart_pulse && sliced_ready)
+      if (!channel_rst[channel] && gen_reach.restart_pulse && sliced_ready)
         $fatal(1, "channel %0d: eng crossing open at the restart flush", channel);
     /* verilator coverage_on */
 `endif

@@ -85,7 +85,7 @@ rm -rf "$object_dir"
 top_verilator_flags "$image" 4
 verilator_flags+=(-Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP +define+NO_INCLUDES
                   +define+TB_FLASH_SCK=dut.u_core.flash_sck +define+TB_CREDIT_RETURN=2\'b00
-                  +define+TB_STATUS_VALID=1\'b0)
+                  +define+TB_STATUS_VALID=1\'b0 +define+TB_NO_ENG_FILL)
 start=$SECONDS
 if ! verilator "${verilator_flags[@]}" -Mdir "$object_dir" -o Vtb_top "${sources[@]}" > "$build/build.log" 2>&1; then
   grep -E '%Error' "$build/build.log" | head -20

@@ -107,6 +107,7 @@ module tb_top;
   string  send_times_path;
   bit     spill_expected[2];    // channels that must use their ring
   bit     drops_expected[2];    // channels whose ring may fill and drop words
+  bit     fill_expected[2];     // channels whose hr to eng crossing must fill
   longint burst_end_ns;
   int     toggle_records;
   bit     drop_counters_wanted;  // read the drop counters at the end for the model comparison
@@ -188,7 +189,8 @@ module tb_top;
         else if ($sscanf(line, "# burst_end_ns: %d", t) == 1) burst_end_ns = t;
         else if (line == "# drop_counters: 1") drop_counters_wanted = 1'b1;
         else if (!header_channels(line, "# spill_channels: ", spill_expected)
-                 || !header_channels(line, "# drop_channels: ", drops_expected)) begin
+                 || !header_channels(line, "# drop_channels: ", drops_expected)
+                 || !header_channels(line, "# crossing_full: ", fill_expected)) begin
           bad++;
           $display("case: line %0d not understood: %s", line_number, line);
         end
@@ -522,6 +524,40 @@ module tb_top;
       ring_busy[channel] = words > 0;
     end
   end
+
+  // CROSSING MONITOR
+  // The highest fill of each hr to eng crossing, as its write side counts it. A netlist build has
+  // no such net and defines TB_NO_ENG_FILL, so a case that needs the figure fails there.
+  localparam longint ENG_CROSSING_WORDS = 1024;
+`ifndef TB_NO_ENG_FILL
+  longint eng_fill_peak[2];
+
+  always @(posedge `TB_HR_CLK) begin
+    if (longint'(dut.u_core.gen_channel[0].u_eng_fifo.wr_fill) > eng_fill_peak[0])
+      eng_fill_peak[0] = longint'(dut.u_core.gen_channel[0].u_eng_fifo.wr_fill);
+    if (longint'(dut.u_core.gen_channel[1].u_eng_fifo.wr_fill) > eng_fill_peak[1])
+      eng_fill_peak[1] = longint'(dut.u_core.gen_channel[1].u_eng_fifo.wr_fill);
+  end
+`endif
+
+  function automatic void check_crossing_fill();
+`ifdef TB_NO_ENG_FILL
+    report_check("crossing_fill", 1'b0, "the crossing fill is not visible in this build");
+`else
+    bit    ok;
+    string detail, part;
+    ok = 1'b1;
+    detail = "";
+    for (int channel = 0; channel < 2; channel++) begin
+      if (fill_expected[channel] && eng_fill_peak[channel] != ENG_CROSSING_WORDS) ok = 1'b0;
+      part = $sformatf("%0d of %0d words", eng_fill_peak[channel], ENG_CROSSING_WORDS);
+      if (fill_expected[channel]) part = {part, ", must fill"};
+      if (channel == 0) detail = {"a: peak ", part};
+      else              detail = {detail, "; b: peak ", part};
+    end
+    report_check("crossing_fill", ok, detail);
+`endif
+  endfunction
 
   // MODULE TIME TRACE
   // Each new value of module time with the time it appeared, for the markers' latency
@@ -1215,6 +1251,7 @@ module tb_top;
     check_resets();
     check_stream();
     check_spill();
+    if (fill_expected[0] || fill_expected[1]) check_crossing_fill();
     check_engine_time();
     if (link_losses.size() > 0) check_link_flags();
     check_status_words();

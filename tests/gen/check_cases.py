@@ -14,8 +14,8 @@ HEX8 = re.compile(r"^[0-9a-f]{8}$")
 FIELDS = {"E": 6, "D": 3, "U": 3, "F": 4, "W": 4, "Q": 3, "B": 3, "C": 4, "T": 3, "A": 4}
 HEADER = re.compile(r"# ([a-z_]+): (.*)")
 NUMBER_KEYS = {"end_ns": (0, None), "time_start_us": (0, (1 << 32) - 1), "latency_limit_us": (1, None),
-               "burst_end_ns": (0, None)}
-CHANNEL_KEYS = ("latency_groups", "spill_channels", "drop_channels")
+               "burst_end_ns": (0, None), "random_init": (1, (1 << 31) - 1)}
+CHANNEL_KEYS = ("latency_groups", "spill_channels", "drop_channels", "crossing_full")
 FLAG_KEYS = ("drop_counters",)
 
 
