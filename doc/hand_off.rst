@@ -701,13 +701,13 @@ Placement picture
 -----------------
 
 ``pnr/placement_png.py`` draws each placed run, one colour per unit, and the
-run records in ``runs/`` keep the pictures. The final placement is that of
-the release run of commit dc6c1d6,
-``runs/2026-12-22-release-dc6c1d6/placement-stereo.png`` and
-``placement-mono.png`` (seed 1), with the bridge's region under the top
-pads. Its stereo seed 1 misses hr_clk by 0.64 MHz. The last placement in
-which both images met every clock on all four seeds is that of the release
-run of cc8ad58 (``runs/2026-12-21-release-cc8ad58``).
+run records in ``runs/`` keep the pictures. The latest placement is that of
+the release run of commit a5eeb67, with the region mask,
+``runs/2026-12-23-release-a5eeb67/placement-stereo.png`` and
+``placement-mono.png`` (seed 1), with the bridge's region in rows 1 to 3
+under the top pads. Its stereo seed 1 misses eng_clk by 0.48 MHz. The last
+placement in which both images met every clock on all four seeds is that of
+the release run of 74926c6 (``runs/2026-12-22-release-74926c6``).
 
 Earlier pictures show how the floorplan came about:
 

@@ -137,8 +137,11 @@ every clock in stereo on seeds 1, 2 and 4, but mono misses eng_clk on seeds 1 to
 (98.45 MHz, inside HyperRAM controller A). The dense neighbour bursts stall no cycle with or
 without the left half of every map masked, and the mask drops 127,116 events before issue in mono.
 A second round on commit f12106c met every clock on mono seeds 1 and 2 and missed eng_clk on mono
-seed 3 and stereo seed 1 (`runs/2026-12-22-pnr-mask-round2`). Release 2.0 is therefore not met
-(known issue 14).
+seed 3 and stereo seed 1 (`runs/2026-12-22-pnr-mask-round2`). The release run of commit a5eeb67
+(`runs/2026-12-23-release-a5eeb67`), which gives the crossing's write-stage flag and the reset tree
+power-up values, meets every clock on mono seeds 1 and 3, so mono meets the release rule, but
+stereo misses eng_clk on seeds 1 and 4 (74.52 and 74.76 MHz) and rx_a_clk on seed 3 (99.19 MHz),
+and seed 2 did not finish placement. Release 2.0 is therefore not met (known issue 14).
 
 ## Release 1.0
 
@@ -158,17 +161,21 @@ because the mask added six copies of its statement, and commit 970e74d anchors i
 by unit_output when run alone). Later commits register the dispatcher's R_SOURCE write flag
 (f12106c) and pass the drop counter file to the coverage runner (9002b1b), and `.ci/run` passed
 on a clean clone of 5cd88bf with an empty HOME in 29 minutes beside place-and-route runs
-(`91 passed, 0 failed`, 45 planted faults caught, none missed). The commits after it add run
-records and change only this file.
+(`91 passed, 0 failed`, 45 planted faults caught, none missed). Commit a5eeb67 gives the hr to eng
+crossing's write-stage flag and the reset tree defined power-up values and adds two cases that fill
+a crossing from a random power-up state; `.ci/run` on a clean clone of it with an empty HOME passed
+in 28 minutes (`93 passed, 0 failed`, 45 planted faults caught, none missed), and its release run
+(`runs/2026-12-23-release-a5eeb67`) meets the release rule in mono but not in stereo (known issue
+14). The commits after it change only documents and run records.
 
 | Item | State | Evidence |
 |---|---|---|
 | Both images from one source at full size (4 maps, 25 lanes each, 160x120), with the HyperRAM controllers and spill rings | built | `rtl/`, `synth/synth.sh` |
-| Region-of-interest mask and per-map rate limit | built in the dispatcher and merger; 20 top-level cases of both images compare the output and every drop counter with the model; first release run recorded, mono misses eng_clk (known issue 14) | `doc/specification.rst`, CI `tb_roi_*`, `unit_dispatcher`, `unit_output`, `runs/2026-12-22-release-c653abf` |
+| Region-of-interest mask and per-map rate limit | built in the dispatcher and merger; 20 top-level cases of both images compare the output and every drop counter with the model; three closure rounds recorded; in the release run of a5eeb67 mono meets every clock on seeds 1 and 3 and stereo on no seed (known issue 14) | `doc/specification.rst`, CI `tb_roi_*`, `unit_dispatcher`, `unit_output`, `runs/2026-12-23-release-a5eeb67` |
 | Lint (Verilator `-Wall`) of both images | passes | CI `lint_mono`, `lint_stereo` |
 | Bit-exact model, floating-point reference, issue model, model unit tests | passes | CI `model_tests`, `model/snn_figures` |
 | Unit testbenches: engine, dispatcher, shell (with the crossing FIFO's burst testbench at 100 to 75, 75 to 100 and drifting 100 MHz), output (the merger's lead entry and end at their exact cycles, the bridge against a strict host with TXE# toggling every cycle, held in mid-burst and on a response's last word, RXF# rising in a command, status words under a hold, and the I/O-register structure check), register outcomes, spill ring with controller and HyperRAM model (closed eye, re-centring, the full sweep after a failed local sweep at 40 Mev/s), HyperRAM controller | pass | CI `unit_*` |
-| Top-level testbench against the model, 58 short cases of both images with a strict host model (takes a word only with WR# and its own TXE# low at one edge, drives DATA, TXE# and RXF# 1 to 7 ns after the edge) | all pass | CI `tb_*` |
+| Top-level testbench against the model, 60 short cases of both images with a strict host model (takes a word only with WR# and its own TXE# low at one edge, drives DATA, TXE# and RXF# 1 to 7 ns after the edge); two of them start every register and memory without reset or power-up value at random and fill a channel's hr to eng crossing to its 1,024 words under a host hold | all pass | CI `tb_*`, `tb_crossing_full_mono`, `tb_crossing_full_stereo` |
 | Input-to-feature latency and marker latency, to the bridge pins | checked in every case, 200 us limit in the sustained ones, on group 1 of the one-sided spill run and in tb_lead_stereo | CI, `runs/` |
 | Four-state Icarus runs | pass | CI `icarus_mono`, `icarus_stereo`, `icarus_capture` |
 | Synthesis and packing of both images | pass | CI `synth_*`, `pack_*` |
@@ -178,12 +185,12 @@ records and change only this file.
 | Equivalence proofs of F17 and F23 (with F28 and F43 shown to differ), of F10 on the dispatcher of df38e60, and of the spill ring against its form before the ready split | pass | CI `equiv`, release steps `equiv_history`, `ring_equiv` |
 | Murphi models of the lane pipeline and dispatcher and of the spill queue as built | pass: 14,688,793 and 9,225,200 states (commit 7bc2207, not rerun since) | `make model` (outside CI) |
 | Per-unit utilization beside the estimates | reported, estimate missed (known issue 2) | CI `utilization_*` |
-| Place and route of both images on four seeds | met on all four seeds in both images | `runs/2026-12-22-release-74926c6` |
-| Hold, every crossing bounded, both CK-enable transfers within a quarter period less the PLL phase error, and every bridge pin in its I/O cell | met in all eight runs | `pnr/path_check.py`, `pnr/io_figures.py`, `runs/2026-12-22-release-74926c6` |
+| Place and route of both images on four seeds | release 1.1 (74926c6): met on all four seeds in both images; with the mask (a5eeb67): mono met on seeds 1 and 3, stereo met on no seed (eng_clk 74.52 and 74.76 MHz, rx_a_clk 99.19 MHz, seed 2 stopped in strict legalisation) | `runs/2026-12-22-release-74926c6`, `runs/2026-12-23-release-a5eeb67` |
+| Hold, every crossing bounded, both CK-enable transfers within a quarter period less the PLL phase error, and every bridge pin in its I/O cell | met in all eight runs of 74926c6 and in the seven finished runs of a5eeb67 (crossings at most 4.82 of 10.00 ns, CK enables at most 1.75 of 2.30 ns) | `pnr/path_check.py`, `pnr/io_figures.py`, `runs/2026-12-22-release-74926c6`, `runs/2026-12-23-release-a5eeb67` |
 | Full-length runs: 10 ms at 25 Mev/s per sensor, 10 ms of feature output at 25 M/s or more, dense bursts, 40 Mev/s burst, host backpressure | pass in both images, every dispatcher counter equal to the issue model | `runs/2026-12-22-release-74926c6` |
 | Full-length 50 ms spill runs at 40 Mev/s: mono, both sensors, and A only with B firing from the start | no word lost in any; the one-sided run passes with group 1 within 125.0 us; the mono and two-sided runs end with their backlogs not drained (known issue 12) | `runs/2026-12-22-release-74926c6` |
-| Line coverage of the RTL by the testbenches | 97.9% of 1,306 lines, against 90% (release run of 74926c6) | release step `coverage` |
-| Smoke test on the synthesized netlist | passes in both images (24 and 25 checks) | release steps `netlist_*` |
+| Line coverage of the RTL by the testbenches | 97.8% of 1,423 lines, against 90% (release run of a5eeb67; 97.9% of 1,306 in that of 74926c6) | release step `coverage` |
+| Smoke test on the synthesized netlist | passes in both images (25 and 26 checks, release run of a5eeb67) | release steps `netlist_*` |
 | Multiboot image with ecpmulti | builds and checks its layout in both images | release steps `multiboot_*` |
 | I/O timing budgets: sensor link, both HyperRAMs, USB bridge, configuration flash | in `doc/rates.rst`; the bridge meets setup and hold with its assumed chip figures | `doc/rates.rst` |
 
@@ -192,7 +199,8 @@ records and change only this file.
 Twenty-two rounds, each recorded with its causes and fixes in `runs/` (`pnr/pnr.sh <image> <seed>`,
 static placer, router2 with timing-driven rip-up, no allow-fail option). The latest is the release
 run of commit 74926c6, with the bridge's region in rows 1 to 3 alone
-(`pnr/round_table.py`, written to `build/pnr_table.md`):
+(`pnr/round_table.py`, written to `build/pnr_table.md`). The rounds with the region mask, whose
+latest is the release run of a5eeb67, are in the region mask section above and known issue 14.
 
 | Clock | Target MHz | Mono 1 | Mono 2 | Mono 3 | Mono 4 | Stereo 1 | Stereo 2 | Stereo 3 | Stereo 4 |
 |---|---|---|---|---|---|---|---|---|---|
@@ -280,8 +288,10 @@ Each item stays here until it is fixed or met; none of them is waived.
    relies on nextpnr's timing-driven rip-up, which nextpnr 0.11.1 marks experimental. The static
    placer places without regions, and its strict legalisation, which searches around each cell's
    unconstrained position and rips up other cells once its radius has grown, did not finish on
-   stereo seeds 1 to 3 of 4d38de9 while the bridge's region shared rows with engines 0 and 1. The
-   heap placer, which keeps the regions, found no legal site for a dispatcher flop in stereo.
+   stereo seeds 1 to 3 of 4d38de9 while the bridge's region shared rows with engines 0 and 1, and
+   on stereo seed 2 of a5eeb67 (still there after 136 minutes, the step's limit) with the bridge's
+   rows to itself, so the separate rows do not prevent it. The heap placer, which keeps the
+   regions, found no legal site for a dispatcher flop in stereo.
 2. **The LUT estimate is missed.** Synthesis gives 61,577 LUT4 (mono) and 63,219 (stereo) against
    44,500, and 66,703 and 68,611 after packing (80% and 82% of the device; release run of
    74926c6). The lanes' carry chains (generator, rounding add, saturation) and the kernel store's
@@ -328,11 +338,18 @@ Each item stays here until it is fixed or met; none of them is waived.
    the language rule that writes past an array's range are ignored; the rx_b synchronizers cross
    from receiver B without a stage and are bounded by the crossing table only (at most 5.74 of
    10.00 ns in the release run of 74926c6); the I/O-register check in the unit tests reads yosys's
-   structure, and the routed check in `pnr/io_figures.py` is the one that sees placement.
+   structure, and the routed check in `pnr/io_figures.py` is the one that sees placement. Only the
+   two crossing_full cases start from a random power-up state, each with one seed (the mono case
+   was also run with seeds 1 to 15 outside CI); every other case, the unit tests, the coverage
+   build and the netlist run start every flop and memory without reset or power-up value at zero,
+   so a check or count that rests on such a flop elsewhere is not exercised. The crossing-fill
+   check reads an internal count and cannot run on the netlist.
 9. **Swap times.** A swap time must lie within 2^31 us (35.8 minutes) of module time, because
    times compare in serial-number order.
 10. **Release run.** The release run of commit 74926c6 ended `34 passed, 0 failed` with four
-   listed known misses (known issue 12). The release runs of 4d38de9, dc6c1d6, cc8ad58 (release
+   listed known misses (known issue 12). The release run of a5eeb67, with the region mask, failed
+   pnr_table and crossing_table besides the four known misses, because stereo met on no seed
+   (known issue 14). The release runs of c653abf, 4d38de9, dc6c1d6, cc8ad58 (release
    1.0), 7763dbd, b180577, 2478da4, 803903f and 08a4ace are kept as records. An earlier start of
    the same steps on commit 21177c9 was stopped when the disk filled.
 11. **Group 1's latency bound beside a backlog has two exceptions.** With the lag rule group 1
@@ -371,8 +388,13 @@ Each item stays here until it is fixed or met; none of them is waived.
    on seed 4 (98.45 MHz). A second round on commit f12106c, which registers the dispatcher's
    R_SOURCE write flag, met every clock on mono seeds 1 and 2 but missed eng_clk on mono seed 3
    (74.07 MHz) and stereo seed 1 (74.49 MHz) in the dispatcher's word decode
-   (`runs/2026-12-22-pnr-mask-round2`); the dispatcher's region was not grown for the mask, and
-   that is the next step. Out of context the mono dispatcher reaches 95.8 to 99.0 MHz and the mono
+   (`runs/2026-12-22-pnr-mask-round2`). The release run of a5eeb67, whose power-up values for the
+   crossing and the reset tree changed the netlists, is the third round: mono meets every clock on
+   seeds 1 and 3 and misses eng_clk on seeds 2 and 4 (73.73 and 74.86 MHz), and stereo misses
+   eng_clk on seeds 1 and 4 (74.52 and 74.76 MHz), on paths from the word decode into group 1's
+   push, and rx_a_clk on seed 3 (99.19 MHz, one 4.31 ns route in receiver A), while seed 2 did not
+   finish placement (`runs/2026-12-23-release-a5eeb67`). The dispatcher's region was not grown for
+   the mask, and that is the next step. Out of context the mono dispatcher reaches 95.8 to 99.0 MHz and the mono
    merger 97.4 MHz against the aim of 100 MHz. In that run coverage failed because its runner
    did not pass the drop counter file (fixed since), and netlist_stereo was killed for memory
    (rerun alone afterwards, it passed with 26 checks).
