@@ -166,7 +166,8 @@ crossing's write-stage flag and the reset tree defined power-up values and adds 
 a crossing from a random power-up state; `.ci/run` on a clean clone of it with an empty HOME passed
 in 28 minutes (`93 passed, 0 failed`, 45 planted faults caught, none missed), and its release run
 (`runs/2026-12-23-release-a5eeb67`) meets the release rule in mono but not in stereo (known issue
-14). The commits after it change only documents and run records.
+14). The commits after it change only documents and run records; `.ci/run` on a clean clone of
+7dd991a, which records that run, passed too (`93 passed, 0 failed`, 45 planted faults caught).
 
 | Item | State | Evidence |
 |---|---|---|
