@@ -172,7 +172,7 @@ in 28 minutes (`93 passed, 0 failed`, 45 planted faults caught, none missed), an
 | Item | State | Evidence |
 |---|---|---|
 | Both images from one source at full size (4 maps, 25 lanes each, 160x120), with the HyperRAM controllers and spill rings | built | `rtl/`, `synth/synth.sh` |
-| Region-of-interest mask and per-map rate limit | built in the dispatcher and merger; 20 top-level cases of both images compare the output and every drop counter with the model; three closure rounds recorded; in the release run of a5eeb67 mono meets every clock on seeds 1 and 3 and stereo on no seed (known issue 14) | `doc/specification.rst`, CI `tb_roi_*`, `unit_dispatcher`, `unit_output`, `runs/2026-12-23-release-a5eeb67` |
+| Region-of-interest mask and per-map rate limit | built in the dispatcher and merger; 20 top-level cases of both images compare the output and every drop counter with the model; three closure rounds recorded, timing not met in stereo (place-and-route row below, known issue 14) | `doc/specification.rst`, CI `tb_roi_*`, `unit_dispatcher`, `unit_output`, `runs/2026-12-23-release-a5eeb67` |
 | Lint (Verilator `-Wall`) of both images | passes | CI `lint_mono`, `lint_stereo` |
 | Bit-exact model, floating-point reference, issue model, model unit tests | passes | CI `model_tests`, `model/snn_figures` |
 | Unit testbenches: engine, dispatcher, shell (with the crossing FIFO's burst testbench at 100 to 75, 75 to 100 and drifting 100 MHz), output (the merger's lead entry and end at their exact cycles, the bridge against a strict host with TXE# toggling every cycle, held in mid-burst and on a response's last word, RXF# rising in a command, status words under a hold, and the I/O-register structure check), register outcomes, spill ring with controller and HyperRAM model (closed eye, re-centring, the full sweep after a failed local sweep at 40 Mev/s), HyperRAM controller | pass | CI `unit_*` |
@@ -198,10 +198,11 @@ in 28 minutes (`93 passed, 0 failed`, 45 planted faults caught, none missed), an
 ### Place and route
 
 Twenty-two rounds, each recorded with its causes and fixes in `runs/` (`pnr/pnr.sh <image> <seed>`,
-static placer, router2 with timing-driven rip-up, no allow-fail option). The latest is the release
-run of commit 74926c6, with the bridge's region in rows 1 to 3 alone
-(`pnr/round_table.py`, written to `build/pnr_table.md`). The rounds with the region mask, whose
-latest is the release run of a5eeb67, are in the region mask section above and known issue 14.
+static placer, router2 with timing-driven rip-up, no allow-fail option). The table below is the
+release run of commit 74926c6, release 1.1, with the bridge's region in rows 1 to 3 alone
+(`pnr/round_table.py`, written to `build/pnr_table.md`). The later rounds with the region mask,
+the latest of which is the release run of a5eeb67, are in the region mask section above and known
+issue 14.
 
 | Clock | Target MHz | Mono 1 | Mono 2 | Mono 3 | Mono 4 | Stereo 1 | Stereo 2 | Stereo 3 | Stereo 4 |
 |---|---|---|---|---|---|---|---|---|---|
@@ -290,8 +291,8 @@ Each item stays here until it is fixed or met; none of them is waived.
    placer places without regions, and its strict legalisation, which searches around each cell's
    unconstrained position and rips up other cells once its radius has grown, did not finish on
    stereo seeds 1 to 3 of 4d38de9 while the bridge's region shared rows with engines 0 and 1, and
-   on stereo seed 2 of a5eeb67 (still there after 136 minutes, the step's limit) with the bridge's
-   rows to itself, so the separate rows do not prevent it. The heap placer, which keeps the
+   on stereo seed 2 of a5eeb67 (still there 136 minutes later, when the step's 150-minute limit
+   stopped it) with the bridge's rows to itself, so the separate rows do not prevent it. The heap placer, which keeps the
    regions, found no legal site for a dispatcher flop in stereo.
 2. **The LUT estimate is missed.** Synthesis gives 61,577 LUT4 (mono) and 63,219 (stereo) against
    44,500, and 66,703 and 68,611 after packing (80% and 82% of the device; release run of
@@ -394,9 +395,9 @@ Each item stays here until it is fixed or met; none of them is waived.
    seeds 1 and 3 and misses eng_clk on seeds 2 and 4 (73.73 and 74.86 MHz), and stereo misses
    eng_clk on seeds 1 and 4 (74.52 and 74.76 MHz), on paths from the word decode into group 1's
    push, and rx_a_clk on seed 3 (99.19 MHz, one 4.31 ns route in receiver A), while seed 2 did not
-   finish placement (`runs/2026-12-23-release-a5eeb67`). The dispatcher's region was not grown for
-   the mask, and that is the next step. Out of context the mono dispatcher reaches 95.8 to 99.0 MHz and the mono
-   merger 97.4 MHz against the aim of 100 MHz. In that run coverage failed because its runner
+   finish placement (`runs/2026-12-23-release-a5eeb67`). The dispatcher's region was not grown
+   for the mask, and that is the next step. Out of context the mono dispatcher reaches 95.8 to
+   99.0 MHz and the mono merger 97.4 MHz against the aim of 100 MHz. In that run coverage failed because its runner
    did not pass the drop counter file (fixed since), and netlist_stereo was killed for memory
    (rerun alone afterwards, it passed with 26 checks).
    Weaknesses: the merger's expander and the dispatcher's take wait in every cycle that writes a
